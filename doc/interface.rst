@@ -297,17 +297,17 @@ packet leaving the holding buffer, and are executed in packet order.
 Core registers (block 0)
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-======== ================ ====== ===========================================================
-offset   name             access meaning
-======== ================ ====== ===========================================================
-0x000    ``ID``           RO     [31:16] 0x5258, [15:8] revision 1, [7:0] ``COLUMNS``
-0x004    ``IRQ_STATUS``   RW1C   [3:0] batch written, per lane
-0x008    ``IRQ_ENABLE``   RW     [3:0], reset 0
-0x00C    ``ERROR_CAUSE``  RW1C   [3:0] lane drop, [7:4] lane configuration error, [8] sender mismatch, [9] mailbox busy, [10] staged lines lost to a host reset
-0x010    ``ERROR_ENABLE`` RW     [10:0], reset 0
-0x014    ``DROP_MISMATCH`` RO    fragments dropped for sender against ``rx_lane``, 32 bits, wraps
-0x018    ``DROP_MAILBOX`` RO     packets dropped because the mailbox was busy, 32 bits, wraps
-======== ================ ====== ===========================================================
+======== ================== ====== =========================================================
+offset   name               access meaning
+======== ================== ====== =========================================================
+0x000    ``ID``             RO     [31:16] 0x5258, [15:8] revision 1, [7:0] ``COLUMNS``
+0x004    ``IRQ_STATUS``     RW1C   [3:0] batch written, per lane
+0x008    ``IRQ_ENABLE``     RW     [3:0], reset 0
+0x00C    ``ERROR_CAUSE``    RW1C   [3:0] lane drop, [7:4] lane configuration error, [8] sender mismatch, [9] mailbox busy, [10] staged lines lost to a host reset
+0x010    ``ERROR_ENABLE``   RW     [10:0], reset 0
+0x014    ``DROP_MISMATCH``  RO     fragments dropped for sender against ``rx_lane``, 32 bits, wraps
+0x018    ``DROP_MAILBOX``   RO     packets dropped because the mailbox was busy, 32 bits, wraps
+======== ================== ====== =========================================================
 
 A hardware event that sets a bit in the cycle in which software clears it
 leaves the bit set.
@@ -345,26 +345,26 @@ offset     name               access meaning
 0x28       ``BATCHES``        RO     batches ended, 32 bits, wraps
 ========== ================== ====== =========================================================
 
-========== ================== ====== =========================================================
-offset     name               access meaning
-========== ================== ====== =========================================================
-0x100      ``DROP_WINDOW``    RO     counters, 32 bits, wrap, cleared by the core reset
-0x104      ``DROP_DUPLICATE`` RO
-0x108      ``DROP_SLOT``      RO
-0x10C      ``DROP_FORMAT``    RO
-0x110      ``DROP_FRAMING``   RO
-0x114      ``DROP_FLUSH``     RO
-0x118      ``RELEASED``       RO     data fragments released to the assembler
-0x11C      ``SLOT_STATUS``    RO     [6:0] free slots, [14:8] slots held by out-of-order fragments
-0x200      ``FLUSH_SEQ``      RW     new expected sequence for the next flush
-0x204      ``FLUSH``          W      [5:0] lane-local sender index (sender[7:2]); starts a flush
-0x208      ``FLUSH_STATUS``   RO     [0] busy, [14:8] slots freed by the last flush
-0x20C      ``BATCH_CLOSE``    W      bit ``c`` ends the batch of column ``c``
-0x300      ``SENDER_SELECT``  RW     [5:0] lane-local sender index for the three registers below
-0x304      ``SENDER_EXPECTED`` RO    ``E`` of the selected sender
-0x308      ``SENDER_BITMAP``  RO     [15:0] arrival bitmap, bit ``d`` for ``E + d``
-0x30C      ``SENDER_DROPS``   RO     [7:0] drop count of the selected sender
-========== ================== ====== =========================================================
+========== ==================== ====== =========================================================
+offset     name                 access meaning
+========== ==================== ====== =========================================================
+0x100      ``DROP_WINDOW``      RO     counters, 32 bits, wrap, cleared by the core reset
+0x104      ``DROP_DUPLICATE``   RO
+0x108      ``DROP_SLOT``        RO
+0x10C      ``DROP_FORMAT``      RO
+0x110      ``DROP_FRAMING``     RO
+0x114      ``DROP_FLUSH``       RO
+0x118      ``RELEASED``         RO     data fragments released to the assembler
+0x11C      ``SLOT_STATUS``      RO     [6:0] free slots, [14:8] slots held by out-of-order fragments
+0x200      ``FLUSH_SEQ``        RW     new expected sequence for the next flush
+0x204      ``FLUSH``            W      [5:0] lane-local sender index (sender[7:2]); starts a flush
+0x208      ``FLUSH_STATUS``     RO     [0] busy, [14:8] slots freed by the last flush
+0x20C      ``BATCH_CLOSE``      W      bit ``c`` ends the batch of column ``c``
+0x300      ``SENDER_SELECT``    RW     [5:0] lane-local sender index for the three registers below
+0x304      ``SENDER_EXPECTED``  RO     ``E`` of the selected sender
+0x308      ``SENDER_BITMAP``    RO     [15:0] arrival bitmap, bit ``d`` for ``E + d``
+0x30C      ``SENDER_DROPS``     RO     [7:0] drop count of the selected sender
+========== ==================== ====== =========================================================
 
 The column registers hold base addresses as bytes; a write to a ``_LO``
 register sets bits [31:6]. Software writes a column's base registers only
@@ -474,3 +474,4 @@ bits         field
 The record has ``last/16 + 1`` data entries; data entry ``i`` holds bytes
 [16i+15:16i] of the line, and bytes after ``last`` are zero. The staging
 buffer sends a record on ``tx`` only once it is written whole.
+

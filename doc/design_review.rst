@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each finding below was
+shown with its failing case and then fixed in the specification. A second
+reading of the plan found six more cases (C1 to C6), entered here the same
+way. The last column names the testbench run (``+test=NAME`` of the top-level
+testbench) or the flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Sender 5 buffers 1 to 15, then 0 arrives and the run (5, 0, 16) is queued. Fragment 16 then gets the tag {5, 0} of fragment 0 and the lookup finds two slots. Host backpressure gives the same with in-order traffic.
+     - Tags are {sender index, sequence[6:0]}, because a sender's live slots span at most 80 sequence numbers (64 released and not read out, 16 in the window).
+     - ``reorder``, ``backpressure``
+   * - R2
+     - high
+     - One lane per word, with a fragment forced to continue on the link, carries 5-beat fragments in 2.5 of 4 slots (339 Gb/s).
+     - ``rx_lane`` on each word, a fragment continues in the next word of its lane, lanes interleave freely, and the dispatcher checks sender[1:0] against ``rx_lane``.
+     - ``workload``
+   * - R3
+     - high
+     - Two full words of one lane in cycles 0 and 1 through a word buffer return the last credit in cycle 10.
+     - The first beat of a word goes straight to the lane when the holding buffer is empty, which brings the worst case to 8 cycles.
+     - ``workload`` (two-word burst; ``credit_return_cycles``)
+   * - R4
+     - high
+     - A lane with 8 credits gets words of 4, 1 and 1 beats. A buffer of two 512-bit words loses the third word, which the credits allowed.
+     - The holding buffer is an 8-beat FIFO with a 4-beat write.
+     - ``errors`` (words of 1 to 4 beats at full credit)
+   * - R5
+     - high
+     - An 8-beat in-order fragment is cut by a start of fragment on its fifth beat after the window has advanced. The release lookup then waits forever.
+     - Complete and bad bits per slot, set at the last beat. The release engine waits for complete and frees a bad slot without output.
+     - ``errors``
+   * - R6
+     - high
+     - The receive pipeline starts with 8 credits and we grant 8 more, or keeps its balance over a core reset alone.
+     - ``core_rst_n`` clears the pipeline's counters too, and each lane returns exactly 8 once it is ready.
+     - ``resets``
+   * - R7
+     - high
+     - A core reset alone moves the Gray write pointer from 101 to 0 while the host samples it, which reads as a random count. A mailbox toggle replays a request the same way.
+     - Crossing state is cleared only by a joint clear, a reset of one domain alone flushes it, and only whole records are published.
+     - ``resets``, ``overlap``
+   * - R8
+     - medium
+     - A single-beat fragment with V = 1 and B = 3 can complete three lines (15 entries, 19 at end of batch) while release checks only 8 free entries.
+     - An output queue with an exact credit check and a registered hold on release and the column update. The release threshold stays a throttle.
+     - ``batches``
+   * - R9
+     - medium
+     - With 60 slots held out of order, a reserve of 4 is used up by in-order traffic in flight, so a gap filler is dropped and its sender's 15 buffered fragments hold their slots for good.
+     - A reserve R of 16 slots for in-order fragments and a per-sender flush by register.
+     - ``reorder``
+   * - R10
+     - medium
+     - A read holds the mailbox for about 9 cycles and as long as ``tx_credit`` is withheld, and a mailbox write in that time cannot wait, because its credit has been returned.
+     - Such a packet is dropped, counted and raises ``irq_error``. Software waits for the response.
+     - ``config``
+   * - R11
+     - medium
+     - A three-stage window check needs 630 to 720 ps before the macro write, against about 570 ps.
+     - Four stages with the write from a register and bypass from every later stage, also on the same edge.
+     - placed lane timing at SS (runs/), window pipeline model (``make model``)
+   * - R12
+     - medium
+     - At 172 x 86 um and 46% the lane has 4,089 um2 for cells after its macros, which the flops alone use up, with 1,436 SRAM inputs still to get hold buffers.
+     - 184 x 92 um for the first floorplan, write masks tied high, and the outline set from the measured area at RTL freeze.
+     - utilization of the first placed lane (runs/)
+   * - R13
+     - medium
+     - The top's grid, fed at 50 um bump sites under the lanes' 3.4 W/mm2, drops about 2.8% while a lane drops 0.4%, so a 1.5% and 1.5% split fails.
+     - The drop limit is split 0.5% for a lane and 2.5% for the top, with the feed points and strap widths stated.
+     - ``ir`` at both levels with the stated feed points (later pass)
+   * - C1
+     - high
+     - Publishing the entry pointer at record boundaries moves it by 2 to 5, so several Gray bits change together. 7 to 12 can be captured as 4, and a host-reset flush then stops inside a record and sends data as a header.
+     - The write side publishes a Gray count of complete records, which steps by one. The read side takes each record's length from its header and reads one entry per cycle, also while it flushes, so its Gray entry pointer steps by one.
+     - ``resets``, ``overlap``
+   * - C2
+     - high
+     - Credits are returned whatever the lane's state. A 1 us DMA stall at one fragment per cycle delivers 1,060 fragments per lane into 264 places and drops in-order data.
+     - A lane holds its input at a fragment boundary while its free slots run low, which delays the credits. Only out-of-order fragments are dropped for lack of a slot.
+     - ``backpressure``
+   * - C3
+     - high
+     - Batch done on ``irq_batch`` is raised at release while up to 128 staged entries have not reached host memory.
+     - The last record of a batch carries a batch-end flag. When its line is written on ``tx``, an event crosses to ``core_clk`` and sets the lane's batch-done status.
+     - ``batches``
+   * - C4
+     - medium
+     - Single-beat fragments (V = 1, B = 3) rotating over three line-aligned columns complete six lines in three cycles. A three-line queue loses a line, or a safe hold costs 13 cycles in 192.
+     - The output queue is sized for the burst, with the hold raised on remaining space.
+     - ``columns``
+   * - C5
+     - high
+     - ``host_rst_n`` falls 1 ns before ``core_rst_n`` rises. The core sees no overlap and keeps its write pointer, the host sees one and clears its read pointer, and 57 old entries are sent.
+     - The core domain decides a joint clear and passes it to the host by request and acknowledge. Both sides stay idle until the handshake completes.
+     - ``overlap``
+   * - C6
+     - high
+     - Sender 5's released fragments 128 to 131 wait for staging when software flushes it to sequence 0. Freeing them hangs the release engine, keeping them makes 0 to 3 share their 7-bit tags.
+     - A flush frees only unreleased slots, drops the sender's new fragments, and applies the new sequence only after every run queued before the flush has left the release engine.
+     - ``flush``
