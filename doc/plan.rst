@@ -10,6 +10,148 @@ the interface description (doc/interface.rst). This page is the specification
 of how the block is built: its units, pipelines, memories, clocks and
 floorplan, with the sizes and margins derived.
 
+Units
+-----
+
+========================= ======== ==============================================================
+unit                      level    job
+========================= ======== ==============================================================
+ingress register          top      captures ``rx_*`` at the pins
+dispatcher                top      steers words by ``rx_lane``, checks senders, four 8-beat holding buffers, credits
+configuration decoder     top      executes configuration packets, core registers, the mailbox to ``host_clk``
+staging buffers           top      per lane two 128x64 two-clock macros, a 128-entry FIFO of records
+egress                    top      per lane a line register, round-robin arbiter, packer, ``tx`` credits
+window tracker            lane     per sender expected sequence and arrival bitmap in a 64x64 macro
+slot manager              lane     64 slots, tags, complete and bad bits, reserve for in-order fragments
+reorder buffer            lane     eight 128x64 macros in four banks, addressed by slot and beat
+slot descriptors          lane     one 64x64 macro, per slot the fields needed at release
+release engine            lane     walks the release runs in order, one single-beat fragment per cycle
+column assembler          lane     running counts, rebase, funnel shifts, line buffers
+output queue              lane     complete lines as staging records, exact credit check
+lane registers            lane     column bases, batch status, counters, flush
+========================= ======== ==============================================================
+
+The lane is the hardened partition. Its ten macros and 48 in all are the
+kit's two-port register files (``fakeregfile_64x64``, 8.36 x 28.0 um, and
+``fakeregfile_128x64``, 8.36 x 33.6 um), always through the wrappers
+``rxc_sram_64x64`` and ``rxc_sram_128x64``. Every write is a whole word, so the
+write masks are tied high in the wrappers.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (943 ps) runs the ingress, the lanes, the configuration decoder
+and the write side of the staging buffers. ``host_clk`` (1000 ps) runs the
+read side of the staging buffers, the egress and the host registers. The two
+are asynchronous. Every signal that crosses is a single bit into a two-flop
+synchronizer (``rxc_sync``), a Gray-coded count whose bits each cross that way,
+or data held stable while a synchronized toggle says it may be taken. Each
+crossing is bounded to 0.9 ns by the constraints. Scan shift runs every clock
+at 100 MHz.
+
+Each reset pin is asynchronous and goes through a two-flop synchronizer in its
+own domain (``rxc_reset_sync``); after that it is an ordinary synchronous
+reset. The lane gets the core reset already synchronized. Clock gates are the
+kit's integrated clock gate behind ``rxc_clock_gate``, with ``scan_en`` as the
+test enable, on wide register banks that load under one enable.
+
+Stage budgets
+-------------
+
+The design is timed at the SS corner (0.63 V, 100 C) with 5% on-chip
+variation on cells and nets, 10% on the macros (their timing views are
+typical only), and 28 ps of setup uncertainty on ``core_clk`` (30 ps on
+``host_clk``). The budget of one ``core_clk`` stage is worked out below; the
+flop figures are read from the kit's SS Liberty at a moderate load and are
+estimates until placed timing confirms them.
+
+========================================= ============
+item                                      ps
+========================================= ============
+period                                    943
+setup uncertainty                         28
+clock skew between launch and capture     25
+scan flop clock-to-output, late           60
+setup of the capturing flop               25
+derate on the path (5% of about 760)      38
+left for logic and wire                   about 767
+========================================= ============
+
+A path that starts at a macro output loses the macro's clock-to-output of 218
+ps plus its 10% derate (240 ps) in place of the flop's 60 ps, which leaves
+about 590 ps. A path into a macro input pays the macro's setup of 55 ps and
+two to five hold buffers of about 15 ps each at SS, which leaves about 650 ps.
+So every macro output is registered before any wide logic, and macro inputs
+come from flops through little logic. The loops that must close in one cycle
+are the column count update, the window check after its registered read, and
+the release tag match. Each is described with its unit below.
+
+Floorplan
+---------
+
+The lane is 184 x 92 um (2:1), 16,928 um2. Its ten macros take 2,715 um2
+(eight of 281 um2 and two of 234 um2). At 46% utilization the lane holds
+7,787 um2 of cells and macros, so 5,072 um2 are left for standard cells,
+including scan flops (0.36 um2 each for ``SDFHx1``), hold buffers on the
+1,440 macro inputs and the clock tree. That is about 21,000 cells at an
+average of 0.24 um2. The outline is set again from the measured area at RTL
+freeze.
+
+The eight reorder macros stand in a row along the south edge, in mirrored
+pairs whose pin edges (left edge, M4) face a shared channel, with the
+assembler above them. The window and descriptor macros sit at the north edge
+next to the ``in_`` pins, because the header path reads the window macro in
+the cycle after the pin flop. The ``out_`` pins leave the south edge clear of
+the macros, and the configuration pins are on the north edge, where the top's
+configuration decoder runs its bus.
+
+The top is 864 x 144 um (6:1). The lanes sit in one row at y = 38 to 130 um
+and x = 46 + 196k um (k = 0 to 3), which leaves 12 um channels between them
+and 46 um at each end. The north band (14 um) holds the ingress register under
+the ``rx_`` pins at the center, each lane's holding buffer and credit flops
+above its lane, and the configuration decoder at the center. The south band
+(38 um) holds each lane's two staging macros under the lane with their pins
+toward the center, the egress line registers, the arbiter and packer at the
+center above the ``tx_`` pins, and the ``irq_`` and ``sts_`` flops by their
+pins. Pins are on the long edges only. The 512-bit ingress bus runs east and
+west from the center, and the four 128-bit staging read buses run to the
+packer, both on M6 and M7 over the lanes where needed, since the lanes route
+on M1 to M5 only.
+
+Power
+-----
+
+The lane is expected at about 50 mW (28 mW of it in its macros at 2 mW per
+64x64 and 3 mW per 128x64), and the top's own logic, buses, clocks and staging
+macros at about 55 mW. The static drop limit of 3% per rail is shared between
+the levels as their drops add: 0.5% inside a lane and 2.5% in the top's grid,
+which also carries the lanes' current. The lane's supply pins are its M5
+straps. The top carries a mesh on M8 and M9 and is fed at points on its M9
+straps that stand for the chip's bumps. The strap widths, pitches and feed
+points are derived with the flow (doc/flow.rst).
+
+Test
+----
+
+Scan is full, with chains that stay inside one clock domain. Each lane has 8
+chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, declared in its RTL so that
+its abstract and RTL agree. The top has two chains on ``core_clk`` and two on
+``host_clk``, and brings the lanes' 32 chains to its own ports. No chain ends
+on a synchronizer's first stage.
+
+Change provisions
+-----------------
+
+Two changes are expected after the netlist is frozen, as functional ECOs on
+the routed databases. The first replaces the release threshold of 8 staging
+entries by the next fragment's beat count from its slot descriptor, which
+gates the one-cycle column update; the base design keeps that beat count in a
+flop at the release decision and keeps at least 60 ps of slack on the path
+into the column-update enable. The second lets a lane whose staging fill
+passes a 4-bit programmable high-water mark win the next egress grant; its
+field joins ``EGRESS_CONTROL`` in the host domain. Both levels leave free
+placement space next to the release engine and the arbiter.
+
 Lane front and back
 -------------------
 
