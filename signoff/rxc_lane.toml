@@ -1,0 +1,53 @@
+# Receive coalescer lane partition
+include = "signoff/rxc_lane.limits.toml"
+design = "designs/rxc_lane.json"
+
+# The flow stops at global placement for now, so final.odb and final.gds
+# are not built yet.
+[files]
+synth = "build/rxc_lane/1_synth.v"
+odb = "build/rxc_lane/final.odb"
+gds = "build/rxc_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxc_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxc_lane.shift.sdc"]
+
+# The kit's fakeregfile models have other ports than the LEF, so our own
+# models stand in.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# Port budgets, derived from the top's floorplan in the constraints
+# document. The top's band flops and wires take 300 ps on either side.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis and the chains are stitched after global placement, so scan_in and scan_out are only wired in the layout"
