@@ -26,7 +26,8 @@ set_timing_derate -cell_check -late 1.10 $register_files
 
 # Port budgets count from the mean clock arrival at the lane's registers.
 # The top takes 300 ps of each cycle on either side of the boundary, for
-# its band flop and its wire to or from the lane's edge.
+# its band flop and its wire to or from the lane's edge. Outputs hold for
+# 30 ps, the skew that the top may leave between its flops and ours.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
@@ -35,14 +36,15 @@ set beat_inputs [get_ports {in_valid in_sof in_data[*]}]
 set_input_delay {*}$core -max 300 $beat_inputs
 set_input_delay {*}$core -min 0 $beat_inputs
 set_output_delay {*}$core -max 300 [get_ports {in_ready in_hold}]
-set_output_delay {*}$core -min 0 [get_ports {in_ready in_hold}]
+set_output_delay {*}$core -min -30 [get_ports {in_ready in_hold}]
 
 # register bus from the decoder, north edge
 set register_inputs [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
 set_input_delay {*}$core -max 300 $register_inputs
 set_input_delay {*}$core -min 0 $register_inputs
-set_output_delay {*}$core -max 300 [get_ports {cfg_rvalid cfg_rdata[*]}]
-set_output_delay {*}$core -min 0 [get_ports {cfg_rvalid cfg_rdata[*]}]
+set register_outputs [get_ports {cfg_rvalid cfg_rdata[*] sts_error}]
+set_output_delay {*}$core -max 300 $register_outputs
+set_output_delay {*}$core -min -30 $register_outputs
 
 # reset, already synchronized by the top, north edge
 set_input_delay {*}$core -max 300 [get_ports rst_n]
@@ -51,17 +53,17 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 # staging records and credits, south edge
 set record_outputs [get_ports {out_valid out_first out_last out_data[*]}]
 set_output_delay {*}$core -max 300 $record_outputs
-set_output_delay {*}$core -min 0 $record_outputs
+set_output_delay {*}$core -min -30 $record_outputs
 set_input_delay {*}$core -max 300 [get_ports {stg_free[*] rel_hold}]
 set_input_delay {*}$core -min 0 [get_ports {stg_free[*] rel_hold}]
 
 # status to the top's status flops, south edge
-set status_outputs [get_ports {sts_drop sts_stall sts_error}]
+set status_outputs [get_ports {sts_drop sts_stall}]
 set_output_delay {*}$core -max 300 $status_outputs
-set_output_delay {*}$core -min 0 $status_outputs
+set_output_delay {*}$core -min -30 $status_outputs
 
 # scan chains, inputs north and outputs south, with no meaning here
 set_input_delay {*}$core -max 300 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 300 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min -30 [get_ports {scan_out[*]}]

@@ -28,12 +28,13 @@ name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
 # Port budgets, derived from the top's floorplan in the constraints
-# document. The top's band flops and wires take 300 ps on either side.
+# document. The top's band flops and wires take 300 ps on either side, and
+# outputs hold for the 30 ps of skew that the top may leave.
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
+output_ns = [-0.030, 0.300]
 
 [[timing.port]]
 name = "*"
