@@ -1,0 +1,327 @@
+// Release engine. Runs (sender, first sequence, length) and batch closes wait
+// in a 64-entry queue in the order the windows advanced. Each fragment of a
+// run goes through four stages: tag lookup (L), completion check and
+// descriptor read (D), descriptor data (Q) and the release decision, which
+// reads one beat per cycle (R). Every stage takes a new fragment each cycle,
+// so single-beat fragments leave at one per cycle.
+module rxc_release
+  import rxc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         push_valid,
+  input  logic         push_close,
+  input  logic [5:0]   push_sender,
+  input  logic [6:0]   push_seq,
+  input  logic [3:0]   push_last,
+  output logic [6:0]   queue_write_ptr,
+  output logic [6:0]   queue_retire_ptr,
+  output logic         close_pop,
+
+  output logic [5:0]   lookup_sender,
+  output logic [6:0]   lookup_seq,
+  input  logic [5:0]   lookup_slot,
+  output logic [5:0]   query_slot,
+  input  logic         query_complete,
+  input  logic         query_bad,
+
+  output logic         desc_read,
+  output logic [5:0]   desc_slot,
+  input  logic [3:0]   desc_beats,
+
+  output logic         beat_read,
+  output logic [5:0]   beat_slot,
+  output logic [2:0]   beat_index,
+  input  logic [127:0] beat_data,
+
+  output logic         release_valid,
+  output logic [5:0]   release_slot,
+  output logic         bad_valid,
+  output logic [5:0]   bad_slot,
+
+  input  logic [7:0]   stg_space,
+  input  logic         asm_hold,
+  input  logic         rel_hold,
+
+  output logic         rel_valid,
+  output logic         rel_first,
+  output logic         rel_last,
+  output logic [127:0] rel_data,
+
+  output logic [31:0]  count_released,
+  output logic         sts_stall
+);
+
+  localparam int ENTRY_BITS = 18;
+
+  // release queue
+  logic [6:0]            read_ptr;
+  logic [ENTRY_BITS-1:0] push_entry;
+  logic [ENTRY_BITS-1:0] head;
+  logic [ENTRY_BITS-1:0] rows [64];
+  logic                  queue_empty;
+
+  assign push_entry = {push_close, push_sender, push_seq, push_last};
+  assign queue_empty = queue_write_ptr == read_ptr;
+
+  for (genvar i = 0; i < 64; i++) begin : g_row
+    logic                  gated_clk;
+    logic [ENTRY_BITS-1:0] entry;
+
+    rxc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push_valid && queue_write_ptr[5:0] == 6'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      entry <= push_entry;
+    end
+
+    assign rows[i] = entry;
+  end
+
+  assign head = rows[read_ptr[5:0]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write_ptr <= '0;
+    end else if (push_valid) begin
+      queue_write_ptr <= queue_write_ptr + 7'd1;
+    end
+  end
+
+  // stage handshakes
+  logic ready_d;
+  logic ready_q;
+  logic load_r;
+  logic done_r;
+
+  // L: the run being walked, one tag lookup per cycle
+  logic       run_valid;
+  logic       run_close;
+  logic [5:0] run_sender;
+  logic [6:0] run_seq;
+  logic [3:0] run_left;
+  logic       run_step;
+  logic       run_end;
+  logic       run_load;
+
+  assign run_step = run_valid & ready_d;
+  assign run_end = run_close | (run_left == 4'd0);
+  assign run_load = ~queue_empty & (~run_valid | (run_step & run_end));
+  assign close_pop = run_load & head[ENTRY_BITS-1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_valid <= 1'b0;
+      read_ptr <= '0;
+    end else if (run_load) begin
+      run_valid <= 1'b1;
+      read_ptr <= read_ptr + 7'd1;
+    end else if (run_step && run_end) begin
+      run_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run_load) begin
+      {run_close, run_sender, run_seq, run_left} <= head;
+    end else if (run_step) begin
+      run_seq <= run_seq + 7'd1;
+      run_left <= run_left - 4'd1;
+    end
+  end
+
+  assign lookup_sender = run_sender;
+  assign lookup_seq = run_seq;
+
+  // D: wait for the slot to complete, then read its descriptor
+  logic       d_valid;
+  logic       d_close;
+  logic [5:0] d_slot;
+  logic [1:0] d_column;
+  logic       d_run_end;
+  logic       d_pass;
+  logic       d_bad;
+
+  assign query_slot = d_slot;
+  assign d_bad = d_valid & ~d_close & query_complete & query_bad;
+  assign d_pass = d_valid & ready_q & (d_close | (query_complete & ~query_bad));
+  assign ready_d = ~d_valid | d_pass | d_bad;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      d_valid <= 1'b0;
+    end else if (ready_d) begin
+      d_valid <= run_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready_d) begin
+      d_close <= run_close;
+      d_slot <= lookup_slot;
+      d_column <= run_sender[1:0];
+      d_run_end <= run_end;
+    end
+  end
+
+  assign desc_read = d_pass & ~d_close;
+  assign desc_slot = d_slot;
+
+  // bad slots leave here, without output
+  assign bad_valid = d_bad;
+  assign bad_slot = d_slot;
+
+  // Q: descriptor on the macro output, held there while R is busy
+  logic       q_valid;
+  logic       q_close;
+  logic [5:0] q_slot;
+  logic [1:0] q_column;
+  logic       q_run_end;
+
+  assign ready_q = ~q_valid | load_r;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q_valid <= 1'b0;
+    end else if (ready_q) begin
+      q_valid <= d_pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d_pass) begin
+      q_close <= d_close;
+      q_slot <= d_slot;
+      q_column <= d_column;
+      q_run_end <= d_run_end;
+    end
+  end
+
+  // R: release decision, then one beat read per cycle
+  logic       r_valid;
+  logic       r_close;
+  logic [5:0] r_slot;
+  logic [1:0] r_column;
+  logic       r_run_end;
+  logic [3:0] r_beats;
+  logic       r_started;
+  logic [2:0] r_beat;
+  logic       throttle;
+  logic       start;
+  logic       issue;
+  logic [2:0] issue_beat;
+  logic       issue_last;
+
+  assign throttle = (stg_space < 8'(RELEASE_THRESHOLD)) | asm_hold | rel_hold;
+  assign start = r_valid & ~r_started & ~throttle;
+  assign issue = start | (r_valid & r_started);
+  assign issue_beat = r_started ? r_beat : 3'd0;
+  assign issue_last = {1'b0, issue_beat} == r_beats - 4'd1;
+  assign done_r = issue & issue_last;
+  assign load_r = q_valid & (~r_valid | done_r);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_valid <= 1'b0;
+      r_started <= 1'b0;
+      r_beat <= '0;
+    end else if (load_r) begin
+      r_valid <= 1'b1;
+      r_started <= 1'b0;
+      r_beat <= '0;
+    end else if (done_r) begin
+      r_valid <= 1'b0;
+      r_started <= 1'b0;
+    end else if (issue) begin
+      r_started <= 1'b1;
+      r_beat <= issue_beat + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_r) begin
+      r_close <= q_close;
+      r_slot <= q_slot;
+      r_column <= q_column;
+      r_run_end <= q_run_end;
+      r_beats <= q_close ? 4'd1 : desc_beats;
+    end
+  end
+
+  assign beat_read = issue & ~r_close;
+  assign beat_slot = r_slot;
+  assign beat_index = issue_beat;
+
+  // The slot is read on this edge, so it can be freed on it too.
+  assign release_valid = done_r & ~r_close;
+  assign release_slot = r_slot;
+
+  // retired runs, for the flush
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_retire_ptr <= '0;
+    end else begin
+      queue_retire_ptr <= queue_retire_ptr + 7'(done_r & r_run_end) + 7'(d_bad & d_run_end);
+    end
+  end
+
+  // output beats
+  logic       out_valid;
+  logic       out_first;
+  logic       out_last;
+  logic       out_close;
+  logic [1:0] out_column;
+  logic [127:0] close_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      rel_valid <= 1'b0;
+      rel_first <= 1'b0;
+      rel_last <= 1'b0;
+    end else begin
+      out_valid <= issue;
+      rel_valid <= out_valid;
+      rel_first <= out_valid & out_first;
+      rel_last <= out_valid & out_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_first <= start;
+    out_last <= issue_last;
+    out_close <= r_close;
+    out_column <= r_column;
+  end
+
+  // made-up header of a batch close: kind 0, column, end of batch, B = V = 0
+  always_comb begin
+    close_beat = '0;
+    close_beat[HDR_COLUMN_LSB +: 2] = out_column;
+    close_beat[HDR_EOB_BIT] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    rel_data <= out_close ? close_beat : beat_data;
+  end
+
+  // status
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_released <= '0;
+      sts_stall <= 1'b0;
+    end else begin
+      if (start && !r_close) begin
+        count_released <= count_released + 32'd1;
+      end
+      sts_stall <= r_valid & ~r_started & ((stg_space < 8'(RELEASE_THRESHOLD)) | asm_hold);
+    end
+  end
+
+endmodule

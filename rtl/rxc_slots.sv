@@ -1,0 +1,177 @@
+// Slot manager. A 64-bit free set feeds a find-first allocator whose next
+// slot is ready in a flop before the header arrives. Each slot keeps its tag
+// (sender, sequence[6:0]) for the release lookup, and kept, complete and bad
+// bits. Frees of one cycle reach the allocator in the next, and the free
+// count follows the free set exactly.
+module rxc_slots
+  import rxc_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic              take,
+  input  logic [5:0]        take_sender,
+  input  logic [6:0]        take_seq,
+  output logic [5:0]        next_slot,
+  output logic [SLOTS-1:0]  slot_free,
+  output logic [6:0]        free_count,
+
+  input  logic              done_valid,
+  input  logic [5:0]        done_slot,
+  input  logic              cut_valid,
+  input  logic [5:0]        cut_slot,
+  input  logic              keep_valid,
+  input  logic [5:0]        keep_slot,
+
+  input  logic              drop_valid,
+  input  logic [5:0]        drop_slot,
+  input  logic              release_valid,
+  input  logic [5:0]        release_slot,
+  input  logic              bad_valid,
+  input  logic [5:0]        bad_slot,
+  input  logic              flush_free,
+  input  logic [5:0]        flush_sender,
+  input  logic [4:0]        flush_count,
+
+  input  logic [5:0]        lookup_sender,
+  input  logic [6:0]        lookup_seq,
+  output logic [5:0]        lookup_slot,
+
+  input  logic [5:0]        query_slot,
+  output logic              query_complete,
+  output logic              query_bad
+);
+
+  logic [SLOTS-1:0] free_q;
+  logic [SLOTS-1:0] kept_q;
+  logic [SLOTS-1:0] complete_q;
+  logic [SLOTS-1:0] bad_q;
+
+  // event masks
+  logic [SLOTS-1:0] take_mask;
+  logic [SLOTS-1:0] done_mask;
+  logic [SLOTS-1:0] cut_mask;
+  logic [SLOTS-1:0] keep_mask;
+  logic [SLOTS-1:0] drop_mask;
+  logic [SLOTS-1:0] release_mask;
+  logic [SLOTS-1:0] bad_mask;
+  logic [SLOTS-1:0] flush_mask;
+  logic [SLOTS-1:0] match;
+
+  assign take_mask = SLOTS'(take) << next_slot;
+  assign done_mask = SLOTS'(done_valid) << done_slot;
+  assign cut_mask = SLOTS'(cut_valid) << cut_slot;
+  assign keep_mask = SLOTS'(keep_valid) << keep_slot;
+  assign drop_mask = SLOTS'(drop_valid) << drop_slot;
+  assign release_mask = SLOTS'(release_valid) << release_slot;
+  assign bad_mask = SLOTS'(bad_valid) << bad_slot;
+
+  // tag rows, loaded when their slot is taken
+  for (genvar i = 0; i < SLOTS; i++) begin : g_tag
+    logic       gated_clk;
+    logic [5:0] sender;
+    logic [6:0] seq;
+
+    rxc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (take_mask[i]),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      sender <= take_sender;
+      seq <= take_seq;
+    end
+
+    assign match[i] = kept_q[i] & (sender == lookup_sender) & (seq == lookup_seq);
+    assign flush_mask[i] = flush_free & kept_q[i] & (sender == flush_sender);
+  end
+
+  // per-slot state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_q <= '1;
+      kept_q <= '0;
+      complete_q <= '0;
+      bad_q <= '0;
+    end else begin
+      free_q <= (free_q & ~take_mask) | drop_mask | release_mask | bad_mask | flush_mask;
+      kept_q <= (kept_q | keep_mask) & ~release_mask & ~bad_mask & ~flush_mask;
+      complete_q <= (complete_q & ~take_mask) | done_mask | cut_mask;
+      bad_q <= (bad_q & ~take_mask) | cut_mask;
+    end
+  end
+
+  assign slot_free = free_q;
+
+  // free count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= 7'(SLOTS);
+    end else begin
+      free_count <= free_count - 7'(take) + 7'(drop_valid) + 7'(release_valid) + 7'(bad_valid) + (flush_free ? 7'(flush_count) : 7'd0);
+    end
+  end
+
+  // Find-first in two levels of eight, so the allocator loop stays shallow.
+  // The slot taken this cycle is excluded; frees of this cycle wait a cycle.
+  logic [SLOTS-1:0] candidates;
+  logic [7:0]       group_any;
+  logic [2:0]       group_first [8];
+  logic [2:0]       first_group;
+  logic [5:0]       first_slot;
+
+  assign candidates = free_q & ~take_mask;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |candidates[8*g +: 8];
+      group_first[g] = 3'd0;
+      for (int b = 7; b >= 0; b--) begin
+        if (candidates[8*g + b]) begin
+          group_first[g] = 3'(b);
+        end
+      end
+    end
+    first_group = 3'd0;
+    for (int g = 7; g >= 0; g--) begin
+      if (group_any[g]) begin
+        first_group = 3'(g);
+      end
+    end
+  end
+
+  assign first_slot = {first_group, group_first[first_group]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_slot <= '0;
+    end else begin
+      next_slot <= first_slot;
+    end
+  end
+
+  // release lookup
+  always_comb begin
+    lookup_slot = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (match[i]) begin
+        lookup_slot = lookup_slot | 6'(i);
+      end
+    end
+  end
+
+  assign query_complete = complete_q[query_slot];
+  assign query_bad = bad_q[query_slot];
+
+  // slot accounting
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!take || free_q[next_slot]);
+      assert ((match & (match - SLOTS'(1))) == '0);
+    end
+  end
+
+endmodule
