@@ -1,0 +1,62 @@
+# Port buffers, electrical repair and detailed placement
+source $::env(FLOW_DIR)/setup.tcl
+read_db $out/4_gpl.odb
+set block [ord::get_db_block]
+check_macros
+
+# The kit's fractional drives crowd the pin tracks, scan flops come from the
+# scan swap alone, and DFFHQx4 has no scan twin.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+source $flow/parasitics.tcl
+source $flow/timing.tcl
+estimate_parasitics -placement
+
+buffer_ports -inputs -outputs
+repair_design
+repair_timing -setup -skip_vt_swap -skip_crit_vt_swap
+global_connect
+
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose -report_file_name $out/reports/check_placement.rpt} message]} {
+  fail "placement is not legal: $message"
+}
+
+# reports
+estimate_parasitics -placement
+check_constrained $out/reports/place_check_setup.rpt
+set report [open $out/reports/place_timing.txt w]
+puts $report [slack_line setup slow max]
+puts $report [slack_line hold fast min]
+close $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/reports/place_setup_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $out/reports/place_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/place_electrical.rpt
+tee -file $out/reports/place_area.txt "report_design_area"
+
+# cell counts and threshold mix
+set counts [dict create cells 0 flops 0 buffers 0 slvt 0]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} {
+    continue
+  }
+  dict incr counts cells
+  if {[string match SDF* $name]} {
+    dict incr counts flops
+  }
+  if {[regexp {^(BUF|HB)} $name]} {
+    dict incr counts buffers
+  }
+  if {[string match *_ASAP7_75t_SL $name]} {
+    dict incr counts slvt
+  }
+}
+set report [open $out/reports/place_cells.txt w]
+dict for {key value} $counts {
+  puts $report [format "%-10s %d" $key $value]
+}
+puts $report [format "%-10s %.1f" slvt_pct [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
+close $report
+write_db $out/5_place.odb

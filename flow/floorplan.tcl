@@ -1,0 +1,87 @@
+# Floorplan: outline, rows, macros, taps, pins and scan flops
+source $::env(FLOW_DIR)/setup.tcl
+
+read_verilog $out/1_synth.v
+link_design $design
+
+# outline
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set margin $::env(CORE_MARGIN)
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Routing tracks follow the cell grid. M2 carries seven tracks per cell row
+# at the offsets of the cells' own M2 shapes.
+make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
+  make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $offset -y_pitch 0.270
+}
+make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
+make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
+make_tracks M7 -x_offset 0.016 -x_pitch 0.064 -y_offset 0.016 -y_pitch 0.064
+make_tracks M8 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+make_tracks M9 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+
+# macros, channels and pins of the level
+proc place_at {inst x y orientation} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+set channels {}
+source $flow/floorplan_$design.tcl
+check_macros
+
+# Rows under macros and their halos are cut. Each channel, widened by the
+# halo to whole rows, loses its rows and gets a blockage, so that it holds
+# wires only.
+set halo $::env(MACRO_HALO)
+cut_rows -halo_width_x $halo -halo_width_y $halo
+set row_height 0.27
+set channel_boxes {}
+foreach channel $channels {
+  lassign $channel x1 y1 x2 y2
+  set y1 [expr {max($core_bottom, $core_bottom + floor(($y1 - $halo - $core_bottom) / $row_height) * $row_height)}]
+  set y2 [expr {min($core_top, $core_bottom + ceil(($y2 + $halo - $core_bottom) / $row_height) * $row_height)}]
+  lappend channel_boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach channel $channel_boxes {
+    lassign $channel x1 y1 x2 y2
+    if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+      odb::dbRow_destroy $row
+      break
+    }
+  }
+}
+foreach channel $channel_boxes {
+  odb::dbBlockage_create $block {*}$channel
+}
+
+# ASAP7 uses the tap cell as the end cap too, so every row segment, however
+# short, ends on a tap.
+tapcell -distance $::env(TAP_DISTANCE) \
+  -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
+place_pins -hor_layers $::env(PIN_LAYERS_H) -ver_layers $::env(PIN_LAYERS_V) \
+  -min_distance 2 -min_distance_in_tracks -corner_avoidance 4
+
+source $flow/scan_swap.tcl
+
+report_design_area
+write_db $out/2_floorplan.odb

@@ -1,0 +1,20 @@
+# Timing-driven global placement, then scan stitching
+source $::env(FLOW_DIR)/setup.tcl
+read_db $out/3_pdn.odb
+set block [ord::get_db_block]
+check_macros
+source $flow/parasitics.tcl
+source $flow/timing.tcl
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+source $flow/scan_stitch.tcl
+global_connect
+
+# reports
+estimate_parasitics -placement
+check_constrained $out/reports/gpl_check_setup.rpt
+report_design_area
+report_worst_slack -max
+report_tns
+write_db $out/4_gpl.odb

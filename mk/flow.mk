@@ -1,0 +1,135 @@
+# Implementation flow of rxc_lane and rxc_top, one openroad or yosys run a stage
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS := 6
+export TMPDIR := /tmp
+
+BUILD := build
+KIT := $(BUILD)/kit
+LANE := $(BUILD)/rxc_lane
+TOP := $(BUILD)/rxc_top
+RTL := $(sort $(wildcard rtl/*.sv))
+STAMP := flow/stamp.sh
+
+FORCE:
+
+# Tool versions join every stamp, so a new tool reruns the flow.
+TOOLS := $(shell yosys -V 2>/dev/null | head -1) $(shell openroad -version 2>/dev/null | head -1)
+
+# kit copies: gunzipped Liberty at all three corners
+KIT_GZ := $(foreach vt,L R SL,$(foreach corner,SS TT FF,$(foreach group,AO OA SIMPLE,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_$(corner)_nldm_211120.lib.gz) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(corner)_nldm_220122.lib.gz))
+
+$(KIT)/stamp.hash: FORCE
+	@$(STAMP) $@ "$(TOOLS)" $(KIT_GZ)
+
+$(KIT)/kit.done: $(KIT)/stamp.hash
+	mkdir -p $(KIT)/lib
+	for file in $(KIT_GZ); do gunzip -c $$file > $(KIT)/lib/$$(basename $$file .gz); done
+	touch $@
+
+# Settings of each level, by stage
+
+rxc_lane_PERIOD_PS := 943
+rxc_lane_SDC ?= constraints/rxc_lane.func.sdc
+rxc_lane_DIE := 184 92
+rxc_lane_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 NORTH_MACRO_X=60 MACRO_HALO=1.08 TAP_DISTANCE=25 \
+  STRAP_WIDTH=0.12 STRAP_SPACING=0.072 STRAP_PITCH=5.4 STRAP_OFFSET=1.2 \
+  PIN_LAYERS_H=M4 PIN_LAYERS_V=M5 SIGNAL_LAYERS="M2 M3 M4 M5" PLACE_DENSITY=0.55 \
+  SCAN_CHAINS="core_clk 0 8"
+
+rxc_top_PERIOD_PS := 943
+rxc_top_SDC ?= constraints/rxc_top.func.sdc
+rxc_top_DIE := 864 144
+rxc_top_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 MACRO_HALO=1.08 TAP_DISTANCE=25 \
+  PIN_LAYERS_H=M4 PIN_LAYERS_V="M5 M7" SIGNAL_LAYERS="M2 M3 M4 M5 M6 M7" PLACE_DENSITY=0.55 \
+  BLOCK_LEFS=$(LANE)/abstract/rxc_lane.lef \
+  BLOCK_LIBS_SS=$(LANE)/abstract/rxc_lane_slow.lib \
+  BLOCK_LIBS_FF=$(LANE)/abstract/rxc_lane_fast.lib \
+  BLOCK_LIBS_TT=$(LANE)/abstract/rxc_lane_typical.lib
+rxc_top_BLOCK_VIEWS := $(LANE)/abstract/rxc_lane.lef $(LANE)/abstract/rxc_lane_slow.lib \
+  $(LANE)/abstract/rxc_lane_fast.lib $(LANE)/abstract/rxc_lane_typical.lib
+
+# Stage rules of one level: $(1) design, $(2) build folder, $(3) make prefix
+define level_rules
+
+$(2)/stamps/synth.hash: $(KIT)/kit.done $$($(1)_BLOCK_VIEWS) FORCE
+	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_PERIOD_PS)' flow/synth.tcl flow/abc_speed.script $$(RTL) \
+	  $$(filter %.lib,$$($(1)_BLOCK_VIEWS))
+
+$(2)/1_synth.v: $(2)/stamps/synth.hash
+	mkdir -p $(2)/logs
+	DESIGN=$(1) OUT_DIR=$(2) KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
+	  CLOCK_PERIOD_PS=$$($(1)_PERIOD_PS) BLOCK_LIBS="$$(filter %slow.lib,$$($(1)_BLOCK_VIEWS))" \
+	  yosys -q -l $(2)/logs/1_synth.log -c flow/synth.tcl > /dev/null
+	@cat $(2)/reports/synth_stat.txt
+
+$(2)/stamps/floorplan.hash: $(2)/1_synth.v $$($(1)_BLOCK_VIEWS) FORCE
+	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_DIE) $$($(1)_ENV)' flow/setup.tcl flow/floorplan.tcl \
+	  flow/floorplan_$(1).tcl flow/scan_swap.tcl $(2)/1_synth.v $$(filter %.lef,$$($(1)_BLOCK_VIEWS))
+
+$(2)/2_floorplan.odb: $(2)/stamps/floorplan.hash
+	$$(call openroad,$(1),$(2),floorplan,2_floorplan)
+
+$(2)/stamps/pdn.hash: $(2)/2_floorplan.odb FORCE
+	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV)' flow/setup.tcl flow/pdn.tcl flow/pdn_$(1).tcl $(2)/2_floorplan.odb
+
+$(2)/3_pdn.odb: $(2)/stamps/pdn.hash
+	$$(call openroad,$(1),$(2),pdn,3_pdn)
+
+$(2)/stamps/gpl.hash: $(2)/3_pdn.odb FORCE
+	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV)' flow/setup.tcl flow/parasitics.tcl flow/timing.tcl \
+	  flow/gpl.tcl flow/scan_stitch.tcl $(2)/3_pdn.odb $$($(1)_SDC) $$(filter %slow.lib,$$($(1)_BLOCK_VIEWS))
+
+$(2)/4_gpl.odb: $(2)/stamps/gpl.hash
+	$$(call openroad,$(1),$(2),gpl,4_gpl,slow)
+
+$(2)/stamps/place.hash: $(2)/4_gpl.odb FORCE
+	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV)' flow/setup.tcl flow/parasitics.tcl flow/timing.tcl \
+	  flow/dpl.tcl $(2)/4_gpl.odb $$($(1)_SDC) $$(filter %.lib,$$($(1)_BLOCK_VIEWS))
+
+$(2)/5_place.odb: $(2)/stamps/place.hash
+	$$(call openroad,$(1),$(2),dpl,5_place,slow fast)
+
+$(3)-synth: $(2)/1_synth.v
+$(3)-floorplan: $(2)/2_floorplan.odb
+$(3)-pdn: $(2)/3_pdn.odb
+$(3)-gpl: $(2)/4_gpl.odb
+$(3)-place: $(2)/5_place.odb
+.PHONY: $(3)-synth $(3)-floorplan $(3)-pdn $(3)-gpl $(3)-place
+
+endef
+
+# $(call openroad,design,folder,script,log,corners)
+define openroad
+mkdir -p $(2)/logs
+DESIGN=$(1) OUT_DIR=$(2) KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow THREADS=$(THREADS) \
+  DIE_WIDTH=$(word 1,$($(1)_DIE)) DIE_HEIGHT=$(word 2,$($(1)_DIE)) SDC_FILE=$($(1)_SDC) \
+  CORNERS="$(if $(5),$(5),slow)" $($(1)_ENV) \
+  openroad -no_init -no_splash -exit flow/$(3).tcl > $(2)/logs/$(4).log 2>&1 \
+  || { grep -E "FLOW-ERROR|ERROR|Error" $(2)/logs/$(4).log | head -20; tail -5 $(2)/logs/$(4).log; exit 1; }
+endef
+
+$(eval $(call level_rules,rxc_lane,$(LANE),lane))
+$(eval $(call level_rules,rxc_top,$(TOP),top))
+
+# Lane abstract for the top: LEF and one Liberty a corner, each written in a
+# session with only that corner loaded.
+$(LANE)/stamps/abstract.hash: $(LANE)/5_place.odb FORCE
+	@$(STAMP) $@ '$(TOOLS) $(rxc_lane_ENV)' flow/setup.tcl flow/parasitics.tcl flow/timing.tcl \
+	  flow/abstract.tcl $(LANE)/5_place.odb $(rxc_lane_SDC)
+
+$(LANE)/abstract/rxc_lane.lef: $(LANE)/stamps/abstract.hash
+	$(call openroad,rxc_lane,$(LANE),abstract,abstract_slow,slow)
+	$(call openroad,rxc_lane,$(LANE),abstract,abstract_fast,fast)
+	$(call openroad,rxc_lane,$(LANE),abstract,abstract_typical,typical)
+
+$(filter %.lib,$(rxc_top_BLOCK_VIEWS)): $(LANE)/abstract/rxc_lane.lef
+
+lane-abstract: $(LANE)/abstract/rxc_lane.lef
+.PHONY: lane-abstract
+
+flow: lane-abstract top-place
+.PHONY: flow
