@@ -52,7 +52,9 @@ counted in ``DROP_FRAMING`` in the cycle they are seen.
 
 Every header takes the allocator's next slot in cycle 0, including headers
 that will be dropped. Beat 0 is written at address {slot[3:0], 0} of bank
-slot[5:4], and each later beat at its own index. The descriptor (below) is
+slot[5:4], and each later beat at its own index. A header with a format error
+is written too, which is harmless because its slot is freed at S3, and it
+keeps the format check off the write enable. The descriptor (below) is
 written in cycle 1.
 
 A framing drop comes before a flush, window, duplicate or slot drop in the
@@ -152,15 +154,16 @@ count, less the take of this cycle and less the batch closes queued (below),
 is under 4. Because the count follows the free set and the allocator looks at
 the free set less the current take, every header that arrives finds a slot.
 
-A fragment at one per cycle is out of the free count from cycle 1 to cycle 8,
-so 8 slots are in flight (the smoke run bottomed out at 56 free slots), and
-the hold compares one less. Out-of-order fragments may hold at most
-64 - R = 48 slots. With R = ``SLOT_RESERVE`` = 16, in-order traffic at full
-rate leaves 64 - 48 - 9 = 7 slots after the take, which is above the hold
-level of 4, so it is never held and never finds the slots full. The reserve
-has 3 slots of margin over the 13 it needs. Dropped headers hold their slot
-only to S3, and a fragment of n beats arrives every n cycles, so neither needs
-more.
+A single-beat fragment is out of the free count from cycle 1 to cycle 8, so
+at one fragment per cycle 8 slots are in flight (the smoke run of the front
+bottomed out at 56 free slots), and 9 once the current take is subtracted.
+Out-of-order fragments may hold at most 64 - R = 48 slots. With
+R = ``SLOT_RESERVE`` = 16, full-rate in-order traffic therefore leaves
+64 - 48 - 9 = 7 slots for the hold decision. That is above 4, so in-order
+traffic is never held by the slot count and never finds the slots full. The
+reserve needs 9 + 4 = 13 slots and has 3 to spare. A dropped header holds its
+slot only until S3, and a fragment of n beats arrives every n cycles, so
+neither needs more.
 
 Release engine
 ^^^^^^^^^^^^^^

@@ -60,18 +60,18 @@ module rxc_lane_front
   localparam int DESC_BEATS_LSB = 25;
 
   // input to window and slots
-  logic         hdr_valid;
-  logic [5:0]   hdr_sender;
-  logic [31:0]  hdr_seq;
-  logic         hdr_format_bad;
-  logic         hdr_single;
-  logic         end_valid;
-  logic [5:0]   end_sender;
-  logic         done_valid;
-  logic [5:0]   done_slot;
-  logic         cut_valid;
-  logic [5:0]   cut_slot;
-  logic         framing_drop;
+  logic        hdr_valid;
+  logic [5:0]  hdr_sender;
+  logic [31:0] hdr_seq;
+  logic        hdr_format_bad;
+  logic        hdr_single;
+  logic        end_valid;
+  logic [5:0]  end_sender;
+  logic        done_valid;
+  logic [5:0]  done_slot;
+  logic        cut_valid;
+  logic [5:0]  cut_slot;
+  logic        framing_drop;
 
   // reorder buffer ports
   logic         beat_write;
@@ -84,50 +84,50 @@ module rxc_lane_front
   logic [127:0] beat_read_data;
 
   // descriptor ports
-  logic         desc_write;
-  logic [5:0]   desc_write_slot;
-  logic [5:0]   desc_sender;
-  logic [7:0]   desc_bytes;
-  logic [7:0]   desc_values;
-  logic [1:0]   desc_column;
-  logic         desc_end_of_batch;
-  logic [3:0]   desc_beats;
-  logic [63:0]  desc_wdata;
-  logic         desc_read;
-  logic [5:0]   desc_read_slot;
-  logic [63:0]  desc_rdata;
+  logic        desc_write;
+  logic [5:0]  desc_write_slot;
+  logic [5:0]  desc_sender;
+  logic [7:0]  desc_bytes;
+  logic [7:0]  desc_values;
+  logic [1:0]  desc_column;
+  logic        desc_end_of_batch;
+  logic [3:0]  desc_beats;
+  logic [63:0] desc_wdata;
+  logic        desc_read;
+  logic [5:0]  desc_read_slot;
+  logic [63:0] desc_rdata;
 
   // slot state
-  logic [5:0]   next_slot;
-  logic [63:0]  slot_free;
-  logic         keep_valid;
-  logic [5:0]   keep_slot;
-  logic         drop_valid;
-  logic [5:0]   drop_slot;
-  logic         release_valid;
-  logic [5:0]   release_slot;
-  logic         bad_valid;
-  logic [5:0]   bad_slot;
-  logic         flush_free;
-  logic [5:0]   flush_free_sender;
-  logic [4:0]   flush_free_count;
-  logic [5:0]   lookup_sender;
-  logic [6:0]   lookup_seq;
-  logic [5:0]   lookup_slot;
-  logic [5:0]   query_slot;
-  logic         query_complete;
-  logic         query_bad;
+  logic [5:0]  next_slot;
+  logic [63:0] slot_free;
+  logic        keep_valid;
+  logic [5:0]  keep_slot;
+  logic        drop_valid;
+  logic [5:0]  drop_slot;
+  logic        release_valid;
+  logic [5:0]  release_slot;
+  logic        bad_valid;
+  logic [5:0]  bad_slot;
+  logic        flush_free;
+  logic [5:0]  flush_free_sender;
+  logic [4:0]  flush_free_count;
+  logic [5:0]  lookup_sender;
+  logic [6:0]  lookup_seq;
+  logic [5:0]  lookup_slot;
+  logic [5:0]  query_slot;
+  logic        query_complete;
+  logic        query_bad;
 
   // release queue
-  logic         push_valid;
-  logic         push_close;
-  logic [5:0]   push_sender;
-  logic [6:0]   push_seq;
-  logic [3:0]   push_last;
-  logic [6:0]   queue_write_ptr;
-  logic [6:0]   queue_retire_ptr;
-  logic         close_pop;
-  logic         drop_counted;
+  logic       push_valid;
+  logic       push_close;
+  logic [5:0] push_sender;
+  logic [6:0] push_seq;
+  logic [3:0] push_last;
+  logic [6:0] queue_write_ptr;
+  logic [6:0] queue_retire_ptr;
+  logic       close_pop;
+  logic       drop_counted;
 
   rxc_lane_input u_input (
     .clk                (clk),

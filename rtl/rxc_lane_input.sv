@@ -68,12 +68,12 @@ module rxc_lane_input
   end
 
   // header fields
-  logic [1:0]  kind;
-  logic [1:0]  column;
-  logic        end_of_batch;
-  logic [7:0]  bytes;
-  logic [7:0]  values;
-  logic [2:0]  reserved;
+  logic [1:0] kind;
+  logic [1:0] column;
+  logic       end_of_batch;
+  logic [7:0] bytes;
+  logic [7:0] values;
+  logic [2:0] reserved;
 
   assign kind = beat_q[HDR_KIND_LSB +: 2];
   assign hdr_sender = beat_q[HDR_SENDER_LSB + 2 +: 6];
@@ -152,8 +152,9 @@ module rxc_lane_input
   assign cut_valid = cut & ~slot_free[frag_slot];
   assign cut_slot = frag_slot;
 
-  // reorder buffer write
-  assign beat_write = (header & ~hdr_format_bad) | (continuation & frag_active);
+  // A format error is written into its slot too. The slot is free again
+  // after the drop, and leaving the check out keeps the write enable short.
+  assign beat_write = header | (continuation & frag_active);
   assign beat_slot = header ? next_slot : frag_slot;
   assign beat_index = header ? 3'd0 : frag_beat;
   assign beat_data = beat_q;

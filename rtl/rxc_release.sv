@@ -118,21 +118,26 @@ module rxc_release
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_valid <= 1'b0;
+      run_close <= 1'b0;
+      run_left <= '0;
       read_ptr <= '0;
     end else if (run_load) begin
       run_valid <= 1'b1;
+      run_close <= head[ENTRY_BITS-1];
+      run_left <= head[3:0];
       read_ptr <= read_ptr + 7'd1;
-    end else if (run_step && run_end) begin
-      run_valid <= 1'b0;
+    end else if (run_step) begin
+      run_valid <= ~run_end;
+      run_left <= run_left - 4'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (run_load) begin
-      {run_close, run_sender, run_seq, run_left} <= head;
+      run_sender <= head[ENTRY_BITS-2 -: 6];
+      run_seq <= head[ENTRY_BITS-8 -: 7];
     end else if (run_step) begin
       run_seq <= run_seq + 7'd1;
-      run_left <= run_left - 4'd1;
     end
   end
 
@@ -156,17 +161,19 @@ module rxc_release
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d_valid <= 1'b0;
+      d_close <= 1'b0;
+      d_run_end <= 1'b0;
     end else if (ready_d) begin
       d_valid <= run_valid;
+      d_close <= run_close;
+      d_run_end <= run_end;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ready_d) begin
-      d_close <= run_close;
       d_slot <= lookup_slot;
       d_column <= run_sender[1:0];
-      d_run_end <= run_end;
     end
   end
 
@@ -189,17 +196,23 @@ module rxc_release
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       q_valid <= 1'b0;
-    end else if (ready_q) begin
-      q_valid <= d_pass;
+      q_close <= 1'b0;
+      q_run_end <= 1'b0;
+    end else begin
+      if (ready_q) begin
+        q_valid <= d_pass;
+      end
+      if (d_pass) begin
+        q_close <= d_close;
+        q_run_end <= d_run_end;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (d_pass) begin
-      q_close <= d_close;
       q_slot <= d_slot;
       q_column <= d_column;
-      q_run_end <= d_run_end;
     end
   end
 
@@ -212,51 +225,56 @@ module rxc_release
   logic [3:0] r_beats;
   logic       r_started;
   logic [2:0] r_beat;
+  logic       r_last;
   logic       throttle;
   logic       start;
   logic       issue;
-  logic [2:0] issue_beat;
-  logic       issue_last;
 
   assign throttle = (stg_space < 8'(RELEASE_THRESHOLD)) | asm_hold | rel_hold;
   assign start = r_valid & ~r_started & ~throttle;
   assign issue = start | (r_valid & r_started);
-  assign issue_beat = r_started ? r_beat : 3'd0;
-  assign issue_last = {1'b0, issue_beat} == r_beats - 4'd1;
-  assign done_r = issue & issue_last;
+  assign done_r = issue & r_last;
   assign load_r = q_valid & (~r_valid | done_r);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_valid <= 1'b0;
+      r_close <= 1'b0;
+      r_run_end <= 1'b0;
+      r_beats <= '0;
       r_started <= 1'b0;
       r_beat <= '0;
+      r_last <= 1'b0;
     end else if (load_r) begin
       r_valid <= 1'b1;
+      r_close <= q_close;
+      r_run_end <= q_run_end;
+      r_beats <= q_close ? 4'd1 : desc_beats;
       r_started <= 1'b0;
       r_beat <= '0;
+      r_last <= q_close | (desc_beats == 4'd1);
     end else if (done_r) begin
       r_valid <= 1'b0;
       r_started <= 1'b0;
     end else if (issue) begin
       r_started <= 1'b1;
-      r_beat <= issue_beat + 3'd1;
+      r_beat <= r_beat + 3'd1;
+      r_last <= {1'b0, r_beat} + 4'd2 == r_beats;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_r) begin
-      r_close <= q_close;
       r_slot <= q_slot;
       r_column <= q_column;
-      r_run_end <= q_run_end;
-      r_beats <= q_close ? 4'd1 : desc_beats;
     end
   end
 
+  // The beat index comes straight from a flop, because it drives the read
+  // address of all eight macros.
   assign beat_read = issue & ~r_close;
   assign beat_slot = r_slot;
-  assign beat_index = issue_beat;
+  assign beat_index = r_beat;
 
   // The slot is read on this edge, so it can be freed on it too.
   assign release_valid = done_r & ~r_close;
@@ -272,21 +290,27 @@ module rxc_release
   end
 
   // output beats
-  logic       out_valid;
-  logic       out_first;
-  logic       out_last;
-  logic       out_close;
-  logic [1:0] out_column;
+  logic         out_valid;
+  logic         out_first;
+  logic         out_last;
+  logic         out_close;
+  logic [1:0]   out_column;
   logic [127:0] close_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+      out_close <= 1'b0;
       rel_valid <= 1'b0;
       rel_first <= 1'b0;
       rel_last <= 1'b0;
     end else begin
       out_valid <= issue;
+      out_first <= start;
+      out_last <= r_last;
+      out_close <= r_close;
       rel_valid <= out_valid;
       rel_first <= out_valid & out_first;
       rel_last <= out_valid & out_last;
@@ -294,9 +318,6 @@ module rxc_release
   end
 
   always_ff @(posedge clk) begin
-    out_first <= start;
-    out_last <= issue_last;
-    out_close <= r_close;
     out_column <= r_column;
   end
 

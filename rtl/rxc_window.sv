@@ -72,32 +72,29 @@ module rxc_window
     logic [31:0] expected;
   } entry_t;
 
-  typedef enum logic [2:0] {
-    OP_HEADER,
-    OP_END,
-    OP_READ,
-    OP_CLEAR,
-    OP_APPLY,
-    OP_CLOSE
-  } op_t;
+  // operations
+  localparam logic [2:0] OP_HEADER = 3'd0;
+  localparam logic [2:0] OP_END = 3'd1;
+  localparam logic [2:0] OP_READ = 3'd2;
+  localparam logic [2:0] OP_CLEAR = 3'd3;
+  localparam logic [2:0] OP_APPLY = 3'd4;
+  localparam logic [2:0] OP_CLOSE = 3'd5;
 
-  typedef enum logic [2:0] {
-    VERDICT_KEEP,
-    VERDICT_FORMAT,
-    VERDICT_FLUSH,
-    VERDICT_WINDOW,
-    VERDICT_DUPLICATE,
-    VERDICT_SLOT
-  } verdict_t;
+  // verdicts
+  localparam logic [2:0] VERDICT_KEEP = 3'd0;
+  localparam logic [2:0] VERDICT_FORMAT = 3'd1;
+  localparam logic [2:0] VERDICT_FLUSH = 3'd2;
+  localparam logic [2:0] VERDICT_WINDOW = 3'd3;
+  localparam logic [2:0] VERDICT_DUPLICATE = 3'd4;
+  localparam logic [2:0] VERDICT_SLOT = 3'd5;
 
-  typedef enum logic [2:0] {
-    FLUSH_IDLE,
-    FLUSH_CLEAR,
-    FLUSH_SNAPSHOT,
-    FLUSH_DRAIN,
-    FLUSH_APPLY,
-    FLUSH_FINISH
-  } flush_state_t;
+  // flush states
+  localparam logic [2:0] FLUSH_IDLE = 3'd0;
+  localparam logic [2:0] FLUSH_CLEAR = 3'd1;
+  localparam logic [2:0] FLUSH_SNAPSHOT = 3'd2;
+  localparam logic [2:0] FLUSH_DRAIN = 3'd3;
+  localparam logic [2:0] FLUSH_APPLY = 3'd4;
+  localparam logic [2:0] FLUSH_FINISH = 3'd5;
 
   // clear walk after reset
   logic       init_done;
@@ -116,23 +113,23 @@ module rxc_window
   assign in_ready = init_done;
 
   // register requests
-  flush_state_t flush_state;
-  flush_state_t flush_state_next;
-  logic [5:0]   flush_sender_q;
-  logic [31:0]  flush_seq_q;
-  logic         flush_active;
-  logic [6:0]   flush_snapshot;
-  logic [4:0]   flush_count_q;
-  logic         read_pending;
-  logic         read_pending_next;
-  logic [5:0]   read_sender_q;
-  logic [3:0]   close_pending [COLUMNS];
-  logic [3:0]   close_pending_next [COLUMNS];
-  logic         close_any;
-  logic         close_any_next;
-  logic [1:0]   close_pick;
-  logic [6:0]   closes_queued;
-  logic         close_room;
+  logic [2:0]  flush_state;
+  logic [2:0]  flush_state_next;
+  logic [5:0]  flush_sender_q;
+  logic [31:0] flush_seq_q;
+  logic        flush_active;
+  logic [6:0]  flush_snapshot;
+  logic [4:0]  flush_count_q;
+  logic        read_pending;
+  logic        read_pending_next;
+  logic [5:0]  read_sender_q;
+  logic [3:0]  close_pending [COLUMNS];
+  logic [3:0]  close_pending_next [COLUMNS];
+  logic        close_any;
+  logic        close_any_next;
+  logic [1:0]  close_pick;
+  logic [6:0]  closes_queued;
+  logic        close_room;
 
   // issue, one operation per cycle
   logic       slot_idle;
@@ -141,7 +138,7 @@ module rxc_window
   logic       issue_read;
   logic       issue_close;
   logic       issue_valid;
-  op_t        issue_op;
+  logic [2:0] issue_op;
   logic [5:0] issue_sender;
   logic       issue_write;
 
@@ -191,36 +188,36 @@ module rxc_window
   );
 
   // stage registers
-  logic       s1_valid;
-  op_t        s1_op;
-  logic [5:0] s1_sender;
-  logic       s1_write;
+  logic        s1_valid;
+  logic [2:0]  s1_op;
+  logic [5:0]  s1_sender;
+  logic        s1_write;
   logic [31:0] s1_seq;
-  logic [5:0] s1_slot;
-  logic       s1_single;
-  logic       s1_format_bad;
-  logic       s1_flush_hit;
-  logic [1:0] s1_column;
+  logic [5:0]  s1_slot;
+  logic        s1_single;
+  logic        s1_format_bad;
+  logic        s1_flush_hit;
+  logic [1:0]  s1_column;
 
-  logic       s2_valid;
-  op_t        s2_op;
-  logic [5:0] s2_sender;
-  logic       s2_write;
+  logic        s2_valid;
+  logic [2:0]  s2_op;
+  logic [5:0]  s2_sender;
+  logic        s2_write;
   logic [31:0] s2_seq;
-  logic [5:0] s2_slot;
-  logic       s2_single;
-  logic       s2_format_bad;
-  logic       s2_flush_hit;
-  logic [1:0] s2_column;
-  logic       s2_bypass;
-  entry_t     s2_read;
+  logic [5:0]  s2_slot;
+  logic        s2_single;
+  logic        s2_format_bad;
+  logic        s2_flush_hit;
+  logic [1:0]  s2_column;
+  logic        s2_bypass;
+  entry_t      s2_read;
 
   logic       s3_valid;
-  op_t        s3_op;
+  logic [2:0] s3_op;
   logic [5:0] s3_sender;
   logic       s3_write;
   entry_t     s3_entry;
-  verdict_t   s3_verdict;
+  logic [2:0] s3_verdict;
   logic       s3_count;
   logic       s3_keep;
   logic       s3_drop;
@@ -240,20 +237,25 @@ module rxc_window
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
+      s1_op <= OP_HEADER;
+      s1_write <= 1'b0;
+      s1_single <= 1'b0;
+      s1_format_bad <= 1'b0;
+      s1_flush_hit <= 1'b0;
     end else begin
       s1_valid <= issue_valid;
+      s1_op <= issue_op;
+      s1_write <= issue_write;
+      s1_single <= hdr_single;
+      s1_format_bad <= hdr_format_bad;
+      s1_flush_hit <= flush_active & (hdr_sender == flush_sender_q);
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_op <= issue_op;
     s1_sender <= issue_sender;
-    s1_write <= issue_write;
     s1_seq <= hdr_seq;
     s1_slot <= hdr_slot;
-    s1_single <= hdr_single;
-    s1_format_bad <= hdr_format_bad;
-    s1_flush_hit <= flush_active & (hdr_sender == flush_sender_q);
     s1_column <= close_pick;
   end
 
@@ -277,41 +279,49 @@ module rxc_window
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
+      s2_op <= OP_HEADER;
+      s2_write <= 1'b0;
+      s2_single <= 1'b0;
+      s2_format_bad <= 1'b0;
+      s2_flush_hit <= 1'b0;
+      s2_bypass <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
+      s2_op <= s1_op;
+      s2_write <= s1_write;
+      s2_single <= s1_single;
+      s2_format_bad <= s1_format_bad;
+      s2_flush_hit <= s1_flush_hit;
+      s2_bypass <= s2_valid & s2_write & (s2_sender == s1_sender);
     end
   end
 
   always_ff @(posedge clk) begin
-    s2_op <= s1_op;
     s2_sender <= s1_sender;
-    s2_write <= s1_write;
     s2_seq <= s1_seq;
     s2_slot <= s1_slot;
-    s2_single <= s1_single;
-    s2_format_bad <= s1_format_bad;
-    s2_flush_hit <= s1_flush_hit;
     s2_column <= s1_column;
-    s2_bypass <= s2_valid & s2_write & (s2_sender == s1_sender);
     s2_read <= s1_entry;
   end
 
   // S2: check
-  entry_t     entry;
+  entry_t      entry;
+  logic [15:0] bitmap;
   logic [31:0] distance;
-  logic       in_window;
-  logic       at_expected;
-  logic       seen;
-  logic       ooo_full;
-  verdict_t   verdict;
-  verdict_t   end_verdict;
-  verdict_t   last_verdict;
+  logic        in_window;
+  logic        at_expected;
+  logic        seen;
+  logic        ooo_full;
+  logic [2:0]  verdict;
+  logic [2:0]  end_verdict;
+  logic [2:0]  last_verdict;
 
   assign entry = s2_bypass ? s3_entry : s2_read;
   assign distance = s2_seq - entry.expected;
   assign in_window = distance[31:4] == 28'd0;
   assign at_expected = s2_seq == entry.expected;
-  assign seen = entry.bitmap[distance[3:0]];
+  assign bitmap = entry.bitmap;
+  assign seen = bitmap[distance[3:0]];
   assign ooo_full = ooo_slots >= 7'(OOO_SLOT_LIMIT);
 
   always_comb begin
@@ -366,7 +376,7 @@ module rxc_window
   always_comb begin
     held = '0;
     for (int i = 0; i < WINDOW; i++) begin
-      held = held + 5'(entry.bitmap[i]);
+      held = held + 5'(bitmap[i]);
     end
   end
 
@@ -426,22 +436,29 @@ module rxc_window
     if (!rst_n) begin
       s3_valid <= 1'b0;
       s3_read <= 1'b0;
+      s3_op <= OP_HEADER;
+      s3_write <= 1'b0;
+      s3_verdict <= VERDICT_KEEP;
+      s3_count <= 1'b0;
+      s3_keep <= 1'b0;
+      s3_drop <= 1'b0;
+      s3_run <= 1'b0;
     end else begin
       s3_valid <= s2_valid;
       s3_read <= s2_valid & (s2_op == OP_READ);
+      s3_op <= s2_op;
+      s3_write <= s2_write;
+      s3_verdict <= (s2_op == OP_END) ? end_verdict : verdict;
+      s3_count <= count_drop;
+      s3_keep <= (s2_op == OP_HEADER) & keep;
+      s3_drop <= (s2_op == OP_HEADER) & ~keep;
+      s3_run <= (s2_op == OP_HEADER) & keep & at_expected;
     end
   end
 
   always_ff @(posedge clk) begin
-    s3_op <= s2_op;
     s3_sender <= s2_sender;
-    s3_write <= s2_write;
     s3_entry <= entry_next;
-    s3_verdict <= (s2_op == OP_END) ? end_verdict : verdict;
-    s3_count <= count_drop;
-    s3_keep <= (s2_op == OP_HEADER) & keep;
-    s3_drop <= (s2_op == OP_HEADER) & ~keep;
-    s3_run <= (s2_op == OP_HEADER) & keep & at_expected;
     s3_slot <= s2_slot;
     s3_run_seq <= s2_seq[6:0];
     s3_run_last <= 4'(advance - 5'd1);
