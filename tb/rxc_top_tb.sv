@@ -1,0 +1,1609 @@
+// Self-checking bench of rxc_top: models the receive pipeline with its lane
+// credits, the DMA engine with its write credits and host memory, and checks
+// the written streams, registers and counters against rxc_ref_pkg.
+`timescale 1ns/1ps
+
+module rxc_top_tb;
+  import rxc_pkg::*;
+  import rxc_ref_pkg::*;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic host_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic host_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+
+  logic         rx_valid = 1'b0;
+  logic [1:0]   rx_lane = '0;
+  logic [511:0] rx_data = '0;
+  logic [3:0]   rx_beat_valid = '0;
+  logic [3:0]   rx_sof = '0;
+  logic [3:0]   rx_credit;
+
+  logic         tx_valid;
+  logic [47:6]  tx_addr;
+  logic [511:0] tx_data;
+  logic [63:0]  tx_be;
+  logic         tx_credit = 1'b0;
+
+  logic [3:0]   irq_batch;
+  logic         irq_error;
+  logic [3:0]   sts_drop;
+  logic [3:0]   sts_stall;
+
+  rxc_top dut (
+    .core_clk      (core_clk),
+    .host_clk      (host_clk),
+    .core_rst_n    (core_rst_n),
+    .host_rst_n    (host_rst_n),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .rx_valid      (rx_valid),
+    .rx_lane       (rx_lane),
+    .rx_data       (rx_data),
+    .rx_beat_valid (rx_beat_valid),
+    .rx_sof        (rx_sof),
+    .rx_credit     (rx_credit),
+    .tx_valid      (tx_valid),
+    .tx_addr       (tx_addr),
+    .tx_data       (tx_data),
+    .tx_be         (tx_be),
+    .tx_credit     (tx_credit),
+    .irq_batch     (irq_batch),
+    .irq_error     (irq_error),
+    .sts_drop      (sts_drop),
+    .sts_stall     (sts_stall)
+  );
+
+  real core_period = 0.943;
+  real host_period = 1.0;
+  int core_high_ps;
+  int core_low_ps;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.943;
+    core_high_ps = $rtoi(core_period * 1000.0 + 0.5) / 2;
+    core_low_ps = $rtoi(core_period * 1000.0 + 0.5) - core_high_ps;
+    forever begin
+      #(core_low_ps / 1000.0) core_clk = 1'b1;
+      #(core_high_ps / 1000.0) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.3;
+    forever begin
+      #(host_period / 2.0) host_clk = 1'b1;
+      #(host_period / 2.0) host_clk = 1'b0;
+    end
+  end
+
+  rxc_model model = new();
+  rxc_random random;
+
+  // receive pipeline
+  typedef struct {
+    logic [127:0] data;
+    bit sof;
+    bit last;
+    bit word_end;
+    bit empty_word;
+    int fragment;
+  } link_beat_t;
+
+  typedef struct {
+    longint cycle;
+    int config_id;
+  } outstanding_t;
+
+  link_beat_t lane_queue[LANES][$];
+  outstanding_t in_flight[LANES][$];
+  rxc_fragment on_link[int];
+  rxc_fragment config_queue[$];
+  int credits[LANES];
+  int initial_credits[LANES];
+  bit lane_open[LANES];
+  bit lane_paused[LANES];
+  bit ingress_paused = 0;
+  bit split_words = 0;
+  bit garbage = 0;
+  int ingress_gap_percent = 0;
+  int last_config_lane = 0;
+  int last_config_id = 0;
+  bit last_config_left = 1;
+  int config_sent[int];
+  int round_robin = 0;
+  longint core_cycle = 0;
+  int core_reset_cycles = 0;
+  bit measure_latency = 0;
+  int latency_max = 0;
+  int beats_sent[LANES];
+  bit [31:0] next_seq[256];
+
+  // DMA engine
+  localparam int DMA_PLENTY = 0;
+  localparam int DMA_HOLD = 1;
+  localparam int DMA_TRICKLE = 2;
+  localparam int DMA_RANDOM = 3;
+  int dma_mode = DMA_PLENTY;
+  int dma_period = 8;
+  int dma_percent = 50;
+  int dma_extra = 0;
+  int dma_limit = 64;
+  bit dma_pulse_in_reset = 0;
+  int tx_outstanding = 0;
+  longint host_cycle = 0;
+  int host_reset_cycles = 0;
+  int egress_lines = 0;
+  int lane_lines = 0;
+  realtime last_write_time = 0;
+  bit egress_off_check = 0;
+
+  typedef struct {
+    bit [31:0] address;
+    bit done;
+    bit forbidden;
+    bit optional;
+    bit [31:0] value;
+    int lines_at_send;
+    int lines_before;
+  } read_t;
+  read_t reads[longint unsigned];
+  longint unsigned next_response = RESPONSE_REGION;
+
+  // hooks of single runs
+  longint unsigned watch_address = 0;
+  realtime watch_time = 0;
+  bit [2:0] rate_columns = 0;
+  realtime rate_times[LANES][$];
+
+  // status pins
+  int drop_pulses[LANES];
+  int stall_cycles[LANES];
+  bit [3:0] irq_batch_seen = 0;
+  realtime irq_rise_time[LANES];
+
+  // receive pipeline: credits in, words out
+  function automatic void credit_returned(int lane);
+    outstanding_t entry;
+    credits[lane]++;
+    if (credits[lane] > MAX_BEATS)
+      fail($sformatf("lane %0d returned a credit beyond its %0d-beat buffer", lane, MAX_BEATS));
+    if (initial_credits[lane] > 0) begin
+      initial_credits[lane]--;
+      return;
+    end
+    if (in_flight[lane].size() == 0) begin
+      fail($sformatf("lane %0d returned a credit with no beat outstanding", lane));
+      return;
+    end
+    entry = in_flight[lane].pop_front();
+    if (measure_latency && int'(core_cycle - 1 - entry.cycle) > latency_max)
+      latency_max = int'(core_cycle - 1 - entry.cycle);
+    if (entry.config_id != 0 && entry.config_id == last_config_id) last_config_left = 1;
+  endfunction
+
+  function automatic void drive_idle();
+    rx_valid <= 1'b0;
+    if (garbage) begin
+      rx_lane <= 2'(random.next());
+      rx_data <= {16{random.next()}};
+      rx_beat_valid <= 4'(random.next());
+      rx_sof <= 4'(random.next());
+    end else begin
+      rx_lane <= '0;
+      rx_data <= '0;
+      rx_beat_valid <= '0;
+      rx_sof <= '0;
+    end
+  endfunction
+
+  function automatic int word_size(int lane);
+    int count = 0;
+    foreach (lane_queue[lane][i]) begin
+      if (lane_queue[lane][i].empty_word) break;
+      count++;
+      if (count == 4 || lane_queue[lane][i].word_end) break;
+    end
+    return count;
+  endfunction
+
+  function automatic void put_word(int lane, int count, link_beat_t beats[4]);
+    logic [511:0] data;
+    logic [3:0] valid;
+    logic [3:0] sof;
+    data = garbage ? {16{random.next()}} : '0;
+    valid = '0;
+    sof = garbage ? 4'(random.next()) : 4'd0;
+    for (int s = 0; s < count; s++) begin
+      data[128*s +: 128] = beats[s].data;
+      valid[s] = 1'b1;
+      sof[s] = beats[s].sof;
+    end
+    if (garbage) for (int s = count; s < 4; s++) sof[s] = random.next() & 1;
+    rx_valid <= 1'b1;
+    rx_lane <= 2'(lane);
+    rx_data <= data;
+    rx_beat_valid <= valid;
+    rx_sof <= sof;
+  endfunction
+
+  function automatic bit send_config();
+    rxc_fragment f = config_queue[0];
+    int lane = -1;
+    link_beat_t beats[4];
+    outstanding_t entry;
+    if (credits[last_config_lane] > 0 && !lane_open[last_config_lane] && !lane_paused[last_config_lane])
+      lane = last_config_lane;
+    else if (last_config_left)
+      for (int i = 0; i < LANES; i++) begin
+        int k = (last_config_lane + 1 + i) % LANES;
+        if (credits[k] > 0 && !lane_open[k] && !lane_paused[k] && (lane < 0 || lane_queue[k].size() < lane_queue[lane].size()))
+          lane = k;
+      end
+    if (lane < 0) return 0;
+    void'(config_queue.pop_front());
+    f.sender = {6'(random.next()), 2'(lane)};
+    beats[0].data = f.beat(0);
+    beats[0].sof = 1'b1;
+    put_word(lane, 1, beats);
+    credits[lane]--;
+    entry.cycle = core_cycle;
+    entry.config_id = f.id;
+    in_flight[lane].push_back(entry);
+    beats_sent[lane]++;
+    last_config_lane = lane;
+    last_config_id = f.id;
+    last_config_left = 0;
+    config_sent[f.id] = 1;
+    if (f.dropped) model.mailbox_drop();
+    else if (f.kind == KIND_CFG_WRITE) config_written(f.seq, f.write_data);
+    else if (reads.exists(f.response_address)) reads[f.response_address].lines_at_send = egress_lines;
+    return 1;
+  endfunction
+
+  function automatic bit send_data(int lane);
+    int count;
+    link_beat_t beats[4];
+    outstanding_t entry;
+    if (lane_paused[lane] || lane_queue[lane].size() == 0) return 0;
+    if (lane_queue[lane][0].empty_word) begin
+      void'(lane_queue[lane].pop_front());
+      rx_valid <= 1'b1;
+      rx_lane <= 2'(lane);
+      rx_data <= garbage ? {16{random.next()}} : '0;
+      rx_beat_valid <= '0;
+      rx_sof <= garbage ? 4'(random.next()) : 4'd0;
+      return 1;
+    end
+    count = word_size(lane);
+    if (count > credits[lane]) begin
+      if (!split_words || credits[lane] == 0) return 0;
+      count = credits[lane];
+    end
+    for (int s = 0; s < count; s++) begin
+      beats[s] = lane_queue[lane].pop_front();
+      entry.cycle = core_cycle;
+      entry.config_id = 0;
+      in_flight[lane].push_back(entry);
+      if (beats[s].sof && on_link.exists(beats[s].fragment)) begin
+        on_link[beats[s].fragment].sent_time = $realtime;
+        on_link.delete(beats[s].fragment);
+      end
+      lane_open[lane] = !beats[s].last;
+    end
+    credits[lane] -= count;
+    beats_sent[lane] += count;
+    put_word(lane, count, beats);
+    return 1;
+  endfunction
+
+  function automatic bit send_next_word();
+    for (int i = 0; i < LANES; i++) begin
+      int k = (round_robin + 1 + i) % LANES;
+      if (send_data(k)) begin
+        round_robin = k;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (!core_rst_n) core_reset_cycles++;
+    else core_reset_cycles = 0;
+    for (int k = 0; k < LANES; k++)
+      if (rx_credit[k] === 1'b1) begin
+        if (!core_rst_n) begin
+          if (core_reset_cycles > 4) fail($sformatf("rx_credit[%0d] high during a core reset", k));
+        end else credit_returned(k);
+      end else if (rx_credit[k] !== 1'b0 && core_rst_n && core_reset_cycles == 0 && core_cycle > 100)
+        fail($sformatf("rx_credit[%0d] is %b", k, rx_credit[k]));
+    if (!core_rst_n) begin
+      for (int k = 0; k < LANES; k++) begin
+        credits[k] = 0;
+        initial_credits[k] = MAX_BEATS;
+        in_flight[k].delete();
+        lane_open[k] = 0;
+      end
+      last_config_left = 1;
+      drive_idle();
+    end else if (ingress_paused || (ingress_gap_percent > 0 && random.chance(ingress_gap_percent))) begin
+      drive_idle();
+    end else if (!(config_queue.size() > 0 && send_config()) && !send_next_word()) begin
+      drive_idle();
+    end
+  end
+
+  // status pins
+  always @(posedge core_clk) begin
+    if (core_rst_n && core_reset_cycles == 0) begin
+      for (int k = 0; k < LANES; k++) begin
+        if (sts_drop[k] === 1'b1) drop_pulses[k]++;
+        if (sts_stall[k] === 1'b1) stall_cycles[k]++;
+        if (irq_batch[k] === 1'b1 && !irq_batch_seen[k]) irq_rise_time[k] = $realtime;
+      end
+      irq_batch_seen <= irq_batch;
+    end
+  end
+
+  // DMA engine: credits out, writes in
+  function automatic void response_seen(longint unsigned address, logic [511:0] data, logic [63:0] enables);
+    if (!reads.exists(address)) begin
+      fail($sformatf("response line %h written with no read outstanding", address));
+      return;
+    end
+    if (reads[address].forbidden) fail($sformatf("response at %h written, but its read was dropped or discarded", address));
+    if (reads[address].done) fail($sformatf("response at %h written twice", address));
+    if (enables !== 64'hFF) fail($sformatf("response at %h with enables %h", address, enables));
+    if (data[63:32] !== reads[address].address || data[511:64] !== '0)
+      fail($sformatf("response at %h for register %h carries %h", address, reads[address].address, data[127:0]));
+    reads[address].value = data[31:0];
+    reads[address].lines_before = egress_lines;
+    reads[address].done = 1;
+  endfunction
+
+  function automatic void write_seen();
+    longint unsigned address = {22'd0, tx_addr, 6'd0};
+    if (!host_rst_n && host_reset_cycles > 4) fail("tx_valid high during a host reset");
+    if (tx_outstanding == 0) fail($sformatf("write to %h without a tx credit", address));
+    else tx_outstanding--;
+    if (^tx_be === 1'bx || ^tx_addr === 1'bx) begin
+      fail($sformatf("write with unknown address or enables (%h, %h)", tx_addr, tx_be));
+      return;
+    end
+    if (tx_be == 0 || ((tx_be + 64'd1) & tx_be) != 0)
+      fail($sformatf("write to %h with enables %h, not a prefix", address, tx_be));
+    for (int b = 0; b < 64; b++)
+      if (!tx_be[b] && tx_data[8*b +: 8] !== 8'h00) begin
+        fail($sformatf("write to %h drives byte %0d (%h) with its enable low", address, b, tx_data[8*b +: 8]));
+        break;
+      end
+    if (model.is_response(address)) begin
+      response_seen(address, tx_data, tx_be);
+    end else begin
+      if (egress_off_check) fail($sformatf("line %h written while EGRESS_CONTROL.enable is 0", address));
+      model.record_write(address, tx_be, tx_data, $realtime);
+      lane_lines++;
+      if (address == watch_address && watch_time == 0) watch_time = $realtime;
+      if (rate_columns != 0 && address[47:40] == 8'h0A && address[29:28] == 2'd1 && rate_columns[address[33:32]])
+        rate_times[address[37:36]].push_back($realtime);
+    end
+    egress_lines++;
+    last_write_time = $realtime;
+  endfunction
+
+  always @(posedge host_clk) begin
+    bit give;
+    host_cycle++;
+    if (!host_rst_n) host_reset_cycles++;
+    else host_reset_cycles = 0;
+    if (tx_valid === 1'b1) write_seen();
+    else if (tx_valid !== 1'b0 && host_rst_n && host_cycle > 100) fail($sformatf("tx_valid is %b", tx_valid));
+    if (!host_rst_n && host_reset_cycles == 4) tx_outstanding = 0;
+    case (dma_mode)
+      DMA_PLENTY: give = tx_outstanding < dma_limit;
+      DMA_TRICKLE: give = (host_cycle % dma_period == 0) && tx_outstanding < dma_limit;
+      DMA_RANDOM: give = random.chance(dma_percent) && tx_outstanding < dma_limit;
+      default: give = 0;
+    endcase
+    if (dma_extra > 0 && tx_outstanding < 64) begin
+      give = 1;
+      dma_extra--;
+    end
+    if (!host_rst_n) give = dma_pulse_in_reset;
+    tx_credit <= give;
+    if (give && host_rst_n) tx_outstanding++;
+  end
+
+  // helpers
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic host_cycles(int count);
+    repeat (count) @(posedge host_clk);
+  endtask
+
+  function automatic bit [7:0] sender_of(int lane, int index);
+    return {6'(index), 2'(lane)};
+  endfunction
+
+  function automatic rxc_fragment data_fragment(int lane, int index, bit [31:0] seq, int column, int value_count,
+                                                int value_bytes, bit eob = 0);
+    return make_data(random, model.new_id(), sender_of(lane, index), seq, column, value_count, value_bytes, eob);
+  endfunction
+
+  // queue a fragment on rx_lane and judge it as the lane will
+  function automatic void send(rxc_fragment f, int link_lane = -1, int cut_beats = 0, bit word_end = 0);
+    link_beat_t beat;
+    int lane = (link_lane < 0) ? int'(f.sender[1:0]) : link_lane;
+    int count = f.link_beats;
+    if (cut_beats > 0) begin
+      f.cut = 1;
+      count = cut_beats;
+      f.link_beats = cut_beats;
+    end
+    for (int i = 0; i < count; i++) begin
+      beat.data = f.beat(i);
+      beat.sof = (i == 0);
+      beat.last = (i == count - 1) && !f.cut;
+      beat.word_end = word_end && (i == count - 1);
+      beat.empty_word = 0;
+      beat.fragment = f.id;
+      lane_queue[lane].push_back(beat);
+    end
+    on_link[f.id] = f;
+    model.arrive(lane, f);
+  endfunction
+
+  function automatic void send_next(int lane, int index, int column, int value_count, int value_bytes, bit eob = 0);
+    int sender = int'(sender_of(lane, index));
+    send(data_fragment(lane, index, next_seq[sender], column, value_count, value_bytes, eob));
+    next_seq[sender]++;
+  endfunction
+
+  function automatic void send_stray(int lane);
+    link_beat_t beat;
+    beat.data = {4{random.next()}};
+    beat.sof = 0;
+    beat.last = 1;
+    beat.word_end = 0;
+    beat.empty_word = 0;
+    beat.fragment = 0;
+    lane_queue[lane].push_back(beat);
+    model.stray_beat(lane);
+  endfunction
+
+  function automatic void send_empty_word(int lane);
+    link_beat_t beat;
+    beat.data = '0;
+    beat.sof = 0;
+    beat.last = 1;
+    beat.word_end = 1;
+    beat.empty_word = 1;
+    beat.fragment = 0;
+    lane_queue[lane].push_back(beat);
+  endfunction
+
+  function automatic void end_word(int lane);
+    if (lane_queue[lane].size() > 0) lane_queue[lane][$].word_end = 1;
+  endfunction
+
+  // a random data fragment that fits in the given beats
+  function automatic void send_sized(int lane, int index, int column, int beats, bit eob = 0);
+    int value_count;
+    int value_bytes;
+    int room = 16 * beats;
+    int low = (beats == 1) ? 9 : 16 * (beats - 1) + 1;
+    value_count = random.below(((room - 9) / 4 < 26 ? (room - 9) / 4 : 26) + 1);
+    value_bytes = room - (8 + 4 * value_count + (value_count + 7) / 8);
+    if (value_bytes < 1) begin
+      value_count = 0;
+      value_bytes = room - 8;
+    end
+    value_bytes = random.between(low - (8 + 4 * value_count + (value_count + 7) / 8) > 1 ?
+                                 low - (8 + 4 * value_count + (value_count + 7) / 8) : 1, value_bytes);
+    send_next(lane, index, column, value_count, value_bytes, eob);
+  endfunction
+
+  // configuration packets
+  function automatic void config_written(bit [31:0] address, bit [31:0] data);
+    model.write_register(address, data);
+  endfunction
+
+  task automatic post_write(bit [31:0] address, bit [31:0] data);
+    config_queue.push_back(make_config(model.new_id(), 1, address, data, 0));
+  endtask
+
+  task automatic config_idle();
+    for (int i = 0; i < 20000; i++) begin
+      if (config_queue.size() == 0) begin
+        core_cycles(12);
+        return;
+      end
+      @(posedge core_clk);
+    end
+    fail("configuration packets not taken within 20000 cycles");
+  endtask
+
+  task automatic write_register(bit [31:0] address, bit [31:0] data);
+    post_write(address, data);
+    config_idle();
+    if (address[15:12] == 4'h1) core_cycles(40);
+  endtask
+
+  function automatic longint unsigned read_post(bit [31:0] address, bit forbidden = 0);
+    read_t entry;
+    longint unsigned response = next_response;
+    next_response += 64;
+    entry.address = address;
+    entry.done = 0;
+    entry.forbidden = forbidden;
+    entry.optional = 0;
+    entry.value = 0;
+    entry.lines_at_send = 0;
+    entry.lines_before = 0;
+    reads[response] = entry;
+    config_queue.push_back(make_config(model.new_id(), 0, address, 0, response[47:0]));
+    config_queue[$].dropped = forbidden;
+    return response;
+  endfunction
+
+  task automatic read_register(bit [31:0] address, output bit [31:0] value);
+    longint unsigned response = read_post(address);
+    value = 0;
+    for (int i = 0; i < 4000; i++) begin
+      @(posedge core_clk);
+      if (reads[response].done) begin
+        value = reads[response].value;
+        return;
+      end
+    end
+    fail($sformatf("no response to the read of %h", address));
+    reads[response].forbidden = 1;
+  endtask
+
+  task automatic check_register(bit [31:0] address, string label = "");
+    bit [31:0] value;
+    bit [31:0] want;
+    bit [31:0] mask;
+    bit known;
+    read_register(address, value);
+    want = model.read_register(address, known, mask);
+    if (known && ((value ^ want) & mask) != 0)
+      fail($sformatf("register %h%s read %h, expected %h (mask %h)", address, label, value, want, mask));
+  endtask
+
+  task automatic expect_register(bit [31:0] address, bit [31:0] want, bit [31:0] mask = 32'hFFFF_FFFF);
+    bit [31:0] value;
+    read_register(address, value);
+    if (((value ^ want) & mask) != 0)
+      fail($sformatf("register %h read %h, expected %h (mask %h)", address, value, want, mask));
+  endtask
+
+  task automatic read_column(int lane, int column, bit [11:0] offset);
+    bit [31:0] value;
+    rxc_segment segment = model.current(lane, column);
+    read_register(column_register(lane, column, offset), value);
+    segment.read_offset.push_back(offset);
+    segment.read_value.push_back(value);
+  endtask
+
+  task automatic check_egress_lines();
+    longint unsigned response = read_post(REG_EGRESS_LINES);
+    for (int i = 0; i < 4000 && !reads[response].done; i++) @(posedge core_clk);
+    if (!reads[response].done) fail("no response to the read of EGRESS_LINES");
+    else if (reads[response].value < 32'(reads[response].lines_at_send)
+             || reads[response].value > 32'(reads[response].lines_before))
+      fail($sformatf("EGRESS_LINES read %0d, the bench saw %0d to %0d lines", reads[response].value,
+                     reads[response].lines_at_send, reads[response].lines_before));
+  endtask
+
+  task automatic set_bases(int epoch);
+    for (int k = 0; k < LANES; k++)
+      for (int c = 0; c < COLUMNS; c++)
+        for (int s = 0; s < STREAMS; s++) begin
+          longint unsigned base = stream_region(k, c, s, epoch);
+          post_write(column_register(k, c, 12'(8 * s)), base[31:0]);
+          post_write(column_register(k, c, 12'(8 * s + 4)), {16'd0, base[47:32]});
+        end
+    config_idle();
+    for (int k = 0; k < LANES; k++)
+      for (int c = 0; c < COLUMNS; c++) model.set_bases(k, c);
+  endtask
+
+  task automatic close_batch(int lane, bit [2:0] columns);
+    post_write(lane_register(lane, LANE_BATCH_CLOSE), {29'd0, columns});
+    config_idle();
+    for (int c = 0; c < COLUMNS; c++) if (columns[c]) model.close(lane, c, $realtime);
+  endtask
+
+  // every lane holds its 8 credits and nothing is queued
+  task automatic wait_credits(int limit = 5000);
+    bit ready;
+    for (int i = 0; i < limit; i++) begin
+      @(posedge core_clk);
+      ready = config_queue.size() == 0;
+      for (int k = 0; k < LANES; k++)
+        if (credits[k] != MAX_BEATS || lane_queue[k].size() != 0) ready = 0;
+      if (ready) return;
+    end
+    fail($sformatf("credits not back within %0d cycles: %0d %0d %0d %0d, queued beats %0d %0d %0d %0d", limit,
+                   credits[0], credits[1], credits[2], credits[3], lane_queue[0].size(), lane_queue[1].size(),
+                   lane_queue[2].size(), lane_queue[3].size()));
+  endtask
+
+  task automatic drain(int limit = 20000);
+    wait_credits(limit);
+    for (int i = 0; i < limit; i++) begin
+      @(posedge host_clk);
+      if ($realtime - last_write_time > 400.0) return;
+    end
+    fail("tx writes did not stop");
+  endtask
+
+  task automatic wait_sent();
+    for (int i = 0; i < 50000; i++) begin
+      bit empty = 1;
+      for (int k = 0; k < LANES; k++) if (lane_queue[k].size() != 0) empty = 0;
+      if (empty) return;
+      @(posedge core_clk);
+    end
+    fail("lane queues not drained");
+  endtask
+
+  // resets
+  task automatic core_reset_begin(bit keep_lines);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    for (int k = 0; k < LANES; k++) begin
+      lane_queue[k].delete();
+      drop_pulses[k] = 0;
+    end
+    config_queue.delete();
+    on_link.delete();
+    foreach (reads[address]) if (!reads[address].done) reads[address].optional = 1;
+    foreach (next_seq[s]) next_seq[s] = 0;
+    model.core_reset(keep_lines);
+  endtask
+
+  task automatic host_reset_begin();
+    @(negedge host_clk);
+    host_rst_n = 1'b0;
+    foreach (reads[address]) if (!reads[address].done) reads[address].forbidden = 1;
+    model.host_reset();
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    host_cycles(24);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    host_rst_n = 1'b1;
+    wait_credits();
+    egress_lines = 0;
+    set_bases(0);
+  endtask
+
+  // end of every run: counters, batch close, registers, host memory
+  task automatic check_lanes();
+    for (int k = 0; k < LANES; k++) begin
+      check_register(lane_register(k, LANE_DROP_WINDOW), " DROP_WINDOW");
+      check_register(lane_register(k, LANE_DROP_DUPLICATE), " DROP_DUPLICATE");
+      check_register(lane_register(k, LANE_DROP_SLOT), " DROP_SLOT");
+      check_register(lane_register(k, LANE_DROP_FORMAT), " DROP_FORMAT");
+      check_register(lane_register(k, LANE_DROP_FRAMING), " DROP_FRAMING");
+      check_register(lane_register(k, LANE_DROP_FLUSH), " DROP_FLUSH");
+      check_register(lane_register(k, LANE_RELEASED), " RELEASED");
+      check_register(lane_register(k, LANE_SLOT_STATUS), " SLOT_STATUS");
+      if (drop_pulses[k] > model.lanes[k].drops + model.mismatches[k]
+          || (model.lanes[k].drops > 0) != (drop_pulses[k] > 0))
+        fail($sformatf("lane %0d: %0d sts_drop pulses for %0d drops", k, drop_pulses[k], model.lanes[k].drops));
+    end
+  endtask
+
+  task automatic finish_run();
+    bit [2:0] used[LANES];
+    dma_mode = DMA_PLENTY;
+    ingress_paused = 0;
+    for (int k = 0; k < LANES; k++) lane_paused[k] = 0;
+    drain();
+    check_lanes();
+    check_register(REG_ERROR_CAUSE, " ERROR_CAUSE");
+    check_register(REG_DROP_MISMATCH, " DROP_MISMATCH");
+    check_register(REG_DROP_MAILBOX, " DROP_MAILBOX");
+    for (int k = 0; k < LANES; k++) begin
+      used[k] = 0;
+      for (int c = 0; c < COLUMNS; c++)
+        if (model.current(k, c).count > 0) begin
+          used[k][c] = 1'b1;
+          read_column(k, c, COL_BYTE_COUNT);
+          read_column(k, c, COL_VALUE_COUNT);
+        end
+      if (used[k] != 0) close_batch(k, used[k]);
+    end
+    drain();
+    for (int k = 0; k < LANES; k++)
+      for (int c = 0; c < COLUMNS; c++)
+        if (used[k][c] || model.segment_count(k, c) > 1) begin
+          read_column(k, c, COL_BATCHES);
+          read_column(k, c, COL_BATCH_BYTES);
+          read_column(k, c, COL_BATCH_VALUES);
+          read_column(k, c, COL_VAL_BASE_LO);
+          read_column(k, c, COL_OFF_BASE_LO);
+          read_column(k, c, COL_VLD_BASE_LO);
+        end
+    check_register(REG_IRQ_STATUS, " IRQ_STATUS");
+    drain();
+    for (int k = 0; k < LANES; k++)
+      if (credits[k] != MAX_BEATS) fail($sformatf("lane %0d holds %0d credits at the end", k, credits[k]));
+    foreach (reads[address])
+      if (!reads[address].done && !reads[address].forbidden && !reads[address].optional)
+        fail($sformatf("read of %h never answered", reads[address].address));
+    model.check_memory();
+  endtask
+
+  // runs
+
+  task automatic post_dropped_write(bit [31:0] address, bit [31:0] data);
+    config_queue.push_back(make_config(model.new_id(), 1, address, data, 0));
+    config_queue[$].dropped = 1;
+  endtask
+
+  task automatic quiet(int cycles = 200);
+    wait_sent();
+    wait_credits();
+    core_cycles(cycles);
+  endtask
+
+  // Withhold tx_credit and use up the credits the egress still holds, with
+  // lines of a filler sender, so that the next line written waits for a pulse.
+  task automatic starve_tx(int lane, int column, int index);
+    dma_mode = DMA_HOLD;
+    host_cycles(4);
+    for (int i = 0; i < 10 && tx_outstanding > 0; i++) begin
+      for (int n = 0; n <= tx_outstanding / 2; n++) send_next(lane, index, column, 0, 120);
+      wait_sent();
+      for (int j = 0; j < 200 && tx_outstanding > 0; j++) @(posedge host_clk);
+    end
+    if (tx_outstanding > 0) fail("tx credits not used up by the filler");
+  endtask
+
+  task automatic flush_sender(int lane, int index, bit [31:0] seq);
+    bit [31:0] status;
+    post_write(lane_register(lane, LANE_FLUSH_SEQ), seq);
+    post_write(lane_register(lane, LANE_FLUSH), 32'(index));
+    config_idle();
+    model.lanes[lane].sender_drops_unsure[index] = 1;
+    wait_flush(lane);
+  endtask
+
+  task automatic wait_flush(int lane);
+    bit [31:0] status;
+    for (int i = 0; i < 200; i++) begin
+      read_register(lane_register(lane, LANE_FLUSH_STATUS), status);
+      if (!status[0]) begin
+        if (status[14:8] != 7'(model.lanes[lane].flush_freed))
+          fail($sformatf("lane %0d FLUSH_STATUS freed %0d, expected %0d", lane, status[14:8],
+                         model.lanes[lane].flush_freed));
+        model.lanes[lane].flush_done();
+        return;
+      end
+    end
+    fail($sformatf("lane %0d flush still busy", lane));
+  endtask
+
+  task automatic check_sender(int lane, int index);
+    write_register(lane_register(lane, LANE_SENDER_SELECT), 32'(index));
+    check_register(lane_register(lane, LANE_SENDER_EXPECTED), $sformatf(" SENDER_EXPECTED of %0d", index));
+    check_register(lane_register(lane, LANE_SENDER_BITMAP), $sformatf(" SENDER_BITMAP of %0d", index));
+    check_register(lane_register(lane, LANE_SENDER_DROPS), $sformatf(" SENDER_DROPS of %0d", index));
+  endtask
+
+  function automatic void send_seq(int lane, int index, bit [31:0] seq, int column = 0);
+    send(data_fragment(lane, index, seq, column, 1, 3));
+  endfunction
+
+  // Least-squares slope of offset lines against time over the middle of the
+  // run: a single pair of lines would carry the egress jitter into the figure.
+  function automatic int lane_rate(int lane);
+    realtime times[$] = rate_times[lane];
+    int count = times.size();
+    int first;
+    int last;
+    real mean_x = 0;
+    real mean_y = 0;
+    real sxy = 0;
+    real sxx = 0;
+    times.sort();
+    if (count < 20) begin
+      fail($sformatf("lane %0d: only %0d offset lines seen for the rate", lane, count));
+      return 0;
+    end
+    first = count / 5;
+    last = count - 1 - count / 5;
+    for (int i = first; i <= last; i++) begin
+      mean_x += times[i] / core_period;
+      mean_y += 16.0 * i;
+    end
+    mean_x /= (last - first + 1);
+    mean_y /= (last - first + 1);
+    for (int i = first; i <= last; i++) begin
+      sxy += (times[i] / core_period - mean_x) * (16.0 * i - mean_y);
+      sxx += (times[i] / core_period - mean_x) * (times[i] / core_period - mean_x);
+    end
+    return $rtoi(1000.0 * sxy / sxx + 0.5);
+  endfunction
+
+  task automatic run_workload();
+    int figure = 1000000;
+    measure_latency = 1;
+
+    // steady state: single-beat fragments of column 0 on every lane
+    rate_columns = 3'b001;
+    for (int i = 0; i < 2000; i++)
+      for (int k = 0; k < LANES; k++) send_next(k, i % 8, 0, 1, 3);
+    wait_sent();
+    core_cycles(300);
+    for (int k = 0; k < LANES; k++) begin
+      int rate = lane_rate(k);
+      $display("lane %0d: %0d fragments per 1000 cycles", k, rate);
+      if (rate < figure) figure = rate;
+    end
+    rate_columns = 0;
+    $display("FIGURE lane_frags_per_kcycle %0d", figure);
+
+    // mixed sizes in full words
+    for (int k = 0; k < LANES; k++)
+      for (int n = 0; n < 320;) begin
+        int beats = random.between(1, 8);
+        send_sized(k, 8 + random.below(4), 1 + random.below(2), beats, random.chance(4));
+        n += beats;
+      end
+    wait_sent();
+    core_cycles(300);
+
+    // two full words of one lane after idle
+    for (int k = 0; k < LANES; k++) begin
+      for (int i = 0; i < 8; i++) send_next(k, 12, 0, 1, 3);
+      wait_sent();
+      core_cycles(100);
+      send_sized(k, 13, 0, 4);
+      send_sized(k, 13, 0, 4);
+      wait_sent();
+      core_cycles(100);
+      send_sized(k, 14, 0, 3);
+      send_sized(k, 14, 0, 5);
+      wait_sent();
+      core_cycles(100);
+    end
+    $display("FIGURE credit_return_cycles %0d", latency_max);
+    measure_latency = 0;
+  endtask
+
+  task automatic run_columns();
+    int figure = 1000000;
+    rate_columns = 3'b111;
+    for (int i = 0; i < 1600; i++)
+      for (int k = 0; k < LANES; k++) send_next(k, i % 9, i % 3, 1, 3);
+    wait_sent();
+    core_cycles(300);
+    rate_columns = 0;
+    for (int k = 0; k < LANES; k++) begin
+      int rate = lane_rate(k);
+      $display("lane %0d: %0d fragments per 1000 cycles over three columns", k, rate);
+      if (rate < figure) figure = rate;
+    end
+    $display("FIGURE column_rotation_frags_per_kcycle %0d", figure);
+  endtask
+
+  task automatic run_batches();
+    longint unsigned offset_base;
+
+    // credit-limited worst case: staging full, then three streams one
+    // fragment short of a line in lane 0 column 0
+    for (int round = 0; round < 2; round++) begin
+      starve_tx(3, 2, 30);
+      for (int i = 0; i < 24; i++) send_next(0, 1, 1, 4, 96);
+      for (int i = 0; i < 17; i++) send_next(0, 0, 0, 29, 0);
+      send_next(0, 0, 0, 18, 45);
+      send_next(0, 0, 0, 0, 16);
+      send_next(0, 0, 0, 1, 3, round == 1);
+      if (round == 0) begin
+        send_next(0, 0, 0, 2, 5);
+        send_next(0, 0, 0, 3, 10, 1);
+      end
+      wait_sent();
+      core_cycles(400);
+      dma_mode = DMA_TRICKLE;
+      dma_period = 12;
+      core_cycles(1500);
+      dma_mode = DMA_PLENTY;
+      quiet();
+    end
+
+    // partial last lines and the closing offset, lane 1 column 2
+    send_next(1, 2, 2, 20, 20);
+    send_next(1, 2, 2, 10, 40);
+    send_next(1, 2, 2, 7, 40, 1);
+    send_next(1, 2, 2, 15, 7, 1);
+    send_next(1, 2, 2, 16, 0, 1);
+    send_next(1, 2, 2, 0, 64, 1);
+    send_next(1, 2, 2, 0, 0, 1);
+    quiet();
+    close_batch(1, 3'b100);
+    send_next(1, 2, 2, 3, 9);
+    send_next(1, 2, 2, 2, 2);
+    quiet();
+    read_column(1, 2, COL_BYTE_COUNT);
+    read_column(1, 2, COL_VALUE_COUNT);
+    close_batch(1, 3'b100);
+    quiet();
+
+    // irq_batch rises only once the batch's last line is on tx
+    write_register(REG_IRQ_ENABLE, 32'hF);
+    write_register(REG_IRQ_STATUS, 32'hF);
+    core_cycles(20);
+    if (irq_batch !== 4'b0000) fail($sformatf("irq_batch %b after IRQ_STATUS was cleared", irq_batch));
+    starve_tx(3, 1, 31);
+    offset_base = model.current(2, 0).bases[1];
+    watch_address = offset_base + 64 * ((4 * 24) / 64);
+    watch_time = 0;
+    for (int i = 0; i < 6; i++) send_next(2, 0, 0, 4, 100, i == 5);
+    for (int i = 0; i < 600; i++) begin
+      @(posedge core_clk);
+      if (irq_batch[2] !== 1'b0) begin
+        fail("irq_batch[2] high while the batch's lines wait for tx_credit");
+        break;
+      end
+    end
+    dma_mode = DMA_TRICKLE;
+    dma_period = 30;
+    for (int i = 0; i < 20000 && watch_time == 0; i++) begin
+      @(posedge core_clk);
+      if (irq_batch[2] === 1'b1 && watch_time == 0) begin
+        fail("irq_batch[2] rose before the closing offset line was written");
+        break;
+      end
+    end
+    if (watch_time == 0) fail("closing offset line of lane 2 never written");
+    for (int i = 0; i < 64 && irq_batch[2] !== 1'b1; i++) @(posedge core_clk);
+    if (irq_batch[2] !== 1'b1) fail("irq_batch[2] did not rise within 64 cycles of the batch's last line");
+    dma_mode = DMA_PLENTY;
+    write_register(REG_IRQ_STATUS, 32'h0);
+    core_cycles(20);
+    if (irq_batch[2] !== 1'b1) fail("writing 0 to IRQ_STATUS cleared a bit");
+    write_register(REG_IRQ_STATUS, 32'h4);
+    core_cycles(20);
+    if (irq_batch[2] !== 1'b0) fail("irq_batch[2] still high after IRQ_STATUS[2] was cleared");
+    quiet();
+    check_register(REG_IRQ_STATUS, " IRQ_STATUS");
+  endtask
+
+  task automatic run_config();
+    bit [31:0] unmapped[13] = '{32'h0000_001C, 32'h0000_0FFC, 32'h0000_1008, 32'h0000_2000, 32'h0000_3000,
+                                32'h0000_8000, 32'h0000_F000, 32'h0000_40C0, 32'h0000_4120, 32'h0000_4210,
+                                32'h0000_7310, 32'h0001_0000, 32'h0001_4000};
+    bit [31:0] value;
+    bit [31:0] pattern;
+    longint unsigned response;
+
+    // core registers
+    expect_register(REG_ID, {ID_CODE, ID_REVISION, 8'(COLUMNS)});
+    check_register(REG_IRQ_ENABLE, " IRQ_ENABLE");
+    check_register(REG_ERROR_ENABLE, " ERROR_ENABLE");
+    check_register(REG_ERROR_CAUSE, " ERROR_CAUSE");
+    check_register(REG_IRQ_STATUS, " IRQ_STATUS");
+    write_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    check_register(REG_IRQ_ENABLE, " IRQ_ENABLE");
+    write_register(REG_ERROR_ENABLE, 32'hFFFF_FFFF);
+    check_register(REG_ERROR_ENABLE, " ERROR_ENABLE");
+    post_write(REG_IRQ_ENABLE, 32'h1);
+    post_write(REG_IRQ_ENABLE, 32'h2);
+    config_idle();
+    check_register(REG_IRQ_ENABLE, " IRQ_ENABLE after two writes");
+    write_register(REG_IRQ_ENABLE, 32'h0);
+    write_register(REG_ERROR_ENABLE, 32'h0);
+
+    // host registers
+    check_register(REG_EGRESS_CONTROL, " EGRESS_CONTROL");
+    check_egress_lines();
+
+    // addresses that map to no register
+    foreach (unmapped[i]) expect_register(unmapped[i], 32'h0);
+    write_register(32'h0001_4000, 32'hFFFF_FFC0);
+    write_register(32'h0000_40C0, 32'hFFFF_FFC0);
+    expect_register(column_register(0, 0, COL_VAL_BASE_LO), model.base_register[0][0][0][31:0]);
+
+    // column bases of every lane
+    for (int k = 0; k < LANES; k++)
+      for (int c = (k == 0 ? 0 : COLUMNS - 1); c < COLUMNS; c++)
+        for (int s = 0; s < STREAMS; s++) begin
+          pattern = random.next();
+          write_register(column_register(k, c, 12'(8 * s)), pattern);
+          expect_register(column_register(k, c, 12'(8 * s)), {pattern[31:6], 6'd0});
+          pattern = random.next();
+          write_register(column_register(k, c, 12'(8 * s + 4)), pattern);
+          expect_register(column_register(k, c, 12'(8 * s + 4)), {16'd0, pattern[15:0]});
+        end
+    set_bases(1);
+
+    // lane registers
+    for (int k = 0; k < LANES; k++) begin
+      pattern = random.next();
+      write_register(lane_register(k, LANE_FLUSH_SEQ), pattern);
+      check_register(lane_register(k, LANE_FLUSH_SEQ), " FLUSH_SEQ");
+      write_register(lane_register(k, LANE_SENDER_SELECT), 32'hFFFF_FFFF);
+      check_register(lane_register(k, LANE_SENDER_SELECT), " SENDER_SELECT");
+      check_register(lane_register(k, LANE_FLUSH_STATUS), " FLUSH_STATUS");
+    end
+    send_seq(0, 5, 0);
+    send_seq(0, 5, 1);
+    send_seq(0, 5, 3);
+    send_seq(0, 5, 5);
+    send_seq(0, 5, 20);
+    send_seq(0, 5, 3);
+    send(data_fragment(0, 6, 0, 1, 6, 30, 1));
+    quiet();
+    check_sender(0, 5);
+    check_lanes();
+    read_column(0, 0, COL_BYTE_COUNT);
+    read_column(0, 0, COL_VALUE_COUNT);
+    close_batch(0, 3'b001);
+    quiet();
+    for (int o = 0; o <= 12'h28; o += 4) read_column(0, 0, 12'(o));
+    for (int o = 0; o <= 12'h28; o += 4) read_column(0, 1, 12'(o));
+    flush_sender(0, 5, 32'h100);
+    check_sender(0, 5);
+    check_register(lane_register(0, LANE_FLUSH_STATUS), " FLUSH_STATUS");
+    check_register(lane_register(0, LANE_DROP_FLUSH), " DROP_FLUSH");
+
+    // error cause and interrupts
+    check_register(REG_ERROR_CAUSE, " ERROR_CAUSE");
+    check_register(REG_IRQ_STATUS, " IRQ_STATUS");
+    write_register(REG_ERROR_ENABLE, 32'h1);
+    core_cycles(12);
+    if (irq_error !== 1'b1) fail("irq_error low with ERROR_CAUSE[0] and ERROR_ENABLE[0] set");
+    write_register(REG_ERROR_CAUSE, 32'h2);
+    core_cycles(12);
+    if (irq_error !== 1'b1) fail("clearing ERROR_CAUSE[1] cleared bit 0");
+    write_register(REG_ERROR_CAUSE, 32'h1);
+    core_cycles(12);
+    if (irq_error !== 1'b0) fail("irq_error still high after ERROR_CAUSE[0] was cleared");
+    write_register(REG_IRQ_ENABLE, 32'h1);
+    core_cycles(12);
+    if (irq_batch !== 4'b0001) fail($sformatf("irq_batch %b, expected 0001", irq_batch));
+    write_register(REG_IRQ_STATUS, 32'h1);
+    core_cycles(12);
+    if (irq_batch !== 4'b0000) fail($sformatf("irq_batch %b after IRQ_STATUS was cleared", irq_batch));
+    check_register(REG_ERROR_CAUSE, " ERROR_CAUSE");
+    send(data_fragment(2, 0, 0, 0, 1, 3), 1);
+    quiet();
+    check_register(REG_DROP_MISMATCH, " DROP_MISMATCH");
+    check_register(REG_ERROR_CAUSE, " ERROR_CAUSE");
+
+    // a mailbox packet while a read response waits for tx_credit
+    write_register(REG_ERROR_ENABLE, 32'h200);
+    starve_tx(3, 2, 30);
+    response = read_post(REG_ID);
+    core_cycles(60);
+    post_dropped_write(REG_EGRESS_CONTROL, 32'h0);
+    void'(read_post(REG_IRQ_ENABLE, 1));
+    post_write(REG_IRQ_ENABLE, 32'h3);
+    post_write(lane_register(2, LANE_SENDER_SELECT), 32'h7);
+    config_idle();
+    core_cycles(100);
+    if (reads[response].done) fail("read response written without a tx credit");
+    if (irq_error !== 1'b1) fail("irq_error low after a packet was dropped for the busy mailbox");
+    dma_mode = DMA_PLENTY;
+    for (int i = 0; i < 2000 && !reads[response].done; i++) @(posedge core_clk);
+    if (!reads[response].done) fail("read response not written once tx_credit returned");
+    else if (reads[response].value != {ID_CODE, ID_REVISION, 8'(COLUMNS)})
+      fail($sformatf("ID read %h while the mailbox was busy", reads[response].value));
+    check_register(REG_EGRESS_CONTROL, " EGRESS_CONTROL");
+    check_register(REG_DROP_MAILBOX, " DROP_MAILBOX");
+    check_register(REG_IRQ_ENABLE, " IRQ_ENABLE");
+    check_register(lane_register(2, LANE_SENDER_SELECT), " SENDER_SELECT");
+    check_register(REG_ERROR_CAUSE, " ERROR_CAUSE");
+    write_register(REG_ERROR_CAUSE, 32'h7FF);
+    write_register(REG_ERROR_ENABLE, 32'h0);
+    write_register(REG_IRQ_ENABLE, 32'h0);
+
+    // egress disabled
+    write_register(REG_EGRESS_CONTROL, 32'h0);
+    core_cycles(40);
+    egress_off_check = 1;
+    for (int i = 0; i < 6; i++) send_next(3, 1, 1, 8, 60, i == 5);
+    wait_sent();
+    core_cycles(400);
+    egress_off_check = 0;
+    write_register(REG_EGRESS_CONTROL, 32'h1);
+    quiet();
+    check_register(REG_EGRESS_CONTROL, " EGRESS_CONTROL");
+    check_egress_lines();
+  endtask
+
+  task automatic run_errors();
+    int sizes[5][5] = '{'{4, 1, 1, 2, 0}, '{1, 1, 1, 1, 4}, '{3, 3, 2, 0, 0}, '{2, 2, 2, 2, 0},
+                        '{1, 2, 1, 4, 0}};
+    rxc_fragment f;
+    link_beat_t beat;
+    garbage = 1;
+
+    // cut in mid-word, in order
+    send(data_fragment(0, 0, 0, 0, 4, 100), -1, 5);
+    next_seq[sender_of(0, 0)] = 1;
+    for (int i = 0; i < 6; i++) send_next(0, 0, 0, 1, 3);
+
+    // cut in mid-word, out of order
+    send(data_fragment(0, 1, 2, 0, 4, 100), -1, 3);
+    send(data_fragment(0, 1, 1, 0, 2, 10));
+    send(data_fragment(0, 1, 0, 0, 1, 3));
+    next_seq[sender_of(0, 1)] = 3;
+    for (int i = 0; i < 4; i++) send_next(0, 1, 0, 1, 3);
+    send(data_fragment(0, 1, 2, 0, 1, 3));
+    quiet();
+
+    // format: kind, reserved bits, column, size
+    f = data_fragment(1, 0, 0, 0, 2, 20);
+    f.kind = KIND_RESERVED;
+    send(f);
+    f = data_fragment(1, 0, 0, 0, 2, 20);
+    f.reserved = 3'b100;
+    send(f);
+    f = data_fragment(1, 0, 0, 0, 2, 20);
+    f.column = 2'(COLUMNS);
+    send(f);
+    send(data_fragment(1, 0, 0, 0, 30, 0));
+    for (int i = 0; i < 3; i++) send_next(1, 0, 0, 1, 3);
+
+    // a beat that continues no fragment
+    send_next(1, 1, 0, 1, 3);
+    send_stray(1);
+    send_next(1, 1, 0, 1, 3);
+    quiet();
+
+    // sender against rx_lane
+    send(data_fragment(3, 5, 0, 0, 4, 30), 2);
+    send_next(2, 0, 0, 1, 3);
+    send(data_fragment(1, 5, 0, 0, 1, 3), 2);
+    send_next(2, 0, 0, 2, 20);
+
+    // a fragment whose beats stop waits for them
+    f = data_fragment(3, 0, 0, 1, 8, 20);
+    for (int i = 0; i < 3; i++) begin
+      beat.data = f.beat(i);
+      beat.sof = (i == 0);
+      beat.last = 0;
+      beat.word_end = 0;
+      beat.empty_word = 0;
+      beat.fragment = f.id;
+      lane_queue[3].push_back(beat);
+    end
+    on_link[f.id] = f;
+    model.arrive(3, f);
+    next_seq[sender_of(3, 0)] = 1;
+    quiet(100);
+    beat.data = f.beat(3);
+    beat.sof = 0;
+    beat.last = 1;
+    lane_queue[3].push_back(beat);
+    send_next(3, 0, 1, 1, 3);
+    quiet();
+
+    // words of 1 to 4 beats at the full credit
+    for (int p = 0; p < 5; p++)
+      for (int w = 0; w < 5 && sizes[p][w] > 0; w++) begin
+        for (int b = 0; b < sizes[p][w]; b++) send_next(2, 1 + p % 2, 0, 1, 3);
+        end_word(2);
+        if (w == 1) send_empty_word(2);
+      end
+    for (int r = 0; r < 3; r++) begin
+      send_sized(2, 3, 1, 2);
+      send_sized(2, 3, 1, 5);
+      send_sized(2, 3, 1, 1);
+      end_word(2);
+      send_sized(2, 3, 1, 3);
+      send_sized(2, 3, 1, 4);
+      send_sized(2, 3, 1, 1);
+    end
+    quiet();
+
+    // the sender drop count saturates
+    for (int i = 0; i < 260; i++) send_seq(3, 9, 1000);
+    quiet();
+    check_sender(3, 9);
+    check_sender(0, 1);
+    garbage = 0;
+  endtask
+
+  task automatic run_reorder();
+    int order[$];
+
+    // out of order inside the window
+    order = '{3, 1, 2, 0, 4};
+    foreach (order[i]) send_seq(0, 1, order[i]);
+
+    // a run of 16, and the 17th arriving during the walk
+    for (int s = 1; s < 16; s++) send_seq(0, 2, s);
+    quiet(50);
+    for (int s = 0; s < 21; s++) if (s == 0 || s > 15) send_seq(0, 2, s);
+
+    // duplicates, back to back
+    order = '{2, 2, 0, 0, 1, 3, 3, 5, 5, 4};
+    foreach (order[i]) send_seq(0, 3, order[i]);
+
+    // beyond the window
+    order = '{16, 15, 31};
+    foreach (order[i]) send_seq(0, 4, order[i]);
+    for (int s = 0; s < 17; s++) send_seq(0, 4, s);
+
+    // one sender judged at one fragment per cycle
+    order = '{1, 0, 1, 2, 2, 4, 3};
+    foreach (order[i]) send_seq(0, 6, order[i]);
+    send(data_fragment(0, 7, 0, 1, 10, 40));
+    send(data_fragment(0, 7, 1, 1, 12, 80));
+    send(data_fragment(0, 7, 0, 1, 3, 10));
+    quiet();
+    for (int i = 1; i < 8; i++) check_sender(0, i);
+
+    // wrap of the sequence number at 2^32
+    flush_sender(0, 5, 32'hFFFF_FFF8);
+    order = '{32'hFFFF_FFFA, 32'hFFFF_FFF9, 1, 0, 7, 8, 32'hFFFF_FFF8, 32'hFFFF_FFFB, 32'hFFFF_FFFC,
+              32'hFFFF_FFFD, 32'hFFFF_FFFE, 32'hFFFF_FFFF, 2};
+    foreach (order[i]) send_seq(0, 5, order[i]);
+    quiet(50);
+    check_sender(0, 5);
+    for (int s = 3; s < 7; s++) send_seq(0, 5, s);
+    quiet(50);
+    check_sender(0, 5);
+
+    // out-of-order share of the slots filled, then every gap filler
+    for (int t = 0; t < 3; t++)
+      for (int s = 1; s < 16; s++) send_seq(1, t, s);
+    for (int s = 1; s < 4; s++) send_seq(1, 3, s);
+    send_seq(1, 3, 4);
+    send_seq(1, 4, 1);
+    quiet();
+    check_register(lane_register(1, LANE_SLOT_STATUS), " SLOT_STATUS with the out-of-order share full");
+    check_register(lane_register(1, LANE_DROP_SLOT), " DROP_SLOT");
+    for (int t = 0; t < 4; t++) send_seq(1, t, 0);
+    for (int i = 0; i < 80; i++) send_next(1, 8 + i % 8, 0, 1, 3);
+    quiet();
+    check_register(lane_register(1, LANE_SLOT_STATUS), " SLOT_STATUS");
+
+    // full again, in-order traffic at one per cycle, then a flush
+    for (int t = 0; t < 3; t++)
+      for (int s = 17; s < 32; s++) send_seq(1, t, s);
+    for (int s = 6; s < 9; s++) send_seq(1, 3, s);
+    quiet(50);
+    for (int i = 0; i < 64; i++) send_next(1, 8 + i % 8, 0, 1, 3);
+    quiet();
+    check_register(lane_register(1, LANE_DROP_SLOT), " DROP_SLOT");
+    flush_sender(1, 0, 100);
+    check_register(lane_register(1, LANE_SLOT_STATUS), " SLOT_STATUS after the flush");
+    send_seq(1, 1, 16);
+    send_seq(1, 2, 16);
+    send_seq(1, 3, 4);
+    send_seq(1, 3, 5);
+    for (int s = 100; s < 105; s++) send_seq(1, 0, s);
+    quiet();
+    for (int t = 0; t < 5; t++) check_sender(1, t);
+  endtask
+
+  task automatic run_backpressure();
+    // lane 0: one sender in order, 300 fragments, so that tags repeat
+    for (int i = 0; i < 300; i++) begin
+      send_next(0, 0, 0, 1, 3);
+      if (i % 15 == 7) send_next(0, 1, 1, 4, 96);
+    end
+    for (int k = 1; k < LANES; k++)
+      for (int n = 0; n < 500;) begin
+        int beats = random.between(1, 8);
+        send_sized(k, random.below(4), random.below(COLUMNS), beats, random.chance(3));
+        n += beats;
+      end
+    core_cycles(200);
+    dma_mode = DMA_HOLD;
+    core_cycles(1500);
+    for (int k = 0; k < LANES; k++)
+      if (stall_cycles[k] == 0) fail($sformatf("sts_stall[%0d] never rose while tx_credit was withheld", k));
+    dma_mode = DMA_PLENTY;
+    core_cycles(300);
+    dma_mode = DMA_HOLD;
+    core_cycles(1000);
+    dma_mode = DMA_TRICKLE;
+    dma_period = 4;
+    core_cycles(800);
+    dma_mode = DMA_RANDOM;
+    dma_percent = 30;
+    wait_sent();
+    quiet();
+    check_sender(0, 0);
+  endtask
+
+  task automatic run_flush();
+    // released fragments still queued when their sender is flushed
+    starve_tx(1, 2, 30);
+    for (int i = 0; i < 40; i++) send_next(0, 5, 0, 4, 96);
+    for (int s = 41; s < 45; s++) send_seq(0, 5, s);
+    wait_sent();
+    core_cycles(200);
+    post_write(lane_register(0, LANE_FLUSH_SEQ), 0);
+    post_write(lane_register(0, LANE_FLUSH), 5);
+    config_idle();
+    model.lanes[0].sender_drops_unsure[5] = 1;
+    core_cycles(30);
+    send_seq(0, 5, 45);
+    send_seq(0, 5, 0);
+    post_write(lane_register(0, LANE_FLUSH), 6);
+    config_idle();
+    wait_sent();
+    core_cycles(100);
+    dma_mode = DMA_PLENTY;
+    wait_flush(0);
+    next_seq[sender_of(0, 5)] = 0;
+    for (int i = 0; i < 10; i++) send_next(0, 5, 0, 2, 7);
+    send_seq(0, 5, 40);
+    quiet();
+    check_sender(0, 5);
+    check_register(REG_ERROR_CAUSE, " ERROR_CAUSE");
+
+    // a flush with nothing queued
+    for (int s = 1; s < 4; s++) send_seq(2, 7, s);
+    quiet(50);
+    flush_sender(2, 7, 50);
+    for (int s = 50; s < 53; s++) send_seq(2, 7, s);
+    quiet(50);
+    check_sender(2, 7);
+
+    // a cut fragment kept out of order is freed by the flush
+    send(data_fragment(3, 1, 2, 0, 4, 100), -1, 2);
+    send_seq(3, 1, 3);
+    quiet(50);
+    flush_sender(3, 1, 0);
+    for (int s = 0; s < 4; s++) send_seq(3, 1, s);
+    quiet(50);
+    check_sender(3, 1);
+  endtask
+
+  // one sender per column, so that every column's order is fixed
+  function automatic void fixed_traffic(int count, int beats_max = 8);
+    for (int i = 0; i < count; i++)
+      for (int k = 0; k < LANES; k++) begin
+        int column = random.below(COLUMNS);
+        send_sized(k, column, column, random.between(1, beats_max), random.chance(5));
+      end
+  endfunction
+
+  int epoch = 1;
+
+  task automatic core_reset_pulse(bit keep_lines);
+    core_reset_begin(keep_lines);
+    fork
+      begin
+        core_cycles(20);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      set_bases(epoch);
+    join
+    epoch++;
+    wait_credits();
+  endtask
+
+  task automatic run_resets();
+    realtime start;
+    realtime release_time;
+    realtime fall;
+    longint unsigned response;
+
+    // core reset alone with records complete in staging and a response in the mailbox
+    dma_mode = DMA_HOLD;
+    for (int i = 0; i < 10; i++)
+      for (int k = 0; k < LANES; k++) send_next(k, 0, 0, 4, 40);
+    wait_sent();
+    core_cycles(300);
+    response = read_post(REG_ID);
+    core_cycles(60);
+    core_reset_pulse(1);
+    dma_mode = DMA_PLENTY;
+    check_lanes();
+    check_register(REG_ERROR_CAUSE, " ERROR_CAUSE after a core reset");
+    check_register(REG_DROP_MAILBOX, " DROP_MAILBOX after a core reset");
+    fixed_traffic(10);
+    quiet();
+
+    // core reset alone in mid-traffic, egress mid-line
+    dma_mode = DMA_TRICKLE;
+    dma_period = 3;
+    fixed_traffic(40);
+    core_cycles(150 + random.below(100));
+    core_reset_pulse(0);
+    dma_mode = DMA_PLENTY;
+    fixed_traffic(20);
+    quiet();
+    check_lanes();
+
+    // host reset alone in mid-traffic, a response in the mailbox
+    start = $realtime;
+    dma_mode = DMA_TRICKLE;
+    dma_period = 2;
+    fixed_traffic(60);
+    core_cycles(150);
+    dma_mode = DMA_HOLD;
+    core_cycles(100);
+    response = read_post(REG_ID);
+    core_cycles(60);
+    host_reset_begin();
+    dma_pulse_in_reset = 1;
+    host_cycles(15);
+    void'(read_post(REG_ID, 1));
+    host_cycles(15);
+    @(negedge host_clk);
+    host_rst_n = 1'b1;
+    dma_pulse_in_reset = 0;
+    dma_mode = DMA_PLENTY;
+    egress_lines = 0;
+    release_time = $realtime;
+    model.add_loss(start, release_time + 60.0, 0);
+    model.cause_set[10] = 1'b1;
+    quiet();
+    check_register(REG_EGRESS_CONTROL, " EGRESS_CONTROL after a host reset");
+    check_egress_lines();
+    check_register(REG_ERROR_CAUSE, " ERROR_CAUSE after a host reset");
+    check_register(REG_DROP_MAILBOX, " DROP_MAILBOX");
+
+    // host reset alone with every line staged: none may leave after it
+    write_register(REG_ERROR_CAUSE, 32'h7FF);
+    start = $realtime;
+    dma_mode = DMA_HOLD;
+    for (int i = 0; i < 8; i++)
+      for (int k = 0; k < LANES; k++) send_next(k, 0, 0, 4, 40);
+    quiet(300);
+    release_time = $realtime;
+    host_reset_begin();
+    fall = $realtime;
+    host_cycles(20);
+    @(negedge host_clk);
+    host_rst_n = 1'b1;
+    egress_lines = 0;
+    dma_mode = DMA_PLENTY;
+    model.add_loss(start, release_time, fall + 4.0 * host_period);
+    model.cause_set[10] = 1'b1;
+    core_cycles(100);
+    for (int i = 0; i < 8; i++)
+      for (int k = 0; k < LANES; k++) send_next(k, 0, 0, 4, 40);
+    quiet();
+    check_register(REG_ERROR_CAUSE, " ERROR_CAUSE after a host reset that discarded lines");
+
+    // host reset with nothing staged
+    write_register(REG_ERROR_CAUSE, 32'h7FF);
+    quiet();
+    host_reset_begin();
+    host_cycles(20);
+    @(negedge host_clk);
+    host_rst_n = 1'b1;
+    egress_lines = 0;
+    core_cycles(100);
+    check_register(REG_ERROR_CAUSE, " ERROR_CAUSE after a host reset with nothing staged");
+    fixed_traffic(10);
+    quiet();
+  endtask
+
+  task automatic run_overlap();
+    // first pin, lead of the second pin, and release order, all in ns
+    int first_core[5] = '{1, 0, 1, 0, 1};
+    real lead[5] = '{30.0, 30.0, 3.0, 2.0, 1.0};
+    real hold[5] = '{1.0, 1.0, 25.0, 25.0, 20.0};
+    real gap[5] = '{20.0, 20.0, 3.0, 2.0, 1.0};
+    bit second_first_out[5] = '{0, 0, 1, 0, 1};
+    realtime start;
+    realtime host_fall;
+    for (int p = 0; p < 5; p++) begin
+      start = $realtime;
+      dma_mode = DMA_TRICKLE;
+      dma_period = 2;
+      fixed_traffic(30);
+      core_cycles(120 + 10 * p);
+
+      // first pin low, second pin low after lead, then both rise
+      if (first_core[p]) core_reset_begin(0);
+      else host_reset_begin();
+      if (!first_core[p]) host_fall = $realtime;
+      dma_pulse_in_reset = 1;
+      #(lead[p] * 1ns);
+      if (first_core[p]) begin
+        host_rst_n = 1'b0;
+        host_fall = $realtime;
+        foreach (reads[address]) if (!reads[address].done) reads[address].forbidden = 1;
+        model.host_reset();
+      end else begin
+        core_rst_n = 1'b0;
+        for (int k = 0; k < LANES; k++) begin
+          lane_queue[k].delete();
+          drop_pulses[k] = 0;
+        end
+        config_queue.delete();
+        on_link.delete();
+        foreach (next_seq[s]) next_seq[s] = 0;
+        model.core_reset(0);
+      end
+      #(hold[p] * 1ns);
+      if (first_core[p] != second_first_out[p]) core_rst_n = 1'b1;
+      else host_rst_n = 1'b1;
+      #(gap[p] * 1ns);
+      core_rst_n = 1'b1;
+      host_rst_n = 1'b1;
+      dma_pulse_in_reset = 0;
+      egress_lines = 0;
+      model.add_loss(start, $realtime + 60.0, host_fall + 4.0 * host_period);
+      model.cause_maybe[10] = 1'b1;
+      set_bases(epoch);
+      epoch++;
+      dma_mode = DMA_PLENTY;
+      wait_credits();
+      expect_register(REG_ID, {ID_CODE, ID_REVISION, 8'(COLUMNS)});
+      fixed_traffic(10);
+      quiet();
+      check_lanes();
+      check_register(REG_DROP_MAILBOX, " DROP_MAILBOX after overlapping resets");
+      check_register(REG_EGRESS_CONTROL, " EGRESS_CONTROL after overlapping resets");
+    end
+  endtask
+
+  initial begin
+    string test;
+    bit [31:0] seed;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random = new(seed);
+    for (int k = 0; k < LANES; k++) begin
+      credits[k] = 0;
+      initial_credits[k] = MAX_BEATS;
+      lane_open[k] = 0;
+      lane_paused[k] = 0;
+      beats_sent[k] = 0;
+      drop_pulses[k] = 0;
+      stall_cycles[k] = 0;
+      irq_rise_time[k] = 0;
+    end
+    foreach (next_seq[s]) next_seq[s] = 0;
+    $display("run %s, core_clk %0.3f ns, host_clk %0.3f ns", test, core_period, host_period);
+    power_on();
+    case (test)
+      "workload": run_workload();
+      "reorder": run_reorder();
+      "batches": run_batches();
+      "config": run_config();
+      "resets": run_resets();
+      "overlap": run_overlap();
+      "errors": run_errors();
+      "backpressure": run_backpressure();
+      "columns": run_columns();
+      "flush": run_flush();
+      default: fail($sformatf("no run named %s", test));
+    endcase
+    finish_run();
+    $display("run %s: %0d lines checked, %0d errors, %0d core cycles", test, model.lines_checked, error_count,
+             core_cycle);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    #400us;
+    fail("watchdog: the run did not finish within 400 us");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
