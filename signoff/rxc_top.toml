@@ -1,0 +1,92 @@
+# Receive coalescer top level
+include = "signoff/rxc_top.limits.toml"
+design = "designs/rxc_top.json"
+
+# The flow stops at global placement for now, so final.odb and final.gds
+# are not built yet.
+[files]
+synth = "build/rxc_top/1_synth.v"
+odb = "build/rxc_top/final.odb"
+gds = "build/rxc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxc_top.shift.sdc"]
+
+# The kit's fakeregfile models have other ports than the LEF, so our own
+# models stand in. The 64x64 files sit inside the lanes.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# The hardened lane, placed four times. Its views are not built yet.
+[[macro]]
+name = "rxc_lane"
+lef = "build/rxc_lane/abstract/rxc_lane.lef"
+gds = "build/rxc_lane/final.gds"
+lib = { slow = "build/rxc_lane/abstract/rxc_lane_slow.lib", typical = "build/rxc_lane/abstract/rxc_lane_typical.lib", fast = "build/rxc_lane/abstract/rxc_lane_fast.lib" }
+
+# Scan ports in functional mode, on the north and south edges beside the
+# ingress and the status outputs
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.020, 0.360]
+output_ns = [0.0, 0.450]
+
+# Crossings. Names are the flops as synthesis leaves them; the Gray count
+# registers take the name of the synchronizer input that they drive.
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "host_rst_n"]
+reason = "each reset pin is asynchronous and goes through a two-flop reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["core_rst_n", "host_rst_n"]
+reason = "in shift mode the reset synchronizers are scan flops that take their scan input, and the raw resets still reach nothing else"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_staging*.u_published_sync.g_bit*.u_sync.d$*", "u_staging*.u_read_pointer_sync.g_bit*.u_sync.d$*"]
+reason = "staging counts in Gray code, each bit into its own two-flop synchronizer: complete records towards host_clk, the entry read pointer back to core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mailbox.request$*", "u_mailbox.acknowledge$*", "u_staging*.batch_toggle$*", "u_staging*.loss_toggle$*"]
+reason = "mailbox request and acknowledge toggles, and the toggles that report a written batch end or a lost line to core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_joint_clear.request$*", "u_joint_clear.acknowledge$*", "host_reset_n$*"]
+reason = "joint clear request and acknowledge, and the synchronized host reset as the core side sees it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mailbox.mail_*"]
+reason = "the mailbox access is held from the request toggle until its acknowledge, and the host side copies it on a clock gate that the synchronized toggle enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_staging*.u_sram_*.u_macro"]
+reason = "a staging word is written on core_clk and read on host_clk only after the Gray count of complete records has crossed"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis and the chains are stitched after global placement, so scan_in and scan_out are only wired in the layout"
+
+# The top is fed at the chip's bump sites on its M9 straps. They are left
+# out until the power grid and its bump pitch are set, so every M9 strap
+# feeds the grid for now.
