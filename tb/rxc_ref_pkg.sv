@@ -649,6 +649,7 @@ package rxc_ref_pkg;
     byte unsigned host_memory[longint unsigned];
     rxc_line expected_lines[longint unsigned];
     int lines_checked;
+    bit trace;
 
     function new();
       for (int k = 0; k < LANES; k++) lanes[k] = new(k);
@@ -1004,6 +1005,9 @@ package rxc_ref_pkg;
           if (senders.size() > 1 && f.value_bytes == 0)
             fail($sformatf("bench: %s has no value byte in a shared column", f.name()));
           f.parse_index = column.cause_index;
+          if (trace)
+            $display("parse lane %0d column %0d: %s at N %0d M %0d, bases %h %h %h", lane, column_index, f.name(),
+                     column.bytes, column.values, column.base[0], column.base[1], column.base[2]);
           column.push(f);
           if (f.eob) column.end_batch(f);
         end

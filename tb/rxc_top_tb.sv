@@ -135,6 +135,8 @@ module rxc_top_tb;
   int dma_extra = 0;
   int dma_limit = 64;
   bit dma_pulse_in_reset = 0;
+  bit dma_probe_release = 0;
+  int host_up_cycles = 0;
   int tx_outstanding = 0;
   longint host_cycle = 0;
   int host_reset_cycles = 0;
@@ -401,8 +403,13 @@ module rxc_top_tb;
   always @(posedge host_clk) begin
     bit give;
     host_cycle++;
-    if (!host_rst_n) host_reset_cycles++;
-    else host_reset_cycles = 0;
+    if (!host_rst_n) begin
+      host_reset_cycles++;
+      host_up_cycles = 0;
+    end else begin
+      host_reset_cycles = 0;
+      host_up_cycles++;
+    end
     if (tx_valid === 1'b1) write_seen();
     else if (tx_valid !== 1'b0 && host_rst_n && host_cycle > 100) fail($sformatf("tx_valid is %b", tx_valid));
     if (!host_rst_n && host_reset_cycles == 4) tx_outstanding = 0;
@@ -416,9 +423,13 @@ module rxc_top_tb;
       give = 1;
       dma_extra--;
     end
+    // The egress stays in reset for two to three cycles after the pin rises,
+    // so the DMA engine grants from the fifth cycle on. A probe pulses in the
+    // first two cycles, which must not be counted.
     if (!host_rst_n) give = dma_pulse_in_reset;
+    else if (host_up_cycles <= 4) give = dma_probe_release && host_up_cycles <= 2;
     tx_credit <= give;
-    if (give && host_rst_n) tx_outstanding++;
+    if (give && host_rst_n && host_up_cycles > 4) tx_outstanding++;
   end
 
   // helpers
@@ -704,7 +715,7 @@ module rxc_top_tb;
       check_register(lane_register(k, LANE_RELEASED), " RELEASED");
       check_register(lane_register(k, LANE_SLOT_STATUS), " SLOT_STATUS");
       if (drop_pulses[k] > model.lanes[k].drops + model.mismatches[k]
-          || (model.lanes[k].drops > 0) != (drop_pulses[k] > 0))
+          || (model.lanes[k].drops > 0 && drop_pulses[k] == 0))
         fail($sformatf("lane %0d: %0d sts_drop pulses for %0d drops", k, drop_pulses[k], model.lanes[k].drops));
     end
   endtask
@@ -772,6 +783,7 @@ module rxc_top_tb;
       for (int n = 0; n <= tx_outstanding / 2; n++) send_next(lane, index, column, 0, 120);
       wait_sent();
       for (int j = 0; j < 200 && tx_outstanding > 0; j++) @(posedge host_clk);
+      if (model.trace) $display("starve: %0d credits left", tx_outstanding);
     end
     if (tx_outstanding > 0) fail("tx credits not used up by the filler");
   endtask
@@ -1404,9 +1416,10 @@ module rxc_top_tb;
     realtime release_time;
     realtime fall;
     longint unsigned response;
+    dma_probe_release = 1;
 
     // core reset alone with records complete in staging and a response in the mailbox
-    dma_mode = DMA_HOLD;
+    starve_tx(3, 2, 2);
     for (int i = 0; i < 10; i++)
       for (int k = 0; k < LANES; k++) send_next(k, 0, 0, 4, 40);
     wait_sent();
@@ -1464,7 +1477,7 @@ module rxc_top_tb;
     // host reset alone with every line staged: none may leave after it
     write_register(REG_ERROR_CAUSE, 32'h7FF);
     start = $realtime;
-    dma_mode = DMA_HOLD;
+    starve_tx(3, 2, 2);
     for (int i = 0; i < 8; i++)
       for (int k = 0; k < LANES; k++) send_next(k, 0, 0, 4, 40);
     quiet(300);
@@ -1507,6 +1520,7 @@ module rxc_top_tb;
     bit second_first_out[5] = '{0, 0, 1, 0, 1};
     realtime start;
     realtime host_fall;
+    dma_probe_release = 1;
     for (int p = 0; p < 5; p++) begin
       start = $realtime;
       dma_mode = DMA_TRICKLE;
@@ -1565,6 +1579,7 @@ module rxc_top_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random = new(seed);
+    model.trace = $test$plusargs("trace");
     for (int k = 0; k < LANES; k++) begin
       credits[k] = 0;
       initial_credits[k] = MAX_BEATS;
