@@ -1,8 +1,10 @@
-// Column assembler. A fragment's first beat updates its column's byte count N
-// and value count M in one cycle, which fixes the rotation of all three
-// streams. Its beats then pass an align stage (offset rebase and funnels), a
-// write stage into the column's line buffers and an emit stage, which copies
-// each completed line, and at end of batch the partial lines, to the queue.
+// Column assembler. A fragment's first beat is taken once the output queue
+// has room for every record it will produce, and it then updates its
+// column's byte count N and value count M in one cycle, which fixes the
+// rotation of all three streams. Its beats pass an align stage (offset rebase
+// and funnels), a write stage into the column's line buffers and an emit
+// stage, which copies each completed line, and at end of batch the partial
+// lines, to the queue.
 module rxc_assembler
   import rxc_pkg::*;
 (
@@ -10,12 +12,13 @@ module rxc_assembler
   input  logic                            rst_n,
   input  logic                            scan_en,
 
-  input  logic                            rel_valid,
-  input  logic                            rel_first,
-  input  logic                            rel_last,
-  input  logic [127:0]                    rel_data,
-  input  logic                            asm_hold,
+  input  logic                            head_valid,
+  input  logic                            head_first,
+  input  logic                            head_last,
+  input  logic [127:0]                    head_data,
+  output logic                            take,
 
+  input  logic [2:0][2:0]                 room,
   output logic                            reserve_valid,
   output logic [2:0][1:0]                 reserve_records,
 
@@ -60,17 +63,11 @@ module rxc_assembler
   logic [7:0]  header_bytes;
   logic [7:0]  header_values;
   logic        start;
-  logic        take;
 
-  assign header_column = rel_data[HDR_COLUMN_LSB +: 2];
-  assign header_end = rel_data[HDR_EOB_BIT];
-  assign header_bytes = rel_data[HDR_BYTES_LSB +: 8];
-  assign header_values = rel_data[HDR_VALUES_LSB +: 8];
-
-  // The first beat is taken only with asm_hold low; the front keeps it on
-  // rel_* until then. Later beats are always taken.
-  assign start = rel_valid & rel_first & ~asm_hold;
-  assign take = rel_valid & (~rel_first | ~asm_hold);
+  assign header_column = head_data[HDR_COLUMN_LSB +: 2];
+  assign header_end = head_data[HDR_EOB_BIT];
+  assign header_bytes = head_data[HDR_BYTES_LSB +: 8];
+  assign header_values = head_data[HDR_VALUES_LSB +: 8];
 
   // running counts
   for (genvar column = 0; column < COLUMNS; column++) begin : g_count
@@ -122,6 +119,12 @@ module rxc_assembler
   assign offset_fill = {5'd0, count_values[3:0]} + {1'b0, header_values} + {8'd0, header_end};
   assign validity_fill = {1'b0, count_values[8:0]} + {2'd0, header_values};
 
+  // A first beat waits until every ring can take the records it will produce.
+  logic fits;
+
+  assign fits = (room[STREAM_VALUES] >= {1'b0, reserve_records[STREAM_VALUES]}) & (room[STREAM_OFFSETS] >= {1'b0, reserve_records[STREAM_OFFSETS]}) & (room[STREAM_VALIDITY] >= {1'b0, reserve_records[STREAM_VALIDITY]});
+  assign start = head_valid & head_first & fits;
+  assign take = head_valid & (~head_first | fits);
   assign reserve_valid = start;
   assign reserve_records[STREAM_VALUES] = {1'b0, value_fill >= 9'd128} + {1'b0, value_fill >= 9'd64} + {1'b0, header_end & (value_fill[5:0] != 6'd0)};
   assign reserve_records[STREAM_OFFSETS] = {1'b0, offset_fill >= 9'd32} + {1'b0, offset_fill >= 9'd16} + {1'b0, header_end & (offset_fill[3:0] != 4'd0)};
@@ -171,9 +174,9 @@ module rxc_assembler
 
   always_ff @(posedge clk) begin
     if (take) begin
-      align_last <= rel_last;
-      align_beat <= rel_first ? 3'd0 : align_beat + 3'd1;
-      align_data <= rel_data;
+      align_last <= head_last;
+      align_beat <= head_first ? 3'd0 : align_beat + 3'd1;
+      align_data <= head_data;
     end
   end
 

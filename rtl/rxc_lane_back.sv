@@ -1,4 +1,4 @@
-// Lane back: column assembler, output queue and lane registers
+// Lane back: beat buffer, column assembler, output queue and lane registers
 module rxc_lane_back
   import rxc_pkg::*;
 (
@@ -51,9 +51,33 @@ module rxc_lane_back
   output logic         sts_error
 );
 
+  // beats waiting for the column update
+  logic         head_valid;
+  logic         head_first;
+  logic         head_last;
+  logic [127:0] head_data;
+  logic         take;
+
+  rxc_beat_buffer u_beat_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .rel_valid  (rel_valid),
+    .rel_first  (rel_first),
+    .rel_last   (rel_last),
+    .rel_data   (rel_data),
+    .asm_hold   (asm_hold),
+    .head_valid (head_valid),
+    .head_first (head_first),
+    .head_last  (head_last),
+    .head_data  (head_data),
+    .take       (take)
+  );
+
   // reservation
   logic            reserve_valid;
   logic [2:0][1:0] reserve_records;
+  logic [2:0][2:0] room;
 
   // records
   logic [2:0]        push_main;
@@ -80,61 +104,62 @@ module rxc_lane_back
   logic [31:0]                   batch_values;
 
   rxc_assembler u_assembler (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .rel_valid       (rel_valid),
-    .rel_first       (rel_first),
-    .rel_last        (rel_last),
-    .rel_data        (rel_data),
-    .asm_hold        (asm_hold),
-    .reserve_valid   (reserve_valid),
-    .reserve_records (reserve_records),
-    .push_main       (push_main),
-    .push_spill      (push_spill),
-    .main_line       (main_line),
-    .spill_entry     (spill_entry),
-    .main_address    (main_address),
-    .spill_address   (spill_address),
-    .main_last       (main_last),
-    .spill_last      (spill_last),
-    .push_column     (push_column),
-    .push_batch_end  (push_batch_end),
-    .base            (base),
-    .move_valid      (move_valid),
-    .move_column     (move_column),
-    .move_base       (move_base),
-    .byte_count      (byte_count),
-    .value_count     (value_count),
-    .batch_valid     (batch_valid),
-    .batch_column    (batch_column),
-    .batch_bytes     (batch_bytes),
-    .batch_values    (batch_values)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .head_valid       (head_valid),
+    .head_first       (head_first),
+    .head_last        (head_last),
+    .head_data        (head_data),
+    .take             (take),
+    .room             (room),
+    .reserve_valid    (reserve_valid),
+    .reserve_records  (reserve_records),
+    .push_main        (push_main),
+    .push_spill       (push_spill),
+    .main_line        (main_line),
+    .spill_entry      (spill_entry),
+    .main_address     (main_address),
+    .spill_address    (spill_address),
+    .main_last        (main_last),
+    .spill_last       (spill_last),
+    .push_column      (push_column),
+    .push_batch_end   (push_batch_end),
+    .base             (base),
+    .move_valid       (move_valid),
+    .move_column      (move_column),
+    .move_base        (move_base),
+    .byte_count       (byte_count),
+    .value_count      (value_count),
+    .batch_valid      (batch_valid),
+    .batch_column     (batch_column),
+    .batch_bytes      (batch_bytes),
+    .batch_values     (batch_values)
   );
 
   rxc_output_queue u_output_queue (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .reserve_valid   (reserve_valid),
-    .reserve_records (reserve_records),
-    .asm_hold        (asm_hold),
-    .push_main       (push_main),
-    .push_spill      (push_spill),
-    .main_line       (main_line),
-    .spill_entry     (spill_entry),
-    .main_address    (main_address),
-    .spill_address   (spill_address),
-    .main_last       (main_last),
-    .spill_last      (spill_last),
-    .push_column     (push_column),
-    .push_batch_end  (push_batch_end),
-    .out_valid       (out_valid),
-    .out_first       (out_first),
-    .out_last        (out_last),
-    .out_data        (out_data),
-    .stg_free        (stg_free),
-    .stg_space       (stg_space)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .reserve_valid    (reserve_valid),
+    .reserve_records  (reserve_records),
+    .room             (room),
+    .push_main        (push_main),
+    .push_spill       (push_spill),
+    .main_line        (main_line),
+    .spill_entry      (spill_entry),
+    .main_address     (main_address),
+    .spill_address    (spill_address),
+    .main_last        (main_last),
+    .spill_last       (spill_last),
+    .push_column      (push_column),
+    .push_batch_end   (push_batch_end),
+    .out_valid        (out_valid),
+    .out_first        (out_first),
+    .out_last         (out_last),
+    .out_data         (out_data),
+    .stg_free         (stg_free),
+    .stg_space        (stg_space)
   );
 
   rxc_lane_regs u_lane_regs (

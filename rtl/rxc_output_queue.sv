@@ -1,8 +1,8 @@
 // Output queue. Completed lines wait in one ring per stream, and an order
 // queue keeps the records of each emit cycle in production order. A record
 // leaves for staging, one entry per cycle, once the staging credit covers all
-// of it. Ring room is reserved when a fragment is taken, and asm_hold stays
-// high while any ring could not take the worst fragment.
+// of it. Ring room is reserved when the assembler takes a fragment, so a push
+// never finds its ring full.
 module rxc_output_queue
   import rxc_pkg::*;
 (
@@ -12,7 +12,7 @@ module rxc_output_queue
 
   input  logic              reserve_valid,
   input  logic [2:0][1:0]   reserve_records,
-  output logic              asm_hold,
+  output logic [2:0][2:0]   room,
 
   input  logic [2:0]        push_main,
   input  logic [2:0]        push_spill,
@@ -33,15 +33,10 @@ module rxc_output_queue
   output logic [7:0]        stg_space
 );
 
-  localparam int VALUE_SLOTS = 6;
-  localparam int OFFSET_SLOTS = 6;
+  localparam int VALUE_SLOTS = 3;
+  localparam int OFFSET_SLOTS = 3;
   localparam int VALIDITY_SLOTS = 3;
-  localparam int ORDER_DEPTH = 16;
-
-  // worst records of one fragment, per stream
-  localparam logic [3:0] VALUE_MARGIN = 4'd3;
-  localparam logic [3:0] OFFSET_MARGIN = 4'd3;
-  localparam logic [3:0] VALIDITY_MARGIN = 4'd2;
+  localparam int ORDER_DEPTH = VALUE_SLOTS + OFFSET_SLOTS + VALIDITY_SLOTS;
 
   // rings
 
@@ -70,7 +65,7 @@ module rxc_output_queue
 
   rxc_record_ring #(
     .DEPTH        (VALUE_SLOTS),
-    .POINTER_BITS (3)
+    .POINTER_BITS (2)
   ) u_value_ring (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -88,7 +83,7 @@ module rxc_output_queue
 
   rxc_record_ring #(
     .DEPTH        (OFFSET_SLOTS),
-    .POINTER_BITS (3)
+    .POINTER_BITS (2)
   ) u_offset_ring (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -143,10 +138,10 @@ module rxc_output_queue
       order_count <= '0;
     end else begin
       if (order_write) begin
-        order_tail <= order_tail + 4'd1;
+        order_tail <= (order_tail == 4'(ORDER_DEPTH - 1)) ? 4'd0 : order_tail + 4'd1;
       end
       if (order_read) begin
-        order_head <= order_head + 4'd1;
+        order_head <= (order_head == 4'(ORDER_DEPTH - 1)) ? 4'd0 : order_head + 4'd1;
       end
       order_count <= order_count + {4'd0, order_write} - {4'd0, order_read};
     end
@@ -280,32 +275,23 @@ module rxc_output_queue
     end
   end
 
-  // ring room and hold
-
+  // ring room, a slot returned the cycle after its record left
   logic [2:0]      popped;
-  logic [2:0][3:0] room;
-  logic [2:0][3:0] room_next;
-  logic [2:0][3:0] margin;
-
-  assign margin[STREAM_VALUES] = VALUE_MARGIN;
-  assign margin[STREAM_OFFSETS] = OFFSET_MARGIN;
-  assign margin[STREAM_VALIDITY] = VALIDITY_MARGIN;
+  logic [2:0][2:0] room_next;
 
   for (genvar stream = 0; stream < 3; stream++) begin : g_room
-    assign room_next[stream] = room[stream] - (reserve_valid ? {2'd0, reserve_records[stream]} : 4'd0) + {3'd0, popped[stream]};
+    assign room_next[stream] = room[stream] - (reserve_valid ? {1'b0, reserve_records[stream]} : 3'd0) + {2'd0, popped[stream]};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      room[STREAM_VALUES] <= 4'(VALUE_SLOTS);
-      room[STREAM_OFFSETS] <= 4'(OFFSET_SLOTS);
-      room[STREAM_VALIDITY] <= 4'(VALIDITY_SLOTS);
+      room[STREAM_VALUES] <= 3'(VALUE_SLOTS);
+      room[STREAM_OFFSETS] <= 3'(OFFSET_SLOTS);
+      room[STREAM_VALIDITY] <= 3'(VALIDITY_SLOTS);
       popped <= '0;
-      asm_hold <= 1'b0;
     end else begin
       room <= room_next;
       popped <= pop;
-      asm_hold <= (room_next[0] < margin[0]) | (room_next[1] < margin[1]) | (room_next[2] < margin[2]);
     end
   end
 
