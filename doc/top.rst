@@ -1,0 +1,244 @@
+Top level
+---------
+
+``rxc_top`` holds everything outside the lanes: the ingress register and
+dispatcher, a holding buffer per lane, the configuration decoder with the core
+registers, the mailbox to ``host_clk``, a staging FIFO per lane and the egress
+arbiter and packer. Ports, registers and reset behaviour are those of the
+Receive coalescer interface. This section explains how the top is built and
+why its timing holds.
+
+============================ ============ =====================================================
+module                       clock        contents
+============================ ============ =====================================================
+``rxc_ingress``              core         ingress register at the ``rx_`` pins, sender check, per-beat flags
+``rxc_holding_buffer`` (x4)  core         8-beat buffer, feed register to the lane, credit flop
+``rxc_config``               core         packet round robin, decoder, core registers, lane register buses
+``rxc_mailbox``              both         one-entry mailbox, request and acknowledge toggles
+``rxc_staging`` (x4)         both         two 128x64 register files, record count and read pointer crossings, read side, line register
+``rxc_egress``               host         credit count, arbiter, packer, ``tx_`` flops, host registers
+``rxc_status``               core         event toggles into ``core_clk``, ``irq_``, ``sts_`` and ``rel_hold`` flops
+``rxc_joint_clear``          both         joint clear handshake
+============================ ============ =====================================================
+
+The holding buffers sit with the ingress register and the decoder at the north
+center, under the ``rx_`` and ``rx_credit`` pins. Each lane's feed register sits
+by that lane's ``in_`` pins, so the run of up to 300 um to lanes 0 and 3 is a
+flop-to-flop path with only the buffer's read mux in front of it. The line
+registers, arbiter and packer sit at the south center above the ``tx_`` pins,
+and each lane's two register files sit below the lane with their pins toward
+the center.
+
+Dispatcher and holding buffer
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every ``rx_`` input lands in the ingress register. In the next cycle the
+dispatcher counts the valid slots (contiguous from slot 0), marks the word for
+lane ``rx_lane`` and gives each beat three flags: start of fragment, dropped,
+and configuration packet. A header whose sender[1:0] differs from ``rx_lane``
+sets the lane's drop state, and every beat up to the next start of fragment of
+that lane is marked dropped. The flag travels with the beat through the
+buffer, so a dropped beat is credited when it leaves like any other.
+``DROP_MISMATCH`` counts each failing header. A word with any failing header
+pulses ``sts_drop[k]`` and sets ``ERROR_CAUSE`` bits ``k`` and 8.
+
+The holding buffer of a lane is eight entries of 131 bits (beat and flags)
+with 4-bit read and write pointers. A word is written at the tail with entry
+``e`` taking slot ``e - tail`` of the word, so each entry has a 4:1 select
+driven by the write pointer alone, and each entry has its own clock gate. One
+beat leaves the head per cycle. While the buffer is empty the head is slot 0
+of the ingress register itself, and that beat is also written into the buffer,
+where it is skipped once it leaves. A beat leaves to the lane's feed register,
+to the decoder's packet register, or nowhere if it is dropped. We say a beat
+leaves in the cycle in which it is in the feed register (on ``in_``) or in the
+packet register, and its ``rx_credit`` pulse is in that same cycle, from a flop
+loaded on the same edge.
+
+A lane holds while its ``in_hold`` flop in the top is set. Then the head does
+not leave if it starts a fragment that goes to the lane. Continuation beats,
+dropped beats and a configuration packet at the head still leave. The lane
+raises ``in_hold`` in cycle ``t``, the top registers it at the end of ``t`` and
+uses it for the beat that would be on ``in_`` in cycle ``t + 2``. Beats on
+``in_`` in cycles ``t`` and ``t + 1`` still arrive, which is the two-cycle rule
+of the lane partition ports.
+
+Credit loop
+^^^^^^^^^^^
+
+A credit counter per lane starts at 8 after core reset. It sends one pulse per
+cycle while it is above zero and the registered ``in_ready`` is set, and each
+beat that leaves sends a pulse at once. While the 8 reset credits are still
+going out a leaving beat keeps the counter where it is, so there is never more
+than one pulse per cycle and never a lost one.
+
+The worst case is two full words of one lane after an idle period, at the
+pins in cycles 0 and 1. Cycle numbers below count from the first word.
+
+===== ======================= ========================= =====================
+cycle ingress register         leaves (on ``in_``)        ``rx_credit`` pulse
+===== ======================= ========================= =====================
+1     A0 to A3                 (A0 is the head)           
+2     B0 to B3                 A0                         A0
+3                              A1                         A1
+4                              A2                         A2
+5                              A3                         A3
+6                              B0                         B0
+7                              B1                         B1
+8                              B2                         B2
+9                              B3                         B3
+===== ======================= ========================= =====================
+
+B3 is credited in cycle 9, 8 cycles after its word was at the pins, and A3 in
+cycle 5. In general a beat whose word is at the pins in cycle ``P`` is in the
+ingress register in ``P + 1`` and is credited in ``P + 2 + q``, where ``q`` is
+the number of beats ahead of it. The pipeline holds at most 8 credits. If older
+words were in the buffer before ``P - 1``, the buffer also drained one beat in
+each of ``P - 1`` and ``P``, and those two credits had not come back when the
+word was sent, so ``q`` is at most 5. Otherwise the beats ahead of it came in
+the word at the pins in ``P - 1`` and in its own word, and one beat of the
+earlier word (or an older one, still uncredited) left in ``P``, so ``q`` is at
+most 3 + 3 = 6. The bound is therefore 8 cycles, and it is met exactly by the case
+in the table. Only a hold, or configuration packets of several lanes waiting
+for the same cycle, can make it longer.
+
+Configuration decoder
+^^^^^^^^^^^^^^^^^^^^^
+
+Every holding buffer whose head is a configuration packet requests the decoder,
+and a round-robin arbiter grants one per cycle. The granted head leaves into
+the packet register, which keeps the read flag, the 32-bit register address
+and beat bits [111:64]. The packet is decoded in the cycle it sits there.
+
+- A core register write (block 0) takes effect at the end of that cycle.
+- A lane register access (blocks 4 to 7) loads that lane's bus register,
+  which sits by the lane, so the lane's pin flop has it one cycle later.
+- A host register access (block 1) and every read need the mailbox. If the
+  mailbox is busy the packet is dropped, ``DROP_MAILBOX`` counts it and
+  ``ERROR_CAUSE[9]`` is set. A lane read is sent to the lane only when the
+  mailbox has been taken for its response.
+- A write to an unmapped address is ignored. A read of one returns zero.
+
+Lane read data arrives on ``cfg_rvalid`` and is ORed over the lanes into one
+response register, since at most one read is outstanding.
+
+Mailbox
+^^^^^^^
+
+The core side holds the access (write flag, host flag, address, value and
+response line) in flops and flips the request toggle. For core registers,
+unmapped addresses and host accesses the value is known when the packet is
+accepted, and the toggle flips in the same cycle. For a lane read the mailbox
+waits for the lane's answer, loads the value and then flips the toggle. The
+mailbox is busy while the toggle and the synchronized acknowledge differ,
+while a lane read is outstanding, while the host reset is seen and until the
+joint clear is complete.
+
+On ``host_clk`` the synchronized toggle is compared with the last one taken.
+A new request is copied into host flops under a clock gate. In the next cycle a
+write goes to ``EGRESS_CONTROL`` and is acknowledged, and a read loads the
+response value (a host register sampled then, or the value carried from the
+core) and requests the arbiter. The acknowledge toggle flips when the response
+is granted. The round trip for a write is about 8 to 10 core cycles. In a host
+reset the host side acknowledges every request without executing it, and a
+lane read that is outstanding when the core sees the host reset has its answer
+discarded.
+
+Note that a read sent while ``EGRESS_CONTROL.enable`` is clear keeps the
+mailbox busy until the egress is enabled, and the write that would enable it
+needs the mailbox. Software must therefore not read while the egress is
+disabled. A host reset frees the mailbox.
+
+Staging crossing
+^^^^^^^^^^^^^^^^
+
+The write side writes every entry the lane presents at its entry pointer, and
+publishes a 7-bit Gray count of complete records, stepped at ``out_last``. The
+read side compares the synchronized count with the records it has started, and
+walks each record itself. It reads the header, reads the first data entry in
+the next cycle, and by the second data entry it has the length from the header
+(last byte / 16 + 1 data entries). The 8-bit Gray read pointer steps by one for
+every entry read and is synchronized back to ``core_clk``, where
+
+``stg_free = 128 - (write pointer - synchronized read pointer)``
+
+is registered. An entry presented in cycle ``t`` is counted from cycle
+``t + 2``, one cycle earlier than the lane partition ports require.
+
+This is safe for three reasons. Both counts change by one step at a time, and
+the crossing paths are held under 0.9 ns, so a synchronizer output is always
+the old or the new code. The record count can only step every second core
+cycle, because a record is at least two entries. A record is published after
+its last entry is written, so the read side never reads an entry that is still
+being written, and the write side gets an entry back only after the read
+pointer has passed it.
+
+Egress and arbiter
+^^^^^^^^^^^^^^^^^^
+
+Each lane has one 512-bit line register, four 128-bit quarters under their own
+clock gates, loaded straight from the register file outputs. A header lands in
+a next-header register (address, last byte, batch end) and moves into the line
+with the first data entry. The next record's header can therefore be read
+while a full line waits for its grant, and the first data entry of the next
+record is read in the cycle the waiting line is granted. A lane sustains one
+staging entry per host cycle as long as its lines are granted when full.
+
+The arbiter grants one line per cycle, round robin over the four lanes and the
+configuration response, while the credit count is above zero,
+``EGRESS_CONTROL.enable`` is set and the joint clear is complete. The credit
+count is cleared by the host reset, rises by one for each cycle of the
+registered ``tx_credit`` and falls by one per grant. The granted line is ANDed
+with its byte enables (a prefix up to the last byte, ``8'hFF`` for a response)
+and goes out on ``tx_`` from flops. Granting a line with the batch-end flag
+flips the lane's batch toggle, which crosses to ``core_clk`` and sets
+``IRQ_STATUS[k]``. ``EGRESS_LINES`` counts every write, responses included.
+
+Resets and joint clear
+^^^^^^^^^^^^^^^^^^^^^^
+
+The crossing state is the write pointers, record counts and their Gray
+copies on ``core_clk``, the read pointers, flush state and toggles on
+``host_clk``, the mailbox toggles, and the previous values kept for the
+toggle events. None of it is reset by a domain's own reset. The joint clear
+resets it.
+
+The core side forces its request high in every cycle in which it is in reset
+and sees the synchronized host reset. The host side acknowledges by copying the
+synchronized request. Once neither condition holds, the core drops the request
+when it sees the acknowledge and is ready when the acknowledge has fallen.
+Each side clears its crossing state, and keeps its staging and mailbox idle,
+from the first cycle it sees the handshake until it ends. Because the request
+is forced rather than stepped, the handshake converges from any power-on state
+within the 16 cycles of the power-on reset, and a handshake that has started
+always completes even if both resets end first.
+
+=========================== ===================================================================
+case                        outcome
+=========================== ===================================================================
+power-on                    both resets held, the request is forced, every crossing flop ends at zero
+core reset alone            write pointers roll back to the last published record boundary, published records are still sent, credits return once each lane is ready
+host reset alone            egress and line registers reset, the read side flushes, lanes see ``rel_hold``, ``ERROR_CAUSE[10]`` is set if a staged line was lost
+overlap of a few ns         the joint clear runs if the core sees both resets in one cycle, otherwise each reset acts alone, both are consistent
+=========================== ===================================================================
+
+In a host reset the read side keeps running in flush mode. It reads each
+header to learn the record's length, steps past the data entries without
+reading them, one entry per host cycle, and so keeps record boundaries. The
+flush covers every record published up to the last cycle of the host reset,
+and normal reading restarts at the next boundary, possibly some cycles after
+the reset has ended. A line lost from a line register, a header in flight or a
+discarded record flips the lane's loss toggle once per flush, which sets
+``ERROR_CAUSE[10]`` on ``core_clk``.
+
+Collisions
+^^^^^^^^^^
+
+=============================================== ==================================================================
+requests that meet                              outcome
+=============================================== ==================================================================
+staging full while the read side reads          the lane waits (``sts_stall``) until the freed entries reach ``stg_free``, three to five core cycles after the read
+a mailbox packet while the mailbox is busy      the packet is dropped, counted in ``DROP_MAILBOX``, ``ERROR_CAUSE[9]`` set, its credit is returned
+configuration packets of two lanes in a cycle   round robin, the other waits at the head of its buffer and is credited when it leaves
+a software clear while hardware sets a bit      the bit stays set (``IRQ_STATUS``, ``ERROR_CAUSE``)
+a lane register write during a lane read        both go to the lane in packet order
+=============================================== ==================================================================
