@@ -373,7 +373,8 @@ module rxc_top_tb;
   function automatic void write_seen();
     longint unsigned address = {22'd0, tx_addr, 6'd0};
     if (!host_rst_n && host_reset_cycles > 4) fail("tx_valid high during a host reset");
-    if (tx_outstanding == 0) fail($sformatf("write to %h without a tx credit", address));
+    if (tx_outstanding == 0)
+      fail($sformatf("write to %h without a tx credit, %0d host cycles after the host reset", address, host_up_cycles));
     else tx_outstanding--;
     if (^tx_be === 1'bx || ^tx_addr === 1'bx) begin
       fail($sformatf("write with unknown address or enables (%h, %h)", tx_addr, tx_be));
@@ -425,9 +426,9 @@ module rxc_top_tb;
     end
     // The egress stays in reset for two to three cycles after the pin rises,
     // so the DMA engine grants from the fifth cycle on. A probe pulses in the
-    // first two cycles, which must not be counted.
+    // first cycle, which is never counted; the second may be, so it stays low.
     if (!host_rst_n) give = dma_pulse_in_reset;
-    else if (host_up_cycles <= 4) give = dma_probe_release && host_up_cycles <= 2;
+    else if (host_up_cycles <= 4) give = dma_probe_release && host_up_cycles == 1;
     tx_credit <= give;
     if (give && host_rst_n && host_up_cycles > 4) tx_outstanding++;
   end
@@ -1428,6 +1429,9 @@ module rxc_top_tb;
     core_cycles(60);
     core_reset_pulse(1);
     dma_mode = DMA_PLENTY;
+    for (int i = 0; i < 400 && !reads[response].done; i++) @(posedge core_clk);
+    $display("response that waited in the mailbox across the core reset %s", reads[response].done ? "was written" : "was not written");
+    core_cycles(20);
     check_lanes();
     check_register(REG_ERROR_CAUSE, " ERROR_CAUSE after a core reset");
     check_register(REG_DROP_MAILBOX, " DROP_MAILBOX after a core reset");
@@ -1446,6 +1450,7 @@ module rxc_top_tb;
     check_lanes();
 
     // host reset alone in mid-traffic, a response in the mailbox
+    if (model.trace) $display("%0t: host reset in mid-traffic", $realtime);
     start = $realtime;
     dma_mode = DMA_TRICKLE;
     dma_period = 2;
@@ -1475,6 +1480,7 @@ module rxc_top_tb;
     check_register(REG_DROP_MAILBOX, " DROP_MAILBOX");
 
     // host reset alone with every line staged: none may leave after it
+    if (model.trace) $display("%0t: host reset with every line staged", $realtime);
     write_register(REG_ERROR_CAUSE, 32'h7FF);
     start = $realtime;
     starve_tx(3, 2, 2);
@@ -1498,6 +1504,7 @@ module rxc_top_tb;
     check_register(REG_ERROR_CAUSE, " ERROR_CAUSE after a host reset that discarded lines");
 
     // host reset with nothing staged
+    if (model.trace) $display("%0t: host reset with nothing staged", $realtime);
     write_register(REG_ERROR_CAUSE, 32'h7FF);
     quiet();
     host_reset_begin();
