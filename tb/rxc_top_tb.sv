@@ -1148,6 +1148,7 @@ module rxc_top_tb;
                         '{1, 2, 1, 4, 0}};
     rxc_fragment f;
     link_beat_t beat;
+    int pulses;
     garbage = 1;
 
     // cut in mid-word, in order
@@ -1229,9 +1230,12 @@ module rxc_top_tb;
     end
     quiet();
 
-    // the sender drop count saturates
+    // the sender drop count saturates, one drop and one sts_drop pulse per cycle
+    pulses = drop_pulses[3];
     for (int i = 0; i < 260; i++) send_seq(3, 9, 1000);
     quiet();
+    if (drop_pulses[3] - pulses != 260)
+      fail($sformatf("260 window drops on lane 3 gave %0d sts_drop pulses", drop_pulses[3] - pulses));
     check_sender(3, 9);
     check_sender(0, 1);
     garbage = 0;
