@@ -43,16 +43,18 @@ buffer, so a dropped beat is credited when it leaves like any other.
 pulses ``sts_drop[k]`` and sets ``ERROR_CAUSE`` bits ``k`` and 8.
 
 The holding buffer of a lane is eight entries of 131 bits (beat and flags)
-with 4-bit read and write pointers. A word is written at the tail with entry
-``e`` taking slot ``e - tail`` of the word, so each entry has a 4:1 select
-driven by the write pointer alone, and each entry has its own clock gate. One
-beat leaves the head per cycle. While the buffer is empty the head is slot 0
-of the ingress register itself, and that beat is also written into the buffer,
-where it is skipped once it leaves. A beat leaves to the lane's feed register,
-to the decoder's packet register, or nowhere if it is dropped. We say a beat
-leaves in the cycle in which it is in the feed register (on ``in_``) or in the
-packet register, and its ``rx_credit`` pulse is in that same cycle, from a flop
-loaded on the same edge.
+with 4-bit read and write pointers. Entry ``e`` sits in bank ``e mod 4``, and a
+word is written at the tail, with bank ``b`` taking slot ``b - tail`` of the
+word. Only one lane takes a word in a cycle, so the dispatcher rotates the word
+once, by the tail of the lane it is for, and every entry loads its bank's beat
+through its own clock gate with no select of its own. One beat leaves the
+head per cycle. While the buffer is empty the head is slot 0 of the ingress
+register itself, and that beat is also written into the buffer, where it is
+skipped once it leaves. A beat leaves to the lane's feed register, to the
+decoder's packet register, or nowhere if it is dropped. We say a beat leaves in
+the cycle in which it is in the feed register (on ``in_``) or in the packet
+register, and its ``rx_credit`` pulse is in that same cycle, from a flop loaded
+on the same edge.
 
 A lane holds while its ``in_hold`` flop in the top is set. Then the head does
 not leave if it starts a fragment that goes to the lane. Continuation beats,
@@ -138,7 +140,9 @@ A new request is copied into host flops under a clock gate. In the next cycle a
 write goes to ``EGRESS_CONTROL`` and is acknowledged, and a read loads the
 response value (a host register sampled then, or the value carried from the
 core) and requests the arbiter. The acknowledge toggle flips when the response
-is granted. The round trip for a write is about 8 to 10 core cycles. In a host
+is granted. For a write the mailbox is free again about 7 core cycles after it
+was taken (two synchronizer flops each way, a copy and an execute cycle on
+``host_clk``). In a host
 reset the host side acknowledges every request without executing it, and a
 lane read that is outstanding when the core sees the host reset has its answer
 discarded.
@@ -187,9 +191,12 @@ The arbiter grants one line per cycle, round robin over the four lanes and the
 configuration response, while the credit count is above zero,
 ``EGRESS_CONTROL.enable`` is set and the joint clear is complete. The credit
 count is cleared by the host reset, rises by one for each cycle of the
-registered ``tx_credit`` and falls by one per grant. The granted line is ANDed
-with its byte enables (a prefix up to the last byte, ``8'hFF`` for a response)
-and goes out on ``tx_`` from flops. Granting a line with the batch-end flag
+registered ``tx_credit`` and falls by one per grant. The granted line goes out
+on ``tx_`` from flops with its byte enables, a prefix up to the last byte
+(``8'hFF`` for a response). Quarters of a line register beyond the record's
+last data entry still hold an older line, so the packer clears them. Inside the
+last data entry the record format already has the bytes after the last byte at
+zero. Granting a line with the batch-end flag
 flips the lane's batch toggle, which crosses to ``core_clk`` and sets
 ``IRQ_STATUS[k]``. ``EGRESS_LINES`` counts every write, responses included.
 
@@ -242,3 +249,26 @@ configuration packets of two lanes in a cycle   round robin, the other waits at 
 a software clear while hardware sets a bit      the bit stays set (``IRQ_STATUS``, ``ERROR_CAUSE``)
 a lane register write during a lane read        both go to the lane in packet order
 =============================================== ==================================================================
+
+Size
+^^^^
+
+Most of the top is flops, and the flops follow from the ports and the buffer
+depths.
+
+============================================= =======
+register group                                flops
+============================================= =======
+holding buffers, 4 x 8 entries of 131 bits    4,192
+line registers and header registers, 4 x 610  2,440
+``tx_`` flops                                 619
+ingress register                              523
+feed registers, 4 x 130                       520
+mailbox, both sides                           249
+============================================= =======
+
+A trial synthesis of the top with the project's synthesis script at the SS
+corner, the lanes kept as blocks, gave 28,338 cells, of which 9,445 flops, 60
+clock gates, 8 register files and 4 lanes. It was not placed, so buffers for
+wires and hold are still to come.
+

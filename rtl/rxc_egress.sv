@@ -1,8 +1,10 @@
 // Egress arbiter and packer on host_clk, with the host registers. Every cycle
 // one line is granted, round robin over the four lanes' line registers and
 // the configuration response, while write credits are left and the egress
-// is enabled. The line leaves on tx from flops with the bytes after its last
-// byte cleared.
+// is enabled. The line leaves on tx from flops. Quarters of a line register
+// beyond the record's last data entry still hold an older line, so they are
+// cleared in the packer; inside its last entry the record's bytes after the
+// last byte are zero already.
 module rxc_egress (
   input  logic         clk,
   input  logic         rst_n,
@@ -45,7 +47,6 @@ module rxc_egress (
   logic [5:0]   select_last;
   logic [511:0] select_data;
   logic [63:0]  select_be;
-  logic [511:0] select_mask;
   logic         egress_enable;
   logic [31:0]  egress_lines;
 
@@ -85,14 +86,15 @@ module rxc_egress (
     for (int k = 0; k < 4; k++) begin
       select_address = select_address | (line_address[k] & {42{line_grant[k]}});
       select_last = select_last | (line_last[k] & {6{line_grant[k]}});
-      select_data = select_data | (line_data[k] & {512{line_grant[k]}});
+      for (int q = 0; q < 4; q++) begin
+        select_data[128 * q +: 128] = select_data[128 * q +: 128] | (line_data[k][128 * q +: 128] & {128{line_grant[k] && 2'(q) <= line_last[k][5:4]}});
+      end
     end
   end
 
   always_comb begin
     for (int b = 0; b < 64; b++) begin
       select_be[b] = 6'(b) <= select_last;
-      select_mask[8 * b +: 8] = {8{select_be[b]}};
     end
   end
 
@@ -106,7 +108,7 @@ module rxc_egress (
 
   always_ff @(posedge clk) begin
     tx_addr <= select_address;
-    tx_data <= select_data & select_mask;
+    tx_data <= select_data;
     tx_be <= select_be;
   end
 

@@ -11,10 +11,9 @@ module rxc_holding_buffer (
 
   input  logic         word_valid,
   input  logic [2:0]   word_count,
-  input  logic [511:0] word_data,
-  input  logic [3:0]   word_sof,
-  input  logic [3:0]   word_drop,
-  input  logic [3:0]   word_config,
+  input  logic [130:0] word_head,
+  input  logic [130:0] word_rotated [4],
+  output logic [1:0]   tail,
 
   output logic         config_request,
   input  logic         config_grant,
@@ -29,7 +28,6 @@ module rxc_holding_buffer (
 );
 
   // beat with its flags: {config, drop, sof, data}
-  logic [130:0] word_beat [4];
   logic [130:0] entry [8];
   logic [130:0] head;
   logic [3:0]   write_pointer;
@@ -46,14 +44,10 @@ module rxc_holding_buffer (
   logic [3:0]   owed;
   logic         pulse;
 
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      word_beat[s] = {word_config[s], word_drop[s], word_sof[s], word_data[128 * s +: 128]};
-    end
-  end
+  // Entry e takes slot e - tail of the word, which the dispatcher has
+  // already rotated into bank e mod 4.
+  assign tail = write_pointer[1:0];
 
-  // Entry e takes the word's slot e - tail, so the word is rotated by the
-  // tail position and every entry has a 4:1 select.
   for (genvar e = 0; e < 8; e++) begin : g_entry
     logic [2:0]   slot;
     logic         load;
@@ -71,7 +65,7 @@ module rxc_holding_buffer (
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= word_beat[slot[1:0]];
+      stored <= word_rotated[e % 4];
     end
 
     assign entry[e] = stored;
@@ -79,7 +73,7 @@ module rxc_holding_buffer (
 
   // head of the buffer
   assign empty = write_pointer == read_pointer;
-  assign head = empty ? word_beat[0] : entry[read_pointer[2:0]];
+  assign head = empty ? word_head : entry[read_pointer[2:0]];
   assign head_valid = !empty || word_valid;
   assign head_sof = head[128];
   assign head_drop = head[129];

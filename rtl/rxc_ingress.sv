@@ -3,6 +3,8 @@
 // holding buffer: start of fragment, dropped and configuration packet. A
 // header whose sender[1:0] differs from rx_lane drops its fragment up to the
 // next start of fragment of that lane, so the drop state is kept per lane.
+// Only one lane takes a word in a cycle, so one rotator turns the word to
+// that lane's tail position for all four holding buffers.
 module rxc_ingress
   import rxc_pkg::*;
 (
@@ -17,22 +19,27 @@ module rxc_ingress
 
   output logic [3:0]   word_valid,
   output logic [2:0]   word_count,
-  output logic [511:0] word_data,
-  output logic [3:0]   word_sof,
-  output logic [3:0]   word_drop,
-  output logic [3:0]   word_config,
+  input  logic [1:0]   lane_tail [4],
+  output logic [130:0] word_head,
+  output logic [130:0] word_rotated [4],
 
   output logic [3:0]   mismatch,
   output logic [2:0]   mismatch_count
 );
 
-  logic       valid_q;
-  logic [1:0] lane_q;
-  logic [3:0] beat_valid_q;
-  logic [3:0] sof_q;
-  logic [3:0] dropping;
-  logic [3:0] beat_mismatch;
-  logic       last_dropping;
+  logic [511:0] word_data;
+  logic [3:0]   word_sof;
+  logic [3:0]   word_drop;
+  logic [3:0]   word_config;
+  logic [130:0] word_beat [4];
+  logic         valid_q;
+  logic [1:0]   lane_q;
+  logic [3:0]   beat_valid_q;
+  logic [3:0]   sof_q;
+  logic [3:0]   dropping;
+  logic [3:0]   beat_mismatch;
+  logic         last_dropping;
+  logic [1:0]   tail;
 
   // ingress register
   always_ff @(posedge clk) begin
@@ -87,6 +94,21 @@ module rxc_ingress
       word_config[s] = word_sof[s] && !beat_mismatch[s] && (word_data[128 * s +: 2] == KIND_CFG_WRITE || word_data[128 * s +: 2] == KIND_CFG_READ);
     end
   end
+
+  // Beat with its flags, {config, drop, sof, data}. Holding buffer entry e
+  // sits in bank e mod 4, and bank b takes slot b - tail.
+  assign tail = lane_tail[lane_q];
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      word_beat[s] = {word_config[s], word_drop[s], word_sof[s], word_data[128 * s +: 128]};
+    end
+    for (int b = 0; b < 4; b++) begin
+      word_rotated[b] = word_beat[2'(b) - tail];
+    end
+  end
+
+  assign word_head = word_beat[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

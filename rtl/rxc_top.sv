@@ -46,10 +46,9 @@ module rxc_top
   // ingress to the holding buffers
   logic [3:0]   word_valid;
   logic [2:0]   word_count;
-  logic [511:0] word_data;
-  logic [3:0]   word_sof;
-  logic [3:0]   word_drop;
-  logic [3:0]   word_config;
+  logic [1:0]   lane_tail [4];
+  logic [130:0] word_head;
+  logic [130:0] word_rotated [4];
   logic [3:0]   mismatch;
   logic [2:0]   mismatch_count;
 
@@ -158,10 +157,9 @@ module rxc_top
     .rx_sof         (rx_sof),
     .word_valid     (word_valid),
     .word_count     (word_count),
-    .word_data      (word_data),
-    .word_sof       (word_sof),
-    .word_drop      (word_drop),
-    .word_config    (word_config),
+    .lane_tail      (lane_tail),
+    .word_head      (word_head),
+    .word_rotated   (word_rotated),
     .mismatch       (mismatch),
     .mismatch_count (mismatch_count)
   );
@@ -172,10 +170,9 @@ module rxc_top
     .scan_en        (scan_en),
     .word_valid     (word_valid[0]),
     .word_count     (word_count),
-    .word_data      (word_data),
-    .word_sof       (word_sof),
-    .word_drop      (word_drop),
-    .word_config    (word_config),
+    .word_head      (word_head),
+    .word_rotated   (word_rotated),
+    .tail           (lane_tail[0]),
     .config_request (config_request[0]),
     .config_grant   (config_grant[0]),
     .config_packet  (config_packet[0]),
@@ -193,10 +190,9 @@ module rxc_top
     .scan_en        (scan_en),
     .word_valid     (word_valid[1]),
     .word_count     (word_count),
-    .word_data      (word_data),
-    .word_sof       (word_sof),
-    .word_drop      (word_drop),
-    .word_config    (word_config),
+    .word_head      (word_head),
+    .word_rotated   (word_rotated),
+    .tail           (lane_tail[1]),
     .config_request (config_request[1]),
     .config_grant   (config_grant[1]),
     .config_packet  (config_packet[1]),
@@ -214,10 +210,9 @@ module rxc_top
     .scan_en        (scan_en),
     .word_valid     (word_valid[2]),
     .word_count     (word_count),
-    .word_data      (word_data),
-    .word_sof       (word_sof),
-    .word_drop      (word_drop),
-    .word_config    (word_config),
+    .word_head      (word_head),
+    .word_rotated   (word_rotated),
+    .tail           (lane_tail[2]),
     .config_request (config_request[2]),
     .config_grant   (config_grant[2]),
     .config_packet  (config_packet[2]),
@@ -235,10 +230,9 @@ module rxc_top
     .scan_en        (scan_en),
     .word_valid     (word_valid[3]),
     .word_count     (word_count),
-    .word_data      (word_data),
-    .word_sof       (word_sof),
-    .word_drop      (word_drop),
-    .word_config    (word_config),
+    .word_head      (word_head),
+    .word_rotated   (word_rotated),
+    .tail           (lane_tail[3]),
     .config_request (config_request[3]),
     .config_grant   (config_grant[3]),
     .config_packet  (config_packet[3]),
