@@ -90,11 +90,15 @@ copied out of the buffer in the next cycle. In that cycle the spill is written
 to the front of the buffer, next to whatever the next beat of the same column
 writes there.
 
-Validity is written from bit p. The bits below p in the first byte keep their
-value, and the write pads its last byte with zeros, because the align stage
-clears every beat bit outside the bitmap. So the bits beyond M in the last
-byte of a batch read zero. Bytes after ``last`` in other lines may hold old
-data, and the output queue clears them in the record's last entry.
+Validity bits arrive at any bit position, but the buffers load whole bytes.
+Each column keeps the bits of its partial last validity byte in an 8-bit tail
+register, and the write stage ORs them into the first byte of the column's
+next validity write. The align stage clears every beat bit outside the
+bitmap, so the funnel leaves those low bit slots clear and pads the last
+byte of each write with zeros. The bits beyond M in the last byte of a batch
+therefore read zero, and the tail is cleared at end of batch. Bytes after
+``last`` in other lines may hold old data, and the output queue clears them
+in the record's last entry.
 
 Output queue and records
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -179,6 +183,7 @@ order queue, 9 of 6 bits       54
 beat buffer, 12 of 130 bits    1,560
 line buffers, 9 of 512 bits    4,608
 spill registers                248
+validity tails, 3 of 8 bits    24
 ============================== =======
 
 Staging credit and stg_space
@@ -208,9 +213,9 @@ flops two cycles after ``cfg_valid``. A read of ``SENDER_EXPECTED``,
 ``sender_select`` in the next cycle and is answered the cycle after
 ``sender_done``, so at most 27 cycles after ``cfg_valid`` when the front
 answers within 24. Reads of ``FLUSH``, ``BATCH_CLOSE`` and of unmapped
-addresses return zero. ``BATCH_BYTES`` and ``BATCH_VALUES`` take their values
-when the closing fragment is taken, and the bases and ``BATCHES`` when its
-last records are pushed, three cycles after its last beat.
+addresses return zero. ``BATCH_BYTES`` and ``BATCH_VALUES`` are written one
+cycle after the last beat of the closing fragment is taken, and the bases and
+``BATCHES`` three cycles after it, when its last records are pushed.
 
 When requests meet, the outcome is as follows.
 
@@ -233,3 +238,26 @@ record leaves                                    the update guarantees the slot
 first beat whose records do not fit the rings    it waits at the head of the beat buffer, and the slot of a record
                                                  that leaves counts as room from the next cycle
 ================================================ =====================================================================
+
+Timing
+^^^^^^
+
+The loop that must close in one cycle is the column update: the header
+fields and the reservation check enable a clock gate per column, and each
+column's N and M registers load through their own adders, so the column
+select is not in the loop. The fragment layout offsets (8 + 4V and
+8 + 4V + B) are also formed at the update, which keeps the align stage to
+the clamps and the funnels. In the emit stage the main, spill and next-base
+line indices come from the write stage, so each address is a single add to
+the base.
+
+A trial synthesis of ``rxc_lane_back`` alone with the project's synthesis
+script gave 56,936 cells, 13,811 flops and 464 clock gates (8,263 um2), and
+a plain synthesis with RVT cells only gave 46,117 cells. A timing check of
+the first netlist at SS with 5% derate and 28 ps uncertainty,
+after buffering but with no placement and so no wire delay, gave a worst
+slack of 74 ps (a ring header address). The column update had 121 ps at the
+count registers and 123 ps at the clock gate enables, and 587 ps from
+``head_valid`` and ``head_first``, where the release-stall term of the first
+change order will join the enable. These figures will shrink once wires are
+in, and placed timing of the lane has not been run.

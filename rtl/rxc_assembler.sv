@@ -69,25 +69,37 @@ module rxc_assembler
   assign header_bytes = head_data[HDR_BYTES_LSB +: 8];
   assign header_values = head_data[HDR_VALUES_LSB +: 8];
 
-  // running counts
+  // Running counts. Each column has its own adders, so that the column
+  // select stays out of the one-cycle loop, and the update enable goes to a
+  // clock gate instead of the adder's output mux.
   for (genvar column = 0; column < COLUMNS; column++) begin : g_count
     logic        update;
+    logic        count_clk;
     logic [31:0] bytes_next;
     logic [31:0] values_next;
+    logic        clear;
+    logic [31:0] bytes_stored;
+    logic [31:0] values_stored;
 
     assign update = start & (header_column == column);
     assign bytes_next = byte_count[column] + {24'd0, header_bytes};
     assign values_next = value_count[column] + {24'd0, header_values};
+    assign clear = ~rst_n | header_end;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        byte_count[column] <= '0;
-        value_count[column] <= '0;
-      end else if (update) begin
-        byte_count[column] <= header_end ? 32'd0 : bytes_next;
-        value_count[column] <= header_end ? 32'd0 : values_next;
-      end
+    rxc_clock_gate u_count_gate (
+      .clk       (clk),
+      .enable    (update | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      bytes_stored <= clear ? 32'd0 : bytes_next;
+      values_stored <= clear ? 32'd0 : values_next;
     end
+
+    assign byte_count[column] = bytes_stored;
+    assign value_count[column] = values_stored;
   end
 
   logic [31:0] count_bytes;
@@ -103,12 +115,6 @@ module rxc_assembler
       end
     end
   end
-
-  // batch status
-  assign batch_valid = start & header_end;
-  assign batch_column = header_column;
-  assign batch_bytes = count_bytes + {24'd0, header_bytes};
-  assign batch_values = count_values + {24'd0, header_values};
 
   // records the fragment will complete, per stream
   logic [8:0] value_fill;
@@ -132,6 +138,8 @@ module rxc_assembler
 
   // fragment context, shift amounts fixed here
   logic [3:0]  bitmap_start;
+  logic [7:0]  value_first;
+  logic [9:0]  bitmap_first;
   logic [1:0]  context_column;
   logic        context_end;
   logic [7:0]  context_bytes;
@@ -141,8 +149,12 @@ module rxc_assembler
   logic [3:0]  context_value_turn;
   logic [1:0]  context_offset_turn;
   logic [6:0]  context_validity_turn;
+  logic [7:0]  context_value_first;
+  logic [9:0]  context_bitmap_first;
 
   assign bitmap_start = 4'd8 + {header_values[1:0], 2'd0} + header_bytes[3:0];
+  assign value_first = {header_values[5:0], 2'd0} + 8'd8;
+  assign bitmap_first = {header_values, 2'd0} + {2'd0, header_bytes} + 10'd8;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -155,6 +167,8 @@ module rxc_assembler
       context_value_turn <= count_bytes[3:0] + 4'd8 - {header_values[1:0], 2'd0};
       context_offset_turn <= count_values[1:0] + 2'd2;
       context_validity_turn <= count_values[6:0] - {bitmap_start, 3'd0};
+      context_value_first <= value_first;
+      context_bitmap_first <= bitmap_first;
     end
   end
 
@@ -201,7 +215,7 @@ module rxc_assembler
   assign beat_byte = signed'({6'd0, align_beat, 4'd0});
 
   // value bytes are payload bytes 4V to 4V+B-1
-  assign value_offset = beat_byte - signed'({3'd0, context_values, 2'd0}) - 13'sd8;
+  assign value_offset = beat_byte - signed'({5'd0, context_value_first});
   assign value_start = clamp(value_offset, context_bytes);
   assign value_end = clamp(value_offset + 13'sd16, context_bytes);
   assign value_position = context_count_bytes + {24'd0, value_start};
@@ -213,10 +227,7 @@ module rxc_assembler
   assign offset_position = context_count_values + {24'd0, word_start};
 
   // bitmap bits start at fragment byte 8+4V+B
-  logic [9:0] bitmap_byte;
-
-  assign bitmap_byte = {context_values, 2'd0} + {2'd0, context_bytes} + 10'd8;
-  assign bit_offset = signed'({3'd0, align_beat, 7'd0}) - signed'({bitmap_byte, 3'd0});
+  assign bit_offset = signed'({3'd0, align_beat, 7'd0}) - signed'({context_bitmap_first, 3'd0});
   assign bit_start = clamp(bit_offset, context_values);
   assign bit_end = clamp(bit_offset + 13'sd128, context_values);
   assign validity_position = context_count_values + {24'd0, bit_start};
@@ -257,6 +268,12 @@ module rxc_assembler
 
   assign closing_slot = context_count_values[1:0] + context_values[1:0];
   assign closing_offset = context_count_bytes + {24'd0, context_bytes};
+
+  // batch status, once the closing beat is aligned
+  assign batch_valid = align_valid & closing;
+  assign batch_column = context_column;
+  assign batch_bytes = closing_offset;
+  assign batch_values = context_count_values + {24'd0, context_values};
 
   always_comb begin
     offset_placed = offset_turned;
@@ -338,7 +355,6 @@ module rxc_assembler
   logic [63:0]  value_write;
   logic [15:0]  offset_write;
   logic [63:0]  validity_write;
-  logic [511:0] validity_from;
   logic [6:0]   validity_byte_to;
 
   assign validity_byte_to = 7'((write_validity_to + 10'd7) >> 3);
@@ -352,8 +368,40 @@ module rxc_assembler
     assign offset_write[index] = (index >= write_offset_from) & (index < write_offset_to);
   end
 
-  for (genvar index = 0; index < 512; index++) begin : g_bit_range
-    assign validity_from[index] = index >= write_validity_from;
+  // The bits of the partial last validity byte wait in a tail register per
+  // column and are merged into the first byte of the next write, so the
+  // buffers load whole bytes. The funnel leaves those bit slots clear.
+  logic [COLUMNS-1:0][7:0] validity_tail;
+  logic [7:0]              tail_here;
+  logic [127:0]            validity_placed;
+  logic [3:0]              last_byte_slot;
+  logic [7:0]              tail_next;
+
+  always_comb begin
+    tail_here = validity_tail[0];
+    for (int column = 1; column < COLUMNS; column++) begin
+      if (write_column == 2'(column)) begin
+        tail_here = validity_tail[column];
+      end
+    end
+  end
+
+  assign validity_placed = write_validity_data | ({120'd0, tail_here} << {write_validity_from[6:3], 3'd0});
+  assign last_byte_slot = 4'((write_validity_to - 10'd1) >> 3);
+  assign tail_next = (write_validity_to[2:0] == 3'd0) ? 8'd0 : validity_placed[8*last_byte_slot +: 8];
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_tail
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        validity_tail[column] <= '0;
+      end else if (write_valid & (write_column == column)) begin
+        if (write_closing) begin
+          validity_tail[column] <= '0;
+        end else if (write_validity_to != {1'b0, write_validity_from}) begin
+          validity_tail[column] <= tail_next;
+        end
+      end
+    end
   end
 
   // records and merges found at the write
@@ -376,9 +424,9 @@ module rxc_assembler
   logic [14:0]  emit_value_merge;
   logic [2:0]   emit_offset_merge;
   logic [3:0]   emit_validity_merge;
-  logic [25:0]  emit_value_line;
-  logic [27:0]  emit_offset_line;
-  logic [22:0]  emit_validity_line;
+  logic [2:0][27:0] emit_line;
+  logic [2:0][27:0] emit_spill_line;
+  logic [2:0][27:0] emit_next_line;
   logic [119:0] emit_value_spill;
   logic [95:0]  emit_offset_spill;
   logic [31:0]  emit_validity_spill;
@@ -393,6 +441,33 @@ module rxc_assembler
   assign validity_spill_bits = write_validity_to - 10'd512;
   assign validity_spill_end = (validity_spill_bits + 10'd7) >> 3;
 
+  // Line indices of the main and spill records and of the line after the
+  // stream's last one are formed here, so that the emit stage adds each to
+  // the base in one step.
+  logic [2:0][27:0] write_line;
+  logic [2:0]       write_main;
+  logic [2:0]       write_spill;
+
+  assign write_line[STREAM_VALUES] = {2'd0, write_value_line};
+  assign write_line[STREAM_OFFSETS] = write_offset_line;
+  assign write_line[STREAM_VALIDITY] = {5'd0, write_validity_line};
+  assign write_main[STREAM_VALUES] = value_complete | (write_closing & (write_value_to != 7'd0));
+  assign write_main[STREAM_OFFSETS] = offset_complete | (write_closing & (write_offset_to != 5'd0));
+  assign write_main[STREAM_VALIDITY] = validity_complete | (write_closing & (write_validity_to != 10'd0));
+  assign write_spill[STREAM_VALUES] = write_closing & value_complete & (write_value_to != 7'd64);
+  assign write_spill[STREAM_OFFSETS] = write_closing & offset_complete & (write_offset_to != 5'd16);
+  assign write_spill[STREAM_VALIDITY] = write_closing & validity_complete & (write_validity_to != 10'd512);
+
+  for (genvar stream = 0; stream < 3; stream++) begin : g_line
+    always_ff @(posedge clk) begin
+      if (write_valid) begin
+        emit_line[stream] <= write_line[stream];
+        emit_spill_line[stream] <= write_line[stream] + 28'd1;
+        emit_next_line[stream] <= write_line[stream] + {27'd0, write_main[stream]} + {27'd0, write_spill[stream]};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       emit_valid <= 1'b0;
@@ -405,24 +480,21 @@ module rxc_assembler
     if (write_valid) begin
       emit_closing <= write_closing;
       emit_column <= write_column;
-      emit_value_line <= write_value_line;
-      emit_offset_line <= write_offset_line;
-      emit_validity_line <= write_validity_line;
 
-      emit_main[STREAM_VALUES] <= value_complete | (write_closing & (write_value_to != 7'd0));
-      emit_spill[STREAM_VALUES] <= write_closing & value_complete & (write_value_to != 7'd64);
+      emit_main[STREAM_VALUES] <= write_main[STREAM_VALUES];
+      emit_spill[STREAM_VALUES] <= write_spill[STREAM_VALUES];
       emit_merge[STREAM_VALUES] <= ~write_closing & value_complete & (write_value_to != 7'd64);
       emit_main_last[STREAM_VALUES] <= value_complete ? 6'd63 : write_value_to[5:0] - 6'd1;
       emit_spill_last[STREAM_VALUES] <= value_spill_bytes[5:0] - 6'd1;
 
-      emit_main[STREAM_OFFSETS] <= offset_complete | (write_closing & (write_offset_to != 5'd0));
-      emit_spill[STREAM_OFFSETS] <= write_closing & offset_complete & (write_offset_to != 5'd16);
+      emit_main[STREAM_OFFSETS] <= write_main[STREAM_OFFSETS];
+      emit_spill[STREAM_OFFSETS] <= write_spill[STREAM_OFFSETS];
       emit_merge[STREAM_OFFSETS] <= ~write_closing & offset_complete & (write_offset_to != 5'd16);
       emit_main_last[STREAM_OFFSETS] <= offset_complete ? 6'd63 : {write_offset_to[3:0] - 4'd1, 2'd3};
       emit_spill_last[STREAM_OFFSETS] <= {offset_spill_words[3:0], 2'd0} - 6'd1;
 
-      emit_main[STREAM_VALIDITY] <= validity_complete | (write_closing & (write_validity_to != 10'd0));
-      emit_spill[STREAM_VALIDITY] <= write_closing & validity_complete & (write_validity_to != 10'd512);
+      emit_main[STREAM_VALIDITY] <= write_main[STREAM_VALIDITY];
+      emit_spill[STREAM_VALIDITY] <= write_spill[STREAM_VALIDITY];
       emit_merge[STREAM_VALIDITY] <= ~write_closing & validity_complete & (write_validity_to != 10'd512);
       emit_main_last[STREAM_VALIDITY] <= validity_complete ? 6'd63 : 6'((write_validity_to - 10'd1) >> 3);
       emit_spill_last[STREAM_VALIDITY] <= validity_spill_end[5:0] - 6'd1;
@@ -458,7 +530,7 @@ module rxc_assembler
   always_ff @(posedge clk) begin
     emit_value_spill <= write_value_data[119:0];
     emit_offset_spill <= write_offset_data[95:0];
-    emit_validity_spill <= write_validity_data[31:0];
+    emit_validity_spill <= validity_placed[31:0];
   end
 
   // line buffers
@@ -472,6 +544,7 @@ module rxc_assembler
     logic [15:0] offset_enable;
     logic [2:0]  offset_merge;
     logic [63:0] validity_enable;
+    logic [3:0]  validity_merge;
 
     assign write_here = write_valid & (write_column == column);
     assign merge_here = emit_valid & (emit_column == column);
@@ -480,7 +553,9 @@ module rxc_assembler
     assign value_enable = ({64{write_here}} & value_write) | {49'd0, value_merge};
     assign offset_merge = {3{merge_here & emit_merge[STREAM_OFFSETS]}} & emit_offset_merge;
     assign offset_enable = ({16{write_here}} & offset_write) | {13'd0, offset_merge};
-    assign validity_enable = ({64{write_here}} & validity_write) | {60'd0, {4{merge_here & emit_merge[STREAM_VALIDITY]}} & emit_validity_merge};
+    // a byte that both the spill and the next write fill takes the write, which already holds the tail bits
+    assign validity_merge = {4{merge_here & emit_merge[STREAM_VALIDITY]}} & emit_validity_merge & ~({4{write_here}} & validity_write[3:0]);
+    assign validity_enable = ({64{write_here}} & validity_write) | {60'd0, validity_merge};
 
     rxc_column u_column (
       .clk             (clk),
@@ -496,10 +571,8 @@ module rxc_assembler
       .offset_spill    (emit_offset_spill),
       .offset_line     (line[column][STREAM_OFFSETS]),
       .validity_enable (validity_enable),
-      .validity_write  (write_here),
-      .validity_from   (validity_from),
-      .validity_merge  (merge_here & emit_merge[STREAM_VALIDITY]),
-      .validity_new    (write_validity_data),
+      .validity_merge  (validity_merge),
+      .validity_new    (validity_placed),
       .validity_spill  (emit_validity_spill),
       .validity_line   (line[column][STREAM_VALIDITY])
     );
@@ -508,7 +581,6 @@ module rxc_assembler
   // emit stage
 
   logic [2:0][41:0] emit_base;
-  logic [2:0][41:0] line_index;
 
   always_comb begin
     main_line = line[0];
@@ -521,14 +593,10 @@ module rxc_assembler
     end
   end
 
-  assign line_index[STREAM_VALUES] = {16'd0, emit_value_line};
-  assign line_index[STREAM_OFFSETS] = {14'd0, emit_offset_line};
-  assign line_index[STREAM_VALIDITY] = {19'd0, emit_validity_line};
-
   for (genvar stream = 0; stream < 3; stream++) begin : g_address
-    assign main_address[stream] = emit_base[stream] + line_index[stream];
-    assign spill_address[stream] = main_address[stream] + 42'd1;
-    assign move_base[stream] = main_address[stream] + {41'd0, emit_main[stream]} + {41'd0, emit_spill[stream]};
+    assign main_address[stream] = emit_base[stream] + {14'd0, emit_line[stream]};
+    assign spill_address[stream] = emit_base[stream] + {14'd0, emit_spill_line[stream]};
+    assign move_base[stream] = emit_base[stream] + {14'd0, emit_next_line[stream]};
   end
 
   assign push_main = {3{emit_valid}} & emit_main;

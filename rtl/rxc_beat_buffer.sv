@@ -45,15 +45,19 @@ module rxc_beat_buffer #(
   assign head_valid_next = head_free ? (pop | rel_valid) : 1'b1;
 
   // storage
-  logic [DEPTH-1:0][129:0] entry;
+  logic [DEPTH*130-1:0] entry;
+  logic [129:0]         oldest;
 
-  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    logic         write_here;
     logic         gated_clk;
     logic [129:0] stored;
 
+    assign write_here = push & (write_pointer == slot);
+
     rxc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push & (write_pointer == index)),
+      .enable    (write_here),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -62,8 +66,10 @@ module rxc_beat_buffer #(
       stored <= {rel_first, rel_last, rel_data};
     end
 
-    assign entry[index] = stored;
+    assign entry[130*slot +: 130] = stored;
   end
+
+  assign oldest = entry[130*read_pointer +: 130];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -84,8 +90,8 @@ module rxc_beat_buffer #(
       count <= count_next;
       head_valid <= head_valid_next;
       if (pop) begin
-        head_first <= entry[read_pointer][129];
-        head_last <= entry[read_pointer][128];
+        head_first <= oldest[129];
+        head_last <= oldest[128];
       end else if (head_free) begin
         head_first <= rel_valid & rel_first;
         head_last <= rel_valid & rel_last;
@@ -96,7 +102,7 @@ module rxc_beat_buffer #(
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      head_data <= entry[read_pointer][127:0];
+      head_data <= oldest[127:0];
     end else if (head_free) begin
       head_data <= rel_data;
     end

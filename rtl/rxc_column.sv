@@ -16,9 +16,7 @@ module rxc_column (
   output logic [511:0] offset_line,
 
   input  logic [63:0]  validity_enable,
-  input  logic         validity_write,
-  input  logic [511:0] validity_from,
-  input  logic         validity_merge,
+  input  logic [3:0]   validity_merge,
   input  logic [127:0] validity_new,
   input  logic [31:0]  validity_spill,
   output logic [511:0] validity_line
@@ -76,8 +74,7 @@ module rxc_column (
     assign offset_line[32*index +: 32] = stored;
   end
 
-  // Validity bytes are written from a bit position, so the bits below it in
-  // the first byte keep their value unless a spill merge supplies them.
+  // validity bytes
   for (genvar index = 0; index < 64; index++) begin : g_validity
     logic       gated_clk;
     logic [7:0] next;
@@ -90,17 +87,10 @@ module rxc_column (
       .gated_clk (gated_clk)
     );
 
-    for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_bit
-      localparam int POSITION = 8 * index + bit_index;
-      logic take_new;
-
-      assign take_new = validity_write & validity_from[POSITION];
-
-      if (POSITION < 32) begin : g_spill
-        assign next[bit_index] = take_new ? validity_new[POSITION%128] : validity_merge ? validity_spill[POSITION] : stored[bit_index];
-      end else begin : g_plain
-        assign next[bit_index] = take_new ? validity_new[POSITION%128] : stored[bit_index];
-      end
+    if (index < 4) begin : g_spill
+      assign next = validity_merge[index] ? validity_spill[8*index +: 8] : validity_new[8*(index%16) +: 8];
+    end else begin : g_plain
+      assign next = validity_new[8*(index%16) +: 8];
     end
 
     always_ff @(posedge gated_clk) begin

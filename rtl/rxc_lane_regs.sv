@@ -241,27 +241,28 @@ module rxc_lane_regs
   logic [31:0] read_data;
   logic [31:0] sender_data;
 
-  always_comb begin
-    column_data = '0;
-    for (int c = 0; c < COLUMNS; c++) begin
-      if (column == 2'(c)) begin
-        case (index)
-          4'd0: column_data = {base[c][STREAM_VALUES][25:0], 6'd0};
-          4'd1: column_data = {16'd0, base[c][STREAM_VALUES][41:26]};
-          4'd2: column_data = {base[c][STREAM_OFFSETS][25:0], 6'd0};
-          4'd3: column_data = {16'd0, base[c][STREAM_OFFSETS][41:26]};
-          4'd4: column_data = {base[c][STREAM_VALIDITY][25:0], 6'd0};
-          4'd5: column_data = {16'd0, base[c][STREAM_VALIDITY][41:26]};
-          4'd6: column_data = byte_count[c];
-          4'd7: column_data = value_count[c];
-          4'd8: column_data = last_bytes[c];
-          4'd9: column_data = last_values[c];
-          4'd10: column_data = batches[c];
-          default: column_data = '0;
-        endcase
-      end
+  logic [COLUMNS*32-1:0] column_read;
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column_read
+    always_comb begin
+      case (index)
+        4'd0: column_read[32*c +: 32] = {base[c][STREAM_VALUES][25:0], 6'd0};
+        4'd1: column_read[32*c +: 32] = {16'd0, base[c][STREAM_VALUES][41:26]};
+        4'd2: column_read[32*c +: 32] = {base[c][STREAM_OFFSETS][25:0], 6'd0};
+        4'd3: column_read[32*c +: 32] = {16'd0, base[c][STREAM_OFFSETS][41:26]};
+        4'd4: column_read[32*c +: 32] = {base[c][STREAM_VALIDITY][25:0], 6'd0};
+        4'd5: column_read[32*c +: 32] = {16'd0, base[c][STREAM_VALIDITY][41:26]};
+        4'd6: column_read[32*c +: 32] = byte_count[c];
+        4'd7: column_read[32*c +: 32] = value_count[c];
+        4'd8: column_read[32*c +: 32] = last_bytes[c];
+        4'd9: column_read[32*c +: 32] = last_values[c];
+        4'd10: column_read[32*c +: 32] = batches[c];
+        default: column_read[32*c +: 32] = '0;
+      endcase
     end
   end
+
+  assign column_data = column_read[32*column +: 32];
 
   always_comb begin
     case (address[4:2])

@@ -43,8 +43,13 @@ module rxc_output_queue
   logic [2:0][50:0]  main_header;
   logic [2:0][50:0]  spill_header;
   logic [2:0]        pop;
-  logic [2:0][50:0]  head_header;
-  logic [2:0][511:0] head_line;
+  logic [2:0][1:0]   head;
+  logic [VALUE_SLOTS*51-1:0]     value_header;
+  logic [VALUE_SLOTS*512-1:0]    value_data;
+  logic [OFFSET_SLOTS*51-1:0]    offset_header;
+  logic [OFFSET_SLOTS*512-1:0]   offset_data;
+  logic [VALIDITY_SLOTS*51-1:0]  validity_header;
+  logic [VALIDITY_SLOTS*512-1:0] validity_data;
 
   // the closing offset is in the last offset record of the cycle
   for (genvar stream = 0; stream < 3; stream++) begin : g_header
@@ -77,8 +82,9 @@ module rxc_output_queue
     .main_header  (main_header[STREAM_VALUES]),
     .spill_header (spill_header[STREAM_VALUES]),
     .pop          (pop[STREAM_VALUES]),
-    .head_header  (head_header[STREAM_VALUES]),
-    .head_line    (head_line[STREAM_VALUES])
+    .head         (head[STREAM_VALUES]),
+    .header       (value_header),
+    .data         (value_data)
   );
 
   rxc_record_ring #(
@@ -95,8 +101,9 @@ module rxc_output_queue
     .main_header  (main_header[STREAM_OFFSETS]),
     .spill_header (spill_header[STREAM_OFFSETS]),
     .pop          (pop[STREAM_OFFSETS]),
-    .head_header  (head_header[STREAM_OFFSETS]),
-    .head_line    (head_line[STREAM_OFFSETS])
+    .head         (head[STREAM_OFFSETS]),
+    .header       (offset_header),
+    .data         (offset_data)
   );
 
   rxc_record_ring #(
@@ -113,8 +120,9 @@ module rxc_output_queue
     .main_header  (main_header[STREAM_VALIDITY]),
     .spill_header (spill_header[STREAM_VALIDITY]),
     .pop          (pop[STREAM_VALIDITY]),
-    .head_header  (head_header[STREAM_VALIDITY]),
-    .head_line    (head_line[STREAM_VALIDITY])
+    .head         (head[STREAM_VALIDITY]),
+    .header       (validity_header),
+    .data         (validity_data)
   );
 
   // order
@@ -204,7 +212,19 @@ module rxc_output_queue
     end
   end
 
-  assign select_header = head_header[select_stream];
+  // header of the next record, one-hot over every slot
+  always_comb begin
+    select_header = '0;
+    for (int slot = 0; slot < VALUE_SLOTS; slot++) begin
+      select_header = select_header | ({51{(select_stream == STREAM_VALUES) & (head[STREAM_VALUES] == 2'(slot))}} & value_header[51*slot +: 51]);
+    end
+    for (int slot = 0; slot < OFFSET_SLOTS; slot++) begin
+      select_header = select_header | ({51{(select_stream == STREAM_OFFSETS) & (head[STREAM_OFFSETS] == 2'(slot))}} & offset_header[51*slot +: 51]);
+    end
+    for (int slot = 0; slot < VALIDITY_SLOTS; slot++) begin
+      select_header = select_header | ({51{(select_stream == STREAM_VALIDITY) & (head[STREAM_VALIDITY] == 2'(slot))}} & validity_header[51*slot +: 51]);
+    end
+  end
   assign select_entries = {1'b0, select_header[47:46]} + 3'd2;
   assign start_record = ~active & (order_count != 5'd0) & ~credit[8] & (credit[7:0] >= {5'd0, select_entries});
   assign final_load = active & (next_index == final_index);
@@ -248,7 +268,26 @@ module rxc_output_queue
   logic [15:0]  keep;
   logic [127:0] entry_masked;
 
-  assign entry = head_line[active_stream][128*next_index +: 128];
+  // entry of the active record, one-hot over every slot and entry
+  always_comb begin
+    entry = '0;
+    for (int slot = 0; slot < VALUE_SLOTS; slot++) begin
+      for (int index = 0; index < 4; index++) begin
+        entry = entry | ({128{(active_stream == STREAM_VALUES) & (head[STREAM_VALUES] == 2'(slot)) & (next_index == 2'(index))}} & value_data[512*slot + 128*index +: 128]);
+      end
+    end
+    for (int slot = 0; slot < OFFSET_SLOTS; slot++) begin
+      for (int index = 0; index < 4; index++) begin
+        entry = entry | ({128{(active_stream == STREAM_OFFSETS) & (head[STREAM_OFFSETS] == 2'(slot)) & (next_index == 2'(index))}} & offset_data[512*slot + 128*index +: 128]);
+      end
+    end
+    for (int slot = 0; slot < VALIDITY_SLOTS; slot++) begin
+      for (int index = 0; index < 4; index++) begin
+        entry = entry | ({128{(active_stream == STREAM_VALIDITY) & (head[STREAM_VALIDITY] == 2'(slot)) & (next_index == 2'(index))}} & validity_data[512*slot + 128*index +: 128]);
+      end
+    end
+  end
+
   assign keep = final_load ? 16'hFFFF >> (4'd15 - final_byte) : 16'hFFFF;
 
   for (genvar index = 0; index < 16; index++) begin : g_entry_mask

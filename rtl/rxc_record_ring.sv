@@ -1,4 +1,5 @@
-// Record slots of one stream, in order; a spill record follows its main record
+// Record slots of one stream, in order; a spill record follows its main record.
+// The reader selects from every slot, so all of them are outputs.
 module rxc_record_ring #(
   parameter int DEPTH = 6,
   parameter int POINTER_BITS = 3
@@ -14,12 +15,12 @@ module rxc_record_ring #(
   input  logic [50:0]  main_header,
   input  logic [50:0]  spill_header,
 
-  input  logic         pop,
-  output logic [50:0]  head_header,
-  output logic [511:0] head_line
+  input  logic                    pop,
+  output logic [POINTER_BITS-1:0]  head,
+  output logic [DEPTH*51-1:0]      header,
+  output logic [DEPTH*512-1:0]     data
 );
 
-  logic [POINTER_BITS-1:0] head;
   logic [POINTER_BITS-1:0] tail;
   logic [POINTER_BITS-1:0] tail_after;
   logic [POINTER_BITS-1:0] head_next;
@@ -49,8 +50,6 @@ module rxc_record_ring #(
   end
 
   // slots
-  logic [DEPTH-1:0][50:0]  header;
-  logic [DEPTH-1:0][511:0] data;
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
     logic         main_here;
@@ -87,11 +86,8 @@ module rxc_record_ring #(
       slot_rest <= main_line[511:128];
     end
 
-    assign header[slot] = slot_header;
-    assign data[slot] = {slot_rest, slot_first};
+    assign header[51*slot +: 51] = slot_header;
+    assign data[512*slot +: 512] = {slot_rest, slot_first};
   end
-
-  assign head_header = header[head];
-  assign head_line = data[head];
 
 endmodule
