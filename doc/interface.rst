@@ -27,7 +27,9 @@ port            dir   clock     meaning
 
 Each reset is synchronized by two flops in its own domain and then acts as a
 synchronous reset, so the logic behind it stays in reset for two to three
-cycles after the pin rises. At power-on both resets must be asserted together
+cycles after the pin rises. A device on the other side of a port must count
+that time as reset too: the DMA engine, for example, grants no ``tx_credit``
+until the fourth ``host_clk`` cycle after ``host_rst_n`` rises. At power-on both resets must be asserted together
 for at least 16 cycles of each clock. The behaviour after a reset of one
 domain alone is stated under `Resets`_.
 
@@ -253,7 +255,10 @@ slot.
   is consumed and it is freed without output when its turn to release comes)
   and the new beat starts a new fragment. A beat that starts no fragment and
   continues none is discarded and counted. A fragment whose beats simply stop
-  waits for them.
+  waits for them. Only beats that reach the lane count here: a configuration
+  packet, or a fragment dropped by the dispatcher, that starts inside an
+  unfinished data fragment does not cut it, and the data beats that follow
+  continue that fragment.
 - Flush: the fragment's sender has a flush in progress (`Flush`_).
 
 Each dropped data fragment also increments its sender's 8-bit drop count
@@ -318,11 +323,13 @@ Host registers (block 1)
 ======== ================== ====== ===========================================================
 offset   name               access meaning
 ======== ================== ====== ===========================================================
-0x000    ``EGRESS_CONTROL`` RW     [0] enable, reset 1; while 0 the arbiter grants no line
+0x000    ``EGRESS_CONTROL`` RW     [0] enable, reset 1; while 0 the arbiter grants no lane line
 0x004    ``EGRESS_LINES``   RO     lines written on ``tx`` since the host reset, 32 bits, wraps
 ======== ================== ====== ===========================================================
 
-The host registers are cleared by the host reset.
+The host registers are cleared by the host reset. Configuration read
+responses are granted whatever ``EGRESS_CONTROL.enable`` holds, so that
+software can always read the register back and enable the egress again.
 
 Lane registers (blocks 4 to 7)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -404,7 +411,8 @@ domain is in reset, the mailbox is busy.
 
 No port accepts a transfer while the logic behind it is in reset: ``rx_credit``
 is low during a core reset and ``tx_valid`` is low during a host reset, and
-``tx_credit`` pulses in a host reset are not counted.
+``tx_credit`` pulses in a host reset, including its synchronized tail, are
+not counted.
 
 Lane partition ports
 --------------------

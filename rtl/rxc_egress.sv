@@ -61,9 +61,11 @@ module rxc_egress (
     end
   end
 
-  // round robin over the lanes and the response
-  assign send_allowed = credit_count != 7'd0 && egress_enable && host_ready;
-  assign request = {response_pending, line_ready} & {5{send_allowed}};
+  // Round robin over the lanes and the response. A response goes out even
+  // with the egress disabled, so that software can always read back and
+  // enable it again.
+  assign send_allowed = credit_count != 7'd0 && host_ready;
+  assign request = {response_pending, line_ready & {4{egress_enable}}} & {5{send_allowed}};
 
   rxc_arbiter #(
     .WIDTH (5)
