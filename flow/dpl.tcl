@@ -12,8 +12,13 @@ source $flow/parasitics.tcl
 source $flow/timing.tcl
 estimate_parasitics -placement
 
+# buffer_ports and repair_design pass over nets held by case analysis, which
+# would leave scan_en unbuffered on every SE pin. The enable is freed while
+# they run, and the SDC is read again afterwards.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
 repair_design
+read_sdc $sdc_file
 repair_timing -setup -skip_vt_swap -skip_crit_vt_swap
 global_connect
 
@@ -29,6 +34,11 @@ check_constrained $out/reports/place_check_setup.rpt
 set report [open $out/reports/place_timing.txt w]
 puts $report [slack_line setup slow max]
 puts $report [slack_line hold fast min]
+foreach {check option} {slew -max_slew capacitance -max_capacitance fanout -max_fanout} {
+  tee -quiet -variable text "report_check_types $option -violators"
+  set violators [regexp -all {VIOLATED} $text]
+  puts $report [format "%-12s %d violators" $check $violators]
+}
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/reports/place_setup_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $out/reports/place_hold_paths.rpt

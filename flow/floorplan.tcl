@@ -45,6 +45,55 @@ set channels {}
 source $flow/floorplan_$design.tcl
 check_macros
 
+# Synthesis leaves one tie cell per level. Each macro's tied pins (the
+# write masks) get a tie cell of their own, so that no tie net crosses the
+# block.
+set db [ord::get_db]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set tied {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set master [[$driver getInst] getMaster]
+      if {[$driver isOutputSignal] && [string match TIE* [$master getName]]} {
+        dict lappend tied [$master getName] $iterm
+      }
+    }
+  }
+  dict for {master iterms} $tied {
+    set name "[$macro getName]_[string tolower [string range $master 0 4]]"
+    set tie [odb::dbInst_create $block [$db findMaster $master] $name]
+    set net [odb::dbNet_create $block $name]
+    foreach output [$tie getITerms] {
+      if {[$output isOutputSignal]} {
+        $output connect $net
+      }
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    foreach output [$inst getITerms] {
+      set net [$output getNet]
+      if {[$output isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        break
+      }
+    }
+  }
+}
+
 # Rows under macros and their halos are cut. Each channel, widened by the
 # halo to whole rows, loses its rows and gets a blockage, so that it holds
 # wires only.

@@ -65,7 +65,10 @@ place_at $east [expr {$x + $width + $channel}] $y R0
 
 # Pins. Beats and register accesses come from the top's north band, records
 # and status leave to the staging macros and status flops in its south band.
-set_io_pin_constraint -region top:40-140 -pin_names [get_ports {in_* core_clk rst_n scan_en scan_in*}]
-set_io_pin_constraint -region top:140-180 -pin_names [get_ports {cfg_* sts_error}]
-set_io_pin_constraint -region bottom:[expr {int(ceil($reorder_right)) + 2}]-180 \
+set north_split [expr {int(0.76 * $die_width)}]
+set east_end [expr {int($die_width - 4)}]
+set_io_pin_constraint -region top:[expr {int(0.22 * $die_width)}]-$north_split \
+  -pin_names [get_ports {in_* core_clk rst_n scan_en scan_in*}]
+set_io_pin_constraint -region top:$north_split-$east_end -pin_names [get_ports {cfg_* sts_error}]
+set_io_pin_constraint -region bottom:[expr {int(ceil($reorder_right)) + 2}]-$east_end \
   -pin_names [get_ports {out_* stg_free* rel_hold sts_drop sts_stall scan_out*}]

@@ -5,6 +5,7 @@ set block [ord::get_db_block]
 check_macros
 source $flow/parasitics.tcl
 source $flow/timing.tcl
+check_constrained $out/reports/gpl_check_setup_unstitched.rpt 1
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 

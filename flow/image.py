@@ -4,8 +4,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-definition, image, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
-lefs = sys.argv[4:]
+definition, image, width, layers = sys.argv[1], sys.argv[2], int(sys.argv[3]), sys.argv[4].split(",")
+lefs = sys.argv[5:]
 
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
@@ -24,8 +24,8 @@ view.set_config("text-visible", "false")
 view.load_layout(definition, options, True)
 view.max_hier()
 
-# Cell outlines, blockages, supplies on M4 and M5 (and M8, M9 at the top),
-# and pins. Every other layer stays hidden.
+# Cell outlines, placement blockages and the named metal layers are shown,
+# every other layer stays hidden.
 colours = {
     "OUTLINE": 0x4060c0,
     "PLACEMENT_BLK": 0xe0a000,
@@ -41,7 +41,7 @@ while not iterator.at_end():
     info = layout.get_info(node.layer_index()) if node.layer_index() >= 0 else None
     name = info.name if info and info.name else ""
     base = name.split(".")[0]
-    shown = base in colours and (name in ("OUTLINE", "PLACEMENT_BLK") or ".PIN" in name or "VDD" in name or name == base)
+    shown = base in ("OUTLINE", "PLACEMENT_BLK") or (base in layers and base in colours)
     node.visible = bool(shown)
     if shown:
         node.fill_color = colours[base]

@@ -10,7 +10,6 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 source $flow/pdn_$design.tcl
-pdngen
 
 # Every supply pin must sit on its net and every net must reach the grid.
 set open_pins 0

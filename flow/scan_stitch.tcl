@@ -50,7 +50,7 @@ proc port_net {block name} {
 set band [expr {20 * 0.27 * $dbu}]
 set die_top [[$block getDieArea] yMax]
 set chains_file [open $out/reports/scan_chains.txt w]
-puts $chains_file "# chain port_in port_out clock length inverter_at_out"
+puts $chains_file "# chain input output clock flops tail_cell"
 set listing {}
 set stitched 0
 foreach {clock first count} $::env(SCAN_CHAINS) {
@@ -109,7 +109,7 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
     lassign [[lindex $order end] getLocation] x y
     $tail_cell setLocation $x $y
     $tail_cell setPlacementStatus PLACED
-    puts $chains_file "chain $index scan_in\[$index\] scan_out\[$index\] $clock $length [expr {$length % 2 ? "yes" : "no"}]"
+    puts $chains_file "chain $index scan_in\[$index\] scan_out\[$index\] $clock $length [expr {$length % 2 ? "inverter" : "buffer"}]"
     lappend listing $index [lmap inst $order {$inst getName}]
     incr stitched $length
   }

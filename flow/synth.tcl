@@ -34,9 +34,6 @@ foreach lib $cell_libs {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 set blackbox_libs [glob $platform/lib/NLDM/fakeregfile_64x64.lib $platform/lib/NLDM/fakeregfile_128x64.lib]
-if {[info exists ::env(BLOCK_LIBS)]} {
-  lappend blackbox_libs {*}$::env(BLOCK_LIBS)
-}
 set blackboxes {}
 foreach lib $blackbox_libs {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
@@ -45,6 +42,12 @@ foreach lib $blackbox_libs {
     lappend blackboxes $name
   }
   close $handle
+}
+
+# Hardened blocks stay boxes with their RTL ports, so the level above needs
+# none of their layout to be synthesized.
+if {[info exists ::env(BLOCKS)]} {
+  lappend blackboxes {*}$::env(BLOCKS)
 }
 
 # RTL, each module found by its file name

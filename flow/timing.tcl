@@ -1,4 +1,4 @@
-# Constraints and derates. A name in the SDC that matches nothing is an
+# Constraints. A name in the SDC that matches nothing is an
 # error, because OpenSTA only warns and then drops the constraint.
 set sdc_file [expr {[info exists sdc_file] ? $sdc_file : $::env(SDC_FILE)}]
 if {![file exists $sdc_file]} {
@@ -10,21 +10,23 @@ if {$missing} {
   fail "$missing names in $sdc_file match nothing"
 }
 
-# 5% on cells and nets, and 10% on the register files, whose views are
-# typical only
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
-
-# Every endpoint must be constrained.
-proc check_constrained {report} {
-  tee -quiet -file $report "check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks"
+# Every endpoint must be constrained. Before the chains are stitched the
+# scan inputs (SI) are open, so a check at that point passes over them.
+proc check_constrained {report {open_scan_inputs 0}} {
+  tee -quiet -file $report "check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks"
   set handle [open $report]
-  set text [read $handle]
+  set faults {}
+  foreach line [split [read $handle] \n] {
+    set line [string trim $line]
+    if {$line eq "" || ($open_scan_inputs && ([string match */SI $line] ||
+        [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]))} {
+      continue
+    }
+    lappend faults $line
+  }
   close $handle
-  if {[string trim $text] ne ""} {
-    puts $text
+  if {[llength $faults]} {
+    puts [join [lrange $faults 0 20] \n]
     fail "check_setup found unconstrained or unclocked logic, see $report"
   }
 }

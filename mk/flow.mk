@@ -26,15 +26,22 @@ $(KIT)/stamp.hash: FORCE
 	@$(STAMP) $@ "$(TOOLS)" $(KIT_GZ)
 
 $(KIT)/kit.done: $(KIT)/stamp.hash
-	mkdir -p $(KIT)/lib
-	for file in $(KIT_GZ); do gunzip -c $$file > $(KIT)/lib/$$(basename $$file .gz); done
-	touch $@
+	@echo "kit: gunzip $(words $(KIT_GZ)) Liberty files"
+	@mkdir -p $(KIT)/lib
+	@for file in $(KIT_GZ); do gunzip -c $$file > $(KIT)/lib/$$(basename $$file .gz); done
+	@touch $@
+
+PYTHON_EXE ?= python3
+IMAGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 # Settings of each level, by stage
 
 rxc_lane_PERIOD_PS := 943
 rxc_lane_SDC ?= constraints/rxc_lane.func.sdc
 rxc_lane_DIE := 184 92
+rxc_lane_IMAGE_LAYERS := M4,M5
 rxc_lane_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 NORTH_MACRO_X=60 MACRO_HALO=1.08 TAP_DISTANCE=25 \
   STRAP_WIDTH=0.12 STRAP_SPACING=0.072 STRAP_PITCH=5.4 STRAP_OFFSET=1.2 \
   PIN_LAYERS_H=M4 PIN_LAYERS_V=M5 SIGNAL_LAYERS="M2 M3 M4 M5" PLACE_DENSITY=0.55 \
@@ -42,8 +49,14 @@ rxc_lane_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 NORTH_MACRO_X=60 MACRO_HALO=1.
 
 rxc_top_PERIOD_PS := 943
 rxc_top_SDC ?= constraints/rxc_top.func.sdc
+rxc_top_BLOCKS := rxc_lane
+rxc_top_IMAGE_LAYERS := M5,M9
 rxc_top_DIE := 864 144
 rxc_top_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 MACRO_HALO=1.08 TAP_DISTANCE=25 \
+  LANE_X=46 LANE_PITCH=196 LANE_Y=38 STAGING_X=118 \
+  STRAP_WIDTH=0.12 STRAP_SPACING=0.072 STRAP_PITCH=5.4 STRAP_OFFSET=1.2 \
+  MESH_WIDTH=1.6 MESH_PITCH=5.4 BUMP_PITCH=43.2 BUMP_ROW_PITCH=36 BUMP_PAD=16 \
+  SCAN_CHAINS="core_clk 32 2 host_clk 34 2" \
   PIN_LAYERS_H=M4 PIN_LAYERS_V="M5 M7" SIGNAL_LAYERS="M2 M3 M4 M5 M6 M7" PLACE_DENSITY=0.55 \
   BLOCK_LEFS=$(LANE)/abstract/rxc_lane.lef \
   BLOCK_LIBS_SS=$(LANE)/abstract/rxc_lane_slow.lib \
@@ -55,15 +68,18 @@ rxc_top_BLOCK_VIEWS := $(LANE)/abstract/rxc_lane.lef $(LANE)/abstract/rxc_lane_s
 # Stage rules of one level: $(1) design, $(2) build folder, $(3) make prefix
 define level_rules
 
-$(2)/stamps/synth.hash: $(KIT)/kit.done $$($(1)_BLOCK_VIEWS) FORCE
-	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_PERIOD_PS)' flow/synth.tcl flow/abc_speed.script $$(RTL) \
-	  $$(filter %.lib,$$($(1)_BLOCK_VIEWS))
+$(2)/stamps/synth.hash: $(KIT)/kit.done FORCE
+	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_PERIOD_PS) $$($(1)_BLOCKS)' flow/synth.tcl flow/abc_speed.script $$(RTL)
 
 $(2)/1_synth.v: $(2)/stamps/synth.hash
-	mkdir -p $(2)/logs
-	DESIGN=$(1) OUT_DIR=$(2) KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
-	  CLOCK_PERIOD_PS=$$($(1)_PERIOD_PS) BLOCK_LIBS="$$(filter %slow.lib,$$($(1)_BLOCK_VIEWS))" \
-	  yosys -q -l $(2)/logs/1_synth.log -c flow/synth.tcl > /dev/null
+	@echo "$(1): synthesis"
+	@mkdir -p $(2)/logs
+	@start=$$$$(date +%s); \
+	  DESIGN=$(1) OUT_DIR=$(2) KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
+	  CLOCK_PERIOD_PS=$$($(1)_PERIOD_PS) BLOCKS="$$($(1)_BLOCKS)" \
+	  yosys -q -l $(2)/logs/1_synth.log -c flow/synth.tcl > /dev/null \
+	  || { tail -20 $(2)/logs/1_synth.log; exit 1; }; \
+	  echo "1_synth $$$$(( $$$$(date +%s) - start )) s" >> $(2)/logs/times.txt
 	@cat $(2)/reports/synth_stat.txt
 
 $(2)/stamps/floorplan.hash: $(2)/1_synth.v $$($(1)_BLOCK_VIEWS) FORCE
@@ -79,37 +95,46 @@ $(2)/stamps/pdn.hash: $(2)/2_floorplan.odb FORCE
 $(2)/3_pdn.odb: $(2)/stamps/pdn.hash
 	$$(call openroad,$(1),$(2),pdn,3_pdn)
 
-$(2)/stamps/gpl.hash: $(2)/3_pdn.odb FORCE
+$(2)/stamps/gpl.hash: $(2)/3_pdn.odb $$($(1)_BLOCK_VIEWS) FORCE
 	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV)' flow/setup.tcl flow/parasitics.tcl flow/timing.tcl \
 	  flow/gpl.tcl flow/scan_stitch.tcl $(2)/3_pdn.odb $$($(1)_SDC) $$(filter %slow.lib,$$($(1)_BLOCK_VIEWS))
 
 $(2)/4_gpl.odb: $(2)/stamps/gpl.hash
 	$$(call openroad,$(1),$(2),gpl,4_gpl,slow)
 
-$(2)/stamps/place.hash: $(2)/4_gpl.odb FORCE
+$(2)/stamps/place.hash: $(2)/4_gpl.odb $$($(1)_BLOCK_VIEWS) FORCE
 	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV)' flow/setup.tcl flow/parasitics.tcl flow/timing.tcl \
 	  flow/dpl.tcl $(2)/4_gpl.odb $$($(1)_SDC) $$(filter %.lib,$$($(1)_BLOCK_VIEWS))
 
 $(2)/5_place.odb: $(2)/stamps/place.hash
 	$$(call openroad,$(1),$(2),dpl,5_place,slow fast)
 
+$(2)/5_place.png: $(2)/5_place.odb flow/write_def.tcl flow/image.py
+	@echo "$(1): picture"
+	@ODB_FILE=$(2)/5_place.odb DEF_FILE=$(2)/5_place.def openroad -no_init -no_splash -exit flow/write_def.tcl > $(2)/logs/write_def.log 2>&1
+	@$$(PYTHON_EXE) flow/image.py $(2)/5_place.def $$@ 900 $$($(1)_IMAGE_LAYERS) $$(IMAGE_LEFS) $$(filter %.lef,$$($(1)_BLOCK_VIEWS))
+
 $(3)-synth: $(2)/1_synth.v
 $(3)-floorplan: $(2)/2_floorplan.odb
 $(3)-pdn: $(2)/3_pdn.odb
 $(3)-gpl: $(2)/4_gpl.odb
 $(3)-place: $(2)/5_place.odb
-.PHONY: $(3)-synth $(3)-floorplan $(3)-pdn $(3)-gpl $(3)-place
+$(3)-image: $(2)/5_place.png
+.PHONY: $(3)-synth $(3)-floorplan $(3)-pdn $(3)-gpl $(3)-place $(3)-image
 
 endef
 
 # $(call openroad,design,folder,script,log,corners)
 define openroad
-mkdir -p $(2)/logs
-DESIGN=$(1) OUT_DIR=$(2) KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow THREADS=$(THREADS) \
+@echo "$(1): $(4)"
+@mkdir -p $(2)/logs
+@start=$$(date +%s); \
+  DESIGN=$(1) OUT_DIR=$(2) KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow THREADS=$(THREADS) \
   DIE_WIDTH=$(word 1,$($(1)_DIE)) DIE_HEIGHT=$(word 2,$($(1)_DIE)) SDC_FILE=$($(1)_SDC) \
   CORNERS="$(if $(5),$(5),slow)" $($(1)_ENV) \
   openroad -no_init -no_splash -exit flow/$(3).tcl > $(2)/logs/$(4).log 2>&1 \
-  || { grep -E "FLOW-ERROR|ERROR|Error" $(2)/logs/$(4).log | head -20; tail -5 $(2)/logs/$(4).log; exit 1; }
+  || { grep -E "FLOW-ERROR|ERROR|Error" $(2)/logs/$(4).log | head -20; tail -5 $(2)/logs/$(4).log; exit 1; }; \
+  echo "$(4) $$(( $$(date +%s) - start )) s" >> $(2)/logs/times.txt
 endef
 
 $(eval $(call level_rules,rxc_lane,$(LANE),lane))

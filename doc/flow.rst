@@ -1,0 +1,362 @@
+Implementation flow
+===================
+
+The lane (``rxc_lane``) and the top (``rxc_top``) are built by the same stage
+scripts in ``flow/``, each a short sequence of Yosys or OpenROAD commands, and
+``mk/flow.mk`` runs one tool session per stage. The lane is hardened first.
+The top then takes its LEF and its Liberty at each corner and places the four
+copies as fixed blocks. Everything a stage needs comes from the checkout, the
+installed tools and the ASAP7 kit in ``$FLOW_HOME/platforms/asap7``. Gunzipped
+copies of the kit's Liberty are made under ``build/kit``.
+
+Stages
+------
+
+========================= ================================================ ========================================= ==================================================
+target                    scripts                                          result in ``build/LEVEL/``                stops on
+========================= ================================================ ========================================= ==================================================
+``lane-synth``            ``synth.tcl``, ``abc_speed.script``              ``1_synth.v``, ``reports/synth_stat.txt`` an unmapped cell
+``lane-floorplan``        ``floorplan.tcl``, ``floorplan_rxc_lane.tcl``,   ``2_floorplan.odb``                       an illegal macro, a flop without a scan twin
+                          ``scan_swap.tcl``
+``lane-pdn``              ``pdn.tcl``, ``pdn_rxc_lane.tcl``                ``3_pdn.odb``                             an open supply pin, a grid that does not connect
+``lane-gpl``              ``gpl.tcl``, ``scan_stitch.tcl``, ``timing.tcl`` ``4_gpl.odb``, ``reports/scan_chains.txt`` an SDC name that matches nothing, an unconstrained
+                                                                                                                     endpoint, an illegal macro, a flop off the chains
+``lane-place``            ``dpl.tcl``                                      ``5_place.odb``, ``reports/place_*``      an illegal placement, an unconstrained endpoint
+``lane-abstract``         ``abstract.tcl``                                 ``abstract/rxc_lane.lef``,
+                                                                           ``abstract/rxc_lane_{slow,fast,typical}.lib``
+``lane-image``            ``write_def.tcl``, ``image.py``                  ``5_place.png``
+========================= ================================================ ========================================= ==================================================
+
+The top has the same targets with the prefix ``top-``, except the abstract.
+``make`` builds both levels through placement. CI runs ``make lane-gpl``.
+Every stage is redone when the content of its inputs changes, not their
+dates. Before a stage, ``flow/stamp.sh`` writes the sha256 of its scripts,
+inputs, settings and tool versions to ``build/LEVEL/stamps/STAGE.hash``, and
+touches that file only when the hash differs, so make compares contents. A
+stage whose result comes out byte for byte the same stops the rebuild there.
+Each run appends its wall time to ``build/LEVEL/logs/times.txt``.
+
+Settings live in ``mk/flow.mk`` by level and by stage. The thread count is
+pinned at 6, so that runs repeat exactly.
+
+Synthesis
+---------
+
+``synth.tcl`` reads ``rtl/rxc_pkg.sv`` and the level's top file with
+``read_slang``, which finds every other module in ``rtl/`` by its file name.
+The register files are black boxes from their Liberty, the ICG cells that
+``rxc_clock_gate`` instantiates stay as they are, and at the top ``rxc_lane``
+is a box with its RTL ports, so the top needs none of the lane's layout to be
+synthesized. The level is flattened below its top.
+
+Mapping is at the slow corner (SS, 0.63 V, 100 C) with LVT, RVT and SLVT
+Liberty, LVT first, so that the flops are LVT. There is no adder map, and
+Yosys's own ``synth`` runs without ABC. The one ABC pass maps for delay to
+the 943 ps period with ``flow/abc_speed.script``. Registers are renamed after
+their RTL wires before ``dfflibmap``, so flop names carry the register names
+into the scan lists and timing reports. ``DFFHQx4`` is not used, because it
+has no scan twin, so every flop maps to ``DFFHQN``. The fractional drives
+(``*x1p*``, ``*xp*``), scan flops and ICG cells are not used either.
+``reports/synth_stat.txt`` counts cells with and without buffers and ties,
+flops, clock gates, macros and the SLVT share (at most 28%).
+
+Lane floorplan
+--------------
+
+Outline
+^^^^^^^
+
+The lane is 184 x 92 um (2:1). The core is inset by 2.16 um on every side,
+which is a whole number of both the 0.27 um row height and the 0.048 um M4
+pitch, so a macro flush with the core edge has its M4 pins on M4 tracks.
+The core then holds 324 rows of 3327 sites (179.66 x 87.48 um, 15,716 um2).
+
+The outline is a setting (``rxc_lane_DIE``) and follows the measured area at
+RTL freeze, at a utilization of 46% of the core:
+
+==================================== ============ ================== ==================
+                                     planned      first synthesis    second synthesis
+==================================== ============ ================== ==================
+standard cells                       21,000       86,866             70,980
+cell area after scan swap (um2)      about 5,100  about 13,400       about 11,500
+macro area (um2)                     2,715        2,715              2,715
+core for 46% (um2)                   17,000       35,000             31,000
+outline at 2:1 (um)                  184 x 92     270 x 135          253 x 129
+==================================== ============ ================== ==================
+
+Neither synthesized lane fits the present outline (``runs/synth_counts.txt``).
+The second takes 91% of the core after the scan swap, and global placement
+stops at ``GPL-0301 Utilization 113.667 % exceeds 100%``. The first was placed
+at 270 x 135 um in a scratch build (``runs/lane_outline.rst``). The cell areas
+add the scan flop's 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1`` to each
+run's synthesized area.
+
+Macros
+^^^^^^
+
+The eight reorder macros (``fakeregfile_128x64``, 8.36 x 33.6 um) stand in a
+row along the south edge, flush with the west and south core edges. Their
+pins are all on the left edge, on M4. The two macros of a bank share their
+write enable, which is how ``floorplan_rxc_lane.tcl`` pairs them. In each
+bank the first macro is mirrored (``MY``), so that both face one routing
+channel, and the banks stand back to back::
+
+    | MY | channel | R0 | MY | channel | R0 | MY | channel | R0 | MY | channel | R0 |
+      bank 0               bank 1               bank 2               bank 3
+
+A channel carries the pins of two macros, 2 x 146 signals (data in and out,
+both addresses, enables and clocks) plus a tie net for each write mask. They
+leave the channel vertically on M3 (0.036 um pitch) and M5 (0.048 um), which
+give 47 tracks per um after the M5 straps. At 60% track use that is 10.4 um,
+so the channel is 10 um wide. The row ends at x = 109.0 um.
+
+The window and descriptor macros (``fakeregfile_64x64``, 8.36 x 28 um) stand
+as one more facing pair at the north edge, at x = 60 um, below the ``in_``
+pins. Their y is the highest multiple of 0.048 um that keeps them inside the
+core. No macro is turned by 90 degrees, because their M4 pins would then face
+M4's own direction.
+
+Each macro has a halo of 1.08 um (4 rows), in which no row is left. Each
+channel, widened by the halo to whole rows, loses its rows and gets a hard
+placement blockage, so the channels hold wires only. The hold buffers that
+the macro inputs need are placed at the channel mouths. Each macro's write
+mask, tied high in the RTL, gets a tie cell of its own, so that no tie net
+crosses the lane.
+
+The area east of the reorder row and south of the north pair is left to the
+placer. The release engine reads the reorder row, so it lands above and east
+of it, where the rest of the south band stays free for change order A.
+
+Taps and rows
+^^^^^^^^^^^^^
+
+ASAP7 needs a tap within 30 um of every cell along both wells. ``tapcell``
+puts ``TAPCELL_ASAP7_75t_L`` every 25 um in each row and, as the end cap,
+at both ends of every row segment, so a row cut short beside a macro still
+ends on a tap.
+
+Pins
+^^^^
+
+The lane has pins on its north and south edges only, on M5, at least two
+tracks apart and 4 um from the corners. The sides follow the top's data flow:
+the holding buffers and the configuration decoder lie in the top's north band,
+the staging macros and status flops in its south band.
+
+=========== ============== ================================================================ ================================================
+edge        x (um)         pins                                                             from or to
+=========== ============== ================================================================ ================================================
+north       40 to 139      ``in_*``, ``core_clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]`` holding buffer, reset synchronizer, scan inputs
+north       139 to 180     ``cfg_*``, ``sts_error``                                         configuration decoder
+south       111 to 180     ``out_*``, ``stg_free``, ``rel_hold``, ``sts_drop``,             staging write side, status flops, scan outputs
+                           ``sts_stall``, ``scan_out[7:0]``
+=========== ============== ================================================================ ================================================
+
+``sts_error`` goes to the decoder's ``ERROR_CAUSE`` register, so it leaves
+north with the register bus. The south pins start 2 um east of the reorder
+row, so no record wire runs over the macros. Signals route on M2 to M5 (M1
+inside cells), and no signal or supply shape of the lane lies above M5, which
+leaves M6 and M7 over the lane to the top's buses.
+
+Lane power grid
+^^^^^^^^^^^^^^^
+
+=========== ============================== ===========================================
+layer       shape                          role
+=========== ============================== ===========================================
+M1, M2      0.018 um followpin rails       cell supplies, every 0.54 um per net
+M5          0.12 um straps, 5.4 um pitch   supply pins of the lane, offset 1.2 um, VDD
+                                           and VSS 0.072 um apart
+M4          the macros' own stripes        joined to the M5 straps above them
+=========== ============================== ===========================================
+
+The M5 straps are the lane's supply pins, and the top joins them from its M8
+mesh. Sign-off judges the drop at the typical corner (0.70 V), so the lane's
+budget of 0.5% is 3.5 mV. At the plan's 50 mW a lane draws 71 mA, 28 mW of it
+in its ten macros. The M5 pins are fed along their whole length, so the drop
+is that of the vias and rails below them:
+
+- A VDD rail carries about 1.5 uA per um of the standard cells' 43 mA. Between
+  straps 5.4 um apart it drops 1.5 uA/um x (2.7 um)^2 / 2 x 28 ohm/um (M1 and
+  M2 in parallel) = 0.15 mV.
+- Each strap crossing feeds 8 uA through a V2, V3 and V4 stack of about
+  46 ohm, which is 0.37 mV.
+- A 128x64 macro draws 4.3 mA through about 33 V4 cuts of 12 ohm where its
+  22 VDD stripes meet the straps, which is 1.6 mV.
+
+The worst point, at a macro, is then about 2.1 mV (0.3%). Halving the strap
+pitch would cost 7% more of M5's tracks for 0.8 mV, which the budget does not
+need. The via resistances are the kit's correlation figures, so these numbers
+are estimates until sign-off's ``ir`` check has run on the routed lane.
+
+Top floorplan
+-------------
+
+The top is a 864 x 144 um strip (6:1) with the same 2.16 um core inset. The
+lanes are placed by name order at x = 46 + 196k um and y = 38 um (k = 0 to 3),
+which leaves 12 um channels between them, a 38 um south band and a 14 um north
+band. Each lane's two staging macros (``u_stagingK``) stand in the south band
+under the lane's ``out_`` pins, from x = 118 um of the lane, flush with the
+south core edge. They face the die center, each with its own 10 um channel in
+front of its pins, so lanes 0 and 1 have ``MY`` macros and lanes 2 and 3
+``R0`` macros.
+
+=========== ================================ =====================================================
+edge        x (um)                           pins
+=========== ================================ =====================================================
+north       322 to 542                       ``rx_*``, ``core_clk``, ``core_rst_n``, ``scan_en``
+north       542 to 562                       ``scan_in[35:32]``
+north       66 + 196k to 86 + 196k           ``scan_in[8k+7:8k]``, above lane k
+south       282 to 582                       ``tx_*``, ``host_clk``, ``host_rst_n``
+south       582 to 632                       ``irq_*``, ``sts_*``
+south       262 to 282                       ``scan_out[35:32]``
+south       66 + 196k to 86 + 196k           ``scan_out[8k+7:8k]``, below lane k
+=========== ================================ =====================================================
+
+The pins stand on M5 and M7 and the top routes signals on M2 to M7. M8 and M9
+carry power only.
+
+Top power grid
+^^^^^^^^^^^^^^
+
+=========== ============================== ===========================================
+layer       shape                          role
+=========== ============================== ===========================================
+M1, M2      0.018 um followpin rails       the top's own cells
+M5          0.12 um straps, 5.4 um pitch   the bands and channels, stopped at the lanes
+M8, M9      1.6 um straps, 5.4 um pitch    mesh over the whole die, VDD and VSS 1.1 um
+                                           apart, M9 straps as supply pins
+=========== ============================== ===========================================
+
+The mesh joins the lanes' M5 straps through V5 to V7 stacks where its M8
+straps cross them, and the band straps the same way. Cut pitches of 0.078 um
+(V5 to V7) and 0.114 um (V8) keep the stacks inside the kit's via spacing.
+
+The top's budget is 2.5% of 0.70 V, 17.5 mV, and it carries the lanes' current
+as well as its own. At the plan's 255 mW the die draws 2.9 uA per um2 on
+average and 4.2 uA per um2 over a lane. The top is fed at bump sites that
+stand for the chip's flip-chip array:
+
+- rows at y = 18, 54, 90 and 126 um (36 um apart);
+- along a row a bump every 21.6 um, VDD and VSS alternating, and swapped from
+  row to row, so each net has a bump every 43.2 um along a row and its nearest
+  bump in the next row 42 um away;
+- each bump is a 16 um pad centred on an M9 strap of its net, and it feeds the
+  three M9 straps of its net under the pad at three points each (at the pad
+  centre and 5.3 um above and below).
+
+That gives 78 bumps a net. One bump feeds about 43 x 36 um of die, 6.6 mA over
+a lane. The mesh's sheet resistance for one net is 0.4 ohm/sq x 5.4 / 1.6 =
+1.35 ohm/sq on M9, and about the same on M8. For a pad of radius a = 8 um in a
+cell of pitch P = 42 um the drop is I Rs / 2 pi x ln(0.56 P / a) = 6.6 mA x
+1.35 / 6.28 x 1.08 = 1.5 mV, and the stacks down to the lanes' straps add
+about 0.8 mV (0.26 mA through some 3 ohm at each of 290 crossings a lane).
+That is 0.3% against the 2.5% budget. The kit's M9 is thin (0.4 ohm/sq), so
+the feed points are spread over the pad rather than put at its centre, and
+the margin is kept for the measured power, which will be higher than planned
+with the present lane. These are estimates until sign-off's ``ir`` check has
+run on the routed top.
+
+The pdn stage writes the bump centres to ``reports/bump_sites.txt`` and the
+feed points, in the form of the sign-off configuration's ``power.sources``,
+to ``reports/power_sources.toml``. The bump centres of VDD, in um, are:
+
+- rows at y = 18 and 90: x = 21.06 + 43.2n (n = 0 to 19);
+- rows at y = 54 and 126: x = 42.66 + 43.2n (n = 0 to 18).
+
+VSS takes the other positions on its own straps, 2.7 um to the right: x =
+45.36 + 43.2n (n = 0 to 18) on rows 18 and 90, x = 23.76 + 43.2n (n = 0 to
+19) on rows 54 and 126.
+
+Scan
+----
+
+After the floorplan, ``scan_swap.tcl`` replaces every ``DFFHQNxN`` with the
+``SDFHxN`` of the same drive and threshold, under the same name, and ties its
+``SE`` to ``scan_en``. After global placement ``scan_stitch.tcl`` sorts the
+scan flops of each clock domain (traced from each flop's clock pin through the
+clock gates to a port) into as many strips by x as the domain has chains, and
+runs each chain from the north edge to the south edge of its strip in bands of
+20 rows, alternating east and west.
+
+============ ============ ================ ===================================
+level        clock        chains           ports
+============ ============ ================ ===================================
+lane         core_clk     8                ``scan_in[7:0]``, ``scan_out[7:0]``
+top          core_clk     2                ``scan_in[33:32]``, ``scan_out[33:32]``
+top          host_clk     2                ``scan_in[35:34]``, ``scan_out[35:34]``
+============ ============ ================ ===================================
+
+The lanes' chains stay on the lane ports, which the top's RTL ties to
+``scan_in[8k+j]`` and ``scan_out[8k+j]``. ``SDFH`` has only ``QN``, which in
+shift mode is the inverse of ``SI``, so every stage inverts. A chain of odd
+length ends on an inverter and one of even length on a buffer, so every
+chain delivers its input unchanged, N cycles later for N flops, and
+``scan_out`` never shares a functional net. The RTL's ``scan_out`` tie is
+removed and the tie cell deleted once it drives nothing. No chain ends on a
+synchronizer's first stage (a flop whose name holds ``meta``): such a flop is
+moved ahead of the nearest other flop of its chain.
+
+``reports/scan_chains.txt`` lists, for each chain, its ports, clock, length
+and tail cell, and then its flops in shift order from ``scan_in``.
+
+Placement
+---------
+
+``gpl.tcl`` reads the level's functional SDC, whose derates are 5% on cells
+and nets and 10% on the register files, and runs timing-driven and
+routability-driven global placement at a target density of 0.55. The
+placement parasitics are the kit's layer RC, averaged over the signal layers
+(M2 to M5 in the lane, M2 to M7 at the top), with the clock on M5. The chains
+are then stitched. ``dpl.tcl`` buffers the ports, repairs slew, capacitance and
+fanout, repairs setup without threshold swaps (so the SLVT share stays as
+synthesized), legalizes, and reports with both the slow and the fast corner
+loaded:
+
+================================= ==========================================================
+report                            content
+================================= ==========================================================
+``place_timing.txt``              setup WNS and TNS at SS, hold at FF
+``place_setup_paths.rpt``         the worst setup paths at SS
+``place_hold_paths.rpt``          the worst hold paths at FF
+``place_electrical.rpt``          slew, capacitance and fanout violators
+``place_area.txt``                design area and utilization
+``place_cells.txt``               cells, flops, buffers and the SLVT share
+``check_placement.rpt``           the legality check
+================================= ==========================================================
+
+Abstracts
+---------
+
+``abstract.tcl`` writes the lane's LEF (``write_abstract_lef`` with every used
+layer obstructed) and one Liberty for each corner, each in its own session with
+only that corner loaded. ``write_timing_model`` would count the clock port's
+driving cell into every arc, so the views are written from a copy of the SDC
+without ``set_driving_cell``. At placement the clock is still ideal, so these
+views carry no clock latency.
+
+Hard errors
+-----------
+
+Each check below stops its stage with a ``FLOW-ERROR`` line and a non-zero
+exit. Each was seen to fail once on a bad input, by running the stage script
+by hand in a scratch build of the first synthesized lane (270 x 135 um, see
+``runs/lane_outline.rst``) on a copy of its database or SDC. The unconstrained
+check runs twice in the gpl stage, once before placement with the open scan
+inputs passed over and once after stitching, so a missing constraint stops
+the stage within a minute.
+
+======================================= ============================= ======================================================================
+check                                   stage                         bad input and what was printed
+======================================= ============================= ======================================================================
+an SDC name that matches nothing        gpl, place, abstract          the lane SDC plus ``set_false_path -from [get_ports cfg_strobe]``:
+                                                                      ``port 'cfg_strobe' not found``, ``1 names ... match nothing``
+an unconstrained endpoint               gpl, place                    the lane SDC without the output delay of ``sts_drop``:
+                                                                      ``sts_drop``, ``check_setup found unconstrained or unclocked logic``
+an illegal macro placement              floorplan, gpl, place         ``u_front.u_descriptors.u_macro`` moved 12 um east in ``3_pdn.odb``:
+                                                                      ``macro u_front.u_window.u_entries.u_macro overlaps
+                                                                      u_front.u_descriptors.u_macro``
+an unconnected supply pin               pdn                           a tap cell of ``2_floorplan.odb`` moved into the channel of bank 0:
+                                                                      ``Unconnected instance PHY_EDGE_ROW_376_1_Right_0/VDD`` (PSM-0039),
+                                                                      ``supply VDD: PSM-0069``
+======================================= ============================= ======================================================================

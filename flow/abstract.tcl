@@ -1,0 +1,35 @@
+# Lane abstract for the top: the LEF, and the Liberty of this session's only corner
+source $::env(FLOW_DIR)/setup.tcl
+read_db $out/5_place.odb
+set block [ord::get_db_block]
+source $flow/parasitics.tcl
+file mkdir $out/abstract
+
+# write_timing_model counts the driving cell of the clock port into every
+# arc, so the views are written from a copy of the SDC without drivers.
+set handle [open $::env(SDC_FILE)]
+set lines [split [read $handle] \n]
+close $handle
+set sdc_file $out/abstract/[file rootname [file tail $::env(SDC_FILE)]].nodrive.sdc
+set copy [open $sdc_file w]
+set skipping 0
+foreach line $lines {
+  if {[regexp {^\s*set_driving_cell\M} $line]} {
+    set skipping 1
+  }
+  if {!$skipping} {
+    puts $copy $line
+  }
+  if {$skipping && ![string match {*\\} $line]} {
+    set skipping 0
+  }
+}
+close $copy
+source $flow/timing.tcl
+estimate_parasitics -placement
+
+set corner $::env(CORNERS)
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/abstract/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/abstract/$design.lef
+}

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each run that decided something has a record here. Setup is at SS and hold at
+FF, with ideal clocks and the placement parasitics estimate, so every figure
+before routing is an estimate, and every figure that involves a register file
+rests on its typical-only view. Overflow and DRC need global and detailed
+routing, which the flow does not reach yet.
+
+============================ ========== ========= ========= ========= ========== ======== ============== ==============================
+run                          level      stage     WNS (ps)  TNS (ps)  hold (ps)  overflow DRC            area
+============================ ========== ========= ========= ========= ========== ======== ============== ==============================
+``synth_counts.txt`` first   both       synthesis                                not run  not run        lane 12,004 um2 of cells
+``lane_outline.rst``, first  lane       place     -92.3     -7,847    -7.0       not run  not run        270 x 135 um, 47%
+placement
+``lane_outline.rst``, second lane       place     -92.3     -7,837    -6.5       not run  not run        270 x 135 um, 47%
+placement
+``synth_counts.txt`` second  both       synthesis                                not run  not run        lane 10,295 um2 of cells
+``make lane-gpl`` on 5afcf97 lane       gpl                                      not run  not run        184 x 92 um, 91% after the
+                                        (failed)                                                         scan swap
+============================ ========== ========= ========= ========= ========== ======== ============== ==============================
