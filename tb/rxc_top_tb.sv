@@ -492,6 +492,40 @@ module rxc_top_tb;
     model.stray_beat(lane);
   endfunction
 
+  // beats from..to-1 of a fragment, judged with its first beat
+  function automatic void send_part(rxc_fragment f, int lane, int from, int to);
+    link_beat_t beat;
+    for (int i = from; i < to; i++) begin
+      beat.data = f.beat(i);
+      beat.sof = (i == 0);
+      beat.last = (i == f.link_beats - 1);
+      beat.word_end = 0;
+      beat.empty_word = 0;
+      beat.fragment = f.id;
+      lane_queue[lane].push_back(beat);
+    end
+    if (from == 0) begin
+      on_link[f.id] = f;
+      model.arrive(lane, f);
+    end
+  endfunction
+
+  // a configuration write inside the lane's beat stream; it does not cut an
+  // unfinished data fragment
+  function automatic void send_inline_write(int lane, bit [31:0] address, bit [31:0] data);
+    link_beat_t beat;
+    rxc_fragment f = make_config(model.new_id(), 1, address, data, 0);
+    f.sender = {6'd0, 2'(lane)};
+    beat.data = f.beat(0);
+    beat.sof = 1;
+    beat.last = 0;
+    beat.word_end = 0;
+    beat.empty_word = 0;
+    beat.fragment = 0;
+    lane_queue[lane].push_back(beat);
+    model.write_register(address, data);
+  endfunction
+
   function automatic void send_empty_word(int lane);
     link_beat_t beat;
     beat.data = '0;
@@ -1136,6 +1170,7 @@ module rxc_top_tb;
     for (int i = 0; i < 6; i++) send_next(3, 1, 1, 8, 60, i == 5);
     wait_sent();
     core_cycles(400);
+    check_register(REG_EGRESS_CONTROL, " EGRESS_CONTROL while the egress is disabled");
     egress_off_check = 0;
     write_register(REG_EGRESS_CONTROL, 32'h1);
     quiet();
@@ -1189,6 +1224,24 @@ module rxc_top_tb;
     send_next(2, 0, 0, 1, 3);
     send(data_fragment(1, 5, 0, 0, 1, 3), 2);
     send_next(2, 0, 0, 2, 20);
+
+    // A configuration packet inside an unfinished fragment does not cut it.
+    // A mismatched fragment inside one takes every beat up to the next start
+    // of fragment with it, so the unfinished one is cut by that start.
+    f = data_fragment(1, 2, 0, 0, 6, 40);
+    send_part(f, 1, 0, 2);
+    send_inline_write(1, lane_register(1, LANE_SENDER_SELECT), 32'd2);
+    send_part(f, 1, 2, f.link_beats);
+    f = data_fragment(1, 2, 1, 0, 6, 40);
+    f.cut = 1;
+    send_part(f, 1, 0, 1);
+    send(data_fragment(2, 7, 0, 0, 1, 3), 1);
+    send_part(f, 1, 1, f.link_beats);
+    next_seq[sender_of(1, 2)] = 2;
+    send_next(1, 2, 0, 1, 3);
+    quiet();
+    check_register(lane_register(1, LANE_SENDER_SELECT), " SENDER_SELECT written inside a fragment");
+    check_register(REG_DROP_MISMATCH, " DROP_MISMATCH");
 
     // a fragment whose beats stop waits for them
     f = data_fragment(3, 0, 0, 1, 8, 20);
