@@ -1,7 +1,7 @@
 package rxc_pkg;
 
   // sizing
-  localparam int COLUMNS = 3;
+  localparam int COLUMNS = 2;
   localparam int LANES = 4;
 
   // fragment and beat
