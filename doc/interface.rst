@@ -9,7 +9,7 @@ low bits of a fragment's sender pick its lane, so each lane owns 64 senders.
 
 This page states what is seen at the ports and registers, fully enough to
 verify the block from it. Sizes that follow from the implementation are
-derived in the plan (doc/plan.rst). ``COLUMNS`` is 3 (the package
+derived in the plan (doc/plan.rst). ``COLUMNS`` is 2 (the package
 ``rxc_pkg``); it can be read back in the ``ID`` register.
 
 Clocks and resets

@@ -89,13 +89,15 @@ the release tag match. Each is described with its unit below.
 Floorplan
 ---------
 
-The lane is 184 x 92 um (2:1), 16,928 um2. Its ten macros take 2,715 um2
-(eight of 281 um2 and two of 234 um2). At 46% utilization the lane holds
-7,787 um2 of cells and macros, so 5,072 um2 are left for standard cells,
-including scan flops (0.36 um2 each for ``SDFHx1``), hold buffers on the
-1,440 macro inputs and the clock tree. That is about 21,000 cells at an
-average of 0.24 um2. The outline is set again from the measured area at RTL
-freeze.
+The first floorplan of the lane was 184 x 92 um (2:1), sized for the
+estimate of about 21,000 cells. The trial synthesis (runs/columns_trial.rst)
+came to 59,731 cells and 8,936 um2 with ``COLUMNS`` = 2, so the outline
+follows from the measured area instead. Every flop becomes a scan flop
+(``SDFHx1``, 0.36 um2 against 0.29 um2), which adds about 1,100 um2, and the
+clock tree, hold buffers on the 1,440 macro inputs and repair add about 10%.
+With the ten macros (2,715 um2: eight of 281 um2 and two of 234 um2) that is
+about 13,700 um2, which at 46% utilization is 29,800 um2, or 244 x 122 um at
+2:1. The outline is set again from the placed area at RTL freeze.
 
 The eight reorder macros stand in a row along the south edge, in mirrored
 pairs whose pin edges (left edge, M4) face a shared channel, with the
@@ -105,9 +107,11 @@ the cycle after the pin flop. The ``out_`` pins leave the south edge clear of
 the macros, and the configuration pins are on the north edge, where the top's
 configuration decoder runs its bus.
 
-The top is 864 x 144 um (6:1). The lanes sit in one row at y = 38 to 130 um
-and x = 46 + 196k um (k = 0 to 3), which leaves 12 um channels between them
-and 46 um at each end. The north band (14 um) holds the ingress register under
+The top follows from the lane. Four lanes of 244 um with 12 um channels
+take 1,012 um, and the lane height of 122 um with a north band of 14 um and a
+south band of 38 um gives 174 um. At 6:1 the strip is 1,044 x 174 um, with the
+lanes at y = 38 to 160 um and x = 16 + 256k um (k = 0 to 3), which leaves 16 um
+at each end. The north band (14 um) holds the ingress register under
 the ``rx_`` pins at the center, each lane's holding buffer and credit flops
 above its lane, and the configuration decoder at the center. The south band
 (38 um) holds each lane's two staging macros under the lane with their pins
