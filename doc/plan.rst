@@ -202,3 +202,9 @@ B = 0, V = 0), queued behind every fragment already released.
 
 The front never requests a register access and never needs an answer from the
 back, so the boundary has no loop in one cycle.
+
+.. include:: lane_front.rst
+
+.. include:: lane_back.rst
+
+.. include:: top.rst

@@ -59,13 +59,17 @@ module rxc_slots
   logic [SLOTS-1:0] flush_mask;
   logic [SLOTS-1:0] match;
 
-  assign take_mask = SLOTS'(take) << next_slot;
-  assign done_mask = SLOTS'(done_valid) << done_slot;
-  assign cut_mask = SLOTS'(cut_valid) << cut_slot;
-  assign keep_mask = SLOTS'(keep_valid) << keep_slot;
-  assign drop_mask = SLOTS'(drop_valid) << drop_slot;
-  assign release_mask = SLOTS'(release_valid) << release_slot;
-  assign bad_mask = SLOTS'(bad_valid) << bad_slot;
+  // One-hot masks by compare rather than shift, so that an unknown slot
+  // number under a low valid gives a zero mask in four-state simulation too.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_mask
+    assign take_mask[i] = take & (next_slot == 6'(i));
+    assign done_mask[i] = done_valid & (done_slot == 6'(i));
+    assign cut_mask[i] = cut_valid & (cut_slot == 6'(i));
+    assign keep_mask[i] = keep_valid & (keep_slot == 6'(i));
+    assign drop_mask[i] = drop_valid & (drop_slot == 6'(i));
+    assign release_mask[i] = release_valid & (release_slot == 6'(i));
+    assign bad_mask[i] = bad_valid & (bad_slot == 6'(i));
+  end
 
   // tag rows, loaded when their slot is taken
   for (genvar i = 0; i < SLOTS; i++) begin : g_tag
