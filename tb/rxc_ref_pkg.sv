@@ -1,11 +1,5 @@
 `timescale 1ns/1ps
-// Reference model of the receive coalescer as seen at its ports and registers.
-// The lane model judges each fragment in its lane's order of arrival and
-// hands released fragments to per-column segments. The memory check replays
-// each column's segments against the written host memory: because release
-// order between senders is free, it takes the next fragment from whichever
-// sender's value byte tag sits at the stream position, then compares every
-// line the column model emits with the write seen on tx.
+// Reference model of the receive coalescer at its ports and registers
 package rxc_ref_pkg;
   import rxc_pkg::*;
 
@@ -84,7 +78,8 @@ package rxc_ref_pkg;
     $display("NOTE %0t: %s", $realtime, message);
   endfunction
 
-  // xorshift, so that every simulator draws the same traffic
+  // Traffic comes from our own xorshift, so that every simulator and every
+  // random start of a netlist sees the same fragments.
   class rxc_random;
     bit [31:0] state;
 
@@ -286,8 +281,7 @@ package rxc_ref_pkg;
     endfunction
   endclass
 
-  // One column of one lane: running counts, bases and the open line of each
-  // stream. Lines are emitted when full and at the end of a batch.
+  // column streams of one lane
   class rxc_column;
     int lane;
     int column;
@@ -380,8 +374,8 @@ package rxc_ref_pkg;
     endfunction
   endclass
 
-  // Released fragments of one column between two events that the bench
-  // places at quiet points: a batch close, a core reset, new base addresses.
+  // A segment holds the fragments released into one column between two events
+  // that the bench places at quiet points (a batch close or a core reset).
   localparam int SEGMENT_OPEN = 0;
   localparam int SEGMENT_CLOSED = 1;
   localparam int SEGMENT_ABANDONED = 2;
@@ -502,7 +496,7 @@ package rxc_ref_pkg;
       end
     endfunction
 
-    // judge one fragment in arrival order; the sender check is the top's
+    // judge in arrival order
     function void arrive(rxc_fragment f);
       int index = int'(f.sender[7:2]);
       bit [31:0] distance;
@@ -615,9 +609,9 @@ package rxc_ref_pkg;
     bit matched;
   endclass
 
-  // A host reset loses lines staged before it. Lines caused by fragments sent
-  // in [sent_from, sent_before) may be missing, and any of them written after deadline is
-  // stale.
+  // A host reset loses the lines staged before it. Lines completed by fragments
+  // sent in [sent_from, sent_before) may be missing, and one written after the
+  // deadline is stale.
   class rxc_loss;
     realtime sent_from;
     realtime sent_before;
@@ -699,7 +693,7 @@ package rxc_ref_pkg;
       model.batch_ended = 0;
     endfunction
 
-    // a data fragment, as the top receives it on rx_lane
+    // data fragment on rx_lane
     function void arrive(int rx_lane, rxc_fragment f);
       if (f.sender[1:0] != 2'(rx_lane)) begin
         drop_mismatch++;
@@ -746,7 +740,7 @@ package rxc_ref_pkg;
       irq_status[lane] = 1'b1;
     endfunction
 
-    // both resets, or the core's alone: lanes and core registers restart
+    // core reset, alone or joint
     function void core_reset(bit keep_lines);
       rxc_segment segment;
       for (int k = 0; k < LANES; k++) begin
@@ -838,7 +832,8 @@ package rxc_ref_pkg;
       endcase
     endfunction
 
-    // registers whose value does not depend on release order
+    // Column registers depend on release order between senders, so they are
+    // compared when the memory check replays the column.
     function bit [31:0] read_register(bit [31:0] address, output bit known, output bit [31:0] mask);
       int lane;
       bit [11:0] offset;
@@ -952,7 +947,8 @@ package rxc_ref_pkg;
       end
     endfunction
 
-    // replay one column's segments and collect the lines it must write
+    // Release order between senders is free, so the replay takes the next
+    // fragment from the sender whose tag sits at the value stream position.
     function void parse_column(int lane, int column_index);
       rxc_column column = new(lane, column_index);
       rxc_segment_list list = segments[COLUMNS * lane + column_index];
@@ -1037,8 +1033,7 @@ package rxc_ref_pkg;
       check_order(column);
     endfunction
 
-    // lines of one column leave in the order their fragments were released,
-    // and each batch's closing line leaves last
+    // release order and closing line last
     function void check_order(rxc_column column);
       realtime earlier_max = 0;
       realtime group_max = 0;

@@ -1,6 +1,4 @@
-// Self-checking bench of rxc_top: models the receive pipeline with its lane
-// credits, the DMA engine with its write credits and host memory, and checks
-// the written streams, registers and counters against rxc_ref_pkg.
+// Self-checking bench of rxc_top against the reference model rxc_ref_pkg
 `timescale 1ns/1ps
 
 module rxc_top_tb;
@@ -160,7 +158,9 @@ module rxc_top_tb;
   // hooks of single runs
   longint unsigned watch_address = 0;
   realtime watch_time = 0;
-  bit [2:0] rate_columns = 0;
+  bit [3:0] rate_columns = 0;
+  localparam int LAST = COLUMNS - 1;
+  localparam bit [3:0] ALL_COLUMNS = 4'((1 << COLUMNS) - 1);
   realtime rate_times[LANES][$];
 
   // status pins
@@ -169,7 +169,7 @@ module rxc_top_tb;
   bit [3:0] irq_batch_seen = 0;
   realtime irq_rise_time[LANES];
 
-  // receive pipeline: credits in, words out
+  // pipeline credits and words
   function automatic void credit_returned(int lane);
     outstanding_t entry;
     credits[lane]++;
@@ -354,7 +354,7 @@ module rxc_top_tb;
     end
   end
 
-  // DMA engine: credits out, writes in
+  // DMA credits and writes
   function automatic void response_seen(longint unsigned address, logic [511:0] data, logic [63:0] enables);
     if (!reads.exists(address)) begin
       fail($sformatf("response line %h written with no read outstanding", address));
@@ -424,9 +424,9 @@ module rxc_top_tb;
       give = 1;
       dma_extra--;
     end
-    // The egress stays in reset for two to three cycles after the pin rises,
-    // so the DMA engine grants from the fifth cycle on. A probe pulses in the
-    // first cycle, which is never counted; the second may be, so it stays low.
+    // The DMA engine grants from the fifth cycle after a host reset. A probe
+    // pulses in the first cycle, which falls in the reset tail and must not be
+    // counted.
     if (!host_rst_n) give = dma_pulse_in_reset;
     else if (host_up_cycles <= 4) give = dma_probe_release && host_up_cycles == 1;
     tx_credit <= give;
@@ -492,7 +492,7 @@ module rxc_top_tb;
     model.stray_beat(lane);
   endfunction
 
-  // beats from..to-1 of a fragment, judged with its first beat
+  // part of a fragment's beats
   function automatic void send_part(rxc_fragment f, int lane, int from, int to);
     link_beat_t beat;
     for (int i = from; i < to; i++) begin
@@ -510,8 +510,7 @@ module rxc_top_tb;
     end
   endfunction
 
-  // a configuration write inside the lane's beat stream; it does not cut an
-  // unfinished data fragment
+  // configuration write between data beats
   function automatic void send_inline_write(int lane, bit [31:0] address, bit [31:0] data);
     link_beat_t beat;
     rxc_fragment f = make_config(model.new_id(), 1, address, data, 0);
@@ -664,8 +663,8 @@ module rxc_top_tb;
       for (int c = 0; c < COLUMNS; c++) model.set_bases(k, c);
   endtask
 
-  task automatic close_batch(int lane, bit [2:0] columns);
-    post_write(lane_register(lane, LANE_BATCH_CLOSE), {29'd0, columns});
+  task automatic close_batch(int lane, bit [3:0] columns);
+    post_write(lane_register(lane, LANE_BATCH_CLOSE), {28'd0, columns});
     config_idle();
     for (int c = 0; c < COLUMNS; c++) if (columns[c]) model.close(lane, c, $realtime);
   endtask
@@ -685,11 +684,22 @@ module rxc_top_tb;
                    lane_queue[2].size(), lane_queue[3].size()));
   endtask
 
+  // Once the writes stop with tx_credit plentiful, no lane has anything to
+  // release, so sts_stall must stay low.
   task automatic drain(int limit = 20000);
+    int stalls[LANES];
     wait_credits(limit);
     for (int i = 0; i < limit; i++) begin
       @(posedge host_clk);
-      if ($realtime - last_write_time > 400.0) return;
+      if ($realtime - last_write_time > 400.0) begin
+        if (dma_mode == DMA_PLENTY && model.egress_enable) begin
+          stalls = stall_cycles;
+          core_cycles(40);
+          for (int k = 0; k < LANES; k++)
+            if (stall_cycles[k] != stalls[k]) fail($sformatf("sts_stall[%0d] high with nothing to release", k));
+        end
+        return;
+      end
     end
     fail("tx writes did not stop");
   endtask
@@ -738,7 +748,7 @@ module rxc_top_tb;
     set_bases(0);
   endtask
 
-  // end of every run: counters, batch close, registers, host memory
+  // end of every run
   task automatic check_lanes();
     for (int k = 0; k < LANES; k++) begin
       check_register(lane_register(k, LANE_DROP_WINDOW), " DROP_WINDOW");
@@ -756,7 +766,7 @@ module rxc_top_tb;
   endtask
 
   task automatic finish_run();
-    bit [2:0] used[LANES];
+    bit [3:0] used[LANES];
     dma_mode = DMA_PLENTY;
     ingress_paused = 0;
     for (int k = 0; k < LANES; k++) lane_paused[k] = 0;
@@ -788,6 +798,12 @@ module rxc_top_tb;
         end
     check_register(REG_IRQ_STATUS, " IRQ_STATUS");
     drain();
+    if (irq_batch !== (model.irq_status & model.irq_enable))
+      fail($sformatf("irq_batch %b with IRQ_STATUS %b and IRQ_ENABLE %b", irq_batch, model.irq_status,
+                     model.irq_enable));
+    if ((model.cause_maybe & model.error_enable) == 0 && irq_error !== |(model.cause_set & model.error_enable))
+      fail($sformatf("irq_error %b with ERROR_CAUSE %h and ERROR_ENABLE %h", irq_error, model.cause_set,
+                     model.error_enable));
     for (int k = 0; k < LANES; k++)
       if (credits[k] != MAX_BEATS) fail($sformatf("lane %0d holds %0d credits at the end", k, credits[k]));
     foreach (reads[address])
@@ -809,8 +825,8 @@ module rxc_top_tb;
     core_cycles(cycles);
   endtask
 
-  // Withhold tx_credit and use up the credits the egress still holds, with
-  // lines of a filler sender, so that the next line written waits for a pulse.
+  // Filler lines use up the credits that the egress still holds, so that the
+  // next line written waits for a tx_credit pulse.
   task automatic starve_tx(int lane, int column, int index);
     dma_mode = DMA_HOLD;
     host_cycles(4);
@@ -858,8 +874,8 @@ module rxc_top_tb;
     send(data_fragment(lane, index, seq, column, 1, 3));
   endfunction
 
-  // Least-squares slope of offset lines against time over the middle of the
-  // run: a single pair of lines would carry the egress jitter into the figure.
+  // A least-squares slope of offset lines over the middle of the run keeps the
+  // egress jitter out of the figure.
   function automatic int lane_rate(int lane);
     realtime times[$] = rate_times[lane];
     int count = times.size();
@@ -893,8 +909,8 @@ module rxc_top_tb;
     int figure = 1000000;
     measure_latency = 1;
 
-    // steady state: single-beat fragments of column 0 on every lane
-    rate_columns = 3'b001;
+    // steady single-beat traffic
+    rate_columns = 4'b0001;
     for (int i = 0; i < 2000; i++)
       for (int k = 0; k < LANES; k++) send_next(k, i % 8, 0, 1, 3);
     wait_sent();
@@ -911,7 +927,7 @@ module rxc_top_tb;
     for (int k = 0; k < LANES; k++)
       for (int n = 0; n < 320;) begin
         int beats = random.between(1, 8);
-        send_sized(k, 8 + random.below(4), 1 + random.below(2), beats, random.chance(4));
+        send_sized(k, 8 + random.below(4), 1 + random.below(LAST), beats, random.chance(4));
         n += beats;
       end
     wait_sent();
@@ -937,9 +953,9 @@ module rxc_top_tb;
 
   task automatic run_columns();
     int figure = 1000000;
-    rate_columns = 3'b111;
+    rate_columns = ALL_COLUMNS;
     for (int i = 0; i < 1600; i++)
-      for (int k = 0; k < LANES; k++) send_next(k, i % 9, i % 3, 1, 3);
+      for (int k = 0; k < LANES; k++) send_next(k, i % (3 * COLUMNS), i % COLUMNS, 1, 3);
     wait_sent();
     core_cycles(300);
     rate_columns = 0;
@@ -954,10 +970,9 @@ module rxc_top_tb;
   task automatic run_batches();
     longint unsigned offset_base;
 
-    // credit-limited worst case: staging full, then three streams one
-    // fragment short of a line in lane 0 column 0
+    // credit-limited worst case per fragment
     for (int round = 0; round < 2; round++) begin
-      starve_tx(3, 2, 30);
+      starve_tx(3, LAST, 30);
       for (int i = 0; i < 24; i++) send_next(0, 1, 1, 4, 96);
       for (int i = 0; i < 17; i++) send_next(0, 0, 0, 29, 0);
       send_next(0, 0, 0, 18, 45);
@@ -977,21 +992,21 @@ module rxc_top_tb;
     end
 
     // partial last lines and the closing offset, lane 1 column 2
-    send_next(1, 2, 2, 20, 20);
-    send_next(1, 2, 2, 10, 40);
-    send_next(1, 2, 2, 7, 40, 1);
-    send_next(1, 2, 2, 15, 7, 1);
-    send_next(1, 2, 2, 16, 0, 1);
-    send_next(1, 2, 2, 0, 64, 1);
-    send_next(1, 2, 2, 0, 0, 1);
+    send_next(1, 2, LAST, 20, 20);
+    send_next(1, 2, LAST, 10, 40);
+    send_next(1, 2, LAST, 7, 40, 1);
+    send_next(1, 2, LAST, 15, 7, 1);
+    send_next(1, 2, LAST, 16, 0, 1);
+    send_next(1, 2, LAST, 0, 64, 1);
+    send_next(1, 2, LAST, 0, 0, 1);
     quiet();
-    close_batch(1, 3'b100);
-    send_next(1, 2, 2, 3, 9);
-    send_next(1, 2, 2, 2, 2);
+    close_batch(1, 4'(1 << LAST));
+    send_next(1, 2, LAST, 3, 9);
+    send_next(1, 2, LAST, 2, 2);
     quiet();
-    read_column(1, 2, COL_BYTE_COUNT);
-    read_column(1, 2, COL_VALUE_COUNT);
-    close_batch(1, 3'b100);
+    read_column(1, LAST, COL_BYTE_COUNT);
+    read_column(1, LAST, COL_VALUE_COUNT);
+    close_batch(1, 4'(1 << LAST));
     quiet();
 
     // irq_batch rises only once the batch's last line is on tx
@@ -999,7 +1014,7 @@ module rxc_top_tb;
     write_register(REG_IRQ_STATUS, 32'hF);
     core_cycles(20);
     if (irq_batch !== 4'b0000) fail($sformatf("irq_batch %b after IRQ_STATUS was cleared", irq_batch));
-    starve_tx(3, 1, 31);
+    starve_tx(3, LAST, 31);
     offset_base = model.current(2, 0).bases[1];
     watch_address = offset_base + 64 * ((4 * 24) / 64);
     watch_time = 0;
@@ -1036,7 +1051,7 @@ module rxc_top_tb;
 
   task automatic run_config();
     bit [31:0] unmapped[13] = '{32'h0000_001C, 32'h0000_0FFC, 32'h0000_1008, 32'h0000_2000, 32'h0000_3000,
-                                32'h0000_8000, 32'h0000_F000, 32'h0000_40C0, 32'h0000_4120, 32'h0000_4210,
+                                32'h0000_8000, 32'h0000_F000, 32'h0000_4000 + 32'h40 * COLUMNS, 32'h0000_4120, 32'h0000_4210,
                                 32'h0000_7310, 32'h0001_0000, 32'h0001_4000};
     bit [31:0] value;
     bit [31:0] pattern;
@@ -1066,7 +1081,7 @@ module rxc_top_tb;
     // addresses that map to no register
     foreach (unmapped[i]) expect_register(unmapped[i], 32'h0);
     write_register(32'h0001_4000, 32'hFFFF_FFC0);
-    write_register(32'h0000_40C0, 32'hFFFF_FFC0);
+    write_register(32'h0000_4000 + 32'h40 * COLUMNS, 32'hFFFF_FFC0);
     expect_register(column_register(0, 0, COL_VAL_BASE_LO), model.base_register[0][0][0][31:0]);
 
     // column bases of every lane
@@ -1103,7 +1118,7 @@ module rxc_top_tb;
     check_lanes();
     read_column(0, 0, COL_BYTE_COUNT);
     read_column(0, 0, COL_VALUE_COUNT);
-    close_batch(0, 3'b001);
+    close_batch(0, 4'b0001);
     quiet();
     for (int o = 0; o <= 12'h28; o += 4) read_column(0, 0, 12'(o));
     for (int o = 0; o <= 12'h28; o += 4) read_column(0, 1, 12'(o));
@@ -1138,7 +1153,7 @@ module rxc_top_tb;
 
     // a mailbox packet while a read response waits for tx_credit
     write_register(REG_ERROR_ENABLE, 32'h200);
-    starve_tx(3, 2, 30);
+    starve_tx(3, LAST, 30);
     response = read_post(REG_ID);
     core_cycles(60);
     post_dropped_write(REG_EGRESS_CONTROL, 32'h0);
@@ -1200,16 +1215,18 @@ module rxc_top_tb;
     send(data_fragment(0, 1, 2, 0, 1, 3));
     quiet();
 
-    // format: kind, reserved bits, column, size
+    // format drops
     f = data_fragment(1, 0, 0, 0, 2, 20);
     f.kind = KIND_RESERVED;
     send(f);
     f = data_fragment(1, 0, 0, 0, 2, 20);
     f.reserved = 3'b100;
     send(f);
-    f = data_fragment(1, 0, 0, 0, 2, 20);
-    f.column = 2'(COLUMNS);
-    send(f);
+    if (COLUMNS < 4) begin
+      f = data_fragment(1, 0, 0, 0, 2, 20);
+      f.column = 2'(COLUMNS);
+      send(f);
+    end
     send(data_fragment(1, 0, 0, 0, 30, 0));
     for (int i = 0; i < 3; i++) send_next(1, 0, 0, 1, 3);
 
@@ -1283,7 +1300,7 @@ module rxc_top_tb;
     end
     quiet();
 
-    // the sender drop count saturates, one drop and one sts_drop pulse per cycle
+    // drop count saturation
     pulses = drop_pulses[3];
     for (int i = 0; i < 260; i++) send_seq(3, 9, 1000);
     quiet();
@@ -1369,7 +1386,7 @@ module rxc_top_tb;
   endtask
 
   task automatic run_backpressure();
-    // lane 0: one sender in order, 300 fragments, so that tags repeat
+    // one sender with 300 fragments in order
     for (int i = 0; i < 300; i++) begin
       send_next(0, 0, 0, 1, 3);
       if (i % 15 == 7) send_next(0, 1, 1, 4, 96);
@@ -1401,7 +1418,7 @@ module rxc_top_tb;
 
   task automatic run_flush();
     // released fragments still queued when their sender is flushed
-    starve_tx(1, 2, 30);
+    starve_tx(1, LAST, 30);
     for (int i = 0; i < 40; i++) send_next(0, 5, 0, 4, 96);
     for (int s = 41; s < 45; s++) send_seq(0, 5, s);
     wait_sent();
@@ -1477,7 +1494,7 @@ module rxc_top_tb;
     dma_probe_release = 1;
 
     // core reset alone with records complete in staging and a response in the mailbox
-    starve_tx(3, 2, 2);
+    starve_tx(3, LAST, LAST);
     for (int i = 0; i < 10; i++)
       for (int k = 0; k < LANES; k++) send_next(k, 0, 0, 4, 40);
     wait_sent();
@@ -1536,11 +1553,11 @@ module rxc_top_tb;
     check_register(REG_ERROR_CAUSE, " ERROR_CAUSE after a host reset");
     check_register(REG_DROP_MAILBOX, " DROP_MAILBOX");
 
-    // host reset alone with every line staged: none may leave after it
+    // host reset with every line staged
     if (model.trace) $display("%0t: host reset with every line staged", $realtime);
     write_register(REG_ERROR_CAUSE, 32'h7FF);
     start = $realtime;
-    starve_tx(3, 2, 2);
+    starve_tx(3, LAST, LAST);
     for (int i = 0; i < 8; i++)
       for (int k = 0; k < LANES; k++) send_next(k, 0, 0, 4, 40);
     quiet(300);
@@ -1576,7 +1593,7 @@ module rxc_top_tb;
   endtask
 
   task automatic run_overlap();
-    // first pin, lead of the second pin, and release order, all in ns
+    // overlap patterns in ns
     int first_core[5] = '{1, 0, 1, 0, 1};
     real lead[5] = '{30.0, 30.0, 3.0, 2.0, 1.0};
     real hold[5] = '{1.0, 1.0, 25.0, 25.0, 20.0};
@@ -1592,7 +1609,7 @@ module rxc_top_tb;
       fixed_traffic(30);
       core_cycles(120 + 10 * p);
 
-      // first pin low, second pin low after lead, then both rise
+      // assert, overlap, release
       if (first_core[p]) core_reset_begin(0);
       else host_reset_begin();
       if (!first_core[p]) host_fall = $realtime;
@@ -1679,8 +1696,8 @@ module rxc_top_tb;
   end
 
   initial begin
-    #400us;
-    fail("watchdog: the run did not finish within 400 us");
+    #40us;
+    fail("watchdog: the run did not finish within 40 us");
     $display("BENCH FAIL");
     $finish;
   end
