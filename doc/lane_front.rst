@@ -192,7 +192,9 @@ two flops. The decision uses only flops (``stg_space``, ``asm_hold`` and
 A batch close becomes a close operation in the window pipeline, so it is
 pushed behind every run pushed before it, with one push per cycle. In R it
 produces one beat with kind 0, the column, end of batch, B = V = 0 and every
-other bit zero, under the same throttle as a fragment.
+other bit zero, under the same throttle as a fragment. Its sequence field is
+whatever the header bits held when it was issued, so the lookup in L is
+turned off for a close and it carries slot 0 through D, Q and R.
 
 The descriptor macro holds one word per slot, written in cycle 1.
 

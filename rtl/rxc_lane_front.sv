@@ -111,6 +111,7 @@ module rxc_lane_front
   logic        flush_free;
   logic [5:0]  flush_free_sender;
   logic [4:0]  flush_free_count;
+  logic        lookup_valid;
   logic [5:0]  lookup_sender;
   logic [6:0]  lookup_seq;
   logic [5:0]  lookup_slot;
@@ -189,6 +190,7 @@ module rxc_lane_front
     .flush_free     (flush_free),
     .flush_sender   (flush_free_sender),
     .flush_count    (flush_free_count),
+    .lookup_valid   (lookup_valid),
     .lookup_sender  (lookup_sender),
     .lookup_seq     (lookup_seq),
     .lookup_slot    (lookup_slot),
@@ -294,6 +296,7 @@ module rxc_lane_front
     .queue_write_ptr  (queue_write_ptr),
     .queue_retire_ptr (queue_retire_ptr),
     .close_pop        (close_pop),
+    .lookup_valid     (lookup_valid),
     .lookup_sender    (lookup_sender),
     .lookup_seq       (lookup_seq),
     .lookup_slot      (lookup_slot),

@@ -20,6 +20,7 @@ module rxc_release
   output logic [6:0]   queue_retire_ptr,
   output logic         close_pop,
 
+  output logic         lookup_valid,
   output logic [5:0]   lookup_sender,
   output logic [6:0]   lookup_seq,
   input  logic [5:0]   lookup_slot,
@@ -141,6 +142,8 @@ module rxc_release
     end
   end
 
+  // A close run carries stale header bits as its tag, so it looks up no slot.
+  assign lookup_valid = run_valid & ~run_close;
   assign lookup_sender = run_sender;
   assign lookup_seq = run_seq;
 

@@ -34,6 +34,7 @@ module rxc_slots
   input  logic [5:0]        flush_sender,
   input  logic [4:0]        flush_count,
 
+  input  logic              lookup_valid,
   input  logic [5:0]        lookup_sender,
   input  logic [6:0]        lookup_seq,
   output logic [5:0]        lookup_slot,
@@ -89,7 +90,7 @@ module rxc_slots
       seq <= take_seq;
     end
 
-    assign match[i] = kept_q[i] & (sender == lookup_sender) & (seq == lookup_seq);
+    assign match[i] = lookup_valid & kept_q[i] & (sender == lookup_sender) & (seq == lookup_seq);
     assign flush_mask[i] = flush_free & kept_q[i] & (sender == flush_sender);
   end
 
