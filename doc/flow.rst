@@ -117,8 +117,9 @@ core. No macro is turned by 90 degrees, because their M4 pins would then face
 M4's own direction.
 
 Each macro has a halo of 1.08 um (4 rows), in which no row is left. Each
-channel, widened by the halo to whole rows, loses its rows and gets a hard
-placement blockage, so the channels hold wires only. The hold buffers that
+channel, widened by the halo to whole rows, is cut out of the rows and gets a
+hard placement blockage, so the channels hold wires only and no end cap
+stands in one. The hold buffers that
 the macro inputs need are placed at the channel mouths. Each macro's write
 mask, tied high in the RTL, gets a tie cell of its own, so that no tie net
 crosses the lane.

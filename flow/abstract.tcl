@@ -1,4 +1,4 @@
-# Lane abstract for the top: the LEF, and the Liberty of this session's only corner
+# Lane abstract, one corner a session
 source $::env(FLOW_DIR)/setup.tcl
 read_db $out/5_place.odb
 set block [ord::get_db_block]

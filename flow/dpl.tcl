@@ -1,4 +1,4 @@
-# Port buffers, electrical repair and detailed placement
+# Detailed placement stage
 source $::env(FLOW_DIR)/setup.tcl
 read_db $out/4_gpl.odb
 set block [ord::get_db_block]

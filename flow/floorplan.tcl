@@ -1,4 +1,4 @@
-# Floorplan: outline, rows, macros, taps, pins and scan flops
+# Floorplan stage
 source $::env(FLOW_DIR)/setup.tcl
 
 read_verilog $out/1_synth.v
@@ -16,7 +16,6 @@ set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
-set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
 # Routing tracks follow the cell grid. M2 carries seven tracks per cell row
@@ -95,8 +94,8 @@ foreach inst [$block getInsts] {
 }
 
 # Rows under macros and their halos are cut. Each channel, widened by the
-# halo to whole rows, loses its rows and gets a blockage, so that it holds
-# wires only.
+# halo to whole rows, is cut out of the rows and gets a blockage, so that it
+# holds wires only.
 set halo $::env(MACRO_HALO)
 cut_rows -halo_width_x $halo -halo_width_y $halo
 set row_height 0.27
@@ -107,14 +106,32 @@ foreach channel $channels {
   set y2 [expr {min($core_top, $core_bottom + ceil(($y2 + $halo - $core_bottom) / $row_height) * $row_height)}]
   lappend channel_boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
 }
-foreach row [$block getRows] {
+set rows [$block getRows]
+while {[llength $rows]} {
+  set rows [lassign $rows row]
   set box [$row getBBox]
   foreach channel $channel_boxes {
     lassign $channel x1 y1 x2 y2
-    if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
-      odb::dbRow_destroy $row
-      break
+    if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
+      continue
     }
+    set site [$row getSite]
+    set pitch [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    set row_end [$box xMax]
+    set west_sites [expr {max(0, ($x1 - $origin_x) / $pitch)}]
+    set east_start [expr {$origin_x + (($x2 - $origin_x + $pitch - 1) / $pitch) * $pitch}]
+    set east_sites [expr {max(0, ($row_end - $east_start) / $pitch)}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      lappend rows [odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $pitch]
+    }
+    if {$east_sites > 0} {
+      lappend rows [odb::dbRow_create $block ${name}_east $site $east_start $origin_y $orient HORIZONTAL $east_sites $pitch]
+    }
+    break
   }
 }
 foreach channel $channel_boxes {

@@ -1,4 +1,4 @@
-# Lane macros, channels and pin sides
+# Lane macros and pins
 set channel $::env(CHANNEL_WIDTH)
 
 # The two macros of a reorder bank share their write enable, so a bank is

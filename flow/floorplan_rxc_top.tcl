@@ -1,4 +1,4 @@
-# Top lanes, staging macros, channels and pin sides
+# Top lanes, staging macros and pins
 set channel $::env(CHANNEL_WIDTH)
 set lane_pitch $::env(LANE_PITCH)
 set lane_x $::env(LANE_X)

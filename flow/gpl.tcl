@@ -1,4 +1,4 @@
-# Timing-driven global placement, then scan stitching
+# Global placement stage
 source $::env(FLOW_DIR)/setup.tcl
 read_db $out/3_pdn.odb
 set block [ord::get_db_block]

@@ -1,4 +1,4 @@
-# Power grid
+# Power grid stage
 source $::env(FLOW_DIR)/setup.tcl
 read_db $out/2_floorplan.odb
 set block [ord::get_db_block]

@@ -1,4 +1,4 @@
-# Lane grid: followpin rails on M1 and M2, M5 straps as the supply pins
+# Lane grid
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

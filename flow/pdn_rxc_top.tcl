@@ -1,5 +1,4 @@
-# Top grid: followpin rails on M1 and M2, M5 straps for the bands, and an
-# M8 and M9 mesh over everything, fed at the bump sites on M9
+# Top grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

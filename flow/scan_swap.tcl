@@ -1,5 +1,4 @@
-# Scan flops: every DFFHQN becomes the SDFH of its drive and threshold,
-# with SE on scan_en. SI is left open until the chains are stitched.
+# Scan swap, with SI left open until the chains are stitched
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {

@@ -1,6 +1,5 @@
 #!/bin/bash
-# Write the content hash of a stage's inputs to a stamp, touching it only
-# when the hash changes, so that make reruns a stage on new content alone.
+# Content stamp of a stage, rewritten only when its hash changes
 # usage: stamp.sh STAMP TEXT FILE...
 set -euo pipefail
 stamp=$1

@@ -1,4 +1,4 @@
-# Synthesis at the slow corner, run as yosys -c
+# Synthesis stage, run by yosys -c
 yosys -import
 
 set design $::env(DESIGN)

@@ -1,5 +1,7 @@
-# Constraints. A name in the SDC that matches nothing is an
-# error, because OpenSTA only warns and then drops the constraint.
+# Constraints of a stage
+
+# A name in the SDC that matches nothing stops the stage, because OpenSTA
+# only warns and then drops the constraint.
 set sdc_file [expr {[info exists sdc_file] ? $sdc_file : $::env(SDC_FILE)}]
 if {![file exists $sdc_file]} {
   fail "no constraints $sdc_file"

@@ -13,9 +13,14 @@ run                          level      stage     WNS (ps)  TNS (ps)  hold (ps) 
 ``synth_counts.txt`` first   both       synthesis                                not run  not run        lane 12,004 um2 of cells
 ``lane_outline.rst``, first  lane       place     -92.3     -7,847    -7.0       not run  not run        270 x 135 um, 47%
 placement
-``lane_outline.rst``, second lane       place     -92.3     -7,837    -6.5       not run  not run        270 x 135 um, 47%
+``lane_outline.rst``, second lane       place     -92.3     -7,837    -6.5       0 [1]_   not run        270 x 135 um, 47%
 placement
 ``synth_counts.txt`` second  both       synthesis                                not run  not run        lane 10,295 um2 of cells
 ``make lane-gpl`` on 5afcf97 lane       gpl                                      not run  not run        184 x 92 um, 91% after the
                                         (failed)                                                         scan swap
+``top_flow_check.rst``       top on a   place     -122.4    -12,702   +6.3       not run  not run        864 x 144 um, 63% with the
+                             stand-in                                                                    lanes
+                             lane
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
+
+.. [1] from a global route run by hand on the placed lane, not a flow stage

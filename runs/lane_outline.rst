@@ -81,7 +81,18 @@ SLVT share                       6.3%              6.3%
 utilization                      47%               47%
 ================================ ================= ==================
 
-Not checked: routing congestion (the flow stops at placement) and the IR drop
-of the grid. The lane at 270 x 135 um does not fit the top's 144 um strip, so
+A global route of the second placement, run by hand on M2 to M5 with the
+kit's 0.25 adjustment (not a flow stage), needed 15 extra iterations and then
+ended without overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              824579        345393           41.89%             0 /  0 /  0
+    M3             1163358        525031           45.13%             0 /  0 /  0
+    M4              895811        276582           30.88%             0 /  0 /  0
+    M5              858067         90339           10.53%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 901167 um
+
+So the 10 um channels are not where the lane runs short. Not checked: detailed
+routing, and the IR drop of the grid. The lane at 270 x 135 um does not fit the top's 144 um strip, so
 the outline stays 184 x 92 um in ``mk/flow.mk``, and ``make lane-gpl`` fails
 at global placement until the lane's area comes down.
