@@ -372,6 +372,8 @@ module rxc_top_tb;
 
   function automatic void write_seen();
     longint unsigned address = {22'd0, tx_addr, 6'd0};
+    // flops from an arbitrary start before the reset has acted
+    if (!host_rst_n && tx_outstanding == 0 && host_reset_cycles <= 4) return;
     if (!host_rst_n && host_reset_cycles > 4) fail("tx_valid high during a host reset");
     if (tx_outstanding == 0)
       fail($sformatf("write to %h without a tx credit, %0d host cycles after the host reset", address, host_up_cycles));
