@@ -66,30 +66,19 @@ Lane floorplan
 Outline
 ^^^^^^^
 
-The lane is 184 x 92 um (2:1). The core is inset by 2.16 um on every side,
-which is a whole number of both the 0.27 um row height and the 0.048 um M4
-pitch, so a macro flush with the core edge has its M4 pins on M4 tracks.
-The core then holds 324 rows of 3327 sites (179.66 x 87.48 um, 15,716 um2).
+The lane is 244 x 122 um (2:1), the outline that the plan's floorplan section
+derives from the measured area at 46% utilization. It is a setting
+(``rxc_lane_DIE``), set again from the placed area at RTL freeze. The core is
+inset by 2.16 um on every side, which is a whole number of both the 0.27 um row
+height and the 0.048 um M4 pitch, so a macro flush with the core edge has its
+M4 pins on M4 tracks. The core then holds 435 rows of 4438 sites (239.65 x
+117.45 um, 28,147 um2).
 
-The outline is a setting (``rxc_lane_DIE``) and follows the measured area at
-RTL freeze, at a utilization of 46% of the core:
-
-==================================== ============ ================== ==================
-                                     planned      first synthesis    second synthesis
-==================================== ============ ================== ==================
-standard cells                       21,000       86,866             70,980
-cell area after scan swap (um2)      about 5,100  about 13,400       about 11,500
-macro area (um2)                     2,715        2,715              2,715
-core for 46% (um2)                   17,000       35,000             31,000
-outline at 2:1 (um)                  184 x 92     270 x 135          253 x 129
-==================================== ============ ================== ==================
-
-Neither synthesized lane fits the present outline (``runs/synth_counts.txt``).
-The second takes 91% of the core after the scan swap, and global placement
-stops at ``GPL-0301 Utilization 113.667 % exceeds 100%``. The first was placed
-at 270 x 135 um in a scratch build (``runs/lane_outline.rst``). The cell areas
-add the scan flop's 0.3645 um2 against 0.2916 um2 for ``DFFHQNx1`` to each
-run's synthesized area.
+The outline of 184 x 92 um that the flow started from could not hold either
+trial synthesis. The lane with three columns (86,866 cells) was placed at
+270 x 135 um in a scratch build (``runs/lane_outline.rst``), and one of the
+later three-column netlists stopped global placement at 184 x 92 um with
+``GPL-0301 Utilization 113.667 % exceeds 100%`` (``runs/synth_counts.txt``).
 
 Macros
 ^^^^^^
@@ -140,16 +129,18 @@ Pins
 ^^^^
 
 The lane has pins on its north and south edges only, on M5, at least two
-tracks apart and 4 um from the corners. The sides follow the top's data flow:
+tracks apart and 4 um from the corners. The regions scale with the outline
+(22% to 76% and 76% of the width to 4 um short of the east edge on the north
+side, 2 um past the reorder row to the same point on the south side). The sides follow the top's data flow:
 the holding buffers and the configuration decoder lie in the top's north band,
 the staging macros and status flops in its south band.
 
 =========== ============== ================================================================ ================================================
 edge        x (um)         pins                                                             from or to
 =========== ============== ================================================================ ================================================
-north       40 to 139      ``in_*``, ``core_clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]`` holding buffer, reset synchronizer, scan inputs
-north       139 to 180     ``cfg_*``, ``sts_error``                                         configuration decoder
-south       111 to 180     ``out_*``, ``stg_free``, ``rel_hold``, ``sts_drop``,             staging write side, status flops, scan outputs
+north       53 to 185      ``in_*``, ``core_clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]`` holding buffer, reset synchronizer, scan inputs
+north       185 to 240     ``cfg_*``, ``sts_error``                                         configuration decoder
+south       112 to 240     ``out_*``, ``stg_free``, ``rel_hold``, ``sts_drop``,             staging write side, status flops, scan outputs
                            ``sts_stall``, ``scan_out[7:0]``
 =========== ============== ================================================================ ================================================
 
@@ -177,15 +168,15 @@ budget of 0.5% is 3.5 mV. At the plan's 50 mW a lane draws 71 mA, 28 mW of it
 in its ten macros. The M5 pins are fed along their whole length, so the drop
 is that of the vias and rails below them:
 
-- A VDD rail carries about 1.5 uA per um of the standard cells' 43 mA. Between
-  straps 5.4 um apart it drops 1.5 uA/um x (2.7 um)^2 / 2 x 28 ohm/um (M1 and
-  M2 in parallel) = 0.15 mV.
-- Each strap crossing feeds 8 uA through a V2, V3 and V4 stack of about
-  46 ohm, which is 0.37 mV.
+- A VDD rail carries about 0.8 uA per um of the standard cells' 43 mA (218
+  VDD rails of 239.65 um). Between straps 5.4 um apart it drops 0.8 uA/um x
+  (2.7 um)^2 / 2 x 28 ohm/um (M1 and M2 in parallel) = 0.08 mV.
+- Each strap crossing feeds 4.4 uA through a V2, V3 and V4 stack of about
+  46 ohm, which is 0.2 mV.
 - A 128x64 macro draws 4.3 mA through about 33 V4 cuts of 12 ohm where its
   22 VDD stripes meet the straps, which is 1.6 mV.
 
-The worst point, at a macro, is then about 2.1 mV (0.3%). Halving the strap
+The worst point, at a macro, is then about 1.9 mV (0.27%). Halving the strap
 pitch would cost 7% more of M5's tracks for 0.8 mV, which the budget does not
 need. The via resistances are the kit's correlation figures, so these numbers
 are estimates until sign-off's ``ir`` check has run on the routed lane.
@@ -193,10 +184,10 @@ are estimates until sign-off's ``ir`` check has run on the routed lane.
 Top floorplan
 -------------
 
-The top is a 864 x 144 um strip (6:1) with the same 2.16 um core inset. The
-lanes are placed by name order at x = 46 + 196k um and y = 38 um (k = 0 to 3),
-which leaves 12 um channels between them, a 38 um south band and a 14 um north
-band. Each lane's two staging macros (``u_stagingK``) stand in the south band
+The top is a 1,044 x 174 um strip (6:1) with the same 2.16 um core inset.
+The lanes are placed by name order at x = 16 + 256k um and y = 38 um (k = 0 to
+3), which leaves 12 um channels between them, a 38 um south band and a 14 um
+north band. Each lane's two staging macros (``u_stagingK``) stand in the south band
 under the lane's ``out_`` pins, from x = 118 um of the lane, flush with the
 south core edge. They face the die center, each with its own 10 um channel in
 front of its pins, so lanes 0 and 1 have ``MY`` macros and lanes 2 and 3
@@ -205,13 +196,13 @@ front of its pins, so lanes 0 and 1 have ``MY`` macros and lanes 2 and 3
 =========== ================================ =====================================================
 edge        x (um)                           pins
 =========== ================================ =====================================================
-north       322 to 542                       ``rx_*``, ``core_clk``, ``core_rst_n``, ``scan_en``
-north       542 to 562                       ``scan_in[35:32]``
-north       66 + 196k to 86 + 196k           ``scan_in[8k+7:8k]``, above lane k
-south       282 to 582                       ``tx_*``, ``host_clk``, ``host_rst_n``
-south       582 to 632                       ``irq_*``, ``sts_*``
-south       262 to 282                       ``scan_out[35:32]``
-south       66 + 196k to 86 + 196k           ``scan_out[8k+7:8k]``, below lane k
+north       412 to 632                       ``rx_*``, ``core_clk``, ``core_rst_n``, ``scan_en``
+north       632 to 652                       ``scan_in[35:32]``
+north       36 + 256k to 56 + 256k           ``scan_in[8k+7:8k]``, above lane k
+south       372 to 672                       ``tx_*``, ``host_clk``, ``host_rst_n``
+south       672 to 722                       ``irq_*``, ``sts_*``
+south       352 to 372                       ``scan_out[35:32]``
+south       36 + 256k to 56 + 256k           ``scan_out[8k+7:8k]``, below lane k
 =========== ================================ =====================================================
 
 The pins stand on M5 and M7 and the top routes signals on M2 to M7. M8 and M9
@@ -234,11 +225,11 @@ straps cross them, and the band straps the same way. Cut pitches of 0.078 um
 (V5 to V7) and 0.114 um (V8) keep the stacks inside the kit's via spacing.
 
 The top's budget is 2.5% of 0.70 V, 17.5 mV, and it carries the lanes' current
-as well as its own. At the plan's 255 mW the die draws 2.9 uA per um2 on
-average and 4.2 uA per um2 over a lane. The top is fed at bump sites that
+as well as its own. At the plan's 255 mW the die draws 2.0 uA per um2 on
+average and 2.4 uA per um2 over a lane. The top is fed at bump sites that
 stand for the chip's flip-chip array:
 
-- rows at y = 18, 54, 90 and 126 um (36 um apart);
+- rows at y = 18, 54, 90, 126 and 162 um (36 um apart);
 - along a row a bump every 21.6 um, VDD and VSS alternating, and swapped from
   row to row, so each net has a bump every 43.2 um along a row and its nearest
   bump in the next row 42 um away;
@@ -246,28 +237,30 @@ stand for the chip's flip-chip array:
   three M9 straps of its net under the pad at three points each (at the pad
   centre and 5.3 um above and below).
 
-That gives 78 bumps a net. One bump feeds about 43 x 36 um of die, 6.6 mA over
-a lane. The mesh's sheet resistance for one net is 0.4 ohm/sq x 5.4 / 1.6 =
-1.35 ohm/sq on M9, and about the same on M8. For a pad of radius a = 8 um in a
-cell of pitch P = 42 um the drop is I Rs / 2 pi x ln(0.56 P / a) = 6.6 mA x
-1.35 / 6.28 x 1.08 = 1.5 mV, and the stacks down to the lanes' straps add
-about 0.8 mV (0.26 mA through some 3 ohm at each of 290 crossings a lane).
-That is 0.3% against the 2.5% budget. The kit's M9 is thin (0.4 ohm/sq), so
-the feed points are spread over the pad rather than put at its centre, and
-the margin is kept for the measured power, which will be higher than planned
-with the present lane. These are estimates until sign-off's ``ir`` check has
-run on the routed top.
+One bump then feeds about 43 x 36 um of die, 3.7 mA over a lane. The mesh's
+sheet resistance for one net is 0.4 ohm/sq x 5.4 / 1.6 = 1.35 ohm/sq on M9,
+and about the same on M8. For a pad of radius a = 8 um in a cell of pitch
+P = 42 um the drop is I Rs / 2 pi x ln(0.56 P / a) = 3.7 mA x 1.35 / 6.28 x
+1.08 = 0.9 mV. The stacks down to a lane's straps add about 0.2 mV (70 uA
+through some 3 ohm at each of about 1,000 crossings a lane). That is 0.16%
+against the 2.5% budget. The kit's M9 is thin (0.4 ohm/sq), so the feed
+points are spread over the pad rather than put at its centre, and the margin
+is kept for the measured power, which will be higher than planned with the
+present lane. These are estimates until sign-off's ``ir`` check has run on
+the routed top.
 
 The pdn stage writes the bump centres to ``reports/bump_sites.txt`` and the
 feed points, in the form of the sign-off configuration's ``power.sources``,
-to ``reports/power_sources.toml``. The bump centres of VDD, in um, are:
+to ``reports/power_sources.toml``. No pad crosses the die edge. On the
+1,044 x 174 um strip that is 118 VDD and 117 VSS bumps, with 1,062 and 1,053
+feed points. The bump centres, in um, are:
 
-- rows at y = 18 and 90: x = 21.06 + 43.2n (n = 0 to 19);
-- rows at y = 54 and 126: x = 42.66 + 43.2n (n = 0 to 18).
-
-VSS takes the other positions on its own straps, 2.7 um to the right: x =
-45.36 + 43.2n (n = 0 to 18) on rows 18 and 90, x = 23.76 + 43.2n (n = 0 to
-19) on rows 54 and 126.
+=========== ============================== ==============================
+net         rows at y = 18, 90 and 162     rows at y = 54 and 126
+=========== ============================== ==============================
+VDD         x = 21.06 + 43.2n, n = 0..23   x = 42.66 + 43.2n, n = 0..22
+VSS         x = 45.36 + 43.2n, n = 0..22   x = 23.76 + 43.2n, n = 0..23
+=========== ============================== ==============================
 
 Scan
 ----

@@ -56,9 +56,9 @@ set points {VDD {} VSS {}}
 set sites [open $out/reports/bump_sites.txt w]
 puts $sites "# net x_um y_um"
 set row 0
-for {set y [expr {$row_pitch / 2}]} {$y < $die_height} {set y [expr {$y + $row_pitch}]} {
+for {set y [expr {$row_pitch / 2}]} {$y < $die_height - $pad / 2.0} {set y [expr {$y + $row_pitch}]} {
   foreach {net_name start} [expr {$row % 2 ? {VSS 0 VDD 0.5} : {VDD 0 VSS 0.5}}] {
-    for {set x [expr {$bump_pitch * ($start + 0.5)}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set x [expr {$bump_pitch * ($start + 0.5)}]} {$x < $die_width - $pad / 2.0} {set x [expr {$x + $bump_pitch}]} {
       set centre [lindex [lsort -real -index 0 [lmap strap [dict get $straps $net_name] {
         list [expr {abs($strap - $x)}] $strap
       }]] 0 1]

@@ -21,6 +21,10 @@ placement
 ``top_flow_check.rst``       top on a   place     -122.4    -12,702   +6.3       not run  not run        864 x 144 um, 63% with the
                              stand-in                                                                    lanes
                              lane
+``lane_place.rst``           lane       place     -78.4     -1,112    -5.3       not run  not run        244 x 122 um, 46%
+``make`` on 06b84ed          top        gpl                                      not run  not run        1,044 x 174 um; stopped
+                                        (failed)                                                         by two unconstrained
+                                                                                                         reset synchronizer inputs
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage
