@@ -130,6 +130,17 @@ module rxc_lane_front
   logic       close_pop;
   logic       drop_counted;
 
+  // host reset seen by the top, from a pin flop
+  logic rel_hold_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_hold_q <= 1'b1;
+    end else begin
+      rel_hold_q <= rel_hold;
+    end
+  end
+
   rxc_lane_input u_input (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -316,7 +327,7 @@ module rxc_lane_front
     .bad_slot         (bad_slot),
     .stg_space        (stg_space),
     .asm_hold         (asm_hold),
-    .rel_hold         (rel_hold),
+    .rel_hold         (rel_hold_q),
     .rel_valid        (rel_valid),
     .rel_first        (rel_first),
     .rel_last         (rel_last),
