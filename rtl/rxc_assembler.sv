@@ -275,11 +275,11 @@ module rxc_assembler
   assign batch_bytes = closing_offset;
   assign batch_values = context_count_values + {24'd0, context_values};
 
-  always_comb begin
-    offset_placed = offset_turned;
-    if (closing) begin
-      offset_placed[32*closing_slot +: 32] = closing_offset;
-    end
+  // The closing offset is placed by a compare per word, not by a part-select
+  // at a computed base: Yosys turns that write into a select at a negative
+  // base, which Verilator reads as all zeros.
+  for (genvar word = 0; word < 4; word++) begin : g_place
+    assign offset_placed[32*word +: 32] = (closing && closing_slot == 2'(word)) ? closing_offset : offset_turned[32*word +: 32];
   end
 
   // Validity bits outside the fragment's bitmap are cleared before the
