@@ -52,7 +52,11 @@ set_output_delay {*}$host -min 0 [get_ports $host_outputs]
 set reset_pins [get_ports {core_rst_n host_rst_n}]
 
 # The resets are asynchronous at the pins and reach only the first stage
-# of their reset synchronizers. Bound them like any crossing.
+# of their reset synchronizers. Each pin counts from an edge of its own
+# domain's clock, because a path from an unclocked pin stays unconstrained
+# in OpenSTA, and is then bounded like any crossing.
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$host 0 [get_ports host_rst_n]
 set_max_delay 900 -ignore_clock_latency -from $reset_pins
 # A raw reset has no clock to hold against, so its hold check is cut.
 set_false_path -hold -from $reset_pins
@@ -75,11 +79,12 @@ set_false_path -hold -from [get_clocks core_clk] -to $first_stages
 set_false_path -hold -from [get_clocks host_clk] -to $first_stages
 
 # The mailbox holds its access (mail_*) from the request toggle until the
-# acknowledge returns, and the host side copies it (copy_*) only after the
-# toggle has passed its synchronizer, two host_clk cycles at least. Bound
-# the data like the toggle, so that it has long settled at the copy.
+# acknowledge returns, and the host side copies it only after the toggle
+# has passed its synchronizer, two host_clk cycles at least. Bound the data
+# like the toggle, so that it has long settled at the copy. The copy is
+# named by its clock, because synthesis names those flops after whichever
+# wire they drive.
 set mailbox_held [get_cells {u_mailbox.mail_*}]
-set mailbox_copy [get_pins {u_mailbox.copy_*/D}]
-set_max_delay 900 -ignore_clock_latency -from $mailbox_held -to $mailbox_copy
+set_max_delay 900 -ignore_clock_latency -from $mailbox_held -to [get_clocks host_clk]
 # The held data has no hold relation with host_clk.
-set_false_path -hold -from $mailbox_held -to $mailbox_copy
+set_false_path -hold -from $mailbox_held -to [get_clocks host_clk]

@@ -59,8 +59,9 @@ ports                                              edge   clock      input ps   
 
 The first number of a range is the hold side (``-min``) and the second the
 setup side (``-max``). The reset pins ``core_rst_n`` (north) and
-``host_rst_n`` (south) are asynchronous and have no budget. Each is bounded
-to 900 ps into its reset synchronizer like any other crossing. The scan ports carry no meaning in functional mode. We
+``host_rst_n`` (south) are asynchronous and have no budget. Each counts from
+an edge of its own clock and is bounded to 900 ps into its reset
+synchronizer like any other crossing. The scan ports carry no meaning in functional mode. We
 give them the budgets of their neighbours on the same edge and clock, so that
 no path into or out of a chain is left untimed. In shift mode every port but
 the resets and ``scan_en`` has 0 to 3000 ps against the clock of its
@@ -155,7 +156,7 @@ batch end and lost line toggles                 host_clk   synchronizer   ``u_st
 joint clear request                             core_clk   synchronizer   ``u_joint_clear.request``
 joint clear acknowledge                         host_clk   synchronizer   ``u_joint_clear.acknowledge``
 host reset as the core side sees it             host_clk   synchronizer   ``host_reset_n``
-mailbox access held for the host side           core_clk   qualified      ``u_mailbox.mail_*``, copied by ``copy_*``
+mailbox access held for the host side           core_clk   qualified      ``u_mailbox.mail_*``
 staging words, inside the two-clock macros      core_clk   qualified      ``u_staging*.u_sram_*.u_macro``
 =============================================== ========== ============== ============================================
 
@@ -177,12 +178,13 @@ exception                               paths                             reason
 ======================================= ================================= =====================================================
 ``set_case_analysis 0``, functional     ``scan_en``                       functional mode
 ``set_case_analysis 1``, shift          ``scan_en``                       shift mode
+``set_input_delay 0``                   reset pins, on their own clocks   a path from an unclocked pin stays unconstrained in OpenSTA, so the bound below needs a start
 ``set_max_delay 900``                   reset pins to their synchronizers asynchronous pins, bounded like any crossing
 ``set_false_path -hold``                the same                          a raw reset has no clock to hold against
 ``set_max_delay 900``                   core_clk to synchronizer inputs   a Gray pointer must settle within one cycle of the faster clock, so its synchronizer never samples two codes in flight
 ``set_max_delay 900``                   host_clk to synchronizer inputs   the same, for pointers and toggles into core_clk
 ``set_false_path -hold``                the same two                      hold between unrelated clocks has no meaning, and the two flops of the synchronizer settle the sample
-``set_max_delay 900``                   ``mail_*`` to ``copy_*``          data and toggle leave on one edge and the copy waits for two host_clk cycles of the synchronizer, so the bound leaves the data long settled
+``set_max_delay 900``                   ``mail_*`` to host_clk            data and toggle leave on one edge and the copy waits for two host_clk cycles of the synchronizer, so the bound leaves the data long settled
 ``set_false_path -hold``                the same                          the held data has no hold relation with host_clk
 ======================================= ================================= =====================================================
 

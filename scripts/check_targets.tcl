@@ -89,35 +89,27 @@ set slvt_pct [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
 judge slvt [expr {$slvt_pct <= $slvt_limit_pct}] \
   [format "%d of %d cells, %.1f%% (at most %.0f%%)" $slvt $cells $slvt_pct $slvt_limit_pct]
 
-# Keep-outs. No row and no cell may come within keepout_um of a macro,
-# so that the macro pins keep room for their wires and hold buffers.
+# Keep-outs. No row may come within keepout_um of a macro, so that no cell
+# is ever legalized into the macro's pin channel. Rows are judged and not
+# cells, because global placement leaves cells where legalization will
+# still move them.
 set keepout [expr {round($keepout_um * $dbu)}]
-set zones {}
+set intruders {}
 foreach inst $macros {
   set box [$inst getBBox]
-  lappend zones [list [$inst getName] [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
-    [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
-}
-set intruders {}
-set objects {}
-foreach row [$block getRows] {
-  lappend objects "row [$row getName]" [$row getBBox]
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
-    lappend objects [$inst getName] [$inst getBBox]
-  }
-}
-foreach {name box} $objects {
-  foreach zone $zones {
-    lassign $zone macro x0 y0 x1 y1
-    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-      lappend intruders "$name by $macro"
+  set x0 [expr {[$box xMin] - $keepout}]
+  set y0 [expr {[$box yMin] - $keepout}]
+  set x1 [expr {[$box xMax] + $keepout}]
+  set y1 [expr {[$box yMax] + $keepout}]
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    if {[$area xMin] < $x1 && [$area xMax] > $x0 && [$area yMin] < $y1 && [$area yMax] > $y0} {
+      lappend intruders "[$row getName] by [$inst getName]"
     }
   }
 }
 judge keepouts [expr {[llength $macros] > 0 && ![llength $intruders]}] \
-  "[llength $macros] macros, [llength $intruders] rows or cells within $keepout_um um[expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}]"
+  "[llength $macros] macros, [llength $intruders] rows within $keepout_um um[expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}]"
 
 # pin edges
 set misplaced {}
@@ -192,7 +184,9 @@ judge orientation [expr {[llength $macros] > 0 && ![llength $turned] && ![llengt
   "[llength $macros] macros in $pairs pairs, [llength $turned] turned, [llength $unpaired] pairs not facing[expr {[llength $unpaired] ? ": [lrange $unpaired 0 1]" : ""}]"
 
 # Scan chains. Each runs from scan_in[j] to scan_out[j] through the SI
-# pins of scan flops, with buffers and inverters allowed in between.
+# pins of scan flops, with buffers and inverters allowed in between. A flop
+# output also feeds functional logic, so only SI pins and scan outputs end a
+# step.
 proc next_stops {net} {
   set found {}
   set queue [list $net]
@@ -205,7 +199,7 @@ proc next_stops {net} {
     }
     dict set seen [$net getName] 1
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
         lappend found [list port [$bterm getName]]
       }
     }
