@@ -506,8 +506,9 @@ ruleset s: sender_t do
   end;
 end;
 
+-- The apply too is ordered with the headers in the window pipeline.
 rule "flush applies"
-  flushing & barrier = 0
+  flushing & barrier = 0 & pendings = 0
 ==>
 begin
   apply_flush(flush_sender, flush_seq);
