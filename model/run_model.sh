@@ -1,10 +1,6 @@
 #!/bin/sh
-# Check one Murphi model with rumur.
-#   run_model.sh MODEL OUTDIR                       the model must pass
-#   run_model.sh MODEL OUTDIR NAME EDIT PATTERN     EDIT (a sed command) puts a
-#                                                   hazard back, and the run must
-#                                                   fail with an error matching
-#                                                   PATTERN (grep -E)
+# Check one Murphi model with rumur: MODEL OUTDIR [NAME EDIT PATTERN]. With a
+# sed EDIT that puts a hazard back, the run must fail with PATTERN (grep -E).
 set -eu
 
 model=$1
