@@ -147,11 +147,12 @@ Input hold
 
 ``in_hold`` comes from a flop. When we decide to raise it in cycle x, it is
 high in x + 1, the top stops the beat that would leave its holding buffer in
-x + 3, and that beat would have reached our pin flops in x + 4. Headers in
-x + 1 to x + 3 are already on their way, so a decision in cycle x must leave
-slots for the four headers of x + 1 to x + 4. We raise the hold when the free
+x + 3, and that beat would have reached our pin flops in x + 4. Headers at
+our pins in x + 1 to x + 3 are already on their way, so a decision in cycle x
+must leave slots for those three headers. We raise the hold when the free
 count, less the take of this cycle and less the batch closes queued (below),
-is under 4. Because the count follows the free set and the allocator looks at
+is under 4, which covers them with no slot to spare (the message model of
+doc/model.rst fails with a threshold of 3). Because the count follows the free set and the allocator looks at
 the free set less the current take, every header that arrives finds a slot.
 
 A single-beat fragment is out of the free count from cycle 1 to cycle 8, so

@@ -203,6 +203,11 @@ B = 0, V = 0), queued behind every fragment already released.
 The front never requests a register access and never needs an answer from the
 back, so the boundary has no loop in one cycle.
 
+The window and release protocol was model-checked before its RTL was written
+(doc/model.rst): one Murphi model of the messages and one of the window
+tracker's pipeline, cycle by cycle. What they found and what had to be
+decided is in the descriptions below.
+
 .. include:: lane_front.rst
 
 .. include:: lane_back.rst
