@@ -6,4 +6,9 @@ SHELL := /bin/bash
 all: flow
 .PHONY: all
 
+# build folders of the two levels, named here because every mk file uses them
+BUILD := build
+LANE := $(BUILD)/rxc_lane
+TOP := $(BUILD)/rxc_top
+
 include mk/*.mk

@@ -5,10 +5,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS := 6
 export TMPDIR := /tmp
 
-BUILD := build
 KIT := $(BUILD)/kit
-LANE := $(BUILD)/rxc_lane
-TOP := $(BUILD)/rxc_top
 RTL := $(sort $(wildcard rtl/*.sv))
 STAMP := flow/stamp.sh
 
