@@ -38,7 +38,7 @@ IMAGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 rxc_lane_PERIOD_PS := 943
 rxc_lane_SDC ?= constraints/rxc_lane.func.sdc
 rxc_lane_DIE := 244 122
-rxc_lane_IMAGE_LAYERS := M4,M5
+rxc_lane_IMAGE := 900 M4,M5
 rxc_lane_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 NORTH_MACRO_X=60 MACRO_HALO=1.08 TAP_DISTANCE=25 \
   STRAP_WIDTH=0.12 STRAP_SPACING=0.072 STRAP_PITCH=5.4 STRAP_OFFSET=1.2 \
   PIN_LAYERS_H=M4 PIN_LAYERS_V=M5 SIGNAL_LAYERS="M2 M3 M4 M5" PLACE_DENSITY=0.55 \
@@ -47,7 +47,7 @@ rxc_lane_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 NORTH_MACRO_X=60 MACRO_HALO=1.
 rxc_top_PERIOD_PS := 943
 rxc_top_SDC ?= constraints/rxc_top.func.sdc
 rxc_top_BLOCKS := rxc_lane
-rxc_top_IMAGE_LAYERS := M5,M9
+rxc_top_IMAGE := 1400 M4
 rxc_top_DIE := 1044 174
 rxc_top_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 MACRO_HALO=1.08 TAP_DISTANCE=25 \
   LANE_X=16 LANE_PITCH=256 LANE_Y=38 STAGING_X=118 \
@@ -109,7 +109,7 @@ $(2)/5_place.odb: $(2)/stamps/place.hash
 $(2)/5_place.png: $(2)/5_place.odb flow/write_def.tcl flow/image.py
 	@echo "$(1): picture"
 	@ODB_FILE=$(2)/5_place.odb DEF_FILE=$(2)/5_place.def openroad -no_init -no_splash -exit flow/write_def.tcl > $(2)/logs/write_def.log 2>&1
-	@$$(PYTHON_EXE) flow/image.py $(2)/5_place.def $$@ 900 $$($(1)_IMAGE_LAYERS) $$(IMAGE_LEFS) $$(filter %.lef,$$($(1)_BLOCK_VIEWS))
+	@$$(PYTHON_EXE) flow/image.py $(2)/5_place.def $$@ $$($(1)_IMAGE) $$(IMAGE_LEFS) $$(filter %.lef,$$($(1)_BLOCK_VIEWS))
 
 $(3)-synth: $(2)/1_synth.v
 $(3)-floorplan: $(2)/2_floorplan.odb

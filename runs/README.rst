@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each run that decided something has a record here. Setup is at SS and hold at
+Each run that decided something has a record here, and the pictures and
+report excerpts (``*_place.png``, ``*_place.txt``) are of the latest one. Setup is at SS and hold at
 FF, with ideal clocks and the placement parasitics estimate, so every figure
 before routing is an estimate, and every figure that involves a register file
 rests on its typical-only view. Overflow and DRC need global and detailed
@@ -25,6 +26,9 @@ placement
 ``make`` on 06b84ed          top        gpl                                      not run  not run        1,044 x 174 um; stopped
                                         (failed)                                                         by two unconstrained
                                                                                                          reset synchronizer inputs
+``both_levels.rst``          lane       place     -9.7      -104.9    -6.5       not run  not run        244 x 122 um, 46%
+``both_levels.rst``          top        place     -91.2     -181.9    +10.2      not run  not run        1,044 x 174 um, 72% with
+                                                                                                         the lanes
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage

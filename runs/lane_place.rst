@@ -4,9 +4,8 @@ Lane placed at 244 x 122 um
 With two columns (``COLUMNS`` = 2) the lane synthesized to 59,550 cells and
 8,934 um2, and the outline became 244 x 122 um. This run is the committed
 flow, RTL of 06b84ed, through ``make`` from synthesis to the abstracts, with
-6 threads. The picture is ``runs/lane_place.png`` (cells blue, the register
-files' M4 supply stripes green, channels orange, M5 straps red) and the
-report excerpt ``runs/lane_place.txt``.
+6 threads. The picture and report excerpt in ``runs/`` are of the next run
+(``runs/both_levels.rst``).
 
 ======================== ========== ==============================================
 stage                    wall time  result
