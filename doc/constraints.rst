@@ -78,27 +78,28 @@ wire and one flop on the lane's side. We give the top a fixed share of the
 cycle on both sides and let the lane have the rest.
 
 The longest wire on the top's side runs from the south band to a lane pin.
-The band is 38 um tall and the flop may sit under the lane's centre while the
-pin sits near its east end, so we allow 130 um. The figures below come from
+The lane is 244 um wide and its south pins reach 240 um along its edge,
+while a band flop may sit under the lane's centre, 118 um away, and at the
+bottom of the 38 um band. We allow 160 um. The figures below come from
 OpenSTA on the kit's SS Liberty (RVT). The wire is the kit's signal RC of
-32.3 ohm/um and 0.173 fF/um, so 130 um is 4.2 kOhm and 22.5 fF, and its
+32.3 ohm/um and 0.173 fF/um, so 160 um is 5.2 kOhm and 27.7 fF, and its
 delay is 0.38 RC.
 
 ===================================================== ========
 top's share of a lane input, at SS                    ps
 ===================================================== ========
 band flop clock to output (DFFHQNx1, 2.5 fF)          84
-BUFx4 driving the wire and the pin (25 fF)            90
-130 um of wire                                        36
-5% late derate on the above                           11
+BUFx4 driving the wire and the pin (28.8 fF)          96
+160 um of wire                                        54
+5% late derate on the above                           12
 skew between the band flop and the lane's mean        30
-total                                                 251
+total                                                 276
 budget (``-max`` of the lane's input delay)           300
 ===================================================== ========
 
 On an output the top places a buffer at the lane pin to drive the same wire.
-Its share is the buffer (90 ps), the wire (36 ps), the band flop's setup
-(30 ps), 6 ps of derate and 30 ps of skew, which is 192 ps against the same
+Its share is the buffer (96 ps), the wire (54 ps), the band flop's setup
+(30 ps), 8 ps of derate and 30 ps of skew, which is 218 ps against the same
 300 ps budget. The lane keeps 943 - 28 - 300 = 615 ps for its own buffer, its
 wire and its pin flop on either side, which is far more than it needs. The
 margin is left with the top on purpose, because the top's strip is narrow

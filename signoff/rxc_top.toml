@@ -87,6 +87,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis and the chains are stitched after global placement, so scan_in and scan_out are only wired in the layout"
 
-# The top is fed at the chip's bump sites on its M9 straps. They are left
-# out until the power grid and its bump pitch are set, so every M9 strap
-# feeds the grid for now.
+# The top is fed at the bump sites that the flow's power section derives,
+# and that the pdn stage writes as feed points on the M9 straps. They join
+# this file as [power] sources once the top's grid is settled; until then
+# ir has no feed points.
