@@ -36,6 +36,14 @@ module rxc_lane
   output logic         sts_error
 );
 
+  // Reset from a pin flop, like every other input, so that the top's reset
+  // wire to each lane has a whole cycle.
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
   // released beats
   logic         rel_valid;
   logic         rel_first;
@@ -72,7 +80,7 @@ module rxc_lane
 
   rxc_lane_front u_front (
     .clk                  (core_clk),
-    .rst_n                (rst_n),
+    .rst_n                (reset_n),
     .scan_en              (scan_en),
     .in_valid             (in_valid),
     .in_sof               (in_sof),
@@ -114,7 +122,7 @@ module rxc_lane
 
   rxc_lane_back u_back (
     .clk                  (core_clk),
-    .rst_n                (rst_n),
+    .rst_n                (reset_n),
     .scan_en              (scan_en),
     .rel_valid            (rel_valid),
     .rel_first            (rel_first),
