@@ -302,10 +302,14 @@ and nets and 10% on the register files, and runs timing-driven and
 routability-driven global placement at a target density of 0.55. The
 placement parasitics are the kit's layer RC, averaged over the signal layers
 (M2 to M5 in the lane, M2 to M7 at the top), with the clock on M5. The chains
-are then stitched. ``dpl.tcl`` buffers the ports, repairs slew, capacitance and
-fanout, repairs setup without threshold swaps (so the SLVT share stays as
-synthesized), legalizes, and reports with both the slow and the fast corner
-loaded:
+are then stitched. ``dpl.tcl`` buffers the ports, repairs slew and
+capacitance with 10% to spare for the moves of legalization, repairs setup
+without threshold swaps (so the SLVT share stays near the synthesized one),
+legalizes, and reports with both the slow and the fast corner loaded. The
+functional SDC holds ``scan_en`` at 0 by case analysis, and both port buffering
+and repair pass over nets held constant, so ``scan_en`` is freed while they
+run and the SDC is read again after. Without that, the enable stayed
+unbuffered on every scan flop (``runs/lane_outline.rst``). The reports are:
 
 ================================= ==========================================================
 report                            content

@@ -4,8 +4,8 @@ read_db $out/4_gpl.odb
 set block [ord::get_db_block]
 check_macros
 
-# The kit's fractional drives crowd the pin tracks, scan flops come from the
-# scan swap alone, and DFFHQx4 has no scan twin.
+# The fractional drives stay out, as in the kit's own flow, to ease routing.
+# Scan flops come from the scan swap alone, and DFFHQx4 has no scan twin.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 source $flow/parasitics.tcl
@@ -17,7 +17,10 @@ estimate_parasitics -placement
 # they run, and the SDC is read again afterwards.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
-repair_design
+
+# Legalization moves cells after the repair, so slew and capacitance are
+# repaired with 10% to spare.
+repair_design -slew_margin 10 -cap_margin 10
 read_sdc $sdc_file
 repair_timing -setup -skip_vt_swap -skip_crit_vt_swap
 global_connect

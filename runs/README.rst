@@ -29,6 +29,10 @@ placement
 ``both_levels.rst``          lane       place     -9.7      -104.9    -6.5       not run  not run        244 x 122 um, 46%
 ``both_levels.rst``          top        place     -91.2     -181.9    +10.2      not run  not run        1,044 x 174 um, 72% with
                                                                                                          the lanes
+``both_levels.rst``, slew    lane       place     -9.7      -103.2    -6.5       not run  not run        244 x 122 um, 46%
+margin
+``both_levels.rst``, slew    top        place     -52.0     -85.9     +10.7      not run  not run        1,044 x 174 um, 72% with
+margin                                                                                                   the lanes
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage

@@ -74,6 +74,32 @@ chains (flops)                   1,908 and 7 of  2 of 2,969,
                                  1,909           1,753 and 1,754
 ================================ =============== ===============
 
-The top's six slew violators (329 to 358 ps against 320 ps) are not traced
-yet. Not checked at either level: routing congestion, clock tree and IR drop,
+Slew margin
+-----------
+
+The top's six slew violators (329 to 358 ps against 320 ps) sat on long nets
+of the placement buffers, such as ``place9061`` (``BUFx2``) driving
+``place9060``. The repair had left them just inside the limit, and
+legalization then moved their cells. The place stage now repairs slew and
+capacitance with 10% to spare, and a second ``make flow`` redid both place
+stages, the abstracts and the top's global placement:
+
+================================ =============== =============== =============== ===============
+figure                           lane, first     lane, second    top, first      top, second
+================================ =============== =============== =============== ===============
+setup WNS at SS (ps)             -9.7            -9.7            -91.2           -52.0
+setup TNS at SS (ps)             -104.9          -103.2          -181.9          -85.9
+hold WNS at FF (ps)              -6.5            -6.5            +10.2           +10.7
+slew violators                   0               0               6               1
+buffers                          4,385           4,421           4,999           5,106
+cells                            59,088          59,124          31,588          31,695
+================================ =============== =============== =============== ===============
+
+The new top placement brings the reset to ``u_lane3/rst_n`` at 381 ps, which
+is still 52 ps late against the lane's 586 ps of setup on that pin, so the
+finding above stands. One slew violator is left, ``in_data[117]$_DFF_P_/D``
+at 360 ps, on the ingress bus. Wall times of the second run: lane place 88 s,
+abstracts 17, 15 and 19 s, top gpl 230 s, top place 63 s.
+
+Not checked at either level: routing congestion, clock tree and IR drop,
 which come with the later stages.
