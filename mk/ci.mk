@@ -4,10 +4,11 @@ CI_OUT := build/ci
 CI_THREADS ?= 2
 TARGETS_CASE := tests/cases/check_targets_bad
 
-# Mutants join from the first landing whose bench passes, by swapping the
-# two lines below.
-CI_FUNCTION := lock,design,bench
-# CI_FUNCTION := lock,design,bench,mutants
+# Mutants run on the lane's modules only (drop ",mutants" to switch them
+# off). The top's draw took 27 minutes on two threads, so it is left to the
+# full sign-off run.
+CI_TOP_CHECKS := lock,design,bench
+CI_LANE_CHECKS := lock,design,bench,mutants
 
 # $(call ci_step,name,command): run, time and log one step, and count it
 define ci_step
@@ -23,8 +24,8 @@ ci:
 	@rm -rf $(CI_OUT)
 	@mkdir -p $(CI_OUT)
 	@: > $(CI_OUT)/steps.txt
-	@$(call ci_step,top-function,signoff run -j $(CI_THREADS) signoff/rxc_top.toml --only $(CI_FUNCTION) --out $(CI_OUT)/top)
-	@$(call ci_step,lane-function,signoff run -j $(CI_THREADS) signoff/rxc_lane.toml --only $(CI_FUNCTION) --out $(CI_OUT)/lane)
+	@$(call ci_step,top-function,signoff run -j $(CI_THREADS) signoff/rxc_top.toml --only $(CI_TOP_CHECKS) --out $(CI_OUT)/top)
+	@$(call ci_step,lane-function,signoff run -j $(CI_THREADS) signoff/rxc_lane.toml --only $(CI_LANE_CHECKS) --out $(CI_OUT)/lane)
 	@$(call ci_step,lane-gpl,$(MAKE) --no-print-directory lane-gpl THREADS=$(CI_THREADS))
 	@$(call ci_step,lane-early,signoff run -j $(CI_THREADS) signoff/rxc_lane.toml --early $(LANE)/4_gpl.odb --out $(CI_OUT)/lane-early)
 	@$(call ci_step,top-synth,$(MAKE) --no-print-directory top-synth THREADS=$(CI_THREADS))
