@@ -43,8 +43,7 @@ Budgets count from the mean clock arrival at the registers of the port's
 clock (``at_mean_arrival`` in the SDC). Before the clock tree is built that is
 the ideal clock edge. Once ``clock_tree_built`` is set, each budget refers to
 the register nearest the mean arrival as its reference pin, so the flow
-reads the SDC again after the tree. On a small placed test block with a
-tree of 341 ps, an input budget of 300 ps then started at 641 ps.
+reads the SDC again after the tree.
 
 ================================================== ====== ========== ========== ========== ======
 ports                                              edge   clock      input ps   output ps  load
