@@ -4,10 +4,9 @@ CI_OUT := build/ci
 CI_THREADS ?= 2
 TARGETS_CASE := tests/cases/check_targets_bad
 
-# Mutants run on the lane's modules only (drop ",mutants" to switch them
-# off). The top's draw took 27 minutes on two threads, so it is left to the
-# full sign-off run.
-CI_TOP_CHECKS := lock,design,bench
+# Mutants run at both levels: the top's draw covers every module, the lane's
+# its own modules only.
+CI_TOP_CHECKS := lock,design,bench,mutants
 CI_LANE_CHECKS := lock,design,bench,mutants
 
 # $(call ci_step,name,command): run, time and log one step, and count it
