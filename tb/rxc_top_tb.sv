@@ -512,6 +512,27 @@ module rxc_top_tb;
     end
   endfunction
 
+  // One fragment per lane, each sent in up to three parts that the lanes take
+  // in parallel, with idle cycles between the parts.
+  task automatic send_paused(rxc_fragment fragments[LANES], int gap);
+    int cut[LANES][4];
+    for (int k = 0; k < LANES; k++) begin
+      int beats = fragments[k].link_beats;
+      cut[k][0] = 0;
+      cut[k][1] = (beats > 1) ? random.between(1, beats - 1) : 1;
+      cut[k][2] = random.between(cut[k][1], beats);
+      cut[k][3] = beats;
+    end
+    for (int part = 0; part < 3; part++) begin
+      for (int k = 0; k < LANES; k++)
+        if (cut[k][part + 1] > cut[k][part]) send_part(fragments[k], k, cut[k][part], cut[k][part + 1]);
+      if (part < 2) begin
+        wait_sent();
+        core_cycles(gap);
+      end
+    end
+  endtask
+
   // configuration write between data beats
   function automatic void send_inline_write(int lane, bit [31:0] address, bit [31:0] data);
     link_beat_t beat;
@@ -542,8 +563,9 @@ module rxc_top_tb;
     if (lane_queue[lane].size() > 0) lane_queue[lane][$].word_end = 1;
   endfunction
 
-  // a random data fragment that fits in the given beats
-  function automatic void send_sized(int lane, int index, int column, int beats, bit eob = 0);
+  // a random data fragment of exactly the given beats
+  function automatic rxc_fragment sized_fragment(int lane, int index, bit [31:0] seq, int column, int beats,
+                                                 bit eob = 0);
     int value_count;
     int value_bytes;
     int room = 16 * beats;
@@ -556,7 +578,13 @@ module rxc_top_tb;
     end
     value_bytes = random.between(low - (8 + 4 * value_count + (value_count + 7) / 8) > 1 ?
                                  low - (8 + 4 * value_count + (value_count + 7) / 8) : 1, value_bytes);
-    send_next(lane, index, column, value_count, value_bytes, eob);
+    return data_fragment(lane, index, seq, column, value_count, value_bytes, eob);
+  endfunction
+
+  function automatic void send_sized(int lane, int index, int column, int beats, bit eob = 0);
+    int sender = int'(sender_of(lane, index));
+    send(sized_fragment(lane, index, next_seq[sender], column, beats, eob));
+    next_seq[sender]++;
   endfunction
 
   // configuration packets
@@ -969,29 +997,51 @@ module rxc_top_tb;
     $display("FIGURE column_rotation_frags_per_kcycle %0d", figure);
   endtask
 
+  // Each batch ends on a fragment whose last beat completes an offset line and
+  // puts the closing offset on the next one, right behind a fragment that
+  // completes an offset line and one that completes value lines. A batch of one
+  // offset line after each moves the count of offset lines before the next.
+  function automatic void send_spill_batches(int lane, int index, int column);
+    for (int shift = 0; shift < 3; shift++) begin
+      send_next(lane, index, column, 15, 16);
+      send_next(lane, index, column, 0, 112);
+      send_next(lane, index, column, 1, 3);
+      send_next(lane, index, column, 16, 5, 1);
+      send_next(lane, index, column, 1, 3, 1);
+    end
+  endfunction
+
   task automatic run_batches();
     longint unsigned offset_base;
+    bit [31:0] base_low;
+    bit [31:0] base_high;
 
-    // credit-limited worst case per fragment
+    // credit-limited worst case per fragment, on every lane
     for (int round = 0; round < 2; round++) begin
       starve_tx(3, LAST, 30);
-      for (int i = 0; i < 24; i++) send_next(0, 1, 1, 4, 96);
-      for (int i = 0; i < 17; i++) send_next(0, 0, 0, 29, 0);
-      send_next(0, 0, 0, 18, 45);
-      send_next(0, 0, 0, 0, 16);
-      send_next(0, 0, 0, 1, 3, round == 1);
-      if (round == 0) begin
-        send_next(0, 0, 0, 2, 5);
-        send_next(0, 0, 0, 3, 10, 1);
+      for (int k = 0; k < LANES; k++) begin
+        for (int i = 0; i < 24; i++) send_next(k, 1, 1, 4, 96);
+        for (int i = 0; i < 17; i++) send_next(k, 0, 0, 29, 0);
+        send_next(k, 0, 0, 18, 45);
+        send_next(k, 0, 0, 0, 16);
+        send_next(k, 0, 0, 1, 3, round == 1);
+        if (round == 0) begin
+          send_next(k, 0, 0, 2, 5);
+          send_next(k, 0, 0, 3, 10, 1);
+        end
       end
       wait_sent();
       core_cycles(400);
       dma_mode = DMA_TRICKLE;
-      dma_period = 12;
+      dma_period = 4;
       core_cycles(1500);
       dma_mode = DMA_PLENTY;
       quiet();
     end
+
+    // end of batch with an offset line completed and the closing offset past it
+    for (int k = 0; k < LANES; k++) send_spill_batches(k, 0, 0);
+    quiet();
 
     // partial last lines and the closing offset, lane 1 column 2
     send_next(1, 2, LAST, 20, 20);
@@ -1016,8 +1066,10 @@ module rxc_top_tb;
     write_register(REG_IRQ_STATUS, 32'hF);
     core_cycles(20);
     if (irq_batch !== 4'b0000) fail($sformatf("irq_batch %b after IRQ_STATUS was cleared", irq_batch));
+    read_register(column_register(2, 0, COL_OFF_BASE_LO), base_low);
+    read_register(column_register(2, 0, COL_OFF_BASE_HI), base_high);
+    offset_base = {16'd0, base_high[15:0], base_low[31:6], 6'd0};
     starve_tx(3, LAST, 31);
-    offset_base = model.current(2, 0).bases[1];
     watch_address = offset_base + 64 * ((4 * 24) / 64);
     watch_time = 0;
     for (int i = 0; i < 6; i++) send_next(2, 0, 0, 4, 100, i == 5);
@@ -1204,17 +1256,21 @@ module rxc_top_tb;
     garbage = 1;
 
     // cut in mid-word, in order
-    send(data_fragment(0, 0, 0, 0, 4, 100), -1, 5);
-    next_seq[sender_of(0, 0)] = 1;
-    for (int i = 0; i < 6; i++) send_next(0, 0, 0, 1, 3);
+    for (int k = 0; k < LANES; k++) begin
+      send(data_fragment(k, 0, 0, 0, 4, 100), -1, 5);
+      next_seq[sender_of(k, 0)] = 1;
+      for (int i = 0; i < 6; i++) send_next(k, 0, 0, 1, 3);
+    end
 
     // cut in mid-word, out of order
-    send(data_fragment(0, 1, 2, 0, 4, 100), -1, 3);
-    send(data_fragment(0, 1, 1, 0, 2, 10));
-    send(data_fragment(0, 1, 0, 0, 1, 3));
-    next_seq[sender_of(0, 1)] = 3;
-    for (int i = 0; i < 4; i++) send_next(0, 1, 0, 1, 3);
-    send(data_fragment(0, 1, 2, 0, 1, 3));
+    for (int k = 0; k < LANES; k++) begin
+      send(data_fragment(k, 1, 2, 0, 4, 100), -1, 3);
+      send(data_fragment(k, 1, 1, 0, 2, 10));
+      send(data_fragment(k, 1, 0, 0, 1, 3));
+      next_seq[sender_of(k, 1)] = 3;
+      for (int i = 0; i < 4; i++) send_next(k, 1, 0, 1, 3);
+      send(data_fragment(k, 1, 2, 0, 1, 3));
+    end
     quiet();
 
     // format drops
@@ -1244,6 +1300,17 @@ module rxc_top_tb;
     send(data_fragment(1, 5, 0, 0, 1, 3), 2);
     send_next(2, 0, 0, 2, 20);
 
+    // Mismatched fragments on every lane carry the sequence that the same
+    // sender index expects on that lane, whose own fragments must still be kept.
+    for (int k = 0; k < LANES; k++) begin
+      send(sized_fragment((k + 1) % LANES, 20, 0, 0, 5), k);
+      send(sized_fragment((k + 3) % LANES, 21, 0, 0, 1), k);
+      send(sized_fragment((k + 2) % LANES, 20, 1, 0, 3), k);
+      send_sized(k, 20, 0, 4);
+      send_sized(k, 21, 0, 2);
+      send_sized(k, 20, 0, 1);
+    end
+
     // A configuration packet inside an unfinished fragment does not cut it.
     // A mismatched fragment inside one takes every beat up to the next start
     // of fragment with it, so the unfinished one is cut by that start.
@@ -1263,7 +1330,7 @@ module rxc_top_tb;
     check_register(REG_DROP_MISMATCH, " DROP_MISMATCH");
 
     // a fragment whose beats stop waits for them
-    f = data_fragment(3, 0, 0, 1, 8, 20);
+    f = data_fragment(3, 0, next_seq[sender_of(3, 0)], 1, 8, 20);
     for (int i = 0; i < 3; i++) begin
       beat.data = f.beat(i);
       beat.sof = (i == 0);
@@ -1275,7 +1342,7 @@ module rxc_top_tb;
     end
     on_link[f.id] = f;
     model.arrive(3, f);
-    next_seq[sender_of(3, 0)] = 1;
+    next_seq[sender_of(3, 0)]++;
     quiet(100);
     beat.data = f.beat(3);
     beat.sof = 0;
@@ -1309,82 +1376,138 @@ module rxc_top_tb;
     if (drop_pulses[3] - pulses != 260)
       fail($sformatf("260 window drops on lane 3 gave %0d sts_drop pulses", drop_pulses[3] - pulses));
     check_sender(3, 9);
-    check_sender(0, 1);
+    for (int k = 0; k < LANES; k++) check_sender(k, 1);
     garbage = 0;
   endtask
 
   task automatic run_reorder();
     int order[$];
+    rxc_fragment paused[LANES];
 
     // out of order inside the window
     order = '{3, 1, 2, 0, 4};
-    foreach (order[i]) send_seq(0, 1, order[i]);
+    for (int k = 0; k < LANES; k++) foreach (order[i]) send_seq(k, 1, order[i]);
 
     // a run of 16, and the 17th arriving during the walk
-    for (int s = 1; s < 16; s++) send_seq(0, 2, s);
+    for (int k = 0; k < LANES; k++)
+      for (int s = 1; s < 16; s++) send_seq(k, 2, s);
     quiet(50);
-    for (int s = 0; s < 21; s++) if (s == 0 || s > 15) send_seq(0, 2, s);
+    for (int k = 0; k < LANES; k++)
+      for (int s = 0; s < 21; s++) if (s == 0 || s > 15) send_seq(k, 2, s);
 
     // duplicates, back to back
     order = '{2, 2, 0, 0, 1, 3, 3, 5, 5, 4};
-    foreach (order[i]) send_seq(0, 3, order[i]);
+    for (int k = 0; k < LANES; k++) foreach (order[i]) send_seq(k, 3, order[i]);
 
     // beyond the window
     order = '{16, 15, 31};
-    foreach (order[i]) send_seq(0, 4, order[i]);
-    for (int s = 0; s < 17; s++) send_seq(0, 4, s);
+    for (int k = 0; k < LANES; k++) begin
+      foreach (order[i]) send_seq(k, 4, order[i]);
+      for (int s = 0; s < 17; s++) send_seq(k, 4, s);
+    end
 
     // one sender judged at one fragment per cycle
     order = '{1, 0, 1, 2, 2, 4, 3};
-    foreach (order[i]) send_seq(0, 6, order[i]);
-    send(data_fragment(0, 7, 0, 1, 10, 40));
-    send(data_fragment(0, 7, 1, 1, 12, 80));
-    send(data_fragment(0, 7, 0, 1, 3, 10));
+    for (int k = 0; k < LANES; k++) begin
+      foreach (order[i]) send_seq(k, 6, order[i]);
+      send(data_fragment(k, 7, 0, 1, 10, 40));
+      send(data_fragment(k, 7, 1, 1, 12, 80));
+      send(data_fragment(k, 7, 0, 1, 3, 10));
+    end
     quiet();
-    for (int i = 1; i < 8; i++) check_sender(0, i);
+    for (int k = 0; k < LANES; k++)
+      for (int i = 1; i < 8; i++) check_sender(k, i);
 
     // wrap of the sequence number at 2^32
-    flush_sender(0, 5, 32'hFFFF_FFF8);
+    for (int k = 0; k < LANES; k++) flush_sender(k, 5, 32'hFFFF_FFF8);
     order = '{32'hFFFF_FFFA, 32'hFFFF_FFF9, 1, 0, 7, 8, 32'hFFFF_FFF8, 32'hFFFF_FFFB, 32'hFFFF_FFFC,
               32'hFFFF_FFFD, 32'hFFFF_FFFE, 32'hFFFF_FFFF, 2};
-    foreach (order[i]) send_seq(0, 5, order[i]);
+    for (int k = 0; k < LANES; k++) foreach (order[i]) send_seq(k, 5, order[i]);
     quiet(50);
-    check_sender(0, 5);
-    for (int s = 3; s < 7; s++) send_seq(0, 5, s);
+    for (int k = 0; k < LANES; k++) check_sender(k, 5);
+    for (int k = 0; k < LANES; k++)
+      for (int s = 3; s < 7; s++) send_seq(k, 5, s);
     quiet(50);
-    check_sender(0, 5);
+    for (int k = 0; k < LANES; k++) check_sender(k, 5);
 
     // out-of-order share of the slots filled, then every gap filler
-    for (int t = 0; t < 3; t++)
-      for (int s = 1; s < 16; s++) send_seq(1, t, s);
-    for (int s = 1; s < 4; s++) send_seq(1, 3, s);
-    send_seq(1, 3, 4);
-    send_seq(1, 4, 1);
+    for (int k = 0; k < LANES; k++) begin
+      for (int t = 0; t < 3; t++)
+        for (int s = 1; s < 16; s++) send_seq(k, 20 + t, s);
+      for (int s = 1; s < 4; s++) send_seq(k, 23, s);
+      send_seq(k, 23, 4);
+      send_seq(k, 24, 1);
+    end
     quiet();
-    check_register(lane_register(1, LANE_SLOT_STATUS), " SLOT_STATUS with the out-of-order share full");
-    check_register(lane_register(1, LANE_DROP_SLOT), " DROP_SLOT");
-    for (int t = 0; t < 4; t++) send_seq(1, t, 0);
-    for (int i = 0; i < 80; i++) send_next(1, 8 + i % 8, 0, 1, 3);
+    for (int k = 0; k < LANES; k++) begin
+      check_register(lane_register(k, LANE_SLOT_STATUS), " SLOT_STATUS with the out-of-order share full");
+      check_register(lane_register(k, LANE_DROP_SLOT), " DROP_SLOT");
+    end
+    for (int k = 0; k < LANES; k++) begin
+      for (int t = 0; t < 4; t++) send_seq(k, 20 + t, 0);
+      for (int i = 0; i < 80; i++) send_next(k, 28 + i % 8, 0, 1, 3);
+    end
     quiet();
-    check_register(lane_register(1, LANE_SLOT_STATUS), " SLOT_STATUS");
+    for (int k = 0; k < LANES; k++) check_register(lane_register(k, LANE_SLOT_STATUS), " SLOT_STATUS");
 
     // full again, in-order traffic at one per cycle, then a flush
-    for (int t = 0; t < 3; t++)
-      for (int s = 17; s < 32; s++) send_seq(1, t, s);
-    for (int s = 6; s < 9; s++) send_seq(1, 3, s);
+    for (int k = 0; k < LANES; k++) begin
+      for (int t = 0; t < 3; t++)
+        for (int s = 17; s < 32; s++) send_seq(k, 20 + t, s);
+      for (int s = 6; s < 9; s++) send_seq(k, 23, s);
+    end
     quiet(50);
-    for (int i = 0; i < 64; i++) send_next(1, 8 + i % 8, 0, 1, 3);
+    for (int k = 0; k < LANES; k++)
+      for (int i = 0; i < 64; i++) send_next(k, 28 + i % 8, 0, 1, 3);
     quiet();
-    check_register(lane_register(1, LANE_DROP_SLOT), " DROP_SLOT");
-    flush_sender(1, 0, 100);
-    check_register(lane_register(1, LANE_SLOT_STATUS), " SLOT_STATUS after the flush");
-    send_seq(1, 1, 16);
-    send_seq(1, 2, 16);
-    send_seq(1, 3, 4);
-    send_seq(1, 3, 5);
-    for (int s = 100; s < 105; s++) send_seq(1, 0, s);
+    for (int k = 0; k < LANES; k++) begin
+      check_register(lane_register(k, LANE_DROP_SLOT), " DROP_SLOT");
+      flush_sender(k, 20, 100);
+      check_register(lane_register(k, LANE_SLOT_STATUS), " SLOT_STATUS after the flush");
+    end
+    for (int k = 0; k < LANES; k++) begin
+      send_seq(k, 21, 16);
+      send_seq(k, 22, 16);
+      send_seq(k, 23, 4);
+      send_seq(k, 23, 5);
+      for (int s = 100; s < 105; s++) send_seq(k, 20, s);
+    end
     quiet();
-    for (int t = 0; t < 5; t++) check_sender(1, t);
+    for (int k = 0; k < LANES; k++)
+      for (int t = 0; t < 5; t++) check_sender(k, 20 + t);
+
+    // multi-beat duplicates and fragments beyond the window, paused between words
+    for (int k = 0; k < LANES; k++) begin
+      for (int s = 0; s < 3; s++) send(sized_fragment(k, 52, s, 1, random.between(4, 8)));
+      send(sized_fragment(k, 52, 6, 1, random.between(4, 8)));
+    end
+    order = '{6, 2, 19, 32'h8000_0003, 6, 32'hFFFF_FFFF};
+    foreach (order[i]) begin
+      for (int k = 0; k < LANES; k++) paused[k] = sized_fragment(k, 52, order[i], 1, random.between(4, 8));
+      send_paused(paused, random.between(4, 24));
+    end
+    for (int k = 0; k < LANES; k++)
+      for (int s = 3; s < 6; s++) send(sized_fragment(k, 52, s, 1, random.between(4, 8)));
+    order = '{6, 5, 23, 7};
+    foreach (order[i]) begin
+      for (int k = 0; k < LANES; k++) paused[k] = sized_fragment(k, 52, order[i], 1, random.between(4, 8));
+      send_paused(paused, random.between(4, 24));
+    end
+    quiet();
+    for (int k = 0; k < LANES; k++) check_sender(k, 52);
+
+    // Fragments whose beats pause take slots again, with 0 to 48 slots held
+    // out of order by other senders.
+    for (int n = 0; n <= OOO_SLOT_LIMIT; n++) begin
+      for (int k = 0; k < LANES; k++) begin
+        if (n > 0) send_seq(k, 44 + (n - 1) / 15, 1 + (n - 1) % 15);
+        paused[k] = sized_fragment(k, 48, n, 0, random.between(3, 8));
+      end
+      send_paused(paused, random.between(8, 30));
+    end
+    for (int k = 0; k < LANES; k++)
+      for (int t = 0; t < 4; t++) send_seq(k, 44 + t, 0);
+    quiet();
   endtask
 
   task automatic run_backpressure();
