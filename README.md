@@ -12,7 +12,7 @@ the configuration decoder and the egress. `core_clk` runs at 1.06 GHz and
 
 ![placed lane](runs/lane_place.png)
 
-The placed lane at 244 x 122 um (run record `runs/lane_place.rst`): the eight
+The placed lane at 244 x 122 um (run record `runs/both_levels.rst`): the eight
 reorder macros in the south-west, the window and descriptor macros at the
 north edge.
 
@@ -24,19 +24,39 @@ check that cannot pass yet is listed with its reason in `signoff/pending`.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| `core_clk` | 943 ps | placed lane WNS -78 ps before the fix in fd1e15d (ideal clocks, SS) | `runs/lane_place.rst` |
-| `host_clk` | 1000 ps | not timed yet at the top | |
-| lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | bench `test=workload` on fd1e15d |
-| credit return | at most 8 cycles | 8 | bench `test=workload` on fd1e15d |
-| lane size | about 21,000 cells | 59,731 cells at synthesis, `COLUMNS` = 2 | `runs/columns_trial.rst` |
-| top size | about 18,000 cells | 28,338 cells at synthesis | top trial synthesis on 3090bbd |
-| lane utilization | 46% at 2:1 | 46% at 244 x 122 um | `runs/lane_place.rst` |
-| SLVT share | at most 28% per level | lane 12.6% at synthesis | `runs/columns_trial.rst` |
+| `core_clk`, lane | 943 ps | placed WNS -9.7 ps, TNS -105 ps (SS, ideal clocks); within the 5% allowed before routing | `runs/both_levels.rst`, adea92a |
+| `core_clk`, top | 943 ps | placed WNS -52 ps, on the core reset into the lanes; the lane's reset pin flop of e0fa84c is for that path and has not been placed yet | `runs/both_levels.rst`, adea92a |
+| `host_clk`, top | 1000 ps | placed, met with 76 ps | `runs/both_levels.rst`, adea92a |
+| hold at FF | 0 ps | lane -6.5 ps, top +10.7 ps with ideal clocks; hold repair comes with the clock tree | `runs/both_levels.rst` |
+| crossings | bounded to 0.9 ns | every bound met at the placed top | `runs/both_levels.rst` |
+| lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | bench `test=workload`, f14a23b |
+| credit return | at most 8 cycles | 8 | bench `test=workload`, f14a23b |
+| lane size | about 21,000 cells | 59,550 cells at synthesis with `COLUMNS` = 2 (bound 63,000) | `runs/synth_counts.txt` |
+| top size | about 18,000 cells | 28,419 cells at synthesis (bound 54,000) | `runs/synth_counts.txt` |
+| lane outline | 2:1 at 46% | 244 x 122 um at 46% | `runs/both_levels.rst` |
+| top outline | 6:1, no pins on the short edges | 1,044 x 174 um, pins on the long edges | `runs/both_levels.rst` |
+| SLVT share | at most 28% per level | lane 12.3%, top 9.3% at synthesis | `runs/synth_counts.txt` |
+| mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; lane 25 of 30 (open) | `signoff run --only mutants`, f14a23b and 0a9c393 |
 | IR drop | 3% (0.5% lane, 2.5% top) | not run yet | |
 
 Every timing figure before routing uses the placement parasitics estimate and
 ideal clocks, and every path through a register file rests on its
 typical-only timing view, so these figures are estimates.
+
+## Open items
+
+- The lane is about 2.8 times its estimate of 21,000 cells, mostly in flops
+  (line buffers, the output queue's nine line slots and the 12-beat buffer in
+  front of the column update); `COLUMNS` = 2 is the nearest the accepted range
+  allows (`runs/columns_trial.rst`).
+- The specification's planned sizes used by the size check (42,000 and 36,000
+  cells) are twice the requirements' estimates; the row `limits_cells` in
+  `signoff/pending` says so.
+- The lane's own mutants draw catches 25 of 30 (26 needed). One survivor of
+  the top's draw, an over-cautious count of staging entries, cannot be seen at
+  the ports and is listed in `tb/README.rst`.
+- The window tracker's Murphi model runs in 221 s of its 5-minute limit
+  (`doc/model.rst`).
 
 ## Layout of the repository
 
