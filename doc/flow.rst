@@ -305,7 +305,10 @@ placement parasitics are the kit's layer RC, averaged over the signal layers
 are then stitched. ``dpl.tcl`` buffers the ports, repairs slew and
 capacitance with 10% to spare for the moves of legalization, repairs setup
 without threshold swaps (so the SLVT share stays near the synthesized one),
-legalizes, and reports with both the slow and the fast corner loaded. The
+and legalizes. Legalization can carry a cell tens of um in the top's full
+north band, so the repair runs once more on the legal placement and its few
+new buffers are legalized. The stage then reports with both the slow and the
+fast corner loaded. The
 functional SDC holds ``scan_en`` at 0 by case analysis, and both port buffering
 and repair pass over nets held constant, so ``scan_en`` is freed while they
 run and the SDC is read again after. Without that, the enable stayed

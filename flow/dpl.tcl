@@ -26,6 +26,12 @@ repair_timing -setup -skip_vt_swap -skip_crit_vt_swap
 global_connect
 
 detailed_placement
+
+# Legalization can carry a cell tens of um in a full band, so the repair is
+# run once more on the legal placement and its few new buffers legalized.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose -report_file_name $out/reports/check_placement.rpt} message]} {
   fail "placement is not legal: $message"

@@ -33,6 +33,10 @@ placement
 margin
 ``both_levels.rst``, slew    top        place     -52.0     -85.9     +10.7      not run  not run        1,044 x 174 um, 72% with
 margin                                                                                                   the lanes
+``both_levels.rst``,         lane       place     -21.8     -714.4    -5.7       not run  not run        244 x 122 um, 46%
+second repair
+``both_levels.rst``,         top        place     -13.6     -13.6     +8.4       not run  not run        1,044 x 174 um, 72% with
+second repair                                                                                            the lanes
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage

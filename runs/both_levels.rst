@@ -101,5 +101,44 @@ finding above stands. One slew violator is left, ``in_data[117]$_DFF_P_/D``
 at 360 ps, on the ingress bus. Wall times of the second run: lane place 88 s,
 abstracts 17, 15 and 19 s, top gpl 230 s, top place 63 s.
 
+Lane reset and a second repair
+------------------------------
+
+The lane then took ``rst_n`` from a pin flop (e0fa84c), and the shared build
+was remade on it with the same flow. The core reset left the top's worst
+paths, and the two levels came to -21.8 ps (lane) and -22.3 ps (top), with
+two slew violators in the top. The worse of them, on ``in_data[56]$_DFF_P_/D``
+at 515 ps, had its flop carried away from its driver by legalization::
+
+    total displacement      16756.6 u
+    average displacement        0.4 u
+    max displacement           62.6 u
+
+The place stage now runs the repair once more on the legal placement and
+legalizes its new buffers. In the run on 765816e that found 6 more slew
+violations and inserted 5 buffers in the top (and none of note in the lane):
+
+================================ =============== =============== =============== ===============
+figure                           lane, e0fa84c   lane, second    top, e0fa84c    top, second
+                                                 repair                          repair
+================================ =============== =============== =============== ===============
+setup WNS at SS (ps)             -21.8           -21.8           -22.3           -13.6
+setup TNS at SS (ps)             -714.4          -714.4          -35.9           -13.6
+hold WNS at FF (ps)              -5.7            -5.7            +8.4            +8.4
+slew violators                   0               0               2               0
+buffers                          4,877           4,885           5,198           5,203
+cells                            59,314          59,322          31,787          31,792
+SLVT share                       6.8%            6.8%            5.2%            5.2%
+utilization                      46%             46%             72% with lanes  72% with lanes
+================================ =============== =============== =============== ===============
+
+Wall times of the last run: lane place 357 s, abstracts 17, 19 and 17 s, top
+gpl 205 s, top place 106 s. The lane's worst path is again in the assembler's
+validity write data (``context_bitmap_first[1]`` to ``write_validity_data[76]``),
+and the top's is the holding buffer of lane 3 (``u_buffer3.read_pointer[0]`` to
+``in_data[108]``), both within the 47 ps that the plan allows before routing.
+Hold at FF is 5.7 ps short in the lane, into the descriptor macro, with ideal
+clocks.
+
 Not checked at either level: routing congestion, clock tree and IR drop,
 which come with the later stages.
