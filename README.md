@@ -24,10 +24,10 @@ check that cannot pass yet is listed with its reason in `signoff/pending`.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| `core_clk`, lane | 943 ps | placed WNS -9.7 ps, TNS -105 ps (SS, ideal clocks); within the 5% allowed before routing | `runs/both_levels.rst`, adea92a |
-| `core_clk`, top | 943 ps | placed WNS -52 ps, on the core reset into the lanes; the lane's reset pin flop of e0fa84c is for that path and has not been placed yet | `runs/both_levels.rst`, adea92a |
-| `host_clk`, top | 1000 ps | placed, met with 76 ps | `runs/both_levels.rst`, adea92a |
-| hold at FF | 0 ps | lane -6.5 ps, top +10.7 ps with ideal clocks; hold repair comes with the clock tree | `runs/both_levels.rst` |
+| `core_clk`, lane | 943 ps | placed WNS -21.8 ps, TNS -714 ps (SS, ideal clocks); within the 47 ps (5%) allowed before routing | `runs/both_levels.rst`, RTL e0fa84c |
+| `core_clk`, top | 943 ps | placed WNS -13.6 ps, TNS -13.6 ps (SS, ideal clocks) | `runs/both_levels.rst`, RTL e0fa84c |
+| `host_clk`, top | 1000 ps | placed, met | `runs/both_levels.rst` |
+| hold at FF | 0 ps | lane -5.7 ps, top +8.4 ps with ideal clocks; hold repair comes with the clock tree | `runs/both_levels.rst` |
 | crossings | bounded to 0.9 ns | every bound met at the placed top | `runs/both_levels.rst` |
 | lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | bench `test=workload`, f14a23b |
 | credit return | at most 8 cycles | 8 | bench `test=workload`, f14a23b |
@@ -35,7 +35,7 @@ check that cannot pass yet is listed with its reason in `signoff/pending`.
 | top size | about 18,000 cells | 28,419 cells at synthesis (bound 54,000) | `runs/synth_counts.txt` |
 | lane outline | 2:1 at 46% | 244 x 122 um at 46% | `runs/both_levels.rst` |
 | top outline | 6:1, no pins on the short edges | 1,044 x 174 um, pins on the long edges | `runs/both_levels.rst` |
-| SLVT share | at most 28% per level | lane 12.3%, top 9.3% at synthesis | `runs/synth_counts.txt` |
+| SLVT share | at most 28% per level | lane 6.8%, top 5.2% placed | `runs/both_levels.rst` |
 | mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; lane 25 of 30 (open) | `signoff run --only mutants`, f14a23b and 0a9c393 |
 | IR drop | 3% (0.5% lane, 2.5% top) | not run yet | |
 
