@@ -685,8 +685,8 @@ module rxc_top_tb;
       for (int c = 0; c < COLUMNS; c++)
         for (int s = 0; s < STREAMS; s++) begin
           longint unsigned base = stream_region(k, c, s, epoch);
-          post_write(column_register(k, c, 12'(8 * s)), base[31:0]);
           post_write(column_register(k, c, 12'(8 * s + 4)), {16'd0, base[47:32]});
+          post_write(column_register(k, c, 12'(8 * s)), base[31:0]);
         end
     config_idle();
     for (int k = 0; k < LANES; k++)
@@ -1149,6 +1149,14 @@ module rxc_top_tb;
           write_register(column_register(k, c, 12'(8 * s + 4)), pattern);
           expect_register(column_register(k, c, 12'(8 * s + 4)), {16'd0, pattern[15:0]});
         end
+
+    // every base register distinct, validity high first, then read back
+    for (int k = 0; k < LANES; k++)
+      for (int c = 0; c < COLUMNS; c++)
+        for (int r = 5; r >= 0; r--) write_register(column_register(k, c, 12'(4 * r)), random.next());
+    for (int k = 0; k < LANES; k++)
+      for (int c = 0; c < COLUMNS; c++)
+        for (int r = 0; r < 6; r++) check_register(column_register(k, c, 12'(4 * r)), " base register");
     set_bases(1);
 
     // lane registers
@@ -1286,6 +1294,8 @@ module rxc_top_tb;
       send(f);
     end
     send(data_fragment(1, 0, 0, 0, 30, 0));
+    send(data_fragment(1, 0, 0, 0, 32, 0));
+    send(data_fragment(1, 0, 0, 0, 35, 1));
     for (int i = 0; i < 3; i++) send_next(1, 0, 0, 1, 3);
 
     // a beat that continues no fragment
@@ -1384,6 +1394,47 @@ module rxc_top_tb;
     int order[$];
     rxc_fragment paused[LANES];
 
+    // release runs of every length
+    for (int k = 0; k < LANES; k++) begin
+      bit [31:0] base = 0;
+      for (int length = 0; length < 16; length++) begin
+        for (int s = length; s >= 1; s--)
+          send(data_fragment(k, 56, base + s, 0, random.between(1, 4), random.between(1, 40)));
+        send(data_fragment(k, 56, base, 0, random.between(1, 4), random.between(1, 40)));
+        base += length + 1;
+      end
+    end
+    quiet();
+    for (int k = 0; k < LANES; k++) check_sender(k, 56);
+
+    // window registers read and a flush in mid-traffic
+    for (int k = 0; k < LANES; k++) begin
+      for (int s = 1; s < 4; s++) send_seq(k, 58, s);
+      write_register(lane_register(k, LANE_SENDER_SELECT), 32'd57);
+    end
+    quiet();
+    fork
+      begin
+        bit [31:0] seq_order[6] = '{2, 1, 3, 1, 40, 0};
+        for (int b = 0; b < 48; b++) begin
+          for (int k = 0; k < LANES; k++) foreach (seq_order[i]) send_seq(k, 57, 4 * b + seq_order[i]);
+          core_cycles(random.between(0, 6));
+        end
+      end
+      begin
+        bit [31:0] value;
+        for (int i = 0; i < 40; i++) begin
+          read_register(lane_register(i % LANES, 12'(LANE_SENDER_EXPECTED + 4 * (i % 3))), value);
+          if (i % 10 == 5) flush_sender(i / 10, 58, 32'h40);
+        end
+      end
+    join
+    quiet();
+    for (int k = 0; k < LANES; k++) begin
+      check_sender(k, 57);
+      check_sender(k, 58);
+    end
+
     // out of order inside the window
     order = '{3, 1, 2, 0, 4};
     for (int k = 0; k < LANES; k++) foreach (order[i]) send_seq(k, 1, order[i]);
@@ -1443,6 +1494,13 @@ module rxc_top_tb;
       check_register(lane_register(k, LANE_SLOT_STATUS), " SLOT_STATUS with the out-of-order share full");
       check_register(lane_register(k, LANE_DROP_SLOT), " DROP_SLOT");
     end
+    // the other slots held by in-order fragments behind a stopped egress
+    starve_tx(3, LAST, 30);
+    for (int k = 0; k < LANES; k++)
+      for (int i = 0; i < 40; i++) send_next(k, 36, 0, 0, 120);
+    core_cycles(1500);
+    dma_mode = DMA_PLENTY;
+    quiet();
     for (int k = 0; k < LANES; k++) begin
       for (int t = 0; t < 4; t++) send_seq(k, 20 + t, 0);
       for (int i = 0; i < 80; i++) send_next(k, 28 + i % 8, 0, 1, 3);

@@ -36,7 +36,7 @@ check that cannot pass yet is listed with its reason in `signoff/pending`.
 | lane outline | 2:1 at 46% | 244 x 122 um at 46% | `runs/both_levels.rst` |
 | top outline | 6:1, no pins on the short edges | 1,044 x 174 um, pins on the long edges | `runs/both_levels.rst` |
 | SLVT share | at most 28% per level | lane 6.8%, top 5.2% placed | `runs/both_levels.rst` |
-| mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; lane 25 of 30 (open) | `signoff run --only mutants`, f14a23b and 0a9c393 |
+| mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; lane 26 of 30 and 18 of 20 | `signoff run --only mutants`, f14a23b (top) and the bench after it (lane) |
 | IR drop | 3% (0.5% lane, 2.5% top) | not run yet | |
 
 Every timing figure before routing uses the placement parasitics estimate and
@@ -52,9 +52,8 @@ typical-only timing view, so these figures are estimates.
 - The specification's planned sizes used by the size check (42,000 and 36,000
   cells) are twice the requirements' estimates; the row `limits_cells` in
   `signoff/pending` says so.
-- The lane's own mutants draw catches 25 of 30 (26 needed). One survivor of
-  the top's draw, an over-cautious count of staging entries, cannot be seen at
-  the ports and is listed in `tb/README.rst`.
+- Mutants that survive at either level, and one case of the batches run that
+  was left out with its cause not found, are listed in `tb/README.rst`.
 - The window tracker's Murphi model runs in 221 s of its 5-minute limit
   (`doc/model.rst`).
 
