@@ -29,14 +29,14 @@ check that cannot pass yet is listed with its reason in `signoff/pending`.
 | `host_clk`, top | 1000 ps | placed, met | `runs/both_levels.rst` |
 | hold at FF | 0 ps | lane -5.7 ps, top +8.4 ps with ideal clocks; hold repair comes with the clock tree | `runs/both_levels.rst` |
 | crossings | bounded to 0.9 ns | every bound met at the placed top | `runs/both_levels.rst` |
-| lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | bench `test=workload`, f14a23b |
-| credit return | at most 8 cycles | 8 | bench `test=workload`, f14a23b |
+| lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | bench `test=workload`, 5b6acd9 |
+| credit return | at most 8 cycles | 8 | bench `test=workload`, 5b6acd9 |
 | lane size | about 21,000 cells | 59,550 cells at synthesis with `COLUMNS` = 2 (bound 63,000) | `runs/synth_counts.txt` |
 | top size | about 18,000 cells | 28,419 cells at synthesis (bound 54,000) | `runs/synth_counts.txt` |
 | lane outline | 2:1 at 46% | 244 x 122 um at 46% | `runs/both_levels.rst` |
 | top outline | 6:1, no pins on the short edges | 1,044 x 174 um, pins on the long edges | `runs/both_levels.rst` |
 | SLVT share | at most 28% per level | lane 6.8%, top 5.2% placed | `runs/both_levels.rst` |
-| mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; lane 26 of 30 and 18 of 20 | `signoff run --only mutants`, f14a23b (top) and the bench after it (lane) |
+| mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; lane 26 of 30 and 18 of 20 | `make ci` on 5b6acd9 |
 | IR drop | 3% (0.5% lane, 2.5% top) | not run yet | |
 
 Every timing figure before routing uses the placement parasitics estimate and
