@@ -1,0 +1,141 @@
+# Own checks: flat timing across the lane boundary, and the level targets.
+# The kit copies are named by their path, because flow.mk is read after this file.
+
+CHECKS := $(BUILD)/checks
+CHECKS_THREADS := 4
+CHECKS_TIMEOUT := 1800
+
+# flat timing inputs, the routed levels by default
+FLAT_LANE_NETLIST ?= $(LANE)/final.v
+FLAT_TOP_NETLIST ?= $(TOP)/final.v
+FLAT_LANE_SPEF ?= $(LANE)/final.spef
+FLAT_TOP_SPEF ?= $(TOP)/final.spef
+FLAT_SDC ?= constraints/rxc_top.%.sdc
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+FLAT_OUT ?= $(CHECKS)/flat
+
+# level target inputs
+LEVELS_LANE_DB ?= $(LANE)/final.odb
+LEVELS_TOP_DB ?= $(TOP)/final.odb
+LEVELS_LANE_REPORT ?= $(BUILD)/signoff/rxc_lane/report.json
+LEVELS_TOP_REPORT ?= $(BUILD)/signoff/rxc_top/report.json
+
+FLAT_CASE := tests/cases/flat_timing_bad
+LEVELS_CASE := tests/cases/check_levels_bad
+FIXTURES := $(CHECKS)/fixtures
+
+# $(call flat_session,mode,corner,sdc,lane netlist,top netlist,lane spef,top spef,folder)
+# One sta session; a crash or a time-out leaves no summary line.
+define flat_session
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_LANE_NETLIST=$(4) FLAT_TOP_NETLIST=$(5) \
+  FLAT_LANE_SPEF=$(6) FLAT_TOP_SPEF=$(7) FLAT_REPORTS=$(8)/$(1)_$(2) \
+  KIT_LIB_DIR=$(KIT)/lib PLATFORM_DIR=$(PLATFORM_DIR) \
+  timeout $(CHECKS_TIMEOUT) sta -threads $(CHECKS_THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl \
+  > $(8)/$(1)_$(2).log 2>&1
+endef
+
+# every mode at every corner, each in a session of its own
+flat-timing: $(BUILD)/kit/kit.done
+	@mkdir -p $(FLAT_OUT)
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    sdc=$$(echo '$(FLAT_SDC)' | sed "s/%/$$mode/"); \
+	    start=$$(date +%s); \
+	    $(call flat_session,$${mode},$${corner},$$sdc,$(FLAT_LANE_NETLIST),$(FLAT_TOP_NETLIST),$(FLAT_LANE_SPEF),$(FLAT_TOP_SPEF),$(FLAT_OUT)); \
+	    status=$$?; \
+	    echo "flat-timing: $$mode at $$corner, $$(( $$(date +%s) - start )) s"; \
+	    grep -E '^(PASS|FAIL) ' $(FLAT_OUT)/$${mode}_$$corner.log | sed 's/^/  /'; \
+	    if ! grep -q '^flat_timing: ' $(FLAT_OUT)/$${mode}_$$corner.log; then \
+	      echo "  FAIL session: ended with status $$status before its summary, see $(FLAT_OUT)/$${mode}_$$corner.log"; \
+	    fi; \
+	    [ $$status -eq 0 ] || failed=1; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The bad case must fail on each expected check. Two more runs take away
+# an input and break a line of the lane's SPEF.
+flat-timing-selftest: $(BUILD)/kit/kit.done
+	@rm -rf $(CHECKS)/selftest/flat
+	@mkdir -p $(CHECKS)/selftest/flat
+	@sed '/^\*D_NET in_valid/,/^\*END/s/^\*RES$$/*RES\n1 in_valid/' $(FLAT_CASE)/lane.spef > $(CHECKS)/selftest/flat/broken.spef
+	@set -e; \
+	run() { \
+	  if $(call flat_session,func,slow,$(FLAT_CASE)/func.sdc,$(FLAT_CASE)/lane.v,$(FLAT_CASE)/top.v,$$2,$(FLAT_CASE)/top.spef,$(CHECKS)/selftest/flat/$$1); then \
+	    echo "flat-timing-selftest: the $$1 case passed"; exit 1; fi; \
+	  for name in $$3; do \
+	    grep -q "^FAIL $$name:" $(CHECKS)/selftest/flat/$$1/func_slow.log \
+	      || { echo "flat-timing-selftest: $$name did not fail on the $$1 case"; exit 1; }; \
+	  done; \
+	  echo "flat-timing-selftest: the $$1 case fails on $$3"; \
+	}; \
+	mkdir -p $(CHECKS)/selftest/flat/bad $(CHECKS)/selftest/flat/missing $(CHECKS)/selftest/flat/broken; \
+	run bad $(FLAT_CASE)/lane.spef "$$(tr '\n' ' ' < $(FLAT_CASE)/expected)"; \
+	run missing $(CHECKS)/selftest/flat/none.spef inputs; \
+	run broken $(CHECKS)/selftest/flat/broken.spef spef
+
+# SLVT share of both levels, the lane's utilization, the top's outline and
+# pins, and the drop of both levels together
+check-levels:
+	@mkdir -p $(CHECKS)
+	@failed=0; \
+	LEVELS_PART=rxc_lane LEVELS_DESIGN=$(LEVELS_LANE_DB) \
+	  openroad -no_init -no_splash -exit scripts/check_levels.tcl > $(CHECKS)/levels_lane.log 2>&1 || failed=1; \
+	LEVELS_PART=rxc_top LEVELS_DESIGN=$(LEVELS_TOP_DB) \
+	  openroad -no_init -no_splash -exit scripts/check_levels.tcl > $(CHECKS)/levels_top.log 2>&1 || failed=1; \
+	LEVELS_PART=ir LEVELS_LANE_REPORT=$(LEVELS_LANE_REPORT) LEVELS_TOP_REPORT=$(LEVELS_TOP_REPORT) \
+	  openroad -no_init -no_splash -exit scripts/check_levels.tcl > $(CHECKS)/levels_ir.log 2>&1 || failed=1; \
+	for part in lane top ir; do \
+	  grep -E '^(PASS|FAIL|check_levels) ' $(CHECKS)/levels_$$part.log \
+	    || echo "FAIL $$part: no verdict, see $(CHECKS)/levels_$$part.log"; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The bad case must fail on every target, and a report without the drop
+# figure must fail too.
+check-levels-selftest:
+	@mkdir -p $(CHECKS)/selftest
+	@if $(MAKE) --no-print-directory check-levels CHECKS=$(CHECKS)/selftest \
+	  LEVELS_LANE_DB=$(LEVELS_CASE)/lane.def LEVELS_TOP_DB=$(LEVELS_CASE)/top.def \
+	  LEVELS_LANE_REPORT=$(LEVELS_CASE)/lane_report.json LEVELS_TOP_REPORT=$(LEVELS_CASE)/top_report.json \
+	  FLOW_HOME=$(FLOW_HOME) > $(CHECKS)/selftest/levels_bad.log 2>&1; then \
+	  echo "check-levels-selftest: the bad case passed"; exit 1; fi
+	@while read -r name; do \
+	  grep -q "^FAIL $$name:" $(CHECKS)/selftest/levels_bad.log \
+	    || { echo "check-levels-selftest: $$name did not fail on the bad case"; exit 1; }; \
+	done < $(LEVELS_CASE)/expected
+	@if LEVELS_PART=ir LEVELS_LANE_REPORT=$(LEVELS_CASE)/lane_report.json LEVELS_TOP_REPORT=$(LEVELS_CASE)/top_report_open.json \
+	  openroad -no_init -no_splash -exit scripts/check_levels.tcl > $(CHECKS)/selftest/levels_open.log 2>&1 \
+	  || ! grep -q '^FAIL ir ir_drop: rxc_top: no ir_drop_pct' $(CHECKS)/selftest/levels_open.log; then \
+	  echo "check-levels-selftest: a report without ir_drop_pct did not fail"; exit 1; fi
+	@echo "check-levels-selftest: the bad case fails on $$(tr '\n' ',' < $(LEVELS_CASE)/expected | sed 's/,$$//; s/,/, /g'), and a report without the drop figure fails"
+
+# Development stand-ins for the routed levels, from the placed databases:
+# the netlist, and placement parasitics in place of an extraction.
+# They are written afresh on every call and never rebuild the placement.
+define fixture
+@echo "$(1): fixture from 5_place.odb"
+@mkdir -p $(FIXTURES)/$(1)
+@DESIGN=$(1) OUT_DIR=$(FIXTURES)/$(1) KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
+  THREADS=$(CHECKS_THREADS) CORNERS=slow FIXTURE_DB=$(BUILD)/$(1)/5_place.odb $($(1)_ENV) \
+  openroad -no_init -no_splash -exit scripts/checks_fixture.tcl > $(FIXTURES)/$(1).log 2>&1 \
+  || { tail -5 $(FIXTURES)/$(1).log; exit 1; }
+endef
+
+checks-fixtures: $(BUILD)/kit/kit.done
+	$(call fixture,rxc_lane)
+	$(call fixture,rxc_top)
+
+flat-timing-placed: checks-fixtures
+	@$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(CHECKS)/flat_placed \
+	  FLAT_LANE_NETLIST=$(FIXTURES)/rxc_lane/rxc_lane.v FLAT_TOP_NETLIST=$(FIXTURES)/rxc_top/rxc_top.v \
+	  FLAT_LANE_SPEF=$(FIXTURES)/rxc_lane/rxc_lane.spef FLAT_TOP_SPEF=$(FIXTURES)/rxc_top/rxc_top.spef
+
+check-levels-placed:
+	@$(MAKE) --no-print-directory check-levels CHECKS=$(CHECKS)/placed \
+	  LEVELS_LANE_DB=$(LANE)/5_place.odb LEVELS_TOP_DB=$(TOP)/5_place.odb
+
+.PHONY: flat-timing flat-timing-selftest check-levels check-levels-selftest checks-fixtures \
+  flat-timing-placed check-levels-placed
