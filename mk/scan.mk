@@ -1,6 +1,128 @@
+# Shift simulation of the netlists with their chains, and the lane's
+# four-state check
+
+SCAN_DIR := $(BUILD)/scan
+SCAN_THREADS := 4
+SCAN_LANE_NETLIST ?= $(LANE)/final.v
+SCAN_TOP_NETLIST ?= $(TOP)/final.v
+SCAN_LANE_CHAINS ?= $(LANE)/reports/scan_chains.txt
+SCAN_TOP_CHAINS ?= $(TOP)/reports/scan_chains.txt
+
+SCAN_MODELS := $(SCAN_DIR)/cells.v tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard tb/macros/*.sv) tb/scan/physical_cells.sv
+SCAN_VERILATOR := verilator --binary --timing -j $(SCAN_THREADS) -Wno-fatal -Wno-lint -Wno-style
+SCAN_BROKEN_CASE := tests/cases/scan_broken_chain
+SCAN_LISTING_CASE := tests/cases/scan_bad_listing
+
+# cell models from the kit's Liberty
+$(SCAN_DIR)/cells.v: tb/scan/cell_models.tcl
+	@mkdir -p $(SCAN_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) MODELS=$@ yosys -q -c tb/scan/cell_models.tcl
+
+# Netlists of the placed databases, for runs ahead of the routed flow:
+#   make scan-sim SCAN_LANE_NETLIST=build/scan/placed/rxc_lane.v SCAN_TOP_NETLIST=build/scan/placed/rxc_top.v
+# The databases are read where they lie and never made from here.
+scan-placed-netlists:
+	@mkdir -p $(SCAN_DIR)/placed
+	@for level in rxc_lane rxc_top; do \
+	  test -f $(BUILD)/$$level/5_place.odb || { echo "scan: no $(BUILD)/$$level/5_place.odb"; exit 1; }; \
+	  blocks=$$([ $$level = rxc_top ] && echo $(LANE)/abstract/rxc_lane.lef); \
+	  DATABASE=$(BUILD)/$$level/5_place.odb NETLIST=$(SCAN_DIR)/placed/$$level.v PLATFORM_DIR=$(PLATFORM_DIR) \
+	    THREADS=$(SCAN_THREADS) BLOCK_LEFS="$$blocks" \
+	    openroad -no_init -no_splash -exit tb/scan/write_netlist.tcl > $(SCAN_DIR)/placed/$$level.log 2>&1 \
+	    || { tail -n 20 $(SCAN_DIR)/placed/$$level.log; exit 1; }; \
+	  echo "scan: $(SCAN_DIR)/placed/$$level.v from $(BUILD)/$$level/5_place.odb"; \
+	done
+
+# Run-time copies of the netlists, rewritten only when they change so that
+# the simulators are rebuilt only then
+$(SCAN_DIR)/lane/rxc_lane.v $(SCAN_DIR)/top/rxc_top.v: $(SCAN_DIR)/%.v: FORCE
+	@mkdir -p $(@D)
+	@source=$(if $(filter lane/%,$*),$(SCAN_LANE_NETLIST),$(SCAN_TOP_NETLIST)); \
+	test -f $$source || { echo "scan: no netlist $$source"; exit 1; }; \
+	$(PYTHON_EXE) tb/scan/prepare_netlist.py $$source $@.new > /dev/null || exit 1; \
+	echo "$$source" > $@.source.new; \
+	if cmp -s $@.new $@ && cmp -s $@.source.new $@.source; then rm -f $@.new $@.source.new; \
+	else mv $@.new $@; mv $@.source.new $@.source; fi
+
+SCAN_LANE_BIN := $(SCAN_DIR)/lane/obj/Vrxc_lane_scan_tb
+SCAN_TOP_BIN := $(SCAN_DIR)/top/obj/Vrxc_top_scan_tb
+SCAN_BROKEN_BIN := $(SCAN_DIR)/broken/obj/Vrxc_lane_scan_tb
+
+$(SCAN_LANE_BIN): $(SCAN_MODELS) $(SCAN_DIR)/lane/rxc_lane.v tb/scan/scan_chain_pkg.sv tb/scan/rxc_lane_scan_tb.sv
+	@echo "scan: building the lane's shift bench"
+	@start=$$(date +%s); \
+	$(SCAN_VERILATOR) --top-module rxc_lane_scan_tb -Mdir $(@D) $^ > $(SCAN_DIR)/lane/build.log 2>&1 \
+	  || { tail -n 30 $(SCAN_DIR)/lane/build.log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start ))" > $(SCAN_DIR)/lane/build_seconds
+
+$(SCAN_TOP_BIN): $(SCAN_MODELS) $(SCAN_DIR)/lane/rxc_lane.v $(SCAN_DIR)/top/rxc_top.v tb/scan/scan_chain_pkg.sv tb/scan/rxc_top_scan_tb.sv
+	@echo "scan: building the top's shift bench"
+	@start=$$(date +%s); \
+	$(SCAN_VERILATOR) --top-module rxc_top_scan_tb -Mdir $(@D) $^ > $(SCAN_DIR)/top/build.log 2>&1 \
+	  || { tail -n 30 $(SCAN_DIR)/top/build.log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start ))" > $(SCAN_DIR)/top/build_seconds
+
+# $(call scan_run,level,binary,arguments): run a shift bench, print its
+# lines and keep its verdict
+define scan_run
+start=$$(date +%s%N); \
+$(2) $(3) > $(SCAN_DIR)/$(1)/run.log 2>&1; \
+milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+grep '^chain\|^SCAN' $(SCAN_DIR)/$(1)/run.log | sed 's/^/  /'; \
+if grep -q '^SCAN PASS$$' $(SCAN_DIR)/$(1)/run.log && ! grep -q 'SCAN FAIL\|SCAN ERROR\|%Error' $(SCAN_DIR)/$(1)/run.log; \
+then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+echo "scan-sim: $(1) $$verdict on $$(cat $(SCAN_DIR)/$(1)/$(4).v.source), \
+$$(grep -h '^FIGURE shift_cycles' $(SCAN_DIR)/$(1)/run.log | cut -d' ' -f3-) cycles, \
+build $$(cat $(SCAN_DIR)/$(1)/build_seconds) s, run $$milliseconds ms"
+endef
+
+scan-sim: $(SCAN_LANE_BIN) $(SCAN_TOP_BIN)
+	@failed=0; \
+	$(call scan_run,lane,$(SCAN_LANE_BIN),+chains=$(SCAN_LANE_CHAINS),rxc_lane); \
+	$(call scan_run,top,$(SCAN_TOP_BIN),+lane_chains=$(SCAN_LANE_CHAINS) +top_chains=$(SCAN_TOP_CHAINS),rxc_top); \
+	[ $$failed -eq 0 ]
+
+# Bad cases: the lane's netlist with one chain short of a stage, on which the
+# bench must fail that chain and pass every other one, and a chain listing
+# with a wrong flop count and two unparsed lines, and none at all.
+$(SCAN_DIR)/broken/rxc_lane.v: $(SCAN_DIR)/lane/rxc_lane.v $(SCAN_BROKEN_CASE)/break_chain.py $(SCAN_BROKEN_CASE)/expected
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(SCAN_BROKEN_CASE)/break_chain.py $< $(SCAN_LANE_CHAINS) $$(cat $(SCAN_BROKEN_CASE)/expected) $@
+	@echo "$$(cat $<.source) with chain $$(cat $(SCAN_BROKEN_CASE)/expected) short of a stage" > $@.source
+
+$(SCAN_BROKEN_BIN): $(SCAN_MODELS) $(SCAN_DIR)/broken/rxc_lane.v tb/scan/scan_chain_pkg.sv tb/scan/rxc_lane_scan_tb.sv
+	@echo "scan: building the lane's shift bench on the broken netlist"
+	@start=$$(date +%s); \
+	$(SCAN_VERILATOR) --top-module rxc_lane_scan_tb -Mdir $(@D) $^ > $(SCAN_DIR)/broken/build.log 2>&1 \
+	  || { tail -n 30 $(SCAN_DIR)/broken/build.log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start ))" > $(SCAN_DIR)/broken/build_seconds
+
+scan-sim-selftest: $(SCAN_BROKEN_BIN) $(SCAN_LANE_BIN)
+	@$(SCAN_LANE_BIN) +chains=$(SCAN_LISTING_CASE)/scan_chains.txt > $(SCAN_DIR)/bad_listing.log 2>&1; \
+	errors=$$(grep -c '^SCAN ERROR' $(SCAN_DIR)/bad_listing.log); \
+	if grep -q '^SCAN PASS' $(SCAN_DIR)/bad_listing.log || [ "$$errors" != "$$(cat $(SCAN_LISTING_CASE)/expected)" ]; then \
+	  echo "scan-sim-selftest: the bad listing gave $$errors listing errors"; exit 1; fi; \
+	echo "scan-sim-selftest: the bad listing fails with $$errors listing errors"
+	@$(SCAN_LANE_BIN) +chains=$(SCAN_LISTING_CASE)/missing.txt > $(SCAN_DIR)/no_listing.log 2>&1; \
+	if grep -q '^SCAN PASS' $(SCAN_DIR)/no_listing.log || ! grep -q '^SCAN ERROR: cannot open' $(SCAN_DIR)/no_listing.log; then \
+	  echo "scan-sim-selftest: a missing listing was not caught"; exit 1; fi; \
+	echo "scan-sim-selftest: a missing listing fails"
+	@failed=0; \
+	$(call scan_run,broken,$(SCAN_BROKEN_BIN),+chains=$(SCAN_LANE_CHAINS),rxc_lane); \
+	expected=$$(cat $(SCAN_BROKEN_CASE)/expected); \
+	failing=$$(awk '$$1 == "chain" && $$NF == "FAIL" {print $$2}' $(SCAN_DIR)/broken/run.log | tr '\n' ' ' | sed 's/ $$//'); \
+	passing=$$(awk '$$1 == "chain" && $$NF == "PASS"' $(SCAN_DIR)/broken/run.log | wc -l); \
+	if [ $$failed -eq 1 ] && [ "$$failing" = "$$expected" ] && [ $$passing -eq 7 ]; then \
+	  echo "scan-sim-selftest: the broken netlist fails on chain $$failing alone"; \
+	else \
+	  echo "scan-sim-selftest: expected chain $$expected alone to fail, got '$$failing' with $$passing passing"; exit 1; \
+	fi
+
+.PHONY: scan-sim scan-sim-selftest scan-placed-netlists
+
 # Lane four-state check on Icarus, and its bad case: the RTL with one reset
 # taken out, which must show unknown outputs
-LANE_XCHECK_DIR := $(BUILD)/scan/xcheck
+LANE_XCHECK_DIR := $(SCAN_DIR)/xcheck
 LANE_XCHECK_CASE := tests/cases/scan_xcheck_no_reset
 LANE_XCHECK_MODELS := $(wildcard tb/cells/*.sv) $(wildcard tb/macros/*.sv)
 
