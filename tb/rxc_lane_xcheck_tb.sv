@@ -70,6 +70,9 @@ module rxc_lane_xcheck_tb;
   integer checked = 0;
   integer entries = 0;
   integer reads = 0;
+  integer error_pulses = 0;
+  integer drop_pulses = 0;
+  integer stall_cycles = 0;
   logic [31:0] read_data;
 
   always @(posedge core_clk) begin
@@ -92,6 +95,9 @@ module rxc_lane_xcheck_tb;
       reads = reads + 1;
       read_data = cfg_rdata;
     end
+    error_pulses = error_pulses + (sts_error === 1'b1);
+    drop_pulses = drop_pulses + (sts_drop === 1'b1);
+    stall_cycles = stall_cycles + (sts_stall === 1'b1);
   end
 
   // Staging model: one entry drains a cycle, and stg_free lags what the
@@ -201,6 +207,31 @@ module rxc_lane_xcheck_tb;
     traffic(sent);
     check_released(sent);
 
+    // Flush sender 1 to sequence 100 and write FLUSH again at once, which
+    // is refused if the first flush is still busy. The sender then goes on
+    // from its new sequence.
+    access(1'b1, 12'h200, 32'd100);
+    access(1'b1, 12'h204, 32'd1);
+    access(1'b1, 12'h204, 32'd1);
+    read_data = 32'd1;
+    for (int poll = 0; poll < 16 && read_data[0] !== 1'b0; poll++)
+      access(1'b0, 12'h208, 32'd0);
+    if (read_data[0] !== 1'b0) begin
+      errors = errors + 1;
+      $display("FLUSH_STATUS still busy: %h", read_data);
+    end
+    send(fragment(1, 100, 1'b0));
+
+    // a fragment of sender 0 behind its window, which is dropped
+    send(fragment(0, 0, 1'b0));
+    repeat (40) @(negedge core_clk);
+    check_released(sent + 1);
+    access(1'b0, 12'h100, 32'd0);
+    if (read_data !== 32'd1) begin
+      errors = errors + 1;
+      $display("DROP_WINDOW reads %h after one late fragment", read_data);
+    end
+
     // reset with fragments in flight, then the burst again
     for (int number = 6; number < 10; number++)
       send(fragment(0, number, 1'b0));
@@ -208,7 +239,17 @@ module rxc_lane_xcheck_tb;
     repeat (16) @(negedge core_clk);
     rst_n = 1'b1;
     while (in_ready !== 1'b1) @(negedge core_clk);
-    traffic(sent);
+
+    // the burst again, with release held for 30 cycles in its midst
+    fork
+      traffic(sent);
+      begin
+        repeat (60) @(negedge core_clk);
+        rel_hold = 1'b1;
+        repeat (30) @(negedge core_clk);
+        rel_hold = 1'b0;
+      end
+    join
     check_released(sent);
 
     if (entries == 0) begin
@@ -216,8 +257,8 @@ module rxc_lane_xcheck_tb;
       $display("no staging entry seen");
     end
     if (errors == 0)
-      $display("XCHECK PASS: %0d cycles checked, %0d staging entries, %0d reads, no unknown control output",
-               checked, entries, reads);
+      $display("XCHECK PASS: %0d cycles checked, %0d staging entries, %0d reads, %0d error pulses, %0d drop pulses, %0d stall cycles, no unknown control output",
+               checked, entries, reads, error_pulses, drop_pulses, stall_cycles);
     else
       $display("XCHECK FAIL: %0d errors", errors);
     $finish;
