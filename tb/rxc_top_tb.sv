@@ -1012,6 +1012,7 @@ module rxc_top_tb;
   endfunction
 
   task automatic run_batches();
+    int validity_lines[7] = '{1, 2, 3, 4, 1, 2, 1};
     longint unsigned offset_base;
     bit [31:0] base_low;
     bit [31:0] base_high;
@@ -1043,7 +1044,17 @@ module rxc_top_tb;
     for (int k = 0; k < LANES; k++) send_spill_batches(k, 0, 0);
     quiet();
 
-    // partial last lines and the closing offset, lane 1 column 2
+    // batches ending just past a validity line, two validity records at once
+    for (int k = 0; k < LANES; k++)
+      foreach (validity_lines[b]) begin
+        int leading = 512 * validity_lines[b] + 1 + 4 * b - 28;
+        for (; leading >= 28; leading -= 28) send_next(k, 0, 0, 28, 4);
+        if (leading > 0) send_next(k, 0, 0, leading, 4);
+        send_next(k, 0, 0, 28, 4, 1);
+      end
+    quiet();
+
+    // partial last lines and the closing offset, lane 1, last column
     send_next(1, 2, LAST, 20, 20);
     send_next(1, 2, LAST, 10, 40);
     send_next(1, 2, LAST, 7, 40, 1);
@@ -1055,7 +1066,11 @@ module rxc_top_tb;
     close_batch(1, 4'(1 << LAST));
     send_next(1, 2, LAST, 3, 9);
     send_next(1, 2, LAST, 2, 2);
-    quiet();
+
+    // With the credits back, the lanes can still hold fragments behind the
+    // lines of the batches above, and N and M move only when the assembler
+    // takes them. The writes must stop before the counts are read.
+    drain();
     read_column(1, LAST, COL_BYTE_COUNT);
     read_column(1, LAST, COL_VALUE_COUNT);
     close_batch(1, 4'(1 << LAST));
