@@ -18,19 +18,24 @@ $(SCAN_DIR)/cells.v: tb/scan/cell_models.tcl
 	@mkdir -p $(SCAN_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) MODELS=$@ yosys -q -c tb/scan/cell_models.tcl
 
-# Netlists of the placed databases, for runs ahead of the routed flow:
-#   make scan-sim SCAN_LANE_NETLIST=build/scan/placed/rxc_lane.v SCAN_TOP_NETLIST=build/scan/placed/rxc_top.v
+# Netlists of a stage's databases, for runs ahead of the routed flow:
+#   make scan-netlists
+#   make scan-sim SCAN_LANE_NETLIST=build/scan/5_place/rxc_lane.v SCAN_TOP_NETLIST=build/scan/5_place/rxc_top.v
 # The databases are read where they lie and never made from here.
-scan-placed-netlists:
-	@mkdir -p $(SCAN_DIR)/placed
-	@for level in rxc_lane rxc_top; do \
-	  test -f $(BUILD)/$$level/5_place.odb || { echo "scan: no $(BUILD)/$$level/5_place.odb"; exit 1; }; \
+SCAN_STAGE ?= 5_place
+SCAN_LEVELS ?= rxc_lane rxc_top
+
+scan-netlists:
+	@mkdir -p $(SCAN_DIR)/$(SCAN_STAGE)
+	@for level in $(SCAN_LEVELS); do \
+	  database=$(BUILD)/$$level/$(SCAN_STAGE).odb; \
+	  test -f $$database || { echo "scan: no $$database"; exit 1; }; \
 	  blocks=$$([ $$level = rxc_top ] && echo $(LANE)/abstract/rxc_lane.lef); \
-	  DATABASE=$(BUILD)/$$level/5_place.odb NETLIST=$(SCAN_DIR)/placed/$$level.v PLATFORM_DIR=$(PLATFORM_DIR) \
+	  DATABASE=$$database NETLIST=$(SCAN_DIR)/$(SCAN_STAGE)/$$level.v PLATFORM_DIR=$(PLATFORM_DIR) \
 	    THREADS=$(SCAN_THREADS) BLOCK_LEFS="$$blocks" \
-	    openroad -no_init -no_splash -exit tb/scan/write_netlist.tcl > $(SCAN_DIR)/placed/$$level.log 2>&1 \
-	    || { tail -n 20 $(SCAN_DIR)/placed/$$level.log; exit 1; }; \
-	  echo "scan: $(SCAN_DIR)/placed/$$level.v from $(BUILD)/$$level/5_place.odb"; \
+	    openroad -no_init -no_splash -exit tb/scan/write_netlist.tcl > $(SCAN_DIR)/$(SCAN_STAGE)/$$level.log 2>&1 \
+	    || { tail -n 20 $(SCAN_DIR)/$(SCAN_STAGE)/$$level.log; exit 1; }; \
+	  echo "scan: $(SCAN_DIR)/$(SCAN_STAGE)/$$level.v from $$database"; \
 	done
 
 # Run-time copies of the netlists, rewritten only when they change so that
@@ -118,7 +123,7 @@ scan-sim-selftest: $(SCAN_BROKEN_BIN) $(SCAN_LANE_BIN)
 	  echo "scan-sim-selftest: expected chain $$expected alone to fail, got '$$failing' with $$passing passing"; exit 1; \
 	fi
 
-.PHONY: scan-sim scan-sim-selftest scan-placed-netlists
+.PHONY: scan-sim scan-sim-selftest scan-netlists
 
 # Lane four-state check on Icarus, and its bad case: the RTL with one reset
 # taken out, which must show unknown outputs
