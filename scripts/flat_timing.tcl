@@ -373,6 +373,13 @@ foreach clock [all_clocks] {
 }
 close $insertion
 
+# In shift mode OpenSTA passes no edge through a clock gate whose SE is held
+# at 1, so the registers behind it would drop out of the slack unseen.
+judge clock_arrival [expr {![llength $unclocked]}] [expr {[llength $unclocked] ? \
+  "[llength $unclocked] registers without a clock arrival, so untimed: [lrange $unclocked 0 2]" : \
+  "[dict size $arrivals] registers, each with a clock arrival"}]
+set unclocked_ports {}
+
 # The port-register rule: every register on a boundary path within 5% of
 # its clock's period or 30 ps of the flat mean, whichever is tighter.
 set registers [open $reports/port_registers.txt w]
@@ -382,7 +389,7 @@ set outside {}
 set judged 0
 foreach {pin lane} [lsort -stride 2 -index 0 $port_registers] {
   if {![dict exists $arrivals $pin]} {
-    lappend unclocked $pin
+    lappend unclocked_ports $pin
     continue
   }
   lassign [dict get $arrivals $pin] clock_name time
@@ -402,11 +409,11 @@ close $registers
 set per_lane [lmap lane $lane_names {
   format "%s %d pins" $lane [expr {[dict exists $boundary $lane] ? [llength [dict get $boundary $lane]] : 0}]
 }]
-judge port_registers [expr {$judged > 0 && ![llength $outside] && ![llength $unclocked]}] \
+judge port_registers [expr {$judged > 0 && ![llength $outside] && ![llength $unclocked_ports]}] \
   [format "%d registers on boundary paths (%s), worst %+.1f ps from the mean, %d outside%s%s%s" \
     $judged [join $per_lane {, }] $worst [llength $outside] \
     [expr {[llength $outside] ? ": [lrange $outside 0 4]" : ""}] \
-    [expr {[llength $unclocked] ? ", [llength $unclocked] without a clock arrival: [lrange $unclocked 0 2]" : ""}] \
+    [expr {[llength $unclocked_ports] ? ", [llength $unclocked_ports] without a clock arrival" : ""}] \
     [expr {[dict size $memories] ? ", [dict size $memories] macros on boundary paths not judged (the rule is for registers)" : ""}]]
 
 # The worst paths across each lane's edge, with the clock arrival at both

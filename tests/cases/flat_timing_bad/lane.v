@@ -12,6 +12,7 @@ module rxc_lane (core_clk, in_valid, out_valid);
   wire clock7;
   wire clock8;
   wire lane_in;
+  wire gated_clock;
   BUFx2_ASAP7_75t_L clock_buffer1 (.A(core_clk), .Y(clock1));
   BUFx2_ASAP7_75t_L clock_buffer2 (.A(clock1), .Y(clock2));
   BUFx2_ASAP7_75t_L clock_buffer3 (.A(clock2), .Y(clock3));
@@ -22,4 +23,6 @@ module rxc_lane (core_clk, in_valid, out_valid);
   BUFx2_ASAP7_75t_L clock_buffer8 (.A(clock7), .Y(clock8));
   SDFHx1_ASAP7_75t_L pin_flop (.CLK(clock8), .D(in_valid), .SE(1'b0), .SI(1'b0), .QN(lane_in));
   SDFHx1_ASAP7_75t_L out_flop (.CLK(clock8), .D(lane_in), .SE(1'b0), .SI(1'b0), .QN(out_valid));
+  ICGx1_ASAP7_75t_R clock_gate (.CLK(clock8), .ENA(1'b0), .SE(1'b1), .GCLK(gated_clock));
+  SDFHx1_ASAP7_75t_L gated_flop (.CLK(gated_clock), .D(in_valid), .SE(1'b0), .SI(1'b0), .QN());
 endmodule

@@ -4,7 +4,8 @@
 The lane's clock comes through 8 buffers, so its flops sit about 100 ps
 from the mean arrival and its pin flop misses hold. Its output returns
 through 60 buffers, which misses setup, and its SPEF lacks the loaded net
-lane_in.
+lane_in. A flop behind a clock gate whose SE is tied high gets no clock
+arrival in OpenSTA.
 """
 
 import pathlib
@@ -12,6 +13,7 @@ import pathlib
 HERE = pathlib.Path(__file__).resolve().parent
 BUFFER = "BUFx2_ASAP7_75t_L"
 FLOP = "SDFHx1_ASAP7_75t_L"
+GATE = "ICGx1_ASAP7_75t_R"
 CLOCK_STAGES = 8
 DATA_STAGES = 60
 HEADER = """*SPEF "ieee 1481-1999"
@@ -64,13 +66,15 @@ def lane():
     clocks = [f"clock{stage}" for stage in range(1, CLOCK_STAGES + 1)]
     text = "module rxc_lane (core_clk, in_valid, out_valid);\n"
     text += "  input core_clk;\n  input in_valid;\n  output out_valid;\n"
-    text += "".join(f"  wire {name};\n" for name in clocks + ["lane_in"])
+    text += "".join(f"  wire {name};\n" for name in clocks + ["lane_in", "gated_clock"])
     source = "core_clk"
     for stage, name in enumerate(clocks, 1):
         text += buffer(f"clock_buffer{stage}", source, name)
         source = name
     text += flop("pin_flop", source, "in_valid", "lane_in")
     text += flop("out_flop", source, "lane_in", "out_valid")
+    text += f"  {GATE} clock_gate (.CLK({source}), .ENA(1'b0), .SE(1'b1), .GCLK(gated_clock));\n"
+    text += f"  {FLOP} gated_flop (.CLK(gated_clock), .D(in_valid), .SE(1'b0), .SI(1'b0), .QN());\n"
     text += "endmodule\n"
 
     spef = HEADER.format(design="rxc_lane")
@@ -81,8 +85,10 @@ def lane():
                          [(f"clock_buffer{stage}:A", "I", BUFFER)])
         source = (f"clock_buffer{stage}:Y", "O", BUFFER)
         name_before = name
-    spef += spef_net(name_before, source, [("pin_flop:CLK", "I", FLOP), ("out_flop:CLK", "I", FLOP)])
-    spef += spef_net("in_valid", ("in_valid", "I", None), [("pin_flop:D", "I", FLOP)])
+    spef += spef_net(name_before, source, [("pin_flop:CLK", "I", FLOP), ("out_flop:CLK", "I", FLOP),
+                                           ("clock_gate:CLK", "I", GATE)])
+    spef += spef_net("gated_clock", ("clock_gate:GCLK", "O", GATE), [("gated_flop:CLK", "I", FLOP)])
+    spef += spef_net("in_valid", ("in_valid", "I", None), [("pin_flop:D", "I", FLOP), ("gated_flop:D", "I", FLOP)])
     spef += spef_net("out_valid", ("out_flop:QN", "O", FLOP), [("out_valid", "O", None)])
     return text, spef
 
