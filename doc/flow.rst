@@ -361,3 +361,173 @@ an unconnected supply pin               pdn                           a tap cell
                                                                       ``Unconnected instance PHY_EDGE_ROW_376_1_Right_0/VDD`` (PSM-0039),
                                                                       ``supply VDD: PSM-0069``
 ======================================= ============================= ======================================================================
+
+Own checks
+----------
+
+Sign-off times the top with the lanes as their Liberty views, so it never
+sees a path inside a lane together with the top's clock tree, and its clock
+figures at the top count only the top's own registers. Two checks of ours
+cover that and the plan's targets that sign-off does not judge. Each prints
+a ``PASS`` or ``FAIL`` line for every item and exits non-zero on any
+``FAIL``. A missing or unset input, a message that is not understood, a
+crash and a time-out (30 minutes a session) all fail.
+
+Flat timing
+^^^^^^^^^^^
+
+``make flat-timing`` runs ``scripts/flat_timing.tcl`` in ``sta``, once for
+each mode and corner (func and shift, slow and fast), each in a session of
+its own with 4 threads. A session reads the kit's Liberty of its corner and
+the register files' typical view, links ``rxc_top`` flat from the lane's and
+the top's netlists, reads the top's SPEF and then the lane's SPEF once for
+each ``rxc_lane`` instance (``read_spef -path u_laneK``), and reads the
+mode's top SDC with the clocks propagated. The SDC's ``at_mean_arrival``
+needs parasitics, and a load set after a SPEF is only timed once the SPEF is
+read again, so the top's SPEF is read a second time after the SDC. A session
+took 2.5 to 3.5 minutes on the placed stand-ins below (270,000 instances).
+
+=================================== ================================ ==========================================
+variable                            default                          content
+=================================== ================================ ==========================================
+``FLAT_LANE_NETLIST``               ``build/rxc_lane/final.v``       the lane's routed netlist
+``FLAT_TOP_NETLIST``                ``build/rxc_top/final.v``        the top's, with four ``rxc_lane`` instances
+``FLAT_LANE_SPEF``                  ``build/rxc_lane/final.spef``    the lane's extraction
+``FLAT_TOP_SPEF``                   ``build/rxc_top/final.spef``     the top's extraction
+``FLAT_SDC``                        ``constraints/rxc_top.%.sdc``    ``%`` is the mode
+``FLAT_MODES``, ``FLAT_CORNERS``    ``func shift``, ``slow fast``
+=================================== ================================ ==========================================
+
+ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+Reports go to ``build/checks/flat/MODE_CORNER/``.
+
+==================== ====================================================================================
+item                 fails when
+==================== ====================================================================================
+``inputs``           a netlist, SPEF or SDC is missing
+``libraries``        a Liberty file is missing or gives a message other than 1212
+``link``             linking gives any message, or the top holds no ``rxc_lane``
+``spef``             a SPEF cannot be parsed or names a pin that does not exist
+``parasitics``       a driver with a load is not annotated, fully or in part
+``sdc``              reading the SDC gives any message
+``setup``, ``hold``  the worst slack of the session is negative
+``clock_arrival``    a register of a clock has no clock arrival, so its paths are not timed
+``port_registers``   a register on a path across a lane's edge lies more than 30 ps from its clock's
+                     mean arrival, has no clock arrival, or no such register is found
+==================== ====================================================================================
+
+Two kinds of message are passed over, and counted in the ``spef`` and
+``parasitics`` lines. OpenSTA takes the inner nodes of a net that has its
+tie cell's name (``u_macro_tiehi:3``) for pins of that cell, and unused
+register file outputs drive no net. Both are constant or unloaded.
+
+The port-register item applies sign-off's clock rule for ASAP7 (registers on
+port paths within 5% of the period or 30 ps of the mean arrival) to the
+lane's edge. We take the tighter bound, which is 30 ps at 943 ps, because
+the lane's output hold budget allows exactly 30 ps of skew between the top's
+flops and the lane's. The registers are found by tracing every lane pin
+other than its clock to its startpoints and endpoints, in the top and in
+the lane. A register's arrival is midway between its early and late
+arrival, and the mean is taken over every register of the clock in the flat
+design, as the port budgets count it. Register files are not judged, since
+the rule is for registers, and their count is printed.
+
+================================ ==================================================================
+report                           content
+================================ ==================================================================
+``summary.txt``                  the items above
+``setup_paths.rpt``              the 10 worst setup paths of each group, with the clock expanded
+``hold_paths.rpt``               the same for hold
+``insertion.txt``                mean clock arrival of each clock over all registers, the top's own
+                                 and each lane's, and each against the top's
+``port_registers.txt``           every register on a boundary path, its arrival and distance
+                                 from the mean
+``boundary_paths.txt``           the 20 worst setup and hold paths across each lane's edge, with
+                                 the clock arrival at both registers
+================================ ==================================================================
+
+Level targets
+^^^^^^^^^^^^^
+
+``make check-levels`` runs ``scripts/check_levels.tcl`` in three
+``openroad`` sessions: the lane's database, the top's, and the two sign-off
+reports. Fill and decap cells are left out of every count, since they only
+fill free rows. Utilization is counted as ``check_targets.tcl`` counts it
+at placement: cells, taps and macros over the core.
+
+=============== ========== ============================================ =====================================
+item            level      rule                                         input
+=============== ========== ============================================ =====================================
+``slvt``        both       SLVT cells at most 28% of the level's own    ``build/LEVEL/final.odb``
+                           standard cells, taps left out
+``utilization`` lane       46% within 2 points
+``outline``     top        a die of 1,044 x 174 um
+``pins``        top        every pin on the edge and x range of the top
+                           floorplan's pin table, and no pin outside it
+``ir_drop``     both       the lane's and the top's ``ir_drop_pct``     ``build/signoff/LEVEL/report.json``
+                           added, at most 3%
+=============== ========== ============================================ =====================================
+
+A report without ``ir_drop_pct`` (ir not run) fails, and so does a report
+of another design. The inputs are ``LEVELS_LANE_DB``, ``LEVELS_TOP_DB``,
+``LEVELS_LANE_REPORT`` and ``LEVELS_TOP_REPORT``.
+
+Selftests
+^^^^^^^^^
+
+``make flat-timing-selftest`` runs a session on
+``tests/cases/flat_timing_bad``, a top flop into a lane whose clock comes
+through 8 buffers and a return path of 60 buffers, written by
+``make_case.py`` there. It must fail on ``parasitics`` (the lane's SPEF
+lacks a loaded net), ``setup``, ``hold``, ``clock_arrival`` (a flop behind
+a clock gate with ``SE`` tied high) and ``port_registers`` (the lane's flops
+are 108 ps from the mean). Two more runs must fail on ``inputs`` with
+the lane's SPEF missing and on ``spef`` with a broken resistor line.
+``make check-levels-selftest`` runs ``tests/cases/check_levels_bad``, whose
+databases break every target of both levels and whose reports add to 3.3%,
+and then a top report without the drop figure. Both selftests pass, that is,
+every bad input fails for the expected reason.
+
+Runs so far
+^^^^^^^^^^^
+
+The routed levels did not exist yet, so neither check has run on them.
+``make flat-timing-placed`` and ``make check-levels-placed`` run the same
+scripts on stand-ins from ``build/LEVEL/5_place.odb``: the netlist written
+by ``scripts/checks_fixture.tcl`` and placement parasitics in place of an
+extraction. The figures below are from those runs at f45a311.
+
+=========== ======== ================ ================ =====================================
+mode        corner   setup WNS (ps)   hold WNS (ps)    port registers
+=========== ======== ================ ================ =====================================
+func        slow     -21,373.6        -14,715.8        2,230, worst -3,401.5 ps from the mean
+func        fast     -10,094.5        -4,612.5         2,230, worst -634.7 ps
+shift       slow     -21,054.0        -10,879.2        2,186, worst 0.0 ps
+shift       fast     -10,094.5        -3,762.9         2,186, worst 0.0 ps
+=========== ======== ================ ================ =====================================
+
+Every session read its inputs clean and failed on slack and on the port
+registers, as it must, because the placed databases have no clock tree
+(``core_clk`` drives about 18,000 pins from its port). These figures say
+nothing about the design.
+
+In shift mode 53,572 registers had no clock arrival in both sessions, which
+the ``clock_arrival`` item (added after these runs) reports. OpenSTA passes
+no edge through a clock gate whose ``SE`` is held at 1, and the shift SDC
+holds ``scan_en`` at 1, so every register behind a clock gate drops out of
+the shift sessions' slack. This stays open. Freeing ``scan_en`` in the
+session and holding the scan flops' ``SE`` pins at 1 instead is the likely
+remedy, but it has not been tried.
+
+The level targets on the placed databases:
+
+=============== ========== ==================================================== ========
+item            level      figure                                               result
+=============== ========== ==================================================== ========
+``slvt``        lane       4,025 of 59,322 cells, 6.8%                          PASS
+``utilization`` lane       46.1% of 28,147 um2                                  PASS
+``slvt``        top        1,664 of 31,792 cells, 5.2%                          PASS
+``outline``     top        1,044 x 174 um                                       PASS
+``pins``        top        1,237 pin shapes, none off its region                PASS
+``ir_drop``     both       no sign-off report yet                               FAIL
+=============== ========== ==================================================== ========
