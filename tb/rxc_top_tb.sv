@@ -662,6 +662,15 @@ module rxc_top_tb;
       fail($sformatf("register %h read %h, expected %h (mask %h)", address, value, want, mask));
   endtask
 
+  // The model leaves the column registers unknown because a batch end moves
+  // the bases, so a base is checked against its last write only here, where
+  // no batch has ended since.
+  task automatic check_base(int lane, int column, int index);
+    longint unsigned base = model.base_register[lane][column][index / 2];
+    expect_register(column_register(lane, column, 12'(4 * index)),
+                    index % 2 == 0 ? {base[31:6], 6'd0} : {16'd0, base[47:32]});
+  endtask
+
   task automatic read_column(int lane, int column, bit [11:0] offset);
     bit [31:0] value;
     rxc_segment segment = model.current(lane, column);
@@ -1119,6 +1128,7 @@ module rxc_top_tb;
   endtask
 
   task automatic run_config();
+    int window_senders[4] = '{0, 1, 5, 62};
     bit [31:0] unmapped[13] = '{32'h0000_001C, 32'h0000_0FFC, 32'h0000_1008, 32'h0000_2000, 32'h0000_3000,
                                 32'h0000_8000, 32'h0000_F000, 32'h0000_4000 + 32'h40 * COLUMNS, 32'h0000_4120, 32'h0000_4210,
                                 32'h0000_7310, 32'h0001_0000, 32'h0001_4000};
@@ -1171,7 +1181,7 @@ module rxc_top_tb;
         for (int r = 5; r >= 0; r--) write_register(column_register(k, c, 12'(4 * r)), random.next());
     for (int k = 0; k < LANES; k++)
       for (int c = 0; c < COLUMNS; c++)
-        for (int r = 0; r < 6; r++) check_register(column_register(k, c, 12'(4 * r)), " base register");
+        for (int r = 0; r < 6; r++) check_base(k, c, r);
     set_bases(1);
 
     // lane registers
@@ -1203,6 +1213,17 @@ module rxc_top_tb;
     check_sender(0, 5);
     check_register(lane_register(0, LANE_FLUSH_STATUS), " FLUSH_STATUS");
     check_register(lane_register(0, LANE_DROP_FLUSH), " DROP_FLUSH");
+
+    // A batch close on an idle lane leaves every window entry as it was.
+    // Sender 62 sends zero-length fragments, so the counts read above stand.
+    for (int k = 0; k < LANES; k++)
+      for (int s = 0; s < 3; s++) send(data_fragment(k, 62, s, 0, 0, 0));
+    quiet();
+    for (int k = 0; k < LANES; k++) begin
+      check_sender(k, 62);
+      close_batch(k, 4'(1 << LAST));
+      foreach (window_senders[i]) check_sender(k, window_senders[i]);
+    end
 
     // error cause and interrupts
     check_register(REG_ERROR_CAUSE, " ERROR_CAUSE");
@@ -1612,6 +1633,24 @@ module rxc_top_tb;
     wait_sent();
     quiet();
     check_sender(0, 0);
+
+    // Behind a stopped egress, fillers stall the release and single-beat
+    // fragments then take every slot at one header per cycle. The second
+    // pass needs every slot that the first one freed.
+    for (int pass = 0; pass < 2; pass++) begin
+      starve_tx(3, LAST, 30);
+      for (int k = 0; k < LANES; k++) begin
+        for (int i = 0; i < 24; i++) send_next(k, 40, 0, 0, 120);
+        for (int i = 0; i < 72; i++) send_next(k, 41, 0, 1, 3);
+      end
+      core_cycles(1500);
+      dma_mode = DMA_PLENTY;
+      quiet();
+    end
+    for (int k = 0; k < LANES; k++) begin
+      check_sender(k, 41);
+      check_register(lane_register(k, LANE_SLOT_STATUS), " SLOT_STATUS");
+    end
   endtask
 
   task automatic run_flush();
