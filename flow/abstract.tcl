@@ -1,6 +1,6 @@
 # Lane abstract, one corner a session
 source $::env(FLOW_DIR)/setup.tcl
-read_db $out/5_place.odb
+read_db $out/final.odb
 set block [ord::get_db_block]
 source $flow/parasitics.tcl
 file mkdir $out/abstract
@@ -25,8 +25,10 @@ foreach line $lines {
   }
 }
 close $copy
+read_spef $out/final.spef
+set ::clock_tree_built 1
 source $flow/timing.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 set corner $::env(CORNERS)
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/abstract/${design}_$corner.lib

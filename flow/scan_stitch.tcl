@@ -49,6 +49,10 @@ proc port_net {block name} {
 # (scan_out) in bands of 20 rows, alternating east and west.
 set band [expr {20 * 0.27 * $dbu}]
 set die_top [[$block getDieArea] yMax]
+proc serpentine_key {x y} {
+  set row [expr {int(($::die_top - $y) / $::band)}]
+  return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
 set chains_file [open $out/reports/scan_chains.txt w]
 puts $chains_file "# chain input output clock flops tail_cell"
 set listing {}
@@ -66,13 +70,37 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
   set total [llength $flops]
   for {set chain 0} {$chain < $count} {incr chain} {
     set strip [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-    set keyed {}
+    # Flops on one clock gate's output share a leaf of the tree, so the
+    # chain visits each gated group whole and the shift path between two
+    # neighbours sees no skew. Groups are taken in the serpentine order of
+    # their centres, and the flops of a group in their own.
+    set groups {}
     foreach flop $strip {
       lassign $flop x y inst
-      set row [expr {int(($die_top - $y) / $band)}]
-      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $flop
     }
-    set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+    set keyed {}
+    dict for {net members} $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach flop $members {
+        incr sum_x [lindex $flop 0]
+        incr sum_y [lindex $flop 1]
+      }
+      set count_members [llength $members]
+      lappend keyed [list [serpentine_key [expr {$sum_x / $count_members}] [expr {$sum_y / $count_members}]] $members]
+    }
+    set order {}
+    foreach entry [lsort -integer -index {0 0} [lsort -integer -index {0 1} $keyed]] {
+      set inner {}
+      foreach flop [lindex $entry 1] {
+        lassign $flop x y inst
+        lappend inner [list {*}[serpentine_key $x $y] $inst]
+      }
+      foreach flop [lsort -integer -index 0 [lsort -integer -index 1 $inner]] {
+        lappend order [lindex $flop 2]
+      }
+    }
 
     # A chain never ends on a synchronizer's first stage.
     if {[string match *meta* [[lindex $order end] getName]]} {

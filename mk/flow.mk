@@ -33,6 +33,9 @@ IMAGE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
+GDS_LEFS := $(IMAGE_LEFS)
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 # Settings of each level, by stage
 
 rxc_lane_PERIOD_PS := 943
@@ -43,6 +46,8 @@ rxc_lane_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 NORTH_MACRO_X=60 MACRO_HALO=1.
   STRAP_WIDTH=0.12 STRAP_SPACING=0.072 STRAP_PITCH=5.4 STRAP_OFFSET=1.2 \
   PIN_LAYERS_H=M4 PIN_LAYERS_V=M5 SIGNAL_LAYERS="M2 M3 M4 M5" PLACE_DENSITY=0.55 \
   SCAN_CHAINS="core_clk 0 8"
+rxc_lane_CTS_ENV := CTS_OPTIONS=""
+rxc_lane_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2
 
 rxc_top_PERIOD_PS := 943
 rxc_top_SDC ?= constraints/rxc_top.func.sdc
@@ -59,6 +64,9 @@ rxc_top_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 MACRO_HALO=1.08 TAP_DISTANCE=25
   BLOCK_LIBS_SS=$(LANE)/abstract/rxc_lane_slow.lib \
   BLOCK_LIBS_FF=$(LANE)/abstract/rxc_lane_fast.lib \
   BLOCK_LIBS_TT=$(LANE)/abstract/rxc_lane_typical.lib
+rxc_top_CTS_ENV := CTS_OPTIONS=""
+rxc_top_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2
+rxc_top_BLOCK_GDS := $(LANE)/final.gds
 rxc_top_BLOCK_VIEWS := $(LANE)/abstract/rxc_lane.lef $(LANE)/abstract/rxc_lane_slow.lib \
   $(LANE)/abstract/rxc_lane_fast.lib $(LANE)/abstract/rxc_lane_typical.lib
 
@@ -106,6 +114,44 @@ $(2)/stamps/place.hash: $(2)/4_gpl.odb $$($(1)_BLOCK_VIEWS) FORCE
 $(2)/5_place.odb: $(2)/stamps/place.hash
 	$$(call openroad,$(1),$(2),dpl,5_place,slow fast)
 
+$(2)/stamps/cts.hash: $(2)/5_place.odb $$($(1)_BLOCK_VIEWS) FORCE
+	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV) $$($(1)_CTS_ENV)' flow/setup.tcl flow/parasitics.tcl flow/timing.tcl \
+	  flow/cts.tcl $(2)/5_place.odb $$($(1)_SDC) $$(filter %.lib,$$($(1)_BLOCK_VIEWS))
+
+$(2)/6_cts.odb: $(2)/stamps/cts.hash
+	$$(call openroad,$(1),$(2),cts,6_cts,slow fast)
+
+$(2)/stamps/grt.hash: $(2)/6_cts.odb $$($(1)_BLOCK_VIEWS) FORCE
+	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV) $$($(1)_ROUTE_ENV)' flow/setup.tcl flow/parasitics.tcl flow/timing.tcl \
+	  flow/grt.tcl $(2)/6_cts.odb $$($(1)_SDC) $$(filter %.lib,$$($(1)_BLOCK_VIEWS))
+
+$(2)/7_grt.odb: $(2)/stamps/grt.hash
+	$$(call openroad,$(1),$(2),grt,7_grt,slow fast)
+
+$(2)/stamps/route.hash: $(2)/7_grt.odb FORCE
+	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV)' flow/setup.tcl flow/drt.tcl $(2)/7_grt.odb
+
+$(2)/8_route.odb: $(2)/stamps/route.hash
+	$$(call openroad,$(1),$(2),drt,8_route)
+
+$(2)/stamps/final.hash: $(2)/8_route.odb $$($(1)_BLOCK_VIEWS) FORCE
+	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV)' flow/setup.tcl flow/parasitics.tcl flow/timing.tcl \
+	  flow/final.tcl $(2)/8_route.odb $$($(1)_SDC) $$(filter %.lib,$$($(1)_BLOCK_VIEWS))
+
+$(2)/final.odb: $(2)/stamps/final.hash
+	$$(call openroad,$(1),$(2),final,9_final,slow fast)
+
+$(2)/final.gds: $(2)/final.odb flow/gds.py $$($(1)_BLOCK_GDS)
+	@echo "$(1): GDS"
+	@$$(PYTHON_EXE) flow/gds.py $(1) $(2)/final.def $$@.tmp $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  "$$(GDS_LEFS) $$(filter %.lef,$$($(1)_BLOCK_VIEWS))" "$$(GDS_CELLS) $$($(1)_BLOCK_GDS)" 'fakeregfile_.*' \
+	  > $(2)/logs/gds.log 2>&1 || { tail -20 $(2)/logs/gds.log; rm -f $$@.tmp; exit 1; }
+	@mv $$@.tmp $$@
+
+$(2)/final.png: $(2)/final.odb flow/image.py
+	@echo "$(1): picture"
+	@$$(PYTHON_EXE) flow/image.py $(2)/final.def $$@ $$($(1)_IMAGE) $$(IMAGE_LEFS) $$(filter %.lef,$$($(1)_BLOCK_VIEWS))
+
 $(2)/5_place.png: $(2)/5_place.odb flow/write_def.tcl flow/image.py
 	@echo "$(1): picture"
 	@ODB_FILE=$(2)/5_place.odb DEF_FILE=$(2)/5_place.def openroad -no_init -no_splash -exit flow/write_def.tcl > $(2)/logs/write_def.log 2>&1
@@ -116,8 +162,12 @@ $(3)-floorplan: $(2)/2_floorplan.odb
 $(3)-pdn: $(2)/3_pdn.odb
 $(3)-gpl: $(2)/4_gpl.odb
 $(3)-place: $(2)/5_place.odb
+$(3)-cts: $(2)/6_cts.odb
+$(3)-grt: $(2)/7_grt.odb
+$(3)-route: $(2)/8_route.odb
+$(3)-final: $(2)/final.odb $(2)/final.gds $(2)/final.png
 $(3)-image: $(2)/5_place.png
-.PHONY: $(3)-synth $(3)-floorplan $(3)-pdn $(3)-gpl $(3)-place $(3)-image
+.PHONY: $(3)-synth $(3)-floorplan $(3)-pdn $(3)-gpl $(3)-place $(3)-cts $(3)-grt $(3)-route $(3)-final $(3)-image
 
 endef
 
@@ -128,7 +178,7 @@ define openroad
 @start=$$(date +%s); \
   DESIGN=$(1) OUT_DIR=$(2) KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow THREADS=$(THREADS) \
   DIE_WIDTH=$(word 1,$($(1)_DIE)) DIE_HEIGHT=$(word 2,$($(1)_DIE)) SDC_FILE=$($(1)_SDC) \
-  CORNERS="$(if $(5),$(5),slow)" $($(1)_ENV) \
+  CORNERS="$(if $(5),$(5),slow)" $($(1)_ENV) $($(1)_CTS_ENV) $($(1)_ROUTE_ENV) \
   openroad -no_init -no_splash -exit flow/$(3).tcl > $(2)/logs/$(4).log 2>&1 \
   || { grep -E "FLOW-ERROR|ERROR|Error" $(2)/logs/$(4).log | head -20; tail -5 $(2)/logs/$(4).log; exit 1; }; \
   echo "$(4) $$(( $$(date +%s) - start )) s" >> $(2)/logs/times.txt
@@ -139,9 +189,9 @@ $(eval $(call level_rules,rxc_top,$(TOP),top))
 
 # Lane abstract for the top: LEF and one Liberty a corner, each written in a
 # session with only that corner loaded.
-$(LANE)/stamps/abstract.hash: $(LANE)/5_place.odb FORCE
+$(LANE)/stamps/abstract.hash: $(LANE)/final.odb FORCE
 	@$(STAMP) $@ '$(TOOLS) $(rxc_lane_ENV)' flow/setup.tcl flow/parasitics.tcl flow/timing.tcl \
-	  flow/abstract.tcl $(LANE)/5_place.odb $(rxc_lane_SDC)
+	  flow/abstract.tcl $(LANE)/final.odb $(LANE)/final.spef $(rxc_lane_SDC)
 
 $(LANE)/abstract/rxc_lane.lef: $(LANE)/stamps/abstract.hash
 	$(call openroad,rxc_lane,$(LANE),abstract,abstract_slow,slow)
@@ -153,5 +203,10 @@ $(filter %.lib,$(rxc_top_BLOCK_VIEWS)): $(LANE)/abstract/rxc_lane.lef
 lane-abstract: $(LANE)/abstract/rxc_lane.lef
 .PHONY: lane-abstract
 
-flow: lane-abstract top-place
+flow: lane-final lane-abstract top-final
 .PHONY: flow
+
+# The top's feed points join its sign-off configuration as a generated file.
+power-sources: $(TOP)/3_pdn.odb
+	cp $(TOP)/reports/power_sources.toml signoff/rxc_top.power.toml
+.PHONY: power-sources

@@ -53,7 +53,10 @@ module rxc_beat_buffer #(
     logic         gated_clk;
     logic [129:0] stored;
 
-    assign write_here = push & (write_pointer == slot);
+    // The slot under the write pointer is free whenever a beat arrives, so
+    // a bypassed beat may be written there too. That keeps take, which
+    // comes late from the column update, off the clock gate's enable.
+    assign write_here = rel_valid & (write_pointer == slot);
 
     rxc_clock_gate u_gate (
       .clk       (clk),

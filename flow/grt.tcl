@@ -1,0 +1,44 @@
+# Global routing stage
+source $::env(FLOW_DIR)/setup.tcl
+read_db $out/6_cts.odb
+set block [ord::get_db_block]
+check_macros
+source $flow/parasitics.tcl
+set ::clock_tree_built 1
+source $flow/timing.tcl
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# layers and capacity
+set signal_layers $::env(SIGNAL_LAYERS)
+set bottom [lindex $signal_layers 0]
+set top [lindex $signal_layers end]
+set_routing_layers -signal $bottom-$top -clock M4-$top
+set_global_routing_layer_adjustment $bottom-$top $::env(ROUTE_ADJUSTMENT)
+pin_access
+global_route -congestion_report_file $out/reports/congestion.rpt -congestion_iterations 100 -verbose
+
+# Repair on the routed estimates stopped in the router (GRT-0183, heap
+# underflow in the 3D maze, on a net of repair_design), so timing and
+# electrical repair end with the clock tree stage and the routed ECO stage.
+
+# The kit's technology LEF has no antenna rules, so this finds nothing; it
+# stays in so that a rule added to the LEF is repaired.
+repair_antennas -iterations 3
+check_antennas -report_file $out/reports/grt_antennas.rpt
+if {[catch {check_placement -verbose -report_file_name $out/reports/check_placement_grt.rpt} message]} {
+  fail "placement is not legal after global routing: $message"
+}
+global_connect
+
+# reports
+estimate_parasitics -global_routing
+set report [open $out/reports/grt_timing.txt w]
+puts $report [slack_line setup slow max]
+puts $report [slack_line hold fast min]
+close $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/reports/grt_setup_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $out/reports/grt_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/grt_electrical.rpt
+write_guides $out/7_grt.guide
+write_db $out/7_grt.odb
