@@ -6,8 +6,8 @@ TARGETS_CASE := tests/cases/check_targets_bad
 
 # Mutants run at both levels: the top's draw covers every module, the lane's
 # its own modules only.
-CI_TOP_CHECKS := lock,design,bench,mutants
-CI_LANE_CHECKS := lock,design,bench,mutants
+CI_TOP_CHECKS := lock,design,bench,coverage,mutants
+CI_LANE_CHECKS := lock,design,bench,coverage,mutants
 
 # $(call ci_step,name,command): run, time and log one step, and count it
 define ci_step
