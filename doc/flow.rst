@@ -22,13 +22,22 @@ target                    scripts                                          resul
 ``lane-gpl``              ``gpl.tcl``, ``scan_stitch.tcl``, ``timing.tcl`` ``4_gpl.odb``, ``reports/scan_chains.txt`` an SDC name that matches nothing, an unconstrained
                                                                                                                      endpoint, an illegal macro, a flop off the chains
 ``lane-place``            ``dpl.tcl``                                      ``5_place.odb``, ``reports/place_*``      an illegal placement, an unconstrained endpoint
+``lane-cts``              ``cts.tcl``                                      ``6_cts.odb``, ``reports/cts_*``          an illegal placement, a register file clock pin with
+                                                                                                                     no flop on its net
+``lane-grt``              ``grt.tcl``                                      ``7_grt.odb``, ``reports/grt_*``,         an illegal placement
+                                                                           ``reports/congestion*.rpt``
+``lane-route``            ``drt.tcl``                                      ``8_route.odb``, ``reports/route_*``      an unrouted net, an illegal fill
+``lane-final``            ``final.tcl``, ``gds.py``, ``image.py``          ``final.odb``, ``final.def``, ``final.v``, a cell without layout (register files aside)
+                                                                           ``final.spef``, ``final.gds``,
+                                                                           ``final.png``, ``reports/final_*``
 ``lane-abstract``         ``abstract.tcl``                                 ``abstract/rxc_lane.lef``,
                                                                            ``abstract/rxc_lane_{slow,fast,typical}.lib``
 ``lane-image``            ``write_def.tcl``, ``image.py``                  ``5_place.png``
 ========================= ================================================ ========================================= ==================================================
 
 The top has the same targets with the prefix ``top-``, except the abstract.
-``make`` builds both levels through placement. CI runs ``make lane-gpl``.
+``make`` builds both levels to GDS, the lane first and its views from its
+routed layout. CI runs ``make lane-gpl``.
 Every stage is redone when the content of its inputs changes, not their
 dates. Before a stage, ``flow/stamp.sh`` writes the sha256 of its scripts,
 inputs, settings and tool versions to ``build/LEVEL/stamps/STAGE.hash``, and
@@ -37,7 +46,7 @@ stage whose result comes out byte for byte the same stops the rebuild there.
 Each run appends its wall time to ``build/LEVEL/logs/times.txt``.
 
 Settings live in ``mk/flow.mk`` by level and by stage. The thread count is
-pinned at 6, so that runs repeat exactly.
+pinned at 8, so that runs repeat exactly.
 
 Synthesis
 ---------
@@ -326,15 +335,65 @@ report                            content
 ``check_placement.rpt``           the legality check
 ================================= ==========================================================
 
+Clock tree
+----------
+
+``cts.tcl`` builds the tree on M5 from LVT ``BUFx12`` buffers. The register
+files' clock pins are taken off their nets first, because the tree builder
+would put them on a macro tree of their own that runs well ahead of the
+flops. After the tree each pin joins the leaf net of the nearest flop that
+shared its clock net. The builder treats the 447 clock gates of the lane as
+macro sinks and delays the free registers' branch by a chain of buffers to
+meet the gated branches. The stage then compares the mean arrival of the free
+and the gated flops and removes buffers from that chain while the free flops
+arrive later by more than half a buffer's delay. The SDC is read again with
+``clock_tree_built`` set, so that the port budgets count from the built tree,
+and slew, capacitance, setup and then hold are repaired. Hold is repaired
+with 10 ps to spare, the few ps that a block loses when it is timed flat with
+the level above, and the ``HB1xp67`` delay cells are allowed for that repair
+alone.
+
+Routing
+-------
+
+``grt.tcl`` routes globally on M2 to M5 in the lane and M2 to M7 at the top,
+with the clock on M4 and above and 20% of every layer held back
+(``ROUTE_ADJUSTMENT``). Setup and hold are repaired on the routed estimates
+and the changed nets are routed again incrementally. ``repair_design`` is
+left out at this stage, because on the first lane it stopped inside the
+router (GRT-0183, heap underflow in the 3D maze) on one of its new nets, and
+slew and capacitance were already repaired with the tree. The kit's
+technology LEF has no antenna rules, so ``repair_antennas`` and
+``check_antennas`` find nothing; they stay in so that a rule added to the LEF
+is repaired. ``drt.tcl`` fills every gap in the rows with decap and filler
+cells first, so that the router sees their metal, and then routes in detail.
+
+Final stage
+-----------
+
+``final.tcl`` writes ``final.odb`` and ``final.def`` ahead of extraction,
+which drops the router's patches, then the netlist without taps and fill
+(``final.v``) and the parasitics that OpenRCX extracts with the kit's
+``rcx_patterns.rules`` (``final.spef``, one file, since the kit has one set
+of rules). Each corner reads the parasitics on its own, or the fast corner
+would keep the slow one's. ``gds.py`` streams the DEF with KLayout and merges
+the kit's cell layouts, and the lane's GDS at the top. The LEFs are given by
+absolute path, because the technology file's own paths count from the DEF's
+folder and a wrong one only warns. The register files have no layout in the
+kit, so their cells stay empty, and any other empty cell stops the stage.
+
 Abstracts
 ---------
 
 ``abstract.tcl`` writes the lane's LEF (``write_abstract_lef`` with every used
 layer obstructed) and one Liberty for each corner, each in its own session with
-only that corner loaded. ``write_timing_model`` would count the clock port's
-driving cell into every arc, so the views are written from a copy of the SDC
-without ``set_driving_cell``. At placement the clock is still ideal, so these
-views carry no clock latency.
+only that corner loaded, from the routed layout and its extracted parasitics.
+With several corners loaded the fast view would get the slow clock-to-output
+and hide hold misses at the top. ``write_timing_model`` would count the clock
+port's driving cell into every arc, so the views are written from a copy of
+the SDC without ``set_driving_cell``. The clock pin carries the lane's
+insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
+which the top's tree builder balances against its own registers.
 
 Hard errors
 -----------

@@ -25,7 +25,7 @@ set bottom [lindex $signal_layers 0]
 set top [lindex $signal_layers end]
 set_routing_layers -signal $bottom-$top -clock M4-$top
 detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/logs/maze.log \
-  -bottom_routing_layer $bottom -top_routing_layer $top -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -verbose 1
 
 check_antennas -report_file $out/reports/route_antennas.rpt
 if {![design_is_routed -verbose]} {

@@ -18,9 +18,17 @@ set_global_routing_layer_adjustment $bottom-$top $::env(ROUTE_ADJUSTMENT)
 pin_access
 global_route -congestion_report_file $out/reports/congestion.rpt -congestion_iterations 100 -verbose
 
-# Repair on the routed estimates stopped in the router (GRT-0183, heap
-# underflow in the 3D maze, on a net of repair_design), so timing and
-# electrical repair end with the clock tree stage and the routed ECO stage.
+# Timing repair on the routed estimates. repair_design is left out here,
+# because it stopped in the router (GRT-0183, heap underflow in the 3D
+# maze) on one of its nets; slew and load were repaired with the tree.
+estimate_parasitics -global_routing
+repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+set_dont_use {HB*}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
 
 # The kit's technology LEF has no antenna rules, so this finds nothing; it
 # stays in so that a rule added to the LEF is repaired.

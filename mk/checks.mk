@@ -2,7 +2,7 @@
 # The kit copies are named by their path, because flow.mk is read after this file.
 
 CHECKS := $(BUILD)/checks
-CHECKS_THREADS := 4
+CHECKS_THREADS := 3
 CHECKS_TIMEOUT := 1800
 
 # flat timing inputs, the routed levels by default

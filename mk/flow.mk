@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-THREADS := 6
+THREADS := 8
 export TMPDIR := /tmp
 
 KIT := $(BUILD)/kit

@@ -2,8 +2,6 @@
 include = "signoff/rxc_lane.limits.toml"
 design = "designs/rxc_lane.json"
 
-# The flow stops at global placement for now, so final.odb and final.gds
-# are not built yet.
 [files]
 synth = "build/rxc_lane/1_synth.v"
 odb = "build/rxc_lane/final.odb"

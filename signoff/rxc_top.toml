@@ -1,9 +1,7 @@
 # Receive coalescer top level
-include = "signoff/rxc_top.limits.toml"
+include = ["signoff/rxc_top.limits.toml", "signoff/rxc_top.power.toml"]
 design = "designs/rxc_top.json"
 
-# The flow stops at global placement for now, so final.odb and final.gds
-# are not built yet.
 [files]
 synth = "build/rxc_top/1_synth.v"
 odb = "build/rxc_top/final.odb"
@@ -27,7 +25,7 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
-# The hardened lane, placed four times. Its views are not built yet.
+# The hardened lane, placed four times, with views from its routed layout
 [[macro]]
 name = "rxc_lane"
 lef = "build/rxc_lane/abstract/rxc_lane.lef"
@@ -86,8 +84,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis and the chains are stitched after global placement, so scan_in and scan_out are only wired in the layout"
-
-# The top is fed at the bump sites that the flow's power section derives,
-# and that the pdn stage writes as feed points on the M9 straps. They join
-# this file as [power] sources once the top's grid is settled; until then
-# ir has no feed points.
