@@ -1276,6 +1276,16 @@ module rxc_top_tb;
     write_register(REG_ERROR_ENABLE, 32'h0);
     write_register(REG_IRQ_ENABLE, 32'h0);
 
+    // A batch end sets IRQ_STATUS once, so a clear after its line holds.
+    // Two batches per lane give either state of any toggle behind the bit.
+    for (int k = 0; k < LANES; k++)
+      for (int i = 0; i < 2; i++) begin
+        close_batch(k, 4'(1 << LAST));
+        drain();
+        write_register(REG_IRQ_STATUS, 32'(1 << k));
+        check_register(REG_IRQ_STATUS, " IRQ_STATUS after a batch end and its clear");
+      end
+
     // egress disabled
     write_register(REG_EGRESS_CONTROL, 32'h0);
     core_cycles(40);
