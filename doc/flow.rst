@@ -437,7 +437,7 @@ Flat timing
 
 ``make flat-timing`` runs ``scripts/flat_timing.tcl`` in ``sta``, once for
 each mode and corner (func and shift, slow and fast), each in a session of
-its own with 4 threads. A session reads the kit's Liberty of its corner and
+its own with 3 threads. A session reads the kit's Liberty of its corner and
 the register files' typical view, links ``rxc_top`` flat from the lane's and
 the top's netlists, reads the top's SPEF and then the lane's SPEF once for
 each ``rxc_lane`` instance (``read_spef -path u_laneK``), and reads the
@@ -469,11 +469,19 @@ item                 fails when
 ``spef``             a SPEF cannot be parsed or names a pin that does not exist
 ``parasitics``       a driver with a load is not annotated, fully or in part
 ``sdc``              reading the SDC gives any message
+``scan_enable``      in shift mode, no scan flop is found to take the case on ``scan_en``
 ``setup``, ``hold``  the worst slack of the session is negative
 ``clock_arrival``    a register of a clock has no clock arrival, so its paths are not timed
 ``port_registers``   a register on a path across a lane's edge lies more than 30 ps from its clock's
                      mean arrival, has no clock arrival, or no such register is found
 ==================== ====================================================================================
+
+In shift mode the case on ``scan_en`` is moved from the port to the SE pins
+of the scan flops. OpenSTA passes no clock edge through a clock gate whose
+SE is held at 1, so with the case on the port every register behind a gate
+would be left untimed (53,572 of them on the placed stand-ins). The gates'
+SE pins are then free, and OpenSTA times the gated clocks as if open, which
+is what shift mode does.
 
 Two kinds of message are passed over, and counted in the ``spef`` and
 ``parasitics`` lines. OpenSTA takes the inner nodes of a net that has its

@@ -1,6 +1,10 @@
 # Lane abstract, one corner a session
 source $::env(FLOW_DIR)/setup.tcl
-read_db $out/final.odb
+
+# ABSTRACT_STAGE=7_grt writes early views from the global routes, so that
+# the top can start while the lane is still in detailed routing.
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "final"}]
+read_db $out/$stage.odb
 set block [ord::get_db_block]
 source $flow/parasitics.tcl
 file mkdir $out/abstract
@@ -25,7 +29,11 @@ foreach line $lines {
   }
 }
 close $copy
-read_spef $out/final.spef
+if {$stage eq "final"} {
+  read_spef $out/final.spef
+} else {
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 source $flow/timing.tcl
 set_propagated_clock [all_clocks]

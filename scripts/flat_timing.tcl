@@ -249,6 +249,23 @@ if {[llength $faults]} {
   finish
 }
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no edge through a clock gate whose SE is held at 1, which
+# would leave every gated register untimed in shift mode. The case on
+# scan_en moves to the scan flops' SE pins, and the gates' SE stays free,
+# as it is timed with the gate open.
+if {$mode eq "shift"} {
+  set scan_pins {}
+  foreach cell [get_cells -hierarchical *] {
+    if {[string match SDF* [get_property $cell ref_name]]} {
+      lappend scan_pins [get_pins [get_full_name $cell]/SE]
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_pins
+  judge scan_enable [expr {[llength $scan_pins] > 0}] \
+    "case 1 moved from scan_en to the SE pins of [llength $scan_pins] scan flops"
+}
 captured {read_spef $::env(FLAT_TOP_SPEF)}
 
 # slack. The two clocks have no common period, which OpenSTA notes on
