@@ -54,9 +54,11 @@ set reset_pins [get_ports {core_rst_n host_rst_n}]
 # The resets are asynchronous at the pins and reach only the first stage
 # of their reset synchronizers. Each pin counts from an edge of its own
 # domain's clock, because a path from an unclocked pin stays unconstrained
-# in OpenSTA, and is then bounded like any crossing.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$host 0 [get_ports host_rst_n]
+# in OpenSTA, and is then bounded like any crossing. The edge is the one at
+# the clock port, since a budget from the mean arrival would count the
+# tree's latency into the bound (130 ps over it after the top's tree).
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock host_clk 0 [get_ports host_rst_n]
 set_max_delay 900 -ignore_clock_latency -from $reset_pins
 # A raw reset has no clock to hold against, so its hold check is cut.
 set_false_path -hold -from $reset_pins

@@ -342,7 +342,12 @@ Clock tree
 files' clock pins are taken off their nets first, because the tree builder
 would put them on a macro tree of their own that runs well ahead of the
 flops. After the tree each pin joins the leaf net of the nearest flop that
-shared its clock net. The builder treats the 447 clock gates of the lane as
+shared its clock net. A macro whose data inputs come straight from a
+lane's outputs joins that lane's clock pin instead, since the lane's output
+registers run early on its own tree and the write data would otherwise miss
+hold by up to 320 ps. At the top each macro pin also gets a clock buffer of
+its own, placed at the pin (``MACRO_CLOCK_BUFFERS``), because the wire from a
+leaf to a staging macro alone took 211 ps with 477 ps of slew. The builder treats the 447 clock gates of the lane as
 macro sinks and delays the free registers' branch by a chain of buffers to
 meet the gated branches. The stage then compares the mean arrival of the free
 and the gated flops and removes buffers from that chain while the free flops
@@ -367,6 +372,14 @@ technology LEF has no antenna rules, so ``repair_antennas`` and
 ``check_antennas`` find nothing; they stay in so that a rule added to the LEF
 is repaired. ``drt.tcl`` fills every gap in the rows with decap and filler
 cells first, so that the router sees their metal, and then routes in detail.
+
+A level that overflows in global routing stops there, unless
+``ROUTE_ALLOW_CONGESTION`` is set. The top has it set in this pass, with 10
+congestion iterations (``ROUTE_CONGESTION_ITERATIONS``) and the detailed
+router stopped after its third pass (``ROUTE_END_ITERATION=2``), because its
+global route overflows over the lanes' north pins and the pass must still
+reach a GDS with the faults counted by sign-off. The lane keeps 100
+congestion iterations and no overflow.
 
 Final stage
 -----------
@@ -394,6 +407,10 @@ port's driving cell into every arc, so the views are written from a copy of
 the SDC without ``set_driving_cell``. The clock pin carries the lane's
 insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
 which the top's tree builder balances against its own registers.
+With ``ABSTRACT_STAGE=7_grt`` the views are written from the lane's global
+routes with estimated parasitics, so that the top can be placed and routed
+while the lane is still in detailed routing. The top's final stage and
+sign-off then read the views of the routed lane.
 
 Hard errors
 -----------

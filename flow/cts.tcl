@@ -21,6 +21,27 @@ proc macro_clock_pins {block} {
   return $pins
 }
 
+# the clock pin, on clock_net, of a block that drives a data input of macro
+proc block_feeding {macro clock_net} {
+  foreach input [$macro getITerms] {
+    set net [$input getNet]
+    if {[$input getIoType] ne "INPUT" || $net eq "NULL" || $net eq $clock_net} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver getIoType] ne "OUTPUT" || ![[[$driver getInst] getMaster] isBlock]} {
+        continue
+      }
+      foreach pin [$clock_net getITerms] {
+        if {[$pin getInst] eq [$driver getInst]} {
+          return $pin
+        }
+      }
+    }
+  }
+  return ""
+}
+
 set hung {}
 foreach iterm [macro_clock_pins $block] {
   set net [$iterm getNet]
@@ -45,8 +66,13 @@ foreach iterm [macro_clock_pins $block] {
   if {$nearest eq ""} {
     fail "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: no flop shares its clock net [$net getName]"
   }
+
+  # A macro whose data inputs come straight from a hardened block's outputs
+  # is clocked with that block instead: its pin joins the block's clock pin
+  # on the tree, so that the block's early output registers meet its hold.
+  set feeder [block_feeding [$iterm getInst] $net]
   $iterm disconnect
-  lappend hung $iterm $nearest
+  lappend hung $iterm [expr {$feeder ne "" ? $feeder : [$nearest findITerm CLK]}]
 }
 puts "Clock tree: [expr {[llength $hung] / 2}] macro clock pins held out of the tree"
 
@@ -73,8 +99,32 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets {*}$::env(CTS_OPTIONS)
 
-foreach {iterm flop} $hung {
-  $iterm connect [[$flop findITerm CLK] getNet]
+# At the top a staging macro's clock pin lies far enough from the leaf
+# buffer that the wire alone took 211 ps and 477 ps of slew, so there each
+# macro pin gets a buffer of its own, placed at the pin and fed from the leaf.
+set macro_buffers [expr {[info exists ::env(MACRO_CLOCK_BUFFERS)] && $::env(MACRO_CLOCK_BUFFERS)}]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set buffered 0
+foreach {iterm sink} $hung {
+  set leaf [$sink getNet]
+  if {!$macro_buffers} {
+    $iterm connect $leaf
+    continue
+  }
+  set name clkbuf_macro_[incr buffered]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+if {$buffered} {
+  puts "Clock tree: $buffered macro clock buffers"
+  detailed_placement
 }
 
 # The builder delays the free registers' branch by a chain of buffers to

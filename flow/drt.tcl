@@ -24,8 +24,14 @@ set signal_layers $::env(SIGNAL_LAYERS)
 set bottom [lindex $signal_layers 0]
 set top [lindex $signal_layers end]
 set_routing_layers -signal $bottom-$top -clock M4-$top
+# ROUTE_END_ITERATION bounds the router's search and repair passes on a
+# level that was let through with overflow.
+set iteration_args {}
+if {[info exists ::env(ROUTE_END_ITERATION)]} {
+  set iteration_args [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
+}
 detailed_route -output_drc $out/reports/route_drc.rpt -output_maze $out/logs/maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -verbose 1 {*}$iteration_args
 
 check_antennas -report_file $out/reports/route_antennas.rpt
 if {![design_is_routed -verbose]} {

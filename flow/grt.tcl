@@ -16,7 +16,14 @@ set top [lindex $signal_layers end]
 set_routing_layers -signal $bottom-$top -clock M4-$top
 set_global_routing_layer_adjustment $bottom-$top $::env(ROUTE_ADJUSTMENT)
 pin_access
-global_route -congestion_report_file $out/reports/congestion.rpt -congestion_iterations 100 -verbose
+# ROUTE_ALLOW_CONGESTION lets a level with overflow go on to detailed
+# routing, so that a first pass reaches a GDS with its faults counted.
+set congestion_args {}
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
+  set congestion_args -allow_congestion
+}
+global_route -congestion_report_file $out/reports/congestion.rpt \
+  -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) {*}$congestion_args -verbose
 
 # Timing repair on the routed estimates. repair_design is left out here,
 # because it stopped in the router (GRT-0183, heap underflow in the 3D
@@ -28,7 +35,7 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_dont_use {HB*}
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt {*}$congestion_args
 
 # The kit's technology LEF has no antenna rules, so this finds nothing; it
 # stays in so that a rule added to the LEF is repaired.

@@ -47,7 +47,7 @@ rxc_lane_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 NORTH_MACRO_X=60 MACRO_HALO=1.
   PIN_LAYERS_H=M4 PIN_LAYERS_V=M5 SIGNAL_LAYERS="M2 M3 M4 M5" PLACE_DENSITY=0.55 \
   SCAN_CHAINS="core_clk 0 8"
 rxc_lane_CTS_ENV := CTS_OPTIONS=""
-rxc_lane_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2
+rxc_lane_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_CONGESTION_ITERATIONS=100
 
 rxc_top_PERIOD_PS := 943
 rxc_top_SDC ?= constraints/rxc_top.func.sdc
@@ -64,8 +64,12 @@ rxc_top_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 MACRO_HALO=1.08 TAP_DISTANCE=25
   BLOCK_LIBS_SS=$(LANE)/abstract/rxc_lane_slow.lib \
   BLOCK_LIBS_FF=$(LANE)/abstract/rxc_lane_fast.lib \
   BLOCK_LIBS_TT=$(LANE)/abstract/rxc_lane_typical.lib
-rxc_top_CTS_ENV := CTS_OPTIONS=""
-rxc_top_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2
+rxc_top_CTS_ENV := CTS_OPTIONS="" MACRO_CLOCK_BUFFERS=1
+# The top overflows in global routing in this pass (280,536 in all, 176,391
+# of it on M6 over the lanes' north pins), so it goes on to a bounded
+# detailed route with its faults counted, until its floorplan is fixed.
+rxc_top_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_CONGESTION_ITERATIONS=10 ROUTE_ALLOW_CONGESTION=1 \
+  ROUTE_END_ITERATION=2
 rxc_top_BLOCK_GDS := $(LANE)/final.gds
 rxc_top_BLOCK_VIEWS := $(LANE)/abstract/rxc_lane.lef $(LANE)/abstract/rxc_lane_slow.lib \
   $(LANE)/abstract/rxc_lane_fast.lib $(LANE)/abstract/rxc_lane_typical.lib
@@ -129,7 +133,7 @@ $(2)/7_grt.odb: $(2)/stamps/grt.hash
 	$$(call openroad,$(1),$(2),grt,7_grt,slow fast)
 
 $(2)/stamps/route.hash: $(2)/7_grt.odb FORCE
-	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV)' flow/setup.tcl flow/drt.tcl $(2)/7_grt.odb
+	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV) $$($(1)_ROUTE_ENV)' flow/setup.tcl flow/drt.tcl $(2)/7_grt.odb
 
 $(2)/8_route.odb: $(2)/stamps/route.hash
 	$$(call openroad,$(1),$(2),drt,8_route)
