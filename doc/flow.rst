@@ -374,12 +374,15 @@ is repaired. ``drt.tcl`` fills every gap in the rows with decap and filler
 cells first, so that the router sees their metal, and then routes in detail.
 
 A level that overflows in global routing stops there, unless
-``ROUTE_ALLOW_CONGESTION`` is set. The top has it set in this pass, with 10
-congestion iterations (``ROUTE_CONGESTION_ITERATIONS``) and the detailed
-router stopped after its third pass (``ROUTE_END_ITERATION=2``), because its
-global route overflows over the lanes' north pins and the pass must still
-reach a GDS with the faults counted by sign-off. The lane keeps 100
-congestion iterations and no overflow.
+``ROUTE_ALLOW_CONGESTION`` is set. The top has it set in this pass, with 2
+congestion iterations (``ROUTE_CONGESTION_ITERATIONS``), no repair on the
+global routes (``ROUTE_REPAIR=0``) and the detailed router stopped after its
+first pass (``ROUTE_END_ITERATION=0``), because its global route overflows
+over the lanes' north pins and the pass must still reach a GDS with the
+faults counted by sign-off. After a route with overflow the router keeps no
+estimate for the parasitics, so the stage's report then uses the placement
+estimate and says so. The lane keeps 100 congestion iterations and no
+overflow.
 
 Final stage
 -----------

@@ -28,14 +28,18 @@ global_route -congestion_report_file $out/reports/congestion.rpt \
 # Timing repair on the routed estimates. repair_design is left out here,
 # because it stopped in the router (GRT-0183, heap underflow in the 3D
 # maze) on one of its nets; slew and load were repaired with the tree.
-estimate_parasitics -global_routing
-repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-set_dont_use {HB*}
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt {*}$congestion_args
+# ROUTE_REPAIR=0 leaves it out on a level let through with overflow, whose
+# estimates mean little and whose reroute takes the longest.
+if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_*}]
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+  set_dont_use {HB*}
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt {*}$congestion_args
+}
 
 # The kit's technology LEF has no antenna rules, so this finds nothing; it
 # stays in so that a rule added to the LEF is repaired.
@@ -46,9 +50,16 @@ if {[catch {check_placement -verbose -report_file_name $out/reports/check_placem
 }
 global_connect
 
-# reports
-estimate_parasitics -global_routing
+# reports. After a route with overflow allowed the router keeps no
+# estimate (EST-0005), and the placement estimate stands in, as the report
+# says.
+set estimate global_routing
+if {[catch {estimate_parasitics -global_routing}]} {
+  set estimate placement
+  estimate_parasitics -placement
+}
 set report [open $out/reports/grt_timing.txt w]
+puts $report "parasitics   $estimate estimate"
 puts $report [slack_line setup slow max]
 puts $report [slack_line hold fast min]
 close $report

@@ -65,11 +65,12 @@ rxc_top_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 MACRO_HALO=1.08 TAP_DISTANCE=25
   BLOCK_LIBS_FF=$(LANE)/abstract/rxc_lane_fast.lib \
   BLOCK_LIBS_TT=$(LANE)/abstract/rxc_lane_typical.lib
 rxc_top_CTS_ENV := CTS_OPTIONS="" MACRO_CLOCK_BUFFERS=1
-# The top overflows in global routing in this pass (280,536 in all, 176,391
+# The top overflows in global routing in this pass (269,099 in all, 171,498
 # of it on M6 over the lanes' north pins), so it goes on to a bounded
-# detailed route with its faults counted, until its floorplan is fixed.
-rxc_top_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_CONGESTION_ITERATIONS=10 ROUTE_ALLOW_CONGESTION=1 \
-  ROUTE_END_ITERATION=2
+# detailed route of one pass with its faults counted, without the repair
+# on the global routes, until its floorplan is fixed.
+rxc_top_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_CONGESTION_ITERATIONS=2 ROUTE_ALLOW_CONGESTION=1 \
+  ROUTE_REPAIR=0 ROUTE_END_ITERATION=0
 rxc_top_BLOCK_GDS := $(LANE)/final.gds
 rxc_top_BLOCK_VIEWS := $(LANE)/abstract/rxc_lane.lef $(LANE)/abstract/rxc_lane_slow.lib \
   $(LANE)/abstract/rxc_lane_fast.lib $(LANE)/abstract/rxc_lane_typical.lib
