@@ -23,7 +23,8 @@ LEVELS_TOP_REPORT ?= $(BUILD)/signoff/rxc_top/report.json
 
 FLAT_CASE := tests/cases/flat_timing_bad
 LEVELS_CASE := tests/cases/check_levels_bad
-FIXTURES := $(CHECKS)/fixtures
+FIXTURE_STAGE ?= 5_place
+FIXTURES := $(CHECKS)/fixtures/$(FIXTURE_STAGE)
 
 # $(call flat_session,mode,corner,sdc,lane netlist,top netlist,lane spef,top spef,folder)
 # One sta session; a crash or a time-out leaves no summary line.
@@ -112,14 +113,15 @@ check-levels-selftest:
 	  echo "check-levels-selftest: a report without ir_drop_pct did not fail"; exit 1; fi
 	@echo "check-levels-selftest: the bad case fails on $$(tr '\n' ',' < $(LEVELS_CASE)/expected | sed 's/,$$//; s/,/, /g'), and a report without the drop figure fails"
 
-# Development stand-ins for the routed levels, from the placed databases:
-# the netlist, and placement parasitics in place of an extraction.
-# They are written afresh on every call and never rebuild the placement.
+# Development stand-ins for the routed levels, from the placed databases or
+# those of FIXTURE_STAGE (7_grt, say): the netlist, and placement parasitics
+# in place of an extraction. They are written afresh on every call and never
+# rebuild the databases.
 define fixture
-@echo "$(1): fixture from 5_place.odb"
+@echo "$(1): fixture from $(FIXTURE_STAGE).odb"
 @mkdir -p $(FIXTURES)/$(1)
 @DESIGN=$(1) OUT_DIR=$(FIXTURES)/$(1) KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
-  THREADS=$(CHECKS_THREADS) CORNERS=slow FIXTURE_DB=$(BUILD)/$(1)/5_place.odb $($(1)_ENV) \
+  THREADS=$(CHECKS_THREADS) CORNERS=slow FIXTURE_DB=$(BUILD)/$(1)/$(FIXTURE_STAGE).odb $($(1)_ENV) \
   openroad -no_init -no_splash -exit scripts/checks_fixture.tcl > $(FIXTURES)/$(1).log 2>&1 \
   || { tail -5 $(FIXTURES)/$(1).log; exit 1; }
 endef
@@ -129,7 +131,7 @@ checks-fixtures: $(BUILD)/kit/kit.done
 	$(call fixture,rxc_top)
 
 flat-timing-placed: checks-fixtures
-	@$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(CHECKS)/flat_placed \
+	@$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(CHECKS)/flat_$(FIXTURE_STAGE) \
 	  FLAT_LANE_NETLIST=$(FIXTURES)/rxc_lane/rxc_lane.v FLAT_TOP_NETLIST=$(FIXTURES)/rxc_top/rxc_top.v \
 	  FLAT_LANE_SPEF=$(FIXTURES)/rxc_lane/rxc_lane.spef FLAT_TOP_SPEF=$(FIXTURES)/rxc_top/rxc_top.spef
 

@@ -177,14 +177,16 @@ $(3)-image: $(2)/5_place.png
 endef
 
 # $(call openroad,design,folder,script,log,corners)
+# Each stage runs from its own copy of the scripts, because openroad reads
+# its script as it goes: an edit during a stage is executed by that stage.
 define openroad
 @echo "$(1): $(4)"
 @mkdir -p $(2)/logs
-@start=$$(date +%s); \
-  DESIGN=$(1) OUT_DIR=$(2) KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow THREADS=$(THREADS) \
+@start=$$(date +%s); scripts=$(2)/scripts/$(4); rm -rf $$scripts; mkdir -p $$scripts; cp flow/*.tcl $$scripts/; \
+  DESIGN=$(1) OUT_DIR=$(2) KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$$scripts THREADS=$(THREADS) \
   DIE_WIDTH=$(word 1,$($(1)_DIE)) DIE_HEIGHT=$(word 2,$($(1)_DIE)) SDC_FILE=$($(1)_SDC) \
   CORNERS="$(if $(5),$(5),slow)" $($(1)_ENV) $($(1)_CTS_ENV) $($(1)_ROUTE_ENV) \
-  openroad -no_init -no_splash -exit flow/$(3).tcl > $(2)/logs/$(4).log 2>&1 \
+  openroad -no_init -no_splash -exit $$scripts/$(3).tcl > $(2)/logs/$(4).log 2>&1 \
   || { grep -E "FLOW-ERROR|ERROR|Error" $(2)/logs/$(4).log | head -20; tail -5 $(2)/logs/$(4).log; exit 1; }; \
   echo "$(4) $$(( $$(date +%s) - start )) s" >> $(2)/logs/times.txt
 endef
