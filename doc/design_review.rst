@@ -71,12 +71,12 @@ testbench) or the flow run that covers the finding.
      - medium
      - A three-stage window check needs 630 to 720 ps before the macro write, against about 570 ps.
      - Four stages with the write from a register and bypass from every later stage, also on the same edge.
-     - placed lane timing at SS (runs/), window pipeline model (``make model``)
+     - lane timing after the tree and global routing at SS, -44.1 and -70.1 ps, not met (``runs/first_pass.rst``); window pipeline model (``make model``)
    * - R12
      - medium
      - At 172 x 86 um and 46% the lane has 4,089 um2 for cells after its macros, which the flops alone use up, with 1,436 SRAM inputs still to get hold buffers.
      - 184 x 92 um for the first floorplan, write masks tied high, and the outline set from the measured area at RTL freeze.
-     - utilization of the first placed lane (runs/)
+     - utilization of the placed lane, 46% at 244 x 122 um, and the areas measured at RTL freeze (``runs/first_pass.rst``, README)
    * - R13
      - medium
      - The top's grid, fed at 50 um bump sites under the lanes' 3.4 W/mm2, drops about 2.8% while a lane drops 0.4%, so a 1.5% and 1.5% split fails.

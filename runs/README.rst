@@ -1,12 +1,12 @@
 Runs
 ====
 
-Each run that decided something has a record here, and the pictures and
-report excerpts (``*_place.png``, ``*_place.txt``) are of the latest one. Setup is at SS and hold at
-FF, with ideal clocks and the placement parasitics estimate, so every figure
-before routing is an estimate, and every figure that involves a register file
-rests on its typical-only view. Overflow and DRC need global and detailed
-routing, which the flow does not reach yet.
+Each run that decided something has a record here, with its pictures and
+report excerpts. Setup is at SS and hold at FF. Before the clock tree the
+clocks are ideal, and before extraction the parasitics are estimated, so
+every figure ahead of the final stage is an estimate, and every figure that
+involves a register file rests on its typical-only view. DRC counts the
+detailed router's own violations until sign-off's deck has run.
 
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 run                          level      stage     WNS (ps)  TNS (ps)  hold (ps)  overflow DRC            area
@@ -37,6 +37,13 @@ margin                                                                          
 second repair
 ``both_levels.rst``,         top        place     -13.6     -13.6     +8.4       not run  not run        1,044 x 174 um, 72% with
 second repair                                                                                            the lanes
+``first_pass.rst``           lane       cts       -44.1     -6,376    +8.1       not run  not run        13,934 um2, 50%; 2,123 hold
+                                                                                                         buffers
+``first_pass.rst``           lane       grt       -70.1     -17,169   -9.5       0        not run        no overflow on M2 to M5
+``first_pass.rst``           top        cts       -121.0    -1,095    +6.6       not run  not run        128,312 um2 with the lanes,
+                                                                                                         73%; 5,861 hold buffers
+``first_pass.rst``           top        grt       -120.6    -5,222    -13.0      269,099  not run        placement estimate; routed
+                                                                                                         with overflow allowed
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage
