@@ -146,12 +146,13 @@ $(2)/stamps/final.hash: $(2)/8_route.odb $$($(1)_BLOCK_VIEWS) FORCE
 $(2)/final.odb: $(2)/stamps/final.hash
 	$$(call openroad,$(1),$(2),final,9_final,slow fast)
 
+# KLayout takes the format from the file name, so the partial file ends in .gds.
 $(2)/final.gds: $(2)/final.odb flow/gds.py $$($(1)_BLOCK_GDS)
 	@echo "$(1): GDS"
-	@$$(PYTHON_EXE) flow/gds.py $(1) $(2)/final.def $$@.tmp $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	@$$(PYTHON_EXE) flow/gds.py $(1) $(2)/final.def $(2)/final.part.gds $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  "$$(GDS_LEFS) $$(filter %.lef,$$($(1)_BLOCK_VIEWS))" "$$(GDS_CELLS) $$($(1)_BLOCK_GDS)" 'fakeregfile_.*' \
-	  > $(2)/logs/gds.log 2>&1 || { tail -20 $(2)/logs/gds.log; rm -f $$@.tmp; exit 1; }
-	@mv $$@.tmp $$@
+	  > $(2)/logs/gds.log 2>&1 || { tail -20 $(2)/logs/gds.log; rm -f $(2)/final.part.gds; exit 1; }
+	@mv $(2)/final.part.gds $$@
 
 $(2)/final.png: $(2)/final.odb flow/image.py
 	@echo "$(1): picture"

@@ -44,6 +44,10 @@ second repair                                                                   
                                                                                                          73%; 5,861 hold buffers
 ``first_pass.rst``           top        grt       -120.6    -5,222    -13.0      269,099  not run        placement estimate; routed
                                                                                                          with overflow allowed
+``first_pass.rst``           lane       route                                             0 router       lost to a script edit after
+                                                                                                         3 h 52 min
+``first_pass.rst``, one      lane       final     -78.3     -13,713   -11.1               8 of 11 rules  14,006 um2, 50%; 38,239
+pass                                                                                                     router violations, 1,973 shorts
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage

@@ -1,15 +1,17 @@
-First pass towards GDS
-======================
+First pass to GDS
+=================
 
 This pass took both levels from the RTL at commit ``e378ebc`` (RTL
 unchanged since ``9d7ae3a``) through the clock tree and global routing, and
-the lane through detailed routing. It did not reach a final database, GDS or
-sign-off at either level. The lane's detailed route reached 0 violations
-after 3 h 52 min, and its database was then lost to a script edit, as
-described below. The figures are from ``make`` with 8 threads for the lane
-and 7 (4 for the detailed route) for the top, which ran beside the lane.
-Setup is at SS and hold at FF. Every path through a register file rests on
-its typical-only view, so every figure here is an estimate.
+the lane to a final database, GDS and views, which sign-off then judged.
+The top reached global routing only. The lane's converging detailed route
+reached 0 violations after 3 h 52 min, and its database was then lost to a
+script edit, as described below, so the lane's GDS comes from a second
+route of one pass only. The figures are from ``make`` with 8 threads for the
+lane (11 for its second route) and 7 (4 for the detailed route) for the top,
+which ran beside the lane. Setup is at SS and hold at FF. Every path through
+a register file rests on its typical-only view, so every figure here is an
+estimate.
 
 Lane
 ----
@@ -21,6 +23,7 @@ place            +3.3       0          -6.1       -75.1      ideal clocks
 cts              -44.1      -6,376     +8.1       0          2,123 hold buffers
 grt              -70.1      -17,169    -9.5       -66.4      no overflow
 route            not run    not run    not run    not run    0 violations, then lost
+final            -78.3      -13,713    -11.1      -94.0      one detailed pass
 ================ ========== ========== ========== ========== =======================
 
 The tree left the free flops at 420.1 ps and the gated ones at 408.6 ps on
@@ -68,6 +71,53 @@ of the scripts (``build/LEVEL/scripts/STAGE``). At 3 h 52 min the lane's
 route alone is most of a session, so the next pass gives it the whole
 machine when it runs alone and relieves M2, whose violations took the first
 three passes.
+
+With about 2.5 hours left, the lane was routed again with one pass
+(``ROUTE_END_ITERATION=0`` given on make's command line, 11 threads, 30.5
+min), which leaves the first pass's 38,239 violations, and taken through
+the final stage, GDS and views (``runs/lane_final.txt``, picture
+``runs/lane_final.png``). Extracted, it reads -78.3 ps of setup and -11.1 ps
+of hold, with 190 slew violations. A ``make`` from a clean checkout routes
+the lane to convergence instead.
+
+Sign-off ran on this lane in four groups side by side, each with 3 threads
+and its own folder (``signoff run -j 3 signoff/rxc_lane.toml --only GROUP
+--out build/lead-lane-GROUP``):
+
+================ ======== ==========================================================
+check            verdict  figure
+================ ======== ==========================================================
+placement        pass     5 of 5
+macros           pass     12 of 12
+grid             pass     8 of 8
+antenna          pass     the kit has no antenna rules
+corners          pass     12 of 12; one set of RC rules serves SS and FF
+size             pass     2 of 2
+slack            open     setup -78.3 ps at SS (685 of 31,744 endpoints), hold
+                          -11.1 ps at FF in both modes (28 endpoints)
+electrical       open     slew over 320 ps at 169 pins at SS, worst 725 ps
+parasitics       open     12 tie nets without parasitics
+lvs              open     1,973 shorts
+gatesim          open     10 of 11; the routed netlist does not read in Yosys
+netlist checks   open     equiv, rtl, structure, crossings, power and ir: the
+                          routed netlist does not read in Yosys
+constraints      pass     sdc 21 of 21, constrained 20 of 20, exceptions 4 of 4
+clocks           open     clock slew at TT 125.3 ps (at most 60) at 29 pins
+routing          open     27 of 31 rule items, 9,046 M2 end-of-line keep-outs
+drc              open     8 of 11 rules, M4 spacing 172 and 140, M4 bends 145
+================ ======== ==========================================================
+
+The passing rows were taken out of ``signoff/pending``. The netlist fault
+is ours: a tie cell and the net it drives share one name
+(``u_front.u_descriptors.u_macro_tielo``), which Yosys refuses::
+
+  final.v:301539: ERROR: Failed to detect width for identifier \u_front.u_descriptors.u_macro_tielo!
+
+The scan bench already renames such cells in its copy of the netlist. The
+flow must rename them in the database, which blocks equivalence, the
+crossing and structure checks, the power and drop runs and the routed
+netlist's simulation until then. The remaining faults come from the single
+routing pass and go away with a converged route.
 
 Top
 ---
@@ -173,8 +223,10 @@ flat.
 What was not run
 ----------------
 
-The lane's final database, netlist, parasitics, GDS and views, and with them
-the top's final stage and GDS, ``signoff run`` in either mode at either
-level, flat timing on extracted parasitics, the level targets on final
-databases (``check-levels``) and the drop of both levels. Each stands in
-``signoff/pending`` or in the README's open items.
+The top's detailed route, final stage, GDS and sign-off, a whole
+``signoff run`` of the lane (it ran in groups, and its ``lock``, ``design``,
+``bench``, ``coverage`` and ``mutants`` groups ran in CI instead), the
+lane's sign-off on a converged route, flat timing on extracted parasitics,
+the level targets on final databases (``check-levels``), the drop of both
+levels and ``make signoff`` as a whole. Each stands in ``signoff/pending``
+or in the README's open items.

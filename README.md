@@ -17,11 +17,14 @@ reorder macros in the south-west, the window and descriptor macros at the
 north edge.
 
 **The design is not signed off.** Both levels reach global routing with
-their clock trees, and the lane's detailed route converges, but neither
-level has a final database or GDS yet, and sign-off has not run on a
-layout. Timing is not met at either level, and the top's global route
-overflows. Every check that cannot pass is listed in `signoff/pending`, and
-the pass is recorded in `runs/first_pass.rst`.
+their clock trees. The lane also has a final database, GDS, netlist,
+parasitics and views, from a detailed route of one pass, and sign-off ran on
+it in groups: placement, macros, grid, antennas, corners and constraints
+pass, while slack, clocks, routing, DRC and LVS fail on that single pass,
+and the netlist checks fail because a tie cell shares its net's name. The
+top's global route overflows, and it has no final database or GDS yet.
+Every miss is listed with its figure in `signoff/pending`, and the pass is
+recorded in `runs/first_pass.rst`.
 
 ## RTL freeze
 
@@ -46,12 +49,12 @@ the north gives 174 um, which is 6:1.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| `core_clk`, lane | 943 ps | -44.1 ps after the tree, -70.1 ps (TNS -17,169 ps) after global routing, SS; not met | `runs/first_pass.rst` |
+| `core_clk`, lane | 943 ps | -70.1 ps (TNS -17,169 ps) after global routing; -78.3 ps extracted after one detailed pass (sign-off, SS); not met | `runs/first_pass.rst` |
 | `core_clk`, top | 943 ps | -121.0 ps after the tree; -120.6 ps after a global route with overflow (placement estimate); not met | `runs/first_pass.rst` |
 | `host_clk`, top | 1000 ps | -14.2 ps after global routing (placement estimate); not met | `runs/first_pass.rst` |
-| hold at FF | 0 ps | lane -9.5 ps, top -13.0 ps after global routing | `runs/first_pass.rst` |
+| hold at FF | 0 ps | lane -11.1 ps (sign-off, one detailed pass), top -13.0 ps after global routing | `runs/first_pass.rst` |
 | flat timing | met in both modes | func -108.0 ps setup (SS), -150.3 ps hold (SS), -88.7 ps (FF); lanes' registers 99 to 171 ps ahead of the top's; on global-route stand-ins | `runs/flat_grt.txt` |
-| crossings | bounded to 0.9 ns | not judged after the tree; sign-off has not run | |
+| crossings | bounded to 0.9 ns | not judged after the tree: the lane's routed netlist does not read in Yosys | `runs/first_pass.rst` |
 | lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | sign-off `bench` on e378ebc |
 | credit return | at most 8 cycles | 8 | sign-off `bench` on e378ebc |
 | coverage | 90% of lines and branches | top 99.6% and 99.4%, lane 99.7% and 99.5% | `make ci` on e378ebc |
@@ -62,7 +65,7 @@ the north gives 174 um, which is 6:1.
 | top outline | 6:1, no pins on the short edges | 1,044 x 174 um, pins on the long edges | `runs/top_grt.txt` |
 | SLVT share | at most 28% per level | lane 7.8%, top 5.1% placed | `runs/lane_grt.txt`, `runs/top_grt.txt` |
 | scan | every chain shifts | 8 lane chains and 36 top chains pass on the global-route netlists | `runs/scan_grt.txt` |
-| IR drop | 3% (0.5% lane, 2.5% top) | not run yet | |
+| IR drop | 3% (0.5% lane, 2.5% top) | not judged: the lane's drop run needs its routed netlist; the top has no final database | `runs/first_pass.rst` |
 
 Every figure that involves a register file rests on its typical-only timing
 view, so these figures are estimates. The top's figures come from a layout
@@ -70,10 +73,17 @@ that was routed with overflow.
 
 ## Open items
 
-- Neither level has a final database, GDS or views, and sign-off has not
-  run after placement. The lane's detailed route reached 0 violations in
-  3 h 52 min and was then lost to a script edited while it ran; every stage
-  now runs from its own copy of the scripts (`runs/first_pass.rst`).
+- The lane's converging detailed route reached 0 violations in 3 h 52 min
+  and was then lost to a script edited while it ran; every stage now runs
+  from its own copy of the scripts. The lane's GDS and views come from a
+  route of one pass, which leaves 38,239 router violations
+  (`runs/first_pass.rst`).
+- The routed netlist names a tie cell like the net it drives, which Yosys
+  refuses, so sign-off's equivalence, crossing, structure, power and drop
+  checks cannot run on it. The flow must rename the tie cells.
+- The top has no final database or GDS, and neither level has had a whole
+  `signoff run` or `make signoff`, `check-levels` or flat timing on
+  extracted parasitics.
 - The lane's detailed route alone takes most of a session on 8 threads,
   with M2 carrying most of the first passes' violations.
 - The top's global route overflows (269,099, mostly M6 over the lanes'
