@@ -112,3 +112,23 @@ testbench) or the flow run that covers the finding.
      - Sender 5's released fragments 128 to 131 wait for staging when software flushes it to sequence 0. Freeing them hangs the release engine, keeping them makes 0 to 3 share their 7-bit tags.
      - A flush frees only unreleased slots, drops the sender's new fragments, and applies the new sequence only after every run queued before the flush has left the release engine.
      - ``flush``
+
+Open findings from layout
+-------------------------
+
+These were found by running the flow, and the plan is not fixed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - ID
+     - severity
+     - failing case
+     - next step
+     - seen in
+   * - L1
+     - high
+     - The plan puts each lane's holding buffer above its lane and the ingress at the die center, while the ingress decodes ``word_valid`` and ``word_count`` and rotates the word by the buffer's write pointer in the same cycle as the buffer uses them. Set out above their lanes, the buffers missed setup by 725 ps after the tree; left to the placer, they gather at the center and the top's global route overflows.
+     - A register stage between the ingress and the buffers, with each lane's tail kept at the center, so that only registered signals cross the strip; an RTL change after freeze, with the run as its reason.
+     - ``runs/top_setout.rst``

@@ -12,28 +12,28 @@ copies of the kit's Liberty are made under ``build/kit``.
 Stages
 ------
 
-========================= ================================================ ========================================= ==================================================
-target                    scripts                                          result in ``build/LEVEL/``                stops on
-========================= ================================================ ========================================= ==================================================
-``lane-synth``            ``synth.tcl``, ``abc_speed.script``              ``1_synth.v``, ``reports/synth_stat.txt`` an unmapped cell
-``lane-floorplan``        ``floorplan.tcl``, ``floorplan_rxc_lane.tcl``,   ``2_floorplan.odb``                       an illegal macro, a flop without a scan twin
+========================= ================================================ =============================================== ==================================================
+target                    scripts                                          result in ``build/LEVEL/``                      stops on
+========================= ================================================ =============================================== ==================================================
+``lane-synth``            ``synth.tcl``, ``abc_speed.script``              ``1_synth.v``, ``reports/synth_stat.txt``       an unmapped cell
+``lane-floorplan``        ``floorplan.tcl``, ``floorplan_rxc_lane.tcl``,   ``2_floorplan.odb``                             an illegal macro, a flop without a scan twin
                           ``scan_swap.tcl``
-``lane-pdn``              ``pdn.tcl``, ``pdn_rxc_lane.tcl``                ``3_pdn.odb``                             an open supply pin, a grid that does not connect
-``lane-gpl``              ``gpl.tcl``, ``scan_stitch.tcl``, ``timing.tcl`` ``4_gpl.odb``, ``reports/scan_chains.txt`` an SDC name that matches nothing, an unconstrained
-                                                                                                                     endpoint, an illegal macro, a flop off the chains
-``lane-place``            ``dpl.tcl``                                      ``5_place.odb``, ``reports/place_*``      an illegal placement, an unconstrained endpoint
-``lane-cts``              ``cts.tcl``                                      ``6_cts.odb``, ``reports/cts_*``          an illegal placement, a register file clock pin with
-                                                                                                                     no flop on its net
-``lane-grt``              ``grt.tcl``                                      ``7_grt.odb``, ``reports/grt_*``,         an illegal placement
+``lane-pdn``              ``pdn.tcl``, ``pdn_rxc_lane.tcl``                ``3_pdn.odb``                                   an open supply pin, a grid that does not connect
+``lane-gpl``              ``gpl.tcl``, ``scan_stitch.tcl``, ``timing.tcl`` ``4_gpl.odb``, ``reports/scan_chains.txt``      an SDC name that matches nothing, an unconstrained
+                                                                                                                           endpoint, an illegal macro, a flop off the chains
+``lane-place``            ``dpl.tcl``                                      ``5_place.odb``, ``reports/place_*``            an illegal placement, an unconstrained endpoint
+``lane-cts``              ``cts.tcl``                                      ``6_cts.odb``, ``reports/cts_*``                an illegal placement, a register file clock pin with
+                                                                                                                           no flop on its net
+``lane-grt``              ``grt.tcl``                                      ``7_grt.odb``, ``reports/grt_*``,               an illegal placement
                                                                            ``reports/congestion*.rpt``
-``lane-route``            ``drt.tcl``                                      ``8_route.odb``, ``reports/route_*``      an unrouted net, an illegal fill
-``lane-final``            ``final.tcl``, ``gds.py``, ``image.py``          ``final.odb``, ``final.def``, ``final.v``, a cell without layout (register files aside)
-                                                                           ``final.spef``, ``final.gds``,
+``lane-route``            ``drt.tcl``                                      ``8_route.odb``, ``reports/route_*``            an unrouted net, an illegal fill
+``lane-final``            ``final.tcl``, ``gds.py``, ``image.py``          ``final.odb``, ``final.def``,                   a cell without layout (register files aside)
+                                                                           ``final.v``, ``final.spef``, ``final.gds``,
                                                                            ``final.png``, ``reports/final_*``
 ``lane-abstract``         ``abstract.tcl``                                 ``abstract/rxc_lane.lef``,
                                                                            ``abstract/rxc_lane_{slow,fast,typical}.lib``
 ``lane-image``            ``write_def.tcl``, ``image.py``                  ``5_place.png``
-========================= ================================================ ========================================= ==================================================
+========================= ================================================ =============================================== ==================================================
 
 The top has the same targets with the prefix ``top-``, except the abstract.
 ``make`` builds both levels to GDS, the lane first and its views from its
@@ -232,6 +232,13 @@ M8, M9      1.6 um straps, 5.4 um pitch    mesh over the whole die, VDD and VSS 
 The mesh joins the lanes' M5 straps through V5 to V7 stacks where its M8
 straps cross them, and the band straps the same way. Cut pitches of 0.078 um
 (V5 to V7) and 0.114 um (V8) keep the stacks inside the kit's via spacing.
+Each stack has at most four rows and four columns of cuts (``VIA_ROWS``). In
+the first pass a stack filled the whole crossing, so its M6 and M7 pads were
+as tall as the 1.6 um M8 strap, and 1.6 of every 2.7 um of M6 over the lanes
+was blocked; M6 is the only horizontal layer that the top has there, and the
+global route overflowed on it by 171,498. With four rows the pads are
+0.288 um tall (``3_pdn.odb``, largest M6 supply shape 1.536 um before and
+0.288 um after).
 
 The top's budget is 2.5% of 0.70 V, 17.5 mV, and it carries the lanes' current
 as well as its own. At the plan's 255 mW the die draws 2.0 uA per um2 on
@@ -335,6 +342,17 @@ report                            content
 ``check_placement.rpt``           the legality check
 ================================= ==========================================================
 
+At the top the placer gathers all four holding buffers at the die center,
+since each takes the whole 655-bit ingress word there and feeds only 133
+bits into its lane. Their wiring crowds the 14 um north band and spills over
+the lanes, where M6 is the only horizontal layer: 186,298 of the first pass's
+global-route overflow lay between y = 140 and 150 um over lanes 1 and 2. The
+plan puts each buffer above its own lane. Set out there, the buffers missed
+setup by 725 ps after the tree, because each buffer's write pointer reaches
+the ingress at the center and comes back as the rotated word in the same
+cycle (``runs/top_setout.rst``). That needs an RTL change, so the top keeps
+the placer's choice in this pass.
+
 Clock tree
 ----------
 
@@ -349,7 +367,16 @@ hold by up to 320 ps. At the top each macro pin also gets a clock buffer of
 its own, placed at the pin (``MACRO_CLOCK_BUFFERS``), because the wire from a
 leaf to a staging macro alone took 211 ps with 477 ps of slew. The builder treats the 447 clock gates of the lane as
 macro sinks and delays the free registers' branch by a chain of buffers to
-meet the gated branches. The stage then compares the mean arrival of the free
+meet the gated branches. A hardened lane's clock pin is a sink whose view
+gives the least and the greatest insertion delay of the lane's registers
+(``min_clock_tree_path`` and ``max_clock_tree_path``), and the builder
+balances the pin to the greatest, so that in the first pass the lanes'
+registers ran 99 to 171 ps ahead of the top's (flat timing on the global
+routes). The stage therefore reads a run-time copy of each block view in
+which both values are their midpoint (``mean_insertion_view`` in
+``setup.tcl``; 368.3 ps rise at SS for 292.7 and 443.9), and the builder
+balances the pin to the middle of the lane's spread. No later stage reads
+the copy, and timing uses no clock-tree-path arc. The stage then compares the mean arrival of the free
 and the gated flops and removes buffers from that chain while the free flops
 arrive later by more than half a buffer's delay. The SDC is read again with
 ``clock_tree_built`` set, so that the port budgets count from the built tree,
@@ -374,20 +401,28 @@ is repaired. ``drt.tcl`` fills every gap in the rows with decap and filler
 cells first, so that the router sees their metal, and then routes in detail.
 
 A level that overflows in global routing stops there, unless
-``ROUTE_ALLOW_CONGESTION`` is set. The top has it set in this pass, with 2
-congestion iterations (``ROUTE_CONGESTION_ITERATIONS``), no repair on the
-global routes (``ROUTE_REPAIR=0``) and the detailed router stopped after its
-first pass (``ROUTE_END_ITERATION=0``), because its global route overflows
-over the lanes' north pins and the pass must still reach a GDS with the
-faults counted by sign-off. After a route with overflow the router keeps no
-estimate for the parasitics, so the stage's report then uses the placement
-estimate and says so. The lane keeps 100 congestion iterations and no
-overflow.
+``ROUTE_ALLOW_CONGESTION`` is set. With it, ``ROUTE_REPAIR=0`` leaves out the
+repair on the global routes and ``ROUTE_END_ITERATION`` bounds the detailed
+router's passes. The top uses all three, with 2 congestion iterations, to
+reach a GDS with its faults counted, until its holding buffers can stand
+above their lanes. After a route with overflow the router keeps no estimate
+for the parasitics, so the stage's report then uses the placement estimate
+and says so. The lane routes without them, with 100 congestion iterations.
+
+A detailed route cannot be continued from its own database: run again on the
+lane's ``8_route.odb`` of one pass, ``detailed_route`` started its pass 0
+over every net and stopped on pins whose access the old wires blocked
+(DRT-1231 on six flop pins after 6 minutes). A stopped route is therefore
+run again from ``7_grt.odb``.
 
 Final stage
 -----------
 
-``final.tcl`` writes ``final.odb`` and ``final.def`` ahead of extraction,
+``final.tcl`` first renames every instance whose name a net shares, with the
+suffix ``_cell``: Verilog keeps instances and nets in one name space, and the
+tie cells that the floorplan adds for the register files' write masks were
+named like their nets, which made the lane's netlist unreadable to Yosys
+(12 tie cells in the lane). It then writes ``final.odb`` and ``final.def`` ahead of extraction,
 which drops the router's patches, then the netlist without taps and fill
 (``final.v``) and the parasitics that OpenRCX extracts with the kit's
 ``rcx_patterns.rules`` (``final.spef``, one file, since the kit has one set
@@ -439,6 +474,9 @@ an illegal macro placement              floorplan, gpl, place         ``u_front.
 an unconnected supply pin               pdn                           a tap cell of ``2_floorplan.odb`` moved into the channel of bank 0:
                                                                       ``Unconnected instance PHY_EDGE_ROW_376_1_Right_0/VDD`` (PSM-0039),
                                                                       ``supply VDD: PSM-0069``
+a view without one pair of clock-tree   cts (top)                     the first lines of the lane's fast view, run through
+path arcs                                                             ``mean_insertion_view`` in tclsh: ``expected one min_ and one
+                                                                      max_clock_tree_path arc, found 0``
 ======================================= ============================= ======================================================================
 
 Own checks

@@ -1,4 +1,7 @@
 # Clock tree stage
+# Blocks' clock pins are balanced to the midpoint of their registers'
+# insertion delays (see mean_insertion_view in setup.tcl).
+set ::block_insertion_mean 1
 source $::env(FLOW_DIR)/setup.tcl
 read_db $out/5_place.odb
 set block [ord::get_db_block]

@@ -5,6 +5,26 @@ set block [ord::get_db_block]
 check_macros
 global_connect
 
+# Verilog keeps instances and nets in one name space, so an instance that
+# shares its name with a net (a tie cell added in the floorplan was named
+# like its net) makes the netlist unreadable. Such an instance takes the
+# suffix _cell before anything is written.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    set new_name ${name}_cell
+    while {[$block findInst $new_name] ne "NULL" || [$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    if {![$inst rename $new_name]} {
+      fail "could not rename instance $name, whose name a net shares"
+    }
+    incr renamed
+  }
+}
+puts "Final: $renamed instances renamed apart from nets of the same name"
+
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 write_db $out/final.odb

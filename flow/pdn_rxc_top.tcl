@@ -15,13 +15,18 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # pdngen's default cut arrays break the kit's V6 and V8 spacing, so the
-# stacks take the cut pitches that the deck accepts.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# stacks take the cut pitches that the deck accepts. A stack from an M5
+# strap to a 1.6 um M8 strap left an M6 pad as tall as the M8 strap, so
+# that 1.6 of every 2.7 um of M6 over the lanes was blocked, and global
+# routing overflowed there (171,498 on M6 in the first pass). Each stack
+# now has at most VIA_ROWS rows of cuts, and its pads are only that tall.
+set via_rows $::env(VIA_ROWS)
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $via_rows -max_columns $via_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Lanes are joined from the mesh onto their M5 supply pins.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells rxc_lane
-add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $via_rows -max_columns $via_rows
 
 # staging macros, supplies on M4 under the M5 straps
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_128x64 \

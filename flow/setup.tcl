@@ -30,6 +30,37 @@ if {[info exists ::env(BLOCK_LEFS)]} {
   }
 }
 
+# A block's view gives its clock pin the least and the greatest insertion
+# delay of its registers (min_ and max_clock_tree_path), and the tree builder
+# balances the pin to the greatest: the block's registers then run up to the
+# whole spread ahead of the level's own. The clock tree stage sets
+# ::block_insertion_mean and reads a run-time copy of each view in which both
+# values are their midpoint, so that the tree balances to the middle of the
+# spread. Timing reads no clock_tree_path arc; every later stage reads the
+# views as written.
+proc mean_insertion_view {lib} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")([-0-9.]+)("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")([-0-9.]+)}
+  set found [regexp -all -inline $pattern $text]
+  if {[llength $found] != 10} {
+    fail "$lib: expected one min_ and one max_clock_tree_path arc, found [expr {[llength $found] / 5}]"
+  }
+  lassign $found - - rise_a - fall_a
+  lassign [lrange $found 5 end] - - rise_b - fall_b
+  set rise [format %.5f [expr {($rise_a + $rise_b) / 2.0}]]
+  set fall [format %.5f [expr {($fall_a + $fall_b) / 2.0}]]
+  regsub -all $pattern $text "\\1$rise\\3$fall" text
+  puts "Clock tree: [file tail $lib] insertion $rise_a/$rise_b rise, $fall_a/$fall_b fall -> midpoint $rise/$fall"
+  file mkdir $::out/views
+  set copy $::out/views/[file tail $lib]
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  return $copy
+}
+
 # Liberty by corner. The register files have a typical view only, which
 # serves every corner and carries the larger derate.
 set corner_names {slow SS fast FF typical TT}
@@ -51,6 +82,9 @@ foreach corner $corners {
   }
   if {[info exists ::env(BLOCK_LIBS_$tag)]} {
     foreach lib $::env(BLOCK_LIBS_$tag) {
+      if {[info exists ::block_insertion_mean]} {
+        set lib [mean_insertion_view $lib]
+      }
       read_liberty {*}$corner_args $lib
     }
   }

@@ -57,7 +57,7 @@ rxc_top_DIE := 1044 174
 rxc_top_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 MACRO_HALO=1.08 TAP_DISTANCE=25 \
   LANE_X=16 LANE_PITCH=256 LANE_Y=38 STAGING_X=118 \
   STRAP_WIDTH=0.12 STRAP_SPACING=0.072 STRAP_PITCH=5.4 STRAP_OFFSET=1.2 \
-  MESH_WIDTH=1.6 MESH_PITCH=5.4 BUMP_PITCH=43.2 BUMP_ROW_PITCH=36 BUMP_PAD=16 \
+  MESH_WIDTH=1.6 MESH_PITCH=5.4 VIA_ROWS=4 BUMP_PITCH=43.2 BUMP_ROW_PITCH=36 BUMP_PAD=16 \
   SCAN_CHAINS="core_clk 32 2 host_clk 34 2" \
   PIN_LAYERS_H=M4 PIN_LAYERS_V="M5 M7" SIGNAL_LAYERS="M2 M3 M4 M5 M6 M7" PLACE_DENSITY=0.55 \
   BLOCK_LEFS=$(LANE)/abstract/rxc_lane.lef \
@@ -65,10 +65,11 @@ rxc_top_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 MACRO_HALO=1.08 TAP_DISTANCE=25
   BLOCK_LIBS_FF=$(LANE)/abstract/rxc_lane_fast.lib \
   BLOCK_LIBS_TT=$(LANE)/abstract/rxc_lane_typical.lib
 rxc_top_CTS_ENV := CTS_OPTIONS="" MACRO_CLOCK_BUFFERS=1
-# The top overflows in global routing in this pass (269,099 in all, 171,498
-# of it on M6 over the lanes' north pins), so it goes on to a bounded
-# detailed route of one pass with its faults counted, without the repair
-# on the global routes, until its floorplan is fixed.
+# The top still overflows in global routing: its holding buffers gather at
+# the die center, and set out above their lanes they miss setup by 725 ps
+# through the tail feedback to the ingress (runs/top_setout.rst). So it goes
+# on to a bounded detailed route of one pass with its faults counted,
+# without the repair on the global routes.
 rxc_top_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_CONGESTION_ITERATIONS=2 ROUTE_ALLOW_CONGESTION=1 \
   ROUTE_REPAIR=0 ROUTE_END_ITERATION=0
 rxc_top_BLOCK_GDS := $(LANE)/final.gds

@@ -45,6 +45,14 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Registers are 32-bit words at byte offsets that are multiples of 4
+# (Interface, configuration registers), so the two low address bits select
+# nothing.
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "registers are 32-bit words at byte offsets that are multiples of 4, so address bits [1:0] select no register"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
