@@ -71,7 +71,7 @@ testbench) or the flow run that covers the finding.
      - medium
      - A three-stage window check needs 630 to 720 ps before the macro write, against about 570 ps.
      - Four stages with the write from a register and bypass from every later stage, also on the same edge.
-     - lane timing at SS after the tree (-44.1 ps), global routing (-70.1 ps) and one detailed pass, extracted (-78.3 ps), not met (``runs/first_pass.rst``); window pipeline model (``make model``)
+     - lane timing at SS after the tree (-44.1 ps), global routing (-70.1 ps) and one detailed pass, extracted (-78.3 ps, also in the whole sign-off run of ``runs/second_pass.rst``), not met (``runs/first_pass.rst``); window pipeline model (``make model``)
    * - R12
      - medium
      - At 172 x 86 um and 46% the lane has 4,089 um2 for cells after its macros, which the flops alone use up, with 1,436 SRAM inputs still to get hold buffers.
@@ -81,7 +81,7 @@ testbench) or the flow run that covers the finding.
      - medium
      - The top's grid, fed at 50 um bump sites under the lanes' 3.4 W/mm2, drops about 2.8% while a lane drops 0.4%, so a 1.5% and 1.5% split fails.
      - The drop limit is split 0.5% for a lane and 2.5% for the top, with the feed points and strap widths stated.
-     - ``ir`` at both levels with the stated feed points (``signoff/rxc_top.power.toml``); not judged yet, since the lane's drop run needs a routed netlist that Yosys reads and the top has no final database (``runs/first_pass.rst``)
+     - ``ir`` at both levels with the stated feed points (``signoff/rxc_top.power.toml``): the lane 1.08% on VDD and 0.78% on VSS against 0.5%, the top 3.99% and 3.10% against 2.5%, with the lane drawing 101.5 mW against the plan's 50 mW; not met (``runs/second_pass.rst``)
    * - C1
      - high
      - Publishing the entry pointer at record boundaries moves it by 2 to 5, so several Gray bits change together. 7 to 12 can be captured as 4, and a host-reset flush then stops inside a record and sends data as a header.

@@ -234,11 +234,13 @@ straps cross them, and the band straps the same way. Cut pitches of 0.078 um
 (V5 to V7) and 0.114 um (V8) keep the stacks inside the kit's via spacing.
 Each stack has at most four rows and four columns of cuts (``VIA_ROWS``). In
 the first pass a stack filled the whole crossing, so its M6 and M7 pads were
-as tall as the 1.6 um M8 strap, and 1.6 of every 2.7 um of M6 over the lanes
-was blocked; M6 is the only horizontal layer that the top has there, and the
-global route overflowed on it by 171,498. With four rows the pads are
-0.288 um tall (``3_pdn.odb``, largest M6 supply shape 1.536 um before and
-0.288 um after).
+as tall as the 1.6 um M8 strap, on M6, the only horizontal layer that the top
+has over the lanes. With four rows the pads are 0.288 um tall
+(``3_pdn.odb``, largest M6 supply shape 1.536 um before and 0.288 um after).
+That gave M6 4.7% more resources in the global router's count (2,290,763 to
+2,399,177) but left its overflow nearly as it was (171,498 to 170,881), so
+the pads were not what overflowed it; the holding buffers' wiring is (see
+Placement).
 
 The top's budget is 2.5% of 0.70 V, 17.5 mV, and it carries the lanes' current
 as well as its own. At the plan's 255 mW the die draws 2.0 uA per um2 on

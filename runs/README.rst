@@ -48,6 +48,19 @@ second repair                                                                   
                                                                                                          3 h 52 min
 ``first_pass.rst``, one      lane       final     -78.3     -13,713   -11.1               8 of 11 rules  14,006 um2, 50%; 38,239
 pass                                                                                                     router violations, 1,973 shorts
+``top_setout.rst``           top        place     -587.5    -771,773  -74.1      not run  not run        holding buffers set out above
+                                                                                                         their lanes; not kept
+``second_pass.rst``          lane       final     -78.3     -13,713   -11.1               8 of 11 rules  the first pass's layout;
+                                                                                                         whole sign-off run
+``second_pass.rst``          top        cts       -160.8    -5,141    -11.8      not run  not run        5,954 hold buffers
+``second_pass.rst``          top        grt       -160.8    -4,746    -11.8      248,810  not run        placement estimate; routed
+                                                                                                         with overflow allowed
+``second_pass.rst``          top        final     -636.3    -217,653  -93.5               520,214 router 128,323 um2 with the lanes,
+                                                                                                         73%; one detailed pass
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage
+
+``signoff.csv`` is written by ``signoff run --record`` (the whole runs of
+``second_pass.rst``) and holds the figures that sign-off's ``record``
+check compares; it is not edited by hand.

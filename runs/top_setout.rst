@@ -12,7 +12,8 @@ and 150 um over lanes 1 and 2):
 - the stacks from the M8 mesh down to the lanes' and bands' M5 straps limited
   to four rows of cuts (``VIA_ROWS=4`` in ``pdn_rxc_top.tcl``), so that their
   M6 pads are 0.288 um tall instead of 1.536 um (largest M6 supply shape in
-  ``3_pdn.odb``). This change stays;
+  ``3_pdn.odb``). This change stays, although at global route it moved
+  M6 only from 171,498 to 170,881 of overflow (resources +4.7%);
 - each holding buffer's 1,048 entry registers set out before global placement
   in the north band above its own lane, bit ``b`` of every entry in column
   ``b`` of 131 across the lane's width, entry ``e`` in row ``e`` of eight in

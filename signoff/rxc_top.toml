@@ -48,11 +48,8 @@ modes = ["func"]
 from = ["core_rst_n", "host_rst_n"]
 reason = "each reset pin is asynchronous and goes through a two-flop reset synchronizer in its own domain"
 
-[[crossing]]
-scheme = "reset"
-modes = ["shift"]
-from = ["core_rst_n", "host_rst_n"]
-reason = "in shift mode the reset synchronizers are scan flops that take their scan input, and the raw resets still reach nothing else"
+# Shift mode only shifts the chains, and the crossing search passes over it,
+# so the resets need no entry of their own there.
 
 [[crossing]]
 scheme = "synchroniser"
@@ -74,10 +71,19 @@ scheme = "qualified"
 from = ["u_mailbox.mail_*"]
 reason = "the mailbox access is held from the request toggle until its acknowledge, and the host side copies it on a clock gate that the synchronized toggle enables"
 
-[[crossing]]
-scheme = "qualified"
-from = ["u_staging*.u_sram_*.u_macro"]
-reason = "a staging word is written on core_clk and read on host_clk only after the Gray count of complete records has crossed"
+# A staging word is written on core_clk and read on host_clk inside the
+# register files, only after the Gray count of complete records has
+# crossed. The crossing search does not look inside macros, so it finds no
+# crossing there and takes no entry for it; the Gray counts' synchronizers
+# above are what it judges.
+
+# Host memory is written in lines whose byte enables are a prefix from byte
+# 0, and a register read response has tx_be = 64'hFF (Interface, egress and
+# host memory layout), so tx_be[0] is always 1.
+[[allow]]
+what = "constant_output"
+names = ["tx_be[0]"]
+reason = "byte enables are a prefix from byte 0 on every line and 64'hFF on a register read response, so byte 0 is always enabled"
 
 [[inserted]]
 hold = { scan_en = 0 }

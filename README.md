@@ -16,15 +16,18 @@ The placed lane at 244 x 122 um (run record `runs/both_levels.rst`): the eight
 reorder macros in the south-west, the window and descriptor macros at the
 north edge.
 
-**The design is not signed off.** Both levels reach global routing with
-their clock trees. The lane also has a final database, GDS, netlist,
-parasitics and views, from a detailed route of one pass, and sign-off ran on
-it in groups: placement, macros, grid, antennas, corners and constraints
-pass, while slack, clocks, routing, DRC and LVS fail on that single pass,
-and the netlist checks fail because a tie cell shares its net's name. The
-top's global route overflows, and it has no final database or GDS yet.
-Every miss is listed with its figure in `signoff/pending`, and the pass is
-recorded in `runs/first_pass.rst`.
+**The design is not signed off.** Both levels have a final database, GDS,
+netlist and parasitics, and a whole `signoff run` has judged each in both
+modes (`runs/second_pass.rst`). The lane's layout comes from a detailed route
+of one pass; there 19 checks pass, among them the bench, coverage, mutants,
+gate-level simulation, equivalence, crossings and power, and slack, clocks,
+routing, DRC, LVS, drop and the register proof against the RTL fail. The
+top's global route overflows because its holding buffers gather at the die
+center, and set out above their lanes they miss timing by 725 ps through the
+one-cycle control from the ingress (finding L1 in `doc/design_review.rst`);
+so it was routed with overflow allowed and one detailed pass, and fails
+slack, clocks, routing, DRC, LVS, drop and its gate-level bench. Every miss
+is listed with its figure in `signoff/pending`.
 
 ## RTL freeze
 
@@ -49,12 +52,12 @@ the north gives 174 um, which is 6:1.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| `core_clk`, lane | 943 ps | -70.1 ps (TNS -17,169 ps) after global routing; -78.3 ps extracted after one detailed pass (sign-off, SS); not met | `runs/first_pass.rst` |
-| `core_clk`, top | 943 ps | -121.0 ps after the tree; -120.6 ps after a global route with overflow (placement estimate); not met | `runs/first_pass.rst` |
-| `host_clk`, top | 1000 ps | -14.2 ps after global routing (placement estimate); not met | `runs/first_pass.rst` |
-| hold at FF | 0 ps | lane -11.1 ps (sign-off, one detailed pass), top -13.0 ps after global routing | `runs/first_pass.rst` |
-| flat timing | met in both modes | func -108.0 ps setup (SS), -150.3 ps hold (SS), -88.7 ps (FF); lanes' registers 99 to 171 ps ahead of the top's; on global-route stand-ins | `runs/flat_grt.txt` |
-| crossings | bounded to 0.9 ns | not judged after the tree: the lane's routed netlist does not read in Yosys | `runs/first_pass.rst` |
+| `core_clk`, lane | 943 ps | -78.3 ps at SS, sign-off on the layout of one detailed pass; -70.1 ps after global routing; not met | `runs/second_pass.rst` |
+| `core_clk`, top | 943 ps | -636.3 ps at SS, sign-off on a route of one pass with 520,214 router violations; -160.8 ps after the tree; not met | `runs/second_pass.rst` |
+| `host_clk`, top | 1000 ps | -74.4 ps at SS (final report and flat timing); port registers' skew 134.5 ps; not met | `runs/second_pass.rst` |
+| hold | 0 ps | lane -11.1 ps (FF); top -88.6 ps (SS), both at sign-off | `runs/second_pass.rst` |
+| flat timing | met in both modes | func -636.3 ps setup (SS), -88.6 ps and -93.5 ps hold (SS, FF); shift setup met, hold -94.6 ps; lanes 51 to 113 ps ahead of the top | `runs/second_pass.rst` |
+| crossings | bounded to 0.9 ns | both levels pass at sign-off | `runs/second_pass.rst` |
 | lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | sign-off `bench` on e378ebc |
 | credit return | at most 8 cycles | 8 | sign-off `bench` on e378ebc |
 | coverage | 90% of lines and branches | top 99.6% and 99.4%, lane 99.7% and 99.5% | `make ci` on e378ebc |
@@ -64,8 +67,8 @@ the north gives 174 um, which is 6:1.
 | lane outline | 2:1 at 46% | 244 x 122 um at 46% | `runs/lane_grt.txt` |
 | top outline | 6:1, no pins on the short edges | 1,044 x 174 um, pins on the long edges | `runs/top_grt.txt` |
 | SLVT share | at most 28% per level | lane 7.8%, top 5.1% placed | `runs/lane_grt.txt`, `runs/top_grt.txt` |
-| scan | every chain shifts | 8 lane chains and 36 top chains pass on the global-route netlists | `runs/scan_grt.txt` |
-| IR drop | 3% (0.5% lane, 2.5% top) | not judged: the lane's drop run needs its routed netlist; the top has no final database | `runs/first_pass.rst` |
+| scan | every chain shifts | 8 lane chains and 36 top chains pass on the final netlists | `runs/second_pass.rst` |
+| IR drop | 3% (0.5% lane, 2.5% top) | lane 1.08% (VDD), top 3.99% (VDD); not met | `runs/second_pass.rst` |
 
 Every figure that involves a register file rests on its typical-only timing
 view, so these figures are estimates. The top's figures come from a layout
@@ -73,29 +76,35 @@ that was routed with overflow.
 
 ## Open items
 
-- The lane's converging detailed route reached 0 violations in 3 h 52 min
-  and was then lost to a script edited while it ran; every stage now runs
-  from its own copy of the scripts. The lane's GDS and views come from a
-  route of one pass, which leaves 38,239 router violations
-  (`runs/first_pass.rst`).
-- The routed netlist names a tie cell like the net it drives, which Yosys
-  refuses, so sign-off's equivalence, crossing, structure, power and drop
-  checks cannot run on it. The flow must rename the tie cells.
-- The top has no final database or GDS, and neither level has had a whole
-  `signoff run` or `make signoff`, `check-levels` or flat timing on
-  extracted parasitics.
-- The lane's detailed route alone takes most of a session on 8 threads,
-  with M2 carrying most of the first passes' violations.
-- The top's global route overflows (269,099, mostly M6 over the lanes'
-  north pins), so its floorplan and the lanes' pin placement must change.
-  Until then the top is routed with overflow allowed and one detailed pass.
+- Finding L1 (`doc/design_review.rst`): the ingress at the die center drives
+  the four holding buffers' control and rotation in one cycle, so the
+  buffers must sit at the center, where their wiring overflows the top's
+  global route (248,810, 170,881 of it on M6 over lanes 1 and 2), while set
+  out above their lanes they miss setup by 725 ps (`runs/top_setout.rst`).
+  The fix is a register stage between the ingress and the buffers, an RTL
+  change with that run as its reason. Until then the top is routed with
+  overflow allowed and one detailed pass.
+- The lane's layout comes from a detailed route of one pass (38,239 router
+  violations). A converging route took 3 h 52 min on 8 threads in the first
+  pass; in this one it was stopped in its third pass, since the lane needs
+  a new grid and synthesis first (next two items).
+- The lane drops 1.08% on VDD against 0.5%, at its north-edge macros, and
+  draws 101.5 mW, twice the plan's 50 mW; the top drops 3.99% against 2.5%.
+  Both grids need more metal over the macros and lanes.
+- The lane's register proof against the RTL leaves 2,938 registers
+  unproved; synthesis recoded the output queue's `active_stream` state
+  machine, and the first register that differs is fed by it. Synthesis
+  without state-machine recoding is the next step.
+- The top's gate-level bench stops at time 0 from random starts on an
+  assertion in `rxc_slots` that counts from the lane's pin-flop reset; the
+  assertion needs a condition that the reset has been seen.
 - Timing is not met at either level. The lane's worst paths run from the
   beat registers into the slot tracker's completion flags through 17
-  levels and an unsized scan flop. Flat, the lanes' registers run 99 to
-  171 ps ahead of the top's, because the top's tree is balanced to the
-  lanes' latest register rather than their mean.
-- The staging macros are now clocked from the lane that feeds them, which
-  met their hold but leaves -120.6 ps of setup on their write data.
+  levels and an unsized scan flop; the top's from its holding buffers to
+  the lanes' feed registers and from the lanes' `out_valid` into the staging
+  macros' write enables.
+- `make signoff` exists but has not run end to end from a clean checkout;
+  its parts ran one by one in this pass.
 - The lane is about 2.8 times its estimate of 21,000 cells, mostly in flops
   (line buffers, the output queue's nine line slots and the 12-beat buffer in
   front of the column update); `COLUMNS` = 2 is the nearest the accepted range
