@@ -618,11 +618,12 @@ every bad input fails for the expected reason.
 Runs so far
 ^^^^^^^^^^^
 
-The routed levels did not exist yet, so neither check has run on them.
-``make flat-timing-placed`` and ``make check-levels-placed`` run the same
+Both checks have run on the final databases of both levels; their figures
+are in ``runs/second_pass.rst`` and ``runs/flat_final.txt``. Before that,
+``make flat-timing-placed`` and ``make check-levels-placed`` ran the same
 scripts on stand-ins from ``build/LEVEL/5_place.odb``: the netlist written
 by ``scripts/checks_fixture.tcl`` and placement parasitics in place of an
-extraction. The figures below are from those runs at f45a311.
+extraction; the figures below are from those runs at f45a311.
 
 =========== ======== ================ ================ =====================================
 mode        corner   setup WNS (ps)   hold WNS (ps)    port registers

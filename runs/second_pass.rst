@@ -2,8 +2,9 @@ Second pass: the top to GDS, sign-off on both levels
 ====================================================
 
 This pass took the top to a final database and GDS, ran a whole
-``signoff run`` on the lane and on the top, flat timing on both levels'
-extracted netlists, and the level targets. The RTL is that of the freeze
+``signoff run`` on the lane and on the top (the top's was killed for memory
+before it ended), flat timing on both levels' extracted netlists, the scan
+shift bench on both final netlists, and the level targets. The RTL is that of the freeze
 (``e378ebc``). Setup is at SS and hold at FF. Every path through a register
 file rests on its typical-only view, so every timing and power figure here is
 an estimate.
@@ -120,7 +121,17 @@ its output, then 498 ps of wire and buffers to ``u_staging3``'s macros).
 Flat timing on the extracted netlists of both levels (``make flat-timing``,
 ``read_spef -path`` for each lane copy):
 
-FLAT_TABLE
+========== ============ =========== ======================================
+session    setup (ps)   hold (ps)   port registers outside 30 ps
+========== ============ =========== ======================================
+func SS    -636.3       -88.6       916 of 2,246, worst +149.8 ps
+func FF    -276.6       -93.5       349 of 2,246, worst +123.7 ps
+shift SS   +573.4       -94.6       916 of 2,246
+shift FF   +736.4       -93.5       349 of 2,246
+========== ============ =========== ======================================
+
+Each session took 197 to 243 s on 3 threads, and every one of the 70,533
+registers had a clock arrival (``runs/flat_final.txt``).
 
 The tree balanced to the midpoint brought the lanes' registers to 51 to
 113 ps ahead of the top's at SS (``insertion.txt``: top 866.5 ps, lanes
@@ -132,4 +143,82 @@ The scan shift bench passed on both final netlists (``make scan-sim``): the
 lane's 8 chains of 1,909 flops in 2,933 cycles, and the top's 36 chains
 with the lanes' 32 in 3,993 ``core_clk`` and 2,778 ``host_clk`` cycles.
 
-TOP_SIGNOFF
+The top's whole sign-off run (``signoff run signoff/rxc_top.toml -j 8
+--record``) did not finish: after 25 minutes the kernel killed sign-off's own
+process at 46.7 GB of memory, while its routing check traced the wires of a
+route with 520,214 violations (the machine has 47 GB). The checks that had
+ended by then:
+
+============= ========= ==================================================================
+check         verdict   figure
+============= ========= ==================================================================
+lock, size,   pass      bench 14 of 14, coverage 3 of 3, mutants 2 of 2 (the bars), the
+design,                 views of the lane and the register files, placement, the grid,
+bench,                  the corners, the constraints
+coverage,
+mutants,
+antenna,
+placement,
+grid, macros,
+corners, sdc,
+constrained,
+exceptions
+equiv         pass      6 of 6 items
+rtl           pass      6 of 6 items
+power         pass      each lane counted at the 101.5 mW of its own run
+parasitics    pass      every loaded net extracted
+structure     pass      in a second run (``--only structure,crossings``), with
+                        ``tx_be[0]`` listed as a constant output: byte enables are a
+                        prefix from byte 0
+crossings     pass      in the same second run, without two entries that matched nothing:
+                        the resets in shift mode, which the search passes over, and the
+                        staging words, which cross inside the register files, where the
+                        search does not look
+gatesim       open      0 of 20 items: the lanes' RTL inside the top's bench stops at time
+                        0 from the second random start and from all ones, on the
+                        assertion at ``rxc_slots.sv`` line 177
+slack         open      setup -636.3 ps (SS), output setup -32.1 ps, hold -88.6 ps (SS)
+clocks        open      port skew 97.4 ps (``core_clk``) and 134.5 ps (``host_clk``); clock
+                        slew 455.8 ps at TT
+electrical    open      1,129 pins over 320 ps of slew at SS, 15 over capacitance
+ir            open      VDD 3.99% (27.9 mV at ``u_lane2``), VSS 3.10% (21.7 mV at
+                        ``u_staging1``'s low macro), against 2.5%
+routing       not       killed while it ran
+              finished
+drc           DRC_ROW
+lvs, levels,  not run   the run was killed first
+record
+============= ========= ==================================================================
+
+The gate-level bench fails in the lanes' RTL, not in the netlists: the
+assertion ``assert (!take || free_q[next_slot])`` is guarded by the lane's
+reset taken from a pin flop, and a random start sets that flop to 1 at time
+0, before any reset has reached the slot flags. The lane's own gate-level
+runs pass, because there the lane is a netlist without assertions. The
+assertion needs a condition that a reset has been seen; that is an RTL
+change after freeze, with this failing test as its reason, and is left to
+the next pass.
+
+Level targets on the final databases (``make check-levels``, with the top's
+drop from a run of ``--only ir``):
+
+=============== ========== ==================================================== ========
+item            level      figure                                               result
+=============== ========== ==================================================== ========
+``slvt``        lane       5,111 of 66,663 cells, 7.7%                          PASS
+``utilization`` lane       49.8% of 28,147 um2, fill left out (46 +/- 2 points) FAIL
+``slvt``        top        2,196 of 41,438 cells, 5.3%                          PASS
+``outline``     top        1,044 x 174 um                                       PASS
+``pins``        top        1,237 pin shapes, none off its region                PASS
+``ir_drop``     both       lane 1.08%, top 3.99%, 5.07% together (at most 3%)   FAIL
+=============== ========== ==================================================== ========
+
+The lane's utilization was 46.1% after placement; the tree, its 2,123 hold
+buffers and the repairs brought it to 49.8% in the final database.
+
+What was not run
+----------------
+
+``make signoff`` as a whole from a clean checkout; the top's routing, LVS,
+levels and record checks (the run was killed); a converged detailed route at
+either level.

@@ -17,17 +17,19 @@ reorder macros in the south-west, the window and descriptor macros at the
 north edge.
 
 **The design is not signed off.** Both levels have a final database, GDS,
-netlist and parasitics, and a whole `signoff run` has judged each in both
-modes (`runs/second_pass.rst`). The lane's layout comes from a detailed route
-of one pass; there 19 checks pass, among them the bench, coverage, mutants,
-gate-level simulation, equivalence, crossings and power, and slack, clocks,
-routing, DRC, LVS, drop and the register proof against the RTL fail. The
-top's global route overflows because its holding buffers gather at the die
-center, and set out above their lanes they miss timing by 725 ps through the
-one-cycle control from the ingress (finding L1 in `doc/design_review.rst`);
-so it was routed with overflow allowed and one detailed pass, and fails
-slack, clocks, routing, DRC, LVS, drop and its gate-level bench. Every miss
-is listed with its figure in `signoff/pending`.
+netlist and parasitics (`runs/second_pass.rst`). A whole `signoff run`
+judged the lane in both modes on its layout of one detailed pass: 19 checks
+pass, among them the bench, coverage, mutants, gate-level simulation,
+equivalence, crossings and power, while slack, clocks, routing, DRC, LVS,
+drop and the register proof against the RTL fail. The top's global route
+overflows because its holding buffers gather at the die center, and set out
+above their lanes they miss timing by 725 ps through the one-cycle control
+from the ingress (finding L1 in `doc/design_review.rst`); so it was routed
+with overflow allowed and one detailed pass. Its whole run was killed for
+memory in the routing check: 20 checks had passed, and slack, clocks,
+electrical, drop and its gate-level bench had failed; routing, LVS, levels
+and record did not finish. Every miss is listed with its figure in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -64,11 +66,11 @@ the north gives 174 um, which is 6:1.
 | mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; lane 28 of 30 and 20 of 20 | `make ci` on e378ebc |
 | lane size | about 21,000 cells | 59,704 cells at synthesis with `COLUMNS` = 2 (bound 63,000) | `runs/lane_grt.txt` |
 | top size | about 18,000 cells | 28,419 cells at synthesis (bound 54,000) | `runs/top_grt.txt` |
-| lane outline | 2:1 at 46% | 244 x 122 um at 46% | `runs/lane_grt.txt` |
+| lane outline | 2:1 at 46% | 244 x 122 um at 46% placed; 49.8% in the final database (check-levels fails at 46 +/- 2) | `runs/lane_grt.txt`, `runs/second_pass.rst` |
 | top outline | 6:1, no pins on the short edges | 1,044 x 174 um, pins on the long edges | `runs/top_grt.txt` |
-| SLVT share | at most 28% per level | lane 7.8%, top 5.1% placed | `runs/lane_grt.txt`, `runs/top_grt.txt` |
+| SLVT share | at most 28% per level | lane 7.7%, top 5.3% in the final databases | `runs/second_pass.rst` |
 | scan | every chain shifts | 8 lane chains and 36 top chains pass on the final netlists | `runs/second_pass.rst` |
-| IR drop | 3% (0.5% lane, 2.5% top) | lane 1.08% (VDD), top 3.99% (VDD); not met | `runs/second_pass.rst` |
+| IR drop | 3% (0.5% lane, 2.5% top) | lane 1.08% (VDD), top 3.99% (VDD), 5.07% together; not met | `runs/second_pass.rst` |
 
 Every figure that involves a register file rests on its typical-only timing
 view, so these figures are estimates. The top's figures come from a layout
