@@ -185,7 +185,9 @@ ir            open      VDD 3.99% (27.9 mV at ``u_lane2``), VSS 3.10% (21.7 mV a
                         ``u_staging1``'s low macro), against 2.5%
 routing       not       killed while it ran
               finished
-drc           DRC_ROW
+drc           open      in a run of its own (``--only drc``, 60 minutes): 31 of 34 rule
+                        items fail, 43,279 markers, most of them cut spacing on V4 to
+                        V6 (8,153, 10,497, 9,321) and M4 to M7 spacing and bends
 lvs, levels,  not run   the run was killed first
 record
 ============= ========= ==================================================================

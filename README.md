@@ -27,8 +27,8 @@ above their lanes they miss timing by 725 ps through the one-cycle control
 from the ingress (finding L1 in `doc/design_review.rst`); so it was routed
 with overflow allowed and one detailed pass. Its whole run was killed for
 memory in the routing check: 20 checks had passed, and slack, clocks,
-electrical, drop and its gate-level bench had failed; routing, LVS, levels
-and record did not finish. Every miss is listed with its figure in
+electrical, drop and its gate-level bench had failed; DRC, run on its own,
+fails 31 of 34 rules; routing, LVS, levels and record did not finish. Every miss is listed with its figure in
 `signoff/pending`.
 
 ## RTL freeze
