@@ -12,7 +12,7 @@ why its timing holds.
 module                       clock        contents
 ============================ ============ =====================================================
 ``rxc_ingress``              core         ingress register at the ``rx_`` pins, sender check, per-beat flags
-``rxc_holding_buffer`` (x4)  core         8-beat buffer, feed register to the lane, credit flop
+``rxc_holding_buffer`` (x4)  core         tail rotation, 8-beat buffer, feed register to the lane, credit flop, 2-entry configuration queue
 ``rxc_config``               core         packet round robin, decoder, core registers, lane register buses
 ``rxc_mailbox``              both         one-entry mailbox, request and acknowledge toggles
 ``rxc_staging`` (x4)         both         two 128x64 register files, record count and read pointer crossings, read side, line register
@@ -21,10 +21,13 @@ module                       clock        contents
 ``rxc_joint_clear``          both         joint clear handshake
 ============================ ============ =====================================================
 
-The holding buffers sit with the ingress register and the decoder at the north
-center, under the ``rx_`` and ``rx_credit`` pins. Each lane's feed register sits
-by that lane's ``in_`` pins, so the run of up to 300 um to lanes 0 and 3 is a
-flop-to-flop path with only the buffer's read mux in front of it. The line
+The ingress register and the decoder sit at the north center, under the
+``rx_`` and ``rx_credit`` pins, and each lane's holding buffer in the north
+band above its lane: its entry registers are set out there, bit-sliced, before
+global placement (``flow/gpl_rxc_top.tcl``). The ingress word crosses up to
+500 um to a buffer as a flop-to-flop path with the dispatcher's flags and the
+buffer's rotation, read mux and load in front of it; each lane's feed register
+sits by that lane's ``in_`` pins. The line
 registers, arbiter and packer sit at the south center above the ``tx_`` pins,
 and each lane's two register files sit below the lane with their pins toward
 the center.
@@ -45,16 +48,24 @@ pulses ``sts_drop[k]`` and sets ``ERROR_CAUSE`` bits ``k`` and 8.
 The holding buffer of a lane is eight entries of 131 bits (beat and flags)
 with 4-bit read and write pointers. Entry ``e`` sits in bank ``e mod 4``, and a
 word is written at the tail, with bank ``b`` taking slot ``b - tail`` of the
-word. Only one lane takes a word in a cycle, so the dispatcher rotates the word
-once, by the tail of the lane it is for, and every entry loads its bank's beat
-through its own clock gate with no select of its own. One beat leaves the
-head per cycle. While the buffer is empty the head is slot 0 of the ingress
-register itself, and that beat is also written into the buffer, where it is
-skipped once it leaves. A beat leaves to the lane's feed register, to the
-decoder's packet register, or nowhere if it is dropped. We say a beat leaves in
-the cycle in which it is in the feed register (on ``in_``) or in the packet
-register, and its ``rx_credit`` pulse is in that same cycle, from a flop loaded
-on the same edge.
+word. Each buffer turns the flagged word by its own tail, and every entry loads
+its bank's beat through its own clock gate with no select of its own. One beat
+leaves the head per cycle. While the buffer is empty the head is slot 0 of the
+ingress register itself, and that beat is also written into the buffer, where
+it is skipped once it leaves. A beat leaves to the lane's feed register, to the
+buffer's configuration queue, or nowhere if it is dropped. We say a beat leaves
+in the cycle in which it is in the feed register (on ``in_``) or in the
+configuration queue, and its ``rx_credit`` pulse is in that same cycle, from a
+flop loaded on the same edge.
+
+Each buffer stands above its own lane, up to 500 um from the ingress register
+at the die center. Nothing that a buffer decides returns to the center in the
+same cycle: the ingress register and the dispatcher's flags cross the strip
+once, and the buffer's tail, head and credit stay with the buffer. Until
+the second pass the dispatcher rotated the word once, by the tail of the lane
+it was for, which made each buffer's write pointer cross to the center and the
+rotated word cross back in one cycle (finding L1 of the design review,
+``runs/top_setout.rst``).
 
 A lane holds while its ``in_hold`` flop in the top is set. Then the head does
 not leave if it starts a fragment that goes to the lane. Continuation beats,
@@ -106,10 +117,16 @@ for the same cycle, can make it longer.
 Configuration decoder
 ^^^^^^^^^^^^^^^^^^^^^
 
-Every holding buffer whose head is a configuration packet requests the decoder,
-and a round-robin arbiter grants one per cycle. The granted head leaves into
-the packet register, which keeps the read flag, the 32-bit register address
-and beat bits [111:64]. The packet is decoded in the cycle it sits there.
+A configuration packet at the head of a holding buffer leaves into that
+buffer's two-entry queue, which keeps the read flag, the 32-bit register
+address and beat bits [111:64], while the queue has room. Every buffer whose
+queue holds a packet requests the decoder from the queue's flops, and a
+round-robin arbiter grants one per cycle. The granted packet moves into the
+packet register and is decoded in the cycle it sits there; the grant frees
+its queue entry at the same edge. So the request and the grant each cross the
+strip once a cycle, and with two entries one lane's packets still leave one a
+cycle. A packet is decoded two cycles after it leaves its buffer, one cycle
+later than before the second pass.
 
 - A core register write (block 0) takes effect at the end of that cycle.
 - A lane register access (blocks 4 to 7) loads that lane's bus register,
@@ -245,7 +262,7 @@ requests that meet                              outcome
 =============================================== ==================================================================
 staging full while the read side reads          the lane waits (``sts_stall``) until the freed entries reach ``stg_free``, three to five core cycles after the read
 a mailbox packet while the mailbox is busy      the packet is dropped, counted in ``DROP_MAILBOX``, ``ERROR_CAUSE[9]`` set, its credit is returned
-configuration packets of two lanes in a cycle   round robin, the other waits at the head of its buffer and is credited when it leaves
+configuration packets of two lanes in a cycle   round robin, the other waits in its buffer's queue; once that queue is full the next packet waits at the head and is credited when it leaves
 a software clear while hardware sets a bit      the bit stays set (``IRQ_STATUS``, ``ERROR_CAUSE``)
 a lane register write during a lane read        both go to the lane in packet order
 =============================================== ==================================================================

@@ -7,7 +7,17 @@ source $flow/parasitics.tcl
 source $flow/timing.tcl
 check_constrained $out/reports/gpl_check_setup_unstitched.rpt 1
 
+# a level's own set-out of registers before placement, released after it
+set held_entries {}
+if {[file exists $flow/gpl_$design.tcl]} {
+  source $flow/gpl_$design.tcl
+}
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+foreach inst $held_entries {
+  $inst setPlacementStatus PLACED
+}
 
 source $flow/scan_stitch.tcl
 global_connect

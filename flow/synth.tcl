@@ -60,8 +60,14 @@ read_slang {*}$slang_args
 setattr -unset init
 hierarchy -check -top $design
 
-# generic synthesis, flat below the level
-synth -top $design -flatten -noabc -extra-map +/choices/kogge-stone.v
+# Generic synthesis, flat below the level. SYNTH_FSM=0 keeps state
+# machines in their RTL encoding, so that every register of the netlist
+# still has its RTL twin for the register proof against the RTL.
+set synth_args [list -top $design -flatten -noabc -extra-map +/choices/kogge-stone.v]
+if {[info exists ::env(SYNTH_FSM)] && $::env(SYNTH_FSM) eq "0"} {
+  lappend synth_args -nofsm
+}
+synth {*}$synth_args
 opt -purge
 
 # Name each flop after its register before mapping, so that scan lists and

@@ -39,6 +39,11 @@ GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 # Settings of each level, by stage
 
 rxc_lane_PERIOD_PS := 943
+# The lane's register proof against the RTL failed on synthesis's recoding of
+# the output queue's state machine (runs/second_pass.rst), so the lane keeps
+# the RTL encoding; on a placed probe that left 4 of 15,307 registers
+# differing instead of 2,938 unproved (runs/third_pass.rst).
+rxc_lane_SYNTH_ENV := SYNTH_FSM=0
 rxc_lane_SDC ?= constraints/rxc_lane.func.sdc
 rxc_lane_DIE := 244 122
 rxc_lane_IMAGE := 900 M4,M5
@@ -65,13 +70,11 @@ rxc_top_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 MACRO_HALO=1.08 TAP_DISTANCE=25
   BLOCK_LIBS_FF=$(LANE)/abstract/rxc_lane_fast.lib \
   BLOCK_LIBS_TT=$(LANE)/abstract/rxc_lane_typical.lib
 rxc_top_CTS_ENV := CTS_OPTIONS="" MACRO_CLOCK_BUFFERS=1
-# The top still overflows in global routing: its holding buffers gather at
-# the die center, and set out above their lanes they miss setup by 725 ps
-# through the tail feedback to the ingress (runs/top_setout.rst). So it goes
-# on to a bounded detailed route of one pass with its faults counted,
-# without the repair on the global routes.
-rxc_top_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_CONGESTION_ITERATIONS=2 ROUTE_ALLOW_CONGESTION=1 \
-  ROUTE_REPAIR=0 ROUTE_END_ITERATION=0
+# The holding buffers stand above their lanes (flow/gpl_rxc_top.tcl), so the
+# top is routed like the lane: congestion iterations, timing repair on the
+# global routes and a detailed route to its end. Overflow stays allowed so
+# that a route that still overflows reaches a database with its count.
+rxc_top_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_CONGESTION_ITERATIONS=50 ROUTE_ALLOW_CONGESTION=1
 rxc_top_BLOCK_GDS := $(LANE)/final.gds
 rxc_top_BLOCK_VIEWS := $(LANE)/abstract/rxc_lane.lef $(LANE)/abstract/rxc_lane_slow.lib \
   $(LANE)/abstract/rxc_lane_fast.lib $(LANE)/abstract/rxc_lane_typical.lib
@@ -80,14 +83,14 @@ rxc_top_BLOCK_VIEWS := $(LANE)/abstract/rxc_lane.lef $(LANE)/abstract/rxc_lane_s
 define level_rules
 
 $(2)/stamps/synth.hash: $(KIT)/kit.done FORCE
-	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_PERIOD_PS) $$($(1)_BLOCKS)' flow/synth.tcl flow/abc_speed.script $$(RTL)
+	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_PERIOD_PS) $$($(1)_BLOCKS) $$($(1)_SYNTH_ENV)' flow/synth.tcl flow/abc_speed.script $$(RTL)
 
 $(2)/1_synth.v: $(2)/stamps/synth.hash
 	@echo "$(1): synthesis"
 	@mkdir -p $(2)/logs
 	@start=$$$$(date +%s); \
 	  DESIGN=$(1) OUT_DIR=$(2) KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow \
-	  CLOCK_PERIOD_PS=$$($(1)_PERIOD_PS) BLOCKS="$$($(1)_BLOCKS)" \
+	  CLOCK_PERIOD_PS=$$($(1)_PERIOD_PS) BLOCKS="$$($(1)_BLOCKS)" $$($(1)_SYNTH_ENV) \
 	  yosys -q -l $(2)/logs/1_synth.log -c flow/synth.tcl > /dev/null \
 	  || { tail -20 $(2)/logs/1_synth.log; exit 1; }; \
 	  echo "1_synth $$$$(( $$$$(date +%s) - start )) s" >> $(2)/logs/times.txt
@@ -108,7 +111,7 @@ $(2)/3_pdn.odb: $(2)/stamps/pdn.hash
 
 $(2)/stamps/gpl.hash: $(2)/3_pdn.odb $$($(1)_BLOCK_VIEWS) FORCE
 	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV)' flow/setup.tcl flow/parasitics.tcl flow/timing.tcl \
-	  flow/gpl.tcl flow/scan_stitch.tcl $(2)/3_pdn.odb $$($(1)_SDC) $$(filter %slow.lib,$$($(1)_BLOCK_VIEWS))
+	  flow/gpl.tcl $$(wildcard flow/gpl_$(1).tcl) flow/scan_stitch.tcl $(2)/3_pdn.odb $$($(1)_SDC) $$(filter %slow.lib,$$($(1)_BLOCK_VIEWS))
 
 $(2)/4_gpl.odb: $(2)/stamps/gpl.hash
 	$$(call openroad,$(1),$(2),gpl,4_gpl,slow)

@@ -1,6 +1,11 @@
 // Configuration decoder and core registers. Packets leave the holding
-// buffers one per cycle in round-robin order between lanes into the packet
-// register and are decoded there. Core registers are written in place, lane
+// buffers' configuration queues one per cycle in round-robin order between
+// lanes into the packet register and are decoded there. The round robin
+// reads each queue's count from the buffer's flop, less a grant of the last
+// cycle that the count does not show yet, and its grant is registered: in
+// the next cycle the grant selects the queue's head into the packet register
+// and pops it. So nothing crosses between a buffer above its lane and the
+// decoder at the center twice in one cycle. Core registers are written in place, lane
 // registers over each lane's register bus, and host register accesses and
 // every read go to the mailbox, which drops them while it is busy.
 module rxc_config
@@ -9,7 +14,7 @@ module rxc_config
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic [3:0]  config_request,
+  input  logic [1:0]  config_count [4],
   output logic [3:0]  config_grant,
   input  logic [80:0] config_packet [4],
 
@@ -44,6 +49,8 @@ module rxc_config
   output logic [10:0] error_enable
 );
 
+  logic [3:0]  config_request;
+  logic [3:0]  grant;
   logic        packet_valid;
   logic [80:0] packet;
   logic [80:0] granted_packet;
@@ -64,14 +71,28 @@ module rxc_config
   logic [31:0] drop_mailbox;
 
   // packet register
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      config_request[k] = config_count[k] > {1'b0, config_grant[k]};
+    end
+  end
+
   rxc_arbiter #(
     .WIDTH (4)
   ) u_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (config_request),
-    .grant   (config_grant)
+    .grant   (grant)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_grant <= '0;
+    end else begin
+      config_grant <= grant;
+    end
+  end
 
   always_comb begin
     granted_packet = '0;

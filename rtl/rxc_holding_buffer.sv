@@ -1,9 +1,20 @@
 // Holding buffer of one lane. It takes up to four beats a cycle at its tail
 // and lets one beat a cycle leave from its head, to the lane's feed register,
-// to the configuration decoder or, for a dropped fragment, nowhere. While the
+// to the configuration queue or, for a dropped fragment, nowhere. While the
 // buffer is empty the head is slot 0 of the ingress register itself. Each
 // beat's credit goes out on rx_credit in the same cycle as the beat sits in
 // the feed register, so the feed register adds nothing to the credit loop.
+//
+// The buffer stands above its lane, away from the ingress at the die center,
+// so nothing that it decides goes back to the center in the same cycle: the
+// ingress rotates the word by its own copy of this buffer's write pointer and
+// sends each entry's load from a flop (an assertion below compares each load
+// with this buffer's own pointer), and a
+// configuration packet leaves the head into a two-entry queue of its own.
+// The decoder sees the queue's count from its flop and answers with a grant
+// from its own flop, which takes the queue's head in that cycle; so each of
+// the two crosses the strip once a cycle, and two entries with the grant let
+// into the full test keep one packet a cycle going.
 module rxc_holding_buffer (
   input  logic         clk,
   input  logic         rst_n,
@@ -11,11 +22,11 @@ module rxc_holding_buffer (
 
   input  logic         word_valid,
   input  logic [2:0]   word_count,
+  input  logic [7:0]   load,
   input  logic [130:0] word_head,
   input  logic [130:0] word_rotated [4],
-  output logic [1:0]   tail,
 
-  output logic         config_request,
+  output logic [1:0]   config_count,
   input  logic         config_grant,
   output logic [80:0]  config_packet,
 
@@ -43,32 +54,47 @@ module rxc_holding_buffer (
   logic         ready;
   logic [3:0]   owed;
   logic         pulse;
+  logic [80:0]  queue [2];
+  logic [1:0]   queue_count;
+  logic         queue_write;
+  logic         queue_read;
+  logic         queue_full;
+  logic         queue_push;
 
-  // Entry e takes slot e - tail of the word, which the dispatcher has
-  // already rotated into bank e mod 4.
-  assign tail = write_pointer[1:0];
-
+  // Entry e takes slot e - pointer of the word, which the dispatcher has
+  // already rotated into bank e mod 4; the dispatcher's registered load says
+  // so. Each entry has a clock gate for every quarter of its bits, since its
+  // bits stand in a row across the lane's width.
   for (genvar e = 0; e < 8; e++) begin : g_entry
-    logic [2:0]   slot;
-    logic         load;
-    logic         entry_clk;
-    logic [130:0] stored;
+    logic [2:0] slot;
 
     assign slot = 3'(e) - write_pointer[2:0];
-    assign load = word_valid && (slot < word_count);
 
-    rxc_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (load),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      stored <= word_rotated[e % 4];
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (load[e] == (word_valid && slot < word_count));
+      end
     end
 
-    assign entry[e] = stored;
+    for (genvar g = 0; g < 4; g++) begin : g_slice
+      localparam int LOW = 33 * g;
+      localparam int WIDTH = (g == 3) ? 131 - LOW : 33;
+      logic             slice_clk;
+      logic [WIDTH-1:0] stored;
+
+      rxc_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (load[e]),
+        .scan_en   (scan_en),
+        .gated_clk (slice_clk)
+      );
+
+      always_ff @(posedge slice_clk) begin
+        stored <= word_rotated[e % 4][LOW +: WIDTH];
+      end
+
+      assign entry[e][LOW +: WIDTH] = stored;
+    end
   end
 
   // head of the buffer
@@ -81,10 +107,38 @@ module rxc_holding_buffer (
   assign starts_fragment = head_sof && !head_drop && !head_config;
 
   // A held lane stops only the next start of a fragment; continuation beats,
-  // dropped beats and configuration packets still leave.
-  assign config_request = head_valid && head_config;
-  assign leave = head_valid && !(starts_fragment && hold) && (!head_config || config_grant);
-  assign config_packet = {head[111:64], head[41:10], head[1]};
+  // dropped beats and configuration packets still leave, the last while the
+  // configuration queue has room.
+  assign queue_full = queue_count == 2'd2 && !config_grant;
+  assign leave = head_valid && !(starts_fragment && hold) && !(head_config && queue_full);
+  assign queue_push = leave && head_config;
+
+  // configuration queue: packet fields {beat bits [111:64], header bits
+  // [41:10], kind[1]}
+  assign config_count = queue_count;
+  assign config_packet = queue[queue_read];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
+    end else begin
+      queue_count <= queue_count + 2'(queue_push) - 2'(config_grant);
+      if (queue_push) begin
+        queue_write <= !queue_write;
+      end
+      if (config_grant) begin
+        queue_read <= !queue_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue[queue_write] <= {head[111:64], head[41:10], head[1]};
+    end
+  end
 
   // Credits owed are the 8 of the reset plus any earned while those are
   // still going out; one pulse per cycle at most.

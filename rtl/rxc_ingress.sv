@@ -4,7 +4,14 @@
 // header whose sender[1:0] differs from rx_lane drops its fragment up to the
 // next start of fragment of that lane, so the drop state is kept per lane.
 // Only one lane takes a word in a cycle, so one rotator turns the word to
-// that lane's tail position for all four holding buffers.
+// that lane's tail position for all four holding buffers. The ingress keeps
+// its own copy of each buffer's write pointer, advanced by the same word
+// counts, so the rotation needs nothing from the buffers, which stand above
+// their lanes up to 500 um away. From that copy and the rx_ pins it also
+// decides, a cycle ahead, which of a buffer's eight entries take the word
+// that is entering the ingress register, and registers those loads: an
+// entry's clock gate then has the whole cycle for the run across the
+// strip.
 module rxc_ingress
   import rxc_pkg::*;
 (
@@ -19,7 +26,7 @@ module rxc_ingress
 
   output logic [3:0]   word_valid,
   output logic [2:0]   word_count,
-  input  logic [1:0]   lane_tail [4],
+  output logic [7:0]   load [4],
   output logic [130:0] word_head,
   output logic [130:0] word_rotated [4],
 
@@ -40,6 +47,9 @@ module rxc_ingress
   logic [3:0]   beat_mismatch;
   logic         last_dropping;
   logic [1:0]   tail;
+  logic [2:0]   lane_pointer [4];
+  logic [2:0]   rx_count;
+  logic [2:0]   pointer_next [4];
 
   // ingress register
   always_ff @(posedge clk) begin
@@ -95,9 +105,42 @@ module rxc_ingress
     end
   end
 
+  // Each buffer's write pointer, and the entries that take the next word:
+  // entry e takes slot e - pointer when that slot is valid.
+  always_comb begin
+    if (!rx_beat_valid[0]) begin
+      rx_count = 3'd0;
+    end else if (!rx_beat_valid[1]) begin
+      rx_count = 3'd1;
+    end else if (!rx_beat_valid[2]) begin
+      rx_count = 3'd2;
+    end else if (!rx_beat_valid[3]) begin
+      rx_count = 3'd3;
+    end else begin
+      rx_count = 3'd4;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      pointer_next[k] = word_valid[k] ? lane_pointer[k] + word_count : lane_pointer[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      if (!rst_n) begin
+        lane_pointer[k] <= '0;
+        load[k] <= '0;
+      end else begin
+        lane_pointer[k] <= pointer_next[k];
+        for (int e = 0; e < 8; e++) begin
+          load[k][e] <= rx_valid && (rx_lane == 2'(k)) && (3'(e) - pointer_next[k] < rx_count);
+        end
+      end
+    end
+  end
+
   // Beat with its flags, {config, drop, sof, data}. Holding buffer entry e
   // sits in bank e mod 4, and bank b takes slot b - tail.
-  assign tail = lane_tail[lane_q];
+  assign tail = lane_pointer[lane_q][1:0];
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin

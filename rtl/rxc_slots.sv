@@ -171,9 +171,20 @@ module rxc_slots
   assign query_complete = complete_q[query_slot];
   assign query_bad = bad_q[query_slot];
 
-  // slot accounting
+  // Slot accounting, judged once the reset has acted. rst_n here comes from
+  // the lane's pin flop, which a simulation may start at 1 with the slot
+  // flags at random; reset_seen has an initial value and only these
+  // assertions read it, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!take || free_q[next_slot]);
       assert ((match & (match - SLOTS'(1))) == '0);
     end

@@ -46,14 +46,14 @@ module rxc_top
   // ingress to the holding buffers
   logic [3:0]   word_valid;
   logic [2:0]   word_count;
-  logic [1:0]   lane_tail [4];
+  logic [7:0]   load [4];
   logic [130:0] word_head;
   logic [130:0] word_rotated [4];
   logic [3:0]   mismatch;
   logic [2:0]   mismatch_count;
 
   // configuration packets
-  logic [3:0]   config_request;
+  logic [1:0]   config_count [4];
   logic [3:0]   config_grant;
   logic [80:0]  config_packet [4];
 
@@ -157,7 +157,7 @@ module rxc_top
     .rx_sof         (rx_sof),
     .word_valid     (word_valid),
     .word_count     (word_count),
-    .lane_tail      (lane_tail),
+    .load           (load),
     .word_head      (word_head),
     .word_rotated   (word_rotated),
     .mismatch       (mismatch),
@@ -172,8 +172,8 @@ module rxc_top
     .word_count     (word_count),
     .word_head      (word_head),
     .word_rotated   (word_rotated),
-    .tail           (lane_tail[0]),
-    .config_request (config_request[0]),
+    .load           (load[0]),
+    .config_count   (config_count[0]),
     .config_grant   (config_grant[0]),
     .config_packet  (config_packet[0]),
     .lane_ready     (in_ready[0]),
@@ -192,8 +192,8 @@ module rxc_top
     .word_count     (word_count),
     .word_head      (word_head),
     .word_rotated   (word_rotated),
-    .tail           (lane_tail[1]),
-    .config_request (config_request[1]),
+    .load           (load[1]),
+    .config_count   (config_count[1]),
     .config_grant   (config_grant[1]),
     .config_packet  (config_packet[1]),
     .lane_ready     (in_ready[1]),
@@ -212,8 +212,8 @@ module rxc_top
     .word_count     (word_count),
     .word_head      (word_head),
     .word_rotated   (word_rotated),
-    .tail           (lane_tail[2]),
-    .config_request (config_request[2]),
+    .load           (load[2]),
+    .config_count   (config_count[2]),
     .config_grant   (config_grant[2]),
     .config_packet  (config_packet[2]),
     .lane_ready     (in_ready[2]),
@@ -232,8 +232,8 @@ module rxc_top
     .word_count     (word_count),
     .word_head      (word_head),
     .word_rotated   (word_rotated),
-    .tail           (lane_tail[3]),
-    .config_request (config_request[3]),
+    .load           (load[3]),
+    .config_count   (config_count[3]),
     .config_grant   (config_grant[3]),
     .config_packet  (config_packet[3]),
     .lane_ready     (in_ready[3]),
@@ -366,7 +366,7 @@ module rxc_top
   rxc_config u_config (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
-    .config_request      (config_request),
+    .config_count        (config_count),
     .config_grant        (config_grant),
     .config_packet       (config_packet),
     .cfg_valid           (cfg_valid),
