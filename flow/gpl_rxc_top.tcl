@@ -108,33 +108,3 @@ foreach pair [lsort -dictionary -index 0 $lanes] {
   puts "Placement: [llength $control] control registers of u_buffer$number set out above [$lane getName]"
 }
 
-# The ingress's registered loads (named after the clock gate's enable they
-# drive) under the rx_ pins at the north center, in one row: they are
-# decided from the pins, whose budget leaves no time to cross the strip, and
-# their run to the entries' clock gates takes the next cycle. Left free, they
-# went to their gates above the lanes (-167.9 ps from rx_beat_valid).
-set loads {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_buffer\d\.g_entry\\?\[\d\\?\]\.g_slice\\?\[0\\?\]\.u_gate\.enable} [$inst getName]]} {
-    lappend loads $inst
-  }
-}
-if {[llength $loads] != 32} {
-  fail "expected 32 registered loads of the entries, found [llength $loads]"
-}
-set die_center [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
-set x [expr {$die_center - 16 * 1.62}]
-set row [expr {int(floor(($core_top - $core_bottom) / $row_height)) - 3}]
-set y_dbu [expr {round(($core_bottom + $row * $row_height) * $dbu)}]
-if {![dict exists $row_orients $y_dbu]} {
-  fail "no row at y = [expr {$y_dbu / double($dbu)}] um for the registered loads"
-}
-foreach inst [lsort -dictionary $loads] {
-  $inst setOrient [dict get $row_orients $y_dbu]
-  $inst setLocation [expr {round($x / 0.054) * round(0.054 * $dbu)}] $y_dbu
-  $inst setPlacementStatus FIRM
-  lappend held_entries $inst
-  set x [expr {$x + 1.62}]
-}
-puts "Placement: 32 registered loads set out under the rx_ pins"
-
