@@ -344,16 +344,25 @@ report                            content
 ``check_placement.rpt``           the legality check
 ================================= ==========================================================
 
-At the top the placer gathers all four holding buffers at the die center,
-since each takes the whole 655-bit ingress word there and feeds only 133
-bits into its lane. Their wiring crowds the 14 um north band and spills over
-the lanes, where M6 is the only horizontal layer: 186,298 of the first pass's
-global-route overflow lay between y = 140 and 150 um over lanes 1 and 2. The
-plan puts each buffer above its own lane. Set out there, the buffers missed
-setup by 725 ps after the tree, because each buffer's write pointer reaches
-the ingress at the center and comes back as the rotated word in the same
-cycle (``runs/top_setout.rst``). That needs an RTL change, so the top keeps
-the placer's choice in this pass.
+Until the second pass the placer gathered all four holding buffers at the
+die center, since each took the whole 655-bit ingress word there and fed
+only 133 bits into its lane. Their wiring crowded the 14 um north band and
+spilled over the lanes, where M6 is the only horizontal layer: 186,298 of the
+first pass's global-route overflow lay between y = 140 and 150 um over lanes
+1 and 2. Set out above their lanes, those buffers missed setup by 725 ps
+after the tree, because each buffer's write pointer reached the ingress at
+the center and came back as the rotated word in the same cycle
+(``runs/top_setout.rst``). The RTL of the third pass removes that and every
+other return trip (``doc/top.rst``), and ``gpl_rxc_top.tcl``, sourced by the
+gpl stage, sets out each buffer before global placement: bit ``b`` of every
+entry in column ``b`` of 131 across its lane's width, entry ``e`` in row
+``e`` of eight in the middle of the north band, and the buffer's pointers,
+credit count and head flags in three rows under them at the lane's middle.
+They stay fixed while the placer runs and are released for legalization; the
+script stops when it finds another number of registers than it sets out.
+Without the control registers, the write pointer went toward the ingress,
+whose word count it adds, and its empty test crossed back to the read
+multiplexer (-409.5 ps after placement, ``runs/third_pass.rst``).
 
 Clock tree
 ----------
@@ -405,11 +414,15 @@ cells first, so that the router sees their metal, and then routes in detail.
 A level that overflows in global routing stops there, unless
 ``ROUTE_ALLOW_CONGESTION`` is set. With it, ``ROUTE_REPAIR=0`` leaves out the
 repair on the global routes and ``ROUTE_END_ITERATION`` bounds the detailed
-router's passes. The top uses all three, with 2 congestion iterations, to
-reach a GDS with its faults counted, until its holding buffers can stand
-above their lanes. After a route with overflow the router keeps no estimate
-for the parasitics, so the stage's report then uses the placement estimate
-and says so. The lane routes without them, with 100 congestion iterations.
+router's passes; the top sets the last in ``rxc_top_DRT_ENV``, which only the
+detailed route reads, so that a change of it does not route globally again.
+The top uses all three, with 2 congestion iterations: its route still
+overflows with the buffers above their lanes (353,695, under the north band,
+``runs/third_pass.rst``), and 50 iterations, or 5 with the repair, did not
+end in the time they were given. After a route with overflow the router
+keeps no estimate for the parasitics, so the stage's report then uses the
+placement estimate and says so. The lane routes without them, with 100
+congestion iterations.
 
 A detailed route cannot be continued from its own database: run again on the
 lane's ``8_route.odb`` of one pass, ``detailed_route`` started its pass 0

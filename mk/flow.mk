@@ -70,11 +70,16 @@ rxc_top_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 MACRO_HALO=1.08 TAP_DISTANCE=25
   BLOCK_LIBS_FF=$(LANE)/abstract/rxc_lane_fast.lib \
   BLOCK_LIBS_TT=$(LANE)/abstract/rxc_lane_typical.lib
 rxc_top_CTS_ENV := CTS_OPTIONS="" MACRO_CLOCK_BUFFERS=1
-# The holding buffers stand above their lanes (flow/gpl_rxc_top.tcl), so the
-# top is routed like the lane: congestion iterations, timing repair on the
-# global routes and a detailed route to its end. Overflow stays allowed so
-# that a route that still overflows reaches a database with its count.
-rxc_top_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_CONGESTION_ITERATIONS=50 ROUTE_ALLOW_CONGESTION=1
+# The holding buffers stand above their lanes (flow/gpl_rxc_top.tcl), and the
+# top's global route still overflows (353,695 after two congestion
+# iterations, mostly M6 between y = 140 and 150 um; runs/third_pass.rst).
+# Fifty iterations were stopped after eleven (two to four minutes each), and
+# five with repair in its reroutes, so the route stays at two iterations with
+# overflow allowed and no repair on its estimates, and the detailed route is
+# bounded to two passes (DRT_ENV, read by the detailed route alone; not yet
+# run on this layout).
+rxc_top_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_CONGESTION_ITERATIONS=2 ROUTE_ALLOW_CONGESTION=1 ROUTE_REPAIR=0
+rxc_top_DRT_ENV := ROUTE_END_ITERATION=1
 rxc_top_BLOCK_GDS := $(LANE)/final.gds
 rxc_top_BLOCK_VIEWS := $(LANE)/abstract/rxc_lane.lef $(LANE)/abstract/rxc_lane_slow.lib \
   $(LANE)/abstract/rxc_lane_fast.lib $(LANE)/abstract/rxc_lane_typical.lib
@@ -138,7 +143,7 @@ $(2)/7_grt.odb: $(2)/stamps/grt.hash
 	$$(call openroad,$(1),$(2),grt,7_grt,slow fast)
 
 $(2)/stamps/route.hash: $(2)/7_grt.odb FORCE
-	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV) $$($(1)_ROUTE_ENV)' flow/setup.tcl flow/drt.tcl $(2)/7_grt.odb
+	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV) $$($(1)_ROUTE_ENV) $$($(1)_DRT_ENV)' flow/setup.tcl flow/drt.tcl $(2)/7_grt.odb
 
 $(2)/8_route.odb: $(2)/stamps/route.hash
 	$$(call openroad,$(1),$(2),drt,8_route)
@@ -190,7 +195,7 @@ define openroad
 @start=$$(date +%s); scripts=$(2)/scripts/$(4); rm -rf $$scripts; mkdir -p $$scripts; cp flow/*.tcl $$scripts/; \
   DESIGN=$(1) OUT_DIR=$(2) KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$$scripts THREADS=$(THREADS) \
   DIE_WIDTH=$(word 1,$($(1)_DIE)) DIE_HEIGHT=$(word 2,$($(1)_DIE)) SDC_FILE=$($(1)_SDC) \
-  CORNERS="$(if $(5),$(5),slow)" $($(1)_ENV) $($(1)_CTS_ENV) $($(1)_ROUTE_ENV) \
+  CORNERS="$(if $(5),$(5),slow)" $($(1)_ENV) $($(1)_CTS_ENV) $($(1)_ROUTE_ENV) $($(1)_DRT_ENV) \
   openroad -no_init -no_splash -exit $$scripts/$(3).tcl > $(2)/logs/$(4).log 2>&1 \
   || { grep -E "FLOW-ERROR|ERROR|Error" $(2)/logs/$(4).log | head -20; tail -5 $(2)/logs/$(4).log; exit 1; }; \
   echo "$(4) $$(( $$(date +%s) - start )) s" >> $(2)/logs/times.txt

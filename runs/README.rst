@@ -57,6 +57,12 @@ pass                                                                            
                                                                                                          with overflow allowed
 ``second_pass.rst``          top        final     -636.3    -217,653  -93.5               520,214 router 128,323 um2 with the lanes,
                                                                                                          73%; one detailed pass
+``third_pass.rst``           top        place     -167.9    -1,314    -74.1      not run  not run        RTL of the third pass; buffers
+                                                                                                         set out above their lanes
+``third_pass.rst``           top        cts       -289.9    -41,173   -26.3      not run  not run        129,419 um2 with the lanes,
+                                                                                                         73%; 10,076 hold buffers
+``third_pass.rst``           top        grt       -289.9    -41,189   -26.3      353,695  not run        placement estimate; two
+                                                                                                         congestion iterations
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage

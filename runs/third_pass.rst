@@ -83,3 +83,80 @@ Also changed, with its reason:
   (``out_data[43:42]``, ``final_byte[1:0]`` of the output queue), all
   through 11 RTL registers that synthesis merged, against 2,938 unproved
   before. The lane's layout was not rebuilt in this pass.
+
+Function checks on this RTL
+---------------------------
+
+On the RTL of ``ffa48bf`` (the same RTL as this record's commit):
+
+- ``signoff run signoff/rxc_top.toml --only design,bench``, then ``--only
+  coverage,mutants -j 2``: design 14 of 14, bench 14 of 14 (1,000 fragments
+  per 1,000 cycles, credits back in 8 cycles), coverage 3 of 3 (99.6% of
+  lines, 99.3% of branches), mutants 29 of 30 and 20 of 20 (the survivor is
+  the lane's staging credit count, ``rxc_output_queue.sv`` line 182, listed
+  in ``tb/README.rst``).
+- ``signoff run signoff/rxc_lane.toml --only design,bench,coverage,mutants
+  -j 2``: design 14 of 14, bench 13 of 13, coverage 3 of 3 (99.7% and
+  99.3%), mutants 28 of 30 and 20 of 20 (survivors as listed in
+  ``tb/README.rst``).
+- ``make xcheck``: pass, 15 writes, no unknown control output.
+
+- ``signoff run signoff/rxc_top.toml --only gatesim -j 4``: all 20 runs
+  pass, on this RTL's synthesized netlist and on the second pass's final
+  netlist of the top, both with the lanes' RTL and its guarded slot
+  assertions; the one failing item was the pending row that listed the old
+  failure, which is removed.
+
+Top layout
+----------
+
+The top was built again from synthesis to global routing on the lane's
+views of the second pass (``make top-grt`` with the lane's views taken as
+they are, ``-o``, since the lane's stage stamps are older than the scripts;
+the lane's layout was not run again). Synthesis gives 32,147 cells (10,161
+flops, 156 clock gates, 4,899.0 um2), against 28,419 in the second pass:
+648 flops of configuration queues, 96 more clock gates and 32 registered
+loads.
+
+=============== ============ ============ ============ ============================================
+stage           setup (ps)   TNS (ps)     hold (ps)    notes
+=============== ============ ============ ============ ============================================
+place           -167.9       -1,313.6     -74.1        from ``rx_beat_valid`` to the registered
+                                                       loads, which the placer took to their clock
+                                                       gates above the lanes; inside the core
+                                                       -47.5 (ingress to a buffer's read pointer)
+cts             -289.9       -41,173.2    -26.3        10,076 hold buffers (within the 20% cap);
+                                                       worst from ``u_buffer3.read_pointer`` through
+                                                       the read multiplexer to the feed registers;
+                                                       setup skew 561.1 ps on core_clk at the lanes'
+                                                       clock pins
+grt             -289.9       -41,188.5    -26.3        placement estimate; overflow below
+=============== ============ ============ ============ ============================================
+
+Global routing with two congestion iterations overflows by 353,695 (M6
+257,692, M2 37,040, M4 33,783). Of the 245,896 units in its congestion
+report, 89% lie between y = 140 and 150 um and 99% between 130 and 160, over
+x = 200 to 800 um, where the ingress word and slot 0 (655 bits) run east and
+west just under the north band; M6 is 31.9% used over the whole die, so the
+route keeps the buses next to their pins instead of spreading them over the
+lanes.
+
+The picture after placement (``runs/top_place_third.png``) shows the north
+band filled across all four lanes and the channel between lanes 1 and 2
+filled from the ingress down to the egress and decoder at the south center.
+
+Global routing: with 50 congestion iterations it was stopped after eleven
+(one to four minutes each, rising); with 5 and repair on the estimates the
+router went round its iterations again after each round of dropping the
+clock nets' rules, and was stopped after about 35 minutes. With two iterations,
+without repair (the committed setting), it took 17 minutes and gave the
+overflow above; a probe of 25 iterations from the same tree database is
+recorded below. No detailed route, final database or sign-off run was made
+on this layout: the route overflows more than the second pass's (248,810),
+and a detailed route of it would again be the 520,214-violation kind whose
+routing check did not fit in memory.
+
+The registered loads set out under the ``rx_`` pins (a run of its own from
+commit ``ffa48bf``, not kept): -105.6 ps after placement, worst into a
+buffer's configuration queue; after the tree -205.3 ps, and hold repair
+stopped at 10,126 buffers (RSZ-0060) with -97.9 ps left at the mailbox.

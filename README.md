@@ -17,24 +17,35 @@ reorder macros in the south-west, the window and descriptor macros at the
 north edge.
 
 **The design is not signed off.** Both levels have a final database, GDS,
-netlist and parasitics (`runs/second_pass.rst`). A whole `signoff run`
-judged the lane in both modes on its layout of one detailed pass: 19 checks
-pass, among them the bench, coverage, mutants, gate-level simulation,
-equivalence, crossings and power, while slack, clocks, routing, DRC, LVS,
-drop and the register proof against the RTL fail. The top's global route
-overflows because its holding buffers gather at the die center, and set out
-above their lanes they miss timing by 725 ps through the one-cycle control
-from the ingress (finding L1 in `doc/design_review.rst`); so it was routed
-with overflow allowed and one detailed pass. Its whole run was killed for
-memory in the routing check: 20 checks had passed, and slack, clocks,
-electrical, drop and its gate-level bench had failed; DRC, run on its own,
-fails 31 of 34 rules; routing, LVS, levels and record did not finish. Every miss is listed with its figure in
+netlist and parasitics from the second pass (`runs/second_pass.rst`). A whole
+`signoff run` judged the lane in both modes on its layout of one detailed
+pass: 19 checks pass, among them the bench, coverage, mutants, gate-level
+simulation, equivalence, crossings and power, while slack, clocks, routing,
+DRC, LVS, drop and the register proof against the RTL fail. The top's whole
+run on that pass was killed for memory in its routing check, after 20
+checks had passed and slack, clocks, electrical, drop and its gate-level
+bench had failed (the bench passes now that the lane's slot assertions wait
+for the reset, `runs/third_pass.rst`); DRC, run on its own, fails 31 of 34 rules; routing, LVS,
+levels and record did not finish. Every miss is listed with its figure in
 `signoff/pending`.
+
+The third pass (`runs/third_pass.rst`) changed the top's RTL for finding L1
+of the design review, so that each holding buffer can stand above its lane
+without a cycle more on the credit loop, and took the top again through
+placement, clock tree and global routing: -289.9 ps after the tree (the set-out
+of the second pass had -724.9 ps), but a global route that overflows by
+353,695 under the north band. It has no detailed route, final or sign-off
+run yet.
 
 ## RTL freeze
 
 The RTL is frozen at commit `e378ebc`. From here an RTL change needs a reason
-from a report, a review or a failing test, named in its run record. The
+from a report, a review or a failing test, named in its run record. Changes
+since the freeze, each with its reason in `runs/third_pass.rst`: the
+dispatcher, holding buffers and configuration decoder of the top (finding
+L1, `runs/top_setout.rst`), and the slot assertions of `rxc_slots`, which
+now wait for the reset (the top's failing gate-level bench,
+`runs/second_pass.rst`). The
 areas below were measured on the placed databases of `runs/first_pass.rst`
 (standard cells after placement repair, taps aside; macros from their LEF).
 
@@ -55,17 +66,17 @@ the north gives 174 um, which is 6:1.
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
 | `core_clk`, lane | 943 ps | -78.3 ps at SS, sign-off on the layout of one detailed pass; -70.1 ps after global routing; not met | `runs/second_pass.rst` |
-| `core_clk`, top | 943 ps | -636.3 ps at SS, sign-off on a route of one pass with 520,214 router violations; -160.8 ps after the tree; not met | `runs/second_pass.rst` |
+| `core_clk`, top | 943 ps | second pass: -636.3 ps at SS, sign-off on a route of one pass with 520,214 router violations; third pass (new RTL): -289.9 ps after the tree, not routed; not met | `runs/second_pass.rst`, `runs/third_pass.rst` |
 | `host_clk`, top | 1000 ps | -74.4 ps at SS (final report and flat timing); port registers' skew 134.5 ps; not met | `runs/second_pass.rst` |
 | hold | 0 ps | lane -11.1 ps (FF); top -88.6 ps (SS), both at sign-off | `runs/second_pass.rst` |
 | flat timing | met in both modes | func -636.3 ps setup (SS), -88.6 ps and -93.5 ps hold (SS, FF); shift setup met, hold -94.6 ps; lanes 51 to 113 ps ahead of the top | `runs/second_pass.rst` |
 | crossings | bounded to 0.9 ns | both levels pass at sign-off | `runs/second_pass.rst` |
-| lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | sign-off `bench` on e378ebc |
-| credit return | at most 8 cycles | 8 | sign-off `bench` on e378ebc |
-| coverage | 90% of lines and branches | top 99.6% and 99.4%, lane 99.7% and 99.5% | `make ci` on e378ebc |
-| mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; lane 28 of 30 and 20 of 20 | `make ci` on e378ebc |
+| lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | sign-off `bench` on e378ebc and on ffa48bf |
+| credit return | at most 8 cycles | 8 | sign-off `bench` on e378ebc and on ffa48bf |
+| coverage | 90% of lines and branches | top 99.6% and 99.3%, lane 99.7% and 99.3% | `signoff run --only coverage` on ffa48bf (`runs/third_pass.rst`) |
+| mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; lane 28 of 30 and 20 of 20 | `signoff run --only mutants` on ffa48bf (`runs/third_pass.rst`) |
 | lane size | about 21,000 cells | 59,704 cells at synthesis with `COLUMNS` = 2 (bound 63,000) | `runs/lane_grt.txt` |
-| top size | about 18,000 cells | 28,419 cells at synthesis (bound 54,000) | `runs/top_grt.txt` |
+| top size | about 18,000 cells | 32,147 cells at synthesis on the RTL of the third pass, 28,419 before it (bound 54,000) | `runs/third_pass.rst` |
 | lane outline | 2:1 at 46% | 244 x 122 um at 46% placed; 49.8% in the final database (check-levels fails at 46 +/- 2) | `runs/lane_grt.txt`, `runs/second_pass.rst` |
 | top outline | 6:1, no pins on the short edges | 1,044 x 174 um, pins on the long edges | `runs/top_grt.txt` |
 | SLVT share | at most 28% per level | lane 7.7%, top 5.3% in the final databases | `runs/second_pass.rst` |
@@ -78,14 +89,14 @@ that was routed with overflow.
 
 ## Open items
 
-- Finding L1 (`doc/design_review.rst`): the ingress at the die center drives
-  the four holding buffers' control and rotation in one cycle, so the
-  buffers must sit at the center, where their wiring overflows the top's
-  global route (248,810, 170,881 of it on M6 over lanes 1 and 2), while set
-  out above their lanes they miss setup by 725 ps (`runs/top_setout.rst`).
-  The fix is a register stage between the ingress and the buffers, an RTL
-  change with that run as its reason. Until then the top is routed with
-  overflow allowed and one detailed pass.
+- Finding L1 (`doc/design_review.rst`): the RTL change is made
+  (`runs/third_pass.rst`) and the buffers stand above their lanes after
+  placement, but the top's global route overflows by 353,695, 99% of it
+  between y = 130 and 160 um where the ingress word and slot 0 run east and
+  west under the north band, and timing after the tree is -289.9 ps (the
+  read multiplexer of a buffer into its feed registers). Spreading that bus
+  over the lanes on M6, a route that ends, and a detailed route and sign-off
+  of this layout are next.
 - The lane's layout comes from a detailed route of one pass (38,239 router
   violations). A converging route took 3 h 52 min on 8 threads in the first
   pass; in this one it was stopped in its third pass, since the lane needs
@@ -94,12 +105,11 @@ that was routed with overflow.
   draws 101.5 mW, twice the plan's 50 mW; the top drops 3.99% against 2.5%.
   Both grids need more metal over the macros and lanes.
 - The lane's register proof against the RTL leaves 2,938 registers
-  unproved; synthesis recoded the output queue's `active_stream` state
-  machine, and the first register that differs is fed by it. Synthesis
-  without state-machine recoding is the next step.
-- The top's gate-level bench stops at time 0 from random starts on an
-  assertion in `rxc_slots` that counts from the lane's pin-flop reset; the
-  assertion needs a condition that the reset has been seen.
+  unproved on its layout; synthesis recoded the output queue's
+  `active_stream` state machine. The flow now synthesizes the lane without
+  recoding, and a probe on a placed lane of that netlist left 4 registers
+  differing, through 11 that synthesis merged (`runs/third_pass.rst`); the
+  lane's layout has not been made again with it.
 - Timing is not met at either level. The lane's worst paths run from the
   beat registers into the slot tracker's completion flags through 17
   levels and an unsized scan flop; the top's from its holding buffers to
