@@ -141,6 +141,21 @@ west just under the north band; M6 is 31.9% used over the whole die, so the
 route keeps the buses next to their pins instead of spreading them over the
 lanes.
 
+Of the nets named in the report's markers between y = 140 and 150 um,
+87% are nets of repair buffers (``netNNNNN``); a sample of 40 of them, read
+from ``7_grt.odb``, are with few exceptions the buffer chains of the rotated
+ingress word (``place*`` buffers, each feeding the next one and two entry
+registers of buffer 1 or 2). Those buffers can stand only in rows, that is in
+the north band and the channels, so each of the 524 chains runs its
+horizontal hops from the band, and the router keeps them on M6 just under
+it: the 655 wires of the rotated word and slot 0, and more, where the 20 um
+between y = 140 and 160 um hold about 250 M6 tracks (0.064 um pitch, less the
+20% held back; an estimate, not a router figure), while M6 over the rest of
+each lane's 122 um is little used. A route that ends needs those
+chains spread over the lanes' height, for example by repeaters in the
+channels between the lanes at staggered heights; that is the next step and
+was not tried.
+
 The picture after placement (``runs/top_place_third.png``) shows the north
 band filled across all four lanes and the channel between lanes 1 and 2
 filled from the ingress down to the egress and decoder at the south center.
@@ -150,9 +165,10 @@ Global routing: with 50 congestion iterations it was stopped after eleven
 router went round its iterations again after each round of dropping the
 clock nets' rules, and was stopped after about 35 minutes. With two iterations,
 without repair (the committed setting), it took 17 minutes and gave the
-overflow above; a probe of 25 iterations from the same tree database is
-recorded below. No detailed route, final database or sign-off run was made
-on this layout: the route overflows more than the second pass's (248,810),
+overflow above; a probe of 25 iterations from the same tree database
+was stopped after 13 of its iterations (35 minutes) with no figure, since
+the router prints its overflow only at the end. No detailed route, final
+database or sign-off run was made on this layout: the route overflows more than the second pass's (248,810),
 and a detailed route of it would again be the 520,214-violation kind whose
 routing check did not fit in memory.
 

@@ -94,9 +94,11 @@ that was routed with overflow.
   placement, but the top's global route overflows by 353,695, 99% of it
   between y = 130 and 160 um where the ingress word and slot 0 run east and
   west under the north band, and timing after the tree is -289.9 ps (the
-  read multiplexer of a buffer into its feed registers). Spreading that bus
-  over the lanes on M6, a route that ends, and a detailed route and sign-off
-  of this layout are next.
+  read multiplexer of a buffer into its feed registers). Most of the
+  overflowing nets are the buffer chains of the rotated word, whose
+  buffers can stand only in the band and the channels. Spreading those
+  chains over the lanes' height on M6, a route that ends, and a detailed
+  route and sign-off of this layout are next.
 - The lane's layout comes from a detailed route of one pass (38,239 router
   violations). A converging route took 3 h 52 min on 8 threads in the first
   pass; in this one it was stopped in its third pass, since the lane needs
