@@ -63,6 +63,11 @@ pass                                                                            
                                                                                                          73%; 10,076 hold buffers
 ``third_pass.rst``           top        grt       -289.9    -41,189   -26.3      353,695  not run        placement estimate; two
                                                                                                          congestion iterations
+``third_pass.rst``           lane       cts       -36.4     -4,576    +7.3       not run  not run        13,934 um2, 50%; 2,184 hold
+                                                                                                         buffers; synthesis without
+                                                                                                         recoding
+``third_pass.rst``           lane       grt       -320.5    -30,269   -73.8      0        not run        after the incremental reroute
+                                                                                                         that follows repair
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage

@@ -82,7 +82,8 @@ Also changed, with its reason:
   not a sign-off run) left 4 of 15,307 registers differing
   (``out_data[43:42]``, ``final_byte[1:0]`` of the output queue), all
   through 11 RTL registers that synthesis merged, against 2,938 unproved
-  before. The lane's layout was not rebuilt in this pass.
+  before. The lane's final layout was not rebuilt in this pass; its stages
+up to global routing were (below).
 
 Function checks on this RTL
 ---------------------------
@@ -176,3 +177,40 @@ The registered loads set out under the ``rx_`` pins (a run of its own from
 commit ``ffa48bf``, not kept): -105.6 ps after placement, worst into a
 buffer's configuration queue; after the tree -205.3 ps, and hold repair
 stopped at 10,126 buffers (RSZ-0060) with -97.9 ps left at the mailbox.
+
+Lane to global routing
+----------------------
+
+The lane was built again from synthesis to global routing with this pass's
+flow (``make lane-grt THREADS=4``, beside the other runs): synthesis without
+state-machine recoding and with the guarded slot assertions, 59,301 cells.
+Its final database, GDS and views in ``build/`` are still the first pass's
+layout, which the top's views come from.
+
+=============== ============ ============ ============ ============================================
+stage           setup (ps)   TNS (ps)     hold (ps)    notes
+=============== ============ ============ ============ ============================================
+place           -9.9         -256.1       -6.3         12,988 um2, 46%
+cts             -36.4        -4,575.8     +7.3         13,934 um2, 50%; 2,184 hold buffers; worst
+                                                       into the assembler's validity line buffer
+grt             -320.5       -30,269.3    -73.8        global-routing estimate; no overflow; the
+                                                       repair on the routes reached -60.1 ps and
+                                                       +10.0 ps (845 hold buffers), and the slack
+                                                       fell after the incremental reroute and
+                                                       legalization that follow it, worst from the
+                                                       reorder bank select to ``rel_data``
+=============== ============ ============ ============ ============================================
+
+The fall after the repair was not looked into; the first pass's lane, with
+the earlier netlist and scripts that differ only where the lane does not
+use them, kept -70.1 ps and -9.5 ps there.
+The lane's utilization after the tree is 50% again, against 46 +/- 2.
+
+Landing checks
+--------------
+
+``.ci/run`` from a fresh clone of ``30fbe74`` with an empty ``HOME`` and
+``CI_THREADS=4``: 8 of 8 steps pass in 2,521 s (top function 823 s, lane
+function 559 s, the lane to global placement and its early sign-off, the
+top's synthesis and its early sign-off, and the floorplan and scan targets
+with their self-test).

@@ -101,8 +101,11 @@ that was routed with overflow.
   route and sign-off of this layout are next.
 - The lane's layout comes from a detailed route of one pass (38,239 router
   violations). A converging route took 3 h 52 min on 8 threads in the first
-  pass; in this one it was stopped in its third pass, since the lane needs
-  a new grid and synthesis first (next two items).
+  pass. The new synthesis was taken to global routing in the third pass:
+  -36.4 ps after the tree, 50% utilization, and -320.5 ps after the
+  incremental reroute that follows the repair on the global routes, not yet
+  looked into (`runs/third_pass.rst`). The lane also needs a new grid
+  (next item).
 - The lane drops 1.08% on VDD against 0.5%, at its north-edge macros, and
   draws 101.5 mW, twice the plan's 50 mW; the top drops 3.99% against 2.5%.
   Both grids need more metal over the macros and lanes.
