@@ -83,7 +83,7 @@ Also changed, with its reason:
   (``out_data[43:42]``, ``final_byte[1:0]`` of the output queue), all
   through 11 RTL registers that synthesis merged, against 2,938 unproved
   before. The lane's final layout was not rebuilt in this pass; its stages
-up to global routing were (below).
+  up to global routing were (below).
 
 Function checks on this RTL
 ---------------------------
