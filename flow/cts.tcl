@@ -215,6 +215,21 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
 
+# A level's placement hook may hold nets through placement and the tree's
+# setup repair (the top's word trunks, flow/gpl_rxc_top.tcl), since the
+# placement estimate takes the mean resistance of all signal layers and
+# would buffer them again into the rows along their way. Hold repair puts
+# its buffers at their loads, so they are released for it and every later
+# stage.
+set released 0
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr released
+  }
+}
+puts "Clock tree: $released held nets released for hold repair"
+
 # The hold margin covers the few ps that a block loses once it is timed flat
 # with the level above. The delay cells are freed for this repair alone.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_*}]

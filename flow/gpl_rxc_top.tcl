@@ -108,3 +108,102 @@ foreach pair [lsort -dictionary -index 0 $lanes] {
   puts "Placement: [llength $control] control registers of u_buffer$number set out above [$lane getName]"
 }
 
+
+# Trunks of the rotated ingress word
+#
+# Synthesis shares the rotated word among the four buffers, since their
+# write pointers advance alike: each of its 524 bits drives two entry
+# registers of the same bit column in every buffer, across the whole strip.
+# Left to repair, each bit became a chain of buffers in the north band, the
+# only rows along its way, and global routing kept the chains' 524 wires on
+# M6 just under the band, where it overflowed (runs/third_pass.rst), while M6
+# over the lanes' 122 um stood almost empty.
+#
+# So each bit gets its own trunk height over the lanes: two buffers in the
+# center channel by the rotation, one driving west and one east, and one in
+# each channel between the outer and inner lanes for the outer lane. Each
+# buffer's net then runs straight on M6 at its height from channel to
+# channel, with a rise on M7 to each lane's two entries. The heights follow
+# the bit column, four slots together, so that a column's rotation and
+# ingress bits stand at one height in the center channel. The trunk nets are
+# held from repair until the tree's hold repair (flow/cts.tcl).
+set trunk_cell BUFx10_ASAP7_75t_L
+set trunk_master [[ord::get_db] findMaster $trunk_cell]
+if {$trunk_master eq "NULL"} {
+  fail "no cell $trunk_cell"
+}
+set lane_boxes {}
+foreach pair [lsort -dictionary -index 0 $lanes] {
+  set box [[lindex $pair 1] getBBox]
+  lappend lane_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+    [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+# channel centers between lanes 0 and 1, 1 and 2, 2 and 3
+set channel_x {}
+for {set k 0} {$k < 3} {incr k} {
+  lappend channel_x [expr {([lindex $lane_boxes $k 1] + [lindex $lane_boxes [expr {$k + 1}] 0]) / 2.0}]
+}
+set trunk_low [expr {[lindex $lane_boxes 0 2] + 12.0}]
+set trunk_high [expr {[lindex $lane_boxes 0 3] - 4.0}]
+
+proc trunk_buffer {name net loads x y} {
+  global block trunk_master dbu held_entries row_orients core_bottom row_height
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  set out [odb::dbNet_create $block $name]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  set row [expr {int(round(($y - $core_bottom) / $row_height))}]
+  set y_dbu [expr {round(($core_bottom + $row * $row_height) * $dbu)}]
+  if {![dict exists $row_orients $y_dbu]} {
+    fail "no row at y = [expr {$y_dbu / double($dbu)}] um for $name"
+  }
+  $inst setOrient [dict get $row_orients $y_dbu]
+  $inst setLocation [expr {round($x / 0.054) * round(0.054 * $dbu)}] $y_dbu
+  $inst setPlacementStatus FIRM
+  lappend held_entries $inst
+  $out setDoNotTouch 1
+  return $inst
+}
+
+set trunks 0
+foreach net [$block getNets] {
+  if {![regexp {^u_buffer0\.word_rotated\\?\[(\d+)\\?\]$} [$net getName] -> index]} {
+    continue
+  }
+  set bit [expr {$index % $entry_bits}]
+  set slot [expr {$index / $entry_bits}]
+  set loads {{} {} {} {}}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![regexp {^u_buffer(\d)\.entry} [[$iterm getInst] getName] -> k]} {
+      fail "[$net getName]: load [[$iterm getInst] getName] is not an entry register"
+    }
+    lset loads $k [concat [lindex $loads $k] [list $iterm]]
+  }
+  foreach k {0 1 2 3} {
+    if {[llength [lindex $loads $k]] != 2} {
+      fail "[$net getName]: expected two entries of u_buffer$k, found [llength [lindex $loads $k]]"
+    }
+  }
+  set rank [expr {4 * $bit + $slot}]
+  set y [expr {$trunk_low + ($trunk_high - $trunk_low) * ($rank + 0.5) / (4.0 * $entry_bits)}]
+  set step [expr {($rank % 3) * 1.4}]
+  set west [trunk_buffer trunk_west_$index $net [lindex $loads 0] [expr {[lindex $channel_x 0] - 2.5 + $step}] $y]
+  set east [trunk_buffer trunk_east_$index $net [lindex $loads 3] [expr {[lindex $channel_x 2] - 2.5 + $step}] $y]
+  trunk_buffer trunk_center_west_$index $net [concat [lindex $loads 1] [list [$west findITerm A]]] \
+    [expr {[lindex $channel_x 1] - 4.2 + $step / 2}] $y
+  trunk_buffer trunk_center_east_$index $net [concat [lindex $loads 2] [list [$east findITerm A]]] \
+    [expr {[lindex $channel_x 1] + 1.0 + $step / 2}] $y
+  $net setDoNotTouch 1
+  incr trunks
+}
+if {$trunks != 4 * $entry_bits} {
+  fail "expected [expr {4 * $entry_bits}] bits of the rotated word, found $trunks"
+}
+puts "Placement: $trunks trunks of the rotated word, [expr {4 * $trunks}] buffers between [format %.1f $trunk_low] and [format %.1f $trunk_high] um"

@@ -69,17 +69,16 @@ rxc_top_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 MACRO_HALO=1.08 TAP_DISTANCE=25
   BLOCK_LIBS_SS=$(LANE)/abstract/rxc_lane_slow.lib \
   BLOCK_LIBS_FF=$(LANE)/abstract/rxc_lane_fast.lib \
   BLOCK_LIBS_TT=$(LANE)/abstract/rxc_lane_typical.lib
-rxc_top_CTS_ENV := CTS_OPTIONS="" MACRO_CLOCK_BUFFERS=1
-# The holding buffers stand above their lanes (flow/gpl_rxc_top.tcl), and the
-# top's global route still overflows (353,695 after two congestion
-# iterations, mostly M6 between y = 140 and 150 um; runs/third_pass.rst).
-# Fifty iterations were stopped after eleven (two to four minutes each), and
-# five with repair in its reroutes, so the route stays at two iterations with
-# overflow allowed and no repair on its estimates, and the detailed route is
-# bounded to two passes (DRT_ENV, read by the detailed route alone; not yet
-# run on this layout).
-rxc_top_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_CONGESTION_ITERATIONS=2 ROUTE_ALLOW_CONGESTION=1 ROUTE_REPAIR=0
-rxc_top_DRT_ENV := ROUTE_END_ITERATION=1
+rxc_top_CTS_ENV := CTS_OPTIONS="-balance_levels -apply_ndr none" MACRO_CLOCK_BUFFERS=1
+# The holding buffers stand above their lanes and the rotated word runs in
+# trunks over them (flow/gpl_rxc_top.tcl). Twenty congestion iterations take
+# the top's global route from 33,180 to 12,854 of overflow, most of it where
+# the trunks leave the center channel (runs/fourth_pass.rst), in an hour at
+# eight threads; overflow stays allowed, with no repair on the routes'
+# estimates. The detailed route is bounded to three passes (DRT_ENV, read
+# by the detailed route alone).
+rxc_top_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_CONGESTION_ITERATIONS=20 ROUTE_ALLOW_CONGESTION=1 ROUTE_REPAIR=0
+rxc_top_DRT_ENV := ROUTE_END_ITERATION=3
 rxc_top_BLOCK_GDS := $(LANE)/final.gds
 rxc_top_BLOCK_VIEWS := $(LANE)/abstract/rxc_lane.lef $(LANE)/abstract/rxc_lane_slow.lib \
   $(LANE)/abstract/rxc_lane_fast.lib $(LANE)/abstract/rxc_lane_typical.lib

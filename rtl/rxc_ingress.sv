@@ -11,7 +11,7 @@
 // decides, a cycle ahead, which of a buffer's eight entries take the word
 // that is entering the ingress register, and registers those loads: an
 // entry's clock gate then has the whole cycle for the run across the
-// strip.
+// strip. The rotation amount is registered a cycle ahead in the same way.
 module rxc_ingress
   import rxc_pkg::*;
 (
@@ -139,8 +139,18 @@ module rxc_ingress
   end
 
   // Beat with its flags, {config, drop, sof, data}. Holding buffer entry e
-  // sits in bank e mod 4, and bank b takes slot b - tail.
-  assign tail = lane_pointer[lane_q][1:0];
+  // sits in bank e mod 4, and bank b takes slot b - tail. The rotation
+  // amount, the tail of the word's lane, is registered beside the ingress
+  // register from the next pointers and rx_lane, so that its fanout to the
+  // 524 rotation multiplexers starts at a flop; it always equals
+  // lane_pointer[lane_q][1:0], as the assertion below checks.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail <= '0;
+    end else begin
+      tail <= pointer_next[rx_lane][1:0];
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -164,6 +174,13 @@ module rxc_ingress
       end
       mismatch <= word_valid & {4{beat_mismatch != '0}};
       mismatch_count <= 3'(beat_mismatch[0]) + 3'(beat_mismatch[1]) + 3'(beat_mismatch[2]) + 3'(beat_mismatch[3]);
+    end
+  end
+
+  // The registered rotation amount is the tail of the registered lane.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (tail == lane_pointer[lane_q][1:0]);
     end
   end
 

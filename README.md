@@ -45,7 +45,10 @@ since the freeze, each with its reason in `runs/third_pass.rst`: the
 dispatcher, holding buffers and configuration decoder of the top (finding
 L1, `runs/top_setout.rst`), and the slot assertions of `rxc_slots`, which
 now wait for the reset (the top's failing gate-level bench,
-`runs/second_pass.rst`). The
+`runs/second_pass.rst`); and, with its reason in `runs/fourth_pass.rst`,
+the dispatcher's rotation amount, registered a cycle ahead (the placement
+report of the top with trunks: -308.5 ps, the rotation's select 625 ps into
+the cycle). The
 areas below were measured on the placed databases of `runs/first_pass.rst`
 (standard cells after placement repair, taps aside; macros from their LEF).
 
