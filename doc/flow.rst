@@ -364,6 +364,21 @@ Without the control registers, the write pointer went toward the ingress,
 whose word count it adds, and its empty test crossed back to the read
 multiplexer (-409.5 ps after placement, ``runs/third_pass.rst``).
 
+The same script gives the rotated ingress word its trunks. Synthesis
+shares the rotator among the four buffers, so each of the word's 524 bits
+drives two entries of its column in every buffer, across the whole strip;
+left to repair, each became a chain of buffers in the north band, and the
+third pass's global route overflowed by 353,695 under it. Each bit now gets
+a height of its own between 50 and 156 um, in the order of the bit column:
+two buffers in the center channel, one driving west and one east, and one
+in each channel between an inner and an outer lane. Each buffer's net runs
+on M6 at that height from channel to channel and rises on M7 to the entries.
+The placement estimate takes the mean resistance of the six signal layers,
+twice that of M6, so repair would buffer the trunks again into the band:
+their nets are held (``dont_touch``) through placement and the tree's setup
+repair, and ``cts.tcl`` releases every held net before hold repair
+(``runs/fourth_pass.rst``).
+
 Clock tree
 ----------
 
@@ -396,6 +411,14 @@ with 10 ps to spare, the few ps that a block loses when it is timed flat with
 the level above, and the ``HB1xp67`` delay cells are allowed for that repair
 alone.
 
+The top's tree is built with ``-balance_levels -apply_ndr none``
+(``rxc_top_CTS_ENV``). Without them the entries behind their clock gates ran
+187 ps ahead of the ingress registers at SS and 250 ps apart from one
+buffer to the next, hold repair put in 7,884 buffers, and global routing
+began its iterations again each time it dropped the non-default rules of a
+few more gate clock nets. With them hold repair inserted no buffer and the
+route ran its iterations once (``runs/fourth_pass.rst``).
+
 Routing
 -------
 
@@ -416,11 +439,11 @@ A level that overflows in global routing stops there, unless
 repair on the global routes and ``ROUTE_END_ITERATION`` bounds the detailed
 router's passes; the top sets the last in ``rxc_top_DRT_ENV``, which only the
 detailed route reads, so that a change of it does not route globally again.
-The top uses all three, with 2 congestion iterations: its route still
-overflows with the buffers above their lanes (353,695, under the north band,
-``runs/third_pass.rst``), and 50 iterations, or 5 with the repair, did not
-end in the time they were given. After a route with overflow the router
-keeps no estimate for the parasitics, so the stage's report then uses the
+The top uses all three, with 20 congestion iterations and three detailed
+passes: with the trunks its route overflows by 12,854, most of it where the
+trunks leave the center channel (``runs/fourth_pass.rst``; 353,695 without
+them in the third pass). After a route with overflow the router keeps no
+estimate for the parasitics (EST-0005), so the stage's report then uses the
 placement estimate and says so. The lane routes without them, with 100
 congestion iterations.
 

@@ -68,6 +68,12 @@ pass                                                                            
                                                                                                          recoding
 ``third_pass.rst``           lane       grt       -320.5    -30,269   -73.8      0        not run        after the incremental reroute
                                                                                                          that follows repair
+``fourth_pass.rst``          top        place     -136.4    -21,878   -74.1      not run  not run        trunks of the rotated word;
+                                                                                                         rotation amount registered
+``fourth_pass.rst``          top        cts       -122.7    -13,740   -51.8      not run  not run        128,970 um2 with the lanes,
+                                                                                                         73%; no hold buffers
+``fourth_pass.rst``          top        grt       -109.9    -13,121   -51.8      12,854   not run        placement estimate; 20
+                                                                                                         congestion iterations
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage

@@ -129,3 +129,48 @@ lanes' south edge (y = 30 to 60 um) 1,319. The timing after global routing is th
 estimate: the estimate from the routes stopped with EST-0005 (run
 global_route first) on these routes, which overflow, and ``flow/grt.tcl``
 then falls back to the placement estimate, as in the third pass.
+
+Lane: the slack lost after the repair on the global routes
+----------------------------------------------------------
+
+The third pass's lane fell from -60.1 ps (the repair on the global routes)
+to -320.5 ps after the incremental reroute that follows it. A probe from the
+same ``6_cts.odb`` (the grt stage with a second, full global route after the
+incremental one; not a flow stage, 4 threads) reached -320.5 ps after the
+incremental route and -394.8 ps (hold -49.6 ps) after the full one, so a
+full reroute is no cure. The worst path's long net (``_35942_``, 34.8 fF, 572
+ps of slew at an ``AO21x1``) runs from a cell at (110.3, 2.4) um, just
+east of the row of reorder macros on the south edge (8.36 x 33.6 um each,
+ending at x = 109.0 um), to its load at (80.3, 37.0) um, just above the
+macros; its guides climb through M2 and M3 to y = 75 um and come back. In the
+tree's database the two cells already stood that far apart. Why the route
+leaves the strip above the macros was not looked into further.
+
+Detailed route
+--------------
+
+``make top-route`` with three passes (``rxc_top_DRT_ENV``), 8 threads,
+5,201 s, at most 15.5 GB: 75,468 router violations after the first pass
+(28.7 minutes; 520,214 after the second pass's single pass), 21,256 after
+the second and 10,436 after the third (12.2 minutes). Of the last, 5,951 are
+on M6 and V6 (end-of-line keep-out 3,313, end of line 435, shorts 696 and 60, spacing 565,
+cut spacing 882), 1,019 on M7 and the rest spread over M2 to M5; 2,238 are
+shorts.
+
+Final stage and GDS
+-------------------
+
+``make top-final`` wrote ``final.odb``, ``final.v`` and ``final.spef``
+(10:35). Its report, on the extraction of a route with 10,436 router
+violations: setup -2,741.4 ps at SS (TNS -2,487,257.5 ps), hold -204.9 ps at
+FF, 6,373 slew and 18 capacitance violators; 46,305 cells, 15,830 buffers,
+2.6% SLVT. The worst paths run through the trunks, whose extracted nets
+carry 136.3 and 109.6 fF (67.6 and 32.2 fF estimated at placement), with
+1,501.6 ps on one trunk segment; why the routed trunks are so much heavier
+was not looked into. The same make target also began to rebuild the lane,
+whose stage stamps are older than the scripts; that was stopped, and the
+lane's final database, GDS and views in ``build/`` are still the first
+pass's. The GDS was then written from ``final.def`` by the flow's own
+``flow/gds.py`` command line (11:52, 276 cells, the register files empty as
+allowed). No sign-off run, flat timing or level check was made on this
+layout in this pass: the session's time ran out first.

@@ -37,6 +37,12 @@ of the second pass had -724.9 ps), but a global route that overflows by
 353,695 under the north band. It has no detailed route, final or sign-off
 run yet.
 
+The fourth pass (`runs/fourth_pass.rst`) runs the rotated word in trunks
+over the lanes and registers the rotation amount: global routing overflow
+12,854, a detailed route of three passes with 10,436 router violations, a
+final database and GDS of the top, with -2,741.4 ps setup in the final
+stage's report. No sign-off run has been made on that layout.
+
 ## RTL freeze
 
 The RTL is frozen at commit `e378ebc`. From here an RTL change needs a reason
