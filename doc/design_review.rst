@@ -81,7 +81,7 @@ testbench) or the flow run that covers the finding.
      - medium
      - The top's grid, fed at 50 um bump sites under the lanes' 3.4 W/mm2, drops about 2.8% while a lane drops 0.4%, so a 1.5% and 1.5% split fails.
      - The drop limit is split 0.5% for a lane and 2.5% for the top, with the feed points and strap widths stated.
-     - ``ir`` at both levels with the stated feed points (``signoff/rxc_top.power.toml``): the lane 1.08% on VDD and 0.78% on VSS against 0.5%, the top 3.99% and 3.10% against 2.5%, with the lane drawing 101.5 mW against the plan's 50 mW; not met (``runs/second_pass.rst``)
+     - ``ir`` at both levels with the stated feed points (``signoff/rxc_top.power.toml``): the lane 1.08% on VDD and 0.78% on VSS against 0.5%, the top 3.99% and 3.10% against 2.5%, with the lane drawing 101.5 mW against the plan's 50 mW; not met (``runs/second_pass.rst``; the top's figures again on the fourth pass's layout, ``runs/fifth_pass.rst``)
    * - C1
      - high
      - Publishing the entry pointer at record boundaries moves it by 2 to 5, so several Gray bits change together. 7 to 12 can be captured as 4, and a host-reset flush then stops inside a record and sends data as a header.
@@ -130,5 +130,5 @@ These were found by running the flow, and the plan is not fixed yet.
    * - L1
      - high
      - The plan puts each lane's holding buffer above its lane and the ingress at the die center, while the ingress decodes ``word_valid`` and ``word_count`` and rotates the word by the buffer's write pointer in the same cycle as the buffer uses them. Set out above their lanes, the buffers missed setup by 725 ps after the tree; left to the placer, they gather at the center and the top's global route overflows.
-     - RTL changed after the freeze with that run as its reason (``runs/third_pass.rst``). A register stage would have cost the credit bound its last cycle, so instead the ingress rotates by its own copy of each write pointer and registers each entry's load a cycle ahead, each entry has four clock gates, and configuration packets go through a two-entry queue per buffer with a registered grant. The buffers' entries and control registers are set out above their lanes before placement. The rotated word, which synthesis shares among the four buffers, runs in trunks at staggered heights over the lanes, and the rotation amount is registered a cycle ahead (``runs/fourth_pass.rst``): global routing overflow 12,854, down from 353,695. Open until the top's timing and route are closed.
-     - ``runs/top_setout.rst``, ``runs/third_pass.rst``, ``runs/fourth_pass.rst``
+     - RTL changed after the freeze with that run as its reason (``runs/third_pass.rst``). A register stage would have cost the credit bound its last cycle, so instead the ingress rotates by its own copy of each write pointer and registers each entry's load a cycle ahead, each entry has four clock gates, and configuration packets go through a two-entry queue per buffer with a registered grant. The buffers' entries and control registers are set out above their lanes before placement. The rotated word, which synthesis shares among the four buffers, runs in trunks at staggered heights over the lanes, and the rotation amount is registered a cycle ahead (``runs/fourth_pass.rst``): global routing overflow 12,854, down from 353,695. Sign-off on that layout read -2,741.4 ps of setup through trunks that the twenty congestion iterations had moved onto M2 and M3; the trunks now stand at heights clear of the supply stacks' M6 pads, with nothing held back on M6 and M7 (two-iteration overflow 9,557, ``runs/fifth_pass.rst``). Open until the top's timing and route are closed.
+     - ``runs/top_setout.rst``, ``runs/third_pass.rst``, ``runs/fourth_pass.rst``, ``runs/fifth_pass.rst``

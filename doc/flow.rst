@@ -369,9 +369,16 @@ shares the rotator among the four buffers, so each of the word's 524 bits
 drives two entries of its column in every buffer, across the whole strip;
 left to repair, each became a chain of buffers in the north band, and the
 third pass's global route overflowed by 353,695 under it. Each bit now gets
-a height of its own between 50 and 156 um, in the order of the bit column:
+a height of its own between 40 and 158 um (``TRUNK_MARGIN`` inside the lanes'
+edges), in the order of the bit column:
 two buffers in the center channel, one driving west and one east, and one
-in each channel between an inner and an outer lane. Each buffer's net runs
+in each channel between an inner and an outer lane. The heights are the
+cell rows that lie wholly inside a global routing cell (``TRUNK_GCELL``,
+0.57 um) without an M6 pad of the stacks from the mesh to the lanes' supply
+pins; the router gives such a cell almost no M6 capacity, so a trunk at a
+pad's height had to step aside at every stack. Of the 207 routing cell rows
+between 40 and 158 um, 107 hold pads, and 164 cell rows are left, four
+buffers side by side in each (``runs/fifth_pass.rst``). Each buffer's net runs
 on M6 at that height from channel to channel and rises on M7 to the entries.
 The placement estimate takes the mean resistance of the six signal layers,
 twice that of M6, so repair would buffer the trunks again into the band:
@@ -424,7 +431,11 @@ Routing
 
 ``grt.tcl`` routes globally on M2 to M5 in the lane and M2 to M7 at the top,
 with the clock on M4 and above and 20% of every layer held back
-(``ROUTE_ADJUSTMENT``). Setup and hold are repaired on the routed estimates
+(``ROUTE_ADJUSTMENT``). At the top, ``ROUTE_ADJUSTMENT_UPPER=0.0`` holds
+nothing back on M6 and M7, which carry the trunks over the lanes, where they
+have no pins: from the fourth pass's tree, that took the overflow of a
+two-iteration route from 33,180 to 11,481, and of six iterations from 8,809
+to 1,515 (``runs/fifth_pass.rst``). Setup and hold are repaired on the routed estimates
 and the changed nets are routed again incrementally. ``repair_design`` is
 left out at this stage, because on the first lane it stopped inside the
 router (GRT-0183, heap underflow in the 3D maze) on one of its new nets, and
@@ -439,10 +450,12 @@ A level that overflows in global routing stops there, unless
 repair on the global routes and ``ROUTE_END_ITERATION`` bounds the detailed
 router's passes; the top sets the last in ``rxc_top_DRT_ENV``, which only the
 detailed route reads, so that a change of it does not route globally again.
-The top uses all three, with 20 congestion iterations and three detailed
-passes: with the trunks its route overflows by 12,854, most of it where the
-trunks leave the center channel (``runs/fourth_pass.rst``; 353,695 without
-them in the third pass). After a route with overflow the router keeps no
+The top uses all three, with six congestion iterations and three detailed
+passes; its global route then overflows by 1,233 (``runs/fifth_pass.rst``). The fourth pass ran 20 iterations: the overflow fell to 12,854, but
+the iterations moved the trunks off their heights into the north band, on M2
+and M3, and their guides grew from a median of 320 um to 573 um
+(``runs/fourth_pass.rst``, ``runs/fifth_pass.rst``; 353,695 of overflow
+without trunks in the third pass). After a route with overflow the router keeps no
 estimate for the parasitics (EST-0005), so the stage's report then uses the
 placement estimate and says so. The lane routes without them, with 100
 congestion iterations.

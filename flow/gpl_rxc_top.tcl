@@ -143,8 +143,76 @@ set channel_x {}
 for {set k 0} {$k < 3} {incr k} {
   lappend channel_x [expr {([lindex $lane_boxes $k 1] + [lindex $lane_boxes [expr {$k + 1}] 0]) / 2.0}]
 }
-set trunk_low [expr {[lindex $lane_boxes 0 2] + 12.0}]
-set trunk_high [expr {[lindex $lane_boxes 0 3] - 4.0}]
+set trunk_low [expr {[lindex $lane_boxes 0 2] + $::env(TRUNK_MARGIN)}]
+set trunk_high [expr {[lindex $lane_boxes 0 3] - $::env(TRUNK_MARGIN)}]
+
+# Heights clear of the supply stacks. The stacks from the mesh to the lanes'
+# M5 supply pins stand in rows every 2.7 um, one every 5.4 um along each row,
+# and each leaves an M6 pad. Global routing takes the M6 capacity of every
+# routing cell that holds a pad (capacity 0 or 1 of 9 tracks), so a trunk at
+# such a height had to step aside at every stack: 4,919 of the 11,232 units
+# of overflow of a two-iteration global route lay in such cells, 9,032 on
+# trunk nets (runs/fifth_pass.rst), and twenty iterations then sent the
+# trunks through the north band on M2 and M3 (a median of 142 um each). So
+# each trunk buffer stands in a cell row that lies wholly inside a routing
+# cell row free of pads. The routing cells are TRUNK_GCELL um square from
+# the die's origin, the grid that global routing draws on this die.
+set gcell $::env(TRUNK_GCELL)
+set lanes_left [lindex $lane_boxes 0 0]
+set lanes_right [lindex $lane_boxes 3 1]
+set m6 [[[ord::get_db] getTech] findLayer M6]
+set m6_space [expr {[$m6 getPitch] / double($dbu)}]
+set blocked_gcells [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "M6" && [[$via getTopLayer] getName] ne "M6"} {
+          continue
+        }
+      } elseif {[[$box getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      if {[$box xMax] / double($dbu) < $lanes_left || [$box xMin] / double($dbu) > $lanes_right} {
+        continue
+      }
+      set low [expr {int(floor(([$box yMin] / double($dbu) - $m6_space) / $gcell))}]
+      set high [expr {int(floor(([$box yMax] / double($dbu) + $m6_space) / $gcell))}]
+      for {set g $low} {$g <= $high} {incr g} {
+        dict set blocked_gcells $g 1
+      }
+    }
+  }
+}
+if {[dict size $blocked_gcells] == 0} {
+  fail "no M6 supply shapes found over the lanes"
+}
+# slots: cell rows wholly inside a free routing cell row, four buffers
+# side by side in each
+set trunk_rows {}
+foreach y_dbu [lsort -integer [dict keys $row_orients]] {
+  set y [expr {$y_dbu / double($dbu)}]
+  if {$y < $trunk_low || $y + $row_height > $trunk_high} {
+    continue
+  }
+  set g [expr {int(floor(($y + 0.001) / $gcell))}]
+  if {$g != int(floor(($y + $row_height - 0.001) / $gcell)) || [dict exists $blocked_gcells $g]} {
+    continue
+  }
+  lappend trunk_rows $y
+}
+set trunk_slots [expr {4 * [llength $trunk_rows]}]
+if {$trunk_slots < 4 * $entry_bits} {
+  fail "only $trunk_slots trunk slots clear of the supply stacks for [expr {4 * $entry_bits}] trunks"
+}
+puts "Placement: [llength $trunk_rows] cell rows clear of the supply stacks between [format %.1f $trunk_low] and [format %.1f $trunk_high] um, [dict size $blocked_gcells] routing cell rows with stack pads"
 
 proc trunk_buffer {name net loads x y} {
   global block trunk_master dbu held_entries row_orients core_bottom row_height
@@ -192,12 +260,13 @@ foreach net [$block getNets] {
     }
   }
   set rank [expr {4 * $bit + $slot}]
-  set y [expr {$trunk_low + ($trunk_high - $trunk_low) * ($rank + 0.5) / (4.0 * $entry_bits)}]
-  set step [expr {($rank % 3) * 1.4}]
-  set west [trunk_buffer trunk_west_$index $net [lindex $loads 0] [expr {[lindex $channel_x 0] - 2.5 + $step}] $y]
-  set east [trunk_buffer trunk_east_$index $net [lindex $loads 3] [expr {[lindex $channel_x 2] - 2.5 + $step}] $y]
+  set place [expr {int(($rank + 0.5) * $trunk_slots / (4.0 * $entry_bits))}]
+  set y [lindex $trunk_rows [expr {$place / 4}]]
+  set step [expr {($place % 4) * 1.62}]
+  set west [trunk_buffer trunk_west_$index $net [lindex $loads 0] [expr {[lindex $channel_x 0] - 3.3 + $step}] $y]
+  set east [trunk_buffer trunk_east_$index $net [lindex $loads 3] [expr {[lindex $channel_x 2] - 3.3 + $step}] $y]
   trunk_buffer trunk_center_west_$index $net [concat [lindex $loads 1] [list [$west findITerm A]]] \
-    [expr {[lindex $channel_x 1] - 4.2 + $step / 2}] $y
+    [expr {[lindex $channel_x 1] - 4.8 + $step / 2}] $y
   trunk_buffer trunk_center_east_$index $net [concat [lindex $loads 2] [list [$east findITerm A]]] \
     [expr {[lindex $channel_x 1] + 1.0 + $step / 2}] $y
   $net setDoNotTouch 1

@@ -15,6 +15,13 @@ set bottom [lindex $signal_layers 0]
 set top [lindex $signal_layers end]
 set_routing_layers -signal $bottom-$top -clock M4-$top
 set_global_routing_layer_adjustment $bottom-$top $::env(ROUTE_ADJUSTMENT)
+# ROUTE_ADJUSTMENT_UPPER replaces the adjustment on M6 and above. On the
+# top these layers carry the trunks over the lanes, which have no pins there,
+# and the supply stacks already take the capacity of the routing cells that
+# hold their pads; the common 0.2 left the trunks 3 tracks a cell of the 9.
+if {[info exists ::env(ROUTE_ADJUSTMENT_UPPER)]} {
+  set_global_routing_layer_adjustment M6-$top $::env(ROUTE_ADJUSTMENT_UPPER)
+}
 pin_access
 # ROUTE_ALLOW_CONGESTION lets a level with overflow go on to detailed
 # routing, so that a first pass reaches a GDS with its faults counted.

@@ -63,6 +63,7 @@ rxc_top_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 MACRO_HALO=1.08 TAP_DISTANCE=25
   LANE_X=16 LANE_PITCH=256 LANE_Y=38 STAGING_X=118 \
   STRAP_WIDTH=0.12 STRAP_SPACING=0.072 STRAP_PITCH=5.4 STRAP_OFFSET=1.2 \
   MESH_WIDTH=1.6 MESH_PITCH=5.4 VIA_ROWS=4 BUMP_PITCH=43.2 BUMP_ROW_PITCH=36 BUMP_PAD=16 \
+  TRUNK_MARGIN=2 TRUNK_GCELL=0.57 \
   SCAN_CHAINS="core_clk 32 2 host_clk 34 2" \
   PIN_LAYERS_H=M4 PIN_LAYERS_V="M5 M7" SIGNAL_LAYERS="M2 M3 M4 M5 M6 M7" PLACE_DENSITY=0.55 \
   BLOCK_LEFS=$(LANE)/abstract/rxc_lane.lef \
@@ -71,13 +72,15 @@ rxc_top_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 MACRO_HALO=1.08 TAP_DISTANCE=25
   BLOCK_LIBS_TT=$(LANE)/abstract/rxc_lane_typical.lib
 rxc_top_CTS_ENV := CTS_OPTIONS="-balance_levels -apply_ndr none" MACRO_CLOCK_BUFFERS=1
 # The holding buffers stand above their lanes and the rotated word runs in
-# trunks over them (flow/gpl_rxc_top.tcl). Twenty congestion iterations take
-# the top's global route from 33,180 to 12,854 of overflow, most of it where
-# the trunks leave the center channel (runs/fourth_pass.rst), in an hour at
-# eight threads; overflow stays allowed, with no repair on the routes'
-# estimates. The detailed route is bounded to three passes (DRT_ENV, read
-# by the detailed route alone).
-rxc_top_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_CONGESTION_ITERATIONS=20 ROUTE_ALLOW_CONGESTION=1 ROUTE_REPAIR=0
+# trunks over them, at heights clear of the supply stacks' M6 pads
+# (flow/gpl_rxc_top.tcl; TRUNK_MARGIN, TRUNK_GCELL above). Nothing is held
+# back on M6 and M7, which carry the trunks (ROUTE_ADJUSTMENT_UPPER). Six
+# congestion iterations: twenty took the overflow lower but moved the trunks
+# into the north band on M2 and M3 (runs/fourth_pass.rst,
+# runs/fifth_pass.rst). Overflow stays allowed, with no repair on the routes'
+# estimates. The detailed route is bounded to three passes (DRT_ENV, read by
+# the detailed route alone).
+rxc_top_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_ADJUSTMENT_UPPER=0.0 ROUTE_CONGESTION_ITERATIONS=6 ROUTE_ALLOW_CONGESTION=1 ROUTE_REPAIR=0
 rxc_top_DRT_ENV := ROUTE_END_ITERATION=3
 rxc_top_BLOCK_GDS := $(LANE)/final.gds
 rxc_top_BLOCK_VIEWS := $(LANE)/abstract/rxc_lane.lef $(LANE)/abstract/rxc_lane_slow.lib \

@@ -74,6 +74,19 @@ pass                                                                            
                                                                                                          73%; no hold buffers
 ``fourth_pass.rst``          top        grt       -109.9    -13,121   -51.8      12,854   not run        placement estimate; 20
                                                                                                          congestion iterations
+``fourth_pass.rst``          top        route                                             10,436 router  three detailed passes,
+                                                                                          violations     5,201 s
+``fifth_pass.rst``,          top        final     -2,741.4  -2.49e6   -204.9              2,609 markers, the fourth pass's layout;
+sign-off                                                                                  19 of 22 rules 10,373 rule violations in
+                                                                                                         the routing check
+``fifth_pass.rst``           top        place     -102.2    -36,759   -74.1      not run  not run        trunks clear of the stack
+                                                                                                         pads
+``fifth_pass.rst``           top        cts       -257.2    -152,667  -12.7      not run  not run        6,590 hold buffers
+``fifth_pass.rst``           top        grt                                      9,557    not run        two congestion iterations;
+                                                                                                         no adjustment on M6, M7
+``fifth_pass.rst``           top        grt       -257.2    -151,988  -50.4      1,233    not run        placement estimate; six
+                                                                                                         iterations, the committed
+                                                                                                         setting
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage

@@ -17,17 +17,17 @@ reorder macros in the south-west, the window and descriptor macros at the
 north edge.
 
 **The design is not signed off.** Both levels have a final database, GDS,
-netlist and parasitics from the second pass (`runs/second_pass.rst`). A whole
-`signoff run` judged the lane in both modes on its layout of one detailed
-pass: 19 checks pass, among them the bench, coverage, mutants, gate-level
+netlist and parasitics: the lane's from the first pass, of one detailed pass
+(`runs/second_pass.rst`), and the top's from the fourth pass, of three
+(`runs/fourth_pass.rst`). A whole `signoff run` judged the lane in both
+modes: 19 checks pass, among them the bench, coverage, mutants, gate-level
 simulation, equivalence, crossings and power, while slack, clocks, routing,
-DRC, LVS, drop and the register proof against the RTL fail. The top's whole
-run on that pass was killed for memory in its routing check, after 20
-checks had passed and slack, clocks, electrical, drop and its gate-level
-bench had failed (the bench passes now that the lane's slot assertions wait
-for the reset, `runs/third_pass.rst`); DRC, run on its own, fails 31 of 34 rules; routing, LVS,
-levels and record did not finish. Every miss is listed with its figure in
-`signoff/pending`.
+DRC, LVS, drop and the register proof against the RTL fail. The top's checks
+ran on its fourth-pass layout as four `--only` runs (`runs/fifth_pass.rst`):
+all but slack, clocks, electrical, drop, levels, routing, DRC and LVS pass,
+the record check has not run, and setup misses by 2,741.4 ps through trunk
+nets that the global router moved onto M2 and M3. Every miss is listed with
+its figure in `signoff/pending`.
 
 The third pass (`runs/third_pass.rst`) changed the top's RTL for finding L1
 of the design review, so that each holding buffer can stand above its lane
@@ -41,7 +41,12 @@ The fourth pass (`runs/fourth_pass.rst`) runs the rotated word in trunks
 over the lanes and registers the rotation amount: global routing overflow
 12,854, a detailed route of three passes with 10,436 router violations, a
 final database and GDS of the top, with -2,741.4 ps setup in the final
-stage's report. No sign-off run has been made on that layout.
+stage's report. The fifth pass (`runs/fifth_pass.rst`) ran the sign-off
+checks on that layout, found that twenty congestion iterations had moved the
+trunks off their heights, and now keeps them at heights clear of the supply
+stacks, with the whole of M6 and M7 for routing: two iterations overflow by
+9,557 (33,180 before). Its tree and global route are not yet routed in
+detail.
 
 ## RTL freeze
 
@@ -75,11 +80,11 @@ the north gives 174 um, which is 6:1.
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
 | `core_clk`, lane | 943 ps | -78.3 ps at SS, sign-off on the layout of one detailed pass; -70.1 ps after global routing; not met | `runs/second_pass.rst` |
-| `core_clk`, top | 943 ps | second pass: -636.3 ps at SS, sign-off on a route of one pass with 520,214 router violations; third pass (new RTL): -289.9 ps after the tree, not routed; not met | `runs/second_pass.rst`, `runs/third_pass.rst` |
-| `host_clk`, top | 1000 ps | -74.4 ps at SS (final report and flat timing); port registers' skew 134.5 ps; not met | `runs/second_pass.rst` |
-| hold | 0 ps | lane -11.1 ps (FF); top -88.6 ps (SS), both at sign-off | `runs/second_pass.rst` |
-| flat timing | met in both modes | func -636.3 ps setup (SS), -88.6 ps and -93.5 ps hold (SS, FF); shift setup met, hold -94.6 ps; lanes 51 to 113 ps ahead of the top | `runs/second_pass.rst` |
-| crossings | bounded to 0.9 ns | both levels pass at sign-off | `runs/second_pass.rst` |
+| `core_clk`, top | 943 ps | fourth pass: -2,741.4 ps at SS at sign-off on a route of three passes with 10,373 rule violations; fifth pass: -257.2 ps after the tree, not routed; not met | `runs/fifth_pass.rst` |
+| `host_clk`, top | 1000 ps | port registers' skew 87.5 ps at SS against 50 ps at sign-off (fourth pass); this clock's setup was not read out on its own; not met | `runs/fifth_pass.rst` |
+| hold | 0 ps | lane -11.1 ps (FF, second pass); top -204.9 ps (FF, fourth pass), both at sign-off | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
+| flat timing | met in both modes | fourth pass: func setup -2,746.4 ps (SS), hold -121.2 ps and -204.9 ps (SS, FF); shift hold -204.9 ps; 913 of 2,246 port registers more than 30 ps from the mean | `runs/fifth_pass.rst` |
+| crossings | bounded to 0.9 ns | both levels pass at sign-off | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
 | lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | sign-off `bench` on e378ebc and on ffa48bf |
 | credit return | at most 8 cycles | 8 | sign-off `bench` on e378ebc and on ffa48bf |
 | coverage | 90% of lines and branches | top 99.6% and 99.3%, lane 99.7% and 99.3% | `signoff run --only coverage` on ffa48bf (`runs/third_pass.rst`) |
@@ -88,9 +93,9 @@ the north gives 174 um, which is 6:1.
 | top size | about 18,000 cells | 32,147 cells at synthesis on the RTL of the third pass, 28,419 before it (bound 54,000) | `runs/third_pass.rst` |
 | lane outline | 2:1 at 46% | 244 x 122 um at 46% placed; 49.8% in the final database (check-levels fails at 46 +/- 2) | `runs/lane_grt.txt`, `runs/second_pass.rst` |
 | top outline | 6:1, no pins on the short edges | 1,044 x 174 um, pins on the long edges | `runs/top_grt.txt` |
-| SLVT share | at most 28% per level | lane 7.7%, top 5.3% in the final databases | `runs/second_pass.rst` |
-| scan | every chain shifts | 8 lane chains and 36 top chains pass on the final netlists | `runs/second_pass.rst` |
-| IR drop | 3% (0.5% lane, 2.5% top) | lane 1.08% (VDD), top 3.99% (VDD), 5.07% together; not met | `runs/second_pass.rst` |
+| SLVT share | at most 28% per level | lane 7.7%, top 2.6% in the final databases | `runs/fifth_pass.rst` |
+| scan | every chain shifts | 8 lane chains and 36 top chains pass on the final netlists (the lane's with the first pass's chain listing) | `runs/fifth_pass.rst` |
+| IR drop | 3% (0.5% lane, 2.5% top) | lane 1.08% (VDD), top 3.99% (VDD), 5.07% together; not met | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
 
 Every figure that involves a register file rests on its typical-only timing
 view, so these figures are estimates. The top's figures come from a layout
@@ -98,16 +103,15 @@ that was routed with overflow.
 
 ## Open items
 
-- Finding L1 (`doc/design_review.rst`): the RTL change is made
-  (`runs/third_pass.rst`) and the buffers stand above their lanes after
-  placement, but the top's global route overflows by 353,695, 99% of it
-  between y = 130 and 160 um where the ingress word and slot 0 run east and
-  west under the north band, and timing after the tree is -289.9 ps (the
-  read multiplexer of a buffer into its feed registers). Most of the
-  overflowing nets are the buffer chains of the rotated word, whose
-  buffers can stand only in the band and the channels. Spreading those
-  chains over the lanes' height on M6, a route that ends, and a detailed
-  route and sign-off of this layout are next.
+- Finding L1 (`doc/design_review.rst`): the buffers stand above their
+  lanes and the rotated word runs in trunks over them. The fourth pass's
+  detailed route ended with 10,373 rule violations and -2,741.4 ps of setup
+  at sign-off, through trunks that twenty congestion iterations had moved
+  onto M2 and M3 (`runs/fifth_pass.rst`). With the trunks at heights clear
+  of the supply stacks and all of M6 and M7 for them, six iterations
+  overflow by 1,233, but that run's tree put in 6,590 hold buffers and
+  reads -257.2 ps, the entries clocked 175 ps ahead of the ingress. The tree,
+  then a detailed route and sign-off of that layout, are next.
 - The lane's layout comes from a detailed route of one pass (38,239 router
   violations). A converging route took 3 h 52 min on 8 threads in the first
   pass. The new synthesis was taken to global routing in the third pass:
@@ -126,11 +130,10 @@ that was routed with overflow.
   lane's layout has not been made again with it.
 - Timing is not met at either level. The lane's worst paths run from the
   beat registers into the slot tracker's completion flags through 17
-  levels and an unsized scan flop; the top's from its holding buffers to
-  the lanes' feed registers and from the lanes' `out_valid` into the staging
-  macros' write enables.
+  levels and an unsized scan flop; the top's through the trunks of the
+  rotated word into the holding buffers' entries.
 - `make signoff` exists but has not run end to end from a clean checkout;
-  its parts ran one by one in this pass.
+  its parts ran one by one (`runs/fifth_pass.rst`).
 - The lane is about 2.8 times its estimate of 21,000 cells, mostly in flops
   (line buffers, the output queue's nine line slots and the 12-beat buffer in
   front of the column update); `COLUMNS` = 2 is the nearest the accepted range
