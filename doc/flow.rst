@@ -418,13 +418,17 @@ with 10 ps to spare, the few ps that a block loses when it is timed flat with
 the level above, and the ``HB1xp67`` delay cells are allowed for that repair
 alone.
 
-The top's tree is built with ``-balance_levels -apply_ndr none``
-(``rxc_top_CTS_ENV``). Without them the entries behind their clock gates ran
-187 ps ahead of the ingress registers at SS and 250 ps apart from one
-buffer to the next, hold repair put in 7,884 buffers, and global routing
-began its iterations again each time it dropped the non-default rules of a
-few more gate clock nets. With them hold repair inserted no buffer and the
-route ran its iterations once (``runs/fourth_pass.rst``).
+The top's tree is built with ``-apply_ndr none`` (``rxc_top_CTS_ENV``), so
+that global routing no longer begins its iterations again each time it drops
+the non-default rules of a few more gate clock nets. The fourth pass also
+gave ``-balance_levels``, but this OpenROAD reports it obsolete
+(CTS-0132) and it changed nothing; it is gone from the options. The fourth
+pass's first trunk run, in which the entries ran 187 ps ahead of the
+ingress registers and hold repair put in 7,884 buffers, and the next one,
+with none, differ also in the registered rotation amount, so what took the
+hold buffers away was not separated (``runs/fourth_pass.rst``,
+``runs/fifth_pass.rst``). The fifth pass's tree, with the same options,
+put in 6,590.
 
 Routing
 -------

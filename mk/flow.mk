@@ -70,7 +70,9 @@ rxc_top_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 MACRO_HALO=1.08 TAP_DISTANCE=25
   BLOCK_LIBS_SS=$(LANE)/abstract/rxc_lane_slow.lib \
   BLOCK_LIBS_FF=$(LANE)/abstract/rxc_lane_fast.lib \
   BLOCK_LIBS_TT=$(LANE)/abstract/rxc_lane_typical.lib
-rxc_top_CTS_ENV := CTS_OPTIONS="-balance_levels -apply_ndr none" MACRO_CLOCK_BUFFERS=1
+# The tree keeps no non-default rules, which global routing otherwise drops
+# net by net, beginning its iterations again each time (runs/fourth_pass.rst).
+rxc_top_CTS_ENV := CTS_OPTIONS="-apply_ndr none" MACRO_CLOCK_BUFFERS=1
 # The holding buffers stand above their lanes and the rotated word runs in
 # trunks over them, at heights clear of the supply stacks' M6 pads
 # (flow/gpl_rxc_top.tcl; TRUNK_MARGIN, TRUNK_GCELL above). Nothing is held

@@ -139,6 +139,8 @@ Flow changes
   cell rows are left for the 524 trunks. With three buffers a row and a 4 um
   margin the script found only 477 places and stopped, as it should.
 - Six congestion iterations in place of twenty.
+- ``-balance_levels`` taken out of the top's tree options, which this
+  OpenROAD ignores as obsolete (below).
 
 Runs with these changes (``make top-grt`` from the fourth pass's synthesis,
 4 threads, and 8 for the six-iteration route):
@@ -169,5 +171,10 @@ buffer after the tree and 123 straddle two routing cell rows after
 legalization, but why this trunk leaves its height was not looked into. Nor
 was why this tree inserted 6,590 hold buffers where the fourth pass's
 inserted none, with the same options; the worst path after it is the
-entries' clock running ahead of the ingress. The tree has to be closed
+entries' clock running ahead of the ingress. Before hold repair this tree
+read -266.8 ps against the fourth pass's -112.2 ps, with insertion of the
+free flops 829 ps against 736 ps after the stage's balance step. Both runs'
+logs report ``-balance_levels`` obsolete (CTS-0132): the option did
+nothing, and it is now taken out of ``rxc_top_CTS_ENV``, which the next run
+of the tree will read (the figures above were made with it). The tree has to be closed
 before a detailed route, which was not started.

@@ -84,9 +84,12 @@ apart from one buffer to another; hold repair put 7,884 buffers in, 3,986 of
 them in the north band, and global routing looped: each of its iterations
 dropped the non-default rules of a few more of the gates' clock nets and
 began again (38 restarts, then stopped). The top's tree is now
-built with ``-balance_levels``, which balances the branches behind clock
+built with ``-balance_levels``, meant to balance the branches behind clock
 gates against the free ones, and with ``-apply_ndr none``
-(``rxc_top_CTS_ENV``).
+(``rxc_top_CTS_ENV``). Correction, read in the fifth pass: this OpenROAD
+reports ``-balance_levels`` obsolete (CTS-0132, in both runs' logs) and
+ignores it, so the runs below differ from the first by the registered
+rotation amount and ``-apply_ndr none`` only (``runs/fifth_pass.rst``).
 
 Runs
 ----
