@@ -175,6 +175,12 @@ entries' clock running ahead of the ingress. Before hold repair this tree
 read -266.8 ps against the fourth pass's -112.2 ps, with insertion of the
 free flops 829 ps against 736 ps after the stage's balance step. Both runs'
 logs report ``-balance_levels`` obsolete (CTS-0132): the option did
-nothing, and it is now taken out of ``rxc_top_CTS_ENV``, which the next run
-of the tree will read (the figures above were made with it). The tree has to be closed
-before a detailed route, which was not started.
+nothing, and it is now taken out of ``rxc_top_CTS_ENV`` (the figures above
+were made with it). ``make top-grt`` without it, 8 threads throughout: the
+tree again put in 6,590 hold buffers and reads -257.4 ps (TNS -152,788)
+and hold -12.6 ps; six iterations overflow by 1,268 (M6 703, M2 293, M4
+248), trunk guides a median of 343 um, 23 um on M2 and M3. The runs
+above ran the stages up to the tree at 4 threads, so the small differences
+may come from the thread count as well as the option; the two were not
+separated. These databases are the flow's ``7_grt.odb`` now. The tree has
+to be closed before a detailed route, which was not started.

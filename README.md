@@ -109,7 +109,7 @@ that was routed with overflow.
   at sign-off, through trunks that twenty congestion iterations had moved
   onto M2 and M3 (`runs/fifth_pass.rst`). With the trunks at heights clear
   of the supply stacks and all of M6 and M7 for them, six iterations
-  overflow by 1,233, but that run's tree put in 6,590 hold buffers and
+  overflow by 1,233 (1,268 in the rerun without the obsolete tree option), but that run's tree put in 6,590 hold buffers and
   reads -257.2 ps, the entries clocked 175 ps ahead of the ingress. The tree,
   then a detailed route and sign-off of that layout, are next.
 - The lane's layout comes from a detailed route of one pass (38,239 router
