@@ -16,8 +16,13 @@ Sign-off on the fourth pass's top
 The checks ran as four ``signoff run signoff/rxc_top.toml --only`` runs,
 each with its own ``--out``, because the second pass's whole run was killed
 for memory in the routing check. None of them is a whole run, so the
-``record`` check did not run and ``runs/signoff.csv`` is unchanged.
-Excerpts are in ``runs/signoff_top_fourth.txt``; the layout's picture, drawn from
+``record`` check did not run there. A whole run followed
+(``signoff run -j 4 signoff/rxc_top.toml --record``, 6,099 s, the longest
+part DRC): the same figures in every check, 21 checks passed, open
+(listed) slack, clocks, electrical, ir, levels, routing, DRC and LVS, and
+``SIGNOFF FAIL`` for one item alone: the ``record`` check found the pending
+row that said no record had been written, and wrote the run's 16 figures
+to ``runs/signoff.csv``. That row is now removed. Excerpts are in ``runs/signoff_top_fourth.txt``; the layout's picture, drawn from
 ``final.def`` by ``flow/image.py``, is ``runs/top_final_fourth.png``.
 
 =================================== ===== ======= =============================================================

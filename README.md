@@ -23,9 +23,9 @@ netlist and parasitics: the lane's from the first pass, of one detailed pass
 modes: 19 checks pass, among them the bench, coverage, mutants, gate-level
 simulation, equivalence, crossings and power, while slack, clocks, routing,
 DRC, LVS, drop and the register proof against the RTL fail. The top's checks
-ran on its fourth-pass layout as four `--only` runs (`runs/fifth_pass.rst`):
-all but slack, clocks, electrical, drop, levels, routing, DRC and LVS pass,
-the record check has not run, and setup misses by 2,741.4 ps through trunk
+ran on its fourth-pass layout as four `--only` runs and then as a whole run
+with `--record` (`runs/fifth_pass.rst`): all but slack, clocks, electrical,
+drop, levels, routing, DRC and LVS pass, and setup misses by 2,741.4 ps through trunk
 nets that the global router moved onto M2 and M3. Every miss is listed with
 its figure in `signoff/pending`.
 
