@@ -86,6 +86,29 @@ come from flops through little logic. The loops that must close in one cycle
 are the column count update, the window check after its registered read, and
 the release tag match. Each is described with its unit below.
 
+Planned sizes
+-------------
+
+The requirements estimate about 21,000 cells for a lane and 18,000 for the
+top. Those estimates did not hold once the units were written. With
+``COLUMNS`` = 2, the lowest setting the requirements accept, the lane
+synthesizes to 59,169 cells (15,272 flops, 8,895 um2) and the top without
+its lanes to 28,419 (9,445 flops) (runs/synth_counts.txt, fourth and third
+runs). The lane's surplus is in flops that the 48 macros cannot take: the
+column assembler's three 64-byte line buffers a column with their spill and
+tail registers (about 1,840 flops a column), the output queue's nine line
+slots of 563 bits (5,067 flops), which hold the worst case of three records
+a stream for one fragment, and the 12-beat buffer in front of the column
+update (1,560 flops) (runs/columns_trial.rst). The top's surplus is in the
+ingress register and the four 8-beat holding buffers of 512-bit words.
+
+The planned sizes are therefore about 60,000 cells for a lane and about
+32,000 for the top, the top's figure allowing for its clock tree and hold
+buffers. The ``cells`` entry of each level's limits (42,000 and 36,000) is
+the ceiling that the size check applies, which lets synthesis reach 1.5
+times it (63,000 and 54,000 cells); it is not an estimate, and both levels
+lie under it.
+
 Floorplan
 ---------
 

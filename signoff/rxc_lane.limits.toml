@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 244 x 122 um, 2:1, sized for 46% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 29768

@@ -74,3 +74,8 @@ min = 1000
 [[goal]]
 figure = "bench_credit_return_cycles"
 max = 8
+
+# Outline at RTL freeze: 1,044 x 174 um, 6:1, from four lanes at a 256 um pitch
+[[goal]]
+figure = "die_area_um2"
+max = 181656

@@ -138,9 +138,9 @@ that was routed with overflow.
   (line buffers, the output queue's nine line slots and the 12-beat buffer in
   front of the column update); `COLUMNS` = 2 is the nearest the accepted range
   allows (`runs/columns_trial.rst`).
-- The specification's planned sizes used by the size check (42,000 and 36,000
-  cells) are twice the requirements' estimates; the row `limits_cells` in
-  `signoff/pending` says so.
+- The planned sizes are about 60,000 cells a lane and 32,000 for the top
+  (`doc/plan.rst`, Planned sizes); the limits' `cells` entries (42,000 and
+  36,000) are the size check's ceilings, which both levels meet.
 - Mutants that survive at either level are listed in `tb/README.rst`.
 - The window tracker's Murphi model runs in 221 s of its 5-minute limit
   (`doc/model.rst`).
