@@ -67,8 +67,49 @@ set synth_args [list -top $design -flatten -noabc -extra-map +/choices/kogge-sto
 if {[info exists ::env(SYNTH_FSM)] && $::env(SYNTH_FSM) eq "0"} {
   lappend synth_args -nofsm
 }
-synth {*}$synth_args
-opt -purge
+
+# SYNTH_KEEPDC=1 runs synth's own steps with -keepdc on every opt. Without
+# it, opt_dff replaces a flop that has no reset and only ever loads a
+# constant bit (emit_main_last[1:0] of the offset stream) by that constant,
+# and the register proof finds no partner for its RTL register.
+if {[info exists ::env(SYNTH_KEEPDC)] && $::env(SYNTH_KEEPDC) eq "1"} {
+  synth {*}$synth_args -run begin:coarse
+
+  # coarse
+  yosys proc
+  check
+  flatten
+  opt_expr -keepdc
+  opt_clean
+  check
+  opt -nodffe -nosdff -keepdc
+  if {"-nofsm" ni $synth_args} {
+    fsm
+  }
+  opt -keepdc
+  wreduce
+  peepopt
+  opt_clean
+  alumacc
+  share
+  opt -keepdc
+  memory -nomap
+  opt_clean
+
+  # fine
+  opt -fast -full -keepdc
+  memory_map
+  opt -full -keepdc
+  # keep this map in step with -extra-map above
+  techmap -map +/techmap.v -map +/choices/kogge-stone.v
+  opt -fast -keepdc
+
+  synth {*}$synth_args -run check
+  opt -purge -keepdc
+} else {
+  synth {*}$synth_args
+  opt -purge
+}
 
 # Name each flop after its register before mapping, so that scan lists and
 # timing reports carry RTL names.

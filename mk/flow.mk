@@ -41,9 +41,10 @@ GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121
 rxc_lane_PERIOD_PS := 943
 # The lane's register proof against the RTL failed on synthesis's recoding of
 # the output queue's state machine (runs/second_pass.rst), so the lane keeps
-# the RTL encoding; on a placed probe that left 4 of 15,307 registers
-# differing instead of 2,938 unproved (runs/third_pass.rst).
-rxc_lane_SYNTH_ENV := SYNTH_FSM=0
+# the RTL encoding (SYNTH_FSM=0). It also keeps flops that only ever load a
+# constant bit, which opt_dff otherwise removes (SYNTH_KEEPDC=1). With both,
+# every register of the lane is proved (runs/lane_proof.rst).
+rxc_lane_SYNTH_ENV := SYNTH_FSM=0 SYNTH_KEEPDC=1
 rxc_lane_SDC ?= constraints/rxc_lane.func.sdc
 rxc_lane_DIE := 244 122
 rxc_lane_IMAGE := 900 M4,M5
