@@ -11,6 +11,30 @@ source $flow/timing.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# a straight run of repeaters from one point to another (dbu), the last one
+# at the far end; returns the net that the last one drives
+proc clock_segment {block master name from to spacing input} {
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set steps [expr {max(1, int(ceil($length / double($spacing))))}]
+  set net $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set inst [odb::dbInst_create $block $master ${name}_$step]
+    set output [odb::dbNet_create $block ${name}_${step}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {$from_x + ($to_x - $from_x) * $step / $steps}] \
+      [expr {$from_y + ($to_y - $from_y) * $step / $steps}]
+    $inst setPlacementStatus PLACED
+    incr ::clock_repeaters
+    set net $output
+  }
+  return $net
+}
+set ::clock_repeaters 0
+
 # Macro clock pins leave the tree builder, which would put them on a macro
 # tree of their own that runs well ahead of the flops. Each is hung after the
 # tree on the leaf net of the nearest flop that shares its clock net.
@@ -79,6 +103,26 @@ foreach iterm [macro_clock_pins $block] {
 }
 puts "Clock tree: [expr {[llength $hung] / 2}] macro clock pins held out of the tree"
 
+# Lane clock pins (LANE_CLOCK_TREE) leave the tree builder as well. Balanced
+# against the midpoint of a lane's insertion, they pulled every register of
+# the top 370 ps later behind a chain of delay buffers and set the lanes 160
+# ps apart. They get a symmetric tree of their own from the port instead,
+# built after the main tree (runs/sixth_pass.rst).
+set lane_pins {}
+if {[info exists ::env(LANE_CLOCK_TREE)] && $::env(LANE_CLOCK_TREE)} {
+  set clock_port [$block findBTerm core_clk]
+  set clock_net [$clock_port getNet]
+  foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && ![string match fakeregfile* [[[$iterm getInst] getMaster] getName]]} {
+      lappend lane_pins $iterm
+    }
+  }
+  foreach iterm $lane_pins {
+    $iterm disconnect
+  }
+  puts "Clock tree: [llength $lane_pins] lane clock pins held out of the tree"
+}
+
 # free and gated flops, told apart before the tree hides the gates
 set gated_flops {}
 foreach inst [$block getInsts] {
@@ -97,19 +141,176 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock taps (CLOCK_TAPS). On the top the tree builder's own H-tree put
+# repeaters into some of its long branches only, and registers 600 um apart
+# in one band arrived 276 ps apart. The top's registers sit in the north and
+# south bands, so each band gets a binary tree of repeaters of its own from
+# a root in the center channel, ending in equally spaced taps, and every
+# register and clock gate is moved to its nearest tap. The builder then
+# makes only the local trees under the taps and behind the gates.
+set clock_nets {}
+set tap_nets {}
+if {[info exists ::env(CLOCK_TAPS)]} {
+  lassign $::env(CLOCK_TAPS) taps north_y south_y
+  set dbu [$block getDbUnitsPerMicron]
+  set tap_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set spacing [expr {round($::env(CLOCK_TAP_SPACING) * $dbu)}]
+  set core [$block getCoreArea]
+  set center [expr {([$core xMin] + [$core xMax]) / 2}]
+  set north [expr {round($north_y * $dbu)}]
+  set south [expr {round($south_y * $dbu)}]
+  set middle [expr {($north + $south) / 2}]
+  set clock_port [$block findBTerm core_clk]
+  set clock_net [$clock_port getNet]
+  set port_x [[$clock_port getBBox] xMin]
+
+  set feed [clock_segment $block $tap_master clkbuf_taps_feed [list $port_x $north] [list $center $north] $spacing $clock_net]
+  set root [clock_segment $block $tap_master clkbuf_taps_down [list $center $north] [list $center $middle] $spacing $feed]
+  set tap_points {}
+  foreach band {north south} band_y [list $north $south] {
+    set band_root [clock_segment $block $tap_master clkbuf_taps_$band [list $center $middle] [list $center $band_y] $spacing $root]
+    set level [list [list $center $band_root]]
+    set half [expr {([$core xMax] - [$core xMin]) / 2}]
+    set depth 0
+    while {[llength $level] < $taps} {
+      incr depth
+      set next {}
+      foreach node $level {
+        lassign $node x net
+        foreach side {-1 1} name {w e} {
+          set child_x [expr {$x + $side * $half / 2}]
+          set child [clock_segment $block $tap_master clkbuf_taps_${band}_${depth}_[llength $next] \
+            [list $x $band_y] [list $child_x $band_y] $spacing $net]
+          lappend next [list $child_x $child]
+        }
+      }
+      set level $next
+      set half [expr {$half / 2}]
+    }
+    foreach node $level {
+      lassign $node x net
+      lappend tap_points [list $x $band_y $net]
+      lappend tap_nets $net
+    }
+  }
+
+  # registers and gates to their nearest tap
+  set moved 0
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match clkbuf_taps_* [$inst getName]] || [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach point $tap_points {
+      lassign $point tap_x tap_y net
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved
+  }
+  puts "Clock taps: $::clock_repeaters repeaters, [llength $tap_nets] taps, $moved sinks moved"
+
+  # the builder makes trees only for the nets it is given
+  foreach net $tap_nets {
+    lappend clock_nets [$net getName]
+  }
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+  lappend clock_nets [[[$block findBTerm host_clk] getNet] getName]
+  detailed_placement
+}
+
 # tree on M5 with LVT buffers
 set_wire_rc -clock -layer M5
+# The builder looks each name up as it stands, escapes and all.
+set net_args [expr {[llength $clock_nets] ? [list -clk_nets [join $clock_nets " "]] : {}}]
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets {*}$::env(CTS_OPTIONS)
+  -sink_clustering_enable -repair_clock_nets {*}$net_args {*}$::env(CTS_OPTIONS)
+
+# lane tree: from the port to one tap midway between the lanes' pins, to
+# one tap midway between each pair, to the pins, with a repeater every
+# LANE_CLOCK_SPACING um on each segment so that the three branches match
+if {[llength $lane_pins]} {
+  set lane_master [[ord::get_db] findMaster $::env(LANE_CLOCK_BUFFER)]
+  set spacing [expr {round($::env(LANE_CLOCK_SPACING) * [$block getDbUnitsPerMicron])}]
+  set xs {}
+  foreach iterm $lane_pins {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs [list $x $iterm]
+  }
+  set xs [lsort -integer -index 0 $xs]
+  if {[llength $xs] != 4} {
+    fail "lane clock tree: expected four lane clock pins, found [llength $xs]"
+  }
+  set tap_y [expr {$y + 2160}]
+  set port_x [[$clock_port getBBox] xMin]
+  set center [expr {([lindex $xs 0 0] + [lindex $xs 3 0]) / 2}]
+  set root_net [clock_segment $block $lane_master clkbuf_lanes_root [list $port_x $tap_y] [list $center $tap_y] $spacing $clock_net]
+  foreach pair {{0 1} {2 3}} side {west east} {
+    lassign $pair first second
+    set x [expr {([lindex $xs $first 0] + [lindex $xs $second 0]) / 2}]
+    set pair_net [clock_segment $block $lane_master clkbuf_lanes_$side [list $center $tap_y] [list $x $tap_y] $spacing $root_net]
+    foreach index $pair end {low high} {
+      set pin_x [lindex $xs $index 0]
+      set pin_net [clock_segment $block $lane_master clkbuf_lanes_${side}_$end [list $x $tap_y] [list $pin_x $tap_y] $spacing $pair_net]
+      [lindex $xs $index 1] connect $pin_net
+    }
+  }
+  puts "Lane clock tree: $::clock_repeaters repeaters"
+  detailed_placement
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach item $xs {
+    set iterm [lindex $item 1]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    puts [format "Lane clock tree: %s %.1f ps, slew %.1f ps" [[$iterm getInst] getName] \
+      [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+  }
+}
 
 # At the top a staging macro's clock pin lies far enough from the leaf
 # buffer that the wire alone took 211 ps and 477 ps of slew, so there each
 # macro pin gets a buffer of its own, placed at the pin and fed from the leaf.
-set macro_buffers [expr {[info exists ::env(MACRO_CLOCK_BUFFERS)] && $::env(MACRO_CLOCK_BUFFERS)}]
+set macro_buffers [expr {[info exists ::env(MACRO_CLOCK_BUFFERS)] && $::env(MACRO_CLOCK_BUFFERS) in {1 parent}}]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set buffered 0
+
+# MACRO_CLOCK_BUFFERS=parent feeds each macro buffer from the net above the
+# leaf buffer. In the lane the two 25 fF clock pins of a macro slowed the
+# shared leaf by 45 ps at FF, which made the macro and every flop on that
+# leaf late, and their hold repair took about 700 buffers. A leaf driven by
+# a clock gate is kept, so that no macro pin passes its gate.
+proc leaf_parent {leaf} {
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return $leaf
+    }
+    set parent [[$driver findITerm A] getNet]
+    return [expr {$parent eq "NULL" ? $leaf : $parent}]
+  }
+  return $leaf
+}
+
 foreach {iterm sink} $hung {
   set leaf [$sink getNet]
+  if {$macro_buffers && $::env(MACRO_CLOCK_BUFFERS) eq "parent"} {
+    set leaf [leaf_parent $leaf]
+  }
   if {!$macro_buffers} {
     $iterm connect $leaf
     continue
@@ -127,6 +328,123 @@ foreach {iterm sink} $hung {
 }
 if {$buffered} {
   puts "Clock tree: $buffered macro clock buffers"
+  detailed_placement
+}
+
+# Taps, then gates, are brought to a common arrival at the slow corner: a
+# chain of buffers ahead of each tap whose registers arrive before the
+# latest tap's, and ahead of each gate whose registers arrive before its
+# tap's free registers.
+proc sink_arrivals {net through_gates} {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+      if {$arrival ne "" && $arrival ne "INF"} {
+        lappend arrivals $arrival
+      }
+    } elseif {[string match BUF* $master] || ($through_gates && [string match ICG* $master])} {
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL"} {
+        lappend arrivals {*}[sink_arrivals [$output getNet] $through_gates]
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : 0.0}]
+}
+
+proc delay_pin {block iterm count} {
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name clkdelay_[incr ::clock_delays]
+    set inst [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net $output
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+set ::clock_delays 0
+if {[llength $tap_nets]} {
+  set step $::env(CLOCK_DELAY_STEP)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set tap_means {}
+  foreach net $tap_nets {
+    set arrivals [sink_arrivals $net 0]
+    if {![llength $arrivals]} {
+      set arrivals [sink_arrivals $net 1]
+    }
+    lappend tap_means [expr {[llength $arrivals] ? [mean $arrivals] : ""}]
+  }
+  set latest [tcl::mathfunc::max {*}[lsearch -all -inline -not -exact $tap_means ""]]
+  foreach net $tap_nets tap_mean $tap_means {
+    if {$tap_mean eq ""} {
+      puts "Clock taps: [$net getName] has no registers"
+      continue
+    }
+    set count [expr {int(round(($latest - $tap_mean) / $step))}]
+    if {$count > 0} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set driver [$iterm getInst]
+        }
+      }
+      delay_pin $block [$driver findITerm A] $count
+    }
+    puts [format "Clock taps: %s %.1f ps, %d delay buffers" [$net getName] $tap_mean [expr {max(0, $count)}]]
+  }
+  estimate_parasitics -placement
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    set clock_input [$inst findITerm CLK]
+    set gate_mean [mean [sink_arrivals $gclk 0]]
+    set tap_net [$clock_input getNet]
+    while {1} {
+      set free [sink_arrivals $tap_net 0]
+      if {[llength $free]} {
+        break
+      }
+      set driver ""
+      foreach iterm [$tap_net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        break
+      }
+      set tap_net [[$driver findITerm A] getNet]
+    }
+    set count [expr {int(round(([mean $free] - $gate_mean) / $step))}]
+    if {[llength $free] && $count > 0} {
+      delay_pin $block $clock_input $count
+      incr gates
+    }
+  }
+  puts "Clock taps: $::clock_delays delay buffers, $gates gates delayed"
   detailed_placement
 }
 
@@ -206,6 +524,100 @@ source $flow/timing.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
+
+# PORT_CLOCK_LIFT moves the flops that capture an input port within two
+# cells onto a leaf buffer of their own, fed two levels higher in the tree,
+# when their clock arrives more than that many ps after the flops' mean at
+# FF. Input hold counts from that mean, and in the lane the in_data flops
+# under the north branch arrived 42 ps after it, which cost about five hold
+# buffers a bit (runs/sixth_pass_lane.rst).
+if {[info exists ::env(PORT_CLOCK_LIFT)]} {
+  set lift $::env(PORT_CLOCK_LIFT)
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match SDF* [get_property [$pin instance] ref_name]]} {
+      set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
+      incr count
+    }
+  }
+  set mean [expr {$sum / max(1, $count)}]
+
+  set captures {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" ||
+        [$bterm getName] in {core_clk scan_en} || [string match scan_in* [$bterm getName]]} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    for {set level 0} {$level < 3} {incr level} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {[$iterm getIoType] ne "INPUT"} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match SDF* $master]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+              dict set captures [$inst getName] $inst
+            }
+          } elseif {$level < 2 && ![string match ICG* $master] && ![[$inst getMaster] isBlock]} {
+            foreach output [$inst getITerms] {
+              if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                lappend next [$output getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+
+  set groups {}
+  dict for {name inst} $captures {
+    set arrival [get_property [get_pins [string map {\\ {}} $name]/CLK] arrival_min_rise]
+    if {$arrival > $mean + $lift} {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+  }
+  set lifted 0
+  set leaves 0
+  dict for {leaf_name insts} $groups {
+    set leaf [$block findNet $leaf_name]
+    set source [leaf_parent [leaf_parent $leaf]]
+    if {$source eq $leaf} {
+      continue
+    }
+    set name clkbuf_port_[incr leaves]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    set sx 0
+    set sy 0
+    foreach inst $insts {
+      set clock [$inst findITerm CLK]
+      $clock disconnect
+      $clock connect $net
+      lassign [$inst getLocation] x y
+      incr sx $x
+      incr sy $y
+      incr lifted
+    }
+    $buffer setLocation [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts [format "Clock tree: %d of %d port flops later than the mean %.1f ps by %s ps moved to %d leaves" \
+    $lifted [dict size $captures] $mean $lift $leaves]
+  if {$leaves} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
 
 # timing repair on the tree
 unset_case_analysis [get_ports scan_en]

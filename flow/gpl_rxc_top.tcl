@@ -276,3 +276,69 @@ if {$trunks != 4 * $entry_bits} {
   fail "expected [expr {4 * $entry_bits}] bits of the rotated word, found $trunks"
 }
 puts "Placement: $trunks trunks of the rotated word, [expr {4 * $trunks}] buffers between [format %.1f $trunk_low] and [format %.1f $trunk_high] um"
+
+# Interrupt and status registers by their pins
+#
+# sts_stall[1] missed its 520 ps output budget by 245 ps on the fourth
+# pass's route: the placer had drawn the register toward its lane, 400 um
+# from the pin. Each register that drives an irq_ or sts_ pin, with the
+# inverter of its QN output, is set out in the lowest rows under its pin
+# and released with the entries, so the long wire lies on the lane's side
+# of the register, which has the whole core_clk cycle.
+set status_rows 7
+set status_registers 0
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![string match {irq_*} $port] && ![string match {sts_*} $port]} {
+    continue
+  }
+  set cells {}
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    lappend cells $driver
+    if {[string match SDF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  if {![llength $cells] || ![string match SDF* [[[lindex $cells end] getMaster] getName]]} {
+    fail "$port: no register within two cells of the pin"
+  }
+  set pin_x [expr {([[[lindex [$bterm getBPins] 0] getBBox] xMin] + [[[lindex [$bterm getBPins] 0] getBBox] xMax]) / 2.0 / $dbu}]
+  set x [expr {$pin_x - 1.0}]
+  set row [expr {$status_registers % $status_rows}]
+  foreach inst $cells {
+    set y_dbu [expr {round(($core_bottom + $row * $row_height) * $dbu)}]
+    if {![dict exists $row_orients $y_dbu]} {
+      fail "no row at y = [expr {$y_dbu / double($dbu)}] um for [$inst getName]"
+    }
+    $inst setOrient [dict get $row_orients $y_dbu]
+    $inst setLocation [expr {round($x / 0.054) * round(0.054 * $dbu)}] $y_dbu
+    $inst setPlacementStatus FIRM
+    lappend held_entries $inst
+    set x [expr {$x - [[$inst getMaster] getWidth] / double($dbu) - 0.108}]
+  }
+  incr status_registers
+}
+if {$status_registers != 13} {
+  fail "expected 13 interrupt and status outputs, found $status_registers"
+}
+puts "Placement: $status_registers interrupt and status registers set out under their pins"

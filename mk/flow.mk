@@ -73,7 +73,13 @@ rxc_top_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 MACRO_HALO=1.08 TAP_DISTANCE=25
   BLOCK_LIBS_TT=$(LANE)/abstract/rxc_lane_typical.lib
 # The tree keeps no non-default rules, which global routing otherwise drops
 # net by net, beginning its iterations again each time (runs/fourth_pass.rst).
-rxc_top_CTS_ENV := CTS_OPTIONS="-apply_ndr none" MACRO_CLOCK_BUFFERS=1
+# The lanes' clock pins hang on a repeated tree of their own from the port,
+# and the bands' registers on 16 taps a band at the ends of a binary tree of
+# repeaters, each tap and gate then delayed to the latest tap's arrival
+# (flow/cts.tcl, runs/sixth_pass.rst).
+rxc_top_CTS_ENV := CTS_OPTIONS="-apply_ndr none" MACRO_CLOCK_BUFFERS=1 \
+  LANE_CLOCK_TREE=1 LANE_CLOCK_SPACING=130 LANE_CLOCK_BUFFER=BUFx24_ASAP7_75t_L \
+  CLOCK_TAPS="16 166 20" CLOCK_TAP_SPACING=80 CLOCK_DELAY_STEP=25
 # The holding buffers stand above their lanes and the rotated word runs in
 # trunks over them, at heights clear of the supply stacks' M6 pads
 # (flow/gpl_rxc_top.tcl; TRUNK_MARGIN, TRUNK_GCELL above). Nothing is held

@@ -87,6 +87,12 @@ sign-off                                                                        
 ``fifth_pass.rst``           top        grt       -257.2    -151,988  -50.4      1,233    not run        placement estimate; six
                                                                                                          iterations, the committed
                                                                                                          setting
+``sixth_pass.rst``           top        place     -104.9    -37,974   -74.1      not run  not run        status registers set out under
+                                                                                                         their pins
+``sixth_pass.rst``           top        cts       -127.5    -16,473   +5.5       not run  not run        lane and band taps trees;
+                                                                                                         4,556 hold buffers
+``sixth_pass.rst``           top        grt       -127.5    -16,340   +2.0       913      not run        placement estimate; six
+                                                                                                         iterations
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage
