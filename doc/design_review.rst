@@ -132,3 +132,13 @@ These were found by running the flow, and the plan is not fixed yet.
      - The plan puts each lane's holding buffer above its lane and the ingress at the die center, while the ingress decodes ``word_valid`` and ``word_count`` and rotates the word by the buffer's write pointer in the same cycle as the buffer uses them. Set out above their lanes, the buffers missed setup by 725 ps after the tree; left to the placer, they gather at the center and the top's global route overflows.
      - RTL changed after the freeze with that run as its reason (``runs/third_pass.rst``). A register stage would have cost the credit bound its last cycle, so instead the ingress rotates by its own copy of each write pointer and registers each entry's load a cycle ahead, each entry has four clock gates, and configuration packets go through a two-entry queue per buffer with a registered grant. The buffers' entries and control registers are set out above their lanes before placement. The rotated word, which synthesis shares among the four buffers, runs in trunks at staggered heights over the lanes, and the rotation amount is registered a cycle ahead (``runs/fourth_pass.rst``): global routing overflow 12,854, down from 353,695. Sign-off on that layout read -2,741.4 ps of setup through trunks that the twenty congestion iterations had moved onto M2 and M3; the trunks now stand at heights clear of the supply stacks' M6 pads, with nothing held back on M6 and M7 (two-iteration overflow 9,557, ``runs/fifth_pass.rst``). Open until the top's timing and route are closed.
      - ``runs/top_setout.rst``, ``runs/third_pass.rst``, ``runs/fourth_pass.rst``, ``runs/fifth_pass.rst``
+   * - L2
+     - high
+     - The top's tree balanced the lanes' clock pins to the midpoint of their registers' insertion. The builder delayed every top register about 370 ps behind a chain of delay buffers, set the four lanes 160 ps apart, and put repeaters into some of its long branches only, so that the lanes' input registers along the north band arrived 254 ps apart and the tree stage needed 6,590 hold buffers.
+     - The lanes hang on a repeated tree of their own from the port, 420 ps ahead of the top's registers, and each band's registers on 16 taps of a binary repeater tree, with taps and gates delayed to a common arrival. After the tree, -127.5 ps and 4,556 hold buffers, the lanes' input registers within 27 ps (``runs/sixth_pass.rst``). Open until the top is routed and signed off on this tree.
+     - ``runs/fifth_pass.rst``, ``runs/sixth_pass.rst``
+   * - L3
+     - medium
+     - The lane's register proof left 4 registers differing and 11 RTL registers without a partner. Synthesis had tied 35 flop bits that have no reset and only ever load a constant, taking their unknown start as a don't-care.
+     - The lane is synthesized with ``-keepdc`` on every optimization step (``SYNTH_KEEPDC``). Sign-off's ``rtl`` check proves 15,314 of 15,314 registers on the floorplan and the placed lane, for 504 more cells (``runs/lane_proof.rst``). Closed at sign-off once the lane is laid out again.
+     - ``runs/third_pass.rst``, ``runs/lane_proof.rst``

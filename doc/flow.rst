@@ -122,9 +122,14 @@ the macro inputs need are placed at the channel mouths. Each macro's write
 mask, tied high in the RTL, gets a tie cell of its own, so that no tie net
 crosses the lane.
 
-The area east of the reorder row and south of the north pair is left to the
-placer. The release engine reads the reorder row, so it lands above and east
-of it, where the rest of the south band stays free for change order A.
+The strip behind the back of the last reorder macro, 12 um wide and as tall
+as the row (``POCKET_WIDTH``), is cut out of the rows like a channel. The
+placer had filled it with the bank-select gates of that macro's read data,
+whose wires then ran round the whole macro to pins 10 um away
+(``runs/sixth_pass_lane.rst``). The rest of the area east of the reorder row
+and south of the north pair is left to the placer. Note that the release
+engine does not land by the reorder row: its queue rows were placed in the
+northwest (mean position x = 35 um, y = 99 um in the third pass).
 
 Taps and rows
 ^^^^^^^^^^^^^
@@ -168,6 +173,8 @@ layer       shape                          role
 M1, M2      0.018 um followpin rails       cell supplies, every 0.54 um per net
 M5          0.12 um straps, 5.4 um pitch   supply pins of the lane, offset 1.2 um, VDD
                                            and VSS 0.072 um apart
+M5          0.12 um straps between the     over the window and descriptor macros only,
+            main ones, 1.8 um apart        full height, supply pins like the others
 M4          the macros' own stripes        joined to the M5 straps above them
 =========== ============================== ===========================================
 
@@ -185,10 +192,28 @@ is that of the vias and rails below them:
 - A 128x64 macro draws 4.3 mA through about 33 V4 cuts of 12 ohm where its
   22 VDD stripes meet the straps, which is 1.6 mV.
 
-The worst point, at a macro, is then about 1.9 mV (0.27%). Halving the strap
-pitch would cost 7% more of M5's tracks for 0.8 mV, which the budget does not
-need. The via resistances are the kit's correlation figures, so these numbers
-are estimates until sign-off's ``ir`` check has run on the routed lane.
+The worst point, at a macro, is then about 1.9 mV (0.27%). Sign-off's
+``ir`` check on the first pass's routed lane found 7.54 mV (1.08%) on VDD at
+the descriptor macro and 5.47 mV (0.78%) on VSS at the window macro. Two
+things were off in the estimate. A macro draws 7.8 to 8.8 mW, not 2 to 3 mW,
+because sign-off adds the specification's macro power to the Liberty's own
+(doc/plan.rst, Power), and the check feeds each macro's current in at its
+centre. Every macro is 8.36 um wide, so one or two strap pairs cross it, and the
+64x64 macros, at 28 um, meet them with fewer stripes than the 33.6 um tall
+128x64 ones.
+
+The grid therefore puts two more strap pairs between each pair of main
+straps over the two north macros (``NORTH_STRAP_PITCH``), which gives each of
+them four or five pairs. They are core straps, so they are supply pins and
+join the rails below the macros. A macro grid with M5 stripes of its own was
+tried first: pdngen then cut the core straps over the macro, and
+``check_power_grid`` found every M4 stripe of the macro unconnected. The
+extra straps add 600 via stacks to the 8,260 of the main grid. OpenROAD's
+``analyze_power_grid`` on the placed lane (TT, straps as sources, Liberty
+power only) gives 5.64 mV on VDD at the descriptor macro's centre before
+and 1.97 mV after, and 4.10 and 1.38 mV on VSS at the window macro. Scaled by the power
+that sign-off adds, that is 2.6 mV (0.38%) at the descriptor. Sign-off's
+``ir`` check has not run on a lane with this grid.
 
 Top floorplan
 -------------
@@ -310,7 +335,11 @@ synchronizer's first stage (a flop whose name holds ``meta``): such a flop is
 moved ahead of the nearest other flop of its chain.
 
 ``reports/scan_chains.txt`` lists, for each chain, its ports, clock, length
-and tail cell, and then its flops in shift order from ``scan_in``.
+and tail cell, and then its flops in shift order from ``scan_in``. It is
+written at the stitch and describes that placement alone, so a later
+placement overwrites it while the routed database stays as it was. The shift
+benches therefore never read it. They take a listing that is traced from the
+database their netlist is written from (``tb/scan/README.rst``).
 
 Placement
 ---------
@@ -429,6 +458,24 @@ with none, differ also in the registered rotation amount, so what took the
 hold buffers away was not separated (``runs/fourth_pass.rst``,
 ``runs/fifth_pass.rst``). The fifth pass's tree, with the same options,
 put in 6,590.
+
+At the top the lanes and the bands now get trees of their own. We found
+that balancing the lanes' pins to their midpoint delayed every register of
+the top behind a chain of about 218 delay buffers, and that the builder's
+own H-tree repeated some of its long branches only, so that registers along
+a band arrived up to 254 ps apart (``runs/sixth_pass.rst``). With
+``LANE_CLOCK_TREE`` the four lane pins leave the builder and hang on a tree
+of ``BUFx24`` repeaters from the port (a tap midway between the outer pins,
+one between each pair, a repeater every ``LANE_CLOCK_SPACING`` of 130 um),
+which brings them to 359 to 363 ps at SS, about 420 ps ahead of the top's
+registers, enough for the 159 ps of hold that the lane's fast view asks at
+its inputs. With ``CLOCK_TAPS`` each band gets a binary tree of repeaters
+from a root in the center channel, ending in 16 equally spaced taps, every
+register and clock gate moves to its nearest tap, and the builder makes
+only the trees under the taps and behind the gates (``-clk_nets``). Each tap
+then gets a chain of ``CLOCK_DELAY_STEP`` buffers to meet the latest tap,
+and each gate whose registers arrive before its tap's free registers gets
+one too. ``host_clk`` keeps the builder's tree.
 
 Routing
 -------
