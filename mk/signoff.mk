@@ -1,7 +1,12 @@
 # Full sign-off from a clean checkout: every level to GDS, signoff on each,
 # then the project's own checks. It takes hours and runs outside CI.
+#
+# The long stages overlap: the lane's sign-off runs beside the top's flow,
+# which needs only the lane's views, and the project's own checks run beside
+# the top's sign-off. The threads add up to at most 15.
 
 SIGNOFF_THREADS ?= 8
+SIGNOFF_SIDE_THREADS ?= 4
 SIGNOFF_OUT := build/signoff
 OWN_CHECKS := scan-sim xcheck lane-xcheck flat-timing check-levels
 
@@ -18,12 +23,20 @@ endef
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@: > $(SIGNOFF_OUT)/steps.txt
-	@$(call signoff_step,flow,$(MAKE) --no-print-directory flow THREADS=$(SIGNOFF_THREADS))
-	@$(call signoff_step,rxc_lane,signoff run -j $(SIGNOFF_THREADS) signoff/rxc_lane.toml)
-	@$(call signoff_step,rxc_top,signoff run -j $(SIGNOFF_THREADS) signoff/rxc_top.toml)
-	@for check in $(OWN_CHECKS); do \
+	@began=$$(date +%s); \
+	$(call signoff_step,lane-flow,$(MAKE) --no-print-directory lane-final lane-abstract THREADS=$(SIGNOFF_THREADS)); \
+	( $(call signoff_step,rxc_lane,signoff run -j $(SIGNOFF_SIDE_THREADS) signoff/rxc_lane.toml) ) & \
+	$(call signoff_step,top-flow,$(MAKE) --no-print-directory top-final THREADS=$(SIGNOFF_THREADS)); \
+	wait; \
+	( for check in $(OWN_CHECKS); do \
 	  $(call signoff_step,$$check,$(MAKE) --no-print-directory $$check); \
-	done
+	done ) & \
+	$(call signoff_step,rxc_top,signoff run -j $(SIGNOFF_THREADS) signoff/rxc_top.toml); \
+	wait; \
+	echo "signoff: $$(( $$(date +%s) - began )) s in all"
+	@for level in rxc_lane rxc_top; do \
+	  sed "s/^/$$level /" $(BUILD)/$$level/logs/times.txt; \
+	done > $(SIGNOFF_OUT)/stage_times.txt
 	@failed=$$(grep -c ' FAIL ' $(SIGNOFF_OUT)/steps.txt || true); \
 	echo "signoff: $$failed of $$(wc -l < $(SIGNOFF_OUT)/steps.txt) steps failed"; \
 	[ $$failed -eq 0 ]
