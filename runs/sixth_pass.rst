@@ -131,6 +131,32 @@ channel between ``u_staging2``'s two macros), and releases them for
 legalization. Their output slack is measured only after the next detailed
 route.
 
+Gathered supply stacks, a global-route probe
+--------------------------------------------
+
+The M6 pads of the supply stacks over the lanes stand at every M8 strap,
+one pair every 5.4 um. We tried gathering them: M8 straps of 2.0 um at a
+16.2 um pitch (the widest the kit allows) in place of 1.6 um at 5.4 um, and
+16 rows of cuts a stack in place of 4, so that the cuts per um of height
+rise from 1.48 to 1.98 (``MESH_M8_PITCH``, ``MESH_M8_WIDTH``, ``VIA_ROWS``
+on the same flow, 8 threads, its own build folder). The trunk set-out then
+found 190 cell rows clear of the pads against 164, and the tree stage came
+out at -101.1 ps (TNS -9,952), but global routing overflowed more:
+
+================= ========== ========= ======== ======== ============================
+grid              M6 over-   total     north    over     notes
+                  flow       overflow  band H   lanes H
+================= ========== ========= ======== ======== ============================
+as committed      477        913       457      334      the flow's run above
+gathered stacks   596        1,264     768      401      not kept
+================= ========== ========= ======== ======== ============================
+
+Most of the overflow is horizontal in the north band, where the entries,
+the band's clock taps and the trunks' rises meet, and not at the pads, so
+the grid was left as it was. Its drop was not measured: sign-off's ``ir``
+check needs a routed layout (it stopped with "extraction found no routed
+net" on the global route).
+
 What was not run
 ----------------
 
