@@ -483,3 +483,130 @@ The record has ``last/16 + 1`` data entries; data entry ``i`` holds bytes
 [16i+15:16i] of the line, and bytes after ``last`` are zero. The staging
 buffer sends a record on ``tx`` only once it is written whole.
 
+Change order A
+--------------
+
+Change order A belongs to the next stepping and is taken as an ECO on the
+routed lane. It changes when a lane releases its next fragment, and nothing
+else that is seen at the ports and registers.
+
+A lane's staging space is counted in staging entries. It is the lane's free
+staging entries less the entries that the lane has presented but
+``stg_free`` does not count yet, and less the entries of the records that
+wait in the lane's output queue. The base design releases nothing while this
+space is under 8. With the change, the next fragment waits only while the
+space is under its own beat count, ceil(S/16) as its slot descriptor holds
+it. A beat and an entry are both 128 bits, so each beat counts as one entry.
+Beat 0 carries the header and is part of the count, and the header entries of
+the records that the fragment will produce add nothing.
+
+=========================== ============================ ============================
+next in the release order   base design waits while      change order A waits while
+=========================== ============================ ============================
+data fragment of n beats    space is under 8             space is under n
+batch close                 space is under 8             space is under 1
+=========================== ============================ ============================
+
+This rule only paces the release. A released fragment can need more entries
+than its beat count, because a single-beat fragment can complete three lines
+(15 entries, 19 at end of batch). The output queue holds each record until
+the staging credit covers it whole, as in the base design (design review,
+finding R8), so staging is never overrun and the lines wait in the output
+queue instead.
+
+No fragment waits for ever. A count is at most 8 and a lane has 128 staging
+entries, so every fragment is released once the egress has emptied staging.
+
+``sts_stall[k]`` follows the same rule. It is high in each cycle in which lane
+``k`` has a fragment ready and holds it because the space is under that
+fragment's count or the output queue is full. A release held only by a host
+reset does not raise it.
+
+While the egress holds a lane's lines (``EGRESS_CONTROL.enable`` at 0, or no
+``tx_credit``), the lane's line register holds the first record and the
+header entry of the second, which no longer count as used. For example, 26
+records of 5 entries (fragments of 64 value bytes and no values into a
+line-aligned column) leave 128 - 130 + 5 + 1 = 4 entries of space.
+The bench run ``stall`` sets up exactly this, then sends one more fragment to
+another column of the same lane and reads ``RELEASED``.
+
+=========================== ============= ========================= =========================
+case                        space         base design               change order A
+=========================== ============= ========================= =========================
+next fragment of 4 beats    4 entries     held, ``sts_stall`` high  released
+next fragment of 5 beats    4 entries     held, ``sts_stall`` high  held, ``sts_stall`` high
+=========================== ============= ========================= =========================
+
+
+Change order B
+--------------
+
+The ECO revision of the top adds a high-water mark to the egress arbiter. A
+lane whose staging buffer fills up past the mark is favoured over the round
+robin, so that its lines drain before the lane has to hold its release. The
+change waits for the host DMA team to approve its burst scheduling, so it
+is off after reset. With the mark at its reset value the egress grants in
+exactly the base revision's round-robin order, cycle for cycle.
+
+The mark is a field of ``EGRESS_CONTROL`` (host register 0x000):
+
+======= ============== ===== =========================================================
+bits    field          reset meaning
+======= ============== ===== =========================================================
+[0]     enable         1     as in the base revision
+[3:1]                  0     read as zero
+[7:4]   ``HIGH_WATER`` 0     mark M in groups of four staging records, 0 switches it off
+[31:8]                 0     read as zero
+======= ============== ===== =========================================================
+
+Both fields are written by every write to ``EGRESS_CONTROL``. The host reset
+clears them and a core reset alone leaves them.
+
+Staging fill
+^^^^^^^^^^^^
+
+The egress sees a lane's fill in records, and every record is one line
+written on ``tx``. It counts the records the lane has published to
+``host_clk`` (P) and the records whose header it has read (S), both modulo
+128 and cleared only by the joint clear of both resets. The egress reads the
+header of the next record while a line waits in its line register, so a lane
+with n lines waiting in staging has S = P - 2 for n of 2 or more, and S = P
+for n of 1 or 0.
+
+A lane is above the mark when M is not 0 and floor(P/4) - floor(S/4), taken
+modulo 32, is M or more. Because both counts are rounded to groups of four,
+a fill P - S of 4M + 3 or more is always above the mark and one of 4M - 4 or
+less never is. In between it depends on where the counts stand. For example,
+with M = 2 a fill of 7 is above the mark at P = 44 and S = 37 (11 - 9), but
+not at P = 47 and S = 40 (11 - 10). We round in this way because the full
+subtraction does not fit the size of the ECO. The comparison is registered,
+so a grant uses the counts and the mark of the cycle before.
+
+Grant order
+^^^^^^^^^^^
+
+The round-robin grant is that of the base revision. Requesters 0 to 3 are
+the lanes and 4 is the configuration read response, and the search starts
+after the last round-robin winner.
+
+While at least one lane is above the mark, a grant that does not directly
+follow a mark grant is a mark grant. Its search starts at the lowest-numbered
+lane above the mark and takes the first requester at or after it, wrapping
+round to requester 0. A mark grant leaves the round-robin pointer where it
+was. With two or more lanes above the mark, the lowest-numbered one starts
+every mark grant and the others are served by the round-robin grants. Note
+that the lane above the mark need not be requesting. If its line is not yet
+ready, the mark grant goes to the next requester after it. When ``tx_credit``
+limits the egress, which is where the mark matters, every lane's line is
+ready at each grant.
+
+For example, with lines ready in all four lanes, no read response and lane 0
+above the mark, the grants after a round-robin grant to lane 3 go to lanes
+0, 0, 0, 1, 0, 2, 0, 3, 0, 0. The first is a mark grant, the second a
+round-robin grant that wraps to lane 0, and from then on the two kinds
+alternate.
+
+A lane above the mark cannot starve the others. Mark grants never follow
+each other, and only round-robin grants move the pointer, so a requester that
+keeps its request is granted within 10 grants, against 5 in the base
+revision.

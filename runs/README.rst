@@ -93,6 +93,9 @@ sign-off                                                                        
                                                                                                          4,556 hold buffers
 ``sixth_pass.rst``           top        grt       -127.5    -16,340   +2.0       913      not run        placement estimate; six
                                                                                                          iterations
+``eco_a.rst``                lane       grt       -172.0    -20,117   -9.5       not read not run        change order A on the first
+                                                                                                         pass's layout; detailed route
+                                                                                                         stopped (DRT-1231)
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage

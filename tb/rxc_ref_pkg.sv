@@ -57,6 +57,12 @@ package rxc_ref_pkg;
     return lane_register(lane, 12'(32'h40 * column) + offset);
   endfunction
 
+  // Release stall: the next fragment waits while its lane's staging space, in
+  // entries, is under this figure. The base design uses a fixed threshold.
+  function automatic int release_floor(int beats);
+    return RELEASE_THRESHOLD;
+  endfunction
+
   function automatic longint unsigned stream_region(int lane, int column, int stream, int epoch);
     return 64'h0000_0A00_0000_0000 | (longint'(lane) << 36) | (longint'(column) << 32)
          | (longint'(stream) << 28) | (longint'(epoch) << 22);

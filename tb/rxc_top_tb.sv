@@ -1708,6 +1708,54 @@ module rxc_top_tb;
     check_sender(3, 1);
   endtask
 
+  // Staging space against the release rule. With the egress off, each filler
+  // of 64 value bytes leaves one five-entry record in staging, except that the
+  // line register takes the first record and the header of the second.
+  task automatic stall_case(int lane, int records, int beats, string label);
+    int space = STAGING_ENTRIES - 5 * records + 6;
+    int value_bytes = 16 * beats - 8 - random.below(8);
+    bit expect_release = space >= release_floor(beats);
+    int released;
+    int stalls;
+    bit [31:0] count;
+    string outcome;
+    write_register(REG_EGRESS_CONTROL, 32'h0);
+    core_cycles(40);
+    egress_off_check = 1;
+    for (int i = 0; i < records; i++) send_next(lane, 9, 0, 0, 64);
+    quiet();
+    send_next(lane, 10, LAST, 0, value_bytes);
+    quiet(100);
+    stalls = stall_cycles[lane];
+    core_cycles(64);
+    stalls = stall_cycles[lane] - stalls;
+    read_register(lane_register(lane, LANE_RELEASED), count);
+    released = int'(count) == int'(model.lanes[lane].released);
+    if (!released && int'(count) != int'(model.lanes[lane].released) - 1)
+      fail($sformatf("lane %0d RELEASED read %0d, expected %0d or one less", lane, count,
+                     model.lanes[lane].released));
+    if (released) outcome = "released";
+    else outcome = "held";
+    $display("stall %s: staging space %0d, next fragment %0d beats, %s, sts_stall in %0d of 64 cycles", label,
+             space, beats, outcome, stalls);
+    if (released != expect_release)
+      fail($sformatf("lane %0d %s the %0d-beat fragment at %0d entries of staging space", lane, outcome, beats,
+                     space));
+    if (released ? stalls != 0 : stalls < 60)
+      fail($sformatf("sts_stall[%0d] high in %0d of 64 cycles with the fragment %s", lane, stalls, outcome));
+    $display("FIGURE stall_%s_released %0d", label, released);
+    egress_off_check = 0;
+    write_register(REG_EGRESS_CONTROL, 32'h1);
+    drain();
+  endtask
+
+  // Space 4 lies between a 4-beat fragment and the base threshold, and just
+  // under a 5-beat fragment.
+  task automatic run_stall();
+    stall_case(2, 26, 4, "between");
+    stall_case(2, 26, 5, "short");
+  endtask
+
   // one sender per column, so that every column's order is fixed
   function automatic void fixed_traffic(int count, int beats_max = 8);
     for (int i = 0; i < count; i++)
@@ -1932,6 +1980,7 @@ module rxc_top_tb;
       "backpressure": run_backpressure();
       "columns": run_columns();
       "flush": run_flush();
+      "stall": run_stall();
       default: fail($sformatf("no run named %s", test));
     endcase
     finish_run();

@@ -1,0 +1,475 @@
+# Change order A on the routed lane: the release waits only while staging
+# space is under the next fragment's beat count
+source $::env(FLOW_DIR)/setup.tcl
+set start_db $::env(ECO_START)
+set start_spef $::env(ECO_SPEF)
+file mkdir $out/logs
+
+# ECO logic
+# The netlist keeps stg_space[7:3] only, because the base compares it with 8,
+# so the low bits come back as three flops with their share of the output
+# queue's subtraction. Every input is a flop's QN, as SDFHx1 has no Q.
+set cone_rtl $out/eco_cone.sv
+set handle [open $cone_rtl w]
+puts $handle {module rxc_lane_eco_a (
+  input  [7:0] free_entries_n,
+  input  [2:0] presented_n,
+  input        out_valid_n,
+  input  [6:0] held_n,
+  input        reset,
+  input  [7:0] stg_space_n,
+  input  [3:0] r_beats_n,
+  output [2:0] stg_space_next,
+  output       short_space
+);
+  wire [2:0] uncounted = {2'd0, ~out_valid_n} + {2'd0, ~presented_n[0]} + {2'd0, ~presented_n[1]} + {2'd0, ~presented_n[2]};
+  wire [8:0] credit = {1'b0, ~free_entries_n} - {6'd0, uncounted};
+  wire [8:0] space = credit - {2'd0, ~held_n};
+  assign stg_space_next = (reset | space[8]) ? 3'd0 : space[2:0];
+  assign short_space = ~stg_space_n < {4'd0, ~r_beats_n};
+endmodule}
+close $handle
+
+set liberty_args {}
+foreach vt {L R SL} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend liberty_args -liberty [lindex [glob $kit/lib/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib] 0]
+  }
+}
+set cone_netlist $out/eco_cone.v
+if {[catch {exec yosys -q -l $out/logs/eco_cone.log -p "read_verilog -sv $cone_rtl; synth -flatten -top rxc_lane_eco_a;\
+    abc -D $::env(CLOCK_PERIOD_PS) $liberty_args -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG*;\
+    opt_clean -purge; write_verilog -noattr -noexpr $cone_netlist"} message]} {
+  fail "synthesis of the ECO logic: $message"
+}
+
+# mapped cells as {master name {pin net ...}}
+set handle [open $cone_netlist]
+set text [read $handle]
+close $handle
+if {[regexp {\n\s*assign } $text]} {
+  fail "$cone_netlist has assignments, which the ECO does not connect"
+}
+set cone_cells {}
+foreach {- master name pins} [regexp -all -inline {\n\s*(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
+  set connections {}
+  foreach {- pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $pins] {
+    lappend connections $pin [string trim $net]
+  }
+  lappend cone_cells [list $master $name $connections]
+}
+puts "ECO logic: [llength $cone_cells] cells"
+
+# routed start and its timing
+read_db $start_db
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $flow/parasitics.tcl
+foreach corner $corners {
+  read_spef -corner $corner $start_spef
+}
+set ::clock_tree_built 1
+source $flow/timing.tcl
+set_propagated_clock [all_clocks]
+
+proc flop {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "no register $name in $::start_db"
+  }
+  return $inst
+}
+
+proc output_net {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    fail "[$inst getName] drives no net"
+  }
+  return $net
+}
+
+# threshold gate: the one cell reading exactly stg_space[7:3]
+set space_nets {}
+for {set bit 3} {$bit < 8} {incr bit} {
+  lappend space_nets [output_net [flop "stg_space\\\[$bit\\\]\$_SDFF_PP0_"]]
+}
+set threshold_gate ""
+foreach term [[lindex $space_nets 0] getITerms] {
+  set inst [$term getInst]
+  set inputs {}
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      lappend inputs [$input getNet]
+    }
+  }
+  if {[lsort $inputs] eq [lsort $space_nets]} {
+    set threshold_gate $inst
+  }
+}
+if {$threshold_gate eq ""} {
+  fail "no gate compares stg_space\[7:3\] with zero"
+}
+set stall_net [[$threshold_gate findITerm Y] getNet]
+set stall_name [$stall_net getName]
+puts "Release threshold: [$threshold_gate getName] ([[$threshold_gate getMaster] getName]) drives $stall_name"
+
+# timing before the change, on the routed start and its parasitics
+set enable_pins [get_pins *u_count_gate.u_icg/ENA]
+if {[llength $enable_pins] != 2} {
+  fail "expected the two column-update clock gates, found [llength $enable_pins]"
+}
+proc stall_timing {stage} {
+  set report $::out/reports/eco_timing_$stage.txt
+  tee -quiet -file $report "report_checks -path_delay max -scenes slow -through [get_nets $::stall_name] -format full_clock_expanded -fields {slew cap fanout}"
+  tee -quiet -append -file $report "report_checks -path_delay max -scenes slow -to {$::enable_pins} -format full_clock_expanded"
+  tee -quiet -append -file $report "report_checks -path_delay min -scenes fast -through [get_nets $::stall_name]"
+  # A path end lives only until the next search, so each slack is read at once.
+  set stall_slack [[lindex [find_timing_paths -path_delay max -scenes slow -through [get_nets $::stall_name]] 0] slack]
+  set enable_slack [[lindex [find_timing_paths -path_delay max -scenes slow -to $::enable_pins] 0] slack]
+  puts [format "Timing %-6s setup through the release-stall term %8.1f ps" $stage [expr {$stall_slack * 1e12}]]
+  puts [format "Timing %-6s setup into the column-update enables %8.1f ps" $stage [expr {$enable_slack * 1e12}]]
+  puts "Timing $stage: [slack_line setup slow max]"
+  puts "Timing $stage: [slack_line hold fast min]"
+}
+if {[catch {stall_timing before} message]} {
+  fail "timing before the change: $message"
+}
+
+# size of the level, fill and taps aside
+set physical {^(TAPCELL|FILLER|DECAP)}
+set level_cells 0
+foreach inst [$block getInsts] {
+  if {![regexp $physical [[$inst getMaster] getName]]} {
+    incr level_cells
+  }
+}
+
+# The incremental route follows every net change from here on. The timing
+# after the change can only be estimated from global routes until the changed
+# nets are routed in detail, so the start is also timed that way.
+global_route -start_incremental
+estimate_parasitics -global_routing
+if {[catch {stall_timing before_global_route} message]} {
+  fail "timing of the start on its global routes: $message"
+}
+
+# ECO logic ports on the routed nets
+set ports [dict create]
+for {set bit 0} {$bit < 8} {incr bit} {
+  dict set ports "free_entries_n\[$bit\]" [output_net [flop "u_back.u_output_queue.free_entries\\\[$bit\\\]\$_SDFF_PN0_"]]
+}
+for {set bit 0} {$bit < 7} {incr bit} {
+  dict set ports "held_n\[$bit\]" [output_net [flop "u_back.u_output_queue.held\\\[$bit\\\]\$_SDFF_PN0_"]]
+}
+for {set bit 0} {$bit < 3} {incr bit} {
+  dict set ports "presented_n\[$bit\]" [output_net [flop "u_back.u_output_queue.presented\\\[$bit\\\]\$_SDFF_PN0_"]]
+}
+for {set bit 0} {$bit < 4} {incr bit} {
+  dict set ports "r_beats_n\[$bit\]" [output_net [flop "u_front.u_release.r_beats\\\[$bit\\\]\$_SDFFE_PN0P_"]]
+}
+for {set bit 3} {$bit < 8} {incr bit} {
+  dict set ports "stg_space_n\[$bit\]" [lindex $space_nets [expr {$bit - 3}]]
+}
+dict set ports out_valid_n [output_net [flop {out_valid$_SDFF_PN0_}]]
+
+# The reset comes from the buffer of reset_n's tree nearest the new flops,
+# since its root net already spans the lane.
+set anchor [flop {stg_space\[3\]$_SDFF_PP0_}]
+set anchor_box [$anchor getBBox]
+set anchor_x [$anchor_box xMin]
+set anchor_y [$anchor_box yMin]
+set reset_net [output_net [flop {reset_n$_DFF_P_}]]
+set tree [list $reset_net]
+set best_distance -1
+while {[llength $tree]} {
+  set net [lindex $tree 0]
+  set tree [lrange $tree 1 end]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set box [[$driver getInst] getBBox]
+    set distance [expr {abs([$box xMin] - $anchor_x) + abs([$box yMin] - $anchor_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      dict set ports reset $net
+    }
+  }
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+      lappend tree [[[$term getInst] findITerm Y] getNet]
+    }
+  }
+}
+puts "Reset for the new flops: [[dict get $ports reset] getName], [expr {$best_distance / 1000.0}] um from stg_space\[3\]"
+
+# three flops for stg_space[2:0], on stg_space[3]'s clock leaf and scan enable
+set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
+set clock_net [[$anchor findITerm CLK] getNet]
+set scan_enable_net [[$anchor findITerm SE] getNet]
+set new_insts {}
+set new_flops {}
+for {set bit 0} {$bit < 3} {incr bit} {
+  set inst [odb::dbInst_create $block $flop_master "stg_space\\\[$bit\\\]\$_SDFF_PP0_"]
+  set output [odb::dbNet_create $block eco_a_stg_space_n_$bit]
+  set input [odb::dbNet_create $block eco_a_stg_space_next_$bit]
+  [$inst findITerm CLK] connect $clock_net
+  [$inst findITerm SE] connect $scan_enable_net
+  [$inst findITerm QN] connect $output
+  [$inst findITerm D] connect $input
+  dict set ports "stg_space_n\[$bit\]" $output
+  dict set ports "stg_space_next\[$bit\]" $input
+  lappend new_insts $inst
+  lappend new_flops $inst
+}
+
+# Scan: the new flops follow stg_space[3] in its chain.
+set chain_net [output_net $anchor]
+set successors {}
+foreach term [$chain_net getITerms] {
+  if {[[$term getMTerm] getName] eq "SI"} {
+    lappend successors $term
+  }
+}
+if {[llength $successors] != 1} {
+  fail "stg_space\[3\] feeds [llength $successors] scan inputs, expected one"
+}
+set successor [lindex $successors 0]
+$successor disconnect
+$successor connect [dict get $ports "stg_space_n\[2\]"]
+[[lindex $new_flops 0] findITerm SI] connect $chain_net
+[[lindex $new_flops 1] findITerm SI] connect [dict get $ports "stg_space_n\[0\]"]
+[[lindex $new_flops 2] findITerm SI] connect [dict get $ports "stg_space_n\[1\]"]
+puts "Scan: stg_space\[0:2\] between stg_space\[3\] and [[$successor getInst] getName]"
+
+# The threshold gate goes with the buffer behind it, which sits beside the
+# output queue. The ECO logic drives the buffer's net from beside its load in
+# the release engine, so the compare lies between the stg_space flops and
+# r_beats, about 66 and 41 um from each.
+proc input_terms {net} {
+  set terms {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend terms $term
+    }
+  }
+  return $terms
+}
+set removed [list $threshold_gate]
+set loads [input_terms $stall_net]
+while {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set buffer [[lindex $loads 0] getInst]
+  lappend removed $buffer
+  set stall_net [[$buffer findITerm Y] getNet]
+  set loads [input_terms $stall_net]
+}
+set compare_box [[[lindex $loads 0] getInst] getBBox]
+set compare_x [$compare_box xMin]
+set compare_y [$compare_box yMin]
+set dropped_nets {}
+foreach inst $removed {
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne $stall_net} {
+    lappend dropped_nets $output
+  }
+}
+set removed_names [lmap inst $removed {$inst getName}]
+foreach inst $removed {
+  odb::dbInst_destroy $inst
+}
+foreach net $dropped_nets {
+  odb::dbNet_destroy $net
+}
+set stall_name [$stall_net getName]
+dict set ports short_space $stall_net
+
+set touched [list $stall_net $chain_net $clock_net $scan_enable_net [dict get $ports reset] {*}$space_nets]
+set internal [dict create]
+set drivers [dict create]
+foreach cell $cone_cells {
+  lassign $cell master_name name connections
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    fail "no cell $master_name for the ECO logic"
+  }
+  set inst [odb::dbInst_create $block $master "eco_a[string trimright $name _]"]
+  lappend new_insts $inst
+  foreach {pin net_name} $connections {
+    if {[dict exists $ports $net_name]} {
+      set net [dict get $ports $net_name]
+      lappend touched $net
+    } elseif {[dict exists $internal $net_name]} {
+      set net [dict get $internal $net_name]
+    } elseif {[regexp {^_\d+_$} $net_name]} {
+      set net [odb::dbNet_create $block eco_a_net[string trimright $net_name _]]
+      dict set internal $net_name $net
+    } else {
+      fail "ECO logic pin $name/$pin on $net_name, which is neither a port nor a wire"
+    }
+    set term [$inst findITerm $pin]
+    $term connect $net
+    if {[$term isOutputSignal]} {
+      dict set drivers [$net getName] $inst
+    }
+  }
+}
+foreach net [list $stall_net {*}[lmap bit {0 1 2} {dict get $ports "stg_space_next\[$bit\]"}]] {
+  if {![dict exists $drivers [$net getName]]} {
+    fail "the ECO logic does not drive [$net getName]"
+  }
+}
+set touched [lsort -unique $touched]
+puts "ECO: [llength $new_insts] cells added ([llength $new_flops] flops), [join $removed_names {, }] removed, [llength $touched] routed nets changed, now driving $stall_name"
+
+# The compare goes beside the release engine's load and the rest beside the
+# new flops. The compare is found backwards from its output.
+set compare {}
+set pending [list [dict get $drivers [$stall_net getName]]]
+while {[llength $pending]} {
+  set inst [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {$inst in $compare} {
+    continue
+  }
+  lappend compare $inst
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {[$term isInputSignal] && $net ne "NULL" && [dict exists $drivers [$net getName]]} {
+      lappend pending [dict get $drivers [$net getName]]
+    }
+  }
+}
+set home [dict create]
+foreach inst $new_insts {
+  if {$inst in $compare} {
+    $inst setLocation $compare_x $compare_y
+  } else {
+    $inst setLocation $anchor_x $anchor_y
+  }
+  $inst setPlacementStatus PLACED
+  set box [$inst getBBox]
+  dict set home $inst [list [$box xMin] [$box yMin]]
+}
+puts "Placement: [llength $compare] cells at the release engine, [expr {[llength $new_insts] - [llength $compare]}] at stg_space\[3\]"
+
+# Fill near both spots makes room; every other cell is locked while the
+# new ones are legalized.
+set dbu [$block getDbUnitsPerMicron]
+set window_x [expr {8 * $dbu}]
+set window_y [expr {2 * $dbu}]
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach {x y} [list $compare_x $compare_y $anchor_x $anchor_y] {
+    if {abs([$box xMin] - $x) < $window_x && abs([$box yMin] - $y) < $window_y} {
+      odb::dbInst_destroy $inst
+      incr fill_removed
+      break
+    }
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_insts} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[catch {detailed_placement} message]} {
+  fail "legalization of the ECO cells: $message"
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+foreach inst $new_insts {
+  set box [$inst getBBox]
+  lassign [dict get $home $inst] x y
+  set moved [expr {max($moved, abs([$box xMin] - $x) + abs([$box yMin] - $y))}]
+}
+puts "Placement: $fill_removed fill cells taken out, new cells at most [expr {$moved / double($dbu)}] um from their spot"
+
+set fillers {}
+foreach vt {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement -prefix ECO_A_FILL_ $fillers
+global_connect
+if {[catch {check_placement -verbose -report_file_name $out/reports/eco_check_placement.rpt} message]} {
+  fail "placement is not legal after the ECO: $message"
+}
+
+# routing of the changed nets
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# counts against 2% of the level
+set report [open $out/reports/eco_counts.txt w]
+puts $report [format "%-16s %d" level_cells $level_cells]
+puts $report [format "%-16s %d" cells_added [llength $new_insts]]
+puts $report [format "%-16s %d" flops_added [llength $new_flops]]
+puts $report [format "%-16s %d" cells_removed [llength $removed_names]]
+puts $report [format "%-16s %d" cells_moved 0]
+puts $report [format "%-16s %d" fill_replaced $fill_removed]
+puts $report [format "%-16s %d" nets_changed [llength $touched]]
+puts $report [format "%-16s %.2f" changed_pct [expr {100.0 * ([llength $new_insts] + [llength $removed_names]) / $level_cells}]]
+close $report
+
+set physical_masters {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp $physical [$master getName]]} {
+      lappend physical_masters [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_masters $out/eco.v
+
+# The changed nets have global routes only at this point, and the database
+# is kept as such.
+write_db $out/eco_grt.odb
+write_def $out/eco_grt.def
+estimate_parasitics -global_routing
+if {[catch {stall_timing global_route} message]} {
+  fail "timing on the global routes: $message"
+}
+if {$::env(ECO_DETAILED_ROUTE) eq "0"} {
+  puts "ECO done at global routing: [llength $new_insts] cells added, [llength $removed_names] removed, none moved, of $level_cells"
+  exit
+}
+
+set signal_layers $::env(SIGNAL_LAYERS)
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock M4-[lindex $signal_layers end]
+# The start layout carries the violations of its own route, so the router
+# stops after its first pass, which routes the changed nets. On the first
+# pass's layout it stopped on an untouched pin with no access point
+# (DRT-1231, out_data[107]), whose net must then lose its wires as well.
+if {[catch {detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1} message]} {
+  fail "detailed route of the ECO: $message"
+}
+if {![design_is_routed -verbose]} {
+  fail "nets are left unrouted after the ECO"
+}
+write_db $out/eco.odb
+write_def $out/eco.def
+
+# timing after the change, on parasitics of the patched layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/eco.spef
+}
+if {[catch {stall_timing after} message]} {
+  fail "timing after the change: $message"
+}
+report_checks -path_delay max -scenes slow -through [get_nets eco_a_stg_space_next_*] > $out/reports/eco_timing_new_flops.txt
+puts "ECO done: [llength $new_insts] cells added, [llength $removed_names] removed, none moved, of $level_cells"
