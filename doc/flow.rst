@@ -447,6 +447,20 @@ with 10 ps to spare, the few ps that a block loses when it is timed flat with
 the level above, and the ``HB1xp67`` delay cells are allowed for that repair
 alone.
 
+In the lane two settings of ``rxc_lane_CTS_ENV`` change where clock pins
+hang. With ``MACRO_CLOCK_BUFFERS=parent`` each register file clock pin gets
+a ``BUFx12`` of its own at the pin, fed from the net above the leaf of the
+nearest flop. Hung on the leaf itself, a macro's two 25 fF pins slowed that
+leaf by about 14 ps at FF and the wire to the pin added 27 ps, so the macro
+and the leaf's flops ran late and their hold repair took several buffers a
+bit. With ``PORT_CLOCK_LIFT=5`` the flops that capture an input port within
+two cells, and whose clock arrives more than 5 ps after the mean of all
+flops at FF, move to a leaf buffer of their own fed two levels higher.
+Input hold is counted from that mean, and the ``in_data`` flops under the
+tree's north branch arrived well after it. A leaf whose driver is a clock
+gate is never stepped over. Together the two took the hold buffers after
+the tree from 2,184 to 1,623 (``runs/sixth_pass_lane.rst``).
+
 The top's tree is built with ``-apply_ndr none`` (``rxc_top_CTS_ENV``), so
 that global routing no longer begins its iterations again each time it drops
 the non-default rules of a few more gate clock nets. The fourth pass also
@@ -510,6 +524,19 @@ without trunks in the third pass). After a route with overflow the router keeps 
 estimate for the parasitics (EST-0005), so the stage's report then uses the
 placement estimate and says so. The lane routes without them, with 100
 congestion iterations.
+
+The lane holds back 45% of M2, 30% of M3, 20% of M4 and 10% of M5
+(``ROUTE_LAYER_ADJUSTMENTS`` on top of ``ROUTE_ADJUSTMENT``), since M2
+carries the cells' pin access and most of the detailed router's end-of-line
+markers were there, while M5 was 15% used. That took the first route's M2
+demand from 307,621 to 240,240 for 2% more wire. After the repair on the
+routes the lane routes every net again (``ROUTE_REROUTE=full``) instead of
+the moved ones only. Neither keeps the repair's slack: the router does not
+look at timing and gives detours to nets that the repair has just made
+critical. In the third pass the incremental reroute took the lane from
+-60.1 to -320.5 ps, and in the sixth the full one from -77.3 to -237.6 ps
+(``runs/sixth_pass_lane.rst``). ``global_route -critical_nets_percentage
+10`` gave the same first route to the last um of wire, so it is not used.
 
 A detailed route cannot be continued from its own database: run again on the
 lane's ``8_route.odb`` of one pass, ``detailed_route`` started its pass 0

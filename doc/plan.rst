@@ -157,6 +157,20 @@ straps. The top carries a mesh on M8 and M9 and is fed at points on its M9
 straps that stand for the chip's bumps. The strap widths, pitches and feed
 points are derived with the flow (doc/flow.rst).
 
+The lane came out at 101.5 mW in sign-off's power check on the bench's
+workload (``runs/second_pass.rst``), and the overrun is all in the macros.
+Their Liberty views give ``rclk`` and ``wclk`` an internal energy for
+every clock edge, whatever the macro does, which at 1.06 GHz is 5.7 mW a
+macro and 58.5 mW for the ten (``report_power`` at TT on the lane's placed database
+after the tree, ``6_cts.odb`` of the third pass, group Macro). Sign-off then
+adds the specification's 2 and 3 mW a macro on top, so the macros account
+for 86.4 mW against the 28 mW planned here. The standard cells and the clock
+tree take the remaining 15.1 mW (sequential 5.4, clock 8.0, combinational
+1.7), under the 22 mW that the plan leaves them. The lane grid was sized for
+50 mW, which is why the drop at the two north macros came out over its
+budget (``runs/sixth_pass_lane.rst``). These figures rest on the
+typical-only macro views, so they are estimates.
+
 Test
 ----
 

@@ -43,6 +43,13 @@ foreach entry [lsort -dictionary -index 0 $ordered] {
 }
 set reorder_right $x
 
+# The strip behind the last macro's back holds wires only, like a channel.
+# Cells placed there to read that macro reached its pins round the whole
+# macro, 10 to 15 times their pin spread, and held the worst setup paths.
+if {$::env(POCKET_WIDTH) > 0} {
+  lappend channels [list $reorder_right $y [expr {$reorder_right + $::env(POCKET_WIDTH)}] [expr {$y + $height}]]
+}
+
 # Window and descriptor macros at the north edge, facing one channel, on the
 # M4 track grid of their pins.
 set north {}

@@ -22,6 +22,14 @@ set_global_routing_layer_adjustment $bottom-$top $::env(ROUTE_ADJUSTMENT)
 if {[info exists ::env(ROUTE_ADJUSTMENT_UPPER)]} {
   set_global_routing_layer_adjustment M6-$top $::env(ROUTE_ADJUSTMENT_UPPER)
 }
+# ROUTE_LAYER_ADJUSTMENTS gives single layers their own adjustment, as
+# pairs of layer and value. The lane holds more of M2 back, where the cells'
+# pins land and where most of the detailed router's end-of-line markers were.
+if {[info exists ::env(ROUTE_LAYER_ADJUSTMENTS)]} {
+  foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 pin_access
 # ROUTE_ALLOW_CONGESTION lets a level with overflow go on to detailed
 # routing, so that a first pass reaches a GDS with its faults counted.
@@ -43,9 +51,22 @@ if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_*}]
   repair_timing -hold -hold_margin 10 -max_buffer_percent 10
   set_dont_use {HB*}
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt {*}$congestion_args
+
+  # ROUTE_REROUTE=full routes every net again after the repair instead of
+  # the moved ones only. Neither keeps the repair's slack in the lane, since
+  # the router hands detours to nets that the repair has just made critical
+  # (runs/sixth_pass_lane.rst).
+  if {[info exists ::env(ROUTE_REROUTE)] && $::env(ROUTE_REROUTE) eq "full"} {
+    detailed_placement
+    if {[catch {global_route -congestion_report_file $out/reports/congestion_repair.rpt \
+        -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) {*}$congestion_args -verbose} message]} {
+      fail "global route after repair: $message"
+    }
+  } else {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt {*}$congestion_args
+  }
 }
 
 # The kit's technology LEF has no antenna rules, so this finds nothing; it

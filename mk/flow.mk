@@ -49,11 +49,18 @@ rxc_lane_SDC ?= constraints/rxc_lane.func.sdc
 rxc_lane_DIE := 244 122
 rxc_lane_IMAGE := 900 M4,M5
 rxc_lane_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 NORTH_MACRO_X=60 MACRO_HALO=1.08 TAP_DISTANCE=25 \
-  STRAP_WIDTH=0.12 STRAP_SPACING=0.072 STRAP_PITCH=5.4 STRAP_OFFSET=1.2 \
-  PIN_LAYERS_H=M4 PIN_LAYERS_V=M5 SIGNAL_LAYERS="M2 M3 M4 M5" PLACE_DENSITY=0.55 \
+  STRAP_WIDTH=0.12 STRAP_SPACING=0.072 STRAP_PITCH=5.4 STRAP_OFFSET=1.2 NORTH_STRAP_PITCH=1.8 \
+  POCKET_WIDTH=12 PIN_LAYERS_H=M4 PIN_LAYERS_V=M5 SIGNAL_LAYERS="M2 M3 M4 M5" PLACE_DENSITY=0.55 \
   SCAN_CHAINS="core_clk 0 8"
-rxc_lane_CTS_ENV := CTS_OPTIONS=""
-rxc_lane_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_CONGESTION_ITERATIONS=100
+# Each register file's clock pins get a buffer of their own, fed from the net
+# above the leaf of the nearest flop, so that their load does not slow that
+# leaf, and the input ports' capture flops that run late are clocked two
+# levels higher (runs/sixth_pass_lane.rst).
+rxc_lane_CTS_ENV := CTS_OPTIONS="" MACRO_CLOCK_BUFFERS=parent PORT_CLOCK_LIFT=5
+# More of M2 and M3 is held back and less of M5, and every net is routed
+# again after the repair on the routes (runs/sixth_pass_lane.rst).
+rxc_lane_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_LAYER_ADJUSTMENTS="M2 0.45 M3 0.3 M5 0.1" \
+  ROUTE_CONGESTION_ITERATIONS=100 ROUTE_REROUTE=full
 
 rxc_top_PERIOD_PS := 943
 rxc_top_SDC ?= constraints/rxc_top.func.sdc
