@@ -96,6 +96,14 @@ sign-off                                                                        
 ``eco_a.rst``                lane       grt       -172.0    -20,117   -9.5       not read not run        change order A on the first
                                                                                                          pass's layout; detailed route
                                                                                                          stopped (DRT-1231)
+``sixth_pass_lane.rst``, run lane       place     -24.5     -1,741    -6.2       not run  not run        46%; strip behind the last
+B                                                                                                        reorder macro
+``sixth_pass_lane.rst``, run lane       cts       -56.7     -14,022   +8.4       not run  not run        49%; 1,623 hold buffers
+B
+``sixth_pass_lane.rst``, run lane       grt       -237.6    -26,163   -12.1      0        not run        50%; after the full reroute
+B                                                                                                        that follows repair
+``lane_proof.rst``           lane       floorplan                                not run  not run        register proof passes,
+                                        and place                                                        15,314 of 15,314
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage

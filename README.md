@@ -10,43 +10,34 @@ the hardened lane partition `rxc_lane`, eight staging macros, the dispatcher,
 the configuration decoder and the egress. `core_clk` runs at 1.06 GHz and
 `host_clk` at 1.00 GHz.
 
-![placed lane](runs/lane_place.png)
+![routed top](runs/top_routed.png)
 
-The placed lane at 244 x 122 um (run record `runs/both_levels.rst`): the eight
-reorder macros in the south-west, the window and descriptor macros at the
-north edge.
+The routed top at 1,044 x 174 um, from the fourth pass's layout
+(`runs/fourth_pass.rst`, drawn by `make top-readme-image`): the four lanes
+(green) with their register files, the staging macros (orange) in the south
+band, the band and channel cells (grey) and the top's M6 (blue) and M7
+(pink) wires over the lanes.
 
-**The design is not signed off.** Both levels have a final database, GDS,
-netlist and parasitics: the lane's from the first pass, of one detailed pass
-(`runs/second_pass.rst`), and the top's from the fourth pass, of three
-(`runs/fourth_pass.rst`). A whole `signoff run` judged the lane in both
-modes: 19 checks pass, among them the bench, coverage, mutants, gate-level
-simulation, equivalence, crossings and power, while slack, clocks, routing,
-DRC, LVS, drop and the register proof against the RTL fail. The top's checks
-ran on its fourth-pass layout as four `--only` runs and then as a whole run
-with `--record` (`runs/fifth_pass.rst`): all but slack, clocks, electrical,
-drop, levels, routing, DRC and LVS pass, and setup misses by 2,741.4 ps through trunk
-nets that the global router moved onto M2 and M3. Every miss is listed with
-its figure in `signoff/pending`.
+**The design is not signed off, and release 1.0 has not been made.** Both
+levels have a final database, GDS, netlist and parasitics: the lane's from
+the first pass, of one detailed pass (`runs/second_pass.rst`), and the top's
+from the fourth pass, of three (`runs/fourth_pass.rst`). A whole
+`signoff run` judged each: the lane passes 19 checks, among them the bench,
+coverage, mutants, gate-level simulation, equivalence, crossings and power;
+the top passes 21 (`runs/fifth_pass.rst`). Slack, clocks, routing, DRC, LVS
+and drop fail at both levels, and setup misses by 78.3 ps in the lane and
+2,741.4 ps at the top. Every miss is listed with its figure in
+`signoff/pending`. The hand-off views (`make handoff`) and the two change
+orders' patches, benches and ECO scripts exist, but both ECOs have been
+tried only on these layouts and neither has been routed in detail.
 
-The third pass (`runs/third_pass.rst`) changed the top's RTL for finding L1
-of the design review, so that each holding buffer can stand above its lane
-without a cycle more on the credit loop, and took the top again through
-placement, clock tree and global routing: -289.9 ps after the tree (the set-out
-of the second pass had -724.9 ps), but a global route that overflows by
-353,695 under the north band. It has no detailed route, final or sign-off
-run yet.
-
-The fourth pass (`runs/fourth_pass.rst`) runs the rotated word in trunks
-over the lanes and registers the rotation amount: global routing overflow
-12,854, a detailed route of three passes with 10,436 router violations, a
-final database and GDS of the top, with -2,741.4 ps setup in the final
-stage's report. The fifth pass (`runs/fifth_pass.rst`) ran the sign-off
-checks on that layout, found that twenty congestion iterations had moved the
-trunks off their heights, and now keeps them at heights clear of the supply
-stacks, with the whole of M6 and M7 for routing: two iterations overflow by
-9,557 (33,180 before). Its tree and global route are not yet routed in
-detail.
+The sixth pass (`runs/sixth_pass.rst`) builds the top's clock tree from the
+data flow: the lanes on a repeated tree of their own from the port, the
+bands' registers on taps of a binary repeater tree. After the tree the top
+reads -127.5 ps with 4,556 hold buffers (-257.4 ps and 6,590 before), and
+global routing overflows by 913. The lane's register proof now passes on
+its placed netlist (`runs/lane_proof.rst`). Neither level has been laid out
+again in detail since.
 
 ## RTL freeze
 
@@ -80,7 +71,7 @@ the north gives 174 um, which is 6:1.
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
 | `core_clk`, lane | 943 ps | -78.3 ps at SS, sign-off on the layout of one detailed pass; -70.1 ps after global routing; not met | `runs/second_pass.rst` |
-| `core_clk`, top | 943 ps | fourth pass: -2,741.4 ps at SS at sign-off on a route of three passes with 10,373 rule violations; fifth pass: -257.2 ps after the tree, not routed; not met | `runs/fifth_pass.rst` |
+| `core_clk`, top | 943 ps | fourth pass: -2,741.4 ps at SS at sign-off on a route of three passes with 10,373 rule violations; sixth pass: -127.5 ps after the tree and at global route (placement estimate), not routed; not met | `runs/fifth_pass.rst`, `runs/sixth_pass.rst` |
 | `host_clk`, top | 1000 ps | port registers' skew 87.5 ps at SS against 50 ps at sign-off (fourth pass); this clock's setup was not read out on its own; not met | `runs/fifth_pass.rst` |
 | hold | 0 ps | lane -11.1 ps (FF, second pass); top -204.9 ps (FF, fourth pass), both at sign-off | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
 | flat timing | met in both modes | fourth pass: func setup -2,746.4 ps (SS), hold -121.2 ps and -204.9 ps (SS, FF); shift hold -204.9 ps; 913 of 2,246 port registers more than 30 ps from the mean | `runs/fifth_pass.rst` |
@@ -96,44 +87,46 @@ the north gives 174 um, which is 6:1.
 | SLVT share | at most 28% per level | lane 7.7%, top 2.6% in the final databases | `runs/fifth_pass.rst` |
 | scan | every chain shifts | 8 lane chains and 36 top chains pass on the final netlists (the lane's with the first pass's chain listing) | `runs/fifth_pass.rst` |
 | IR drop | 3% (0.5% lane, 2.5% top) | lane 1.08% (VDD), top 3.99% (VDD), 5.07% together; not met | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
+| change order A provision | 60 ps setup slack on the release-stall path in the base lane | +5.2 ps into the column-update enable, +39.6 ps from the stall inputs, first pass's lane; not met | `make eco-a-provision` |
+| change order A | stalls only under the next fragment's beat count | the stall run holds on the base and releases on the change, on the RTL and the ECO netlist; ECO of 75 cells routed globally only | `runs/eco_a.rst` |
+| change order B | a lane past the high-water mark wins the next grant; off at reset | the priority run passes on the change and fails on the base and five bad cases; ECO of 146 cells routed globally only | `runs/eco_b.rst` |
 
 Every figure that involves a register file rests on its typical-only timing
 view, so these figures are estimates. The top's figures come from a layout
-that was routed with overflow.
+that was routed with overflow. `make signoff` has not yet run end to end, so
+the figures come from the runs named in the table, not from one run of one
+commit.
 
 ## Open items
 
-- Finding L1 (`doc/design_review.rst`): the buffers stand above their
-  lanes and the rotated word runs in trunks over them. The fourth pass's
-  detailed route ended with 10,373 rule violations and -2,741.4 ps of setup
-  at sign-off, through trunks that twenty congestion iterations had moved
-  onto M2 and M3 (`runs/fifth_pass.rst`). With the trunks at heights clear
-  of the supply stacks and all of M6 and M7 for them, six iterations
-  overflow by 1,233 (1,268 in the rerun without the obsolete tree option), but that run's tree put in 6,590 hold buffers and
-  reads -257.2 ps, the entries clocked 175 ps ahead of the ingress. The tree,
-  then a detailed route and sign-off of that layout, are next.
-- The lane's layout comes from a detailed route of one pass (38,239 router
-  violations). A converging route took 3 h 52 min on 8 threads in the first
-  pass. The new synthesis was taken to global routing in the third pass:
-  -36.4 ps after the tree, 50% utilization, and -320.5 ps after the
-  incremental reroute that follows the repair on the global routes, not yet
-  looked into (`runs/third_pass.rst`). The lane also needs a new grid
-  (next item).
-- The lane drops 1.08% on VDD against 0.5%, at its north-edge macros, and
-  draws 101.5 mW, twice the plan's 50 mW; the top drops 3.99% against 2.5%.
-  Both grids need more metal over the macros and lanes.
-- The lane's register proof against the RTL leaves 2,938 registers
-  unproved on its layout; synthesis recoded the output queue's
-  `active_stream` state machine. The flow now synthesizes the lane without
-  recoding, and a probe on a placed lane of that netlist left 4 registers
-  differing, through 11 that synthesis merged (`runs/third_pass.rst`); the
-  lane's layout has not been made again with it.
-- Timing is not met at either level. The lane's worst paths run from the
-  beat registers into the slot tracker's completion flags through 17
-  levels and an unsized scan flop; the top's through the trunks of the
-  rotated word into the holding buffers' entries.
-- `make signoff` exists but has not run end to end from a clean checkout;
-  its parts ran one by one (`runs/fifth_pass.rst`).
+- Top: the sixth pass's tree (`runs/sixth_pass.rst`) has no detailed route
+  yet, because global routing still overflows by 913, most of it
+  horizontally in the north band, and setup reads -127.5 ps. Its worst paths
+  start at a lane's `out_valid`, whose clock-to-output in the lane's view is
+  644 ps against the lane's output budget of 300 ps. `host_clk` keeps the
+  tree builder's own tree, and the ingress inputs still need hold buffers.
+- Top: gathering the supply stacks' M6 pads onto fewer, wider M8 straps was
+  tried and raised the overflow to 1,264, so the grid stays; the top's drop
+  (3.99% against 2.5%) is unchanged.
+- Lane: the sixth pass (`runs/sixth_pass_lane.rst`) took the lane to
+  global routing with a strip cut out behind the last reorder macro, a full
+  reroute after the repair on the routes, its own M2, M3 and M5 adjustments,
+  a denser grid over the north macros and buffered macro clock pins: 1,623
+  hold buffers after the tree (2,184 before) and no overflow, but -237.6 ps
+  after the reroute, since the router hands its detours to the nets that
+  the repair has just made critical, and 50% utilization against 46 +/- 2.
+  The drop over the north macros fell from 5.64 to 1.97 mV in OpenROAD's
+  estimate; sign-off's `ir` has not run on it. No detailed route was
+  started. A converging route of the first pass took 3 h 52 min.
+- The lane's register proof passes on its placed netlist with the new
+  synthesis settings; its layout in `build/` predates them.
+- The change-order-A provision misses its 60 ps on the first pass's lane
+  (+5.2 ps). Both ECOs have been tried only on the existing layouts: change
+  order A's detailed route stopped on DRT-1231, and its stall term reads
+  -172.0 ps on the global routes; change order B's detailed route did not
+  finish in the session.
+- `make signoff` overlaps the long stages but has not run end to end from a
+  clean checkout.
 - The lane is about 2.8 times its estimate of 21,000 cells, mostly in flops
   (line buffers, the output queue's nine line slots and the 12-beat buffer in
   front of the column update); `COLUMNS` = 2 is the nearest the accepted range
@@ -156,8 +149,9 @@ that was routed with overflow.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | our own checks: flat timing, level targets, floorplan and scan targets |
 | `signoff/` | sign-off configurations, the specification's limits, the top's feed points and the open items |
-| `doc/` | the interface description, the plan, the design review, the flow and the constraints |
+| `doc/` | the interface description, the plan, the design review, the flow, the constraints and the integration notes |
 | `runs/` | run records, the table of runs and the layout pictures |
+| `eco/` | the change orders' patches to the frozen tree and change order B's logic on the frozen netlist |
 | `designs/` | the design descriptions that sign-off reads |
 
 ## Running
@@ -181,6 +175,11 @@ failing case. Other targets:
 | `make scan-sim` | the scan shift simulation of both levels' netlists |
 | `make flat-timing` | timing of the top with the lanes' netlists and parasitics, both modes and corners |
 | `make check-levels` | SLVT share, the lane's utilization, the top's outline and pins, the drop of both levels |
+| `make handoff` | each level's GDS, LEF, Liberty a corner, netlist, SPEF, SDC and pin order in `build/handoff/` (`doc/integration.rst`); `make handoff-selftest` runs its bad cases |
+| `make eco-a-provision` | the base lane's setup slack on the release-stall path, against 60 ps |
+| `make top-readme-image` | the picture of the routed top above |
+| `make eco-a-sim`, `make eco-a-layout` | change order A: the patched tree's bench, and the ECO on the routed lane |
+| `make eco-top-sim`, `make eco-top-cases`, `make eco-top` | change order B: the patched tree's bench, its bad cases, and the ECO on the routed top |
 | `make model` | the Murphi models (needs the Debian package `rumur`; not run in CI) |
 
 ## Tools
