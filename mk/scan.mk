@@ -3,51 +3,84 @@
 
 SCAN_DIR := $(BUILD)/scan
 SCAN_THREADS := 4
-SCAN_LANE_NETLIST ?= $(LANE)/final.v
-SCAN_TOP_NETLIST ?= $(TOP)/final.v
-SCAN_LANE_CHAINS ?= $(LANE)/reports/scan_chains.txt
-SCAN_TOP_CHAINS ?= $(TOP)/reports/scan_chains.txt
 
 SCAN_MODELS := $(SCAN_DIR)/cells.v tb/cells/ICGx1_ASAP7_75t_R.sv $(wildcard tb/macros/*.sv) tb/scan/physical_cells.sv
 SCAN_VERILATOR := verilator --binary --timing -j $(SCAN_THREADS) -Wno-fatal -Wno-lint -Wno-style
 SCAN_BROKEN_CASE := tests/cases/scan_broken_chain
 SCAN_LISTING_CASE := tests/cases/scan_bad_listing
+SCAN_DATABASE_CASE := tests/cases/scan_other_database
 
 # cell models from the kit's Liberty
 $(SCAN_DIR)/cells.v: tb/scan/cell_models.tcl
 	@mkdir -p $(SCAN_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) MODELS=$@ yosys -q -c tb/scan/cell_models.tcl
 
-# Netlists of a stage's databases, for runs ahead of the routed flow:
-#   make scan-netlists
-#   make scan-sim SCAN_LANE_NETLIST=build/scan/5_place/rxc_lane.v SCAN_TOP_NETLIST=build/scan/5_place/rxc_top.v
+# Stage of the databases that the benches read, final by default:
+#   make scan-sim SCAN_STAGE=5_place
+#   make scan-sim SCAN_LANE_STAGE=6_cts SCAN_TOP_STAGE=5_place
 # The databases are read where they lie and never made from here.
-SCAN_STAGE ?= 5_place
+SCAN_STAGE ?= final
+SCAN_LANE_STAGE ?= $(SCAN_STAGE)
+SCAN_TOP_STAGE ?= $(SCAN_STAGE)
 SCAN_LEVELS ?= rxc_lane rxc_top
+SCAN_LANE_VIEWS := $(SCAN_DIR)/$(SCAN_LANE_STAGE)/rxc_lane
+SCAN_TOP_VIEWS := $(SCAN_DIR)/$(SCAN_TOP_STAGE)/rxc_top
+SCAN_LANE_CHAINS := $(SCAN_LANE_VIEWS)_chains.txt
+SCAN_TOP_CHAINS := $(SCAN_TOP_VIEWS)_chains.txt
 
-scan-netlists:
-	@mkdir -p $(SCAN_DIR)/$(SCAN_STAGE)
-	@for level in $(SCAN_LEVELS); do \
-	  database=$(BUILD)/$$level/$(SCAN_STAGE).odb; \
-	  test -f $$database || { echo "scan: no $$database"; exit 1; }; \
-	  blocks=$$([ $$level = rxc_top ] && echo $(LANE)/abstract/rxc_lane.lef); \
-	  DATABASE=$$database NETLIST=$(SCAN_DIR)/$(SCAN_STAGE)/$$level.v PLATFORM_DIR=$(PLATFORM_DIR) \
-	    THREADS=$(SCAN_THREADS) BLOCK_LEFS="$$blocks" \
-	    openroad -no_init -no_splash -exit tb/scan/write_netlist.tcl > $(SCAN_DIR)/$(SCAN_STAGE)/$$level.log 2>&1 \
-	    || { tail -n 20 $(SCAN_DIR)/$(SCAN_STAGE)/$$level.log; exit 1; }; \
-	  echo "scan: $(SCAN_DIR)/$(SCAN_STAGE)/$$level.v from $$database"; \
-	done
+# $(call scan_database,stage/level): the database of a stage
+scan_database = $(BUILD)/$(notdir $(1))/$(patsubst %/,%,$(dir $(1))).odb
 
-# Run-time copies of the netlists, rewritten only when they change so that
-# the simulators are rebuilt only then
-$(SCAN_DIR)/lane/rxc_lane.v $(SCAN_DIR)/top/rxc_top.v: $(SCAN_DIR)/%.v: FORCE
-	@mkdir -p $(@D)
-	@source=$(if $(filter lane/%,$*),$(SCAN_LANE_NETLIST),$(SCAN_TOP_NETLIST)); \
-	test -f $$source || { echo "scan: no netlist $$source"; exit 1; }; \
-	$(PYTHON_EXE) tb/scan/prepare_netlist.py $$source $@.new > /dev/null || exit 1; \
-	echo "$$source" > $@.source.new; \
-	if cmp -s $@.new $@ && cmp -s $@.source.new $@.source; then rm -f $@.new $@.source.new; \
-	else mv $@.new $@; mv $@.source.new $@.source; fi
+# Content stamp of a database, rewritten only when the database changes
+$(SCAN_DIR)/%.database: FORCE
+	@database=$(call scan_database,$*); \
+	test -f $$database || { echo "scan: no $$database"; exit 1; }; \
+	mkdir -p $(@D); \
+	stamp="$$(sha256sum $$database | cut -d' ' -f1) $$database"; \
+	[ "$$(cat $@ 2>/dev/null)" = "$$stamp" ] || echo "$$stamp" > $@
+
+# The netlist and the chain listing are written together from one database,
+# with the chains traced through its SI pins, and the listing carries the
+# database stamp, which the benches compare with their netlist's.
+$(SCAN_DIR)/%.v $(SCAN_DIR)/%_chains.txt: $(SCAN_DIR)/%.database tb/scan/write_netlist.tcl
+	@echo "scan: netlist and chains of $(call scan_database,$*)"
+	@level=$(notdir $*); \
+	blocks=$$([ $$level = rxc_top ] && echo $(LANE)/abstract/rxc_lane.lef); \
+	DATABASE=$(call scan_database,$*) DATABASE_STAMP="$$(cat $<)" \
+	  NETLIST=$(SCAN_DIR)/$*.v CHAINS=$(SCAN_DIR)/$*_chains.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  THREADS=$(SCAN_THREADS) BLOCK_LEFS="$$blocks" $($(notdir $*)_ENV) \
+	  openroad -no_init -no_splash -exit tb/scan/write_netlist.tcl > $(SCAN_DIR)/$*.log 2>&1 \
+	  || { tail -n 20 $(SCAN_DIR)/$*.log; rm -f $(SCAN_DIR)/$*.v $(SCAN_DIR)/$*_chains.txt; exit 1; }; \
+	grep '^write_netlist:' $(SCAN_DIR)/$*.log
+
+scan-netlists: $(foreach level,$(SCAN_LEVELS),$(SCAN_DIR)/$(SCAN_STAGE)/$(level).v)
+
+# Run-time copies of the netlists and their stamps, rewritten only when they
+# change so that the simulators are rebuilt only then
+define scan_copy
+@mkdir -p $(@D)
+@$(PYTHON_EXE) tb/scan/prepare_netlist.py $< $@.new > /dev/null
+@cp $(<:.v=.database) $@.database.new
+@if cmp -s $@.new $@ && cmp -s $@.database.new $@.database; then rm -f $@.new $@.database.new; \
+else mv $@.new $@; mv $@.database.new $@.database; fi
+endef
+
+$(SCAN_DIR)/lane/rxc_lane.v: $(SCAN_LANE_VIEWS).v FORCE
+	$(scan_copy)
+
+$(SCAN_DIR)/top/rxc_top.v: $(SCAN_TOP_VIEWS).v FORCE
+	$(scan_copy)
+
+# $(call scan_stamp,netlist copy): the stamp of its database, as a bench parameter
+scan_stamp = '"'"$$(cut -d' ' -f1 $(1).database)"'"'
+
+# Named here, the stamps are kept as files of their own. Left to the pattern
+# rules they are taken as intermediate, and their views are written again on
+# every run.
+scan-stamps: $(SCAN_LANE_VIEWS).database $(SCAN_TOP_VIEWS).database \
+  $(foreach level,$(SCAN_LEVELS),$(SCAN_DIR)/$(SCAN_STAGE)/$(level).database)
+
+.PRECIOUS: $(SCAN_DIR)/%.database $(SCAN_DIR)/%.v $(SCAN_DIR)/%_chains.txt
 
 SCAN_LANE_BIN := $(SCAN_DIR)/lane/obj/Vrxc_lane_scan_tb
 SCAN_TOP_BIN := $(SCAN_DIR)/top/obj/Vrxc_top_scan_tb
@@ -56,19 +89,21 @@ SCAN_BROKEN_BIN := $(SCAN_DIR)/broken/obj/Vrxc_lane_scan_tb
 $(SCAN_LANE_BIN): $(SCAN_MODELS) $(SCAN_DIR)/lane/rxc_lane.v tb/scan/scan_chain_pkg.sv tb/scan/rxc_lane_scan_tb.sv
 	@echo "scan: building the lane's shift bench"
 	@start=$$(date +%s); \
-	$(SCAN_VERILATOR) --top-module rxc_lane_scan_tb -Mdir $(@D) $^ > $(SCAN_DIR)/lane/build.log 2>&1 \
+	$(SCAN_VERILATOR) --top-module rxc_lane_scan_tb -GLANE_DATABASE=$(call scan_stamp,$(SCAN_DIR)/lane/rxc_lane.v) \
+	  -Mdir $(@D) $^ > $(SCAN_DIR)/lane/build.log 2>&1 \
 	  || { tail -n 30 $(SCAN_DIR)/lane/build.log; exit 1; }; \
 	echo "$$(( $$(date +%s) - start ))" > $(SCAN_DIR)/lane/build_seconds
 
 $(SCAN_TOP_BIN): $(SCAN_MODELS) $(SCAN_DIR)/lane/rxc_lane.v $(SCAN_DIR)/top/rxc_top.v tb/scan/scan_chain_pkg.sv tb/scan/rxc_top_scan_tb.sv
 	@echo "scan: building the top's shift bench"
 	@start=$$(date +%s); \
-	$(SCAN_VERILATOR) --top-module rxc_top_scan_tb -Mdir $(@D) $^ > $(SCAN_DIR)/top/build.log 2>&1 \
+	$(SCAN_VERILATOR) --top-module rxc_top_scan_tb -GLANE_DATABASE=$(call scan_stamp,$(SCAN_DIR)/lane/rxc_lane.v) \
+	  -GTOP_DATABASE=$(call scan_stamp,$(SCAN_DIR)/top/rxc_top.v) -Mdir $(@D) $^ > $(SCAN_DIR)/top/build.log 2>&1 \
 	  || { tail -n 30 $(SCAN_DIR)/top/build.log; exit 1; }; \
 	echo "$$(( $$(date +%s) - start ))" > $(SCAN_DIR)/top/build_seconds
 
-# $(call scan_run,level,binary,arguments): run a shift bench, print its
-# lines and keep its verdict
+# $(call scan_run,level,binary,arguments,netlist,note): run a shift bench,
+# print its lines and keep its verdict
 define scan_run
 start=$$(date +%s%N); \
 $(2) $(3) > $(SCAN_DIR)/$(1)/run.log 2>&1; \
@@ -76,33 +111,35 @@ milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 grep '^chain\|^SCAN' $(SCAN_DIR)/$(1)/run.log | sed 's/^/  /'; \
 if grep -q '^SCAN PASS$$' $(SCAN_DIR)/$(1)/run.log && ! grep -q 'SCAN FAIL\|SCAN ERROR\|%Error' $(SCAN_DIR)/$(1)/run.log; \
 then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
-echo "scan-sim: $(1) $$verdict on $$(cat $(SCAN_DIR)/$(1)/$(4).v.source), \
+echo "scan-sim: $(1) $$verdict on $$(cut -d' ' -f2- $(SCAN_DIR)/$(1)/$(4).v.database)$(5), \
 $$(grep -h '^FIGURE shift_cycles' $(SCAN_DIR)/$(1)/run.log | cut -d' ' -f3-) cycles, \
 build $$(cat $(SCAN_DIR)/$(1)/build_seconds) s, run $$milliseconds ms"
 endef
 
-scan-sim: $(SCAN_LANE_BIN) $(SCAN_TOP_BIN)
+scan-sim: $(SCAN_LANE_BIN) $(SCAN_TOP_BIN) $(SCAN_LANE_CHAINS) $(SCAN_TOP_CHAINS)
 	@failed=0; \
 	$(call scan_run,lane,$(SCAN_LANE_BIN),+chains=$(SCAN_LANE_CHAINS),rxc_lane); \
 	$(call scan_run,top,$(SCAN_TOP_BIN),+lane_chains=$(SCAN_LANE_CHAINS) +top_chains=$(SCAN_TOP_CHAINS),rxc_top); \
 	[ $$failed -eq 0 ]
 
 # Bad cases: the lane's netlist with one chain short of a stage, on which the
-# bench must fail that chain and pass every other one, and a chain listing
-# with a wrong flop count and two unparsed lines, and none at all.
-$(SCAN_DIR)/broken/rxc_lane.v: $(SCAN_DIR)/lane/rxc_lane.v $(SCAN_BROKEN_CASE)/break_chain.py $(SCAN_BROKEN_CASE)/expected
+# bench must fail that chain and pass every other one; a chain listing with a
+# wrong flop count, two unparsed lines and no database line, and none at all;
+# and the lane's own listing under the stamp of another database.
+$(SCAN_DIR)/broken/rxc_lane.v: $(SCAN_DIR)/lane/rxc_lane.v $(SCAN_LANE_CHAINS) $(SCAN_BROKEN_CASE)/break_chain.py $(SCAN_BROKEN_CASE)/expected
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) $(SCAN_BROKEN_CASE)/break_chain.py $< $(SCAN_LANE_CHAINS) $$(cat $(SCAN_BROKEN_CASE)/expected) $@
-	@echo "$$(cat $<.source) with chain $$(cat $(SCAN_BROKEN_CASE)/expected) short of a stage" > $@.source
+	@cp $<.database $@.database
 
 $(SCAN_BROKEN_BIN): $(SCAN_MODELS) $(SCAN_DIR)/broken/rxc_lane.v tb/scan/scan_chain_pkg.sv tb/scan/rxc_lane_scan_tb.sv
 	@echo "scan: building the lane's shift bench on the broken netlist"
 	@start=$$(date +%s); \
-	$(SCAN_VERILATOR) --top-module rxc_lane_scan_tb -Mdir $(@D) $^ > $(SCAN_DIR)/broken/build.log 2>&1 \
+	$(SCAN_VERILATOR) --top-module rxc_lane_scan_tb -GLANE_DATABASE=$(call scan_stamp,$(SCAN_DIR)/broken/rxc_lane.v) \
+	  -Mdir $(@D) $^ > $(SCAN_DIR)/broken/build.log 2>&1 \
 	  || { tail -n 30 $(SCAN_DIR)/broken/build.log; exit 1; }; \
 	echo "$$(( $$(date +%s) - start ))" > $(SCAN_DIR)/broken/build_seconds
 
-scan-sim-selftest: $(SCAN_BROKEN_BIN) $(SCAN_LANE_BIN)
+scan-sim-selftest: $(SCAN_BROKEN_BIN) $(SCAN_LANE_BIN) $(SCAN_LANE_CHAINS)
 	@$(SCAN_LANE_BIN) +chains=$(SCAN_LISTING_CASE)/scan_chains.txt > $(SCAN_DIR)/bad_listing.log 2>&1; \
 	errors=$$(grep -c '^SCAN ERROR' $(SCAN_DIR)/bad_listing.log); \
 	if grep -q '^SCAN PASS' $(SCAN_DIR)/bad_listing.log || [ "$$errors" != "$$(cat $(SCAN_LISTING_CASE)/expected)" ]; then \
@@ -112,8 +149,16 @@ scan-sim-selftest: $(SCAN_BROKEN_BIN) $(SCAN_LANE_BIN)
 	if grep -q '^SCAN PASS' $(SCAN_DIR)/no_listing.log || ! grep -q '^SCAN ERROR: cannot open' $(SCAN_DIR)/no_listing.log; then \
 	  echo "scan-sim-selftest: a missing listing was not caught"; exit 1; fi; \
 	echo "scan-sim-selftest: a missing listing fails"
+	@sed "s|^database .*|$$(cat $(SCAN_DATABASE_CASE)/database)|" $(SCAN_LANE_CHAINS) > $(SCAN_DIR)/other_database_chains.txt
+	@$(SCAN_LANE_BIN) +chains=$(SCAN_DIR)/other_database_chains.txt > $(SCAN_DIR)/other_database.log 2>&1; \
+	errors=$$(grep -c '^SCAN ERROR' $(SCAN_DIR)/other_database.log); \
+	shifted=$$(grep -c '^chain .* bits compared' $(SCAN_DIR)/other_database.log); \
+	if grep -q '^SCAN PASS' $(SCAN_DIR)/other_database.log || [ "$$errors" != 1 ] || [ "$$shifted" != 0 ] \
+	  || ! grep -q "^SCAN ERROR: .*: listing of database $$(cut -d' ' -f2 $(SCAN_DATABASE_CASE)/database)," $(SCAN_DIR)/other_database.log; then \
+	  echo "scan-sim-selftest: a listing of another database was not refused"; exit 1; fi; \
+	echo "scan-sim-selftest: a listing of another database is refused"
 	@failed=0; \
-	$(call scan_run,broken,$(SCAN_BROKEN_BIN),+chains=$(SCAN_LANE_CHAINS),rxc_lane); \
+	$(call scan_run,broken,$(SCAN_BROKEN_BIN),+chains=$(SCAN_LANE_CHAINS),rxc_lane, with chain $$(cat $(SCAN_BROKEN_CASE)/expected) short of a stage); \
 	expected=$$(cat $(SCAN_BROKEN_CASE)/expected); \
 	failing=$$(awk '$$1 == "chain" && $$NF == "FAIL" {print $$2}' $(SCAN_DIR)/broken/run.log | tr '\n' ' ' | sed 's/ $$//'); \
 	passing=$$(awk '$$1 == "chain" && $$NF == "PASS"' $(SCAN_DIR)/broken/run.log | wc -l); \
@@ -123,7 +168,7 @@ scan-sim-selftest: $(SCAN_BROKEN_BIN) $(SCAN_LANE_BIN)
 	  echo "scan-sim-selftest: expected chain $$expected alone to fail, got '$$failing' with $$passing passing"; exit 1; \
 	fi
 
-.PHONY: scan-sim scan-sim-selftest scan-netlists
+.PHONY: scan-sim scan-sim-selftest scan-netlists scan-stamps
 
 # Lane four-state check on Icarus, and its bad case: the RTL with one reset
 # taken out, which must show unknown outputs

@@ -2,7 +2,10 @@
 // scan_out unchanged after as many cycles as it has flops.
 `timescale 1ns/1ps
 
-module rxc_lane_scan_tb;
+module rxc_lane_scan_tb #(
+  // stamp of the database that the netlist was written from
+  parameter string LANE_DATABASE = ""
+);
   import scan_chain_pkg::*;
 
   localparam int CHAINS = 8;
@@ -93,7 +96,7 @@ module rxc_lane_scan_tb;
       $display("SCAN ERROR: no +chains=<scan_chains.txt>");
       errors++;
     end else begin
-      errors += read_chains(path, 0, chains);
+      errors += read_chains(path, 0, LANE_DATABASE, chains);
     end
     foreach (chains[index]) begin
       if (index < 0 || index >= CHAINS) begin

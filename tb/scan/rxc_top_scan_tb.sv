@@ -3,7 +3,11 @@
 // its input to scan_out unchanged after as many cycles as it has flops.
 `timescale 1ns/1ps
 
-module rxc_top_scan_tb;
+module rxc_top_scan_tb #(
+  // stamps of the databases that the two netlists were written from
+  parameter string LANE_DATABASE = "",
+  parameter string TOP_DATABASE = ""
+);
   import scan_chain_pkg::*;
 
   localparam int CHAINS = 36;
@@ -118,8 +122,8 @@ module rxc_top_scan_tb;
       errors++;
     end else begin
       for (int lane = 0; lane < LANES; lane++)
-        errors += read_chains(lane_path, LANE_CHAINS * lane, chains);
-      errors += read_chains(top_path, 0, chains);
+        errors += read_chains(lane_path, LANE_CHAINS * lane, LANE_DATABASE, chains);
+      errors += read_chains(top_path, 0, TOP_DATABASE, chains);
     end
 
     foreach (chains[index]) begin

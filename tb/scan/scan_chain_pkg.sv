@@ -11,16 +11,20 @@ package scan_chain_pkg;
     string tail;
   } chain_t;
 
-  // Reads the chain table and the flop lists of scan_chains.txt into chains,
+  // Reads the chain table and the flop lists of a chain listing into chains,
   // each listed chain index shifted by offset. A line that does not parse, a
-  // flop count that differs from the table or a missing file is an error.
-  function automatic int read_chains(input string path, input int offset, ref chain_t chains[int]);
+  // flop count that differs from the table or a missing file is an error. A
+  // listing whose database line is missing or names another database than
+  // the netlist's is refused whole, so no chain of it is shifted.
+  function automatic int read_chains(input string path, input int offset, input string database,
+                                     ref chain_t chains[int]);
     int    file;
     int    errors = 0;
     int    counted [int];
     int    added [$];
     int    current = -1;
     string line;
+    string listed_database = "";
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -43,6 +47,14 @@ package scan_chain_pkg;
         current = -1;
       end else if (line[0] == "#") begin
         continue;
+      end else if (line.len() > 9 && line.substr(0, 8) == "database ") begin
+        string stamp;
+        if ($sscanf(line, "database %s", stamp) != 1 || listed_database != "") begin
+          $display("SCAN ERROR: %s: unparsed line '%s'", path, line);
+          errors++;
+        end else begin
+          listed_database = stamp;
+        end
       end else if (line.len() > 6 && line.substr(0, 5) == "chain ") begin
         if ($sscanf(line, "chain %d %s %s %s %d %s", index, input_port, output_port, clock, length, tail) != 6
             || input_port != $sformatf("scan_in[%0d]", index)
@@ -90,6 +102,18 @@ package scan_chain_pkg;
         errors++;
       end
     end
+
+    if (database == "") begin
+      $display("SCAN ERROR: the bench was built without the database stamp of its netlist");
+      errors++;
+    end else if (listed_database != database) begin
+      $display("SCAN ERROR: %s: listing of database %s, the netlist is of %s", path,
+               listed_database == "" ? "(none given)" : listed_database, database);
+      errors++;
+    end
+    if (database == "" || listed_database != database)
+      foreach (added[entry])
+        chains.delete(added[entry] + offset);
     return errors;
   endfunction
 
