@@ -85,7 +85,7 @@ the north gives 174 um, which is 6:1.
 | lane outline | 2:1 at 46% | 244 x 122 um at 46% placed; 49.8% in the final database (check-levels fails at 46 +/- 2) | `runs/lane_grt.txt`, `runs/second_pass.rst` |
 | top outline | 6:1, no pins on the short edges | 1,044 x 174 um, pins on the long edges | `runs/top_grt.txt` |
 | SLVT share | at most 28% per level | lane 7.7%, top 2.6% in the final databases | `runs/fifth_pass.rst` |
-| scan | every chain shifts | 8 lane chains and 36 top chains pass on the final netlists (the lane's with the first pass's chain listing) | `runs/fifth_pass.rst` |
+| scan | every chain shifts | 8 lane chains of 1,909 flops and the top's 4 chains with its lanes' 32 pass on the final netlists, each with a listing traced from the same database | `runs/ci.rst` |
 | IR drop | 3% (0.5% lane, 2.5% top) | lane 1.08% (VDD), top 3.99% (VDD), 5.07% together; not met | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
 | change order A provision | 60 ps setup slack on the release-stall path in the base lane | +5.2 ps into the column-update enable, +39.6 ps from the stall inputs, first pass's lane; not met | `make eco-a-provision` |
 | change order A | stalls only under the next fragment's beat count | the stall run holds on the base and releases on the change, on the RTL and the ECO netlist; ECO of 75 cells routed globally only | `runs/eco_a.rst` |
@@ -164,7 +164,8 @@ It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
 `mutants` groups at both levels, the flow of `rxc_lane` from synthesis
 through global placement, the sign-off command's early checks of both
 levels' constraints, and the floorplan and scan target check with its
-failing case. Other targets:
+failing case. From 8 threads up the steps run in four tracks side by side;
+at 15 threads a trial took 817 s (`runs/ci.rst`). Other targets:
 
 | target | what it does |
 | --- | --- |
