@@ -27,6 +27,8 @@ target                    scripts                                          resul
 ``lane-grt``              ``grt.tcl``                                      ``7_grt.odb``, ``reports/grt_*``,               an illegal placement
                                                                            ``reports/congestion*.rpt``
 ``lane-route``            ``drt.tcl``                                      ``8_route.odb``, ``reports/route_*``            an unrouted net, an illegal fill
+``lane-repair``           ``route_repair.tcl``, ``eco_route.tcl``          ``8_repair.odb``, ``8_route.spef``,             an illegal placement, an unrouted net, a route
+                                                                           ``reports/repair_timing.txt``                   error other than a pin without access
 ``lane-final``            ``final.tcl``, ``gds.py``, ``image.py``          ``final.odb``, ``final.def``,                   a cell without layout (register files aside)
                                                                            ``final.v``, ``final.spef``, ``final.gds``,
                                                                            ``final.png``, ``reports/final_*``
@@ -543,6 +545,32 @@ lane's ``8_route.odb`` of one pass, ``detailed_route`` started its pass 0
 over every net and stopped on pins whose access the old wires blocked
 (DRT-1231 on six flop pins after 6 minutes). A stopped route is therefore
 run again from ``7_grt.odb``.
+
+Repair on the route
+-------------------
+
+``route_repair.tcl`` fixes the last setup and hold misses on the routed
+database, as an ECO round, since the global route's estimate is not what
+sign-off reads. It extracts the route with OpenRCX (``8_route.spef``) and
+reads the parasitics once for each corner; with no miss at either corner it
+writes the database unchanged. Otherwise it takes the fill out, repairs setup
+(threshold swaps allowed, since they need no new wires), then hold
+(``HB1xp67`` freed, a margin of 10 ps, at most 2% new buffers) and setup once
+more for what the hold buffers cost. The repair reads the extracted
+parasitics, with the placement estimate for the nets that it changes: with
+the global routes' estimate it routes each changed net again at every step,
+and on a trial from the lane's global route the router stopped there on a
+signal net (GRT-0183, heap underflow in the 3D maze). It then legalizes
+with every unchanged cell locked, so that only new and resized cells move,
+destroys the wires of every net whose pins changed or moved, routes those
+globally and fills again. The detailed route that follows
+(``eco_detailed_route`` in ``eco_route.tcl``, shared with the change orders)
+can stop on a pin of an untouched net that its neighbours' wires have left
+without access (DRT-1231). That net then loses its wires too and the route
+runs again, up to six times, and then once more with every signal wire
+destroyed and the guides kept. ``reports/repair_timing.txt`` gives the slack
+before, on the extracted route, and after, with the changed nets on the
+placement estimate; the final stage extracts again.
 
 Final stage
 -----------

@@ -451,10 +451,10 @@ set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
 # The start layout carries the violations of its own route, so the router
 # stops after its first pass, which routes the changed nets. On the first
 # pass's layout it stopped on an untouched pin with no access point
-# (DRT-1231, out_data[107]), whose net must then lose its wires as well.
-if {[catch {detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1} message]} {
-  fail "detailed route of the ECO: $message"
-}
+# (DRT-1231, out_data[107]), whose net then loses its wires as well and
+# is routed again (eco_detailed_route in eco_route.tcl).
+source $flow/eco_route.tcl
+eco_detailed_route $block 4 -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 if {![design_is_routed -verbose]} {
   fail "nets are left unrouted after the ECO"
 }

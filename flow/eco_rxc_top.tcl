@@ -313,9 +313,8 @@ write_db $out/eco_grt.odb
 # The top's route still holds the fourth pass's violations, so the router
 # gets one pass; a full repair is not the ECO's.
 set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 1}]
-if {[catch {detailed_route -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter $iterations -verbose 1} message]} {
-  fail "detailed route: $message"
-}
+source $flow/eco_route.tcl
+eco_detailed_route $block 4 -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter $iterations -verbose 1
 if {![design_is_routed -verbose]} {
   puts "ECO-WARNING: nets are left unrouted"
 }

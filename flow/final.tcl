@@ -1,6 +1,6 @@
 # Final stage: database, netlist, parasitics and reports of the routed level
 source $::env(FLOW_DIR)/setup.tcl
-read_db $out/8_route.odb
+read_db $out/8_repair.odb
 set block [ord::get_db_block]
 check_macros
 global_connect

@@ -166,9 +166,18 @@ $(2)/stamps/route.hash: $(2)/7_grt.odb FORCE
 $(2)/8_route.odb: $(2)/stamps/route.hash
 	$$(call openroad,$(1),$(2),drt,8_route)
 
-$(2)/stamps/final.hash: $(2)/8_route.odb $$($(1)_BLOCK_VIEWS) FORCE
+# The last setup and hold misses are repaired on the extracted route, and
+# the changed nets routed again (flow/route_repair.tcl).
+$(2)/stamps/repair.hash: $(2)/8_route.odb $$($(1)_BLOCK_VIEWS) FORCE
 	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV)' flow/setup.tcl flow/parasitics.tcl flow/timing.tcl \
-	  flow/final.tcl $(2)/8_route.odb $$($(1)_SDC) $$(filter %.lib,$$($(1)_BLOCK_VIEWS))
+	  flow/route_repair.tcl flow/eco_route.tcl $(2)/8_route.odb $$($(1)_SDC) $$(filter %.lib,$$($(1)_BLOCK_VIEWS))
+
+$(2)/8_repair.odb: $(2)/stamps/repair.hash
+	$$(call openroad,$(1),$(2),route_repair,8_repair,slow fast)
+
+$(2)/stamps/final.hash: $(2)/8_repair.odb $$($(1)_BLOCK_VIEWS) FORCE
+	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV)' flow/setup.tcl flow/parasitics.tcl flow/timing.tcl \
+	  flow/final.tcl $(2)/8_repair.odb $$($(1)_SDC) $$(filter %.lib,$$($(1)_BLOCK_VIEWS))
 
 $(2)/final.odb: $(2)/stamps/final.hash
 	$$(call openroad,$(1),$(2),final,9_final,slow fast)
@@ -198,9 +207,10 @@ $(3)-place: $(2)/5_place.odb
 $(3)-cts: $(2)/6_cts.odb
 $(3)-grt: $(2)/7_grt.odb
 $(3)-route: $(2)/8_route.odb
+$(3)-repair: $(2)/8_repair.odb
 $(3)-final: $(2)/final.odb $(2)/final.gds $(2)/final.png
 $(3)-image: $(2)/5_place.png
-.PHONY: $(3)-synth $(3)-floorplan $(3)-pdn $(3)-gpl $(3)-place $(3)-cts $(3)-grt $(3)-route $(3)-final $(3)-image
+.PHONY: $(3)-synth $(3)-floorplan $(3)-pdn $(3)-gpl $(3)-place $(3)-cts $(3)-grt $(3)-route $(3)-repair $(3)-final $(3)-image
 
 endef
 

@@ -1,0 +1,43 @@
+# Detailed route of a patched layout. The router can stop on a pin of a net
+# that the patch never touched, with no access point left to it (DRT-1231);
+# that net then loses its wires as well, keeping its guides, and the route
+# is run again, at most `tries` times, and then once more with every signal
+# wire destroyed. Any other error fails the stage.
+proc eco_detailed_route {block tries args} {
+  for {set try 1} {$try <= $tries} {incr try} {
+    if {![catch {detailed_route {*}$args} message]} {
+      return
+    }
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      fail "detailed route: $message"
+    }
+    # the message gives the database's name, brackets escaped
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
+    if {$iterm eq "NULL"} {
+      fail "detailed route: DRT-1231 names $pin_name, which the database does not hold"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      fail "detailed route: DRT-1231 names $pin_name, which is on no net"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "ECO route try $try stopped at $pin_name (DRT-1231): wires of [$net getName] destroyed, routing again"
+  }
+  # Still stopped: every signal wire goes, the guides stay, and the level is
+  # routed once more in full.
+  puts "ECO route: still stopped on pins without access after $tries tries, all signal wires destroyed, routing again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {[catch {detailed_route {*}$args} message]} {
+    fail "detailed route after all wires were destroyed: $message"
+  }
+}

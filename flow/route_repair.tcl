@@ -1,0 +1,171 @@
+# Repair on the routed database: the last setup and hold misses, fixed by
+# an ECO round on the extracted parasitics of the detailed route
+#
+# The global route's estimate is not what sign-off reads. This stage
+# extracts the routed level, repairs timing against that, legalizes only the
+# new and resized cells, takes the wires off every net whose pins changed or
+# moved, and routes those nets again in detail. A level with no miss passes
+# through unchanged.
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
+read_db $out/8_route.odb
+set block [ord::get_db_block]
+check_macros
+source $flow/parasitics.tcl
+set ::clock_tree_built 1
+source $flow/timing.tcl
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+set signal_layers $::env(SIGNAL_LAYERS)
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock M4-[lindex $signal_layers end]
+
+# parasitics of the route, one read for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/8_route.spef
+proc read_route_parasitics {} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::out/8_route.spef
+  }
+}
+read_route_parasitics
+set report [open $out/reports/repair_timing.txt w]
+puts $report "before       extracted route"
+puts $report [slack_line setup slow max]
+puts $report [slack_line hold fast min]
+
+set physical {^(TAPCELL|FILLER|DECAP)}
+proc snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+set setup_miss [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0}]
+set hold_miss [expr {[sta::worst_slack_scene [sta::find_scene fast] min] < 0}]
+if {!$setup_miss && !$hold_miss} {
+  puts "Repair: no setup or hold miss on the extracted route, nothing changed"
+  puts $report "repair       none needed"
+  close $report
+  write_db $out/8_repair.odb
+  exit
+}
+
+# fill out, so that the repair's cells find room
+set fill {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    lappend fill $inst
+  }
+}
+foreach inst $fill {
+  odb::dbInst_destroy $inst
+}
+set before_cells [snapshot]
+set before_pins [net_pins]
+
+# The incremental route follows every change from here. The repair itself
+# reads the extracted parasitics, with the placement estimate for the nets
+# that it changes: with the global routes' estimate it routes each changed
+# net again at every step, and there the router stopped on a signal net
+# (GRT-0183, heap underflow in the 3D maze).
+global_route -start_incremental
+estimate_parasitics -placement
+read_route_parasitics
+# setup, then hold, then setup once more for what the hold buffers cost
+repair_timing -setup -skip_crit_vt_swap -repair_tns 100
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2
+set_dont_use {HB*}
+repair_timing -setup -skip_crit_vt_swap -repair_tns 100
+
+# only new and resized cells move in legalization
+set changed_insts {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before_cells $name] || [lindex [dict get $before_cells $name] 0] ne $master} {
+    lappend changed_insts $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[catch {detailed_placement} message]} {
+  fail "legalization of the repaired cells: $message"
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set removed 0
+dict for {name record} $before_cells {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+
+# nets whose pins changed or moved lose their wires and are routed again
+set touched [dict create]
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name pins} [net_pins] {
+  if {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins} {
+    dict set touched $name [$block findNet $name]
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts $report "after        repair, changed nets on the placement estimate"
+puts $report [slack_line setup slow max]
+puts $report [slack_line hold fast min]
+global_route -end_incremental -congestion_report_file $out/reports/congestion_route_repair.rpt
+puts $report [format "%-12s %d added or resized, %d removed, %d nets routed again" cells \
+  [llength $changed_insts] $removed [dict size $touched]]
+close $report
+puts "Repair: [llength $changed_insts] cells added or resized, $removed removed, [dict size $touched] nets routed again"
+
+set fillers {}
+foreach vt {L R SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+if {[catch {check_placement -verbose -report_file_name $out/reports/check_placement_repair.rpt} message]} {
+  fail "placement is not legal after the repair: $message"
+}
+eco_detailed_route $block 6 -output_drc $out/reports/route_repair_drc.rpt -verbose 1
+check_antennas -report_file $out/reports/route_repair_antennas.rpt
+if {![design_is_routed -verbose]} {
+  fail "nets are left unrouted after the repair"
+}
+write_db $out/8_repair.odb
