@@ -24,9 +24,16 @@ foreach inst [$block getInsts] {
 if {[llength $lanes] != 4} {
   fail "expected 4 lanes, found [llength $lanes]"
 }
+# CENTER_GAP widens the channel between the inner lanes, where the ingress
+# and its rotation stand (runs/seventh_pass.rst).
+set center_gap [expr {[info exists ::env(CENTER_GAP)] ? $::env(CENTER_GAP) : 0}]
+proc lane_left {index} {
+  global lane_x lane_pitch center_gap
+  return [expr {$lane_x + $index * $lane_pitch + ($index >= 2 ? $center_gap : 0)}]
+}
 set index 0
 foreach lane [sorted_by_name $lanes] {
-  place_at $lane [expr {$lane_x + $index * $lane_pitch}] $lane_y R0
+  place_at $lane [lane_left $index] $lane_y R0
   incr index
 }
 
@@ -71,7 +78,7 @@ set_io_pin_constraint -region bottom:[expr {int($center - 150)}]-[expr {int($cen
 set_io_pin_constraint -region bottom:[expr {int($center + 150)}]-[expr {int($center + 200)}] \
   -pin_names [get_ports {irq_* sts_*}]
 for {set lane 0} {$lane < 4} {incr lane} {
-  set left [expr {int($lane_x + $lane * $lane_pitch + 20)}]
+  set left [expr {int([lane_left $lane] + 20)}]
   set names_in {}
   set names_out {}
   for {set chain 0} {$chain < 8} {incr chain} {

@@ -86,6 +86,12 @@ if {[catch {estimate_parasitics -global_routing}]} {
   set estimate placement
   estimate_parasitics -placement
 }
+# Port budgets count from the registers' mean clock arrival, which the SDC
+# computes as it is read: read at the start of the stage, before any
+# parasitics, it put the top's tx_ outputs 81 ps out in hold
+# (runs/seventh_pass.rst), so the reports read it again.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 set report [open $out/reports/grt_timing.txt w]
 puts $report "parasitics   $estimate estimate"
 puts $report [slack_line setup slow max]

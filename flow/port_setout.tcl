@@ -1,5 +1,10 @@
 # Port registers of the lane, set out at their pins before global placement
 #
+# Not sourced by the flow: tried as the lane's placement hook
+# (flow/gpl_rxc_lane.tcl) in a build folder of its own, where it brought
+# every output inside its budget but made out_valid later and hold at the
+# global route worse (runs/seventh_pass.rst).
+#
 # The plan has the lane launch each output from a flop at its pin and
 # capture each input in one (Constraints, lane budgets), so that the top's
 # side of a boundary path gets its 300 ps. Left to the placer, the output

@@ -30,6 +30,10 @@ proc read_route_parasitics {} {
   }
 }
 read_route_parasitics
+# Port budgets count from the registers' mean clock arrival, which the SDC
+# computes as it is read, so it is read again with the parasitics in.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 set report [open $out/reports/repair_timing.txt w]
 puts $report "before       extracted route"
 puts $report [slack_line setup slow max]

@@ -1,0 +1,129 @@
+Seventh pass: both levels rebuilt from an empty build folder
+==============================================================
+
+This pass started from an empty build folder: nothing of the earlier
+passes' databases was left on the machine, so every result below was made
+by ``make`` from the committed files of 577bb67 and the commits of this
+pass. Setup is at SS and hold at FF throughout, and every figure rests on
+the register files' typical-only views, so all are estimates. The machine
+was shared between the runs named here (15 cores, 48 GiB); their stage
+times are wall times under that load.
+
+Lane, to global routing
+-----------------------
+
+``make lane-grt THREADS=8``, with the sixth pass's settings and the
+synthesis that proves every register (``SYNTH_FSM=0 SYNTH_KEEPDC=1``):
+
+=========== ============ ============== ============ ========== ===========================================
+stage       setup (ps)   TNS (ps)       hold (ps)    time       notes
+=========== ============ ============== ============ ========== ===========================================
+synthesis                                            64 s       59,805 cells, 15,299 flops, 447 clock
+                                                                gates, 12.7% SLVT, 8,967.9 um2
+gpl                                                  386 s
+place       -15.7        -834.6         -7.4         462 s      46% utilization (sixth pass run B: -24.5)
+cts         -50.0        -9,140.9       +4.8         623 s      1,839 hold buffers (run B: 1,623),
+                                                                50% utilization
+grt         -75.9        -30,878.9      -1.2         1,288 s    no overflow, 769,279 um; after the full
+                                                                reroute (run B: -237.6)
+=========== ============ ============== ============ ========== ===========================================
+
+The sixth pass's worst loss, 160 ps in the full reroute after the repair on
+the routes, did not come back on this netlist: the repair ended at -75.9 ps
+and the reroute kept it.
+
+Port registers at the pins, a trial
+-----------------------------------
+
+The plan has the lane launch each output from a flop at its pin and capture
+each input in one (Constraints, lane budgets). ``flow/port_setout.tcl`` sets
+out, before global placement, each register that drives an output within
+two cells and each register that alone loads an input, in the four rows
+nearest its pin, held through global placement and then released. It was
+run in a build folder of its own (``build/lane_port``, 4 threads, the same
+synthesized netlist), sourced as the lane's placement hook: 297 registers
+set out, 59 ports left to the placer (the configuration bus, ``in_sof``,
+``in_valid``, ``rel_hold`` and ``stg_free``, whose pins each load several
+cells).
+
+=========== ==================== ==================== =====================================
+stage       flow as committed    port set-out         notes
+=========== ==================== ==================== =====================================
+place       -15.7 / -7.4         -11.1 / -6.5         setup / hold, ps
+cts         -50.0 / +4.8         -45.8 / +8.0         1,839 against 2,095 hold buffers
+grt         -75.9 / -1.2         -72.5 / -37.2        TNS -30,879 against -20,841
+=========== ==================== ==================== =====================================
+
+From each ``7_grt.odb`` a slow view was written as ``flow/abstract.tcl``
+does (``ABSTRACT_STAGE=7_grt``). Against the lane's own output budget,
+943 - 300 = 643 ps from its clock pin:
+
+=========================== ==================== ====================
+clock to output at 1.44 fF  flow as committed    port set-out
+=========================== ==================== ====================
+worst of 177 outputs        672.2 ps (in_ready)  607.2 ps (scan_out[7])
+mean                        540.9 ps             505.7 ps
+``out_valid``               571.3 ps             602.7 ps
+=========================== ==================== ====================
+
+The set-out brings every output inside the budget, but ``out_valid``, the
+top's worst path in the sixth pass, came out later: its register also loads
+the output queue's own logic, 75 um away, and the buffer that repair put in
+for those loads sits on the pin's net. Hold at the global route is worse
+by 36 ps. It is kept out of the flow for now (the file is not sourced), and
+the lane's detailed route below is of the flow as committed.
+
+Top on the lane's early views
+-----------------------------
+
+The lane's views were written from its ``7_grt.odb`` (``ABSTRACT_STAGE=7_grt``,
+one session a corner), and the top was taken to global routing on them
+(``make top-grt THREADS=4``, the lane's view rules held with ``-o``). The
+lane's slow view gives its clock pin 299.8 to 403.5 ps of insertion and
+``out_valid`` 571.3 ps from clock to output (644 ps in the sixth pass, from
+the first pass's lane).
+
+=========== ============ ============ ============ ========== ==========================================
+stage       setup (ps)   TNS (ps)     hold (ps)    time       notes
+=========== ============ ============ ============ ========== ==========================================
+place       -93.7        -13,064.5    -83.3        668 s      3,014 slew violators before the tree
+cts         -81.9        -6,479.4     +8.3         483 s      1,935 hold buffers (sixth pass: -127.5 ps,
+                                                              4,556)
+grt         -57.6        -6,083.7     +8.3         861 s      overflow 952 (M6 515, M2 206, M4 200);
+                                                              placement estimate
+=========== ============ ============ ============ ========== ==========================================
+
+The stage's own report had hold at -72.9 ps, on the ``tx_`` outputs of
+``host_clk``. Port budgets count from the registers' mean clock arrival,
+which the SDC computes as it is read, and ``grt.tcl`` read it at the start
+of the stage, before any parasitics. Read again after the estimate on the
+same database, the worst hold is +8.3 ps and ``tx_data[258]`` has +44.6 ps
+against -72.9 ps. The reports of ``grt.tcl`` now read the SDC again, and so
+does the new repair stage after its extraction. The repair on the global
+routes, which the lane runs, still reads the budgets of the start of the
+stage; changing that reroutes the lane, so it waits for the next lane pass.
+
+The worst setup paths after the tree ran from ``rx_beat_valid`` and
+``rx_lane`` to the registered entry loads of the outer holding buffers
+(``u_buffer3.g_entry[3].g_slice[0].u_gate.enable``, -81.9 ps), 400 um from
+their pins. Those registers were clocked at 674.8 ps, on their taps' free
+branch, while the input budget counts from the mean, 794.8 ps. A trial
+gave each input-port register that missed setup a later clock, up to
+150 ps in chains of delay buffers at its clock pin, as far as its own
+output paths allowed (23 of 25 registers, 138 buffers; ``build/top_skew``,
+4 threads). Setup after the tree was -81.0 ps, now on ``rx_lane[0]`` to
+``u_buffer2``'s loads, hold repair stopped short (RSZ-0064: 337 buffers,
+-38.2 ps left against +8.3), and the global route read -56.8 ps against
+-57.6. It was not kept, and the code is not in the flow.
+
+Global-route overflow at the top
+--------------------------------
+
+Of the 952 overflow (812 in the congestion report's 713 cells), 466 is
+horizontal in the north band and 336 horizontal over the lanes, and 84% of
+both lies between x = 400 and 600 um, around the die center. There the
+placement put 3,702 cells into the 12 um channel between the inner lanes,
+and 7,143 into the 200 um of north band around it, most of them the
+ingress's unnamed rotation logic. The trunks of the rotated word leave the
+same place. The lanes stood 12 um apart in all three channels, with 16 um
+at each end of the strip.
