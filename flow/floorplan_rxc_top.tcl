@@ -25,7 +25,9 @@ if {[llength $lanes] != 4} {
   fail "expected 4 lanes, found [llength $lanes]"
 }
 # CENTER_GAP widens the channel between the inner lanes, where the ingress
-# and its rotation stand (runs/seventh_pass.rst).
+# and its rotation stand. Tried at 24 um with the lanes from x = 4 um, it
+# took the global-route overflow from 952 to 729 but setup after the tree
+# from -81.9 to -181.8 ps, so it is not set (runs/seventh_pass.rst).
 set center_gap [expr {[info exists ::env(CENTER_GAP)] ? $::env(CENTER_GAP) : 0}]
 proc lane_left {index} {
   global lane_x lane_pitch center_gap

@@ -127,3 +127,27 @@ and 7,143 into the 200 um of north band around it, most of them the
 ingress's unnamed rotation logic. The trunks of the rotated word leave the
 same place. The lanes stood 12 um apart in all three channels, with 16 um
 at each end of the strip.
+
+A wider center channel was tried: the lanes at x = 4, 260, 540 and
+796 um, so that the channel between the inner lanes is 36 um and each end
+keeps 4 um (``CENTER_GAP=24``, ``LANE_X=4``; ``build/top_gap``, 4 threads,
+same netlist and lane views):
+
+=========== ======================== ======================== =================================
+stage       12 um channels           36 um center channel     notes
+=========== ======================== ======================== =================================
+place       -93.7 / -13,064.5        -118.3 / -71,044.3       setup worst / TNS, ps
+cts         -81.9, 1,935 hold bufs   -181.8, 5,893 hold bufs  worst ``u_ingress.tail[0]`` to
+                                                              ``u_buffer0`` entries and
+                                                              ``u_lane0`` to its staging macro
+grt         overflow 952             overflow 729             M6 515 / 331, M2 206 / 190,
+                                                              M4 200 / 189
+=========== ======================== ======================== =================================
+
+The overflow fell by a quarter, but what is left still lies around the
+center (205 of 642 in the north band between x = 400 and 500 um), and the
+tree and setup came out far worse, so the lanes stay where they were. The
+floorplan keeps the setting (``CENTER_GAP``, 0 by default). The overflow is
+left open: the ingress's rotation of the 524-bit word stands in a 12 um
+band and channel, and a cure has to change where that logic stands or how
+much of it there is.
