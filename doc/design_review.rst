@@ -142,3 +142,13 @@ These were found by running the flow, and the plan is not fixed yet.
      - The lane's register proof left 4 registers differing and 11 RTL registers without a partner. Synthesis had tied 35 flop bits that have no reset and only ever load a constant, taking their unknown start as a don't-care.
      - The lane is synthesized with ``-keepdc`` on every optimization step (``SYNTH_KEEPDC``). Sign-off's ``rtl`` check proves 15,314 of 15,314 registers on the floorplan and the placed lane, for 504 more cells (``runs/lane_proof.rst``). Closed at sign-off once the lane is laid out again.
      - ``runs/third_pass.rst``, ``runs/lane_proof.rst``
+   * - L4
+     - high
+     - The top's global route overflows by 952, 84% of it within 100 um of the die center: the ingress's rotation of the 524-bit word is placed in the 14 um north band and the 12 um channel between the inner lanes (3,702 cells in that channel), where the trunks of the rotated word also start.
+     - A 36 um center channel took the overflow to 729 but setup after the tree from -81.9 to -181.8 ps, and was not kept. Open: the rotation has to stand elsewhere, or be smaller, before the top is routed in detail.
+     - ``runs/seventh_pass.rst``
+   * - L5
+     - medium
+     - The flow's stage reports read the port budgets when the SDC is read, at the start of the stage and before any parasitics. The top's global-route report put the ``tx_`` outputs 81 ps out in hold (-72.9 ps against +8.3 ps with the SDC read again).
+     - The global route's repair and reports and the repair stage on the route read the SDC again once the parasitics are in (``runs/seventh_pass.rst``). The lane's global route of this pass was made before the change. Open until a lane and a top are routed with it.
+     - ``runs/seventh_pass.rst``

@@ -503,7 +503,12 @@ nothing back on M6 and M7, which carry the trunks over the lanes, where they
 have no pins: from the fourth pass's tree, that took the overflow of a
 two-iteration route from 33,180 to 11,481, and of six iterations from 8,809
 to 1,515 (``runs/fifth_pass.rst``). Setup and hold are repaired on the routed estimates
-and the changed nets are routed again incrementally. ``repair_design`` is
+and the changed nets are routed again incrementally. The port budgets count
+from the registers' mean clock arrival, which the SDC computes as it is
+read, so the stage reads the SDC again once the routes' estimate is in,
+for the repair and for its reports: read at the start of the stage, before
+any parasitics, it put the top's ``tx_`` outputs 81 ps out in hold
+(``runs/seventh_pass.rst``). ``repair_design`` is
 left out at this stage, because on the first lane it stopped inside the
 router (GRT-0183, heap underflow in the 3D maze) on one of its new nets, and
 slew and capacitance were already repaired with the tree. The kit's

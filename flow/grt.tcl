@@ -47,6 +47,9 @@ global_route -congestion_report_file $out/reports/congestion.rpt \
 # estimates mean little and whose reroute takes the longest.
 if {![info exists ::env(ROUTE_REPAIR)] || $::env(ROUTE_REPAIR)} {
   estimate_parasitics -global_routing
+  # the port budgets from the routed estimate, as the reports below
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
   repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_*}]
   repair_timing -hold -hold_margin 10 -max_buffer_percent 10

@@ -167,7 +167,12 @@ global_connect
 if {[catch {check_placement -verbose -report_file_name $out/reports/check_placement_repair.rpt} message]} {
   fail "placement is not legal after the repair: $message"
 }
-eco_detailed_route $block 6 -output_drc $out/reports/route_repair_drc.rpt -verbose 1
+# ROUTE_END_ITERATION bounds this route as it bounds the level's own.
+set iteration_args {}
+if {[info exists ::env(ROUTE_END_ITERATION)]} {
+  set iteration_args [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
+}
+eco_detailed_route $block 6 -output_drc $out/reports/route_repair_drc.rpt -verbose 1 {*}$iteration_args
 check_antennas -report_file $out/reports/route_repair_antennas.rpt
 if {![design_is_routed -verbose]} {
   fail "nets are left unrouted after the repair"

@@ -104,6 +104,17 @@ B
 B                                                                                                        that follows repair
 ``lane_proof.rst``           lane       floorplan                                not run  not run        register proof passes,
                                         and place                                                        15,314 of 15,314
+``seventh_pass.rst``         lane       place     -15.7     -835      -7.4       not run  not run        46%; from an empty build
+``seventh_pass.rst``         lane       cts       -50.0     -9,141    +4.8       not run  not run        50%; 1,839 hold buffers
+``seventh_pass.rst``         lane       grt       -75.9     -30,879   -1.2       0        not run        after the full reroute
+``seventh_pass.rst``         lane       route                                    0        35,589 /       passes 0 and 1 of the
+                                                                                          6,453          converging route; stopped
+``seventh_pass.rst``         top        cts       -81.9     -6,479    +8.3       not run  not run        on the lane's early views;
+                                                                                                         1,935 hold buffers
+``seventh_pass.rst``         top        grt       -57.6     -6,084    +8.3       952      not run        placement estimate
+``seventh_pass.rst``         top        grt       -56.8     -5,666    -38.2      not read not run        input useful skew, not kept
+``seventh_pass.rst``         top        grt                                      729      not run        36 um center channel, not
+                                                                                                         kept (-181.8 ps after tree)
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage

@@ -98,10 +98,10 @@ The stage's own report had hold at -72.9 ps, on the ``tx_`` outputs of
 which the SDC computes as it is read, and ``grt.tcl`` read it at the start
 of the stage, before any parasitics. Read again after the estimate on the
 same database, the worst hold is +8.3 ps and ``tx_data[258]`` has +44.6 ps
-against -72.9 ps. The reports of ``grt.tcl`` now read the SDC again, and so
-does the new repair stage after its extraction. The repair on the global
-routes, which the lane runs, still reads the budgets of the start of the
-stage; changing that reroutes the lane, so it waits for the next lane pass.
+against -72.9 ps. ``grt.tcl`` now reads the SDC again once the routes'
+estimate is in, for its repair and its reports, and so does the new repair
+stage after its extraction. The lane's global route above was made before
+that change, with the budgets of the start of the stage.
 
 The worst setup paths after the tree ran from ``rx_beat_valid`` and
 ``rx_lane`` to the registered entry loads of the outer holding buffers
@@ -151,3 +151,27 @@ floorplan keeps the setting (``CENTER_GAP``, 0 by default). The overflow is
 left open: the ingress's rotation of the 524-bit word stands in a 12 um
 band and channel, and a cure has to change where that logic stands or how
 much of it there is.
+
+Lane, detailed route
+--------------------
+
+The converging route of the flow as committed (``make lane-route
+THREADS=8``, from 03:35) ran beside the top's trials and the CI trial:
+
+=========== ============ ============ ================================================
+pass        violations   time         first pass's lane (``runs/first_pass.rst``)
+=========== ============ ============ ================================================
+0           35,589       38 min       38,239 in 30 min
+1           6,453        61 min       7,610 in 45 min
+=========== ============ ============ ================================================
+
+Pass 0's markers were still mostly on M2 (7,269 end-of-line keep-outs,
+5,461 rechecks, 3,074 shorts) and M3 (2,524 spacing, 3,640 rechecks), so
+holding back 45% of M2 in global routing took only 7% off the first pass.
+After pass 1, M3 spacing (1,093) and M2 end-of-line keep-outs (1,209)
+led. At that rate the first pass's tail (passes 3 to 14, 1 h 50 min)
+would have ended after the time this pass had, and the router keeps no
+database until it ends, so the run was stopped in pass 2 and the lane was
+routed again with one pass (``rxc_lane_DRT_ENV=ROUTE_END_ITERATION=0`` on
+make's command line, 12 threads), to reach the repair stage, the final
+stage and sign-off on this netlist.
