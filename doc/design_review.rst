@@ -145,7 +145,7 @@ These were found by running the flow, and the plan is not fixed yet.
    * - L4
      - high
      - The top's global route overflows by 952, 84% of it within 100 um of the die center: the ingress's rotation of the 524-bit word is placed in the 14 um north band and the 12 um channel between the inner lanes (3,702 cells in that channel), where the trunks of the rotated word also start.
-     - A 36 um center channel took the overflow to 729 but setup after the tree from -81.9 to -181.8 ps, and was not kept. Open: the rotation has to stand elsewhere, or be smaller, before the top is routed in detail.
+     - A 36 um center channel took the overflow to 729 but setup after the tree from -81.9 to -181.8 ps, and was not kept. Open. The next step is to rotate at each holding buffer: the trunks then carry the unrotated beats, each buffer turns them with the registered tail above its own lane, and the 524 four-way multiplexers leave the center. It is an RTL change after the freeze, with this finding as its reason, and the trunk set-out follows the beat nets instead of the rotated ones.
      - ``runs/seventh_pass.rst``
    * - L5
      - medium

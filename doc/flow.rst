@@ -45,6 +45,9 @@ dates. Before a stage, ``flow/stamp.sh`` writes the sha256 of its scripts,
 inputs, settings and tool versions to ``build/LEVEL/stamps/STAGE.hash``, and
 touches that file only when the hash differs, so make compares contents. A
 stage whose result comes out byte for byte the same stops the rebuild there.
+The GDS and the pictures are stamped the same way, and the final stage and
+the GDS rule write checksum lists of their files (``final.sha256``,
+``final.gds.sha256``), which the hand-off checks.
 Each run appends its wall time to ``build/LEVEL/logs/times.txt``.
 
 Settings live in ``mk/flow.mk`` by level and by stage. The thread count is

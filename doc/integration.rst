@@ -190,8 +190,12 @@ Views
 
 ``make handoff`` writes every view into ``build/handoff/LEVEL/``, from the
 level's ``final.odb`` and the files that the final stage wrote with it. Each
-view depends on the database, so a view older than it is made again, and a
-GDS or SPEF older than the database stops the run. ``manifest.txt`` holds
+view depends on a content stamp of the level's final files, so a view is
+made again when their content changes, not their dates. The final stage
+lists its files' checksums in ``final.sha256`` and the GDS rule names the
+DEF it streamed in ``final.gds.sha256``; a file that does not match them is
+stale and stops the run (``make handoff-stale-selftest`` runs a GDS from
+another DEF and a changed SPEF, and sees both refused). ``manifest.txt`` holds
 the checksum of every view and of the database. The run reads the databases
 where the flow left them and never reruns the flow.
 

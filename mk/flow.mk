@@ -179,22 +179,39 @@ $(2)/stamps/final.hash: $(2)/8_repair.odb $$($(1)_BLOCK_VIEWS) FORCE
 	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV)' flow/setup.tcl flow/parasitics.tcl flow/timing.tcl \
 	  flow/final.tcl $(2)/8_repair.odb $$($(1)_SDC) $$(filter %.lib,$$($(1)_BLOCK_VIEWS))
 
+# The final stage's files get a checksum list of their own, so that a file
+# left from another run can be told by its content (the hand-off checks it).
 $(2)/final.odb: $(2)/stamps/final.hash
 	$$(call openroad,$(1),$(2),final,9_final,slow fast)
+	@cd $(2) && sha256sum final.odb final.def final.v final.spef > final.sha256.part && mv final.sha256.part final.sha256
 
-# KLayout takes the format from the file name, so the partial file ends in .gds.
-$(2)/final.gds: $(2)/final.odb flow/gds.py $$($(1)_BLOCK_GDS)
+# The GDS and the picture are redone when the content of the DEF, the
+# scripts or the layouts they read changes. KLayout takes the format from
+# the file name, so the partial file ends in .gds. final.gds.sha256 names
+# the DEF that the GDS was streamed from.
+$(2)/stamps/gds.hash: $(2)/final.odb $$($(1)_BLOCK_GDS) FORCE
+	@$$(STAMP) $$@ '$$(TOOLS)' flow/gds.py $(2)/final.def $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $$(GDS_LEFS) $$(filter %.lef,$$($(1)_BLOCK_VIEWS)) $$(GDS_CELLS) $$($(1)_BLOCK_GDS)
+
+$(2)/final.gds: $(2)/stamps/gds.hash
 	@echo "$(1): GDS"
 	@$$(PYTHON_EXE) flow/gds.py $(1) $(2)/final.def $(2)/final.part.gds $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  "$$(GDS_LEFS) $$(filter %.lef,$$($(1)_BLOCK_VIEWS))" "$$(GDS_CELLS) $$($(1)_BLOCK_GDS)" 'fakeregfile_.*' \
 	  > $(2)/logs/gds.log 2>&1 || { tail -20 $(2)/logs/gds.log; rm -f $(2)/final.part.gds; exit 1; }
 	@mv $(2)/final.part.gds $$@
+	@cd $(2) && sha256sum final.def final.gds > final.gds.sha256.part && mv final.gds.sha256.part final.gds.sha256
 
-$(2)/final.png: $(2)/final.odb flow/image.py
+$(2)/stamps/png.hash: $(2)/final.odb FORCE
+	@$$(STAMP) $$@ '$$($(1)_IMAGE)' flow/image.py $(2)/final.def $$(IMAGE_LEFS) $$(filter %.lef,$$($(1)_BLOCK_VIEWS))
+
+$(2)/final.png: $(2)/stamps/png.hash
 	@echo "$(1): picture"
 	@$$(PYTHON_EXE) flow/image.py $(2)/final.def $$@ $$($(1)_IMAGE) $$(IMAGE_LEFS) $$(filter %.lef,$$($(1)_BLOCK_VIEWS))
 
-$(2)/5_place.png: $(2)/5_place.odb flow/write_def.tcl flow/image.py
+$(2)/stamps/place_png.hash: $(2)/5_place.odb FORCE
+	@$$(STAMP) $$@ '$$($(1)_IMAGE)' flow/write_def.tcl flow/image.py $(2)/5_place.odb $$(IMAGE_LEFS) $$(filter %.lef,$$($(1)_BLOCK_VIEWS))
+
+$(2)/5_place.png: $(2)/stamps/place_png.hash
 	@echo "$(1): picture"
 	@ODB_FILE=$(2)/5_place.odb DEF_FILE=$(2)/5_place.def openroad -no_init -no_splash -exit flow/write_def.tcl > $(2)/logs/write_def.log 2>&1
 	@$$(PYTHON_EXE) flow/image.py $(2)/5_place.def $$@ $$($(1)_IMAGE) $$(IMAGE_LEFS) $$(filter %.lef,$$($(1)_BLOCK_VIEWS))

@@ -8,16 +8,27 @@ HANDOFF_SCRIPTS := scripts/handoff_abstract.tcl scripts/handoff_netlist.tcl scri
 HANDOFF_FLOW := flow/setup.tcl flow/parasitics.tcl flow/timing.tcl
 
 # The final databases are named by absolute path, so that make takes them as
-# they stand and never reruns the flow behind them. Every view depends on
-# its level's final.odb, so a view older than the database is made again.
+# they stand and never reruns the flow behind them. Every view depends on a
+# content stamp of its level's final files, so a view is made again when
+# their content changes, not their dates.
 handoff_source = $(CURDIR)/$(BUILD)/$(1)
 
-# A file that the final stage or the GDS rule wrote before the database it
-# belongs to is stale, and gathering it stops the hand-off.
-# $(call handoff_copy,source,database)
+# A file that is not the one the final stage or the GDS rule wrote with the
+# rest is stale, and gathering it stops the hand-off: final.sha256 lists the
+# final stage's files and final.gds.sha256 the DEF that the GDS came from.
+# $(call handoff_stamp,level,build folder)
+define handoff_stamp
+$(HANDOFF_WORK)/$(1)/source.hash: FORCE
+	@mkdir -p $$(@D)
+	@cd $(2) 2>/dev/null && [ -f final.sha256 ] && sha256sum --quiet --strict -c final.sha256 > /dev/null 2>&1 \
+	  || { echo "handoff: the files of $(2) do not match their final.sha256, so they are stale and the level's final stage must run again"; exit 1; }
+	@cd $(2) && [ -f final.gds.sha256 ] && sha256sum --quiet --strict -c final.gds.sha256 > /dev/null 2>&1 \
+	  || { echo "handoff: $(2)/final.gds was not streamed from the final.def beside it, so it is stale and the level's GDS must be made again"; exit 1; }
+	@$$(STAMP) $$@ '' $(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef $(2)/final.gds
+endef
+
+# $(call handoff_copy,source)
 define handoff_copy
-@if [ $(2) -nt $(1) ]; then \
-  echo "handoff: $(1) is older than $(2), so it is stale and the level's final stage must run again"; exit 1; fi
 @mkdir -p $(@D)
 @cp $(1) $@.part
 @mv $@.part $@
@@ -45,7 +56,7 @@ endef
 # abstract rule does.
 # $(call handoff_liberty,design,build folder,corner,block Liberty)
 define handoff_liberty
-$(HANDOFF)/$(1)/$(1)_$(3).lib $(if $(filter slow,$(3)),$(HANDOFF)/$(1)/$(1).lef) &: $(2)/final.odb $(2)/final.spef \
+$(HANDOFF)/$(1)/$(1)_$(3).lib $(if $(filter slow,$(3)),$(HANDOFF)/$(1)/$(1).lef) &: $(HANDOFF_WORK)/$(1)/source.hash \
     $($(1)_SDC) $(HANDOFF_FLOW) scripts/handoff_abstract.tcl $(KIT)/kit.done $(filter %_$(3).lib,$(4))
 	$$(call handoff_session,$(1),abstract_$(3),handoff_abstract.tcl,$(3),$$($(1)_handoff_$(3)_env))
 	@mv $(HANDOFF)/$(1)/$(1)_$(3).lib.part $(HANDOFF)/$(1)/$(1)_$(3).lib
@@ -64,21 +75,23 @@ handoff_tag_typical := TT
 # of the blocks it holds, by corner tag
 define handoff_rules
 
-$(HANDOFF)/$(1)/$(1).gds: $(2)/final.gds $(2)/final.odb
-	$$(call handoff_copy,$(2)/final.gds,$(2)/final.odb)
+$(call handoff_stamp,$(1),$(2))
 
-$(HANDOFF)/$(1)/$(1).spef: $(2)/final.spef $(2)/final.odb
-	$$(call handoff_copy,$(2)/final.spef,$(2)/final.odb)
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1)/source.hash
+	$$(call handoff_copy,$(2)/final.gds)
+
+$(HANDOFF)/$(1)/$(1).spef: $(HANDOFF_WORK)/$(1)/source.hash
+	$$(call handoff_copy,$(2)/final.spef)
 
 $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(2)/final.odb scripts/handoff_netlist.tcl
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_WORK)/$(1)/source.hash scripts/handoff_netlist.tcl
 	$$(call handoff_session,$(1),netlist,handoff_netlist.tcl,slow,HANDOFF_DB=$(2)/final.odb HANDOFF_NETLIST=$$@.part)
 	@mv $$@.part $$@
 
-$(HANDOFF)/$(1)/$(1).pins.txt: $(2)/final.odb scripts/pin_order.tcl
+$(HANDOFF)/$(1)/$(1).pins.txt: $(HANDOFF_WORK)/$(1)/source.hash scripts/pin_order.tcl
 	$$(call handoff_session,$(1),pin_order,pin_order.tcl,slow,PIN_ORDER_DB=$(2)/final.odb PIN_ORDER_FILE=$$@)
 	@grep '^pin_order: ' $(HANDOFF_WORK)/$(1)/logs/pin_order.log
 
@@ -171,13 +184,8 @@ eco-a-provision-selftest: $(KIT)/kit.done
 README_IMAGE ?= $(TOP)/readme.png
 README_IMAGE_WIDTH := 1600
 
-$(README_IMAGE): $(call handoff_source,rxc_top)/final.def $(call handoff_source,rxc_lane)/final.def \
-    $(call handoff_source,rxc_top)/final.odb $(call handoff_source,rxc_lane)/final.odb \
+$(README_IMAGE): $(HANDOFF_WORK)/rxc_top/source.hash $(HANDOFF_WORK)/rxc_lane/source.hash \
     flow/readme_image.py $(HANDOFF)/rxc_lane/rxc_lane.lef
-	@for level in rxc_top rxc_lane; do \
-	  if [ $(CURDIR)/$(BUILD)/$$level/final.odb -nt $(CURDIR)/$(BUILD)/$$level/final.def ]; then \
-	    echo "readme image: the DEF of $$level is older than its database, so it is stale"; exit 1; fi; \
-	done
 	@echo "rxc_top: README picture"
 	@mkdir -p $(@D) $(HANDOFF_WORK)/rxc_top/logs
 	@$(PYTHON_EXE) flow/readme_image.py $(call handoff_source,rxc_top)/final.def $(call handoff_source,rxc_lane)/final.def \
@@ -191,19 +199,37 @@ top-readme-image: $(README_IMAGE)
 
 .PHONY: top-readme-image
 
-# A GDS older than its database must stop the gathering. The stale pair is
-# made with touch in a build folder of its own.
+# A GDS streamed from another DEF than the one beside it must stop the
+# gathering, and so must a final file that its final.sha256 does not match.
+# Each case is a build folder of its own with stand-in files; the good case
+# must pass the check.
+STALE_SELFTEST := $(HANDOFF_WORK)/selftest/stale
 handoff-stale-selftest:
-	@rm -rf $(HANDOFF_WORK)/selftest/stale
-	@mkdir -p $(HANDOFF_WORK)/selftest/stale/rxc_lane
-	@touch -d '2000-01-01' $(HANDOFF_WORK)/selftest/stale/rxc_lane/final.gds
-	@touch $(HANDOFF_WORK)/selftest/stale/rxc_lane/final.odb
-	@if $(MAKE) --no-print-directory BUILD=$(HANDOFF_WORK)/selftest/stale \
-	  $(HANDOFF_WORK)/selftest/stale/handoff/rxc_lane/rxc_lane.gds > $(HANDOFF_WORK)/selftest/stale/run.log 2>&1; then \
-	  echo "handoff-stale-selftest: a stale GDS was gathered"; exit 1; fi
-	@grep -q 'so it is stale' $(HANDOFF_WORK)/selftest/stale/run.log \
-	  || { echo "handoff-stale-selftest: the stale GDS failed for another reason, see $(HANDOFF_WORK)/selftest/stale/run.log"; exit 1; }
-	@echo "handoff-stale-selftest: a GDS older than its database stops the hand-off"
+	@rm -rf $(STALE_SELFTEST)
+	@set -e; \
+	make_case() { \
+	  dir=$(STALE_SELFTEST)/$$1/rxc_lane; mkdir -p $$dir; \
+	  for file in odb def v spef; do echo "$$1 $$file" > $$dir/final.$$file; done; \
+	  echo "$$1 gds" > $$dir/final.gds; \
+	  (cd $$dir && sha256sum final.def final.gds > final.gds.sha256 && sha256sum final.odb final.def final.v final.spef > final.sha256); \
+	}; \
+	run() { \
+	  $(MAKE) --no-print-directory BUILD=$(STALE_SELFTEST)/$$1 HANDOFF_WORK=$(STALE_SELFTEST)/$$1/work \
+	    $(STALE_SELFTEST)/$$1/work/rxc_lane/source.hash > $(STALE_SELFTEST)/$$1.log 2>&1; \
+	}; \
+	make_case good; \
+	run good || { echo "handoff-stale-selftest: the good case failed, see $(STALE_SELFTEST)/good.log"; exit 1; }; \
+	make_case other_def; \
+	echo "a later def" > $(STALE_SELFTEST)/other_def/rxc_lane/final.def; \
+	(cd $(STALE_SELFTEST)/other_def/rxc_lane && sha256sum final.odb final.def final.v final.spef > final.sha256); \
+	make_case changed_spef; \
+	echo "another spef" > $(STALE_SELFTEST)/changed_spef/rxc_lane/final.spef; \
+	for name in other_def changed_spef; do \
+	  if run $$name; then echo "handoff-stale-selftest: the $$name case was gathered"; exit 1; fi; \
+	  grep -Eq 'so (it is|they are) stale' $(STALE_SELFTEST)/$$name.log \
+	    || { echo "handoff-stale-selftest: the $$name case failed for another reason, see $(STALE_SELFTEST)/$$name.log"; exit 1; }; \
+	  echo "handoff-stale-selftest: the $$name case fails: $$(grep -o 'handoff: .*' $(STALE_SELFTEST)/$$name.log | head -1)"; \
+	done
 
 handoff-selftest: pin-order-selftest eco-a-provision-selftest handoff-stale-selftest
 
