@@ -559,26 +559,40 @@ Repair on the route
 
 ``route_repair.tcl`` fixes the last setup and hold misses on the routed
 database, as an ECO round, since the global route's estimate is not what
-sign-off reads. It extracts the route with OpenRCX (``8_route.spef``) and
-reads the parasitics once for each corner; with no miss at either corner it
-writes the database unchanged. Otherwise it takes the fill out, repairs setup
-(threshold swaps allowed, since they need no new wires), then hold
-(``HB1xp67`` freed, a margin of 10 ps, at most 2% new buffers) and setup once
-more for what the hold buffers cost. The repair reads the extracted
-parasitics, with the placement estimate for the nets that it changes: with
-the global routes' estimate it routes each changed net again at every step,
-and on a trial from the lane's global route the router stopped there on a
-signal net (GRT-0183, heap underflow in the 3D maze). It then legalizes
-with every unchanged cell locked, so that only new and resized cells move,
-destroys the wires of every net whose pins changed or moved, routes those
-globally and fills again. The detailed route that follows
-(``eco_detailed_route`` in ``eco_route.tcl``, shared with the change orders)
-can stop on a pin of an untouched net that its neighbours' wires have left
-without access (DRT-1231). That net then loses its wires too and the route
-runs again, up to six times, and then once more with every signal wire
-destroyed and the guides kept. ``reports/repair_timing.txt`` gives the slack
-before, on the extracted route, and after, with the changed nets on the
-placement estimate; the final stage extracts again.
+sign-off reads. Before extraction it renames the instances that share a
+net's name, as the final stage does, so that the parasitics of the
+floorplan's tie nets can be read. It extracts the route with OpenRCX
+(``8_route.spef``) and reads the parasitics once for each corner, with the
+SDC read again so that the port budgets follow them. With no miss at either
+corner it writes the database unchanged. Otherwise it takes the fill out
+and routes the level globally with its own adjustments: the router's
+database callbacks stay registered from the routed database, and a
+threshold swap before the router had run crashed the stage (in
+``grt::GlobalRouter::addDirtyNet``). It then repairs setup by sizing,
+threshold swaps (which need no new wires), pin swaps and cloning, hold
+(``HB1xp67`` freed, a margin of 10 ps, at most 2% new buffers), and setup
+once more for what the hold buffers cost. The repair reads the extracted
+parasitics, with the placement estimate for the nets that it changes.
+Three other ways stopped it on the lane: with the global routes' estimate
+the router stopped on a signal net (GRT-0183, heap underflow in the 3D
+maze, on a trial from the lane's global route); with the incremental route
+started on the routed database, the repair could not build a net's tree
+from the global routes (RSZ-0074); and buffer removal, which estimates its
+nets from the global routes, crashed the stage without them (in
+``grt::GlobalRouter::getPinGridPositions``), so setup repair here leaves
+buffer removal and rebuffering out. The stage then legalizes with every
+unchanged cell locked, so that only new and resized cells move, destroys
+the wires of every net whose pins changed or moved, routes the level
+globally once more (the standing wires are kept), and fills again. The
+detailed route that follows (``eco_detailed_route`` in ``eco_route.tcl``,
+shared with the change orders) can stop on a pin of an untouched net that
+its neighbours' wires have left without access (DRT-1231). That net then
+loses its wires too and the route runs again, up to six times, and then
+once more with every signal wire destroyed and the guides kept.
+``ROUTE_END_ITERATION`` bounds it as it bounds the level's own route.
+``reports/repair_timing.txt`` gives the slack before, on the extracted
+route, and after, with the changed nets on the placement estimate; the
+final stage extracts again.
 
 Final stage
 -----------

@@ -20,6 +20,22 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set signal_layers $::env(SIGNAL_LAYERS)
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock M4-[lindex $signal_layers end]
 
+# An instance that shares its name with a net (the floorplan's tie cells)
+# makes the parasitics unreadable for that net, so such instances take the
+# suffix _cell first, as in the final stage.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    set new_name ${name}_cell
+    while {[$block findInst $new_name] ne "NULL" || [$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    if {![$inst rename $new_name]} {
+      fail "could not rename instance $name, whose name a net shares"
+    }
+  }
+}
+
 # parasitics of the route, one read for each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -85,20 +101,54 @@ foreach inst $fill {
 set before_cells [snapshot]
 set before_pins [net_pins]
 
-# The incremental route follows every change from here. The repair itself
-# reads the extracted parasitics, with the placement estimate for the nets
-# that it changes: with the global routes' estimate it routes each changed
-# net again at every step, and there the router stopped on a signal net
-# (GRT-0183, heap underflow in the 3D maze).
-global_route -start_incremental
+# A global route of the whole level with its own adjustments. The router's
+# database callbacks stay registered from the routed database, and a change
+# of a cell before the router has run crashed the stage (in
+# grt::GlobalRouter::addDirtyNet, from a threshold swap), so the level is
+# routed globally before the repair as well as after it.
+proc route_globally {report_name} {
+  set signal_layers $::env(SIGNAL_LAYERS)
+  set_global_routing_layer_adjustment [lindex $signal_layers 0]-[lindex $signal_layers end] $::env(ROUTE_ADJUSTMENT)
+  if {[info exists ::env(ROUTE_ADJUSTMENT_UPPER)]} {
+    set_global_routing_layer_adjustment M6-[lindex $signal_layers end] $::env(ROUTE_ADJUSTMENT_UPPER)
+  }
+  if {[info exists ::env(ROUTE_LAYER_ADJUSTMENTS)]} {
+    foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  set congestion_args {}
+  if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
+    set congestion_args -allow_congestion
+  }
+  if {[catch {global_route -congestion_report_file $::out/reports/$report_name.rpt \
+      -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) {*}$congestion_args} message]} {
+    fail "global route ($report_name): $message"
+  }
+}
+
+route_globally congestion_before_repair
+
+# The repair reads the extracted parasitics, with the placement estimate
+# for the nets that it changes. With the incremental global route running
+# beside it, the router stopped on a signal net in a trial from the lane's
+# global route (GRT-0183, heap underflow in the 3D maze), and on the lane's
+# route the repair stopped building a net's tree from the global routes
+# (RSZ-0074). So the level is routed globally in full, before the repair
+# and again after it.
 estimate_parasitics -placement
 read_route_parasitics
-# setup, then hold, then setup once more for what the hold buffers cost
-repair_timing -setup -skip_crit_vt_swap -repair_tns 100
+# setup, then hold, then setup once more for what the hold buffers cost.
+# Setup is repaired by sizing, threshold swaps, pin swaps and cloning only:
+# buffer removal and rebuffering estimate their nets from the global routes,
+# which this stage does not have, and buffer removal stopped the stage there
+# (a crash in grt::GlobalRouter::getPinGridPositions on the lane's route).
+set setup_args {-setup -skip_crit_vt_swap -skip_buffer_removal -skip_buffering -repair_tns 100}
+repair_timing {*}$setup_args
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 set_dont_use {HB*}
-repair_timing -setup -skip_crit_vt_swap -repair_tns 100
+repair_timing {*}$setup_args
 
 # only new and resized cells move in legalization
 set changed_insts {}
@@ -150,7 +200,8 @@ dict for {name net} $touched {
 puts $report "after        repair, changed nets on the placement estimate"
 puts $report [slack_line setup slow max]
 puts $report [slack_line hold fast min]
-global_route -end_incremental -congestion_report_file $out/reports/congestion_route_repair.rpt
+# guides for the changed nets, the wires that stand are kept
+route_globally congestion_route_repair
 puts $report [format "%-12s %d added or resized, %d removed, %d nets routed again" cells \
   [llength $changed_insts] $removed [dict size $touched]]
 close $report

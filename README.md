@@ -33,11 +33,17 @@ tried only on these layouts and neither has been routed in detail.
 
 The sixth pass (`runs/sixth_pass.rst`) builds the top's clock tree from the
 data flow: the lanes on a repeated tree of their own from the port, the
-bands' registers on taps of a binary repeater tree. After the tree the top
-reads -127.5 ps with 4,556 hold buffers (-257.4 ps and 6,590 before), and
-global routing overflows by 913. The lane's register proof now passes on
-its placed netlist (`runs/lane_proof.rst`). Neither level has been laid out
-again in detail since.
+bands' registers on taps of a binary repeater tree. The seventh pass
+(`runs/seventh_pass.rst`) rebuilt both levels from an empty build folder.
+The lane, with the synthesis settings that prove every register, reaches
+global routing at -75.9 ps with no overflow (-237.6 ps in the sixth pass);
+its converging detailed route was at 6,453 violations after two passes
+(1 h 40 min) and was stopped, and a one-pass route was taken through the new
+repair stage on the routed database (`make lane-repair`) and the final
+stage. The top, on the lane's early views, reads -81.9 ps after the tree
+with 1,935 hold buffers and -57.6 ps at global route, where it still
+overflows by 952 around the die center (finding L4 in
+`doc/design_review.rst`), so it has no detailed route of this pass.
 
 ## RTL freeze
 
@@ -99,32 +105,34 @@ commit.
 
 ## Open items
 
-- Top: the sixth pass's tree (`runs/sixth_pass.rst`) has no detailed route
-  yet, because global routing still overflows by 913, most of it
-  horizontally in the north band, and setup reads -127.5 ps. Its worst paths
-  start at a lane's `out_valid`, whose clock-to-output in the lane's view is
-  644 ps against the lane's output budget of 300 ps. `host_clk` keeps the
-  tree builder's own tree, and the ingress inputs still need hold buffers.
-- Top: gathering the supply stacks' M6 pads onto fewer, wider M8 straps was
-  tried and raised the overflow to 1,264, so the grid stays; the top's drop
-  (3.99% against 2.5%) is unchanged.
-- Lane: the sixth pass (`runs/sixth_pass_lane.rst`) took the lane to
-  global routing with a strip cut out behind the last reorder macro, a full
-  reroute after the repair on the routes, its own M2, M3 and M5 adjustments,
-  a denser grid over the north macros and buffered macro clock pins: 1,623
-  hold buffers after the tree (2,184 before) and no overflow, but -237.6 ps
-  after the reroute, since the router hands its detours to the nets that
-  the repair has just made critical, and 50% utilization against 46 +/- 2.
-  The drop over the north macros fell from 5.64 to 1.97 mV in OpenROAD's
-  estimate; sign-off's `ir` has not run on it. No detailed route was
-  started. A converging route of the first pass took 3 h 52 min.
-- The lane's register proof passes on its placed netlist with the new
-  synthesis settings; its layout in `build/` predates them.
+- Top: global routing overflows by 952 on the seventh pass, 84% of it
+  within 100 um of the die center, where the ingress's rotation of the
+  524-bit word stands in the north band and the 12 um center channel
+  (finding L4). A 36 um center channel took it to 729 but setup after the
+  tree to -181.8 ps, and was not kept. The next step is an RTL change after
+  the freeze, with L4 as its reason: rotate at each holding buffer, so that
+  the trunks carry the unrotated beats. No detailed route of the top was
+  made in this pass.
+- Top: setup after the tree is -81.9 ps, worst from `rx_beat_valid` and
+  `rx_lane` to the registered entry loads of the outer holding buffers,
+  which are clocked 120 ps before the mean that the input budget counts
+  from. A later clock for those registers (input useful skew) was tried and
+  not kept (`runs/seventh_pass.rst`). The lane's `out_valid` now leaves at
+  571.3 ps from the lane's clock pin (644 ps in the sixth pass).
+- Top: the drop (3.99% against 2.5%) is that of the fourth pass's grid;
+  gathering the supply stacks' pads raised the overflow and was not kept.
+- Lane: the converging detailed route still starts from 35,589 violations
+  (38,239 in the first pass), mostly M2 end-of-line keep-outs and M3
+  spacing, and reached 6,453 after its second pass in 1 h 40 min; at that
+  rate a converged route does not fit in a session beside the rest.
+  Utilization is 50% after the tree against 46 +/- 2.
+- Lane: registers set out at their ports (`flow/port_setout.tcl`) brought
+  every output inside the lane's 643 ps but made `out_valid` later and hold
+  at global route worse, so they are not in the flow.
 - The change-order-A provision misses its 60 ps on the first pass's lane
-  (+5.2 ps). Both ECOs have been tried only on the existing layouts: change
-  order A's detailed route stopped on DRT-1231, and its stall term reads
-  -172.0 ps on the global routes; change order B's detailed route did not
-  finish in the session.
+  (+5.2 ps). Both ECOs have been tried only on earlier layouts; their
+  detailed routes now retry after DRT-1231 (`flow/eco_route.tcl`) but have
+  not run again.
 - `make signoff` overlaps the long stages but has not run end to end from a
   clean checkout.
 - The lane is about 2.8 times its estimate of 21,000 cells, mostly in flops
@@ -169,7 +177,7 @@ at 15 threads a trial took 817 s (`runs/ci.rst`). Other targets:
 
 | target | what it does |
 | --- | --- |
-| `make` | both levels to GDS, the lane first and its views from its routed layout |
+| `make` | both levels to GDS, the lane first and its views from its routed layout; `make lane-repair` and `make top-repair` run the repair on the routed database that comes before the final stage |
 | `make signoff` | `make`, then `signoff run` on the lane and the top, then our own checks; hours, outside CI |
 | `make sim` | every testbench run on Verilator |
 | `make xcheck`, `make lane-xcheck` | the four-state checks on Icarus, top RTL and lane netlist |
