@@ -588,7 +588,10 @@ detailed route that follows (``eco_detailed_route`` in ``eco_route.tcl``,
 shared with the change orders) can stop on a pin of an untouched net that
 its neighbours' wires have left without access (DRT-1231). That net then
 loses its wires too and the route runs again, up to six times, and then
-once more with every signal wire destroyed and the guides kept.
+once more with every signal wire destroyed and the guides kept. On the
+lane's repaired route the router printed three such pins at once but gave
+the script only the message's code, so the stage went straight to the last
+step.
 ``ROUTE_END_ITERATION`` bounds it as it bounds the level's own route.
 ``reports/repair_timing.txt`` gives the slack before, on the extracted
 route, and after, with the changed nets on the placement estimate; the

@@ -9,6 +9,12 @@ proc eco_detailed_route {block tries args} {
       return
     }
     if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      # The router printed the pins but returned only the code: on the
+      # lane's repaired route it named three at once. Every wire goes then.
+      if {[string match *DRT-1231* $message]} {
+        puts "ECO route try $try stopped on pins without access (DRT-1231), not named to the script"
+        break
+      }
       fail "detailed route: $message"
     }
     # the message gives the database's name, brackets escaped

@@ -175,3 +175,40 @@ database until it ends, so the run was stopped in pass 2 and the lane was
 routed again with one pass (``rxc_lane_DRT_ENV=ROUTE_END_ITERATION=0`` on
 make's command line, 12 threads), to reach the repair stage, the final
 stage and sign-off on this netlist.
+
+The one-pass route (12 threads) gave the same 35,589 violations as pass 0
+of the converging one, in 32.6 min (2,182 s for the stage).
+
+Repair on the route
+-------------------
+
+The new stage (``flow/route_repair.tcl``, ``make lane-repair``) took four
+tries on this route, each stopped by the tool, before the form now in the
+flow: the incremental global route beside the repair (GRT-0183 in a trial
+from the global route, RSZ-0074 here), buffer removal without global routes
+(a crash in ``grt::GlobalRouter::getPinGridPositions``), and a threshold
+swap before the router had run (a crash in
+``grt::GlobalRouter::addDirtyNet``). The form that ran routes the level
+globally before and after the repair and repairs setup without buffer
+removal or rebuffering (``doc/flow.rst``, Repair on the route):
+
+=============================== ============ ============ =================
+parasitics                      setup (ps)   TNS (ps)     hold (ps)
+=============================== ============ ============ =================
+extracted route, before         -87.8        -22,467.6    -2.4
+after the repair, changed nets  -6.0         -28.9        +10.0
+on the placement estimate
+=============================== ============ ============ =================
+
+It resized 660 cells (535 of them threshold swaps), swapped pins on 183,
+cloned 18 and added 206 hold buffers: 982 cells added or resized, and
+2,463 nets routed again.
+
+The detailed route after the repair then stopped at the end of its pass on
+three pins of cells that the repair had not touched, left without access
+by their neighbours' standing wires (DRT-1231 on
+``u_front.u_slots.bad_q[45]``, ``count_drop_duplicate[31]`` and
+``u_back.base[213]``, 32 min). The router printed the pins but gave the
+script only the message's code, so ``flow/eco_route.tcl`` now goes
+straight to its last step, every signal wire destroyed and the guides
+kept, and the stage was run again from the start.

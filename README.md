@@ -18,11 +18,10 @@ The routed top at 1,044 x 174 um, from the fourth pass's layout
 band, the band and channel cells (grey) and the top's M6 (blue) and M7
 (pink) wires over the lanes.
 
-**The design is not signed off, and release 1.0 has not been made.** Both
-levels have a final database, GDS, netlist and parasitics: the lane's from
-the first pass, of one detailed pass (`runs/second_pass.rst`), and the top's
-from the fourth pass, of three (`runs/fourth_pass.rst`). A whole
-`signoff run` judged each: the lane passes 19 checks, among them the bench,
+**The design is not signed off, and release 1.0 has not been made.** The
+last whole `signoff run` of each level judged an earlier layout: the lane's
+of the first pass, of one detailed pass (`runs/second_pass.rst`), and the
+top's of the fourth pass, of three (`runs/fourth_pass.rst`). It judged each: the lane passes 19 checks, among them the bench,
 coverage, mutants, gate-level simulation, equivalence, crossings and power;
 the top passes 21 (`runs/fifth_pass.rst`). Slack, clocks, routing, DRC, LVS
 and drop fail at both levels, and setup misses by 78.3 ps in the lane and
@@ -38,9 +37,10 @@ bands' registers on taps of a binary repeater tree. The seventh pass
 The lane, with the synthesis settings that prove every register, reaches
 global routing at -75.9 ps with no overflow (-237.6 ps in the sixth pass);
 its converging detailed route was at 6,453 violations after two passes
-(1 h 40 min) and was stopped, and a one-pass route was taken through the new
-repair stage on the routed database (`make lane-repair`) and the final
-stage. The top, on the lane's early views, reads -81.9 ps after the tree
+(1 h 40 min) and was stopped for time, and a one-pass route (35,589
+violations) was taken through the new repair stage on the routed database
+(`make lane-repair`), which took setup from -87.8 to -6.0 ps on the
+extracted route. The top, on the lane's early views, reads -81.9 ps after the tree
 with 1,935 hold buffers and -57.6 ps at global route, where it still
 overflows by 952 around the die center (finding L4 in
 `doc/design_review.rst`), so it has no detailed route of this pass.
@@ -76,8 +76,8 @@ the north gives 174 um, which is 6:1.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| `core_clk`, lane | 943 ps | -78.3 ps at SS, sign-off on the layout of one detailed pass; -70.1 ps after global routing; not met | `runs/second_pass.rst` |
-| `core_clk`, top | 943 ps | fourth pass: -2,741.4 ps at SS at sign-off on a route of three passes with 10,373 rule violations; sixth pass: -127.5 ps after the tree and at global route (placement estimate), not routed; not met | `runs/fifth_pass.rst`, `runs/sixth_pass.rst` |
+| `core_clk`, lane | 943 ps | -78.3 ps at SS, sign-off on the layout of one detailed pass (first pass); seventh pass: -75.9 ps at global route, -87.8 ps extracted after one detailed pass, -6.0 ps after the repair on the route (changed nets estimated); not met | `runs/second_pass.rst`, `runs/seventh_pass.rst` |
+| `core_clk`, top | 943 ps | fourth pass: -2,741.4 ps at SS at sign-off on a route of three passes with 10,373 rule violations; seventh pass: -81.9 ps after the tree, -57.6 ps at global route (placement estimate), not routed; not met | `runs/fifth_pass.rst`, `runs/seventh_pass.rst` |
 | `host_clk`, top | 1000 ps | port registers' skew 87.5 ps at SS against 50 ps at sign-off (fourth pass); this clock's setup was not read out on its own; not met | `runs/fifth_pass.rst` |
 | hold | 0 ps | lane -11.1 ps (FF, second pass); top -204.9 ps (FF, fourth pass), both at sign-off | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
 | flat timing | met in both modes | fourth pass: func setup -2,746.4 ps (SS), hold -121.2 ps and -204.9 ps (SS, FF); shift hold -204.9 ps; 913 of 2,246 port registers more than 30 ps from the mean | `runs/fifth_pass.rst` |
@@ -88,7 +88,7 @@ the north gives 174 um, which is 6:1.
 | mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; lane 28 of 30 and 20 of 20 | `signoff run --only mutants` on ffa48bf (`runs/third_pass.rst`) |
 | lane size | about 21,000 cells | 59,704 cells at synthesis with `COLUMNS` = 2 (bound 63,000) | `runs/lane_grt.txt` |
 | top size | about 18,000 cells | 32,147 cells at synthesis on the RTL of the third pass, 28,419 before it (bound 54,000) | `runs/third_pass.rst` |
-| lane outline | 2:1 at 46% | 244 x 122 um at 46% placed; 49.8% in the final database (check-levels fails at 46 +/- 2) | `runs/lane_grt.txt`, `runs/second_pass.rst` |
+| lane outline | 2:1 at 46% | 244 x 122 um at 46% placed; 50% after the tree and in the final databases (check-levels fails at 46 +/- 2) | `runs/lane_grt.txt`, `runs/second_pass.rst`, `runs/seventh_pass.rst` |
 | top outline | 6:1, no pins on the short edges | 1,044 x 174 um, pins on the long edges | `runs/top_grt.txt` |
 | SLVT share | at most 28% per level | lane 7.7%, top 2.6% in the final databases | `runs/fifth_pass.rst` |
 | scan | every chain shifts | 8 lane chains of 1,909 flops and the top's 4 chains with its lanes' 32 pass on the final netlists, each with a listing traced from the same database | `runs/ci.rst` |
