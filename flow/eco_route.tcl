@@ -37,7 +37,7 @@ proc eco_detailed_route {block tries args} {
   }
   # Still stopped: every signal wire goes, the guides stay, and the level is
   # routed once more in full.
-  puts "ECO route: still stopped on pins without access after $tries tries, all signal wires destroyed, routing again"
+  puts "ECO route: still stopped on pins without access after try [expr {min($try, $tries)}], all signal wires destroyed, routing again"
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
