@@ -140,8 +140,8 @@ These were found by running the flow, and the plan is not fixed yet.
    * - L3
      - medium
      - The lane's register proof left 4 registers differing and 11 RTL registers without a partner. Synthesis had tied 35 flop bits that have no reset and only ever load a constant, taking their unknown start as a don't-care.
-     - The lane is synthesized with ``-keepdc`` on every optimization step (``SYNTH_KEEPDC``). Sign-off's ``rtl`` check proves 15,314 of 15,314 registers on the floorplan and the placed lane, for 504 more cells (``runs/lane_proof.rst``). Closed at sign-off once the lane is laid out again.
-     - ``runs/third_pass.rst``, ``runs/lane_proof.rst``
+     - The lane is synthesized with ``-keepdc`` on every optimization step (``SYNTH_KEEPDC``). Sign-off's ``rtl`` check proves 15,314 of 15,314 registers on the floorplan and the placed lane, for 504 more cells (``runs/lane_proof.rst``), and on the seventh pass's final lane (``runs/seventh_pass.rst``). Closed.
+     - ``runs/third_pass.rst``, ``runs/lane_proof.rst``, ``runs/seventh_pass.rst``
    * - L4
      - high
      - The top's global route overflows by 952, 84% of it within 100 um of the die center: the ingress's rotation of the 524-bit word is placed in the 14 um north band and the 12 um channel between the inner lanes (3,702 cells in that channel), where the trunks of the rotated word also start.

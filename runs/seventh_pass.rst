@@ -212,3 +212,37 @@ by their neighbours' standing wires (DRT-1231 on
 script only the message's code, so ``flow/eco_route.tcl`` now goes
 straight to its last step, every signal wire destroyed and the guides
 kept, and the stage was run again from the start.
+
+The stage's second run repeated the repair to the same figures, stopped on
+the same three pins after 11 min, destroyed every signal wire and routed
+the lane again in one pass (23.5 min, 35,136 violations, 34.2 GB at its
+peak): 2,790 s for the stage. The final stage then extracted the layout
+(``runs/lane_final_seventh.txt``):
+
+=============================== ============ ============ =================
+final stage, extracted          setup (ps)   TNS (ps)     hold (ps)
+=============================== ============ ============ =================
+before the repair (its own      -87.8        -22,467.6    -2.4
+extraction)
+after the repair and reroute    -26.3        -2,093.7     +7.6
+=============================== ============ ============ =================
+
+The worst path after the repair runs from ``u_back.u_assembler.bit_offset[3]``
+to ``write_validity_data[115]``, as at the global route. 116 pins break
+the slew limit. The lane has 67,062 cells (10,839 buffers, 8.5% SLVT) and
+11,240.7 um2 of cells, 50% of its core. Its GDS, netlist, parasitics and
+views (``make lane-abstract``, one session a corner, 40 to 46 s each) are
+those of a route with 35,136 router violations, so its routing, DRC and
+LVS are not judged here.
+
+Sign-off checks on the final lane
+---------------------------------
+
+``signoff run signoff/rxc_lane.toml --only rtl,equiv,structure -j 4``
+(``build/so7/lane_logic``) on this final database: ``rtl`` proves 15,314 of
+15,314 registers' next states, 15,299 clocks and edges and resets, 169 of
+169 outputs and 1,456 of 1,456 macro inputs equal to the RTL (106 s); its
+one failed item was the pending row ``rxc_lane:rtl``, under which nothing
+failed any more, and the row is removed (finding L3). ``equiv`` (6 of 6)
+and ``structure`` (7 of 7) pass. These were run with ``scan_en`` at 0 and
+leave the scan outputs uncompared, as the check notes.

@@ -39,8 +39,8 @@ global routing at -75.9 ps with no overflow (-237.6 ps in the sixth pass);
 its converging detailed route was at 6,453 violations after two passes
 (1 h 40 min) and was stopped for time, and a one-pass route (35,589
 violations) was taken through the new repair stage on the routed database
-(`make lane-repair`), which took setup from -87.8 to -6.0 ps on the
-extracted route. The top, on the lane's early views, reads -81.9 ps after the tree
+(`make lane-repair`), which took setup from -87.8 to -26.3 ps and hold
+from -2.4 to +7.6 ps on the extracted layout (`runs/lane_final_seventh.txt`). The top, on the lane's early views, reads -81.9 ps after the tree
 with 1,935 hold buffers and -57.6 ps at global route, where it still
 overflows by 952 around the die center (finding L4 in
 `doc/design_review.rst`), so it has no detailed route of this pass.
@@ -76,7 +76,7 @@ the north gives 174 um, which is 6:1.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| `core_clk`, lane | 943 ps | -78.3 ps at SS, sign-off on the layout of one detailed pass (first pass); seventh pass: -75.9 ps at global route, -87.8 ps extracted after one detailed pass, -6.0 ps after the repair on the route (changed nets estimated); not met | `runs/second_pass.rst`, `runs/seventh_pass.rst` |
+| `core_clk`, lane | 943 ps | -78.3 ps at SS, sign-off on the layout of one detailed pass (first pass); seventh pass: -75.9 ps at global route, -87.8 ps extracted after one detailed pass, -26.3 ps extracted in the final stage after the repair on the route (flow's own figure); not met | `runs/second_pass.rst`, `runs/seventh_pass.rst` |
 | `core_clk`, top | 943 ps | fourth pass: -2,741.4 ps at SS at sign-off on a route of three passes with 10,373 rule violations; seventh pass: -81.9 ps after the tree, -57.6 ps at global route (placement estimate), not routed; not met | `runs/fifth_pass.rst`, `runs/seventh_pass.rst` |
 | `host_clk`, top | 1000 ps | port registers' skew 87.5 ps at SS against 50 ps at sign-off (fourth pass); this clock's setup was not read out on its own; not met | `runs/fifth_pass.rst` |
 | hold | 0 ps | lane -11.1 ps (FF, second pass); top -204.9 ps (FF, fourth pass), both at sign-off | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
