@@ -246,3 +246,21 @@ one failed item was the pending row ``rxc_lane:rtl``, under which nothing
 failed any more, and the row is removed (finding L3). ``equiv`` (6 of 6)
 and ``structure`` (7 of 7) pass. These were run with ``scan_en`` at 0 and
 leave the scan outputs uncompared, as the check notes.
+
+The final views (``make lane-abstract``) give the clock pin 297.4 to
+411.7 ps of insertion at SS, and the outputs 540.8 ps from clock to output
+on average, worst 661.9 ps at ``in_ready`` against the lane's 643 ps;
+``out_valid`` leaves at 558.0 ps. The top was not run again on them.
+
+``signoff run signoff/rxc_lane.toml --only
+slack,clocks,electrical,placement,parasitics,corners -j 8``
+(``build/so7/lane_timing``, 466 s): placement, parasitics and corners pass.
+Setup misses by 26.3 ps at SS in func mode (240 of 31,796 endpoints,
+2.094 ns in all), the same path as the flow's final report; hold passes in
+both modes at every corner. The clock slew limit now holds; the port skew
+misses by 0.2 ps (47.3 ps against 47.15 ps, one of 368 port registers,
+``u_front.beat_write_data[55]``). Slew exceeds 320 ps at 108 pins at SS,
+82 at TT and 110 at FF (worst 376.5 ps at FF). The pending rows of the
+lane's slack, clocks and electrical items now give these figures. Routing,
+DRC, LVS, drop, power, gate-level simulation and the rest were not run on
+this layout.

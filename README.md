@@ -76,10 +76,10 @@ the north gives 174 um, which is 6:1.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| `core_clk`, lane | 943 ps | -78.3 ps at SS, sign-off on the layout of one detailed pass (first pass); seventh pass: -75.9 ps at global route, -87.8 ps extracted after one detailed pass, -26.3 ps extracted in the final stage after the repair on the route (flow's own figure); not met | `runs/second_pass.rst`, `runs/seventh_pass.rst` |
+| `core_clk`, lane | 943 ps | -78.3 ps at SS, sign-off on the layout of one detailed pass (first pass); seventh pass: -75.9 ps at global route, -87.8 ps extracted after one detailed pass, -26.3 ps at SS after the repair on the route, by sign-off's `slack` check on the final lane of a one-pass route (240 of 31,796 endpoints); not met | `runs/second_pass.rst`, `runs/seventh_pass.rst` |
 | `core_clk`, top | 943 ps | fourth pass: -2,741.4 ps at SS at sign-off on a route of three passes with 10,373 rule violations; seventh pass: -81.9 ps after the tree, -57.6 ps at global route (placement estimate), not routed; not met | `runs/fifth_pass.rst`, `runs/seventh_pass.rst` |
 | `host_clk`, top | 1000 ps | port registers' skew 87.5 ps at SS against 50 ps at sign-off (fourth pass); this clock's setup was not read out on its own; not met | `runs/fifth_pass.rst` |
-| hold | 0 ps | lane -11.1 ps (FF, second pass); top -204.9 ps (FF, fourth pass), both at sign-off | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
+| hold | 0 ps | lane met in both modes at every corner (sign-off's `slack` check, seventh pass, one-pass route); top -204.9 ps (FF, fourth pass, sign-off) | `runs/seventh_pass.rst`, `runs/fifth_pass.rst` |
 | flat timing | met in both modes | fourth pass: func setup -2,746.4 ps (SS), hold -121.2 ps and -204.9 ps (SS, FF); shift hold -204.9 ps; 913 of 2,246 port registers more than 30 ps from the mean | `runs/fifth_pass.rst` |
 | crossings | bounded to 0.9 ns | both levels pass at sign-off | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
 | lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | sign-off `bench` on e378ebc and on ffa48bf |
