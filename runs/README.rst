@@ -109,6 +109,9 @@ B                                                                               
 ``seventh_pass.rst``         lane       grt       -75.9     -30,879   -1.2       0        not run        after the full reroute
 ``seventh_pass.rst``         lane       route                                    0        35,589 /       passes 0 and 1 of the
                                                                                           6,453          converging route; stopped
+``seventh_pass.rst``         lane       repair    -26.3     -2,094    +7.6       0        35,136         one-pass route, repair on
+                                                                                                         the route; sign-off slack,
+                                                                                                         rtl passes
 ``seventh_pass.rst``         top        cts       -81.9     -6,479    +8.3       not run  not run        on the lane's early views;
                                                                                                          1,935 hold buffers
 ``seventh_pass.rst``         top        grt       -57.6     -6,084    +8.3       952      not run        placement estimate
