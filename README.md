@@ -124,7 +124,7 @@ commit.
 - Lane: the converging detailed route still starts from 35,589 violations
   (38,239 in the first pass), mostly M2 end-of-line keep-outs and M3
   spacing, and reached 6,453 after its second pass in 1 h 40 min; at that
-  rate a converged route does not fit in a session beside the rest.
+  rate a converged route alone takes most of the 6 hours that `make signoff` may take.
   Utilization is 50% after the tree against 46 +/- 2.
 - Lane: registers set out at their ports (`flow/port_setout.tcl`) brought
   every output inside the lane's 643 ps but made `out_valid` later and hold
