@@ -145,7 +145,7 @@ These were found by running the flow, and the plan is not fixed yet.
    * - L4
      - high
      - The top's global route overflows by 952, 84% of it within 100 um of the die center: the ingress's rotation of the 524-bit word is placed in the 14 um north band and the 12 um channel between the inner lanes (3,702 cells in that channel), where the trunks of the rotated word also start.
-     - A 36 um center channel took the overflow to 729 but setup after the tree from -81.9 to -181.8 ps, and was not kept. Open. The next step is to rotate at each holding buffer: the trunks then carry the unrotated beats, each buffer turns them with the registered tail above its own lane, and the 524 four-way multiplexers leave the center. It is an RTL change after the freeze, with this finding as its reason, and the trunk set-out follows the beat nets instead of the rotated ones.
+     - A 36 um center channel took the overflow to 729 but setup after the tree from -81.9 to -181.8 ps, and was not kept. RTL changed after the freeze with this finding as its reason (eighth pass): each holding buffer turns the beats by its own write pointer above its lane, the trunks carry the ingress register's 512 data bits, and a cell that synthesis shares among the four rotations is split into one copy a buffer before the trunks are set out. On the same lane views and scripts otherwise, the top's global route overflows by 865 against 983, with the overflow over the inner lanes at the center down from 278 to 62 units; setup after the tree is -122.9 ps (TNS -2,890 ps) against -98.1 ps (TNS -9,786 ps), with 2,050 hold buffers against 4,111. Synthesis grows from 32,088 to 39,108 cells. The remaining overflow lies in the north band at the center, where the ingress register's bits leave for their trunk heights; the worst setup path starts there, at a scan flop that drives its trunk's first buffers (213 ps). Open (``runs/eighth_pass.rst``).
      - ``runs/seventh_pass.rst``
    * - L5
      - medium

@@ -398,11 +398,18 @@ Without the control registers, the write pointer went toward the ingress,
 whose word count it adds, and its empty test crossed back to the read
 multiplexer (-409.5 ps after placement, ``runs/third_pass.rst``).
 
-The same script gives the rotated ingress word its trunks. Synthesis
-shares the rotator among the four buffers, so each of the word's 524 bits
-drives two entries of its column in every buffer, across the whole strip;
-left to repair, each became a chain of buffers in the north band, and the
-third pass's global route overflowed by 353,695 under it. Each bit now gets
+The same script gives the ingress word its trunks. Each of the ingress
+register's 512 data bits drives the rotation cells of its column in every
+buffer, across the whole strip (up to the seventh pass the rotated word's
+524 bits did, from the one rotation at the center); left to repair, each
+became a chain of buffers in the north band, and the third pass's global
+route overflowed by 353,695 under it. Synthesis shares one cell of each
+bit's polarity (an inverter, or a buffer) among the four buffers'
+rotations; the script first splits each such cell into one copy a buffer,
+by the holding-buffer registers that each load reaches, so that every load
+of a trunk serves one buffer (2,048 copies; 140 shared cells that also
+drive other registers are left). The 12 flag bits of the beats get no
+trunk. Each bit now gets
 a height of its own between 40 and 158 um (``TRUNK_MARGIN`` inside the lanes'
 edges), in the order of the bit column:
 two buffers in the center channel, one driving west and one east, and one
@@ -417,7 +424,11 @@ on M6 at that height from channel to channel and rises on M7 to the entries.
 The placement estimate takes the mean resistance of the six signal layers,
 twice that of M6, so repair would buffer the trunks again into the band:
 their nets are held (``dont_touch``) through placement and the tree's setup
-repair, and ``cts.tcl`` releases every held net before hold repair
+repair, and ``cts.tcl`` releases every held net before hold repair; while
+nets are held, the setup repair of ``dpl.tcl`` and ``cts.tcl`` swaps no pins
+and clones no gates, which would move a load's pin on a held net (ODB-0372),
+and the scan stitch releases a held net for the moment that it joins a scan
+input to it
 (``runs/fourth_pass.rst``).
 
 Clock tree

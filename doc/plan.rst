@@ -104,7 +104,11 @@ ingress register and the four 8-beat holding buffers of 512-bit words.
 
 The planned sizes are therefore about 60,000 cells for a lane and about
 32,000 for the top, the top's figure allowing for its clock tree and hold
-buffers. The ``cells`` entry of each level's limits (42,000 and 36,000) is
+buffers. The eighth pass's RTL moves the ingress word's rotation from the
+die center into each holding buffer (finding L4 of the design review), four
+rotations where there was one: the top then synthesizes to 39,108 cells
+(32,088 before) and comes to about 46,500 after the tree, under the size
+check's ceiling of 54,000 (``runs/eighth_pass.rst``). The ``cells`` entry of each level's limits (42,000 and 36,000) is
 the ceiling that the size check applies, which lets synthesis reach 1.5
 times it (63,000 and 54,000 cells); it is not an estimate, and both levels
 lie under it.

@@ -11,8 +11,8 @@ why its timing holds.
 ============================ ============ =====================================================
 module                       clock        contents
 ============================ ============ =====================================================
-``rxc_ingress``              core         ingress register at the ``rx_`` pins, sender check, per-beat flags, write pointer copies, rotation, registered loads
-``rxc_holding_buffer`` (x4)  core         8-beat buffer, feed register to the lane, credit flop, 2-entry configuration queue
+``rxc_ingress``              core         ingress register at the ``rx_`` pins, sender check, per-beat flags, write pointer copies, registered loads
+``rxc_holding_buffer`` (x4)  core         rotation, 8-beat buffer, feed register to the lane, credit flop, 2-entry configuration queue
 ``rxc_config``               core         packet round robin, decoder, core registers, lane register buses
 ``rxc_mailbox``              both         one-entry mailbox, request and acknowledge toggles
 ``rxc_staging`` (x4)         both         two 128x64 register files, record count and read pointer crossings, read side, line register
@@ -24,10 +24,9 @@ module                       clock        contents
 The ingress register and the decoder sit at the north center, under the
 ``rx_`` and ``rx_credit`` pins, and each lane's holding buffer in the north
 band above its lane: its entry registers are set out there, bit-sliced, before
-global placement (``flow/gpl_rxc_top.tcl``). The rotated word crosses up to
-500 um to a buffer's entries as a flop-to-flop path, with the dispatcher's
-flags and the rotation in front of it, in trunks at staggered heights over
-the lanes; each lane's feed register sits by that lane's ``in_`` pins. The line
+global placement (``flow/gpl_rxc_top.tcl``). The ingress word crosses up to
+500 um to a buffer's entries as a flop-to-flop path, in trunks at staggered
+heights over the lanes, and each buffer's rotation stands at its end; each lane's feed register sits by that lane's ``in_`` pins. The line
 registers, arbiter and packer sit at the south center above the ``tx_`` pins,
 and each lane's two register files sit below the lane with their pins toward
 the center.
@@ -48,16 +47,16 @@ pulses ``sts_drop[k]`` and sets ``ERROR_CAUSE`` bits ``k`` and 8.
 The holding buffer of a lane is eight entries of 131 bits (beat and flags)
 with 4-bit read and write pointers. Entry ``e`` sits in bank ``e mod 4``, and a
 word is written at the tail, with bank ``b`` taking slot ``b - tail`` of the
-word. The dispatcher keeps its own copy of each buffer's write pointer,
-advanced by the same word counts, and turns the flagged word by the tail of
-the word's lane; only one lane takes a word in a cycle, so one rotation
-serves all four buffers. The rotation amount and each entry's load are
-registered a cycle ahead, from the next pointers and the ``rx_`` pins, and
-every entry loads its bank's beat through four clock gates of its own (one
-for each quarter of its bits) with no select of its own. An assertion in
-each buffer compares every load with the buffer's own pointer, and one in
-the dispatcher compares the registered rotation amount with the tail of the
-registered lane. One beat
+word. Each buffer turns the flagged beats by the low bits of its own write
+pointer, above its lane (the eighth pass's RTL; up to the seventh pass the
+dispatcher turned the word at the die center, once for all four buffers,
+and global routing overflowed there, finding L4 of the design review). The
+dispatcher keeps its own copy of each buffer's write pointer, advanced by
+the same word counts, and registers each entry's load a cycle ahead, from
+the next pointers and the ``rx_`` pins; every entry loads its bank's beat
+through four clock gates of its own (one for each quarter of its bits). An
+assertion in each buffer compares every load with the buffer's own
+pointer. One beat
 leaves the head per cycle. While the buffer is empty the head is slot 0 of the
 ingress register itself, and that beat is also written into the buffer, where
 it is skipped once it leaves. A beat leaves to the lane's feed register, to the

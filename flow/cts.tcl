@@ -625,7 +625,15 @@ repair_design -slew_margin 10 -cap_margin 10
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100
+# While nets are held (below), no pin swaps and no clones, as in flow/dpl.tcl.
+set held_args {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    set held_args {-skip_pin_swap -skip_gate_cloning}
+    break
+  }
+}
+repair_timing -setup -skip_vt_swap -skip_crit_vt_swap -repair_tns 100 {*}$held_args
 
 # A level's placement hook may hold nets through placement and the tree's
 # setup repair (the top's word trunks, flow/gpl_rxc_top.tcl), since the

@@ -22,7 +22,18 @@ buffer_ports -inputs -outputs
 # repaired with 10% to spare.
 repair_design -slew_margin 10 -cap_margin 10
 read_sdc $sdc_file
-repair_timing -setup -skip_vt_swap -skip_crit_vt_swap
+# A level's placement hook may hold nets from repair (the top's word trunks,
+# flow/gpl_rxc_top.tcl). A pin swap or a clone at one of their loads would
+# move a pin on a held net, which the database refuses (ODB-0372), so while
+# any net is held the setup repair swaps no pins and clones no gates.
+set held_args {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    set held_args {-skip_pin_swap -skip_gate_cloning}
+    break
+  }
+}
+repair_timing -setup -skip_vt_swap -skip_crit_vt_swap {*}$held_args
 global_connect
 
 detailed_placement

@@ -109,24 +109,27 @@ foreach pair [lsort -dictionary -index 0 $lanes] {
 }
 
 
-# Trunks of the rotated ingress word
+# Trunks of the ingress word
 #
-# Synthesis shares the rotated word among the four buffers, since their
-# write pointers advance alike: each of its 524 bits drives two entry
-# registers of the same bit column in every buffer, across the whole strip.
-# Left to repair, each bit became a chain of buffers in the north band, the
-# only rows along its way, and global routing kept the chains' 524 wires on
-# M6 just under the band, where it overflowed (runs/third_pass.rst), while M6
-# over the lanes' 122 um stood almost empty.
+# Every bit of the ingress register drives all four holding buffers, where
+# each buffer turns the beats to its own tail position (rxc_holding_buffer;
+# the rotation stood at the die center up to the seventh pass, where its
+# cells and the trunks' starts overflowed global routing, finding L4 of the
+# design review). Left to repair, each bit became a chain of buffers in the
+# north band, the only rows along its way, and global routing kept the
+# chains' wires on M6 just under the band, where it overflowed
+# (runs/third_pass.rst), while M6 over the lanes' 122 um stood almost empty.
 #
 # So each bit gets its own trunk height over the lanes: two buffers in the
-# center channel by the rotation, one driving west and one east, and one in
-# each channel between the outer and inner lanes for the outer lane. Each
-# buffer's net then runs straight on M6 at its height from channel to
-# channel, with a rise on M7 to each lane's two entries. The heights follow
-# the bit column, four slots together, so that a column's rotation and
-# ingress bits stand at one height in the center channel. The trunk nets are
-# held from repair until the tree's hold repair (flow/cts.tcl).
+# center channel by the ingress register, one driving west and one east,
+# and one in each channel between the outer and inner lanes for the outer
+# lane. Each buffer's net then runs straight on M6 at its height from
+# channel to channel, with a rise on M7 to each lane's rotation cells. The
+# heights follow the bit column, four beats together. Synthesis shares a
+# cell of one polarity (an inverter or a buffer) among the four buffers'
+# rotations; each such cell is split into one copy a buffer first, so that
+# every load of a trunk belongs to one buffer. The trunk nets are held from
+# repair until the tree's hold repair (flow/cts.tcl).
 set trunk_cell BUFx10_ASAP7_75t_L
 set trunk_master [[ord::get_db] findMaster $trunk_cell]
 if {$trunk_master eq "NULL"} {
@@ -209,8 +212,8 @@ foreach y_dbu [lsort -integer [dict keys $row_orients]] {
   lappend trunk_rows $y
 }
 set trunk_slots [expr {4 * [llength $trunk_rows]}]
-if {$trunk_slots < 4 * $entry_bits} {
-  fail "only $trunk_slots trunk slots clear of the supply stacks for [expr {4 * $entry_bits}] trunks"
+if {$trunk_slots < 512} {
+  fail "only $trunk_slots trunk slots clear of the supply stacks for 512 trunks"
 }
 puts "Placement: [llength $trunk_rows] cell rows clear of the supply stacks between [format %.1f $trunk_low] and [format %.1f $trunk_high] um, [dict size $blocked_gcells] routing cell rows with stack pads"
 
@@ -237,30 +240,150 @@ proc trunk_buffer {name net loads x y} {
   return $inst
 }
 
+# The buffer that a cell serves: the holding buffers (0 to 3) of the
+# registers that it reaches through logic, or x for any other register.
+set owner_memo [dict create]
+proc cell_owners {inst depth} {
+  global owner_memo
+  set name [$inst getName]
+  if {[dict exists $owner_memo $name]} {
+    return [dict get $owner_memo $name]
+  }
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]] || $depth > 12} {
+    if {[regexp {^u_buffer(\d)\.} $name -> k]} {
+      set owners [list $k]
+    } else {
+      set owners x
+    }
+  } else {
+    set owners {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set owners [concat $owners [cell_owners [$load getInst] [expr {$depth + 1}]]]
+        }
+      }
+      if {[llength [[$iterm getNet] getBTerms]] > 0} {
+        lappend owners x
+      }
+    }
+    set owners [lsort -unique $owners]
+  }
+  dict set owner_memo $name $owners
+  return $owners
+}
+
+proc single_input {inst} {
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1}]
+}
+
 set trunks 0
-foreach net [$block getNets] {
-  if {![regexp {^u_buffer0\.word_rotated\\?\[(\d+)\\?\]$} [$net getName] -> index]} {
+set split_cells 0
+set shared_left 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^rx_data\[(\d+)\]$} [$bterm getName] -> index]} {
     continue
   }
-  set bit [expr {$index % $entry_bits}]
-  set slot [expr {$index / $entry_bits}]
-  set loads {{} {} {} {}}
+  set register {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend register [$iterm getInst]
+    }
+  }
+  if {[llength $register] != 1} {
+    fail "rx_data\[$index\]: expected one ingress register, found [llength $register] loads"
+  }
+  set net {}
+  foreach iterm [[lindex $register 0] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq ""} {
+    fail "rx_data\[$index\]: the ingress register drives nothing"
+  }
+  # a shared cell of one input becomes one copy a buffer
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {![$iterm isInputSignal]} {
       continue
     }
-    if {![regexp {^u_buffer(\d)\.entry} [[$iterm getInst] getName] -> k]} {
-      fail "[$net getName]: load [[$iterm getInst] getName] is not an entry register"
+    set inst [$iterm getInst]
+    set owners [cell_owners $inst 0]
+    if {[llength $owners] < 2 || ![single_input $inst]} {
+      continue
     }
-    lset loads $k [concat [lindex $loads $k] [list $iterm]]
+    set output {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal]} {
+        set output $pin
+      }
+    }
+    set shared_net [$output getNet]
+    foreach k $owners {
+      if {$k eq "x"} {
+        continue
+      }
+      set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_buffer$k]
+      set copy_net [odb::dbNet_create $block [$shared_net getName]_buffer$k]
+      foreach load [$shared_net getITerms] {
+        if {[$load isInputSignal] && [cell_owners [$load getInst] 1] eq [list $k]} {
+          $load disconnect
+          $load connect $copy_net
+        }
+      }
+      foreach pin [$copy getITerms] {
+        if {[$pin isInputSignal]} {
+          $pin connect $net
+        } elseif {[$pin isOutputSignal]} {
+          $pin connect $copy_net
+        }
+      }
+      dict set owner_memo [$copy getName] [list $k]
+      incr split_cells
+    }
+    set left {}
+    foreach load [$shared_net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend left $load
+      }
+    }
+    if {[llength $left] == 0 && [llength [$shared_net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $shared_net
+    } else {
+      dict set owner_memo [$inst getName] x
+      incr shared_left
+    }
+  }
+  set loads {{} {} {} {}}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set owners [cell_owners [$iterm getInst] 0]
+    if {[llength $owners] == 1 && [string is integer $owners]} {
+      lset loads $owners [concat [lindex $loads $owners] [list $iterm]]
+    }
   }
   foreach k {0 1 2 3} {
-    if {[llength [lindex $loads $k]] != 2} {
-      fail "[$net getName]: expected two entries of u_buffer$k, found [llength [lindex $loads $k]]"
+    if {[llength [lindex $loads $k]] == 0} {
+      fail "rx_data\[$index\]: no load of the ingress register serves u_buffer$k alone"
     }
   }
+  set bit [expr {$index % 128}]
+  set slot [expr {$index / 128}]
   set rank [expr {4 * $bit + $slot}]
-  set place [expr {int(($rank + 0.5) * $trunk_slots / (4.0 * $entry_bits))}]
+  set place [expr {int(($rank + 0.5) * $trunk_slots / 512.0)}]
   set y [lindex $trunk_rows [expr {$place / 4}]]
   set step [expr {($place % 4) * 1.62}]
   set west [trunk_buffer trunk_west_$index $net [lindex $loads 0] [expr {[lindex $channel_x 0] - 3.3 + $step}] $y]
@@ -272,10 +395,10 @@ foreach net [$block getNets] {
   $net setDoNotTouch 1
   incr trunks
 }
-if {$trunks != 4 * $entry_bits} {
-  fail "expected [expr {4 * $entry_bits}] bits of the rotated word, found $trunks"
+if {$trunks != 512} {
+  fail "expected 512 bits of the ingress word, found $trunks"
 }
-puts "Placement: $trunks trunks of the rotated word, [expr {4 * $trunks}] buffers between [format %.1f $trunk_low] and [format %.1f $trunk_high] um"
+puts "Placement: $trunks trunks of the ingress word, [expr {4 * $trunks}] buffers between [format %.1f $trunk_low] and [format %.1f $trunk_high] um; $split_cells copies of shared cells, $shared_left shared cells left with other loads"
 
 # Interrupt and status registers by their pins
 #

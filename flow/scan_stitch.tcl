@@ -114,7 +114,16 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
     set index [expr {$first + $chain}]
     set previous [port_net $block "scan_in\[$index\]"]
     foreach inst $order {
+      # The top's ingress register drives the word trunks, whose nets are
+      # held from repair (flow/gpl_rxc_top.tcl); its scan input joins them.
+      set held [$previous isDoNotTouch]
+      if {$held} {
+        $previous setDoNotTouch 0
+      }
       [$inst findITerm SI] connect $previous
+      if {$held} {
+        $previous setDoNotTouch 1
+      }
       set previous [[$inst findITerm QN] getNet]
       if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block "[$inst getName]_scan"]

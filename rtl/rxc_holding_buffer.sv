@@ -7,8 +7,8 @@
 //
 // The buffer stands above its lane, away from the ingress at the die center,
 // so nothing that it decides goes back to the center in the same cycle: the
-// ingress rotates the word by its own copy of this buffer's write pointer and
-// sends each entry's load from a flop (an assertion below compares each load
+// ingress sends the word's beats unrotated, which this buffer turns by its
+// own write pointer, and sends each entry's load from a flop (an assertion below compares each load
 // with this buffer's own pointer), and a
 // configuration packet leaves the head into a two-entry queue of its own.
 // The decoder sees the queue's count from its flop and answers with a grant
@@ -24,7 +24,7 @@ module rxc_holding_buffer (
   input  logic [2:0]   word_count,
   input  logic [7:0]   load,
   input  logic [130:0] word_head,
-  input  logic [130:0] word_rotated [4],
+  input  logic [130:0] word_beat [4],
 
   output logic [1:0]   config_count,
   input  logic         config_grant,
@@ -61,10 +61,19 @@ module rxc_holding_buffer (
   logic         queue_full;
   logic         queue_push;
 
-  // Entry e takes slot e - pointer of the word, which the dispatcher has
-  // already rotated into bank e mod 4; the dispatcher's registered load says
-  // so. Each entry has a clock gate for every quarter of its bits, since its
+  // Entry e takes slot e - pointer of the word, when the dispatcher's
+  // registered load says so; bank e mod 4 turns the beats by the low bits
+  // of the write pointer, here above the lane (design review, finding L4).
+  // Each entry has a clock gate for every quarter of its bits, since its
   // bits stand in a row across the lane's width.
+  logic [130:0] word_rotated [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      word_rotated[b] = word_beat[2'(b) - write_pointer[1:0]];
+    end
+  end
+
   for (genvar e = 0; e < 8; e++) begin : g_entry
     logic [2:0] slot;
 

@@ -3,15 +3,16 @@
 // holding buffer: start of fragment, dropped and configuration packet. A
 // header whose sender[1:0] differs from rx_lane drops its fragment up to the
 // next start of fragment of that lane, so the drop state is kept per lane.
-// Only one lane takes a word in a cycle, so one rotator turns the word to
-// that lane's tail position for all four holding buffers. The ingress keeps
-// its own copy of each buffer's write pointer, advanced by the same word
-// counts, so the rotation needs nothing from the buffers, which stand above
-// their lanes up to 500 um away. From that copy and the rx_ pins it also
-// decides, a cycle ahead, which of a buffer's eight entries take the word
-// that is entering the ingress register, and registers those loads: an
-// entry's clock gate then has the whole cycle for the run across the
-// strip. The rotation amount is registered a cycle ahead in the same way.
+// The beats leave unrotated: each holding buffer turns them to its own tail
+// position by its own write pointer, above its lane, so that no rotation
+// stands at the die center where the beats' trunks start (design review,
+// finding L4). The ingress keeps its own copy of each buffer's write
+// pointer, advanced by the same word counts, so that it needs nothing from
+// the buffers, which stand above their lanes up to 500 um away. From that
+// copy and the rx_ pins it decides, a cycle ahead, which of a buffer's eight
+// entries take the word that is entering the ingress register, and
+// registers those loads: an entry's clock gate then has the whole cycle for
+// the run across the strip.
 module rxc_ingress
   import rxc_pkg::*;
 (
@@ -28,7 +29,7 @@ module rxc_ingress
   output logic [2:0]   word_count,
   output logic [7:0]   load [4],
   output logic [130:0] word_head,
-  output logic [130:0] word_rotated [4],
+  output logic [130:0] word_beat [4],
 
   output logic [3:0]   mismatch,
   output logic [2:0]   mismatch_count
@@ -38,7 +39,6 @@ module rxc_ingress
   logic [3:0]   word_sof;
   logic [3:0]   word_drop;
   logic [3:0]   word_config;
-  logic [130:0] word_beat [4];
   logic         valid_q;
   logic [1:0]   lane_q;
   logic [3:0]   beat_valid_q;
@@ -46,7 +46,6 @@ module rxc_ingress
   logic [3:0]   dropping;
   logic [3:0]   beat_mismatch;
   logic         last_dropping;
-  logic [1:0]   tail;
   logic [2:0]   lane_pointer [4];
   logic [2:0]   rx_count;
   logic [2:0]   pointer_next [4];
@@ -138,26 +137,10 @@ module rxc_ingress
     end
   end
 
-  // Beat with its flags, {config, drop, sof, data}. Holding buffer entry e
-  // sits in bank e mod 4, and bank b takes slot b - tail. The rotation
-  // amount, the tail of the word's lane, is registered beside the ingress
-  // register from the next pointers and rx_lane, so that its fanout to the
-  // 524 rotation multiplexers starts at a flop; it always equals
-  // lane_pointer[lane_q][1:0], as the assertion below checks.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tail <= '0;
-    end else begin
-      tail <= pointer_next[rx_lane][1:0];
-    end
-  end
-
+  // Beat with its flags, {config, drop, sof, data}
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       word_beat[s] = {word_config[s], word_drop[s], word_sof[s], word_data[128 * s +: 128]};
-    end
-    for (int b = 0; b < 4; b++) begin
-      word_rotated[b] = word_beat[2'(b) - tail];
     end
   end
 
@@ -174,13 +157,6 @@ module rxc_ingress
       end
       mismatch <= word_valid & {4{beat_mismatch != '0}};
       mismatch_count <= 3'(beat_mismatch[0]) + 3'(beat_mismatch[1]) + 3'(beat_mismatch[2]) + 3'(beat_mismatch[3]);
-    end
-  end
-
-  // The registered rotation amount is the tail of the registered lane.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (tail == lane_pointer[lane_q][1:0]);
     end
   end
 

@@ -48,7 +48,7 @@ module rxc_top
   logic [2:0]   word_count;
   logic [7:0]   load [4];
   logic [130:0] word_head;
-  logic [130:0] word_rotated [4];
+  logic [130:0] word_beat [4];
   logic [3:0]   mismatch;
   logic [2:0]   mismatch_count;
 
@@ -159,7 +159,7 @@ module rxc_top
     .word_count     (word_count),
     .load           (load),
     .word_head      (word_head),
-    .word_rotated   (word_rotated),
+    .word_beat      (word_beat),
     .mismatch       (mismatch),
     .mismatch_count (mismatch_count)
   );
@@ -171,7 +171,7 @@ module rxc_top
     .word_valid     (word_valid[0]),
     .word_count     (word_count),
     .word_head      (word_head),
-    .word_rotated   (word_rotated),
+    .word_beat      (word_beat),
     .load           (load[0]),
     .config_count   (config_count[0]),
     .config_grant   (config_grant[0]),
@@ -191,7 +191,7 @@ module rxc_top
     .word_valid     (word_valid[1]),
     .word_count     (word_count),
     .word_head      (word_head),
-    .word_rotated   (word_rotated),
+    .word_beat      (word_beat),
     .load           (load[1]),
     .config_count   (config_count[1]),
     .config_grant   (config_grant[1]),
@@ -211,7 +211,7 @@ module rxc_top
     .word_valid     (word_valid[2]),
     .word_count     (word_count),
     .word_head      (word_head),
-    .word_rotated   (word_rotated),
+    .word_beat      (word_beat),
     .load           (load[2]),
     .config_count   (config_count[2]),
     .config_grant   (config_grant[2]),
@@ -231,7 +231,7 @@ module rxc_top
     .word_valid     (word_valid[3]),
     .word_count     (word_count),
     .word_head      (word_head),
-    .word_rotated   (word_rotated),
+    .word_beat      (word_beat),
     .load           (load[3]),
     .config_count   (config_count[3]),
     .config_grant   (config_grant[3]),
