@@ -78,6 +78,21 @@ proc net_pins {} {
   return $pins
 }
 
+# Change order A provision (plan, Change provisions): the lane's
+# release to column-update enable path keeps 60 ps of setup slack in the
+# signed-off base, so that the release stall term of the change fits on it.
+# The seventh pass's final lane left 9.7 ps there (make eco-a-provision).
+# The repair sees the path 60 ps tighter through a maximum delay of the
+# period less 60 ps, which keeps the clock latencies; the SDC is read again
+# before the reports after the repair, so that no report carries it.
+set provision_nets [get_nets -quiet {u_back.u_assembler.g_count*.u_count_gate.enable}]
+if {[llength $provision_nets]} {
+  set provision_ps 60
+  set_max_delay [expr {[get_property [get_clocks core_clk] period] - $provision_ps}] -through $provision_nets
+  puts $report [format "%-12s %d column-update enable nets held %d ps tighter (change order A)" provision \
+    [llength $provision_nets] $provision_ps]
+}
+
 set setup_miss [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0}]
 set hold_miss [expr {[sta::worst_slack_scene [sta::find_scene fast] min] < 0}]
 if {!$setup_miss && !$hold_miss} {
@@ -197,6 +212,8 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 puts $report "after        repair, changed nets on the placement estimate"
 puts $report [slack_line setup slow max]
 puts $report [slack_line hold fast min]
