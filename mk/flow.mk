@@ -61,6 +61,12 @@ rxc_lane_CTS_ENV := CTS_OPTIONS="" MACRO_CLOCK_BUFFERS=parent PORT_CLOCK_LIFT=5
 # again after the repair on the routes (runs/sixth_pass_lane.rst).
 rxc_lane_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_LAYER_ADJUSTMENTS="M2 0.45 M3 0.3 M5 0.1" \
   ROUTE_CONGESTION_ITERATIONS=100 ROUTE_REROUTE=full
+# The lane's detailed route is bounded to four passes, and so is the route
+# of the repair stage. Left to converge it took 3 h 52 min on 8 threads
+# (runs/third_pass.rst), and on the eighth pass the second pass alone ran
+# 45 min, so a converged route and make signoff do not fit in one session
+# (runs/eighth_pass.rst). The violations left are listed with the route.
+rxc_lane_DRT_ENV := ROUTE_END_ITERATION=3
 
 rxc_top_PERIOD_PS := 943
 rxc_top_SDC ?= constraints/rxc_top.func.sdc
