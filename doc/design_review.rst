@@ -150,5 +150,10 @@ These were found by running the flow, and the plan is not fixed yet.
    * - L5
      - medium
      - The flow's stage reports read the port budgets when the SDC is read, at the start of the stage and before any parasitics. The top's global-route report put the ``tx_`` outputs 81 ps out in hold (-72.9 ps against +8.3 ps with the SDC read again).
-     - The global route's repair and reports and the repair stage on the route read the SDC again once the parasitics are in (``runs/seventh_pass.rst``). The lane's global route of this pass was made before the change. Open until a lane and a top are routed with it.
-     - ``runs/seventh_pass.rst``
+     - The global route's repair and reports and the repair stage on the route read the SDC again once the parasitics are in (``runs/seventh_pass.rst``). The eighth pass routed the lane with it (-77.1 / +1.0 ps at global route, ``runs/eighth_pass.rst``), and the tops of that pass reached global routing with it. Open until a top is routed in detail with it.
+     - ``runs/seventh_pass.rst``, ``runs/eighth_pass.rst``
+   * - L6
+     - high
+     - The repair stage on the route (``flow/route_repair.tcl``) routes the whole level globally again after the repair, for the changed nets' guides. The new guides of untouched nets need not cover their standing wires: on the eighth pass's lane (739 router violations), the detailed route found 11,537 nets with a pin outside their guides and its first pass stood at 1,197,976 violations at 30%, so it was stopped and the final lane was written from the route without the repair.
+     - Open. The guides of untouched nets have to come from their standing wires or from the level's own global route (``7_grt.guide``), with new guides for the changed nets only; the incremental global route that would do that crashed in the seventh pass (GRT-0183, addDirtyNet).
+     - ``runs/eighth_pass.rst``

@@ -8,8 +8,8 @@
 // The buffer stands above its lane, away from the ingress at the die center,
 // so nothing that it decides goes back to the center in the same cycle: the
 // ingress sends the word's beats unrotated, which this buffer turns by its
-// own write pointer, and sends each entry's load from a flop (an assertion below compares each load
-// with this buffer's own pointer), and a
+// own write pointer, and sends each entry's load from a flop (an assertion
+// below compares each load with this buffer's own pointer), and a
 // configuration packet leaves the head into a two-entry queue of its own.
 // The decoder sees the queue's count from its flop and answers with a grant
 // from its own flop, which takes the queue's head in that cycle; so each of
@@ -74,13 +74,25 @@ module rxc_holding_buffer (
     end
   end
 
+  // The loads are judged once the reset has acted: a gate-level run may
+  // start rst_n at 1 with the pointers and loads at random. reset_seen has
+  // an initial value and only these assertions read it, so synthesis drops
+  // it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar e = 0; e < 8; e++) begin : g_entry
     logic [2:0] slot;
 
     assign slot = 3'(e) - write_pointer[2:0];
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert (load[e] == (word_valid && slot < word_count));
       end
     end

@@ -118,6 +118,21 @@ B                                                                               
 ``seventh_pass.rst``         top        grt       -56.8     -5,666    -38.2      not read not run        input useful skew, not kept
 ``seventh_pass.rst``         top        grt                                      729      not run        36 um center channel, not
                                                                                                          kept (-181.8 ps after tree)
+``eighth_pass.rst``          lane       grt       -77.1     -30,744   +1.0       0        not run        budgets read again after the
+                                                                                                         estimate (L5)
+``eighth_pass.rst``          lane       grt       -72.7     -31,207   -1.7       0        15,184 at 60%  one site of cell padding; pass
+                                                                                                         0 within 2%, not kept
+``eighth_pass.rst``          lane       route     -88.8     -29,034   -2.4       0        739            four passes, 1 h 47 min at 14
+                                                                                                         threads; final without the
+                                                                                                         repair (L6); sign-off 21
+                                                                                                         checks pass
+``eighth_pass.rst``          top        cts       -98.1     -9,786    +8.6       not run  not run        rotation at the center,
+                                                                                                         seventh pass final lane views;
+                                                                                                         4,111 hold buffers
+``eighth_pass.rst``          top        grt                                      983      not run        rotation at the center
+``eighth_pass.rst``          top        cts       -122.9    -2,890    +7.0       not run  not run        rotation at each buffer (L4);
+                                                                                                         2,050 hold buffers
+``eighth_pass.rst``          top        grt                                      865      not run        rotation at each buffer; kept
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage

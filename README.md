@@ -45,6 +45,16 @@ with 1,935 hold buffers and -57.6 ps at global route, where it still
 overflows by 952 around the die center (finding L4 in
 `doc/design_review.rst`), so it has no detailed route of this pass.
 
+The eighth pass (`runs/eighth_pass.rst`) moves the ingress word's rotation
+into each holding buffer (finding L4): the top's global-route overflow falls
+from 983 to 865 and its hold buffers from 4,111 to 2,050 on the same lane
+views; the top was not routed in detail. The lane's detailed route, now
+bounded to four passes, left 739 violations (1 h 47 min on 14 threads); the
+repair stage's route went wrong on it (finding L6), so the final lane has
+no repair: setup -88.8 ps, hold -2.4 ps, and a whole sign-off run passes 21
+checks, with gatesim passing 20 of 20 once the holding buffer's assertion
+waits for the reset.
+
 ## RTL freeze
 
 The RTL is frozen at commit `e378ebc`. From here an RTL change needs a reason
@@ -56,7 +66,10 @@ now wait for the reset (the top's failing gate-level bench,
 `runs/second_pass.rst`); and, with its reason in `runs/fourth_pass.rst`,
 the dispatcher's rotation amount, registered a cycle ahead (the placement
 report of the top with trunks: -308.5 ps, the rotation's select 625 ps into
-the cycle). The
+the cycle); and, with its reason in `runs/eighth_pass.rst`, the rotation
+itself, now in each holding buffer by its own write pointer instead of once
+at the die center (finding L4: the top's global-route overflow around the
+center). The
 areas below were measured on the placed databases of `runs/first_pass.rst`
 (standard cells after placement repair, taps aside; macros from their LEF).
 
@@ -87,7 +100,7 @@ the north gives 174 um, which is 6:1.
 | coverage | 90% of lines and branches | top 99.6% and 99.3%, lane 99.7% and 99.3% | `signoff run --only coverage` on ffa48bf (`runs/third_pass.rst`) |
 | mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; lane 28 of 30 and 20 of 20 | `signoff run --only mutants` on ffa48bf (`runs/third_pass.rst`) |
 | lane size | about 21,000 cells | 59,704 cells at synthesis with `COLUMNS` = 2 (bound 63,000) | `runs/lane_grt.txt` |
-| top size | about 18,000 cells | 32,147 cells at synthesis on the RTL of the third pass, 28,419 before it (bound 54,000) | `runs/third_pass.rst` |
+| top size | about 18,000 cells | 39,108 cells at synthesis with the rotation in each holding buffer (eighth pass), 32,088 before it and 28,419 before the third pass's RTL; 46,462 after the tree (bound 54,000) | `runs/eighth_pass.rst`, `runs/third_pass.rst` |
 | lane outline | 2:1 at 46% | 244 x 122 um at 46% placed; 50% after the tree and in the final databases (check-levels fails at 46 +/- 2) | `runs/lane_grt.txt`, `runs/second_pass.rst`, `runs/seventh_pass.rst` |
 | top outline | 6:1, no pins on the short edges | 1,044 x 174 um, pins on the long edges | `runs/top_grt.txt` |
 | SLVT share | at most 28% per level | lane 7.7%, top 2.6% in the final databases | `runs/fifth_pass.rst` |
