@@ -155,5 +155,5 @@ These were found by running the flow, and the plan is not fixed yet.
    * - L6
      - high
      - The repair stage on the route (``flow/route_repair.tcl``) routes the whole level globally again after the repair, for the changed nets' guides. The new guides of untouched nets need not cover their standing wires: on the eighth pass's lane (739 router violations), the detailed route found 11,537 nets with a pin outside their guides and its first pass stood at 1,197,976 violations at 30%, so it was stopped and the final lane was written from the route without the repair.
-     - Open. The guides of untouched nets have to come from their standing wires or from the level's own global route (``7_grt.guide``), with new guides for the changed nets only; the incremental global route that would do that crashed in the seventh pass (GRT-0183, addDirtyNet).
-     - ``runs/eighth_pass.rst``
+     - Two causes, both fixed in the ninth pass. (1) The guides: the stage now keeps every net's guides from the routed database and gives them back to each net that the repair did not touch after its global route; the 11,537 warnings were gone, but the first pass still stood at 1,197,978 violations at 30%. (2) The extraction: the stage extracted the route in its own session, and the extraction reorders the wires of every net in the database. Two trials on the routed lane with no repair at all, first pass only (12 threads): read and routed, 950 violations at 30%; extracted and then routed, 1,269,154 at 30%. The route's parasitics now come from a session of their own (``flow/route_extract.tcl``), which writes only the SPEF. The final stage and the change order scripts extract only after their last route.
+     - ``runs/eighth_pass.rst``, ``runs/ninth_pass.rst``

@@ -570,11 +570,17 @@ Repair on the route
 
 ``route_repair.tcl`` fixes the last setup and hold misses on the routed
 database, as an ECO round, since the global route's estimate is not what
-sign-off reads. Before extraction it renames the instances that share a
-net's name, as the final stage does, so that the parasitics of the
-floorplan's tie nets can be read. It extracts the route with OpenRCX
-(``8_route.spef``) and reads the parasitics once for each corner, with the
-SDC read again so that the port budgets follow them. With no miss at either
+sign-off reads. The route is extracted with OpenRCX in a session of its
+own (``route_extract.tcl``, ``8_route.spef``), which writes only the SPEF:
+the extraction reorders every net's wires in the database, and a detailed
+route in the same session then read the standing wires wrongly, with
+1,269,154 violations at 30% of its first pass on the lane's route where the
+route as read had 950 (finding L6 of the design review,
+``runs/ninth_pass.rst``). Both sessions first rename the instances that
+share a net's name, as the final stage does, so that the parasitics of the
+floorplan's tie nets can be read. The repair session reads the parasitics
+once for each corner, with the SDC read again so that the port budgets
+follow them. It also keeps every net's guides from the routed database. With no miss at either
 corner it writes the database unchanged. Otherwise it takes the fill out
 and routes the level globally with its own adjustments: the router's
 database callbacks stay registered from the routed database, and a
@@ -594,7 +600,9 @@ nets from the global routes, crashed the stage without them (in
 buffer removal and rebuffering out. The stage then legalizes with every
 unchanged cell locked, so that only new and resized cells move, destroys
 the wires of every net whose pins changed or moved, routes the level
-globally once more (the standing wires are kept), and fills again. The
+globally once more for the changed nets' guides, gives every untouched net
+its own guides back (so that they cover its standing wires), and fills
+again. The
 detailed route that follows (``eco_detailed_route`` in ``eco_route.tcl``,
 shared with the change orders) can stop on a pin of an untouched net that
 its neighbours' wires have left without access (DRT-1231). That net then

@@ -230,6 +230,30 @@ The hand-off run (1 thread) took about four minutes for both levels. Its
 lane LEF and Liberty came out identical to the lane's own abstract in
 ``build/rxc_lane/abstract``, which the top was built with.
 
+Revisions
+---------
+
+Two revisions are built. The base revision is the frozen RTL's layout
+(``build/rxc_lane``, ``build/rxc_top``). The ECO revision carries both
+change orders, each put into the base's routed database by a script:
+change order A into the lane (``flow/eco_rxc_lane.tcl``, ``make
+eco-a-layout``, in ``build/eco_a``) and change order B into the top
+(``flow/eco_rxc_top.tcl``, ``make eco-top``, in ``build/eco_b``). The ECO
+top holds four copies of the ECO lane and times against the ECO lane's
+views. The outline, the pins, the pin order, the clock tree and the
+placement of every cell that the change does not add are those of the base
+(the ``[frozen]`` tables of ``signoff/rxc_lane_eco.toml`` and
+``signoff/rxc_top_eco.toml``), so the chip's floorplan and its connections
+are the same for both revisions.
+
+``make eco-a-views`` and ``make eco-b-views`` gather each routed ECO
+database's files as ``final.*`` with their checksums (``build/eco_a/final``,
+``build/eco_b/final``), stream its GDS (the ECO top's with the ECO lane's
+layout merged in), and write the same views as for the base into
+``build/handoff/rxc_lane_eco/`` and ``build/handoff/rxc_top_eco/``, by the
+same rules and checks as ``make handoff``. The view names inside are those
+of the design (``rxc_lane.*``, ``rxc_top.*``).
+
 Change order A
 --------------
 

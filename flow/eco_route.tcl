@@ -47,3 +47,25 @@ proc eco_detailed_route {block tries args} {
     fail "detailed route after all wires were destroyed: $message"
   }
 }
+
+# An instance that shares its name with a net (the floorplan's tie cells)
+# makes the parasitics and the netlist unreadable for that net, so such
+# instances take the suffix _cell. The same names come out in every session
+# that reads the same database.
+proc rename_net_named_insts {block} {
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet $name] ne "NULL"} {
+      set new_name ${name}_cell
+      while {[$block findInst $new_name] ne "NULL" || [$block findNet $new_name] ne "NULL"} {
+        append new_name _
+      }
+      if {![$inst rename $new_name]} {
+        fail "could not rename instance $name, whose name a net shares"
+      }
+      incr renamed
+    }
+  }
+  return $renamed
+}

@@ -10,6 +10,67 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 read_db $out/8_route.odb
 set block [ord::get_db_block]
+
+# The route's guides of every net, as the detailed route used them. The
+# global routes below give every net new guides; a net that the repair does
+# not touch keeps its wires, and with new guides that do not cover them the
+# router warned of 11,537 nets with pins outside their guides (design
+# review, finding L6). Those nets get their own guides back before the
+# route.
+proc save_guides {} {
+  set guides [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set records {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via_layer [$guide getViaLayer]
+      lappend records [list [[$guide getLayer] getName] \
+        [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] \
+        [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set guides [$net getName] $records
+  }
+  return $guides
+}
+proc restore_guides {guides skip} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set restored 0
+  dict for {name records} $guides {
+    if {[dict exists $skip $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    $net clearGuides
+    foreach record $records {
+      lassign $record layer_name via_name x0 y0 x1 y1 congested jumper to_term
+      set layer [$tech findLayer $layer_name]
+      set via_layer [expr {$via_name eq "" ? $layer : [$tech findLayer $via_name]}]
+      set box [odb::Rect]
+      $box init $x0 $y0 $x1 $y1
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      if {$jumper} {
+        $guide setIsJumper 1
+      }
+      if {$to_term} {
+        $guide setIsConnectedToTerm 1
+      }
+    }
+    incr restored
+  }
+  return $restored
+}
+set route_guides [save_guides]
+if {[dict size $route_guides] == 0} {
+  fail "the routed database holds no guides"
+}
 check_macros
 source $flow/parasitics.tcl
 set ::clock_tree_built 1
@@ -20,26 +81,18 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set signal_layers $::env(SIGNAL_LAYERS)
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock M4-[lindex $signal_layers end]
 
-# An instance that shares its name with a net (the floorplan's tie cells)
-# makes the parasitics unreadable for that net, so such instances take the
-# suffix _cell first, as in the final stage.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] ne "NULL"} {
-    set new_name ${name}_cell
-    while {[$block findInst $new_name] ne "NULL" || [$block findNet $new_name] ne "NULL"} {
-      append new_name _
-    }
-    if {![$inst rename $new_name]} {
-      fail "could not rename instance $name, whose name a net shares"
-    }
-  }
-}
+# Instances that share a net's name take the suffix _cell, as in the
+# extraction session that wrote the route's parasitics (flow/route_extract.tcl).
+rename_net_named_insts $block
 
-# parasitics of the route, one read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/8_route.spef
+# Parasitics of the route, one read for each corner. They are extracted in
+# a session of their own (flow/route_extract.tcl): the extraction reorders
+# the wires of every net in the database, and a detailed route after it in
+# the same session found 1.27 million violations in its first pass where the
+# route as read found 950 (design review, finding L6).
+if {![file exists $out/8_route.spef]} {
+  fail "no parasitics of the route ($out/8_route.spef)"
+}
 proc read_route_parasitics {} {
   foreach corner $::corners {
     read_spef -corner $corner $::out/8_route.spef
@@ -217,8 +270,11 @@ set_propagated_clock [all_clocks]
 puts $report "after        repair, changed nets on the placement estimate"
 puts $report [slack_line setup slow max]
 puts $report [slack_line hold fast min]
-# guides for the changed nets, the wires that stand are kept
+# guides for the changed nets from a new global route; every other net
+# gets back the guides that its standing wires were routed in
 route_globally congestion_route_repair
+set restored [restore_guides $route_guides $touched]
+puts $report [format "%-12s %d untouched nets keep the route's guides" guides $restored]
 puts $report [format "%-12s %d added or resized, %d removed, %d nets routed again" cells \
   [llength $changed_insts] $removed [dict size $touched]]
 close $report

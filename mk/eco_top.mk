@@ -98,15 +98,21 @@ $(ECO_TOP)/cone.v: $(ECO_TOP_CONE) $(BUILD)/kit/kit.done
 	@echo "eco-top: cone $$(awk '$$2 == "cells" {print $$1; exit}' $(ECO_TOP)/cone_stat.txt) cells"
 
 # ECO on the routed top; ECO_TOP_OUT may point elsewhere for a trial
-ECO_TOP_OUT ?= $(ECO_TOP)
+ECO_TOP_OUT ?= $(BUILD)/eco_b
 ECO_TOP_START ?= $(TOP)/final.odb
 ECO_TOP_SPEF ?= $(TOP)/final.spef
 
+# The top of the ECO revision holds the ECO lane: its timing reads the ECO
+# lane's views (make eco-a-views).
+ECO_TOP_LANE_VIEWS = $(HANDOFF_ECO_LANE)/rxc_lane.lef $(HANDOFF_ECO_LANE)/rxc_lane_slow.lib $(HANDOFF_ECO_LANE)/rxc_lane_fast.lib
+
 eco-top: $(ECO_TOP)/cone.v
+	@for file in $(ECO_TOP_START) $(ECO_TOP_SPEF) $(ECO_TOP_LANE_VIEWS); do \
+	  test -f $$file || { echo "eco-top: no $$file"; exit 1; }; done
 	@mkdir -p $(ECO_TOP_OUT)/logs
 	DESIGN=rxc_top OUT_DIR=$(ECO_TOP_OUT) KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow THREADS=$(THREADS) \
-	  CORNERS="slow fast" BLOCK_LEFS=$(LANE)/abstract/rxc_lane.lef \
-	  BLOCK_LIBS_SS=$(LANE)/abstract/rxc_lane_slow.lib BLOCK_LIBS_FF=$(LANE)/abstract/rxc_lane_fast.lib \
+	  CORNERS="slow fast" BLOCK_LEFS=$(HANDOFF_ECO_LANE)/rxc_lane.lef \
+	  BLOCK_LIBS_SS=$(HANDOFF_ECO_LANE)/rxc_lane_slow.lib BLOCK_LIBS_FF=$(HANDOFF_ECO_LANE)/rxc_lane_fast.lib \
 	  ECO_START=$(ECO_TOP_START) ECO_SPEF=$(ECO_TOP_SPEF) ECO_CONE=$(ECO_TOP)/cone.v \
 	  SDC_FILE=$(rxc_top_SDC) SIGNAL_LAYERS="M2 M3 M4 M5 M6 M7" \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/eco_rxc_top.tcl > $(ECO_TOP_OUT)/logs/eco.log 2>&1 \

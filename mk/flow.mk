@@ -176,9 +176,10 @@ $(2)/8_route.odb: $(2)/stamps/route.hash
 # the changed nets routed again (flow/route_repair.tcl).
 $(2)/stamps/repair.hash: $(2)/8_route.odb $$($(1)_BLOCK_VIEWS) FORCE
 	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV)' flow/setup.tcl flow/parasitics.tcl flow/timing.tcl \
-	  flow/route_repair.tcl flow/eco_route.tcl $(2)/8_route.odb $$($(1)_SDC) $$(filter %.lib,$$($(1)_BLOCK_VIEWS))
+	  flow/route_extract.tcl flow/route_repair.tcl flow/eco_route.tcl $(2)/8_route.odb $$($(1)_SDC) $$(filter %.lib,$$($(1)_BLOCK_VIEWS))
 
 $(2)/8_repair.odb: $(2)/stamps/repair.hash
+	$$(call openroad,$(1),$(2),route_extract,8_route_extract)
 	$$(call openroad,$(1),$(2),route_repair,8_repair,slow fast)
 
 $(2)/stamps/final.hash: $(2)/8_repair.odb $$($(1)_BLOCK_VIEWS) FORCE

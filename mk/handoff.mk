@@ -16,7 +16,7 @@ handoff_source = $(CURDIR)/$(BUILD)/$(1)
 # A file that is not the one the final stage or the GDS rule wrote with the
 # rest is stale, and gathering it stops the hand-off: final.sha256 lists the
 # final stage's files and final.gds.sha256 the DEF that the GDS came from.
-# $(call handoff_stamp,level,build folder)
+# $(call handoff_stamp,view name,build folder)
 define handoff_stamp
 $(HANDOFF_WORK)/$(1)/source.hash: FORCE
 	@mkdir -p $$(@D)
@@ -36,35 +36,35 @@ endef
 
 # One openroad session from its own copy of the scripts, as the flow runs
 # its stages.
-# $(call handoff_session,level,session,script,corner,environment)
+# $(call handoff_session,level,session,script,corner,environment,view name)
 define handoff_session
-@echo "$(1): hand-off $(2)"
-@mkdir -p $(HANDOFF_WORK)/$(1)/logs $(@D)
-@scripts=$(HANDOFF_WORK)/$(1)/scripts/$(2); rm -rf $$scripts; mkdir -p $$scripts; \
+@echo "$(or $(6),$(1)): hand-off $(2)"
+@mkdir -p $(HANDOFF_WORK)/$(or $(6),$(1))/logs $(@D)
+@scripts=$(HANDOFF_WORK)/$(or $(6),$(1))/scripts/$(2); rm -rf $$scripts; mkdir -p $$scripts; \
   cp flow/*.tcl $(HANDOFF_SCRIPTS) $$scripts/; \
-  DESIGN=$(1) OUT_DIR=$(HANDOFF_WORK)/$(1) KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$$scripts \
+  DESIGN=$(1) OUT_DIR=$(HANDOFF_WORK)/$(or $(6),$(1)) KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$$scripts \
   THREADS=$(HANDOFF_THREADS) SDC_FILE=$($(1)_SDC) CORNERS=$(4) $($(1)_ENV) $(5) \
   openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit $$scripts/$(3) \
-  > $(HANDOFF_WORK)/$(1)/logs/$(2).log 2>&1 \
-  && grep -q '^\(Hand-off\|pin_order\): ' $(HANDOFF_WORK)/$(1)/logs/$(2).log \
-  || { grep -E 'ERROR|Error' $(HANDOFF_WORK)/$(1)/logs/$(2).log | head -20; \
-    echo "handoff: $(1) $(2) failed, see $(HANDOFF_WORK)/$(1)/logs/$(2).log"; exit 1; }
+  > $(HANDOFF_WORK)/$(or $(6),$(1))/logs/$(2).log 2>&1 \
+  && grep -q '^\(Hand-off\|pin_order\): ' $(HANDOFF_WORK)/$(or $(6),$(1))/logs/$(2).log \
+  || { grep -E 'ERROR|Error' $(HANDOFF_WORK)/$(or $(6),$(1))/logs/$(2).log | head -20; \
+    echo "handoff: $(or $(6),$(1)) $(2) failed, see $(HANDOFF_WORK)/$(or $(6),$(1))/logs/$(2).log"; exit 1; }
 endef
 
 # Timing model of a level at one corner, in a session with that corner
 # alone. The LEF is written in the slow corner's session, as the lane's
 # abstract rule does.
-# $(call handoff_liberty,design,build folder,corner,block Liberty)
+# $(call handoff_liberty,design,build folder,corner,block Liberty,view name)
 define handoff_liberty
-$(HANDOFF)/$(1)/$(1)_$(3).lib $(if $(filter slow,$(3)),$(HANDOFF)/$(1)/$(1).lef) &: $(HANDOFF_WORK)/$(1)/source.hash \
+$(HANDOFF)/$(5)/$(1)_$(3).lib $(if $(filter slow,$(3)),$(HANDOFF)/$(5)/$(1).lef) &: $(HANDOFF_WORK)/$(5)/source.hash \
     $($(1)_SDC) $(HANDOFF_FLOW) scripts/handoff_abstract.tcl $(KIT)/kit.done $(filter %_$(3).lib,$(4))
-	$$(call handoff_session,$(1),abstract_$(3),handoff_abstract.tcl,$(3),$$($(1)_handoff_$(3)_env))
-	@mv $(HANDOFF)/$(1)/$(1)_$(3).lib.part $(HANDOFF)/$(1)/$(1)_$(3).lib
-	$(if $(filter slow,$(3)),@mv $(HANDOFF)/$(1)/$(1).lef.part $(HANDOFF)/$(1)/$(1).lef)
+	$$(call handoff_session,$(1),abstract_$(3),handoff_abstract.tcl,$(3),$$($(5)_handoff_$(3)_env),$(5))
+	@mv $(HANDOFF)/$(5)/$(1)_$(3).lib.part $(HANDOFF)/$(5)/$(1)_$(3).lib
+	$(if $(filter slow,$(3)),@mv $(HANDOFF)/$(5)/$(1).lef.part $(HANDOFF)/$(5)/$(1).lef)
 
-$(1)_handoff_$(3)_env := HANDOFF_DB=$(2)/final.odb HANDOFF_SPEF=$(2)/final.spef BLOCK_LEFS= \
-  $(if $(4),BLOCK_LIBS_$(handoff_tag_$(3))=$(filter %_$(3).lib,$(4))) HANDOFF_LIB=$(HANDOFF)/$(1)/$(1)_$(3).lib.part \
-  $(if $(filter slow,$(3)),HANDOFF_LEF=$(HANDOFF)/$(1)/$(1).lef.part)
+$(5)_handoff_$(3)_env := HANDOFF_DB=$(2)/final.odb HANDOFF_SPEF=$(2)/final.spef BLOCK_LEFS= \
+  $(if $(4),BLOCK_LIBS_$(handoff_tag_$(3))=$(filter %_$(3).lib,$(4))) HANDOFF_LIB=$(HANDOFF)/$(5)/$(1)_$(3).lib.part \
+  $(if $(filter slow,$(3)),HANDOFF_LEF=$(HANDOFF)/$(5)/$(1).lef.part)
 endef
 
 handoff_tag_slow := SS
@@ -72,47 +72,48 @@ handoff_tag_fast := FF
 handoff_tag_typical := TT
 
 # Views of one level: $(1) design, $(2) its build folder, $(3) the Liberty
-# of the blocks it holds, by corner tag
+# of the blocks it holds, by corner tag, $(4) the revision's view name
+# (the design's name for the base revision)
 define handoff_rules
 
-$(call handoff_stamp,$(1),$(2))
+$(call handoff_stamp,$(4),$(2))
 
-$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_WORK)/$(1)/source.hash
+$(HANDOFF)/$(4)/$(1).gds: $(HANDOFF_WORK)/$(4)/source.hash
 	$$(call handoff_copy,$(2)/final.gds)
 
-$(HANDOFF)/$(1)/$(1).spef: $(HANDOFF_WORK)/$(1)/source.hash
+$(HANDOFF)/$(4)/$(1).spef: $(HANDOFF_WORK)/$(4)/source.hash
 	$$(call handoff_copy,$(2)/final.spef)
 
-$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
+$(HANDOFF)/$(4)/$(1).%.sdc: constraints/$(1).%.sdc
 	@mkdir -p $$(@D)
 	@cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_WORK)/$(1)/source.hash scripts/handoff_netlist.tcl
-	$$(call handoff_session,$(1),netlist,handoff_netlist.tcl,slow,HANDOFF_DB=$(2)/final.odb HANDOFF_NETLIST=$$@.part)
+$(HANDOFF)/$(4)/$(1).v: $(HANDOFF_WORK)/$(4)/source.hash scripts/handoff_netlist.tcl
+	$$(call handoff_session,$(1),netlist,handoff_netlist.tcl,slow,HANDOFF_DB=$(2)/final.odb HANDOFF_NETLIST=$$@.part,$(4))
 	@mv $$@.part $$@
 
-$(HANDOFF)/$(1)/$(1).pins.txt: $(HANDOFF_WORK)/$(1)/source.hash scripts/pin_order.tcl
-	$$(call handoff_session,$(1),pin_order,pin_order.tcl,slow,PIN_ORDER_DB=$(2)/final.odb PIN_ORDER_FILE=$$@)
-	@grep '^pin_order: ' $(HANDOFF_WORK)/$(1)/logs/pin_order.log
+$(HANDOFF)/$(4)/$(1).pins.txt: $(HANDOFF_WORK)/$(4)/source.hash scripts/pin_order.tcl
+	$$(call handoff_session,$(1),pin_order,pin_order.tcl,slow,PIN_ORDER_DB=$(2)/final.odb PIN_ORDER_FILE=$$@,$(4))
+	@grep '^pin_order: ' $(HANDOFF_WORK)/$(4)/logs/pin_order.log
 
-$(foreach corner,$(HANDOFF_CORNERS),$$(eval $$(call handoff_liberty,$(1),$(2),$(corner),$(3))))
+$(foreach corner,$(HANDOFF_CORNERS),$$(eval $$(call handoff_liberty,$(1),$(2),$(corner),$(3),$(4))))
 
-$(1)_HANDOFF_VIEWS := $(foreach suffix,.gds .lef $(HANDOFF_CORNERS:%=_%.lib) .v .spef .func.sdc .shift.sdc .pins.txt,\
-  $(HANDOFF)/$(1)/$(1)$(suffix))
+$(4)_HANDOFF_VIEWS := $(foreach suffix,.gds .lef $(HANDOFF_CORNERS:%=_%.lib) .v .spef .func.sdc .shift.sdc .pins.txt,\
+  $(HANDOFF)/$(4)/$(1)$(suffix))
 
 # checksums of the views and of the database they came from
-$(HANDOFF)/$(1)/manifest.txt: $$($(1)_HANDOFF_VIEWS)
-	@cd $(HANDOFF)/$(1) && sha256sum $$(notdir $$^) > manifest.txt.part
+$(HANDOFF)/$(4)/manifest.txt: $$($(4)_HANDOFF_VIEWS)
+	@cd $(HANDOFF)/$(4) && sha256sum $$(notdir $$^) > manifest.txt.part
 	@sha256sum $(2)/final.odb | sed 's/^/# from /' >> $$@.part
 	@mv $$@.part $$@
-	@echo "$(1): hand-off views in $(HANDOFF)/$(1)"
+	@echo "$(4): hand-off views in $(HANDOFF)/$(4)"
 
 endef
 
 HANDOFF_LANE_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF)/rxc_lane/rxc_lane_%.lib)
 
-$(eval $(call handoff_rules,rxc_lane,$(call handoff_source,rxc_lane),))
-$(eval $(call handoff_rules,rxc_top,$(call handoff_source,rxc_top),$(HANDOFF_LANE_LIBS)))
+$(eval $(call handoff_rules,rxc_lane,$(call handoff_source,rxc_lane),,rxc_lane))
+$(eval $(call handoff_rules,rxc_top,$(call handoff_source,rxc_top),$(HANDOFF_LANE_LIBS),rxc_top))
 
 handoff: $(HANDOFF)/rxc_lane/manifest.txt $(HANDOFF)/rxc_top/manifest.txt
 

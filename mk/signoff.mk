@@ -1,5 +1,8 @@
 # Full sign-off from a clean checkout: every level to GDS, signoff on each,
-# then the project's own checks. It takes hours and runs outside CI.
+# then the project's own checks; then the revision with both change orders:
+# the ECO lane and its views, the ECO top on them, and signoff on both, so
+# that all four configurations are judged. It takes hours and runs outside
+# CI.
 #
 # The long stages overlap: the lane's sign-off runs beside the top's flow,
 # which needs only the lane's views, and the project's own checks run beside
@@ -33,6 +36,12 @@ signoff:
 	done ) & \
 	$(call signoff_step,rxc_top,signoff run -j $(SIGNOFF_THREADS) signoff/rxc_top.toml); \
 	wait; \
+	$(call signoff_step,handoff,$(MAKE) --no-print-directory handoff); \
+	$(call signoff_step,eco-a-flow,$(MAKE) --no-print-directory eco-a-tree eco-a-synth eco-a-sim eco-a-layout eco-a-views ECO_A_THREADS=$(SIGNOFF_THREADS)); \
+	( $(call signoff_step,rxc_lane_eco,signoff run -j $(SIGNOFF_SIDE_THREADS) signoff/rxc_lane_eco.toml) ) & \
+	$(call signoff_step,eco-b-flow,$(MAKE) --no-print-directory eco-top-tree eco-top-sim eco-top eco-b-views THREADS=$(SIGNOFF_THREADS)); \
+	wait; \
+	$(call signoff_step,rxc_top_eco,signoff run -j $(SIGNOFF_THREADS) signoff/rxc_top_eco.toml); \
 	echo "signoff: $$(( $$(date +%s) - began )) s in all"
 	@for level in rxc_lane rxc_top; do \
 	  sed "s/^/$$level /" $(BUILD)/$$level/logs/times.txt; \

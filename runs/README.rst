@@ -133,6 +133,14 @@ B                                                                               
 ``eighth_pass.rst``          top        cts       -122.9    -2,890    +7.0       not run  not run        rotation at each buffer (L4);
                                                                                                          2,050 hold buffers
 ``eighth_pass.rst``          top        grt                                      865      not run        rotation at each buffer; kept
+``ninth_pass.rst``           lane       repair    -33.4     -3,030    +8.2       0        689            repair on the route with its
+                                                                                                         own extraction session (L6);
+                                                                                                         final, sign-off's slack check
+``ninth_pass.rst``           lane       eco grt   -110.2    -7,444    -28.3      not read not run        change order A, 75 cells;
+                                                                                                         detailed route stopped for
+                                                                                                         memory
+``ninth_pass.rst``           top        cts       -111.1    -34,892   +8.7       not run  not run        eighth pass lane views
+``ninth_pass.rst``           top        grt       -111.1    -34,868   +8.7       1,058    not run        placement estimate
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage

@@ -67,14 +67,15 @@ reason = "scan flops replace the plain flops after synthesis and the chains are 
 [frozen]
 start = "build/rxc_lane/final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["stg_space[0]$_SDFF_PP0_", "stg_space[1]$_SDFF_PP0_", "stg_space[2]$_SDFF_PP0_", "_69508_", "place5717"]
+except = ["stg_space[0]$_SDFF_PP0_", "stg_space[1]$_SDFF_PP0_", "stg_space[2]$_SDFF_PP0_", "_069639_", "place6653"]
 reason = "change order A adds stg_space[2:0] on an existing clock leaf and removes the gate that compared stg_space[7:3] with zero and its buffer"
 
-# Change order A: at most 2% of the lane's 66,673 cells (fill and taps aside)
-# added or moved, and the stall run's two cases at 4 entries of space.
+# Change order A: at most 2% of the lane's 66,681 cells (the ninth pass's
+# final lane, fill and taps aside) added or moved, and the stall run's two
+# cases at 4 entries of space.
 [[goal]]
 figure = "eco_changed_pct"
-value = "100.0 * (cells_added + cells_moved) / 66673"
+value = "100.0 * (cells_added + cells_moved) / 66681"
 max = 2.0
 
 [[goal]]

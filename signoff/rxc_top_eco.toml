@@ -9,6 +9,7 @@ design = "build/eco_top/rxc_top.json"
 synth = "build/eco_b/eco.v"
 odb = "build/eco_b/eco.odb"
 def = "build/eco_b/eco.def"
+gds = "build/eco_b/eco.gds"
 
 [[mode]]
 name = "func"
@@ -28,12 +29,13 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
-# The hardened lane, placed four times, with views from its routed layout
+# The ECO lane (change order A), placed four times, with the views of its
+# routed ECO layout (make eco-a-views)
 [[macro]]
 name = "rxc_lane"
-lef = "build/rxc_lane/abstract/rxc_lane.lef"
-gds = "build/rxc_lane/final.gds"
-lib = { slow = "build/rxc_lane/abstract/rxc_lane_slow.lib", typical = "build/rxc_lane/abstract/rxc_lane_typical.lib", fast = "build/rxc_lane/abstract/rxc_lane_fast.lib" }
+lef = "build/handoff/rxc_lane_eco/rxc_lane.lef"
+gds = "build/eco_a/final/final.gds"
+lib = { slow = "build/handoff/rxc_lane_eco/rxc_lane_slow.lib", typical = "build/handoff/rxc_lane_eco/rxc_lane_typical.lib", fast = "build/handoff/rxc_lane_eco/rxc_lane_fast.lib" }
 
 # Scan ports in functional mode, on the north and south edges beside the
 # ingress and the status outputs

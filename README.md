@@ -55,6 +55,16 @@ no repair: setup -88.8 ps, hold -2.4 ps, and a whole sign-off run passes 21
 checks, with gatesim passing 20 of 20 once the holding buffer's assertion
 waits for the reset.
 
+The ninth pass (`runs/ninth_pass.rst`) finds the cause of finding L6: the
+repair stage extracted the route in the same session as its detailed
+route, and the extraction reorders every net's wires, which the router then
+misread (1,269,154 violations at 30% of a first pass against 950 without
+the extraction). The route's parasitics now come from a session of their
+own, and untouched nets keep their guides. The repaired lane routes in four
+passes to 689 violations and its final database reads -33.4 ps setup at SS
+(240 endpoints) and +8.2 ps hold, against -88.8 and -2.4 on the eighth
+pass; the change order A provision passes (61.3 and 62.4 ps against 60).
+
 ## RTL freeze
 
 The RTL is frozen at commit `e378ebc`. From here an RTL change needs a reason
@@ -89,10 +99,10 @@ the north gives 174 um, which is 6:1.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| `core_clk`, lane | 943 ps | -78.3 ps at SS, sign-off on the layout of one detailed pass (first pass); seventh pass: -75.9 ps at global route, -87.8 ps extracted after one detailed pass, -26.3 ps at SS after the repair on the route, by sign-off's `slack` check on the final lane of a one-pass route (240 of 31,796 endpoints); not met | `runs/second_pass.rst`, `runs/seventh_pass.rst` |
+| `core_clk`, lane | 943 ps | ninth pass: -33.4 ps at SS by sign-off's `slack` check on the repaired four-pass route (240 of 31,796 endpoints, -3.03 ns in all); eighth pass -88.8 ps without the repair; not met | `runs/ninth_pass.rst`, `runs/eighth_pass.rst` |
 | `core_clk`, top | 943 ps | fourth pass: -2,741.4 ps at SS at sign-off on a route of three passes with 10,373 rule violations; seventh pass: -81.9 ps after the tree, -57.6 ps at global route (placement estimate), not routed; not met | `runs/fifth_pass.rst`, `runs/seventh_pass.rst` |
 | `host_clk`, top | 1000 ps | port registers' skew 87.5 ps at SS against 50 ps at sign-off (fourth pass); this clock's setup was not read out on its own; not met | `runs/fifth_pass.rst` |
-| hold | 0 ps | lane met in both modes at every corner (sign-off's `slack` check, seventh pass, one-pass route); top -204.9 ps (FF, fourth pass, sign-off) | `runs/seventh_pass.rst`, `runs/fifth_pass.rst` |
+| hold | 0 ps | lane met in both modes at every corner (sign-off's `slack` check, ninth pass, repaired four-pass route); top -204.9 ps (FF, fourth pass, sign-off) | `runs/ninth_pass.rst`, `runs/fifth_pass.rst` |
 | flat timing | met in both modes | fourth pass: func setup -2,746.4 ps (SS), hold -121.2 ps and -204.9 ps (SS, FF); shift hold -204.9 ps; 913 of 2,246 port registers more than 30 ps from the mean | `runs/fifth_pass.rst` |
 | crossings | bounded to 0.9 ns | both levels pass at sign-off | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
 | lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | sign-off `bench` on e378ebc and on ffa48bf |
@@ -106,7 +116,7 @@ the north gives 174 um, which is 6:1.
 | SLVT share | at most 28% per level | lane 7.7%, top 2.6% in the final databases | `runs/fifth_pass.rst` |
 | scan | every chain shifts | 8 lane chains of 1,909 flops and the top's 4 chains with its lanes' 32 pass on the final netlists, each with a listing traced from the same database | `runs/ci.rst` |
 | IR drop | 3% (0.5% lane, 2.5% top) | lane 1.08% (VDD), top 3.99% (VDD), 5.07% together; not met | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
-| change order A provision | 60 ps setup slack on the release-stall path in the base lane | +5.2 ps into the column-update enable, +39.6 ps from the stall inputs, first pass's lane; not met | `make eco-a-provision` |
+| change order A provision | 60 ps setup slack on the release-stall path in the base lane | ninth pass's final lane: 61.3 ps into the column-update enables, 62.4 ps from the stall inputs; met | `make eco-a-provision`, `runs/ninth_pass.rst` |
 | change order A | stalls only under the next fragment's beat count | the stall run holds on the base and releases on the change, on the RTL and the ECO netlist; ECO of 75 cells routed globally only | `runs/eco_a.rst` |
 | change order B | a lane past the high-water mark wins the next grant; off at reset | the priority run passes on the change and fails on the base and five bad cases; ECO of 146 cells routed globally only | `runs/eco_b.rst` |
 
@@ -191,7 +201,7 @@ at 15 threads a trial took 817 s (`runs/ci.rst`). Other targets:
 | target | what it does |
 | --- | --- |
 | `make` | both levels to GDS, the lane first and its views from its routed layout; `make lane-repair` and `make top-repair` run the repair on the routed database that comes before the final stage |
-| `make signoff` | `make`, then `signoff run` on the lane and the top, then our own checks; hours, outside CI |
+| `make signoff` | `make`, then `signoff run` on the lane and the top, then our own checks, the hand-off views, and the revision with both change orders (ECO lane, its views, ECO top) with `signoff run` on both: four configurations; hours, outside CI |
 | `make sim` | every testbench run on Verilator |
 | `make xcheck`, `make lane-xcheck` | the four-state checks on Icarus, top RTL and lane netlist |
 | `make scan-sim` | the scan shift simulation of both levels' netlists |
@@ -202,6 +212,7 @@ at 15 threads a trial took 817 s (`runs/ci.rst`). Other targets:
 | `make top-readme-image` | the picture of the routed top above |
 | `make eco-a-sim`, `make eco-a-layout` | change order A: the patched tree's bench, and the ECO on the routed lane |
 | `make eco-top-sim`, `make eco-top-cases`, `make eco-top` | change order B: the patched tree's bench, its bad cases, and the ECO on the routed top |
+| `make eco-a-views`, `make eco-b-views` | the ECO revision's GDS, LEF, Liberty a corner, netlist, SPEF, SDC and pin order in `build/handoff/rxc_lane_eco/` and `build/handoff/rxc_top_eco/`, from the routed ECO databases |
 | `make model` | the Murphi models (needs the Debian package `rumur`; not run in CI) |
 
 ## Tools
