@@ -141,6 +141,9 @@ B                                                                               
                                                                                                          memory
 ``ninth_pass.rst``           top        cts       -111.1    -34,892   +8.7       not run  not run        eighth pass lane views
 ``ninth_pass.rst``           top        grt       -111.1    -34,868   +8.7       1,058    not run        placement estimate
+``ninth_pass.rst``           top        final     -313.5    -216,276  -78.8      1,058    10,987         four passes, 3,933 s at 8
+                                                                                                         threads; no repair stage;
+                                                                                                         sign-off not run
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage

@@ -91,6 +91,46 @@ gate) and 62.4 ps from the release-stall inputs (to
 had -8.8 and 62.2 ps. The repair stage's maximum delay through the enables
 (60 ps under the period) did its work here.
 
+Sign-off of the repaired lane
+-----------------------------
+
+``signoff run -j 2 signoff/rxc_lane.toml --out build/so9/lane`` (2 cores,
+beside the top's route; the checks' times count from the run's start):
+
+============ ======= ========================================================
+check        verdict figure
+============ ======= ========================================================
+lock, size,  PASS
+structure,
+design,
+placement,
+grid, equiv,
+crossings,
+parasitics,
+corners,
+power,
+macros,
+coverage,
+exceptions,
+constrained,
+sdc, rtl,
+bench
+gatesim      PASS    20 of 20
+slack        OPEN    setup -33.4 ps at SS, 240 of 31,796 endpoints, -3.03 ns
+                     in all; hold passes at every corner
+electrical   OPEN    slew over 320 ps at 120 pins at SS, 100 at TT, 123 at
+                     FF (worst 400.4 ps)
+clocks       OPEN    clock slew 63.5 ps against 60 at TT, one pin
+                     (``rel_data[83]``), both modes
+ir           OPEN    0.554% on VDD against 0.5%
+routing      OPEN    4 of 25 rule items pass (689 router violations)
+lvs          OPEN    48 shorts (56 on the eighth pass)
+drc          OPEN    6 rules, 2 to 10 markers each, on 65 of 325 windows
+============ ======= ========================================================
+
+The mutants, goals and record checks had not ended when this record was
+written (70 min into the run), so they are not reported here.
+
 Change order A on the repaired lane
 -----------------------------------
 
@@ -130,6 +170,53 @@ was stopped by the memory limit that kept it beside the top's route (24
 GB, reached in its first pass at 6 threads); with one pass at 5 threads it
 reached the same limit. So there is no routed ECO lane, no ECO views and
 no sign-off run of the ECO revision from this pass.
+
+Top on the L4 RTL, routed
+-------------------------
+
+The top (``make top-grt THREADS=3``, with make's ``-o`` on each of the
+lane's views so that they were taken as they stood) was rebuilt from synthesis on the
+committed flow against the eighth pass's lane views: 38,962 cells at
+synthesis, 10,161 flops.
+
+=========== ============ ============== ============ ========== ===========================
+stage       setup (ps)   TNS (ps)       hold (ps)    time       notes
+=========== ============ ============== ============ ========== ===========================
+cts         -111.1       -34,891.6      +8.7         1,035 s    eighth pass lane views
+grt         -111.1       -34,868.1      +8.7         904 s      placement estimate
+                                                                (EST-0005); overflow 1,058
+                                                                (M6 494, M4 294, M2 239)
+route       n/a          n/a            n/a          3,933 s    four passes, 8 threads:
+                                                                46,430 / 19,714 / 18,023 /
+                                                                10,987 violations
+final       -313.5       -216,276.2     -78.8        112 s      extracted; ninth pass lane
+                                                                views
+=========== ============ ============== ============ ========== ===========================
+
+The overflow of 1,058 (865 on the seventh pass's views) lies around the die
+center: of the 848 that the congestion report places, 248 lie in the north band between x = 500 and 600 um and 137 in the
+lane band there, where the 2,048 trunk nets leave the ingress register.
+The worst setup path at the cts stage runs from the ingress register to
+``u_buffer3``'s configuration queue, across the strip in one cycle with
+the buffer's head logic, and its launch clock is 104 ps later than its
+capture clock. The final stage's worst setup path ends at
+``u_buffer0.entry[141]`` (-313.5 ps), and its worst hold path runs from the
+ingress register to ``u_buffer2.entry[135]``, captured 207 ps after launch
+(-78.8 ps). 4,875 of the 10,987 router violations are on M6, where the
+trunks run. 3,094 pins break the slew limit.
+
+The route was stopped twice before this run, each time to keep the
+lane's repair route (31 to 34 GB) from being killed for memory: once at
+8 threads in its second pass, and once in a 9 GB memory group at 4
+threads, which stopped it in its first pass. The run above was started
+from the global route as it stood (``-o build/rxc_top/7_grt.odb``), since
+the lane's new views would otherwise have sent the top back to global
+placement. The repair stage was not run on the top, for time: the final
+database was written from ``8_route.odb`` copied to ``8_repair.odb``
+(``make top-final -o build/rxc_top/8_repair.odb``). Sign-off was not run
+on the top in this pass, so its rows in ``signoff/pending`` now carry the
+flow's figures for routing, slack and slew, and still the fourth pass's for
+DRC, LVS, drop and clocks.
 
 Views and sign-off of the ECO revision
 --------------------------------------

@@ -12,23 +12,24 @@ the configuration decoder and the egress. `core_clk` runs at 1.06 GHz and
 
 ![routed top](runs/top_routed.png)
 
-The routed top at 1,044 x 174 um, from the fourth pass's layout
-(`runs/fourth_pass.rst`, drawn by `make top-readme-image`): the four lanes
+The routed top at 1,044 x 174 um, from the ninth pass's layout
+(`runs/ninth_pass.rst`, drawn by `make top-readme-image`): the four lanes
 (green) with their register files, the staging macros (orange) in the south
 band, the band and channel cells (grey) and the top's M6 (blue) and M7
-(pink) wires over the lanes.
+(pink) wires over the lanes; the M6 trunks from the ingress at the north
+center crowd the two inner lanes.
 
 **The design is not signed off, and release 1.0 has not been made.** The
-last whole `signoff run` of each level judged an earlier layout: the lane's
-of the first pass, of one detailed pass (`runs/second_pass.rst`), and the
-top's of the fourth pass, of three (`runs/fourth_pass.rst`). It judged each: the lane passes 19 checks, among them the bench,
-coverage, mutants, gate-level simulation, equivalence, crossings and power;
-the top passes 21 (`runs/fifth_pass.rst`). Slack, clocks, routing, DRC, LVS
-and drop fail at both levels, and setup misses by 78.3 ps in the lane and
-2,741.4 ps at the top. Every miss is listed with its figure in
-`signoff/pending`. The hand-off views (`make handoff`) and the two change
-orders' patches, benches and ECO scripts exist, but both ECOs have been
-tried only on these layouts and neither has been routed in detail.
+last whole `signoff run` of the lane (ninth pass, `runs/ninth_pass.rst`)
+judged its repaired route: slack, clocks, routing, DRC, LVS, drop and slew
+stay open (setup -33.4 ps at SS), and the register proof, equivalence, the
+bench, gate-level simulation, coverage, crossings and power pass. The top's
+last whole run judged the fourth pass's layout (`runs/fifth_pass.rst`); its
+ninth-pass route of the L4 RTL has only the flow's figures (setup -313.5
+ps, hold -78.8 ps, 10,987 router violations). Every miss is listed with its
+figure in `signoff/pending`. The hand-off views (`make handoff`) and both
+change orders' patches, benches and ECO scripts exist; neither ECO has yet
+been routed in detail.
 
 The sixth pass (`runs/sixth_pass.rst`) builds the top's clock tree from the
 data flow: the lanes on a repeated tree of their own from the port, the
@@ -64,6 +65,12 @@ own, and untouched nets keep their guides. The repaired lane routes in four
 passes to 689 violations and its final database reads -33.4 ps setup at SS
 (240 endpoints) and +8.2 ps hold, against -88.8 and -2.4 on the eighth
 pass; the change order A provision passes (61.3 and 62.4 ps against 60).
+Change order A's ECO on it places 75 cells and misses by 110.2 ps on the
+global routes (its compare), and its detailed route did not fit in memory
+beside the top's. The top of the L4 RTL was routed in detail for the first
+time (four passes, 10,987 violations, 4,875 of them on M6) and its final
+stage, without the repair, reads -313.5 ps setup and -78.8 ps hold; no
+sign-off run was made on it.
 
 ## RTL freeze
 
@@ -100,7 +107,7 @@ the north gives 174 um, which is 6:1.
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
 | `core_clk`, lane | 943 ps | ninth pass: -33.4 ps at SS by sign-off's `slack` check on the repaired four-pass route (240 of 31,796 endpoints, -3.03 ns in all); eighth pass -88.8 ps without the repair; not met | `runs/ninth_pass.rst`, `runs/eighth_pass.rst` |
-| `core_clk`, top | 943 ps | fourth pass: -2,741.4 ps at SS at sign-off on a route of three passes with 10,373 rule violations; seventh pass: -81.9 ps after the tree, -57.6 ps at global route (placement estimate), not routed; not met | `runs/fifth_pass.rst`, `runs/seventh_pass.rst` |
+| `core_clk`, top | 943 ps | ninth pass (L4 RTL): -111.1 ps after the tree, -313.5 ps extracted at the final stage after four detailed passes with 10,987 router violations (the flow's report, no sign-off run); fourth pass: -2,741.4 ps at SS at sign-off; not met | `runs/ninth_pass.rst`, `runs/fifth_pass.rst` |
 | `host_clk`, top | 1000 ps | port registers' skew 87.5 ps at SS against 50 ps at sign-off (fourth pass); this clock's setup was not read out on its own; not met | `runs/fifth_pass.rst` |
 | hold | 0 ps | lane met in both modes at every corner (sign-off's `slack` check, ninth pass, repaired four-pass route); top -204.9 ps (FF, fourth pass, sign-off) | `runs/ninth_pass.rst`, `runs/fifth_pass.rst` |
 | flat timing | met in both modes | fourth pass: func setup -2,746.4 ps (SS), hold -121.2 ps and -204.9 ps (SS, FF); shift hold -204.9 ps; 913 of 2,246 port registers more than 30 ps from the mean | `runs/fifth_pass.rst` |
@@ -128,36 +135,26 @@ commit.
 
 ## Open items
 
-- Top: global routing overflows by 952 on the seventh pass, 84% of it
-  within 100 um of the die center, where the ingress's rotation of the
-  524-bit word stands in the north band and the 12 um center channel
-  (finding L4). A 36 um center channel took it to 729 but setup after the
-  tree to -181.8 ps, and was not kept. The next step is an RTL change after
-  the freeze, with L4 as its reason: rotate at each holding buffer, so that
-  the trunks carry the unrotated beats. No detailed route of the top was
-  made in this pass.
-- Top: setup after the tree is -81.9 ps, worst from `rx_beat_valid` and
-  `rx_lane` to the registered entry loads of the outer holding buffers,
-  which are clocked 120 ps before the mean that the input budget counts
-  from. A later clock for those registers (input useful skew) was tried and
-  not kept (`runs/seventh_pass.rst`). The lane's `out_valid` now leaves at
-  571.3 ps from the lane's clock pin (644 ps in the sixth pass).
-- Top: the drop (3.99% against 2.5%) is that of the fourth pass's grid;
-  gathering the supply stacks' pads raised the overflow and was not kept.
-- Lane: the converging detailed route still starts from 35,589 violations
-  (38,239 in the first pass), mostly M2 end-of-line keep-outs and M3
-  spacing, and reached 6,453 after its second pass in 1 h 40 min; at that
-  rate a converged route alone takes most of the 6 hours that `make signoff` may take.
-  Utilization is 50% after the tree against 46 +/- 2.
-- Lane: registers set out at their ports (`flow/port_setout.tcl`) brought
-  every output inside the lane's 643 ps but made `out_valid` later and hold
-  at global route worse, so they are not in the flow.
-- The change-order-A provision misses its 60 ps on the first pass's lane
-  (+5.2 ps). Both ECOs have been tried only on earlier layouts; their
-  detailed routes now retry after DRT-1231 (`flow/eco_route.tcl`) but have
-  not run again.
-- `make signoff` overlaps the long stages but has not run end to end from a
-  clean checkout.
+- Top (ninth pass, L4 RTL): global routing overflows by 1,058 around the die
+  center, where the 2,048 trunk nets leave the ingress register; the
+  detailed route, bounded to four passes, left 10,987 violations (4,875 on
+  M6, where the trunks run); the final stage reads -313.5 ps setup (ingress
+  to `u_buffer0`'s entries) and -78.8 ps hold (buffer entries captured up to
+  207 ps after the ingress launches). The repair stage and sign-off were
+  not run on it (`runs/ninth_pass.rst`).
+- Top: the drop (3.99% against 2.5%) and its DRC, LVS and clock figures are
+  the fourth pass's; the grid is unchanged.
+- Lane (ninth pass): 689 router violations after four passes, setup -33.4 ps
+  at SS (240 endpoints), clock slew 63.5 ps against 60 at one pin, 120 slew
+  pins, drop 0.554% against 0.5%, 48 shorts; utilization 50% after the tree
+  against 46 +/- 2.
+- Change order A misses by 110.2 ps on the global routes of the ninth
+  pass's lane (its compare), and its detailed route did not fit in memory
+  beside the top's; change order B was not run on the ninth pass's top. The
+  ECO revision therefore has no routed databases, views or sign-off runs,
+  and release 1.0 has not been made.
+- `make signoff` (now over both revisions and four configurations) has not
+  run end to end from a clean checkout.
 - The lane is about 2.8 times its estimate of 21,000 cells, mostly in flops
   (line buffers, the output queue's nine line slots and the 12-beat buffer in
   front of the column update); `COLUMNS` = 2 is the nearest the accepted range
