@@ -21,9 +21,10 @@ center crowd the two inner lanes.
 
 **The design is not signed off, and release 1.0 has not been made.** The
 last whole `signoff run` of the lane (ninth pass, `runs/ninth_pass.rst`)
-judged its repaired route: slack, clocks, routing, DRC, LVS, drop and slew
-stay open (setup -33.4 ps at SS), and the register proof, equivalence, the
-bench, gate-level simulation, coverage, crossings and power pass. The top's
+judged its repaired route (recorded in `runs/signoff.csv`): 21 checks
+pass, among them the register proof, equivalence, the bench, gate-level
+simulation, coverage, mutants, crossings and power; slack, clocks, routing,
+DRC, LVS, drop and slew stay open (setup -33.4 ps at SS). The top's
 last whole run judged the fourth pass's layout (`runs/fifth_pass.rst`); its
 ninth-pass route of the L4 RTL has only the flow's figures (setup -313.5
 ps, hold -78.8 ps, 10,987 router violations). Every miss is listed with its
