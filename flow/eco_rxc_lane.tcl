@@ -9,16 +9,23 @@ file mkdir $out/logs
 # The netlist keeps stg_space[7:3] only, because the base compares it with 8,
 # so the low bits come back as three flops with their share of the output
 # queue's subtraction. Every input is a flop's QN, as SDFHx1 has no Q.
-set cone_rtl $out/eco_cone.sv
-set handle [open $cone_rtl w]
-puts $handle {module rxc_lane_eco_a (
+# zero_high is the standing threshold term, stg_space[7:3] == 0, whose gate
+# and buffer stay in place; with it the compare is exact for every value of
+# both registers: a space of 8 to 15 is short only for a count over 8
+# (high_eight), and a space of 16 or more never is. high_eight is a cone of
+# its own beside the stg_space flops, behind a buffer, so that those flops
+# drive no new long wire.
+set cones [dict create]
+dict set cones {} {module rxc_lane_eco_a (
   input  [7:0] free_entries_n,
   input  [2:0] presented_n,
   input        out_valid_n,
   input  [6:0] held_n,
   input        reset,
-  input  [7:0] stg_space_n,
+  input  [2:0] stg_space_n,
   input  [3:0] r_beats_n,
+  input        zero_high,
+  input        high_eight,
   output [2:0] stg_space_next,
   output       short_space
 );
@@ -26,9 +33,16 @@ puts $handle {module rxc_lane_eco_a (
   wire [8:0] credit = {1'b0, ~free_entries_n} - {6'd0, uncounted};
   wire [8:0] space = credit - {2'd0, ~held_n};
   assign stg_space_next = (reset | space[8]) ? 3'd0 : space[2:0];
-  assign short_space = ~stg_space_n < {4'd0, ~r_beats_n};
+  wire [3:0] beats = ~r_beats_n;
+  wire low_short = ~stg_space_n < beats[2:0];
+  assign short_space = (zero_high & (beats[3] | low_short)) | (high_eight & beats[3] & low_short);
 endmodule}
-close $handle
+dict set cones _high {module rxc_lane_eco_a_high (
+  input  [7:3] stg_space_n,
+  output       high_eight_local
+);
+  assign high_eight_local = &stg_space_n[7:4] & ~stg_space_n[3];
+endmodule}
 
 set liberty_args {}
 foreach vt {L R SL} {
@@ -36,27 +50,33 @@ foreach vt {L R SL} {
     lappend liberty_args -liberty [lindex [glob $kit/lib/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib] 0]
   }
 }
-set cone_netlist $out/eco_cone.v
-if {[catch {exec yosys -q -l $out/logs/eco_cone.log -p "read_verilog -sv $cone_rtl; synth -flatten -top rxc_lane_eco_a;\
-    abc -D $::env(CLOCK_PERIOD_PS) $liberty_args -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG*;\
-    opt_clean -purge; write_verilog -noattr -noexpr $cone_netlist"} message]} {
-  fail "synthesis of the ECO logic: $message"
-}
-
-# mapped cells as {master name {pin net ...}}
-set handle [open $cone_netlist]
-set text [read $handle]
-close $handle
-if {[regexp {\n\s*assign } $text]} {
-  fail "$cone_netlist has assignments, which the ECO does not connect"
-}
+# mapped cells as {cone master name {pin net ...}}
 set cone_cells {}
-foreach {- master name pins} [regexp -all -inline {\n\s*(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
-  set connections {}
-  foreach {- pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $pins] {
-    lappend connections $pin [string trim $net]
+dict for {tag text} $cones {
+  regexp {module (\w+)} $text - module
+  set cone_rtl $out/eco_cone$tag.sv
+  set handle [open $cone_rtl w]
+  puts $handle $text
+  close $handle
+  set cone_netlist $out/eco_cone$tag.v
+  if {[catch {exec yosys -q -l $out/logs/eco_cone$tag.log -p "read_verilog -sv $cone_rtl; synth -flatten -top $module;\
+      abc -D $::env(CLOCK_PERIOD_PS) $liberty_args -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG*;\
+      opt_clean -purge; write_verilog -noattr -noexpr $cone_netlist"} message]} {
+    fail "synthesis of the ECO logic $module: $message"
   }
-  lappend cone_cells [list $master $name $connections]
+  set handle [open $cone_netlist]
+  set netlist [read $handle]
+  close $handle
+  if {[regexp {\n\s*assign } $netlist]} {
+    fail "$cone_netlist has assignments, which the ECO does not connect"
+  }
+  foreach {- master name pins} [regexp -all -inline {\n\s*(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\(([^;]*)\);} $netlist] {
+    set connections {}
+    foreach {- pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $pins] {
+      lappend connections $pin [string trim $net]
+    }
+    lappend cone_cells [list $tag $master $name $connections]
+  }
 }
 puts "ECO logic: [llength $cone_cells] cells"
 
@@ -168,7 +188,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
   dict set ports "r_beats_n\[$bit\]" [output_net [flop "u_front.u_release.r_beats\\\[$bit\\\]\$_SDFFE_PN0P_"]]
 }
 for {set bit 3} {$bit < 8} {incr bit} {
-  dict set ports "stg_space_n\[$bit\]" [lindex $space_nets [expr {$bit - 3}]]
+  dict set ports "_high:stg_space_n\[$bit\]" [lindex $space_nets [expr {$bit - 3}]]
 }
 dict set ports out_valid_n [output_net [flop {out_valid$_SDFF_PN0_}]]
 
@@ -178,6 +198,53 @@ set anchor [flop {stg_space\[3\]$_SDFF_PP0_}]
 set anchor_box [$anchor getBBox]
 set anchor_x [$anchor_box xMin]
 set anchor_y [$anchor_box yMin]
+
+# The release engine's loads of the threshold term, behind the buffers that
+# carry it there from beside the output queue, mark the compare's spot.
+proc input_terms {net} {
+  set terms {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend terms $term
+    }
+  }
+  return $terms
+}
+set loads [input_terms $stall_net]
+while {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set stall_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  set loads [input_terms $stall_net]
+}
+set compare_box [[[lindex $loads 0] getInst] getBBox]
+set compare_x [$compare_box xMin]
+set compare_y [$compare_box yMin]
+
+# The new flops stand beside the compare, on the clock leaf, scan enable and
+# chain of the nearest scan flop there whose output the ECO logic does not
+# read, so that no flop of the term drives a new long wire.
+set port_nets [lmap net [dict values $ports] {$net getName}]
+set neighbor ""
+set best_distance -1
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set qn [[$inst findITerm QN] getNet]
+  if {$qn eq "NULL" || [$qn getName] in $port_nets} {
+    continue
+  }
+  set box [$inst getBBox]
+  set distance [expr {abs([$box xMin] - $compare_x) + abs([$box yMin] - $compare_y)}]
+  if {$best_distance < 0 || $distance < $best_distance} {
+    set best_distance $distance
+    set neighbor $inst
+  }
+}
+if {$neighbor eq ""} {
+  fail "no scan flop near the release engine"
+}
+set neighbor_name [$neighbor getName]
+puts "Neighbor: $neighbor_name, [expr {$best_distance / 1000.0}] um from the compare's spot"
 set reset_net [output_net [flop {reset_n$_DFF_P_}]]
 set tree [list $reset_net]
 set best_distance -1
@@ -201,10 +268,10 @@ while {[llength $tree]} {
 }
 puts "Reset for the new flops: [[dict get $ports reset] getName], [expr {$best_distance / 1000.0}] um from stg_space\[3\]"
 
-# three flops for stg_space[2:0], on stg_space[3]'s clock leaf and scan enable
+# three flops for stg_space[2:0], on the neighbor's clock leaf and scan enable
 set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
-set clock_net [[$anchor findITerm CLK] getNet]
-set scan_enable_net [[$anchor findITerm SE] getNet]
+set clock_net [[$neighbor findITerm CLK] getNet]
+set scan_enable_net [[$neighbor findITerm SE] getNet]
 set new_insts {}
 set new_flops {}
 for {set bit 0} {$bit < 3} {incr bit} {
@@ -221,8 +288,8 @@ for {set bit 0} {$bit < 3} {incr bit} {
   lappend new_flops $inst
 }
 
-# Scan: the new flops follow stg_space[3] in its chain.
-set chain_net [output_net $anchor]
+# Scan: the new flops follow the neighbor in its chain.
+set chain_net [output_net $neighbor]
 set successors {}
 foreach term [$chain_net getITerms] {
   if {[[$term getMTerm] getName] eq "SI"} {
@@ -230,7 +297,7 @@ foreach term [$chain_net getITerms] {
   }
 }
 if {[llength $successors] != 1} {
-  fail "stg_space\[3\] feeds [llength $successors] scan inputs, expected one"
+  fail "$neighbor_name feeds [llength $successors] scan inputs, expected one"
 }
 set successor [lindex $successors 0]
 $successor disconnect
@@ -238,69 +305,64 @@ $successor connect [dict get $ports "stg_space_n\[2\]"]
 [[lindex $new_flops 0] findITerm SI] connect $chain_net
 [[lindex $new_flops 1] findITerm SI] connect [dict get $ports "stg_space_n\[0\]"]
 [[lindex $new_flops 2] findITerm SI] connect [dict get $ports "stg_space_n\[1\]"]
-puts "Scan: stg_space\[0:2\] between stg_space\[3\] and [[$successor getInst] getName]"
+puts "Scan: stg_space\[0:2\] between $neighbor_name and [[$successor getInst] getName]"
 
-# The threshold gate goes with the buffer behind it, which sits beside the
-# output queue. The ECO logic drives the buffer's net from beside its load in
-# the release engine, so the compare lies between the stg_space flops and
-# r_beats, about 66 and 41 um from each.
-proc input_terms {net} {
-  set terms {}
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal]} {
-      lappend terms $term
-    }
-  }
-  return $terms
+# The threshold gate and the buffer behind it stay beside the output queue
+# and now drive only zero_high. The loads of the buffer's net in the release
+# engine move to the ECO logic's output, and the compare with the new flops
+# lies beside them: on the ninth pass's lane, a compare there fed by the flops
+# from 66 um away missed by 83 to 110 ps on the global routes, since each
+# QN drove the long wire itself.
+set short_net [odb::dbNet_create $block eco_a_short_space]
+set moved_loads {}
+foreach term $loads {
+  $term disconnect
+  $term connect $short_net
+  lappend moved_loads "[[$term getInst] getName]/[[$term getMTerm] getName]"
 }
-set removed [list $threshold_gate]
-set loads [input_terms $stall_net]
-while {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-  set buffer [[lindex $loads 0] getInst]
-  lappend removed $buffer
-  set stall_net [[$buffer findITerm Y] getNet]
-  set loads [input_terms $stall_net]
-}
-set compare_box [[[lindex $loads 0] getInst] getBBox]
-set compare_x [$compare_box xMin]
-set compare_y [$compare_box yMin]
-set dropped_nets {}
-foreach inst $removed {
-  set output [[$inst findITerm Y] getNet]
-  if {$output ne $stall_net} {
-    lappend dropped_nets $output
-  }
-}
-set removed_names [lmap inst $removed {$inst getName}]
-foreach inst $removed {
-  odb::dbInst_destroy $inst
-}
-foreach net $dropped_nets {
-  odb::dbNet_destroy $net
-}
-set stall_name [$stall_net getName]
-dict set ports short_space $stall_net
+puts "Release threshold: [$stall_net getName] now feeds the ECO logic only; [join $moved_loads {, }] moved to [$short_net getName]"
+set removed_names {}
+dict set ports zero_high $stall_net
+dict set ports short_space $short_net
+set stall_name [$short_net getName]
 
-set touched [list $stall_net $chain_net $clock_net $scan_enable_net [dict get $ports reset] {*}$space_nets]
+set touched [list $stall_net $short_net $chain_net $clock_net $scan_enable_net [dict get $ports reset] {*}$space_nets]
 set internal [dict create]
 set drivers [dict create]
+# high_eight crosses from beside the stg_space flops to the compare through
+# a buffer of its own.
+set high_local [odb::dbNet_create $block eco_a_high_eight_local]
+set high_net [odb::dbNet_create $block eco_a_high_eight]
+set high_buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] eco_a_high_eight_buf]
+[$high_buffer findITerm A] connect $high_local
+[$high_buffer findITerm Y] connect $high_net
+lappend new_insts $high_buffer
+dict set ports _high:high_eight_local $high_local
+dict set ports high_eight $high_net
 foreach cell $cone_cells {
-  lassign $cell master_name name connections
+  lassign $cell tag master_name name connections
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
     fail "no cell $master_name for the ECO logic"
   }
-  set inst [odb::dbInst_create $block $master "eco_a[string trimright $name _]"]
+  set inst [odb::dbInst_create $block $master "eco_a$tag[string trimright $name _]"]
   lappend new_insts $inst
   foreach {pin net_name} $connections {
-    if {[dict exists $ports $net_name]} {
+    if {$tag ne "" && [dict exists $ports $tag:$net_name]} {
+      set net [dict get $ports $tag:$net_name]
+      if {$net ni [list $high_local]} {
+        lappend touched $net
+      }
+    } elseif {$tag eq "" && [dict exists $ports $net_name]} {
       set net [dict get $ports $net_name]
-      lappend touched $net
-    } elseif {[dict exists $internal $net_name]} {
-      set net [dict get $internal $net_name]
+      if {$net ni [list $high_net]} {
+        lappend touched $net
+      }
+    } elseif {[dict exists $internal $tag$net_name]} {
+      set net [dict get $internal $tag$net_name]
     } elseif {[regexp {^_\d+_$} $net_name]} {
-      set net [odb::dbNet_create $block eco_a_net[string trimright $net_name _]]
-      dict set internal $net_name $net
+      set net [odb::dbNet_create $block eco_a${tag}_net[string trimright $net_name _]]
+      dict set internal $tag$net_name $net
     } else {
       fail "ECO logic pin $name/$pin on $net_name, which is neither a port nor a wire"
     }
@@ -311,18 +373,19 @@ foreach cell $cone_cells {
     }
   }
 }
-foreach net [list $stall_net {*}[lmap bit {0 1 2} {dict get $ports "stg_space_next\[$bit\]"}]] {
+foreach net [list $short_net {*}[lmap bit {0 1 2} {dict get $ports "stg_space_next\[$bit\]"}]] {
   if {![dict exists $drivers [$net getName]]} {
     fail "the ECO logic does not drive [$net getName]"
   }
 }
 set touched [lsort -unique $touched]
-puts "ECO: [llength $new_insts] cells added ([llength $new_flops] flops), [join $removed_names {, }] removed, [llength $touched] routed nets changed, now driving $stall_name"
+puts "ECO: [llength $new_insts] cells added ([llength $new_flops] flops), [llength $removed_names] removed, [llength $touched] routed nets changed, now driving $stall_name"
 
-# The compare goes beside the release engine's load and the rest beside the
-# new flops. The compare is found backwards from its output.
+# The compare and the new flops go beside the release engine's loads, and
+# the subtraction beside stg_space[3], next to the output queue's flops that
+# it reads. The compare is found backwards from its output.
 set compare {}
-set pending [list [dict get $drivers [$stall_net getName]]]
+set pending [list [dict get $drivers [$short_net getName]]]
 while {[llength $pending]} {
   set inst [lindex $pending 0]
   set pending [lrange $pending 1 end]
@@ -339,7 +402,7 @@ while {[llength $pending]} {
 }
 set home [dict create]
 foreach inst $new_insts {
-  if {$inst in $compare} {
+  if {$inst in $compare || $inst in $new_flops} {
     $inst setLocation $compare_x $compare_y
   } else {
     $inst setLocation $anchor_x $anchor_y
@@ -348,7 +411,7 @@ foreach inst $new_insts {
   set box [$inst getBBox]
   dict set home $inst [list [$box xMin] [$box yMin]]
 }
-puts "Placement: [llength $compare] cells at the release engine, [expr {[llength $new_insts] - [llength $compare]}] at stg_space\[3\]"
+puts "Placement: [llength $compare] cells and [llength $new_flops] flops at the release engine, [expr {[llength $new_insts] - [llength $compare] - [llength $new_flops]}] at stg_space\[3\]"
 
 # Fill near both spots makes room; every other cell is locked while the
 # new ones are legalized.
