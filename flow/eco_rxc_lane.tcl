@@ -221,7 +221,33 @@ set compare_y [$compare_box yMin]
 
 # The new flops stand beside the compare, on the clock leaf, scan enable and
 # chain of the nearest scan flop there whose output the ECO logic does not
-# read, so that no flop of the term drives a new long wire.
+# read and whose clock comes from stg_space[3]'s clock port through buffers
+# alone, so that no flop of the term drives a new long wire. A leaf behind a
+# clock gate would hold the new flops with the gated registers (the first
+# try took a beat buffer entry's leaf, and sign-off's equiv check found
+# stg_space[2:0] differing).
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] == 1} {
+        return [[lindex $bterms 0] getName]
+      }
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+set anchor_root [clock_root [[$anchor findITerm CLK] getNet]]
+if {$anchor_root eq ""} {
+  fail "stg_space\[3\]'s clock does not reach a port through buffers alone"
+}
 set port_nets [lmap net [dict values $ports] {$net getName}]
 set neighbor ""
 set best_distance -1
@@ -235,7 +261,7 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set distance [expr {abs([$box xMin] - $compare_x) + abs([$box yMin] - $compare_y)}]
-  if {$best_distance < 0 || $distance < $best_distance} {
+  if {($best_distance < 0 || $distance < $best_distance) && [clock_root [[$inst findITerm CLK] getNet]] eq $anchor_root} {
     set best_distance $distance
     set neighbor $inst
   }
@@ -244,7 +270,7 @@ if {$neighbor eq ""} {
   fail "no scan flop near the release engine"
 }
 set neighbor_name [$neighbor getName]
-puts "Neighbor: $neighbor_name, [expr {$best_distance / 1000.0}] um from the compare's spot"
+puts "Neighbor: $neighbor_name, [expr {$best_distance / 1000.0}] um from the compare's spot, clocked from $anchor_root through buffers"
 set reset_net [output_net [flop {reset_n$_DFF_P_}]]
 set tree [list $reset_net]
 set best_distance -1
