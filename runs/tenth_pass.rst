@@ -1,0 +1,146 @@
+Tenth pass: change order A rebuilt and routed, the top repaired on its route
+============================================================================
+
+This pass started from the ninth pass's build folder (``runs/ninth_pass.rst``)
+at commit 08aa8b7. Setup is at SS and hold at FF throughout, and every
+figure rests on the register files' typical-only views, so all are
+estimates. The machine (15 cores, 48 GiB) was shared between the runs named
+here; their stage times are wall times under that load.
+
+Change order A, rebuilt
+-----------------------
+
+On the ninth pass the change's compare cost 187 ps on the release-stall
+term (-110.2 ps on the global routes). The path report
+(``reports/eco_timing_global_route.txt``) showed where: the three new flops
+stood beside ``stg_space[3]`` near the output queue, and the compare 66 um
+away beside the release engine's loads, so each new flop's QN drove the
+long wire itself (15 fF, 149 ps of slew) and the first compare gate took
+100 ps on that slew. Trials at global route, each ``ECO_DETAILED_ROUTE=0``
+on the same start, with the term's setup slack at SS:
+
+=============================================================== =============
+trial                                                           release-stall
+                                                                term (ps)
+=============================================================== =============
+ninth pass's script                                             -110.2
+new flops SDFHx3 in place of SDFHx1                             -83.1
+compare halfway between the flops and the loads, SDFHx3         -156.1
+compare beside the flops, SDFHx1                                -325.7
+compare beside the flops with a BUFx6f on its output            -259.8
+compare and new flops beside the loads, threshold gate kept     -188.6
+  as ``zero_high``, one cone
+as above, the new flops on the nearest scan flop's leaf and     -86.2
+  chain (their scan wire had been 66 um long)
+as above, ``stg_space[7:3]``'s share a cone of its own beside   -39.2
+  those flops behind a BUFx4f
+as above, the leaf chosen among ungated ones (kept)             -39.7
+=============================================================== =============
+
+A compare beside the flops lost, because ``r_beats`` is no earlier than
+``stg_space`` (its QN carries 10 to 25 fF in the release engine). What
+served is to keep every flop of the term on short wires: the new flops
+stand beside the release engine's loads, the standing threshold gate
+(``stg_space[7:3] == 0``) and its buffer stay in place and carry
+``zero_high`` across as they did before, and the only new long wire is the
+buffered ``high_eight`` (``stg_space`` from 8 to 15), which the compare
+needs to be exact for every value of both registers. ``flow/eco_rxc_lane.tcl``
+states the logic and the placement rule.
+
+The first try of the kept layout took the nearest scan flop's leaf, which
+was a beat buffer entry's gated clock. ``signoff run signoff/rxc_lane_eco.toml
+-D layout=eco_grt --only equiv,frozen`` then failed equiv: ``stg_space[2:0]``
+differed from the patched tree's synthesis, since the gate would hold them
+with the entries. The same check on the ninth pass's ECO passed, which
+placed the cause. The script now takes the nearest flop whose clock reaches
+``core_clk`` through buffers alone (``rel_data[104]``, 3.8 um from the
+compare's spot), and equiv (6 of 6) and frozen (7 of 7) pass at global
+route.
+
+=================================== ============= ============== ==============
+setup at SS (ps)                    start, SPEF   start, global  ECO, global
+                                                  routes         routes
+=================================== ============= ============== ==============
+through the release-stall term      +62.4         +76.9          -39.7
+into the column-update enables      +61.3         +53.5          +53.5
+lane worst                          -33.4         -37.6          -39.7
+hold at FF, worst                   +8.2          -28.3          -28.3
+=================================== ============= ============== ==============
+
+78 cells added (74 logic, one buffer, 3 flops ``stg_space[2:0]`` on
+``rel_data[104]``'s leaf and chain, between it and ``asm_hold``), none
+removed or moved, 40 routed nets changed, 585 fill cells taken out: 0.12%
+of the lane's 66,988 instances. ``make eco-a-gates`` (the stall run on the
+ECO netlist with the changed model): PASS, released at 4 entries of space
+for a 4-beat fragment, held for a 5-beat one (sts_stall in 64 of 64 cycles).
+
+Change order A routed
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-a-layout ECO_A_THREADS=12`` with the machine's memory to itself
+apart from the top's sign-off checks that ran beside it (3 cores): 3,399 s
+for the stage, 34.3 GB peak, of which the detailed route took 50 min for
+its two passes (``ECO_A_ROUTE_ITERATIONS=1``: passes 0 and 1). The router
+re-examines the whole lane in its first pass and so meets the base route's
+own violations again: 2,301 after the first pass and 1,945 after the second
+(Metal Spacing 1,537, EOL keep-out 189, shorts 129, cut spacing 48,
+end-of-line spacing 40, cut shorts 2), against the base route's 689. The
+timing after the route, on the ECO layout's own extraction (``eco.spef``):
+
+=================================== ============= ==============
+setup at SS (ps)                    start, SPEF   ECO, SPEF
+=================================== ============= ==============
+through the release-stall term      +62.4         -75.3
+into the column-update enables      +61.3         +61.8
+lane worst                          -33.4         -75.3
+lane total                          -3,030.1      -3,619.0
+hold at FF, worst                   +8.2          +8.2
+=================================== ============= ==============
+
+The extraction takes 36 ps more from the term than the global routes
+estimated. Its worst path runs from ``u_front.u_release.r_beats[0]``
+(QN at 10.8 fF, 119 ps) through five compare cells (``INV``, ``AND2``,
+two ``MAJ``, ``AO22``: 157 ps) into the throttle and the 32-bit
+``count_released`` increment, whose twelve-gate OR chain is the base's and
+takes most of the cycle. So the change order's term is 75 ps short of its
+clock on this layout; closing it needs either a shallower compare (the
+count has four bits and the space three, so a decoded form could take two
+gate levels) or the increment's enable applied at its end rather than at its
+start, which rewrites base logic. Neither was tried in this pass.
+
+Top: the repair stage on its route
+----------------------------------
+
+The ninth pass had written the top's final database from its route without
+the repair stage. ``make top-repair`` (8 threads, with make's ``-o`` on
+``8_route.odb`` so that the eighth pass's lane views in the earlier stamps
+did not send the top back to placement) now ran on it, with the parasitics
+from a session of their own (``flow/route_extract.tcl``, 46 s):
+
+=================================== ============= ============== ==============
+figure                              route,        after repair,  final stage,
+                                    extracted     estimate       extracted
+=================================== ============= ============== ==============
+setup at SS, worst (ps)             -313.5        -131.8         -348.3
+setup at SS, total (ps)             -216,276.2    -46,020.1      -109,456.6
+hold at FF, worst (ps)              -78.8         -1.3           -29.4
+hold at FF, total (ps)              -11,202.4     -1.9           -585.5
+slew violators                      3,094                        2,881
+=================================== ============= ============== ==============
+
+The repair sized or added 2,615 cells (101 clones, 6 hold buffers, 90
+hold resizes) and changed 4,919 nets; the 48,203 untouched nets kept the
+route's guides. The detailed route then stopped at once on a pin without
+access (DRT-1231 on ``line_data[702]``'s scan enable). The router printed
+the pin but returned only the code, so ``eco_detailed_route``
+(``flow/eco_route.tcl``) took its fallback and destroyed every signal wire:
+the top was routed again from its guides in four passes (50,501 / 21,547 /
+20,583 / 14,307 violations; 17.7 GB peak), 5,213 s for the stage. Reading
+the pin names from the router's log rather than from the returned message
+would have kept all other wires; that change is open. The stage's final
+report (``make top-final``, 128 s) gives the extracted figures above. The
+worst setup path runs from ``u_buffer0.word_beat[420]`` through
+``trunk_center_west_27_cell`` (79 fF) and ``trunk_west_27_cell``, whose net
+takes 626 ps, so the trunk's wire, not its logic, sets it; the worst slews
+(up to 1.51 ns) are on the inputs of the trunk cells. The trunks' wires
+(findings L1 and L4 of doc/design_review.rst) remain the cause to work on.
