@@ -5,35 +5,48 @@
 # wire destroyed. Any other error fails the stage.
 proc eco_detailed_route {block tries args} {
   for {set try 1} {$try <= $tries} {incr try} {
-    if {![catch {detailed_route {*}$args} message]} {
+    # The router prints the pins without access but returns only the code,
+    # so its printed lines are kept as well and read for them (on the top's
+    # repair route and change order B it named one pin, on the lane's
+    # repaired route three).
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set printed [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-      # The router printed the pins but returned only the code: on the
-      # lane's repaired route it named three at once. Every wire goes then.
+    set pin_names {}
+    foreach {- pin_name} [regexp -all -inline {Pin (\S+) does not have access point} "$message\n$printed"] {
+      if {$pin_name ni $pin_names} {
+        lappend pin_names $pin_name
+      }
+    }
+    if {[llength $pin_names] == 0} {
       if {[string match *DRT-1231* $message]} {
-        puts "ECO route try $try stopped on pins without access (DRT-1231), not named to the script"
+        puts "ECO route try $try stopped on pins without access (DRT-1231), none named in the router's output"
         break
       }
       fail "detailed route: $message"
     }
-    # the message gives the database's name, brackets escaped
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    foreach pin_name $pin_names {
+      # the router gives the database's name, brackets escaped
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+      }
+      if {$iterm eq "NULL"} {
+        fail "detailed route: DRT-1231 names $pin_name, which the database does not hold"
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        fail "detailed route: DRT-1231 names $pin_name, which is on no net"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "ECO route try $try stopped at $pin_name (DRT-1231): wires of [$net getName] destroyed, routing again"
     }
-    if {$iterm eq "NULL"} {
-      fail "detailed route: DRT-1231 names $pin_name, which the database does not hold"
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      fail "detailed route: DRT-1231 names $pin_name, which is on no net"
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "ECO route try $try stopped at $pin_name (DRT-1231): wires of [$net getName] destroyed, routing again"
   }
   # Still stopped: every signal wire goes, the guides stay, and the level is
   # routed once more in full.
