@@ -9,9 +9,10 @@ engine on the south edge, and the short edges carry no pins. The block takes
 its supplies from the chip's bumps on its own M9 straps.
 
 The design is not signed off (README, Targets and results). The views below
-come from the best routed databases today, the lane's of the first pass and
-the top's of the fourth pass, and ``make handoff`` writes them again from
-whatever final databases the flow has made since.
+come from the best routed databases today, the lane's of the ninth pass and
+the top's of the tenth pass (runs/ninth_pass.rst, runs/tenth_pass.rst), and
+``make handoff`` writes them again from whatever final databases the flow has
+made since.
 
 Outline and pins
 ----------------
@@ -24,7 +25,7 @@ level        outline (um)   pins     edges
 ============ ============== ======== ==========================================================
 
 The pin counts and positions are read from the pin order files of the
-hand-off run (``make handoff`` on the fourth pass's top and the first pass's
+hand-off run (``make handoff`` on the tenth pass's top and the ninth pass's
 lane, 1 thread). Each level has its own file,
 ``build/handoff/LEVEL/LEVEL.pins.txt``, written by ``scripts/pin_order.tcl``
 from the final database. It has a header line and then one line a signal
@@ -41,7 +42,7 @@ database without signal pins (``make pin-order-selftest`` runs its bad
 cases in ``tests/cases/pin_order_bad``).
 
 The top's pins stand close to the center of each long edge, where the
-ingress register and the egress packer sit. On the fourth pass's layout they
+ingress register and the egress packer sit. On the tenth pass's layout they
 lie here:
 
 =========== ========================================================= ==============
@@ -85,14 +86,14 @@ The block's clock trees start at the pins. The Liberty views give each clock
 pin the least and the greatest insertion delay of its registers
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so that the chip's
 tree can balance the pin against the registers that talk to the
-block. The hand-off run gives these rising-edge figures on the fourth pass's
+block. The hand-off run gives these rising-edge figures on the tenth pass's
 layout, which are estimates:
 
 =============== ==================== ====================
 clock pin       SS (ps)              FF (ps)
 =============== ==================== ====================
-``core_clk``    693.3 to 1,094.5     437.4 to 771.0
-``host_clk``    424.8 to 749.6       271.7 to 545.1
+``core_clk``    670.2 to 948.5       460.6 to 647.7
+``host_clk``    278.4 to 537.0       183.9 to 390.0
 =============== ==================== ====================
 
 The top's clock items that are still open, among them its port skew, stand
@@ -128,28 +129,32 @@ chains run to the top's own ports, so the chip sees 36 chains.
 ======== ========================================= ========== ============ ==========
 chain    ports                                     clock      flops        tail cell
 ======== ========================================= ========== ============ ==========
-0 to 31  ``scan_in[8k+j]``, ``scan_out[8k+j]``     core_clk   1,909 each   buffer
-         of lane k
-32, 33   ``scan_in[33:32]``, ``scan_out[33:32]``   core_clk   3,328 each   buffer
+0 to 31  ``scan_in[8k+j]``, ``scan_out[8k+j]``     core_clk   1,912 or     buffer or
+         of lane k                                            1,913        inverter
+32, 33   ``scan_in[33:32]``, ``scan_out[33:32]``   core_clk   3,327 each   inverter
 34       ``scan_in[34]``, ``scan_out[34]``         host_clk   1,753        inverter
 35       ``scan_in[35]``, ``scan_out[35]``         host_clk   1,754        buffer
 ======== ========================================= ========== ============ ==========
 
-The lane's figure is that of the first pass's stitch, with which the shift
-bench passed on the lane's final netlist (runs/second_pass.rst,
-runs/fifth_pass.rst). The top's figures are read from the chain listing
-``build/rxc_top/reports/scan_chains.txt``. That listing comes from a later
-stitch of the same synthesized netlist, and its 10,163 flops equal those of
-the fourth pass's final database (``reports/final_cells.txt``). Every stage
-inverts, and the tail cell restores the polarity, so every chain delivers its
-input unchanged N cycles later for N flops. A full load therefore takes
-3,328 shift cycles of ``core_clk`` and 1,754 of ``host_clk``.
+The figures are read from the chain listings of the layouts that are handed
+off, ``build/rxc_lane/reports/scan_chains.txt`` (ninth pass: chains 2, 5 and
+7 of 1,913 flops with an inverter at the tail, the other five of 1,912 with a
+buffer) and ``build/rxc_top/reports/scan_chains.txt`` (tenth pass: 10,161
+flops of the top's own, as in ``reports/final_cells.txt``). The shift bench
+last passed on each level's final netlist with a listing traced from the
+same database on earlier passes (runs/ci.rst); it was not run on these
+layouts. Every stage inverts, and the tail cell restores the polarity, so
+every chain delivers its input unchanged N cycles later for N flops. A full
+load therefore takes 3,327 shift cycles of ``core_clk`` and 1,754 of
+``host_clk``. Change order A puts three flops into the lane chain that
+holds ``rel_data[104]``, between it and ``asm_hold``, so in the ECO
+revision that chain is three flops longer in each lane.
 
 Power
 -----
 
 The block has one VDD and one VSS pin, each a set of straps on M9 (193
-shapes each in the fourth pass's database). The chip's bumps feed those
+shapes each in the tenth pass's database). The chip's bumps feed those
 straps at the bump sites that the pdn stage derives (doc/flow.rst, Top power
 grid): rows 36 um apart at y = 18, 54, 90, 126 and 162 um, a bump every 21.6
 um along a row with VDD and VSS alternating, 118 VDD and 117 VSS bumps. The
@@ -267,30 +272,28 @@ SPEF at the slow corner with the flow's timing setup and writes
 such path (``make eco-a-provision-selftest`` runs the bad case in
 ``tests/cases/eco_a_provision_bad``) and when either slack is under 60 ps.
 
-On the first pass's lane:
+On the ninth pass's lane (``make eco-a-provision``, runs/ninth_pass.rst):
 
 ====================== ==================================================== ============= ========
 path                   objects                                              slack (ps)    result
 ====================== ==================================================== ============= ========
-column-update enable   the enables of both columns' count clock gates       +5.2          FAIL
-release stall term     from ``stg_space``, ``asm_hold``, the registered     +39.6         FAIL
+column-update enable   the enables of both columns' count clock gates       +61.3         pass
+release stall term     from ``stg_space``, ``asm_hold``, the registered     +62.4         pass
                        ``rel_hold`` and ``r_beats`` (11 flops)
 ====================== ==================================================== ============= ========
 
-The worst enable path runs from the head beat's column field
-(``u_back.head_data[43]``) through the output queue's room check (``fits``)
-to ``g_count[1].u_count_gate``, and the worst stall path from
-``stg_space[5]`` through the release decision into the 32-bit
-``count_released`` counter. Neither path passes through a register file.
-The lane's layout is the first pass's, of one detailed route with 38,239
-router violations, from the RTL at ``e378ebc``. The release engine, the
-assembler and the column files are unchanged since then, but the lane is now
-synthesized without state-machine recoding, so a new layout will give other
-figures.
-
-Note that synthesis kept only bits [7:3] of ``stg_space``, since a compare
-with 8 needs no more. The change must therefore bring back the three low
-flops of the output queue's ``stg_space`` register as well as its compare.
+Synthesis kept only bits [7:3] of ``stg_space``, since a compare with 8
+needs no more, so the change brings back the three low flops of the output
+queue's ``stg_space`` register as well as its compare. The ECO
+(``flow/eco_rxc_lane.tcl``, runs/tenth_pass.rst) adds 78 cells, 3 of them
+flops, beside the release engine and beside ``stg_space[3]``, moves none, and
+keeps the standing threshold gate as one input of the new compare. After
+its detailed route the release stall term reads -75.3 ps at SS on the ECO
+layout's extraction and the column-update enables +61.8 ps, so the changed
+term misses its clock: the compare adds five gate levels ahead of the
+32-bit ``count_released`` increment, which takes most of the cycle in the
+base. The ECO lane's worst setup path is that term (-75.3 ps against the
+base's -33.4 ps); hold stays at +8.2 ps.
 
 Open items
 ----------
@@ -300,6 +303,6 @@ and the run that made it. Those that bear on integration are the top's
 timing (``rxc_top:slack``, ``rxc_top:clocks``, ``flat_timing``), its routing,
 DRC and LVS (``rxc_top:routing``, ``rxc_top:drc``, ``rxc_top:lvs``), since
 the top's GDS and SPEF come from a route with rule violations and shorts,
-and the drop of both levels (``rxc_lane:ir``, ``rxc_top:ir``, ``check_levels``). The change
-order A provision above is not met on today's lane and is not yet in that
-list.
+and the drop of both levels (``rxc_lane:ir``, ``rxc_top:ir``, ``check_levels``). The ECO
+revision's misses stand under ``rxc_lane_eco`` and ``rxc_top_eco``, among
+them change order A's release stall term.

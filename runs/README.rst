@@ -144,6 +144,14 @@ B                                                                               
 ``ninth_pass.rst``           top        final     -313.5    -216,276  -78.8      1,058    10,987         four passes, 3,933 s at 8
                                                                                                          threads; no repair stage;
                                                                                                          sign-off not run
+``tenth_pass.rst``           lane       eco grt   -39.7     -5,832    -28.3      not read not run        change order A rebuilt, 78
+                                                                                                         cells beside the release
+                                                                                                         engine; equiv passes
+``tenth_pass.rst``           lane       eco       -75.3     -3,619    +8.2       not read 1,945          change order A routed, two
+                                                                                                         passes at 12 threads, 34.3 GB
+``tenth_pass.rst``           top        repair    -348.3    -109,457  -29.4      not read 14,307         repair, then a full re-route
+                                                                                                         after DRT-1231 (four passes);
+                                                                                                         final and sign-off's slack
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage

@@ -144,3 +144,48 @@ worst setup path runs from ``u_buffer0.word_beat[420]`` through
 takes 626 ps, so the trunk's wire, not its logic, sets it; the worst slews
 (up to 1.51 ns) are on the inputs of the trunk cells. The trunks' wires
 (findings L1 and L4 of doc/design_review.rst) remain the cause to work on.
+
+The router's pins without access
+--------------------------------
+
+Both the top's repair route and change order B's first try stopped at once
+on one pin without access (DRT-1231: ``line_data[702]``'s and
+``u_buffer0.word_beat[257]``'s scan enable). ``eco_detailed_route``
+(``flow/eco_route.tcl``) read the pin's name only from the message that the
+router returns, which carries the code alone, and so fell back to
+destroying every signal wire. It now keeps the router's printed output of
+each try (``utl::teeStringBegin``/``teeStringEnd``) and reads every named
+pin from it; only those pins' nets lose their wires. Change order B's run
+below is the first to use it: the log names the scan-enable net
+(``net16065``), destroys its wires alone, and the route goes on. The top's
+repair stage and change order A ran before the change (change order A met
+no such pin, so its run is the same either way); the top's repair stage
+would take the new path on its next run, since the script is in its stamp.
+
+Change order B on the repaired top
+----------------------------------
+
+``make eco-top THREADS=8`` on the repaired top (``build/rxc_top/final.odb``
+and its SPEF) with change order A's lane views (``make eco-a-views``,
+``build/handoff/rxc_lane_eco``): 146 cells added (9 scan flops after
+``u_egress.u_arbiter.above_last[1]`` on its host_clk chain), none of the
+52,044 moved, within 4.2 um of the pointer, 219 nets rerouted; 146 of the
+1,040 that 2% allows. The detailed route (two passes, 8 threads) stopped
+once on DRT-1231 as above and went on with one net's wires destroyed:
+12,730 and 12,187 violations after its two passes (EOL keep-out 6,146,
+shorts 2,471, Metal Spacing 1,300, cut spacing 1,164, end-of-line spacing
+1,001, cut shorts 81), against the base's 14,307; the router's first pass
+re-examines the whole top, as on the lane. 35 min 35 s, 16.7 GB peak. The
+arbiter's paths, setup at SS and hold at FF, on the start's extraction and
+on the ECO layout's (``reports/eco_timing.txt``):
+
+=================================== ============ ============
+path                                before (ps)  after (ps)
+=================================== ============ ============
+setup from the pointer              +170.5       +112.1
+setup into the pointer              +249.1       +202.2
+hold from the pointer               +12.7        +14.6
+setup from the new flops                         +5.3
+setup into the new flops                         +86.9
+hold into the new flops                          +3.1
+=================================== ============ ============

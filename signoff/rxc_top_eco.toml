@@ -96,23 +96,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after synthesis and the chains are stitched after global placement, so scan_in and scan_out are only wired in the layout"
 
-# The fourth pass's routed top is the start. Macros, pins, outline and the
-# tree stay, and no placed cell may move. The new flops join a host_clk
-# leaf, and fill is taken out and placed again around the new cells.
+# The repaired routed top (tenth pass) is the start. Macros, pins, outline
+# and the tree stay, and no placed cell may move. The new flops join a
+# host_clk leaf, and fill is taken out and placed again around the new
+# cells; sign-off counts neither new logic cells nor fill as a change to
+# except, so only the new flops are listed.
 [frozen]
 start = "build/rxc_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_egress.above_mark*", "u_egress.high_water*", "u_egress.jump_last*", "eco_b_*", "FILLER*", "DECAP*"]
+except = ["u_egress.above_mark*", "u_egress.high_water*", "u_egress.jump_last*"]
 reason = "change order B adds 137 cells and 9 scan flops beside the arbiter on an existing host_clk leaf and chain, and fill is placed again around them"
 
-# Change order B: cells added and moved within 2% of the top's 46,305
-# instances (fill and taps aside), and the bench figures that show the mark
+# Change order B: cells added and moved within 2% of the top's 52,044
+# instances (fill and taps aside, as flow/eco_rxc_top.tcl counts them), and the bench figures that show the mark
 # at work. With the mark at 0, lane 0 takes 2 of the first 8 grants as in the
 # base round robin; above mark 1 it takes 5.
 [[goal]]
 figure = "eco_cells_added_and_moved"
 value = "cells_added + cells_moved"
-max = 926
+max = 1040
 
 [[goal]]
 figure = "bench_priority_round_robin_lane0_of_8"

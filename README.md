@@ -12,25 +12,38 @@ the configuration decoder and the egress. `core_clk` runs at 1.06 GHz and
 
 ![routed top](runs/top_routed.png)
 
-The routed top at 1,044 x 174 um, from the ninth pass's layout
-(`runs/ninth_pass.rst`, drawn by `make top-readme-image`): the four lanes
+The routed top at 1,044 x 174 um, from the tenth pass's layout
+(`runs/tenth_pass.rst`, drawn by `make top-readme-image`): the four lanes
 (green) with their register files, the staging macros (orange) in the south
 band, the band and channel cells (grey) and the top's M6 (blue) and M7
 (pink) wires over the lanes; the M6 trunks from the ingress at the north
 center crowd the two inner lanes.
 
-**The design is not signed off, and release 1.0 has not been made.** The
-last whole `signoff run` of the lane (ninth pass, `runs/ninth_pass.rst`)
-judged its repaired route (recorded in `runs/signoff.csv`): 21 checks
-pass, among them the register proof, equivalence, the bench, gate-level
-simulation, coverage, mutants, crossings and power; slack, clocks, routing,
-DRC, LVS, drop and slew stay open (setup -33.4 ps at SS). The top's
-last whole run judged the fourth pass's layout (`runs/fifth_pass.rst`); its
-ninth-pass route of the L4 RTL has only the flow's figures (setup -313.5
-ps, hold -78.8 ps, 10,987 router violations). Every miss is listed with its
-figure in `signoff/pending`. The hand-off views (`make handoff`) and both
-change orders' patches, benches and ECO scripts exist; neither ECO has yet
-been routed in detail.
+**The design is not signed off, and release 1.0 has not been made.** No
+configuration passes `signoff run`, so none can pass `signoff run
+--release`, and `make signoff` has not run end to end. Every miss is listed
+with its figure in `signoff/pending`. The tenth pass (`runs/tenth_pass.rst`)
+built both revisions from routed databases:
+
+- base lane (ninth pass's repaired route): the last whole `signoff run`
+  (recorded in `runs/signoff.csv`) passes 21 checks, among them the register
+  proof, equivalence, the bench, gate-level simulation, coverage, mutants,
+  crossings and power; slack (setup -33.4 ps at SS), clocks, routing (689
+  router violations), DRC, LVS (48 shorts), drop (0.554%) and slew stay
+  open;
+- base top (tenth pass, repair stage on its route): setup -348.3 ps and hold
+  -29.4 ps by sign-off's `slack` check, 14,307 router violations, drop
+  3.01% and 3.09%, port skew 185.7 ps, 2,861 slew pins; the trunks' wires
+  over the lanes set the worst paths;
+- change order A, routed on the base lane (78 cells, 3 flops, 0.12%):
+  equivalence passes; its release-stall term misses by 75.3 ps after
+  extraction, and its route has 1,945 router violations;
+- change order B, routed on the base top with change order A's lane views
+  (146 cells, 9 flops, 0.28%): the arbiter's paths pass (worst +5.3 ps
+  setup, +3.1 ps hold); its route has 12,187 router violations.
+
+The hand-off views of all four (`make handoff`, `make eco-a-views`, `make
+eco-b-views`) are built from these databases.
 
 The sixth pass (`runs/sixth_pass.rst`) builds the top's clock tree from the
 data flow: the lanes on a repeated tree of their own from the port, the
@@ -73,6 +86,19 @@ time (four passes, 10,987 violations, 4,875 of them on M6) and its final
 stage, without the repair, reads -313.5 ps setup and -78.8 ps hold; no
 sign-off run was made on it.
 
+The tenth pass (`runs/tenth_pass.rst`) rebuilds change order A's ECO from
+its path report: the compare and the new flops now stand beside the release
+engine's loads and the standing threshold gate is kept, which takes the
+term from -110.2 to -39.7 ps on the global routes (-75.3 ps after the
+detailed route and extraction); sign-off's equivalence check caught a first
+try that hung the new flops on a gated leaf. Both change orders are routed
+in detail and their views built. The top's repair stage ran on its route
+for the first time: hold from -78.8 to -29.4 ps and total setup from -216
+to -109 ns, but a pin without access made the route start over from its
+guides, and the worst setup is -348.3 ps through the trunks' wires. The
+ECO route now reads such pins from the router's output and reroutes only
+their nets.
+
 ## RTL freeze
 
 The RTL is frozen at commit `e378ebc`. From here an RTL change needs a reason
@@ -108,9 +134,9 @@ the north gives 174 um, which is 6:1.
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
 | `core_clk`, lane | 943 ps | ninth pass: -33.4 ps at SS by sign-off's `slack` check on the repaired four-pass route (240 of 31,796 endpoints, -3.03 ns in all); eighth pass -88.8 ps without the repair; not met | `runs/ninth_pass.rst`, `runs/eighth_pass.rst` |
-| `core_clk`, top | 943 ps | ninth pass (L4 RTL): -111.1 ps after the tree, -313.5 ps extracted at the final stage after four detailed passes with 10,987 router violations (the flow's report, no sign-off run); fourth pass: -2,741.4 ps at SS at sign-off; not met | `runs/ninth_pass.rst`, `runs/fifth_pass.rst` |
-| `host_clk`, top | 1000 ps | port registers' skew 87.5 ps at SS against 50 ps at sign-off (fourth pass); this clock's setup was not read out on its own; not met | `runs/fifth_pass.rst` |
-| hold | 0 ps | lane met in both modes at every corner (sign-off's `slack` check, ninth pass, repaired four-pass route); top -204.9 ps (FF, fourth pass, sign-off) | `runs/ninth_pass.rst`, `runs/fifth_pass.rst` |
+| `core_clk`, top | 943 ps | tenth pass: -348.3 ps at SS by sign-off's `slack` check on the repaired route (1,139 of 21,886 endpoints, -109.5 ns in all), through the trunks' wires; ninth pass -313.5 ps without the repair (the flow's report); not met | `runs/tenth_pass.rst`, `runs/ninth_pass.rst` |
+| `host_clk`, top | 1000 ps | tenth pass: port registers' skew within sign-off's limit; this clock's setup was not read out on its own (the top's worst setup is on `core_clk`); not shown met | `runs/tenth_pass.rst` |
+| hold | 0 ps | lane met in both modes at every corner (sign-off's `slack` check, ninth pass, repaired four-pass route); top -29.4 ps (FF, 72 endpoints, tenth pass, sign-off) | `runs/ninth_pass.rst`, `runs/tenth_pass.rst` |
 | flat timing | met in both modes | fourth pass: func setup -2,746.4 ps (SS), hold -121.2 ps and -204.9 ps (SS, FF); shift hold -204.9 ps; 913 of 2,246 port registers more than 30 ps from the mean | `runs/fifth_pass.rst` |
 | crossings | bounded to 0.9 ns | both levels pass at sign-off | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
 | lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | sign-off `bench` on e378ebc and on ffa48bf |
@@ -123,10 +149,10 @@ the north gives 174 um, which is 6:1.
 | top outline | 6:1, no pins on the short edges | 1,044 x 174 um, pins on the long edges | `runs/top_grt.txt` |
 | SLVT share | at most 28% per level | lane 7.7%, top 2.6% in the final databases | `runs/fifth_pass.rst` |
 | scan | every chain shifts | 8 lane chains of 1,909 flops and the top's 4 chains with its lanes' 32 pass on the final netlists, each with a listing traced from the same database | `runs/ci.rst` |
-| IR drop | 3% (0.5% lane, 2.5% top) | lane 1.08% (VDD), top 3.99% (VDD), 5.07% together; not met | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
+| IR drop | 3% (0.5% lane, 2.5% top) | lane 0.554% (VDD, ninth pass), top 3.01% (VDD) and 3.09% (VSS, tenth pass), about 3.6% together; not met | `runs/ninth_pass.rst`, `runs/tenth_pass.rst` |
 | change order A provision | 60 ps setup slack on the release-stall path in the base lane | ninth pass's final lane: 61.3 ps into the column-update enables, 62.4 ps from the stall inputs; met | `make eco-a-provision`, `runs/ninth_pass.rst` |
-| change order A | stalls only under the next fragment's beat count | the stall run holds on the base and releases on the change, on the RTL and the ECO netlist; ECO of 75 cells routed globally only | `runs/eco_a.rst` |
-| change order B | a lane past the high-water mark wins the next grant; off at reset | the priority run passes on the change and fails on the base and five bad cases; ECO of 146 cells routed globally only | `runs/eco_b.rst` |
+| change order A | stalls only under the next fragment's beat count | the stall run holds on the base and releases on the change, on the RTL and the tenth pass's ECO netlist; ECO of 78 cells (0.12%) routed, equivalence passes, its term misses setup by 75.3 ps | `runs/eco_a.rst`, `runs/tenth_pass.rst` |
+| change order B | a lane past the high-water mark wins the next grant; off at reset | the priority run passes on the change and fails on the base and five bad cases; ECO of 146 cells (0.28%) routed on the tenth pass's top, arbiter paths +5.3 ps setup and +3.1 ps hold | `runs/eco_b.rst`, `runs/tenth_pass.rst` |
 
 Every figure that involves a register file rests on its typical-only timing
 view, so these figures are estimates. The top's figures come from a layout
@@ -136,24 +162,23 @@ commit.
 
 ## Open items
 
-- Top (ninth pass, L4 RTL): global routing overflows by 1,058 around the die
-  center, where the 2,048 trunk nets leave the ingress register; the
-  detailed route, bounded to four passes, left 10,987 violations (4,875 on
-  M6, where the trunks run); the final stage reads -313.5 ps setup (ingress
-  to `u_buffer0`'s entries) and -78.8 ps hold (buffer entries captured up to
-  207 ps after the ingress launches). The repair stage and sign-off were
-  not run on it (`runs/ninth_pass.rst`).
-- Top: the drop (3.99% against 2.5%) and its DRC, LVS and clock figures are
-  the fourth pass's; the grid is unchanged.
+- Top (tenth pass): the trunks' wires over the lanes set the worst setup
+  (-348.3 ps, a west trunk net of 626 ps) and the worst slews (up to 1.51
+  ns); 14,307 router violations after the repair stage's full re-route;
+  hold -29.4 ps at FF; port skew 185.7 ps on `core_clk`; drop 3.01% and
+  3.09% against 2.5% (`runs/tenth_pass.rst`). The top's DRC and LVS
+  figures are still the fourth pass's until its whole run on this layout
+  completes.
 - Lane (ninth pass): 689 router violations after four passes, setup -33.4 ps
   at SS (240 endpoints), clock slew 63.5 ps against 60 at one pin, 120 slew
   pins, drop 0.554% against 0.5%, 48 shorts; utilization 50% after the tree
   against 46 +/- 2.
-- Change order A misses by 110.2 ps on the global routes of the ninth
-  pass's lane (its compare), and its detailed route did not fit in memory
-  beside the top's; change order B was not run on the ninth pass's top. The
-  ECO revision therefore has no routed databases, views or sign-off runs,
-  and release 1.0 has not been made.
+- Change order A: the release-stall term misses by 75.3 ps on the routed
+  ECO lane (a compare of five gate levels ahead of the base's 32-bit
+  increment); its route re-examined the whole lane and left 1,945
+  violations against the base's 689. Change order B's route left 12,187.
+- Release 1.0 has not been made: no configuration passes, and `make
+  signoff` has not run end to end.
 - `make signoff` (now over both revisions and four configurations) has not
   run end to end from a clean checkout.
 - The lane is about 2.8 times its estimate of 21,000 cells, mostly in flops
