@@ -211,3 +211,11 @@ Not run
 - The scan listing: the chain that holds ``stg_space[3]`` grows by three
   flops and the lane's listing was not written again.
 - The stall run on the resynthesized netlist of the patched tree.
+
+Tenth pass
+----------
+
+``runs/tenth_pass.rst`` rebuilds this ECO beside the release engine (78
+cells, the threshold gate kept), routes it in detail and runs sign-off on it
+in full: equivalence, the register proof, the stall run at gate level and
+frozen pass; the release-stall term misses setup by 75.3 ps.

@@ -138,3 +138,13 @@ Not run
 - Coverage and mutants of the patched RTL.
 - Hold repair and buffering of the new nets. The cone's input on
   ``host_reset_n`` joins the root net of that flop's buffer tree.
+
+Tenth pass
+----------
+
+``runs/tenth_pass.rst`` routes this ECO in detail on the repaired top and
+runs the sign-off checks above. The gate-level priority run fails on the ECO
+netlist (the lanes are granted in plain round-robin order with lane 0 above
+mark 1, where the rule gives it every other grant), and the register proof
+against the patched RTL finds 691 registers differing. The RTL's priority
+run still passes; the cause in the ECO's cells is not yet found.

@@ -189,3 +189,64 @@ setup from the new flops                         +5.3
 setup into the new flops                         +86.9
 hold into the new flops                          +3.1
 =================================== ============ ============
+
+Sign-off runs
+-------------
+
+Each run had its own ``--out`` under ``build/so10``. Memory decided their
+shape: ``signoff run``'s own process held 8 to 12.5 GB on these layouts,
+and three runs were killed by the memory groups that kept them beside the
+routes (the top's whole run at 13 GB after 4 min and at 20 GB after 17 min,
+change order A's at 10 GB after 3.5 min). The top's runs were therefore
+split into the checks without the layout rules (``top_light``,
+``top_eco_light``) and ``--only routing,lvs,drc`` (``top_heavy``,
+``top_eco_heavy``), so neither top has a whole run or a record in this
+pass.
+
+======================== ======= ========= =====================================================
+configuration            cores   time      result
+======================== ======= ========= =====================================================
+``rxc_lane-eco_a``,      4       about     SIGNOFF FAIL, 22 passed (among them equiv, rtl,
+whole, ``--record``              40 min    bench 14 of 14, gatesim 22 of 22, frozen 7 of 7,
+                                           mutants, goals 4 of 4); failed: routing (4 of 25),
+                                           ir (0.554%), drc (the base's 6 rules), lvs (60
+                                           shorts), slack (-75.3 ps), clocks (63.3 ps at one
+                                           pin), electrical (121 slew pins). 18 figures written
+                                           to ``runs/signoff.csv``
+``rxc_top``, all but     3       2,063 s   21 passed (equiv, rtl, bench 14 of 14, gatesim 20
+routing, lvs, drc                          of 20, crossings, mutants, coverage, power, ...);
+                                           open: slack (-348.3 ps SS, -29.4 ps hold FF), clocks
+                                           (port skew 185.7 ps on core_clk, clock slew 286.1
+                                           ps at 5 pins), electrical (2,861 slew pins), ir
+                                           (3.01% and 3.09%), levels
+``rxc_top``, routing,    3       running   routing open (4 of 37 items), lvs open (455
+lvs, drc                         at the    shorts, among them VDD to VSS); drc: see below
+                                 time of
+                                 writing
+``rxc_top_eco``, all but 3       1,770 s   failed: rtl (691 of 10,316 registers differ from the
+routing, lvs, drc                          patched RTL, from ``response_pending`` and
+                                           ``tx_addr``; the four ``read_pointer[7]`` have no
+                                           partner), gatesim (the priority run fails on the ECO
+                                           netlist and the final one: with lane 0 above mark 1
+                                           the lanes are granted 1011122320233033 where the rule
+                                           gives 0001020300010203, and again after the mark is
+                                           written in mid-traffic; the round robin at mark 0 is
+                                           right), parasitics (19 nets without or with partial
+                                           parasitics, among them ``eco_b_000``, ``eco_b_001``
+                                           and a host_clk leaf), slack (-348.3 ps, the base's
+                                           path), clocks and electrical as the base; frozen
+                                           failed on three ``except`` names that matched no
+                                           change, which were then taken out of
+                                           ``signoff/rxc_top_eco.toml`` (it passes 7 of 7 in
+                                           ``top_eco_heavy``)
+======================== ======= ========= =====================================================
+
+Change order B is therefore not done. Its RTL passes the priority run, and
+its ECO netlist gives the round robin at mark 0 and reads the mark back, so
+the register of the mark works; the lane above the mark never wins, so the
+fill counts or the comparison that the cone builds from the frozen netlist's
+nets (bits 6 to 2 of the Gray-to-binary chain for ``flush_target``, taken as
+inverted) are the first suspects. The register proof's missing partners
+(``read_pointer[7]``) point the same way. The 19 nets without full
+parasitics mean that the ECO's route left opens, so its timing figures above
+rest on partial parasitics.
