@@ -233,8 +233,13 @@ routing, lvs, drc                          patched RTL, from ``response_pending`
                                            written in mid-traffic; the round robin at mark 0 is
                                            right), parasitics (19 nets without or with partial
                                            parasitics, among them ``eco_b_000``, ``eco_b_001``
-                                           and a host_clk leaf), slack (-348.3 ps, the base's
-                                           path), clocks and electrical as the base; frozen
+                                           and a host_clk leaf), power and ir (both stopped:
+                                           the SPEF's pin
+                                           ``u_egress.above_mark\[0\]$_SDFF_PP0_:SI`` is not
+                                           found), slack (-348.3 ps, the base's path), clocks
+                                           and electrical as the base, levels; 17 passed, among
+                                           them equiv, bench 15 of 15, mutants and goals 6 of
+                                           6; frozen
                                            failed on three ``except`` names that matched no
                                            change, which were then taken out of
                                            ``signoff/rxc_top_eco.toml`` (it passes 7 of 7 in
@@ -248,5 +253,12 @@ fill counts or the comparison that the cone builds from the frozen netlist's
 nets (bits 6 to 2 of the Gray-to-binary chain for ``flush_target``, taken as
 inverted) are the first suspects. The register proof's missing partners
 (``read_pointer[7]``) point the same way. The 19 nets without full
-parasitics mean that the ECO's route left opens, so its timing figures above
-rest on partial parasitics.
+parasitics, and the stops of power and ir, have a likely cause, read from
+the names but not yet tried:
+``flow/eco_rxc_top.tcl`` names the new flops with plain brackets
+(``u_egress.above_mark[0]$_SDFF_PP0_``), while every name that came from the
+netlist carries escaped ones, as change order A's script writes them; the
+SPEF then names pins that the reader does not find. So the ECO's timing
+figures above rest on partial parasitics for those nets. The fix is one
+line, but it needs the ECO run again, and it was left for the same run that
+mends the priority.
