@@ -260,10 +260,9 @@ same rules and checks as ``make handoff``. The view names inside are those
 of the design (``rxc_lane.*``, ``rxc_top.*``).
 
 On the tenth pass both ECO databases are routed in detail and their views
-are built (runs/tenth_pass.rst). Change order B's netlist is not yet right:
-sign-off's gate-level priority run and register proof fail on it, so the
-ECO top's views carry a change that does not yet do what the requirements
-ask, and chip integration should not take them until that run passes.
+are built (runs/tenth_pass.rst). Sign-off's register proof and gate-level
+runs pass on both ECO netlists; the ECO top has no routing, LVS or DRC
+check yet, and its timing misses are the base top's.
 
 Change order A
 --------------

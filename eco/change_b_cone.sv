@@ -79,8 +79,13 @@ module rxc_eco_b_cone (
   end
 
   // The pointer register holds through a priority grant. Bit 0 of the
-  // pointer is constant in the frozen netlist and changes no grant.
-  assign start_n = ~(jump ? jump_start[4:1] : ~above_last_n);
+  // pointer is constant 0 in the frozen netlist, so its grant logic has no
+  // start[0]: a search that starts at lane 0 (jump_start all ones) becomes
+  // start[4:1] = 0, which falls back to the lowest requester, as a start of
+  // all ones does in the RTL. Taking jump_start[4:1] there gave lanes 1 to 4
+  // the grant ahead of lane 0 (the gate-level priority run of the tenth
+  // pass).
+  assign start_n = ~(jump ? (first_above[0] ? 4'b0000 : jump_start[4:1]) : ~above_last_n);
   assign pointer_d = (jump && !host_reset) ? ~above_last_n : pointer_next;
 
 endmodule

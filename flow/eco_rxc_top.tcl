@@ -196,7 +196,9 @@ foreach {- master_name name body} [regexp -all -inline {\n\s*(\w+_ASAP7_75t_\w+)
   set name [string trimleft $name \\]
   if {[string match DFFHQN* $master_name]} {
     set master_name SDFHx1_ASAP7_75t_L
-    set inst_name u_egress.$name
+    # with its brackets escaped, as every name from the netlist has them;
+    # with plain ones the SPEF named pins that its reader did not find
+    set inst_name u_egress.[string map {[ \\[ ] \\]} $name]
   } else {
     set inst_name eco_b_[string trim $name _]
   }

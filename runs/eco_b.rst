@@ -146,5 +146,7 @@ Tenth pass
 runs the sign-off checks above. The gate-level priority run fails on the ECO
 netlist (the lanes are granted in plain round-robin order with lane 0 above
 mark 1, where the rule gives it every other grant), and the register proof
-against the patched RTL finds 691 registers differing. The RTL's priority
-run still passes; the cause in the ECO's cells is not yet found.
+against the patched RTL finds 691 registers differing. The cause: the frozen
+arbiter has no start bit for lane 0, so a priority search from lane 0 began
+at lane 1. With the cone mended the second run passes the priority run at
+gate level and the register proof.

@@ -246,19 +246,53 @@ routing, lvs, drc                          patched RTL, from ``response_pending`
                                            ``top_eco_heavy``)
 ======================== ======= ========= =====================================================
 
-Change order B is therefore not done. Its RTL passes the priority run, and
-its ECO netlist gives the round robin at mark 0 and reads the mark back, so
-the register of the mark works; the lane above the mark never wins, so the
-fill counts or the comparison that the cone builds from the frozen netlist's
-nets (bits 6 to 2 of the Gray-to-binary chain for ``flush_target``, taken as
-inverted) are the first suspects. The register proof's missing partners
-(``read_pointer[7]``) point the same way. The 19 nets without full
-parasitics, and the stops of power and ir, have a likely cause, read from
-the names but not yet tried:
-``flow/eco_rxc_top.tcl`` names the new flops with plain brackets
-(``u_egress.above_mark[0]$_SDFF_PP0_``), while every name that came from the
-netlist carries escaped ones, as change order A's script writes them; the
-SPEF then names pins that the reader does not find. So the ECO's timing
-figures above rest on partial parasitics for those nets. The fix is one
-line, but it needs the ECO run again, and it was left for the same run that
-mends the priority.
+The first run of change order B was therefore wrong, and the record of it
+stands above. Its RTL passed the priority run, and its ECO netlist gave the
+round robin at mark 0 and read the mark back, so the register of the mark
+worked; the lane above the mark never won. Reading the cone against the
+frozen netlist found the cause: bit 0 of the arbiter's pointer is constant
+0 in that netlist, so its grant logic has no ``start[0]``, and the cone
+drove only ``start[4:1]``. A priority search that starts at lane 0
+(``jump_start`` all ones) thus became a search from lane 1, and lanes 1 to 4
+won ahead of lane 0. ``eco/change_b_cone.sv`` now drives ``start[4:1] = 0``
+in that case, which falls back to the lowest requester as a start of all
+ones does in the RTL. The 19 nets without full parasitics, and the stops of
+power and ir, came from the new flops' names: ``flow/eco_rxc_top.tcl`` gave
+them plain brackets (``u_egress.above_mark[0]$_SDFF_PP0_``) while every
+name from the netlist carries escaped ones, as change order A's script
+writes them, so the SPEF named pins that its reader did not find. The
+script now escapes them.
+
+Change order B, mended
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-top THREADS=7`` again on the same start, then ``make
+eco-b-views``: 145 cells added (9 flops on the same leaf and chain), none of
+52,044 moved, within 4.3 um of the pointer, 218 nets rerouted; the route
+stopped once on the same pin (DRT-1231, one net's wires destroyed) and left
+12,707 and 12,197 violations after its two passes (EOL keep-out 6,152,
+shorts 2,477, Metal Spacing 1,301, cut spacing 1,166, end-of-line spacing
+1,006, cut shorts 79); 37 min 31 s, 16.4 GB peak.
+
+=================================== ============ ============
+path                                before (ps)  after (ps)
+=================================== ============ ============
+setup from the pointer              +170.5       +129.5
+setup into the pointer              +249.1       +188.6
+hold from the pointer               +12.7        +15.6
+setup from the new flops                         +8.9
+setup into the new flops                         +86.3
+hold into the new flops                          +0.1
+=================================== ============ ============
+
+``signoff run signoff/rxc_top_eco.toml -j 6 --only
+rtl,gatesim,equiv,frozen,parasitics,power,ir,slack,goals`` (``build/so10/top_eco_b2``):
+the register proof against the patched RTL, the gate-level runs (the
+priority run among them, on the ECO netlist and the final one), the
+parasitics and power pass; they were reported as failing only because the
+pending rows of the first run still stood, and those rows were taken out.
+equiv (6 of 6) and frozen (7 of 7) pass; slack is the base's (-348.3 ps
+setup at SS, -28.8 ps hold at FF). The checks of the first run that the
+change cannot touch (design, bench, crossings, coverage, mutants, clocks,
+electrical, sdc, constrained and the rest) were not run again, and no
+routing, LVS or DRC check has run on the ECO top.

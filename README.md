@@ -39,12 +39,12 @@ built both revisions from routed databases:
   equivalence passes; its release-stall term misses by 75.3 ps after
   extraction, and its route has 1,945 router violations;
 - change order B, routed on the base top with change order A's lane views
-  (146 cells, 9 flops, 0.28%): the arbiter's paths meet timing (worst +5.3
-  ps setup, +3.1 ps hold) and its route has 12,187 router violations, but
-  its netlist is wrong: sign-off's gate-level priority run fails on it (the
-  lane above the mark does not win the next grant) and its register proof
-  against the patched RTL finds 691 registers differing. The cause is not
-  yet found.
+  (145 cells, 9 flops, 0.28%): the register proof against the patched RTL,
+  equivalence and the gate-level runs with the priority run pass; the
+  arbiter's paths meet timing (worst +8.9 ps setup, +0.1 ps hold) and its
+  route has 12,197 router violations. Its first run failed the priority run
+  at gate level, since the frozen arbiter has no start bit for lane 0; the
+  ECO's logic now allows for it.
 
 The hand-off views of all four (`make handoff`, `make eco-a-views`, `make
 eco-b-views`) are built from these databases.
@@ -96,7 +96,9 @@ engine's loads and the standing threshold gate is kept, which takes the
 term from -110.2 to -39.7 ps on the global routes (-75.3 ps after the
 detailed route and extraction); sign-off's equivalence check caught a first
 try that hung the new flops on a gated leaf. Both change orders are routed
-in detail and their views built. The top's repair stage ran on its route
+in detail and their views built; change order B's first run failed the
+gate-level priority run, which found a missing start bit in the frozen
+arbiter, and its second passes it. The top's repair stage ran on its route
 for the first time: hold from -78.8 to -29.4 ps and total setup from -216
 to -109 ns, but a pin without access made the route start over from its
 guides, and the worst setup is -348.3 ps through the trunks' wires. The
@@ -156,7 +158,7 @@ the north gives 174 um, which is 6:1.
 | IR drop | 3% (0.5% lane, 2.5% top) | lane 0.554% (VDD, ninth pass), top 3.01% (VDD) and 3.09% (VSS, tenth pass), about 3.6% together; not met | `runs/ninth_pass.rst`, `runs/tenth_pass.rst` |
 | change order A provision | 60 ps setup slack on the release-stall path in the base lane | ninth pass's final lane: 61.3 ps into the column-update enables, 62.4 ps from the stall inputs; met | `make eco-a-provision`, `runs/ninth_pass.rst` |
 | change order A | stalls only under the next fragment's beat count | the stall run holds on the base and releases on the change, on the RTL and the tenth pass's ECO netlist; ECO of 78 cells (0.12%) routed, equivalence passes, its term misses setup by 75.3 ps | `runs/eco_a.rst`, `runs/tenth_pass.rst` |
-| change order B | a lane past the high-water mark wins the next grant; off at reset | the priority run passes on the patched RTL and fails on the base and five bad cases; the ECO of 146 cells (0.28%), routed on the tenth pass's top, fails it at gate level (no priority for the lane above the mark) and fails the register proof; not met | `runs/eco_b.rst`, `runs/tenth_pass.rst` |
+| change order B | a lane past the high-water mark wins the next grant; off at reset | the priority run passes on the patched RTL and on the tenth pass's routed ECO netlist (145 cells, 0.28%), and fails on the base and five bad cases; the register proof passes; met at function, the top's timing open | `runs/eco_b.rst`, `runs/tenth_pass.rst` |
 
 Every figure that involves a register file rests on its typical-only timing
 view, so these figures are estimates. The top's figures come from a layout
@@ -180,9 +182,8 @@ commit.
 - Change order A: the release-stall term misses by 75.3 ps on the routed
   ECO lane (a compare of five gate levels ahead of the base's 32-bit
   increment); its route re-examined the whole lane and left 1,945
-  violations against the base's 689. Change order B's ECO netlist fails
-  the gate-level priority run and the register proof (691 registers
-  differ), cause not yet found; its route left 12,187 violations.
+  violations against the base's 689. Change order B's route left 12,197,
+  and no routing, LVS or DRC check has run on the ECO top.
 - Release 1.0 has not been made: no configuration passes, and `make
   signoff` has not run end to end.
 - `make signoff` (now over both revisions and four configurations) has not
