@@ -219,10 +219,10 @@ routing, lvs, drc                          of 20, crossings, mutants, coverage, 
                                            (port skew 185.7 ps on core_clk, clock slew 286.1
                                            ps at 5 pins), electrical (2,861 slew pins), ir
                                            (3.01% and 3.09%), levels
-``rxc_top``, routing,    3       running   routing open (4 of 37 items), lvs open (455
-lvs, drc                         at the    shorts, among them VDD to VSS); drc: see below
-                                 time of
-                                 writing
+``rxc_top``, routing,    3       over      routing open (4 of 37 items, 1,228 s), lvs open
+lvs, drc                         100 min   (455 shorts, among them VDD to VSS, 856 s); drc had
+                                           not finished when this record was written, so the
+                                           top's DRC figures are still the fourth pass's
 ``rxc_top_eco``, all but 3       1,770 s   failed: rtl (691 of 10,316 registers differ from the
 routing, lvs, drc                          patched RTL, from ``response_pending`` and
                                            ``tx_addr``; the four ``read_pointer[7]`` have no
@@ -292,7 +292,11 @@ priority run among them, on the ECO netlist and the final one), the
 parasitics and power pass; they were reported as failing only because the
 pending rows of the first run still stood, and those rows were taken out.
 equiv (6 of 6) and frozen (7 of 7) pass; slack is the base's (-348.3 ps
-setup at SS, -28.8 ps hold at FF). The checks of the first run that the
+setup at SS, -28.8 ps hold at FF); ir is open at 3.59% on VDD (at
+``u_lane2``, each ECO lane counted at the 101.4 mW of its own run) and 3.10%
+on VSS. goals stopped on the bench and outline figures, which this partial
+run does not measure; its one goal with a figure, the cells added and moved
+(145 of 1,040), passes. The checks of the first run that the
 change cannot touch (design, bench, crossings, coverage, mutants, clocks,
 electrical, sdc, constrained and the rest) were not run again, and no
 routing, LVS or DRC check has run on the ECO top.

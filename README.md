@@ -172,9 +172,9 @@ commit.
   (-348.3 ps, a west trunk net of 626 ps) and the worst slews (up to 1.51
   ns); 14,307 router violations after the repair stage's full re-route;
   hold -29.4 ps at FF; port skew 185.7 ps on `core_clk`; drop 3.01% and
-  3.09% against 2.5% (`runs/tenth_pass.rst`). The top's DRC and LVS
-  figures are still the fourth pass's until its whole run on this layout
-  completes.
+  3.09% against 2.5% (`runs/tenth_pass.rst`). LVS finds 455
+  shorts on this route; its DRC figures are still the fourth pass's, since
+  the deck's run on it had not finished.
 - Lane (ninth pass): 689 router violations after four passes, setup -33.4 ps
   at SS (240 endpoints), clock slew 63.5 ps against 60 at one pin, 120 slew
   pins, drop 0.554% against 0.5%, 48 shorts; utilization 50% after the tree
