@@ -219,10 +219,13 @@ routing, lvs, drc                          of 20, crossings, mutants, coverage, 
                                            (port skew 185.7 ps on core_clk, clock slew 286.1
                                            ps at 5 pins), electrical (2,861 slew pins), ir
                                            (3.01% and 3.09%), levels
-``rxc_top``, routing,    3       over      routing open (4 of 37 items, 1,228 s), lvs open
-lvs, drc                         100 min   (455 shorts, among them VDD to VSS, 856 s); drc had
-                                           not finished when this record was written, so the
-                                           top's DRC figures are still the fourth pass's
+``rxc_top``, routing,    3       6,078 s   routing open (4 of 37 items), lvs open (455
+lvs, drc                                   shorts, among them VDD to VSS), drc open (3 of 21
+                                           items; 12 rules beyond a stock block's, 1,289
+                                           markers on 378 of 1,890 windows: M6.S.2 428,
+                                           M4.S.2 318, M4.S.1 148, M4.AUX.3 147, M5.S.2 134,
+                                           M6.S.1 68 and six more, most near the ingress at
+                                           the north center)
 ``rxc_top_eco``, all but 3       1,770 s   failed: rtl (691 of 10,316 registers differ from the
 routing, lvs, drc                          patched RTL, from ``response_pending`` and
                                            ``tx_addr``; the four ``read_pointer[7]`` have no

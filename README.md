@@ -173,8 +173,8 @@ commit.
   ns); 14,307 router violations after the repair stage's full re-route;
   hold -29.4 ps at FF; port skew 185.7 ps on `core_clk`; drop 3.01% and
   3.09% against 2.5% (`runs/tenth_pass.rst`). LVS finds 455
-  shorts on this route; its DRC figures are still the fourth pass's, since
-  the deck's run on it had not finished.
+  shorts on this route, and DRC 1,289 markers in 12 rules beyond a stock
+  block's (2,609 in 19 on the fourth pass's route).
 - Lane (ninth pass): 689 router violations after four passes, setup -33.4 ps
   at SS (240 endpoints), clock slew 63.5 ps against 60 at one pin, 120 slew
   pins, drop 0.554% against 0.5%, 48 shorts; utilization 50% after the tree
