@@ -224,8 +224,8 @@ lvs, drc                                   shorts, among them VDD to VSS), drc o
                                            items; 12 rules beyond a stock block's, 1,289
                                            markers on 378 of 1,890 windows: M6.S.2 428,
                                            M4.S.2 318, M4.S.1 148, M4.AUX.3 147, M5.S.2 134,
-                                           M6.S.1 68 and six more, most near the ingress at
-                                           the north center)
+                                           M6.S.1 68 and six more; the markers listed first
+                                           lie near the ingress at the north center)
 ``rxc_top_eco``, all but 3       1,770 s   failed: rtl (691 of 10,316 registers differ from the
 routing, lvs, drc                          patched RTL, from ``response_pending`` and
                                            ``tx_addr``; the four ``read_pointer[7]`` have no
