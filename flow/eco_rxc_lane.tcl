@@ -405,6 +405,215 @@ foreach net [list $short_net {*}[lmap bit {0 1 2} {dict get $ports "stg_space_ne
   }
 }
 set touched [lsort -unique $touched]
+# Late enable (ECO_A_LATE_ENABLE=1). The release-stall term reaches
+# count_released through the throttle gate and then through the OR gates
+# that start the increment's carry chain, whose twelve OR levels it then
+# rippled through: -75.3 ps on the tenth pass's routed ECO, where the
+# compare's inputs arrive within 30 to 60 ps of the time the term had to
+# be ready, so no shallower compare closes it (runs/eleventh_pass.rst).
+# The chain's entry gates now read a copy of the throttle without the term,
+# and the term joins again by an OR on each chain net where that net leaves
+# the OR gates and buffers. Every gate from the throttle to those exits is
+# an OR or a buffer, so each exit net equals the same net without the term,
+# ORed with the term: the function is unchanged, and the term's own path is
+# one buffer, one OR and the bit's own gates.
+set late_spots [dict create]
+proc late_output {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getNet]
+    }
+  }
+  return NULL
+}
+proc late_sequential {inst} {
+  expr {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]]}
+}
+proc late_or {inst} {
+  regexp {^(OR[2-5]x\d+|BUFx\d+f?)_ASAP7} [[$inst getMaster] getName]
+}
+proc late_buffer {inst} {
+  regexp {^BUFx\d+f?_ASAP7} [[$inst getMaster] getName]
+}
+# the registers that a net reaches through logic
+proc late_ends {net} {
+  set ends [dict create]
+  set seen [dict create]
+  set front [list $net]
+  while {[llength $front]} {
+    set current [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach term [$current getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {[late_sequential $inst]} {
+        dict set ends [$inst getName] 1
+        continue
+      }
+      if {[dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set next [late_output $inst]
+      if {$next ne "NULL"} {
+        lappend front $next
+      }
+    }
+  }
+  return [dict keys $ends]
+}
+proc late_counter_only {net} {
+  set ends [late_ends $net]
+  if {![llength $ends]} {
+    return 0
+  }
+  foreach end $ends {
+    if {![string match {count_released\\\[*} $end]} {
+      return 0
+    }
+  }
+  return 1
+}
+if {[info exists ::env(ECO_A_LATE_ENABLE)] && $::env(ECO_A_LATE_ENABLE)} {
+  # the throttle: the OR gate on the term whose output reaches count_released
+  set throttle_inst {}
+  foreach term [$short_net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[regexp {^OR[2-5]x} [[$inst getMaster] getName]] && [lsearch -glob [late_ends [late_output $inst]] {count_released*}] >= 0} {
+      lappend throttle_inst $inst
+    }
+  }
+  if {[llength $throttle_inst] != 1} {
+    fail "late enable: [llength $throttle_inst] OR gates on the term reach count_released, expected one"
+  }
+  set throttle_net [late_output $throttle_inst]
+  set others {}
+  foreach term [$throttle_inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne $short_net} {
+      lappend others [$term getNet]
+    }
+  }
+  set early_masters {1 {} 2 OR2x2_ASAP7_75t_L 3 OR3x1_ASAP7_75t_L 4 OR4x1_ASAP7_75t_L}
+  if {![dict exists $early_masters [llength $others]]} {
+    fail "late enable: the throttle [$throttle_inst getName] has [llength $others] other inputs"
+  }
+  set throttle_box [$throttle_inst getBBox]
+  if {[llength $others] == 1} {
+    set early_net [lindex $others 0]
+  } else {
+    set early_inst [odb::dbInst_create $block [$db findMaster [dict get $early_masters [llength $others]]] eco_a_late_throttle]
+    set early_net [odb::dbNet_create $block eco_a_late_throttle]
+    foreach net $others pin {A B C D} {
+      if {$net ne ""} {
+        [$early_inst findITerm $pin] connect $net
+        lappend touched $net
+      }
+    }
+    [$early_inst findITerm Y] connect $early_net
+    lappend new_insts $early_inst
+    dict set late_spots $early_inst [list [$throttle_box xMin] [$throttle_box yMin]]
+  }
+  # the throttle and its buffered copies, and the gates on them that lead
+  # to count_released alone: the chain's entries
+  set copies [list $throttle_net]
+  set front [list $throttle_net]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && [late_buffer [$term getInst]]} {
+        set next [late_output [$term getInst]]
+        lappend copies $next
+        lappend front $next
+      }
+    }
+  }
+  set entries {}
+  foreach net $copies {
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal] || [late_buffer $inst] || [late_sequential $inst]} {
+        continue
+      }
+      if {[late_counter_only [late_output $inst]]} {
+        if {![late_or $inst]} {
+          fail "late enable: the chain's entry [$inst getName] is no OR gate"
+        }
+        lappend entries $term
+      }
+    }
+  }
+  if {![llength $entries]} {
+    fail "late enable: no gate on the throttle leads to count_released alone"
+  }
+  # the chain: OR gates and buffers onward from the entries; its exits are
+  # every other load of its nets
+  set chain_nets [dict create]
+  set front {}
+  foreach term $entries {
+    lappend touched [$term getNet]
+    $term disconnect
+    $term connect $early_net
+    set net [late_output [$term getInst]]
+    dict set chain_nets [$net getName] $net
+    lappend front $net
+  }
+  set exits [dict create]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {![late_sequential $inst] && [late_or $inst]} {
+        set next [late_output $inst]
+        if {![dict exists $chain_nets [$next getName]]} {
+          dict set chain_nets [$next getName] $next
+          lappend front $next
+        }
+      } else {
+        dict lappend exits [$net getName] $term
+      }
+    }
+  }
+  # the term's copy for the exits, and one OR a chain net at its exits
+  set late_buffer_inst [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] eco_a_late_buf]
+  set late_net [odb::dbNet_create $block eco_a_late_term]
+  [$late_buffer_inst findITerm A] connect $short_net
+  [$late_buffer_inst findITerm Y] connect $late_net
+  lappend new_insts $late_buffer_inst
+  set index 0
+  dict for {name terms} $exits {
+    set net [dict get $chain_nets $name]
+    set inst [odb::dbInst_create $block [$db findMaster OR2x2_ASAP7_75t_L] eco_a_late_or_$index]
+    set joined [odb::dbNet_create $block eco_a_late_or_$index]
+    [$inst findITerm A] connect $net
+    [$inst findITerm B] connect $late_net
+    [$inst findITerm Y] connect $joined
+    foreach term $terms {
+      $term disconnect
+      $term connect $joined
+    }
+    lappend touched $net
+    lappend new_insts $inst
+    set box [[[lindex $terms 0] getInst] getBBox]
+    dict set late_spots $inst [list [$box xMin] [$box yMin]]
+    incr index
+  }
+  # The buffer stands at the compare's spot, so that the compare's last
+  # gate sees one short wire more; a first try with the buffer among the
+  # exits put 8 fF on that gate and cost it 28 ps at global route.
+  dict set late_spots $late_buffer_inst [list $compare_x $compare_y]
+  set touched [lsort -unique $touched]
+  puts "Late enable: [llength $entries] chain entries on [$early_net getName] beside [$throttle_inst getName], [dict size $chain_nets] chain nets, $index ORs at their exits behind [$late_buffer_inst getName]"
+}
 puts "ECO: [llength $new_insts] cells added ([llength $new_flops] flops), [llength $removed_names] removed, [llength $touched] routed nets changed, now driving $stall_name"
 
 # The compare and the new flops go beside the release engine's loads, and
@@ -428,7 +637,9 @@ while {[llength $pending]} {
 }
 set home [dict create]
 foreach inst $new_insts {
-  if {$inst in $compare || $inst in $new_flops} {
+  if {[dict exists $late_spots $inst]} {
+    $inst setLocation {*}[dict get $late_spots $inst]
+  } elseif {$inst in $compare || $inst in $new_flops} {
     $inst setLocation $compare_x $compare_y
   } else {
     $inst setLocation $anchor_x $anchor_y
@@ -437,7 +648,7 @@ foreach inst $new_insts {
   set box [$inst getBBox]
   dict set home $inst [list [$box xMin] [$box yMin]]
 }
-puts "Placement: [llength $compare] cells and [llength $new_flops] flops at the release engine, [expr {[llength $new_insts] - [llength $compare] - [llength $new_flops]}] at stg_space\[3\]"
+puts "Placement: [llength $compare] cells and [llength $new_flops] flops at the release engine, [dict size $late_spots] of the late enable beside the gates they serve, [expr {[llength $new_insts] - [llength $compare] - [llength $new_flops] - [dict size $late_spots]}] at stg_space\[3\]"
 
 # Fill near both spots makes room; every other cell is locked while the
 # new ones are legalized.
@@ -450,7 +661,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  foreach {x y} [list $compare_x $compare_y $anchor_x $anchor_y] {
+  foreach {x y} [list $compare_x $compare_y $anchor_x $anchor_y {*}[concat {*}[dict values $late_spots]]] {
     if {abs([$box xMin] - $x) < $window_x && abs([$box yMin] - $y) < $window_y} {
       odb::dbInst_destroy $inst
       incr fill_removed

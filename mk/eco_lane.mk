@@ -99,6 +99,11 @@ ECO_A_START ?= $(BUILD)/rxc_lane/final.odb
 ECO_A_SPEF ?= $(BUILD)/rxc_lane/final.spef
 ECO_A_ROUTE_ITERATIONS ?= 1
 ECO_A_DETAILED_ROUTE ?= 1
+# ECO_A_LATE_ENABLE=1 joins the release-stall term to the count_released
+# increment at the carry chain's exits (flow/eco_rxc_lane.tcl). It is off
+# until a routed run of it is signed off: the recorded change order A is
+# the run without it (runs/eleventh_pass.rst).
+ECO_A_LATE_ENABLE ?= 0
 # The first try at one thread took 1 h 10 min to stop in its detailed route.
 ECO_A_THREADS ?= 4
 
@@ -109,7 +114,7 @@ $(ECO_A)/eco.v: flow/eco_rxc_lane.tcl flow/eco_route.tcl
 	@start=$$(date +%s); scripts=$(ECO_A)/scripts; rm -rf $$scripts; mkdir -p $$scripts; cp flow/*.tcl $$scripts/; \
 	  DESIGN=rxc_lane OUT_DIR=$(ECO_A) KIT_DIR=$(ECO_A_KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$$scripts THREADS=$(ECO_A_THREADS) \
 	  SDC_FILE=$(rxc_lane_SDC) CORNERS="slow fast" CLOCK_PERIOD_PS=$(rxc_lane_PERIOD_PS) SIGNAL_LAYERS="M2 M3 M4 M5" \
-	  ECO_START=$(ECO_A_START) ECO_SPEF=$(ECO_A_SPEF) ECO_ROUTE_ITERATIONS=$(ECO_A_ROUTE_ITERATIONS) ECO_DETAILED_ROUTE=$(ECO_A_DETAILED_ROUTE) \
+	  ECO_START=$(ECO_A_START) ECO_SPEF=$(ECO_A_SPEF) ECO_ROUTE_ITERATIONS=$(ECO_A_ROUTE_ITERATIONS) ECO_DETAILED_ROUTE=$(ECO_A_DETAILED_ROUTE) ECO_A_LATE_ENABLE=$(ECO_A_LATE_ENABLE) \
 	  openroad -threads $(ECO_A_THREADS) -no_init -no_splash -exit $$scripts/eco_rxc_lane.tcl > $(ECO_A)/logs/eco.log 2>&1 \
 	  || { grep -E "FLOW-ERROR|ERROR|Error" $(ECO_A)/logs/eco.log | head -20; tail -5 $(ECO_A)/logs/eco.log; exit 1; }; \
 	  echo "eco $$(( $$(date +%s) - start )) s" >> $(ECO_A)/logs/times.txt
