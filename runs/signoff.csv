@@ -48,3 +48,22 @@ rxc_top,setup_slack_ns,-2.74141
 rxc_top,synth_cells,32076
 rxc_top,timed_endpoints,45122
 rxc_top,wire_length_um,1.84695e+06
+rxc_top_eco,bench_column_rotation_frags_per_kcycle,999
+rxc_top_eco,bench_credit_return_cycles,8
+rxc_top_eco,bench_lane_frags_per_kcycle,1000
+rxc_top_eco,bench_priority_mark_lane0_of_8,5
+rxc_top_eco,bench_priority_round_robin_lane0_of_8,2
+rxc_top_eco,cell_area_um2,8124.3
+rxc_top_eco,core_area_um2,176285
+rxc_top_eco,die_area_um2,181656
+rxc_top_eco,eco_cells_added_and_moved,145
+rxc_top_eco,excepted_endpoints,740
+rxc_top_eco,exceptions,18
+rxc_top_eco,hold_slack_ns,-0.028755
+rxc_top_eco,max_delays_ns,0.9
+rxc_top_eco,period_ns,0.943
+rxc_top_eco,power_mw,87.7776
+rxc_top_eco,setup_slack_ns,-0.34831
+rxc_top_eco,synth_cells,52177
+rxc_top_eco,timed_endpoints,45150
+rxc_top_eco,wire_length_um,1.43756e+06
