@@ -20,7 +20,7 @@ if {[catch {check_placement -verbose -report_file_name $out/reports/check_placem
   fail "placement is not legal after fill: $message"
 }
 
-set signal_layers [expr {[info exists ::env(ROUTE_LAYERS)] ? $::env(ROUTE_LAYERS) : $::env(SIGNAL_LAYERS)}]
+set signal_layers $::env(SIGNAL_LAYERS)
 set bottom [lindex $signal_layers 0]
 set top [lindex $signal_layers end]
 set_routing_layers -signal $bottom-$top -clock M4-$top

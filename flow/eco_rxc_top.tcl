@@ -94,7 +94,7 @@ proc move_iterm {iterm net} {
 }
 
 # Routing settings of the flow, for the incremental global route
-set signal_layers [expr {[info exists ::env(ROUTE_LAYERS)] ? $::env(ROUTE_LAYERS) : $::env(SIGNAL_LAYERS)}]
+set signal_layers $::env(SIGNAL_LAYERS)
 set bottom [lindex $signal_layers 0]
 set top [lindex $signal_layers end]
 set_routing_layers -signal $bottom-$top -clock M4-$top

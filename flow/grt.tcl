@@ -9,11 +9,8 @@ source $flow/timing.tcl
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-# layers and capacity. ROUTE_LAYERS, where a level sets it, names the
-# routing layers, and SIGNAL_LAYERS the layers of the placement estimate:
-# the top routes on M8 as well, between its narrow M8 supply straps, where
-# no estimate before the route can know the share of each layer.
-set signal_layers [expr {[info exists ::env(ROUTE_LAYERS)] ? $::env(ROUTE_LAYERS) : $::env(SIGNAL_LAYERS)}]
+# layers and capacity
+set signal_layers $::env(SIGNAL_LAYERS)
 set bottom [lindex $signal_layers 0]
 set top [lindex $signal_layers end]
 set_routing_layers -signal $bottom-$top -clock M4-$top

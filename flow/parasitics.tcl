@@ -1,7 +1,5 @@
-# Layer RC from the kit's correlation figures. The figures stop at M7, so
-# M8 and M9 take the extraction rules' resistance, and M8, which carries
-# some of the top's signals, M7's capacitance for the estimates of the
-# routed stages; extraction reads the rules themselves.
+# Layer RC from the kit's correlation figures. M8 and M9 carry power only and
+# take the extraction rules' resistance, since the kit gives them none.
 set_layer_rc -layer M1 -resistance 7.04175e-02 -capacitance 1e-10
 set_layer_rc -layer M2 -resistance 4.62311e-02 -capacitance 1.84542e-01
 set_layer_rc -layer M3 -resistance 3.63251e-02 -capacitance 1.53955e-01
@@ -9,7 +7,7 @@ set_layer_rc -layer M4 -resistance 2.03083e-02 -capacitance 1.89434e-01
 set_layer_rc -layer M5 -resistance 1.93005e-02 -capacitance 1.71593e-01
 set_layer_rc -layer M6 -resistance 1.18619e-02 -capacitance 1.76146e-01
 set_layer_rc -layer M7 -resistance 1.25311e-02 -capacitance 1.47030e-01
-set_layer_rc -layer M8 -resistance 8.4e-03 -capacitance 1.47030e-01
+set_layer_rc -layer M8 -resistance 8.4e-03
 set_layer_rc -layer M9 -resistance 8.9e-03
 foreach {via resistance} {V1 1.72e-02 V2 1.72e-02 V3 1.72e-02 V4 1.18e-02 V5 1.18e-02 V6 8.2e-03 V7 8.2e-03 V8 6.3e-03} {
   set_layer_rc -via $via -resistance $resistance

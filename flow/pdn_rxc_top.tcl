@@ -4,19 +4,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $::env(STRAP_WIDTH) -spacing $::env(STRAP_SPACING) \
   -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET)
-# The mesh: M9 straps from the bumps, and M8 straps that join them to the
-# stacks. The kit's M8 wants 1.0 um beside metal 1 um wide or more over a
-# parallel run of 1.8 um, and 0.5 um beside metal from 0.5 um, so signals
-# cannot run in the 1.1 um gaps of a 1.6 um M8 mesh: on the tenth pass's
-# tree, a route given M8 left 31,000 router violations on M8 and V7 after its
-# first pass (runs/eleventh_pass.rst). Under 0.5 um the spacing is 0.04 um
-# at any run, so M8 straps of M8_MESH_WIDTH leave tracks for the trunks
-# over the lanes between them. The pitch stays, so the stacks and their
-# pads on M6 and M7 are as many as before; M8 carries current at most the
-# 2.7 um from a stack to the nearest M9 strap of its net.
-foreach {layer width pitch} [list M8 $::env(M8_MESH_WIDTH) $::env(M8_MESH_PITCH) M9 $::env(MESH_WIDTH) $::env(MESH_PITCH)] {
-  add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$pitch / 2 - $width}] \
-    -pitch $pitch -offset 0
+set mesh_width $::env(MESH_WIDTH)
+set mesh_pitch $::env(MESH_PITCH)
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+foreach layer {M8 M9} {
+  add_pdn_stripe -grid core -layer $layer -width $mesh_width -spacing $mesh_spacing \
+    -pitch $mesh_pitch -offset 0
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

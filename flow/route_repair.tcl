@@ -78,7 +78,7 @@ source $flow/timing.tcl
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-set signal_layers [expr {[info exists ::env(ROUTE_LAYERS)] ? $::env(ROUTE_LAYERS) : $::env(SIGNAL_LAYERS)}]
+set signal_layers $::env(SIGNAL_LAYERS)
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock M4-[lindex $signal_layers end]
 
 # Instances that share a net's name take the suffix _cell, as in the
@@ -175,7 +175,7 @@ set before_pins [net_pins]
 # grt::GlobalRouter::addDirtyNet, from a threshold swap), so the level is
 # routed globally before the repair as well as after it.
 proc route_globally {report_name} {
-  set signal_layers [expr {[info exists ::env(ROUTE_LAYERS)] ? $::env(ROUTE_LAYERS) : $::env(SIGNAL_LAYERS)}]
+  set signal_layers $::env(SIGNAL_LAYERS)
   set_global_routing_layer_adjustment [lindex $signal_layers 0]-[lindex $signal_layers end] $::env(ROUTE_ADJUSTMENT)
   if {[info exists ::env(ROUTE_ADJUSTMENT_UPPER)]} {
     set_global_routing_layer_adjustment M6-[lindex $signal_layers end] $::env(ROUTE_ADJUSTMENT_UPPER)

@@ -114,7 +114,7 @@ eco-top: $(ECO_TOP)/cone.v
 	  CORNERS="slow fast" BLOCK_LEFS=$(HANDOFF_ECO_LANE)/rxc_lane.lef \
 	  BLOCK_LIBS_SS=$(HANDOFF_ECO_LANE)/rxc_lane_slow.lib BLOCK_LIBS_FF=$(HANDOFF_ECO_LANE)/rxc_lane_fast.lib \
 	  ECO_START=$(ECO_TOP_START) ECO_SPEF=$(ECO_TOP_SPEF) ECO_CONE=$(ECO_TOP)/cone.v \
-	  SDC_FILE=$(rxc_top_SDC) SIGNAL_LAYERS="M2 M3 M4 M5 M6 M7" ROUTE_LAYERS="$(rxc_top_ROUTE_LAYERS)" \
+	  SDC_FILE=$(rxc_top_SDC) SIGNAL_LAYERS="M2 M3 M4 M5 M6 M7" \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/eco_rxc_top.tcl > $(ECO_TOP_OUT)/logs/eco.log 2>&1 \
 	  || { tail -n 30 $(ECO_TOP_OUT)/logs/eco.log; exit 1; }
 	@grep '^ECO' $(ECO_TOP_OUT)/logs/eco.log

@@ -76,7 +76,7 @@ rxc_top_DIE := 1044 174
 rxc_top_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 MACRO_HALO=1.08 TAP_DISTANCE=25 \
   LANE_X=16 LANE_PITCH=256 LANE_Y=38 STAGING_X=118 \
   STRAP_WIDTH=0.12 STRAP_SPACING=0.072 STRAP_PITCH=5.4 STRAP_OFFSET=1.2 \
-  MESH_WIDTH=1.6 MESH_PITCH=5.4 M8_MESH_WIDTH=0.48 M8_MESH_PITCH=5.4 VIA_ROWS=4 BUMP_PITCH=43.2 BUMP_ROW_PITCH=36 BUMP_PAD=16 \
+  MESH_WIDTH=1.6 MESH_PITCH=5.4 VIA_ROWS=4 BUMP_PITCH=43.2 BUMP_ROW_PITCH=36 BUMP_PAD=16 \
   TRUNK_MARGIN=2 TRUNK_GCELL=0.57 \
   SCAN_CHAINS="core_clk 32 2 host_clk 34 2" \
   PIN_LAYERS_H=M4 PIN_LAYERS_V="M5 M7" SIGNAL_LAYERS="M2 M3 M4 M5 M6 M7" PLACE_DENSITY=0.55 \
@@ -99,16 +99,10 @@ rxc_top_CTS_ENV := CTS_OPTIONS="-apply_ndr none" MACRO_CLOCK_BUFFERS=1 \
 # back on M6 and M7, which carry the trunks (ROUTE_ADJUSTMENT_UPPER). Six
 # congestion iterations: twenty took the overflow lower but moved the trunks
 # into the north band on M2 and M3 (runs/fourth_pass.rst,
-# runs/fifth_pass.rst). Overflow stays allowed. With M8 the global route
-# has no overflow, so timing is repaired on its estimates (ROUTE_REPAIR),
-# which an overflowing route made meaningless before. The detailed route is bounded to three passes (DRT_ENV, read by
-# the detailed route alone). The routes also take M8 between its narrow
-# supply straps (ROUTE_LAYERS, flow/pdn_rxc_top.tcl): on the tenth pass's
-# tree, with the 1.6 um straps still in, global routing overflowed by 119
-# against 1,058 (none on M6), and 49 trunks against 200 still ran more than
-# 50 um on M2 (runs/eleventh_pass.rst).
-rxc_top_ROUTE_LAYERS := M2 M3 M4 M5 M6 M7 M8
-rxc_top_ROUTE_ENV := ROUTE_LAYERS="$(rxc_top_ROUTE_LAYERS)" ROUTE_ADJUSTMENT=0.2 ROUTE_ADJUSTMENT_UPPER=0.0 ROUTE_CONGESTION_ITERATIONS=6 ROUTE_ALLOW_CONGESTION=1 ROUTE_REPAIR=1
+# runs/fifth_pass.rst). Overflow stays allowed, with no repair on the routes'
+# estimates. The detailed route is bounded to three passes (DRT_ENV, read by
+# the detailed route alone).
+rxc_top_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_ADJUSTMENT_UPPER=0.0 ROUTE_CONGESTION_ITERATIONS=6 ROUTE_ALLOW_CONGESTION=1 ROUTE_REPAIR=0
 rxc_top_DRT_ENV := ROUTE_END_ITERATION=3
 rxc_top_BLOCK_GDS := $(LANE)/final.gds
 rxc_top_BLOCK_VIEWS := $(LANE)/abstract/rxc_lane.lef $(LANE)/abstract/rxc_lane_slow.lib \
