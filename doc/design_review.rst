@@ -130,7 +130,7 @@ These were found by running the flow, and the plan is not fixed yet.
    * - L1
      - high
      - The plan puts each lane's holding buffer above its lane and the ingress at the die center, while the ingress decodes ``word_valid`` and ``word_count`` and rotates the word by the buffer's write pointer in the same cycle as the buffer uses them. Set out above their lanes, the buffers missed setup by 725 ps after the tree; left to the placer, they gather at the center and the top's global route overflows.
-     - RTL changed after the freeze with that run as its reason (``runs/third_pass.rst``). A register stage would have cost the credit bound its last cycle, so instead the ingress rotates by its own copy of each write pointer and registers each entry's load a cycle ahead, each entry has four clock gates, and configuration packets go through a two-entry queue per buffer with a registered grant. The buffers' entries and control registers are set out above their lanes before placement. The rotated word, which synthesis shares among the four buffers, runs in trunks at staggered heights over the lanes, and the rotation amount is registered a cycle ahead (``runs/fourth_pass.rst``): global routing overflow 12,854, down from 353,695. Sign-off on that layout read -2,741.4 ps of setup through trunks that the twenty congestion iterations had moved onto M2 and M3; the trunks now stand at heights clear of the supply stacks' M6 pads, with nothing held back on M6 and M7 (two-iteration overflow 9,557, ``runs/fifth_pass.rst``). On the tenth pass's route a fifth of the trunks still left M6 for the south band, where they ran about 250 um on M2 (626 ps on the worst path's trunk net), since the global route overflowed by 494 on M6. The kit's M8 could not carry signals in the 1.1 um gaps of the 1.6 um mesh (1.0 um of spacing beside wide metal); with the M8 straps at 0.48 um the top routes on M8 as well, the global route has no overflow, 25 trunks against 200 still run on M2, and setup after the route is -154.3 ps against -348.3 ps (``runs/eleventh_pass.rst``). Open until the top's timing and route are closed; the trunks that still leave M6 are the next cause to read.
+     - RTL changed after the freeze with that run as its reason (``runs/third_pass.rst``). A register stage would have cost the credit bound its last cycle, so instead the ingress rotates by its own copy of each write pointer and registers each entry's load a cycle ahead, each entry has four clock gates, and configuration packets go through a two-entry queue per buffer with a registered grant. The buffers' entries and control registers are set out above their lanes before placement. The rotated word, which synthesis shares among the four buffers, runs in trunks at staggered heights over the lanes, and the rotation amount is registered a cycle ahead (``runs/fourth_pass.rst``): global routing overflow 12,854, down from 353,695. Sign-off on that layout read -2,741.4 ps of setup through trunks that the twenty congestion iterations had moved onto M2 and M3; the trunks now stand at heights clear of the supply stacks' M6 pads, with nothing held back on M6 and M7 (two-iteration overflow 9,557, ``runs/fifth_pass.rst``). On the tenth pass's route a fifth of the trunks still left M6 for the south band, where they ran about 250 um on M2 (626 ps on the worst path's trunk net), since the global route overflowed by 494 on M6. A trial that also routed on M8, between narrowed M8 straps, removed the overflow and took setup after the route to -154.3 ps, but the requirements keep M8 for power, so it was reverted; in it the lowest trunks, set out just above the lanes' lower edge, were the ones that still left M6 (``runs/eleventh_pass.rst``). Open until the top's timing and route are closed within M1 to M7.
      - ``runs/top_setout.rst``, ``runs/third_pass.rst``, ``runs/fourth_pass.rst``, ``runs/fifth_pass.rst``, ``runs/eleventh_pass.rst``
    * - L2
      - high

@@ -244,8 +244,8 @@ south       352 to 372                       ``scan_out[35:32]``
 south       36 + 256k to 56 + 256k           ``scan_out[8k+7:8k]``, below lane k
 =========== ================================ =====================================================
 
-The pins stand on M5 and M7 and the top routes signals on M2 to M8, M8
-between its narrow supply straps (below). M9 carries power only.
+The pins stand on M5 and M7 and the top routes signals on M2 to M7. M8 and M9
+carry power only.
 
 Top power grid
 ^^^^^^^^^^^^^^
@@ -255,19 +255,9 @@ layer       shape                          role
 =========== ============================== ===========================================
 M1, M2      0.018 um followpin rails       the top's own cells
 M5          0.12 um straps, 5.4 um pitch   the bands and channels, stopped at the lanes
-M8          0.48 um straps, 5.4 um pitch   mesh over the whole die, VDD and VSS 2.22 um
-                                           apart, with signal tracks between them
-M9          1.6 um straps, 5.4 um pitch    mesh over the whole die, VDD and VSS 1.1 um
-                                           apart, the supply pins
+M8, M9      1.6 um straps, 5.4 um pitch    mesh over the whole die, VDD and VSS 1.1 um
+                                           apart, M9 straps as supply pins
 =========== ============================== ===========================================
-
-Up to the tenth pass M8 had the 1.6 um straps of M9 and carried no
-signals. The kit's M8 wants 1.0 um of spacing beside metal 1 um wide or more
-over a parallel run of 1.8 um (0.5 um beside metal from 0.5 um), so no long
-wire fits in a 1.1 um gap; below 0.5 um the spacing is 0.04 um at any run.
-With 0.48 um straps the top routes on M8 as well, and its global route no
-longer overflows (``runs/eleventh_pass.rst``). M8 carries supply current
-only the 2.7 um at most from a stack to the nearest M9 strap of its net.
 
 The mesh joins the lanes' M5 straps through V5 to V7 stacks where its M8
 straps cross them, and the band straps the same way. Cut pitches of 0.078 um
@@ -296,9 +286,8 @@ stand for the chip's flip-chip array:
   centre and 5.3 um above and below).
 
 One bump then feeds about 43 x 36 um of die, 3.7 mA over a lane. The mesh's
-sheet resistance for one net is 0.4 ohm/sq x 5.4 / 1.6 = 1.35 ohm/sq on M9
-(M8, at 0.48 um, spreads current only between a stack and the nearest M9
-strap). For a pad of radius a = 8 um in a cell of pitch
+sheet resistance for one net is 0.4 ohm/sq x 5.4 / 1.6 = 1.35 ohm/sq on M9,
+and about the same on M8. For a pad of radius a = 8 um in a cell of pitch
 P = 42 um the drop is I Rs / 2 pi x ln(0.56 P / a) = 3.7 mA x 1.35 / 6.28 x
 1.08 = 0.9 mV. The stacks down to a lane's straps add about 0.2 mV (70 uA
 through some 3 ohm at each of about 1,000 crossings a lane). That is 0.16%

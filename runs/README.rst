@@ -152,17 +152,20 @@ B                                                                               
 ``tenth_pass.rst``           top        repair    -348.3    -109,457  -29.4      not read 14,307         repair, then a full re-route
                                                                                                          after DRT-1231 (four passes);
                                                                                                          final and sign-off's slack
-``eleventh_pass.rst``        top        grt       n/a       n/a       n/a        119      89,196 after   M8 routed beside the 1.6 um
-                                                                                          one pass       mesh; route stopped
-``eleventh_pass.rst``        top        cts       -60.3     -2,070    +7.6       not run  not run        M8 straps 0.48 um; placed
-                                                                                                         again at 8 threads
-``eleventh_pass.rst``        top        grt       -159.5    -24,440   -20.2      0        not run        repair on the routes'
-                                                                                                         estimate (-172.4 before)
-``eleventh_pass.rst``        top        final     -154.3    -14,378   -74.3      0        6,605          four passes, 2,561 s at 8
-                                                                                                         threads; no repair stage
-``eleventh_pass.rst``        top        repair    -106.9    -4,323    -8.1       0        6,257          repair stage on the route,
-                                                                                                         in a folder of its own; not
-                                                                                                         signed off
+``eleventh_pass.rst``        top        grt       n/a       n/a       n/a        119      89,196 after   M8 trial beside the 1.6 um
+                                                                                          one pass       mesh; route stopped; signals
+                                                                                                         on M8 break the layer rule
+``eleventh_pass.rst``        top        cts       -60.3     -2,070    +7.6       not run  not run        M8 trial, straps 0.48 um;
+                                                                                                         reverted (signals on M8
+                                                                                                         break the layer rule)
+``eleventh_pass.rst``        top        grt       -159.5    -24,440   -20.2      0        not run        M8 trial, repair on the
+                                                                                                         routes' estimate; reverted
+``eleventh_pass.rst``        top        final     -154.3    -14,378   -74.3      0        6,605          M8 trial, no repair stage;
+                                                                                                         sign-off: 1,531 nets on M8;
+                                                                                                         reverted
+``eleventh_pass.rst``        top        repair    -106.9    -4,323    -8.1       0        6,257          M8 trial, repair stage in
+                                                                                                         a folder of its own;
+                                                                                                         reverted
 ``eleventh_pass.rst``        lane       eco grt   -40.9     -5,740    -28.3      not read not run        change order A with the
                                                                                                          late enable (107 cells)
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================

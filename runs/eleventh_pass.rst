@@ -1,5 +1,5 @@
-Eleventh pass: the top's trunks on M6 with M8 beside them, change order A's term, the ECO revision's whole sign-off run
-==========================================================================================================================
+Eleventh pass: why the top's trunks are slow, a trial on M8 that breaks the layer rule, change order A's term, the ECO revision's whole sign-off run
+====================================================================================================================================================
 
 This pass started from the tenth pass's build folder (``runs/tenth_pass.rst``)
 at commit 9bc8698. Setup is at SS and hold at FF throughout, and every
@@ -33,11 +33,18 @@ congestion iterations, facing 494 units of overflow on M6 around the die
 center, sent a fifth of the trunks into the south band on M2, and the
 trunks' delay comes from those detours, not from the length over a lane.
 
-M8 for signals
---------------
+A trial with M8 for signals
+---------------------------
 
-The top's signals were routed on M2 to M7, and M8 and M9 held the supply
-mesh (1.6 um straps at 5.4 um, VDD and VSS 2.7 um apart). Two trials:
+The top's signals are routed on M2 to M7, and M8 and M9 hold the supply
+mesh (1.6 um straps at 5.4 um, VDD and VSS 2.7 um apart). The requirements
+(Layers) give the top M1 to M7 and keep M8 and M9 for power, and the top's
+limits hold signals to M7 (``[routing] top_layer``). The two trials below
+routed signals on M8 all the same, and this was noticed only when the
+sign-off run of the second one failed ``routing/top_layer`` (1,531 nets
+above M7). The flow change was reverted, so the base top stays the tenth
+pass's, and the trials' figures below say only what M6's congestion costs;
+none of them is a result of the design. Two trials:
 
 1. M8 added to the routing layers with the mesh unchanged, on the tenth
    pass's tree (``6_cts.odb``), global route in a folder of its own at 4
@@ -53,11 +60,13 @@ mesh (1.6 um straps at 5.4 um, VDD and VSS 2.7 um apart). Two trials:
    1.8 um, and 0.5 um beside metal from 0.5 um, while the gaps of the mesh
    are 1.1 um wide, so no long M8 wire fits between two straps. Global
    routing counts tracks, not that spacing, and so showed the gaps as free.
-2. The M8 straps narrowed to 0.48 um at the same pitch (``M8_MESH_WIDTH``,
-   ``flow/pdn_rxc_top.tcl``), where the spacing is 0.04 um at any run, and
-   M8 in the routing layers (``ROUTE_LAYERS``). M9 keeps its 1.6 um straps.
-   M8 carries current at most the 2.7 um from a stack to the nearest M9
-   strap of its net, so its share of the drop is small; the stacks and
+2. The M8 straps narrowed to 0.48 um at the same pitch (``M8_MESH_WIDTH``
+   in ``flow/pdn_rxc_top.tcl``, commit 068ba11, reverted in 7609078), where
+   the spacing is 0.04 um at any run, and M8 in the routing layers
+   (``ROUTE_LAYERS``). M9 kept its 1.6 um straps. M8 carries current at
+   most the 2.7 um from a stack to the nearest M9 strap of its net, so its
+   share of the drop was expected to be small, which the sign-off run below
+   did not bear out; the stacks and
    their pads on M6 and M7 are as many as before. pdngen left 112 more M5
    to M8 stacks out than before (``PDN-0110`` on VSS at y = 40.15 um, where
    the lanes' lowest M5 pin rows now overlap an M8 strap by 0.048 um); both
@@ -66,7 +75,7 @@ mesh (1.6 um straps at 5.4 um, VDD and VSS 2.7 um apart). Two trials:
    pass's placement ran at 3):
 
 =================================== ============= ==============================
-figure                              tenth pass    eleventh pass
+figure                              tenth pass    M8 trial
 =================================== ============= ==============================
 setup after placement               -58.7 ps      -91.2 ps (TNS -1,158 ps)
 setup after the tree                -111.1 ps     -60.3 ps (TNS -2,070 ps)
@@ -102,7 +111,7 @@ again from the same global route. The final stage (``make top-final`` with
 the sign-off run below could start at once) reads, extracted:
 
 =================================== ============= ==============================
-figure                              tenth pass    eleventh pass, no repair stage
+figure                              tenth pass    M8 trial, no repair stage
                                     (repaired)
 =================================== ============= ==============================
 setup at SS, worst                  -348.3 ps     -154.3 ps
@@ -161,6 +170,33 @@ views are of the route without the repair stage, and the repaired one is
 kept for the next pass; a ``make`` from a clean checkout runs the repair
 stage as the flow stands.
 
+Sign-off of the trial's top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rxc_top.toml -j 3 --record --out build/so11/top`` on
+the trial's route without the repair stage (1 h 50 min, 25.6 GB for the
+memory group): SIGNOFF OPEN by the tenth pass's pending rows, 21 checks
+passing. Its routing check fails ``top_layer`` with 1,531 nets on M8, which
+the requirements do not allow, so its figures were not kept:
+``runs/signoff.csv`` keeps the earlier record of ``rxc_top``, and the
+pending rows keep the tenth pass's figures. What it measured, for the
+record: setup -154.3 ps at SS (501 endpoints), hold -76.9 ps at SS and
+-74.3 ps at FF, port skew 163.0 ps on ``core_clk``, 1,941 slew pins at SS,
+396 shorts, 6,573 router violations, 1,351 markers in 18 rules beyond a
+stock block's (among them M8.S.5 279 and M8.L.1 56 on the signal wires), and
+a drop of 3.55% on VDD and 3.96% on VSS against the tenth pass's 3.01% and
+3.09%: the grid's one change was the narrower M8 straps, whose crossings
+with M9 have room for about a third of the V8 cuts. ``make flat-timing`` on
+the trial's top and the ninth pass's lane read the same worst setup and
+hold (-154.3 ps; -76.9 and -74.3 ps), with 726 of 2,242 port registers more
+than 30 ps from the mean at SS.
+
+What the trial shows for the next pass, within M1 to M7: the trunks that
+leave M6 are the lowest ones, set out just above the lanes' lower edge, so
+a larger ``TRUNK_MARGIN``, and the global route's overflow on M6, are the
+things to work on. The hand-off views and the README picture were built
+again from the tenth pass's top after the revert.
+
 Change order A's term
 ---------------------
 
@@ -201,6 +237,33 @@ registers' next values, was tried; the recorded change order A stays the
 one without the late enable, whose default run gives the same 78 cells and
 -39.7 ps.
 
+Change order B on the trial's top
+---------------------------------
+
+``make eco-top ECO_TOP_OUT=...`` (7 threads, 24 min, 14.9 GB) ran change
+order B's script on the M8 trial's route (without the repair stage) into a
+folder of its own, so that the recorded ECO revision in ``build/eco_b``
+stays as it was signed off below. 145 cells (9 flops), none of the 50,869
+moved, within 4.8 um of the pointer, 218 nets rerouted; the route's two
+passes left 7,073 and 6,725 violations against the start's 6,605. The
+arbiter's paths, before and after, against the tenth pass's run:
+
+=================================== ============== ==============
+path                                tenth pass     M8 trial
+                                    (ps)           (ps)
+=================================== ============== ==============
+setup from the pointer              +129.5         +122.7
+setup into the pointer              +188.6         +166.7
+hold from the pointer               +15.6          +20.3
+setup from the new flops            +8.9           -2.9
+setup into the new flops            +86.3          +143.7
+hold into the new flops             +0.1           -6.5
+=================================== ============== ==============
+
+So on that top the new flops' own paths missed by 2.9 ps of setup and 6.5
+ps of hold. Its route uses M8 as the trial's did, so it is not kept, and no
+sign-off run was made on it.
+
 Sign-off of the ECO revision
 ----------------------------
 
@@ -227,4 +290,5 @@ slack       setup -348.3 ps at SS, hold -28.8 ps at FF (the base top's trunk pat
 The new pending rows for routing, drc and lvs carry these figures, so that
 every configuration now has a whole run on record: ``rxc_lane`` (ninth
 pass), ``rxc_lane_eco`` and ``rxc_top_eco`` (tenth pass), and ``rxc_top``
-from an earlier pass's layout only.
+from an earlier pass's layout only. This run was made before the M8 trial
+and reads the tenth pass's top, whose signals stay within M7.

@@ -37,14 +37,21 @@ built both revisions from routed databases:
   over the lanes set the worst paths;
 - change order A, routed on the base lane (78 cells, 3 flops, 0.12%):
   equivalence passes; its release-stall term misses by 75.3 ps after
-  extraction, and its route has 1,945 router violations;
+  extraction, and its route has 1,945 router violations. The compare's
+  inputs arrive within 50 to 80 ps of the time the term is needed, so a
+  shallower compare alone will not close it; an optional late enable takes
+  the term out of the 32-bit increment (`ECO_A_LATE_ENABLE`, off; eleventh
+  pass);
 - change order B, routed on the base top with change order A's lane views
   (145 cells, 9 flops, 0.28%): the register proof against the patched RTL,
   equivalence and the gate-level runs with the priority run pass; the
   arbiter's paths meet timing (worst +8.9 ps setup, +0.1 ps hold) and its
   route has 12,197 router violations. Its first run failed the priority run
   at gate level, since the frozen arbiter has no start bit for lane 0; the
-  ECO's logic now allows for it.
+  ECO's logic now allows for it. A whole `signoff run --record` on it
+  (eleventh pass) passes 22 checks, among them mutants and the ECO's goals;
+  routing (11,542 router violations by sign-off's count), DRC, LVS (481
+  shorts), drop, slack, clocks and slew stay open.
 
 The hand-off views of all four (`make handoff`, `make eco-a-views`, `make
 eco-b-views`) are built from these databases.
@@ -105,6 +112,17 @@ guides, and the worst setup is -348.3 ps through the trunks' wires. The
 ECO route now reads such pins from the router's output and reroutes only
 their nets.
 
+The eleventh pass (`runs/eleventh_pass.rst`) finds why the top's trunks
+are slow: a fifth of them left M6 for M2 in the south band. A trial routed
+the top's signals on M8 as well, between M8 supply straps narrowed to 0.48
+um: no overflow, 6,605 router violations and -154.3 ps of setup on its
+route (-106.9 ps after the repair stage). But the requirements give the
+top M1 to M7 for signals and M8 and M9 to power, and sign-off's routing
+check found 1,531 nets above M7, so the change was reverted and the base
+top stays the tenth pass's. The trial's figures stand in the record only.
+Change order B's whole sign-off run and the analysis of change order A's
+term are from the same pass.
+
 ## RTL freeze
 
 The RTL is frozen at commit `e378ebc`. From here an RTL change needs a reason
@@ -158,7 +176,7 @@ the north gives 174 um, which is 6:1.
 | IR drop | 3% (0.5% lane, 2.5% top) | lane 0.554% (VDD, ninth pass), top 3.01% (VDD) and 3.09% (VSS, tenth pass), about 3.6% together; not met | `runs/ninth_pass.rst`, `runs/tenth_pass.rst` |
 | change order A provision | 60 ps setup slack on the release-stall path in the base lane | ninth pass's final lane: 61.3 ps into the column-update enables, 62.4 ps from the stall inputs; met | `make eco-a-provision`, `runs/ninth_pass.rst` |
 | change order A | stalls only under the next fragment's beat count | the stall run holds on the base and releases on the change, on the RTL and the tenth pass's ECO netlist; ECO of 78 cells (0.12%) routed, equivalence passes, its term misses setup by 75.3 ps | `runs/eco_a.rst`, `runs/tenth_pass.rst` |
-| change order B | a lane past the high-water mark wins the next grant; off at reset | the priority run passes on the patched RTL and on the tenth pass's routed ECO netlist (145 cells, 0.28%), and fails on the base and five bad cases; the register proof passes; met at function, the top's timing open | `runs/eco_b.rst`, `runs/tenth_pass.rst` |
+| change order B | a lane past the high-water mark wins the next grant; off at reset | the priority run passes on the patched RTL and on the tenth pass's routed ECO netlist (145 cells, 0.28%), and fails on the base and five bad cases; a whole sign-off run passes 22 checks with the register proof and the ECO's goals; met at function, the top's timing, routing, DRC and LVS open | `runs/eco_b.rst`, `runs/tenth_pass.rst`, `runs/eleventh_pass.rst` |
 
 Every figure that involves a register file rests on its typical-only timing
 view, so these figures are estimates. The top's figures come from a layout
@@ -181,9 +199,13 @@ commit.
   against 46 +/- 2.
 - Change order A: the release-stall term misses by 75.3 ps on the routed
   ECO lane (a compare of five gate levels ahead of the base's 32-bit
-  increment); its route re-examined the whole lane and left 1,945
-  violations against the base's 689. Change order B's route left 12,197,
-  and no routing, LVS or DRC check has run on the ECO top.
+  increment and the throttle's other loads); its route re-examined the
+  whole lane and left 1,945 violations against the base's 689. Change
+  order B's route left 11,542 by sign-off's count, with 481 shorts.
+- Top: the trunks that leave M6 for the south band are the cause of its
+  worst paths; within M1 to M7, a larger trunk margin above the lanes'
+  lower edge (the lowest trunks still left M6 in the M8 trial) and the
+  global route's overflow on M6 are the next things to work on.
 - Release 1.0 has not been made: no configuration passes, and `make
   signoff` has not run end to end.
 - `make signoff` (now over both revisions and four configurations) has not
