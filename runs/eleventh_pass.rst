@@ -194,8 +194,10 @@ than 30 ps from the mean at SS.
 What the trial shows for the next pass, within M1 to M7: the trunks that
 leave M6 are the lowest ones, set out just above the lanes' lower edge, so
 a larger ``TRUNK_MARGIN``, and the global route's overflow on M6, are the
-things to work on. The hand-off views and the README picture were built
-again from the tenth pass's top after the revert.
+things to work on. After the revert the hand-off views were built again
+(``make handoff``) from the tenth pass's top, whose final files were put
+back from a copy with their checksums, and the README picture is the tenth
+pass's again.
 
 Change order A's term
 ---------------------
