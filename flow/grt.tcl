@@ -99,9 +99,27 @@ set report [open $out/reports/grt_timing.txt w]
 puts $report "parasitics   $estimate estimate"
 puts $report [slack_line setup slow max]
 puts $report [slack_line hold fast min]
+if {[info exists ::env(TRUNK_GUIDES)] && $::env(TRUNK_GUIDES)} {
+  puts $report "center trunks estimated on the global routes, before their guides are drawn again"
+}
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/reports/grt_setup_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 > $out/reports/grt_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/grt_electrical.rpt
-write_guides $out/7_grt.guide
+
+# center trunks on their own rows
+if {[info exists ::env(TRUNK_GUIDES)] && $::env(TRUNK_GUIDES)} {
+  source $flow/trunk_guides.tcl
+  set redrawn 0
+  foreach net [$block getNets] {
+    if {[string match trunk_center_* [$net getName]]} {
+      redraw_trunk $net
+      incr redrawn
+    }
+  }
+  if {$redrawn != 1024} {
+    fail "expected 1,024 center trunk nets, found $redrawn"
+  }
+  puts "Trunk guides: $redrawn center trunk nets on M6 along their rows"
+}
 write_db $out/7_grt.odb

@@ -274,6 +274,14 @@ puts $report [slack_line hold fast min]
 # gets back the guides that its standing wires were routed in
 route_globally congestion_route_repair
 set restored [restore_guides $route_guides $touched]
+if {[info exists ::env(TRUNK_GUIDES)] && $::env(TRUNK_GUIDES)} {
+  source $flow/trunk_guides.tcl
+  dict for {name net} $touched {
+    if {[string match trunk_center_* $name]} {
+      redraw_trunk $net
+    }
+  }
+}
 puts $report [format "%-12s %d untouched nets keep the route's guides" guides $restored]
 puts $report [format "%-12s %d added or resized, %d removed, %d nets routed again" cells \
   [llength $changed_insts] $removed [dict size $touched]]

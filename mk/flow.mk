@@ -101,8 +101,12 @@ rxc_top_CTS_ENV := CTS_OPTIONS="-apply_ndr none" MACRO_CLOCK_BUFFERS=1 \
 # into the north band on M2 and M3 (runs/fourth_pass.rst,
 # runs/fifth_pass.rst). Overflow stays allowed, with no repair on the routes'
 # estimates. The detailed route is bounded to three passes (DRT_ENV, read by
-# the detailed route alone).
-rxc_top_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_ADJUSTMENT_UPPER=0.0 ROUTE_CONGESTION_ITERATIONS=6 ROUTE_ALLOW_CONGESTION=1 ROUTE_REPAIR=0
+# the detailed route alone). The center trunks' guides are drawn along their
+# own rows after the global route (TRUNK_GUIDES, flow/trunk_guides.tcl),
+# since the global route sent the lower ones along the lanes' lower edge
+# (runs/twelfth_pass.rst).
+rxc_top_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_ADJUSTMENT_UPPER=0.0 ROUTE_CONGESTION_ITERATIONS=6 ROUTE_ALLOW_CONGESTION=1 ROUTE_REPAIR=0 \
+  TRUNK_GUIDES=1
 rxc_top_DRT_ENV := ROUTE_END_ITERATION=3
 rxc_top_BLOCK_GDS := $(LANE)/final.gds
 rxc_top_BLOCK_VIEWS := $(LANE)/abstract/rxc_lane.lef $(LANE)/abstract/rxc_lane_slow.lib \
@@ -161,7 +165,7 @@ $(2)/6_cts.odb: $(2)/stamps/cts.hash
 
 $(2)/stamps/grt.hash: $(2)/6_cts.odb $$($(1)_BLOCK_VIEWS) FORCE
 	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV) $$($(1)_ROUTE_ENV)' flow/setup.tcl flow/parasitics.tcl flow/timing.tcl \
-	  flow/grt.tcl $(2)/6_cts.odb $$($(1)_SDC) $$(filter %.lib,$$($(1)_BLOCK_VIEWS))
+	  flow/grt.tcl flow/trunk_guides.tcl $(2)/6_cts.odb $$($(1)_SDC) $$(filter %.lib,$$($(1)_BLOCK_VIEWS))
 
 $(2)/7_grt.odb: $(2)/stamps/grt.hash
 	$$(call openroad,$(1),$(2),grt,7_grt,slow fast)
@@ -176,7 +180,7 @@ $(2)/8_route.odb: $(2)/stamps/route.hash
 # the changed nets routed again (flow/route_repair.tcl).
 $(2)/stamps/repair.hash: $(2)/8_route.odb $$($(1)_BLOCK_VIEWS) FORCE
 	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV)' flow/setup.tcl flow/parasitics.tcl flow/timing.tcl \
-	  flow/route_extract.tcl flow/route_repair.tcl flow/eco_route.tcl $(2)/8_route.odb $$($(1)_SDC) $$(filter %.lib,$$($(1)_BLOCK_VIEWS))
+	  flow/route_extract.tcl flow/route_repair.tcl flow/eco_route.tcl flow/trunk_guides.tcl $(2)/8_route.odb $$($(1)_SDC) $$(filter %.lib,$$($(1)_BLOCK_VIEWS))
 
 $(2)/8_repair.odb: $(2)/stamps/repair.hash
 	$$(call openroad,$(1),$(2),route_extract,8_route_extract)
