@@ -88,10 +88,10 @@ $(ECO_A)/1_synth.v: $(ECO_A_TREE)/applied flow/synth.tcl flow/abc_speed.script
 	$(call eco_a_needs,$(ECO_A_KIT)/kit.done)
 	@echo "eco-a: synthesis of the patched lane"
 	@mkdir -p $(ECO_A)/logs
-	@root=$$(pwd); cd $(ECO_A_TREE) && DESIGN=rxc_lane OUT_DIR=$$root/$(ECO_A) KIT_DIR=$$root/$(ECO_A_KIT) \
+	@root=$$(pwd); cd $(ECO_A_TREE) && DESIGN=rxc_lane OUT_DIR=$(abspath $(ECO_A)) KIT_DIR=$$root/$(ECO_A_KIT) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$$root/flow CLOCK_PERIOD_PS=$(rxc_lane_PERIOD_PS) BLOCKS= $(rxc_lane_SYNTH_ENV) \
-	  yosys -q -l $$root/$(ECO_A)/logs/1_synth.log -c $$root/flow/synth.tcl > /dev/null \
-	  || { tail -20 $$root/$(ECO_A)/logs/1_synth.log; exit 1; }
+	  yosys -q -l $(abspath $(ECO_A))/logs/1_synth.log -c $$root/flow/synth.tcl > /dev/null \
+	  || { tail -20 $(abspath $(ECO_A))/logs/1_synth.log; exit 1; }
 	@cat $(ECO_A)/reports/synth_stat.txt
 
 # The ECO starts from the lane's routed database and its parasitics.
