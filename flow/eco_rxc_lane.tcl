@@ -6,15 +6,14 @@ set start_spef $::env(ECO_SPEF)
 file mkdir $out/logs
 
 # ECO logic
-# The netlist keeps stg_space[7:3] only, because the base compares it with 8,
-# so the low bits come back as three flops with their share of the output
-# queue's subtraction. Every input is a flop's QN, as SDFHx1 has no Q.
-# zero_high is the standing threshold term, stg_space[7:3] == 0, whose gate
-# and buffer stay in place; with it the compare is exact for every value of
-# both registers: a space of 8 to 15 is short only for a count over 8
-# (high_eight), and a space of 16 or more never is. high_eight is a cone of
-# its own beside the stg_space flops, behind a buffer, so that those flops
-# drive no new long wire.
+# The release-stall term is a register loaded from the next values of both
+# operands. The D nets of stg_space come too late for a compare after them,
+# so the space is computed again from the output queue's flops, whose QN the
+# cone reads, as SDFHx1 has no Q. That cone stands beside stg_space[3] and
+# hands on the low four bits of the next space, whether the bits above them
+# are zero, and whether the next space is cleared (reset or a negative
+# space). The compare with r_beats's next value and the register stand
+# beside the release engine, where the D nets of r_beats are.
 set cones [dict create]
 dict set cones {} {module rxc_lane_eco_a (
   input  [7:0] free_entries_n,
@@ -22,27 +21,29 @@ dict set cones {} {module rxc_lane_eco_a (
   input        out_valid_n,
   input  [6:0] held_n,
   input        reset,
-  input  [2:0] stg_space_n,
-  input  [3:0] r_beats_n,
-  input        zero_high,
-  input        high_eight,
-  output [2:0] stg_space_next,
-  output       short_space
+  output [3:0] space_low_local,
+  output       high_zero_local,
+  output       cleared_local
 );
   wire [2:0] uncounted = {2'd0, ~out_valid_n} + {2'd0, ~presented_n[0]} + {2'd0, ~presented_n[1]} + {2'd0, ~presented_n[2]};
   wire [8:0] credit = {1'b0, ~free_entries_n} - {6'd0, uncounted};
   wire [8:0] space = credit - {2'd0, ~held_n};
-  assign stg_space_next = (reset | space[8]) ? 3'd0 : space[2:0];
-  wire [3:0] beats = ~r_beats_n;
-  wire low_short = ~stg_space_n < beats[2:0];
-  assign short_space = (zero_high & (beats[3] | low_short)) | (high_eight & beats[3] & low_short);
+  assign space_low_local = space[3:0];
+  assign high_zero_local = ~|space[7:4];
+  assign cleared_local = reset | space[8];
 endmodule}
-dict set cones _high {module rxc_lane_eco_a_high (
-  input  [7:3] stg_space_n,
-  output       high_eight_local
+dict set cones _final {module rxc_lane_eco_a_final (
+  input  [3:0] space_low,
+  input        high_zero,
+  input        cleared,
+  input  [3:0] r_beats_next,
+  output       short_space_next
 );
-  assign high_eight_local = &stg_space_n[7:4] & ~stg_space_n[3];
+  assign short_space_next = cleared ? |r_beats_next : high_zero & (space_low < r_beats_next);
 endmodule}
+# abc's delay target for each cone, in ps: the subtraction is mapped for
+# speed, since abc would otherwise take the period and save area.
+set cone_delay [dict create {} 250 _final 100]
 
 set liberty_args {}
 foreach vt {L R SL} {
@@ -60,7 +61,7 @@ dict for {tag text} $cones {
   close $handle
   set cone_netlist $out/eco_cone$tag.v
   if {[catch {exec yosys -q -l $out/logs/eco_cone$tag.log -p "read_verilog -sv $cone_rtl; synth -flatten -top $module;\
-      abc -D $::env(CLOCK_PERIOD_PS) $liberty_args -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG*;\
+      abc -D [dict get $cone_delay $tag] $liberty_args -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG*;\
       opt_clean -purge; write_verilog -noattr -noexpr $cone_netlist"} message]} {
     fail "synthesis of the ECO logic $module: $message"
   }
@@ -148,6 +149,14 @@ proc stall_timing {stage} {
   set enable_slack [[lindex [find_timing_paths -path_delay max -scenes slow -to $::enable_pins] 0] slack]
   puts [format "Timing %-6s setup through the release-stall term %8.1f ps" $stage [expr {$stall_slack * 1e12}]]
   puts [format "Timing %-6s setup into the column-update enables %8.1f ps" $stage [expr {$enable_slack * 1e12}]]
+  if {[info exists ::register_pin]} {
+    tee -quiet -append -file $report "report_checks -path_delay max -scenes slow -to [get_pins $::register_pin] -format full_clock_expanded -fields {slew cap fanout}"
+    tee -quiet -append -file $report "report_checks -path_delay min -scenes fast -to [get_pins $::register_pin]"
+    tee -quiet -append -file $report "report_checks -path_delay max -scenes slow -through {[get_nets {eco_a_space_low_? eco_a_high_zero eco_a_cleared}]} -fields {slew cap fanout}"
+    set register_slack [[lindex [find_timing_paths -path_delay max -scenes slow -to [get_pins $::register_pin]] 0] slack]
+    set register_hold [[lindex [find_timing_paths -path_delay min -scenes fast -to [get_pins $::register_pin]] 0] slack]
+    puts [format "Timing %-6s setup into the release-stall register %8.1f ps, hold %.1f ps" $stage [expr {$register_slack * 1e12}] [expr {$register_hold * 1e12}]]
+  }
   puts "Timing $stage: [slack_line setup slow max]"
   puts "Timing $stage: [slack_line hold fast min]"
 }
@@ -184,16 +193,18 @@ for {set bit 0} {$bit < 7} {incr bit} {
 for {set bit 0} {$bit < 3} {incr bit} {
   dict set ports "presented_n\[$bit\]" [output_net [flop "u_back.u_output_queue.presented\\\[$bit\\\]\$_SDFF_PN0_"]]
 }
-for {set bit 0} {$bit < 4} {incr bit} {
-  dict set ports "r_beats_n\[$bit\]" [output_net [flop "u_front.u_release.r_beats\\\[$bit\\\]\$_SDFFE_PN0P_"]]
-}
-for {set bit 3} {$bit < 8} {incr bit} {
-  dict set ports "_high:stg_space_n\[$bit\]" [lindex $space_nets [expr {$bit - 3}]]
-}
 dict set ports out_valid_n [output_net [flop {out_valid$_SDFF_PN0_}]]
+for {set bit 0} {$bit < 4} {incr bit} {
+  set inst [flop "u_front.u_release.r_beats\\\[$bit\\\]\$_SDFFE_PN0P_"]
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    fail "[$inst getName] has no D net"
+  }
+  dict set ports "_final:r_beats_next\[$bit\]" $net
+}
 
-# The reset comes from the buffer of reset_n's tree nearest the new flops,
-# since its root net already spans the lane.
+# The subtraction goes beside stg_space[3], next to the output queue's flops
+# that it reads.
 set anchor [flop {stg_space\[3\]$_SDFF_PP0_}]
 set anchor_box [$anchor getBBox]
 set anchor_x [$anchor_box xMin]
@@ -219,13 +230,11 @@ set compare_box [[[lindex $loads 0] getInst] getBBox]
 set compare_x [$compare_box xMin]
 set compare_y [$compare_box yMin]
 
-# The new flops stand beside the compare, on the clock leaf, scan enable and
-# chain of the nearest scan flop there whose output the ECO logic does not
-# read and whose clock comes from stg_space[3]'s clock port through buffers
-# alone, so that no flop of the term drives a new long wire. A leaf behind a
-# clock gate would hold the new flops with the gated registers (the first
-# try took a beat buffer entry's leaf, and sign-off's equiv check found
-# stg_space[2:0] differing).
+# The register stands beside the compare, on the clock leaf, scan enable
+# and chain of the nearest scan flop there whose clock comes from
+# stg_space[3]'s clock port through buffers alone. A leaf behind a clock
+# gate would hold the register with the gated flops (a beat buffer entry's
+# leaf once made the ECO's flops differ in sign-off's equiv check).
 proc clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [$net getFirstOutput]
@@ -248,15 +257,10 @@ set anchor_root [clock_root [[$anchor findITerm CLK] getNet]]
 if {$anchor_root eq ""} {
   fail "stg_space\[3\]'s clock does not reach a port through buffers alone"
 }
-set port_nets [lmap net [dict values $ports] {$net getName}]
 set neighbor ""
 set best_distance -1
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set qn [[$inst findITerm QN] getNet]
-  if {$qn eq "NULL" || [$qn getName] in $port_nets} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [[$inst findITerm QN] getNet] eq "NULL"} {
     continue
   }
   set box [$inst getBBox]
@@ -271,6 +275,9 @@ if {$neighbor eq ""} {
 }
 set neighbor_name [$neighbor getName]
 puts "Neighbor: $neighbor_name, [expr {$best_distance / 1000.0}] um from the compare's spot, clocked from $anchor_root through buffers"
+
+# The reset comes from the buffer of reset_n's tree nearest stg_space[3],
+# since its root net already spans the lane.
 set reset_net [output_net [flop {reset_n$_DFF_P_}]]
 set tree [list $reset_net]
 set best_distance -1
@@ -292,29 +299,48 @@ while {[llength $tree]} {
     }
   }
 }
-puts "Reset for the new flops: [[dict get $ports reset] getName], [expr {$best_distance / 1000.0}] um from stg_space\[3\]"
+puts "Reset for the subtraction: [[dict get $ports reset] getName], [expr {$best_distance / 1000.0}] um from stg_space\[3\]"
 
-# three flops for stg_space[2:0], on the neighbor's clock leaf and scan enable
-set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
-set clock_net [[$neighbor findITerm CLK] getNet]
-set scan_enable_net [[$neighbor findITerm SE] getNet]
 set new_insts {}
 set new_flops {}
-for {set bit 0} {$bit < 3} {incr bit} {
-  set inst [odb::dbInst_create $block $flop_master "stg_space\\\[$bit\\\]\$_SDFF_PP0_"]
-  set output [odb::dbNet_create $block eco_a_stg_space_n_$bit]
-  set input [odb::dbNet_create $block eco_a_stg_space_next_$bit]
-  [$inst findITerm CLK] connect $clock_net
-  [$inst findITerm SE] connect $scan_enable_net
-  [$inst findITerm QN] connect $output
-  [$inst findITerm D] connect $input
-  dict set ports "stg_space_n\[$bit\]" $output
-  dict set ports "stg_space_next\[$bit\]" $input
-  lappend new_insts $inst
-  lappend new_flops $inst
+set new_nets {}
+set crossing {}
+
+# The subtraction's six outputs cross to the compare behind buffers of their
+# own beside it.
+set crossing_names {space_low[0] space_low[1] space_low[2] space_low[3] high_zero cleared}
+foreach name $crossing_names {
+  regsub {\[(\d)\]} $name {_\1} base
+  set local [odb::dbNet_create $block eco_a_${base}_local]
+  set net [odb::dbNet_create $block eco_a_$base]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] eco_a_${base}_buf]
+  [$buffer findITerm A] connect $local
+  [$buffer findITerm Y] connect $net
+  dict set ports [regsub {^(\w+)} $name {\1_local}] $local
+  dict set ports _final:$name $net
+  lappend new_nets $local $net
+  lappend new_insts $buffer
+  lappend crossing $buffer
 }
 
-# Scan: the new flops follow the neighbor in its chain.
+# the release-stall register, named as synthesis of the patched tree names
+# it, on the neighbor's clock leaf and scan enable
+set register [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] {u_front.u_release.short_space$_DFF_P_}]
+set next_net [odb::dbNet_create $block eco_a_short_space_next]
+set register_net [odb::dbNet_create $block eco_a_short_space_n]
+set clock_net [[$neighbor findITerm CLK] getNet]
+set scan_enable_net [[$neighbor findITerm SE] getNet]
+[$register findITerm CLK] connect $clock_net
+[$register findITerm SE] connect $scan_enable_net
+[$register findITerm D] connect $next_net
+[$register findITerm QN] connect $register_net
+dict set ports _final:short_space_next $next_net
+lappend new_nets $next_net $register_net
+lappend new_insts $register
+lappend new_flops $register
+set register_pin "[$register getName]/D"
+
+# Scan: the register follows the neighbor in its chain.
 set chain_net [output_net $neighbor]
 set successors {}
 foreach term [$chain_net getITerms] {
@@ -327,44 +353,33 @@ if {[llength $successors] != 1} {
 }
 set successor [lindex $successors 0]
 $successor disconnect
-$successor connect [dict get $ports "stg_space_n\[2\]"]
-[[lindex $new_flops 0] findITerm SI] connect $chain_net
-[[lindex $new_flops 1] findITerm SI] connect [dict get $ports "stg_space_n\[0\]"]
-[[lindex $new_flops 2] findITerm SI] connect [dict get $ports "stg_space_n\[1\]"]
-puts "Scan: stg_space\[0:2\] between $neighbor_name and [[$successor getInst] getName]"
+$successor connect $register_net
+[$register findITerm SI] connect $chain_net
+puts "Scan: [$register getName] between $neighbor_name and [[$successor getInst] getName]"
 
-# The threshold gate and the buffer behind it stay beside the output queue
-# and now drive only zero_high. The loads of the buffer's net in the release
-# engine move to the ECO logic's output, and the compare with the new flops
-# lies beside them: on the ninth pass's lane, a compare there fed by the flops
-# from 66 um away missed by 83 to 110 ps on the global routes, since each
-# QN drove the long wire itself.
+# QN holds the inverted term, and an inverter beside the register drives the
+# release engine's loads, which leave the threshold gate's buffered net. The
+# threshold gate, its buffer and stg_space[7:3] stay in place unread, so
+# that no base cell or clock sink moves.
 set short_net [odb::dbNet_create $block eco_a_short_space]
+set inverter [odb::dbInst_create $block [$db findMaster INVx3_ASAP7_75t_L] eco_a_short_space_inv]
+[$inverter findITerm A] connect $register_net
+[$inverter findITerm Y] connect $short_net
+lappend new_insts $inverter
 set moved_loads {}
 foreach term $loads {
   $term disconnect
   $term connect $short_net
   lappend moved_loads "[[$term getInst] getName]/[[$term getMTerm] getName]"
 }
-puts "Release threshold: [$stall_net getName] now feeds the ECO logic only; [join $moved_loads {, }] moved to [$short_net getName]"
+puts "Release threshold: [$stall_net getName] is no longer read; [join $moved_loads {, }] moved to [$short_net getName]"
 set removed_names {}
-dict set ports zero_high $stall_net
-dict set ports short_space $short_net
 set stall_name [$short_net getName]
+set touched [list $stall_net $short_net $chain_net $clock_net $scan_enable_net]
 
-set touched [list $stall_net $short_net $chain_net $clock_net $scan_enable_net [dict get $ports reset] {*}$space_nets]
 set internal [dict create]
 set drivers [dict create]
-# high_eight crosses from beside the stg_space flops to the compare through
-# a buffer of its own.
-set high_local [odb::dbNet_create $block eco_a_high_eight_local]
-set high_net [odb::dbNet_create $block eco_a_high_eight]
-set high_buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] eco_a_high_eight_buf]
-[$high_buffer findITerm A] connect $high_local
-[$high_buffer findITerm Y] connect $high_net
-lappend new_insts $high_buffer
-dict set ports _high:high_eight_local $high_local
-dict set ports high_eight $high_net
+set release_side [list $register $inverter]
 foreach cell $cone_cells {
   lassign $cell tag master_name name connections
   set master [$db findMaster $master_name]
@@ -373,15 +388,14 @@ foreach cell $cone_cells {
   }
   set inst [odb::dbInst_create $block $master "eco_a$tag[string trimright $name _]"]
   lappend new_insts $inst
+  if {$tag eq "_final"} {
+    lappend release_side $inst
+  }
   foreach {pin net_name} $connections {
-    if {$tag ne "" && [dict exists $ports $tag:$net_name]} {
-      set net [dict get $ports $tag:$net_name]
-      if {$net ni [list $high_local]} {
-        lappend touched $net
-      }
-    } elseif {$tag eq "" && [dict exists $ports $net_name]} {
-      set net [dict get $ports $net_name]
-      if {$net ni [list $high_net]} {
+    set key [expr {$tag eq "" ? $net_name : "$tag:$net_name"}]
+    if {[dict exists $ports $key]} {
+      set net [dict get $ports $key]
+      if {$net ni $new_nets} {
         lappend touched $net
       }
     } elseif {[dict exists $internal $tag$net_name]} {
@@ -399,7 +413,7 @@ foreach cell $cone_cells {
     }
   }
 }
-foreach net [list $short_net {*}[lmap bit {0 1 2} {dict get $ports "stg_space_next\[$bit\]"}]] {
+foreach net [list $next_net {*}[lmap buffer $crossing {[$buffer findITerm A] getNet}]] {
   if {![dict exists $drivers [$net getName]]} {
     fail "the ECO logic does not drive [$net getName]"
   }
@@ -407,10 +421,9 @@ foreach net [list $short_net {*}[lmap bit {0 1 2} {dict get $ports "stg_space_ne
 set touched [lsort -unique $touched]
 # Late enable (ECO_A_LATE_ENABLE=1). The release-stall term reaches
 # count_released through the throttle gate and then through the OR gates
-# that start the increment's carry chain, whose twelve OR levels it then
-# rippled through: -75.3 ps on the tenth pass's routed ECO, where the
-# compare's inputs arrive within 30 to 60 ps of the time the term had to
-# be ready, so no shallower compare closes it (runs/eleventh_pass.rst).
+# that start the increment's carry chain, twelve OR levels in all. With the
+# term out of a compare that cost -75.3 ps on the tenth pass's routed ECO;
+# from the register it leaves slack there, and the option stays off.
 # The chain's entry gates now read a copy of the throttle without the term,
 # and the term joins again by an OR on each chain net where that net leaves
 # the OR gates and buffers. Every gate from the throttle to those exits is
@@ -616,30 +629,13 @@ if {[info exists ::env(ECO_A_LATE_ENABLE)] && $::env(ECO_A_LATE_ENABLE)} {
 }
 puts "ECO: [llength $new_insts] cells added ([llength $new_flops] flops), [llength $removed_names] removed, [llength $touched] routed nets changed, now driving $stall_name"
 
-# The compare and the new flops go beside the release engine's loads, and
-# the subtraction beside stg_space[3], next to the output queue's flops that
-# it reads. The compare is found backwards from its output.
-set compare {}
-set pending [list [dict get $drivers [$short_net getName]]]
-while {[llength $pending]} {
-  set inst [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  if {$inst in $compare} {
-    continue
-  }
-  lappend compare $inst
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {[$term isInputSignal] && $net ne "NULL" && [dict exists $drivers [$net getName]]} {
-      lappend pending [dict get $drivers [$net getName]]
-    }
-  }
-}
+# The compare, the register and its inverter go beside the release engine's
+# loads, the subtraction and its buffers beside stg_space[3].
 set home [dict create]
 foreach inst $new_insts {
   if {[dict exists $late_spots $inst]} {
     $inst setLocation {*}[dict get $late_spots $inst]
-  } elseif {$inst in $compare || $inst in $new_flops} {
+  } elseif {$inst in $release_side} {
     $inst setLocation $compare_x $compare_y
   } else {
     $inst setLocation $anchor_x $anchor_y
@@ -648,20 +644,21 @@ foreach inst $new_insts {
   set box [$inst getBBox]
   dict set home $inst [list [$box xMin] [$box yMin]]
 }
-puts "Placement: [llength $compare] cells and [llength $new_flops] flops at the release engine, [dict size $late_spots] of the late enable beside the gates they serve, [expr {[llength $new_insts] - [llength $compare] - [llength $new_flops] - [dict size $late_spots]}] at stg_space\[3\]"
+puts "Placement: [llength $release_side] cells at the release engine ([llength $new_flops] flop), [expr {[llength $new_insts] - [llength $release_side] - [dict size $late_spots]}] at stg_space\[3\], [dict size $late_spots] of the late enable beside the gates they serve"
 
-# Fill near both spots makes room; every other cell is locked while the
-# new ones are legalized.
+# Fill near each spot makes room; every other cell is locked while the new
+# ones are legalized.
 set dbu [$block getDbUnitsPerMicron]
 set window_x [expr {8 * $dbu}]
 set window_y [expr {2 * $dbu}]
 set fill_removed 0
+set spots [list $compare_x $compare_y $anchor_x $anchor_y {*}[concat {*}[dict values $late_spots]]]
 foreach inst [$block getInsts] {
   if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
     continue
   }
   set box [$inst getBBox]
-  foreach {x y} [list $compare_x $compare_y $anchor_x $anchor_y {*}[concat {*}[dict values $late_spots]]] {
+  foreach {x y} $spots {
     if {abs([$box xMin] - $x) < $window_x && abs([$box yMin] - $y) < $window_y} {
       odb::dbInst_destroy $inst
       incr fill_removed
@@ -771,5 +768,5 @@ foreach corner $corners {
 if {[catch {stall_timing after} message]} {
   fail "timing after the change: $message"
 }
-report_checks -path_delay max -scenes slow -through [get_nets eco_a_stg_space_next_*] > $out/reports/eco_timing_new_flops.txt
+report_checks -path_delay max -scenes slow -through [get_nets {eco_a_space_low_? eco_a_high_zero eco_a_cleared}] > $out/reports/eco_timing_compare.txt
 puts "ECO done: [llength $new_insts] cells added, [llength $removed_names] removed, none moved, of $level_cells"

@@ -62,13 +62,13 @@ stage = "layout"
 reason = "scan flops replace the plain flops after synthesis and the chains are stitched after global placement, so scan_in and scan_out are only wired in the layout"
 
 # Macros, clock tree, pins and outline stay as routed. Only the ECO's own
-# cells are new, and the three new flops join the clock leaf of the scan flop
+# cells are new, and the new register joins the clock leaf of the scan flop
 # nearest the release engine's loads (flow/eco_rxc_lane.tcl names it).
 [frozen]
 start = "build/rxc_lane/final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["stg_space[0]$_SDFF_PP0_", "stg_space[1]$_SDFF_PP0_", "stg_space[2]$_SDFF_PP0_"]
-reason = "change order A adds the registers stg_space[2:0], which the base netlist had dropped, as sinks on an existing clock leaf beside the release engine"
+except = ["u_front.u_release.short_space$_DFF_P_"]
+reason = "change order A adds the release-stall register short_space as a sink on an existing clock leaf beside the release engine"
 
 # Change order A: at most 2% of the lane's 66,681 cells (the ninth pass's
 # final lane, fill and taps aside) added or moved, and the stall run's two
