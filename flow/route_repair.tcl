@@ -214,7 +214,8 @@ read_route_parasitics
 set setup_args {-setup -skip_crit_vt_swap -skip_buffer_removal -skip_buffering -repair_tns 100}
 repair_timing {*}$setup_args
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 2
+set hold_margin [expr {[info exists ::env(REPAIR_HOLD_MARGIN)] ? $::env(REPAIR_HOLD_MARGIN) : 10}]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 set_dont_use {HB*}
 repair_timing {*}$setup_args
 

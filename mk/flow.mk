@@ -108,6 +108,9 @@ rxc_top_CTS_ENV := CTS_OPTIONS="-apply_ndr none" MACRO_CLOCK_BUFFERS=1 \
 rxc_top_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_ADJUSTMENT_UPPER=0.0 ROUTE_CONGESTION_ITERATIONS=6 ROUTE_ALLOW_CONGESTION=1 ROUTE_REPAIR=0 \
   TRUNK_GUIDES=1
 rxc_top_DRT_ENV := ROUTE_END_ITERATION=3
+# The tenth pass's repair left hold at -1.3 ps on its estimate and sign-off
+# read -29.4 ps on the routed result, so the top's repair holds 25 ps.
+rxc_top_REPAIR_ENV := REPAIR_HOLD_MARGIN=25
 rxc_top_BLOCK_GDS := $(LANE)/final.gds
 rxc_top_BLOCK_VIEWS := $(LANE)/abstract/rxc_lane.lef $(LANE)/abstract/rxc_lane_slow.lib \
   $(LANE)/abstract/rxc_lane_fast.lib $(LANE)/abstract/rxc_lane_typical.lib
@@ -179,12 +182,12 @@ $(2)/8_route.odb: $(2)/stamps/route.hash
 # The last setup and hold misses are repaired on the extracted route, and
 # the changed nets routed again (flow/route_repair.tcl).
 $(2)/stamps/repair.hash: $(2)/8_route.odb $$($(1)_BLOCK_VIEWS) FORCE
-	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV)' flow/setup.tcl flow/parasitics.tcl flow/timing.tcl \
+	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV) $$($(1)_ROUTE_ENV) $$($(1)_DRT_ENV) $$($(1)_REPAIR_ENV)' flow/setup.tcl flow/parasitics.tcl flow/timing.tcl \
 	  flow/route_extract.tcl flow/route_repair.tcl flow/eco_route.tcl flow/trunk_guides.tcl $(2)/8_route.odb $$($(1)_SDC) $$(filter %.lib,$$($(1)_BLOCK_VIEWS))
 
 $(2)/8_repair.odb: $(2)/stamps/repair.hash
 	$$(call openroad,$(1),$(2),route_extract,8_route_extract)
-	$$(call openroad,$(1),$(2),route_repair,8_repair,slow fast)
+	$$(call openroad,$(1),$(2),route_repair,8_repair,slow fast,$$($(1)_REPAIR_ENV))
 
 $(2)/stamps/final.hash: $(2)/8_repair.odb $$($(1)_BLOCK_VIEWS) FORCE
 	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV)' flow/setup.tcl flow/parasitics.tcl flow/timing.tcl \
@@ -251,7 +254,7 @@ define openroad
 @start=$$(date +%s); scripts=$(2)/scripts/$(4); rm -rf $$scripts; mkdir -p $$scripts; cp flow/*.tcl $$scripts/; \
   DESIGN=$(1) OUT_DIR=$(2) KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$$scripts THREADS=$(THREADS) \
   DIE_WIDTH=$(word 1,$($(1)_DIE)) DIE_HEIGHT=$(word 2,$($(1)_DIE)) SDC_FILE=$($(1)_SDC) \
-  CORNERS="$(if $(5),$(5),slow)" $($(1)_ENV) $($(1)_CTS_ENV) $($(1)_ROUTE_ENV) $($(1)_DRT_ENV) \
+  CORNERS="$(if $(5),$(5),slow)" $($(1)_ENV) $($(1)_CTS_ENV) $($(1)_ROUTE_ENV) $($(1)_DRT_ENV) $(6) \
   openroad -no_init -no_splash -exit $$scripts/$(3).tcl > $(2)/logs/$(4).log 2>&1 \
   || { grep -E "FLOW-ERROR|ERROR|Error" $(2)/logs/$(4).log | head -20; tail -5 $(2)/logs/$(4).log; exit 1; }; \
   echo "$(4) $$(( $$(date +%s) - start )) s" >> $(2)/logs/times.txt
