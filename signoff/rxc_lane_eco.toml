@@ -3,18 +3,20 @@ include = "signoff/rxc_lane.limits.toml"
 name = "rxc_lane-eco_a"
 # made by make eco-a-tree from designs/rxc_lane.json: the patched tree's files
 # and the stall run added to the bench
-design = "build/eco_a/rxc_lane.json"
+design = "$eco/rxc_lane.json"
 
 # -D layout=eco_grt judges the database written at global routing, before
-# the changed nets are routed in detail.
+# the changed nets are routed in detail. -D eco=FOLDER judges a build made
+# with make's ECO_A=FOLDER.
 [vars]
 layout = "eco"
+eco = "build/eco_a"
 
 [files]
-synth = "build/eco_a/1_synth.v"
-odb = "build/eco_a/$layout.odb"
-def = "build/eco_a/$layout.def"
-gds = "build/eco_a/$layout.gds"
+synth = "$eco/1_synth.v"
+odb = "$eco/$layout.odb"
+def = "$eco/$layout.def"
+gds = "$eco/$layout.gds"
 
 [[mode]]
 name = "func"
