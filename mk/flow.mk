@@ -108,9 +108,11 @@ rxc_top_CTS_ENV := CTS_OPTIONS="-apply_ndr none" MACRO_CLOCK_BUFFERS=1 \
 rxc_top_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_ADJUSTMENT_UPPER=0.0 ROUTE_CONGESTION_ITERATIONS=6 ROUTE_ALLOW_CONGESTION=1 ROUTE_REPAIR=0 \
   TRUNK_GUIDES=1
 rxc_top_DRT_ENV := ROUTE_END_ITERATION=3
-# The tenth pass's repair left hold at -1.3 ps on its estimate and sign-off
-# read -29.4 ps on the routed result, so the top's repair holds 25 ps.
-rxc_top_REPAIR_ENV := REPAIR_HOLD_MARGIN=25
+# The tenth pass's repair left hold at -1.3 ps on its estimate where
+# sign-off read -29.4 ps. A margin of 25 ps put 11,400 endpoints in repair,
+# which ran out of hold buffers at 2% (RSZ-0060) after 90 minutes, so the
+# top keeps the lane's 10 ps (runs/twelfth_pass.rst).
+rxc_top_REPAIR_ENV := REPAIR_HOLD_MARGIN=10
 rxc_top_BLOCK_GDS := $(LANE)/final.gds
 rxc_top_BLOCK_VIEWS := $(LANE)/abstract/rxc_lane.lef $(LANE)/abstract/rxc_lane_slow.lib \
   $(LANE)/abstract/rxc_lane_fast.lib $(LANE)/abstract/rxc_lane_typical.lib
