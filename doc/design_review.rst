@@ -130,12 +130,12 @@ These were found by running the flow, and the plan is not fixed yet.
    * - L1
      - high
      - The plan puts each lane's holding buffer above its lane and the ingress at the die center, while the ingress decodes ``word_valid`` and ``word_count`` and rotates the word by the buffer's write pointer in the same cycle as the buffer uses them. Set out above their lanes, the buffers missed setup by 725 ps after the tree; left to the placer, they gather at the center and the top's global route overflows.
-     - RTL changed after the freeze with that run as its reason (``runs/third_pass.rst``). A register stage would have cost the credit bound its last cycle, so instead the ingress rotates by its own copy of each write pointer and registers each entry's load a cycle ahead, each entry has four clock gates, and configuration packets go through a two-entry queue per buffer with a registered grant. The buffers' entries and control registers are set out above their lanes before placement. The rotated word, which synthesis shares among the four buffers, runs in trunks at staggered heights over the lanes, and the rotation amount is registered a cycle ahead (``runs/fourth_pass.rst``): global routing overflow 12,854, down from 353,695. Sign-off on that layout read -2,741.4 ps of setup through trunks that the twenty congestion iterations had moved onto M2 and M3; the trunks now stand at heights clear of the supply stacks' M6 pads, with nothing held back on M6 and M7 (two-iteration overflow 9,557, ``runs/fifth_pass.rst``). On the tenth pass's route a fifth of the trunks still left M6 for the south band, where they ran about 250 um on M2 (626 ps on the worst path's trunk net), since the global route overflowed by 494 on M6. A trial that also routed on M8, between narrowed M8 straps, removed the overflow and took setup after the route to -154.3 ps, but the requirements keep M8 for power, so it was reverted; in it the lowest trunks, set out just above the lanes' lower edge, were the ones that still left M6 (``runs/eleventh_pass.rst``). Open until the top's timing and route are closed within M1 to M7.
-     - ``runs/top_setout.rst``, ``runs/third_pass.rst``, ``runs/fourth_pass.rst``, ``runs/fifth_pass.rst``, ``runs/eleventh_pass.rst``
+     - RTL changed after the freeze with that run as its reason (``runs/third_pass.rst``). A register stage would have cost the credit bound its last cycle, so instead the ingress rotates by its own copy of each write pointer and registers each entry's load a cycle ahead, each entry has four clock gates, and configuration packets go through a two-entry queue per buffer with a registered grant. The buffers' entries and control registers are set out above their lanes before placement. The rotated word, which synthesis shares among the four buffers, runs in trunks at staggered heights over the lanes, and the rotation amount is registered a cycle ahead (``runs/fourth_pass.rst``): global routing overflow 12,854, down from 353,695. Sign-off on that layout read -2,741.4 ps of setup through trunks that the twenty congestion iterations had moved onto M2 and M3; the trunks now stand at heights clear of the supply stacks' M6 pads, with nothing held back on M6 and M7 (two-iteration overflow 9,557, ``runs/fifth_pass.rst``). On the tenth pass's route a fifth of the trunks still left M6 for the south band, where they ran about 250 um on M2 (626 ps on the worst path's trunk net), since the global route overflowed by 494 on M6. A trial that also routed on M8, between narrowed M8 straps, removed the overflow and took setup after the route to -154.3 ps, but the requirements keep M8 for power, so it was reverted; in it the lowest trunks, set out just above the lanes' lower edge, were the ones that still left M6 (``runs/eleventh_pass.rst``). M6 at the trunks' own rows was nearly empty, and the detours were the congestion iterations' choice, taken only by trunks below about 95 um. Since the twelfth pass the center trunks' guides are drawn along their own rows after the global route (``flow/trunk_guides.tcl``): no center trunk then runs below the lanes (343 on the tenth pass's wires), and the route ends its fourth pass at 9,642 violations against 10,987. The worst setup path then runs between two holding buffers through the north band and loses about 160 ps to the band tree's skew and derate, which is finding L2's (``runs/twelfth_pass.rst``). Open until the top's timing and route are closed within M1 to M7.
+     - ``runs/top_setout.rst``, ``runs/third_pass.rst``, ``runs/fourth_pass.rst``, ``runs/fifth_pass.rst``, ``runs/eleventh_pass.rst``, ``runs/twelfth_pass.rst``
    * - L2
      - high
      - The top's tree balanced the lanes' clock pins to the midpoint of their registers' insertion. The builder delayed every top register about 370 ps behind a chain of delay buffers, set the four lanes 160 ps apart, and put repeaters into some of its long branches only, so that the lanes' input registers along the north band arrived 254 ps apart and the tree stage needed 6,590 hold buffers.
-     - The lanes hang on a repeated tree of their own from the port, 420 ps ahead of the top's registers, and each band's registers on 16 taps of a binary repeater tree, with taps and gates delayed to a common arrival. After the tree, -127.5 ps and 4,556 hold buffers, the lanes' input registers within 27 ps (``runs/sixth_pass.rst``). Open until the top is routed and signed off on this tree.
+     - The lanes hang on a repeated tree of their own from the port, 420 ps ahead of the top's registers, and each band's registers on 16 taps of a binary repeater tree, with taps and gates delayed to a common arrival. After the tree, -127.5 ps and 4,556 hold buffers, the lanes' input registers within 27 ps (``runs/sixth_pass.rst``). On the twelfth pass's route the band tree's insertion is 800 to 980 ps at SS, its taps 22 ps apart where the tree stage saw 3.4 ps, and the worst path between two taps shares only the port and four buffers, so the SDC's 5% derate and the skew cost it 163 ps. Next: a shallower band tree with fewer, stronger repeaters on M7, and the staging macros' clock buffers hung on the leaf nearest to them (``u_staging0``'s buffers are fed from a leaf 260 to 300 um away, which sets the clock slew miss of 286 ps) (``runs/twelfth_pass.rst``). Open until the top is routed and signed off on this tree.
      - ``runs/fifth_pass.rst``, ``runs/sixth_pass.rst``
    * - L3
      - medium

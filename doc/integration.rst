@@ -146,9 +146,9 @@ same database on earlier passes (runs/ci.rst); it was not run on these
 layouts. Every stage inverts, and the tail cell restores the polarity, so
 every chain delivers its input unchanged N cycles later for N flops. A full
 load therefore takes 3,327 shift cycles of ``core_clk`` and 1,754 of
-``host_clk``. Change order A puts three flops into the lane chain that
-holds ``rel_data[104]``, between it and ``asm_hold``, so in the ECO
-revision that chain is three flops longer in each lane.
+``host_clk``. Change order A puts one flop into the lane chain that holds
+``rel_data[104]``, between it and ``asm_hold``, so in the ECO revision that
+chain is one flop longer in each lane.
 
 Power
 -----
@@ -288,18 +288,17 @@ release stall term     from ``stg_space``, ``asm_hold``, the registered     +62.
                        ``rel_hold`` and ``r_beats`` (11 flops)
 ====================== ==================================================== ============= ========
 
-Synthesis kept only bits [7:3] of ``stg_space``, since a compare with 8
-needs no more, so the change brings back the three low flops of the output
-queue's ``stg_space`` register as well as its compare. The ECO
-(``flow/eco_rxc_lane.tcl``, runs/tenth_pass.rst) adds 78 cells, 3 of them
-flops, beside the release engine and beside ``stg_space[3]``, moves none, and
-keeps the standing threshold gate as one input of the new compare. After
-its detailed route the release stall term reads -75.3 ps at SS on the ECO
-layout's extraction and the column-update enables +61.8 ps, so the changed
-term misses its clock: the compare adds five gate levels ahead of the
-32-bit ``count_released`` increment, which takes most of the cycle in the
-base. The ECO lane's worst setup path is that term (-75.3 ps against the
-base's -33.4 ps); hold stays at +8.2 ps.
+The change registers the stall term. The output queue hands on the value
+that ``stg_space`` would load, and the release engine loads ``short_space``
+from that value and the next ``r_beats`` one cycle ahead, so the throttle
+reads a flop. The ECO (``flow/eco_rxc_lane.tcl``, runs/eco_a_registered.rst)
+maps the space's subtraction again beside ``stg_space[3]`` and the compare
+and the register beside the release engine, 85 cells in all with one flop,
+and moves none. After its detailed route the term has +125.4 ps of setup at
+SS on the ECO layout's extraction and the register's input +124.6 ps, and
+the ECO lane's worst path is the base's own (-33.5 ps against -33.4 ps);
+hold stays at +8.2 ps. The ``stg_space[7:3]`` flops and the old threshold
+gate stay in the layout unread, so that no base cell or clock sink moves.
 
 Open items
 ----------
@@ -311,4 +310,4 @@ DRC and LVS (``rxc_top:routing``, ``rxc_top:drc``, ``rxc_top:lvs``), since
 the top's GDS and SPEF come from a route with rule violations and shorts,
 and the drop of both levels (``rxc_lane:ir``, ``rxc_top:ir``, ``check_levels``). The ECO
 revision's misses stand under ``rxc_lane_eco`` and ``rxc_top_eco``, among
-them change order A's release stall term.
+them change order A's router violations.

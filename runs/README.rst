@@ -168,6 +168,13 @@ B                                                                               
                                                                                                          reverted
 ``eleventh_pass.rst``        lane       eco grt   -40.9     -5,740    -28.3      not read not run        change order A with the
                                                                                                          late enable (107 cells)
+``twelfth_pass.rst``         top        cts       -135.1    -21,232   +8.2       not run  not run        tenth pass's settings, built
+                                                                                                         again at 8 threads
+``twelfth_pass.rst``         top        grt       -135.1    -21,245   +8.2       1,075    not run        placement estimate; center
+                                                                                                         trunks' guides drawn again
+``twelfth_pass.rst``         top        route     -347.4    -195,648  -97.6      1,075    9,642          four passes, 3,175 s at 8
+                                                                                                         threads; extracted, before
+                                                                                                         the repair stage
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage
