@@ -259,9 +259,14 @@ layout merged in), and write the same views as for the base into
 same rules and checks as ``make handoff``. The view names inside are those
 of the design (``rxc_lane.*``, ``rxc_top.*``).
 
-On the tenth pass both ECO databases are routed in detail and their views
-are built (runs/tenth_pass.rst). Sign-off's register proof and gate-level
-runs pass on both ECO netlists, and a whole sign-off run of the ECO top
+Both ECO databases are routed in detail and their views are built. The ECO
+lane is the twelfth pass's, with change order A's registered term
+(runs/eco_a_registered.rst), and its views were written again from it. The
+ECO top is the tenth pass's (runs/tenth_pass.rst), built on the ECO lane's
+views of that pass, and has not been built again on the new ones.
+Sign-off's register proof and gate-level runs pass on both ECO netlists. A
+whole sign-off run of the ECO lane (runs/twelfth_pass.rst) leaves only the
+base lane's misses open, and a whole run of the ECO top
 (runs/eleventh_pass.rst) adds its routing (11,542 router violations), DRC
 and LVS (481 shorts) misses to the base top's timing misses.
 

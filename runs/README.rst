@@ -175,6 +175,15 @@ B                                                                               
 ``twelfth_pass.rst``         top        route     -347.4    -195,648  -97.6      1,075    9,642          four passes, 3,175 s at 8
                                                                                                          threads; extracted, before
                                                                                                          the repair stage
+``twelfth_pass.rst``         top        repair    -137.8    -38,304   +6.6       not read not run        on the changed nets'
+                                                                                                         estimate; its route stopped
+                                                                                                         twice (DRT-1231), not done
+``eco_a_registered.rst``     lane       eco grt   -37.6     -5,598    -28.3      not read not run        change order A's term
+                                                                                                         registered, 85 cells; term
+                                                                                                         +147.9 ps
+``eco_a_registered.rst``     lane       eco       -33.5     -3,052    +8.2       not read 1,961          registered term routed, two
+                                                                                                         passes at 4 threads; term
+                                                                                                         +125.4 ps; sign-off 22 pass
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage

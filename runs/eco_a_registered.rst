@@ -217,7 +217,8 @@ Not run
 - The other sign-off checks on the routed ECO, among them routing, drc,
   lvs, slack, clocks and ir, and gatesim's random starts. The pending row
   ``rxc_lane_eco:slack`` still gives the tenth pass's -75.3 ps until a whole
-  run is recorded.
+  run is recorded. A whole run followed on this layout, recorded in the
+  twelfth pass's record (``runs/twelfth_pass.rst``).
 - A detailed route confined to the changed nets. The change order asks
   for incremental routing of the touched nets only, and this route, like
   the tenth pass's, reworked 747 nets.

@@ -19,19 +19,19 @@ rxc_lane-eco_a,bench_credit_return_cycles,8
 rxc_lane-eco_a,bench_lane_frags_per_kcycle,1000
 rxc_lane-eco_a,bench_stall_between_released,1
 rxc_lane-eco_a,bench_stall_short_released,0
-rxc_lane-eco_a,cell_area_um2,11244.5
+rxc_lane-eco_a,cell_area_um2,11245.2
 rxc_lane-eco_a,core_area_um2,28147.1
 rxc_lane-eco_a,die_area_um2,29768
-rxc_lane-eco_a,eco_changed_pct,0.116975
+rxc_lane-eco_a,eco_changed_pct,0.127473
 rxc_lane-eco_a,excepted_endpoints,0
 rxc_lane-eco_a,exceptions,2
 rxc_lane-eco_a,hold_slack_ns,0.008222
 rxc_lane-eco_a,period_ns,0.943
-rxc_lane-eco_a,power_mw,101.428
-rxc_lane-eco_a,setup_slack_ns,-0.075323
-rxc_lane-eco_a,synth_cells,59796
-rxc_lane-eco_a,timed_endpoints,63958
-rxc_lane-eco_a,wire_length_um,641244
+rxc_lane-eco_a,power_mw,101.425
+rxc_lane-eco_a,setup_slack_ns,-0.033523
+rxc_lane-eco_a,synth_cells,59849
+rxc_lane-eco_a,timed_endpoints,63950
+rxc_lane-eco_a,wire_length_um,641364
 rxc_top,bench_column_rotation_frags_per_kcycle,999
 rxc_top,bench_credit_return_cycles,8
 rxc_top,bench_lane_frags_per_kcycle,1000

@@ -106,3 +106,86 @@ Hold is worse because the shorter trunks bring the word to the holding
 buffers' entries earlier. The repair stage holds 25 ps of margin on this
 pass (``REPAIR_HOLD_MARGIN``), since on the tenth pass its estimate showed
 -1.3 ps where sign-off read -29.4 ps.
+
+Repair stage
+------------
+
+The first repair run held 25 ps of hold margin. Its setup repair took the
+estimate from -347.4 to -137.8 ps (2,024 cells resized, 112 cloned), and
+its hold repair then found 11,400 endpoints under the margin and stopped
+after 90 minutes with no buffer left of its 2% (RSZ-0060). The top went
+back to the lane's 10 ps, and the stage was run again in a folder of its
+own at 4 threads, beside the first, on the same route and SPEF:
+
+====================================== ==================== ====================
+repair stage                           tenth pass           twelfth pass
+====================================== ==================== ====================
+setup, before (extracted route)        -313.5 ps            -347.4 ps
+setup, after (changed nets estimated)  -131.8 ps            -137.8 ps
+hold, before                           -78.8 ps             -97.6 ps
+hold, after                            -1.3 ps              +6.6 ps
+hold buffers                           6                    58
+cells added or resized                 2,615                3,375
+nets routed again                      4,919                6,176
+====================================== ==================== ====================
+
+As on the tenth pass, the route of the changed nets stopped at a pin
+without an access point (DRT-1231, ``u_buffer3.entry[202]``'s scan enable)
+at 40% of its first pass, and the ECO route then destroyed that net's
+wires and started again.
+
+Flat timing
+-----------
+
+``make flat-timing`` ran on the base top that the build holds, the tenth
+pass's, with the ninth pass's lane, each with its extracted SPEF (four
+sessions, 3.5 to 4.5 minutes each at 4 threads):
+
+============ ====== ============ ============ ==========================
+mode         corner setup (ps)   hold (ps)    port registers over 30 ps
+============ ====== ============ ============ ==========================
+func         SS     -348.3       -85.7        828 of 2,242 (worst -104.9)
+func         FF     -111.2       -56.1        498 of 2,242 (worst +78.1)
+shift        SS     +646.2       -108.3       828
+shift        FF     +769.6       -73.8        498
+============ ====== ============ ============ ==========================
+
+The fourth pass's figures in the open items (-2,746.4 ps of setup) are
+replaced by these. Hold in the flat netlist is -56.1 ps at FF against
+sign-off's -29.4 ps for the top alone, and -85.7 ps at SS against -4.8 ps,
+since the paths across the lanes' edges are timed there register to
+register.
+
+``make check-levels`` on the same final databases, with the lane's last
+whole sign-off report and the tenth pass's top report for the drop:
+
+::
+
+    PASS rxc_lane slvt: 5668 of 66978 cells, 8.5% (at most 28%)
+    FAIL rxc_lane utilization: 49.8% of 28147 um2, 96572 fill cells left out (target 46 +/- 2 points)
+    PASS rxc_top slvt: 3804 of 52032 cells, 7.3% (at most 28%)
+    PASS rxc_top outline: 1044.000 x 174.000 um (target 1044 x 174)
+    PASS rxc_top pins: 1237 pin shapes, 0 off their region
+    FAIL ir ir_drop: rxc_lane 0.55%, rxc_top 3.09%, 3.65% together (at most 3.0%)
+
+Change order A
+--------------
+
+Change order A's release-stall term is now a register loaded from the
+next values of the staging space and the beat count
+(``runs/eco_a_registered.rst``). Its routed ECO was gathered into
+``build/eco_a`` (``make eco-a-final``), and a whole ``signoff run
+--record`` of ``signoff/rxc_lane_eco.toml`` on it (31 min, -j 4) passed 22
+checks, among them equiv, rtl, frozen, bench 14 of 14, gatesim 22 of 22,
+mutants, coverage and goals 4 of 4. Setup is -33.5 ps at SS on the base's
+own path (241 endpoints), against -75.3 ps on the term in the tenth pass,
+and hold +8.2 ps. Open, as on the base lane: ir (0.554%), drc (the same six
+rules), lvs (60 shorts), clocks (63.3 ps at one pin) and electrical (121
+pins at SS). The run was made in a memory group of 16 GB, and the routing
+check's own route was killed there (exit -9), so that check was run again
+on its own (``--only routing``, 12 min): 4 of 25 items pass, with 506
+markers in 21 rule items (EOL keep-out 201, shorts 131, metal spacing 81,
+cut spacing 48, end-of-line spacing 42, cut shorts 3) and 121 shorts. The
+hand-off views of the ECO lane were written again from this layout (``make
+eco-a-views``). Change order B was not run again on them.
+

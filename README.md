@@ -22,8 +22,9 @@ center crowd the two inner lanes.
 **The design is not signed off, and release 1.0 has not been made.** No
 configuration passes `signoff run`, so none can pass `signoff run
 --release`, and `make signoff` has not run end to end. Every miss is listed
-with its figure in `signoff/pending`. The tenth pass (`runs/tenth_pass.rst`)
-built both revisions from routed databases:
+with its figure in `signoff/pending`. Both revisions stand as routed
+databases in the build, from the tenth pass (`runs/tenth_pass.rst`) and,
+for change order A, the twelfth (`runs/twelfth_pass.rst`):
 
 - base lane (ninth pass's repaired route): the last whole `signoff run`
   (recorded in `runs/signoff.csv`) passes 21 checks, among them the register
@@ -35,15 +36,16 @@ built both revisions from routed databases:
   -29.4 ps by sign-off's `slack` check, 14,307 router violations, drop
   3.01% and 3.09%, port skew 185.7 ps, 2,861 slew pins; the trunks' wires
   over the lanes set the worst paths;
-- change order A, routed on the base lane (78 cells, 3 flops, 0.12%):
-  equivalence passes; its release-stall term misses by 75.3 ps after
-  extraction, and its route has 1,945 router violations. The compare's
-  inputs arrive within 50 to 80 ps of the time the term is needed, so a
-  shallower compare alone will not close it; an optional late enable takes
-  the term out of the 32-bit increment (`ECO_A_LATE_ENABLE`, off; eleventh
-  pass);
-- change order B, routed on the base top with change order A's lane views
-  (145 cells, 9 flops, 0.28%): the register proof against the patched RTL,
+- change order A, routed on the base lane (twelfth pass, 85 cells with one
+  flop, 0.13%): its release-stall term is now a register loaded from the
+  next values of the staging space and the beat count, with +125.4 ps of
+  setup where the tenth pass's compare missed by 75.3 ps. A whole `signoff
+  run --record` passes 22 checks, among them equivalence, the register
+  proof, frozen, the bench and gate-level runs; slack (-33.5 ps, the base's
+  own path), clocks, routing (1,961 router violations), DRC, LVS (60
+  shorts), drop and slew stay open as on the base lane;
+- change order B, routed on the base top with the tenth pass's change
+  order A lane views (145 cells, 9 flops, 0.28%): the register proof against the patched RTL,
   equivalence and the gate-level runs with the priority run pass; the
   arbiter's paths meet timing (worst +8.9 ps setup, +0.1 ps hold) and its
   route has 12,197 router violations. Its first run failed the priority run
@@ -123,6 +125,23 @@ top stays the tenth pass's. The trial's figures stand in the record only.
 Change order B's whole sign-off run and the analysis of change order A's
 term are from the same pass.
 
+The twelfth pass (`runs/twelfth_pass.rst`) finds that M6 at the low trunks'
+own rows was nearly empty: the global route's congestion iterations sent
+them along the lanes' lower edge, where the routing cells that straddle the
+edge offer every layer. The flow now draws the center trunks' guides along
+their own rows after the global route (`flow/trunk_guides.tcl`). On the
+top built again with it, no center trunk runs below the lanes (343 on the
+tenth pass's route) and the route ends its fourth pass at 9,642 violations
+against 10,987, but setup on the extracted route is -347.4 ps against
+-313.5 ps: the worst path now runs between two holding buffers and loses
+163 ps to the band tree's skew and the 5% derate on about 700 ps of
+unshared clock path (finding L2). Its repair stage did not finish in the
+pass (its route stopped twice at a pin without access and started over),
+so the base top in the build and in the hand-off is still the tenth
+pass's, while `make` now builds the twelfth pass's flow. Change order A's
+term is now a register loaded a cycle ahead, and meets timing with +125.4
+ps.
+
 ## RTL freeze
 
 The RTL is frozen at commit `e378ebc`. From here an RTL change needs a reason
@@ -161,7 +180,7 @@ the north gives 174 um, which is 6:1.
 | `core_clk`, top | 943 ps | tenth pass: -348.3 ps at SS by sign-off's `slack` check on the repaired route (1,139 of 21,886 endpoints, -109.5 ns in all), through the trunks' wires; ninth pass -313.5 ps without the repair (the flow's report); not met | `runs/tenth_pass.rst`, `runs/ninth_pass.rst` |
 | `host_clk`, top | 1000 ps | tenth pass: port registers' skew within sign-off's limit; this clock's setup was not read out on its own (the top's worst setup is on `core_clk`); not shown met | `runs/tenth_pass.rst` |
 | hold | 0 ps | lane met in both modes at every corner (sign-off's `slack` check, ninth pass, repaired four-pass route); top -29.4 ps (FF, 72 endpoints, tenth pass, sign-off) | `runs/ninth_pass.rst`, `runs/tenth_pass.rst` |
-| flat timing | met in both modes | fourth pass: func setup -2,746.4 ps (SS), hold -121.2 ps and -204.9 ps (SS, FF); shift hold -204.9 ps; 913 of 2,246 port registers more than 30 ps from the mean | `runs/fifth_pass.rst` |
+| flat timing | met in both modes | tenth pass's top with the ninth pass's lane: func setup -348.3 ps (SS), hold -85.7 ps and -56.1 ps (SS, FF); shift hold -108.3 ps; 828 of 2,242 port registers more than 30 ps from the mean; not met | `runs/twelfth_pass.rst` |
 | crossings | bounded to 0.9 ns | both levels pass at sign-off | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
 | lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | sign-off `bench` on e378ebc and on ffa48bf |
 | credit return | at most 8 cycles | 8 | sign-off `bench` on e378ebc and on ffa48bf |
@@ -175,7 +194,7 @@ the north gives 174 um, which is 6:1.
 | scan | every chain shifts | 8 lane chains of 1,909 flops and the top's 4 chains with its lanes' 32 pass on the final netlists, each with a listing traced from the same database | `runs/ci.rst` |
 | IR drop | 3% (0.5% lane, 2.5% top) | lane 0.554% (VDD, ninth pass), top 3.01% (VDD) and 3.09% (VSS, tenth pass), about 3.6% together; not met | `runs/ninth_pass.rst`, `runs/tenth_pass.rst` |
 | change order A provision | 60 ps setup slack on the release-stall path in the base lane | ninth pass's final lane: 61.3 ps into the column-update enables, 62.4 ps from the stall inputs; met | `make eco-a-provision`, `runs/ninth_pass.rst` |
-| change order A | stalls only under the next fragment's beat count | the stall run holds on the base and releases on the change, on the RTL and the tenth pass's ECO netlist; ECO of 78 cells (0.12%) routed, equivalence passes, its term misses setup by 75.3 ps | `runs/eco_a.rst`, `runs/tenth_pass.rst` |
+| change order A | stalls only under the next fragment's beat count | the stall run holds on the base and releases on the change, on the RTL and on the twelfth pass's ECO netlist; ECO of 85 cells with one flop (0.13%) routed, its registered term +125.4 ps; a whole sign-off run passes 22 checks, and the ECO lane's misses are the base lane's | `runs/eco_a.rst`, `runs/eco_a_registered.rst`, `runs/twelfth_pass.rst` |
 | change order B | a lane past the high-water mark wins the next grant; off at reset | the priority run passes on the patched RTL and on the tenth pass's routed ECO netlist (145 cells, 0.28%), and fails on the base and five bad cases; a whole sign-off run passes 22 checks with the register proof and the ECO's goals; met at function, the top's timing, routing, DRC and LVS open | `runs/eco_b.rst`, `runs/tenth_pass.rst`, `runs/eleventh_pass.rst` |
 
 Every figure that involves a register file rests on its typical-only timing
@@ -197,15 +216,18 @@ commit.
   at SS (240 endpoints), clock slew 63.5 ps against 60 at one pin, 120 slew
   pins, drop 0.554% against 0.5%, 48 shorts; utilization 50% after the tree
   against 46 +/- 2.
-- Change order A: the release-stall term misses by 75.3 ps on the routed
-  ECO lane (a compare of five gate levels ahead of the base's 32-bit
-  increment and the throttle's other loads); its route re-examined the
-  whole lane and left 1,945 violations against the base's 689. Change
-  order B's route left 11,542 by sign-off's count, with 481 shorts.
-- Top: the trunks that leave M6 for the south band are the cause of its
-  worst paths; within M1 to M7, a larger trunk margin above the lanes'
-  lower edge (the lowest trunks still left M6 in the M8 trial) and the
-  global route's overflow on M6 are the next things to work on.
+- Change order A (twelfth pass): the registered term meets timing, and the
+  ECO lane keeps the base lane's misses; its route re-examined the whole
+  lane and left 1,961 violations against the base's 689. Change order B's
+  route left 11,542 by sign-off's count, with 481 shorts, and it was built
+  on the tenth pass's change order A views, not yet on the registered
+  term's.
+- Top (twelfth pass): the band tree's insertion of 800 to 980 ps and its
+  skew set the worst paths once the trunks keep to their rows (163 ps on
+  the worst); a shallower band tree and the staging macros' clock buffers
+  on a nearby leaf (the clock slew miss) are next. The twelfth pass's
+  repair stage, its final stage and sign-off on its top have not run to
+  the end.
 - Release 1.0 has not been made: no configuration passes, and `make
   signoff` has not run end to end.
 - `make signoff` (now over both revisions and four configurations) has not
