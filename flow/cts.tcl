@@ -69,6 +69,15 @@ proc block_feeding {macro clock_net} {
   return ""
 }
 
+# MACRO_CLOCK_LEAF=nearest hangs a macro pin on the leaf whose buffer stands
+# nearest to it, among the leaves of the flops within MACRO_LEAF_RADIUS um.
+# The tree builder put the flop nearest to u_staging0's macros on a leaf
+# whose buffer stood about 280 um away, and that wire broke the clock slew
+# limit (runs/twelfth_pass.rst).
+set leaf_choice [expr {[info exists ::env(MACRO_CLOCK_LEAF)] ? $::env(MACRO_CLOCK_LEAF) : "flop"}]
+set leaf_radius [expr {[info exists ::env(MACRO_LEAF_RADIUS)] ? round($::env(MACRO_LEAF_RADIUS) * [$block getDbUnitsPerMicron]) : 0}]
+set nearby_flops [dict create]
+
 set hung {}
 foreach iterm [macro_clock_pins $block] {
   set net [$iterm getNet]
@@ -78,6 +87,7 @@ foreach iterm [macro_clock_pins $block] {
   lassign [$iterm getAvgXY] found x y
   set nearest ""
   set best 0
+  set nearby {}
   foreach sink [$net getITerms] {
     set inst [$sink getInst]
     if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -89,7 +99,11 @@ foreach iterm [macro_clock_pins $block] {
       set nearest $inst
       set best $distance
     }
+    if {$distance < $leaf_radius} {
+      lappend nearby [$inst findITerm CLK]
+    }
   }
+  dict set nearby_flops $iterm $nearby
   if {$nearest eq ""} {
     fail "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: no flop shares its clock net [$net getName]"
   }
@@ -306,8 +320,34 @@ proc leaf_parent {leaf} {
   return $leaf
 }
 
+proc nearest_leaf {iterm candidates} {
+  lassign [$iterm getAvgXY] found x y
+  set leaf ""
+  set best 0
+  foreach clock_pin $candidates {
+    set net [$clock_pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$leaf eq "" || $distance < $best} {
+      set leaf $net
+      set best $distance
+    }
+  }
+  return $leaf
+}
+
 foreach {iterm sink} $hung {
   set leaf [$sink getNet]
+  if {$leaf_choice eq "nearest" && ![[[$sink getInst] getMaster] isBlock]} {
+    set nearest [nearest_leaf $iterm [dict get $nearby_flops $iterm]]
+    if {$nearest ne ""} {
+      set leaf $nearest
+    }
+  }
   if {$macro_buffers && $::env(MACRO_CLOCK_BUFFERS) eq "parent"} {
     set leaf [leaf_parent $leaf]
   }

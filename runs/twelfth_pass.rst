@@ -107,6 +107,42 @@ buffers' entries earlier. The repair stage holds 25 ps of margin on this
 pass (``REPAIR_HOLD_MARGIN``), since on the tenth pass its estimate showed
 -1.3 ps where sign-off read -29.4 ps.
 
+The staging macros' clock
+-------------------------
+
+Sign-off's one clock slew miss on the tenth pass (286.1 ps at TT, at
+``u_staging0.u_read_pointer_sync.g_bit[0].u_sync.d``) has its cause in how
+the tree stage hangs the macros' clock buffers. Each is fed from the leaf
+of the flop nearest to its macro before the tree is built. For
+``u_staging0`` that flop is the synchronizer's first stage at x = 231 um,
+which the tree builder put on a leaf whose buffer stands at x = 427 um, so
+``clkbuf_macro_2`` and ``clkbuf_macro_4`` (x = 132 and 171 um) hung on a
+wire of about 280 um, which the repair then split with ``wire17441`` (the
+net that misses, shared with the synchronizer flop).
+
+``MACRO_CLOCK_LEAF=nearest`` (``flow/cts.tcl``) instead takes, among the
+leaves of every flop within ``MACRO_LEAF_RADIUS`` (150 um) of the macro pin
+on its clock net, the leaf whose buffer stands nearest. A tree stage in a
+folder of its own, on this pass's ``5_place.odb`` (5 threads):
+
+====================== ================================= =================================
+macro buffer           leaf's buffer, tenth-pass rule    nearest leaf
+====================== ================================= =================================
+``clkbuf_macro_2``     200 um (``wire17441``)            113 um
+``clkbuf_macro_4``     161 um (``wire17441``)            74 um
+``clkbuf_macro_6``     60 um                             45 um
+``clkbuf_macro_8``     21 um                             6 um
+``clkbuf_macro_12``    53 um                             11 um
+``clkbuf_macro_14``    155 um                            155 um
+``clkbuf_macro_16``    194 um                            194 um
+====================== ================================= =================================
+
+The odd-numbered buffers hang on the lanes' clock tree, as before, and are
+not affected. The stage's slack is the same (-135.1 ps setup, hold +7.3
+against +8.2 ps), and no repeater is needed on a macro's clock net. The top
+takes the setting from the next build on; this pass's route was built
+without it.
+
 Repair stage
 ------------
 
