@@ -72,8 +72,8 @@ proc block_feeding {macro clock_net} {
 # MACRO_CLOCK_LEAF=nearest hangs a macro pin on the leaf whose buffer stands
 # nearest to it, among the leaves of the flops within MACRO_LEAF_RADIUS um.
 # The tree builder put the flop nearest to u_staging0's macros on a leaf
-# whose buffer stood about 280 um away, and that wire broke the clock slew
-# limit (runs/twelfth_pass.rst).
+# whose buffer stood about 280 um from them, and that wire broke the clock
+# slew limit at the flop (runs/twelfth_pass.rst).
 set leaf_choice [expr {[info exists ::env(MACRO_CLOCK_LEAF)] ? $::env(MACRO_CLOCK_LEAF) : "flop"}]
 set leaf_radius [expr {[info exists ::env(MACRO_LEAF_RADIUS)] ? round($::env(MACRO_LEAF_RADIUS) * [$block getDbUnitsPerMicron]) : 0}]
 set nearby_flops [dict create]

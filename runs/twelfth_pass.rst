@@ -111,8 +111,9 @@ The staging macros' clock
 -------------------------
 
 Sign-off's one clock slew miss on the tenth pass (286.1 ps at TT, at
-``u_staging0.u_read_pointer_sync.g_bit[0].u_sync.d``) has its cause in how
-the tree stage hangs the macros' clock buffers. Each is fed from the leaf
+``u_staging0.u_read_pointer_sync.g_bit[0].u_sync.d``) has two causes: the
+tree builder put that flop on a leaf whose buffer stands 196 um away, and
+the tree stage hung two macro clock buffers on the same leaf. Each is fed from the leaf
 of the flop nearest to its macro before the tree is built. For
 ``u_staging0`` that flop is the synchronizer's first stage at x = 231 um,
 which the tree builder put on a leaf whose buffer stands at x = 427 um, so
@@ -139,7 +140,10 @@ macro buffer           leaf's buffer, tenth-pass rule    nearest leaf
 
 The odd-numbered buffers hang on the lanes' clock tree, as before, and are
 not affected. The stage's slack is the same (-135.1 ps setup, hold +7.3
-against +8.2 ps), and no repeater is needed on a macro's clock net. The top
+against +8.2 ps), and no repeater is needed on a macro's clock net. The
+synchronizer flop itself still hangs behind ``wire17441``, now alone on a
+93 um net, so its clock slew is smaller but not yet shown to pass; the
+tree builder's clustering of that flop is the other half of the fix. The top
 takes the setting from the next build on; this pass's route was built
 without it.
 
