@@ -224,8 +224,9 @@ commit.
   term's.
 - Top (twelfth pass): the band tree's insertion of 800 to 980 ps and its
   skew set the worst paths once the trunks keep to their rows (163 ps on
-  the worst); a shallower band tree and the staging macros' clock buffers
-  on a nearby leaf (the clock slew miss) are next. The twelfth pass's
+  the worst); a shallower band tree is next. The staging macros' clock
+  buffers now hang on the nearest leaf (from the next build on), which
+  removes one of the two causes of the clock slew miss. The twelfth pass's
   repair stage, its final stage and sign-off on its top have not run to
   the end.
 - Release 1.0 has not been made: no configuration passes, and `make
