@@ -252,6 +252,56 @@ set net_args [expr {[llength $clock_nets] ? [list -clk_nets [join $clock_nets " 
 clock_tree_synthesis -buf_list {BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets {*}$net_args {*}$::env(CTS_OPTIONS)
 
+# The builder's sink clusters can reach far: on the top it put a
+# synchronizer flop on a host_clk leaf whose buffer stood 196 um away, and
+# its clock slew failed (runs/twelfth_pass.rst). CLOCK_FAR_SINK moves each
+# flop that lies more than that many um from its leaf buffer to the nearest
+# leaf of the same tree, one whose buffer is at most half as far.
+if {[info exists ::env(CLOCK_FAR_SINK)]} {
+  set far_limit [expr {round($::env(CLOCK_FAR_SINK) * [$block getDbUnitsPerMicron])}]
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> root]} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict lappend leaves $root [list $net {*}[[$driver getInst] getLocation]]
+      }
+    }
+  }
+  set moved 0
+  dict for {root members} $leaves {
+    foreach member $members {
+      lassign $member net dx dy
+      foreach sink [$net getITerms] {
+        if {[$sink getIoType] ne "INPUT" || ![string match SDF* [[[$sink getInst] getMaster] getName]]} {
+          continue
+        }
+        lassign [[$sink getInst] getLocation] sx sy
+        set distance [expr {abs($sx - $dx) + abs($sy - $dy)}]
+        if {$distance <= $far_limit} {
+          continue
+        }
+        set best_net ""
+        set best $distance
+        foreach other $members {
+          lassign $other other_net ox oy
+          set other_distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
+          if {$other_distance < $best} {
+            set best_net $other_net
+            set best $other_distance
+          }
+        }
+        if {$best_net ne "" && 2 * $best <= $distance} {
+          $sink disconnect
+          $sink connect $best_net
+          incr moved
+        }
+      }
+    }
+  }
+  puts "Clock tree: $moved flops moved to a nearer leaf (CLOCK_FAR_SINK $::env(CLOCK_FAR_SINK) um)"
+}
+
 # lane tree: from the port to one tap midway between the lanes' pins, to
 # one tap midway between each pair, to the pins, with a repeater every
 # LANE_CLOCK_SPACING um on each segment so that the three branches match

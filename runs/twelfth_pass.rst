@@ -142,10 +142,26 @@ The odd-numbered buffers hang on the lanes' clock tree, as before, and are
 not affected. The stage's slack is the same (-135.1 ps setup, hold +7.3
 against +8.2 ps), and no repeater is needed on a macro's clock net. The
 synchronizer flop itself still hangs behind ``wire17441``, now alone on a
-93 um net, so its clock slew is smaller but not yet shown to pass; the
-tree builder's clustering of that flop is the other half of the fix. The top
-takes the setting from the next build on; this pass's route was built
-without it.
+93 um net.
+
+For that flop, ``CLOCK_FAR_SINK=60`` moves every flop that lies more than
+60 um from its leaf buffer onto the nearest leaf of the same tree whose
+buffer is at most half as far; it moved 9 flops. Clock slew at the flops'
+clock pins at TT, on the placement estimate after each trial's tree stage:
+
+============================================= ============ ==================
+tree stage                                    pins over    worst (ps)
+                                              60 ps
+============================================= ============ ==================
+this pass's build (rules of the tenth pass)   1            178.5 (the flop)
+nearest leaf for the macros                   0            57.5
+nearest leaf and ``CLOCK_FAR_SINK=60``        0            55.2 (the flop)
+============================================= ============ ==================
+
+Both trials keep the stage's setup at -135.1 ps; hold is +7.3 and +8.2 ps.
+The top takes both settings from the next build on; this pass's route was
+built without them, and whether the routed clock nets stay under 60 ps is
+for sign-off on that build.
 
 Repair stage
 ------------
