@@ -224,9 +224,10 @@ commit.
   term's.
 - Top (twelfth pass): the band tree's insertion of 800 to 980 ps and its
   skew set the worst paths once the trunks keep to their rows (163 ps on
-  the worst); a shallower band tree is next. The staging macros' clock
-  buffers now hang on the nearest leaf (from the next build on), which
-  removes one of the two causes of the clock slew miss. The twelfth pass's
+  the worst); a shallower band tree is next. From the next build on, the
+  staging macros' clock buffers hang on the nearest leaf and far flops
+  move to a nearer leaf, which takes the clock slew at the tree stage from
+  178.5 ps to 55.2 ps at worst (TT, placement estimate). The twelfth pass's
   repair stage, its final stage and sign-off on its top have not run to
   the end.
 - Release 1.0 has not been made: no configuration passes, and `make
