@@ -48,9 +48,11 @@ repair stage draws them again for any trunk whose pins it changes. The
 global route's own estimate, and so the stage's timing report, still sees
 the old routes, since ``read_guides`` gives no parasitics.
 
-The router took the new guides without a warning. On the same tree and
-global route, the route's passes compare with the tenth pass's as below
-(``8_route.log``, four passes, 8 threads, 3,175 s against 3,933 s):
+The router took the new guides without a warning. This pass's tree stage
+came out at -135.1 ps (tenth pass -111.1 ps, TNS -21.2 ns against -34.9
+ns) and its global route overflows by 1,075 (1,058), 527 on M6 (494). The
+route's passes compare with the tenth pass's as below (``8_route.log``,
+four passes, 8 threads, 3,175 s against 3,933 s):
 
 =========== =========== ===========
 pass        tenth       twelfth
@@ -103,9 +105,7 @@ between two taps. A shallower band tree, with fewer and stronger repeaters
 on M7, is the next step for finding L2.
 
 Hold is worse because the shorter trunks bring the word to the holding
-buffers' entries earlier. The repair stage holds 25 ps of margin on this
-pass (``REPAIR_HOLD_MARGIN``), since on the tenth pass its estimate showed
--1.3 ps where sign-off read -29.4 ps.
+buffers' entries earlier.
 
 The staging macros' clock
 -------------------------
@@ -113,8 +113,9 @@ The staging macros' clock
 Sign-off's one clock slew miss on the tenth pass (286.1 ps at TT, at
 ``u_staging0.u_read_pointer_sync.g_bit[0].u_sync.d``) has two causes: the
 tree builder put that flop on a leaf whose buffer stands 196 um away, and
-the tree stage hung two macro clock buffers on the same leaf. Each is fed from the leaf
-of the flop nearest to its macro before the tree is built. For
+the tree stage hung two macro clock buffers on the same leaf. The stage
+feeds each macro buffer from the leaf of the flop that stood nearest to its
+macro before the tree was built. For
 ``u_staging0`` that flop is the synchronizer's first stage at x = 231 um,
 which the tree builder put on a leaf whose buffer stands at x = 427 um, so
 ``clkbuf_macro_2`` and ``clkbuf_macro_4`` (x = 132 and 171 um) hung on a
@@ -166,7 +167,9 @@ for sign-off on that build.
 Repair stage
 ------------
 
-The first repair run held 25 ps of hold margin. Its setup repair took the
+On the tenth pass the repair's estimate showed -1.3 ps of hold where
+sign-off read -29.4 ps, so the first repair run of this pass held 25 ps of
+hold margin (``REPAIR_HOLD_MARGIN``). Its setup repair took the
 estimate from -347.4 to -137.8 ps (2,024 cells resized, 112 cloned), and
 its hold repair then found 11,400 endpoints under the margin and stopped
 after 90 minutes with no buffer left of its 2% (RSZ-0060). The top went
@@ -245,3 +248,19 @@ cut spacing 48, end-of-line spacing 42, cut shorts 3) and 121 shorts. The
 hand-off views of the ECO lane were written again from this layout (``make
 eco-a-views``). Change order B was not run again on them.
 
+
+Not run
+-------
+
+- The twelfth pass's repair stage did not finish: after this record its
+  route stopped a second time at a pin without access (``in_data[328]``'s
+  scan enable, at 60% of the first pass) and started again. So this pass
+  has no final top, and the top's final files, sign-off figures, flat
+  timing and hand-off views in the build stay the tenth pass's. ``make``
+  now builds the top with the trunks' guides and the two clock tree
+  settings above, from the tree stage on.
+- No sign-off run was made on the twelfth pass's top, and no
+  ``--release`` run.
+- Change order B was not run again on the registered term's lane views.
+- ``make signoff`` was not run end to end.
+- The lane was not changed, and its sign-off figures are the ninth pass's.
