@@ -177,7 +177,8 @@ B                                                                               
                                                                                                          the repair stage
 ``twelfth_pass.rst``         top        repair    -137.8    -38,304   +6.6       not read not run        on the changed nets'
                                                                                                          estimate; its route stopped
-                                                                                                         twice (DRT-1231), not done
+                                                                                                         twice (DRT-1231) and was
+                                                                                                         stopped by hand, diverging
 ``eco_a_registered.rst``     lane       eco grt   -37.6     -5,598    -28.3      not read not run        change order A's term
                                                                                                          registered, 85 cells; term
                                                                                                          +147.9 ps

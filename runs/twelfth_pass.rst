@@ -252,10 +252,13 @@ eco-a-views``). Change order B was not run again on them.
 Not run
 -------
 
-- The twelfth pass's repair stage did not finish: after this record its
-  route stopped a second time at a pin without access (``in_data[328]``'s
-  scan enable, at 60% of the first pass) and started again. So this pass
-  has no final top, and the top's final files, sign-off figures, flat
+- The twelfth pass's repair stage did not finish. Its route stopped a
+  second time at a pin without access (``in_data[328]``'s scan enable, at
+  60% of the first pass) and started again, and the third start stood at
+  118,827 violations at 70% of its first pass, rising, when it was stopped
+  by hand. Each start routes the whole top again over the route's own
+  9,642 violations, so the repair stage's route is the top's next blocker
+  after the tree. So this pass has no final top, and the top's final files, sign-off figures, flat
   timing and hand-off views in the build stay the tenth pass's. ``make``
   now builds the top with the trunks' guides and the two clock tree
   settings above, from the tree stage on.
