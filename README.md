@@ -177,7 +177,7 @@ the north gives 174 um, which is 6:1.
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
 | `core_clk`, lane | 943 ps | ninth pass: -33.4 ps at SS by sign-off's `slack` check on the repaired four-pass route (240 of 31,796 endpoints, -3.03 ns in all); eighth pass -88.8 ps without the repair; not met | `runs/ninth_pass.rst`, `runs/eighth_pass.rst` |
-| `core_clk`, top | 943 ps | tenth pass: -348.3 ps at SS by sign-off's `slack` check on the repaired route (1,139 of 21,886 endpoints, -109.5 ns in all), through the trunks' wires; ninth pass -313.5 ps without the repair (the flow's report); not met | `runs/tenth_pass.rst`, `runs/ninth_pass.rst` |
+| `core_clk`, top | 943 ps | tenth pass: -348.3 ps at SS by sign-off's `slack` check on the repaired route (1,139 of 21,886 endpoints, -109.5 ns in all), through the trunks' wires; ninth pass -313.5 ps without the repair (the flow's report); twelfth pass, trunks on their rows, -347.4 ps on the extracted route before the repair, which did not finish; not met | `runs/tenth_pass.rst`, `runs/ninth_pass.rst`, `runs/twelfth_pass.rst` |
 | `host_clk`, top | 1000 ps | tenth pass: port registers' skew within sign-off's limit; this clock's setup was not read out on its own (the top's worst setup is on `core_clk`); not shown met | `runs/tenth_pass.rst` |
 | hold | 0 ps | lane met in both modes at every corner (sign-off's `slack` check, ninth pass, repaired four-pass route); top -29.4 ps (FF, 72 endpoints, tenth pass, sign-off) | `runs/ninth_pass.rst`, `runs/tenth_pass.rst` |
 | flat timing | met in both modes | tenth pass's top with the ninth pass's lane: func setup -348.3 ps (SS), hold -85.7 ps and -56.1 ps (SS, FF); shift hold -108.3 ps; 828 of 2,242 port registers more than 30 ps from the mean; not met | `runs/twelfth_pass.rst` |
