@@ -305,7 +305,31 @@ set iteration_args {}
 if {[info exists ::env(ROUTE_END_ITERATION)]} {
   set iteration_args [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
 }
-eco_detailed_route $block 6 -output_drc $out/reports/route_repair_drc.rpt -verbose 1 {*}$iteration_args
+# REPAIR_ROUTE_TRIES bounds the routes that may stop on a pin without access
+# (DRT-1231) before every signal wire is destroyed. A stopped route leaves
+# its partial wires in the database, so each try starts from more
+# violations than the one before; at 0 the route starts from the guides
+# with every signal wire destroyed (runs/thirteenth_pass.rst).
+set route_tries [expr {[info exists ::env(REPAIR_ROUTE_TRIES)] ? $::env(REPAIR_ROUTE_TRIES) : 6}]
+if {![string is integer -strict $route_tries] || $route_tries < 0} {
+  fail "REPAIR_ROUTE_TRIES must be a whole number, not $route_tries"
+}
+set route_args [list -output_drc $out/reports/route_repair_drc.rpt -verbose 1 {*}$iteration_args]
+if {$route_tries > 0} {
+  eco_detailed_route $block $route_tries {*}$route_args
+} else {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "Repair route: the wires of all $destroyed routed signal nets destroyed, routing in full from the guides"
+  if {[catch {detailed_route {*}$route_args} message]} {
+    fail "detailed route of the repaired level from its guides: $message"
+  }
+}
 check_antennas -report_file $out/reports/route_repair_antennas.rpt
 if {![design_is_routed -verbose]} {
   fail "nets are left unrouted after the repair"

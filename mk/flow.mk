@@ -115,8 +115,12 @@ rxc_top_DRT_ENV := ROUTE_END_ITERATION=3
 # The tenth pass's repair left hold at -1.3 ps on its estimate where
 # sign-off read -29.4 ps. A margin of 25 ps put 11,400 endpoints in repair,
 # which ran out of hold buffers at 2% (RSZ-0060) after 90 minutes, so the
-# top keeps the lane's 10 ps (runs/twelfth_pass.rst).
-rxc_top_REPAIR_ENV := REPAIR_HOLD_MARGIN=10
+# top keeps the lane's 10 ps (runs/twelfth_pass.rst). The route of the
+# changed nets stopped twice at pins without access (DRT-1231), each stop
+# leaving its partial wires behind, and the third start diverged, so the
+# top's repair routes in full from the guides at once (REPAIR_ROUTE_TRIES,
+# runs/thirteenth_pass.rst).
+rxc_top_REPAIR_ENV := REPAIR_HOLD_MARGIN=10 REPAIR_ROUTE_TRIES=0
 rxc_top_BLOCK_GDS := $(LANE)/final.gds
 rxc_top_BLOCK_VIEWS := $(LANE)/abstract/rxc_lane.lef $(LANE)/abstract/rxc_lane_slow.lib \
   $(LANE)/abstract/rxc_lane_fast.lib $(LANE)/abstract/rxc_lane_typical.lib
