@@ -3,6 +3,11 @@ include = ["signoff/rxc_top.limits.toml", "signoff/rxc_top.power.toml"]
 name = "rxc_top_eco"
 design = "build/eco_top/rxc_top.json"
 
+# The base top that change order B was made on: make's build of it, or a
+# kept copy of its final files (-D base=FOLDER) while the build moves on.
+[vars]
+base = "build/rxc_top"
+
 # The ECO adds its cells to the routed top, so the ECO's netlist stands for
 # synthesis and the register proof against the patched RTL does the work.
 [files]
@@ -102,7 +107,7 @@ reason = "scan flops replace the plain flops after synthesis and the chains are 
 # cells; sign-off counts neither new logic cells nor fill as a change to
 # except, so only the new flops are listed.
 [frozen]
-start = "build/rxc_top/final.odb"
+start = "$base/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_egress.above_mark*", "u_egress.high_water*", "u_egress.jump_last*"]
 reason = "change order B adds 137 cells and 9 scan flops beside the arbiter on an existing host_clk leaf and chain, and fill is placed again around them"
