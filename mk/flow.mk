@@ -55,8 +55,12 @@ rxc_lane_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 NORTH_MACRO_X=60 MACRO_HALO=1.
 # Each register file's clock pins get a buffer of their own, fed from the net
 # above the leaf of the nearest flop, so that their load does not slow that
 # leaf, and the input ports' capture flops that run late are clocked two
-# levels higher (runs/sixth_pass_lane.rst).
-rxc_lane_CTS_ENV := CTS_OPTIONS="" MACRO_CLOCK_BUFFERS=parent PORT_CLOCK_LIFT=5
+# levels higher (runs/sixth_pass_lane.rst). A flop more than 30 um from its
+# leaf buffer moves to a leaf of its tree at most half as far: the lane's one
+# clock slew miss, rel_data[83], hung on a leaf whose buffer stood 31 um away
+# with another leaf's 6 um off; a tree-stage trial moved that flop alone
+# (runs/thirteenth_pass.rst).
+rxc_lane_CTS_ENV := CTS_OPTIONS="" MACRO_CLOCK_BUFFERS=parent PORT_CLOCK_LIFT=5 CLOCK_FAR_SINK=30
 # More of M2 and M3 is held back and less of M5, and every net is routed
 # again after the repair on the routes (runs/sixth_pass_lane.rst).
 rxc_lane_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_LAYER_ADJUSTMENTS="M2 0.45 M3 0.3 M5 0.1" \
