@@ -107,7 +107,15 @@ ECO_A_LATE_ENABLE ?= 0
 # The first try at one thread took 1 h 10 min to stop in its detailed route.
 ECO_A_THREADS ?= 4
 
-$(ECO_A)/eco.v: flow/eco_rxc_lane.tcl flow/eco_route.tcl
+# The ECO layout is made again when the content of its inputs changes: the
+# scripts, the start database and its parasitics, the constraints and the
+# settings (a content stamp, as for the flow's stages).
+$(ECO_A)/stamps/eco.hash: $(ECO_A_KIT)/kit.done $(ECO_A_START) $(ECO_A_SPEF) FORCE
+	@$(STAMP) $@ '$(TOOLS) $(ECO_A_ROUTE_ITERATIONS) $(ECO_A_DETAILED_ROUTE) $(ECO_A_LATE_ENABLE) $(ECO_A_THREADS) $(rxc_lane_PERIOD_PS)' \
+	  flow/setup.tcl flow/parasitics.tcl flow/timing.tcl flow/eco_rxc_lane.tcl flow/eco_route.tcl \
+	  $(ECO_A_START) $(ECO_A_SPEF) $(rxc_lane_SDC)
+
+$(ECO_A)/eco.v: $(ECO_A)/stamps/eco.hash
 	$(call eco_a_needs,$(ECO_A_START) $(ECO_A_SPEF) $(ECO_A_KIT)/kit.done)
 	@echo "eco-a: ECO on $(ECO_A_START)"
 	@mkdir -p $(ECO_A)/logs
