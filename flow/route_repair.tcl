@@ -206,6 +206,23 @@ route_globally congestion_before_repair
 # and again after it.
 estimate_parasitics -placement
 read_route_parasitics
+# Slew and load first: the flow repaired them last at the tree stage, on
+# the placement estimate, and the extracted route of the twelfth pass's
+# top showed 2,140 slew and load misses (up to 896 ps against 320 ps) that
+# went to sign-off unrepaired; one repair_design took them to 15 in 12 s
+# (runs/thirteenth_pass.rst).
+proc electrical_misses {file} {
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set handle [open $file]
+  set count [regexp -all {\(VIOLATED\)} [read $handle]]
+  close $handle
+  return $count
+}
+set misses_before [electrical_misses $out/reports/repair_electrical_before.rpt]
+repair_design -slew_margin 10 -cap_margin 10
+set misses_after [electrical_misses $out/reports/repair_electrical_after.rpt]
+puts $report [format "%-12s %d slew and load misses before repair_design, %d after (both corners)" electrical \
+  $misses_before $misses_after]
 # setup, then hold, then setup once more for what the hold buffers cost.
 # Setup is repaired by sizing, threshold swaps, pin swaps and cloning only:
 # buffer removal and rebuffering estimate their nets from the global routes,
@@ -215,7 +232,17 @@ set setup_args {-setup -skip_crit_vt_swap -skip_buffer_removal -skip_buffering -
 repair_timing {*}$setup_args
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_*}]
 set hold_margin [expr {[info exists ::env(REPAIR_HOLD_MARGIN)] ? $::env(REPAIR_HOLD_MARGIN) : 10}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+# REPAIR_HOLD_BUFFERS is the hold buffers' share of the level's instances,
+# in percent. Should the repair reach it (RSZ-0060), the hold misses left
+# are reported here and go on to sign-off as they stand.
+set hold_buffers [expr {[info exists ::env(REPAIR_HOLD_BUFFERS)] ? $::env(REPAIR_HOLD_BUFFERS) : 2}]
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffers} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    fail "hold repair: $message"
+  }
+  puts $report [format "%-12s stopped at its limit of %s%% of the instances (RSZ-0060)" hold $hold_buffers]
+  puts "Repair: hold repair stopped at its limit of $hold_buffers% of the instances (RSZ-0060)"
+}
 set_dont_use {HB*}
 repair_timing {*}$setup_args
 
@@ -232,7 +259,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-if {[catch {detailed_placement} message]} {
+# repair_design buffers long wires where the wire runs, and over a
+# hardened block that can be half the block's height from the nearest row
+# (the top's lanes are 122 um tall); the legalizer's default reach of about
+# 27 um left one such buffer unplaced (DPL-0036), so new cells may move up
+# to 65 um vertically.
+if {[catch {detailed_placement -max_displacement {30 65}} message]} {
   fail "legalization of the repaired cells: $message"
 }
 foreach inst $locked {

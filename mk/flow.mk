@@ -123,8 +123,10 @@ rxc_top_DRT_ENV := ROUTE_END_ITERATION=3
 # changed nets stopped twice at pins without access (DRT-1231), each stop
 # leaving its partial wires behind, and the third start diverged, so the
 # top's repair routes in full from the guides at once (REPAIR_ROUTE_TRIES,
-# runs/thirteenth_pass.rst).
-rxc_top_REPAIR_ENV := REPAIR_HOLD_MARGIN=10 REPAIR_ROUTE_TRIES=0
+# runs/thirteenth_pass.rst). With slew and load repaired first, the hold
+# repair needed 1,268 buffers, over the default 2% of the instances, where
+# it had needed 58 without; the top allows 5% (REPAIR_HOLD_BUFFERS).
+rxc_top_REPAIR_ENV := REPAIR_HOLD_MARGIN=10 REPAIR_ROUTE_TRIES=0 REPAIR_HOLD_BUFFERS=5
 rxc_top_BLOCK_GDS := $(LANE)/final.gds
 rxc_top_BLOCK_VIEWS := $(LANE)/abstract/rxc_lane.lef $(LANE)/abstract/rxc_lane_slow.lib \
   $(LANE)/abstract/rxc_lane_fast.lib $(LANE)/abstract/rxc_lane_typical.lib
