@@ -192,3 +192,92 @@ B                                                                               
 ``signoff.csv`` is written by ``signoff run --record`` (the whole runs of
 ``second_pass.rst``) and holds the figures that sign-off's ``record``
 check compares; it is not edited by hand.
+
+The passes in brief
+-------------------
+
+The first five passes are told in their records. From the sixth on:
+
+The sixth pass (``runs/sixth_pass.rst``) builds the top's clock tree from the
+data flow: the lanes on a repeated tree of their own from the port, the
+bands' registers on taps of a binary repeater tree. The seventh pass
+(``runs/seventh_pass.rst``) rebuilt both levels from an empty build folder.
+The lane, with the synthesis settings that prove every register, reaches
+global routing at -75.9 ps with no overflow (-237.6 ps in the sixth pass);
+its converging detailed route was at 6,453 violations after two passes
+(1 h 40 min) and was stopped for time, and a one-pass route (35,589
+violations) was taken through the new repair stage on the routed database
+(``make lane-repair``), which took setup from -87.8 to -26.3 ps and hold
+from -2.4 to +7.6 ps on the extracted layout (``runs/lane_final_seventh.txt``). The top, on the lane's early views, reads -81.9 ps after the tree
+with 1,935 hold buffers and -57.6 ps at global route, where it still
+overflows by 952 around the die center (finding L4 in
+``doc/design_review.rst``), so it has no detailed route of this pass.
+
+The eighth pass (``runs/eighth_pass.rst``) moves the ingress word's rotation
+into each holding buffer (finding L4): the top's global-route overflow falls
+from 983 to 865 and its hold buffers from 4,111 to 2,050 on the same lane
+views; the top was not routed in detail. The lane's detailed route, now
+bounded to four passes, left 739 violations (1 h 47 min on 14 threads); the
+repair stage's route went wrong on it (finding L6), so the final lane has
+no repair: setup -88.8 ps, hold -2.4 ps, and a whole sign-off run passes 21
+checks, with gatesim passing 20 of 20 once the holding buffer's assertion
+waits for the reset.
+
+The ninth pass (``runs/ninth_pass.rst``) finds the cause of finding L6: the
+repair stage extracted the route in the same session as its detailed
+route, and the extraction reorders every net's wires, which the router then
+misread (1,269,154 violations at 30% of a first pass against 950 without
+the extraction). The route's parasitics now come from a session of their
+own, and untouched nets keep their guides. The repaired lane routes in four
+passes to 689 violations and its final database reads -33.4 ps setup at SS
+(240 endpoints) and +8.2 ps hold, against -88.8 and -2.4 on the eighth
+pass; the change order A provision passes (61.3 and 62.4 ps against 60).
+Change order A's ECO on it places 75 cells and misses by 110.2 ps on the
+global routes (its compare), and its detailed route did not fit in memory
+beside the top's. The top of the L4 RTL was routed in detail for the first
+time (four passes, 10,987 violations, 4,875 of them on M6) and its final
+stage, without the repair, reads -313.5 ps setup and -78.8 ps hold; no
+sign-off run was made on it.
+
+The tenth pass (``runs/tenth_pass.rst``) rebuilds change order A's ECO from
+its path report: the compare and the new flops now stand beside the release
+engine's loads and the standing threshold gate is kept, which takes the
+term from -110.2 to -39.7 ps on the global routes (-75.3 ps after the
+detailed route and extraction); sign-off's equivalence check caught a first
+try that hung the new flops on a gated leaf. Both change orders are routed
+in detail and their views built; change order B's first run failed the
+gate-level priority run, which found a missing start bit in the frozen
+arbiter, and its second passes it. The top's repair stage ran on its route
+for the first time: hold from -78.8 to -29.4 ps and total setup from -216
+to -109 ns, but a pin without access made the route start over from its
+guides, and the worst setup is -348.3 ps through the trunks' wires. The
+ECO route now reads such pins from the router's output and reroutes only
+their nets.
+
+The eleventh pass (``runs/eleventh_pass.rst``) finds why the top's trunks
+are slow: a fifth of them left M6 for M2 in the south band. A trial routed
+the top's signals on M8 as well, between M8 supply straps narrowed to 0.48
+um: no overflow, 6,605 router violations and -154.3 ps of setup on its
+route (-106.9 ps after the repair stage). But the requirements give the
+top M1 to M7 for signals and M8 and M9 to power, and sign-off's routing
+check found 1,531 nets above M7, so the change was reverted and the base
+top stays the tenth pass's. The trial's figures stand in the record only.
+Change order B's whole sign-off run and the analysis of change order A's
+term are from the same pass.
+
+The twelfth pass (``runs/twelfth_pass.rst``) finds that M6 at the low trunks'
+own rows was nearly empty: the global route's congestion iterations sent
+them along the lanes' lower edge, where the routing cells that straddle the
+edge offer every layer. The flow now draws the center trunks' guides along
+their own rows after the global route (``flow/trunk_guides.tcl``). On the
+top built again with it, no center trunk runs below the lanes (343 on the
+tenth pass's route) and the route ends its fourth pass at 9,642 violations
+against 10,987, but setup on the extracted route is -347.4 ps against
+-313.5 ps: the worst path now runs between two holding buffers and loses
+163 ps to the band tree's skew and the 5% derate on about 700 ps of
+unshared clock path (finding L2). Its repair stage did not finish in the
+pass (its route stopped twice at a pin without access and started over),
+so the base top in the build and in the hand-off is still the tenth
+pass's, while ``make`` now builds the twelfth pass's flow. Change order A's
+term is now a register loaded a cycle ahead, and meets timing with +125.4
+ps.

@@ -1,0 +1,157 @@
+Thirteenth pass: the top's tree settings routed, slew repaired on the route
+===========================================================================
+
+This pass started from commit 15e380f with the ninth pass's lane and its
+views, unchanged. The top was built again from the tree stage with the two
+clock tree settings of the twelfth pass (``MACRO_CLOCK_LEAF=nearest``,
+``CLOCK_FAR_SINK=60``), 8 threads. Beside it ran change order B on the
+tenth pass's top with the registered change order A lane views, that
+revision's sign-off, and trials in folders of their own. Setup is at SS and
+hold at FF, and every figure rests on the register files' typical-only
+views, so all are estimates. Stage times are wall times on the shared
+machine.
+
+Tree, global route and route
+----------------------------
+
+============================ ================= =================
+stage                        twelfth pass      thirteenth pass
+============================ ================= =================
+tree: setup (TNS)            -135.1 ps         -135.1 ps
+                             (-21.2 ns)        (-21.2 ns)
+tree: hold, hold buffers     +8.2 ps           +8.2 ps, 2,694
+global route overflow        1,075             1,068
+route, violations after      53,112 / 16,423 / 52,764 / 16,084 /
+each of four passes          15,176 / 9,642    15,192 / 9,704
+route wall time              3,175 s           2,821 s
+============================ ================= =================
+
+The tree stage's figures match the twelfth pass's trial of the two
+settings; the route's passes are within 4% of the twelfth pass's.
+
+Tap spacing trial
+-----------------
+
+The band tree's repeaters stand 80 um apart (``CLOCK_TAP_SPACING``), and
+the twelfth pass's worst path passes twelve of them. A tree stage at
+160 um in a folder of its own, on this pass's ``5_place.odb`` (1 thread):
+
+================================ ============= =============
+tree stage                       80 um         160 um
+================================ ============= =============
+band tree repeaters              85            68
+taps' mean sink arrival, SS      601 to 801 ps 545 to 747 ps
+setup (TNS)                      -135.1 ps     -133.1 ps
+                                 (-21.2 ns)    (-17.8 ns)
+hold buffers                     2,694         2,559
+================================ ============= =============
+
+Every tap lies the same length of tree from the band's root, so the 200 ps
+between the taps' mean arrivals comes from the local trees under them: the
+latest, ``clkbuf_taps_north_4_7_1`` (801 ps), serves the densest registers
+west of the center, and the other taps are delayed towards it by 94 delay
+buffers. Wider spacing takes 55 ps off the insertion, which is about 5 ps
+of derate on a path between two taps, so it was not kept. The insertion
+is set by the deepest local tree; splitting the densest taps' loads is the
+next step for finding L2.
+
+Lane tree trial
+---------------
+
+The lane's one clock slew miss at sign-off (63.5 ps at TT against 60 ps,
+at ``rel_data[83]``) is on a flop whose leaf buffer stands 31 um away on
+the routed lane (5 pins on that leaf), while another leaf's buffer stands
+6 um away. A tree stage on the ninth pass's ``5_place.odb`` with
+``CLOCK_FAR_SINK=30`` moved that flop alone, onto the leaf 6 um away, and
+left the stage's slack unchanged (-50.0 ps setup, +4.8 ps hold). The lane
+takes the setting from its next build (``mk/flow.mk``); it was not routed
+in this pass.
+
+Repair stage
+------------
+
+Three changes to ``flow/route_repair.tcl``, each from a trial on the
+twelfth pass's extracted route (``8_route.odb`` with its SPEF, 4 threads,
+folders of their own, the stage stopped before its route):
+
+- ``repair_design`` now runs on the extracted route before the timing
+  repair. The flow last repaired slew and load at the tree stage, on the
+  placement estimate; sign-off's slew misses (2,861 pins on the tenth
+  pass's top, 120 on the lane) are what the route adds.
+- The hold repair's buffer share is a setting, ``REPAIR_HOLD_BUFFERS``
+  (default 2% of the instances; the top 5%), and a repair that reaches it
+  (RSZ-0060) is reported in ``repair_timing.txt`` and no longer stops the
+  stage.
+- Cells added by the repair may move up to 65 um vertically in
+  legalization: ``repair_design`` puts a long wire's buffers where the
+  wire runs, over a lane that can be 61 um from the nearest row, and the
+  legalizer's default reach of about 27 um left one of them unplaced
+  (DPL-0036, ``wire21926``).
+
+================================ ============== ============== ==============
+repair on the twelfth pass's     no             repair_design, repair_design,
+route                            repair_design  2%             5%
+================================ ============== ============== ==============
+slew and load misses (both       2,140, not     15             15
+corners)                         repaired
+setup after the setup repair     -137.8 ps      -89.2 ps       -89.2 ps
+                                 (TNS -40.0 ns) (TNS -0.70 ns) (TNS -0.70 ns)
+hold endpoints under 10 ps       1,326          1,240          1,240
+hold buffers                     58             1,230, then    1,268
+                                                RSZ-0060
+hold after, repair's own figure  +10.0 ps       -26.9 ps       +10.0 ps
+setup after the last pass        -137.8 ps      not reached    -85.9 ps
+                                 (TNS -38.3 ns)                (TNS -0.64 ns)
+================================ ============== ============== ==============
+
+Hold needs 22 times the buffers once the slew is repaired. The worst hold
+endpoint before the repair is the same (``irq_status[1]``, -97.6 ps); we
+have not yet found why one buffer no longer serves many endpoints, and
+the hold buffers are listed as a weakness of this stage until we have.
+
+The repair's route
+------------------
+
+On the twelfth pass the route of the repaired top stopped twice at a pin
+without access (DRT-1231, a scan enable each time). Each stop left the
+partial wires of that try in the database, so each start began from more
+violations than the one before (17,879 at 40% of the first try's first
+pass, 29,150 at 10% of the second's, 59,451 at 10% of the third's), and
+the third diverged. ``REPAIR_ROUTE_TRIES=0`` now destroys every signal
+wire at once and routes the top in full from its guides, as the tenth
+pass's repair had ended up doing; the lane keeps 6 tries.
+
+Change order B on the registered change order A lane
+----------------------------------------------------
+
+``make eco-top`` on a kept copy of the tenth pass's final top
+(``ECO_TOP_START``), timed against the registered term's lane views
+(``build/handoff/rxc_lane_eco``), 6 threads:
+
+=============================== =============
+ECO                             figure
+=============================== =============
+cells added                     145, 9 of them flops
+cells moved                     0 of 52,044
+nets routed again               218
+route                           stopped once at a pin without access
+                                (``u_buffer0.word_beat[257]``'s scan
+                                enable), that net's wires destroyed;
+                                24 min 38 s; 12,197 violations
+setup from / to the pointer     +170.5 / +249.1 ps before, +129.5 /
+                                +188.6 ps after
+hold from the pointer           +12.7 ps before, +15.6 ps after
+new flops: setup from / to,     +8.9 / +86.3 ps, +0.1 ps
+hold to
+=============================== =============
+
+The frozen check of ``signoff/rxc_top_eco.toml`` now names its base top
+through a variable (``-D base=FOLDER``), so that the kept copy could be
+named while the build's top moved on.
+
+The same stage on the ninth pass's routed lane (its ``8_route.odb`` and
+SPEF, 4 threads, stopped before its route) took the lane's 135 slew and
+load misses to none, and setup after the repair to -4.6 ps (TNS -20.1 ps)
+against -8.3 ps (-10.6 ps) without ``repair_design``; hold +10.0 ps as
+before. The lane takes it with its next build; it was not routed in this
+pass.
