@@ -135,7 +135,7 @@ These were found by running the flow, and the plan is not fixed yet.
    * - L2
      - high
      - The top's tree balanced the lanes' clock pins to the midpoint of their registers' insertion. The builder delayed every top register about 370 ps behind a chain of delay buffers, set the four lanes 160 ps apart, and put repeaters into some of its long branches only, so that the lanes' input registers along the north band arrived 254 ps apart and the tree stage needed 6,590 hold buffers.
-     - The lanes hang on a repeated tree of their own from the port, 420 ps ahead of the top's registers, and each band's registers on 16 taps of a binary repeater tree, with taps and gates delayed to a common arrival. After the tree, -127.5 ps and 4,556 hold buffers, the lanes' input registers within 27 ps (``runs/sixth_pass.rst``). On the twelfth pass's route the band tree's insertion is 800 to 980 ps at SS, its taps 22 ps apart where the tree stage saw 3.4 ps, and the worst path between two taps shares only the port and four buffers, so the SDC's 5% derate and the skew cost it 163 ps. Next: a shallower band tree with fewer, stronger repeaters on M7. The staging macros' clock buffers now hang on the leaf nearest to them (``MACRO_CLOCK_LEAF``), since ``u_staging0``'s were fed from a leaf 260 to 300 um away that also clocks the synchronizer flop with the clock slew miss of 286 ps, and a flop more than 60 um from its leaf buffer moves to a nearer leaf of its tree (``CLOCK_FAR_SINK``), since that flop's own leaf stood 196 um away. At the tree stage no clock pin is then over 60 ps (55.2 ps at worst, TT, placement estimate), to be confirmed on a routed build (``runs/twelfth_pass.rst``). Open until the top is routed and signed off on this tree.
+     - The lanes hang on a repeated tree of their own from the port, 420 ps ahead of the top's registers, and each band's registers on 16 taps of a binary repeater tree, with taps and gates delayed to a common arrival. After the tree, -127.5 ps and 4,556 hold buffers, the lanes' input registers within 27 ps (``runs/sixth_pass.rst``). On the twelfth pass's route the band tree's insertion is 800 to 980 ps at SS, its taps 22 ps apart where the tree stage saw 3.4 ps, and the worst path between two taps shares only the port and four buffers, so the SDC's 5% derate and the skew cost it 163 ps. Next: a shallower band tree with fewer, stronger repeaters on M7. The staging macros' clock buffers now hang on the leaf nearest to them (``MACRO_CLOCK_LEAF``), since ``u_staging0``'s were fed from a leaf 260 to 300 um away that also clocks the synchronizer flop with the clock slew miss of 286 ps, and a flop more than 60 um from its leaf buffer moves to a nearer leaf of its tree (``CLOCK_FAR_SINK``), since that flop's own leaf stood 196 um away. At the tree stage no clock pin is then over 60 ps (55.2 ps at worst, TT, placement estimate), to be confirmed on a routed build (``runs/twelfth_pass.rst``). The thirteenth pass routed the top on this tree. A tree stage with the repeaters 160 um apart instead of 80 took 17 of 85 repeaters and 55 ps of insertion away but only 2 ps of setup: every tap lies the same length of tree from its band's root, and the 200 ps between the taps' mean arrivals comes from the local trees under them, the deepest under the densest registers west of the center (``runs/thirteenth_pass.rst``). Next: split the densest taps' loads, so that the latest tap and with it every delay chain comes earlier. Open until the top is routed and signed off on this tree.
      - ``runs/fifth_pass.rst``, ``runs/sixth_pass.rst``
    * - L3
      - medium
@@ -155,5 +155,10 @@ These were found by running the flow, and the plan is not fixed yet.
    * - L6
      - high
      - The repair stage on the route (``flow/route_repair.tcl``) routes the whole level globally again after the repair, for the changed nets' guides. The new guides of untouched nets need not cover their standing wires: on the eighth pass's lane (739 router violations), the detailed route found 11,537 nets with a pin outside their guides and its first pass stood at 1,197,976 violations at 30%, so it was stopped and the final lane was written from the route without the repair.
-     - Two causes, both fixed in the ninth pass. (1) The guides: the stage now keeps every net's guides from the routed database and gives them back to each net that the repair did not touch after its global route; the 11,537 warnings were gone, but the first pass still stood at 1,197,978 violations at 30%. (2) The extraction: the stage extracted the route in its own session, and the extraction reorders the wires of every net in the database. Two trials on the routed lane with no repair at all, first pass only (12 threads): read and routed, 950 violations at 30%; extracted and then routed, 1,269,154 at 30%. The route's parasitics now come from a session of their own (``flow/route_extract.tcl``), which writes only the SPEF. The final stage and the change order scripts extract only after their last route.
+     - Two causes, both fixed in the ninth pass. (1) The guides: the stage now keeps every net's guides from the routed database and gives them back to each net that the repair did not touch after its global route; the 11,537 warnings were gone, but the first pass still stood at 1,197,978 violations at 30%. (2) The extraction: the stage extracted the route in its own session, and the extraction reorders the wires of every net in the database. Two trials on the routed lane with no repair at all, first pass only (12 threads): read and routed, 950 violations at 30%; extracted and then routed, 1,269,154 at 30%. The route's parasitics now come from a session of their own (``flow/route_extract.tcl``), which writes only the SPEF. The final stage and the change order scripts extract only after their last route. On the twelfth pass's top the route of the changed nets stopped at pins without access (DRT-1231) and each stop left its partial wires, so the third start diverged; the thirteenth pass destroyed every wire and routed the top from its guides (``REPAIR_ROUTE_TRIES=0``), and the route lost the repair's gain (-56.0 ps on the repair's estimate, -314.4 ps after the route, with nets on the worst path at twice their earlier capacitance). Next: a stopped try that leaves no partial wires, so that the changed nets alone are routed again.
      - ``runs/eighth_pass.rst``, ``runs/ninth_pass.rst``
+   * - L7
+     - medium
+     - Slew and load were repaired last at the tree stage, on the placement estimate. The extracted routes carry what the route adds to the sign-off: 2,861 slew pins on the tenth pass's top (up to 1.515 ns at the trunks' inputs) and 120 on the ninth pass's lane.
+     - The repair stage on the route now runs ``repair_design`` on the extracted parasitics before the timing repair. On this pass's top route it took 2,185 misses to 14 (1,334 buffers) and the final stage reads 289 slew pins after the full route; on the ninth pass's lane route, in a trial, 135 to none (``runs/thirteenth_pass.rst``). The top's repair needs a larger hold buffer share with it (1,268 buffers against 58 on the twelfth pass's route, 197 on this pass's). Open until a lane is routed with it and both levels pass sign-off's electrical check.
+     - ``runs/tenth_pass.rst``, ``runs/thirteenth_pass.rst``

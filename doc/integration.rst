@@ -9,8 +9,9 @@ engine on the south edge, and the short edges carry no pins. The block takes
 its supplies from the chip's bumps on its own M9 straps.
 
 The design is not signed off (README, Targets and results). The views below
-come from the best routed databases today, the lane's of the ninth pass and
-the top's of the tenth pass (runs/ninth_pass.rst, runs/tenth_pass.rst), and
+come from the routed databases that the flow last made, the lane's of the
+ninth pass and the top's of the thirteenth pass (runs/ninth_pass.rst,
+runs/thirteenth_pass.rst), and
 ``make handoff`` writes them again from whatever final databases the flow has
 made since.
 
@@ -25,8 +26,8 @@ level        outline (um)   pins     edges
 ============ ============== ======== ==========================================================
 
 The pin counts and positions are read from the pin order files of the
-hand-off run (``make handoff`` on the tenth pass's top and the ninth pass's
-lane, 1 thread). Each level has its own file,
+hand-off run (``make handoff`` on the thirteenth pass's top and the ninth
+pass's lane). Each level has its own file,
 ``build/handoff/LEVEL/LEVEL.pins.txt``, written by ``scripts/pin_order.tcl``
 from the final database. It has a header line and then one line a signal
 pin with its name, direction, edge, layer and the x and y of the pin's
@@ -42,8 +43,8 @@ database without signal pins (``make pin-order-selftest`` runs its bad
 cases in ``tests/cases/pin_order_bad``).
 
 The top's pins stand close to the center of each long edge, where the
-ingress register and the egress packer sit. On the tenth pass's layout they
-lie here:
+ingress register and the egress packer sit. On the thirteenth pass's layout
+they lie here:
 
 =========== ========================================================= ==============
 edge        pins                                                      x (um)
@@ -86,14 +87,14 @@ The block's clock trees start at the pins. The Liberty views give each clock
 pin the least and the greatest insertion delay of its registers
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so that the chip's
 tree can balance the pin against the registers that talk to the
-block. The hand-off run gives these rising-edge figures on the tenth pass's
-layout, which are estimates:
+block. The hand-off run gives these rising-edge figures on the thirteenth
+pass's layout, which are estimates:
 
 =============== ==================== ====================
 clock pin       SS (ps)              FF (ps)
 =============== ==================== ====================
-``core_clk``    670.2 to 948.5       460.6 to 647.7
-``host_clk``    278.4 to 537.0       183.9 to 390.0
+``core_clk``    685.8 to 964.1       467.5 to 665.6
+``host_clk``    269.0 to 474.5       171.8 to 335.3
 =============== ==================== ====================
 
 The top's clock items that are still open, among them its port skew, stand
@@ -139,8 +140,8 @@ chain    ports                                     clock      flops        tail 
 The figures are read from the chain listings of the layouts that are handed
 off, ``build/rxc_lane/reports/scan_chains.txt`` (ninth pass: chains 2, 5 and
 7 of 1,913 flops with an inverter at the tail, the other five of 1,912 with a
-buffer) and ``build/rxc_top/reports/scan_chains.txt`` (tenth pass: 10,161
-flops of the top's own, as in ``reports/final_cells.txt``). The shift bench
+buffer) and ``build/rxc_top/reports/scan_chains.txt`` (thirteenth pass, as on the
+tenth: 10,161 flops of the top's own, as in ``reports/final_cells.txt``). The shift bench
 last passed on each level's final netlist with a listing traced from the
 same database on earlier passes (runs/ci.rst); it was not run on these
 layouts. Every stage inverts, and the tail cell restores the polarity, so
@@ -153,8 +154,8 @@ chain is one flop longer in each lane.
 Power
 -----
 
-The block has one VDD and one VSS pin, each a set of straps on M9 (193
-shapes each in the tenth pass's database). The chip's bumps feed those
+The block has one VDD and one VSS pin, each a set of straps on M9 (194
+rectangles each in the thirteenth pass's LEF view). The chip's bumps feed those
 straps at the bump sites that the pdn stage derives (doc/flow.rst, Top power
 grid): rows 36 um apart at y = 18, 54, 90, 126 and 162 um, a bump every 21.6
 um along a row with VDD and VSS alternating, 118 VDD and 117 VSS bumps. The

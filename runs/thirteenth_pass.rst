@@ -155,3 +155,55 @@ load misses to none, and setup after the repair to -4.6 ps (TNS -20.1 ps)
 against -8.3 ps (-10.6 ps) without ``repair_design``; hold +10.0 ps as
 before. The lane takes it with its next build; it was not routed in this
 pass.
+
+The top's repair stage and final stage
+--------------------------------------
+
+``make top-final`` then ran the repair stage with these settings on this
+pass's route (8 threads, 4,168 s for the stage):
+
+=================================== ==========================================
+repair stage                        figure
+=================================== ==========================================
+before (extracted route)            setup -327.1 ps (TNS -189.9 ns), hold
+                                    -89.9 ps (TNS -26.6 ns); twelfth pass
+                                    -347.4 ps and -97.6 ps
+slew and load                       2,185 misses, 14 after ``repair_design``
+                                    (1,334 buffers in 1,152 nets, 27 cells
+                                    resized)
+after (changed nets estimated)      setup -56.0 ps (TNS -0.38 ns), hold
+                                    -2.6 ps (TNS -8.0 ps), 197 hold buffers
+cells and nets                      3,683 cells added or resized, 6,605 nets
+                                    routed again; every signal wire destroyed
+                                    (48,810 nets) and the top routed from its
+                                    guides
+route, violations after each pass   74,598 / 25,468 / 22,888 / 17,042
+=================================== ==========================================
+
+The final stage (119 s) extracted the new route:
+
+=================== ============================= =============================
+final stage         tenth pass                    thirteenth pass
+=================== ============================= =============================
+setup (TNS)         -348.3 ps (-109.5 ns),        -314.4 ps (-118.2 ns)
+                    sign-off
+hold (TNS)          -29.4 ps, sign-off            -48.1 ps (-1.44 ns)
+slew violators      2,861 pins at SS, sign-off    289
+capacitance         1                             2
+router violations   14,307                        17,042
+=================== ============================= =============================
+
+So the repair's gain on its estimate (-327.1 to -56.0 ps) is lost in the
+route that follows it. The worst path now runs from the core reset
+synchronizer's output, ``core_reset_n``, through the buffered reset wires
+to ``u_staging0.boundary_pointer[4]``. Its launch clock arrives at 943.3 ps
+and its capture clock at 706.2 ps, and two of its nets came out of the
+full route at more than twice the capacitance that the route before the
+repair gave them (``net12003`` 16.0 to 39.8 fF, driven by ``place12003``,
+and ``net13525`` 20.5 to 38.1 fF): the route from the guides does not
+reproduce the wires that the repair was made on. The repair's route has to
+keep the standing wires, which the ECO route did until the twelfth pass's
+stops at pins without access. Next for finding L6: a stopped try must
+leave no partial wires behind (for example, each try in a session of its
+own from the database written before it), and only then the changed nets
+routed again.
