@@ -141,10 +141,11 @@ The figures are read from the chain listings of the layouts that are handed
 off, ``build/rxc_lane/reports/scan_chains.txt`` (ninth pass: chains 2, 5 and
 7 of 1,913 flops with an inverter at the tail, the other five of 1,912 with a
 buffer) and ``build/rxc_top/reports/scan_chains.txt`` (thirteenth pass, as on the
-tenth: 10,161 flops of the top's own, as in ``reports/final_cells.txt``). The shift bench
-last passed on each level's final netlist with a listing traced from the
-same database on earlier passes (runs/ci.rst); it was not run on these
-layouts. Every stage inverts, and the tail cell restores the polarity, so
+tenth: 10,161 flops of the top's own, as in ``reports/final_cells.txt``). ``make scan-sim``
+passed on the final netlists handed off (thirteenth pass, 309 s): each of
+the lane's 8 chains and each of the top's 36, its lanes' included, shifted
+1,024 bits with no mismatch, each netlist with a chain listing traced from
+the same database (runs/thirteenth_pass.rst). Every stage inverts, and the tail cell restores the polarity, so
 every chain delivers its input unchanged N cycles later for N flops. A full
 load therefore takes 3,327 shift cycles of ``core_clk`` and 1,754 of
 ``host_clk``. Change order A puts one flop into the lane chain that holds

@@ -207,3 +207,29 @@ stops at pins without access. Next for finding L6: a stopped try must
 leave no partial wires behind (for example, each try in a session of its
 own from the database written before it), and only then the changed nets
 routed again.
+
+Flat timing and scan
+--------------------
+
+``make flat-timing`` on this pass's top with the ninth pass's lane, each
+with its extracted SPEF (four sessions, 211 to 255 s each, 3 threads):
+
+============ ====== ============ ============ ==========================
+mode         corner setup (ps)   hold (ps)    port registers over 30 ps
+============ ====== ============ ============ ==========================
+func         SS     -314.4       -53.3        826 of 2,242 (worst -93.4)
+func         FF     -53.9        -49.4        749 of 2,242 (worst +76.2)
+shift        SS     +656.2       -75.4        826
+shift        FF     +774.1       -68.3        749
+============ ====== ============ ============ ==========================
+
+Against the tenth pass's top (``runs/twelfth_pass.rst``: -348.3, -111.2,
+-85.7, -56.1, -108.3 and -73.8 ps) setup is 34 ps better at SS and 57 ps
+at FF, hold 32 ps better at SS and 7 ps at FF, and shift hold 33 ps and
+6 ps better; the port registers' spread is the same at SS and wider at FF
+(749 against 498).
+
+``make scan-sim`` on the final netlists that are handed off (309 s, 4
+threads): the lane's 8 chains and the top's 36, its lanes' included, each
+shifted 1,024 bits with no mismatch, each netlist with a chain listing
+traced from the same database.
