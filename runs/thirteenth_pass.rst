@@ -233,3 +233,21 @@ at FF, hold 32 ps better at SS and 7 ps at FF, and shift hold 33 ps and
 threads): the lane's 8 chains and the top's 36, its lanes' included, each
 shifted 1,024 bits with no mismatch, each netlist with a chain listing
 traced from the same database.
+
+Sign-off of the ECO revision's top
+----------------------------------
+
+A whole ``signoff run --record`` of ``signoff/rxc_top_eco.toml`` on this
+change order B layout, with ``-D base=`` naming the kept copy of the tenth
+pass's top (-j 3, 2 h 2 min, 16.6 GB peak): SIGNOFF OPEN, 22 checks pass,
+among them frozen (7 of 7), equiv, rtl, bench 15 of 15, gatesim 22 of 22,
+mutants, coverage, crossings and goals 6 of 6. Open: routing (11,542
+violations, 4 of 37 items), drc (12 rules, 1,299 markers), lvs (481
+shorts), ir (3.01% and 3.09%), slack (-348.3 ps setup at SS, -28.8 ps hold
+at FF), clocks (port skew 185.1 ps, clock slew 286.1 ps), electrical
+(2,892 slew pins) and levels (the ECO lane has not passed a whole run).
+These are the tenth pass's base top's misses; the recorded figures in
+``runs/signoff.csv`` are unchanged from the eleventh pass's run. The six
+via spacing rules that the eleventh pass's run found in the ECO lane's GDS
+of that pass (V3 to V6) are gone with the registered term's lane.
+Change order B was not run on this pass's base top.
