@@ -35,19 +35,19 @@ rxc_lane-eco_a,wire_length_um,641364
 rxc_top,bench_column_rotation_frags_per_kcycle,999
 rxc_top,bench_credit_return_cycles,8
 rxc_top,bench_lane_frags_per_kcycle,1000
-rxc_top,cell_area_um2,7389.32
+rxc_top,cell_area_um2,8508.48
 rxc_top,core_area_um2,176285
 rxc_top,die_area_um2,181656
 rxc_top,excepted_endpoints,740
 rxc_top,exceptions,18
-rxc_top,hold_slack_ns,-0.204935
+rxc_top,hold_slack_ns,-0.048087
 rxc_top,max_delays_ns,0.9
 rxc_top,period_ns,0.943
-rxc_top,power_mw,494.468
-rxc_top,setup_slack_ns,-2.74141
-rxc_top,synth_cells,32076
-rxc_top,timed_endpoints,45122
-rxc_top,wire_length_um,1.84695e+06
+rxc_top,power_mw,87.854
+rxc_top,setup_slack_ns,-0.314359
+rxc_top,synth_cells,38950
+rxc_top,timed_endpoints,45114
+rxc_top,wire_length_um,1.45784e+06
 rxc_top_eco,bench_column_rotation_frags_per_kcycle,999
 rxc_top_eco,bench_credit_return_cycles,8
 rxc_top_eco,bench_lane_frags_per_kcycle,1000

@@ -12,8 +12,8 @@ the configuration decoder and the egress. `core_clk` runs at 1.06 GHz and
 
 ![routed top](runs/top_routed.png)
 
-The routed top at 1,044 x 174 um, from the tenth pass's layout
-(`runs/tenth_pass.rst`, drawn by `make top-readme-image`): the four lanes
+The routed top at 1,044 x 174 um, from the thirteenth pass's layout
+(`runs/thirteenth_pass.rst`, drawn by `make top-readme-image`): the four lanes
 (green) with their register files, the staging macros (orange) in the south
 band, the band and channel cells (grey) and the top's M6 (blue) and M7
 (pink) wires over the lanes; the M6 trunks from the ingress at the north
@@ -99,7 +99,7 @@ the north gives 174 um, which is 6:1.
 | `core_clk`, top | 943 ps | tenth pass: -348.3 ps at SS by sign-off's `slack` check on the repaired route (1,139 of 21,886 endpoints, -109.5 ns in all), through the trunks' wires; ninth pass -313.5 ps without the repair (the flow's report); twelfth pass, trunks on their rows, -347.4 ps on the extracted route before the repair, which did not finish; not met | `runs/tenth_pass.rst`, `runs/ninth_pass.rst`, `runs/twelfth_pass.rst` |
 | `host_clk`, top | 1000 ps | tenth pass: port registers' skew within sign-off's limit; this clock's setup was not read out on its own (the top's worst setup is on `core_clk`); not shown met | `runs/tenth_pass.rst` |
 | hold | 0 ps | lane met in both modes at every corner (sign-off's `slack` check, ninth pass, repaired four-pass route); top -29.4 ps (FF, 72 endpoints, tenth pass, sign-off) | `runs/ninth_pass.rst`, `runs/tenth_pass.rst` |
-| flat timing | met in both modes | tenth pass's top with the ninth pass's lane: func setup -348.3 ps (SS), hold -85.7 ps and -56.1 ps (SS, FF); shift hold -108.3 ps; 828 of 2,242 port registers more than 30 ps from the mean; not met | `runs/twelfth_pass.rst` |
+| flat timing | met in both modes | thirteenth pass's top with the ninth pass's lane: func setup -314.4 ps (SS) and -53.9 ps (FF), hold -53.3 ps and -49.4 ps (SS, FF); shift hold -75.4 ps and -68.3 ps; 826 of 2,242 port registers more than 30 ps from the mean at SS, 749 at FF; not met | `runs/thirteenth_pass.rst` |
 | crossings | bounded to 0.9 ns | both levels pass at sign-off | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
 | lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | sign-off `bench` on e378ebc and on ffa48bf |
 | credit return | at most 8 cycles | 8 | sign-off `bench` on e378ebc and on ffa48bf |
@@ -110,7 +110,7 @@ the north gives 174 um, which is 6:1.
 | lane outline | 2:1 at 46% | 244 x 122 um at 46% placed; 50% after the tree and in the final databases (check-levels fails at 46 +/- 2) | `runs/lane_grt.txt`, `runs/second_pass.rst`, `runs/seventh_pass.rst` |
 | top outline | 6:1, no pins on the short edges | 1,044 x 174 um, pins on the long edges | `runs/top_grt.txt` |
 | SLVT share | at most 28% per level | lane 7.7%, top 2.6% in the final databases | `runs/fifth_pass.rst` |
-| scan | every chain shifts | 8 lane chains of 1,909 flops and the top's 4 chains with its lanes' 32 pass on the final netlists, each with a listing traced from the same database | `runs/ci.rst` |
+| scan | every chain shifts | `make scan-sim` on the final netlists (ninth pass's lane, thirteenth pass's top): the lane's 8 chains of 1,912 and 1,913 flops and the top's 36 chains, its lanes' 32 included, each shift 1,024 bits with no mismatch, each netlist with a listing traced from the same database; met | `runs/thirteenth_pass.rst` |
 | IR drop | 3% (0.5% lane, 2.5% top) | lane 0.554% (VDD, ninth pass), top 3.01% (VDD) and 3.09% (VSS, tenth pass), about 3.6% together; not met | `runs/ninth_pass.rst`, `runs/tenth_pass.rst` |
 | change order A provision | 60 ps setup slack on the release-stall path in the base lane | ninth pass's final lane: 61.3 ps into the column-update enables, 62.4 ps from the stall inputs; met | `make eco-a-provision`, `runs/ninth_pass.rst` |
 | change order A | stalls only under the next fragment's beat count | the stall run holds on the base and releases on the change, on the RTL and on the twelfth pass's ECO netlist; ECO of 85 cells with one flop (0.13%) routed, its registered term +125.4 ps; a whole sign-off run passes 22 checks, and the ECO lane's misses are the base lane's | `runs/eco_a.rst`, `runs/eco_a_registered.rst`, `runs/twelfth_pass.rst` |
