@@ -185,6 +185,32 @@ B                                                                               
 ``eco_a_registered.rst``     lane       eco       -33.5     -3,052    +8.2       not read 1,961          registered term routed, two
                                                                                                          passes at 4 threads; term
                                                                                                          +125.4 ps; sign-off 22 pass
+``thirteenth_pass.rst``      top        cts       -135.1    -21,244   +8.2       not run  not run        two tree settings of the
+                                                                                                         twelfth pass; 2,694 hold
+                                                                                                         buffers
+``thirteenth_pass.rst``      top        cts       -133.1    -17,795   +8.2       not run  not run        trial: tap repeaters 160 um
+                                                                                                         apart; not kept
+``thirteenth_pass.rst``      top        grt       -135.1    -21,245   +8.2       1,068    not run        placement estimate
+``thirteenth_pass.rst``      top        route     -327.1    -189,886  -89.9      1,068    9,704          four passes, 2,821 s at 8
+                                                                                                         threads; extracted, before
+                                                                                                         the repair stage
+``thirteenth_pass.rst``      top        repair    -56.0     -376      -2.6       not read 17,042         repair_design first; 197 hold
+                                                                                                         buffers; full route from the
+                                                                                                         guides
+``thirteenth_pass.rst``      top        final     -314.4    -118,212  -48.1      not read 17,042         sign-off: 17,027 violations,
+                                                                                                         274 slew pins, clock slew
+                                                                                                         passes
+``thirteenth_pass.rst``      top        repair    -85.9     -644      +10.0      not read not run        trial on the twelfth pass's
+                                                                                                         route, hold buffers at 5%;
+                                                                                                         stopped before its route
+``thirteenth_pass.rst``      lane       cts       -50.0     -9,141    +4.8       not run  not run        trial: CLOCK_FAR_SINK=30
+                                                                                                         moves rel_data[83] alone
+``thirteenth_pass.rst``      lane       repair    -4.6      -20       +10.0      not read not run        trial on the ninth pass's
+                                                                                                         route: 135 slew and load
+                                                                                                         misses to 0; not routed
+``thirteenth_pass.rst``      top        eco       n/a       n/a       n/a        not read 12,197         change order B on the tenth
+                                                                                                         pass's top with the
+                                                                                                         registered term's lane views
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage
@@ -281,3 +307,14 @@ so the base top in the build and in the hand-off is still the tenth
 pass's, while ``make`` now builds the twelfth pass's flow. Change order A's
 term is now a register loaded a cycle ahead, and meets timing with +125.4
 ps.
+
+The thirteenth pass (``runs/thirteenth_pass.rst``) routes the top on the
+twelfth pass's two tree settings, and the repair stage on the route now
+repairs slew and load first (``repair_design`` on the extracted route) and
+then routes the whole top from its guides. Sign-off on that top: the clock
+slew miss is closed, slew misses fall from 2,861 pins to 274, and setup
+reads -314.4 ps against -348.3 ps, but the full route loses most of the
+repair's gain (-56.0 ps on its estimate) and leaves 17,027 router
+violations, so the repair's route has to keep the standing wires (finding
+L6). Change order B was built again on the registered term's lane views
+and signed off in full on the tenth pass's top.

@@ -251,3 +251,42 @@ These are the tenth pass's base top's misses; the recorded figures in
 via spacing rules that the eleventh pass's run found in the ECO lane's GDS
 of that pass (V3 to V6) are gone with the registered term's lane.
 Change order B was not run on this pass's base top.
+
+Sign-off of the base top
+------------------------
+
+A whole ``signoff run --record`` of ``signoff/rxc_top.toml`` on this pass's
+final top (-j 5, 1 h 13 min, 15.6 GB peak): SIGNOFF OPEN, 21 checks pass,
+among them equiv, rtl, bench 14 of 14, gatesim 20 of 20, mutants,
+coverage, crossings and power. Against the tenth pass's run:
+
+====================== ================================ ================================
+check                  tenth pass                       thirteenth pass
+====================== ================================ ================================
+slack, setup           -348.3 ps SS (1,139 endpoints,   -314.4 ps SS (1,383 endpoints,
+                       -109.5 ns), -196.0 TT, -111.2 FF -118.2 ns), -154.2 TT, -53.9 FF
+slack, hold            -29.4 ps FF (72 endpoints),      -48.1 ps FF (129 endpoints),
+                       -4.8 ps SS                       -28.3 ps SS
+clocks, port skew      185.7 ps SS (309 of 576)         175.0 ps SS (170 of 576)
+clocks, clock slew     286.1 ps TT at 5 pins            passes
+electrical, slew       2,861 pins SS, worst 1.515 ns    274 pins SS, worst 885.1 ps
+electrical, load       1 pin                            2 pins (hold buffers)
+routing                14,307 violations, 4 of 37       17,027 violations, 4 of 38
+lvs                    455 shorts                       441 shorts
+drc                    12 rules, 1,289 markers          12 rules, 1,876 markers
+ir                     3.01% VDD, 3.09% VSS             3.01% VDD, 3.09% VSS
+====================== ================================ ================================
+
+The two tree settings closed the clock slew miss on the routed top, and
+the repair's ``repair_design`` took nine tenths of the slew misses away;
+what remains is on the trunks' inputs and on nets of the full route.
+Setup, hold, the router's violations and with them DRC are set by the
+repair's full route (above). The recorded figures in ``runs/signoff.csv``
+now come from this run. ``make check-levels`` on this top with the lane's
+last whole run: the top's SLVT share is 4.7% (7.3% on the tenth pass), its
+outline and pins pass, and the drop of both levels together is still 3.65%
+against 3%.
+
+The final stage's report of the ``host_clk`` path group reads +69.9 ps of
+setup at SS (``line_last[17]``); the same report's ``core_clk`` worst,
+-314.4 ps, equals sign-off's, which reports only the worst of both clocks.

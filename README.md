@@ -22,38 +22,35 @@ center crowd the two inner lanes.
 **The design is not signed off, and release 1.0 has not been made.** No
 configuration passes `signoff run`, so none can pass `signoff run
 --release`, and `make signoff` has not run end to end. Every miss is listed
-with its figure in `signoff/pending`. Both revisions stand as routed
-databases in the build, from the tenth pass (`runs/tenth_pass.rst`) and,
-for change order A, the twelfth (`runs/twelfth_pass.rst`):
+with its figure in `signoff/pending`. The build holds both revisions as
+routed databases, and the last whole `signoff run` of each is recorded in
+`runs/signoff.csv`:
 
-- base lane (ninth pass's repaired route): the last whole `signoff run`
-  (recorded in `runs/signoff.csv`) passes 21 checks, among them the register
-  proof, equivalence, the bench, gate-level simulation, coverage, mutants,
-  crossings and power; slack (setup -33.4 ps at SS), clocks, routing (689
-  router violations), DRC, LVS (48 shorts), drop (0.554%) and slew stay
+- base lane (ninth pass, `runs/ninth_pass.rst`): 21 checks pass, among them
+  the register proof, equivalence, the bench, gate-level simulation,
+  coverage, mutants, crossings and power; slack (setup -33.4 ps at SS),
+  clocks (63.5 ps of clock slew at one pin), routing (689 router
+  violations), DRC, LVS (48 shorts), drop (0.554%) and slew (120 pins) stay
   open;
-- base top (tenth pass, repair stage on its route): setup -348.3 ps and hold
-  -29.4 ps by sign-off's `slack` check, 14,307 router violations, drop
-  3.01% and 3.09%, port skew 185.7 ps, 2,861 slew pins; the trunks' wires
-  over the lanes set the worst paths;
+- base top (thirteenth pass, `runs/thirteenth_pass.rst`): 21 checks pass;
+  setup -314.4 ps and hold -48.1 ps by sign-off's `slack` check, 17,027
+  router violations (441 shorts at LVS), drop 3.01% and 3.09%, port skew
+  175.0 ps and 274 slew pins stay open; the clock slew miss of the tenth
+  pass is closed;
 - change order A, routed on the base lane (twelfth pass, 85 cells with one
-  flop, 0.13%): its release-stall term is now a register loaded from the
-  next values of the staging space and the beat count, with +125.4 ps of
-  setup where the tenth pass's compare missed by 75.3 ps. A whole `signoff
-  run --record` passes 22 checks, among them equivalence, the register
-  proof, frozen, the bench and gate-level runs; slack (-33.5 ps, the base's
-  own path), clocks, routing (1,961 router violations), DRC, LVS (60
-  shorts), drop and slew stay open as on the base lane;
-- change order B, routed on the base top with the tenth pass's change
-  order A lane views (145 cells, 9 flops, 0.28%): the register proof against the patched RTL,
-  equivalence and the gate-level runs with the priority run pass; the
-  arbiter's paths meet timing (worst +8.9 ps setup, +0.1 ps hold) and its
-  route has 12,197 router violations. Its first run failed the priority run
-  at gate level, since the frozen arbiter has no start bit for lane 0; the
-  ECO's logic now allows for it. A whole `signoff run --record` on it
-  (eleventh pass) passes 22 checks, among them mutants and the ECO's goals;
-  routing (11,542 router violations by sign-off's count), DRC, LVS (481
-  shorts), drop, slack, clocks and slew stay open.
+  flop, 0.13%): its release-stall term is a register loaded from the next
+  values of the staging space and the beat count, with +125.4 ps of setup.
+  22 checks pass, among them equivalence, the register proof, frozen, the
+  bench and gate-level runs; the base lane's misses stay open, with 1,961
+  router violations by the ECO route's count;
+- change order B, routed on the tenth pass's base top with the registered
+  term's lane views (thirteenth pass, 145 cells, 9 flops, 0.28%): 22 checks
+  pass, among them frozen, the register proof against the patched RTL,
+  equivalence, the gate-level runs with the priority run, mutants and the
+  ECO's goals; the arbiter's paths meet timing (worst +8.9 ps setup, +0.1
+  ps hold), and the tenth pass's base top's misses stay open (setup -348.3
+  ps, 11,542 router violations, 481 shorts). It has not been run on the
+  thirteenth pass's base top.
 
 The hand-off views of all four (`make handoff`, `make eco-a-views`, `make
 eco-b-views`) are built from these databases.
@@ -96,9 +93,9 @@ the north gives 174 um, which is 6:1.
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
 | `core_clk`, lane | 943 ps | ninth pass: -33.4 ps at SS by sign-off's `slack` check on the repaired four-pass route (240 of 31,796 endpoints, -3.03 ns in all); eighth pass -88.8 ps without the repair; not met | `runs/ninth_pass.rst`, `runs/eighth_pass.rst` |
-| `core_clk`, top | 943 ps | tenth pass: -348.3 ps at SS by sign-off's `slack` check on the repaired route (1,139 of 21,886 endpoints, -109.5 ns in all), through the trunks' wires; ninth pass -313.5 ps without the repair (the flow's report); twelfth pass, trunks on their rows, -347.4 ps on the extracted route before the repair, which did not finish; not met | `runs/tenth_pass.rst`, `runs/ninth_pass.rst`, `runs/twelfth_pass.rst` |
-| `host_clk`, top | 1000 ps | tenth pass: port registers' skew within sign-off's limit; this clock's setup was not read out on its own (the top's worst setup is on `core_clk`); not shown met | `runs/tenth_pass.rst` |
-| hold | 0 ps | lane met in both modes at every corner (sign-off's `slack` check, ninth pass, repaired four-pass route); top -29.4 ps (FF, 72 endpoints, tenth pass, sign-off) | `runs/ninth_pass.rst`, `runs/tenth_pass.rst` |
+| `core_clk`, top | 943 ps | thirteenth pass: -314.4 ps at SS by sign-off's `slack` check (1,383 of 21,886 endpoints, -118.2 ns in all), from the core reset synchronizer through buffered reset wires, after the repair stage's full route (-56.0 ps on the repair's own estimate); tenth pass -348.3 ps; not met | `runs/thirteenth_pass.rst`, `runs/tenth_pass.rst` |
+| `host_clk`, top | 1000 ps | thirteenth pass: worst setup +69.9 ps at SS in the final stage's report of the `host_clk` path group (extracted; that report's `core_clk` worst, -314.4 ps, equals sign-off's); sign-off's `slack` check reports the worst of both clocks only; met by the flow's report | `runs/thirteenth_pass.rst` |
+| hold | 0 ps | lane met in both modes at every corner (sign-off's `slack` check, ninth pass, repaired four-pass route); top -48.1 ps (FF, 129 endpoints, thirteenth pass, sign-off); not met at the top | `runs/ninth_pass.rst`, `runs/thirteenth_pass.rst` |
 | flat timing | met in both modes | thirteenth pass's top with the ninth pass's lane: func setup -314.4 ps (SS) and -53.9 ps (FF), hold -53.3 ps and -49.4 ps (SS, FF); shift hold -75.4 ps and -68.3 ps; 826 of 2,242 port registers more than 30 ps from the mean at SS, 749 at FF; not met | `runs/thirteenth_pass.rst` |
 | crossings | bounded to 0.9 ns | both levels pass at sign-off | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
 | lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | sign-off `bench` on e378ebc and on ffa48bf |
@@ -109,46 +106,45 @@ the north gives 174 um, which is 6:1.
 | top size | about 18,000 cells | 39,108 cells at synthesis with the rotation in each holding buffer (eighth pass), 32,088 before it and 28,419 before the third pass's RTL; 46,462 after the tree (bound 54,000) | `runs/eighth_pass.rst`, `runs/third_pass.rst` |
 | lane outline | 2:1 at 46% | 244 x 122 um at 46% placed; 50% after the tree and in the final databases (check-levels fails at 46 +/- 2) | `runs/lane_grt.txt`, `runs/second_pass.rst`, `runs/seventh_pass.rst` |
 | top outline | 6:1, no pins on the short edges | 1,044 x 174 um, pins on the long edges | `runs/top_grt.txt` |
-| SLVT share | at most 28% per level | lane 7.7%, top 2.6% in the final databases | `runs/fifth_pass.rst` |
+| SLVT share | at most 28% per level | lane 8.5%, top 4.7% in the final databases (`make check-levels`); met | `runs/thirteenth_pass.rst` |
 | scan | every chain shifts | `make scan-sim` on the final netlists (ninth pass's lane, thirteenth pass's top): the lane's 8 chains of 1,912 and 1,913 flops and the top's 36 chains, its lanes' 32 included, each shift 1,024 bits with no mismatch, each netlist with a listing traced from the same database; met | `runs/thirteenth_pass.rst` |
-| IR drop | 3% (0.5% lane, 2.5% top) | lane 0.554% (VDD, ninth pass), top 3.01% (VDD) and 3.09% (VSS, tenth pass), about 3.6% together; not met | `runs/ninth_pass.rst`, `runs/tenth_pass.rst` |
+| IR drop | 3% (0.5% lane, 2.5% top) | lane 0.554% (VDD, ninth pass), top 3.01% (VDD) and 3.09% (VSS, thirteenth pass, the grid of the second pass), 3.65% together by `make check-levels`; not met | `runs/ninth_pass.rst`, `runs/thirteenth_pass.rst` |
 | change order A provision | 60 ps setup slack on the release-stall path in the base lane | ninth pass's final lane: 61.3 ps into the column-update enables, 62.4 ps from the stall inputs; met | `make eco-a-provision`, `runs/ninth_pass.rst` |
 | change order A | stalls only under the next fragment's beat count | the stall run holds on the base and releases on the change, on the RTL and on the twelfth pass's ECO netlist; ECO of 85 cells with one flop (0.13%) routed, its registered term +125.4 ps; a whole sign-off run passes 22 checks, and the ECO lane's misses are the base lane's | `runs/eco_a.rst`, `runs/eco_a_registered.rst`, `runs/twelfth_pass.rst` |
-| change order B | a lane past the high-water mark wins the next grant; off at reset | the priority run passes on the patched RTL and on the tenth pass's routed ECO netlist (145 cells, 0.28%), and fails on the base and five bad cases; a whole sign-off run passes 22 checks with the register proof and the ECO's goals; met at function, the top's timing, routing, DRC and LVS open | `runs/eco_b.rst`, `runs/tenth_pass.rst`, `runs/eleventh_pass.rst` |
+| change order B | a lane past the high-water mark wins the next grant; off at reset | the priority run passes on the patched RTL and on the routed ECO netlist (145 cells, 0.28%), and fails on the base and five bad cases; a whole sign-off run on the registered term's lane views (thirteenth pass) passes 22 checks with frozen, the register proof and the ECO's goals; met at function, the base top's timing, routing, DRC and LVS open | `runs/eco_b.rst`, `runs/eleventh_pass.rst`, `runs/thirteenth_pass.rst` |
 
 Every figure that involves a register file rests on its typical-only timing
 view, so these figures are estimates. The top's figures come from a layout
-that was routed with overflow. `make signoff` has not yet run end to end, so
-the figures come from the runs named in the table, not from one run of one
-commit.
+that was routed with overflow, built by the flow of commit `fe291e9` and
+signed off at commit `c6b9465`; change order B's run was at `0c8d06d`.
+`make signoff` has not yet run end to end, so the figures come from the
+runs named in the table, not from one run of one commit.
 
 ## Open items
 
-- Top (tenth pass): the trunks' wires over the lanes set the worst setup
-  (-348.3 ps, a west trunk net of 626 ps) and the worst slews (up to 1.51
-  ns); 14,307 router violations after the repair stage's full re-route;
-  hold -29.4 ps at FF; port skew 185.7 ps on `core_clk`; drop 3.01% and
-  3.09% against 2.5% (`runs/tenth_pass.rst`). LVS finds 455
-  shorts on this route, and DRC 1,289 markers in 12 rules beyond a stock
-  block's (2,609 in 19 on the fourth pass's route).
+- Top (thirteenth pass): setup -314.4 ps and hold -48.1 ps at sign-off,
+  17,027 router violations (441 shorts, DRC 1,876 markers in 12 rules beyond
+  a stock block's), port skew 175.0 ps on `core_clk`, 274 slew pins, drop
+  3.01% and 3.09% against 2.5% (`runs/thirteenth_pass.rst`). The repair
+  stage takes setup to -56.0 ps on its estimate, but its route from the
+  guides does not keep the wires it was made on; a route of the changed
+  nets alone that does not leave a stopped try's wires behind is next
+  (finding L6). The band tree's taps differ by 200 ps before their delay
+  chains, from the local trees under them (finding L2).
 - Lane (ninth pass): 689 router violations after four passes, setup -33.4 ps
   at SS (240 endpoints), clock slew 63.5 ps against 60 at one pin, 120 slew
   pins, drop 0.554% against 0.5%, 48 shorts; utilization 50% after the tree
-  against 46 +/- 2.
+  against 46 +/- 2. Its next build takes the two changes that trials on its
+  tree stage and its repair stage showed (`CLOCK_FAR_SINK=30` moves the
+  clock slew pin's flop to a leaf 6 um away; `repair_design` on the route
+  took its 135 slew and load misses to none); the lane was not built again
+  in the thirteenth pass, and `make` now rebuilds it from its tree stage.
 - Change order A (twelfth pass): the registered term meets timing, and the
   ECO lane keeps the base lane's misses; its route re-examined the whole
-  lane and left 1,961 violations against the base's 689. Change order B's
-  route left 11,542 by sign-off's count, with 481 shorts, and it was built
-  on the tenth pass's change order A views, not yet on the registered
-  term's.
-- Top (twelfth pass): the band tree's insertion of 800 to 980 ps and its
-  skew set the worst paths once the trunks keep to their rows (163 ps on
-  the worst); a shallower band tree is next. From the next build on, the
-  staging macros' clock buffers hang on the nearest leaf and far flops
-  move to a nearer leaf, which takes the clock slew at the tree stage from
-  178.5 ps to 55.2 ps at worst (TT, placement estimate). The twelfth pass's
-  repair stage, its final stage and sign-off on its top have not run to
-  the end.
+  lane and left 1,961 violations against the base's 689. Change order B
+  (thirteenth pass, on the registered term's lane views) keeps the tenth
+  pass's base top's misses, and has not been run on the thirteenth pass's
+  base top.
 - Release 1.0 has not been made: no configuration passes, and `make
   signoff` has not run end to end.
 - `make signoff` (now over both revisions and four configurations) has not
