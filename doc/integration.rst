@@ -264,13 +264,16 @@ of the design (``rxc_lane.*``, ``rxc_top.*``).
 Both ECO databases are routed in detail and their views are built. The ECO
 lane is the twelfth pass's, with change order A's registered term
 (runs/eco_a_registered.rst), and its views were written again from it. The
-ECO top is the tenth pass's (runs/tenth_pass.rst), built on the ECO lane's
-views of that pass, and has not been built again on the new ones.
-Sign-off's register proof and gate-level runs pass on both ECO netlists. A
-whole sign-off run of the ECO lane (runs/twelfth_pass.rst) leaves only the
-base lane's misses open, and a whole run of the ECO top
-(runs/eleventh_pass.rst) adds its routing (11,542 router violations), DRC
-and LVS (481 shorts) misses to the base top's timing misses.
+ECO top is change order B on the tenth pass's base top, built again in the
+thirteenth pass on the registered term's lane views (runs/thirteenth_pass.rst).
+The base top of the build has since moved to the thirteenth pass, on which
+change order B has not been run, so the two revisions' tops come from
+different base layouts until it is. Sign-off's register proof and
+gate-level runs pass on both ECO netlists. A whole sign-off run of the ECO
+lane (runs/twelfth_pass.rst) leaves only the base lane's misses open, and a
+whole run of the ECO top (runs/thirteenth_pass.rst) leaves the tenth pass's
+base top's misses open: routing (11,542 router violations), DRC, LVS (481
+shorts), drop, timing, clocks and slew.
 
 Change order A
 --------------
