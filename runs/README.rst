@@ -315,6 +315,7 @@ then routes the whole top from its guides. Sign-off on that top: the clock
 slew miss is closed, slew misses fall from 2,861 pins to 274, and setup
 reads -314.4 ps against -348.3 ps, but the full route loses most of the
 repair's gain (-56.0 ps on its estimate) and leaves 17,027 router
-violations, so the repair's route has to keep the standing wires (finding
+violations; a trial route that kept the standing wires read the same, so
+the repair's estimate of the nets it changes is what misleads it (finding
 L6). Change order B was built again on the registered term's lane views
 and signed off in full on the tenth pass's top.

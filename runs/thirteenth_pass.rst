@@ -198,15 +198,23 @@ route that follows it. The worst path now runs from the core reset
 synchronizer's output, ``core_reset_n``, through the buffered reset wires
 to ``u_staging0.boundary_pointer[4]``. Its launch clock arrives at 943.3 ps
 and its capture clock at 706.2 ps, and two of its nets came out of the
-full route at more than twice the capacitance that the route before the
-repair gave them (``net12003`` 16.0 to 39.8 fF, driven by ``place12003``,
-and ``net13525`` 20.5 to 38.1 fF): the route from the guides does not
-reproduce the wires that the repair was made on. The repair's route has to
-keep the standing wires, which the ECO route did until the twelfth pass's
-stops at pins without access. Next for finding L6: a stopped try must
-leave no partial wires behind (for example, each try in a session of its
-own from the database written before it), and only then the changed nets
-routed again.
+route at more than twice the capacitance that the route before the repair
+gave them (``net12003`` 16.0 to 39.8 fF, driven by ``place12003``, and
+``net13525`` 20.5 to 38.1 fF); ``net12001``'s fanout went from 13 to 7 in
+the repair, so these are nets whose pins the repair changed, and which it
+timed on the placement estimate.
+
+A trial in a folder of its own tested whether the full route is the cause.
+The repair stage ran again on this pass's route (596 s, the same figures),
+wrote its database before the route, and the route then ran in a session
+of its own with the standing wires of every untouched net kept, as an ECO
+route (8 threads; no pin without access stopped it this time). That route
+took 2,710 s and ended at 16,543 violations (84,090 / 21,178 / 18,504 /
+16,543), and the final stage read it at -329.9 ps setup (TNS -118.8 ns),
+-49.1 ps hold and 282 slew pins: the same as the full route. So the loss
+is not in the way the repaired top is routed. The repair's estimate of the
+nets it changes is about 270 ps too kind on the worst path; where the
+estimate and the routed nets part is the next question for finding L6.
 
 Flat timing and scan
 --------------------

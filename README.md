@@ -126,10 +126,10 @@ runs named in the table, not from one run of one commit.
   17,027 router violations (441 shorts, DRC 1,876 markers in 12 rules beyond
   a stock block's), port skew 175.0 ps on `core_clk`, 274 slew pins, drop
   3.01% and 3.09% against 2.5% (`runs/thirteenth_pass.rst`). The repair
-  stage takes setup to -56.0 ps on its estimate, but its route from the
-  guides does not keep the wires it was made on; a route of the changed
-  nets alone that does not leave a stopped try's wires behind is next
-  (finding L6). The band tree's taps differ by 200 ps before their delay
+  stage takes setup to -56.0 ps on its estimate, and the routed top reads
+  -314.4 ps; a trial route that kept every untouched net's wires read
+  -329.9 ps, so the repair's estimate of the nets it changes is too kind,
+  and finding where it parts from the routed nets is next (finding L6). The band tree's taps differ by 200 ps before their delay
   chains, from the local trees under them (finding L2).
 - Lane (ninth pass): 689 router violations after four passes, setup -33.4 ps
   at SS (240 endpoints), clock slew 63.5 ps against 60 at one pin, 120 slew
