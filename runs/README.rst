@@ -208,6 +208,9 @@ B                                                                               
 ``thirteenth_pass.rst``      lane       repair    -4.6      -20       +10.0      not read not run        trial on the ninth pass's
                                                                                                          route: 135 slew and load
                                                                                                          misses to 0; not routed
+``thirteenth_pass.rst``      top        final     -329.9    -118,793  -49.1      not read 16,543         trial: the repaired top routed
+                                                                                                         with the standing wires kept,
+                                                                                                         in a session of its own
 ``thirteenth_pass.rst``      top        eco       n/a       n/a       n/a        not read 12,197         change order B on the tenth
                                                                                                          pass's top with the
                                                                                                          registered term's lane views
