@@ -213,8 +213,34 @@ took 2,710 s and ended at 16,543 violations (84,090 / 21,178 / 18,504 /
 16,543), and the final stage read it at -329.9 ps setup (TNS -118.8 ns),
 -49.1 ps hold and 282 slew pins: the same as the full route. So the loss
 is not in the way the repaired top is routed. The repair's estimate of the
-nets it changes is about 270 ps too kind on the worst path; where the
-estimate and the routed nets part is the next question for finding L6.
+nets it changes is about 270 ps too kind on the worst path.
+
+The same path timed on the repaired database before its route with every
+net on the placement estimate, and on the trial's final database with its
+SPEF (SS, one session each):
+
+=================================== ================= =================
+worst path, core_reset_n to         placement         extracted route
+u_staging0.boundary_pointer[4]      estimate
+=================================== ================= =================
+launch clock at ``core_reset_n``    784.9 ps          936.5 ps
+capture clock                       685.8 ps          704.0 ps
+data path                           752.8 ps          1,015.4 ps
+``_61537_`` (AND3x1, after a long   94.0 ps           191.5 ps
+wire)
+``place12001`` (BUFx24, 7 loads)    131.6 ps          239.8 ps
+``_61539_`` (AND2x4)                54.0 ps           108.7 ps
+=================================== ================= =================
+
+Two parts of the estimate are short: the long reset wires' delays, about
+half of the routed ones, and the clock to the reset synchronizer's flop,
+152 ps earlier than routed while the capture flop's is 18 ps earlier. The
+flow estimates signal wires with the mean resistance of M2 to M7
+(``flow/parasitics.tcl``), where M2 to M4 have 1.7 to 3.9 times the
+resistance of M6 and M7, and clock wires on M5 alone. Next for finding L6:
+set the estimate's wire resistance and capacitance from the extracted
+route (by net length and layer use), so that the repair sees these paths
+as they will be routed.
 
 Flat timing and scan
 --------------------

@@ -128,8 +128,10 @@ runs named in the table, not from one run of one commit.
   3.01% and 3.09% against 2.5% (`runs/thirteenth_pass.rst`). The repair
   stage takes setup to -56.0 ps on its estimate, and the routed top reads
   -314.4 ps; a trial route that kept every untouched net's wires read
-  -329.9 ps, so the repair's estimate of the nets it changes is too kind,
-  and finding where it parts from the routed nets is next (finding L6). The band tree's taps differ by 200 ps before their delay
+  -329.9 ps, so the repair's estimate of the nets it changes is too kind:
+  on the worst path it gives the long reset wires half their routed delay.
+  Setting the estimate's wire resistance and capacitance from the
+  extracted route is next (finding L6). The band tree's taps differ by 200 ps before their delay
   chains, from the local trees under them (finding L2).
 - Lane (ninth pass): 689 router violations after four passes, setup -33.4 ps
   at SS (240 endpoints), clock slew 63.5 ps against 60 at one pin, 120 slew
