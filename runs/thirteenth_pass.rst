@@ -232,10 +232,13 @@ wire)
 ``_61539_`` (AND2x4)                54.0 ps           108.7 ps
 =================================== ================= =================
 
-Two parts of the estimate are short: the long reset wires' delays, about
-half of the routed ones, and the clock to the reset synchronizer's flop,
-152 ps earlier than routed while the capture flop's is 18 ps earlier. The
-flow estimates signal wires with the mean resistance of M2 to M7
+Two parts of the estimate are short. The long reset wires' delays are
+about half of the routed ones; these are nets that the repair changed and
+timed on the estimate. The clock to the reset synchronizer's flop arrives
+152 ps earlier on the estimate than routed, while the capture flop's is 18
+ps earlier; the repair read the clock nets from the route's SPEF, so this
+part misleads the tree stage (finding L2), not the repair. The flow
+estimates signal wires with the mean resistance of M2 to M7
 (``flow/parasitics.tcl``), where M2 to M4 have 1.7 to 3.9 times the
 resistance of M6 and M7, and clock wires on M5 alone. Next for finding L6:
 set the estimate's wire resistance and capacitance from the extracted
