@@ -327,3 +327,22 @@ against 3%.
 The final stage's report of the ``host_clk`` path group reads +69.9 ps of
 setup at SS (``line_last[17]``); the same report's ``core_clk`` worst,
 -314.4 ps, equals sign-off's, which reports only the worst of both clocks.
+
+Not run
+-------
+
+- The lane was not built again. It takes ``CLOCK_FAR_SINK=30`` and the
+  repair stage's ``repair_design`` from its next build, both tried here on
+  its tree stage and on its route only, and ``make`` now rebuilds it from
+  its tree stage (the tree, global route and repair scripts changed), which
+  takes about five hours at 8 threads with its two detailed routes. Its
+  sign-off figures stay the ninth pass's.
+- Change order B was not run on this pass's base top; the ECO revision's
+  top is change order B on the tenth pass's top.
+- No ``--release`` run, and ``make signoff`` was not run end to end; with
+  the lane to build again it would not fit in a session.
+- The band tree was not changed beyond the tap spacing trial, and the
+  repair's wire estimate was not changed.
+- A CI dry run from a fresh clone with an empty HOME (10 threads) passed 8
+  of 8 steps in 630 s on commit ``fe261c3``; the commits after it change
+  only the run records, the README and the documents.
