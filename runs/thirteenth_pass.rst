@@ -237,13 +237,30 @@ about half of the routed ones; these are nets that the repair changed and
 timed on the estimate. The clock to the reset synchronizer's flop arrives
 152 ps earlier on the estimate than routed, while the capture flop's is 18
 ps earlier; the repair read the clock nets from the route's SPEF, so this
-part misleads the tree stage (finding L2), not the repair. The flow
-estimates signal wires with the mean resistance of M2 to M7
-(``flow/parasitics.tcl``), where M2 to M4 have 1.7 to 3.9 times the
-resistance of M6 and M7, and clock wires on M5 alone. Next for finding L6:
-set the estimate's wire resistance and capacitance from the extracted
-route (by net length and layer use), so that the repair sees these paths
-as they will be routed.
+part misleads the tree stage (finding L2), not the repair.
+
+The reset nets' wires show why (lengths read from the databases' routed
+wires; the trial's route gave the same lengths and layers within 3 um):
+
+=============== ====== =============================== ===============================
+net             pins   route stage                     after the repair's route
+=============== ====== =============================== ===============================
+``net12003``    3, 4   116 um: M6 94, M5 22            283 um: M2 220, M3 63
+``net13525``    4      182 um: M6 156, M4 24           245 um: M2 181, M3 64
+``net12368``    4      92 um: M6 79, M2 12             155 um: M2 93, M3 61
+``net12001``    14, 8  153 um: M2 148, M3 5            153 um: M4 144, M2 4, M3 4
+=============== ====== =============================== ===============================
+
+These are nets whose pins the repair changed or moved, so both routes
+took their guides from the repair stage's new global route, and those sent
+them along M2 and M3, which
+have 3.9 and 3.1 times the resistance of M6, and on longer paths; the
+route stage's global route had them on M6. Across the top's long nets
+(over 100 um, trunks aside) the routed layer mix is no more resistive than
+the mean of M2 to M7 that the estimate uses, so the mean is not the cause.
+Next for finding L6: the changed nets keep the layers of the guides they
+had, or the repair is timed on its own global route's layers before the
+route.
 
 Flat timing and scan
 --------------------

@@ -129,9 +129,10 @@ runs named in the table, not from one run of one commit.
   stage takes setup to -56.0 ps on its estimate, and the routed top reads
   -314.4 ps; a trial route that kept every untouched net's wires read
   -329.9 ps, so the repair's estimate of the nets it changes is too kind:
-  on the worst path it gives the long reset wires half their routed delay.
-  Setting the estimate's wire resistance and capacitance from the
-  extracted route is next (finding L6). The band tree's taps differ by 200 ps before their delay
+  the repair's own global route sent the long reset nets it changed along
+  M2 and M3 (where the route had them on M6), at about twice the delay it
+  had estimated. Keeping the changed nets on their earlier layers is next
+  (finding L6). The band tree's taps differ by 200 ps before their delay
   chains, from the local trees under them (finding L2).
 - Lane (ninth pass): 689 router violations after four passes, setup -33.4 ps
   at SS (240 endpoints), clock slew 63.5 ps against 60 at one pin, 120 slew
