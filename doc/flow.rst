@@ -507,6 +507,20 @@ then gets a chain of ``CLOCK_DELAY_STEP`` buffers to meet the latest tap,
 and each gate whose registers arrive before its tap's free registers gets
 one too. ``host_clk`` keeps the builder's tree.
 
+Two more settings place clock sinks after the builder has run. With
+``MACRO_CLOCK_LEAF=nearest`` each staging macro's clock buffer hangs on
+the leaf whose buffer stands nearest, among the leaves of every flop
+within ``MACRO_LEAF_RADIUS`` (150 um) of the macro pin, where before it
+took the leaf of the flop nearest to the macro, whose buffer could stand
+200 um away. With ``CLOCK_FAR_SINK`` a flop that lies more than that many
+um from its leaf buffer moves to the nearest leaf of the same tree whose
+buffer is at most half as far (60 um at the top, 30 um in the lane). The
+tenth pass's top failed sign-off's clock slew limit at one synchronizer
+flop on a leaf 196 um away, and the lane's one miss was a flop on a leaf
+31 um away with another 6 um off; the top's routed thirteenth pass passes
+the clock slew check (``runs/twelfth_pass.rst``,
+``runs/thirteenth_pass.rst``).
+
 Routing
 -------
 
@@ -585,10 +599,17 @@ corner it writes the database unchanged. Otherwise it takes the fill out
 and routes the level globally with its own adjustments: the router's
 database callbacks stay registered from the routed database, and a
 threshold swap before the router had run crashed the stage (in
-``grt::GlobalRouter::addDirtyNet``). It then repairs setup by sizing,
+``grt::GlobalRouter::addDirtyNet``). It first repairs slew and load with
+``repair_design`` (10% margins) on the extracted parasitics, which the
+flow otherwise last did at the tree stage on the placement estimate
+(finding L7; on the thirteenth pass's top 2,185 misses to 14,
+``runs/thirteenth_pass.rst``). It then repairs setup by sizing,
 threshold swaps (which need no new wires), pin swaps and cloning, hold
-(``HB1xp67`` freed, a margin of 10 ps, at most 2% new buffers), and setup
-once more for what the hold buffers cost. The repair reads the extracted
+(``HB1xp67`` freed, a margin of ``REPAIR_HOLD_MARGIN``, 10 ps, and at most
+``REPAIR_HOLD_BUFFERS`` percent new buffers, 2% on the lane and 5% on the
+top; a repair that reaches that share is reported in
+``reports/repair_timing.txt`` and the stage goes on), and setup once more
+for what the hold buffers cost. The repair reads the extracted
 parasitics, with the placement estimate for the nets that it changes.
 Three other ways stopped it on the lane: with the global routes' estimate
 the router stopped on a signal net (GRT-0183, heap underflow in the 3D
@@ -598,7 +619,9 @@ from the global routes (RSZ-0074); and buffer removal, which estimates its
 nets from the global routes, crashed the stage without them (in
 ``grt::GlobalRouter::getPinGridPositions``), so setup repair here leaves
 buffer removal and rebuffering out. The stage then legalizes with every
-unchanged cell locked, so that only new and resized cells move, destroys
+unchanged cell locked, so that only new and resized cells move (up to 30 um
+sideways and 65 um up or down, since ``repair_design`` puts a long wire's
+buffers where the wire runs, which can be over a lane), destroys
 the wires of every net whose pins changed or moved, routes the level
 globally once more for the changed nets' guides, gives every untouched net
 its own guides back (so that they cover its standing wires), and fills
@@ -606,8 +629,12 @@ again. The
 detailed route that follows (``eco_detailed_route`` in ``eco_route.tcl``,
 shared with the change orders) can stop on a pin of an untouched net that
 its neighbours' wires have left without access (DRT-1231). That net then
-loses its wires too and the route runs again, up to six times, and then
-once more with every signal wire destroyed and the guides kept. On the
+loses its wires too and the route runs again, up to ``REPAIR_ROUTE_TRIES``
+times (6 on the lane), and then once more with every signal wire destroyed
+and the guides kept. A stopped try leaves its partial wires in the
+database, so each start begins from more violations than the one before;
+on the twelfth pass's top the third start diverged, so the top routes from
+its guides at once (``REPAIR_ROUTE_TRIES=0``). On the
 lane's repaired route the router printed three such pins at once but gave
 the script only the message's code, so the stage went straight to the last
 step.
