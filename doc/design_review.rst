@@ -150,7 +150,7 @@ These were found by running the flow, and the plan is not fixed yet.
    * - L5
      - medium
      - The flow's stage reports read the port budgets when the SDC is read, at the start of the stage and before any parasitics. The top's global-route report put the ``tx_`` outputs 81 ps out in hold (-72.9 ps against +8.3 ps with the SDC read again).
-     - The global route's repair and reports and the repair stage on the route read the SDC again once the parasitics are in (``runs/seventh_pass.rst``). The eighth pass routed the lane with it (-77.1 / +1.0 ps at global route, ``runs/eighth_pass.rst``), and the tops of that pass reached global routing with it. Open until a top is routed in detail with it.
+     - The global route's repair and reports and the repair stage on the route read the SDC again once the parasitics are in (``runs/seventh_pass.rst``). The eighth pass routed the lane with it (-77.1 / +1.0 ps at global route, ``runs/eighth_pass.rst``), and the tops of that pass reached global routing with it. The thirteenth pass's top, routed in detail with it, reads -314.4 ps setup and -48.1 ps hold in its final stage's report, as sign-off's ``slack`` check does to the tenth of a ps (``runs/thirteenth_pass.rst``). Closed.
      - ``runs/seventh_pass.rst``, ``runs/eighth_pass.rst``
    * - L6
      - high
