@@ -222,8 +222,8 @@ B                                                                               
 ``second_pass.rst``) and holds the figures that sign-off's ``record``
 check compares; it is not edited by hand.
 
-The passes in brief
--------------------
+Summary of the passes
+---------------------
 
 The first five passes are told in their records. From the sixth on:
 

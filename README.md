@@ -56,7 +56,7 @@ The hand-off views of all four (`make handoff`, `make eco-a-views`, `make
 eco-b-views`) are built from these databases.
 
 Each pass of the flow, what it found and what it changed, is summed up in
-`runs/README.rst` (The passes in brief), with a record of its own in `runs/`.
+`runs/README.rst` (Summary of the passes), with a record of its own in `runs/`.
 
 ## RTL freeze
 
