@@ -211,6 +211,10 @@ B                                                                               
 ``thirteenth_pass.rst``      top        final     -329.9    -118,793  -49.1      not read 16,543         trial: the repaired top routed
                                                                                                          with the standing wires kept,
                                                                                                          in a session of its own
+``thirteenth_pass.rst``      lane       cts       -50.0     -9,141    +4.8       not run  not run        CLOCK_FAR_SINK=30 in the
+                                                                                                         build; 1,837 hold buffers
+``thirteenth_pass.rst``      lane       grt       -79.3     -33,179   -6.1       0        not run        placement of the ninth pass;
+                                                                                                         not routed in detail
 ``thirteenth_pass.rst``      top        eco       n/a       n/a       n/a        not read 12,197         change order B on the tenth
                                                                                                          pass's top with the
                                                                                                          registered term's lane views

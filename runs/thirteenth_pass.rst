@@ -348,12 +348,16 @@ setup at SS (``line_last[17]``); the same report's ``core_clk`` worst,
 Not run
 -------
 
-- The lane was not built again. It takes ``CLOCK_FAR_SINK=30`` and the
-  repair stage's ``repair_design`` from its next build, both tried here on
-  its tree stage and on its route only, and ``make`` now rebuilds it from
-  its tree stage (the tree, global route and repair scripts changed), which
-  takes about five hours at 8 threads with its two detailed routes. Its
-  sign-off figures stay the ninth pass's.
+- The lane was not built to the end. ``make`` rebuilds it from its tree
+  stage (the tree, global route and repair scripts changed), about five
+  hours at 8 threads with its two detailed routes. At the end of this pass
+  its tree stage and global route ran in the build (8 threads): the tree
+  stage (550 s) moved the one flop, inserted 1,837 hold buffers and read
+  -50.0 ps setup and +4.8 ps hold, as on the ninth pass; the global route
+  (1,827 s) has no overflow and reads -79.3 ps setup (TNS -33.2 ns) and
+  -6.1 ps hold, against -77.1 and +1.0 ps on the ninth pass. Its detailed
+  route, repair and final stages were not run, so the lane's final
+  database, views and sign-off figures stay the ninth pass's.
 - Change order B was not run on this pass's base top; the ECO revision's
   top is change order B on the tenth pass's top.
 - No ``--release`` run, and ``make signoff`` was not run end to end; with
