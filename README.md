@@ -140,8 +140,9 @@ runs named in the table, not from one run of one commit.
   against 46 +/- 2. Its next build takes the two changes that trials on its
   tree stage and its repair stage showed (`CLOCK_FAR_SINK=30` moves the
   clock slew pin's flop to a leaf 6 um away; `repair_design` on the route
-  took its 135 slew and load misses to none); the lane was not built again
-  in the thirteenth pass, and `make` now rebuilds it from its tree stage.
+  took its 135 slew and load misses to none). In the thirteenth pass only
+  its tree stage and global route ran again (-79.3 ps, no overflow); its
+  detailed route, repair and final stage come next.
 - Change order A (twelfth pass): the registered term meets timing, and the
   ECO lane keeps the base lane's misses; its route re-examined the whole
   lane and left 1,961 violations against the base's 689. Change order B
