@@ -318,6 +318,11 @@ if {[info exists ::env(TRUNK_GUIDES)] && $::env(TRUNK_GUIDES)} {
 puts $report [format "%-12s %d untouched nets keep the route's guides" guides $restored]
 puts $report [format "%-12s %d added or resized, %d removed, %d nets routed again" cells \
   [llength $changed_insts] $removed [dict size $touched]]
+
+# more rounds, timed on this stage's own global route
+if {[info exists ::env(REPAIR_GLOBAL_ROUNDS)] && $::env(REPAIR_GLOBAL_ROUNDS) > 0} {
+  source $flow/repair_rounds.tcl
+}
 close $report
 puts "Repair: [llength $changed_insts] cells added or resized, $removed removed, [dict size $touched] nets routed again"
 

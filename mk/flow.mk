@@ -126,7 +126,13 @@ rxc_top_DRT_ENV := ROUTE_END_ITERATION=3
 # runs/thirteenth_pass.rst). With slew and load repaired first, the hold
 # repair needed 1,268 buffers, over the default 2% of the instances, where
 # it had needed 58 without; the top allows 5% (REPAIR_HOLD_BUFFERS).
-rxc_top_REPAIR_ENV := REPAIR_HOLD_MARGIN=10 REPAIR_ROUTE_TRIES=0 REPAIR_HOLD_BUFFERS=5
+# The first repair round times the nets it changes on their placement
+# estimate: -56.0 ps on the thirteenth pass's top, where the same nets read
+# -497.4 ps on the stage's own global route and -314.4 ps routed. Three more
+# rounds timed on the global route took that to -202.3 ps
+# (runs/fourteenth_pass.rst).
+rxc_top_REPAIR_ENV := REPAIR_HOLD_MARGIN=10 REPAIR_ROUTE_TRIES=0 REPAIR_HOLD_BUFFERS=5 REPAIR_GLOBAL_ROUNDS=3
+rxc_top_REPAIR_FILES := flow/repair_rounds.tcl flow/merge_spef.py
 rxc_top_BLOCK_GDS := $(LANE)/final.gds
 rxc_top_BLOCK_VIEWS := $(LANE)/abstract/rxc_lane.lef $(LANE)/abstract/rxc_lane_slow.lib \
   $(LANE)/abstract/rxc_lane_fast.lib $(LANE)/abstract/rxc_lane_typical.lib
@@ -199,7 +205,8 @@ $(2)/8_route.odb: $(2)/stamps/route.hash
 # the changed nets routed again (flow/route_repair.tcl).
 $(2)/stamps/repair.hash: $(2)/8_route.odb $$($(1)_BLOCK_VIEWS) FORCE
 	@$$(STAMP) $$@ '$$(TOOLS) $$($(1)_ENV) $$($(1)_ROUTE_ENV) $$($(1)_DRT_ENV) $$($(1)_REPAIR_ENV)' flow/setup.tcl flow/parasitics.tcl flow/timing.tcl \
-	  flow/route_extract.tcl flow/route_repair.tcl flow/eco_route.tcl flow/trunk_guides.tcl $(2)/8_route.odb $$($(1)_SDC) $$(filter %.lib,$$($(1)_BLOCK_VIEWS))
+	  flow/route_extract.tcl flow/route_repair.tcl flow/eco_route.tcl flow/trunk_guides.tcl $$($(1)_REPAIR_FILES) \
+	  $(2)/8_route.odb $$($(1)_SDC) $$(filter %.lib,$$($(1)_BLOCK_VIEWS))
 
 $(2)/8_repair.odb: $(2)/stamps/repair.hash
 	$$(call openroad,$(1),$(2),route_extract,8_route_extract)
@@ -267,7 +274,7 @@ endef
 define openroad
 @echo "$(1): $(4)"
 @mkdir -p $(2)/logs
-@start=$$(date +%s); scripts=$(2)/scripts/$(4); rm -rf $$scripts; mkdir -p $$scripts; cp flow/*.tcl $$scripts/; \
+@start=$$(date +%s); scripts=$(2)/scripts/$(4); rm -rf $$scripts; mkdir -p $$scripts; cp flow/*.tcl flow/*.py $$scripts/; \
   DESIGN=$(1) OUT_DIR=$(2) KIT_DIR=$(KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$$scripts THREADS=$(THREADS) \
   DIE_WIDTH=$(word 1,$($(1)_DIE)) DIE_HEIGHT=$(word 2,$($(1)_DIE)) SDC_FILE=$($(1)_SDC) \
   CORNERS="$(if $(5),$(5),slow)" $($(1)_ENV) $($(1)_CTS_ENV) $($(1)_ROUTE_ENV) $($(1)_DRT_ENV) $(6) \

@@ -218,6 +218,12 @@ B                                                                               
 ``thirteenth_pass.rst``      top        eco       n/a       n/a       n/a        not read 12,197         change order B on the tenth
                                                                                                          pass's top with the
                                                                                                          registered term's lane views
+``fourteenth_pass.rst``      top        repair    -498.0    -103,743  -21.4      not read not run        trial: the thirteenth pass's
+                                                                                                         repair timed on its own
+                                                                                                         global route
+``fourteenth_pass.rst``      top        repair    -202.3    -65,007   -11.9      not read not run        trial: three repair rounds
+                                                                                                         on the global route
+                                                                                                         (REPAIR_GLOBAL_ROUNDS=3)
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage

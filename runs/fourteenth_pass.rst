@@ -1,0 +1,84 @@
+Fourteenth pass: the repair timed on its own global route, the lane routed again
+================================================================================
+
+This pass started from commit bd60f09. The lane was routed again from the
+thirteenth pass's tree stage and global route (``CLOCK_FAR_SINK=30``), then
+repaired with ``repair_design`` first and finished, 8 threads
+(``make lane-abstract THREADS=8``). Beside it, trials on the thirteenth
+pass's top looked for the cause of finding L6 in folders of their own, on
+the top's ``8_route.odb`` and its extraction, with copies of the ninth
+pass's lane views, 3 to 6 threads. Setup is at SS and hold at FF, and every
+figure rests on the register files' typical-only views, so all are
+estimates.
+
+Why the top's repair does not hold after the route
+--------------------------------------------------
+
+The repair stage extracts the route, repairs, and routes the changed nets
+again. Its report said -56.0 ps, and the routed top read -314.4 ps at
+sign-off. The thirteenth pass showed that the detailed route is not the
+cause. This pass timed the repaired top on the repair's own global route.
+The repair was run again up to its global route, and that route's estimate
+of the 6,605 changed nets (``estimate_parasitics -global_routing
+-spef_file``) was merged with the route's extraction of the 48,810 others
+(``flow/merge_spef.py``):
+
+=========================================== ============ ===============
+timing of the repaired top (SS setup)       worst        total
+=========================================== ============ ===============
+changed nets on the placement estimate      -56.0 ps     -0.38 ns
+changed nets on the repair's global route   -498.0 ps    -103.7 ns
+routed and extracted, sign-off              -314.4 ps    -118.2 ns
+=========================================== ============ ===============
+
+The global route gives the same worst path as sign-off, through the same
+cells: the core reset from ``core_reset_n$_DFF_P_`` to
+``u_staging0.boundary_pointer[4]``, where ``place12001`` drives 35.0 fF
+in 324.5 ps (25.2 fF and 221.3 ps routed). So the repair was timed on
+wires that its own global route does not give. Two things on the way were
+ruled out:
+
+- ``global_route -resistance_aware`` gave the changed nets the same layers
+  (within 1% on each layer) as the plain global route.
+- Read in the other order, ``read_spef`` clears the estimate of every net
+  that the file does not hold, so a trial that estimated first and read a
+  filtered extraction after timed the changed nets with no wire at all
+  (+4.2 ps, meaningless). The repair stage itself estimates the nets that
+  it changes after the read, and a check on the top's route confirmed that
+  new nets carry their placement estimate (19.5 to 30.4 fF on five
+  ``repair_design`` nets).
+
+Repair rounds on the global route
+---------------------------------
+
+``flow/repair_rounds.tcl`` adds rounds to the repair stage
+(``REPAIR_GLOBAL_ROUNDS``). Each round times the changed nets on the
+stage's global route and every other net on the route's extraction,
+repairs setup (with rebuffering, since the nets now have global routes)
+and hold, legalizes only the new and resized cells, and routes the newly
+changed nets globally. The trial ran the stage with three rounds on the
+thirteenth pass's top and stopped before its detailed route (6 threads,
+1,062 s):
+
+=========================== ======== =========== ======= ===============
+state, changed nets on      setup    setup total hold    cells changed
+=========================== ======== =========== ======= ===============
+placement estimate          -56.0    -0.38 ns    -2.6    3,683
+global route, round 2       -497.4   -118.0 ns   -21.1   389
+global route, round 3       -273.1   -75.1 ns    -10.7   211
+global route, round 4       -202.3   -65.0 ns    -11.9   report only
+=========================== ======== =========== ======= ===============
+
+The rounds take the top's global-route timing from -497.4 ps to -202.3 ps.
+What is left is not the repair's to fix. Of the 1,383 endpoints that fail
+at sign-off, 378 start at ``u_buffer0.word_beat``, 214 at
+``u_ingress.beat_valid_q``, 209 at ``u_buffer3.write_pointer`` and 193 at
+``u_buffer1.read_pointer``; the core reset reaches 38. After round 4 the
+worst are ``u_lane3/out_valid`` into the staging register file's write
+enable (-202.3 ps, the lane's output 599.3 ps after its clock pin and the
+register file clocked 18.8 ps after the lane), 162 paths from
+``u_buffer0.word_beat`` into ``u_buffer0.queue`` (-185.1 ps, four hold
+cells at the start of the path, 157 ps, and a 21.9 fF wire at 186.5 ps
+across the congested ingress), and the core reset (-157.2 ps). The top
+takes ``REPAIR_GLOBAL_ROUNDS=3`` from its next build. The full route of a
+repaired top with the rounds has not been run.
