@@ -155,7 +155,7 @@ These were found by running the flow, and the plan is not fixed yet.
    * - L6
      - high
      - The repair stage on the route (``flow/route_repair.tcl``) routes the whole level globally again after the repair, for the changed nets' guides. The new guides of untouched nets need not cover their standing wires: on the eighth pass's lane (739 router violations), the detailed route found 11,537 nets with a pin outside their guides and its first pass stood at 1,197,976 violations at 30%, so it was stopped and the final lane was written from the route without the repair.
-     - Two causes, both fixed in the ninth pass. (1) The guides: the stage now keeps every net's guides from the routed database and gives them back to each net that the repair did not touch after its global route; the 11,537 warnings were gone, but the first pass still stood at 1,197,978 violations at 30%. (2) The extraction: the stage extracted the route in its own session, and the extraction reorders the wires of every net in the database. Two trials on the routed lane with no repair at all, first pass only (12 threads): read and routed, 950 violations at 30%; extracted and then routed, 1,269,154 at 30%. The route's parasitics now come from a session of their own (``flow/route_extract.tcl``), which writes only the SPEF. The final stage and the change order scripts extract only after their last route. On the twelfth pass's top the route of the changed nets stopped at pins without access (DRT-1231) and each stop left its partial wires, so the third start diverged; the thirteenth pass destroyed every wire and routed the top from its guides (``REPAIR_ROUTE_TRIES=0``), and the route lost the repair's gain (-56.0 ps on the repair's estimate, -314.4 ps after the route, with nets on the worst path at twice their earlier capacitance). A trial that kept every untouched net's wires and routed in a session of its own read -329.9 ps, the same, so the loss lies in the repair's estimate of the nets it changes, not in the route: on the worst path the placement estimate gives the long reset wires, which the repair changed, about half their routed delay. The repair stage's new global route sent those nets along M2 and M3 (``net12003``: 283 um, 220 of them on M2, where the route stage had 116 um, 94 on M6). The fourteenth pass timed the repaired top on the repair's own global route, the changed nets estimated from it and the others from the route's extraction: -498.0 ps, the same worst path and cells as sign-off, against -56.0 ps on the placement estimate. ``global_route -resistance_aware`` gave the same layers. The repair stage now repairs in rounds on its own global route (``REPAIR_GLOBAL_ROUNDS``, ``flow/repair_rounds.tcl``); three rounds on the thirteenth pass's top took the global-route timing from -497.4 ps to -202.3 ps (``runs/fourteenth_pass.rst``). Open until a top routed with the rounds is signed off.
+     - Two causes, both fixed in the ninth pass. (1) The guides: the stage now keeps every net's guides from the routed database and gives them back to each net that the repair did not touch after its global route; the 11,537 warnings were gone, but the first pass still stood at 1,197,978 violations at 30%. (2) The extraction: the stage extracted the route in its own session, and the extraction reorders the wires of every net in the database. Two trials on the routed lane with no repair at all, first pass only (12 threads): read and routed, 950 violations at 30%; extracted and then routed, 1,269,154 at 30%. The route's parasitics now come from a session of their own (``flow/route_extract.tcl``), which writes only the SPEF. The final stage and the change order scripts extract only after their last route. On the twelfth pass's top the route of the changed nets stopped at pins without access (DRT-1231) and each stop left its partial wires, so the third start diverged; the thirteenth pass destroyed every wire and routed the top from its guides (``REPAIR_ROUTE_TRIES=0``), and the route lost the repair's gain (-56.0 ps on the repair's estimate, -314.4 ps after the route, with nets on the worst path at twice their earlier capacitance). A trial that kept every untouched net's wires and routed in a session of its own read -329.9 ps, the same, so the loss lies in the repair's estimate of the nets it changes, not in the route: on the worst path the placement estimate gives the long reset wires, which the repair changed, about half their routed delay. The repair stage's new global route sent those nets along M2 and M3 (``net12003``: 283 um, 220 of them on M2, where the route stage had 116 um, 94 on M6). The fourteenth pass timed the repaired top on the repair's own global route, the changed nets estimated from it and the others from the route's extraction: -498.0 ps, the same worst path and cells as sign-off, against -56.0 ps on the placement estimate. ``global_route -resistance_aware`` gave the same layers. The repair stage can now repair again in rounds timed on a global route run in a session of its own (``REPAIR_GLOBAL_ROUNDS``, ``flow/repair_rounds.tcl``). One round took the thirteenth pass's top from -496.8 ps to -273.0 ps at global route (TNS -113.8 to -97.0 ns); a second gained nothing, since each round's own changes are again timed on their placement estimate. The top takes one round (``runs/fourteenth_pass.rst``). Open until a top routed with the rounds is signed off.
      - ``runs/eighth_pass.rst``, ``runs/ninth_pass.rst``, ``runs/fourteenth_pass.rst``
    * - L7
      - medium

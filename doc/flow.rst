@@ -645,20 +645,24 @@ final stage extracts again.
 
 The placement estimate is kind to the nets that the repair changes. On
 the thirteenth pass's top it read -56.0 ps, where the same nets on the
-stage's own global route read -497.4 ps and the routed top -314.4 ps
+stage's own global route read -496.8 ps and the routed top -314.4 ps
 (finding L6, ``runs/fourteenth_pass.rst``). With ``REPAIR_GLOBAL_ROUNDS``
-set (3 on the top), ``repair_rounds.tcl`` repairs again once the changed
-nets have their guides. Each round writes the global route's estimate of
-every net (``estimate_parasitics -global_routing -spef_file``), and
-``merge_spef.py`` puts the changed nets' estimates in place of their
-entries in the route's extraction. The round reads that file for each
-corner, reports the slack, repairs setup (rebuffering allowed now that the
-nets have global routes) and hold, legalizes and routes the newly changed
-nets globally as the first round did. The estimate is read after the
-placement estimate, since ``read_spef`` clears the parasitics of every net
-that its file does not hold, and the placement estimate then serves only
-for the cells that the round changes. The round after the last reports
-only.
+set (1 on the top), ``repair_rounds.tcl`` repairs again once the changed
+nets have their guides. Each round writes the level to a copy, and a
+session of its own (``repair_estimate.tcl``) routes it globally and writes
+the global route's estimate of every net (``estimate_parasitics
+-global_routing -spef_file``). A global route run again in the repair's
+own session left routes short of their pins (EST-0026) and the
+incremental route left nets unrouted, so neither serves. ``merge_spef.py``
+puts the changed nets' estimates in place of their entries in the route's
+extraction, and stops on a changed net without an estimate. The round
+reads that file for each corner, reports the slack, repairs setup
+(rebuffering allowed) and hold, and legalizes. The estimate is read after
+the placement estimate, since ``read_spef`` clears the parasitics of every
+net that its file does not hold, and the placement estimate then serves
+only for the cells that the round changes. The round after the last
+reports only, and the stage then routes globally once more for the
+changed nets' guides and gives the untouched nets their own back.
 
 Final stage
 -----------

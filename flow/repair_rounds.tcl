@@ -5,8 +5,13 @@
 # the thirteenth pass's top read -56.0 ps where the same nets on the stage's
 # global route read -498.0 ps (runs/fourteenth_pass.rst). Each round here
 # times the changed nets on their global routes and every other net on the
-# route's extraction, repairs again, and routes the newly changed nets
-# globally.
+# route's extraction, and repairs again.
+#
+# The global route of each round runs in a session of its own
+# (repair_estimate.tcl). In this session, a global route after the repair
+# and legalization left routes short of their pins (EST-0026) on about a
+# thousand changed nets, and the incremental route left 259 unrouted, so
+# the estimates read too kindly.
 
 set rounds $::env(REPAIR_GLOBAL_ROUNDS)
 if {![string is integer -strict $rounds] || $rounds < 0} {
@@ -22,17 +27,25 @@ proc changed_parasitics {round touched} {
     }
   }
   close $handle
-  estimate_parasitics -global_routing -spef_file $::out/repair_round.spef
+  write_db $::out/repair_round.odb
+  set ::env(ESTIMATE_DB) $::out/repair_round.odb
+  set ::env(ESTIMATE_SPEF) $::out/repair_round.spef
+  if {[catch {exec openroad -no_init -no_splash -exit $::flow/repair_estimate.tcl \
+      > $::out/logs/repair_round_$round.log 2>@1} message]} {
+    fail "round $round: global-route estimate (logs/repair_round_$round.log): $message"
+  }
+  file delete $::out/repair_round.odb
   foreach corner $::corners {
     set estimate $::out/repair_round_$corner.spef
     if {![file exists $estimate]} {
-      fail "round $round: estimate_parasitics wrote no $estimate"
+      fail "round $round: the estimate session wrote no $estimate"
     }
     if {[catch {exec python3 $::flow/merge_spef.py $::out/8_route.spef $estimate $names \
         $::out/repair_round_merged_$corner.spef} message]} {
       fail "round $round: merging the parasitics: $message"
     }
     puts $message
+    file delete $estimate
   }
   # Cells that the round changes are estimated from their placement.
   estimate_parasitics -placement
@@ -108,16 +121,16 @@ for {set round 2} {$round <= $rounds + 1} {incr round} {
   }
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
-  route_globally congestion_route_repair_$round
-  set restored [restore_guides $route_guides $touched]
-  if {[info exists ::env(TRUNK_GUIDES)] && $::env(TRUNK_GUIDES)} {
-    dict for {name net} $round_touched {
-      if {[string match trunk_center_* $name]} {
-        redraw_trunk $net
-      }
-    }
-  }
-  puts $report [format "%-12s %d added or resized, %d nets routed again, %d untouched nets keep the route's guides" \
-    "round $round" [llength $round_changed] [dict size $round_touched] $restored]
+  puts $report [format "%-12s %d added or resized, %d nets routed again" \
+    "round $round" [llength $round_changed] [dict size $round_touched]]
   puts "Repair round $round: [llength $round_changed] cells added or resized, [dict size $round_touched] nets routed again"
 }
+route_globally congestion_route_repair_rounds
+set unguided 0
+dict for {name net} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+puts $report [format "%-12s %d changed nets without guides after the last global route" guides $unguided]

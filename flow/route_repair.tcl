@@ -306,6 +306,15 @@ puts $report [slack_line hold fast min]
 # guides for the changed nets from a new global route; every other net
 # gets back the guides that its standing wires were routed in
 route_globally congestion_route_repair
+puts $report [format "%-12s %d added or resized, %d removed, %d nets routed again" cells \
+  [llength $changed_insts] $removed [dict size $touched]]
+
+# more rounds, timed on this stage's own global route
+if {[info exists ::env(REPAIR_GLOBAL_ROUNDS)] && $::env(REPAIR_GLOBAL_ROUNDS) > 0} {
+  source $flow/repair_rounds.tcl
+}
+
+# untouched nets' guides back, after the last round
 set restored [restore_guides $route_guides $touched]
 if {[info exists ::env(TRUNK_GUIDES)] && $::env(TRUNK_GUIDES)} {
   source $flow/trunk_guides.tcl
@@ -316,13 +325,6 @@ if {[info exists ::env(TRUNK_GUIDES)] && $::env(TRUNK_GUIDES)} {
   }
 }
 puts $report [format "%-12s %d untouched nets keep the route's guides" guides $restored]
-puts $report [format "%-12s %d added or resized, %d removed, %d nets routed again" cells \
-  [llength $changed_insts] $removed [dict size $touched]]
-
-# more rounds, timed on this stage's own global route
-if {[info exists ::env(REPAIR_GLOBAL_ROUNDS)] && $::env(REPAIR_GLOBAL_ROUNDS) > 0} {
-  source $flow/repair_rounds.tcl
-}
 close $report
 puts "Repair: [llength $changed_insts] cells added or resized, $removed removed, [dict size $touched] nets routed again"
 

@@ -128,11 +128,12 @@ rxc_top_DRT_ENV := ROUTE_END_ITERATION=3
 # it had needed 58 without; the top allows 5% (REPAIR_HOLD_BUFFERS).
 # The first repair round times the nets it changes on their placement
 # estimate: -56.0 ps on the thirteenth pass's top, where the same nets read
-# -497.4 ps on the stage's own global route and -314.4 ps routed. Three more
-# rounds timed on the global route took that to -202.3 ps
-# (runs/fourteenth_pass.rst).
-rxc_top_REPAIR_ENV := REPAIR_HOLD_MARGIN=10 REPAIR_ROUTE_TRIES=0 REPAIR_HOLD_BUFFERS=5 REPAIR_GLOBAL_ROUNDS=3
-rxc_top_REPAIR_FILES := flow/repair_rounds.tcl flow/merge_spef.py
+# -496.8 ps on the stage's own global route and -314.4 ps routed. One more
+# round timed on the global route took that to -273.0 ps (TNS -113.8 to
+# -97.0 ns); a second round read -333.7 ps, since each round's own changes
+# are again estimated from their placement (runs/fourteenth_pass.rst).
+rxc_top_REPAIR_ENV := REPAIR_HOLD_MARGIN=10 REPAIR_ROUTE_TRIES=0 REPAIR_HOLD_BUFFERS=5 REPAIR_GLOBAL_ROUNDS=1
+rxc_top_REPAIR_FILES := flow/repair_rounds.tcl flow/repair_estimate.tcl flow/merge_spef.py
 rxc_top_BLOCK_GDS := $(LANE)/final.gds
 rxc_top_BLOCK_VIEWS := $(LANE)/abstract/rxc_lane.lef $(LANE)/abstract/rxc_lane_slow.lib \
   $(LANE)/abstract/rxc_lane_fast.lib $(LANE)/abstract/rxc_lane_typical.lib

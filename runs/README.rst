@@ -221,9 +221,14 @@ B                                                                               
 ``fourteenth_pass.rst``      top        repair    -498.0    -103,743  -21.4      not read not run        trial: the thirteenth pass's
                                                                                                          repair timed on its own
                                                                                                          global route
-``fourteenth_pass.rst``      top        repair    -202.3    -65,007   -11.9      not read not run        trial: three repair rounds
-                                                                                                         on the global route
-                                                                                                         (REPAIR_GLOBAL_ROUNDS=3)
+``fourteenth_pass.rst``      top        repair    -270.8    -80,388   -19.7      not read not run        trial: three rounds, global
+                                                                                                         route in the repair's session
+                                                                                                         (-202.3 by its own report);
+                                                                                                         timed in a session of its own
+``fourteenth_pass.rst``      top        repair    -273.0    -97,029   -19.5      not read not run        trial: one round, global route
+                                                                                                         in a session of its own
+                                                                                                         (REPAIR_GLOBAL_ROUNDS=1)
+``fourteenth_pass.rst``      top        repair    -333.7    -97,295   -13.0      not read not run        trial: the same, two rounds
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage

@@ -52,33 +52,53 @@ Repair rounds on the global route
 ---------------------------------
 
 ``flow/repair_rounds.tcl`` adds rounds to the repair stage
-(``REPAIR_GLOBAL_ROUNDS``). Each round times the changed nets on the
-stage's global route and every other net on the route's extraction,
-repairs setup (with rebuffering, since the nets now have global routes)
-and hold, legalizes only the new and resized cells, and routes the newly
-changed nets globally. The trial ran the stage with three rounds on the
-thirteenth pass's top and stopped before its detailed route (6 threads,
-1,062 s):
+(``REPAIR_GLOBAL_ROUNDS``). Each round times the changed nets on a global
+route of the repaired level and every other net on the route's extraction,
+repairs setup (with rebuffering) and hold, and legalizes only the new and
+resized cells. Three trials on the thirteenth pass's top ran the stage with
+three rounds and stopped before its detailed route (6 threads).
+
+The first trial ran each round's global route in the repair's own session.
+Its reports read -497.4, -273.1 and -202.3 ps, but from the second round on
+the estimate warned of routes that stop short of their pins (EST-0026,
+over a thousand times, among them the core reset's first net). The same
+database timed in a session of its own read -270.8 ps (TNS -80.4 ns)
+where the first trial's last report said -202.3 ps (TNS -65.0 ns). Giving
+the untouched nets their guides back only after the last round did not
+change this. The second trial used the incremental global route instead
+(``global_route -start_incremental`` before the repair and
+``-end_incremental`` after legalization); it left 259 changed nets with no
+route at all, and ``merge_spef.py`` stopped the stage on them. So each
+round's global route and estimate now run in a session of their own
+(``flow/repair_estimate.tcl``, on a copy of the round's database). The
+third trial, 1,761 s:
 
 =========================== ======== =========== ======= ===============
 state, changed nets on      setup    setup total hold    cells changed
 =========================== ======== =========== ======= ===============
 placement estimate          -56.0    -0.38 ns    -2.6    3,683
-global route, round 2       -497.4   -118.0 ns   -21.1   389
-global route, round 3       -273.1   -75.1 ns    -10.7   211
-global route, round 4       -202.3   -65.0 ns    -11.9   report only
+global route, round 2       -496.8   -113.8 ns   -21.4   394
+global route, round 3       -273.0   -97.0 ns    -19.5   505
+global route, round 4       -333.7   -97.3 ns    -13.0   report only
 =========================== ======== =========== ======= ===============
 
-The rounds take the top's global-route timing from -497.4 ps to -202.3 ps.
+One round on the global route gains 224 ps of worst slack and 17 ns of
+total; the next gains nothing, because each round's own changes are again
+timed on their placement estimate and only the following round sees them
+routed. The top takes one round (``REPAIR_GLOBAL_ROUNDS=1``) from its next
+build, and its last global route left no changed net without guides. The
+full route of a top repaired with the round has not been run.
+
 What is left is not the repair's to fix. Of the 1,383 endpoints that fail
 at sign-off, 378 start at ``u_buffer0.word_beat``, 214 at
 ``u_ingress.beat_valid_q``, 209 at ``u_buffer3.write_pointer`` and 193 at
-``u_buffer1.read_pointer``; the core reset reaches 38. After round 4 the
-worst are ``u_lane3/out_valid`` into the staging register file's write
-enable (-202.3 ps, the lane's output 599.3 ps after its clock pin and the
-register file clocked 18.8 ps after the lane), 162 paths from
-``u_buffer0.word_beat`` into ``u_buffer0.queue`` (-185.1 ps, four hold
-cells at the start of the path, 157 ps, and a 21.9 fF wire at 186.5 ps
-across the congested ingress), and the core reset (-157.2 ps). The top
-takes ``REPAIR_GLOBAL_ROUNDS=3`` from its next build. The full route of a
-repaired top with the rounds has not been run.
+``u_buffer1.read_pointer``; the core reset reaches 38. On the first trial's
+last estimate the worst were ``u_lane3/out_valid`` into the staging register
+file's write enable (the lane's output 599.3 ps after its clock pin, and
+the register file clocked 18.8 ps after the lane pin, 200 to 300 ps ahead
+of the top's registers), 162 paths from ``u_buffer0.word_beat`` into
+``u_buffer0.queue`` (four hold cells at the start of the path, 157 ps, and
+a 21.9 fF wire at 186.5 ps across the congested ingress), and the core
+reset, whose synchronizer is clocked 221.6 ps after the
+``u_staging0`` registers that it resets. These lie in the top's placement
+and clock tree, which the next build of the top works on.
