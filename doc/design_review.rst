@@ -135,8 +135,8 @@ These were found by running the flow, and the plan is not fixed yet.
    * - L2
      - high
      - The top's tree balanced the lanes' clock pins to the midpoint of their registers' insertion. The builder delayed every top register about 370 ps behind a chain of delay buffers, set the four lanes 160 ps apart, and put repeaters into some of its long branches only, so that the lanes' input registers along the north band arrived 254 ps apart and the tree stage needed 6,590 hold buffers.
-     - The lanes hang on a repeated tree of their own from the port, 420 ps ahead of the top's registers, and each band's registers on 16 taps of a binary repeater tree, with taps and gates delayed to a common arrival. After the tree, -127.5 ps and 4,556 hold buffers, the lanes' input registers within 27 ps (``runs/sixth_pass.rst``). On the twelfth pass's route the band tree's insertion is 800 to 980 ps at SS, its taps 22 ps apart where the tree stage saw 3.4 ps, and the worst path between two taps shares only the port and four buffers, so the SDC's 5% derate and the skew cost it 163 ps. Next: a shallower band tree with fewer, stronger repeaters on M7. The staging macros' clock buffers now hang on the leaf nearest to them (``MACRO_CLOCK_LEAF``), since ``u_staging0``'s were fed from a leaf 260 to 300 um away that also clocks the synchronizer flop with the clock slew miss of 286 ps, and a flop more than 60 um from its leaf buffer moves to a nearer leaf of its tree (``CLOCK_FAR_SINK``), since that flop's own leaf stood 196 um away. At the tree stage no clock pin is then over 60 ps (55.2 ps at worst, TT, placement estimate), to be confirmed on a routed build (``runs/twelfth_pass.rst``). The thirteenth pass routed the top on this tree. A tree stage with the repeaters 160 um apart instead of 80 took 17 of 85 repeaters and 55 ps of insertion away but only 2 ps of setup: every tap lies the same length of tree from its band's root, and the 200 ps between the taps' mean arrivals comes from the local trees under them, the deepest under the densest registers west of the center (``runs/thirteenth_pass.rst``). Next: split the densest taps' loads, so that the latest tap and with it every delay chain comes earlier. Open until the top is routed and signed off on this tree.
-     - ``runs/fifth_pass.rst``, ``runs/sixth_pass.rst``
+     - The lanes hang on a repeated tree of their own from the port, 420 ps ahead of the top's registers, and each band's registers on 16 taps of a binary repeater tree, with taps and gates delayed to a common arrival. After the tree, -127.5 ps and 4,556 hold buffers, the lanes' input registers within 27 ps (``runs/sixth_pass.rst``). On the twelfth pass's route the band tree's insertion is 800 to 980 ps at SS, its taps 22 ps apart where the tree stage saw 3.4 ps, and the worst path between two taps shares only the port and four buffers, so the SDC's 5% derate and the skew cost it 163 ps. Next: a shallower band tree with fewer, stronger repeaters on M7. The staging macros' clock buffers now hang on the leaf nearest to them (``MACRO_CLOCK_LEAF``), since ``u_staging0``'s were fed from a leaf 260 to 300 um away that also clocks the synchronizer flop with the clock slew miss of 286 ps, and a flop more than 60 um from its leaf buffer moves to a nearer leaf of its tree (``CLOCK_FAR_SINK``), since that flop's own leaf stood 196 um away. At the tree stage no clock pin is then over 60 ps (55.2 ps at worst, TT, placement estimate), to be confirmed on a routed build (``runs/twelfth_pass.rst``). The thirteenth pass routed the top on this tree. A tree stage with the repeaters 160 um apart instead of 80 took 17 of 85 repeaters and 55 ps of insertion away but only 2 ps of setup: every tap lies the same length of tree from its band's root, and the 200 ps between the taps' mean arrivals comes from the local trees under them, the deepest under the densest registers west of the center (``runs/thirteenth_pass.rst``). Next: split the densest taps' loads, so that the latest tap and with it every delay chain comes earlier. On the thirteenth pass's route the north band's repeaters took 120 ps more than the south's over seven stages (derates aside), at the same lengths, with 1.5 to 3 times the load: the north band's clock wires run among the ingress's signal wires with no extra spacing (``runs/fourteenth_pass.rst``). Next also: double spacing and M6 for the band tree's nets. Open until the top is routed and signed off on this tree.
+     - ``runs/fifth_pass.rst``, ``runs/sixth_pass.rst``, ``runs/fourteenth_pass.rst``
    * - L3
      - medium
      - The lane's register proof left 4 registers differing and 11 RTL registers without a partner. Synthesis had tied 35 flop bits that have no reset and only ever load a constant, taking their unknown start as a don't-care.

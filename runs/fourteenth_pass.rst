@@ -102,3 +102,22 @@ a 21.9 fF wire at 186.5 ps across the congested ingress), and the core
 reset, whose synchronizer is clocked 221.6 ps after the
 ``u_staging0`` registers that it resets. These lie in the top's placement
 and clock tree, which the next build of the top works on.
+
+The band tree after the route
+-----------------------------
+
+The core reset's worst path shows the band tree's two halves apart after
+the route. From the band root's first repeater to the last repeater before
+the taps' delay chains, seven repeaters each, the north band took 418 ps
+(late, derated +5%) and the south band 262 ps (early, -5%), about 120 ps
+apart once the derates are taken out, where the tree stage had balanced
+them. The segments are alike in length (59 to 83 um for one sink, 129 to
+169 um for two, mostly on M4; the north ones up to 31% over their bounding
+boxes, the south ones within 1% but one), but the north segments carry 18.8 to 41.7 fF and take 55 to 68 ps a
+repeater, the south ones 6.8 to 34.0 fF and 32 to 53 ps. The north band
+holds the ingress and the holding buffers, and its clock wires run among
+their signal wires without extra spacing, since the tree is built with
+``-apply_ndr none``; several south segments run on M6. A rule of double
+spacing for the band tree's nets and a preference for M6 come next (finding
+L2); neither can be judged before a detailed route.
+
