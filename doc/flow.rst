@@ -630,12 +630,13 @@ detailed route that follows (``eco_detailed_route`` in ``eco_route.tcl``,
 shared with the change orders) can stop on a pin of an untouched net that
 its neighbours' wires have left without access (DRT-1231). That net then
 loses its wires too and the route runs again, up to ``REPAIR_ROUTE_TRIES``
-times (6 on the lane), and then once more with every signal wire destroyed
+times (6 by default), and then once more with every signal wire destroyed
 and the guides kept. A stopped try leaves its partial wires in the
 database, so each start begins from more violations than the one before;
-on the twelfth pass's top the third start diverged, so the top routes from
-its guides at once (``REPAIR_ROUTE_TRIES=0``). On the
-lane's repaired route the router printed three such pins at once but gave
+on the twelfth pass's top the third start diverged, and on the fourteenth
+pass's lane two starts stopped, 5 and 20 minutes into their first pass, so
+both levels route from their guides at once (``REPAIR_ROUTE_TRIES=0``). On the
+ninth pass's repaired lane the router printed three such pins at once but gave
 the script only the message's code, so the stage went straight to the last
 step.
 ``ROUTE_END_ITERATION`` bounds it as it bounds the level's own route.

@@ -71,6 +71,11 @@ rxc_lane_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_LAYER_ADJUSTMENTS="M2 0.45 M3 0
 # 45 min, so a converged route and make signoff do not fit in one session
 # (runs/eighth_pass.rst). The violations left are listed with the route.
 rxc_lane_DRT_ENV := ROUTE_END_ITERATION=3
+# The fourteenth pass's repaired route stopped twice at pins of untouched
+# nets without access (DRT-1231), half an hour into its first pass each
+# time, as the twelfth pass's top had, so the lane's repair also routes in
+# full from the guides at once (runs/fourteenth_pass.rst).
+rxc_lane_REPAIR_ENV := REPAIR_ROUTE_TRIES=0
 
 rxc_top_PERIOD_PS := 943
 rxc_top_SDC ?= constraints/rxc_top.func.sdc

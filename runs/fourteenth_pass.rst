@@ -11,6 +11,41 @@ pass's lane views, 3 to 6 threads. Setup is at SS and hold at FF, and every
 figure rests on the register files' typical-only views, so all are
 estimates.
 
+The lane routed again
+---------------------
+
+The lane was built from the thirteenth pass's tree stage and global route
+(``CLOCK_FAR_SINK=30``) with ``make lane-abstract THREADS=8``, beside the
+top's trials above:
+
+=================================== ================ ==================
+stage                               eighth pass      fourteenth pass
+=================================== ================ ==================
+tree: setup, hold                   not recorded     -50.0 / +4.8 ps
+global route: setup, hold           -77.1 / +1.0 ps, -79.3 / -6.1 ps,
+                                    no overflow      no overflow
+route, violations after the last    739              772
+of four passes
+route wall time, threads            1 h 47 min, 14   2 h 20 min, 8
+extracted route: setup (TNS), hold  -88.8 ps (-29.0  -102.2 ps (-31.7
+                                    ns), -2.4 ps     ns), -1.9 ps
+=================================== ================ ==================
+
+The fourteenth pass's route counted 35,071 / 6,273 / 4,865 / 772
+violations after its four passes (29 / 44 / 38 / 25 min, 29.5 GB at its
+peak). The ninth pass's lane, the last to have a whole sign-off run, is the eighth
+pass's route with the ninth pass's repair on it.
+
+The repair stage, with ``repair_design`` first for the first time on the
+lane, took the slew and load misses from 146 to 3 and read -3.3 ps setup
+and +10.0 ps hold on its estimate (747 cells added or resized, 1,983 nets
+routed again). Its route of the changed nets then stopped twice at a scan
+enable pin of an untouched flop without access (DRT-1231), 5 and 20
+minutes into the first pass, each stop leaving its partial wires, as the
+twelfth pass's top had. The stage was stopped and run again with
+``REPAIR_ROUTE_TRIES=0``, which routes every net from its guides at once,
+as the top does (12 threads).
+
 Why the top's repair does not hold after the route
 --------------------------------------------------
 
