@@ -229,6 +229,12 @@ B                                                                               
                                                                                                          in a session of its own
                                                                                                          (REPAIR_GLOBAL_ROUNDS=1)
 ``fourteenth_pass.rst``      top        repair    -333.7    -97,295   -13.0      not read not run        trial: the same, two rounds
+``fourteenth_pass.rst``      lane       route     -102.2    -31,700   -1.9       0        772            four passes, 2 h 20 min at 8
+                                                                                                         threads; extracted
+``fourteenth_pass.rst``      lane       repair    -3.3      -3        +10.0      not read 811            repair_design first; routed
+                                                                                                         from the guides at 12 threads
+``fourteenth_pass.rst``      lane       final     -62.3     -6,970    +6.9       not read 811            sign-off: 582 violations,
+                                                                                                         clock slew passes, 4 slew pins
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage
@@ -337,3 +343,15 @@ violations; a trial route that kept the standing wires read the same, so
 the repair's estimate of the nets it changes is what misleads it (finding
 L6). Change order B was built again on the registered term's lane views
 and signed off in full on the tenth pass's top.
+
+The fourteenth pass (``runs/fourteenth_pass.rst``) times the repaired top
+on the repair's own global route: -496.8 ps against -56.0 ps on the
+placement estimate, with the same worst path as sign-off, which confirms
+finding L6. One more repair round, timed on a global route run in a
+session of its own, takes it to -273.0 ps, and the top takes that round
+from its next build; a second round gains nothing. The lane was routed
+again with the thirteenth pass's tree setting and ``repair_design`` on its
+route: its clock slew miss is closed and its slew pins fall from 120 to 4,
+but setup reads -62.3 ps (-33.4 ps before), its repair routes from its
+guides at once like the top's, and the top and change order A were not
+built again on it.

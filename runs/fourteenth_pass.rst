@@ -44,7 +44,47 @@ enable pin of an untouched flop without access (DRT-1231), 5 and 20
 minutes into the first pass, each stop leaving its partial wires, as the
 twelfth pass's top had. The stage was stopped and run again with
 ``REPAIR_ROUTE_TRIES=0``, which routes every net from its guides at once,
-as the top does (12 threads).
+as the top does (12 threads). It took 6,142 s in all; the route counted
+35,544 / 6,329 / 5,087 / 811 violations after its four passes (19 / 30 /
+26 / 18 min, 35.2 GB at its peak). The final stage, the views and the GDS
+followed (``make lane-abstract lane-final``).
+
+``signoff run -j 13 signoff/rxc_lane.toml --record --out build/so14/lane``
+ran in 827 s with the machine to itself: SIGNOFF FAIL rxc_lane, 21 passed;
+failed: clocks; open: routing, ir, drc, lvs, slack, electrical. The
+``clocks`` check failed only on its pending row, since nothing under it
+fails any more, and the row is gone.
+
+===================================== ======================= =======================
+sign-off check                        ninth pass              fourteenth pass
+===================================== ======================= =======================
+setup at SS (endpoints, total)        -33.4 ps (240, -3.03    -62.3 ps (528, -6.97
+                                      ns)                     ns)
+hold                                  passes                  passes
+clock slew                            63.5 ps at one pin      passes
+slew over 320 ps at SS                120 pins, worst 400.4   4 pins, worst 337.9 ps
+                                      ps
+router violations                     689                     582 (811 by the route's
+                                                              own count)
+LVS shorts                            48                      66
+DRC rules beyond a stock block's      6                       4 (18 markers)
+static drop on VDD                    0.554%                  0.553%
+===================================== ======================= =======================
+
+The tree setting and ``repair_design`` closed the clock slew miss and took
+the slew pins from 120 to 4. Setup is worse: the repair read -3.3 ps on its
+estimate and the routed lane -62.3 ps, the lane's share of finding L6, and
+the lane has no repair round on the global route yet. ``make
+eco-a-provision`` on this lane fails: 51.2 ps into the column-update
+enables against 60 ps (61.3 ps on the ninth pass's lane), 72.7 ps from the
+stall inputs. ``make check-levels`` with this lane's report and the
+thirteenth pass's top: SLVT 8.3% and 4.7%, the top's outline and pins pass;
+the lane's utilization 50.0% against 46 +/- 2 points and the drop of both
+levels 3.65% against 3% fail.
+
+The top, change order A's lane and the hand-off views were not built again
+on this lane, so they stand on the ninth pass's lane views, and ``make``
+will build the top again from its global placement.
 
 Why the top's repair does not hold after the route
 --------------------------------------------------

@@ -26,13 +26,14 @@ with its figure in `signoff/pending`. The build holds both revisions as
 routed databases, and the last whole `signoff run` of each is recorded in
 `runs/signoff.csv`:
 
-- base lane (ninth pass, `runs/ninth_pass.rst`): 21 checks pass, among them
-  the register proof, equivalence, the bench, gate-level simulation,
-  coverage, mutants, crossings and power; slack (setup -33.4 ps at SS),
-  clocks (63.5 ps of clock slew at one pin), routing (689 router
-  violations), DRC, LVS (48 shorts), drop (0.554%) and slew (120 pins) stay
-  open;
-- base top (thirteenth pass, `runs/thirteenth_pass.rst`): 21 checks pass;
+- base lane (fourteenth pass, `runs/fourteenth_pass.rst`): 21 checks pass,
+  among them the register proof, equivalence, the bench, gate-level
+  simulation, coverage, mutants, crossings, power and now clocks (its clock
+  slew miss is closed); slack (setup -33.4 ps in the ninth pass, -62.3 ps
+  now), routing (582 router violations), DRC (4 rules), LVS (66 shorts),
+  drop (0.553%) and slew (4 pins) stay open;
+- base top (thirteenth pass, `runs/thirteenth_pass.rst`, on the ninth
+  pass's lane views): 21 checks pass;
   setup -314.4 ps and hold -48.1 ps by sign-off's `slack` check, 17,027
   router violations (441 shorts at LVS), drop 3.01% and 3.09%, port skew
   175.0 ps and 274 slew pins stay open; the clock slew miss of the tenth
@@ -53,7 +54,9 @@ routed databases, and the last whole `signoff run` of each is recorded in
   thirteenth pass's base top.
 
 The hand-off views of all four (`make handoff`, `make eco-a-views`, `make
-eco-b-views`) are built from these databases.
+eco-b-views`) were built from the ninth pass's lane and the databases
+above; the fourteenth pass's lane is not in them yet, and `make` builds the
+top again from its global placement on that lane's views.
 
 Each pass of the flow, what it found and what it changed, is summed up in
 `runs/README.rst` (Summary of the passes), with a record of its own in `runs/`.
@@ -92,10 +95,10 @@ the north gives 174 um, which is 6:1.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| `core_clk`, lane | 943 ps | ninth pass: -33.4 ps at SS by sign-off's `slack` check on the repaired four-pass route (240 of 31,796 endpoints, -3.03 ns in all); eighth pass -88.8 ps without the repair; not met | `runs/ninth_pass.rst`, `runs/eighth_pass.rst` |
+| `core_clk`, lane | 943 ps | fourteenth pass: -62.3 ps at SS by sign-off's `slack` check (528 of 31,796 endpoints, -6.97 ns in all), -3.3 ps on the repair's estimate; ninth pass -33.4 ps; not met | `runs/fourteenth_pass.rst`, `runs/ninth_pass.rst` |
 | `core_clk`, top | 943 ps | thirteenth pass: -314.4 ps at SS by sign-off's `slack` check (1,383 of 21,886 endpoints, -118.2 ns in all), from the core reset synchronizer through buffered reset wires, after the repair stage's full route (-56.0 ps on the repair's own estimate); tenth pass -348.3 ps; not met | `runs/thirteenth_pass.rst`, `runs/tenth_pass.rst` |
 | `host_clk`, top | 1000 ps | thirteenth pass: worst setup +69.9 ps at SS in the final stage's report of the `host_clk` path group (extracted; that report's `core_clk` worst, -314.4 ps, equals sign-off's); sign-off's `slack` check reports the worst of both clocks only; met by the flow's report | `runs/thirteenth_pass.rst` |
-| hold | 0 ps | lane met in both modes at every corner (sign-off's `slack` check, ninth pass, repaired four-pass route); top -48.1 ps (FF, 129 endpoints, thirteenth pass, sign-off); not met at the top | `runs/ninth_pass.rst`, `runs/thirteenth_pass.rst` |
+| hold | 0 ps | lane met in both modes at every corner (sign-off's `slack` check, fourteenth pass); top -48.1 ps (FF, 129 endpoints, thirteenth pass, sign-off); not met at the top | `runs/fourteenth_pass.rst`, `runs/thirteenth_pass.rst` |
 | flat timing | met in both modes | thirteenth pass's top with the ninth pass's lane: func setup -314.4 ps (SS) and -53.9 ps (FF), hold -53.3 ps and -49.4 ps (SS, FF); shift hold -75.4 ps and -68.3 ps; 826 of 2,242 port registers more than 30 ps from the mean at SS, 749 at FF; not met | `runs/thirteenth_pass.rst` |
 | crossings | bounded to 0.9 ns | both levels pass at sign-off | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
 | lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | sign-off `bench` on e378ebc and on ffa48bf |
@@ -104,19 +107,20 @@ the north gives 174 um, which is 6:1.
 | mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; lane 28 of 30 and 20 of 20 | `signoff run --only mutants` on ffa48bf (`runs/third_pass.rst`) |
 | lane size | about 21,000 cells | 59,704 cells at synthesis with `COLUMNS` = 2 (bound 63,000) | `runs/lane_grt.txt` |
 | top size | about 18,000 cells | 39,108 cells at synthesis with the rotation in each holding buffer (eighth pass), 32,088 before it and 28,419 before the third pass's RTL; 46,462 after the tree (bound 54,000) | `runs/eighth_pass.rst`, `runs/third_pass.rst` |
-| lane outline | 2:1 at 46% | 244 x 122 um at 46% placed; 50% after the tree and in the final databases (check-levels fails at 46 +/- 2) | `runs/lane_grt.txt`, `runs/second_pass.rst`, `runs/seventh_pass.rst` |
+| lane outline | 2:1 at 46% | 244 x 122 um at 46% placed; 50.0% in the fourteenth pass's final database (check-levels fails at 46 +/- 2) | `runs/lane_grt.txt`, `runs/fourteenth_pass.rst` |
 | top outline | 6:1, no pins on the short edges | 1,044 x 174 um, pins on the long edges | `runs/top_grt.txt` |
-| SLVT share | at most 28% per level | lane 8.5%, top 4.7% in the final databases (`make check-levels`); met | `runs/thirteenth_pass.rst` |
+| SLVT share | at most 28% per level | lane 8.3% (fourteenth pass), top 4.7% (thirteenth pass) in the final databases (`make check-levels`); met | `runs/fourteenth_pass.rst` |
 | scan | every chain shifts | `make scan-sim` on the final netlists (ninth pass's lane, thirteenth pass's top): the lane's 8 chains of 1,912 and 1,913 flops and the top's 36 chains, its lanes' 32 included, each shift 1,024 bits with no mismatch, each netlist with a listing traced from the same database; met | `runs/thirteenth_pass.rst` |
-| IR drop | 3% (0.5% lane, 2.5% top) | lane 0.554% (VDD, ninth pass), top 3.01% (VDD) and 3.09% (VSS, thirteenth pass, the grid of the second pass), 3.65% together by `make check-levels`; not met | `runs/ninth_pass.rst`, `runs/thirteenth_pass.rst` |
-| change order A provision | 60 ps setup slack on the release-stall path in the base lane | ninth pass's final lane: 61.3 ps into the column-update enables, 62.4 ps from the stall inputs; met | `make eco-a-provision`, `runs/ninth_pass.rst` |
+| IR drop | 3% (0.5% lane, 2.5% top) | lane 0.553% (VDD, fourteenth pass), top 3.01% (VDD) and 3.09% (VSS, thirteenth pass, the grid of the second pass), 3.65% together by `make check-levels`; not met | `runs/fourteenth_pass.rst`, `runs/thirteenth_pass.rst` |
+| change order A provision | 60 ps setup slack on the release-stall path in the base lane | fourteenth pass's final lane: 51.2 ps into the column-update enables, 72.7 ps from the stall inputs; not met (ninth pass: 61.3 ps and 62.4 ps) | `make eco-a-provision`, `runs/fourteenth_pass.rst` |
 | change order A | stalls only under the next fragment's beat count | the stall run holds on the base and releases on the change, on the RTL and on the twelfth pass's ECO netlist; ECO of 85 cells with one flop (0.13%) routed, its registered term +125.4 ps; a whole sign-off run passes 22 checks, and the ECO lane's misses are the base lane's | `runs/eco_a.rst`, `runs/eco_a_registered.rst`, `runs/twelfth_pass.rst` |
 | change order B | a lane past the high-water mark wins the next grant; off at reset | the priority run passes on the patched RTL and on the routed ECO netlist (145 cells, 0.28%), and fails on the base and five bad cases; a whole sign-off run on the registered term's lane views (thirteenth pass) passes 22 checks with frozen, the register proof and the ECO's goals; met at function, the base top's timing, routing, DRC and LVS open | `runs/eco_b.rst`, `runs/eleventh_pass.rst`, `runs/thirteenth_pass.rst` |
 
 Every figure that involves a register file rests on its typical-only timing
 view, so these figures are estimates. The top's figures come from a layout
 that was routed with overflow, built by the flow of commit `fe291e9` and
-signed off at commit `c6b9465`; change order B's run was at `0c8d06d`.
+signed off at commit `c6b9465`; change order B's run was at `0c8d06d`. The
+lane's come from the flow of commit `a17efc1`, signed off at that commit.
 `make signoff` has not yet run end to end, so the figures come from the
 runs named in the table, not from one run of one commit.
 
@@ -126,23 +130,21 @@ runs named in the table, not from one run of one commit.
   17,027 router violations (441 shorts, DRC 1,876 markers in 12 rules beyond
   a stock block's), port skew 175.0 ps on `core_clk`, 274 slew pins, drop
   3.01% and 3.09% against 2.5% (`runs/thirteenth_pass.rst`). The repair
-  stage takes setup to -56.0 ps on its estimate, and the routed top reads
-  -314.4 ps; a trial route that kept every untouched net's wires read
-  -329.9 ps, so the repair's estimate of the nets it changes is too kind:
-  the repair's own global route sent the long reset nets it changed along
-  M2 and M3 (where the route had them on M6), at about twice the delay it
-  had estimated. Keeping the changed nets on their earlier layers is next
-  (finding L6). The band tree's taps differ by 200 ps before their delay
-  chains, from the local trees under them (finding L2).
-- Lane (ninth pass): 689 router violations after four passes, setup -33.4 ps
-  at SS (240 endpoints), clock slew 63.5 ps against 60 at one pin, 120 slew
-  pins, drop 0.554% against 0.5%, 48 shorts; utilization 50% after the tree
-  against 46 +/- 2. Its next build takes the two changes that trials on its
-  tree stage and its repair stage showed (`CLOCK_FAR_SINK=30` moves the
-  clock slew pin's flop to a leaf 6 um away; `repair_design` on the route
-  took its 135 slew and load misses to none). In the thirteenth pass only
-  its tree stage and global route ran again (-79.3 ps, no overflow); its
-  detailed route, repair and final stage come next.
+  stage read -56.0 ps on its estimate; timed on its own global route, the
+  repaired top reads -496.8 ps, so the repair was timed on wires that its
+  route does not give (finding L6). One more repair round timed on that
+  global route takes it to -273.0 ps, and the top takes that round from its
+  next build (`REPAIR_GLOBAL_ROUNDS=1`, `runs/fourteenth_pass.rst`); the
+  full route of a top with it has not run. The failing endpoints lie
+  mostly in the ingress and the holding buffers, and after the route the
+  north band's clock repeaters take 120 ps more than the south's, at the
+  same lengths, among the ingress's signal wires (finding L2).
+- Lane (fourteenth pass): setup -62.3 ps at SS (528 endpoints), 582 router
+  violations (66 shorts, DRC 4 rules), 4 slew pins, drop 0.553% against
+  0.5%; utilization 50.0% against 46 +/- 2; change order A's provision
+  51.2 ps against 60. The clock slew miss is closed. The repair read -3.3 ps
+  on its estimate, so the lane needs the repair round on the global route
+  that the top now takes (finding L6).
 - Change order A (twelfth pass): the registered term meets timing, and the
   ECO lane keeps the base lane's misses; its route re-examined the whole
   lane and left 1,961 violations against the base's 689. Change order B
