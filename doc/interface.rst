@@ -29,9 +29,18 @@ Each reset is synchronized by two flops in its own domain and then acts as a
 synchronous reset, so the logic behind it stays in reset for two to three
 cycles after the pin rises. A device on the other side of a port must count
 that time as reset too: the DMA engine, for example, grants no ``tx_credit``
-until the fourth ``host_clk`` cycle after ``host_rst_n`` rises. At power-on both resets must be asserted together
-for at least 16 cycles of each clock. The behaviour after a reset of one
-domain alone is stated under `Resets`_.
+until the fourth ``host_clk`` cycle after ``host_rst_n`` rises.
+
+The synchronizer delays the start of a reset in the same way. A reset takes
+effect at the ports two to three cycles of its clock after its pin falls, and
+a write on ``tx`` in those cycles is a complete transfer, which the DMA engine
+must take. At power-on both resets must be asserted together for at least 16
+cycles of each clock. A reset of one domain alone must last at least four
+cycles of its clock. A shorter core reset can put the credit of a beat from
+before the reset on ``rx_credit`` after the pin has risen again, and the
+receive pipeline, cleared by the same pin, then counts 9 credits for that
+lane. The behaviour after a reset of one domain alone is stated under
+`Resets`_.
 
 Fragment format
 ---------------
@@ -151,8 +160,8 @@ and responses is free (round robin while credits last).
 
 A configuration read response is written to the line address taken from the
 read packet. ``tx_data[31:0]`` holds the register value,
-``tx_data[63:32]`` the register address, the rest is zero, and ``tx_be`` is
-``64'hFF``.
+``tx_data[63:32]`` the register address as the packet carried it (bits [1:0]
+included), the rest is zero, and ``tx_be`` is ``64'hFF``.
 
 Interrupts and status
 ---------------------
@@ -237,7 +246,8 @@ sequence ``s`` let ``d = s - E`` modulo 2^32.
 - ``d`` below 16 and already arrived: dropped, counted in ``DROP_DUPLICATE``.
 - ``d`` from 1 to 15, not yet arrived: kept, if the lane's out-of-order
   fragments hold fewer than 48 slots; otherwise dropped and counted in
-  ``DROP_SLOT``.
+  ``DROP_SLOT``. Such a fragment holds an out-of-order slot from its arrival
+  until its sender's window passes it, or until a flush of its sender ends.
 - ``d`` = 0: kept; the window advances past it and past every following
   fragment that has already arrived, and they are released in order.
 
@@ -269,16 +279,18 @@ Flush
 ^^^^^
 
 Software flushes sender ``i`` of lane ``k`` by writing ``FLUSH_SEQ`` (the new
-expected sequence number) and then ``FLUSH`` with the sender index. From that
-write on, the sender's arriving fragments are dropped and counted in
-``DROP_FLUSH``. Its buffered fragments that have not been released are freed
-without output and counted in ``DROP_FLUSH`` and ``FLUSH_FREED``. Its bitmap
-and drop count are cleared. Fragments of the sender that were already released
-(queued or being read out) are still written to host memory. Once no run
-queued before the flush remains in the release engine, ``E`` takes the new
-value and ``FLUSH_STATUS.busy`` falls; fragments of the sender are then judged
-against the new window. A write to ``FLUSH`` while ``busy`` is set is ignored
-and sets ``ERROR_CAUSE`` bit ``4+k``.
+expected sequence number) and then ``FLUSH`` with the sender index. A fragment
+of the sender that leaves its holding buffer up to 8 cycles after the
+``FLUSH`` packet may still be judged against the old window. Later fragments
+of the sender are dropped and counted in ``DROP_FLUSH``. Its buffered
+fragments that have not been released are freed without output and counted in
+``DROP_FLUSH`` and in ``FLUSH_STATUS[14:8]``. Its bitmap and drop count are
+cleared. Fragments of the sender that were already released (queued or being
+read out) are still written to host memory. Once no run queued before the flush remains
+in the release engine, ``E`` takes the new value and ``FLUSH_STATUS.busy``
+falls; fragments of the sender are then judged against the new window. A write
+to ``FLUSH`` while ``busy`` is set is ignored and sets ``ERROR_CAUSE`` bit
+``4+k``.
 
 Configuration
 -------------
@@ -327,14 +339,16 @@ offset   name               access meaning
 0x004    ``EGRESS_LINES``   RO     lines written on ``tx`` since the host reset, 32 bits, wraps
 ======== ================== ====== ===========================================================
 
-The host registers are cleared by the host reset. Configuration read
+The host registers return to their reset values in a host reset. Configuration read
 responses are granted whatever ``EGRESS_CONTROL.enable`` holds, so that
 software can always read the register back and enable the egress again.
 
 Lane registers (blocks 4 to 7)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Column ``c`` has its registers at ``0x40 * c``.
+Column ``c`` has its registers at ``0x40 * c``. Every lane register is
+cleared by the core reset, except the free slot field of ``SLOT_STATUS``,
+which then reads 64.
 
 ========== ================== ====== =========================================================
 offset     name               access meaning
@@ -355,7 +369,7 @@ offset     name               access meaning
 ========== ==================== ====== =========================================================
 offset     name                 access meaning
 ========== ==================== ====== =========================================================
-0x100      ``DROP_WINDOW``      RO     counters, 32 bits, wrap, cleared by the core reset
+0x100      ``DROP_WINDOW``      RO     counters, 32 bits, wrap
 0x104      ``DROP_DUPLICATE``   RO
 0x108      ``DROP_SLOT``        RO
 0x10C      ``DROP_FORMAT``      RO
@@ -376,11 +390,15 @@ offset     name                 access meaning
 The column registers hold base addresses as bytes; a write to a ``_LO``
 register sets bits [31:6]. Software writes a column's base registers only
 while the column has no batch in progress (before its first fragment, or after
-its batch end). A write in the cycle in which a batch end moves the same base
-wins over the move.
+its batch end). After a ``BATCH_CLOSE`` the batch has ended once the column's
+``BATCHES`` has moved, and a base written before that can take the closing
+lines of the batch. A write in the cycle in which a batch end moves the same
+base wins over the move.
 
 ``BATCH_CLOSE`` ends a batch exactly as a zero-length fragment (B = 0, V = 0)
-with end of batch would, released after every fragment already released.
+with end of batch would, released after every fragment already released. A
+``BATCH_CLOSE`` that names a column whose earlier close has not yet ended its
+batch may merge with it into one batch end.
 
 Resets
 ------
@@ -394,11 +412,11 @@ domain alone flushes that state instead, so no pointer ever jumps across a
 synchronizer.
 
 Core reset alone. The lanes, dispatcher and decoder restart. The window state
-of every sender is cleared (``E`` = 0) and every counter and core register is
-cleared. Fragments buffered in the lanes are lost. A record that a lane had
-only partly written to staging is never sent. Records already complete in
-staging are still written on ``tx``. The dispatcher returns credits only once
-each lane is ready again.
+of every sender is cleared (``E`` = 0), and the registers of blocks 0 and
+4 to 7 return to their reset values. Fragments buffered in the lanes are lost.
+A record that a lane had only partly written to staging is never sent. Records
+already complete in staging are still written on ``tx``. The dispatcher
+returns credits only once each lane is ready again.
 
 Host reset alone. The egress stops at once and the partial line in each line
 register is dropped. Every line that was staged and not yet written on ``tx``
@@ -569,9 +587,11 @@ The egress sees a lane's fill in records, and every record is one line
 written on ``tx``. It counts the records the lane has published to
 ``host_clk`` (P) and the records whose header it has read (S), both modulo
 128 and cleared only by the joint clear of both resets. The egress reads the
-header of the next record while a line waits in its line register, so a lane
-with n lines waiting in staging has S = P - 2 for n of 2 or more, and S = P
-for n of 1 or 0.
+header of the next record while a line waits in its line register, so up to
+two waiting records have had their headers read, one in the line register and
+one in the next-header register. A lane with n lines waiting in staging, these
+two included, therefore has a fill P - S of n - 2 for n of 2 or more, and
+P = S for n of 1 or 0.
 
 A lane is above the mark when M is not 0 and floor(P/4) - floor(S/4), taken
 modulo 32, is M or more. Because both counts are rounded to groups of four,

@@ -226,8 +226,8 @@ write to a base register in the cycle a batch    the written half takes the writ
 end moves that base                              value, and the move of that base is lost; the column's other
                                                  bases still move
 ``BATCH_CLOSE`` with several bits                one ``close_valid`` per cycle, lowest column first
-``BATCH_CLOSE`` bit for a column whose close is  merged with it, one batch end
-still pending (at most two cycles)
+``BATCH_CLOSE`` bit for a column whose close is  merged with it into one batch end
+still pending behind a lower column
 ``FLUSH`` while ``flush_busy``, or in the cycle   ignored, ``sts_error`` high for one cycle
 after an accepted ``FLUSH`` (the back counts its
 own request as busy until the front raises

@@ -171,11 +171,6 @@ reset the host side acknowledges every request without executing it, and a
 lane read that is outstanding when the core sees the host reset has its answer
 discarded.
 
-Note that a read sent while ``EGRESS_CONTROL.enable`` is clear keeps the
-mailbox busy until the egress is enabled, and the write that would enable it
-needs the mailbox. Software must therefore not read while the egress is
-disabled. A host reset frees the mailbox.
-
 Staging crossing
 ^^^^^^^^^^^^^^^^
 
@@ -212,8 +207,9 @@ record is read in the cycle the waiting line is granted. A lane sustains one
 staging entry per host cycle as long as its lines are granted when full.
 
 The arbiter grants one line per cycle, round robin over the four lanes and the
-configuration response, while the credit count is above zero,
-``EGRESS_CONTROL.enable`` is set and the joint clear is complete. The credit
+configuration response, while the credit count is above zero and the joint
+clear is complete. A clear ``EGRESS_CONTROL.enable`` holds back the lanes'
+lines only, and the response is still granted. The credit
 count is cleared by the host reset, rises by one for each cycle of the
 registered ``tx_credit`` and falls by one per grant. The granted line goes out
 on ``tx_`` from flops with its byte enables, a prefix up to the last byte
