@@ -54,8 +54,8 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 set record_outputs [get_ports {out_valid out_first out_last out_data[*]}]
 set_output_delay {*}$core -max 300 $record_outputs
 set_output_delay {*}$core -min -30 $record_outputs
-set_input_delay {*}$core -max 300 [get_ports {stg_free[*] rel_hold}]
-set_input_delay {*}$core -min 0 [get_ports {stg_free[*] rel_hold}]
+set_input_delay {*}$core -max 300 [get_ports {stg_free[*] rel_hold batch_written[*]}]
+set_input_delay {*}$core -min 0 [get_ports {stg_free[*] rel_hold batch_written[*]}]
 
 # status to the top's status flops, south edge
 set status_outputs [get_ports {sts_drop sts_stall}]

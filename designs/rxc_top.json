@@ -78,7 +78,13 @@
       "+test=errors",
       "+test=backpressure",
       "+test=columns",
-      "+test=flush"
+      "+test=flush",
+      "+test=flush_order",
+      "+test=flush_status",
+      "+test=flush_counts",
+      "+test=egress_disable",
+      "+test=reset_irq",
+      "+test=column_batches"
     ]
   },
   "spec": "doc/interface.rst",

@@ -72,12 +72,18 @@ interface or chain.
 Lane port budgets
 -----------------
 
-The top drives every lane input from a flop in its north or south band and
-captures every lane output in a flop there. The lane captures each input in a
-flop at its pin and launches each output from one. A boundary path therefore
-holds one flop, one buffered wire on the top's side, the pin, and a short
-wire and one flop on the lane's side. We give the top a fixed share of the
-cycle on both sides and let the lane have the rest.
+Apart from the scan ports, the top drives every lane input from a flop in
+its north or south band. It takes ``in_ready``, ``in_hold``, ``sts_stall``,
+``out_valid``, ``out_last`` and ``out_data`` straight into flops
+(``out_first`` is not used). The other outputs pass a little logic first.
+``cfg_rvalid`` and ``cfg_rdata`` are gated and ORed over the four lanes into
+the decoder's response register, ``sts_drop`` is ORed with the sender check's
+flag before the status flop and the ``ERROR_CAUSE`` update, and ``sts_error``
+enters the ``ERROR_CAUSE`` update. The lane captures each input in a flop at
+its pin and launches each output from one. A boundary path therefore holds
+one flop, one buffered wire on the top's side, the pin, and a short wire and
+one flop on the lane's side. We give the top a fixed share of the cycle on
+both sides and let the lane have the rest.
 
 The longest wire on the top's side runs from the south band to a lane pin.
 The lane is 244 um wide and its south pins reach 240 um along its edge,
@@ -102,10 +108,11 @@ budget (``-max`` of the lane's input delay)           300
 On an output the top places a buffer at the lane pin to drive the same wire.
 Its share is the buffer (96 ps), the wire (54 ps), the band flop's setup
 (30 ps), 8 ps of derate and 30 ps of skew, which is 218 ps against the same
-300 ps budget. The lane keeps 943 - 28 - 300 = 615 ps for its own buffer, its
-wire and its pin flop on either side, which is far more than it needs. The
-margin is left with the top on purpose, because the top's strip is narrow
-and its buses are long.
+300 ps budget. The logic in front of the top's flop on ``cfg_rvalid``,
+``cfg_rdata``, ``sts_drop`` and ``sts_error`` must fit in the 82 ps left. The
+lane keeps 943 - 28 - 300 = 615 ps for its own buffer, its wire and its pin
+flop on either side, which is far more than it needs. The margin is left with
+the top on purpose, because the top's strip is narrow and its buses are long.
 
 On the hold side the band flop's fastest clock to output at FF is 38 ps. With
 the band flop clocked up to 30 ps before the lane's mean, an input cannot
@@ -124,7 +131,7 @@ lane ports                                          edge   input ps     output p
 ``rst_n``                                           north  0 to 300
 ``scan_in``                                         north  0 to 300
 ``scan_out``                                        south               -30 to 300
-``stg_free rel_hold``                               south  0 to 300
+``stg_free rel_hold batch_written``                 south  0 to 300
 ``out_valid out_first out_last out_data``           south               -30 to 300
 ``sts_drop sts_stall``                              south               -30 to 300
 =================================================== ====== ============ =============
@@ -133,8 +140,8 @@ Drivers and loads are the top's: a ``BUFx4_ASAP7_75t_R`` on every input and
 4 fF on every output. These budgets, with the driver and load, stand as the
 lane's ``[[timing.port]]`` entries in ``signoff/rxc_lane.toml``. The top must
 keep each band flop that talks to a lane within 30 ps of that lane's mean clock
-arrival, and must drive ``rst_n`` and ``rel_hold`` of each lane from a flop of
-its own near that lane.
+arrival, and must drive ``rst_n``, ``rel_hold`` and ``batch_written`` of each
+lane from flops of its own near that lane.
 
 Crossings
 ---------
@@ -146,25 +153,27 @@ held stable while a synchronized toggle says that it may be taken. The raw
 resets reach only the first stage of their reset synchronizers
 (``rxc_reset_sync``).
 
-=============================================== ========== ============== ============================================
-crossing                                        from       scheme         source registers
-=============================================== ========== ============== ============================================
-``core_rst_n`` into its reset synchronizer      pin        reset          ``core_rst_n``
-``host_rst_n`` into its reset synchronizer      pin        reset          ``host_rst_n``
-staging count of complete records (Gray)        core_clk   synchronizer   ``u_staging*.u_published_sync``, bit by bit
-staging entry read pointer (Gray)               host_clk   synchronizer   ``u_staging*.u_read_pointer_sync``, bit by bit
-mailbox request toggle                          core_clk   synchronizer   ``u_mailbox.request``
-mailbox acknowledge toggle                      host_clk   synchronizer   ``u_mailbox.acknowledge``
-batch end and lost line toggles                 host_clk   synchronizer   ``u_staging*.batch_toggle``, ``loss_toggle``
-joint clear request                             core_clk   synchronizer   ``u_joint_clear.request``
-joint clear acknowledge                         host_clk   synchronizer   ``u_joint_clear.acknowledge``
-host reset as the core side sees it             host_clk   synchronizer   ``host_reset_n``
-mailbox access held for the host side           core_clk   qualified      ``u_mailbox.mail_*``
-staging words, inside the two-clock macros      core_clk   qualified      ``u_staging*.u_sram_*.u_macro``
-=============================================== ========== ============== ============================================
+======================================================== ========== ============== =========================================================================
+crossing                                                 from       scheme         source registers
+======================================================== ========== ============== =========================================================================
+``core_rst_n`` into its reset synchronizer               pin        reset          ``core_rst_n``
+``host_rst_n`` into its reset synchronizer               pin        reset          ``host_rst_n``
+staging count of complete records (Gray)                 core_clk   synchronizer   ``u_staging*.u_published_sync``, bit by bit
+staging entry read pointer (Gray)                        host_clk   synchronizer   ``u_staging*.u_read_pointer_sync``, bit by bit
+mailbox request toggle                                   core_clk   synchronizer   ``u_mailbox.request``
+mailbox acknowledge toggle                               host_clk   synchronizer   ``u_mailbox.acknowledge``
+batch end toggles, one per column, and lost line toggles host_clk   synchronizer   ``u_status.g_lane*.g_column*.u_batch_sync.d``, ``u_staging*.loss_toggle``
+``EGRESS_CONTROL`` enable                                host_clk   synchronizer   ``egress_enable``
+joint clear request                                      core_clk   synchronizer   ``u_joint_clear.request``
+joint clear acknowledge                                  host_clk   synchronizer   ``u_joint_clear.acknowledge``
+host reset as the core side sees it                      host_clk   synchronizer   ``host_reset_n``
+mailbox access held for the host side                    core_clk   qualified      ``u_mailbox.mail_*``
+staging words, inside the two-clock macros               core_clk   qualified      ``u_staging*.u_sram_*.u_macro``
+======================================================== ========== ============== =========================================================================
 
 Synthesis names each flop after a wire that it drives, so a Gray count
-register carries the name of the synchronizer input that it feeds. The
+register and a batch end toggle carry the name of the synchronizer input that
+they feed, and the egress enable the name of its wire in the top. The
 ``[[crossing]]`` entries of ``signoff/rxc_top.toml`` use the same names.
 
 Each crossing path gets ``set_max_delay -ignore_clock_latency 900``, the

@@ -5,8 +5,10 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below was
 shown with its failing case and then fixed in the specification. A second
 reading of the plan found six more cases (C1 to C6), entered here the same
-way. The last column names the testbench run (``+test=NAME`` of the top-level
-testbench) or the flow run that covers the finding.
+way. D1 to D7 were faults of the RTL, fixed there and in the specification.
+D8 and D9 are limits of those fixes that stay open. The last column names the
+testbench run (``+test=NAME`` of the top-level testbench) or the flow run that
+covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +114,51 @@ testbench) or the flow run that covers the finding.
      - Sender 5's released fragments 128 to 131 wait for staging when software flushes it to sequence 0. Freeing them hangs the release engine, keeping them makes 0 to 3 share their 7-bit tags.
      - A flush frees only unreleased slots, drops the sender's new fragments, and applies the new sequence only after every run queued before the flush has left the release engine.
      - ``flush``
+   * - D1
+     - high
+     - Sender 5's run of E (5 beats) and E + 1, which E's header cut, is queued, and E waits in R for staging when software flushes sender 5. E + 1 is freed as bad in D, and the retire count counted the run as retired with E still in R, so the apply freed E's slot while E was read out and a later header wrote over it. A bad run end freed in D in the cycle a run end left R stepped the count by two, past the snapshot, and the flush never ended.
+     - A run retires only once every fragment ahead of it has left R. A bad run end freed in D behind Q or R is owed by the youngest fragment ahead (up to three each in Q and R, a fourth waits in D). The count can step by up to 5, so the drain ends once it is less than 32 past the snapshot.
+     - ``flush_order``
+   * - D2
+     - medium
+     - A write of ``FLUSH`` and a read of ``FLUSH_STATUS`` in one ingress word. The read reaches the lane registers in the cycle after the ``FLUSH``, before the front raises ``flush_busy``, and returns busy 0 for a flush that has not started.
+     - ``FLUSH_STATUS[0]`` reads ``flush_busy`` or the lane registers' own request in flight (``flush_valid``).
+     - ``flush_status``
+   * - D3
+     - medium
+     - An out-of-order fragment of sender 5 is cut after one beat and counted in ``DROP_FRAMING``, and a flush of sender 5 frees its slot and counts it again in ``DROP_FLUSH``. A fragment that a flush frees after two of its five beats is counted in ``DROP_FLUSH`` and again in ``DROP_FRAMING`` when the next header cuts it.
+     - The flush adds its freed slots to ``DROP_FLUSH`` two cycles after the apply, less those already bad. The input notes that the apply freed its current fragment, whose cut then counts nothing and marks no slot.
+     - ``flush_counts``
+   * - D4
+     - high
+     - ``EGRESS_CONTROL.enable`` is 0 and 8-beat fragments keep arriving on all four lanes. Each lane runs out of slots and holds, its holding buffer fills with data behind the held start and keeps its credits, and the packet that would enable the egress again can never enter.
+     - While the egress is disabled, a holding lane's buffer discards the data fragment at its head instead of stopping, counted in ``DROP_DISABLED`` and ``ERROR_CAUSE[11]``. Configuration packets still leave, so the enabling write reaches the decoder.
+     - ``egress_disable``
+   * - D5
+     - medium
+     - A host reset takes effect while a batch's closing line waits with credit in hand. The arbiter grants the line in the first cycle of the reset, the reset keeps ``tx_valid`` low so the line never leaves, and the grant flips the batch toggle, which sets ``IRQ_STATUS`` for a batch that is not in host memory.
+     - The arbiter grants nothing while the host domain is in reset, from its first cycle.
+     - ``reset_irq``
+   * - D6
+     - high
+     - With ``tx_credit`` used up, one sender ends a batch in column 0 and then one in column 1 of a lane, and the DMA engine grants the three lines of the first. Column 1's ``BATCHES``, ``BATCH_BYTES`` and ``BATCH_VALUES`` had moved when the lane released its batch end, so software that took ``irq_batch`` found column 1 counted with its lines not yet in host memory.
+     - Each column has its own batch end toggle, and its crossing pulses the column's bit of ``batch_written`` at the lane. The column's registers move two cycles after that pulse, and the release engine lets the column's next batch end go only after it.
+     - ``column_batches``
+   * - D7
+     - high
+     - The core reset synchronizer drove every region's reset and every lane's ``rst_n``, one ``rel_hold`` flop drove all four lanes, and the lanes' records went straight into the staging register files, against the lane port budgets. On the thirteenth pass's routed top, sign-off read -314.4 ps from the synchronizer's output through the buffered reset wires.
+     - Every core region and every lane takes its reset from a kept flop of its own, one stage behind the synchronizer. Each lane has its own kept ``rel_hold`` flop, and each staging write side takes the lane's records into a record register by the lane's pins.
+     - ``make reset-tree-check`` (structure; the top has not been routed with it yet)
+   * - D8
+     - medium
+     - After a core reset alone, a closing line staged before the reset is written on ``tx`` while a new batch end of the same column is on its way. The lane takes the line's ``batch_written`` pulse as that batch end's own, so the release engine lets the column's next batch end go early, and the column's registers can count the new batch before its last line is written.
+     - Stays open. The pulse carries nothing that ties it to a batch, and only staging knows whether the line was staged before the lane's reset.
+     - not covered
+   * - D9
+     - medium
+     - A batch end is released just before a host reset and its last line is staged only after the reset has ended. The end of ``rel_hold`` has dropped the pending batch, so the line's pulse finds nothing pending and the batch is never counted in ``BATCHES``, ``BATCH_BYTES`` and ``BATCH_VALUES``, although ``IRQ_STATUS`` is set.
+     - Stays open. The lane drops what is pending at the end of the host reset because the reset may have discarded the line, and it cannot tell whether the line was staged before the reset ended.
+     - not covered
 
 Open findings from layout
 -------------------------

@@ -26,21 +26,25 @@ port            dir   clock     meaning
 =============== ===== ========= ===================================================
 
 Each reset is synchronized by two flops in its own domain and then acts as a
-synchronous reset, so the logic behind it stays in reset for two to three
-cycles after the pin rises. A device on the other side of a port must count
-that time as reset too: the DMA engine, for example, grants no ``tx_credit``
-until the fourth ``host_clk`` cycle after ``host_rst_n`` rises.
+synchronous reset. The core reset passes one more flop before it reaches the
+logic. The ports of the core domain therefore stay in reset for three to four
+``core_clk`` cycles after ``core_rst_n`` rises, and those of the host domain
+for two to three ``host_clk`` cycles after ``host_rst_n`` rises. A device on the other
+side of a port must count that time as reset too. The DMA engine, for
+example, grants no ``tx_credit`` until the fourth ``host_clk`` cycle after
+``host_rst_n`` rises.
 
-The synchronizer delays the start of a reset in the same way. A reset takes
-effect at the ports two to three cycles of its clock after its pin falls, and
-a write on ``tx`` in those cycles is a complete transfer, which the DMA engine
-must take. At power-on both resets must be asserted together for at least 16
-cycles of each clock. A reset of one domain alone must last at least four
-cycles of its clock. A shorter core reset can put the credit of a beat from
-before the reset on ``rx_credit`` after the pin has risen again, and the
-receive pipeline, cleared by the same pin, then counts 9 credits for that
-lane. The behaviour after a reset of one domain alone is stated under
-`Resets`_.
+The start of a reset is delayed in the same way. A core reset takes effect at
+the ports three to four ``core_clk`` cycles after its pin falls, and a host
+reset two to three ``host_clk`` cycles after its pin falls. A write on ``tx``
+in those cycles is a complete transfer, which the DMA engine must take. At
+power-on both resets must be asserted together for at least 16 cycles of each
+clock. A core reset alone must last at least five ``core_clk`` cycles, and a
+host reset alone at least four ``host_clk`` cycles. A shorter core reset can
+put the credit of a beat from before the reset on ``rx_credit`` after the pin
+has risen again, and the receive pipeline, cleared by the same pin, then
+counts 9 credits for that lane. The behaviour after a reset of one domain
+alone is stated under `Resets`_.
 
 Fragment format
 ---------------
@@ -101,7 +105,7 @@ cleared by ``core_rst_n`` (the same reset as ours). It may present a word for
 lane ``k`` only when its counter for ``k`` covers every valid slot of the word,
 and it adds one for each cycle in which ``rx_credit[k]`` is high. After a core
 reset each lane returns exactly 8 credits, one per cycle, once the lane has
-cleared its window state (about 70 cycles after ``core_rst_n`` rises).
+cleared its window state (about 71 cycles after ``core_rst_n`` rises).
 ``rx_credit`` is low while the core domain is in reset.
 
 Each lane has an 8-beat holding buffer in the top. A credit is returned when
@@ -131,6 +135,25 @@ a data fragment. Beats that continue a fragment already started, and
 configuration packets, still leave. The credits of held beats are returned
 when the beats leave, so the receive pipeline is slowed instead of losing
 data. The credit bound of 8 cycles does not apply while a lane holds.
+
+A lane holds in this way while the egress is enabled, however long
+``tx_credit`` keeps its lines waiting. While ``EGRESS_CONTROL.enable`` is 0
+nothing drains staging, and a hold would not end. A holding lane's buffer
+then does not stop before the start of a data fragment but discards that
+fragment. Its first beat and every later beat up to the next start of a data
+fragment leave the buffer without reaching the lane, one per cycle, and are
+credited as they leave. A configuration packet among them still goes to the
+decoder. The next start of a data fragment ends the discard, and is itself
+discarded if the lane still holds and the egress is still disabled. A
+fragment whose first beat has already gone to the lane is never cut.
+
+Each discarded fragment is counted once in ``DROP_DISABLED`` and sets
+``ERROR_CAUSE`` bit 11. It never reaches the lane, so it changes no lane
+counter, no sender's drop count and no ``sts_drop``. The holding buffers see
+a change of the enable two to four ``core_clk`` cycles after the write of
+``EGRESS_CONTROL`` takes effect in the host domain. Because a holding lane
+keeps draining while the egress is disabled, the packet that enables it again
+always reaches the decoder, whatever the traffic on its lane.
 
 Egress
 ------
@@ -176,8 +199,10 @@ port                         dir   meaning (all on ``core_clk``, from flops)
 ============================ ===== ======================================================
 
 ``IRQ_STATUS[k]`` is set when the last line of a batch of lane ``k`` has been
-written on ``tx``, not when the lane releases it. Software that takes
-``irq_batch`` therefore finds the whole batch in host memory.
+written on ``tx``, not when the lane releases it. The batch's column counts it
+in ``BATCHES``, ``BATCH_BYTES`` and ``BATCH_VALUES`` two ``core_clk`` cycles
+later. Software that takes ``irq_batch`` therefore finds the whole batch in
+host memory and counted in its column's registers.
 
 Scan
 ----
@@ -215,9 +240,11 @@ one more word, the closing offset ``N``, at ``OFF_BASE + 4M``. The partial
 last line of each stream is written with its bytes up to the last one used,
 and validity bits beyond ``M`` in the last byte are zero. Then each base
 address moves to the line after the last line its stream wrote in the batch
-(a stream that wrote nothing keeps its base), ``BATCH_BYTES`` and
-``BATCH_VALUES`` take ``N`` and ``M``, ``BATCHES`` rises by one, and ``N``
-and ``M`` are cleared. The next batch of that column starts on fresh lines.
+(a stream that wrote nothing keeps its base), and ``N`` and ``M`` are
+cleared. The next batch of that column starts on fresh lines. Once the
+batch's last line has been written on ``tx``, ``BATCH_BYTES`` and
+``BATCH_VALUES`` take the batch's ``N`` and ``M`` and ``BATCHES`` rises by
+one (`Interrupts and status`_).
 
 Host memory is written in whole or partial lines only (``tx_be`` a prefix from
 byte 0, because every line starts at a stream position that is a multiple of
@@ -234,6 +261,13 @@ order between fragments of different senders in one column is free: it
 follows the order in which their senders' windows advanced. A fragment is
 released only once all lower sequence numbers of its sender have been released
 or dropped before their window passed them.
+
+A lane has at most one batch end of each column on its way to ``tx``. The
+next batch end of that column, by fragment or by ``BATCH_CLOSE``, is released
+only once the last line of the batch before it has been written on ``tx``,
+and every fragment behind it in the lane's release order waits with it. The
+end of a host reset also ends this wait, because the reset may have discarded
+that line (`Resets`_).
 
 Sequence window and drops
 -------------------------
@@ -256,7 +290,9 @@ at a time, also when fragments of one sender arrive back to back.
 
 Every drop is counted once, in the first rule that applies, in this order:
 sender against ``rx_lane`` (top), format, framing, flush, window, duplicate,
-slot.
+slot. The one exception is a buffered fragment whose beats are still arriving
+when the flush of its sender ends. It is counted in ``DROP_FLUSH``, and the
+start of fragment that cuts it later adds nothing to ``DROP_FRAMING``.
 
 - Format: kind 3, reserved bits set, column of ``COLUMNS`` or more, or S over
   128 bytes. Every beat up to the next start of fragment is discarded.
@@ -268,7 +304,8 @@ slot.
   waits for them. Only beats that reach the lane count here: a configuration
   packet, or a fragment dropped by the dispatcher, that starts inside an
   unfinished data fragment does not cut it, and the data beats that follow
-  continue that fragment.
+  continue that fragment. A fragment discarded while the egress is disabled
+  (`Lane input hold`_) does not cut it either.
 - Flush: the fragment's sender has a flush in progress (`Flush`_).
 
 Each dropped data fragment also increments its sender's 8-bit drop count
@@ -279,18 +316,21 @@ Flush
 ^^^^^
 
 Software flushes sender ``i`` of lane ``k`` by writing ``FLUSH_SEQ`` (the new
-expected sequence number) and then ``FLUSH`` with the sender index. A fragment
-of the sender that leaves its holding buffer up to 8 cycles after the
-``FLUSH`` packet may still be judged against the old window. Later fragments
-of the sender are dropped and counted in ``DROP_FLUSH``. Its buffered
-fragments that have not been released are freed without output and counted in
-``DROP_FLUSH`` and in ``FLUSH_STATUS[14:8]``. Its bitmap and drop count are
-cleared. Fragments of the sender that were already released (queued or being
-read out) are still written to host memory. Once no run queued before the flush remains
-in the release engine, ``E`` takes the new value and ``FLUSH_STATUS.busy``
-falls; fragments of the sender are then judged against the new window. A write
-to ``FLUSH`` while ``busy`` is set is ignored and sets ``ERROR_CAUSE`` bit
-``4+k``.
+expected sequence number) and then ``FLUSH`` with the sender index. Every
+read of ``FLUSH_STATUS`` after an accepted ``FLUSH``, also one in the same
+ingress word, finds ``busy`` set until the flush ends. A fragment of the
+sender that leaves its holding buffer up to 8 cycles after the ``FLUSH``
+packet may still be judged against the old window. Later fragments of the
+sender are dropped and counted in ``DROP_FLUSH``. Its buffered fragments that
+have not been released are freed without output, and ``FLUSH_STATUS[14:8]``
+gives their number. ``DROP_FLUSH`` counts them too, except a fragment that
+was cut before the flush ended and is already counted in ``DROP_FRAMING``.
+Its bitmap and drop count are cleared. Fragments of the sender that were
+already released (queued or being read out) are still written to host
+memory. Once no run queued before the flush remains in the release engine,
+``E`` takes the new value and ``FLUSH_STATUS.busy`` falls. Fragments of the
+sender are then judged against the new window. A write to ``FLUSH`` while
+``busy`` is set is ignored and sets ``ERROR_CAUSE`` bit ``4+k``.
 
 Configuration
 -------------
@@ -320,10 +360,11 @@ offset   name               access meaning
 0x000    ``ID``             RO     [31:16] 0x5258, [15:8] revision 1, [7:0] ``COLUMNS``
 0x004    ``IRQ_STATUS``     RW1C   [3:0] batch written, per lane
 0x008    ``IRQ_ENABLE``     RW     [3:0], reset 0
-0x00C    ``ERROR_CAUSE``    RW1C   [3:0] lane drop, [7:4] lane configuration error, [8] sender mismatch, [9] mailbox busy, [10] staged lines lost to a host reset
-0x010    ``ERROR_ENABLE``   RW     [10:0], reset 0
+0x00C    ``ERROR_CAUSE``    RW1C   [3:0] lane drop, [7:4] lane configuration error, [8] sender mismatch, [9] mailbox busy, [10] staged lines lost to a host reset, [11] fragments discarded with the egress disabled
+0x010    ``ERROR_ENABLE``   RW     [11:0], reset 0
 0x014    ``DROP_MISMATCH``  RO     fragments dropped for sender against ``rx_lane``, 32 bits, wraps
 0x018    ``DROP_MAILBOX``   RO     packets dropped because the mailbox was busy, 32 bits, wraps
+0x01C    ``DROP_DISABLED``  RO     fragments discarded at a holding lane with the egress disabled, 32 bits, wraps
 ======== ================== ====== =========================================================
 
 A hardware event that sets a bit in the cycle in which software clears it
@@ -335,7 +376,7 @@ Host registers (block 1)
 ======== ================== ====== ===========================================================
 offset   name               access meaning
 ======== ================== ====== ===========================================================
-0x000    ``EGRESS_CONTROL`` RW     [0] enable, reset 1; while 0 the arbiter grants no lane line
+0x000    ``EGRESS_CONTROL`` RW     [0] enable, reset 1; while 0 the arbiter grants no lane line and a holding lane discards data (`Lane input hold`_)
 0x004    ``EGRESS_LINES``   RO     lines written on ``tx`` since the host reset, 32 bits, wraps
 ======== ================== ====== ===========================================================
 
@@ -361,9 +402,9 @@ offset     name               access meaning
 0x14       ``VLD_BASE_HI``    RW     validity stream base [47:32]
 0x18       ``BYTE_COUNT``     RO     running byte count ``N``
 0x1C       ``VALUE_COUNT``    RO     running value count ``M``
-0x20       ``BATCH_BYTES``    RO     ``N`` at the end of the last batch
-0x24       ``BATCH_VALUES``   RO     ``M`` at the end of the last batch
-0x28       ``BATCHES``        RO     batches ended, 32 bits, wraps
+0x20       ``BATCH_BYTES``    RO     ``N`` of the last batch whose last line has been written on ``tx``
+0x24       ``BATCH_VALUES``   RO     ``M`` of that batch
+0x28       ``BATCHES``        RO     batches whose last line has been written on ``tx``, 32 bits, wraps
 ========== ================== ====== =========================================================
 
 ========== ==================== ====== =========================================================
@@ -415,12 +456,16 @@ Core reset alone. The lanes, dispatcher and decoder restart. The window state
 of every sender is cleared (``E`` = 0), and the registers of blocks 0 and
 4 to 7 return to their reset values. Fragments buffered in the lanes are lost.
 A record that a lane had only partly written to staging is never sent. Records
-already complete in staging are still written on ``tx``. The dispatcher
-returns credits only once each lane is ready again.
+already complete in staging are still written on ``tx``, and their batch ends
+are not counted in the lane registers. The dispatcher returns credits only
+once each lane is ready again.
 
-Host reset alone. The egress stops at once and the partial line in each line
-register is dropped. Every line that was staged and not yet written on ``tx``
-is discarded, and the read side restarts at the next record boundary. The
+Host reset alone. The egress grants nothing from the first cycle in which it
+sees the reset, and the partial line in each line register is dropped. Every
+line that was staged and not yet written on ``tx`` is discarded, and the read
+side restarts at the next record boundary. A batch whose last line is dropped
+or discarded in this way sets no ``IRQ_STATUS`` bit and is not counted in its
+column's ``BATCHES``, ``BATCH_BYTES`` and ``BATCH_VALUES``. The
 core side sees the host reset through a synchronizer, holds every lane's
 release until it ends, and sets ``ERROR_CAUSE`` bit 10 if any staged line was
 discarded. The host registers return to their reset values and a mailbox
@@ -463,6 +508,7 @@ port                     dir   meaning
 ``out_data[127:0]``      out   the entry
 ``stg_free[7:0]``        in    free staging entries, 0 to 128
 ``rel_hold``             in    the core side sees a host reset: release nothing
+``batch_written[1:0]``   in    bit ``c`` is high for one cycle for each last line of a batch of column ``c`` written on ``tx``
 ``sts_drop``             out   a drop was counted
 ``sts_stall``            out   release held for staging space or output queue room
 ``sts_error``            out   a configuration error (flush while busy)
@@ -538,7 +584,8 @@ entries, so every fragment is released once the egress has emptied staging.
 ``sts_stall[k]`` follows the same rule. It is high in each cycle in which lane
 ``k`` has a fragment ready and holds it because the space is under that
 fragment's count or the output queue is full. A release held only by a host
-reset does not raise it.
+reset, or a batch end that waits for the last line of its column's previous
+batch (`Release order`_), does not raise it.
 
 While the egress holds a lane's lines (``EGRESS_CONTROL.enable`` at 0, or no
 ``tx_credit``), the lane's line register holds the first record and the

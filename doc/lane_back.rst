@@ -39,8 +39,8 @@ write       The beat is written into the column's line buffers from its start
 emit        Each line completed by the write is copied into its stream's ring
             with its address (base plus line index), and the spill is written
             back to the front of the line buffer. At end of batch the line
-            buffers' partial lines and the spill go to the rings instead, the
-            bases move, and ``BATCHES`` counts.
+            buffers' partial lines and the spill go to the rings instead, and
+            the bases move.
 =========== ===================================================================
 
 The rotation amounts depend only on N0, M0, B and V, so they are fixed at the
@@ -213,9 +213,20 @@ flops two cycles after ``cfg_valid``. A read of ``SENDER_EXPECTED``,
 ``sender_select`` in the next cycle and is answered the cycle after
 ``sender_done``, so at most 27 cycles after ``cfg_valid`` when the front
 answers within 24. Reads of ``FLUSH``, ``BATCH_CLOSE`` and of unmapped
-addresses return zero. ``BATCH_BYTES`` and ``BATCH_VALUES`` are written one
-cycle after the last beat of the closing fragment is taken, and the bases and
-``BATCHES`` three cycles after it, when its last records are pushed.
+addresses return zero. ``FLUSH_STATUS[0]`` reads ``flush_busy`` or
+``flush_valid``, so a read right behind an accepted ``FLUSH`` finds the flush
+busy.
+
+The bases move three cycles after the last beat of the closing fragment is
+taken, when its last records are pushed. The batch's ``N`` and ``M`` go into
+the column's pending registers one cycle after that beat. ``BATCH_BYTES``,
+``BATCH_VALUES`` and ``BATCHES`` take them two cycles after the column's bit
+of ``batch_written`` pulses at the lane's pin. The same pin flop feeds the
+release engine, which starts no second batch end of the column before that
+pulse, so one pending batch per column is enough. A pulse with nothing
+pending is ignored. The end of ``rel_hold`` drops what is pending without
+moving the registers, because the host reset may have discarded the batch's
+last line.
 
 When requests meet, the outcome is as follows.
 
@@ -237,6 +248,7 @@ record pushed into a ring while the ring's head  both happen; pointers are indep
 record leaves                                    the update guarantees the slot
 first beat whose records do not fit the rings    it waits at the head of the beat buffer, and the slot of a record
                                                  that leaves counts as room from the next cycle
+pulse as the column's next batch end arrives     the pending batch moves into the registers and the new one becomes pending
 ================================================ =====================================================================
 
 Timing

@@ -48,7 +48,8 @@ A start of fragment before the expected last beat cuts the fragment. If the
 cut fragment still holds its slot, the slot is marked complete and bad, so the
 release engine frees it without output when its turn comes. A beat that
 starts no fragment and continues none is an orphan. Cuts and orphans are
-counted in ``DROP_FRAMING`` in the cycle they are seen.
+counted in ``DROP_FRAMING`` in the cycle they are seen. The cut of a fragment
+whose slot a flush has already freed is not counted (see Flush below).
 
 Every header takes the allocator's next slot in cycle 0, including headers
 that will be dropped. Beat 0 is written at address {slot[3:0], 0} of bank
@@ -178,9 +179,9 @@ cycle, and each fragment moves through four stages.
 stage action
 ===== ===========================================================================
 L     tag lookup of {sender, sequence}, slot registered
-D     wait for the complete bit; a bad slot is freed here without output; otherwise read the descriptor
+D     wait for the complete bit; a bad slot is freed here without output (a bad run end may wait, see Flush); otherwise read the descriptor
 Q     descriptor on the macro output, held there (no new read) while R is busy
-R     release decision, then one beat read per cycle, consecutive; the slot is freed with its last read
+R     release decision, then one beat read per cycle, consecutive; the slot is freed with its last read; a batch end may be parked first (below)
 ===== ===========================================================================
 
 R starts no fragment while ``stg_space`` is below 8 (``RELEASE_THRESHOLD``),
@@ -189,6 +190,19 @@ end. The beat count of the fragment in R comes from its descriptor and sits in
 a flop, so the change that replaces the threshold with the beat count compares
 two flops. The decision uses only flops (``stg_space``, ``asm_hold`` and
 ``rel_hold`` are flops in the back), which leaves the path into it short.
+
+Batch ends of one column leave R one at a time, so that the column's batch
+registers can wait for the last line of each batch on ``tx`` (lane back, Lane
+registers). Each column has an open bit. It is set when R starts a fragment
+with end of batch, or a batch close, of that column, and cleared by the
+column's bit of ``batch_written`` or by the end of ``rel_hold``. A batch end
+that loads into R while its column is open, counting a start in the same
+cycle, is parked. ``r_wait`` is then set and ``r_valid`` stays low, so the
+batch end makes no release decision and keeps Q from loading behind it. It becomes valid in the cycle after the pulse that clears
+its column. The column and the end-of-batch bit come from the descriptor on
+the macro output as R loads (a close carries its column in its queue entry),
+and the parked state and the open bits are flops, so the release decision
+gains no input.
 
 A batch close becomes a close operation in the window pipeline, so it is
 pushed behind every run pushed before it, with one push per cycle. In R it
@@ -218,7 +232,8 @@ presented to the back, in the cycle their first beat is read. Made-up close
 fragments and bad slots freed without output are not counted. ``sts_drop`` is
 high for one cycle in each cycle in which any drop counter grows.
 ``sts_stall`` is high, one cycle late, while a fragment sits in R unstarted
-and ``stg_space`` is below 8 or ``asm_hold`` is high.
+and ``stg_space`` is below 8 or ``asm_hold`` is high. A parked batch end
+leaves it low.
 
 Flush
 ^^^^^
@@ -231,16 +246,41 @@ A flush request captures the sender and the new sequence number and raises
    the bitmap). From that operation on, every header of the sender is dropped
    as a flush drop.
 2. When the clear reaches S3, we record the release queue write pointer.
-3. We wait until the retire pointer reaches it. The retire pointer counts
-   queue entries whose last fragment has left R or was freed as bad, so every
-   run queued before the flush is still released in full.
+3. We wait until the retire pointer has passed that value. A queue entry
+   retires once its last fragment, and every fragment ahead of it, has left R
+   or been freed as bad in D. The pointer can step by up to 5 in one cycle
+   (below), so the wait ends when the pointer is less than 32 ahead of the
+   recorded value. At the record it is at most 74 behind (64 queue entries,
+   4 in L, D, Q and R, and 6 owed by Q and R), so the test can neither end
+   the wait early nor miss its end. Every run queued before the flush has
+   then been released in full, and no slot of the sender is held by L, D, Q
+   or R.
 4. An apply operation sets E to the new value. At its S3 the sender's kept
    slots, which now are exactly its buffered fragments, are freed in one
-   cycle, their number is added to ``DROP_FLUSH`` and given in
-   ``flush_freed``, and ``flush_busy`` falls.
+   cycle, their number is given in ``flush_freed`` and ``flush_busy`` falls.
+   Two cycles later that number, less the freed slots that are bad, is added
+   to ``DROP_FLUSH``. A bad slot holds a fragment that was cut before the
+   apply and is already counted in ``DROP_FRAMING``.
 
 The buffered fragments keep their slots until step 4, and ``ooo_slots`` drops
-by their number then.
+by their number then. An assertion in the slot manager checks in simulation
+that the apply frees exactly the number of slots counted at the clear.
+
+A bad run end can be freed in D while older fragments still sit in Q or R.
+Its retirement is then owed by the youngest of them. Q and R each carry a
+count of up to three owed retirements, which moves from Q to R with its
+fragment and is added to the retire pointer when that fragment leaves R. A
+fourth bad run end waits in D until the fragment carrying the full count has
+left R. The run end of the fragment leaving R, three owed retirements and a
+bad run end retired at once give the step of 5.
+
+The apply can also free the slot of a fragment whose beats are still
+arriving, which must be an out-of-order fragment of the sender. The flush
+counts that fragment. The input sees the apply hit its current fragment (same
+sender, slot kept since S3 of its header), so the last beat marks no slot
+complete, and the header that cuts the fragment counts nothing in
+``DROP_FRAMING`` and marks no slot, since the slot is free. No other fragment
+can take the slot before that header, because only a header takes a slot.
 
 Collisions
 ^^^^^^^^^^
@@ -253,9 +293,14 @@ same sender in consecutive cycles                S2 takes the entry from S3; the
 slot freed while the allocator takes another     both apply on the same edge; the freed slot is free from the next cycle
 slot taken and freed in one cycle                cannot happen, because only free slots are taken and only held slots are freed
 cut in the cycle its dropped slot is reused      the cut marks no slot, since the slot is already free
-flush while runs of the sender are queued        the runs are released; E changes only after they retire
+flush while runs of the sender are queued        the runs are released; E changes only once they and every entry ahead of them have retired
+run end leaves R as a bad run end is freed in D  with Q empty both retire, and the retire pointer steps by two
+flush apply and the cut of its freed fragment    counted once, in ``DROP_FLUSH``, because the slot is not yet bad at the apply
+flush count and a flush drop in one cycle        both are added to ``DROP_FLUSH``
 flush request while one is busy                  ignored by the front (the back reports the error)
 batch close and a run in one cycle               the close waits for a cycle without a header and is queued behind the run
+batch end in R while its column has one open     parked until ``batch_written`` or the end of ``rel_hold``
+batch end starts as the next one loads into R    the next one is parked, since the open bit counts the start of this cycle
 ================================================ ===============================================================
 
 Limits

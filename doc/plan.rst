@@ -51,7 +51,9 @@ at 100 MHz.
 
 Each reset pin is asynchronous and goes through a two-flop synchronizer in its
 own domain (``rxc_reset_sync``); after that it is an ordinary synchronous
-reset. The lane gets the core reset already synchronized. Clock gates are the
+reset. The synchronized core reset then passes one more flop, one for each
+region of the core domain and each lane, so that it crosses the strip from
+flop to flop (`Core reset tree`_). Clock gates are the
 kit's integrated clock gate behind ``rxc_clock_gate``, with ``scan_en`` as the
 test enable, on wide register banks that load under one enable.
 
@@ -232,6 +234,7 @@ signal                      from    meaning
 ``sender_drops[7:0]``       front   with ``sender_done``: drop count
 ``free_slots[6:0]``         front   free slots
 ``ooo_slots[6:0]``          front   slots held by out-of-order fragments
+``hold_end``                front   high for one cycle at the end of ``rel_hold``, from the front's two ``rel_hold`` flops through one gate
 ``count_*[31:0]``           front   the lane's drop counters and ``RELEASED``
 =========================== ======= =============================================================
 

@@ -12,12 +12,12 @@ why its timing holds.
 module                       clock        contents
 ============================ ============ =====================================================
 ``rxc_ingress``              core         ingress register at the ``rx_`` pins, sender check, per-beat flags, write pointer copies, registered loads
-``rxc_holding_buffer`` (x4)  core         rotation, 8-beat buffer, feed register to the lane, credit flop, 2-entry configuration queue
+``rxc_holding_buffer`` (x4)  core         rotation, 8-beat buffer, feed register to the lane, credit flop, 2-entry configuration queue, egress enable flop and discard
 ``rxc_config``               core         packet round robin, decoder, core registers, lane register buses
 ``rxc_mailbox``              both         one-entry mailbox, request and acknowledge toggles
-``rxc_staging`` (x4)         both         two 128x64 register files, record count and read pointer crossings, read side, line register
+``rxc_staging`` (x4)         both         record register at the lane's outputs, two 128x64 register files, record count and read pointer crossings, read side, line register
 ``rxc_egress``               host         credit count, arbiter, packer, ``tx_`` flops, host registers
-``rxc_status``               core         event toggles into ``core_clk``, ``irq_``, ``sts_`` and ``rel_hold`` flops
+``rxc_status``               core         batch end toggles (one per column) and loss toggles into ``core_clk``, ``irq_`` and ``sts_`` flops, a ``rel_hold`` and a ``batch_written`` flop per lane
 ``rxc_joint_clear``          both         joint clear handshake
 ============================ ============ =====================================================
 
@@ -60,10 +60,10 @@ pointer. One beat
 leaves the head per cycle. While the buffer is empty the head is slot 0 of the
 ingress register itself, and that beat is also written into the buffer, where
 it is skipped once it leaves. A beat leaves to the lane's feed register, to the
-buffer's configuration queue, or nowhere if it is dropped. We say a beat leaves
-in the cycle in which it is in the feed register (on ``in_``) or in the
-configuration queue, and its ``rx_credit`` pulse is in that same cycle, from a
-flop loaded on the same edge.
+buffer's configuration queue, or nowhere if it is dropped or discarded. We say
+a beat leaves in the cycle in which it is in the feed register (on ``in_``) or
+in the configuration queue, and its ``rx_credit`` pulse is in that same cycle,
+from a flop loaded on the same edge.
 
 Each buffer stands above its own lane, up to 500 um from the ingress register
 at the die center. Nothing that a buffer decides returns to the center in the
@@ -81,6 +81,17 @@ raises ``in_hold`` in cycle ``t``, the top registers it at the end of ``t`` and
 uses it for the beat that would be on ``in_`` in cycle ``t + 2``. Beats on
 ``in_`` in cycles ``t`` and ``t + 1`` still arrive, which is the two-cycle rule
 of the lane partition ports.
+
+With ``EGRESS_CONTROL.enable`` clear nothing drains staging, and a holding
+lane would keep its buffer's credits for good. The enable therefore reaches
+``core_clk`` through a synchronizer in the top (``u_enable_sync``) and then a
+flop in each buffer. While it is clear and the lane holds, a data start at the
+head leaves but goes nowhere, and the buffer discards every later beat that
+would go to the lane until the next data start, which ends the discard or
+starts a new one. Configuration packets and dropped beats leave as usual,
+and every beat is credited as it leaves. A flop in the buffer pulses once per
+discarded fragment, and the decoder registers the four pulses before it
+counts them in ``DROP_DISABLED`` and sets ``ERROR_CAUSE[11]``.
 
 Credit loop
 ^^^^^^^^^^^
@@ -174,15 +185,17 @@ discarded.
 Staging crossing
 ^^^^^^^^^^^^^^^^
 
-The write side writes every entry the lane presents at its entry pointer, and
-publishes a 7-bit Gray count of complete records, stepped at ``out_last``. The
-read side compares the synchronized count with the records it has started, and
-walks each record itself. It reads the header, reads the first data entry in
-the next cycle, and by the second data entry it has the length from the header
-(last byte / 16 + 1 data entries). The 8-bit Gray read pointer steps by one for
-every entry read and is synchronized back to ``core_clk``, where
+Every entry the lane presents lands in the write side's record register by
+the lane's pins and is written at the entry pointer in the next cycle. The
+write side publishes a 7-bit Gray count of complete records, stepped at a
+record's last entry. The read side compares the synchronized count with the
+records it has started, and walks each record itself. It reads the header,
+reads the first data entry in the next cycle, and by the second data entry it
+has the length from the header (last byte / 16 + 1 data entries). The 8-bit
+Gray read pointer steps by one for every entry read and is synchronized back
+to ``core_clk``, where
 
-``stg_free = 128 - (write pointer - synchronized read pointer)``
+``stg_free = 128 - (write pointer + entry in the record register - synchronized read pointer)``
 
 is registered. An entry presented in cycle ``t`` is counted from cycle
 ``t + 2``, one cycle earlier than the lane partition ports require.
@@ -200,25 +213,48 @@ Egress and arbiter
 
 Each lane has one 512-bit line register, four 128-bit quarters under their own
 clock gates, loaded straight from the register file outputs. A header lands in
-a next-header register (address, last byte, batch end) and moves into the line
-with the first data entry. The next record's header can therefore be read
-while a full line waits for its grant, and the first data entry of the next
-record is read in the cycle the waiting line is granted. A lane sustains one
+a next-header register (address, last byte, batch end, column) and moves into
+the line with the first data entry. The next record's header can therefore be
+read while a full line waits for its grant, and the first data entry of the
+next record is read in the cycle the waiting line is granted. A lane sustains one
 staging entry per host cycle as long as its lines are granted when full.
 
 The arbiter grants one line per cycle, round robin over the four lanes and the
-configuration response, while the credit count is above zero and the joint
-clear is complete. A clear ``EGRESS_CONTROL.enable`` holds back the lanes'
-lines only, and the response is still granted. The credit
-count is cleared by the host reset, rises by one for each cycle of the
+configuration response, while the credit count is above zero, the joint clear
+is complete and the host domain is out of reset. The reset stops grants from
+its first cycle, while the credit count still holds its old value, because a
+line granted then would never reach ``tx``. A clear ``EGRESS_CONTROL.enable``
+holds back the lanes' lines only, and the response is still granted. The
+credit count is cleared by the host reset, rises by one for each cycle of the
 registered ``tx_credit`` and falls by one per grant. The granted line goes out
 on ``tx_`` from flops with its byte enables, a prefix up to the last byte
 (``8'hFF`` for a response). Quarters of a line register beyond the record's
 last data entry still hold an older line, so the packer clears them. Inside the
 last data entry the record format already has the bytes after the last byte at
-zero. Granting a line with the batch-end flag
-flips the lane's batch toggle, which crosses to ``core_clk`` and sets
-``IRQ_STATUS[k]``. ``EGRESS_LINES`` counts every write, responses included.
+zero. Granting a line with the batch-end flag flips the lane's toggle for the
+line's column, which crosses to ``core_clk``, sets ``IRQ_STATUS[k]`` and
+pulses that column's bit of the lane's ``batch_written`` for one cycle.
+``EGRESS_LINES`` counts every write, responses included.
+
+Core reset tree
+^^^^^^^^^^^^^^^
+
+``u_core_reset_sync`` feeds nothing but one flop for each region of the core
+domain: the ingress, each holding buffer, the decoder, the mailbox's core
+side, each staging write side, the status block, the joint clear and each
+lane's ``rst_n``. Each flop drives only its own region, so it can be placed
+among the logic it resets, and the reset then crosses the strip from flop to
+flop with a whole cycle. Every region leaves reset in the same cycle, and a
+lane one cycle later, behind its pin flop. Each lane also takes ``rel_hold``
+from a flop of its own. Synthesis would merge equal flops, so the reset flops,
+the ``rel_hold`` flops and the egress enable flop in each holding buffer carry
+the ``keep`` attribute.
+
+``make reset-tree-check`` elaborates the top from its RTL and fails if a
+lane's ``rst_n`` or ``rel_hold`` does not come from a flop of its own, if a
+region takes its reset straight from the synchronizer, shares its flop or
+sits at another depth, or if a lane's ``out_valid``, ``out_last`` or
+``out_data`` reaches anything but a flop.
 
 Resets and joint clear
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -280,15 +316,16 @@ depths.
 register group                                flops
 ============================================= =======
 holding buffers, 4 x 8 entries of 131 bits    4,192
-line registers and header registers, 4 x 610  2,440
+line registers and header registers, 4 x 614  2,456
 ``tx_`` flops                                 619
 ingress register                              523
 feed registers, 4 x 130                       520
+record registers, 4 x 130                     520
 mailbox, both sides                           249
 ============================================= =======
 
-A trial synthesis of the top with the project's synthesis script at the SS
-corner, the lanes kept as blocks, gave 28,338 cells, of which 9,445 flops, 60
-clock gates, 8 register files and 4 lanes. It was not placed, so buffers for
-wires and hold are still to come.
+Synthesis of the top with the project's synthesis script (``make top-synth``)
+at the SS corner, the lanes kept as blocks, gives 40,990 cells, of which
+10,793 flops, 156 clock gates, 8 register files and 4 lanes. These figures
+come before placement, so buffers for wires and hold are still to come.
 

@@ -55,7 +55,7 @@ diff -ruN a/rtl/rxc_arbiter.sv b/rtl/rxc_arbiter.sv
 diff -ruN a/rtl/rxc_config.sv b/rtl/rxc_config.sv
 --- a/rtl/rxc_config.sv
 +++ b/rtl/rxc_config.sv
-@@ -80,10 +80,12 @@
+@@ -84,10 +84,12 @@
    rxc_arbiter #(
      .WIDTH (4)
    ) u_arbiter (
@@ -110,9 +110,9 @@ diff -ruN a/rtl/rxc_egress.sv b/rtl/rxc_egress.sv
    input  logic [31:0]  register_data,
    /* verilator lint_on UNUSEDSIGNAL */
 @@ -48,7 +51,13 @@
+   logic [5:0]   select_last;
    logic [511:0] select_data;
    logic [63:0]  select_be;
-   logic         egress_enable;
 +  logic [3:0]   high_water;
    logic [31:0]  egress_lines;
 +  logic [3:0]   above_mark;
@@ -123,8 +123,8 @@ diff -ruN a/rtl/rxc_egress.sv b/rtl/rxc_egress.sv
  
    // write credits
    always_ff @(posedge clk) begin
-@@ -67,13 +76,41 @@
-   assign send_allowed = credit_count != 7'd0 && host_ready;
+@@ -69,13 +78,41 @@
+   assign send_allowed = credit_count != 7'd0 && host_ready && rst_n;
    assign request = {response_pending, line_ready & {4{egress_enable}}} & {5{send_allowed}};
  
 +  // High-water mark in groups of four records. The comparison is registered
@@ -169,7 +169,7 @@ diff -ruN a/rtl/rxc_egress.sv b/rtl/rxc_egress.sv
    );
  
    assign line_grant = grant[3:0];
-@@ -118,10 +155,12 @@
+@@ -120,10 +157,12 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        egress_enable <= 1'b1;
@@ -182,7 +182,7 @@ diff -ruN a/rtl/rxc_egress.sv b/rtl/rxc_egress.sv
        end
        egress_lines <= egress_lines + 32'(granted);
      end
-@@ -129,7 +168,7 @@
+@@ -131,7 +170,7 @@
  
    always_comb begin
      case (register_index)
@@ -199,10 +199,10 @@ diff -ruN a/rtl/rxc_staging.sv b/rtl/rxc_staging.sv
    output logic [511:0] line_data,
    input  logic         line_grant,
 +  output logic [4:0]   fill_groups,
-   output logic         batch_toggle,
+   output logic [COLUMNS-1:0] batch_toggle,
    output logic         loss_toggle
  );
-@@ -307,4 +308,8 @@
+@@ -327,4 +328,8 @@
  
    assign line_ready = slot_busy && slot_filled == {1'b0, line_last[5:4]} + 3'd1;
  
@@ -214,15 +214,15 @@ diff -ruN a/rtl/rxc_staging.sv b/rtl/rxc_staging.sv
 diff -ruN a/rtl/rxc_top.sv b/rtl/rxc_top.sv
 --- a/rtl/rxc_top.sv
 +++ b/rtl/rxc_top.sv
-@@ -110,6 +110,7 @@
+@@ -124,6 +124,7 @@
    logic [5:0]   line_last [4];
    logic [511:0] line_data [4];
    logic [3:0]   line_grant;
 +  logic [4:0]   fill_groups [4];
-   logic [3:0]   batch_toggle;
+   logic [COLUMNS-1:0] batch_toggle [4];
    logic [3:0]   loss_toggle;
    logic [3:0]   batch_event;
-@@ -449,6 +450,7 @@
+@@ -499,6 +500,7 @@
      .line_last    (line_last[0]),
      .line_data    (line_data[0]),
      .line_grant   (line_grant[0]),
@@ -230,7 +230,7 @@ diff -ruN a/rtl/rxc_top.sv b/rtl/rxc_top.sv
      .batch_toggle (batch_toggle[0]),
      .loss_toggle  (loss_toggle[0])
    );
-@@ -472,6 +474,7 @@
+@@ -522,6 +524,7 @@
      .line_last    (line_last[1]),
      .line_data    (line_data[1]),
      .line_grant   (line_grant[1]),
@@ -238,7 +238,7 @@ diff -ruN a/rtl/rxc_top.sv b/rtl/rxc_top.sv
      .batch_toggle (batch_toggle[1]),
      .loss_toggle  (loss_toggle[1])
    );
-@@ -495,6 +498,7 @@
+@@ -545,6 +548,7 @@
      .line_last    (line_last[2]),
      .line_data    (line_data[2]),
      .line_grant   (line_grant[2]),
@@ -246,7 +246,7 @@ diff -ruN a/rtl/rxc_top.sv b/rtl/rxc_top.sv
      .batch_toggle (batch_toggle[2]),
      .loss_toggle  (loss_toggle[2])
    );
-@@ -518,6 +522,7 @@
+@@ -568,6 +572,7 @@
      .line_last    (line_last[3]),
      .line_data    (line_data[3]),
      .line_grant   (line_grant[3]),
@@ -254,7 +254,7 @@ diff -ruN a/rtl/rxc_top.sv b/rtl/rxc_top.sv
      .batch_toggle (batch_toggle[3]),
      .loss_toggle  (loss_toggle[3])
    );
-@@ -532,6 +537,7 @@
+@@ -582,6 +587,7 @@
      .line_last          (line_last),
      .line_data          (line_data),
      .line_grant         (line_grant),
@@ -265,7 +265,7 @@ diff -ruN a/rtl/rxc_top.sv b/rtl/rxc_top.sv
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -94,6 +94,12 @@
+@@ -113,6 +113,12 @@
                 first one freed
  columns        1600 single-beat fragments per lane rotating over every column, all of them
                 starting line-aligned; prints ``FIGURE column_rotation_frags_per_kcycle``
@@ -278,7 +278,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  flush          a sender flushed while its released fragments wait behind a full staging
                 buffer, fragments dropped during the flush, ``FLUSH`` while busy, restart at
                 sequence 0; a flush with nothing queued; a flush that frees a cut fragment
-@@ -145,6 +151,23 @@
+@@ -203,6 +209,23 @@
  (``make xcheck SIM_RTL=...`` exits non-zero with ``XCHECK FAIL``), and to pass
  on the same stand-in with the reset in place.
  
@@ -305,15 +305,15 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/rxc_ref_pkg.sv b/tb/rxc_ref_pkg.sv
 --- a/tb/rxc_ref_pkg.sv
 +++ b/tb/rxc_ref_pkg.sv
-@@ -644,6 +644,7 @@
-     bit [31:0] drop_mailbox;
+@@ -683,6 +683,7 @@
+     bit [31:0] drop_disabled;
      int mismatches[LANES];
      bit egress_enable;
 +    bit [3:0] high_water;
  
      rxc_write writes[longint unsigned];
      byte unsigned host_memory[longint unsigned];
-@@ -656,6 +657,7 @@
+@@ -695,6 +696,7 @@
        for (int i = 0; i < LANES * COLUMNS; i++) segments[i] = new();
        next_id = 1;
        egress_enable = 1;
@@ -321,7 +321,7 @@ diff -ruN a/tb/rxc_ref_pkg.sv b/tb/rxc_ref_pkg.sv
        for (int k = 0; k < LANES; k++)
          for (int c = 0; c < COLUMNS; c++) open_segment(k, c);
        core_reset(1);
-@@ -775,6 +777,7 @@
+@@ -852,6 +854,7 @@
  
      function void host_reset();
        egress_enable = 1;
@@ -329,8 +329,8 @@ diff -ruN a/tb/rxc_ref_pkg.sv b/tb/rxc_ref_pkg.sv
      endfunction
  
      function void mailbox_drop();
-@@ -808,7 +811,10 @@
-           12'h010: error_enable = data[10:0];
+@@ -885,7 +888,10 @@
+           12'h010: error_enable = data[11:0];
            default: ;
          endcase
 -        4'h1: if (address[11:0] == 12'h000) egress_enable = data[0];
@@ -341,7 +341,7 @@ diff -ruN a/tb/rxc_ref_pkg.sv b/tb/rxc_ref_pkg.sv
          4'h4, 4'h5, 4'h6, 4'h7: begin
            lane = int'(address[13:12]);
            offset = address[11:0];
-@@ -862,7 +868,7 @@
+@@ -940,7 +946,7 @@
            default: return 0;
          endcase
          4'h1: case (address[11:0])
@@ -350,7 +350,7 @@ diff -ruN a/tb/rxc_ref_pkg.sv b/tb/rxc_ref_pkg.sv
            default: begin
              known = (address[11:0] != 12'h004);
              return 0;
-@@ -1113,4 +1119,74 @@
+@@ -1198,4 +1204,74 @@
      endfunction
    endclass
  
@@ -449,8 +449,8 @@ diff -ruN a/tb/rxc_top_tb.sv b/tb/rxc_top_tb.sv
        if (egress_off_check) fail($sformatf("line %h written while EGRESS_CONTROL.enable is 0", address));
        model.record_write(address, tx_be, tx_data, $realtime);
        lane_lines++;
-@@ -1949,6 +1955,144 @@
-     end
+@@ -2518,6 +2524,144 @@
+     batch_pair(2, 0, 0);
    endtask
  
 +  // Lines wait in staging behind used-up credits, then leave on one credit
@@ -594,7 +594,7 @@ diff -ruN a/tb/rxc_top_tb.sv b/tb/rxc_top_tb.sv
    initial begin
      string test;
      bit [31:0] seed;
-@@ -1971,6 +2115,7 @@
+@@ -2540,6 +2684,7 @@
      power_on();
      case (test)
        "workload": run_workload();

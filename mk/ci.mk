@@ -35,12 +35,14 @@ endif
 # twice at once, and the targets check goes ahead of the lane's early checks
 # to keep the flow track within its share.
 CI_STEPS := top-function lane-function top-synth lane-gpl check-targets lane-early \
-  check-targets-selftest top-early
+  check-targets-selftest top-early reset-tree reset-tree-selftest
 
 ci-lane-gpl: | ci-top-synth
 ci-check-targets: ci-lane-gpl
 ci-lane-early: ci-lane-gpl | ci-check-targets
 ci-top-early: ci-top-synth | ci-check-targets-selftest
+ci-reset-tree: | ci-top-early
+ci-reset-tree-selftest: | ci-reset-tree
 
 # $(call ci_step,name,command): run, time and log one step, and count it
 define ci_step
@@ -80,6 +82,12 @@ ci-check-targets-selftest:
 
 ci-top-early:
 	$(call ci_step,top-early,signoff run -j $(CI_EARLY_THREADS) signoff/rxc_top.toml --early $(TOP)/1_synth.v --out $(CI_OUT)/top-early)
+
+ci-reset-tree:
+	$(call ci_step,reset-tree,$(MAKE) --no-print-directory reset-tree-check)
+
+ci-reset-tree-selftest:
+	$(call ci_step,reset-tree-selftest,$(MAKE) --no-print-directory reset-tree-check-selftest)
 
 # steps.txt: name, verdict, seconds, and the start in seconds from the first
 ci:

@@ -2,7 +2,8 @@
 # four-state check of the control outputs on Icarus
 
 SIM_DIR := build/sim
-SIM_RUNS := workload reorder batches config resets overlap errors backpressure columns flush
+SIM_RUNS := workload reorder batches config resets overlap errors backpressure columns flush \
+  flush_order flush_status flush_counts egress_disable reset_irq column_batches
 SIM_RTL := rtl/rxc_pkg.sv $(filter-out rtl/rxc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := $(wildcard tb/cells/*.sv) $(wildcard tb/macros/*.sv)
 SIM_BENCH := tb/rxc_ref_pkg.sv tb/rxc_top_tb.sv

@@ -42,11 +42,12 @@ module rxc_config
   input  logic [2:0]  mismatch_count,
   input  logic [3:0]  batch_event,
   input  logic        loss_event,
+  input  logic [3:0]  discard_event,
 
   output logic [3:0]  irq_status,
   output logic [3:0]  irq_enable,
-  output logic [10:0] error_cause,
-  output logic [10:0] error_enable
+  output logic [11:0] error_cause,
+  output logic [11:0] error_enable
 );
 
   logic [3:0]  config_request;
@@ -69,6 +70,9 @@ module rxc_config
   logic [31:0] lane_read_data;
   logic [31:0] drop_mismatch;
   logic [31:0] drop_mailbox;
+  logic [3:0]  discard_seen;
+  logic [2:0]  discard_count;
+  logic [31:0] drop_disabled;
 
   // packet register
   always_comb begin
@@ -152,6 +156,7 @@ module rxc_config
         10'h004: core_read_value = 32'(error_enable);
         10'h005: core_read_value = drop_mismatch;
         10'h006: core_read_value = drop_mailbox;
+        10'h007: core_read_value = drop_disabled;
         default: core_read_value = '0;
       endcase
     end
@@ -196,6 +201,18 @@ module rxc_config
     lane_response_data <= lane_read_data;
   end
 
+  // Fragments discarded with the egress disabled, from flops in the
+  // buffers above the lanes, land here before they are counted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discard_seen <= '0;
+    end else begin
+      discard_seen <= discard_event;
+    end
+  end
+
+  assign discard_count = 3'(discard_seen[0]) + 3'(discard_seen[1]) + 3'(discard_seen[2]) + 3'(discard_seen[3]);
+
   // Core registers. A hardware event in the cycle of a write-one-to-clear
   // leaves its bit set.
   always_ff @(posedge clk) begin
@@ -206,6 +223,7 @@ module rxc_config
       error_enable <= '0;
       drop_mismatch <= '0;
       drop_mailbox <= '0;
+      drop_disabled <= '0;
     end else begin
       if (core_write && register_index == 10'h001) begin
         irq_status <= (irq_status & ~write_data[3:0]) | batch_event;
@@ -216,15 +234,16 @@ module rxc_config
         irq_enable <= write_data[3:0];
       end
       if (core_write && register_index == 10'h003) begin
-        error_cause <= (error_cause & ~write_data[10:0]) | {loss_event, mailbox_drop, mismatch != '0, lane_error, drop_event};
+        error_cause <= (error_cause & ~write_data[11:0]) | {discard_seen != '0, loss_event, mailbox_drop, mismatch != '0, lane_error, drop_event};
       end else begin
-        error_cause <= error_cause | {loss_event, mailbox_drop, mismatch != '0, lane_error, drop_event};
+        error_cause <= error_cause | {discard_seen != '0, loss_event, mailbox_drop, mismatch != '0, lane_error, drop_event};
       end
       if (core_write && register_index == 10'h004) begin
-        error_enable <= write_data[10:0];
+        error_enable <= write_data[11:0];
       end
       drop_mismatch <= drop_mismatch + 32'(mismatch_count);
       drop_mailbox <= drop_mailbox + 32'(mailbox_drop);
+      drop_disabled <= drop_disabled + 32'(discard_count);
     end
   end
 

@@ -29,6 +29,7 @@ module rxc_egress (
   input  logic [31:0]  register_data,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0]  register_read_data,
+  output logic         egress_enable,
 
   output logic         tx_valid,
   output logic [47:6]  tx_addr,
@@ -47,7 +48,6 @@ module rxc_egress (
   logic [5:0]   select_last;
   logic [511:0] select_data;
   logic [63:0]  select_be;
-  logic         egress_enable;
   logic [31:0]  egress_lines;
 
   // write credits
@@ -63,8 +63,10 @@ module rxc_egress (
 
   // Round robin over the lanes and the response. A response goes out even
   // with the egress disabled, so that software can always read back and
-  // enable it again.
-  assign send_allowed = credit_count != 7'd0 && host_ready;
+  // enable it again. Nothing is granted in a host reset, not even in its
+  // first cycle while the credit count still holds its old value, because
+  // the reset keeps tx_valid low and the line would be lost.
+  assign send_allowed = credit_count != 7'd0 && host_ready && rst_n;
   assign request = {response_pending, line_ready & {4{egress_enable}}} & {5{send_allowed}};
 
   rxc_arbiter #(

@@ -1,9 +1,10 @@
 // Holding buffer of one lane. It takes up to four beats a cycle at its tail
 // and lets one beat a cycle leave from its head, to the lane's feed register,
-// to the configuration queue or, for a dropped fragment, nowhere. While the
-// buffer is empty the head is slot 0 of the ingress register itself. Each
-// beat's credit goes out on rx_credit in the same cycle as the beat sits in
-// the feed register, so the feed register adds nothing to the credit loop.
+// to the configuration queue or, for a dropped or discarded fragment,
+// nowhere. While the buffer is empty the head is slot 0 of the ingress
+// register itself. Each beat's credit goes out on rx_credit in the same
+// cycle as the beat sits in the feed register, so the feed register adds
+// nothing to the credit loop.
 //
 // The buffer stands above its lane, away from the ingress at the die center,
 // so nothing that it decides goes back to the center in the same cycle: the
@@ -32,6 +33,8 @@ module rxc_holding_buffer (
 
   input  logic         lane_ready,
   input  logic         lane_hold,
+  input  logic         egress_enable,
+  output logic         discard_event,
   output logic         in_valid,
   output logic         in_sof,
   output logic [127:0] in_data,
@@ -49,8 +52,13 @@ module rxc_holding_buffer (
   logic         head_drop;
   logic         head_config;
   logic         starts_fragment;
+  logic         to_lane;
   logic         leave;
   logic         hold;
+  logic         enabled;
+  logic         discard_start;
+  logic         discard_beat;
+  logic         discarding;
   logic         ready;
   logic [3:0]   owed;
   logic         pulse;
@@ -126,13 +134,26 @@ module rxc_holding_buffer (
   assign head_drop = head[129];
   assign head_config = head[130];
   assign starts_fragment = head_sof && !head_drop && !head_config;
+  assign to_lane = !head_drop && !head_config;
 
   // A held lane stops only the next start of a fragment; continuation beats,
   // dropped beats and configuration packets still leave, the last while the
   // configuration queue has room.
+  //
+  // With the egress disabled nothing would end the hold, and the buffer
+  // would keep its credits, so a configuration packet that enables the
+  // egress could never enter. A held lane therefore discards the data
+  // fragment at the head instead, every beat up to the next data start,
+  // while configuration packets still leave to the decoder.
   assign queue_full = queue_count == 2'd2 && !config_grant;
-  assign leave = head_valid && !(starts_fragment && hold) && !(head_config && queue_full);
+  assign leave = head_valid && !(starts_fragment && hold && enabled) && !(head_config && queue_full);
   assign queue_push = leave && head_config;
+  assign discard_start = starts_fragment && hold && !enabled;
+  assign discard_beat = head_sof ? discard_start : discarding;
+
+  // The egress enable, synchronized in the top, takes a flop in each buffer.
+  // Synthesis would merge the four, so each one is kept.
+  (* keep *) always_ff @(posedge clk) enabled <= egress_enable;
 
   // configuration queue: packet fields {beat bits [111:64], header bits
   // [41:10], kind[1]}
@@ -171,6 +192,8 @@ module rxc_holding_buffer (
       read_pointer <= '0;
       hold <= 1'b0;
       ready <= 1'b0;
+      discarding <= 1'b0;
+      discard_event <= 1'b0;
       in_valid <= 1'b0;
       in_sof <= 1'b0;
       owed <= 4'd8;
@@ -184,7 +207,11 @@ module rxc_holding_buffer (
       end
       hold <= lane_hold;
       ready <= lane_ready;
-      in_valid <= leave && !head_drop && !head_config;
+      if (leave && starts_fragment) begin
+        discarding <= discard_start;
+      end
+      discard_event <= leave && discard_start;
+      in_valid <= leave && to_lane && !discard_beat;
       in_sof <= head_sof;
       owed <= owed + 4'(leave) - 4'(pulse);
       credit <= pulse;

@@ -30,6 +30,7 @@ module rxc_lane
   output logic [127:0] out_data,
   input  logic [7:0]   stg_free,
   input  logic         rel_hold,
+  input  logic [COLUMNS-1:0] batch_written,
 
   output logic         sts_drop,
   output logic         sts_stall,
@@ -42,6 +43,17 @@ module rxc_lane
 
   always_ff @(posedge core_clk) begin
     reset_n <= rst_n;
+  end
+
+  // closing lines written on tx, from a pin flop
+  logic [COLUMNS-1:0] batch_written_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      batch_written_q <= '0;
+    end else begin
+      batch_written_q <= batch_written;
+    end
   end
 
   // released beats
@@ -62,6 +74,7 @@ module rxc_lane
   logic [5:0]   sender_select;
 
   // front status
+  logic         hold_end;
   logic         flush_busy;
   logic [6:0]   flush_freed;
   logic         sender_done;
@@ -88,6 +101,8 @@ module rxc_lane
     .in_ready             (in_ready),
     .in_hold              (in_hold),
     .rel_hold             (rel_hold),
+    .batch_written        (batch_written_q),
+    .hold_end             (hold_end),
     .rel_valid            (rel_valid),
     .rel_first            (rel_first),
     .rel_last             (rel_last),
@@ -135,6 +150,8 @@ module rxc_lane
     .out_first            (out_first),
     .out_last             (out_last),
     .out_data             (out_data),
+    .batch_written        (batch_written_q),
+    .hold_end             (hold_end),
     .cfg_valid            (cfg_valid),
     .cfg_write            (cfg_write),
     .cfg_addr             (cfg_addr),

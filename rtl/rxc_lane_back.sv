@@ -19,6 +19,9 @@ module rxc_lane_back
   output logic         out_last,
   output logic [127:0] out_data,
 
+  input  logic [COLUMNS-1:0] batch_written,
+  input  logic         hold_end,
+
   input  logic         cfg_valid,
   input  logic         cfg_write,
   input  logic [11:0]  cfg_addr,
@@ -181,6 +184,8 @@ module rxc_lane_back
     .batch_column         (batch_column),
     .batch_bytes          (batch_bytes),
     .batch_values         (batch_values),
+    .batch_written        (batch_written),
+    .hold_end             (hold_end),
     .flush_valid          (flush_valid),
     .flush_sender         (flush_sender),
     .flush_seq            (flush_seq),

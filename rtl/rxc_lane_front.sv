@@ -17,6 +17,8 @@ module rxc_lane_front
   output logic         in_hold,
 
   input  logic         rel_hold,
+  input  logic [COLUMNS-1:0] batch_written,
+  output logic         hold_end,
   output logic         rel_valid,
   output logic         rel_first,
   output logic         rel_last,
@@ -111,6 +113,7 @@ module rxc_lane_front
   logic        flush_free;
   logic [5:0]  flush_free_sender;
   logic [4:0]  flush_free_count;
+  logic [4:0]  flush_cut_count;
   logic        lookup_valid;
   logic [5:0]  lookup_sender;
   logic [6:0]  lookup_seq;
@@ -132,14 +135,19 @@ module rxc_lane_front
 
   // host reset seen by the top, from a pin flop
   logic rel_hold_q;
+  logic rel_hold_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rel_hold_q <= 1'b1;
+      rel_hold_last <= 1'b1;
     end else begin
       rel_hold_q <= rel_hold;
+      rel_hold_last <= rel_hold_q;
     end
   end
+
+  assign hold_end = rel_hold_last & ~rel_hold_q;
 
   rxc_lane_input u_input (
     .clk                (clk),
@@ -149,6 +157,10 @@ module rxc_lane_front
     .in_data            (in_data),
     .next_slot          (next_slot),
     .slot_free          (slot_free),
+    .keep_valid         (keep_valid),
+    .keep_slot          (keep_slot),
+    .flush_free         (flush_free),
+    .flush_sender       (flush_free_sender),
     .hdr_valid          (hdr_valid),
     .hdr_sender         (hdr_sender),
     .hdr_seq            (hdr_seq),
@@ -201,6 +213,7 @@ module rxc_lane_front
     .flush_free     (flush_free),
     .flush_sender   (flush_free_sender),
     .flush_count    (flush_free_count),
+    .flush_cut      (flush_cut_count),
     .lookup_valid   (lookup_valid),
     .lookup_sender  (lookup_sender),
     .lookup_seq     (lookup_seq),
@@ -241,6 +254,7 @@ module rxc_lane_front
     .flush_free           (flush_free),
     .flush_free_sender    (flush_free_sender),
     .flush_free_count     (flush_free_count),
+    .flush_cut_count      (flush_cut_count),
     .push_valid           (push_valid),
     .push_close           (push_close),
     .push_sender          (push_sender),
@@ -317,6 +331,8 @@ module rxc_lane_front
     .desc_read        (desc_read),
     .desc_slot        (desc_read_slot),
     .desc_beats       (desc_rdata[DESC_BEATS_LSB +: 4]),
+    .desc_column      (desc_rdata[DESC_COLUMN_LSB +: 2]),
+    .desc_end_of_batch (desc_rdata[DESC_EOB_BIT]),
     .beat_read        (beat_read),
     .beat_slot        (beat_read_slot),
     .beat_index       (beat_read_index),
@@ -332,6 +348,8 @@ module rxc_lane_front
     .rel_first        (rel_first),
     .rel_last         (rel_last),
     .rel_data         (rel_data),
+    .batch_written    (batch_written),
+    .hold_end         (hold_end),
     .count_released   (count_released),
     .sts_stall        (sts_stall)
   );

@@ -15,6 +15,10 @@ module rxc_lane_input
 
   input  logic [5:0]   next_slot,
   input  logic [63:0]  slot_free,
+  input  logic         keep_valid,
+  input  logic [5:0]   keep_slot,
+  input  logic         flush_free,
+  input  logic [5:0]   flush_sender,
 
   output logic         hdr_valid,
   output logic [5:0]   hdr_sender,
@@ -139,12 +143,39 @@ module rxc_lane_input
     end
   end
 
+  // A flush apply frees every kept slot of its sender, which can include
+  // the slot of a fragment whose beats are still arriving. The flush counts
+  // that fragment as its drop, so a cut of it adds nothing to the framing
+  // count, and its last beat marks no slot.
+  logic frag_kept;
+  logic flushed_now;
+  logic frag_flushed;
+
+  assign flushed_now = flush_free & (flush_sender == frag_sender) & frag_active & frag_kept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frag_kept <= 1'b0;
+      frag_flushed <= 1'b0;
+    end else if (header) begin
+      frag_kept <= 1'b0;
+      frag_flushed <= 1'b0;
+    end else begin
+      if (keep_valid && keep_slot == frag_slot) begin
+        frag_kept <= 1'b1;
+      end
+      if (flushed_now) begin
+        frag_flushed <= 1'b1;
+      end
+    end
+  end
+
   // window and slot requests
   assign hdr_valid = header;
   assign end_valid = fragment_end;
   assign end_sender = frag_sender;
 
-  assign done_valid = (header & ~hdr_format_bad & hdr_single) | fragment_end;
+  assign done_valid = (header & ~hdr_format_bad & hdr_single) | (fragment_end & ~frag_flushed);
   assign done_slot = header ? next_slot : frag_slot;
 
   // A cut marks the old slot only while the fragment still holds it. Once a
@@ -182,7 +213,7 @@ module rxc_lane_input
   assign desc_beats = {1'b0, frag_last} + 4'd1;
 
   // framing drops
-  assign framing_drop = cut | orphan;
+  assign framing_drop = (cut & ~frag_flushed & ~flushed_now) | orphan;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

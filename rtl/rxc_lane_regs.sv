@@ -23,6 +23,8 @@ module rxc_lane_regs
   input  logic [1:0]                    batch_column,
   input  logic [31:0]                   batch_bytes,
   input  logic [31:0]                   batch_values,
+  input  logic [COLUMNS-1:0]            batch_written,
+  input  logic                          hold_end,
 
   output logic                          flush_valid,
   output logic [5:0]                    flush_sender,
@@ -122,30 +124,54 @@ module rxc_lane_regs
     end
   end
 
-  // batch status
+  // Batch status. A batch end waits in the pending registers until its
+  // closing line has been written on tx. A pulse with nothing pending is
+  // ignored, and the end of a host reset drops what is pending, because the
+  // reset may have lost the closing line.
   logic [COLUMNS-1:0][31:0] last_bytes;
   logic [COLUMNS-1:0][31:0] last_values;
   logic [COLUMNS-1:0][31:0] batches;
+  logic [COLUMNS-1:0]       pending;
+  logic [COLUMNS-1:0][31:0] pending_bytes;
+  logic [COLUMNS-1:0][31:0] pending_values;
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_batch
+    logic ended;
+    logic written;
+
+    assign ended = batch_valid & (batch_column == c);
+    assign written = batch_written[c] & pending[c];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         last_bytes[c] <= '0;
         last_values[c] <= '0;
         batches[c] <= '0;
+        pending[c] <= 1'b0;
       end else begin
-        if (batch_valid & (batch_column == c)) begin
-          last_bytes[c] <= batch_bytes;
-          last_values[c] <= batch_values;
-        end
-        if (move_valid & (move_column == c)) begin
+        if (written) begin
+          last_bytes[c] <= pending_bytes[c];
+          last_values[c] <= pending_values[c];
           batches[c] <= batches[c] + 32'd1;
         end
+        if (ended) begin
+          pending[c] <= 1'b1;
+        end else if (batch_written[c] || hold_end) begin
+          pending[c] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (ended) begin
+        pending_bytes[c] <= batch_bytes;
+        pending_values[c] <= batch_values;
       end
     end
   end
 
-  // flush; a request in flight counts as busy until the front raises flush_busy
+  // Flush. A request in flight counts as busy until the front raises
+  // flush_busy, both for a second FLUSH and for a read of FLUSH_STATUS.
   logic flush_write;
   logic flush_refused;
 
@@ -280,7 +306,7 @@ module rxc_lane_regs
   always_comb begin
     case (address[3:2])
       2'd0: control_data = flush_seq;
-      2'd2: control_data = {17'd0, flush_freed, 7'd0, flush_busy};
+      2'd2: control_data = {17'd0, flush_freed, 7'd0, flush_busy | flush_valid};
       default: control_data = '0;
     endcase
   end

@@ -3,7 +3,8 @@
 // run goes through four stages: tag lookup (L), completion check and
 // descriptor read (D), descriptor data (Q) and the release decision, which
 // reads one beat per cycle (R). Every stage takes a new fragment each cycle,
-// so single-beat fragments leave at one per cycle.
+// so single-beat fragments leave at one per cycle. A batch end waits in R
+// while the closing line of its column's previous batch is not yet on tx.
 module rxc_release
   import rxc_pkg::*;
 (
@@ -31,6 +32,8 @@ module rxc_release
   output logic         desc_read,
   output logic [5:0]   desc_slot,
   input  logic [3:0]   desc_beats,
+  input  logic [1:0]   desc_column,
+  input  logic         desc_end_of_batch,
 
   output logic         beat_read,
   output logic [5:0]   beat_slot,
@@ -45,6 +48,9 @@ module rxc_release
   input  logic [7:0]   stg_space,
   input  logic         asm_hold,
   input  logic         rel_hold,
+
+  input  logic [COLUMNS-1:0] batch_written,
+  input  logic         hold_end,
 
   output logic         rel_valid,
   output logic         rel_first,
@@ -100,6 +106,7 @@ module rxc_release
   logic ready_q;
   logic load_r;
   logic done_r;
+  logic retire_full;
 
   // L: the run being walked, one tag lookup per cycle
   logic       run_valid;
@@ -157,7 +164,7 @@ module rxc_release
   logic       d_bad;
 
   assign query_slot = d_slot;
-  assign d_bad = d_valid & ~d_close & query_complete & query_bad;
+  assign d_bad = d_valid & ~d_close & query_complete & query_bad & ~(d_run_end & retire_full);
   assign d_pass = d_valid & ready_q & (d_close | (query_complete & ~query_bad));
   assign ready_d = ~d_valid | d_pass | d_bad;
 
@@ -193,6 +200,7 @@ module rxc_release
   logic [5:0] q_slot;
   logic [1:0] q_column;
   logic       q_run_end;
+  logic [1:0] q_retired;
 
   assign ready_q = ~q_valid | load_r;
 
@@ -221,6 +229,10 @@ module rxc_release
 
   // R: release decision, then one beat read per cycle
   logic       r_valid;
+  logic       r_wait;
+  logic [1:0] r_retired;
+  logic       r_batch_end;
+  logic [1:0] r_batch_column;
   logic       r_close;
   logic [5:0] r_slot;
   logic [1:0] r_column;
@@ -237,11 +249,46 @@ module rxc_release
   assign start = r_valid & ~r_started & ~throttle;
   assign issue = start | (r_valid & r_started);
   assign done_r = issue & r_last;
-  assign load_r = q_valid & (~r_valid | done_r);
+  assign load_r = q_valid & ~r_wait & (~r_valid | done_r);
+
+  // Batch ends of one column leave one at a time. The next one is parked in
+  // R (r_wait, with r_valid low) until the closing line of the one before has
+  // been written on tx. A parked fragment has no release decision to make,
+  // so it raises no stall. The host reset may lose a closing line, so the
+  // end of rel_hold forgets every open batch end.
+  logic [COLUMNS-1:0] batch_open;
+  logic [COLUMNS-1:0] batch_open_next;
+  logic [COLUMNS-1:0] batch_start;
+  logic [3:0]         open_by_column;
+  logic               load_batch_end;
+  logic [1:0]         load_batch_column;
+  logic               load_wait;
+  logic               park_open;
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_batch_start
+    assign batch_start[c] = start & r_batch_end & (r_batch_column == 2'(c));
+  end
+
+  assign batch_open_next = (batch_open & ~batch_written & ~{COLUMNS{hold_end}}) | batch_start;
+  assign open_by_column = 4'(batch_open_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      batch_open <= '0;
+    end else begin
+      batch_open <= batch_open_next;
+    end
+  end
+
+  assign load_batch_end = q_close | desc_end_of_batch;
+  assign load_batch_column = q_close ? q_column : desc_column;
+  assign load_wait = load_batch_end & open_by_column[load_batch_column];
+  assign park_open = open_by_column[r_batch_column];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_valid <= 1'b0;
+      r_wait <= 1'b0;
       r_close <= 1'b0;
       r_run_end <= 1'b0;
       r_beats <= '0;
@@ -249,13 +296,17 @@ module rxc_release
       r_beat <= '0;
       r_last <= 1'b0;
     end else if (load_r) begin
-      r_valid <= 1'b1;
+      r_valid <= ~load_wait;
+      r_wait <= load_wait;
       r_close <= q_close;
       r_run_end <= q_run_end;
       r_beats <= q_close ? 4'd1 : desc_beats;
       r_started <= 1'b0;
       r_beat <= '0;
       r_last <= q_close | (desc_beats == 4'd1);
+    end else if (r_wait) begin
+      r_valid <= ~park_open;
+      r_wait <= park_open;
     end else if (done_r) begin
       r_valid <= 1'b0;
       r_started <= 1'b0;
@@ -270,6 +321,8 @@ module rxc_release
     if (load_r) begin
       r_slot <= q_slot;
       r_column <= q_column;
+      r_batch_end <= load_batch_end;
+      r_batch_column <= load_batch_column;
     end
   end
 
@@ -283,12 +336,49 @@ module rxc_release
   assign release_valid = done_r & ~r_close;
   assign release_slot = r_slot;
 
-  // retired runs, for the flush
+  // Retired runs, for the flush. A run retires once it and every entry ahead
+  // of it have left R or been freed. A bad run end freed in D while older
+  // fragments are still in Q or R is owed by the youngest of them and counted
+  // when that one leaves R. Each can owe three; D keeps a fourth bad run end
+  // until then, which bounds the runs queued but not retired.
+  logic r_held;
+  logic bad_end;
+  logic bad_now;
+
+  assign r_held = r_valid | r_wait;
+  assign bad_end = d_bad & d_run_end;
+  assign bad_now = bad_end & ~q_valid & (~r_held | done_r);
+  assign retire_full = q_valid ? (q_retired == 2'd3) : (r_retired == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q_retired <= '0;
+    end else if (d_pass) begin
+      q_retired <= '0;
+    end else if (bad_end && q_valid && !load_r) begin
+      q_retired <= q_retired + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_retired <= '0;
+    end else if (load_r) begin
+      r_retired <= q_retired + 2'(bad_end);
+    end else if (done_r) begin
+      r_retired <= '0;
+    end else if (bad_end && !q_valid && r_held) begin
+      r_retired <= r_retired + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_retire_ptr <= '0;
+    end else if (done_r) begin
+      queue_retire_ptr <= queue_retire_ptr + 7'(r_run_end) + 7'(r_retired) + 7'(bad_now);
     end else begin
-      queue_retire_ptr <= queue_retire_ptr + 7'(done_r & r_run_end) + 7'(d_bad & d_run_end);
+      queue_retire_ptr <= queue_retire_ptr + 7'(bad_now);
     end
   end
 

@@ -33,6 +33,7 @@ module rxc_slots
   input  logic              flush_free,
   input  logic [5:0]        flush_sender,
   input  logic [4:0]        flush_count,
+  output logic [4:0]        flush_cut,
 
   input  logic              lookup_valid,
   input  logic [5:0]        lookup_sender,
@@ -111,6 +112,50 @@ module rxc_slots
 
   assign slot_free = free_q;
 
+  // Slots that a flush frees after a cut made them bad. Their fragments are
+  // already counted as framing drops, so the flush leaves them out of its
+  // own count. The sum is spread over two cycles, per group of eight and
+  // then in total, to keep it off the cycle of the apply.
+  logic [SLOTS-1:0] flush_bad;
+  logic [3:0]       bad_group [8];
+  logic [4:0]       bad_pair [4];
+  logic [5:0]       bad_half [2];
+
+  assign flush_bad = flush_mask & bad_q;
+
+  function automatic logic [3:0] ones(input logic [7:0] bits);
+    logic [1:0] pair [4];
+    logic [2:0] quad [2];
+    for (int i = 0; i < 4; i++) begin
+      pair[i] = {1'b0, bits[2*i]} + {1'b0, bits[2*i + 1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      quad[i] = {1'b0, pair[2*i]} + {1'b0, pair[2*i + 1]};
+    end
+    return {1'b0, quad[0]} + {1'b0, quad[1]};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (flush_free) begin
+      for (int g = 0; g < 8; g++) begin
+        bad_group[g] <= ones(flush_bad[8*g +: 8]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      bad_pair[i] = {1'b0, bad_group[2*i]} + {1'b0, bad_group[2*i + 1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      bad_half[i] = {1'b0, bad_pair[2*i]} + {1'b0, bad_pair[2*i + 1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flush_cut <= 5'(bad_half[0] + bad_half[1]);
+  end
+
   // free count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -183,10 +228,22 @@ module rxc_slots
     end
   end
 
+  // A flush apply frees exactly the slots its clear counted in the bitmap.
+  // One more means it freed a slot that the release engine still holds.
+  logic [6:0] flush_total;
+
+  always_comb begin
+    flush_total = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      flush_total = flush_total + 7'(flush_mask[i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       assert (!take || free_q[next_slot]);
       assert ((match & (match - SLOTS'(1))) == '0);
+      assert (!flush_free || flush_total == 7'(flush_count));
     end
   end
 

@@ -27,14 +27,18 @@ module rxc_staging
   output logic [5:0]   line_last,
   output logic [511:0] line_data,
   input  logic         line_grant,
-  output logic         batch_toggle,
+  output logic [COLUMNS-1:0] batch_toggle,
   output logic         loss_toggle
 );
 
   // write side
+  logic         entry_valid;
+  logic         entry_last;
+  logic [127:0] entry_data;
   logic         write_enable;
   logic [7:0]   write_pointer;
   logic [7:0]   write_pointer_next;
+  logic [7:0]   write_pointer_after;
   logic [7:0]   boundary_pointer;
   logic [6:0]   published;
   logic [6:0]   published_next;
@@ -78,14 +82,24 @@ module rxc_staging
   logic [41:0]  next_address;
   logic [5:0]   next_last;
   logic         next_batch_end;
+  logic [1:0]   next_column;
   logic         slot_busy;
   logic [2:0]   slot_filled;
   logic         slot_batch_end;
+  logic [1:0]   slot_column;
+
+  // The lane's record outputs land in flops in the band by the lane.
+  always_ff @(posedge core_clk) begin
+    entry_valid <= out_valid;
+    entry_last <= out_last;
+    entry_data <= out_data;
+  end
 
   // Write side. A core reset alone winds the pointer back to the last
   // published record boundary, so a partial record is written over later.
-  assign write_enable = out_valid && core_ready && core_reset_n;
+  assign write_enable = entry_valid && core_ready && core_reset_n;
   assign write_pointer_next = write_pointer + 8'd1;
+  assign write_pointer_after = write_enable ? write_pointer_next : write_pointer;
   assign published_next = published + 7'd1;
 
   always_ff @(posedge core_clk) begin
@@ -98,7 +112,7 @@ module rxc_staging
       write_pointer <= boundary_pointer;
     end else if (write_enable) begin
       write_pointer <= write_pointer_next;
-      if (out_last) begin
+      if (entry_last) begin
         boundary_pointer <= write_pointer_next;
         published <= published_next;
         published_gray <= published_next ^ (published_next >> 1);
@@ -114,11 +128,13 @@ module rxc_staging
     .binary (read_pointer_seen)
   );
 
+  // The entry in the lane's record register counts as used already, so
+  // that stg_free sees an entry two cycles after the lane presented it.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n || !core_ready) begin
       stg_free <= '0;
     end else begin
-      stg_free <= 8'(STAGING_ENTRIES) - (write_pointer - read_pointer_seen);
+      stg_free <= 8'(STAGING_ENTRIES) - (write_pointer_after - read_pointer_seen);
     end
   end
 
@@ -127,7 +143,7 @@ module rxc_staging
     .wclk  (core_clk),
     .wen   (write_enable),
     .waddr (write_pointer[6:0]),
-    .wdata (out_data[63:0]),
+    .wdata (entry_data[63:0]),
     .rclk  (host_clk),
     .ren   (read_enable),
     .raddr (read_pointer[6:0]),
@@ -138,7 +154,7 @@ module rxc_staging
     .wclk  (core_clk),
     .wen   (write_enable),
     .waddr (write_pointer[6:0]),
-    .wdata (out_data[127:64]),
+    .wdata (entry_data[127:64]),
     .rclk  (host_clk),
     .ren   (read_enable),
     .raddr (read_pointer[6:0]),
@@ -189,7 +205,7 @@ module rxc_staging
       landing_quarter <= '0;
       loss_reported <= 1'b0;
       loss_toggle <= 1'b0;
-      batch_toggle <= 1'b0;
+      batch_toggle <= '0;
     end else begin
       if (issue_header || issue_data) begin
         read_pointer <= read_pointer_next;
@@ -219,8 +235,10 @@ module rxc_staging
       if (loss && !loss_reported) begin
         loss_toggle <= !loss_toggle;
       end
-      if (line_grant && slot_batch_end) begin
-        batch_toggle <= !batch_toggle;
+      for (int c = 0; c < COLUMNS; c++) begin
+        if (line_grant && slot_batch_end && slot_column == 2'(c)) begin
+          batch_toggle[c] <= !batch_toggle[c];
+        end
       end
     end
   end
@@ -272,6 +290,7 @@ module rxc_staging
     next_address <= read_data[REC_ADDR_LSB +: 42];
     next_last <= read_data[REC_LAST_BYTE_LSB +: 6];
     next_batch_end <= read_data[REC_BATCH_END_BIT];
+    next_column <= read_data[REC_COLUMN_LSB +: 2];
   end
 
   rxc_clock_gate u_slot_gate (
@@ -285,6 +304,7 @@ module rxc_staging
     line_address <= next_address;
     line_last <= next_last;
     slot_batch_end <= next_batch_end;
+    slot_column <= next_column;
   end
 
   for (genvar q = 0; q < 4; q++) begin : g_quarter

@@ -1,20 +1,23 @@
 // Host events into core_clk, and the interrupt, status and release-hold flops
-module rxc_status (
+module rxc_status
+  import rxc_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_clear,
   input  logic        core_ready,
   input  logic        host_reset_seen_n,
 
-  input  logic [3:0]  batch_toggle,
+  input  logic [COLUMNS-1:0] batch_toggle [4],
   input  logic [3:0]  loss_toggle,
   output logic [3:0]  batch_event,
   output logic        loss_event,
+  output logic [COLUMNS-1:0] batch_written [4],
 
   input  logic [3:0]  irq_status,
   input  logic [3:0]  irq_enable,
-  input  logic [10:0] error_cause,
-  input  logic [10:0] error_enable,
+  input  logic [11:0] error_cause,
+  input  logic [11:0] error_enable,
   input  logic [3:0]  drop_event,
   input  logic [3:0]  lane_stall,
 
@@ -22,21 +25,24 @@ module rxc_status (
   output logic        irq_error,
   output logic [3:0]  sts_drop,
   output logic [3:0]  sts_stall,
-  output logic        rel_hold
+  output logic [3:0]  rel_hold
 );
 
-  logic [3:0] batch_seen;
+  logic [COLUMNS-1:0] batch_seen [4];
+  logic [COLUMNS-1:0] batch_previous [4];
+  logic [COLUMNS-1:0] column_event [4];
   logic [3:0] loss_seen;
-  logic [3:0] batch_previous;
   logic [3:0] loss_previous;
 
-  // toggle synchronizers
+  // toggle synchronizers, one per column for the batch ends
   for (genvar k = 0; k < 4; k++) begin : g_lane
-    rxc_sync u_batch_sync (
-      .clk (clk),
-      .d   (batch_toggle[k]),
-      .q   (batch_seen[k])
-    );
+    for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+      rxc_sync u_batch_sync (
+        .clk (clk),
+        .d   (batch_toggle[k][c]),
+        .q   (batch_seen[k][c])
+      );
+    end
 
     rxc_sync u_loss_sync (
       .clk (clk),
@@ -48,17 +54,39 @@ module rxc_status (
   // The previous values are crossing state: a core reset alone must not
   // turn a toggle that is already set into an event.
   always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (core_clear) begin
+        batch_previous[k] <= '0;
+      end else begin
+        batch_previous[k] <= batch_seen[k];
+      end
+    end
     if (core_clear) begin
-      batch_previous <= '0;
       loss_previous <= '0;
     end else begin
-      batch_previous <= batch_seen;
       loss_previous <= loss_seen;
     end
   end
 
-  assign batch_event = (batch_seen ^ batch_previous) & {4{core_ready}};
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      column_event[k] = (batch_seen[k] ^ batch_previous[k]) & {COLUMNS{core_ready}};
+      batch_event[k] = column_event[k] != '0;
+    end
+  end
+
   assign loss_event = (loss_seen ^ loss_previous) != '0 && core_ready;
+
+  // batch ends written, to the lanes
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!rst_n) begin
+        batch_written[k] <= '0;
+      end else begin
+        batch_written[k] <= column_event[k];
+      end
+    end
+  end
 
   // output flops by their pins
   always_ff @(posedge clk) begin
@@ -67,13 +95,23 @@ module rxc_status (
       irq_error <= 1'b0;
       sts_drop <= '0;
       sts_stall <= '0;
-      rel_hold <= 1'b1;
     end else begin
       irq_batch <= irq_status & irq_enable;
       irq_error <= (error_cause & error_enable) != '0;
       sts_drop <= drop_event;
       sts_stall <= lane_stall;
-      rel_hold <= !host_reset_seen_n || !core_ready;
+    end
+  end
+
+  // A release-hold flop for each lane, placed by its pin. Synthesis would
+  // merge the four, so each one is kept.
+  for (genvar k = 0; k < 4; k++) begin : g_release_hold
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rel_hold[k] <= 1'b1;
+      end else begin
+        rel_hold[k] <= !host_reset_seen_n || !core_ready;
+      end
     end
   end
 

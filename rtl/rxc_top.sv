@@ -36,12 +36,25 @@ module rxc_top
 
   // resets and joint clear
   logic         core_reset_n;
+  logic         joint_reset_n;
+  logic         ingress_reset_n;
+  logic [3:0]   buffer_reset_n;
+  logic [3:0]   lane_reset_n;
+  logic         config_reset_n;
+  logic         mailbox_reset_n;
+  logic [3:0]   staging_reset_n;
+  logic         status_reset_n;
   logic         host_reset_n;
   logic         host_reset_seen_n;
   logic         core_clear;
   logic         core_ready;
   logic         host_clear;
   logic         host_ready;
+
+  // egress enable into the holding buffers
+  logic         egress_enable;
+  logic         egress_enable_seen;
+  logic [3:0]   discard_event;
 
   // ingress to the holding buffers
   logic [3:0]   word_valid;
@@ -77,7 +90,8 @@ module rxc_top
   logic [3:0]   out_last;
   logic [127:0] out_data [4];
   logic [7:0]   stg_free [4];
-  logic         rel_hold;
+  logic [3:0]   rel_hold;
+  logic [COLUMNS-1:0] batch_written [4];
   logic [3:0]   lane_drop;
   logic [3:0]   lane_stall;
   logic [3:0]   lane_error;
@@ -110,7 +124,7 @@ module rxc_top
   logic [5:0]   line_last [4];
   logic [511:0] line_data [4];
   logic [3:0]   line_grant;
-  logic [3:0]   batch_toggle;
+  logic [COLUMNS-1:0] batch_toggle [4];
   logic [3:0]   loss_toggle;
   logic [3:0]   batch_event;
   logic         loss_event;
@@ -118,8 +132,8 @@ module rxc_top
   // core registers
   logic [3:0]   irq_status;
   logic [3:0]   irq_enable;
-  logic [10:0]  error_cause;
-  logic [10:0]  error_enable;
+  logic [11:0]  error_cause;
+  logic [11:0]  error_enable;
 
   // resets
   rxc_reset_sync u_core_reset_sync (
@@ -127,6 +141,23 @@ module rxc_top
     .rst_pin_n (core_rst_n),
     .rst_n     (core_reset_n)
   );
+
+  // Every region of the core domain takes the reset from a flop of its own,
+  // one stage behind the synchronizer, to be placed in that region. No reset
+  // wire then crosses the strip into logic in the same cycle, and every
+  // region leaves reset in the same cycle. Synthesis would merge these equal
+  // flops, so each one is kept.
+  (* keep *) always_ff @(posedge core_clk) joint_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge core_clk) ingress_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge core_clk) config_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge core_clk) mailbox_reset_n <= core_reset_n;
+  (* keep *) always_ff @(posedge core_clk) status_reset_n <= core_reset_n;
+
+  for (genvar k = 0; k < 4; k++) begin : g_reset
+    (* keep *) always_ff @(posedge core_clk) buffer_reset_n[k] <= core_reset_n;
+    (* keep *) always_ff @(posedge core_clk) lane_reset_n[k] <= core_reset_n;
+    (* keep *) always_ff @(posedge core_clk) staging_reset_n[k] <= core_reset_n;
+  end
 
   rxc_reset_sync u_host_reset_sync (
     .clk       (host_clk),
@@ -136,7 +167,7 @@ module rxc_top
 
   rxc_joint_clear u_joint_clear (
     .core_clk          (core_clk),
-    .core_reset_n      (core_reset_n),
+    .core_reset_n      (joint_reset_n),
     .host_clk          (host_clk),
     .host_reset_n      (host_reset_n),
     .host_reset_seen_n (host_reset_seen_n),
@@ -147,9 +178,15 @@ module rxc_top
   );
 
   // ingress and holding buffers
+  rxc_sync u_enable_sync (
+    .clk (core_clk),
+    .d   (egress_enable),
+    .q   (egress_enable_seen)
+  );
+
   rxc_ingress u_ingress (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (ingress_reset_n),
     .rx_valid       (rx_valid),
     .rx_lane        (rx_lane),
     .rx_data        (rx_data),
@@ -166,7 +203,7 @@ module rxc_top
 
   rxc_holding_buffer u_buffer0 (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (buffer_reset_n[0]),
     .scan_en        (scan_en),
     .word_valid     (word_valid[0]),
     .word_count     (word_count),
@@ -178,6 +215,8 @@ module rxc_top
     .config_packet  (config_packet[0]),
     .lane_ready     (in_ready[0]),
     .lane_hold      (in_hold[0]),
+    .egress_enable  (egress_enable_seen),
+    .discard_event  (discard_event[0]),
     .in_valid       (in_valid[0]),
     .in_sof         (in_sof[0]),
     .in_data        (in_data[0]),
@@ -186,7 +225,7 @@ module rxc_top
 
   rxc_holding_buffer u_buffer1 (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (buffer_reset_n[1]),
     .scan_en        (scan_en),
     .word_valid     (word_valid[1]),
     .word_count     (word_count),
@@ -198,6 +237,8 @@ module rxc_top
     .config_packet  (config_packet[1]),
     .lane_ready     (in_ready[1]),
     .lane_hold      (in_hold[1]),
+    .egress_enable  (egress_enable_seen),
+    .discard_event  (discard_event[1]),
     .in_valid       (in_valid[1]),
     .in_sof         (in_sof[1]),
     .in_data        (in_data[1]),
@@ -206,7 +247,7 @@ module rxc_top
 
   rxc_holding_buffer u_buffer2 (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (buffer_reset_n[2]),
     .scan_en        (scan_en),
     .word_valid     (word_valid[2]),
     .word_count     (word_count),
@@ -218,6 +259,8 @@ module rxc_top
     .config_packet  (config_packet[2]),
     .lane_ready     (in_ready[2]),
     .lane_hold      (in_hold[2]),
+    .egress_enable  (egress_enable_seen),
+    .discard_event  (discard_event[2]),
     .in_valid       (in_valid[2]),
     .in_sof         (in_sof[2]),
     .in_data        (in_data[2]),
@@ -226,7 +269,7 @@ module rxc_top
 
   rxc_holding_buffer u_buffer3 (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (buffer_reset_n[3]),
     .scan_en        (scan_en),
     .word_valid     (word_valid[3]),
     .word_count     (word_count),
@@ -238,6 +281,8 @@ module rxc_top
     .config_packet  (config_packet[3]),
     .lane_ready     (in_ready[3]),
     .lane_hold      (in_hold[3]),
+    .egress_enable  (egress_enable_seen),
+    .discard_event  (discard_event[3]),
     .in_valid       (in_valid[3]),
     .in_sof         (in_sof[3]),
     .in_data        (in_data[3]),
@@ -247,7 +292,7 @@ module rxc_top
   // lanes
   rxc_lane u_lane0 (
     .core_clk   (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (lane_reset_n[0]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[7:0]),
     .scan_out   (scan_out[7:0]),
@@ -268,7 +313,8 @@ module rxc_top
     .out_last   (out_last[0]),
     .out_data   (out_data[0]),
     .stg_free   (stg_free[0]),
-    .rel_hold   (rel_hold),
+    .rel_hold   (rel_hold[0]),
+    .batch_written (batch_written[0]),
     .sts_drop   (lane_drop[0]),
     .sts_stall  (lane_stall[0]),
     .sts_error  (lane_error[0])
@@ -276,7 +322,7 @@ module rxc_top
 
   rxc_lane u_lane1 (
     .core_clk   (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (lane_reset_n[1]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[15:8]),
     .scan_out   (scan_out[15:8]),
@@ -296,7 +342,8 @@ module rxc_top
     .out_last   (out_last[1]),
     .out_data   (out_data[1]),
     .stg_free   (stg_free[1]),
-    .rel_hold   (rel_hold),
+    .rel_hold   (rel_hold[1]),
+    .batch_written (batch_written[1]),
     .sts_drop   (lane_drop[1]),
     .sts_stall  (lane_stall[1]),
     .sts_error  (lane_error[1])
@@ -304,7 +351,7 @@ module rxc_top
 
   rxc_lane u_lane2 (
     .core_clk   (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (lane_reset_n[2]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[23:16]),
     .scan_out   (scan_out[23:16]),
@@ -324,7 +371,8 @@ module rxc_top
     .out_last   (out_last[2]),
     .out_data   (out_data[2]),
     .stg_free   (stg_free[2]),
-    .rel_hold   (rel_hold),
+    .rel_hold   (rel_hold[2]),
+    .batch_written (batch_written[2]),
     .sts_drop   (lane_drop[2]),
     .sts_stall  (lane_stall[2]),
     .sts_error  (lane_error[2])
@@ -332,7 +380,7 @@ module rxc_top
 
   rxc_lane u_lane3 (
     .core_clk   (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (lane_reset_n[3]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[31:24]),
     .scan_out   (scan_out[31:24]),
@@ -352,7 +400,8 @@ module rxc_top
     .out_last   (out_last[3]),
     .out_data   (out_data[3]),
     .stg_free   (stg_free[3]),
-    .rel_hold   (rel_hold),
+    .rel_hold   (rel_hold[3]),
+    .batch_written (batch_written[3]),
     .sts_drop   (lane_drop[3]),
     .sts_stall  (lane_stall[3]),
     .sts_error  (lane_error[3])
@@ -365,7 +414,7 @@ module rxc_top
   // configuration
   rxc_config u_config (
     .clk                 (core_clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (config_reset_n),
     .config_count        (config_count),
     .config_grant        (config_grant),
     .config_packet       (config_packet),
@@ -391,6 +440,7 @@ module rxc_top
     .mismatch_count      (mismatch_count),
     .batch_event         (batch_event),
     .loss_event          (loss_event),
+    .discard_event       (discard_event),
     .irq_status          (irq_status),
     .irq_enable          (irq_enable),
     .error_cause         (error_cause),
@@ -399,7 +449,7 @@ module rxc_top
 
   rxc_mailbox u_mailbox (
     .core_clk            (core_clk),
-    .core_reset_n        (core_reset_n),
+    .core_reset_n        (mailbox_reset_n),
     .core_clear          (core_clear),
     .core_ready          (core_ready),
     .host_reset_seen_n   (host_reset_seen_n),
@@ -432,7 +482,7 @@ module rxc_top
   // staging
   rxc_staging u_staging0 (
     .core_clk     (core_clk),
-    .core_reset_n (core_reset_n),
+    .core_reset_n (staging_reset_n[0]),
     .core_clear   (core_clear),
     .core_ready   (core_ready),
     .out_valid    (out_valid[0]),
@@ -455,7 +505,7 @@ module rxc_top
 
   rxc_staging u_staging1 (
     .core_clk     (core_clk),
-    .core_reset_n (core_reset_n),
+    .core_reset_n (staging_reset_n[1]),
     .core_clear   (core_clear),
     .core_ready   (core_ready),
     .out_valid    (out_valid[1]),
@@ -478,7 +528,7 @@ module rxc_top
 
   rxc_staging u_staging2 (
     .core_clk     (core_clk),
-    .core_reset_n (core_reset_n),
+    .core_reset_n (staging_reset_n[2]),
     .core_clear   (core_clear),
     .core_ready   (core_ready),
     .out_valid    (out_valid[2]),
@@ -501,7 +551,7 @@ module rxc_top
 
   rxc_staging u_staging3 (
     .core_clk     (core_clk),
-    .core_reset_n (core_reset_n),
+    .core_reset_n (staging_reset_n[3]),
     .core_clear   (core_clear),
     .core_ready   (core_ready),
     .out_valid    (out_valid[3]),
@@ -541,6 +591,7 @@ module rxc_top
     .register_index     (register_index),
     .register_data      (register_data),
     .register_read_data (register_read_data),
+    .egress_enable      (egress_enable),
     .tx_valid           (tx_valid),
     .tx_addr            (tx_addr),
     .tx_data            (tx_data),
@@ -551,7 +602,7 @@ module rxc_top
   // status
   rxc_status u_status (
     .clk               (core_clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (status_reset_n),
     .core_clear        (core_clear),
     .core_ready        (core_ready),
     .host_reset_seen_n (host_reset_seen_n),
@@ -559,6 +610,7 @@ module rxc_top
     .loss_toggle       (loss_toggle),
     .batch_event       (batch_event),
     .loss_event        (loss_event),
+    .batch_written     (batch_written),
     .irq_status        (irq_status),
     .irq_enable        (irq_enable),
     .error_cause       (error_cause),

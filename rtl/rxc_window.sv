@@ -44,6 +44,7 @@ module rxc_window
   output logic        flush_free,
   output logic [5:0]  flush_free_sender,
   output logic [4:0]  flush_free_count,
+  input  logic [4:0]  flush_cut_count,
 
   output logic        push_valid,
   output logic        push_close,
@@ -119,6 +120,7 @@ module rxc_window
   logic [31:0] flush_seq_q;
   logic        flush_active;
   logic [6:0]  flush_snapshot;
+  logic [6:0]  retire_gap;
   logic [4:0]  flush_count_q;
   logic        read_pending;
   logic        read_pending_next;
@@ -514,6 +516,12 @@ module rxc_window
   assign sender_bitmap = s3_entry.bitmap;
   assign sender_drops = s3_entry.drops;
 
+  // The retire pointer can step by up to 5, so the drain waits for it to
+  // pass the snapshot rather than to meet it. At the snapshot it is at most
+  // 74 behind (64 queue entries, 4 in the stages and 6 owed by Q and R), so
+  // it has passed exactly when it is less than 32 ahead.
+  assign retire_gap = queue_retire_ptr - flush_snapshot;
+
   // flush sequence
   always_comb begin
     flush_state_next = flush_state;
@@ -534,7 +542,7 @@ module rxc_window
         end
       end
       FLUSH_DRAIN: begin
-        if (queue_retire_ptr == flush_snapshot) begin
+        if (retire_gap < 7'd32) begin
           flush_state_next = FLUSH_APPLY;
         end
       end
@@ -669,11 +677,28 @@ module rxc_window
     end
   end
 
-  // drop counters
-  logic counted;
+  // Drop counters. The flush counts its freed slots two cycles after the
+  // apply, less the ones a cut has already counted as framing drops.
+  logic       counted;
+  logic       counted_flush;
+  logic [1:0] flush_delay;
+  logic       flush_tally;
+  logic [4:0] flush_drops;
 
   assign counted = s3_valid & s3_count;
-  assign drop_counted = counted | (flush_free & (flush_count_q != 5'd0));
+  assign counted_flush = counted & (s3_verdict == VERDICT_FLUSH);
+  assign flush_drops = flush_count_q - flush_cut_count;
+  assign drop_counted = counted | (flush_tally & (flush_drops != 5'd0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_delay <= '0;
+    end else begin
+      flush_delay <= {flush_delay[0], flush_free};
+    end
+  end
+
+  assign flush_tally = flush_delay[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -695,9 +720,9 @@ module rxc_window
       if (counted && s3_verdict == VERDICT_FORMAT) begin
         count_drop_format <= count_drop_format + 32'd1;
       end
-      if (flush_free) begin
-        count_drop_flush <= count_drop_flush + 32'(flush_count_q);
-      end else if (counted && s3_verdict == VERDICT_FLUSH) begin
+      if (flush_tally) begin
+        count_drop_flush <= count_drop_flush + 32'(flush_drops) + 32'(counted_flush);
+      end else if (counted_flush) begin
         count_drop_flush <= count_drop_flush + 32'd1;
       end
     end

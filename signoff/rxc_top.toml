@@ -41,7 +41,8 @@ input_ns = [0.020, 0.360]
 output_ns = [0.0, 0.450]
 
 # Crossings. Names are the flops as synthesis leaves them; the Gray count
-# registers take the name of the synchronizer input that they drive.
+# registers and the batch end toggles take the name of the synchronizer
+# input that they drive, and the egress enable that of its wire in the top.
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
@@ -58,8 +59,8 @@ reason = "staging counts in Gray code, each bit into its own two-flop synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mailbox.request$*", "u_mailbox.acknowledge$*", "u_staging*.batch_toggle$*", "u_staging*.loss_toggle$*"]
-reason = "mailbox request and acknowledge toggles, and the toggles that report a written batch end or a lost line to core_clk"
+from = ["u_mailbox.request$*", "u_mailbox.acknowledge$*", "u_status.g_lane*.g_column*.u_batch_sync.d$*", "u_staging*.loss_toggle$*", "egress_enable$*"]
+reason = "mailbox request and acknowledge toggles, the toggles that report a written batch end of each column or a lost line to core_clk, and the EGRESS_CONTROL enable that the holding buffers follow"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -26,6 +26,7 @@ module rxc_lane_xcheck_tb;
   logic [127:0] out_data;
   logic [7:0]   stg_free = 8'd128;
   logic         rel_hold = 1'b0;
+  logic [COLUMNS-1:0] batch_written = '0;
   logic         sts_drop;
   logic         sts_stall;
   logic         sts_error;
@@ -53,6 +54,7 @@ module rxc_lane_xcheck_tb;
     .out_data   (out_data),
     .stg_free   (stg_free),
     .rel_hold   (rel_hold),
+    .batch_written (batch_written),
     .sts_drop   (sts_drop),
     .sts_stall  (sts_stall),
     .sts_error  (sts_error)

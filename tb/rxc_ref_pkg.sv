@@ -14,6 +14,7 @@ package rxc_ref_pkg;
   localparam bit [31:0] REG_ERROR_ENABLE  = 32'h0010;
   localparam bit [31:0] REG_DROP_MISMATCH = 32'h0014;
   localparam bit [31:0] REG_DROP_MAILBOX  = 32'h0018;
+  localparam bit [31:0] REG_DROP_DISABLED = 32'h001C;
   localparam bit [31:0] REG_EGRESS_CONTROL = 32'h1000;
   localparam bit [31:0] REG_EGRESS_LINES  = 32'h1004;
 
@@ -133,6 +134,7 @@ package rxc_ref_pkg;
     bit cut;
     bit pseudo;
     bit dropped;
+    bit flushed;
     realtime sent_time;
     int parse_index;
 
@@ -299,6 +301,8 @@ package rxc_ref_pkg;
     bit [31:0] batches;
     bit [31:0] batch_bytes;
     bit [31:0] batch_values;
+    bit [31:0] previous_bytes;
+    bit [31:0] previous_values;
     rxc_line lines[$];
     int cause_index;
 
@@ -314,6 +318,8 @@ package rxc_ref_pkg;
       batches = 0;
       batch_bytes = 0;
       batch_values = 0;
+      previous_bytes = 0;
+      previous_values = 0;
       foreach (open_line[s, b]) open_line[s][b] = 0;
     endfunction
 
@@ -371,12 +377,22 @@ package rxc_ref_pkg;
       if (bytes != 0) base[0] += 64 * ((longint'(bytes) + 63) / 64);
       base[1] += 64 * ((closing_position + 4 + 63) / 64);
       if (values != 0) base[2] += 64 * (((longint'(values) + 7) / 8 + 63) / 64);
+      previous_bytes = batch_bytes;
+      previous_values = batch_values;
       batch_bytes = bytes;
       batch_values = values;
       batches++;
       batch++;
       bytes = 0;
       values = 0;
+    endfunction
+
+    // A batch whose closing line never reached tx is not counted, and the
+    // batch registers keep the batch before it.
+    function void uncount_batch();
+      batches--;
+      batch_bytes = previous_bytes;
+      batch_values = previous_values;
     endfunction
   endclass
 
@@ -551,8 +567,27 @@ package rxc_ref_pkg;
       drops++;
     endfunction
 
+    // The next header cut a fragment whose beats were still arriving. If a
+    // flush freed it first, the flush has counted it.
+    function void cut_late(rxc_fragment f);
+      int index = int'(f.sender[7:2]);
+      bit [31:0] distance = f.seq - expected[index];
+      if (f.flushed) return;
+      if (distance == 0 || distance >= RELEASE_WINDOW || held[RELEASE_WINDOW * index + int'(distance)] != f) begin
+        fail($sformatf("bench: %s is cut late but is not held out of order", f.name()));
+        return;
+      end
+      f.cut = 1;
+      drop_framing++;
+      drops++;
+    endfunction
+
+    // A freed fragment that was cut before the flush has its count in
+    // DROP_FRAMING already, so it adds to the slots freed only.
     function void flush(int index);
       int freed = 0;
+      int counted = 0;
+      rxc_fragment f;
       if (flush_busy) begin
         config_error = 1;
         return;
@@ -560,12 +595,15 @@ package rxc_ref_pkg;
       for (int d = 1; d < RELEASE_WINDOW; d++)
         if (arrived[index][d]) begin
           freed++;
+          f = held[RELEASE_WINDOW * index + d];
+          if (f != null && f.cut) counted++;
+          else if (f != null) f.flushed = 1;
           held[RELEASE_WINDOW * index + d] = null;
         end
       arrived[index] = 0;
       ooo -= freed;
-      drop_flush += 32'(freed);
-      drops += freed;
+      drop_flush += 32'(freed - counted);
+      drops += freed - counted;
       sender_drops[index] = 0;
       flush_busy = 1;
       flush_sender = index;
@@ -637,11 +675,12 @@ package rxc_ref_pkg;
 
     bit [3:0] irq_enable;
     bit [3:0] irq_status;
-    bit [10:0] error_enable;
-    bit [10:0] cause_set;
-    bit [10:0] cause_maybe;
+    bit [11:0] error_enable;
+    bit [11:0] cause_set;
+    bit [11:0] cause_maybe;
     bit [31:0] drop_mismatch;
     bit [31:0] drop_mailbox;
+    bit [31:0] drop_disabled;
     int mismatches[LANES];
     bit egress_enable;
 
@@ -718,6 +757,44 @@ package rxc_ref_pkg;
       cause_set[rx_lane] = 1'b1;
     endfunction
 
+    function void cut_late(int lane, rxc_fragment f);
+      lanes[lane].cut_late(f);
+      if (lanes[lane].drops > 0) cause_set[lane] = 1'b1;
+    endfunction
+
+    // Fragments of one sender, in sequence order from its expected number,
+    // that reached a holding lane while the egress was disabled. The window
+    // read back afterwards tells which ones the lane took: those below the
+    // expected number were released in order and those in the bitmap wait out
+    // of order. Every other one was discarded.
+    function void settle_discards(int lane, rxc_fragment sent[$], bit [31:0] seen_expected, bit [15:0] seen_bitmap);
+      rxc_lane_model model;
+      int index;
+      bit [31:0] taken;
+      bit [31:0] distance;
+      int discarded = 0;
+      if (sent.size() == 0) return;
+      model = lanes[lane];
+      index = int'(sent[0].sender[7:2]);
+      taken = seen_expected - model.expected[index];
+      if (taken > 32'(sent.size())) begin
+        fail($sformatf("lane %0d sender %0d expects %0d, beyond the %0d fragments sent from %0d", lane,
+                       sent[0].sender, seen_expected, sent.size(), model.expected[index]));
+        return;
+      end
+      for (int d = 1; d < RELEASE_WINDOW; d++)
+        if (seen_bitmap[d] && taken + 32'(d) >= 32'(sent.size()))
+          fail($sformatf("lane %0d sender %0d: bitmap bit %0d for a fragment never sent", lane, sent[0].sender, d));
+      foreach (sent[i]) begin
+        distance = sent[i].seq - seen_expected;
+        if (32'(i) < taken || (distance < RELEASE_WINDOW && distance != 0 && seen_bitmap[distance]))
+          arrive(lane, sent[i]);
+        else discarded++;
+      end
+      drop_disabled += 32'(discarded);
+      if (discarded > 0) cause_set[11] = 1'b1;
+    endfunction
+
     function void set_bases(int lane, int column);
       rxc_segment segment = current(lane, column);
       if (segment.count != 0) begin
@@ -771,6 +848,7 @@ package rxc_ref_pkg;
       cause_maybe = 0;
       drop_mismatch = 0;
       drop_mailbox = 0;
+      drop_disabled = 0;
     endfunction
 
     function void host_reset();
@@ -802,10 +880,10 @@ package rxc_ref_pkg;
           12'h004: irq_status &= ~data[3:0];
           12'h008: irq_enable = data[3:0];
           12'h00C: begin
-            cause_set &= ~data[10:0];
-            cause_maybe &= ~data[10:0];
+            cause_set &= ~data[11:0];
+            cause_maybe &= ~data[11:0];
           end
-          12'h010: error_enable = data[10:0];
+          12'h010: error_enable = data[11:0];
           default: ;
         endcase
         4'h1: if (address[11:0] == 12'h000) egress_enable = data[0];
@@ -853,12 +931,13 @@ package rxc_ref_pkg;
           12'h004: return {28'd0, irq_status};
           12'h008: return {28'd0, irq_enable};
           12'h00C: begin
-            mask = ~{21'd0, cause_maybe};
-            return {21'd0, cause_set};
+            mask = ~{20'd0, cause_maybe};
+            return {20'd0, cause_set};
           end
-          12'h010: return {21'd0, error_enable};
+          12'h010: return {20'd0, error_enable};
           12'h014: return drop_mismatch;
           12'h018: return drop_mailbox;
+          12'h01C: return drop_disabled;
           default: return 0;
         endcase
         4'h1: case (address[11:0])
@@ -953,6 +1032,13 @@ package rxc_ref_pkg;
       end
     endfunction
 
+    // The batch registers move once the closing line has been written, so a
+    // batch whose closing line a host reset discarded is never counted.
+    function void settle_batch(rxc_column column, rxc_fragment cause);
+      column.end_batch(cause);
+      if (!writes.exists(column.lines[$].address)) column.uncount_batch();
+    endfunction
+
     // Release order between senders is free, so the replay takes the next
     // fragment from the sender whose tag sits at the value stream position.
     function void parse_column(int lane, int column_index);
@@ -1011,11 +1097,11 @@ package rxc_ref_pkg;
             $display("parse lane %0d column %0d: %s at N %0d M %0d, bases %h %h %h", lane, column_index, f.name(),
                      column.bytes, column.values, column.base[0], column.base[1], column.base[2]);
           column.push(f);
-          if (f.eob) column.end_batch(f);
+          if (f.eob) settle_batch(column, f);
         end
         check_segment_reads(segment, column);
         case (segment.finish)
-          SEGMENT_CLOSED: column.end_batch(segment.close);
+          SEGMENT_CLOSED: settle_batch(column, segment.close);
           SEGMENT_ABANDONED: begin
             for (int i = first_line; i < column.lines.size(); i++)
               if (!segment.keep_lines) column.lines[i].optional = 1;

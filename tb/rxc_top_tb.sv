@@ -814,6 +814,7 @@ module rxc_top_tb;
     check_register(REG_ERROR_CAUSE, " ERROR_CAUSE");
     check_register(REG_DROP_MISMATCH, " DROP_MISMATCH");
     check_register(REG_DROP_MAILBOX, " DROP_MAILBOX");
+    check_register(REG_DROP_DISABLED, " DROP_DISABLED");
     for (int k = 0; k < LANES; k++) begin
       used[k] = 0;
       for (int c = 0; c < COLUMNS; c++)
@@ -1129,7 +1130,7 @@ module rxc_top_tb;
 
   task automatic run_config();
     int window_senders[4] = '{0, 1, 5, 62};
-    bit [31:0] unmapped[13] = '{32'h0000_001C, 32'h0000_0FFC, 32'h0000_1008, 32'h0000_2000, 32'h0000_3000,
+    bit [31:0] unmapped[13] = '{32'h0000_0020, 32'h0000_0FFC, 32'h0000_1008, 32'h0000_2000, 32'h0000_3000,
                                 32'h0000_8000, 32'h0000_F000, 32'h0000_4000 + 32'h40 * COLUMNS, 32'h0000_4120, 32'h0000_4210,
                                 32'h0000_7310, 32'h0001_0000, 32'h0001_4000};
     bit [31:0] value;
@@ -1949,6 +1950,586 @@ module rxc_top_tb;
     end
   endtask
 
+  // A run that cannot go on, because the block no longer takes packets, ends
+  // here instead of at the watchdog.
+  task automatic abandon_run(string reason);
+    fail(reason);
+    $display("run abandoned: %0d errors, %0d core cycles", error_count, core_cycle);
+    $display("BENCH FAIL");
+    $finish;
+    forever @(posedge core_clk);
+  endtask
+
+  // wait_flush with a bound in cycles rather than in reads
+  task automatic flush_settled(int lane, int limit, output bit done);
+    bit [31:0] status;
+    longint deadline = core_cycle + limit;
+    done = 0;
+    while (core_cycle < deadline) begin
+      read_register(lane_register(lane, LANE_FLUSH_STATUS), status);
+      if (!status[0]) begin
+        if (status[14:8] != 7'(model.lanes[lane].flush_freed))
+          fail($sformatf("lane %0d FLUSH_STATUS freed %0d, expected %0d", lane, status[14:8],
+                         model.lanes[lane].flush_freed));
+        model.lanes[lane].flush_done();
+        done = 1;
+        return;
+      end
+    end
+    fail($sformatf("lane %0d FLUSH_STATUS still busy %0d cycles after the flush of sender %0d", lane, limit,
+                   model.lanes[lane].flush_sender));
+  endtask
+
+  // Sender 3 of every lane is flushed while its fragment E waits in the
+  // release engine for staging space, with the egress off, and sender 5 is
+  // flushed after it. Kind 0: E has 5 beats and the cut E + 1 ends its run,
+  // then 40 fragments of sender 4 go to the last column. Kind 1: the same with
+  // a 3-beat E behind 2 entries of space, then 5-beat fragments of sender 4 to
+  // column 0. Kind 2: E is alone in its run, and as the egress starts again
+  // sender 5 sends fragments cut after one beat, so that a bad run end is
+  // freed in most cycles around the one in which E leaves.
+  task automatic flush_behind(int kind);
+    bit [31:0] status;
+    bit [31:0] new_seq = 1000 + 100 * kind;
+    bit done[LANES];
+    int column = kind == 1 ? 0 : LAST;
+
+    // Fillers of 64 value bytes leave one five-entry record each, and the
+    // line register takes the first record and the header of the second, so
+    // 26 of them leave 4 entries of space. A batch end instead of the 26th
+    // adds a two-entry closing line and leaves 2.
+    write_register(REG_EGRESS_CONTROL, 32'h0);
+    core_cycles(40);
+    egress_off_check = 1;
+    for (int k = 0; k < LANES; k++)
+      for (int i = 0; i < 26; i++) send_next(k, 9, 0, 0, 64, kind == 1 && i == 25);
+    quiet();
+
+    for (int k = 0; k < LANES; k++) begin
+      int sender = int'(sender_of(k, 3));
+      bit [31:0] seq = next_seq[sender];
+      if (kind != 2) send(data_fragment(k, 3, seq + 1, column, 0, random.between(40, 64)), -1, 1);
+      if (kind == 1) send(sized_fragment(k, 3, seq, column, 3));
+      else send(data_fragment(k, 3, seq, column, 0, 64));
+      next_seq[sender] += kind == 2 ? 1 : 2;
+    end
+    quiet();
+    for (int k = 0; k < LANES; k++) begin
+      post_write(lane_register(k, LANE_FLUSH_SEQ), new_seq);
+      post_write(lane_register(k, LANE_FLUSH), 3);
+      model.lanes[k].sender_drops_unsure[3] = 1;
+    end
+    config_idle();
+    core_cycles(100);
+    for (int k = 0; k < LANES; k++) begin
+      read_register(lane_register(k, LANE_FLUSH_STATUS), status);
+      if (status != 32'h1)
+        fail($sformatf("lane %0d FLUSH_STATUS read %h while fragment E waits for staging, expected 00000001", k,
+                       status));
+    end
+
+    // The slot of E must still hold E when the egress starts again.
+    if (kind != 2) begin
+      for (int k = 0; k < LANES; k++)
+        for (int i = 0; i < 40; i++) send_next(k, 4, column, kind == 1 ? 13 : 0, kind == 1 ? 16 : 64);
+      quiet();
+      egress_off_check = 0;
+      write_register(REG_EGRESS_CONTROL, 32'h1);
+    end else begin
+      // A window drop of sender 6 after every sixth cut fragment ends the
+      // open fragment, so that the write can go out on any lane.
+      for (int k = 0; k < LANES; k++) begin
+        int sender = int'(sender_of(k, 5));
+        for (int i = 0; i < 150; i++) begin
+          send(data_fragment(k, 5, next_seq[sender], 0, 0, random.between(20, 60)), -1, 1);
+          next_seq[sender]++;
+          if (i % 6 == 5) send_seq(k, 6, 32'h100);
+        end
+        send_next(k, 5, 0, 1, 3);
+      end
+      core_cycles(30);
+      egress_off_check = 0;
+      post_write(REG_EGRESS_CONTROL, 32'h1);
+      config_idle();
+      core_cycles(40);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      flush_settled(k, 4000, done[k]);
+      if (done[k]) begin
+        next_seq[sender_of(k, 3)] = new_seq;
+        for (int i = 0; i < 3; i++) send_next(k, 3, column, 1, 3);
+      end
+    end
+    quiet();
+    for (int k = 0; k < LANES; k++)
+      if (done[k]) begin
+        flush_sender(k, 5, 32'h200);
+        next_seq[sender_of(k, 5)] = 32'h200;
+        send_next(k, 5, 0, 1, 3);
+        check_sender(k, 3);
+      end
+    quiet();
+    for (int k = 0; k < LANES; k++) close_batch(k, ALL_COLUMNS);
+    drain();
+  endtask
+
+  // E of sender 3 waits in the release engine behind an egress without
+  // credit, its flush pending, and a fragment of sender 5 that will be cut sits
+  // unfinished behind it. One tx credit per lane makes room for E, and the
+  // header that cuts the other fragment follows at a swept offset, so that in
+  // some lane its free meets E's exit from the release engine. A flush that
+  // never ends shows as a refused FLUSH on irq_error, since reads would need
+  // tx credits.
+  task automatic flush_retire_sweep();
+    bit [31:0] value;
+    bit [31:0] new_seq;
+    dma_mode = DMA_HOLD;
+    host_cycles(4);
+    for (int i = 0; i < 80 && tx_outstanding > 0; i++) read_register(REG_ID, value);
+    if (tx_outstanding > 0) fail("tx credits not used up by the reads");
+    write_register(REG_ERROR_ENABLE, 32'hF0);
+    for (int k = 0; k < LANES; k++)
+      for (int i = 0; i < 26; i++) send_next(k, 9, 0, 0, 64);
+    quiet();
+    for (int offset = 10; offset >= 0; offset--) begin
+      new_seq = 2000 + 10 * offset;
+      for (int k = 0; k < LANES; k++) send_next(k, 3, LAST, 0, 64);
+      quiet(30);
+      for (int k = 0; k < LANES; k++) begin
+        post_write(lane_register(k, LANE_FLUSH_SEQ), new_seq);
+        post_write(lane_register(k, LANE_FLUSH), 3);
+      end
+      config_idle();
+      if (irq_error !== 1'b0) begin
+        fail($sformatf("a FLUSH was refused: the flush before it, at offset %0d, never ended", offset + 1));
+        break;
+      end
+      for (int k = 0; k < LANES; k++) begin
+        int sender = int'(sender_of(k, 5));
+        send(data_fragment(k, 5, next_seq[sender], 0, 0, random.between(20, 60)), -1, 1);
+        next_seq[sender]++;
+      end
+      wait_sent();
+      core_cycles(20);
+      dma_extra = LANES;
+      for (int t = 0; t < 11 * LANES + offset; t++) begin
+        @(posedge core_clk);
+        for (int k = 0; k < LANES; k++) if (t == offset + 11 * k) send_seq(k, 6, 32'h100);
+      end
+      wait_sent();
+      core_cycles(120);
+      for (int k = 0; k < LANES; k++) begin
+        model.lanes[k].flush_done();
+        next_seq[sender_of(k, 3)] = new_seq;
+      end
+    end
+    dma_mode = DMA_PLENTY;
+    quiet();
+    for (int k = 0; k < LANES; k++) begin
+      bit done;
+      if (model.lanes[k].flush_busy) flush_settled(k, 2000, done);
+      else check_register(lane_register(k, LANE_FLUSH_STATUS), " FLUSH_STATUS after the sweep");
+      flush_sender(k, 5, 32'h300);
+      next_seq[sender_of(k, 5)] = 32'h300;
+      check_sender(k, 3);
+    end
+    check_register(REG_ERROR_CAUSE, " ERROR_CAUSE after the sweep");
+    write_register(REG_ERROR_ENABLE, 32'h0);
+  endtask
+
+  task automatic run_flush_order();
+    for (int kind = 0; kind < 3; kind++) flush_behind(kind);
+    flush_retire_sweep();
+    check_register(REG_ERROR_CAUSE, " ERROR_CAUSE after the flushes");
+  endtask
+
+  // Configuration packets of one lane in one word, the write executed by the
+  // model as the word is queued
+  function automatic longint unsigned config_word(int lane, bit [31:0] write_address, bit [31:0] data,
+                                                  bit [31:0] read_address);
+    link_beat_t beat;
+    rxc_fragment f;
+    read_t entry;
+    longint unsigned response = next_response;
+    next_response += 64;
+    entry.address = read_address;
+    entry.done = 0;
+    entry.forbidden = 0;
+    entry.optional = 0;
+    entry.value = 0;
+    entry.lines_at_send = egress_lines;
+    entry.lines_before = 0;
+    reads[response] = entry;
+    for (int i = 0; i < 2; i++) begin
+      f = make_config(model.new_id(), i == 0, i == 0 ? write_address : read_address, data, response[47:0]);
+      f.sender = {6'(random.next()), 2'(lane)};
+      beat.data = f.beat(0);
+      beat.sof = 1;
+      beat.last = 1;
+      beat.word_end = i == 1;
+      beat.empty_word = 0;
+      beat.fragment = 0;
+      lane_queue[lane].push_back(beat);
+    end
+    model.write_register(write_address, data);
+    return response;
+  endfunction
+
+  task automatic run_flush_status();
+    longint unsigned response;
+    for (int k = 0; k < LANES; k++) begin
+      write_register(REG_EGRESS_CONTROL, 32'h0);
+      core_cycles(40);
+      egress_off_check = 1;
+      for (int i = 0; i < 30; i++) send_next(k, 12, 0, 1, 100);
+      quiet();
+      write_register(lane_register(k, LANE_FLUSH_SEQ), 32'(500 + k));
+      model.lanes[k].sender_drops_unsure[12] = 1;
+      response = config_word(k, lane_register(k, LANE_FLUSH), 32'd12, lane_register(k, LANE_FLUSH_STATUS));
+      for (int i = 0; i < 4000 && !reads[response].done; i++) @(posedge core_clk);
+      if (!reads[response].done) fail($sformatf("no response to the read of lane %0d FLUSH_STATUS", k));
+      else if (reads[response].value != 32'h1)
+        fail($sformatf("lane %0d FLUSH_STATUS read %h in the word of its FLUSH write, expected 00000001", k,
+                       reads[response].value));
+      egress_off_check = 0;
+      write_register(REG_EGRESS_CONTROL, 32'h1);
+      wait_flush(k);
+      next_seq[sender_of(k, 12)] = 500 + k;
+      for (int i = 0; i < 3; i++) send_next(k, 12, 0, 1, 100);
+      quiet();
+      check_sender(k, 12);
+    end
+  endtask
+
+  task automatic run_flush_counts();
+    rxc_fragment partial;
+    for (int k = 0; k < LANES; k++) begin
+      // cut first, then freed by the flush
+      send(data_fragment(k, 16, 2, 0, 0, 60), -1, 1);
+      send(data_fragment(k, 16, 3, 0, 0, 5));
+      quiet(50);
+      flush_sender(k, 16, 0);
+      check_register(lane_register(k, LANE_DROP_FLUSH), " DROP_FLUSH after a flush that freed a cut fragment");
+      check_register(lane_register(k, LANE_DROP_FRAMING), " DROP_FRAMING after a flush that freed a cut fragment");
+      check_register(lane_register(k, LANE_FLUSH_STATUS), " FLUSH_STATUS after a flush that freed a cut fragment");
+      for (int s = 0; s < 4; s++) send_seq(k, 16, s);
+
+      // freed by the flush while its beats arrive, then cut
+      partial = data_fragment(k, 17, 1 + 4 * k, 0, 0, 60);
+      send_part(partial, k, 0, 2);
+      quiet(50);
+      flush_sender(k, 17, 0);
+      model.cut_late(k, partial);
+      send_next(k, 18, 0, 1, 3);
+      quiet(50);
+      check_register(lane_register(k, LANE_DROP_FLUSH), " DROP_FLUSH after a flush that freed an arriving fragment");
+      check_register(lane_register(k, LANE_DROP_FRAMING),
+                     " DROP_FRAMING after a flush that freed an arriving fragment");
+      check_register(lane_register(k, LANE_FLUSH_STATUS),
+                     " FLUSH_STATUS after a flush that freed an arriving fragment");
+      check_register(lane_register(k, LANE_SLOT_STATUS), " SLOT_STATUS after the flushes");
+      for (int s = 0; s < 4; s++) send_seq(k, 17, s);
+      quiet(50);
+      check_sender(k, 16);
+      check_sender(k, 17);
+    end
+  endtask
+
+  // drops the fragments queued on a lane that have not started on the link
+  function automatic void withdraw(int lane);
+    link_beat_t kept[$];
+    foreach (lane_queue[lane][i]) begin
+      if (lane_queue[lane][i].sof) break;
+      kept.push_back(lane_queue[lane][i]);
+    end
+    foreach (lane_queue[lane][i])
+      if (lane_queue[lane][i].sof) on_link.delete(lane_queue[lane][i].fragment);
+    lane_queue[lane] = kept;
+  endfunction
+
+  function automatic void send_unjudged(rxc_fragment f, rxc_fragment_list list);
+    link_beat_t beat;
+    int lane = int'(f.sender[1:0]);
+    for (int i = 0; i < f.link_beats; i++) begin
+      beat.data = f.beat(i);
+      beat.sof = (i == 0);
+      beat.last = (i == f.link_beats - 1);
+      beat.word_end = 0;
+      beat.empty_word = 0;
+      beat.fragment = f.id;
+      lane_queue[lane].push_back(beat);
+    end
+    on_link[f.id] = f;
+    list.items.push_back(f);
+  endfunction
+
+  // With the egress disabled, every lane fills and holds. The lanes discard
+  // what reaches them while they hold, so the receive pipeline still gets the
+  // write that enables the egress through. Which fragments were discarded is
+  // learnt from the senders' windows afterwards.
+  task automatic run_egress_disable();
+    localparam int SENDERS_USED = 16;
+    localparam int FRAGMENTS = 200;
+    rxc_fragment_list pending[LANES * SENDERS_USED];
+    rxc_fragment_list list;
+    rxc_fragment f;
+    longint posted;
+    longint presented;
+    int lines;
+    int started;
+    bit [31:0] seen_expected;
+    bit [31:0] seen_bitmap;
+
+    write_register(REG_EGRESS_CONTROL, 32'h0);
+    core_cycles(40);
+    egress_off_check = 1;
+    foreach (pending[i]) pending[i] = new();
+    for (int i = 0; i < FRAGMENTS; i++)
+      for (int k = 0; k < LANES; k++) begin
+        int index = i % SENDERS_USED;
+        int sender = int'(sender_of(k, index));
+        f = data_fragment(k, index, next_seq[sender], index % COLUMNS, 1, 100);
+        next_seq[sender]++;
+        send_unjudged(f, pending[SENDERS_USED * k + index]);
+      end
+
+    // The enable goes ahead of the data still waiting, once three quarters
+    // have been sent or the lanes have stopped taking them.
+    for (int i = 0; i < 6000; i++) begin
+      @(posedge core_clk);
+      started = FRAGMENTS;
+      for (int k = 0; k < LANES; k++) begin
+        int lane_started = 0;
+        for (int index = 0; index < SENDERS_USED; index++) begin
+          list = pending[SENDERS_USED * k + index];
+          foreach (list.items[j]) if (list.items[j].sent_time != 0) lane_started++;
+        end
+        if (lane_started < started) started = lane_started;
+      end
+      if (started >= 3 * FRAGMENTS / 4) break;
+    end
+    $display("egress disabled: %0d fragments per lane sent at %0d cycles, credits %0d %0d %0d %0d", started,
+             core_cycle, credits[0], credits[1], credits[2], credits[3]);
+    egress_off_check = 0;
+    lines = lane_lines;
+    posted = core_cycle;
+    post_write(REG_EGRESS_CONTROL, 32'h1);
+    while (config_queue.size() > 0 && core_cycle - posted < 2000) @(posedge core_clk);
+    if (config_queue.size() > 0)
+      abandon_run($sformatf("EGRESS_CONTROL = 1 not presented within 2000 cycles, credits %0d %0d %0d %0d",
+                            credits[0], credits[1], credits[2], credits[3]));
+    presented = core_cycle;
+    for (int k = 0; k < LANES; k++) withdraw(k);
+    while (lane_lines == lines && core_cycle - posted < 2000) @(posedge core_clk);
+    if (lane_lines == lines) abandon_run("no lane line on tx within 2000 cycles of the write of EGRESS_CONTROL = 1");
+    $display("egress enabled: write presented %0d cycles and first lane line %0d cycles after it was queued",
+             presented - posted, core_cycle - posted);
+    core_cycles(40);
+    drain();
+
+    // windows read back, then every fragment sent is settled in the model
+    for (int k = 0; k < LANES; k++)
+      for (int index = 0; index < SENDERS_USED; index++) begin
+        list = pending[SENDERS_USED * k + index];
+        for (int j = list.items.size() - 1; j >= 0; j--)
+          if (list.items[j].sent_time == 0) list.items.delete(j);
+        write_register(lane_register(k, LANE_SENDER_SELECT), 32'(index));
+        read_register(lane_register(k, LANE_SENDER_EXPECTED), seen_expected);
+        read_register(lane_register(k, LANE_SENDER_BITMAP), seen_bitmap);
+        model.settle_discards(k, list.items, seen_expected, seen_bitmap[15:0]);
+      end
+    $display("egress disabled: %0d fragments discarded", model.drop_disabled);
+    if (model.drop_disabled == 0) fail("no fragment was discarded while the lanes held with the egress disabled");
+    check_register(REG_DROP_DISABLED, " DROP_DISABLED");
+    check_register(REG_ERROR_CAUSE, " ERROR_CAUSE");
+    check_register(REG_EGRESS_CONTROL, " EGRESS_CONTROL");
+    check_lanes();
+
+    // fresh senders afterwards
+    for (int i = 0; i < 60; i++)
+      for (int k = 0; k < LANES; k++)
+        send_next(k, 20 + i % 4, i % COLUMNS, random.between(0, 8), random.between(1, 80));
+    quiet();
+  endtask
+
+  // A host reset at every point of the egress of one batch per lane. After
+  // each, IRQ_STATUS[k] must be set exactly when lane k's closing line is on
+  // tx. A line written just before the read may not have reached the bit yet.
+  task automatic run_reset_irq();
+    longint unsigned closing[LANES];
+    realtime start;
+    realtime asked;
+    bit [31:0] status;
+    bit [31:0] cause;
+    int points = 0;
+    int set_points = 0;
+    int lost_points = 0;
+    for (int pass = 0; pass < 2; pass++)
+      for (int delay = 16; delay <= 65; delay++) begin
+        dma_mode = pass == 0 ? DMA_PLENTY : DMA_TRICKLE;
+        dma_period = 2;
+        write_register(REG_IRQ_STATUS, 32'hF);
+        start = $realtime;
+        for (int k = 0; k < LANES; k++) begin
+          closing[k] = model.base_register[k][0][1] + 64 * points;
+          send_next(k, 0, 0, random.between(1, 8), random.between(1, 60), 1);
+        end
+        wait_sent();
+        host_cycles(delay);
+        host_reset_begin();
+        host_cycles(20);
+        @(negedge host_clk);
+        host_rst_n = 1'b1;
+        egress_lines = 0;
+        model.add_loss(start, $realtime + 60.0, 0);
+        model.cause_maybe[10] = 1'b1;
+        quiet(100);
+        asked = $realtime;
+        read_register(REG_IRQ_STATUS, status);
+        read_register(REG_ERROR_CAUSE, cause);
+        for (int k = 0; k < LANES; k++) begin
+          bit written = model.writes.exists(closing[k]);
+          if (status[k] && !written)
+            fail({$sformatf("lane %0d: IRQ_STATUS %h with the closing line %h never written", k, status, closing[k]),
+                  $sformatf(" (host reset %0d host cycles after the batch, pass %0d, ERROR_CAUSE %h)", delay, pass,
+                            cause)});
+          if (!status[k] && written && model.writes[closing[k]].time_seen < asked - 100.0)
+            fail({$sformatf("lane %0d: IRQ_STATUS %h with the closing line %h written at %0t", k, status, closing[k],
+                            model.writes[closing[k]].time_seen),
+                  $sformatf(" (host reset %0d host cycles after the batch, pass %0d)", delay, pass)});
+          if (status[k]) set_points++;
+          if (!written) lost_points++;
+        end
+        write_register(REG_ERROR_CAUSE, 32'h400);
+        points++;
+      end
+    $display("reset_irq: %0d points, %0d batches with IRQ_STATUS set, %0d closing lines lost", points,
+             set_points, lost_points);
+    write_register(REG_IRQ_STATUS, 32'hF);
+  endtask
+
+  // Reads a register while the egress holds no credit, giving one credit at a
+  // time until the response is written.
+  task automatic read_on_credit(bit [31:0] address, output bit [31:0] value, output realtime seen);
+    longint unsigned response = read_post(address);
+    core_cycles(40);
+    for (int i = 0; i < 400 && !reads[response].done; i++) begin
+      if (i % 40 == 0) dma_extra = 1;
+      @(posedge core_clk);
+    end
+    seen = $realtime;
+    value = reads[response].value;
+    if (!reads[response].done) fail($sformatf("no response to the read of %h", address));
+  endtask
+
+  // Two batch ends of one sender, to columns first and second, behind an
+  // egress that gets exactly the credits of the first batch's three lines.
+  task automatic batch_pair(int lane, int first, int second);
+    bit [11:0] offsets[3] = '{COL_BATCHES, COL_BATCH_BYTES, COL_BATCH_VALUES};
+    int columns[2] = '{first, second};
+    rxc_fragment batch[2];
+    longint unsigned closing[2];
+    bit [31:0] earlier[2][3];
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [31:0] value;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    realtime seen;
+    realtime written;
+    int lines;
+    int sender = int'(sender_of(lane, 24));
+
+    write_register(REG_IRQ_ENABLE, 32'(1 << lane));
+    write_register(REG_IRQ_STATUS, 32'hF);
+    for (int b = 0; b < 2; b++) begin
+      read_register(column_register(lane, columns[b], COL_OFF_BASE_LO), low);
+      read_register(column_register(lane, columns[b], COL_OFF_BASE_HI), high);
+      closing[b] = {16'd0, high[15:0], low[31:6], 6'd0};
+      foreach (offsets[r]) read_register(column_register(lane, columns[b], offsets[r]), earlier[b][r]);
+    end
+    if (first == second) closing[1] = closing[0] + 64;
+
+    // The egress spends its credits on read responses, one each, so that no
+    // lane line is left waiting.
+    dma_mode = DMA_HOLD;
+    host_cycles(4);
+    for (int i = 0; i < 80 && tx_outstanding > 0; i++) read_register(REG_ID, value);
+    if (tx_outstanding > 0) fail("tx credits not used up by the reads");
+    for (int b = 0; b < 2; b++) begin
+      batch[b] = data_fragment(lane, 24, next_seq[sender], columns[b], random.between(1, 8), random.between(1, 60), 1);
+      send(batch[b]);
+      next_seq[sender]++;
+    end
+    wait_sent();
+    core_cycles(400);
+    if (irq_batch[lane] !== 1'b0) fail($sformatf("irq_batch[%0d] high before any line of the batches", lane));
+
+    // three credits: the value, validity and closing lines of the first batch
+    lines = lane_lines;
+    dma_extra = 3;
+    for (int i = 0; i < 400 && irq_batch[lane] !== 1'b1; i++) @(posedge core_clk);
+    if (irq_batch[lane] !== 1'b1) fail($sformatf("irq_batch[%0d] not raised by the first batch's closing line", lane));
+    if (lane_lines - lines != 3 || !model.writes.exists(closing[0]))
+      fail($sformatf("lane %0d: %0d lines written on three credits, closing line %h %s", lane, lane_lines - lines,
+                     closing[0], model.writes.exists(closing[0]) ? "among them" : "not among them"));
+    write_register(REG_IRQ_STATUS, 32'(1 << lane));
+
+    // Software takes the interrupt and reads the batch registers of the
+    // second column, then of the first. They count the second batch only
+    // once its closing line is on tx. A line written in the last 100 ns before
+    // the response may not have reached the registers yet.
+    for (int b = 1; b >= 0; b--)
+      foreach (offsets[r]) begin
+        if (b == 0 && first == second) continue;
+        read_on_credit(column_register(lane, columns[b], offsets[r]), value, seen);
+        written = model.writes.exists(closing[1]) ? model.writes[closing[1]].time_seen : 0;
+        case (r)
+          0: begin
+            old_value = earlier[b][0] + 32'(columns[b] == first);
+            new_value = old_value + 32'(columns[b] == second);
+          end
+          1: begin
+            old_value = columns[b] == first ? 32'(batch[0].value_bytes) : earlier[b][1];
+            new_value = columns[b] == second ? 32'(batch[1].value_bytes) : old_value;
+          end
+          default: begin
+            old_value = columns[b] == first ? 32'(batch[0].value_count) : earlier[b][2];
+            new_value = columns[b] == second ? 32'(batch[1].value_count) : old_value;
+          end
+        endcase
+        if (written == 0 || written > seen) begin
+          if (value != old_value)
+            fail({$sformatf("lane %0d column %0d register 0x%03h read %h after the first batch's interrupt,", lane,
+                            columns[b], offsets[r], value),
+                  $sformatf(" expected %h (the second batch's closing line %h is still in staging)", old_value,
+                            closing[1])});
+        end else if (value != new_value && !(value == old_value && seen - written < 100.0))
+          fail({$sformatf("lane %0d column %0d register 0x%03h read %h after the first batch's interrupt,", lane,
+                          columns[b], offsets[r], value),
+                $sformatf(" expected %h (the second batch's closing line %h was written at %0t)", new_value,
+                          closing[1], written)});
+      end
+
+    // the rest, and the interrupt of the second batch
+    dma_mode = DMA_PLENTY;
+    for (int i = 0; i < 2000 && !model.writes.exists(closing[1]); i++) @(posedge core_clk);
+    if (!model.writes.exists(closing[1]))
+      fail($sformatf("closing line %h of the second batch never written", closing[1]));
+    for (int i = 0; i < 64 && irq_batch[lane] !== 1'b1; i++) @(posedge core_clk);
+    if (irq_batch[lane] !== 1'b1) fail($sformatf("irq_batch[%0d] not raised by the second batch's closing line", lane));
+    expect_register(column_register(lane, second, COL_BATCHES), earlier[1][0] + (first == second ? 2 : 1));
+    write_register(REG_IRQ_STATUS, 32'(1 << lane));
+    write_register(REG_IRQ_ENABLE, 32'h0);
+    quiet();
+  endtask
+
+  task automatic run_column_batches();
+    batch_pair(1, 0, LAST);
+    batch_pair(3, LAST, 0);
+    batch_pair(2, 0, 0);
+  endtask
+
   initial begin
     string test;
     bit [31:0] seed;
@@ -1981,6 +2562,12 @@ module rxc_top_tb;
       "columns": run_columns();
       "flush": run_flush();
       "stall": run_stall();
+      "flush_order": run_flush_order();
+      "flush_status": run_flush_status();
+      "flush_counts": run_flush_counts();
+      "egress_disable": run_egress_disable();
+      "reset_irq": run_reset_irq();
+      "column_batches": run_column_batches();
       default: fail($sformatf("no run named %s", test));
     endcase
     finish_run();

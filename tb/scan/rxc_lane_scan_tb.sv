@@ -32,6 +32,7 @@ module rxc_lane_scan_tb #(
   logic [127:0] out_data;
   logic [7:0]   stg_free = '0;
   logic         rel_hold = 1'b0;
+  logic [1:0]   batch_written = '0;
   logic         sts_drop;
   logic         sts_stall;
   logic         sts_error;
@@ -59,6 +60,7 @@ module rxc_lane_scan_tb #(
     .out_data   (out_data),
     .stg_free   (stg_free),
     .rel_hold   (rel_hold),
+    .batch_written (batch_written),
     .sts_drop   (sts_drop),
     .sts_stall  (sts_stall),
     .sts_error  (sts_error)
@@ -80,6 +82,7 @@ module rxc_lane_scan_tb #(
     cfg_wdata = $urandom;
     stg_free = 8'($urandom);
     rel_hold = 1'($urandom);
+    batch_written = 2'($urandom);
   endtask
 
   chain_t chains [int];
