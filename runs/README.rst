@@ -235,6 +235,13 @@ B                                                                               
                                                                                                          from the guides at 12 threads
 ``fourteenth_pass.rst``      lane       final     -62.3     -6,970    +6.9       not read 811            sign-off: 582 violations,
                                                                                                          clock slew passes, 4 slew pins
+``fifteenth_pass.rst``       lane       place     -5.0      -56       -7.4       not run  not run        17f707e, 244 x 122 um, 47%
+``fifteenth_pass.rst``       lane       cts       -44.4     -6,241    +6.5       not run  not run        17f707e
+``fifteenth_pass.rst``       lane       grt       -117.4    -15,192   -3.0       0        not run        after the full reroute (-59.7
+                                                                                                         on the repair's estimate); 50%
+``fifteenth_pass.rst``       top on     grt       -115.8    -26,510   -7.8       816      not run        17f707e; placement estimate;
+                             the lane's                                                                  73% with the lanes
+                             grt views
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage
@@ -355,3 +362,13 @@ route: its clock slew miss is closed and its slew pins fall from 120 to 4,
 but setup reads -62.3 ps (-33.4 ps before), its repair routes from its
 guides at once like the top's, and the top and change order A were not
 built again on it.
+
+The fifteenth pass (``runs/fifteenth_pass.rst``) mends seven defects of the
+frozen RTL found by running the top level against the interface description
+(design review D1 to D7), each with a bench run that fails before and passes
+after, and starts both levels again from synthesis on a replaced machine.
+The lane reaches its global route at -117.4 ps (-79.3 ps before). A top on
+views from that global route shows the core reset paths with over 200 ps to
+spare, where the thirteenth pass's routed top missed by 314.4 ps, and the
+host reset, which still fans out from one flop, 35.9 ps short at the tree
+stage. The lane's detailed route was still running when the pass landed.

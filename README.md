@@ -19,7 +19,11 @@ band, the band and channel cells (grey) and the top's M6 (blue) and M7
 (pink) wires over the lanes; the M6 trunks from the ingress at the north
 center crowd the two inner lanes.
 
-**The design is not signed off, and release 1.0 has not been made.** No
+**The design is not signed off, and release 1.0 has not been made.** The
+RTL changed at commit `17f707e` to mend seven defects (see RTL freeze
+below), and no layout of that RTL has been routed yet: every layout and
+sign-off figure on this page comes from the RTL before it, and `make`
+builds both levels again from synthesis. No
 configuration passes `signoff run`, so none can pass `signoff run
 --release`, and `make signoff` has not run end to end. Every miss is listed
 with its figure in `signoff/pending`. The build holds both revisions as
@@ -75,7 +79,19 @@ report of the top with trunks: -308.5 ps, the rotation's select 625 ps into
 the cycle); and, with its reason in `runs/eighth_pass.rst`, the rotation
 itself, now in each holding buffer by its own write pointer instead of once
 at the die center (finding L4: the top's global-route overflow around the
-center). The
+center); and, at commit `17f707e`, the mends of seven defects found by
+running the top level against the interface description, each named with
+its failing case in the design review (D1 to D7): a flush that ended before
+the runs queued ahead of it had left the release engine, or never;
+`FLUSH_STATUS` read idle right after a `FLUSH`; a fragment both cut and
+flushed counted twice; the block unreachable once the egress was disabled
+under traffic; `IRQ_STATUS` set by a line granted in the first cycle of a
+host reset; the batch registers of a lane with several columns moving
+before the batch was in host memory; and the core reset, `rel_hold` and the
+lanes' records distributed against the lane port budgets. Each has a bench
+run that fails on the RTL before the commit and passes on it
+(`runs/fifteenth_pass.rst`), and the reset distribution has its own check
+(`make reset-tree-check`). The
 areas below were measured on the placed databases of `runs/first_pass.rst`
 (standard cells after placement repair, taps aside; macros from their LEF).
 
@@ -101,8 +117,8 @@ the north gives 174 um, which is 6:1.
 | hold | 0 ps | lane met in both modes at every corner (sign-off's `slack` check, fourteenth pass); top -48.1 ps (FF, 129 endpoints, thirteenth pass, sign-off); not met at the top | `runs/fourteenth_pass.rst`, `runs/thirteenth_pass.rst` |
 | flat timing | met in both modes | thirteenth pass's top with the ninth pass's lane: func setup -314.4 ps (SS) and -53.9 ps (FF), hold -53.3 ps and -49.4 ps (SS, FF); shift hold -75.4 ps and -68.3 ps; 826 of 2,242 port registers more than 30 ps from the mean at SS, 749 at FF; not met | `runs/thirteenth_pass.rst` |
 | crossings | bounded to 0.9 ns | both levels pass at sign-off | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
-| lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | sign-off `bench` on e378ebc and on ffa48bf |
-| credit return | at most 8 cycles | 8 | sign-off `bench` on e378ebc and on ffa48bf |
+| lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | sign-off `bench` on e378ebc and on ffa48bf; `make sim` on 17f707e |
+| credit return | at most 8 cycles | 8 | sign-off `bench` on e378ebc and on ffa48bf; `make sim` on 17f707e |
 | coverage | 90% of lines and branches | top 99.6% and 99.3%, lane 99.7% and 99.3% | `signoff run --only coverage` on ffa48bf (`runs/third_pass.rst`) |
 | mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20; lane 28 of 30 and 20 of 20 | `signoff run --only mutants` on ffa48bf (`runs/third_pass.rst`) |
 | lane size | about 21,000 cells | 59,704 cells at synthesis with `COLUMNS` = 2 (bound 63,000) | `runs/lane_grt.txt` |
@@ -126,6 +142,19 @@ runs named in the table, not from one run of one commit.
 
 ## Open items
 
+- The RTL of commit `17f707e` (the seven mends) has not been laid out to
+  the end. The lane was built again through global routing, and a top on
+  those global-route views through its global route
+  (`runs/fifteenth_pass.rst`); the lane's and the top's layouts, change
+  orders A and B on them, their sign-off runs and the hand-off views are
+  still to be built. Until then the figures below are the old RTL's. The
+  ECO scripts (`flow/eco_rxc_lane.tcl`, `flow/eco_rxc_top.tcl` and
+  `eco/change_b_cone.sv`) were written for the old netlists and have not
+  been run on new ones.
+- At the top's tree stage on the new RTL the host reset, which still fans
+  out from one flop, misses setup by 35.9 ps at `u_staging3`'s line
+  register gates (placement estimate); the core domain's reset paths have
+  212 ps to spare.
 - Top (thirteenth pass): setup -314.4 ps and hold -48.1 ps at sign-off,
   17,027 router violations (441 shorts, DRC 1,876 markers in 12 rules beyond
   a stock block's), port skew 175.0 ps on `core_clk`, 274 slew pins, drop
@@ -204,6 +233,7 @@ at 15 threads a trial took 817 s (`runs/ci.rst`). Other targets:
 | `make scan-sim` | the scan shift simulation of both levels' netlists |
 | `make flat-timing` | timing of the top with the lanes' netlists and parasitics, both modes and corners |
 | `make check-levels` | SLVT share, the lane's utilization, the top's outline and pins, the drop of both levels |
+| `make reset-tree-check` | the top's core reset tree, each lane's `rst_n` and `rel_hold` flops and the record registers, from the RTL; `make reset-tree-check-selftest` runs its bad case |
 | `make handoff` | each level's GDS, LEF, Liberty a corner, netlist, SPEF, SDC and pin order in `build/handoff/` (`doc/integration.rst`); `make handoff-selftest` runs its bad cases |
 | `make eco-a-provision` | the base lane's setup slack on the release-stall path, against 60 ps |
 | `make top-readme-image` | the picture of the routed top above |
