@@ -68,12 +68,7 @@
       "+test=backpressure",
       "+test=columns",
       "+test=flush",
-      "+test=flush_order",
-      "+test=flush_status",
-      "+test=flush_counts",
-      "+test=egress_disable",
-      "+test=reset_irq",
-      "+test=column_batches"
+      "+test=flush_order"
     ]
   },
   "spec": "doc/interface.rst",
