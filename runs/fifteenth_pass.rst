@@ -74,6 +74,19 @@ passes none of its 29 checks on the old one, and fails on its bad case
 (one ``rel_hold`` flop for four lanes), which ``make ci`` now runs. The change order A patch
 applies unchanged; the change order B patch needed new context lines only.
 
+The first CI dry run of these runs (a fresh clone, 5 threads) failed
+sign-off's ``design`` check at both levels: ``fail bench/runs: 16 runs (at
+most 12)``; bench, coverage and mutants passed at the top with all sixteen
+(six of the draw survived, three of them in mended logic: a staging write
+side's reset flop stuck at 1, the input's flag of a flushed fragment and the
+window's count of flush drops). Sign-off's bench now lists
+eleven runs, ``flush_order`` the only new one, so that each change order can
+add its own. The other five new runs run in ``make sim``, which ``make ci``
+now runs, and not in sign-off's coverage and mutants. Chaining them into
+the old runs, each part after a reset of both domains, was tried and
+failed on the model's registers and on lines written twice across the
+parts, and was not kept.
+
 Synthesis
 ---------
 

@@ -218,7 +218,9 @@ The landing checks are one command, which CI runs through `.ci/run`:
     make ci
 
 It runs the sign-off command's `lock`, `design`, `bench`, `coverage` and
-`mutants` groups at both levels, the flow of `rxc_lane` from synthesis
+`mutants` groups at both levels, every run of the bench on Verilator
+(`make sim`, which has five runs that sign-off's bench, limited to 12 runs,
+leaves out), the reset tree check with its bad case, the flow of `rxc_lane` from synthesis
 through global placement, the sign-off command's early checks of both
 levels' constraints, and the floorplan and scan target check with its
 failing case. From 8 threads up the steps run in four tracks side by side;
