@@ -87,6 +87,21 @@ the old runs, each part after a reset of both domains, was tried and
 failed on the model's registers and on lines written twice across the
 parts, and was not kept.
 
+With the eleven runs, the second CI dry run (commit 5e00a9d, a fresh clone,
+6 threads) passed sign-off's function checks at both levels:
+
+========== ======================= ==============================
+level      coverage, lines and     mutants caught, whole draw and
+           branches                control draw
+========== ======================= ==============================
+top        99.4% and 99.2%         28 of 30 and 16 of 20
+lane       99.3% and 99.1%         28 of 30 and 18 of 20
+========== ======================= ==============================
+
+The survivors are listed in the bench's notes; five of the ten concern the
+flag of a fragment freed by a flush while its beats arrive and the flush's
+count.
+
 Synthesis
 ---------
 
