@@ -139,7 +139,8 @@ pins, from the output queue's head pointer through a 40 fF wire (119 ps),
 and in the assembler, as before; none runs through the mended logic. The
 global route stage took an hour, most of it in the setup repair's first
 endpoints. The detailed route started at 14:16 and was still running when
-this pass landed; its first pass counted 36,491 violations.
+this pass landed, in its fourth and last pass, after 36,491, 6,758 and
+5,454 violations in the first three (30.8 GB at its peak so far).
 
 A top on the lane's global-route views
 --------------------------------------
