@@ -166,7 +166,7 @@ batch end toggles, one per column, and lost line toggles host_clk   synchronizer
 ``EGRESS_CONTROL`` enable                                host_clk   synchronizer   ``egress_enable``
 joint clear request                                      core_clk   synchronizer   ``u_joint_clear.request``
 joint clear acknowledge                                  host_clk   synchronizer   ``u_joint_clear.acknowledge``
-host reset as the core side sees it                      host_clk   synchronizer   ``host_reset_n``
+host reset as the core side sees it                      host_clk   synchronizer   ``host_joint_reset_n``
 mailbox access held for the host side                    core_clk   qualified      ``u_mailbox.mail_*``
 staging words, inside the two-clock macros               core_clk   qualified      ``u_staging*.u_sram_*.u_macro``
 ======================================================== ========== ============== =========================================================================

@@ -146,8 +146,8 @@ covers the finding.
      - ``column_batches``
    * - D7
      - high
-     - The core reset synchronizer drove every region's reset and every lane's ``rst_n``, one ``rel_hold`` flop drove all four lanes, and the lanes' records went straight into the staging register files, against the lane port budgets. On the thirteenth pass's routed top, sign-off read -314.4 ps from the synchronizer's output through the buffered reset wires.
-     - Every core region and every lane takes its reset from a kept flop of its own, one stage behind the synchronizer. Each lane has its own kept ``rel_hold`` flop, and each staging write side takes the lane's records into a record register by the lane's pins.
+     - The core reset synchronizer drove every region's reset and every lane's ``rst_n``, one ``rel_hold`` flop drove all four lanes, and the lanes' records went straight into the staging register files, against the lane port budgets. On the thirteenth pass's routed top, sign-off read -314.4 ps from the synchronizer's output through the buffered reset wires. The host reset synchronizer drove the egress, the four staging read sides and the host sides of the mailbox and joint clear in the same way, and on the fifteenth pass's top its path to ``u_staging3``'s line register gates missed setup by 35.9 ps after the clock tree (placement estimate).
+     - Every region of both domains and every lane takes its reset from a kept flop of its own, one stage behind its domain's synchronizer. Each lane has its own kept ``rel_hold`` flop and its own ``batch_written`` flops, and each staging write side takes the lane's records into a record register by the lane's pins.
      - ``make reset-tree-check`` (structure; the top has not been routed with it yet)
    * - D8
      - medium

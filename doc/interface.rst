@@ -25,22 +25,22 @@ port            dir   clock     meaning
 ``scan_en``     in    static    0 in functional mode, 1 while scan chains shift
 =============== ===== ========= ===================================================
 
-Each reset is synchronized by two flops in its own domain and then acts as a
-synchronous reset. The core reset passes one more flop before it reaches the
-logic. The ports of the core domain therefore stay in reset for three to four
+Each reset is synchronized by two flops in its own domain and passes one more
+flop before it reaches the logic, where it acts as a synchronous reset. The
+ports of the core domain therefore stay in reset for three to four
 ``core_clk`` cycles after ``core_rst_n`` rises, and those of the host domain
-for two to three ``host_clk`` cycles after ``host_rst_n`` rises. A device on the other
-side of a port must count that time as reset too. The DMA engine, for
-example, grants no ``tx_credit`` until the fourth ``host_clk`` cycle after
+for three to four ``host_clk`` cycles after ``host_rst_n`` rises. A device on
+the other side of a port must count that time as reset too. The DMA engine,
+for example, grants no ``tx_credit`` until the fifth ``host_clk`` cycle after
 ``host_rst_n`` rises.
 
 The start of a reset is delayed in the same way. A core reset takes effect at
 the ports three to four ``core_clk`` cycles after its pin falls, and a host
-reset two to three ``host_clk`` cycles after its pin falls. A write on ``tx``
+reset three to four ``host_clk`` cycles after its pin falls. A write on ``tx``
 in those cycles is a complete transfer, which the DMA engine must take. At
 power-on both resets must be asserted together for at least 16 cycles of each
 clock. A core reset alone must last at least five ``core_clk`` cycles, and a
-host reset alone at least four ``host_clk`` cycles. A shorter core reset can
+host reset alone at least five ``host_clk`` cycles. A shorter core reset can
 put the credit of a beat from before the reset on ``rx_credit`` after the pin
 has risen again, and the receive pipeline, cleared by the same pin, then
 counts 9 credits for that lane. The behaviour after a reset of one domain

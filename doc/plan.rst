@@ -51,9 +51,9 @@ at 100 MHz.
 
 Each reset pin is asynchronous and goes through a two-flop synchronizer in its
 own domain (``rxc_reset_sync``); after that it is an ordinary synchronous
-reset. The synchronized core reset then passes one more flop, one for each
-region of the core domain and each lane, so that it crosses the strip from
-flop to flop (`Core reset tree`_). Clock gates are the
+reset. Each synchronized reset then passes one more flop, one for each
+region of its domain and, in the core domain, each lane, so that it crosses
+the strip from flop to flop (`Core reset tree`_). Clock gates are the
 kit's integrated clock gate behind ``rxc_clock_gate``, with ``scan_en`` as the
 test enable, on wide register banks that load under one enable.
 

@@ -246,15 +246,28 @@ lane's ``rst_n``. Each flop drives only its own region, so it can be placed
 among the logic it resets, and the reset then crosses the strip from flop to
 flop with a whole cycle. Every region leaves reset in the same cycle, and a
 lane one cycle later, behind its pin flop. Each lane also takes ``rel_hold``
-from a flop of its own. Synthesis would merge equal flops, so the reset flops,
-the ``rel_hold`` flops and the egress enable flop in each holding buffer carry
-the ``keep`` attribute.
+and ``batch_written`` from flops of its own. Synthesis would merge equal
+flops, so the reset flops, the ``rel_hold`` flops and the egress enable flop
+in each holding buffer carry the ``keep`` attribute.
+
+Host reset tree
+^^^^^^^^^^^^^^^
+
+The host domain is built the same way. ``u_host_reset_sync`` feeds one kept
+flop for each host region: the egress (``host_egress_reset_n``), each staging
+read side (``host_staging_reset_n[k]``), the mailbox's host side
+(``host_mailbox_reset_n``) and the joint clear's host side
+(``host_joint_reset_n``). The last one also feeds the synchronizer that
+carries the host reset to ``core_clk``. Every host region enters and leaves
+reset in the same cycle.
 
 ``make reset-tree-check`` elaborates the top from its RTL and fails if a
-lane's ``rst_n`` or ``rel_hold`` does not come from a flop of its own, if a
-region takes its reset straight from the synchronizer, shares its flop or
-sits at another depth, or if a lane's ``out_valid``, ``out_last`` or
-``out_data`` reaches anything but a flop.
+synchronized reset feeds anything but flops, or if a region of either domain
+takes its reset straight from its synchronizer, from the other domain's tree,
+from a flop that it shares or from a flop more than one stage behind. It
+also fails if a lane's ``rst_n``, ``rel_hold`` or ``batch_written`` does not
+come from flops that drive that lane alone, or if a lane's ``out_valid``,
+``out_last`` or ``out_data`` reaches anything but a flop.
 
 Resets and joint clear
 ^^^^^^^^^^^^^^^^^^^^^^

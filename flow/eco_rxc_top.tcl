@@ -112,7 +112,8 @@ set pointer_flop [register u_egress.u_arbiter.above_last\[1\]]
 set clock_net [pin_net $pointer_flop CLK]
 set scan_enable_net [pin_net $pointer_flop SE]
 dict set ports host_clk $clock_net
-dict set ports host_reset [pin_net [register host_reset_n] QN]
+# The cone is egress logic, so it takes the egress's own reset flop.
+dict set ports host_reset [pin_net [register host_egress_reset_n] QN]
 for {set lane 0} {$lane < 4} {incr lane} {
   set chain [pin_net [register u_staging$lane.u_published_sync.g_bit\[6\].u_sync.q] QN]
   for {set bit 6} {$bit >= 2} {incr bit -1} {

@@ -139,29 +139,37 @@ check-levels-placed:
 	@$(MAKE) --no-print-directory check-levels CHECKS=$(CHECKS)/placed \
 	  LEVELS_LANE_DB=$(LANE)/5_place.odb LEVELS_TOP_DB=$(TOP)/5_place.odb
 
-# The top's core reset tree, each lane's rst_n and rel_hold flops and the
-# flops that take the lanes' records, from the RTL
+# The top's core and host reset trees, each lane's rst_n, rel_hold and
+# batch_written flops and the flops that take the lanes' records, from the RTL
 reset-tree-check:
 	@$(PYTHON_EXE) scripts/check_reset_tree.py --rtl rtl --out $(CHECKS)/reset_tree
 
 .PHONY: flat-timing flat-timing-selftest check-levels check-levels-selftest checks-fixtures \
   flat-timing-placed check-levels-placed reset-tree-check
 
-# The bad case drives all four lanes' rel_hold from lane 0's flop, which the
-# check must refuse.
+# Each bad case must fail on its own check: one drives all four lanes'
+# rel_hold from lane 0's flop, the other gives two staging read sides one
+# host reset flop.
 RESET_TREE_BAD_CASE := tests/cases/reset_tree_shared_rel_hold.patch
+RESET_TREE_HOST_CASE := tests/cases/reset_tree_shared_host_reset.patch
+
+# $(call reset_tree_case,folder,patch,failing check,what the case does)
+define reset_tree_case
+@rm -rf $(CHECKS)/$(1)
+@mkdir -p $(CHECKS)/$(1)
+@cp -r rtl $(CHECKS)/$(1)/
+@patch -d $(CHECKS)/$(1) -p1 -F 0 --no-backup-if-mismatch < $(2) > /dev/null \
+  || { echo "reset-tree-check-selftest: $(2) does not apply"; exit 1; }
+@if $(PYTHON_EXE) scripts/check_reset_tree.py --rtl $(CHECKS)/$(1)/rtl \
+    --out $(CHECKS)/$(1)/out > $(CHECKS)/$(1)/check.log 2>&1; then \
+  echo "reset-tree-check-selftest: $(4) was not caught"; exit 1; fi
+@grep -q '^FAIL $(3)' $(CHECKS)/$(1)/check.log \
+  || { echo "reset-tree-check-selftest: the check failed for another reason"; tail -n 5 $(CHECKS)/$(1)/check.log; exit 1; }
+@echo "reset-tree-check-selftest: $(4) was caught"
+endef
 
 reset-tree-check-selftest:
-	@rm -rf $(CHECKS)/reset_tree_bad
-	@mkdir -p $(CHECKS)/reset_tree_bad
-	@cp -r rtl $(CHECKS)/reset_tree_bad/
-	@patch -d $(CHECKS)/reset_tree_bad -p1 -F 0 --no-backup-if-mismatch < $(RESET_TREE_BAD_CASE) > /dev/null \
-	  || { echo "reset-tree-check-selftest: $(RESET_TREE_BAD_CASE) does not apply"; exit 1; }
-	@if $(PYTHON_EXE) scripts/check_reset_tree.py --rtl $(CHECKS)/reset_tree_bad/rtl \
-	    --out $(CHECKS)/reset_tree_bad/out > $(CHECKS)/reset_tree_bad/check.log 2>&1; then \
-	  echo "reset-tree-check-selftest: the shared rel_hold flop was not caught"; exit 1; fi
-	@grep -q '^FAIL rel_hold' $(CHECKS)/reset_tree_bad/check.log \
-	  || { echo "reset-tree-check-selftest: the check failed for another reason"; tail -n 5 $(CHECKS)/reset_tree_bad/check.log; exit 1; }
-	@echo "reset-tree-check-selftest: the shared rel_hold flop was caught"
+	$(call reset_tree_case,reset_tree_bad,$(RESET_TREE_BAD_CASE),rel_hold,the shared rel_hold flop)
+	$(call reset_tree_case,reset_tree_host_bad,$(RESET_TREE_HOST_CASE),reset u_staging1.host_reset_n,the shared host reset flop)
 
 .PHONY: reset-tree-check-selftest

@@ -45,6 +45,10 @@ module rxc_top
   logic [3:0]   staging_reset_n;
   logic         status_reset_n;
   logic         host_reset_n;
+  logic         host_joint_reset_n;
+  logic         host_mailbox_reset_n;
+  logic [3:0]   host_staging_reset_n;
+  logic         host_egress_reset_n;
   logic         host_reset_seen_n;
   logic         core_clear;
   logic         core_ready;
@@ -165,11 +169,20 @@ module rxc_top
     .rst_n     (host_reset_n)
   );
 
+  // The host domain has the same tree behind its own synchronizer.
+  (* keep *) always_ff @(posedge host_clk) host_joint_reset_n <= host_reset_n;
+  (* keep *) always_ff @(posedge host_clk) host_mailbox_reset_n <= host_reset_n;
+  (* keep *) always_ff @(posedge host_clk) host_egress_reset_n <= host_reset_n;
+
+  for (genvar k = 0; k < 4; k++) begin : g_host_reset
+    (* keep *) always_ff @(posedge host_clk) host_staging_reset_n[k] <= host_reset_n;
+  end
+
   rxc_joint_clear u_joint_clear (
     .core_clk          (core_clk),
     .core_reset_n      (joint_reset_n),
     .host_clk          (host_clk),
-    .host_reset_n      (host_reset_n),
+    .host_reset_n      (host_joint_reset_n),
     .host_reset_seen_n (host_reset_seen_n),
     .core_clear        (core_clear),
     .core_ready        (core_ready),
@@ -465,7 +478,7 @@ module rxc_top
     .lane_response_valid (lane_response_valid),
     .lane_response_data  (lane_response_data),
     .host_clk            (host_clk),
-    .host_reset_n        (host_reset_n),
+    .host_reset_n        (host_mailbox_reset_n),
     .host_clear          (host_clear),
     .host_ready          (host_ready),
     .register_write      (register_write),
@@ -490,7 +503,7 @@ module rxc_top
     .out_data     (out_data[0]),
     .stg_free     (stg_free[0]),
     .host_clk     (host_clk),
-    .host_reset_n (host_reset_n),
+    .host_reset_n (host_staging_reset_n[0]),
     .host_clear   (host_clear),
     .host_ready   (host_ready),
     .scan_en      (scan_en),
@@ -513,7 +526,7 @@ module rxc_top
     .out_data     (out_data[1]),
     .stg_free     (stg_free[1]),
     .host_clk     (host_clk),
-    .host_reset_n (host_reset_n),
+    .host_reset_n (host_staging_reset_n[1]),
     .host_clear   (host_clear),
     .host_ready   (host_ready),
     .scan_en      (scan_en),
@@ -536,7 +549,7 @@ module rxc_top
     .out_data     (out_data[2]),
     .stg_free     (stg_free[2]),
     .host_clk     (host_clk),
-    .host_reset_n (host_reset_n),
+    .host_reset_n (host_staging_reset_n[2]),
     .host_clear   (host_clear),
     .host_ready   (host_ready),
     .scan_en      (scan_en),
@@ -559,7 +572,7 @@ module rxc_top
     .out_data     (out_data[3]),
     .stg_free     (stg_free[3]),
     .host_clk     (host_clk),
-    .host_reset_n (host_reset_n),
+    .host_reset_n (host_staging_reset_n[3]),
     .host_clear   (host_clear),
     .host_ready   (host_ready),
     .scan_en      (scan_en),
@@ -575,7 +588,7 @@ module rxc_top
   // egress
   rxc_egress u_egress (
     .clk                (host_clk),
-    .rst_n              (host_reset_n),
+    .rst_n              (host_egress_reset_n),
     .host_ready         (host_ready),
     .line_ready         (line_ready),
     .line_address       (line_address),

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Core reset tree and lane boundary flops of rxc_top, from its RTL
+# Reset trees and lane boundary flops of rxc_top, from its RTL
 #
 #   python3 scripts/check_reset_tree.py [--rtl DIR] [--cells DIR ...] [--out DIR]
 
@@ -12,7 +12,7 @@ import sys
 
 FLOPS = {"$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$aldff", "$aldffe",
          "$dffsr", "$dffsre"}
-RESET_PORT = re.compile(r"^(u_[^.]+)\.(rst_n|core_reset_n)$")
+RESET_PORT = re.compile(r"^(u_[^.]+)\.(rst_n|core_reset_n|host_reset_n)$")
 BLACKBOXES = ["rxc_lane", "fakeregfile_128x64", "fakeregfile_64x64", "ICGx1_ASAP7_75t_R"]
 
 results = []
@@ -148,53 +148,73 @@ if not lanes:
     give_up("no lane (rxc_lane) in rxc_top")
 print(f"check_reset_tree: {len(lanes)} lanes, {len(cells)} cells in rxc_top")
 
-# The synchronized core reset goes only into flops.
-bad = [cells[name]["type"] if name in cells else name for name, port, index in loads.get(core_sync, [])
-       if not (port == "D" and is_flop(name))]
-judge("synchronizer", not bad and loads.get(core_sync),
-      f"the synchronized core reset feeds {len(loads.get(core_sync, []))} flops"
-      + (f" and also {', '.join(sorted(set(bad)))}" if bad else ""))
+# The synchronized resets go only into flops.
+for sync, domain in syncs.items():
+    bad = [cells[name]["type"] if name in cells else name for name, port, index in loads.get(sync, [])
+           if not (port == "D" and is_flop(name))]
+    judge(f"synchronizer {domain}", not bad and loads.get(sync),
+          f"the synchronized {domain} reset feeds {len(loads.get(sync, []))} flops"
+          + (f" and also {', '.join(sorted(set(bad)))}" if bad else ""))
 
-# every core region and every lane from a reset flop of its own, at one depth
+# reset pins of the regions, each with the domain of its clock
+clocks = {top["ports"][name]["bits"][0]: name[:4] for name in ("core_clk", "host_clk") if name in top["ports"]}
 regions = {}
 for name in sorted(nets):
     match = RESET_PORT.match(name)
-    if match and len(nets[name]["bits"]) == 1 and f"{match.group(1)}.rst_pin_n" not in nets:
-        regions[match.group(1)] = nets[name]["bits"][0]
+    if not match or len(nets[name]["bits"]) != 1 or f"{match.group(1)}.rst_pin_n" in nets:
+        continue
+    if match.group(2) == "rst_n":
+        clock = nets.get(f"{match.group(1)}.clk", {}).get("bits", [None])[0]
+        domain = clocks.get(clock)
+    else:
+        domain = match.group(2)[:4]
+    regions[name] = (nets[name]["bits"][0], domain)
 for lane in lanes:
-    regions[lane] = cells[lane]["connections"]["rst_n"][0]
-depths = {}
+    regions[f"{lane}.rst_n"] = (cells[lane]["connections"]["rst_n"][0],
+                                clocks.get(cells[lane]["connections"]["core_clk"][0]))
+
+# every region from a reset flop of its own, one stage behind its synchronizer
 owners = {}
-for region, bit in regions.items():
+for region, (bit, domain) in regions.items():
+    owners.setdefault(bit, []).append(region)
+found = {"core": [], "host": []}
+for region, (bit, domain) in sorted(regions.items()):
     depth, reached = walk(bit, syncs)
+    if domain is None:
+        judge(f"reset {region}", False, "its clock is neither core_clk nor host_clk")
+        continue
     if depth is None:
         judge(f"reset {region}", False, reached)
         continue
-    if reached == "host":
+    if reached != domain:
+        judge(f"reset {region}", False, f"takes the {reached} reset, but runs on {domain}_clk")
         continue
     if depth == 0:
         judge(f"reset {region}", False, "takes the synchronizer's output straight, with no flop of its own")
         continue
-    depths[region] = depth
-    owners.setdefault(bit, []).append(region)
-    if region in lanes:
-        others = [entry for entry in loads.get(bit, []) if entry != (region, "rst_n", 0)]
-        judge(f"reset {region}", not others,
-              f"rst_n from {net_name(bit)}, {depth} stage{'s' if depth > 1 else ''} behind the synchronizer"
-              + (f", which also feeds {len(others)} other pins" if others else ""))
-for bit, names in owners.items():
-    if len(names) > 1:
-        judge("reset sharing", False, f"{', '.join(names)} share the reset flop of {net_name(bit)}")
-core_regions = sorted(depths)
-judge("reset regions", len(core_regions) > len(lanes) and all(len(names) == 1 for names in owners.values()),
-      f"{len(core_regions)} core regions with a reset flop of their own"
-      + (f": {', '.join(core_regions)}" if core_regions else ""))
-if not depths:
-    judge("reset depth", False, "no core region takes its reset from a flop")
-else:
-    judge("reset depth", len(set(depths.values())) == 1,
-          "every core region leaves reset in the same cycle" if len(set(depths.values())) == 1 else
-          "depths differ: " + ", ".join(f"{region} {depth}" for region, depth in sorted(depths.items())))
+    problems = []
+    if depth != 1:
+        problems.append(f"{depth} stages behind the {domain} synchronizer")
+    flop_clock = clocks.get(cells[driver[bit][0]]["connections"]["CLK"][0])
+    if flop_clock != domain:
+        problems.append(f"its flop runs on {flop_clock or 'another'} clock")
+    others = [name for name in owners[bit] if name != region]
+    if others:
+        problems.append(f"shares its flop with {', '.join(others)}")
+    lane = region.split(".")[0]
+    if lane in lanes:
+        extra = [entry for entry in loads.get(bit, []) if entry != (lane, "rst_n", 0)]
+        if extra:
+            problems.append(f"its flop also feeds {len(extra)} other pins")
+    judge(f"reset {region}", not problems,
+          f"from {net_name(bit)}, one stage behind the {domain} synchronizer" if not problems else
+          f"from {net_name(bit)}, " + "; ".join(problems))
+    if not problems:
+        found[domain].append(region)
+judge("reset regions core", len(found["core"]) > len(lanes),
+      f"{len(found['core'])} core regions with a reset flop of their own")
+judge("reset regions host", len(found["host"]) > len(lanes),
+      f"{len(found['host'])} host regions with a reset flop of their own")
 
 # rel_hold of each lane from a flop of its own
 holders = {}
@@ -206,6 +226,18 @@ for lane in lanes:
     judge(f"rel_hold {lane}", own,
           f"from {net_name(bit)}" if own else f"{net_name(bit)} is not a flop that drives this lane alone")
 judge("rel_hold flops", len(holders) == len(lanes), f"{len(holders)} flops for {len(lanes)} lanes")
+
+# batch_written of each lane from flops of its own
+for lane in lanes:
+    bits = cells[lane]["connections"]["batch_written"]
+    shared = []
+    for index, bit in enumerate(bits):
+        source = driver.get(bit)
+        if source is None or not is_flop(source[0]) or loads.get(bit) != [(lane, "batch_written", index)]:
+            shared.append(f"[{index}] {net_name(bit)}")
+    judge(f"batch_written {lane}", bits and not shared,
+          f"{len(bits)} bits, each from a flop that drives this lane alone" if not shared else
+          f"not from a flop that drives this lane alone: {', '.join(shared)}")
 
 # the lane's records land in flops before staging
 for lane in lanes:

@@ -64,8 +64,8 @@ reason = "mailbox request and acknowledge toggles, the toggles that report a wri
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_joint_clear.request$*", "u_joint_clear.acknowledge$*", "host_reset_n$*"]
-reason = "joint clear request and acknowledge, and the synchronized host reset as the core side sees it"
+from = ["u_joint_clear.request$*", "u_joint_clear.acknowledge$*", "host_joint_reset_n$*"]
+reason = "joint clear request and acknowledge, and the host reset as the core side sees it, from the joint clear's own host reset flop"
 
 [[crossing]]
 scheme = "qualified"

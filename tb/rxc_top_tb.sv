@@ -373,8 +373,8 @@ module rxc_top_tb;
   function automatic void write_seen();
     longint unsigned address = {22'd0, tx_addr, 6'd0};
     // flops from an arbitrary start before the reset has acted
-    if (!host_rst_n && tx_outstanding == 0 && host_reset_cycles <= 4) return;
-    if (!host_rst_n && host_reset_cycles > 4) fail("tx_valid high during a host reset");
+    if (!host_rst_n && tx_outstanding == 0 && host_reset_cycles <= 5) return;
+    if (!host_rst_n && host_reset_cycles > 5) fail("tx_valid high during a host reset");
     if (tx_outstanding == 0)
       fail($sformatf("write to %h without a tx credit, %0d host cycles after the host reset", address, host_up_cycles));
     else tx_outstanding--;
@@ -415,7 +415,7 @@ module rxc_top_tb;
     end
     if (tx_valid === 1'b1) write_seen();
     else if (tx_valid !== 1'b0 && host_rst_n && host_cycle > 100) fail($sformatf("tx_valid is %b", tx_valid));
-    if (!host_rst_n && host_reset_cycles == 4) tx_outstanding = 0;
+    if (!host_rst_n && host_reset_cycles == 5) tx_outstanding = 0;
     case (dma_mode)
       DMA_PLENTY: give = tx_outstanding < dma_limit;
       DMA_TRICKLE: give = (host_cycle % dma_period == 0) && tx_outstanding < dma_limit;
@@ -426,13 +426,13 @@ module rxc_top_tb;
       give = 1;
       dma_extra--;
     end
-    // The DMA engine grants from the fifth cycle after a host reset. A probe
-    // pulses in the first cycle, which falls in the reset tail and must not be
-    // counted.
+    // The DMA engine grants from the sixth cycle after a host reset. A probe
+    // pulses in the second cycle, which falls in the reset tail and must not
+    // be counted.
     if (!host_rst_n) give = dma_pulse_in_reset;
-    else if (host_up_cycles <= 4) give = dma_probe_release && host_up_cycles == 1;
+    else if (host_up_cycles <= 5) give = dma_probe_release && host_up_cycles == 2;
     tx_credit <= give;
-    if (give && host_rst_n && host_up_cycles > 4) tx_outstanding++;
+    if (give && host_rst_n && host_up_cycles > 5) tx_outstanding++;
   end
 
   // helpers
@@ -1865,7 +1865,7 @@ module rxc_top_tb;
     host_rst_n = 1'b1;
     egress_lines = 0;
     dma_mode = DMA_PLENTY;
-    model.add_loss(start, release_time, fall + 4.0 * host_period);
+    model.add_loss(start, release_time, fall + 5.0 * host_period);
     model.cause_set[10] = 1'b1;
     core_cycles(100);
     for (int i = 0; i < 8; i++)
@@ -1935,7 +1935,7 @@ module rxc_top_tb;
       host_rst_n = 1'b1;
       dma_pulse_in_reset = 0;
       egress_lines = 0;
-      model.add_loss(start, $realtime + 60.0, host_fall + 4.0 * host_period);
+      model.add_loss(start, $realtime + 60.0, host_fall + 5.0 * host_period);
       model.cause_maybe[10] = 1'b1;
       set_bases(epoch);
       epoch++;

@@ -91,7 +91,11 @@ before the batch was in host memory; and the core reset, `rel_hold` and the
 lanes' records distributed against the lane port budgets. Each has a bench
 run that fails on the RTL before the commit and passes on it
 (`runs/fifteenth_pass.rst`), and the reset distribution has its own check
-(`make reset-tree-check`). The
+(`make reset-tree-check`). In the sixteenth pass the host
+reset got the same tree as the core reset, a kept flop for each host region
+one stage behind its synchronizer, because the fifteenth pass's top missed
+setup by 35.9 ps from the single host reset flop at the tree stage
+(`runs/sixteenth_pass.rst`). The
 areas below were measured on the placed databases of `runs/first_pass.rst`
 (standard cells after placement repair, taps aside; macros from their LEF).
 
@@ -151,10 +155,6 @@ runs named in the table, not from one run of one commit.
   ECO scripts (`flow/eco_rxc_lane.tcl`, `flow/eco_rxc_top.tcl` and
   `eco/change_b_cone.sv`) were written for the old netlists and have not
   been run on new ones.
-- At the top's tree stage on the new RTL the host reset, which still fans
-  out from one flop, misses setup by 35.9 ps at `u_staging3`'s line
-  register gates (placement estimate); the core domain's reset paths have
-  212 ps to spare.
 - Top (thirteenth pass): setup -314.4 ps and hold -48.1 ps at sign-off,
   17,027 router violations (441 shorts, DRC 1,876 markers in 12 rules beyond
   a stock block's), port skew 175.0 ps on `core_clk`, 274 slew pins, drop
@@ -235,7 +235,7 @@ at 15 threads a trial took 817 s (`runs/ci.rst`). Other targets:
 | `make scan-sim` | the scan shift simulation of both levels' netlists |
 | `make flat-timing` | timing of the top with the lanes' netlists and parasitics, both modes and corners |
 | `make check-levels` | SLVT share, the lane's utilization, the top's outline and pins, the drop of both levels |
-| `make reset-tree-check` | the top's core reset tree, each lane's `rst_n` and `rel_hold` flops and the record registers, from the RTL; `make reset-tree-check-selftest` runs its bad case |
+| `make reset-tree-check` | the top's core and host reset trees, each lane's `rst_n`, `rel_hold` and `batch_written` flops and the record registers, from the RTL; `make reset-tree-check-selftest` runs its two bad cases |
 | `make handoff` | each level's GDS, LEF, Liberty a corner, netlist, SPEF, SDC and pin order in `build/handoff/` (`doc/integration.rst`); `make handoff-selftest` runs its bad cases |
 | `make eco-a-provision` | the base lane's setup slack on the release-stall path, against 60 ps |
 | `make top-readme-image` | the picture of the routed top above |
