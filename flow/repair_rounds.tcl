@@ -56,14 +56,16 @@ proc changed_parasitics {round touched} {
   set_propagated_clock [all_clocks]
 }
 
-for {set round 2} {$round <= $rounds + 1} {incr round} {
+# Round 1 is the stage's own repair on the placement estimate, so the rounds
+# here are 2 to rounds + 1, and the one after them reports only.
+for {set round 2} {$round <= $rounds + 2} {incr round} {
   changed_parasitics $round $touched
   puts $report "round $round      changed nets on the stage's global route"
   puts $report [slack_line setup slow max]
   puts $report [slack_line hold fast min]
   set setup_miss [expr {[sta::worst_slack_scene [sta::find_scene slow] max] < 0}]
   set hold_miss [expr {[sta::worst_slack_scene [sta::find_scene fast] min] < 0}]
-  if {$round > $rounds || (!$setup_miss && !$hold_miss)} {
+  if {$round > $rounds + 1 || (!$setup_miss && !$hold_miss)} {
     break
   }
 
