@@ -76,9 +76,10 @@ rxc_lane_DRT_ENV := ROUTE_END_ITERATION=3
 # time, as the twelfth pass's top had, so the lane's repair also routes in
 # full from the guides at once (runs/fourteenth_pass.rst).
 # Its repair read -3.3 ps on the placement estimate of the nets it changed
-# and the routed lane -62.3 ps at sign-off, the top's finding L6 in small,
-# so the lane takes the top's repair round on the stage's own global route
-# (runs/fourteenth_pass.rst, runs/sixteenth_pass.rst).
+# and the routed lane -62.3 ps at sign-off, the top's finding L6 in small.
+# On the sixteenth pass the same nets read -10.0 ps on that estimate and
+# -26.2 ps on the stage's own global route, so the lane takes the top's
+# repair round there (runs/fourteenth_pass.rst, runs/sixteenth_pass.rst).
 rxc_lane_REPAIR_ENV := REPAIR_ROUTE_TRIES=0 REPAIR_GLOBAL_ROUNDS=1
 rxc_lane_REPAIR_FILES := flow/repair_rounds.tcl flow/repair_estimate.tcl flow/merge_spef.py
 
