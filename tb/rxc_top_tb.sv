@@ -852,6 +852,24 @@ module rxc_top_tb;
     model.check_memory();
   endtask
 
+  // Every open batch is read and closed, so that the next part of a run
+  // starts on fresh lines.
+  task automatic close_open_batches();
+    bit [3:0] open_columns;
+    drain();
+    for (int k = 0; k < LANES; k++) begin
+      open_columns = 0;
+      for (int c = 0; c < COLUMNS; c++)
+        if (model.current(k, c).count > 0) begin
+          open_columns[c] = 1'b1;
+          read_column(k, c, COL_BYTE_COUNT);
+          read_column(k, c, COL_VALUE_COUNT);
+        end
+      if (open_columns != 0) close_batch(k, open_columns);
+    end
+    drain();
+  endtask
+
   // runs
 
   task automatic post_dropped_write(bit [31:0] address, bit [31:0] data);
@@ -2177,6 +2195,7 @@ module rxc_top_tb;
 
   task automatic run_flush_status();
     longint unsigned response;
+    int earlier_freed;
     for (int k = 0; k < LANES; k++) begin
       write_register(REG_EGRESS_CONTROL, 32'h0);
       core_cycles(40);
@@ -2185,12 +2204,16 @@ module rxc_top_tb;
       quiet();
       write_register(lane_register(k, LANE_FLUSH_SEQ), 32'(500 + k));
       model.lanes[k].sender_drops_unsure[12] = 1;
+      earlier_freed = model.lanes[k].flush_freed;
       response = config_word(k, lane_register(k, LANE_FLUSH), 32'd12, lane_register(k, LANE_FLUSH_STATUS));
       for (int i = 0; i < 4000 && !reads[response].done; i++) @(posedge core_clk);
+      // The read may come before the flush has freed anything, and then
+      // gives the slot count of the lane's previous flush.
       if (!reads[response].done) fail($sformatf("no response to the read of lane %0d FLUSH_STATUS", k));
-      else if (reads[response].value != 32'h1)
-        fail($sformatf("lane %0d FLUSH_STATUS read %h in the word of its FLUSH write, expected 00000001", k,
-                       reads[response].value));
+      else if (reads[response].value != {17'd0, 7'(model.lanes[k].flush_freed), 8'h01}
+               && reads[response].value != {17'd0, 7'(earlier_freed), 8'h01})
+        fail($sformatf("lane %0d FLUSH_STATUS read %h in the word of its FLUSH write, expected busy, %0d or %0d freed",
+                       k, reads[response].value, model.lanes[k].flush_freed, earlier_freed));
       egress_off_check = 0;
       write_register(REG_EGRESS_CONTROL, 32'h1);
       wait_flush(k);
@@ -2232,6 +2255,63 @@ module rxc_top_tb;
       quiet(50);
       check_sender(k, 16);
       check_sender(k, 17);
+    end
+  endtask
+
+  // The flush run's first case on every lane at once. With tx_credit
+  // withheld, the released fragments of sender 19 keep its flush busy, and
+  // the two fragments it sends meanwhile are counted in DROP_FLUSH.
+  task automatic flush_drops_every_lane();
+    starve_tx(1, LAST, 30);
+    for (int i = 0; i < 40; i++)
+      for (int k = 0; k < LANES; k++) send_next(k, 19, 0, 4, 96);
+    wait_sent();
+    core_cycles(200);
+    for (int k = 0; k < LANES; k++) begin
+      post_write(lane_register(k, LANE_FLUSH_SEQ), 32'h300);
+      post_write(lane_register(k, LANE_FLUSH), 19);
+      model.lanes[k].sender_drops_unsure[19] = 1;
+    end
+    config_idle();
+    core_cycles(30);
+    for (int k = 0; k < LANES; k++) begin
+      send_seq(k, 19, 41);
+      send_seq(k, 19, 0);
+    end
+    wait_sent();
+    core_cycles(100);
+
+    dma_mode = DMA_PLENTY;
+    for (int k = 0; k < LANES; k++) begin
+      wait_flush(k);
+      check_register(lane_register(k, LANE_DROP_FLUSH), " DROP_FLUSH after drops during a flush");
+      next_seq[sender_of(k, 19)] = 32'h300;
+      for (int i = 0; i < 3; i++) send_next(k, 19, 0, 1, 3);
+    end
+    quiet();
+    for (int k = 0; k < LANES; k++) check_sender(k, 19);
+  endtask
+
+  // On every lane, a fragment beyond its sender's window is still arriving
+  // when a flush of that sender frees the sender's slots, and the next header
+  // then cuts it. The flush has not freed it, so the cut counts in
+  // DROP_FRAMING, and framing comes before window among the drop rules.
+  task automatic flush_window_cut();
+    rxc_fragment outside;
+    for (int k = 0; k < LANES; k++) begin
+      outside = data_fragment(k, 20, 100, 0, 0, 60);
+      outside.cut = 1;
+      send_part(outside, k, 0, 2);
+      quiet(50);
+      flush_sender(k, 20, 0);
+      send_next(k, 21, 0, 1, 3);
+      quiet(50);
+      check_register(lane_register(k, LANE_DROP_FRAMING), " DROP_FRAMING after a cut outside the window");
+      check_register(lane_register(k, LANE_DROP_WINDOW), " DROP_WINDOW after a cut outside the window");
+      check_register(lane_register(k, LANE_DROP_FLUSH), " DROP_FLUSH after a cut outside the window");
+      for (int s = 0; s < 3; s++) send_seq(k, 20, s);
+      quiet(50);
+      check_sender(k, 20);
     end
   endtask
 
@@ -2550,17 +2630,39 @@ module rxc_top_tb;
     foreach (next_seq[s]) next_seq[s] = 0;
     $display("run %s, core_clk %0.3f ns, host_clk %0.3f ns", test, core_period, host_period);
     power_on();
+    // Sign-off lists eleven runs, so resets, columns and flush go on into the
+    // cases of runs that it leaves out, with no reset between the parts.
     case (test)
       "workload": run_workload();
       "reorder": run_reorder();
       "batches": run_batches();
       "config": run_config();
-      "resets": run_resets();
+      "resets": begin
+        run_resets();
+        // reset_irq takes each closing line's address from the base registers
+        close_open_batches();
+        set_bases(epoch);
+        epoch++;
+        dma_probe_release = 0;
+        run_reset_irq();
+      end
       "overlap": run_overlap();
       "errors": run_errors();
       "backpressure": run_backpressure();
-      "columns": run_columns();
-      "flush": run_flush();
+      "columns": begin
+        run_columns();
+        close_open_batches();
+        run_column_batches();
+        run_egress_disable();
+      end
+      "flush": begin
+        run_flush();
+        run_flush_counts();
+        drain();
+        run_flush_status();
+        flush_drops_every_lane();
+        flush_window_cut();
+      end
       "stall": run_stall();
       "flush_order": run_flush_order();
       "flush_status": run_flush_status();
