@@ -75,13 +75,11 @@ rxc_lane_DRT_ENV := ROUTE_END_ITERATION=3
 # nets without access (DRT-1231), half an hour into its first pass each
 # time, as the twelfth pass's top had, so the lane's repair also routes in
 # full from the guides at once (runs/fourteenth_pass.rst).
-# Its repair read -3.3 ps on the placement estimate of the nets it changed
-# and the routed lane -62.3 ps at sign-off, the top's finding L6 in small.
-# On the sixteenth pass the same nets read -10.0 ps on that estimate and
-# -26.2 ps on the stage's own global route, so the lane takes the top's
-# repair round there (runs/fourteenth_pass.rst, runs/sixteenth_pass.rst).
-rxc_lane_REPAIR_ENV := REPAIR_ROUTE_TRIES=0 REPAIR_GLOBAL_ROUNDS=1
-rxc_lane_REPAIR_FILES := flow/repair_rounds.tcl flow/repair_estimate.tcl flow/merge_spef.py
+# The lane takes no repair round on the stage's global route: on the
+# sixteenth pass's route the nets that the repair changed read -10.0 ps on
+# their placement estimate and -26.2 ps on that global route, and one round
+# there (124 cells) left -30.4 ps (runs/sixteenth_pass.rst).
+rxc_lane_REPAIR_ENV := REPAIR_ROUTE_TRIES=0
 
 rxc_top_PERIOD_PS := 943
 rxc_top_SDC ?= constraints/rxc_top.func.sdc
