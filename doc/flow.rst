@@ -245,7 +245,10 @@ south       36 + 256k to 56 + 256k           ``scan_out[8k+7:8k]``, below lane k
 =========== ================================ =====================================================
 
 The pins stand on M5 and M7 and the top routes signals on M2 to M7. M8 and M9
-carry power only.
+carry power only. ``INGRESS_HALF_SPAN`` (110 um) sets how far the ingress pins
+reach either side of the center. At 60 um the global route's overflow fell
+from 919 to 864 and setup after the tree went from -80.4 to -97.2 ps, so the
+span stays (``runs/sixteenth_pass.rst``).
 
 Top power grid
 ^^^^^^^^^^^^^^

@@ -73,7 +73,10 @@ foreach lane [sorted_by_name $lanes] {
 # Pins on the long edges only. Ingress and its credits at the north center,
 # each lane's scan inputs above it; egress at the south center, status and
 # interrupts beside it, each lane's scan outputs below it.
-set_io_pin_constraint -region top:[expr {int($center - 110)}]-[expr {int($center + 110)}] \
+# INGRESS_HALF_SPAN sets how far the ingress pins reach either side of the
+# center, in um.
+set ingress_half_span [expr {[info exists ::env(INGRESS_HALF_SPAN)] ? $::env(INGRESS_HALF_SPAN) : 110}]
+set_io_pin_constraint -region top:[expr {int($center - $ingress_half_span)}]-[expr {int($center + $ingress_half_span)}] \
   -pin_names [get_ports {rx_* core_clk core_rst_n scan_en}]
 set_io_pin_constraint -region bottom:[expr {int($center - 150)}]-[expr {int($center + 150)}] \
   -pin_names [get_ports {tx_* host_clk host_rst_n}]
@@ -90,7 +93,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set_io_pin_constraint -region top:$left-[expr {$left + 20}] -pin_names $names_in
   set_io_pin_constraint -region bottom:$left-[expr {$left + 20}] -pin_names $names_out
 }
-set_io_pin_constraint -region top:[expr {int($center + 110)}]-[expr {int($center + 130)}] \
+set_io_pin_constraint -region top:[expr {int($center + $ingress_half_span)}]-[expr {int($center + $ingress_half_span + 20)}] \
   -pin_names {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}
 set_io_pin_constraint -region bottom:[expr {int($center - 170)}]-[expr {int($center - 150)}] \
   -pin_names {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}

@@ -242,6 +242,26 @@ B                                                                               
 ``fifteenth_pass.rst``       top on     grt       -115.8    -26,510   -7.8       816      not run        17f707e; placement estimate;
                              the lane's                                                                  73% with the lanes
                              grt views
+``sixteenth_pass.rst``       top on     place     -61.9     -1,178    -74.7      not run  not run        6663e78 (host reset tree);
+                             the lane's                                                                  40,630 cells, 73% with the
+                             grt views                                                                   lanes
+``sixteenth_pass.rst``       top on     cts       -80.4     -11,115   -10.9      not run  not run        6663e78; host reset paths
+                             the lane's                                                                  +201.9 ps at worst
+                             grt views
+``sixteenth_pass.rst``       top on     grt                                      919      not run        6663e78; 627 of the report's
+                             the lane's                                                                  834 in the north band
+                             grt views
+``sixteenth_pass.rst``       top on     grt                                      864      not run        trial: ingress pins within 60
+                             the lane's                                                                  um of the center (110); tree
+                             grt views                                                                   -97.2 ps; not kept
+``sixteenth_pass.rst``       lane       route     -69.4     -6,165    -5.2       0        1,098          four passes, 2 h 56 min at 8
+                                                                                                         threads; extracted
+``sixteenth_pass.rst``       lane       repair    -10.0     -52       +10.0      not read not run        placement estimate; -26.2 on
+                                                                                                         the stage's global route; its
+                                                                                                         route stopped in its second
+                                                                                                         pass
+``sixteenth_pass.rst``       lane       repair    -30.4     -1,180    +10.0      not read not run        trial: one round on the global
+                                                                                                         route (124 cells); not kept
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage
@@ -372,3 +392,12 @@ views from that global route shows the core reset paths with over 200 ps to
 spare, where the thirteenth pass's routed top missed by 314.4 ps, and the
 host reset, which still fans out from one flop, 35.9 ps short at the tree
 stage. The lane's detailed route was still running when the pass landed.
+
+The sixteenth pass (``runs/sixteenth_pass.rst``) gives the host reset a
+kept flop per region, which takes its worst path at the top's tree stage
+from -35.9 to +201.9 ps and the top's worst setup there from -115.8 to
+-80.4 ps. The lane's route reads -69.4 ps once extracted, and its repair
+-26.2 ps on the stage's own global route; the repair rounds on that route
+had repaired nothing with a setting of 1, which the pass mends. Sign-off's
+listed runs now take in the scenarios of the runs added for the mends,
+and its mutants catch 19 and 20 of 20 of the control draws.

@@ -146,15 +146,22 @@ runs named in the table, not from one run of one commit.
 
 ## Open items
 
-- The RTL of commit `17f707e` (the seven mends) has not been laid out to
-  the end. The lane was built again through global routing, and a top on
-  those global-route views through its global route
-  (`runs/fifteenth_pass.rst`); the lane's and the top's layouts, change
-  orders A and B on them, their sign-off runs and the hand-off views are
-  still to be built. Until then the figures below are the old RTL's. The
-  ECO scripts (`flow/eco_rxc_lane.tcl`, `flow/eco_rxc_top.tcl` and
-  `eco/change_b_cone.sv`) were written for the old netlists and have not
-  been run on new ones.
+- The RTL of commits `17f707e` (the seven mends) and `6663e78` (the host
+  reset tree) has not been laid out to the end. The lane was routed and
+  repaired (`runs/sixteenth_pass.rst`), and a top was built through its
+  global route on views of the lane's global route (-80.4 ps after the
+  tree, 919 of overflow, most of it at the north band's center); the top's
+  layout on the routed lane, change orders A and B on the new databases,
+  the sign-off runs and the hand-off views are still to be built. Until
+  then the figures below are the old RTL's. Change order A's script finds
+  its logic on the new lane's netlist, but its incremental global route
+  stopped (GRT-0183) on a copy of the lane's global route; change order
+  B's script (`flow/eco_rxc_top.tcl`, `eco/change_b_cone.sv`) has not been
+  run on a new netlist.
+- The repair rounds on the global route (`REPAIR_GLOBAL_ROUNDS`) repaired
+  nothing with a setting of 1 until commit `3dbbdf5`; the lane of the
+  sixteenth pass was repaired on the placement estimate alone, and no
+  level has been built with a round yet.
 - Top (thirteenth pass): setup -314.4 ps and hold -48.1 ps at sign-off,
   17,027 router violations (441 shorts, DRC 1,876 markers in 12 rules beyond
   a stock block's), port skew 175.0 ps on `core_clk`, 274 slew pins, drop
