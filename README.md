@@ -20,10 +20,11 @@ band, the band and channel cells (grey) and the top's M6 (blue) and M7
 center crowd the two inner lanes.
 
 **The design is not signed off, and release 1.0 has not been made.** The
-RTL changed at commit `17f707e` to mend seven defects (see RTL freeze
-below), and no layout of that RTL has been routed yet: every layout and
-sign-off figure on this page comes from the RTL before it, and `make`
-builds both levels again from synthesis. No
+RTL changed at commit `17f707e` to mend seven defects and at `6663e78` to
+give the host reset a flop per region (see RTL freeze below). Of that RTL
+only the lane has been routed, and its repair has not been finished
+(`runs/sixteenth_pass.rst`): every sign-off figure on this page comes from
+the RTL before it, and `make` builds both levels again. No
 configuration passes `signoff run`, so none can pass `signoff run
 --release`, and `make signoff` has not run end to end. Every miss is listed
 with its figure in `signoff/pending`. The build holds both revisions as
@@ -123,8 +124,8 @@ the north gives 174 um, which is 6:1.
 | crossings | bounded to 0.9 ns | both levels pass at sign-off | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
 | lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | sign-off `bench` on e378ebc and on ffa48bf; `make sim` on 17f707e |
 | credit return | at most 8 cycles | 8 | sign-off `bench` on e378ebc and on ffa48bf; `make sim` on 17f707e |
-| coverage | 90% of lines and branches | top 99.4% and 99.2%, lane 99.3% and 99.1% (the eleven runs of sign-off's bench on the mended RTL); top 99.6% and 99.3%, lane 99.7% and 99.3% on ffa48bf | `signoff run --only coverage` in `make ci` on 5e00a9d (a fresh clone, `runs/fifteenth_pass.rst`); on ffa48bf `runs/third_pass.rst` |
-| mutants | 26 of 30, 14 of 20 | top 28 of 30 and 16 of 20, lane 28 of 30 and 18 of 20 on the mended RTL (survivors listed in `tb/README.rst`); top 29 of 30 and 20 of 20, lane 28 of 30 and 20 of 20 on ffa48bf | `signoff run --only mutants` in `make ci` on 5e00a9d; on ffa48bf `runs/third_pass.rst` |
+| coverage | 90% of lines and branches | top 99.5% and 99.4%, lane 99.5% and 99.3% (the eleven runs of sign-off's bench, with the chained scenarios, on the RTL of 6663e78); top 99.6% and 99.3%, lane 99.7% and 99.3% on ffa48bf | `signoff run --only coverage` in `make ci` on ee24f22 (a fresh clone, `runs/sixteenth_pass.rst`); on ffa48bf `runs/third_pass.rst` |
+| mutants | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, lane 29 of 30 and 20 of 20 on the RTL of 6663e78 (survivors listed in `tb/README.rst`); top 29 of 30 and 20 of 20, lane 28 of 30 and 20 of 20 on ffa48bf | `signoff run --only mutants` in `make ci` on ee24f22; on ffa48bf `runs/third_pass.rst` |
 | lane size | about 21,000 cells | 59,704 cells at synthesis with `COLUMNS` = 2 (bound 63,000) | `runs/lane_grt.txt` |
 | top size | about 18,000 cells | 39,108 cells at synthesis with the rotation in each holding buffer (eighth pass), 32,088 before it and 28,419 before the third pass's RTL; 46,462 after the tree (bound 54,000) | `runs/eighth_pass.rst`, `runs/third_pass.rst` |
 | lane outline | 2:1 at 46% | 244 x 122 um at 46% placed; 50.0% in the fourteenth pass's final database (check-levels fails at 46 +/- 2) | `runs/lane_grt.txt`, `runs/fourteenth_pass.rst` |
@@ -179,8 +180,10 @@ runs named in the table, not from one run of one commit.
   violations (66 shorts, DRC 4 rules), 4 slew pins, drop 0.553% against
   0.5%; utilization 50.0% against 46 +/- 2; change order A's provision
   51.2 ps against 60. The clock slew miss is closed. The repair read -3.3 ps
-  on its estimate, so the lane needs the repair round on the global route
-  that the top now takes (finding L6).
+  on its estimate (finding L6). On the sixteenth pass's route of the new
+  RTL the repair reads -10.0 ps on its estimate and -26.2 ps on the stage's
+  own global route, and one round there gives nothing back, so the lane
+  takes none (`runs/sixteenth_pass.rst`).
 - Change order A (twelfth pass): the registered term meets timing, and the
   ECO lane keeps the base lane's misses; its route re-examined the whole
   lane and left 1,961 violations against the base's 689. Change order B
