@@ -92,7 +92,7 @@ before the batch was in host memory; and the core reset, `rel_hold` and the
 lanes' records distributed against the lane port budgets. Each has a bench
 run that fails on the RTL before the commit and passes on it
 (`runs/fifteenth_pass.rst`), and the reset distribution has its own check
-(`make reset-tree-check`). In the sixteenth pass the host
+(`make reset-tree-check`). At commit `6663e78` the host
 reset got the same tree as the core reset, a kept flop for each host region
 one stage behind its synchronizer, because the fifteenth pass's top missed
 setup by 35.9 ps from the single host reset flop at the tree stage
