@@ -35,8 +35,8 @@ set core [at_mean_arrival core_clk]
 set beat_inputs [get_ports {in_valid in_sof in_data[*]}]
 set_input_delay {*}$core -max 300 $beat_inputs
 set_input_delay {*}$core -min 0 $beat_inputs
-set_output_delay {*}$core -max 300 [get_ports {in_ready in_hold}]
-set_output_delay {*}$core -min -30 [get_ports {in_ready in_hold}]
+set_output_delay {*}$core -max 300 [get_ports {in_ready in_hold in_full}]
+set_output_delay {*}$core -min -30 [get_ports {in_ready in_hold in_full}]
 
 # register bus from the decoder, north edge
 set register_inputs [get_ports {cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
@@ -54,8 +54,8 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 set record_outputs [get_ports {out_valid out_first out_last out_data[*]}]
 set_output_delay {*}$core -max 300 $record_outputs
 set_output_delay {*}$core -min -30 $record_outputs
-set_input_delay {*}$core -max 300 [get_ports {stg_free[*] rel_hold batch_written[*]}]
-set_input_delay {*}$core -min 0 [get_ports {stg_free[*] rel_hold batch_written[*]}]
+set_input_delay {*}$core -max 300 [get_ports {stg_free[*] rel_hold batch_written[*] batch_lost[*]}]
+set_input_delay {*}$core -min 0 [get_ports {stg_free[*] rel_hold batch_written[*] batch_lost[*]}]
 
 # status to the top's status flops, south edge
 set status_outputs [get_ports {sts_drop sts_stall}]

@@ -27,7 +27,7 @@ set_timing_derate -cell_check -late 1.10 $register_files
 # tester budgets
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
-set inputs [get_ports {rst_n scan_in[*] in_valid in_sof in_data[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] stg_free[*] rel_hold batch_written[*]}]
+set inputs [get_ports {rst_n scan_in[*] in_valid in_sof in_data[*] cfg_valid cfg_write cfg_addr[*] cfg_wdata[*] stg_free[*] rel_hold batch_written[*] batch_lost[*]}]
 set_input_delay {*}$core -max 3000 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 3000 [all_outputs]

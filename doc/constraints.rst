@@ -73,9 +73,9 @@ Lane port budgets
 -----------------
 
 Apart from the scan ports, the top drives every lane input from a flop in
-its north or south band. It takes ``in_ready``, ``in_hold``, ``sts_stall``,
-``out_valid``, ``out_last`` and ``out_data`` straight into flops
-(``out_first`` is not used). The other outputs pass a little logic first.
+its north or south band. It takes ``in_ready``, ``in_hold``, ``in_full``,
+``sts_stall``, ``out_valid``, ``out_last`` and ``out_data`` straight into
+flops (``out_first`` is not used). The other outputs pass a little logic first.
 ``cfg_rvalid`` and ``cfg_rdata`` are gated and ORed over the four lanes into
 the decoder's response register, ``sts_drop`` is ORed with the sender check's
 flag before the status flop and the ``ERROR_CAUSE`` update, and ``sts_error``
@@ -125,13 +125,13 @@ the lane's outputs take a ``-min`` of -30 ps.
 lane ports                                          edge   input ps     output ps
 =================================================== ====== ============ =============
 ``in_valid in_sof in_data``                         north  0 to 300
-``in_ready in_hold``                                north               -30 to 300
+``in_ready in_hold in_full``                        north               -30 to 300
 ``cfg_valid cfg_write cfg_addr cfg_wdata``          north  0 to 300
 ``cfg_rvalid cfg_rdata sts_error``                  north               -30 to 300
 ``rst_n``                                           north  0 to 300
 ``scan_in``                                         north  0 to 300
 ``scan_out``                                        south               -30 to 300
-``stg_free rel_hold batch_written``                 south  0 to 300
+``stg_free rel_hold batch_written batch_lost``      south  0 to 300
 ``out_valid out_first out_last out_data``           south               -30 to 300
 ``sts_drop sts_stall``                              south               -30 to 300
 =================================================== ====== ============ =============
@@ -140,8 +140,8 @@ Drivers and loads are the top's: a ``BUFx4_ASAP7_75t_R`` on every input and
 4 fF on every output. These budgets, with the driver and load, stand as the
 lane's ``[[timing.port]]`` entries in ``signoff/rxc_lane.toml``. The top must
 keep each band flop that talks to a lane within 30 ps of that lane's mean clock
-arrival, and must drive ``rst_n``, ``rel_hold`` and ``batch_written`` of each
-lane from flops of its own near that lane.
+arrival, and must drive ``rst_n``, ``rel_hold``, ``batch_written`` and
+``batch_lost`` of each lane from flops of its own near that lane.
 
 Crossings
 ---------
@@ -162,7 +162,10 @@ staging count of complete records (Gray)                 core_clk   synchronizer
 staging entry read pointer (Gray)                        host_clk   synchronizer   ``u_staging*.u_read_pointer_sync``, bit by bit
 mailbox request toggle                                   core_clk   synchronizer   ``u_mailbox.request``
 mailbox acknowledge toggle                               host_clk   synchronizer   ``u_mailbox.acknowledge``
-batch end toggles, one per column, and lost line toggles host_clk   synchronizer   ``u_status.g_lane*.g_column*.u_batch_sync.d``, ``u_staging*.loss_toggle``
+written batch end toggles (per column), loss toggles     host_clk   synchronizer   ``u_status.g_lane*.g_column*.u_batch_sync.d``, ``u_staging*.loss_toggle``
+lost batch end toggles, one per column                   host_clk   synchronizer   ``u_status.g_lane*.g_column*.u_lost_sync.d``
+old batch end toggles, one per lane                      host_clk   synchronizer   ``u_staging*.batch_old_toggle``
+core reset as each staging read side sees it             core_clk   synchronizer   ``u_staging*.core_reset_n``
 ``EGRESS_CONTROL`` enable                                host_clk   synchronizer   ``egress_enable``
 joint clear request                                      core_clk   synchronizer   ``u_joint_clear.request``
 joint clear acknowledge                                  host_clk   synchronizer   ``u_joint_clear.acknowledge``
@@ -172,9 +175,12 @@ staging words, inside the two-clock macros               core_clk   qualified   
 ======================================================== ========== ============== =========================================================================
 
 Synthesis names each flop after a wire that it drives, so a Gray count
-register and a batch end toggle carry the name of the synchronizer input that
-they feed, and the egress enable the name of its wire in the top. The
-``[[crossing]]`` entries of ``signoff/rxc_top.toml`` use the same names.
+register and a written or lost batch end toggle carry the name of the
+synchronizer input that they feed, the old batch end toggle its own name in
+the staging buffer, the staging write side's reset flop the name of the
+staging buffer's reset input, and the egress enable the name of its wire in
+the top. The ``[[crossing]]`` entries of ``signoff/rxc_top.toml`` use the
+same names.
 
 Each crossing path gets ``set_max_delay -ignore_clock_latency 900``, the
 specification's bound of 0.9 ns, with its hold check cut by

@@ -5,10 +5,9 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below was
 shown with its failing case and then fixed in the specification. A second
 reading of the plan found six more cases (C1 to C6), entered here the same
-way. D1 to D7 were faults of the RTL, fixed there and in the specification.
-D8 and D9 are limits of those fixes that stay open. The last column names the
-testbench run (``+test=NAME`` of the top-level testbench) or the flow run that
-covers the finding.
+way. D1 to D10 were faults of the RTL, fixed there and in the specification.
+The last column names the testbench run (``+test=NAME`` of the top-level
+testbench) or the flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +131,7 @@ covers the finding.
    * - D4
      - high
      - ``EGRESS_CONTROL.enable`` is 0 and 8-beat fragments keep arriving on all four lanes. Each lane runs out of slots and holds, its holding buffer fills with data behind the held start and keeps its credits, and the packet that would enable the egress again can never enter.
-     - While the egress is disabled, a holding lane's buffer discards the data fragment at its head instead of stopping, counted in ``DROP_DISABLED`` and ``ERROR_CAUSE[11]``. Configuration packets still leave, so the enabling write reaches the decoder.
+     - While the egress is disabled, the buffer of a lane that holds for want of free slots discards the data fragment at its head instead of stopping, counted in ``DROP_DISABLED`` and ``ERROR_CAUSE[11]``. Configuration packets still leave, so the enabling write reaches the decoder.
      - ``egress_disable``
    * - D5
      - medium
@@ -150,15 +149,20 @@ covers the finding.
      - Every region of both domains and every lane takes its reset from a kept flop of its own, one stage behind its domain's synchronizer. Each lane has its own kept ``rel_hold`` flop and its own ``batch_written`` flops, and each staging write side takes the lane's records into a record register by the lane's pins.
      - ``make reset-tree-check`` (structure; the top has not been routed with it yet)
    * - D8
-     - medium
-     - After a core reset alone, a closing line staged before the reset is written on ``tx`` while a new batch end of the same column is on its way. The lane takes the line's ``batch_written`` pulse as that batch end's own, so the release engine lets the column's next batch end go early, and the column's registers can count the new batch before its last line is written.
-     - Stays open. The pulse carries nothing that ties it to a batch, and only staging knows whether the line was staged before the lane's reset.
-     - not covered
+     - high
+     - After a core reset alone, a closing line staged before the reset is written on ``tx`` while a new batch end of the same column is on its way. The lane took the line's ``batch_written`` pulse as that batch end's own, so the release engine let the column's next batch end go early, and the column's registers counted the new batch before its last line was written.
+     - Each staging read side synchronizes its core reset (``u_staging*.u_core_reset_sync``) and marks every record published before the reset as old. An old closing line flips a toggle of its own (``batch_old_toggle``) when it is granted, which sets ``IRQ_STATUS[k]`` and pulses nothing at the lane, so its batch is not counted in the lane registers.
+     - ``reset_irq``
    * - D9
-     - medium
-     - A batch end is released just before a host reset and its last line is staged only after the reset has ended. The end of ``rel_hold`` has dropped the pending batch, so the line's pulse finds nothing pending and the batch is never counted in ``BATCHES``, ``BATCH_BYTES`` and ``BATCH_VALUES``, although ``IRQ_STATUS`` is set.
-     - Stays open. The lane drops what is pending at the end of the host reset because the reset may have discarded the line, and it cannot tell whether the line was staged before the reset ended.
-     - not covered
+     - high
+     - A batch end is released just before a host reset and its last line is staged only after the reset has ended. The end of ``rel_hold`` dropped the pending batch, so the line's pulse found nothing pending and the batch was never counted in ``BATCHES``, ``BATCH_BYTES`` and ``BATCH_VALUES``, although ``IRQ_STATUS`` was set.
+     - Each closing line that the lane waits for ends in one of two toggles of its column, ``batch_toggle`` when it is granted and ``batch_lost_toggle`` when a host reset drops it or discards it in the flush. The second pulses the column's bit of ``batch_lost`` at the lane, which drops the pending batch and closes the release engine's open batch end. The end of ``rel_hold`` drops nothing.
+     - ``reset_irq``
+   * - D10
+     - high
+     - ``EGRESS_CONTROL.enable`` is 0 and four senders of a lane send 48 in-order single-beat fragments, one a cycle, so nearly all of the lane's 64 slots stay free. A batch close, a sender read or a flush of an idle sender of that lane holds the lane's input for a few cycles, and the buffer discarded 4 to 8 fragments as if the lane had run out of slots. Each left a hole in its sender's window, so the sender's later fragments stayed out of order until software flushed it.
+     - The lane raises ``in_full``, from a flop, while it holds for want of free slots. The buffer discards only while ``in_full`` is set and the egress is disabled, and every other hold stops the next data start as it does with the egress enabled.
+     - ``egress_disable``
 
 Open findings from layout
 -------------------------

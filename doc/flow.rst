@@ -159,8 +159,8 @@ edge        x (um)         pins                                                 
 =========== ============== ================================================================ ================================================
 north       53 to 185      ``in_*``, ``core_clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]`` holding buffer, reset synchronizer, scan inputs
 north       185 to 240     ``cfg_*``, ``sts_error``                                         configuration decoder
-south       112 to 240     ``out_*``, ``stg_free``, ``rel_hold``, ``sts_drop``,             staging write side, status flops, scan outputs
-                           ``sts_stall``, ``scan_out[7:0]``
+south       112 to 240     ``out_*``, ``stg_free``, ``rel_hold``, ``batch_written``,        staging write side, status flops, scan outputs
+                           ``batch_lost``, ``sts_drop``, ``sts_stall``, ``scan_out[7:0]``
 =========== ============== ================================================================ ================================================
 
 ``sts_error`` goes to the decoder's ``ERROR_CAUSE`` register, so it leaves

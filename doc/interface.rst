@@ -130,29 +130,35 @@ Lane input hold
 
 A lane stops taking new fragments when its free slots run low, so that a
 fragment at its sender's expected sequence number never finds the slots full.
-While a lane holds, its holding buffer stops before the next beat that starts
-a data fragment. Beats that continue a fragment already started, and
-configuration packets, still leave. The credits of held beats are returned
-when the beats leave, so the receive pipeline is slowed instead of losing
-data. The credit bound of 8 cycles does not apply while a lane holds.
+It also holds while a flush, a sender read or a batch close waits for a cycle
+without a header, which takes a few cycles, and while it clears its window
+state after reset. While a lane holds, its holding buffer stops before the
+next beat that starts a data fragment. Beats that continue a fragment already
+started, and configuration packets, still leave. The credits of held beats are
+returned when the beats leave, so the receive pipeline is slowed instead of
+losing data. The credit bound of 8 cycles does not apply while a lane holds.
 
 A lane holds in this way while the egress is enabled, however long
 ``tx_credit`` keeps its lines waiting. While ``EGRESS_CONTROL.enable`` is 0
-nothing drains staging, and a hold would not end. A holding lane's buffer
-then does not stop before the start of a data fragment but discards that
-fragment. Its first beat and every later beat up to the next start of a data
-fragment leave the buffer without reaching the lane, one per cycle, and are
-credited as they leave. A configuration packet among them still goes to the
-decoder. The next start of a data fragment ends the discard, and is itself
-discarded if the lane still holds and the egress is still disabled. A
-fragment whose first beat has already gone to the lane is never cut.
+nothing drains staging, so a hold for want of free slots would not end. The
+buffer of a lane that holds for want of free slots then does not stop before
+the start of a data fragment but discards that fragment. Its first beat and
+every later beat up to the next start of a data fragment leave the buffer
+without reaching the lane, one per cycle, and are credited as they leave. A
+configuration packet among them still goes to the decoder. The next start of
+a data fragment ends the discard, and is itself discarded if the lane still
+holds for want of free slots and the egress is still disabled. A fragment
+whose first beat has already gone to the lane is never cut. The other holds
+end by themselves, so with the egress disabled they stop the buffer as they
+do with it enabled, and a lane with free slots discards nothing.
 
 Each discarded fragment is counted once in ``DROP_DISABLED`` and sets
 ``ERROR_CAUSE`` bit 11. It never reaches the lane, so it changes no lane
 counter, no sender's drop count and no ``sts_drop``. The holding buffers see
 a change of the enable two to four ``core_clk`` cycles after the write of
-``EGRESS_CONTROL`` takes effect in the host domain. Because a holding lane
-keeps draining while the egress is disabled, the packet that enables it again
+``EGRESS_CONTROL`` takes effect in the host domain. Because a lane that
+holds for want of free slots keeps draining while the egress is disabled, and
+every other hold ends by itself, the packet that enables the egress again
 always reaches the decoder, whatever the traffic on its lane.
 
 Egress
@@ -265,9 +271,8 @@ or dropped before their window passed them.
 A lane has at most one batch end of each column on its way to ``tx``. The
 next batch end of that column, by fragment or by ``BATCH_CLOSE``, is released
 only once the last line of the batch before it has been written on ``tx``,
-and every fragment behind it in the lane's release order waits with it. The
-end of a host reset also ends this wait, because the reset may have discarded
-that line (`Resets`_).
+or dropped or discarded by a host reset (`Resets`_), and every fragment
+behind it in the lane's release order waits with it.
 
 Sequence window and drops
 -------------------------
@@ -364,7 +369,7 @@ offset   name               access meaning
 0x010    ``ERROR_ENABLE``   RW     [11:0], reset 0
 0x014    ``DROP_MISMATCH``  RO     fragments dropped for sender against ``rx_lane``, 32 bits, wraps
 0x018    ``DROP_MAILBOX``   RO     packets dropped because the mailbox was busy, 32 bits, wraps
-0x01C    ``DROP_DISABLED``  RO     fragments discarded at a holding lane with the egress disabled, 32 bits, wraps
+0x01C    ``DROP_DISABLED``  RO     fragments discarded at a lane held for want of free slots with the egress disabled, 32 bits, wraps
 ======== ================== ====== =========================================================
 
 A hardware event that sets a bit in the cycle in which software clears it
@@ -376,7 +381,7 @@ Host registers (block 1)
 ======== ================== ====== ===========================================================
 offset   name               access meaning
 ======== ================== ====== ===========================================================
-0x000    ``EGRESS_CONTROL`` RW     [0] enable, reset 1; while 0 the arbiter grants no lane line and a holding lane discards data (`Lane input hold`_)
+0x000    ``EGRESS_CONTROL`` RW     [0] enable, reset 1; while 0 the arbiter grants no lane line and a lane held for want of free slots discards data (`Lane input hold`_)
 0x004    ``EGRESS_LINES``   RO     lines written on ``tx`` since the host reset, 32 bits, wraps
 ======== ================== ====== ===========================================================
 
@@ -456,8 +461,10 @@ Core reset alone. The lanes, dispatcher and decoder restart. The window state
 of every sender is cleared (``E`` = 0), and the registers of blocks 0 and
 4 to 7 return to their reset values. Fragments buffered in the lanes are lost.
 A record that a lane had only partly written to staging is never sent. Records
-already complete in staging are still written on ``tx``, and their batch ends
-are not counted in the lane registers. The dispatcher returns credits only
+already complete in staging are still written on ``tx``. The last line of
+such a batch sets ``IRQ_STATUS[k]`` when it is written after the reset, but
+the batch is not counted in the lane registers, and the lane's new batch ends
+do not wait for it (`Release order`_). The dispatcher returns credits only
 once each lane is ready again.
 
 Host reset alone. The egress grants nothing from the first cycle in which it
@@ -465,12 +472,14 @@ sees the reset, and the partial line in each line register is dropped. Every
 line that was staged and not yet written on ``tx`` is discarded, and the read
 side restarts at the next record boundary. A batch whose last line is dropped
 or discarded in this way sets no ``IRQ_STATUS`` bit and is not counted in its
-column's ``BATCHES``, ``BATCH_BYTES`` and ``BATCH_VALUES``. The
-core side sees the host reset through a synchronizer, holds every lane's
-release until it ends, and sets ``ERROR_CAUSE`` bit 10 if any staged line was
-discarded. The host registers return to their reset values and a mailbox
-request in flight is discarded (its response is not written). While the host
-domain is in reset, the mailbox is busy.
+column's ``BATCHES``, ``BATCH_BYTES`` and ``BATCH_VALUES``. A batch whose last
+line is staged after the reset has ended, because its records were still in
+the lane, is written and counted as usual. The core side sees the host reset
+through a synchronizer, holds every lane's release until it ends, and sets
+``ERROR_CAUSE`` bit 10 if any staged line was discarded. The host registers
+return to their reset values and a mailbox request in flight is discarded (its
+response is not written). While the host domain is in reset, the mailbox is
+busy.
 
 No port accepts a transfer while the logic behind it is in reset: ``rx_credit``
 is low during a core reset and ``tx_valid`` is low during a host reset, and
@@ -496,6 +505,7 @@ port                     dir   meaning
 ``in_data[127:0]``       in    the beat
 ``in_ready``             out   high once the lane has cleared its window state after reset
 ``in_hold``              out   the holding buffer must stop before the next start of a data fragment
+``in_full``              out   high with ``in_hold`` while the hold is for want of free slots, which only a release of slots ends
 ``cfg_valid``            in    a register access
 ``cfg_write``            in    1 write, 0 read
 ``cfg_addr[11:0]``       in    byte address inside the lane's block
@@ -509,6 +519,7 @@ port                     dir   meaning
 ``stg_free[7:0]``        in    free staging entries, 0 to 128
 ``rel_hold``             in    the core side sees a host reset: release nothing
 ``batch_written[1:0]``   in    bit ``c`` is high for one cycle for each last line of a batch of column ``c`` written on ``tx``
+``batch_lost[1:0]``      in    bit ``c`` is high for one cycle for each last line of a batch of column ``c`` dropped or discarded by a host reset
 ``sts_drop``             out   a drop was counted
 ``sts_stall``            out   release held for staging space or output queue room
 ``sts_error``            out   a configuration error (flush while busy)
@@ -517,10 +528,15 @@ port                     dir   meaning
 The lane sees no more than one ``cfg_valid`` per cycle and at most one read
 outstanding. A read is answered by ``cfg_rvalid`` within 32 cycles.
 
-``in_hold`` is sampled by the top and acts on the beat that leaves the
-holding buffer two cycles after the lane raised it. The lane therefore raises
-it while it still has free slots for every header that can arrive in that
-time.
+``in_hold`` and ``in_full`` are sampled by the top and act on the beat that
+leaves the holding buffer two cycles after the lane raised them. The lane
+therefore raises the hold while it still has free slots for every header that
+can arrive in that time.
+
+Every last line of a batch that the lane has released since its own reset
+pulses exactly one of ``batch_written`` and ``batch_lost``, in its column's
+bit. A line of a record that was complete in staging before the lane's last
+reset pulses neither.
 
 ``stg_free`` in cycle ``t`` has counted as used every entry that the lane
 presented with ``out_valid`` in cycle ``t-3`` or earlier. The lane must treat

@@ -221,12 +221,14 @@ The bases move three cycles after the last beat of the closing fragment is
 taken, when its last records are pushed. The batch's ``N`` and ``M`` go into
 the column's pending registers one cycle after that beat. ``BATCH_BYTES``,
 ``BATCH_VALUES`` and ``BATCHES`` take them two cycles after the column's bit
-of ``batch_written`` pulses at the lane's pin. The same pin flop feeds the
-release engine, which starts no second batch end of the column before that
-pulse, so one pending batch per column is enough. A pulse with nothing
-pending is ignored. The end of ``rel_hold`` drops what is pending without
-moving the registers, because the host reset may have discarded the batch's
-last line.
+of ``batch_written`` pulses at the lane's pin. The column's bit of
+``batch_lost`` pulses instead when a host reset has dropped or discarded the
+batch's last line, and then the pending batch is dropped without moving the
+registers. The same two pin flops feed the release engine, which starts no
+second batch end of the column before one of them pulses, so one pending
+batch per column is enough, and each pulse belongs to the batch that is
+pending. Lines of records staged before the lane's last reset pulse neither.
+A pulse with nothing pending is ignored.
 
 When requests meet, the outcome is as follows.
 
@@ -248,7 +250,7 @@ record pushed into a ring while the ring's head  both happen; pointers are indep
 record leaves                                    the update guarantees the slot
 first beat whose records do not fit the rings    it waits at the head of the beat buffer, and the slot of a record
                                                  that leaves counts as room from the next cycle
-pulse as the column's next batch end arrives     the pending batch moves into the registers and the new one becomes pending
+pulse as the column's next batch end arrives     the pending batch moves into the registers (``batch_written``) or is dropped (``batch_lost``), and the new one becomes pending
 ================================================ =====================================================================
 
 Timing

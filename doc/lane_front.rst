@@ -156,6 +156,14 @@ is under 4, which covers them with no slot to spare (the message model of
 doc/model.rst fails with a threshold of 3). Because the count follows the free set and the allocator looks at
 the free set less the current take, every header that arrives finds a slot.
 
+``in_full`` is a flop beside ``in_hold`` that takes this slot decision
+only. The hold also rises while an operation waits for a free cycle (Window
+tracker above) and while the tracker walks its entries after reset, and
+those holds end by themselves. The slot hold ends only when the release
+engine frees slots, and with the egress disabled the release engine stops
+once staging is full, so that hold can last for good. ``in_full`` tells the
+top which hold that is (top level, Dispatcher and holding buffer).
+
 A single-beat fragment is out of the free count from cycle 1 to cycle 8, so
 at one fragment per cycle 8 slots are in flight (the smoke run of the front
 bottomed out at 56 free slots), and 9 once the current take is subtracted.
@@ -195,14 +203,17 @@ Batch ends of one column leave R one at a time, so that the column's batch
 registers can wait for the last line of each batch on ``tx`` (lane back, Lane
 registers). Each column has an open bit. It is set when R starts a fragment
 with end of batch, or a batch close, of that column, and cleared by the
-column's bit of ``batch_written`` or by the end of ``rel_hold``. A batch end
-that loads into R while its column is open, counting a start in the same
-cycle, is parked. ``r_wait`` is then set and ``r_valid`` stays low, so the
-batch end makes no release decision and keeps Q from loading behind it. It becomes valid in the cycle after the pulse that clears
-its column. The column and the end-of-batch bit come from the descriptor on
-the macro output as R loads (a close carries its column in its queue entry),
-and the parked state and the open bits are flops, so the release decision
-gains no input.
+column's bit of ``batch_written`` or of ``batch_lost``, from the lane's pin
+flops. The top pulses one of them for the batch's last line, when it is
+written on ``tx`` or when a host reset drops or discards it, so the bit stays
+set across a host reset until the line's fate is known. A batch end that loads
+into R while its column is open, counting a start in the same cycle, is
+parked. ``r_wait`` is then set and ``r_valid`` stays low, so the batch end
+makes no release decision and keeps Q from loading behind it. It becomes valid
+in the cycle after the pulse that clears its column. The column and the
+end-of-batch bit come from the descriptor on the macro output as R loads (a
+close carries its column in its queue entry), and the parked state and the
+open bits are flops, so the release decision gains no input.
 
 A batch close becomes a close operation in the window pipeline, so it is
 pushed behind every run pushed before it, with one push per cycle. In R it
@@ -299,7 +310,7 @@ flush apply and the cut of its freed fragment    counted once, in ``DROP_FLUSH``
 flush count and a flush drop in one cycle        both are added to ``DROP_FLUSH``
 flush request while one is busy                  ignored by the front (the back reports the error)
 batch close and a run in one cycle               the close waits for a cycle without a header and is queued behind the run
-batch end in R while its column has one open     parked until ``batch_written`` or the end of ``rel_hold``
+batch end in R while its column has one open     parked until the column's ``batch_written`` or ``batch_lost`` pulse
 batch end starts as the next one loads into R    the next one is parked, since the open bit counts the start of this cycle
 ================================================ ===============================================================
 

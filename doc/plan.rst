@@ -234,7 +234,6 @@ signal                      from    meaning
 ``sender_drops[7:0]``       front   with ``sender_done``: drop count
 ``free_slots[6:0]``         front   free slots
 ``ooo_slots[6:0]``          front   slots held by out-of-order fragments
-``hold_end``                front   high for one cycle at the end of ``rel_hold``, from the front's two ``rel_hold`` flops through one gate
 ``count_*[31:0]``           front   the lane's drop counters and ``RELEASED``
 =========================== ======= =============================================================
 

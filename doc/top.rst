@@ -12,12 +12,12 @@ why its timing holds.
 module                       clock        contents
 ============================ ============ =====================================================
 ``rxc_ingress``              core         ingress register at the ``rx_`` pins, sender check, per-beat flags, write pointer copies, registered loads
-``rxc_holding_buffer`` (x4)  core         rotation, 8-beat buffer, feed register to the lane, credit flop, 2-entry configuration queue, egress enable flop and discard
+``rxc_holding_buffer`` (x4)  core         rotation, 8-beat buffer, feed register to the lane, credit flop, 2-entry configuration queue, lane hold flops, egress enable flop and discard
 ``rxc_config``               core         packet round robin, decoder, core registers, lane register buses
 ``rxc_mailbox``              both         one-entry mailbox, request and acknowledge toggles
-``rxc_staging`` (x4)         both         record register at the lane's outputs, two 128x64 register files, record count and read pointer crossings, read side, line register
+``rxc_staging`` (x4)         both         record register at the lane's outputs, two 128x64 register files, record count and read pointer crossings, core reset crossing, read side, line register, batch end toggles
 ``rxc_egress``               host         credit count, arbiter, packer, ``tx_`` flops, host registers
-``rxc_status``               core         batch end toggles (one per column) and loss toggles into ``core_clk``, ``irq_`` and ``sts_`` flops, a ``rel_hold`` and a ``batch_written`` flop per lane
+``rxc_status``               core         batch end toggles into ``core_clk`` (written and lost, one of each per column, and one for old records per lane), loss toggles, ``irq_`` and ``sts_`` flops, a ``rel_hold`` flop and ``batch_written`` and ``batch_lost`` flops per lane
 ``rxc_joint_clear``          both         joint clear handshake
 ============================ ============ =====================================================
 
@@ -80,18 +80,25 @@ dropped beats and a configuration packet at the head still leave. The lane
 raises ``in_hold`` in cycle ``t``, the top registers it at the end of ``t`` and
 uses it for the beat that would be on ``in_`` in cycle ``t + 2``. Beats on
 ``in_`` in cycles ``t`` and ``t + 1`` still arrive, which is the two-cycle rule
-of the lane partition ports.
+of the lane partition ports. ``in_full`` is registered beside ``in_hold`` in
+the same way. It is set while the lane holds for want of free slots, and only
+a release of slots ends that hold. The lane's other holds (a flush step, a
+sender read or a batch close waiting for a free cycle, and the walk of its
+window state after reset) end by themselves.
 
-With ``EGRESS_CONTROL.enable`` clear nothing drains staging, and a holding
-lane would keep its buffer's credits for good. The enable therefore reaches
-``core_clk`` through a synchronizer in the top (``u_enable_sync``) and then a
-flop in each buffer. While it is clear and the lane holds, a data start at the
-head leaves but goes nowhere, and the buffer discards every later beat that
-would go to the lane until the next data start, which ends the discard or
-starts a new one. Configuration packets and dropped beats leave as usual,
-and every beat is credited as it leaves. A flop in the buffer pulses once per
-discarded fragment, and the decoder registers the four pulses before it
-counts them in ``DROP_DISABLED`` and sets ``ERROR_CAUSE[11]``.
+With ``EGRESS_CONTROL.enable`` clear nothing drains staging, so a lane that
+holds for want of slots would keep its buffer's credits for good. The enable
+therefore reaches ``core_clk`` through a synchronizer in the top
+(``u_enable_sync``) and then a flop in each buffer. While it is clear and both
+the hold and ``in_full`` flops are set, a data start at the head leaves but
+goes nowhere, and the buffer discards every later beat that would go to the
+lane until the next data start, which ends the discard or starts a new one.
+Configuration packets and dropped beats leave as usual, and every beat is
+credited as it leaves. A hold without ``in_full`` stops the data start as it
+does with the egress enabled, so a short hold discards nothing. A flop in the
+buffer pulses once per discarded fragment, and the decoder registers the four
+pulses before it counts them in ``DROP_DISABLED`` and sets
+``ERROR_CAUSE[11]``.
 
 Credit loop
 ^^^^^^^^^^^
@@ -233,8 +240,10 @@ last data entry still hold an older line, so the packer clears them. Inside the
 last data entry the record format already has the bytes after the last byte at
 zero. Granting a line with the batch-end flag flips the lane's toggle for the
 line's column, which crosses to ``core_clk``, sets ``IRQ_STATUS[k]`` and
-pulses that column's bit of the lane's ``batch_written`` for one cycle.
-``EGRESS_LINES`` counts every write, responses included.
+pulses that column's bit of the lane's ``batch_written`` for one cycle. A line
+of an old record (see Resets and joint clear below) flips the lane's old
+batch end toggle instead, which sets ``IRQ_STATUS[k]`` and pulses nothing at
+the lane. ``EGRESS_LINES`` counts every write, responses included.
 
 Core reset tree
 ^^^^^^^^^^^^^^^
@@ -245,8 +254,9 @@ side, each staging write side, the status block, the joint clear and each
 lane's ``rst_n``. Each flop drives only its own region, so it can be placed
 among the logic it resets, and the reset then crosses the strip from flop to
 flop with a whole cycle. Every region leaves reset in the same cycle, and a
-lane one cycle later, behind its pin flop. Each lane also takes ``rel_hold``
-and ``batch_written`` from flops of its own. Synthesis would merge equal
+lane one cycle later, behind its pin flop. Each lane also takes
+``rel_hold``, ``batch_written`` and ``batch_lost`` from flops of its own.
+Synthesis would merge equal
 flops, so the reset flops, the ``rel_hold`` flops and the egress enable flop
 in each holding buffer carry the ``keep`` attribute.
 
@@ -273,8 +283,8 @@ Resets and joint clear
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The crossing state is the write pointers, record counts and their Gray
-copies on ``core_clk``, the read pointers, flush state and toggles on
-``host_clk``, the mailbox toggles, and the previous values kept for the
+copies on ``core_clk``, the read pointers, flush state, ``old_left`` and
+toggles on ``host_clk``, the mailbox toggles, and the previous values kept for the
 toggle events. None of it is reset by a domain's own reset. The joint clear
 resets it.
 
@@ -292,7 +302,7 @@ always completes even if both resets end first.
 case                        outcome
 =========================== ===================================================================
 power-on                    both resets held, the request is forced, every crossing flop ends at zero
-core reset alone            write pointers roll back to the last published record boundary, published records are still sent, credits return once each lane is ready
+core reset alone            write pointers roll back to the last published record boundary, published records are still sent as old records, credits return once each lane is ready
 host reset alone            egress and line registers reset, the read side flushes, lanes see ``rel_hold``, ``ERROR_CAUSE[10]`` is set if a staged line was lost
 overlap of a few ns         the joint clear runs if the core sees both resets in one cycle, otherwise each reset acts alone, both are consistent
 =========================== ===================================================================
@@ -305,6 +315,29 @@ and normal reading restarts at the next boundary, possibly some cycles after
 the reset has ended. A line lost from a line register, a header in flight or a
 discarded record flips the lane's loss toggle once per flush, which sets
 ``ERROR_CAUSE[10]`` on ``core_clk``.
+
+A batch's closing line that the lane waits for ends in one of two toggles of
+its column. Granted, it flips the batch end toggle. Lost to a host reset, it
+flips the lost batch end toggle, whose crossing pulses the column's bit of
+``batch_lost`` at the lane, so that the lane drops the pending batch and
+releases the column's next batch end. A closing line is lost when the
+reset's first cycle finds it in the line register without a grant, in the
+next-header register or as a header in flight, and when its header is read
+in the flush.
+
+A core reset alone leaves records in staging that belong to no batch end the
+lane still waits for. Each staging read side therefore synchronizes its
+write side's core reset into ``host_clk`` (``u_staging*.u_core_reset_sync``).
+The write side publishes nothing while the reset lasts and for many cycles
+after it, so every record published by the time the read side sees the reset
+is old. While the read side sees the reset, ``old_left`` takes the number of
+published records it has not started, and the next-header and line registers
+mark what they hold as old. A header read while the reset is seen is old, and
+so is each header read after it while ``old_left``, which counts them down,
+is above zero. An old closing line flips the
+lane's old batch end toggle when it is granted and nothing when it is lost,
+so its batch sets ``IRQ_STATUS[k]`` but is never counted in the lane's
+registers.
 
 Collisions
 ^^^^^^^^^^
@@ -338,7 +371,7 @@ mailbox, both sides                           249
 ============================================= =======
 
 Synthesis of the top with the project's synthesis script (``make top-synth``)
-at the SS corner, the lanes kept as blocks, gives 40,990 cells, of which
-10,793 flops, 156 clock gates, 8 register files and 4 lanes. These figures
+at the SS corner, the lanes kept as blocks, gives 41,611 cells, of which
+10,908 flops, 156 clock gates, 8 register files and 4 lanes. These figures
 come before placement, so buffers for wires and hold are still to come.
 

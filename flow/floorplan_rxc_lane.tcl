@@ -78,4 +78,4 @@ set_io_pin_constraint -region top:[expr {int(0.22 * $die_width)}]-$north_split \
   -pin_names [get_ports {in_* core_clk rst_n scan_en scan_in*}]
 set_io_pin_constraint -region top:$north_split-$east_end -pin_names [get_ports {cfg_* sts_error}]
 set_io_pin_constraint -region bottom:[expr {int(ceil($reorder_right)) + 2}]-$east_end \
-  -pin_names [get_ports {out_* stg_free* rel_hold batch_written* sts_drop sts_stall scan_out*}]
+  -pin_names [get_ports {out_* stg_free* rel_hold batch_written* batch_lost* sts_drop sts_stall scan_out*}]

@@ -33,6 +33,7 @@ module rxc_holding_buffer (
 
   input  logic         lane_ready,
   input  logic         lane_hold,
+  input  logic         lane_full,
   input  logic         egress_enable,
   output logic         discard_event,
   output logic         in_valid,
@@ -55,6 +56,7 @@ module rxc_holding_buffer (
   logic         to_lane;
   logic         leave;
   logic         hold;
+  logic         full;
   logic         enabled;
   logic         discard_start;
   logic         discard_beat;
@@ -140,15 +142,18 @@ module rxc_holding_buffer (
   // dropped beats and configuration packets still leave, the last while the
   // configuration queue has room.
   //
-  // With the egress disabled nothing would end the hold, and the buffer
-  // would keep its credits, so a configuration packet that enables the
-  // egress could never enter. A held lane therefore discards the data
-  // fragment at the head instead, every beat up to the next data start,
-  // while configuration packets still leave to the decoder.
+  // With the egress disabled nothing releases slots, so a hold for want of
+  // free slots (lane_full) would not end, and the buffer would keep its
+  // credits: a configuration packet that enables the egress could never
+  // enter. Such a held lane therefore discards the data fragment at the head
+  // instead, every beat up to the next data start, while configuration
+  // packets still leave to the decoder. Every other hold ends by itself
+  // within a few cycles, and stops the start of a fragment as it does with
+  // the egress enabled.
   assign queue_full = queue_count == 2'd2 && !config_grant;
-  assign leave = head_valid && !(starts_fragment && hold && enabled) && !(head_config && queue_full);
+  assign leave = head_valid && !(starts_fragment && hold && (enabled || !full)) && !(head_config && queue_full);
   assign queue_push = leave && head_config;
-  assign discard_start = starts_fragment && hold && !enabled;
+  assign discard_start = starts_fragment && hold && full && !enabled;
   assign discard_beat = head_sof ? discard_start : discarding;
 
   // The egress enable, synchronized in the top, takes a flop in each buffer.
@@ -191,6 +196,7 @@ module rxc_holding_buffer (
       write_pointer <= '0;
       read_pointer <= '0;
       hold <= 1'b0;
+      full <= 1'b0;
       ready <= 1'b0;
       discarding <= 1'b0;
       discard_event <= 1'b0;
@@ -206,6 +212,7 @@ module rxc_holding_buffer (
         read_pointer <= read_pointer + 4'd1;
       end
       hold <= lane_hold;
+      full <= lane_full;
       ready <= lane_ready;
       if (leave && starts_fragment) begin
         discarding <= discard_start;

@@ -16,6 +16,7 @@ module rxc_lane
   input  logic [127:0] in_data,
   output logic         in_ready,
   output logic         in_hold,
+  output logic         in_full,
 
   input  logic         cfg_valid,
   input  logic         cfg_write,
@@ -31,6 +32,7 @@ module rxc_lane
   input  logic [7:0]   stg_free,
   input  logic         rel_hold,
   input  logic [COLUMNS-1:0] batch_written,
+  input  logic [COLUMNS-1:0] batch_lost,
 
   output logic         sts_drop,
   output logic         sts_stall,
@@ -45,14 +47,17 @@ module rxc_lane
     reset_n <= rst_n;
   end
 
-  // closing lines written on tx, from a pin flop
+  // closing lines written on tx or lost in a host reset, from pin flops
   logic [COLUMNS-1:0] batch_written_q;
+  logic [COLUMNS-1:0] batch_lost_q;
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       batch_written_q <= '0;
+      batch_lost_q <= '0;
     end else begin
       batch_written_q <= batch_written;
+      batch_lost_q <= batch_lost;
     end
   end
 
@@ -74,7 +79,6 @@ module rxc_lane
   logic [5:0]   sender_select;
 
   // front status
-  logic         hold_end;
   logic         flush_busy;
   logic [6:0]   flush_freed;
   logic         sender_done;
@@ -100,9 +104,10 @@ module rxc_lane
     .in_data              (in_data),
     .in_ready             (in_ready),
     .in_hold              (in_hold),
+    .in_full              (in_full),
     .rel_hold             (rel_hold),
     .batch_written        (batch_written_q),
-    .hold_end             (hold_end),
+    .batch_lost           (batch_lost_q),
     .rel_valid            (rel_valid),
     .rel_first            (rel_first),
     .rel_last             (rel_last),
@@ -151,7 +156,7 @@ module rxc_lane
     .out_last             (out_last),
     .out_data             (out_data),
     .batch_written        (batch_written_q),
-    .hold_end             (hold_end),
+    .batch_lost           (batch_lost_q),
     .cfg_valid            (cfg_valid),
     .cfg_write            (cfg_write),
     .cfg_addr             (cfg_addr),

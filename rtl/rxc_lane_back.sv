@@ -20,7 +20,7 @@ module rxc_lane_back
   output logic [127:0] out_data,
 
   input  logic [COLUMNS-1:0] batch_written,
-  input  logic         hold_end,
+  input  logic [COLUMNS-1:0] batch_lost,
 
   input  logic         cfg_valid,
   input  logic         cfg_write,
@@ -185,7 +185,7 @@ module rxc_lane_back
     .batch_bytes          (batch_bytes),
     .batch_values         (batch_values),
     .batch_written        (batch_written),
-    .hold_end             (hold_end),
+    .batch_lost           (batch_lost),
     .flush_valid          (flush_valid),
     .flush_sender         (flush_sender),
     .flush_seq            (flush_seq),

@@ -15,10 +15,11 @@ module rxc_lane_front
   input  logic [127:0] in_data,
   output logic         in_ready,
   output logic         in_hold,
+  output logic         in_full,
 
   input  logic         rel_hold,
   input  logic [COLUMNS-1:0] batch_written,
-  output logic         hold_end,
+  input  logic [COLUMNS-1:0] batch_lost,
   output logic         rel_valid,
   output logic         rel_first,
   output logic         rel_last,
@@ -135,19 +136,14 @@ module rxc_lane_front
 
   // host reset seen by the top, from a pin flop
   logic rel_hold_q;
-  logic rel_hold_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rel_hold_q <= 1'b1;
-      rel_hold_last <= 1'b1;
     end else begin
       rel_hold_q <= rel_hold;
-      rel_hold_last <= rel_hold_q;
     end
   end
-
-  assign hold_end = rel_hold_last & ~rel_hold_q;
 
   rxc_lane_input u_input (
     .clk                (clk),
@@ -247,6 +243,7 @@ module rxc_lane_front
     .close_pop            (close_pop),
     .in_ready             (in_ready),
     .in_hold              (in_hold),
+    .in_full              (in_full),
     .keep_valid           (keep_valid),
     .keep_slot            (keep_slot),
     .drop_valid           (drop_valid),
@@ -349,7 +346,7 @@ module rxc_lane_front
     .rel_last         (rel_last),
     .rel_data         (rel_data),
     .batch_written    (batch_written),
-    .hold_end         (hold_end),
+    .batch_lost       (batch_lost),
     .count_released   (count_released),
     .sts_stall        (sts_stall)
   );

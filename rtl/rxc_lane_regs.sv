@@ -24,7 +24,7 @@ module rxc_lane_regs
   input  logic [31:0]                   batch_bytes,
   input  logic [31:0]                   batch_values,
   input  logic [COLUMNS-1:0]            batch_written,
-  input  logic                          hold_end,
+  input  logic [COLUMNS-1:0]            batch_lost,
 
   output logic                          flush_valid,
   output logic [5:0]                    flush_sender,
@@ -125,9 +125,11 @@ module rxc_lane_regs
   end
 
   // Batch status. A batch end waits in the pending registers until its
-  // closing line has been written on tx. A pulse with nothing pending is
-  // ignored, and the end of a host reset drops what is pending, because the
-  // reset may have lost the closing line.
+  // closing line has been written on tx (batch_written), or dropped or
+  // discarded by a host reset (batch_lost), which counts nothing. Only lines
+  // of records staged since the lane's last reset pulse either, and a column
+  // has one batch end on its way at a time, so each pulse is the pending
+  // batch end's own. A pulse with nothing pending is ignored.
   logic [COLUMNS-1:0][31:0] last_bytes;
   logic [COLUMNS-1:0][31:0] last_values;
   logic [COLUMNS-1:0][31:0] batches;
@@ -156,7 +158,7 @@ module rxc_lane_regs
         end
         if (ended) begin
           pending[c] <= 1'b1;
-        end else if (batch_written[c] || hold_end) begin
+        end else if (batch_written[c] || batch_lost[c]) begin
           pending[c] <= 1'b0;
         end
       end

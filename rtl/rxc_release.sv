@@ -50,7 +50,7 @@ module rxc_release
   input  logic         rel_hold,
 
   input  logic [COLUMNS-1:0] batch_written,
-  input  logic         hold_end,
+  input  logic [COLUMNS-1:0] batch_lost,
 
   output logic         rel_valid,
   output logic         rel_first,
@@ -253,9 +253,8 @@ module rxc_release
 
   // Batch ends of one column leave one at a time. The next one is parked in
   // R (r_wait, with r_valid low) until the closing line of the one before has
-  // been written on tx. A parked fragment has no release decision to make,
-  // so it raises no stall. The host reset may lose a closing line, so the
-  // end of rel_hold forgets every open batch end.
+  // been written on tx, or lost in a host reset. A parked fragment has no
+  // release decision to make, so it raises no stall.
   logic [COLUMNS-1:0] batch_open;
   logic [COLUMNS-1:0] batch_open_next;
   logic [COLUMNS-1:0] batch_start;
@@ -269,7 +268,7 @@ module rxc_release
     assign batch_start[c] = start & r_batch_end & (r_batch_column == 2'(c));
   end
 
-  assign batch_open_next = (batch_open & ~batch_written & ~{COLUMNS{hold_end}}) | batch_start;
+  assign batch_open_next = (batch_open & ~batch_written & ~batch_lost) | batch_start;
   assign open_by_column = 4'(batch_open_next);
 
   always_ff @(posedge clk) begin

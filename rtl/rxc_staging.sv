@@ -5,6 +5,12 @@
 // record's length from its header and returns a Gray entry pointer. Both
 // counts step by one. In a host reset the read side keeps running as a flush
 // that discards every record published before the reset ended.
+//
+// Each closing line that counts in the lane ends in one of two toggles of its
+// column: batch_toggle when it is granted to tx, batch_lost_toggle when a host
+// reset drops or discards it. A record published before the last core reset
+// (old) belongs to no batch end that the lane still waits for: its closing
+// line toggles batch_old_toggle when it is granted, and nothing when lost.
 module rxc_staging
   import rxc_pkg::*;
 (
@@ -28,6 +34,8 @@ module rxc_staging
   output logic [511:0] line_data,
   input  logic         line_grant,
   output logic [COLUMNS-1:0] batch_toggle,
+  output logic [COLUMNS-1:0] batch_lost_toggle,
+  output logic         batch_old_toggle,
   output logic         loss_toggle
 );
 
@@ -71,6 +79,17 @@ module rxc_staging
   logic [1:0]   landing_quarter;
   logic         loss;
   logic         loss_reported;
+
+  // records published before the last core reset
+  logic         core_reset_seen_n;
+  logic [6:0]   old_left;
+  logic         issue_old;
+  logic         landing_old;
+  logic         next_old;
+  logic         slot_old;
+  logic         landing_batch_end;
+  logic [1:0]   landing_column;
+  logic [COLUMNS-1:0] lost;
 
   // line register
   logic         slot_live;
@@ -184,6 +203,17 @@ module rxc_staging
   assign read_enable = issue_header || (issue_data && !discard);
   assign read_pointer_next = read_pointer + 8'd1;
 
+  // The core reset, seen on host_clk. The write side publishes nothing while
+  // it lasts and for many cycles after, so the records published when the
+  // read side sees it are exactly those of before the reset: they are old.
+  rxc_sync u_core_reset_sync (
+    .clk (host_clk),
+    .d   (core_reset_n),
+    .q   (core_reset_seen_n)
+  );
+
+  assign issue_old = !core_reset_seen_n || old_left != 7'd0;
+
   // A discarded record, or a line lost from the line register in the first
   // cycle of a host reset, is reported once per flush.
   assign loss = (discard && issue_header) || (!host_reset_n && !flushing && (slot_busy || next_valid || data_landing || (data_phase && !record_done)));
@@ -200,13 +230,22 @@ module rxc_staging
       data_count <= '0;
       flushing <= 1'b0;
       header_landing <= 1'b0;
+      landing_old <= 1'b0;
       data_landing <= 1'b0;
       landing_discard <= 1'b0;
       landing_quarter <= '0;
       loss_reported <= 1'b0;
       loss_toggle <= 1'b0;
       batch_toggle <= '0;
+      batch_lost_toggle <= '0;
+      batch_old_toggle <= 1'b0;
+      old_left <= '0;
     end else begin
+      if (!core_reset_seen_n) begin
+        old_left <= published_seen - records_read - 7'(issue_header);
+      end else if (issue_header && old_left != 7'd0) begin
+        old_left <= old_left - 7'd1;
+      end
       if (issue_header || issue_data) begin
         read_pointer <= read_pointer_next;
         read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
@@ -228,6 +267,7 @@ module rxc_staging
       end
       flushing <= discard;
       header_landing <= issue_header;
+      landing_old <= issue_header && issue_old;
       data_landing <= issue_data && !discard;
       landing_discard <= discard;
       landing_quarter <= data_index[1:0];
@@ -236,9 +276,15 @@ module rxc_staging
         loss_toggle <= !loss_toggle;
       end
       for (int c = 0; c < COLUMNS; c++) begin
-        if (line_grant && slot_batch_end && slot_column == 2'(c)) begin
+        if (line_grant && slot_batch_end && !slot_old && slot_column == 2'(c)) begin
           batch_toggle[c] <= !batch_toggle[c];
         end
+        if (lost[c]) begin
+          batch_lost_toggle[c] <= !batch_lost_toggle[c];
+        end
+      end
+      if (line_grant && slot_batch_end && slot_old) begin
+        batch_old_toggle <= !batch_old_toggle;
       end
     end
   end
@@ -248,6 +294,37 @@ module rxc_staging
   // into the line with its first data entry.
   assign slot_live = host_reset_n && !host_clear;
   assign next_load = header_landing && !landing_discard && slot_live;
+
+  // Old marks of the next-header register and the line register. While the
+  // core reset is seen, whatever they hold is old.
+  always_ff @(posedge host_clk) begin
+    if (!core_reset_seen_n) begin
+      next_old <= 1'b1;
+      slot_old <= 1'b1;
+    end else begin
+      if (next_load) begin
+        next_old <= landing_old;
+      end
+      if (quarter_load[0]) begin
+        slot_old <= next_old;
+      end
+    end
+  end
+
+  // A closing line that counts is lost when its header is discarded, or when
+  // the host reset finds it in the next-header register or, not granted, in
+  // the line register.
+  assign landing_batch_end = read_data[REC_BATCH_END_BIT];
+  assign landing_column = read_data[REC_COLUMN_LSB +: 2];
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      lost[c] = (header_landing && landing_batch_end && !landing_old && (landing_discard || !host_reset_n)
+                 && landing_column == 2'(c))
+             || (!host_reset_n && next_valid && next_batch_end && !next_old && next_column == 2'(c))
+             || (!host_reset_n && slot_busy && slot_batch_end && !slot_old && !line_grant && slot_column == 2'(c));
+    end
+  end
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin

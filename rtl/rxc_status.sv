@@ -9,10 +9,13 @@ module rxc_status
   input  logic        host_reset_seen_n,
 
   input  logic [COLUMNS-1:0] batch_toggle [4],
+  input  logic [COLUMNS-1:0] batch_lost_toggle [4],
+  input  logic [3:0]  batch_old_toggle,
   input  logic [3:0]  loss_toggle,
   output logic [3:0]  batch_event,
   output logic        loss_event,
   output logic [COLUMNS-1:0] batch_written [4],
+  output logic [COLUMNS-1:0] batch_lost [4],
 
   input  logic [3:0]  irq_status,
   input  logic [3:0]  irq_enable,
@@ -31,6 +34,12 @@ module rxc_status
   logic [COLUMNS-1:0] batch_seen [4];
   logic [COLUMNS-1:0] batch_previous [4];
   logic [COLUMNS-1:0] column_event [4];
+  logic [COLUMNS-1:0] lost_seen [4];
+  logic [COLUMNS-1:0] lost_previous [4];
+  logic [COLUMNS-1:0] lost_event [4];
+  logic [3:0] old_seen;
+  logic [3:0] old_previous;
+  logic [3:0] old_event;
   logic [3:0] loss_seen;
   logic [3:0] loss_previous;
 
@@ -42,7 +51,19 @@ module rxc_status
         .d   (batch_toggle[k][c]),
         .q   (batch_seen[k][c])
       );
+
+      rxc_sync u_lost_sync (
+        .clk (clk),
+        .d   (batch_lost_toggle[k][c]),
+        .q   (lost_seen[k][c])
+      );
     end
+
+    rxc_sync u_old_sync (
+      .clk (clk),
+      .d   (batch_old_toggle[k]),
+      .q   (old_seen[k])
+    );
 
     rxc_sync u_loss_sync (
       .clk (clk),
@@ -57,33 +78,42 @@ module rxc_status
     for (int k = 0; k < 4; k++) begin
       if (core_clear) begin
         batch_previous[k] <= '0;
+        lost_previous[k] <= '0;
       end else begin
         batch_previous[k] <= batch_seen[k];
+        lost_previous[k] <= lost_seen[k];
       end
     end
     if (core_clear) begin
       loss_previous <= '0;
+      old_previous <= '0;
     end else begin
       loss_previous <= loss_seen;
+      old_previous <= old_seen;
     end
   end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       column_event[k] = (batch_seen[k] ^ batch_previous[k]) & {COLUMNS{core_ready}};
-      batch_event[k] = column_event[k] != '0;
+      lost_event[k] = (lost_seen[k] ^ lost_previous[k]) & {COLUMNS{core_ready}};
+      old_event[k] = (old_seen[k] ^ old_previous[k]) & core_ready;
+      batch_event[k] = column_event[k] != '0 || old_event[k];
     end
   end
 
   assign loss_event = (loss_seen ^ loss_previous) != '0 && core_ready;
 
-  // batch ends written, to the lanes
+  // batch ends written or lost, to the lanes; a batch of before the last
+  // core reset raises only the interrupt
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (!rst_n) begin
         batch_written[k] <= '0;
+        batch_lost[k] <= '0;
       end else begin
         batch_written[k] <= column_event[k];
+        batch_lost[k] <= lost_event[k];
       end
     end
   end

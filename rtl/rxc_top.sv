@@ -80,6 +80,7 @@ module rxc_top
   logic [127:0] in_data [4];
   logic [3:0]   in_ready;
   logic [3:0]   in_hold;
+  logic [3:0]   in_full;
   logic [3:0]   cfg_valid;
   logic [3:0]   cfg_write;
   logic [11:0]  cfg_addr [4];
@@ -96,6 +97,7 @@ module rxc_top
   logic [7:0]   stg_free [4];
   logic [3:0]   rel_hold;
   logic [COLUMNS-1:0] batch_written [4];
+  logic [COLUMNS-1:0] batch_lost [4];
   logic [3:0]   lane_drop;
   logic [3:0]   lane_stall;
   logic [3:0]   lane_error;
@@ -129,6 +131,8 @@ module rxc_top
   logic [511:0] line_data [4];
   logic [3:0]   line_grant;
   logic [COLUMNS-1:0] batch_toggle [4];
+  logic [COLUMNS-1:0] batch_lost_toggle [4];
+  logic [3:0]   batch_old_toggle;
   logic [3:0]   loss_toggle;
   logic [3:0]   batch_event;
   logic         loss_event;
@@ -228,6 +232,7 @@ module rxc_top
     .config_packet  (config_packet[0]),
     .lane_ready     (in_ready[0]),
     .lane_hold      (in_hold[0]),
+    .lane_full      (in_full[0]),
     .egress_enable  (egress_enable_seen),
     .discard_event  (discard_event[0]),
     .in_valid       (in_valid[0]),
@@ -250,6 +255,7 @@ module rxc_top
     .config_packet  (config_packet[1]),
     .lane_ready     (in_ready[1]),
     .lane_hold      (in_hold[1]),
+    .lane_full      (in_full[1]),
     .egress_enable  (egress_enable_seen),
     .discard_event  (discard_event[1]),
     .in_valid       (in_valid[1]),
@@ -272,6 +278,7 @@ module rxc_top
     .config_packet  (config_packet[2]),
     .lane_ready     (in_ready[2]),
     .lane_hold      (in_hold[2]),
+    .lane_full      (in_full[2]),
     .egress_enable  (egress_enable_seen),
     .discard_event  (discard_event[2]),
     .in_valid       (in_valid[2]),
@@ -294,6 +301,7 @@ module rxc_top
     .config_packet  (config_packet[3]),
     .lane_ready     (in_ready[3]),
     .lane_hold      (in_hold[3]),
+    .lane_full      (in_full[3]),
     .egress_enable  (egress_enable_seen),
     .discard_event  (discard_event[3]),
     .in_valid       (in_valid[3]),
@@ -314,6 +322,7 @@ module rxc_top
     .in_data    (in_data[0]),
     .in_ready   (in_ready[0]),
     .in_hold    (in_hold[0]),
+    .in_full    (in_full[0]),
     .cfg_valid  (cfg_valid[0]),
     .cfg_write  (cfg_write[0]),
     .cfg_addr   (cfg_addr[0]),
@@ -328,6 +337,7 @@ module rxc_top
     .stg_free   (stg_free[0]),
     .rel_hold   (rel_hold[0]),
     .batch_written (batch_written[0]),
+    .batch_lost (batch_lost[0]),
     .sts_drop   (lane_drop[0]),
     .sts_stall  (lane_stall[0]),
     .sts_error  (lane_error[0])
@@ -344,6 +354,7 @@ module rxc_top
     .in_data    (in_data[1]),
     .in_ready   (in_ready[1]),
     .in_hold    (in_hold[1]),
+    .in_full    (in_full[1]),
     .cfg_valid  (cfg_valid[1]),
     .cfg_write  (cfg_write[1]),
     .cfg_addr   (cfg_addr[1]),
@@ -357,6 +368,7 @@ module rxc_top
     .stg_free   (stg_free[1]),
     .rel_hold   (rel_hold[1]),
     .batch_written (batch_written[1]),
+    .batch_lost (batch_lost[1]),
     .sts_drop   (lane_drop[1]),
     .sts_stall  (lane_stall[1]),
     .sts_error  (lane_error[1])
@@ -373,6 +385,7 @@ module rxc_top
     .in_data    (in_data[2]),
     .in_ready   (in_ready[2]),
     .in_hold    (in_hold[2]),
+    .in_full    (in_full[2]),
     .cfg_valid  (cfg_valid[2]),
     .cfg_write  (cfg_write[2]),
     .cfg_addr   (cfg_addr[2]),
@@ -386,6 +399,7 @@ module rxc_top
     .stg_free   (stg_free[2]),
     .rel_hold   (rel_hold[2]),
     .batch_written (batch_written[2]),
+    .batch_lost (batch_lost[2]),
     .sts_drop   (lane_drop[2]),
     .sts_stall  (lane_stall[2]),
     .sts_error  (lane_error[2])
@@ -402,6 +416,7 @@ module rxc_top
     .in_data    (in_data[3]),
     .in_ready   (in_ready[3]),
     .in_hold    (in_hold[3]),
+    .in_full    (in_full[3]),
     .cfg_valid  (cfg_valid[3]),
     .cfg_write  (cfg_write[3]),
     .cfg_addr   (cfg_addr[3]),
@@ -415,6 +430,7 @@ module rxc_top
     .stg_free   (stg_free[3]),
     .rel_hold   (rel_hold[3]),
     .batch_written (batch_written[3]),
+    .batch_lost (batch_lost[3]),
     .sts_drop   (lane_drop[3]),
     .sts_stall  (lane_stall[3]),
     .sts_error  (lane_error[3])
@@ -513,6 +529,8 @@ module rxc_top
     .line_data    (line_data[0]),
     .line_grant   (line_grant[0]),
     .batch_toggle (batch_toggle[0]),
+    .batch_lost_toggle (batch_lost_toggle[0]),
+    .batch_old_toggle (batch_old_toggle[0]),
     .loss_toggle  (loss_toggle[0])
   );
 
@@ -536,6 +554,8 @@ module rxc_top
     .line_data    (line_data[1]),
     .line_grant   (line_grant[1]),
     .batch_toggle (batch_toggle[1]),
+    .batch_lost_toggle (batch_lost_toggle[1]),
+    .batch_old_toggle (batch_old_toggle[1]),
     .loss_toggle  (loss_toggle[1])
   );
 
@@ -559,6 +579,8 @@ module rxc_top
     .line_data    (line_data[2]),
     .line_grant   (line_grant[2]),
     .batch_toggle (batch_toggle[2]),
+    .batch_lost_toggle (batch_lost_toggle[2]),
+    .batch_old_toggle (batch_old_toggle[2]),
     .loss_toggle  (loss_toggle[2])
   );
 
@@ -582,6 +604,8 @@ module rxc_top
     .line_data    (line_data[3]),
     .line_grant   (line_grant[3]),
     .batch_toggle (batch_toggle[3]),
+    .batch_lost_toggle (batch_lost_toggle[3]),
+    .batch_old_toggle (batch_old_toggle[3]),
     .loss_toggle  (loss_toggle[3])
   );
 
@@ -620,10 +644,13 @@ module rxc_top
     .core_ready        (core_ready),
     .host_reset_seen_n (host_reset_seen_n),
     .batch_toggle      (batch_toggle),
+    .batch_lost_toggle (batch_lost_toggle),
+    .batch_old_toggle  (batch_old_toggle),
     .loss_toggle       (loss_toggle),
     .batch_event       (batch_event),
     .loss_event        (loss_event),
     .batch_written     (batch_written),
+    .batch_lost        (batch_lost),
     .irq_status        (irq_status),
     .irq_enable        (irq_enable),
     .error_cause       (error_cause),

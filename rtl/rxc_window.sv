@@ -36,6 +36,7 @@ module rxc_window
 
   output logic        in_ready,
   output logic        in_hold,
+  output logic        in_full,
 
   output logic        keep_valid,
   output logic [5:0]  keep_slot,
@@ -669,11 +670,16 @@ module rxc_window
   assign slots_low = room[7] | (room < 8'd4);
   assign hold_next = ~init_done | slots_low | read_pending_next | close_any_next | (flush_state_next == FLUSH_CLEAR) | (flush_state_next == FLUSH_APPLY);
 
+  // in_full marks the part of the hold that only a release of slots ends.
+  // The other holds wait for a free cycle of the input and end by
+  // themselves, so with the egress disabled the top discards only on in_full.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_hold <= 1'b1;
+      in_full <= 1'b0;
     end else begin
       in_hold <= hold_next;
+      in_full <= slots_low;
     end
   end
 

@@ -27,7 +27,7 @@ set utilization_target 46.0
 set utilization_tolerance 2.0
 set keepout_um 1.0
 set north_ports {core_clk rst_n scan_en scan_in* in_* cfg_* sts_error}
-set south_ports {out_* stg_free* rel_hold batch_written* sts_drop sts_stall scan_out*}
+set south_ports {out_* stg_free* rel_hold batch_written* batch_lost* sts_drop sts_stall scan_out*}
 set chains 8
 set layers {M1 M2 M3 M4 M5}
 set slvt_limit_pct 28.0

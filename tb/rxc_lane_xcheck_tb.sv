@@ -14,6 +14,7 @@ module rxc_lane_xcheck_tb;
   logic [127:0] in_data = '0;
   logic         in_ready;
   logic         in_hold;
+  logic         in_full;
   logic         cfg_valid = 1'b0;
   logic         cfg_write = 1'b0;
   logic [11:0]  cfg_addr = '0;
@@ -27,6 +28,7 @@ module rxc_lane_xcheck_tb;
   logic [7:0]   stg_free = 8'd128;
   logic         rel_hold = 1'b0;
   logic [COLUMNS-1:0] batch_written = '0;
+  logic [COLUMNS-1:0] batch_lost = '0;
   logic         sts_drop;
   logic         sts_stall;
   logic         sts_error;
@@ -42,6 +44,7 @@ module rxc_lane_xcheck_tb;
     .in_data    (in_data),
     .in_ready   (in_ready),
     .in_hold    (in_hold),
+    .in_full    (in_full),
     .cfg_valid  (cfg_valid),
     .cfg_write  (cfg_write),
     .cfg_addr   (cfg_addr),
@@ -55,6 +58,7 @@ module rxc_lane_xcheck_tb;
     .stg_free   (stg_free),
     .rel_hold   (rel_hold),
     .batch_written (batch_written),
+    .batch_lost (batch_lost),
     .sts_drop   (sts_drop),
     .sts_stall  (sts_stall),
     .sts_error  (sts_error)
@@ -81,13 +85,13 @@ module rxc_lane_xcheck_tb;
     up = rst_n ? up + 1 : 0;
     if (up > 4) begin
       checked = checked + 1;
-      if (^{in_ready, in_hold, cfg_rvalid, out_valid, out_first, out_last, sts_drop, sts_stall, sts_error, scan_out} === 1'bx
+      if (^{in_ready, in_hold, in_full, cfg_rvalid, out_valid, out_first, out_last, sts_drop, sts_stall, sts_error, scan_out} === 1'bx
           || cfg_rvalid === 1'b1 && ^cfg_rdata === 1'bx
           || out_valid === 1'b1 && ^out_data === 1'bx) begin
         errors = errors + 1;
         if (errors < 20)
-          $display("X at %0t: in_ready %b in_hold %b cfg_rvalid %b out_valid %b out_first %b out_last %b sts_drop %b sts_stall %b sts_error %b scan_out %b cfg_rdata %h out_data %h",
-                   $realtime, in_ready, in_hold, cfg_rvalid, out_valid, out_first, out_last, sts_drop, sts_stall,
+          $display("X at %0t: in_ready %b in_hold %b in_full %b cfg_rvalid %b out_valid %b out_first %b out_last %b sts_drop %b sts_stall %b sts_error %b scan_out %b cfg_rdata %h out_data %h",
+                   $realtime, in_ready, in_hold, in_full, cfg_rvalid, out_valid, out_first, out_last, sts_drop, sts_stall,
                    sts_error, scan_out, cfg_rdata, out_data);
       end
     end

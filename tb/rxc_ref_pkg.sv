@@ -418,6 +418,7 @@ package rxc_ref_pkg;
     int finish;
     rxc_fragment close;
     bit keep_lines;
+    bit cleared;
     bit [11:0] read_offset[$];
     bit [31:0] read_value[$];
 
@@ -428,6 +429,7 @@ package rxc_ref_pkg;
       ready = 0;
       finish = SEGMENT_OPEN;
       keep_lines = 0;
+      cleared = 0;
     endfunction
   endclass
 
@@ -838,6 +840,7 @@ package rxc_ref_pkg;
           end else begin
             segment.has_bases = 0;
             segment.ready = 0;
+            segment.cleared = 1;
           end
         end
       end
@@ -1054,6 +1057,8 @@ package rxc_ref_pkg;
       column.cause_index = 0;
       foreach (list.items[si]) begin
         segment = list.items[si];
+        // a core reset cleared the column's registers before this segment
+        if (segment.cleared) column.restart();
         if (segment.has_bases) begin
           for (int s = 0; s < STREAMS; s++) column.base[s] = segment.bases[s];
           column.bytes = 0;

@@ -2343,6 +2343,119 @@ module rxc_top_tb;
     list.items.push_back(f);
   endfunction
 
+  // One configuration packet on rx lane link_lane, whatever register block it
+  // addresses. The model takes a write as it is queued.
+  function automatic longint unsigned link_config(int link_lane, bit write, bit [31:0] address, bit [31:0] data,
+                                                  bit word_end);
+    link_beat_t beat;
+    rxc_fragment f;
+    read_t entry;
+    longint unsigned response = 0;
+    if (!write) begin
+      response = next_response;
+      next_response += 64;
+      entry.address = address;
+      entry.done = 0;
+      entry.forbidden = 0;
+      entry.optional = 0;
+      entry.value = 0;
+      entry.lines_at_send = egress_lines;
+      entry.lines_before = 0;
+      reads[response] = entry;
+    end
+    f = make_config(model.new_id(), write, address, data, response[47:0]);
+    f.sender = {6'(random.next()), 2'(link_lane)};
+    beat.data = f.beat(0);
+    beat.sof = 1;
+    beat.last = 1;
+    beat.word_end = word_end;
+    beat.empty_word = 0;
+    beat.fragment = 0;
+    lane_queue[link_lane].push_back(beat);
+    if (write) model.write_register(address, data);
+    return response;
+  endfunction
+
+  // A batch close, a sender read or a flush of lane k, sent on another rx lane
+  // into a stream of single-beat fragments, holds lane k's input only until
+  // the lane finds a free cycle. That hold ends by itself, so with the egress
+  // disabled it must discard nothing.
+  task automatic short_hold(int kind, int lane);
+    string labels[3] = '{"BATCH_CLOSE of the other column", "SENDER_SELECT and SENDER_EXPECTED",
+                         "FLUSH_SEQ and FLUSH of an idle sender"};
+    int link_lane = (lane + 1 + random.below(LANES - 1)) % LANES;
+    int column = random.below(COLUMNS);
+    int other = (column + 1 + random.below(COLUMNS - 1)) % COLUMNS;
+    int first_index = 32 + 4 * kind;
+    int idle_index = 47;
+    int delay = random.between(10, 20);
+    rxc_fragment first;
+    rxc_fragment f;
+    longint unsigned response = 0;
+    bit [31:0] want = 0;
+    bit [31:0] value;
+
+    drain();
+    write_register(REG_ERROR_CAUSE, 32'h800);
+    write_register(REG_EGRESS_CONTROL, 32'h0);
+    core_cycles(40);
+    egress_off_check = 1;
+
+    // four senders in turn, one a cycle
+    for (int i = 0; i < 48; i++) begin
+      int index = first_index + i % 4;
+      int sender = int'(sender_of(lane, index));
+      f = data_fragment(lane, index, next_seq[sender], column, 0, random.between(1, 8));
+      next_seq[sender]++;
+      if (i == 0) first = f;
+      send(f, -1, 0, 1);
+    end
+    while (first.sent_time == 0) @(negedge core_clk);
+    repeat (delay - 1) @(negedge core_clk);
+    case (kind)
+      0: begin
+        void'(link_config(link_lane, 1, lane_register(lane, LANE_BATCH_CLOSE), 32'(1 << other), 1));
+        model.close(lane, other, $realtime);
+      end
+      1: begin
+        void'(link_config(link_lane, 1, lane_register(lane, LANE_SENDER_SELECT), 32'(idle_index), 0));
+        want = model.lanes[lane].expected[idle_index];
+        response = link_config(link_lane, 0, lane_register(lane, LANE_SENDER_EXPECTED), 0, 1);
+      end
+      default: begin
+        void'(link_config(link_lane, 1, lane_register(lane, LANE_FLUSH_SEQ), random.next(), 0));
+        void'(link_config(link_lane, 1, lane_register(lane, LANE_FLUSH), 32'(idle_index), 1));
+        model.lanes[lane].sender_drops_unsure[idle_index] = 1;
+      end
+    endcase
+    $display("short hold: %s of lane %0d on rx lane %0d, %0d cycles after the first fragment", labels[kind], lane,
+             link_lane, delay);
+    wait_sent();
+    core_cycles(100);
+    egress_off_check = 0;
+    write_register(REG_EGRESS_CONTROL, 32'h1);
+    if (kind == 2) wait_flush(lane);
+    drain();
+
+    // nothing discarded
+    read_register(REG_DROP_DISABLED, value);
+    if (value != model.drop_disabled)
+      fail($sformatf("DROP_DISABLED read %0d after a short hold of lane %0d (%s) with the egress disabled, expected %0d",
+                     value, lane, labels[kind], model.drop_disabled));
+    read_register(REG_ERROR_CAUSE, value);
+    if (value[11])
+      fail($sformatf("ERROR_CAUSE read %h after a short hold of lane %0d (%s) with the egress disabled, bit 11 set",
+                     value, lane, labels[kind]));
+    if (kind == 1) begin
+      if (!reads[response].done || reads[response].value != want)
+        fail($sformatf("lane %0d SENDER_EXPECTED of %0d read %h in the short hold, expected %h", lane, idle_index,
+                       reads[response].value, want));
+    end
+    check_register(lane_register(lane, LANE_RELEASED), " RELEASED after a short hold");
+    for (int s = 0; s < 4; s++) check_sender(lane, first_index + s);
+    close_open_batches();
+  endtask
+
   // With the egress disabled, every lane fills and holds. The lanes discard
   // what reaches them while they hold, so the receive pipeline still gets the
   // write that enables the egress through. Which fragments were discarded is
@@ -2359,6 +2472,10 @@ module rxc_top_tb;
     int started;
     bit [31:0] seen_expected;
     bit [31:0] seen_bitmap;
+    int first_lane = random.below(LANES);
+
+    // short holds first, while every window is in order
+    for (int kind = 0; kind < 3; kind++) short_hold(kind, (first_lane + kind) % LANES);
 
     write_register(REG_EGRESS_CONTROL, 32'h0);
     core_cycles(40);
@@ -2486,13 +2603,18 @@ module rxc_top_tb;
     $display("reset_irq: %0d points, %0d batches with IRQ_STATUS set, %0d closing lines lost", points,
              set_points, lost_points);
     write_register(REG_IRQ_STATUS, 32'hF);
+
+    core_reset_between_batches();
+    host_reset_after_release(26, 0);
+    host_reset_after_release(25, 1);
   endtask
 
   // Reads a register while the egress holds no credit, giving one credit at a
   // time until the response is written.
-  task automatic read_on_credit(bit [31:0] address, output bit [31:0] value, output realtime seen);
+  task automatic read_on_credit(bit [31:0] address, output bit [31:0] value, output realtime seen,
+                                input int first_wait = 40);
     longint unsigned response = read_post(address);
-    core_cycles(40);
+    core_cycles(first_wait);
     for (int i = 0; i < 400 && !reads[response].done; i++) begin
       if (i % 40 == 0) dma_extra = 1;
       @(posedge core_clk);
@@ -2500,6 +2622,205 @@ module rxc_top_tb;
     seen = $realtime;
     value = reads[response].value;
     if (!reads[response].done) fail($sformatf("no response to the read of %h", address));
+  endtask
+
+  // Each fragment of 64 value bytes completes exactly one value line, so the
+  // filler uses up the credits that the egress holds and leaves no lane line
+  // waiting for tx_credit.
+  task automatic spend_credits(int lane, int column, int index);
+    dma_mode = DMA_HOLD;
+    host_cycles(4);
+    for (int n = tx_outstanding; n > 0; n--) send_next(lane, index, column, 0, 64);
+    wait_sent();
+    for (int i = 0; i < 2000 && tx_outstanding > 0; i++) @(posedge host_clk);
+    if (tx_outstanding > 0) fail($sformatf("%0d tx credits left after the filler lines", tx_outstanding));
+  endtask
+
+  // A core reset alone between two batch ends of one column. The first
+  // batch's lines were staged before the reset and are written after it,
+  // which must not count the second batch while its own closing line waits.
+  task automatic core_reset_between_batches();
+    bit [11:0] offsets[3] = '{COL_BATCHES, COL_BATCH_BYTES, COL_BATCH_VALUES};
+    int lane = random.below(LANES);
+    int column = random.below(COLUMNS);
+    int sender = int'(sender_of(lane, 26));
+    int low_cycles = random.between(5, 15);
+    rxc_fragment batch[2];
+    longint unsigned closing[2];
+    bit [31:0] counted[3];
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [31:0] value;
+    realtime seen;
+    realtime written;
+    int lines;
+
+    close_open_batches();
+    read_register(column_register(lane, column, COL_OFF_BASE_LO), low);
+    read_register(column_register(lane, column, COL_OFF_BASE_HI), high);
+    closing[0] = {16'd0, high[15:0], low[31:6], 6'd0};
+    spend_credits((lane + 1) % LANES, 0, 29);
+    batch[0] = data_fragment(lane, 26, next_seq[sender], column, random.between(1, 8), random.between(1, 60), 1);
+    send(batch[0]);
+    next_seq[sender]++;
+    wait_sent();
+    core_cycles(200);
+
+    // core reset alone
+    core_reset_begin(1);
+    core_cycles(low_cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_credits();
+    set_bases(epoch);
+    epoch++;
+    closing[1] = model.base_register[lane][column][1];
+    write_register(REG_IRQ_ENABLE, 32'(1 << lane));
+    batch[1] = data_fragment(lane, 26, next_seq[sender], column, random.between(1, 8), random.between(1, 60), 1);
+    send(batch[1]);
+    next_seq[sender]++;
+    wait_sent();
+    core_cycles(200);
+    $display("core reset between batches: lane %0d column %0d, core_rst_n low %0d cycles", lane, column, low_cycles);
+    if (irq_batch[lane] !== 1'b0) fail($sformatf("irq_batch[%0d] high before any line of the two batches", lane));
+
+    // three credits for the lines staged before the reset
+    lines = lane_lines;
+    dma_extra = 3;
+    for (int i = 0; i < 400 && irq_batch[lane] !== 1'b1; i++) @(posedge core_clk);
+    if (irq_batch[lane] !== 1'b1)
+      fail($sformatf("irq_batch[%0d] not raised by the closing line %h staged before the core reset", lane,
+                     closing[0]));
+    if (lane_lines - lines != 3 || !model.writes.exists(closing[0]))
+      fail($sformatf("lane %0d: %0d lines written on three credits, closing line %h %s", lane, lane_lines - lines,
+                     closing[0], model.writes.exists(closing[0]) ? "among them" : "not among them"));
+    write_register(REG_IRQ_STATUS, 32'(1 << lane));
+
+    // The reset cleared the column's registers, and the batch staged before
+    // it is not counted. The new batch counts only once its closing line is
+    // on tx, and a line written in the last 100 ns before a response may not
+    // have reached the registers yet.
+    counted = '{32'd1, 32'(batch[1].value_bytes), 32'(batch[1].value_count)};
+    foreach (offsets[r]) begin
+      read_on_credit(column_register(lane, column, offsets[r]), value, seen, 60);
+      written = model.writes.exists(closing[1]) ? model.writes[closing[1]].time_seen : 0;
+      if (written == 0 || written > seen) begin
+        if (value != 0)
+          fail({$sformatf("lane %0d column %0d register 0x%03h read %h after the interrupt of the batch staged", lane,
+                          column, offsets[r], value),
+                $sformatf(" before the core reset, expected 0 (the next batch's closing line %h is still in staging)",
+                          closing[1])});
+      end else if (value != counted[r] && !(value == 0 && seen - written < 100.0))
+        fail({$sformatf("lane %0d column %0d register 0x%03h read %h after the interrupt of the batch staged", lane,
+                        column, offsets[r], value),
+              $sformatf(" before the core reset, expected %h (the next batch's closing line %h was written at %0t)",
+                        counted[r], closing[1], written)});
+    end
+
+    // rest of the new batch
+    dma_mode = DMA_PLENTY;
+    for (int i = 0; i < 2000 && !model.writes.exists(closing[1]); i++) @(posedge core_clk);
+    if (!model.writes.exists(closing[1]))
+      fail($sformatf("closing line %h of the batch after the core reset never written", closing[1]));
+    for (int i = 0; i < 64 && irq_batch[lane] !== 1'b1; i++) @(posedge core_clk);
+    if (irq_batch[lane] !== 1'b1)
+      fail($sformatf("irq_batch[%0d] not raised by the closing line %h after the core reset", lane, closing[1]));
+    foreach (offsets[r]) expect_register(column_register(lane, column, offsets[r]), counted[r]);
+    write_register(REG_IRQ_STATUS, 32'(1 << lane));
+    write_register(REG_IRQ_ENABLE, 32'h0);
+    quiet();
+  endtask
+
+  // Records of one value line fill staging, a batch end of another column
+  // follows, and a host reset discards the staged lines. The batch counts
+  // exactly when its closing line is written on tx. Behind 26 records (4
+  // entries of space) the base design holds the batch end until the reset. So
+  // with spill we stop at 25 records (9 entries) and put a fragment that
+  // completes no line (N 60, M 14) ahead of the batch end, whose lines then
+  // need 16 entries and leave its closing line in the output queue.
+  task automatic host_reset_after_release(int records, bit spill);
+    bit [11:0] offsets[3] = '{COL_BATCHES, COL_BATCH_BYTES, COL_BATCH_VALUES};
+    int lane = random.below(LANES);
+    int column = random.below(COLUMNS);
+    int other = (column + 1 + random.below(COLUMNS - 1)) % COLUMNS;
+    int sender = int'(sender_of(lane, 28));
+    int gap = random.between(60, 100);
+    int low_cycles = random.between(5, 10);
+    int bytes = 0;
+    int values = 0;
+    rxc_fragment last;
+    longint unsigned closing;
+    bit [31:0] earlier[3];
+    bit [31:0] want[3];
+    bit [31:0] low;
+    bit [31:0] high;
+    bit [31:0] value;
+    bit [31:0] status;
+    bit written;
+    string outcome;
+    realtime start;
+    realtime released;
+    realtime fall;
+
+    close_open_batches();
+    write_register(REG_IRQ_STATUS, 32'hF);
+    read_register(column_register(lane, column, COL_OFF_BASE_LO), low);
+    read_register(column_register(lane, column, COL_OFF_BASE_HI), high);
+    foreach (offsets[r]) read_register(column_register(lane, column, offsets[r]), earlier[r]);
+    spend_credits((lane + 1) % LANES, 0, 29);
+
+    start = $realtime;
+    for (int i = 0; i < records; i++) send_next(lane, 27, other, 0, 64);
+    wait_sent();
+    core_cycles(100);
+    released = $realtime;
+    if (spill) begin
+      send_next(lane, 28, column, 14, 60);
+      bytes = 60;
+      values = 14;
+      last = data_fragment(lane, 28, next_seq[sender], column, random.between(2, 3), random.between(5, 10), 1);
+    end else last = data_fragment(lane, 28, next_seq[sender], column, random.between(1, 3), random.between(1, 10), 1);
+    send(last);
+    next_seq[sender]++;
+    bytes += last.value_bytes;
+    values += last.value_count;
+    closing = {16'd0, high[15:0], low[31:6], 6'd0} + 64 * ((4 * values) / 64);
+    wait_sent();
+    core_cycles(gap);
+
+    // host reset
+    host_reset_begin();
+    fall = $realtime;
+    host_cycles(low_cycles);
+    @(negedge host_clk);
+    host_rst_n = 1'b1;
+    egress_lines = 0;
+    dma_mode = DMA_PLENTY;
+    model.add_loss(start, released, fall + 5.0 * host_period);
+    model.add_loss(released, $realtime, 0);
+    model.cause_set[10] = 1'b1;
+    quiet();
+
+    read_register(REG_IRQ_STATUS, status);
+    written = model.writes.exists(closing);
+    if (written) outcome = "written";
+    else outcome = "never written";
+    $display("host reset after a batch end behind %0d records: lane %0d column %0d, host_rst_n low %0d cycles %0d cycles after it, closing line %s",
+             records, lane, column, low_cycles, gap, outcome);
+    if (status[lane] != written)
+      fail($sformatf("lane %0d: IRQ_STATUS %h with the closing line %h %s after the host reset", lane, status, closing,
+                     outcome));
+    if (written) want = '{earlier[0] + 1, 32'(bytes), 32'(values)};
+    else want = earlier;
+    foreach (offsets[r]) begin
+      read_register(column_register(lane, column, offsets[r]), value);
+      if (value != want[r])
+        fail({$sformatf("lane %0d column %0d register 0x%03h read %h, expected %h", lane, column, offsets[r], value,
+                        want[r]),
+              $sformatf(" (the closing line %h %s after the host reset)", closing, outcome)});
+    end
+    write_register(REG_IRQ_STATUS, 32'(1 << lane));
+    write_register(REG_ERROR_CAUSE, 32'h400);
   endtask
 
   // Two batch ends of one sender, to columns first and second, behind an
@@ -2681,8 +3002,8 @@ module rxc_top_tb;
   end
 
   initial begin
-    #40us;
-    fail("watchdog: the run did not finish within 40 us");
+    #50us;
+    fail("watchdog: the run did not finish within 50 us");
     $display("BENCH FAIL");
     $finish;
   end

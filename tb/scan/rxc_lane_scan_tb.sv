@@ -20,6 +20,7 @@ module rxc_lane_scan_tb #(
   logic [127:0] in_data = '0;
   logic         in_ready;
   logic         in_hold;
+  logic         in_full;
   logic         cfg_valid = 1'b0;
   logic         cfg_write = 1'b0;
   logic [11:0]  cfg_addr = '0;
@@ -33,6 +34,7 @@ module rxc_lane_scan_tb #(
   logic [7:0]   stg_free = '0;
   logic         rel_hold = 1'b0;
   logic [1:0]   batch_written = '0;
+  logic [1:0]   batch_lost = '0;
   logic         sts_drop;
   logic         sts_stall;
   logic         sts_error;
@@ -48,6 +50,7 @@ module rxc_lane_scan_tb #(
     .in_data    (in_data),
     .in_ready   (in_ready),
     .in_hold    (in_hold),
+    .in_full    (in_full),
     .cfg_valid  (cfg_valid),
     .cfg_write  (cfg_write),
     .cfg_addr   (cfg_addr),
@@ -61,6 +64,7 @@ module rxc_lane_scan_tb #(
     .stg_free   (stg_free),
     .rel_hold   (rel_hold),
     .batch_written (batch_written),
+    .batch_lost (batch_lost),
     .sts_drop   (sts_drop),
     .sts_stall  (sts_stall),
     .sts_error  (sts_error)
@@ -83,6 +87,7 @@ module rxc_lane_scan_tb #(
     stg_free = 8'($urandom);
     rel_hold = 1'($urandom);
     batch_written = 2'($urandom);
+    batch_lost = 2'($urandom);
   endtask
 
   chain_t chains [int];
