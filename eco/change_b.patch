@@ -194,15 +194,15 @@ diff -ruN a/rtl/rxc_egress.sv b/rtl/rxc_egress.sv
 diff -ruN a/rtl/rxc_staging.sv b/rtl/rxc_staging.sv
 --- a/rtl/rxc_staging.sv
 +++ b/rtl/rxc_staging.sv
-@@ -27,6 +27,7 @@
+@@ -33,6 +33,7 @@
    output logic [5:0]   line_last,
    output logic [511:0] line_data,
    input  logic         line_grant,
 +  output logic [4:0]   fill_groups,
    output logic [COLUMNS-1:0] batch_toggle,
-   output logic         loss_toggle
- );
-@@ -327,4 +328,8 @@
+   output logic [COLUMNS-1:0] batch_lost_toggle,
+   output logic         batch_old_toggle,
+@@ -404,4 +405,8 @@
  
    assign line_ready = slot_busy && slot_filled == {1'b0, line_last[5:4]} + 3'd1;
  
@@ -214,47 +214,47 @@ diff -ruN a/rtl/rxc_staging.sv b/rtl/rxc_staging.sv
 diff -ruN a/rtl/rxc_top.sv b/rtl/rxc_top.sv
 --- a/rtl/rxc_top.sv
 +++ b/rtl/rxc_top.sv
-@@ -124,6 +124,7 @@
+@@ -130,6 +130,7 @@
    logic [5:0]   line_last [4];
    logic [511:0] line_data [4];
    logic [3:0]   line_grant;
 +  logic [4:0]   fill_groups [4];
    logic [COLUMNS-1:0] batch_toggle [4];
-   logic [3:0]   loss_toggle;
-   logic [3:0]   batch_event;
-@@ -499,6 +500,7 @@
+   logic [COLUMNS-1:0] batch_lost_toggle [4];
+   logic [3:0]   batch_old_toggle;
+@@ -528,6 +529,7 @@
      .line_last    (line_last[0]),
      .line_data    (line_data[0]),
      .line_grant   (line_grant[0]),
 +    .fill_groups  (fill_groups[0]),
      .batch_toggle (batch_toggle[0]),
-     .loss_toggle  (loss_toggle[0])
-   );
-@@ -522,6 +524,7 @@
+     .batch_lost_toggle (batch_lost_toggle[0]),
+     .batch_old_toggle (batch_old_toggle[0]),
+@@ -553,6 +555,7 @@
      .line_last    (line_last[1]),
      .line_data    (line_data[1]),
      .line_grant   (line_grant[1]),
 +    .fill_groups  (fill_groups[1]),
      .batch_toggle (batch_toggle[1]),
-     .loss_toggle  (loss_toggle[1])
-   );
-@@ -545,6 +548,7 @@
+     .batch_lost_toggle (batch_lost_toggle[1]),
+     .batch_old_toggle (batch_old_toggle[1]),
+@@ -578,6 +581,7 @@
      .line_last    (line_last[2]),
      .line_data    (line_data[2]),
      .line_grant   (line_grant[2]),
 +    .fill_groups  (fill_groups[2]),
      .batch_toggle (batch_toggle[2]),
-     .loss_toggle  (loss_toggle[2])
-   );
-@@ -568,6 +572,7 @@
+     .batch_lost_toggle (batch_lost_toggle[2]),
+     .batch_old_toggle (batch_old_toggle[2]),
+@@ -603,6 +607,7 @@
      .line_last    (line_last[3]),
      .line_data    (line_data[3]),
      .line_grant   (line_grant[3]),
 +    .fill_groups  (fill_groups[3]),
      .batch_toggle (batch_toggle[3]),
-     .loss_toggle  (loss_toggle[3])
-   );
-@@ -582,6 +587,7 @@
+     .batch_lost_toggle (batch_lost_toggle[3]),
+     .batch_old_toggle (batch_old_toggle[3]),
+@@ -619,6 +624,7 @@
      .line_last          (line_last),
      .line_data          (line_data),
      .line_grant         (line_grant),
@@ -265,10 +265,10 @@ diff -ruN a/rtl/rxc_top.sv b/rtl/rxc_top.sv
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -113,6 +113,12 @@
-                first one freed
- columns        1600 single-beat fragments per lane rotating over every column, all of them
-                starting line-aligned; prints ``FIGURE column_rotation_frags_per_kcycle``
+@@ -121,6 +121,12 @@
+                starting line-aligned; prints ``FIGURE column_rotation_frags_per_kcycle``.
+                Then every open batch is closed and the cases of column_batches and
+                egress_disable follow
 +priority       the egress high-water mark of change order B: lines staged behind used-up
 +               credits and sent on one ``tx_credit`` every 24 host cycles with the mark at
 +               0, with one lane above it, with lanes 1 and 3 above it and with the mark
@@ -277,8 +277,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +               mid-traffic with a read response waiting
  flush          a sender flushed while its released fragments wait behind a full staging
                 buffer, fragments dropped during the flush, ``FLUSH`` while busy, restart at
-                sequence 0; a flush with nothing queued; a flush that frees a cut fragment
-@@ -203,6 +209,23 @@
+                sequence 0; a flush with nothing queued; a flush that frees a cut fragment.
+@@ -264,6 +270,23 @@
  (``make xcheck SIM_RTL=...`` exits non-zero with ``XCHECK FAIL``), and to pass
  on the same stand-in with the reset in place.
  
@@ -305,7 +305,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 diff -ruN a/tb/rxc_ref_pkg.sv b/tb/rxc_ref_pkg.sv
 --- a/tb/rxc_ref_pkg.sv
 +++ b/tb/rxc_ref_pkg.sv
-@@ -683,6 +683,7 @@
+@@ -685,6 +685,7 @@
      bit [31:0] drop_disabled;
      int mismatches[LANES];
      bit egress_enable;
@@ -313,7 +313,7 @@ diff -ruN a/tb/rxc_ref_pkg.sv b/tb/rxc_ref_pkg.sv
  
      rxc_write writes[longint unsigned];
      byte unsigned host_memory[longint unsigned];
-@@ -695,6 +696,7 @@
+@@ -697,6 +698,7 @@
        for (int i = 0; i < LANES * COLUMNS; i++) segments[i] = new();
        next_id = 1;
        egress_enable = 1;
@@ -321,7 +321,7 @@ diff -ruN a/tb/rxc_ref_pkg.sv b/tb/rxc_ref_pkg.sv
        for (int k = 0; k < LANES; k++)
          for (int c = 0; c < COLUMNS; c++) open_segment(k, c);
        core_reset(1);
-@@ -852,6 +854,7 @@
+@@ -856,6 +858,7 @@
  
      function void host_reset();
        egress_enable = 1;
@@ -329,7 +329,7 @@ diff -ruN a/tb/rxc_ref_pkg.sv b/tb/rxc_ref_pkg.sv
      endfunction
  
      function void mailbox_drop();
-@@ -885,7 +888,10 @@
+@@ -889,7 +892,10 @@
            12'h010: error_enable = data[11:0];
            default: ;
          endcase
@@ -341,7 +341,7 @@ diff -ruN a/tb/rxc_ref_pkg.sv b/tb/rxc_ref_pkg.sv
          4'h4, 4'h5, 4'h6, 4'h7: begin
            lane = int'(address[13:12]);
            offset = address[11:0];
-@@ -940,7 +946,7 @@
+@@ -944,7 +950,7 @@
            default: return 0;
          endcase
          4'h1: case (address[11:0])
@@ -350,7 +350,7 @@ diff -ruN a/tb/rxc_ref_pkg.sv b/tb/rxc_ref_pkg.sv
            default: begin
              known = (address[11:0] != 12'h004);
              return 0;
-@@ -1198,4 +1204,74 @@
+@@ -1204,4 +1210,74 @@
      endfunction
    endclass
  
@@ -449,7 +449,7 @@ diff -ruN a/tb/rxc_top_tb.sv b/tb/rxc_top_tb.sv
        if (egress_off_check) fail($sformatf("line %h written while EGRESS_CONTROL.enable is 0", address));
        model.record_write(address, tx_be, tx_data, $realtime);
        lane_lines++;
-@@ -2518,6 +2524,144 @@
+@@ -2931,6 +2937,144 @@
      batch_pair(2, 0, 0);
    endtask
  
@@ -594,8 +594,8 @@ diff -ruN a/tb/rxc_top_tb.sv b/tb/rxc_top_tb.sv
    initial begin
      string test;
      bit [31:0] seed;
-@@ -2540,6 +2684,7 @@
-     power_on();
+@@ -2955,6 +3099,7 @@
+     // cases of runs that it leaves out, with no reset between the parts.
      case (test)
        "workload": run_workload();
 +      "priority": run_priority();

@@ -51,7 +51,8 @@ input_ns = [0.020, 0.360]
 output_ns = [0.0, 0.450]
 
 # Crossings. Names are the flops as synthesis leaves them; the Gray count
-# registers take the name of the synchronizer input that they drive.
+# registers and the batch end toggles take the name of the synchronizer
+# input that they drive, and the egress enable that of its wire in the top.
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
@@ -68,8 +69,8 @@ reason = "staging counts in Gray code, each bit into its own two-flop synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mailbox.request$*", "u_mailbox.acknowledge$*", "u_staging*.batch_toggle$*", "u_staging*.loss_toggle$*"]
-reason = "mailbox request and acknowledge toggles, and the toggles that report a written batch end or a lost line to core_clk"
+from = ["u_mailbox.request$*", "u_mailbox.acknowledge$*", "u_status.g_lane*.g_column*.u_batch_sync.d$*", "u_status.g_lane*.g_column*.u_lost_sync.d$*", "u_staging*.batch_old_toggle$*", "u_staging*.loss_toggle$*", "u_staging*.core_reset_n$*", "egress_enable$*"]
+reason = "mailbox request and acknowledge toggles; the toggles that report to core_clk a closing line of each column written or lost, a closing line of before the last core reset written, and a lost line; each staging side's core reset region flop, which its host side synchronizes to tell which records are of before the reset; and the EGRESS_CONTROL enable that the holding buffers follow"
 
 [[crossing]]
 scheme = "synchroniser"
