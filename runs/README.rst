@@ -262,6 +262,20 @@ B                                                                               
                                                                                                          pass
 ``sixteenth_pass.rst``       lane       repair    -30.4     -1,180    +10.0      not read not run        trial: one round on the global
                                                                                                          route (124 cells); not kept
+``seventeenth_pass.rst``     lane       place     -4.5      -54       -6.4       not run  not run        2023f7c (three mends);
+                                                                                                         60,939 cells at synthesis
+``seventeenth_pass.rst``     lane       cts       -56.5     -14,819   +8.9       not run  not run        2023f7c
+``seventeenth_pass.rst``     lane       grt       -94.6     -40,289   +0.4       0        not run        2023f7c; after the stage's
+                                                                                                         repair
+``seventeenth_pass.rst``     top on     place     -11.0     -62       -35.8      not run  not run        2023f7c; 41,611 cells, 73%
+                             the lane's                                                                  with the lanes
+                             grt views
+``seventeenth_pass.rst``     top on     cts       -25.9     -1,036    +1.4       not run  not run        2023f7c; holding buffer to
+                             the lane's                                                                  holding buffer
+                             grt views
+``seventeenth_pass.rst``     top on     grt                                      994      not run        2023f7c; M2 257, M4 292,
+                             the lane's                                                                  M6 413
+                             grt views
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage
@@ -401,3 +415,10 @@ from -35.9 to +201.9 ps and the top's worst setup there from -115.8 to
 had repaired nothing with a setting of 1, which the pass mends. Sign-off's
 listed runs now take in the scenarios of the runs added for the mends,
 and its mutants catch 19 and 20 of 20 of the control draws.
+
+The seventeenth pass (``runs/seventeenth_pass.rst``) mends three more
+defects found at the top level (design review D8 to D10), each with a bench
+case that fails before the mend, and makes change order B's patch apply
+again. The lane of the new RTL reaches its global route at -94.6 ps with no
+overflow, and a top on its views reads -25.9 ps after the tree, with the
+north band's overflow (994) still open.

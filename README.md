@@ -96,7 +96,15 @@ run that fails on the RTL before the commit and passes on it
 reset got the same tree as the core reset, a kept flop for each host region
 one stage behind its synchronizer, because the fifteenth pass's top missed
 setup by 35.9 ps from the single host reset flop at the tree stage
-(`runs/sixteenth_pass.rst`). The
+(`runs/sixteenth_pass.rst`). At commit `2023f7c`, three more defects
+found by running the top level against the interface description are
+mended, each named with its failing case in the design review (D8 to
+D10): a lane with free slots that discarded data on a short hold with the
+egress disabled; a closing line staged before a core reset alone that
+counted the new batch of its column; and a batch released just before a
+host reset and staged after it, written but never counted. Each has a
+bench case that fails on the RTL before the commit and passes on it
+(`runs/seventeenth_pass.rst`). The
 areas below were measured on the placed databases of `runs/first_pass.rst`
 (standard cells after placement repair, taps aside; macros from their LEF).
 
@@ -147,14 +155,19 @@ runs named in the table, not from one run of one commit.
 
 ## Open items
 
-- The RTL of commits `17f707e` (the seven mends) and `6663e78` (the host
-  reset tree) has not been laid out to the end. The lane was routed and
-  repaired (`runs/sixteenth_pass.rst`), and a top was built through its
-  global route on views of the lane's global route (-80.4 ps after the
-  tree, 919 of overflow, most of it at the north band's center); the top's
-  layout on the routed lane, change orders A and B on the new databases,
-  the sign-off runs and the hand-off views are still to be built. Until
-  then the figures below are the old RTL's. Change order A's script finds
+- The RTL of commits `17f707e` (the seven mends), `6663e78` (the host
+  reset tree) and `2023f7c` (three more mends) has not been laid out to
+  the end. The lane of `2023f7c` was built through its global route and
+  its detailed route was started (`runs/seventeenth_pass.rst`), and a top
+  was built through its global route on views of that global route
+  (-25.9 ps after the tree, 994 of overflow, most of it at the north
+  band's center); the lane's repair and final stages, the top's layout on
+  the routed lane, change orders A and B on the new databases, the
+  sign-off runs and the hand-off views are still to be built. Until then
+  the figures below are the old RTL's. The crossings check has not judged
+  the crossing entries of `signoff/rxc_top.toml` and
+  `signoff/rxc_top_eco.toml` for the new synchronizers, since it reads a
+  final netlist; their names were read from the synthesized netlist. Change order A's script finds
   its logic on the new lane's netlist, but its incremental global route
   stopped (GRT-0183) on a copy of the lane's global route; change order
   B's script (`flow/eco_rxc_top.tcl`, `eco/change_b_cone.sv`) has not been
