@@ -126,6 +126,38 @@ sides' core reset flops reach their host-side synchronizers with 359.4 ps
 and more to spare. The overflow stays where it was, in the north band at
 the die's center (finding L4).
 
+Sign-off's bench, mutants and the CI dry run
+--------------------------------------------
+
+The CI dry run of 70f03b1 (a fresh clone, ``env -i``, 5 threads, beside
+the lane's route) passed its 11 steps in 3,567 s. Its mutants check drew
+from the new RTL and left three survivors at the top, two of them in the
+mends' logic: bit 1 of a lane's ``lost_previous`` stuck at 0 (the whole
+draw), which pulses ``batch_lost`` of column 1 on every cycle after a lost
+closing line, and ``u_staging2``'s ``slot_old`` loaded as 0 (the control
+draw), which counts an old closing line read from staging after the core
+reset. The bench's ``reset_irq`` run then got two stronger cases: a lost
+batch end in every column of every lane, each followed by three counted
+batches, and the core reset case on all four lanes at once with the old
+closing line behind four records. Each new case fails on a copy of the RTL
+with its mutation made by hand and passes on the RTL as it is; ``make sim``
+passes all 16 runs.
+
+================================ ======================= =======================
+``signoff run --only mutants``   bench of 70f03b1        last bench of this pass
+(whole draw, control draw)
+================================ ======================= =======================
+top                              29 of 30, 18 of 20      30 of 30, 19 of 20
+lane                             29 of 30, 20 of 20      not run
+================================ ======================= =======================
+
+The survivors left are the top's offset ring spill slot compare stuck at 1
+and the lane's reorder bank read enable held high, as in the sixteenth
+pass. Coverage at the top is 99.5% of lines and 99.4% of branches with
+either bench, and the lane's 99.5% and 99.3% with that of 70f03b1.
+``make eco-top-both``, ``make eco-top-sim`` (12 runs) and ``make
+eco-a-sim`` (its three expected verdicts) pass on 70f03b1.
+
 Not run, and weaknesses
 -----------------------
 

@@ -2607,6 +2607,7 @@ module rxc_top_tb;
     core_reset_between_batches();
     host_reset_after_release(26, 0);
     host_reset_after_release(25, 1);
+    host_reset_every_column();
   endtask
 
   // Reads a register while the egress holds no credit, giving one credit at a
@@ -2636,33 +2637,52 @@ module rxc_top_tb;
     if (tx_outstanding > 0) fail($sformatf("%0d tx credits left after the filler lines", tx_outstanding));
   endtask
 
-  // A core reset alone between two batch ends of one column. The first
-  // batch's lines were staged before the reset and are written after it,
-  // which must not count the second batch while its own closing line waits.
+  // one batch end of its own, from sender index
+  function automatic rxc_fragment send_batch_end(int lane, int column, int index);
+    int sender = int'(sender_of(lane, index));
+    rxc_fragment f = data_fragment(lane, index, next_seq[sender], column, random.between(1, 8),
+                                   random.between(1, 60), 1);
+    send(f);
+    next_seq[sender]++;
+    return f;
+  endfunction
+
+  // A core reset alone between two batch ends of one column, on every lane.
+  // The first batch's lines were staged before the reset behind two value
+  // lines of an earlier fragment, so its closing line is read from staging
+  // only after the reset has ended. Writing it must not count the second
+  // batch, whose own closing line still waits.
   task automatic core_reset_between_batches();
     bit [11:0] offsets[3] = '{COL_BATCHES, COL_BATCH_BYTES, COL_BATCH_VALUES};
-    int lane = random.below(LANES);
-    int column = random.below(COLUMNS);
-    int sender = int'(sender_of(lane, 26));
+    int column[LANES];
     int low_cycles = random.between(5, 15);
-    rxc_fragment batch[2];
-    longint unsigned closing[2];
+    rxc_fragment batch[LANES][2];
+    longint unsigned closing[LANES][2];
     bit [31:0] counted[3];
     bit [31:0] low;
     bit [31:0] high;
     bit [31:0] value;
+    bit [3:0] old_written = 0;
+    bit [3:0] new_written = 0;
     realtime seen;
     realtime written;
     int lines;
+    string columns = "";
 
     close_open_batches();
-    read_register(column_register(lane, column, COL_OFF_BASE_LO), low);
-    read_register(column_register(lane, column, COL_OFF_BASE_HI), high);
-    closing[0] = {16'd0, high[15:0], low[31:6], 6'd0};
-    spend_credits((lane + 1) % LANES, 0, 29);
-    batch[0] = data_fragment(lane, 26, next_seq[sender], column, random.between(1, 8), random.between(1, 60), 1);
-    send(batch[0]);
-    next_seq[sender]++;
+    for (int k = 0; k < LANES; k++) begin
+      column[k] = random.below(COLUMNS);
+      columns = {columns, $sformatf(" %0d", column[k])};
+      read_register(column_register(k, column[k], COL_OFF_BASE_LO), low);
+      read_register(column_register(k, column[k], COL_OFF_BASE_HI), high);
+      closing[k][0] = {16'd0, high[15:0], low[31:6], 6'd0};
+    end
+    spend_credits(0, (column[0] + 1) % COLUMNS, 29);
+    for (int k = 0; k < LANES; k++) begin
+      send_next(k, 26, column[k], 0, 64);
+      send_next(k, 26, column[k], 0, 64);
+      batch[k][0] = send_batch_end(k, column[k], 26);
+    end
     wait_sent();
     core_cycles(200);
 
@@ -2674,59 +2694,85 @@ module rxc_top_tb;
     wait_credits();
     set_bases(epoch);
     epoch++;
-    closing[1] = model.base_register[lane][column][1];
-    write_register(REG_IRQ_ENABLE, 32'(1 << lane));
-    batch[1] = data_fragment(lane, 26, next_seq[sender], column, random.between(1, 8), random.between(1, 60), 1);
-    send(batch[1]);
-    next_seq[sender]++;
+    write_register(REG_IRQ_ENABLE, 32'hF);
+    for (int k = 0; k < LANES; k++) begin
+      closing[k][1] = model.base_register[k][column[k]][1];
+      batch[k][1] = send_batch_end(k, column[k], 26);
+    end
     wait_sent();
     core_cycles(200);
-    $display("core reset between batches: lane %0d column %0d, core_rst_n low %0d cycles", lane, column, low_cycles);
-    if (irq_batch[lane] !== 1'b0) fail($sformatf("irq_batch[%0d] high before any line of the two batches", lane));
+    $display("core reset between batches: columns%s on lanes 0 to 3, core_rst_n low %0d cycles", columns,
+             low_cycles);
+    if (irq_batch !== 4'h0) fail($sformatf("irq_batch %b before any line of the batches around the core reset",
+                                           irq_batch));
 
-    // three credits for the lines staged before the reset
+    // One credit at a time, so that each lane writes the five lines staged
+    // before the reset and nothing after them.
     lines = lane_lines;
-    dma_extra = 3;
-    for (int i = 0; i < 400 && irq_batch[lane] !== 1'b1; i++) @(posedge core_clk);
-    if (irq_batch[lane] !== 1'b1)
-      fail($sformatf("irq_batch[%0d] not raised by the closing line %h staged before the core reset", lane,
-                     closing[0]));
-    if (lane_lines - lines != 3 || !model.writes.exists(closing[0]))
-      fail($sformatf("lane %0d: %0d lines written on three credits, closing line %h %s", lane, lane_lines - lines,
-                     closing[0], model.writes.exists(closing[0]) ? "among them" : "not among them"));
-    write_register(REG_IRQ_STATUS, 32'(1 << lane));
+    for (int i = 0; i < 40 && old_written != 4'hF; i++) begin
+      dma_extra = 1;
+      host_cycles(20);
+      for (int k = 0; k < LANES; k++) old_written[k] = model.writes.exists(closing[k][0]);
+    end
+    if (lane_lines - lines != 5 * LANES)
+      fail($sformatf("%0d lines written up to the last closing line staged before the core reset, expected %0d",
+                     lane_lines - lines, 5 * LANES));
+    for (int i = 0; i < 400 && irq_batch !== 4'hF; i++) @(posedge core_clk);
+    for (int k = 0; k < LANES; k++)
+      if (!old_written[k])
+        fail($sformatf("lane %0d: closing line %h staged before the core reset not written on 40 credits", k,
+                       closing[k][0]));
+      else if (irq_batch[k] !== 1'b1)
+        fail($sformatf("irq_batch[%0d] not raised by the closing line %h staged before the core reset", k,
+                       closing[k][0]));
+    write_register(REG_IRQ_STATUS, 32'hF);
 
     // The reset cleared the column's registers, and the batch staged before
-    // it is not counted. The new batch counts only once its closing line is
-    // on tx, and a line written in the last 100 ns before a response may not
-    // have reached the registers yet.
-    counted = '{32'd1, 32'(batch[1].value_bytes), 32'(batch[1].value_count)};
-    foreach (offsets[r]) begin
-      read_on_credit(column_register(lane, column, offsets[r]), value, seen, 60);
-      written = model.writes.exists(closing[1]) ? model.writes[closing[1]].time_seen : 0;
-      if (written == 0 || written > seen) begin
-        if (value != 0)
-          fail({$sformatf("lane %0d column %0d register 0x%03h read %h after the interrupt of the batch staged", lane,
-                          column, offsets[r], value),
-                $sformatf(" before the core reset, expected 0 (the next batch's closing line %h is still in staging)",
-                          closing[1])});
-      end else if (value != counted[r] && !(value == 0 && seen - written < 100.0))
-        fail({$sformatf("lane %0d column %0d register 0x%03h read %h after the interrupt of the batch staged", lane,
-                        column, offsets[r], value),
-              $sformatf(" before the core reset, expected %h (the next batch's closing line %h was written at %0t)",
-                        counted[r], closing[1], written)});
+    // it is not counted. The egress is off for the reads, so that the new
+    // batches' lines stay in staging. A closing line written in the last
+    // 100 ns before a response may not have reached the registers yet.
+    write_register(REG_EGRESS_CONTROL, 32'h0);
+    core_cycles(40);
+    egress_off_check = 1;
+    dma_mode = DMA_PLENTY;
+    for (int k = 0; k < LANES; k++) begin
+      counted = '{32'd1, 32'(batch[k][1].value_bytes), 32'(batch[k][1].value_count)};
+      foreach (offsets[r]) begin
+        read_register(column_register(k, column[k], offsets[r]), value);
+        seen = $realtime;
+        written = model.writes.exists(closing[k][1]) ? model.writes[closing[k][1]].time_seen : 0;
+        if (written == 0) begin
+          if (value != 0)
+            fail({$sformatf("lane %0d column %0d register 0x%03h read %h after the interrupt of the batch staged", k,
+                            column[k], offsets[r], value),
+                  $sformatf(" before the core reset, expected 0 (the next batch's closing line %h is still in staging)",
+                            closing[k][1])});
+        end else if (value != counted[r] && !(value == 0 && seen - written < 100.0))
+          fail({$sformatf("lane %0d column %0d register 0x%03h read %h after the interrupt of the batch staged", k,
+                          column[k], offsets[r], value),
+                $sformatf(" before the core reset, expected %h (the next batch's closing line %h was written at %0t)",
+                          counted[r], closing[k][1], written)});
+      end
     end
 
-    // rest of the new batch
-    dma_mode = DMA_PLENTY;
-    for (int i = 0; i < 2000 && !model.writes.exists(closing[1]); i++) @(posedge core_clk);
-    if (!model.writes.exists(closing[1]))
-      fail($sformatf("closing line %h of the batch after the core reset never written", closing[1]));
-    for (int i = 0; i < 64 && irq_batch[lane] !== 1'b1; i++) @(posedge core_clk);
-    if (irq_batch[lane] !== 1'b1)
-      fail($sformatf("irq_batch[%0d] not raised by the closing line %h after the core reset", lane, closing[1]));
-    foreach (offsets[r]) expect_register(column_register(lane, column, offsets[r]), counted[r]);
-    write_register(REG_IRQ_STATUS, 32'(1 << lane));
+    // rest of the new batches
+    egress_off_check = 0;
+    write_register(REG_EGRESS_CONTROL, 32'h1);
+    for (int i = 0; i < 2000 && new_written != 4'hF; i++) begin
+      @(posedge core_clk);
+      for (int k = 0; k < LANES; k++) new_written[k] = model.writes.exists(closing[k][1]);
+    end
+    for (int i = 0; i < 64 && irq_batch !== 4'hF; i++) @(posedge core_clk);
+    for (int k = 0; k < LANES; k++) begin
+      if (!new_written[k])
+        fail($sformatf("lane %0d: closing line %h of the batch after the core reset never written", k,
+                       closing[k][1]));
+      else if (irq_batch[k] !== 1'b1)
+        fail($sformatf("irq_batch[%0d] not raised by the closing line %h after the core reset", k, closing[k][1]));
+      counted = '{32'd1, 32'(batch[k][1].value_bytes), 32'(batch[k][1].value_count)};
+      foreach (offsets[r]) expect_register(column_register(k, column[k], offsets[r]), counted[r]);
+    end
+    write_register(REG_IRQ_STATUS, 32'hF);
     write_register(REG_IRQ_ENABLE, 32'h0);
     quiet();
   endtask
@@ -2821,6 +2867,73 @@ module rxc_top_tb;
     end
     write_register(REG_IRQ_STATUS, 32'(1 << lane));
     write_register(REG_ERROR_CAUSE, 32'h400);
+  endtask
+
+  // BATCHES, BATCH_BYTES and BATCH_VALUES of a column whose last counted
+  // batch is the single fragment f
+  task automatic expect_batch(int lane, int column, bit [31:0] batches, rxc_fragment f, string label);
+    bit [11:0] offsets[3] = '{COL_BATCHES, COL_BATCH_BYTES, COL_BATCH_VALUES};
+    bit [31:0] want[3];
+    bit [31:0] value;
+    want = '{batches, 32'(f.value_bytes), 32'(f.value_count)};
+    foreach (offsets[r]) begin
+      read_register(column_register(lane, column, offsets[r]), value);
+      if (value != want[r])
+        fail($sformatf("lane %0d column %0d register 0x%03h read %h %s, expected %h", lane, column, offsets[r],
+                       value, label, want[r]));
+    end
+  endtask
+
+  // In every column of every lane a counted batch is followed by a batch end
+  // whose lines wait for tx_credit and are discarded by a host reset. The
+  // batches after the reset must be counted as usual. The last two go out
+  // back to back, so that a batch end let go before the closing line of the
+  // batch ahead of it shows in the counts.
+  task automatic host_reset_every_column();
+    bit [31:0] earlier[LANES][COLUMNS];
+    rxc_fragment batch[LANES][COLUMNS];
+    int low_cycles = random.between(5, 10);
+    realtime start;
+    realtime staged;
+    realtime fall;
+
+    close_open_batches();
+    foreach (earlier[k, c]) read_register(column_register(k, c, COL_BATCHES), earlier[k][c]);
+    foreach (batch[k, c]) batch[k][c] = send_batch_end(k, c, 30);
+    drain();
+    foreach (batch[k, c]) expect_batch(k, c, earlier[k][c] + 1, batch[k][c], "before the host reset");
+    write_register(REG_IRQ_STATUS, 32'hF);
+
+    // batch ends lost to the host reset
+    spend_credits(0, 0, 29);
+    start = $realtime;
+    foreach (batch[k, c]) batch[k][c] = send_batch_end(k, c, 30);
+    wait_sent();
+    core_cycles(200);
+    staged = $realtime;
+    host_reset_begin();
+    fall = $realtime;
+    host_cycles(low_cycles);
+    @(negedge host_clk);
+    host_rst_n = 1'b1;
+    egress_lines = 0;
+    dma_mode = DMA_PLENTY;
+    model.add_loss(start, staged, fall + 5.0 * host_period);
+    model.cause_set[10] = 1'b1;
+    quiet();
+    $display("host reset with a batch end of every column staged: host_rst_n low %0d cycles", low_cycles);
+    expect_register(REG_IRQ_STATUS, 32'h0);
+    write_register(REG_ERROR_CAUSE, 32'h400);
+
+    // one batch, then two back to back
+    foreach (batch[k, c]) batch[k][c] = send_batch_end(k, c, 30);
+    drain();
+    foreach (batch[k, c]) expect_batch(k, c, earlier[k][c] + 2, batch[k][c], "after the host reset");
+    foreach (batch[k, c]) void'(send_batch_end(k, c, 30));
+    foreach (batch[k, c]) batch[k][c] = send_batch_end(k, c, 30);
+    drain();
+    foreach (batch[k, c]) expect_batch(k, c, earlier[k][c] + 4, batch[k][c], "after two more batches");
+    write_register(REG_IRQ_STATUS, 32'hF);
   endtask
 
   // Two batch ends of one sender, to columns first and second, behind an
