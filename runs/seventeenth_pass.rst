@@ -97,9 +97,13 @@ stage's repair)                     overflow
 =================================== ======================================
 
 The fifteenth pass's global route read -117.4 ps with no overflow. The
-global route stage took 26 minutes. The detailed route's first pass ended
-at 24,280 violations (36,491 in the sixteenth pass). The route was still
-running when this record was written.
+global route stage took 26 minutes. The detailed route's four passes
+counted 24,280, 5,021, 4,232 and 750 violations, and it ended at 786 by its
+own count, in 2 h 54 min at 8 threads (the sixteenth pass: 36,491, 6,758,
+5,454 and 1,098 in 2 h 56 min). ``make lane-final THREADS=12`` was then
+started from this route (extraction, repair and its route, final stage);
+it was running when this record was written, so no extracted figure of
+this route is recorded here.
 
 The top on the new lane's global-route views
 --------------------------------------------
@@ -148,21 +152,23 @@ passes all 16 runs.
 (whole draw, control draw)
 ================================ ======================= =======================
 top                              29 of 30, 18 of 20      30 of 30, 19 of 20
-lane                             29 of 30, 20 of 20      not run
+lane                             29 of 30, 20 of 20      29 of 30, 20 of 20
 ================================ ======================= =======================
 
 The survivors left are the top's offset ring spill slot compare stuck at 1
 and the lane's reorder bank read enable held high, as in the sixteenth
 pass. Coverage at the top is 99.5% of lines and 99.4% of branches with
-either bench, and the lane's 99.5% and 99.3% with that of 70f03b1.
+either bench, and the lane's 99.5% and 99.3%. The last bench's runs were
+made in folders of their own (``signoff run -j 5`` at the top, ``-j 4`` in
+the lane, ``--only design,bench,coverage,mutants``).
 ``make eco-top-both``, ``make eco-top-sim`` (12 runs) and ``make
 eco-a-sim`` (its three expected verdicts) pass on 70f03b1.
 
 Not run, and weaknesses
 -----------------------
 
-- The lane's repair stage with its route, final stage, views and sign-off
-  run; the top on the routed lane's views; change orders A and B on the new
+- The lane's repair stage with its route and final stage (running when
+  this record was written), its views and sign-off run; the top on the routed lane's views; change orders A and B on the new
   databases; every sign-off run, the scan simulation, flat timing and the
   hand-off views.
 - The crossings check has not judged the new entries: it reads the final

@@ -132,8 +132,8 @@ the north gives 174 um, which is 6:1.
 | crossings | bounded to 0.9 ns | both levels pass at sign-off | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
 | lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | sign-off `bench` on e378ebc and on ffa48bf; `make sim` on 17f707e |
 | credit return | at most 8 cycles | 8 | sign-off `bench` on e378ebc and on ffa48bf; `make sim` on 17f707e |
-| coverage | 90% of lines and branches | top 99.5% and 99.4%, lane 99.5% and 99.3% (the eleven runs of sign-off's bench, with the chained scenarios, on the RTL of 2023f7c); top 99.6% and 99.3%, lane 99.7% and 99.3% on ffa48bf | `signoff run --only coverage` in `make ci` on 70f03b1 (a fresh clone) and, for the top with the seventeenth pass's last bench, in a folder of its own (`runs/seventeenth_pass.rst`); on ffa48bf `runs/third_pass.rst` |
-| mutants | 26 of 30, 14 of 20 | top 30 of 30 and 19 of 20 with the seventeenth pass's last bench, 29 of 30 and 18 of 20 with that of 70f03b1; lane 29 of 30 and 20 of 20 with that of 70f03b1; all on the RTL of 2023f7c (survivors listed in `tb/README.rst`); top 29 of 30 and 20 of 20, lane 28 of 30 and 20 of 20 on ffa48bf | `signoff run --only mutants` in `make ci` on 70f03b1 and in a folder of its own (`runs/seventeenth_pass.rst`); on ffa48bf `runs/third_pass.rst` |
+| coverage | 90% of lines and branches | top 99.5% and 99.4%, lane 99.5% and 99.3% (the eleven runs of sign-off's bench, with the chained scenarios, on the RTL of 2023f7c); top 99.6% and 99.3%, lane 99.7% and 99.3% on ffa48bf | `signoff run --only coverage` in `make ci` on 70f03b1 (a fresh clone) and, with the seventeenth pass's last bench, in folders of their own (`runs/seventeenth_pass.rst`); on ffa48bf `runs/third_pass.rst` |
+| mutants | 26 of 30, 14 of 20 | top 30 of 30 and 19 of 20 with the seventeenth pass's last bench, 29 of 30 and 18 of 20 with that of 70f03b1; lane 29 of 30 and 20 of 20 with either; all on the RTL of 2023f7c (survivors listed in `tb/README.rst`); top 29 of 30 and 20 of 20, lane 28 of 30 and 20 of 20 on ffa48bf | `signoff run --only mutants` in `make ci` on 70f03b1 and in a folder of its own (`runs/seventeenth_pass.rst`); on ffa48bf `runs/third_pass.rst` |
 | lane size | about 21,000 cells | 60,939 cells at synthesis with `COLUMNS` = 2 on the RTL of 2023f7c, 59,704 in `runs/lane_grt.txt` (bound 63,000) | `runs/seventeenth_pass.rst`, `runs/lane_grt.txt` |
 | top size | about 18,000 cells | 41,611 cells at synthesis on the RTL of 2023f7c; 39,108 cells at synthesis with the rotation in each holding buffer (eighth pass), 32,088 before it and 28,419 before the third pass's RTL; 46,462 after the tree (bound 54,000) | `runs/seventeenth_pass.rst`, `runs/eighth_pass.rst`, `runs/third_pass.rst` |
 | lane outline | 2:1 at 46% | 244 x 122 um at 46% placed; 50.0% in the fourteenth pass's final database (check-levels fails at 46 +/- 2) | `runs/lane_grt.txt`, `runs/fourteenth_pass.rst` |
@@ -157,8 +157,9 @@ runs named in the table, not from one run of one commit.
 
 - The RTL of commits `17f707e` (the seven mends), `6663e78` (the host
   reset tree) and `2023f7c` (three more mends) has not been laid out to
-  the end. The lane of `2023f7c` was built through its global route and
-  its detailed route was started (`runs/seventeenth_pass.rst`), and a top
+  the end. The lane of `2023f7c` was built through its detailed route
+  (786 router violations after four passes; its repair and final stages
+  were running when this landed, `runs/seventeenth_pass.rst`), and a top
   was built through its global route on views of that global route
   (-25.9 ps after the tree, 994 of overflow, most of it at the north
   band's center); the lane's repair and final stages, the top's layout on
