@@ -267,8 +267,10 @@ B                                                                               
 ``seventeenth_pass.rst``     lane       cts       -56.5     -14,819   +8.9       not run  not run        2023f7c
 ``seventeenth_pass.rst``     lane       grt       -94.6     -40,289   +0.4       0        not run        2023f7c; after the stage's
                                                                                                          repair
-``seventeenth_pass.rst``     lane       route     not read                       0        786            four passes, 2 h 54 min at 8
-                                                                                                         threads; not extracted here
+``seventeenth_pass.rst``     lane       route     -87.7     -31,360   -7.8       0        786            four passes, 2 h 54 min at 8
+                                                                                                         threads; extracted
+``seventeenth_pass.rst``     lane       repair    -34.4     -822      +10.0      not read not run        placement estimate; 1,453
+                                                                                                         cells; its route was running
 ``seventeenth_pass.rst``     top on     place     -11.0     -62       -35.8      not run  not run        2023f7c; 41,611 cells, 73%
                              the lane's                                                                  with the lanes
                              grt views

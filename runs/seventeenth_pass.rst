@@ -101,9 +101,21 @@ global route stage took 26 minutes. The detailed route's four passes
 counted 24,280, 5,021, 4,232 and 750 violations, and it ended at 786 by its
 own count, in 2 h 54 min at 8 threads (the sixteenth pass: 36,491, 6,758,
 5,454 and 1,098 in 2 h 56 min). ``make lane-final THREADS=12`` was then
-started from this route (extraction, repair and its route, final stage);
-it was running when this record was written, so no extracted figure of
-this route is recorded here.
+started from this route (extraction, repair and its route, final stage).
+Its repair read, before its route:
+
+=================================== ======================================
+state                               setup (TNS), hold
+=================================== ======================================
+extracted route, before repair      -87.7 ps (-31.4 ns), -7.8 ps
+after repair, changed nets on the   -34.4 ps (-0.82 ns), +10.0 ps
+placement estimate
+=================================== ======================================
+
+It added or resized 1,453 cells, took the slew and load misses from 71 to
+0, and routes 3,560 nets again; its route and the final stage were running
+when this record was written. The sixteenth pass's route read -69.4 ps
+extracted and -10.0 ps after its repair on the same estimate.
 
 The top on the new lane's global-route views
 --------------------------------------------
@@ -162,7 +174,8 @@ either bench, and the lane's 99.5% and 99.3%. The last bench's runs were
 made in folders of their own (``signoff run -j 5`` at the top, ``-j 4`` in
 the lane, ``--only design,bench,coverage,mutants``).
 ``make eco-top-both``, ``make eco-top-sim`` (12 runs) and ``make
-eco-a-sim`` (its three expected verdicts) pass on 70f03b1.
+eco-a-sim`` (its three expected verdicts) pass on 70f03b1, and ``make
+eco-top-sim`` passes its 12 runs again with the last bench.
 
 Not run, and weaknesses
 -----------------------
