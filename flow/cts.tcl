@@ -742,7 +742,13 @@ puts "Clock tree: $released held nets released for hold repair"
 
 # The hold margin covers the few ps that a block loses once it is timed flat
 # with the level above. The delay cells are freed for this repair alone.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_*}]
+# HOLD_CELLS names them; the top frees the longer ones too, since its input
+# ports' hold took four HB1xp67 a bit at the die center's north band
+# (runs/eighteenth_pass.rst).
+set hold_cells [expr {[info exists ::env(HOLD_CELLS)] ? $::env(HOLD_CELLS) : "HB1xp67"}]
+foreach cell $hold_cells {
+  unset_dont_use [get_lib_cells */${cell}_ASAP7_75t_*]
+}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 set_dont_use {HB*}
 detailed_placement

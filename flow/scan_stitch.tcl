@@ -57,6 +57,7 @@ set chains_file [open $out/reports/scan_chains.txt w]
 puts $chains_file "# chain input output clock flops tail_cell"
 set listing {}
 set stitched 0
+set hops 0
 foreach {clock first count} $::env(SCAN_CHAINS) {
   if {![dict exists $domains $clock]} {
     fail "no scan flops on $clock"
@@ -113,10 +114,30 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
 
     set index [expr {$first + $chain}]
     set previous [port_net $block "scan_in\[$index\]"]
+    set previous_inst ""
     foreach inst $order {
       # The top's ingress register drives the word trunks, whose nets are
       # held from repair (flow/gpl_rxc_top.tcl); its scan input joins them.
       set held [$previous isDoNotTouch]
+      # A held net is never buffered, so a long hop of the chain from it
+      # would load the trunk's start. Such a hop leaves from a buffer placed
+      # beside the held net's driver, and repair can then buffer the hop.
+      if {$held && $previous_inst ne ""} {
+        lassign [$previous_inst getLocation] from_x from_y
+        lassign [$inst getLocation] to_x to_y
+        if {abs($to_x - $from_x) + abs($to_y - $from_y) > 20 * $dbu} {
+          set hop [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_hop_[incr hops]]
+          set hop_net [odb::dbNet_create $block scan_hop_${hops}_net]
+          $previous setDoNotTouch 0
+          [$hop findITerm A] connect $previous
+          $previous setDoNotTouch 1
+          [$hop findITerm Y] connect $hop_net
+          $hop setLocation $from_x $from_y
+          $hop setPlacementStatus PLACED
+          set previous $hop_net
+          set held 0
+        }
+      }
       if {$held} {
         $previous setDoNotTouch 0
       }
@@ -124,6 +145,7 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
       if {$held} {
         $previous setDoNotTouch 1
       }
+      set previous_inst $inst
       set previous [[$inst findITerm QN] getNet]
       if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block "[$inst getName]_scan"]
@@ -182,4 +204,4 @@ foreach clock [dict keys $domains] {
 if {$stitched != $swapped} {
   fail "$stitched flops stitched of $swapped"
 }
-puts "Scan stitch: $stitched flops in [expr {[llength $listing] / 2}] chains"
+puts "Scan stitch: $stitched flops in [expr {[llength $listing] / 2}] chains, $hops hops from held nets buffered"

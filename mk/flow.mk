@@ -109,7 +109,8 @@ rxc_top_ENV := CORE_MARGIN=2.16 CHANNEL_WIDTH=10 MACRO_HALO=1.08 TAP_DISTANCE=25
 rxc_top_CTS_ENV := CTS_OPTIONS="-apply_ndr none" MACRO_CLOCK_BUFFERS=1 \
   LANE_CLOCK_TREE=1 LANE_CLOCK_SPACING=130 LANE_CLOCK_BUFFER=BUFx24_ASAP7_75t_L \
   CLOCK_TAPS="16 166 20" CLOCK_TAP_SPACING=80 CLOCK_DELAY_STEP=25 \
-  MACRO_CLOCK_LEAF=nearest MACRO_LEAF_RADIUS=150 CLOCK_FAR_SINK=60
+  MACRO_CLOCK_LEAF=nearest MACRO_LEAF_RADIUS=150 CLOCK_FAR_SINK=60 \
+  HOLD_CELLS="HB1xp67 HB2xp67 HB3xp67 HB4xp67"
 # The holding buffers stand above their lanes and the rotated word runs in
 # trunks over them, at heights clear of the supply stacks' M6 pads
 # (flow/gpl_rxc_top.tcl; TRUNK_MARGIN, TRUNK_GCELL above). Nothing is held
