@@ -117,7 +117,10 @@ module rxc_slots
   // own count. The sum is spread over two cycles, per group of eight and
   // then in total, to keep it off the cycle of the apply.
   logic [SLOTS-1:0] flush_bad;
-  logic [3:0]       bad_group [8];
+  // Packed, so that synthesis keeps each group as plain flops under its own
+  // name. As an unpacked array it became a memory of two widened words, and
+  // the register proof then paired the bits with the wrong groups.
+  logic [7:0][3:0]  bad_group;
   logic [4:0]       bad_pair [4];
   logic [5:0]       bad_half [2];
 
