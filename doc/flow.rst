@@ -432,7 +432,10 @@ nets are held, the setup repair of ``dpl.tcl`` and ``cts.tcl`` swaps no pins
 and clones no gates, which would move a load's pin on a held net (ODB-0372),
 and the scan stitch releases a held net for the moment that it joins a scan
 input to it
-(``runs/fourth_pass.rst``).
+(``runs/fourth_pass.rst``). A chain that leaves a held net for a flop more
+than 20 um away starts that hop at a ``BUFx2`` beside the net's driver, so
+that repair can buffer the hop and the trunk's start carries only the
+buffer's pin (``runs/eighteenth_pass.rst``).
 
 Clock tree
 ----------
@@ -463,8 +466,10 @@ arrive later by more than half a buffer's delay. The SDC is read again with
 ``clock_tree_built`` set, so that the port budgets count from the built tree,
 and slew, capacitance, setup and then hold are repaired. Hold is repaired
 with 10 ps to spare, the few ps that a block loses when it is timed flat with
-the level above, and the ``HB1xp67`` delay cells are allowed for that repair
-alone.
+the level above, and the delay cells named in ``HOLD_CELLS`` are allowed for
+that repair alone: ``HB1xp67`` in the lane, ``HB1xp67`` to ``HB4xp67`` at the
+top, whose input ports' hold otherwise took up to four ``HB1xp67`` a bit at
+the north band's center (``runs/eighteenth_pass.rst``).
 
 In the lane two settings of ``rxc_lane_CTS_ENV`` change where clock pins
 hang. With ``MACRO_CLOCK_BUFFERS=parent`` each register file clock pin gets

@@ -280,6 +280,17 @@ B                                                                               
 ``seventeenth_pass.rst``     top on     grt                                      994      not run        2023f7c; M2 257, M4 292,
                              the lane's                                                                  M6 413
                              grt views
+``eighteenth_pass.rst``      lane       final     -57.4     -3,567    +5.0       0        784            2023f7c; extracted; 9 slew
+                                                                                                         pins; sign-off: 20 checks
+                                                                                                         pass, rtl fails (L8)
+``eighteenth_pass.rst``      top        place     -276.1    -2,403    -32.5      not run  not run        2023f7c, final lane views; a
+                                                                                                         scan hop on a held trunk net
+``eighteenth_pass.rst``      top        cts       -266.0    -16,053   -3.5       not run  not run        6,671 hold buffers
+``eighteenth_pass.rst``      top        grt                                      1,102    not run        M2 293, M4 252, M6 534
+``eighteenth_pass.rst``      top        place     -9.0      -36       -32.5      not run  not run        scan hop buffered
+``eighteenth_pass.rst``      top        cts       -53.2     -6,008    +8.7       not run  not run        HB1 to HB4 for hold; 3,706
+                                                                                                         hold buffers
+``eighteenth_pass.rst``      top        grt                                      975      not run        M2 243, M4 230, M6 492
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage
@@ -426,3 +437,14 @@ case that fails before the mend, and makes change order B's patch apply
 again. The lane of the new RTL reaches its global route at -94.6 ps with no
 overflow, and a top on its views reads -25.9 ps after the tree, with the
 north band's overflow (994) still open.
+
+The eighteenth pass (``runs/eighteenth_pass.rst``) finishes that lane
+(-57.4 ps, 784 router violations) and signs it off: 20 checks pass, and the
+register proof fails on a slot manager array that synthesis had widened
+into two memory words (finding L8), which commit c41730c mends in the RTL.
+The top on the lane's views found a scan hop that loaded a held trunk net
+(-266.0 ps after the tree) and about 1,300 short delay cells on the ``rx_``
+inputs at the north band's center; with the hop buffered and the longer
+delay cells freed, the tree reads -53.2 ps with 3,706 hold buffers against
+6,671, and the global route's overflow falls from 1,102 to 975. The lane is
+built again from synthesis on the mended RTL.

@@ -20,15 +20,19 @@ band, the band and channel cells (grey) and the top's M6 (blue) and M7
 center crowd the two inner lanes.
 
 **The design is not signed off, and release 1.0 has not been made.** The
-RTL changed at commit `17f707e` to mend seven defects and at `6663e78` to
-give the host reset a flop per region (see RTL freeze below). Of that RTL
-only the lane has been routed, and its repair has not been finished
-(`runs/sixteenth_pass.rst`): every sign-off figure on this page comes from
-the RTL before it, and `make` builds both levels again. No
-configuration passes `signoff run`, so none can pass `signoff run
---release`, and `make signoff` has not run end to end. Every miss is listed
-with its figure in `signoff/pending`. The build holds both revisions as
-routed databases, and the last whole `signoff run` of each is recorded in
+RTL changed at commits `17f707e`, `6663e78` and `2023f7c` to mend ten
+defects and at `c41730c` so that the lane's register proof pairs its flops
+(see RTL freeze below). The lane of `2023f7c` was laid out to the end and
+had a whole sign-off run in the eighteenth pass (`runs/eighteenth_pass.rst`):
+20 checks pass, the register proof fails (finding L8, mended by `c41730c`),
+and its other misses are in `signoff/pending`. The lane of `c41730c` is
+being built, and a top of the new RTL has been built only through its
+global route, so every sign-off figure of the top and of the change orders
+on this page comes from the RTL before `17f707e`, and `make` builds both
+levels again. No configuration passes `signoff run`, so none can pass
+`signoff run --release`, and `make signoff` has not run end to end. Every
+miss is listed with its figure in `signoff/pending`. The last whole
+`signoff run --record` of each configuration is recorded in
 `runs/signoff.csv`:
 
 - base lane (fourteenth pass, `runs/fourteenth_pass.rst`): 21 checks pass,
@@ -37,6 +41,11 @@ routed databases, and the last whole `signoff run` of each is recorded in
   slew miss is closed); slack (setup -33.4 ps in the ninth pass, -62.3 ps
   now), routing (582 router violations), DRC (4 rules), LVS (66 shorts),
   drop (0.553%) and slew (4 pins) stay open;
+- base lane of `2023f7c` (eighteenth pass, a whole run without `--record`,
+  so `runs/signoff.csv` keeps the fourteenth pass's figures): 20 checks
+  pass; the register proof fails on 9 registers (L8); setup -57.4 ps, 503
+  router violations (48 shorts at LVS), DRC 5 rules, 9 slew pins, port skew
+  54.4 ps and clock slew 68.1 ps stay open, and the drop now passes;
 - base top (thirteenth pass, `runs/thirteenth_pass.rst`, on the ninth
   pass's lane views): 21 checks pass;
   setup -314.4 ps and hold -48.1 ps by sign-off's `slack` check, 17,027
@@ -104,7 +113,11 @@ egress disabled; a closing line staged before a core reset alone that
 counted the new batch of its column; and a batch released just before a
 host reset and staged after it, written but never counted. Each has a
 bench case that fails on the RTL before the commit and passes on it
-(`runs/seventeenth_pass.rst`). The
+(`runs/seventeenth_pass.rst`). At commit `c41730c` the slot manager's
+`bad_group` became a packed array, because sign-off's register proof of
+the seventeenth pass's lane failed on 9 registers: synthesis had widened
+the unpacked array into two memory words whose bits the proof paired with
+the wrong groups (finding L8, `runs/eighteenth_pass.rst`). The
 areas below were measured on the placed databases of `runs/first_pass.rst`
 (standard cells after placement repair, taps aside; macros from their LEF).
 
@@ -124,23 +137,23 @@ the north gives 174 um, which is 6:1.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| `core_clk`, lane | 943 ps | fourteenth pass: -62.3 ps at SS by sign-off's `slack` check (528 of 31,796 endpoints, -6.97 ns in all), -3.3 ps on the repair's estimate; ninth pass -33.4 ps; not met | `runs/fourteenth_pass.rst`, `runs/ninth_pass.rst` |
+| `core_clk`, lane | 943 ps | eighteenth pass, the lane of `2023f7c`: -57.4 ps at SS by sign-off's `slack` check (206 of 32,168 endpoints, -3.57 ns in all), -34.4 ps on the repair's estimate; fourteenth pass -62.3 ps; not met | `runs/eighteenth_pass.rst`, `runs/fourteenth_pass.rst` |
 | `core_clk`, top | 943 ps | thirteenth pass: -314.4 ps at SS by sign-off's `slack` check (1,383 of 21,886 endpoints, -118.2 ns in all), from the core reset synchronizer through buffered reset wires, after the repair stage's full route (-56.0 ps on the repair's own estimate); tenth pass -348.3 ps; not met | `runs/thirteenth_pass.rst`, `runs/tenth_pass.rst` |
 | `host_clk`, top | 1000 ps | thirteenth pass: worst setup +69.9 ps at SS in the final stage's report of the `host_clk` path group (extracted; that report's `core_clk` worst, -314.4 ps, equals sign-off's); sign-off's `slack` check reports the worst of both clocks only; met by the flow's report | `runs/thirteenth_pass.rst` |
-| hold | 0 ps | lane met in both modes at every corner (sign-off's `slack` check, fourteenth pass); top -48.1 ps (FF, 129 endpoints, thirteenth pass, sign-off); not met at the top | `runs/fourteenth_pass.rst`, `runs/thirteenth_pass.rst` |
+| hold | 0 ps | lane met in both modes at every corner (sign-off's `slack` check, fourteenth pass, and +4.8 ps at FF in the eighteenth); top -48.1 ps (FF, 129 endpoints, thirteenth pass, sign-off); not met at the top | `runs/fourteenth_pass.rst`, `runs/thirteenth_pass.rst` |
 | flat timing | met in both modes | thirteenth pass's top with the ninth pass's lane: func setup -314.4 ps (SS) and -53.9 ps (FF), hold -53.3 ps and -49.4 ps (SS, FF); shift hold -75.4 ps and -68.3 ps; 826 of 2,242 port registers more than 30 ps from the mean at SS, 749 at FF; not met | `runs/thirteenth_pass.rst` |
 | crossings | bounded to 0.9 ns | both levels pass at sign-off | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
 | lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | sign-off `bench` on e378ebc and on ffa48bf; `make sim` on 17f707e |
 | credit return | at most 8 cycles | 8 | sign-off `bench` on e378ebc and on ffa48bf; `make sim` on 17f707e |
 | coverage | 90% of lines and branches | top 99.5% and 99.4%, lane 99.5% and 99.3% (the eleven runs of sign-off's bench, with the chained scenarios, on the RTL of 2023f7c); top 99.6% and 99.3%, lane 99.7% and 99.3% on ffa48bf | `signoff run --only coverage` in `make ci` on 70f03b1 (a fresh clone) and, with the seventeenth pass's last bench, in folders of their own (`runs/seventeenth_pass.rst`); on ffa48bf `runs/third_pass.rst` |
 | mutants | 26 of 30, 14 of 20 | top 30 of 30 and 19 of 20 with the seventeenth pass's last bench, 29 of 30 and 18 of 20 with that of 70f03b1; lane 29 of 30 and 20 of 20 with either; all on the RTL of 2023f7c (survivors listed in `tb/README.rst`); top 29 of 30 and 20 of 20, lane 28 of 30 and 20 of 20 on ffa48bf | `signoff run --only mutants` in `make ci` on 70f03b1 and in a folder of its own (`runs/seventeenth_pass.rst`); on ffa48bf `runs/third_pass.rst` |
-| lane size | about 21,000 cells | 60,939 cells at synthesis with `COLUMNS` = 2 on the RTL of 2023f7c, 59,704 in `runs/lane_grt.txt` (bound 63,000) | `runs/seventeenth_pass.rst`, `runs/lane_grt.txt` |
+| lane size | about 21,000 cells | 60,856 cells at synthesis with `COLUMNS` = 2 on the RTL of c41730c (60,939 on 2023f7c), 56,130 logic cells by sign-off's `size` check on the lane of 2023f7c (bound 63,000) | `runs/eighteenth_pass.rst`, `runs/seventeenth_pass.rst` |
 | top size | about 18,000 cells | 41,611 cells at synthesis on the RTL of 2023f7c; 39,108 cells at synthesis with the rotation in each holding buffer (eighth pass), 32,088 before it and 28,419 before the third pass's RTL; 46,462 after the tree (bound 54,000) | `runs/seventeenth_pass.rst`, `runs/eighth_pass.rst`, `runs/third_pass.rst` |
-| lane outline | 2:1 at 46% | 244 x 122 um at 46% placed; 50.0% in the fourteenth pass's final database (check-levels fails at 46 +/- 2) | `runs/lane_grt.txt`, `runs/fourteenth_pass.rst` |
+| lane outline | 2:1 at 46% | 244 x 122 um at 46% placed; 50.0% in the fourteenth pass's final database (check-levels fails at 46 +/- 2), 50.5% by sign-off on the lane of `2023f7c` | `runs/lane_grt.txt`, `runs/fourteenth_pass.rst`, `runs/eighteenth_pass.rst` |
 | top outline | 6:1, no pins on the short edges | 1,044 x 174 um, pins on the long edges | `runs/top_grt.txt` |
 | SLVT share | at most 28% per level | lane 8.3% (fourteenth pass), top 4.7% (thirteenth pass) in the final databases (`make check-levels`); met | `runs/fourteenth_pass.rst` |
 | scan | every chain shifts | `make scan-sim` on the final netlists (ninth pass's lane, thirteenth pass's top): the lane's 8 chains of 1,912 and 1,913 flops and the top's 36 chains, its lanes' 32 included, each shift 1,024 bits with no mismatch, each netlist with a listing traced from the same database; met | `runs/thirteenth_pass.rst` |
-| IR drop | 3% (0.5% lane, 2.5% top) | lane 0.553% (VDD, fourteenth pass), top 3.01% (VDD) and 3.09% (VSS, thirteenth pass, the grid of the second pass), 3.65% together by `make check-levels`; not met | `runs/fourteenth_pass.rst`, `runs/thirteenth_pass.rst` |
+| IR drop | 3% (0.5% lane, 2.5% top) | lane 0.470% (VSS) and 0.402% (VDD) on the lane of `2023f7c` (eighteenth pass), 0.553% (VDD, fourteenth pass), top 3.01% (VDD) and 3.09% (VSS, thirteenth pass, the grid of the second pass), 3.65% together by `make check-levels`; not met | `runs/fourteenth_pass.rst`, `runs/thirteenth_pass.rst` |
 | change order A provision | 60 ps setup slack on the release-stall path in the base lane | fourteenth pass's final lane: 51.2 ps into the column-update enables, 72.7 ps from the stall inputs; not met (ninth pass: 61.3 ps and 62.4 ps) | `make eco-a-provision`, `runs/fourteenth_pass.rst` |
 | change order A | stalls only under the next fragment's beat count | the stall run holds on the base and releases on the change, on the RTL and on the twelfth pass's ECO netlist; ECO of 85 cells with one flop (0.13%) routed, its registered term +125.4 ps; a whole sign-off run passes 22 checks, and the ECO lane's misses are the base lane's | `runs/eco_a.rst`, `runs/eco_a_registered.rst`, `runs/twelfth_pass.rst` |
 | change order B | a lane past the high-water mark wins the next grant; off at reset | the priority run passes on the patched RTL and on the routed ECO netlist (145 cells, 0.28%), and fails on the base and five bad cases; a whole sign-off run on the registered term's lane views (thirteenth pass) passes 22 checks with frozen, the register proof and the ECO's goals; met at function, the base top's timing, routing, DRC and LVS open | `runs/eco_b.rst`, `runs/eleventh_pass.rst`, `runs/thirteenth_pass.rst` |
