@@ -148,3 +148,31 @@ center (x 480 to 570 um)
 The top takes both (``HOLD_CELLS`` in its tree settings). The repair stage
 on the route still frees HB1xp67 alone. The overflow is lower but not
 gone, and the rest of it stays in the north band (finding L4).
+
+The lane built again on the mended RTL
+--------------------------------------
+
+``make sim`` passes its 16 runs on commit c41730c, and ``make xcheck``
+passes. ``make lane-final lane-abstract THREADS=12`` then started from
+synthesis, with the flow of commit c4d87f5 (its global placement writes
+"0 hops from held nets buffered" for the lane):
+
+=================================== ==================== ====================
+stage                               2023f7c (seventeenth c41730c
+                                    pass)
+=================================== ==================== ====================
+synthesis: cells, flops             60,939, 15,485       60,856, 15,485
+place: setup (TNS), hold            -4.5 ps (-0.05 ns),  -4.0 ps (-0.02 ns),
+                                    -6.4 ps              -5.8 ps
+tree: setup (TNS), hold             -56.5 ps (-14.8 ns), -30.0 ps (-4.25 ns),
+                                    +8.9 ps              +2.7 ps
+global route (estimate, after the   -94.6 ps (-40.3 ns), -61.0 ps (-21.3 ns),
+stage's repair)                     +0.4 ps; no overflow -8.7 ps; no overflow
+=================================== ==================== ====================
+
+The global route stage took 24 minutes.
+
+A CI dry run of commit 14f8c86 (a fresh clone, ``env -i``, 3 threads,
+beside the lane's build) passed its 11 steps in 4,306 s. Its function checks
+give the same coverage and mutants as on 2023f7c: top 99.5% and 99.4%, 30
+of 30 and 19 of 20; lane 99.5% and 99.3%, 29 of 30 and 20 of 20.
