@@ -291,6 +291,15 @@ B                                                                               
 ``eighteenth_pass.rst``      top        cts       -53.2     -6,008    +8.7       not run  not run        HB1 to HB4 for hold; 3,706
                                                                                                          hold buffers
 ``eighteenth_pass.rst``      top        grt                                      975      not run        M2 243, M4 230, M6 492
+``eighteenth_pass.rst``      lane       place     -4.0      -20       -5.8       not run  not run        c41730c (packed bad_group);
+                                                                                                         60,856 cells at synthesis
+``eighteenth_pass.rst``      lane       cts       -30.0     -4,250    +2.7       not run  not run        c41730c
+``eighteenth_pass.rst``      lane       grt       -61.0     -21,263   -8.7       0        not run        c41730c; after the stage's
+                                                                                                         repair
+``eighteenth_pass.rst``      lane       route     -71.9     -13,562   -8.4       0        852            four passes, 2 h 0 min at 12
+                                                                                                         threads; extracted
+``eighteenth_pass.rst``      lane       repair    0.0       0         +10.0      not read not run        placement estimate; 973
+                                                                                                         cells; its route was running
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage

@@ -168,6 +168,14 @@ tree: setup (TNS), hold             -56.5 ps (-14.8 ns), -30.0 ps (-4.25 ns),
                                     +8.9 ps              +2.7 ps
 global route (estimate, after the   -94.6 ps (-40.3 ns), -61.0 ps (-21.3 ns),
 stage's repair)                     +0.4 ps; no overflow -8.7 ps; no overflow
+detailed route, violations after    35,015 / 6,002 /     36,219 / 6,416 /
+each of four passes                 5,035 / 786 (8       4,737 / 852 (12
+                                    threads, 2 h 54 min) threads, 2 h 0 min)
+extracted route                     -87.7 ps (-31.4 ns), -71.9 ps (-13.6 ns),
+                                    -7.8 ps              -8.4 ps
+repair, changed nets on the         -34.4 ps (-0.82 ns), 0.0 ps, +10.0 ps;
+placement estimate                  +10.0 ps; 1,453      973 cells, 2,273
+                                    cells, 3,560 nets    nets
 =================================== ==================== ====================
 
 The global route stage took 24 minutes.

@@ -69,8 +69,7 @@ miss is listed with its figure in `signoff/pending`. The last whole
 
 The hand-off views of all four (`make handoff`, `make eco-a-views`, `make
 eco-b-views`) were built from the ninth pass's lane and the databases
-above; the fourteenth pass's lane is not in them yet, and `make` builds the
-top again from its global placement on that lane's views.
+above; no lane or top of the new RTL is in them yet.
 
 Each pass of the flow, what it found and what it changed, is summed up in
 `runs/README.rst` (Summary of the passes), with a record of its own in `runs/`.
@@ -162,30 +161,34 @@ Every figure that involves a register file rests on its typical-only timing
 view, so these figures are estimates. The top's figures come from a layout
 that was routed with overflow, built by the flow of commit `fe291e9` and
 signed off at commit `c6b9465`; change order B's run was at `0c8d06d`. The
-lane's come from the flow of commit `a17efc1`, signed off at that commit.
+lane's come from the flow of commit `a17efc1`, signed off at that commit,
+and the eighteenth pass's from the lane of `2023f7c` built by the flow of
+`e20b1be` and signed off at that commit.
 `make signoff` has not yet run end to end, so the figures come from the
 runs named in the table, not from one run of one commit.
 
 ## Open items
 
-- The RTL of commits `17f707e` (the seven mends), `6663e78` (the host
-  reset tree) and `2023f7c` (three more mends) has not been laid out to
-  the end. The lane of `2023f7c` was built through its detailed route
-  (786 router violations after four passes; its repair and final stages
-  were running when this landed, `runs/seventeenth_pass.rst`), and a top
-  was built through its global route on views of that global route
-  (-25.9 ps after the tree, 994 of overflow, most of it at the north
-  band's center); the lane's repair and final stages, the top's layout on
-  the routed lane, change orders A and B on the new databases, the
-  sign-off runs and the hand-off views are still to be built. Until then
-  the figures below are the old RTL's. The crossings check has not judged
-  the crossing entries of `signoff/rxc_top.toml` and
-  `signoff/rxc_top_eco.toml` for the new synchronizers, since it reads a
-  final netlist; their names were read from the synthesized netlist. Change order A's script finds
-  its logic on the new lane's netlist, but its incremental global route
-  stopped (GRT-0183) on a copy of the lane's global route; change order
-  B's script (`flow/eco_rxc_top.tcl`, `eco/change_b_cone.sv`) has not been
-  run on a new netlist.
+- The RTL of commits `17f707e`, `6663e78`, `2023f7c` and `c41730c` has
+  not been laid out and signed off at both levels. The lane of `2023f7c`
+  was finished and had a whole sign-off run (20 checks pass; the register
+  proof fails, finding L8). The lane of `c41730c` was built through its
+  detailed route (852 router violations after four passes, -71.9 ps
+  extracted) and its repair (0.0 ps on the placement estimate), whose full
+  route was running when this landed (`runs/eighteenth_pass.rst`). The top
+  was built only through its global route on the views of the lane of
+  `2023f7c` (-53.2 ps after the tree, 975 of overflow, most of it in the
+  north band). Still to be built: the top on the routed lane of `c41730c`,
+  change orders A and B on the new databases, the sign-off runs and the
+  hand-off views. The crossings check has not judged the crossing entries
+  of `signoff/rxc_top.toml` and `signoff/rxc_top_eco.toml` for the new
+  synchronizers, since it reads a final top netlist. Change order A's
+  script finds its logic on the new lane's netlist and passed its
+  incremental global route on the lane of `2023f7c`, but its detailed
+  route stopped twice on scan enable pins of untouched flops without
+  access (DRT-1231), each time after most of a pass over the whole lane,
+  and was stopped; change order B's script (`flow/eco_rxc_top.tcl`,
+  `eco/change_b_cone.sv`) has not been run on a new netlist.
 - The repair rounds on the global route (`REPAIR_GLOBAL_ROUNDS`) repaired
   nothing with a setting of 1 until commit `3dbbdf5`; the lane of the
   sixteenth pass was repaired on the placement estimate alone, and no
@@ -203,10 +206,14 @@ runs named in the table, not from one run of one commit.
   mostly in the ingress and the holding buffers, and after the route the
   north band's clock repeaters take 120 ps more than the south's, at the
   same lengths, among the ingress's signal wires (finding L2).
-- Lane (fourteenth pass): setup -62.3 ps at SS (528 endpoints), 582 router
+- Lane of `2023f7c` (eighteenth pass): setup -57.4 ps at SS (206
+  endpoints), 503 router violations at sign-off (48 shorts, DRC 5 rules),
+  9 slew pins, port skew 54.4 ps and clock slew 68.1 ps at 9 pins; the
+  drop passes (0.470%); the register proof fails (L8). Lane of the
+  fourteenth pass: setup -62.3 ps at SS (528 endpoints), 582 router
   violations (66 shorts, DRC 4 rules), 4 slew pins, drop 0.553% against
   0.5%; utilization 50.0% against 46 +/- 2; change order A's provision
-  51.2 ps against 60. The clock slew miss is closed. The repair read -3.3 ps
+  51.2 ps against 60. The repair read -3.3 ps
   on its estimate (finding L6). On the sixteenth pass's route of the new
   RTL the repair reads -10.0 ps on its estimate and -26.2 ps on the stage's
   own global route, and one round there gives nothing back, so the lane
