@@ -2256,6 +2256,81 @@ module rxc_top_tb;
       check_sender(k, 16);
       check_sender(k, 17);
     end
+    flush_many_cut();
+  endtask
+
+  function automatic bit cut_in_pattern(int pattern, int distance);
+    case (pattern)
+      0: return distance % 3 == 1;
+      1: return distance % 2 == 0;
+      default: return 1;
+    endcase
+  endfunction
+
+  // Flushes that free 15 slots each, many of them cut. With tx_credit
+  // withheld, in-order fillers of sender 22 wait for staging and hold the
+  // lowest slots, so the 45 out-of-order fragments of senders 23 to 25 take
+  // the slots above them up to the last few. Every third fragment of sender
+  // 23 is cut after its first beat, every second one of 24 and every one of
+  // 25. The last of them is cut by one more fragment of sender 22.
+  task automatic flush_many_cut();
+    int cut_count[3];
+    int held_before[LANES];
+    bit [31:0] framing_before[LANES];
+    bit [31:0] flush_before;
+    int total_cut = 0;
+    int freed = RELEASE_WINDOW - 1;
+
+    for (int p = 0; p < 3; p++) begin
+      cut_count[p] = 0;
+      for (int d = 1; d < RELEASE_WINDOW; d++) cut_count[p] += cut_in_pattern(p, d);
+      total_cut += cut_count[p];
+    end
+
+    // fill the window of each sender behind waiting fillers
+    starve_tx(1, LAST, 30);
+    for (int k = 0; k < LANES; k++) begin
+      held_before[k] = model.lanes[k].ooo;
+      framing_before[k] = model.lanes[k].drop_framing;
+      for (int i = 0; i < 28; i++) send_next(k, 22, 0, 0, 120);
+      for (int p = 0; p < 3; p++)
+        for (int d = 1; d < RELEASE_WINDOW; d++) begin
+          bit [31:0] seq = model.lanes[k].expected[23 + p] + 32'(d);
+          if (cut_in_pattern(p, d)) send(data_fragment(k, 23 + p, seq, 0, 0, 60), -1, 1);
+          else send_seq(k, 23 + p, seq);
+        end
+      send_next(k, 22, 0, 1, 3);
+    end
+    core_cycles(800);
+    dma_mode = DMA_PLENTY;
+    quiet(50);
+    for (int k = 0; k < LANES; k++) begin
+      expect_register(lane_register(k, LANE_DROP_FRAMING), framing_before[k] + 32'(total_cut));
+      expect_register(lane_register(k, LANE_SLOT_STATUS), 32'(held_before[k] + 3 * freed) << 8, 32'h7F00);
+    end
+
+    // one flush per sender and lane
+    for (int p = 0; p < 3; p++)
+      for (int k = 0; k < LANES; k++) begin
+        flush_before = model.lanes[k].drop_flush;
+        flush_sender(k, 23 + p, 0);
+        expect_register(lane_register(k, LANE_FLUSH_STATUS), 32'(freed) << 8);
+        expect_register(lane_register(k, LANE_DROP_FLUSH), flush_before + 32'(freed - cut_count[p]));
+        expect_register(lane_register(k, LANE_DROP_FRAMING), framing_before[k] + 32'(total_cut));
+      end
+
+    // The restart sends sequence numbers that were just freed, so a
+    // fragment left behind by a flush would reach host memory.
+    for (int k = 0; k < LANES; k++)
+      for (int p = 0; p < 3; p++) begin
+        next_seq[sender_of(k, 23 + p)] = 0;
+        for (int i = 0; i < 3; i++) send_next(k, 23 + p, 0, 1, 3);
+      end
+    quiet(50);
+    for (int k = 0; k < LANES; k++) begin
+      check_register(lane_register(k, LANE_SLOT_STATUS), " SLOT_STATUS after the flushes of many cut slots");
+      for (int p = 0; p < 3; p++) check_sender(k, 23 + p);
+    end
   endtask
 
   // The flush run's first case on every lane at once. With tx_credit
