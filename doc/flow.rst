@@ -643,10 +643,19 @@ and the guides kept. A stopped try leaves its partial wires in the
 database, so each start begins from more violations than the one before;
 on the twelfth pass's top the third start diverged, and on the fourteenth
 pass's lane two starts stopped, 5 and 20 minutes into their first pass, so
-both levels route from their guides at once (``REPAIR_ROUTE_TRIES=0``). On the
+the top routes from its guides at once (``REPAIR_ROUTE_TRIES=0``). On the
 ninth pass's repaired lane the router printed three such pins at once but gave
 the script only the message's code, so the stage went straight to the last
-step.
+step. The pins that stop the router are those whose standing wires the
+level's own route left in violation: run again on its own routed database,
+unchanged, the lane's route stopped on six flop pins whose access the old
+wires blocked (above). With ``REPAIR_ROUTE_TRIES`` above 0 the stage
+therefore also destroys the wires of every net that the route's violation
+report names (``destroy_violation_nets`` in ``eco_route.tcl``, from
+``reports/route_drc.rpt``), keeping their guides, before its first try; the
+lane takes one try (``REPAIR_ROUTE_TRIES=1``) and routes in full from the
+guides only should it stop, since the full route takes as long as the
+level's own.
 ``ROUTE_END_ITERATION`` bounds it as it bounds the level's own route.
 ``reports/repair_timing.txt`` gives the slack before, on the extracted
 route, and after, with the changed nets on the placement estimate; the

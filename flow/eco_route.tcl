@@ -82,3 +82,110 @@ proc rename_net_named_insts {block} {
   }
   return $renamed
 }
+
+# Nets of the violations that a route left, from its report (-output_drc:
+# three lines a marker, "violation type:", "srcs:" and "bbox = ... on
+# Layer"). A pin whose standing wires are in such a violation can be left
+# without an access point when the level is routed again around them
+# (DRT-1231): on the eighth pass's lane, a detailed route run again on its
+# own routed database stopped on six flop pins whose access the old wires
+# blocked. These nets lose their wires, keep their guides, and are routed
+# again with the changed ones. Returns the number of nets whose wires were
+# destroyed. An unreadable report, or a pin that the database lacks, fails
+# the stage; a named net that a repair since the route has taken out is
+# counted in the printed line.
+proc destroy_violation_nets {block report} {
+  if {![file readable $report]} {
+    fail "no violation report of the route ($report)"
+  }
+  set handle [open $report]
+  set lines [split [read $handle] \n]
+  close $handle
+  set names [dict create]
+  set markers 0
+  set field 0
+  set number 0
+  foreach line $lines {
+    incr number
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    switch $field {
+      0 {
+        if {![regexp {^violation type:} $line]} {
+          fail "violation report $report, line $number: expected a violation type, read: $line"
+        }
+      }
+      1 {
+        if {![regexp {^srcs:(.*)$} $line - sources]} {
+          fail "violation report $report, line $number: expected the sources, read: $line"
+        }
+        foreach source $sources {
+          if {[regexp {^([a-z]+):(.*)$} $source - kind name]} {
+            switch $kind {
+              net {dict set names $name 1}
+              iterm {dict set names "iterm $name" 1}
+              inst - bterm - obs - blockage {}
+              default {
+                fail "violation report $report, line $number: unknown source kind $kind"
+              }
+            }
+          } else {
+            dict set names $source 1
+          }
+        }
+      }
+      2 {
+        if {![regexp {^bbox = } $line]} {
+          fail "violation report $report, line $number: expected a box, read: $line"
+        }
+        incr markers
+      }
+    }
+    set field [expr {($field + 1) % 3}]
+  }
+  if {$field != 0} {
+    fail "violation report $report ends inside a marker"
+  }
+  set destroyed 0
+  set missing 0
+  set seen [dict create]
+  foreach name [dict keys $names] {
+    if {[string match "iterm *" $name]} {
+      set pin [string range $name 6 end]
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $pin]]
+      }
+      if {$iterm eq "NULL"} {
+        fail "violation report $report names pin $pin, which the database does not hold"
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+    } else {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        # a net that a repair since the route has taken out
+        incr missing
+        continue
+      }
+    }
+    if {[$net isSpecial] || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "Violation nets: $markers markers in $report, [dict size $seen] signal nets named, wires of $destroyed destroyed, $missing names no longer in the database"
+  return $destroyed
+}

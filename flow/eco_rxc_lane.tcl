@@ -751,6 +751,13 @@ set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
 # (DRT-1231, out_data[107]), whose net then loses its wires as well and
 # is routed again (eco_detailed_route in eco_route.tcl).
 source $flow/eco_route.tcl
+# The start layout's own violations (the report of the route that made it,
+# ECO_VIOLATIONS): their nets lose their wires and keep their guides, since
+# the earlier tries stopped on pins of untouched flops (DRT-1231), each
+# after most of a first pass over the whole lane.
+if {[info exists ::env(ECO_VIOLATIONS)] && $::env(ECO_VIOLATIONS) ne ""} {
+  destroy_violation_nets $block $::env(ECO_VIOLATIONS)
+}
 eco_detailed_route $block 4 -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 if {![design_is_routed -verbose]} {
   fail "nets are left unrouted after the ECO"

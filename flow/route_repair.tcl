@@ -152,6 +152,8 @@ if {!$setup_miss && !$hold_miss} {
   puts "Repair: no setup or hold miss on the extracted route, nothing changed"
   puts $report "repair       none needed"
   close $report
+  # the routed database stands, and with it the route's violation report
+  file copy -force $out/reports/route_drc.rpt $out/reports/route_repair_drc.rpt
   write_db $out/8_repair.odb
   exit
 }
@@ -355,6 +357,13 @@ if {![string is integer -strict $route_tries] || $route_tries < 0} {
 }
 set route_args [list -output_drc $out/reports/route_repair_drc.rpt -verbose 1 {*}$iteration_args]
 if {$route_tries > 0} {
+  # The nets of the route's own violations lose their wires as well, since
+  # a pin that such wires touch can be left without access when the level
+  # is routed again around them (eco_route.tcl).
+  set violation_nets [destroy_violation_nets $block $out/reports/route_drc.rpt]
+  set report [open $out/reports/repair_timing.txt a]
+  puts $report [format "%-12s wires of %d nets in the route's violations destroyed" violations $violation_nets]
+  close $report
   eco_detailed_route $block $route_tries {*}$route_args
 } else {
   set destroyed 0

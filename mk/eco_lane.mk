@@ -97,6 +97,11 @@ $(ECO_A)/1_synth.v: $(ECO_A_TREE)/applied flow/synth.tcl flow/abc_speed.script
 # The ECO starts from the lane's routed database and its parasitics.
 ECO_A_START ?= $(BUILD)/rxc_lane/final.odb
 ECO_A_SPEF ?= $(BUILD)/rxc_lane/final.spef
+# The violation report of the route that made the start database (the
+# repair stage's, which is the level's own where the repair changed nothing).
+ECO_A_VIOLATIONS ?= $(BUILD)/rxc_lane/reports/route_repair_drc.rpt
+$(BUILD)/rxc_lane/reports/route_repair_drc.rpt: $(BUILD)/rxc_lane/8_repair.odb
+	@test -f $@ || { echo "eco-a: the repair stage left no $@"; exit 1; }
 ECO_A_ROUTE_ITERATIONS ?= 1
 ECO_A_DETAILED_ROUTE ?= 1
 # ECO_A_LATE_ENABLE=1 joins the release-stall term to the count_released
@@ -110,19 +115,19 @@ ECO_A_THREADS ?= 4
 # The ECO layout is made again when the content of its inputs changes: the
 # scripts, the start database and its parasitics, the constraints and the
 # settings (a content stamp, as for the flow's stages).
-$(ECO_A)/stamps/eco.hash: $(ECO_A_KIT)/kit.done $(ECO_A_START) $(ECO_A_SPEF) FORCE
+$(ECO_A)/stamps/eco.hash: $(ECO_A_KIT)/kit.done $(ECO_A_START) $(ECO_A_SPEF) $(ECO_A_VIOLATIONS) FORCE
 	@$(STAMP) $@ '$(TOOLS) $(ECO_A_ROUTE_ITERATIONS) $(ECO_A_DETAILED_ROUTE) $(ECO_A_LATE_ENABLE) $(ECO_A_THREADS) $(rxc_lane_PERIOD_PS)' \
 	  flow/setup.tcl flow/parasitics.tcl flow/timing.tcl flow/eco_rxc_lane.tcl flow/eco_route.tcl \
-	  $(ECO_A_START) $(ECO_A_SPEF) $(rxc_lane_SDC)
+	  $(ECO_A_START) $(ECO_A_SPEF) $(ECO_A_VIOLATIONS) $(rxc_lane_SDC)
 
 $(ECO_A)/eco.v: $(ECO_A)/stamps/eco.hash
-	$(call eco_a_needs,$(ECO_A_START) $(ECO_A_SPEF) $(ECO_A_KIT)/kit.done)
+	$(call eco_a_needs,$(ECO_A_START) $(ECO_A_SPEF) $(ECO_A_VIOLATIONS) $(ECO_A_KIT)/kit.done)
 	@echo "eco-a: ECO on $(ECO_A_START)"
 	@mkdir -p $(ECO_A)/logs
 	@start=$$(date +%s); scripts=$(ECO_A)/scripts; rm -rf $$scripts; mkdir -p $$scripts; cp flow/*.tcl $$scripts/; \
 	  DESIGN=rxc_lane OUT_DIR=$(ECO_A) KIT_DIR=$(ECO_A_KIT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$$scripts THREADS=$(ECO_A_THREADS) \
 	  SDC_FILE=$(rxc_lane_SDC) CORNERS="slow fast" CLOCK_PERIOD_PS=$(rxc_lane_PERIOD_PS) SIGNAL_LAYERS="M2 M3 M4 M5" \
-	  ECO_START=$(ECO_A_START) ECO_SPEF=$(ECO_A_SPEF) ECO_ROUTE_ITERATIONS=$(ECO_A_ROUTE_ITERATIONS) ECO_DETAILED_ROUTE=$(ECO_A_DETAILED_ROUTE) ECO_A_LATE_ENABLE=$(ECO_A_LATE_ENABLE) \
+	  ECO_START=$(ECO_A_START) ECO_SPEF=$(ECO_A_SPEF) ECO_VIOLATIONS=$(ECO_A_VIOLATIONS) ECO_ROUTE_ITERATIONS=$(ECO_A_ROUTE_ITERATIONS) ECO_DETAILED_ROUTE=$(ECO_A_DETAILED_ROUTE) ECO_A_LATE_ENABLE=$(ECO_A_LATE_ENABLE) \
 	  openroad -threads $(ECO_A_THREADS) -no_init -no_splash -exit $$scripts/eco_rxc_lane.tcl > $(ECO_A)/logs/eco.log 2>&1 \
 	  || { grep -E "FLOW-ERROR|ERROR|Error" $(ECO_A)/logs/eco.log | head -20; tail -5 $(ECO_A)/logs/eco.log; exit 1; }; \
 	  echo "eco $$(( $$(date +%s) - start )) s" >> $(ECO_A)/logs/times.txt
