@@ -84,8 +84,8 @@ proc rename_net_named_insts {block} {
 }
 
 # Nets of the violations that a route left, from its report (-output_drc:
-# three lines a marker, "violation type:", "srcs:" and "bbox = ... on
-# Layer"). A pin whose standing wires are in such a violation can be left
+# a marker is a "violation type:" line, a "srcs:" line, an optional
+# "comment:" line and a "bbox = ... on Layer" line). A pin whose standing wires are in such a violation can be left
 # without an access point when the level is routed again around them
 # (DRT-1231): on the eighth pass's lane, a detailed route run again on its
 # own routed database stopped on six flop pins whose access the old wires
@@ -137,6 +137,10 @@ proc destroy_violation_nets {block report} {
         }
       }
       2 {
+        # the router may add a comment line ahead of the box
+        if {[regexp {^comment:} $line]} {
+          continue
+        }
         if {![regexp {^bbox = } $line]} {
           fail "violation report $report, line $number: expected a box, read: $line"
         }
@@ -185,6 +189,11 @@ proc destroy_violation_nets {block report} {
       odb::dbWire_destroy $wire
       incr destroyed
     }
+  }
+  # names that match no net at all mean that the report's names are not
+  # the database's
+  if {$missing > 0 && [dict size $seen] == 0} {
+    fail "violation report $report: none of its $missing net names is in the database"
   }
   puts "Violation nets: $markers markers in $report, [dict size $seen] signal nets named, wires of $destroyed destroyed, $missing names no longer in the database"
   return $destroyed
