@@ -652,10 +652,11 @@ unchanged, the lane's route stopped on six flop pins whose access the old
 wires blocked (above). With ``REPAIR_ROUTE_TRIES`` above 0 the stage
 therefore also destroys the wires of every net that the route's violation
 report names (``destroy_violation_nets`` in ``eco_route.tcl``, from
-``reports/route_drc.rpt``), keeping their guides, before its first try; the
-lane takes one try (``REPAIR_ROUTE_TRIES=1``) and routes in full from the
-guides only should it stop, since the full route takes as long as the
-level's own.
+``reports/route_drc.rpt``), keeping their guides, before its first try.
+Both levels still route in full from the guides (``REPAIR_ROUTE_TRIES=0``),
+which takes as long as the level's own route; the tries with the violation
+nets have not run on either level yet, and change order A's route is the
+first to take them (``ECO_VIOLATIONS``).
 ``ROUTE_END_ITERATION`` bounds it as it bounds the level's own route.
 ``reports/repair_timing.txt`` gives the slack before, on the extracted
 route, and after, with the changed nets on the placement estimate; the

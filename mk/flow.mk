@@ -73,16 +73,16 @@ rxc_lane_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_LAYER_ADJUSTMENTS="M2 0.45 M3 0
 rxc_lane_DRT_ENV := ROUTE_END_ITERATION=3
 # The fourteenth pass's repaired route stopped twice at pins of untouched
 # nets without access (DRT-1231), half an hour into its first pass each
-# time, as the twelfth pass's top had (runs/fourteenth_pass.rst), and the
-# route in full from the guides takes as long as the level's own route. The
-# lane's repair now takes one route of the changed nets, with the nets of
-# the route's own violations rerouted too (flow/eco_route.tcl), and routes
-# in full from the guides only should that stop.
+# time, as the twelfth pass's top had (runs/fourteenth_pass.rst), so the
+# lane's repair routes in full from the guides at once, which takes as long
+# as the level's own route. With REPAIR_ROUTE_TRIES above 0 the stage would
+# route the changed nets alone, with the nets of the route's own violations
+# rerouted too (flow/eco_route.tcl); that has not run on the lane yet.
 # The lane takes no repair round on the stage's global route: on the
 # sixteenth pass's route the nets that the repair changed read -10.0 ps on
 # their placement estimate and -26.2 ps on that global route, and one round
 # there (124 cells) left -30.4 ps (runs/sixteenth_pass.rst).
-rxc_lane_REPAIR_ENV := REPAIR_ROUTE_TRIES=1
+rxc_lane_REPAIR_ENV := REPAIR_ROUTE_TRIES=0
 
 rxc_top_PERIOD_PS := 943
 rxc_top_SDC ?= constraints/rxc_top.func.sdc
