@@ -196,7 +196,7 @@ These were found by running the flow, and the plan is not fixed yet.
    * - L4
      - high
      - The top's global route overflows by 952, 84% of it within 100 um of the die center: the ingress's rotation of the 524-bit word is placed in the 14 um north band and the 12 um channel between the inner lanes (3,702 cells in that channel), where the trunks of the rotated word also start.
-     - A 36 um center channel took the overflow to 729 but setup after the tree from -81.9 to -181.8 ps, and was not kept. RTL changed after the freeze with this finding as its reason (eighth pass): each holding buffer turns the beats by its own write pointer above its lane, the trunks carry the ingress register's 512 data bits, and a cell that synthesis shares among the four rotations is split into one copy a buffer before the trunks are set out. On the same lane views and scripts otherwise, the top's global route overflows by 865 against 983, with the overflow over the inner lanes at the center down from 278 to 62 units; setup after the tree is -122.9 ps (TNS -2,890 ps) against -98.1 ps (TNS -9,786 ps), with 2,050 hold buffers against 4,111. Synthesis grows from 32,088 to 39,108 cells. The remaining overflow lies in the north band at the center, where the ingress register's bits leave for their trunk heights; the worst setup path starts there, at a scan flop that drives its trunk's first buffers (213 ps). In the eighteenth pass about 1,300 of the tree's hold buffers stood there, on the ``rx_`` inputs, four HB1xp67 a bit; with HB2xp67 to HB4xp67 freed for the top's hold repair and a scan hop off a held trunk net buffered, the hold buffers fell from 6,671 to 3,706 and the overflow from 1,102 to 975, 242 of it at the north band's center. Open (``runs/eighth_pass.rst``, ``runs/eighteenth_pass.rst``).
+     - A 36 um center channel took the overflow to 729 but setup after the tree from -81.9 to -181.8 ps, and was not kept. RTL changed after the freeze with this finding as its reason (eighth pass): each holding buffer turns the beats by its own write pointer above its lane, the trunks carry the ingress register's 512 data bits, and a cell that synthesis shares among the four rotations is split into one copy a buffer before the trunks are set out. On the same lane views and scripts otherwise, the top's global route overflows by 865 against 983, with the overflow over the inner lanes at the center down from 278 to 62 units; setup after the tree is -122.9 ps (TNS -2,890 ps) against -98.1 ps (TNS -9,786 ps), with 2,050 hold buffers against 4,111. Synthesis grows from 32,088 to 39,108 cells. The remaining overflow lies in the north band at the center, where the ingress register's bits leave for their trunk heights; the worst setup path starts there, at a scan flop that drives its trunk's first buffers (213 ps). In the eighteenth pass about 1,300 of the tree's hold buffers stood there, on the ``rx_`` inputs, four HB1xp67 a bit; with HB2xp67 to HB4xp67 freed for the top's hold repair and a scan hop off a held trunk net buffered, the hold buffers fell from 6,671 to 3,706 and the overflow from 1,102 to 975, 242 of it at the north band's center. In the nineteenth pass, on the lane's global-route views, every one of the 923 units in the congestion report is horizontal: 646 in the north band (288 of them within x = 500 to 550 um) and 191 in the center channel under it, where the ingress register's 512 outputs meet the 1,024 center trunk buffers. Open (``runs/eighth_pass.rst``, ``runs/eighteenth_pass.rst``, ``runs/nineteenth_pass.rst``).
      - ``runs/seventh_pass.rst``
    * - L5
      - medium
@@ -216,5 +216,5 @@ These were found by running the flow, and the plan is not fixed yet.
    * - L8
      - medium
      - Sign-off's register proof of the seventeenth pass's lane left 9 of 15,517 registers unproved: ``u_front.u_slots.bad_group[1][0]`` to ``[1][3]`` differ, ``u_front.flush_cut_count`` is unmatched, and ``bad_group[0][4]`` to ``[0][7]`` have no RTL partner. Synthesis took the unpacked array ``bad_group[8]`` for a memory and widened it into two 16-bit words, so netlist bit ``bad_group[w][4s+b]`` holds RTL ``bad_group[4w+s][b]``, and the proof pairs the bits by name with the wrong groups. The module's netlist matched its RTL over 200,000 random cycles.
-     - RTL changed after the freeze with this report as its reason: ``bad_group`` is a packed array, which synthesis keeps as plain flops under their own names. On a floorplan of the lane synthesized from it, ``signoff run --only rtl`` proves 15,500 of 15,500 registers. Open until a final lane of that RTL passes the check.
-     - ``runs/eighteenth_pass.rst``
+     - RTL changed after the freeze with this report as its reason: ``bad_group`` is a packed array, which synthesis keeps as plain flops under their own names. On a floorplan of the lane synthesized from it, ``signoff run --only rtl`` proves 15,500 of 15,500 registers, and a whole sign-off run on the routed final lane of that RTL passes its ``rtl`` check (``runs/nineteenth_pass.rst``). Closed.
+     - ``runs/eighteenth_pass.rst``, ``runs/nineteenth_pass.rst``

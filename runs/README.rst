@@ -300,6 +300,26 @@ B                                                                               
                                                                                                          threads; extracted
 ``eighteenth_pass.rst``      lane       repair    0.0       0         +10.0      not read not run        placement estimate; 973
                                                                                                          cells; its route was running
+``nineteenth_pass.rst``      lane       final     -18.0     -650      +3.6       0        993            c41730c, the eighteenth
+                                                                                                         pass's build; sign-off: 21
+                                                                                                         checks pass, rtl among them
+``nineteenth_pass.rst``      lane       place     -4.0      -20       -5.8       not run  not run        c41730c built again from an
+                                                                                                         empty folder; as eighteenth
+``nineteenth_pass.rst``      lane       cts       -30.0     -4,250    +2.7       not run  not run        as eighteenth
+``nineteenth_pass.rst``      lane       grt       -62.2     -18,531   -11.8      0        not run        after the stage's repair
+``nineteenth_pass.rst``      lane       route     -54.3     -9,707    -10.3      0        832            four passes, 1 h 48 min at 12
+                                                                                                         threads; extracted
+``nineteenth_pass.rst``      lane       repair    +0.2      0         +10.0      not read not run        placement estimate; 1,083
+                                                                                                         cells, 2,435 nets
+``nineteenth_pass.rst``      top        place     -14.1     -146      -48.4      not run  not run        on this pass's lane grt views
+``nineteenth_pass.rst``      top        cts       -62.7     -3,967    +7.6       not run  not run        4,055 hold buffers
+``nineteenth_pass.rst``      top        grt                                      1,002    not run        M2 255, M4 281, M6 463; all
+                                                                                                         horizontal, 646 in the north
+                                                                                                         band
+``nineteenth_pass.rst``      lane       final     -12.7     -521      +4.7       0        817            c41730c rebuilt; repair route
+                                                                                                         from the guides; 4 slew pins;
+                                                                                                         sign-off: 21 checks pass, 530
+                                                                                                         routing violations
 ============================ ========== ========= ========= ========= ========== ======== ============== ==============================
 
 .. [1] from a global route run by hand on the placed lane, not a flow stage
@@ -457,3 +477,14 @@ inputs at the north band's center; with the hop buffered and the longer
 delay cells freed, the tree reads -53.2 ps with 3,706 hold buffers against
 6,671, and the global route's overflow falls from 1,102 to 975. The lane is
 built again from synthesis on the mended RTL.
+
+The nineteenth pass (``runs/nineteenth_pass.rst``) records that lane's end
+(-18.0 ps, 687 routing violations at sign-off, the register proof passing)
+and, with the build folder gone, builds it again from an empty folder:
+synthesis, placement and the tree repeat to the ps, the global route
+differs by a few ps, and the final lane reads -12.7 ps with 530 routing
+violations at sign-off; ``signoff run --record`` passes 21 checks. The top
+on that lane's global-route views overflows by 1,002, all of it horizontal,
+where the ingress word meets the center channel (finding L4). The repair
+stage's route can now reroute the nets of the route's own violations,
+which change order A takes first.

@@ -2,18 +2,18 @@ name,figure,value
 rxc_lane,bench_column_rotation_frags_per_kcycle,999
 rxc_lane,bench_credit_return_cycles,8
 rxc_lane,bench_lane_frags_per_kcycle,1000
-rxc_lane,cell_area_um2,11268.2
+rxc_lane,cell_area_um2,11473.3
 rxc_lane,core_area_um2,28147.1
 rxc_lane,die_area_um2,29768
 rxc_lane,excepted_endpoints,0
 rxc_lane,exceptions,2
-rxc_lane,hold_slack_ns,0.006851
+rxc_lane,hold_slack_ns,0.004744
 rxc_lane,period_ns,0.943
-rxc_lane,power_mw,101.394
-rxc_lane,setup_slack_ns,-0.062287
-rxc_lane,synth_cells,59795
-rxc_lane,timed_endpoints,63946
-rxc_lane,wire_length_um,640230
+rxc_lane,power_mw,101.876
+rxc_lane,setup_slack_ns,-0.01269
+rxc_lane,synth_cells,60846
+rxc_lane,timed_endpoints,64692
+rxc_lane,wire_length_um,649631
 rxc_lane-eco_a,bench_column_rotation_frags_per_kcycle,999
 rxc_lane-eco_a,bench_credit_return_cycles,8
 rxc_lane-eco_a,bench_lane_frags_per_kcycle,1000

@@ -22,30 +22,25 @@ center crowd the two inner lanes.
 **The design is not signed off, and release 1.0 has not been made.** The
 RTL changed at commits `17f707e`, `6663e78` and `2023f7c` to mend ten
 defects and at `c41730c` so that the lane's register proof pairs its flops
-(see RTL freeze below). The lane of `2023f7c` was laid out to the end and
-had a whole sign-off run in the eighteenth pass (`runs/eighteenth_pass.rst`):
-20 checks pass, the register proof fails (finding L8, mended by `c41730c`),
-and its other misses are in `signoff/pending`. The lane of `c41730c` is
-being built, and a top of the new RTL has been built only through its
-global route, so every sign-off figure of the top and of the change orders
-on this page comes from the RTL before `17f707e`, and `make` builds both
-levels again. No configuration passes `signoff run`, so none can pass
-`signoff run --release`, and `make signoff` has not run end to end. Every
-miss is listed with its figure in `signoff/pending`. The last whole
-`signoff run --record` of each configuration is recorded in
-`runs/signoff.csv`:
+(see RTL freeze below). The lane of `c41730c` was built from an empty build
+folder in the nineteenth pass and had a whole `signoff run --record`
+(`runs/nineteenth_pass.rst`): the register proof passes (finding L8 is
+closed), and its misses are in `signoff/pending`. A top of the new RTL has
+been built only through its global route, so every sign-off figure of the
+top and of the change orders on this page comes from the RTL before
+`17f707e`, and `make` builds the top again. No configuration passes
+`signoff run`, so none can pass `signoff run --release`, and `make signoff`
+has not run end to end. Every miss is listed with its figure in
+`signoff/pending`. The last whole `signoff run --record` of each
+configuration is recorded in `runs/signoff.csv`:
 
-- base lane (fourteenth pass, `runs/fourteenth_pass.rst`): 21 checks pass,
-  among them the register proof, equivalence, the bench, gate-level
-  simulation, coverage, mutants, crossings, power and now clocks (its clock
-  slew miss is closed); slack (setup -33.4 ps in the ninth pass, -62.3 ps
-  now), routing (582 router violations), DRC (4 rules), LVS (66 shorts),
-  drop (0.553%) and slew (4 pins) stay open;
-- base lane of `2023f7c` (eighteenth pass, a whole run without `--record`,
-  so `runs/signoff.csv` keeps the fourteenth pass's figures): 20 checks
-  pass; the register proof fails on 9 registers (L8); setup -57.4 ps, 503
-  router violations (48 shorts at LVS), DRC 5 rules, 9 slew pins, port skew
-  54.4 ps and clock slew 68.1 ps stay open, and the drop now passes;
+- base lane of `c41730c` (nineteenth pass, `runs/nineteenth_pass.rst`):
+  21 checks pass, among them the register proof, equivalence, the bench,
+  gate-level simulation, coverage, mutants, crossings and power; setup
+  -12.7 ps, routing (530 violations at sign-off, 59 shorts at LVS), DRC (5
+  rules, 46 markers), drop (0.559%) and clocks (port skew 61.3 ps, clock
+  slew 76.4 ps) stay open, and the slew check failed on 4 pins (322.6 ps
+  against 320 ps) that no pending row covered at the time of the run;
 - base top (thirteenth pass, `runs/thirteenth_pass.rst`, on the ninth
   pass's lane views): 21 checks pass;
   setup -314.4 ps and hold -48.1 ps by sign-off's `slack` check, 17,027
@@ -136,10 +131,10 @@ the north gives 174 um, which is 6:1.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| `core_clk`, lane | 943 ps | eighteenth pass, the lane of `2023f7c`: -57.4 ps at SS by sign-off's `slack` check (206 of 32,168 endpoints, -3.57 ns in all), -34.4 ps on the repair's estimate; fourteenth pass -62.3 ps; not met | `runs/eighteenth_pass.rst`, `runs/fourteenth_pass.rst` |
+| `core_clk`, lane | 943 ps | nineteenth pass, the lane of `c41730c`: -12.7 ps at SS by sign-off's `slack` check (125 of 32,168 endpoints, -0.52 ns in all), +0.2 ps on the repair's estimate; eighteenth pass -57.4 ps on `2023f7c`; not met | `runs/nineteenth_pass.rst`, `runs/eighteenth_pass.rst` |
 | `core_clk`, top | 943 ps | thirteenth pass: -314.4 ps at SS by sign-off's `slack` check (1,383 of 21,886 endpoints, -118.2 ns in all), from the core reset synchronizer through buffered reset wires, after the repair stage's full route (-56.0 ps on the repair's own estimate); tenth pass -348.3 ps; not met | `runs/thirteenth_pass.rst`, `runs/tenth_pass.rst` |
 | `host_clk`, top | 1000 ps | thirteenth pass: worst setup +69.9 ps at SS in the final stage's report of the `host_clk` path group (extracted; that report's `core_clk` worst, -314.4 ps, equals sign-off's); sign-off's `slack` check reports the worst of both clocks only; met by the flow's report | `runs/thirteenth_pass.rst` |
-| hold | 0 ps | lane met in both modes at every corner (sign-off's `slack` check, fourteenth pass, and +4.8 ps at FF in the eighteenth); top -48.1 ps (FF, 129 endpoints, thirteenth pass, sign-off); not met at the top | `runs/fourteenth_pass.rst`, `runs/thirteenth_pass.rst` |
+| hold | 0 ps | lane met in both modes at every corner (sign-off's `slack` check, nineteenth pass; +4.7 ps at FF in its final stage's report); top -48.1 ps (FF, 129 endpoints, thirteenth pass, sign-off); not met at the top | `runs/nineteenth_pass.rst`, `runs/thirteenth_pass.rst` |
 | flat timing | met in both modes | thirteenth pass's top with the ninth pass's lane: func setup -314.4 ps (SS) and -53.9 ps (FF), hold -53.3 ps and -49.4 ps (SS, FF); shift hold -75.4 ps and -68.3 ps; 826 of 2,242 port registers more than 30 ps from the mean at SS, 749 at FF; not met | `runs/thirteenth_pass.rst` |
 | crossings | bounded to 0.9 ns | both levels pass at sign-off | `runs/second_pass.rst`, `runs/fifth_pass.rst` |
 | lane throughput | 1000 single-beat fragments per 1000 cycles | 1000 | sign-off `bench` on e378ebc and on ffa48bf; `make sim` on 17f707e |
@@ -148,12 +143,12 @@ the north gives 174 um, which is 6:1.
 | mutants | 26 of 30, 14 of 20 | top 30 of 30 and 19 of 20 with the seventeenth pass's last bench, 29 of 30 and 18 of 20 with that of 70f03b1; lane 29 of 30 and 20 of 20 with either; all on the RTL of 2023f7c (survivors listed in `tb/README.rst`); top 29 of 30 and 20 of 20, lane 28 of 30 and 20 of 20 on ffa48bf | `signoff run --only mutants` in `make ci` on 70f03b1 and in a folder of its own (`runs/seventeenth_pass.rst`); on ffa48bf `runs/third_pass.rst` |
 | lane size | about 21,000 cells | 60,856 cells at synthesis with `COLUMNS` = 2 on the RTL of c41730c (60,939 on 2023f7c), 56,130 logic cells by sign-off's `size` check on the lane of 2023f7c (bound 63,000) | `runs/eighteenth_pass.rst`, `runs/seventeenth_pass.rst` |
 | top size | about 18,000 cells | 41,611 cells at synthesis on the RTL of 2023f7c; 39,108 cells at synthesis with the rotation in each holding buffer (eighth pass), 32,088 before it and 28,419 before the third pass's RTL; 46,462 after the tree (bound 54,000) | `runs/seventeenth_pass.rst`, `runs/eighth_pass.rst`, `runs/third_pass.rst` |
-| lane outline | 2:1 at 46% | 244 x 122 um at 46% placed; 50.0% in the fourteenth pass's final database (check-levels fails at 46 +/- 2), 50.5% by sign-off on the lane of `2023f7c` | `runs/lane_grt.txt`, `runs/fourteenth_pass.rst`, `runs/eighteenth_pass.rst` |
+| lane outline | 2:1 at 46% | 244 x 122 um at 46% placed; 51% in the final database of the nineteenth pass's lane, 50.0% in the fourteenth pass's (check-levels fails at 46 +/- 2) | `runs/lane_grt.txt`, `runs/nineteenth_pass.rst`, `runs/fourteenth_pass.rst` |
 | top outline | 6:1, no pins on the short edges | 1,044 x 174 um, pins on the long edges | `runs/top_grt.txt` |
 | SLVT share | at most 28% per level | lane 8.3% (fourteenth pass), top 4.7% (thirteenth pass) in the final databases (`make check-levels`); met | `runs/fourteenth_pass.rst` |
 | scan | every chain shifts | `make scan-sim` on the final netlists (ninth pass's lane, thirteenth pass's top): the lane's 8 chains of 1,912 and 1,913 flops and the top's 36 chains, its lanes' 32 included, each shift 1,024 bits with no mismatch, each netlist with a listing traced from the same database; met | `runs/thirteenth_pass.rst` |
-| IR drop | 3% (0.5% lane, 2.5% top) | lane 0.470% (VSS) and 0.402% (VDD) on the lane of `2023f7c` (eighteenth pass), 0.553% (VDD, fourteenth pass), top 3.01% (VDD) and 3.09% (VSS, thirteenth pass, the grid of the second pass), 3.65% together by `make check-levels`; not met | `runs/fourteenth_pass.rst`, `runs/thirteenth_pass.rst` |
-| change order A provision | 60 ps setup slack on the release-stall path in the base lane | fourteenth pass's final lane: 51.2 ps into the column-update enables, 72.7 ps from the stall inputs; not met (ninth pass: 61.3 ps and 62.4 ps) | `make eco-a-provision`, `runs/fourteenth_pass.rst` |
+| IR drop | 3% (0.5% lane, 2.5% top) | lane 0.559% (VDD) on the lane of `c41730c` (nineteenth pass), 0.470% (VSS) and 0.402% (VDD) on the lane of `2023f7c` (eighteenth pass), top 3.01% (VDD) and 3.09% (VSS, thirteenth pass, the grid of the second pass), 3.65% together by `make check-levels`; not met | `runs/nineteenth_pass.rst`, `runs/eighteenth_pass.rst`, `runs/thirteenth_pass.rst` |
+| change order A provision | 60 ps setup slack on the release-stall path in the base lane | nineteenth pass's final lane of `c41730c`: 60.5 ps into the column-update enables, 68.8 ps from the stall inputs; met (fourteenth pass: 51.2 ps and 72.7 ps) | `make eco-a-provision`, `runs/nineteenth_pass.rst` |
 | change order A | stalls only under the next fragment's beat count | the stall run holds on the base and releases on the change, on the RTL and on the twelfth pass's ECO netlist; ECO of 85 cells with one flop (0.13%) routed, its registered term +125.4 ps; a whole sign-off run passes 22 checks, and the ECO lane's misses are the base lane's | `runs/eco_a.rst`, `runs/eco_a_registered.rst`, `runs/twelfth_pass.rst` |
 | change order B | a lane past the high-water mark wins the next grant; off at reset | the priority run passes on the patched RTL and on the routed ECO netlist (145 cells, 0.28%), and fails on the base and five bad cases; a whole sign-off run on the registered term's lane views (thirteenth pass) passes 22 checks with frozen, the register proof and the ECO's goals; met at function, the base top's timing, routing, DRC and LVS open | `runs/eco_b.rst`, `runs/eleventh_pass.rst`, `runs/thirteenth_pass.rst` |
 
@@ -162,32 +157,35 @@ view, so these figures are estimates. The top's figures come from a layout
 that was routed with overflow, built by the flow of commit `fe291e9` and
 signed off at commit `c6b9465`; change order B's run was at `0c8d06d`. The
 lane's come from the flow of commit `a17efc1`, signed off at that commit,
-and the eighteenth pass's from the lane of `2023f7c` built by the flow of
-`e20b1be` and signed off at that commit.
+the eighteenth pass's from the lane of `2023f7c` built by the flow of
+`e20b1be` and signed off at that commit, and the nineteenth pass's from the
+lane of `c41730c` built by the flow of `795e23c` and signed off at that
+commit.
 `make signoff` has not yet run end to end, so the figures come from the
 runs named in the table, not from one run of one commit.
 
 ## Open items
 
 - The RTL of commits `17f707e`, `6663e78`, `2023f7c` and `c41730c` has
-  not been laid out and signed off at both levels. The lane of `2023f7c`
-  was finished and had a whole sign-off run (20 checks pass; the register
-  proof fails, finding L8). The lane of `c41730c` was built through its
-  detailed route (852 router violations after four passes, -71.9 ps
-  extracted) and its repair (0.0 ps on the placement estimate), whose full
-  route was running when this landed (`runs/eighteenth_pass.rst`). The top
-  was built only through its global route on the views of the lane of
-  `2023f7c` (-53.2 ps after the tree, 975 of overflow, most of it in the
-  north band). Still to be built: the top on the routed lane of `c41730c`,
-  change orders A and B on the new databases, the sign-off runs and the
-  hand-off views. The crossings check has not judged the crossing entries
-  of `signoff/rxc_top.toml` and `signoff/rxc_top_eco.toml` for the new
-  synchronizers, since it reads a final top netlist. Change order A's
-  script finds its logic on the new lane's netlist and passed its
-  incremental global route on the lane of `2023f7c`, but its detailed
-  route stopped twice on scan enable pins of untouched flops without
-  access (DRT-1231), each time after most of a pass over the whole lane,
-  and was stopped; change order B's script (`flow/eco_rxc_top.tcl`,
+  not been laid out and signed off at both levels. The lane of `c41730c`
+  was built from an empty folder and had a whole sign-off run in the
+  nineteenth pass (`runs/nineteenth_pass.rst`). The top was built only
+  through its global route, on the views of the lane of `2023f7c` (-53.2
+  ps after the tree, 975 of overflow) and on this lane's global-route views
+  (-62.7 ps after the tree, 1,002 of overflow, all of it horizontal, most of
+  it in the north band at the center, finding L4). Still to be built: the
+  top on the routed lane of `c41730c`, change orders A and B on the new
+  databases, the sign-off runs and the hand-off views. The crossings check
+  has not judged the crossing entries of `signoff/rxc_top.toml` and
+  `signoff/rxc_top_eco.toml` for the new synchronizers, since it reads a
+  final top netlist. Change order A's script finds its logic on the new
+  lane's netlist and passed its incremental global route on the lane of
+  `2023f7c`, but its detailed route stopped twice on scan enable pins of
+  untouched flops without access (DRT-1231), each time after most of a
+  pass over the whole lane, and was stopped. Its route now first destroys
+  the wires of the nets in the start route's violation report
+  (`destroy_violation_nets`, `flow/eco_route.tcl`), which has not run yet;
+  change order B's script (`flow/eco_rxc_top.tcl`,
   `eco/change_b_cone.sv`) has not been run on a new netlist.
 - The repair rounds on the global route (`REPAIR_GLOBAL_ROUNDS`) repaired
   nothing with a setting of 1 until commit `3dbbdf5`; the lane of the
@@ -206,18 +204,13 @@ runs named in the table, not from one run of one commit.
   mostly in the ingress and the holding buffers, and after the route the
   north band's clock repeaters take 120 ps more than the south's, at the
   same lengths, among the ingress's signal wires (finding L2).
-- Lane of `2023f7c` (eighteenth pass): setup -57.4 ps at SS (206
-  endpoints), 503 router violations at sign-off (48 shorts, DRC 5 rules),
-  9 slew pins, port skew 54.4 ps and clock slew 68.1 ps at 9 pins; the
-  drop passes (0.470%); the register proof fails (L8). Lane of the
-  fourteenth pass: setup -62.3 ps at SS (528 endpoints), 582 router
-  violations (66 shorts, DRC 4 rules), 4 slew pins, drop 0.553% against
-  0.5%; utilization 50.0% against 46 +/- 2; change order A's provision
-  51.2 ps against 60. The repair read -3.3 ps
-  on its estimate (finding L6). On the sixteenth pass's route of the new
-  RTL the repair reads -10.0 ps on its estimate and -26.2 ps on the stage's
-  own global route, and one round there gives nothing back, so the lane
-  takes none (`runs/sixteenth_pass.rst`).
+- Lane of `c41730c` (nineteenth pass): setup -12.7 ps at SS (125
+  endpoints, -0.52 ns), 4 slew pins (322.6 ps against 320), port skew 61.3
+  ps against 47.2 ps and clock slew 76.4 ps at TT at 19 pins, drop 0.559%
+  against 0.5%, 530 router violations at sign-off (59 shorts at LVS, DRC 46 markers in 5 rules); the repair read +0.2 ps on its estimate
+  (finding L6). Utilization is 51% against 46 +/- 2. Change order A's
+  provision is met on this lane (`make eco-a-provision`: 60.5 ps into the
+  column-update enables and 68.8 ps from the stall inputs, against 60).
 - Change order A (twelfth pass): the registered term meets timing, and the
   ECO lane keeps the base lane's misses; its route re-examined the whole
   lane and left 1,961 violations against the base's 689. Change order B
