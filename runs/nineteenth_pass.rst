@@ -181,7 +181,8 @@ drc, lvs, slack, clocks. The run rewrote the lane's rows of
 - ``electrical`` failed on 4 pins over the 320 ps slew limit in both modes
   (worst 322.6 ps at SS, 324.3 ps at FF, ``_096987_/A2`` and
   ``_098698_/A2``), since its pending row had been taken out after the
-  eighteenth pass's build had none. The row is back.
+  eighteenth pass's build had none. The row is back, and ``signoff run
+  --only electrical`` in a folder of its own then reads the check as open.
 - Open: ``slack`` -12.7 ps at SS (125 of 32,168 endpoints, -0.52 ns);
   ``routing`` 530 violations, 4 of 26 rule items pass (metal spacing 76 on
   M3; EOL keep-out 63 on M2, 62 on M4, 48 on M3; shorts 59 on M4, 46 on M2,
