@@ -121,7 +121,9 @@ proc destroy_violation_nets {block report} {
         if {![regexp {^srcs:(.*)$} $line - sources]} {
           fail "violation report $report, line $number: expected the sources, read: $line"
         }
-        foreach source $sources {
+        # split at white space: read as a Tcl list, a bracketed name
+        # would lose the backslashes that the database's name has
+        foreach source [regexp -all -inline {\S+} $sources] {
           if {[regexp {^([a-z]+):(.*)$} $source - kind name]} {
             switch $kind {
               net {dict set names $name 1}
@@ -177,6 +179,9 @@ proc destroy_violation_nets {block report} {
       if {$net eq "NULL"} {
         # a net that a repair since the route has taken out
         incr missing
+        if {$missing <= 20} {
+          puts "Violation nets: $name is not in the database"
+        }
         continue
       }
     }

@@ -173,3 +173,58 @@ reset-tree-check-selftest:
 	$(call reset_tree_case,reset_tree_host_bad,$(RESET_TREE_HOST_CASE),reset u_staging1.host_reset_n,the shared host reset flop)
 
 .PHONY: reset-tree-check-selftest
+
+# Metal spacing at short edges, over the whole die of each level's final
+# layout (scripts/spacing_check.drc). The flow's DRC deck, which sign-off
+# runs on windows of the die, reports the minimum spacing of M1 to M3 and
+# of M8 and M9 only between long edges; this check measures every gap.
+SPACING_LEVELS ?= rxc_lane rxc_top
+SPACING_OUT ?= $(CHECKS)/spacing
+SPACING_THREADS ?= $(CHECKS_THREADS)
+SPACING_CASES := $(CHECKS)/selftest/spacing
+
+# $(call spacing_run,gds,folder,name): one layout; fails on a missing
+# summary line or on any FAIL line
+define spacing_run
+mkdir -p $(2); rm -f $(2)/$(3).txt; \
+timeout $(CHECKS_TIMEOUT) klayout -b -r scripts/spacing_check.drc -rd input=$(1) -rd summary=$(2)/$(3).txt \
+  -rd report=$(2)/$(3).lyrdb -rd threads=$(SPACING_THREADS) > $(2)/$(3).log 2>&1; \
+status=$$?; \
+if ! grep -q '^spacing_check: ' $(2)/$(3).txt 2>/dev/null; then \
+  echo "FAIL $(3): the check ended with status $$status before its summary, see $(2)/$(3).log"; false; \
+else \
+  sed 's/^/  /' $(2)/$(3).txt; ! grep -q '^FAIL ' $(2)/$(3).txt && [ $$status -eq 0 ]; \
+fi
+endef
+
+spacing-check:
+	@failed=0; \
+	for level in $(SPACING_LEVELS); do \
+	  start=$$(date +%s); \
+	  echo "spacing-check: $$level, $(BUILD)/$$level/final.gds"; \
+	  { $(call spacing_run,$(BUILD)/$$level/final.gds,$(SPACING_OUT),$$level); } || failed=1; \
+	  echo "spacing-check: $$level done in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	[ $$failed -eq 0 ]
+.PHONY: spacing-check
+
+# The bad layout must fail on every rule, the good one pass, a layout
+# without M1 fail, and a missing layout fail.
+spacing-check-selftest:
+	@rm -rf $(SPACING_CASES); mkdir -p $(SPACING_CASES)
+	@$(PYTHON_EXE) scripts/spacing_case.py $(SPACING_CASES)
+	@if { $(call spacing_run,$(SPACING_CASES)/bad.gds,$(SPACING_CASES),bad); } > /dev/null; then \
+	  echo "spacing-check-selftest: the bad layout passed"; exit 1; fi
+	@for rule in M1.S.1 M2.S.1 M3.S.1 M8.S.1 M9.S.1; do \
+	  grep -q "^FAIL $$rule: [1-9]" $(SPACING_CASES)/bad.txt \
+	    || { echo "spacing-check-selftest: $$rule did not fail on the bad layout"; exit 1; }; \
+	done
+	@{ $(call spacing_run,$(SPACING_CASES)/good.gds,$(SPACING_CASES),good); } > /dev/null \
+	  || { echo "spacing-check-selftest: the good layout failed, see $(SPACING_CASES)/good.txt"; exit 1; }
+	@if { $(call spacing_run,$(SPACING_CASES)/bare.gds,$(SPACING_CASES),bare); } > /dev/null \
+	  || ! grep -q '^FAIL M1.S.1: no shapes' $(SPACING_CASES)/bare.txt; then \
+	  echo "spacing-check-selftest: a layout without M1 did not fail on M1"; exit 1; fi
+	@if { $(call spacing_run,$(SPACING_CASES)/none.gds,$(SPACING_CASES),none); } > /dev/null; then \
+	  echo "spacing-check-selftest: a missing layout passed"; exit 1; fi
+	@echo "spacing-check-selftest: the bad layout fails on M1.S.1, M2.S.1, M3.S.1, M8.S.1 and M9.S.1, the good one passes, a layout without M1 and a missing layout fail"
+.PHONY: spacing-check-selftest

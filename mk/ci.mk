@@ -35,7 +35,7 @@ endif
 # twice at once, and the targets check goes ahead of the lane's early checks
 # to keep the flow track within its share.
 CI_STEPS := top-function lane-function top-synth lane-gpl check-targets lane-early \
-  check-targets-selftest top-early reset-tree reset-tree-selftest sim
+  check-targets-selftest top-early reset-tree reset-tree-selftest spacing-selftest sim
 
 ci-lane-gpl: | ci-top-synth
 ci-check-targets: ci-lane-gpl
@@ -43,7 +43,8 @@ ci-lane-early: ci-lane-gpl | ci-check-targets
 ci-top-early: ci-top-synth | ci-check-targets-selftest
 ci-reset-tree: | ci-top-early
 ci-reset-tree-selftest: | ci-reset-tree
-ci-sim: | ci-reset-tree-selftest
+ci-spacing-selftest: | ci-reset-tree-selftest
+ci-sim: | ci-spacing-selftest
 
 # $(call ci_step,name,command): run, time and log one step, and count it
 define ci_step
@@ -89,6 +90,9 @@ ci-reset-tree:
 
 ci-reset-tree-selftest:
 	$(call ci_step,reset-tree-selftest,$(MAKE) --no-print-directory reset-tree-check-selftest)
+
+ci-spacing-selftest:
+	$(call ci_step,spacing-selftest,$(MAKE) --no-print-directory spacing-check-selftest)
 
 # Sign-off's bench takes at most 12 runs a configuration, so every run of
 # the bench, the six that check the mends of the fifteenth pass among them,
