@@ -566,7 +566,12 @@ and M3, and their guides grew from a median of 320 um to 573 um
 without trunks in the third pass). After a route with overflow the router keeps no
 estimate for the parasitics (EST-0005), so the stage's report then uses the
 placement estimate and says so. The lane routes without them, with 100
-congestion iterations.
+congestion iterations, and its detailed route runs until it leaves no
+violation or for the router's 64 passes (``rxc_lane_DRT_ENV`` is empty).
+Bounded to four passes it left hundreds of violations, which the final
+layout kept as metal spacing faults on M1 to M3; the flow's DRC deck does
+not report them, since it reads those rules only between long edges, and
+``make spacing-check`` measures them (Own checks, below).
 
 The lane holds back 45% of M2, 30% of M3, 20% of M4 and 10% of M5
 (``ROUTE_LAYER_ADJUSTMENTS`` on top of ``ROUTE_ADJUSTMENT``), since M2
@@ -653,11 +658,11 @@ wires blocked (above). With ``REPAIR_ROUTE_TRIES`` above 0 the stage
 therefore also destroys the wires of every net that the route's violation
 report names (``destroy_violation_nets`` in ``eco_route.tcl``, from
 ``reports/route_drc.rpt``), keeping their guides, before its first try.
-Both levels still route in full from the guides (``REPAIR_ROUTE_TRIES=0``),
-which takes as long as the level's own route; the tries with the violation
-nets have not run on either level yet, and change order A's route is the
-first to take them (``ECO_VIOLATIONS``).
-``ROUTE_END_ITERATION`` bounds it as it bounds the level's own route.
+The lane takes two such tries (``REPAIR_ROUTE_TRIES=2``), so that only
+the changed nets and those of the route's violations are routed again; the
+top still routes in full from the guides (``REPAIR_ROUTE_TRIES=0``), which
+takes as long as its own route. ``ROUTE_END_ITERATION`` bounds this route
+as it bounds the level's own route, on the top only.
 ``reports/repair_timing.txt`` gives the slack before, on the extracted
 route, and after, with the changed nets on the placement estimate; the
 final stage extracts again.
@@ -753,7 +758,8 @@ Own checks
 Sign-off times the top with the lanes as their Liberty views, so it never
 sees a path inside a lane together with the top's clock tree, and its clock
 figures at the top count only the top's own registers. Two checks of ours
-cover that and the plan's targets that sign-off does not judge. Each prints
+cover that and the plan's targets that sign-off does not judge, and a third
+measures the metal spacing that sign-off's DRC deck leaves out. Each prints
 a ``PASS`` or ``FAIL`` line for every item and exits non-zero on any
 ``FAIL``. A missing or unset input, a message that is not understood, a
 crash and a time-out (30 minutes a session) all fail.
@@ -865,8 +871,36 @@ A report without ``ir_drop_pct`` (ir not run) fails, and so does a report
 of another design. The inputs are ``LEVELS_LANE_DB``, ``LEVELS_TOP_DB``,
 ``LEVELS_LANE_REPORT`` and ``LEVELS_TOP_REPORT``.
 
+Metal spacing at short edges
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off's ``drc`` runs the flow's KLayout deck on 36 windows of 10 um, or
+a fifth of the die's windows, whichever is more, and that deck reports the
+kit's minimum spacing of M1, M2 and M3 (18 nm, ``M1.S.1`` to ``M3.S.1``)
+only where neither edge of the gap is 36 nm long or shorter, and that of M8
+and M9 (40 nm) only between edges of 80 nm and longer. A gap at a line end
+or at a via's landing is therefore not reported, although the kit's rules
+ask more space there, not less. ``make spacing-check`` runs
+``scripts/spacing_check.drc`` in KLayout on each level's whole
+``final.gds`` (``SPACING_LEVELS``, by default both) and marks every gap
+under 18 nm on M1 to M3 and under 40 nm on M8 and M9, whatever the edges'
+length, corner to corner as well. It prints a line a rule, with the count
+and the first places, and fails on any marker, on a layout without M1, M2
+or M3 shapes (not read with the kit's layer map), and on a run that ends
+before its summary line. Markers go to
+``build/checks/spacing/LEVEL.lyrdb``, for KLayout's marker browser. The
+stock gcd of the flow's own examples, routed without violations, passes it.
+
 Selftests
 ^^^^^^^^^
+
+``make spacing-check-selftest`` writes three layouts with
+``scripts/spacing_case.py``: one with a line-end gap 6 nm short on each of
+the five layers, one more on M1 between two instances of a cell and a
+corner-to-corner gap on M3; the same with every gap at the minimum; and one
+without M1. The first must fail on all five rules, the second pass, the
+third fail on M1, and a missing layout fail. The flow's deck, run on the
+first, reports none of its five line-end gaps. It is a step of ``make ci``.
 
 ``make flat-timing-selftest`` runs a session on
 ``tests/cases/flat_timing_bad``, a top flop into a lane whose clock comes

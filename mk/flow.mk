@@ -65,24 +65,21 @@ rxc_lane_CTS_ENV := CTS_OPTIONS="" MACRO_CLOCK_BUFFERS=parent PORT_CLOCK_LIFT=5 
 # again after the repair on the routes (runs/sixth_pass_lane.rst).
 rxc_lane_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_LAYER_ADJUSTMENTS="M2 0.45 M3 0.3 M5 0.1" \
   ROUTE_CONGESTION_ITERATIONS=100 ROUTE_REROUTE=full
-# The lane's detailed route is bounded to four passes, and so is the route
-# of the repair stage. Left to converge it took 3 h 52 min on 8 threads
-# (runs/third_pass.rst), and on the eighth pass the second pass alone ran
-# 45 min, so a converged route and make signoff do not fit in one session
-# (runs/eighth_pass.rst). The violations left are listed with the route.
-rxc_lane_DRT_ENV := ROUTE_END_ITERATION=3
-# The fourteenth pass's repaired route stopped twice at pins of untouched
-# nets without access (DRT-1231), half an hour into its first pass each
-# time, as the twelfth pass's top had (runs/fourteenth_pass.rst), so the
-# lane's repair routes in full from the guides at once, which takes as long
-# as the level's own route. With REPAIR_ROUTE_TRIES above 0 the stage would
-# route the changed nets alone, with the nets of the route's own violations
-# rerouted too (flow/eco_route.tcl); that has not run on the lane yet.
+# The lane's detailed route runs until it leaves no violation, or for the
+# router's 64 passes. Bounded to four passes, it left hundreds of
+# violations, and the final layout kept them as metal spacing faults on M1
+# to M3 that the flow's DRC deck does not report (make spacing-check).
+rxc_lane_DRT_ENV :=
+# The repair stage routes the nets that it changed, and the nets of any
+# violation that the level's route left, from new guides, and keeps every
+# other wire (REPAIR_ROUTE_TRIES above 0, flow/eco_route.tcl). A route
+# that stops on a pin without access (DRT-1231) destroys that pin's net
+# and tries again, twice, and then routes the whole level from the guides.
 # The lane takes no repair round on the stage's global route: on the
 # sixteenth pass's route the nets that the repair changed read -10.0 ps on
 # their placement estimate and -26.2 ps on that global route, and one round
 # there (124 cells) left -30.4 ps (runs/sixteenth_pass.rst).
-rxc_lane_REPAIR_ENV := REPAIR_ROUTE_TRIES=0
+rxc_lane_REPAIR_ENV := REPAIR_ROUTE_TRIES=2
 
 rxc_top_PERIOD_PS := 943
 rxc_top_SDC ?= constraints/rxc_top.func.sdc

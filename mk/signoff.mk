@@ -11,7 +11,7 @@
 SIGNOFF_THREADS ?= 8
 SIGNOFF_SIDE_THREADS ?= 4
 SIGNOFF_OUT := build/signoff
-OWN_CHECKS := scan-sim xcheck lane-xcheck flat-timing check-levels
+OWN_CHECKS := scan-sim xcheck lane-xcheck flat-timing check-levels spacing-check
 
 # $(call signoff_step,name,command): run one step, keep going, count it. A
 # level passes only on SIGNOFF PASS, since OPEN also exits with 0.

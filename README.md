@@ -241,7 +241,7 @@ runs named in the table, not from one run of one commit.
 | `model/` | Murphi models of the window and release protocol (`make model`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | our own checks: flat timing, level targets, floorplan and scan targets |
+| `scripts/` | our own checks: flat timing, level targets, floorplan and scan targets, metal spacing at short edges |
 | `signoff/` | sign-off configurations, the specification's limits, the top's feed points and the open items |
 | `doc/` | the interface description, the plan, the design review, the flow, the constraints and the integration notes |
 | `runs/` | run records, the table of runs and the layout pictures |
@@ -272,6 +272,7 @@ at 15 threads a trial took 817 s (`runs/ci.rst`). Other targets:
 | `make scan-sim` | the scan shift simulation of both levels' netlists |
 | `make flat-timing` | timing of the top with the lanes' netlists and parasitics, both modes and corners |
 | `make check-levels` | SLVT share, the lane's utilization, the top's outline and pins, the drop of both levels |
+| `make spacing-check` | every gap under the kit's minimum spacing on M1 to M3 and M8, M9, at edges of any length, over each level's whole `final.gds`, which sign-off's DRC deck does not measure (`doc/flow.rst`, Own checks); `make spacing-check-selftest` runs its bad layouts |
 | `make reset-tree-check` | the top's core and host reset trees, each lane's `rst_n`, `rel_hold` and `batch_written` flops and the record registers, from the RTL; `make reset-tree-check-selftest` runs its two bad cases |
 | `make handoff` | each level's GDS, LEF, Liberty a corner, netlist, SPEF, SDC and pin order in `build/handoff/` (`doc/integration.rst`); `make handoff-selftest` runs its bad cases |
 | `make eco-a-provision` | the base lane's setup slack on the release-stall path, against 60 ps |
