@@ -28,7 +28,11 @@ folder in the nineteenth pass and had a whole `signoff run --record`
 closed), and its misses are in `signoff/pending`. A top of the new RTL has
 been built only through its global route, so every sign-off figure of the
 top and of the change orders on this page comes from the RTL before
-`17f707e`, and `make` builds the top again. No configuration passes
+`17f707e`, and `make` builds the top again. In the twentieth pass the lane's detailed route ran, for the first
+time, until it left no violation (`runs/twentieth_pass.rst`): the bounded
+route had left M1 to M3 gaps under the kit's 18 nm that sign-off's DRC deck
+does not report, and `make spacing-check` now measures them over the whole
+die. The repaired lane of that flow was not finished in that pass. No configuration passes
 `signoff run`, so none can pass `signoff run --release`, and `make signoff`
 has not run end to end. Every miss is listed with its figure in
 `signoff/pending`. The last whole `signoff run --record` of each
@@ -204,6 +208,28 @@ runs named in the table, not from one run of one commit.
   mostly in the ingress and the holding buffers, and after the route the
   north band's clock repeaters take 120 ps more than the south's, at the
   same lengths, among the ingress's signal wires (finding L2).
+- Metal spacing at short edges (twentieth pass, `runs/twentieth_pass.rst`):
+  sign-off's `drc` runs the flow's deck on windows of the die, and the deck
+  reports `M1.S.1` to `M3.S.1` only between edges longer than 36 nm, so the
+  gaps that the bounded detailed routes left pass it; `make
+  spacing-check` measures every gap under 18 nm (40 nm on M8 and M9) over
+  the whole `final.gds` and stands in (a `tool:` row in
+  `signoff/pending`). The lane's detailed route now runs until it leaves
+  no violation: 14 passes in 3 h 7 min on 12 threads. Its own final stage,
+  run without the repair in a folder of its own, passes the spacing check
+  and sign-off's routing (6 of 6 items), LVS (7 of 7) and DRC (3 of 3, on
+  65 windows at `--seed 3`), with setup -75.9
+  ps and 147 slew pins, since the repair is left out. The repair stage's
+  route of the changed nets (`REPAIR_ROUTE_TRIES=2`) stopped once on a pin
+  without access (DRT-1231), went on, ended its first pass at 7,330
+  violations, and was stopped at 40% of its second pass (6,458
+  violations), since it could not end within the pass; the repaired lane
+  of this flow has no final layout yet. The wider spacings
+  that the kit asks between short edges (25 to 31 nm, `M1.S.2` to
+  `M1.S.4-5` and the same on M2 and M3) are not measured. The top's route
+  stays bounded to four passes over a global route that overflows by 922
+  (finding L4), so its final layout keeps M2 and M3 gaps in the north band
+  at the center; the top was not laid out to its final stage in that pass.
 - Lane of `c41730c` (nineteenth pass): setup -12.7 ps at SS (125
   endpoints, -0.52 ns), 4 slew pins (322.6 ps against 320), port skew 61.3
   ps against 47.2 ps and clock slew 76.4 ps at TT at 19 pins, drop 0.559%
