@@ -188,7 +188,10 @@ runs named in the table, not from one run of one commit.
   untouched flops without access (DRT-1231), each time after most of a
   pass over the whole lane, and was stopped. Its route now first destroys
   the wires of the nets in the start route's violation report
-  (`destroy_violation_nets`, `flow/eco_route.tcl`), which has not run yet;
+  (`destroy_violation_nets`, `flow/eco_route.tcl`); on its one run, after
+  the nineteenth pass's record, that parser read bracketed names wrongly
+  and left 161 of the report's 444 nets standing (mended in the twentieth
+  pass), and the route was not finished;
   change order B's script (`flow/eco_rxc_top.tcl`,
   `eco/change_b_cone.sv`) has not been run on a new netlist.
 - The repair rounds on the global route (`REPAIR_GLOBAL_ROUNDS`) repaired
