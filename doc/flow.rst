@@ -568,10 +568,11 @@ estimate for the parasitics (EST-0005), so the stage's report then uses the
 placement estimate and says so. The lane routes without them, with 100
 congestion iterations, and its detailed route runs until it leaves no
 violation or for the router's 64 passes (``rxc_lane_DRT_ENV`` is empty).
-Bounded to four passes it left hundreds of violations, which the final
-layout kept as metal spacing faults on M1 to M3; the flow's DRC deck does
-not report them, since it reads those rules only between long edges, and
-``make spacing-check`` measures them (Own checks, below).
+Bounded to four passes it left hundreds of violations in the final layout,
+which had M1 to M3 gaps under 18 nm; the flow's DRC deck does not report
+such gaps, since it reads those rules only between long edges, and
+``make spacing-check`` measures them (Own checks, below). The route run to
+no violation has none (``runs/twentieth_pass.rst``).
 
 The lane holds back 45% of M2, 30% of M3, 20% of M4 and 10% of M5
 (``ROUTE_LAYER_ADJUSTMENTS`` on top of ``ROUTE_ADJUSTMENT``), since M2

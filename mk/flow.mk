@@ -67,8 +67,9 @@ rxc_lane_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_LAYER_ADJUSTMENTS="M2 0.45 M3 0
   ROUTE_CONGESTION_ITERATIONS=100 ROUTE_REROUTE=full
 # The lane's detailed route runs until it leaves no violation, or for the
 # router's 64 passes. Bounded to four passes, it left hundreds of
-# violations, and the final layout kept them as metal spacing faults on M1
-# to M3 that the flow's DRC deck does not report (make spacing-check).
+# violations in the final layout, which had M1 to M3 gaps under 18 nm that
+# the flow's DRC deck does not report; the route run to no violation has
+# none (make spacing-check, runs/twentieth_pass.rst).
 rxc_lane_DRT_ENV :=
 # The repair stage routes the nets that it changed, and the nets of any
 # violation that the level's route left, from new guides, and keeps every

@@ -6,9 +6,11 @@ that commit, built from a clean checkout, have M1, M2 and M3 gaps under the
 kit's 18 nm (``M1.S.1`` to ``M3.S.1``) that sign-off's ``drc`` does not
 report: it runs the flow's KLayout deck on windows of the die, and that deck
 reports those rules only where neither edge of the gap is 36 nm long or
-shorter. The places lie where the bounded detailed route had left its
-violations (the lane's route stopped after four passes with 817 to 832
-violations in the nineteenth pass, the top's with thousands). This pass
+shorter. The detailed routes of those layouts were bounded to four passes
+and left their violations in place (817 to 832 on the lane in the
+nineteenth pass, thousands on the top), the likely source of the gaps; the
+places were not compared with those violations, since that pass's layouts
+are gone with its build folder. This pass
 adds a check of our own that measures those gaps over the whole die, and
 lets the lane's detailed route run until it leaves no violation. The build
 folder did not survive from the nineteenth pass, so the lane was built

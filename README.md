@@ -213,8 +213,8 @@ runs named in the table, not from one run of one commit.
   same lengths, among the ingress's signal wires (finding L2).
 - Metal spacing at short edges (twentieth pass, `runs/twentieth_pass.rst`):
   sign-off's `drc` runs the flow's deck on windows of the die, and the deck
-  reports `M1.S.1` to `M3.S.1` only between edges longer than 36 nm, so the
-  gaps that the bounded detailed routes left pass it; `make
+  reports `M1.S.1` to `M3.S.1` only between edges longer than 36 nm, so
+  gaps at line ends pass it; `make
   spacing-check` measures every gap under 18 nm (40 nm on M8 and M9) over
   the whole `final.gds` and stands in (a `tool:` row in
   `signoff/pending`). The lane's detailed route now runs until it leaves
