@@ -178,7 +178,15 @@ reset-tree-check-selftest:
 # layout (scripts/spacing_check.drc). The flow's DRC deck, which sign-off
 # runs on windows of the die, reports the minimum spacing of M1 to M3 and
 # of M8 and M9 only between long edges; this check measures every gap.
-SPACING_LEVELS ?= rxc_lane rxc_top
+# It reads the final layout of each of the four configurations: the two
+# levels and their revisions with the change orders (the lane with change
+# order A and the top with both). make signoff measures the revisions once
+# their layouts are built.
+SPACING_LEVELS ?= rxc_lane rxc_top rxc_lane_eco rxc_top_eco
+SPACING_GDS_rxc_lane := $(BUILD)/rxc_lane/final.gds
+SPACING_GDS_rxc_top := $(BUILD)/rxc_top/final.gds
+SPACING_GDS_rxc_lane_eco = $(ECO_A)/eco.gds
+SPACING_GDS_rxc_top_eco = $(ECO_TOP_OUT)/eco.gds
 SPACING_OUT ?= $(CHECKS)/spacing
 SPACING_THREADS ?= $(CHECKS_THREADS)
 SPACING_CASES := $(CHECKS)/selftest/spacing
@@ -199,14 +207,23 @@ endef
 
 spacing-check:
 	@failed=0; \
-	for level in $(SPACING_LEVELS); do \
+	$(foreach level,$(SPACING_LEVELS),$(if $(SPACING_GDS_$(level)),,echo "spacing-check: no layout is known for $(level)"; exit 1; )) \
+	for pair in $(foreach level,$(SPACING_LEVELS),$(level)=$(SPACING_GDS_$(level))); do \
+	  level=$${pair%%=*}; gds=$${pair#*=}; \
 	  start=$$(date +%s); \
-	  echo "spacing-check: $$level, $(BUILD)/$$level/final.gds"; \
-	  { $(call spacing_run,$(BUILD)/$$level/final.gds,$(SPACING_OUT),$$level); } || failed=1; \
+	  echo "spacing-check: $$level, $$gds"; \
+	  { $(call spacing_run,$$gds,$(SPACING_OUT),$$level); } || failed=1; \
 	  echo "spacing-check: $$level done in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	[ $$failed -eq 0 ]
 .PHONY: spacing-check
+
+# the two levels alone, before their revisions are built (make signoff)
+spacing-check-base:
+	@$(MAKE) --no-print-directory spacing-check SPACING_LEVELS="rxc_lane rxc_top"
+spacing-check-eco:
+	@$(MAKE) --no-print-directory spacing-check SPACING_LEVELS="rxc_lane_eco rxc_top_eco"
+.PHONY: spacing-check-base spacing-check-eco
 
 # The bad layout must fail on every rule, the good one pass, a layout
 # without M1 fail, and a missing layout fail.

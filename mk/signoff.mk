@@ -1,8 +1,8 @@
 # Full sign-off from a clean checkout: every level to GDS, signoff on each,
 # then the project's own checks; then the revision with both change orders:
-# the ECO lane and its views, the ECO top on them, and signoff on both, so
-# that all four configurations are judged. It takes hours and runs outside
-# CI.
+# the ECO lane and its views, the ECO top on them, signoff on both and the
+# spacing check on their layouts, so that all four configurations are
+# judged. It takes hours and runs outside CI.
 #
 # The long stages overlap: the lane's sign-off runs beside the top's flow,
 # which needs only the lane's views, and the project's own checks run beside
@@ -11,7 +11,7 @@
 SIGNOFF_THREADS ?= 8
 SIGNOFF_SIDE_THREADS ?= 4
 SIGNOFF_OUT := build/signoff
-OWN_CHECKS := scan-sim xcheck lane-xcheck flat-timing check-levels spacing-check
+OWN_CHECKS := scan-sim xcheck lane-xcheck flat-timing check-levels spacing-check-base
 
 # $(call signoff_step,name,command): run one step, keep going, count it. A
 # level passes only on SIGNOFF PASS, since OPEN also exits with 0.
@@ -41,7 +41,9 @@ signoff:
 	( $(call signoff_step,rxc_lane_eco,signoff run -j $(SIGNOFF_SIDE_THREADS) signoff/rxc_lane_eco.toml) ) & \
 	$(call signoff_step,eco-b-flow,$(MAKE) --no-print-directory eco-top-tree eco-top-sim eco-top eco-b-views THREADS=$(SIGNOFF_THREADS)); \
 	wait; \
+	( $(call signoff_step,spacing-check-eco,$(MAKE) --no-print-directory spacing-check-eco) ) & \
 	$(call signoff_step,rxc_top_eco,signoff run -j $(SIGNOFF_THREADS) signoff/rxc_top_eco.toml); \
+	wait; \
 	echo "signoff: $$(( $$(date +%s) - began )) s in all"
 	@for level in rxc_lane rxc_top; do \
 	  sed "s/^/$$level /" $(BUILD)/$$level/logs/times.txt; \
