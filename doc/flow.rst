@@ -659,6 +659,14 @@ wires blocked (above). With ``REPAIR_ROUTE_TRIES`` above 0 the stage
 therefore also destroys the wires of every net that the route's violation
 report names (``destroy_violation_nets`` in ``eco_route.tcl``, from
 ``reports/route_drc.rpt``), keeping their guides, before its first try.
+A route with no violation can still stop so, on a pin of a cell beside a
+changed one: the router works out a pin's access with the cells on either
+side of it, and a new or resized neighbour under the standing wires can
+leave none (on the twentieth pass's lane, the SE pin of an untouched scan
+flop, 8 minutes into the first pass). So the stage also destroys the wires
+of every signal net of a cell within 0.3 um of a changed cell, in its row
+or the rows above and below (``destroy_neighbour_nets``), keeping their
+guides; ``reports/repair_timing.txt`` counts them.
 The lane takes two such tries (``REPAIR_ROUTE_TRIES=2``), so that only
 the changed nets and those of the route's violations are routed again; the
 top still routes in full from the guides (``REPAIR_ROUTE_TRIES=0``), which
@@ -882,14 +890,19 @@ only where neither edge of the gap is 36 nm long or shorter, and that of M8
 and M9 (40 nm) only between edges of 80 nm and longer. A gap at a line end
 or at a via's landing is therefore not reported, although the kit's rules
 ask more space there, not less. ``make spacing-check`` runs
-``scripts/spacing_check.drc`` in KLayout on each level's whole
-``final.gds`` (``SPACING_LEVELS``, by default both) and marks every gap
+``scripts/spacing_check.drc`` in KLayout on the whole final layout of each
+of the four configurations (``SPACING_LEVELS``: ``rxc_lane`` and
+``rxc_top``, each ``final.gds``, and ``rxc_lane_eco`` and ``rxc_top_eco``,
+``build/eco_a/eco.gds`` and ``build/eco_b/eco.gds``) and marks every gap
 under 18 nm on M1 to M3 and under 40 nm on M8 and M9, whatever the edges'
 length, corner to corner as well. It prints a line a rule, with the count
 and the first places, and fails on any marker, on a layout without M1, M2
 or M3 shapes (not read with the kit's layer map), and on a run that ends
-before its summary line. Markers go to
-``build/checks/spacing/LEVEL.lyrdb``, for KLayout's marker browser. The
+before its summary line, a missing layout among them. ``make signoff``
+measures the two levels with ``make spacing-check-base`` and the two
+revisions with ``make spacing-check-eco`` once their layouts are built.
+Markers go to ``build/checks/spacing/LEVEL.lyrdb``, for KLayout's marker
+browser. The
 stock gcd of the flow's own examples, routed without violations, passes it.
 
 Selftests

@@ -203,3 +203,81 @@ proc destroy_violation_nets {block report} {
   puts "Violation nets: $markers markers in $report, [dict size $seen] signal nets named, wires of $destroyed destroyed, $missing names no longer in the database"
   return $destroyed
 }
+
+# Nets of the cells beside the changed ones. The router works out a pin's
+# access points with the cells on either side of it, and a cell that the
+# repair put or resized next to an untouched one can leave that cell's pin
+# without access under the wires that it kept (DRT-1231): on the lane of
+# this pass, with a route of no violation, the first repaired route
+# stopped so on a scan flop's SE pin about eight minutes into its pass.
+# Every signal net of a cell within `margin` um beside a changed cell, in
+# its row or the rows above and below, loses its wires and keeps its
+# guides, so that its pins are reached afresh. Fill is passed over.
+# Returns the number of nets whose wires were destroyed.
+proc destroy_neighbour_nets {block changed_insts margin} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($margin * $dbu)}]
+  set bucket [expr {2 * $dbu}]
+  set grid [dict create]
+  set row_height 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$row_height == 0 && [$master getType] eq "CORE"} {
+      set row_height [$master getHeight]
+    }
+    for {set b [expr {[$box xMin] / $bucket}]} {$b <= [$box xMax] / $bucket} {incr b} {
+      dict lappend grid [list [$box yMin] $b] $inst
+    }
+  }
+  if {$row_height == 0} {
+    fail "no core cell found to take the row height from"
+  }
+  set changed [dict create]
+  foreach inst $changed_insts {
+    dict set changed [$inst getName] 1
+  }
+  set neighbours [dict create]
+  foreach inst $changed_insts {
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $reach}]
+    set right [expr {[$box xMax] + $reach}]
+    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+      for {set b [expr {$left / $bucket}]} {$b <= $right / $bucket} {incr b} {
+        if {![dict exists $grid [list $y $b]]} {
+          continue
+        }
+        foreach other [dict get $grid [list $y $b]] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $left || [$other_box xMin] > $right} {
+            continue
+          }
+          if {![dict exists $changed [$other getName]]} {
+            dict set neighbours [$other getName] $other
+          }
+        }
+      }
+    }
+  }
+  set destroyed 0
+  set seen [dict create]
+  dict for {name other} $neighbours {
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+  }
+  puts "Neighbour nets: [dict size $neighbours] cells within $margin um of [llength $changed_insts] changed ones, wires of $destroyed nets destroyed"
+  return $destroyed
+}

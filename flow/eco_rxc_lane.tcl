@@ -745,11 +745,9 @@ if {$::env(ECO_DETAILED_ROUTE) eq "0"} {
 
 set signal_layers $::env(SIGNAL_LAYERS)
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end] -clock M4-[lindex $signal_layers end]
-# The start layout carries the violations of its own route, so the router
-# stops after its first pass, which routes the changed nets. On the first
-# pass's layout it stopped on an untouched pin with no access point
-# (DRT-1231, out_data[107]), whose net then loses its wires as well and
-# is routed again (eco_detailed_route in eco_route.tcl).
+# On the first pass's layout the router stopped on an untouched pin with no
+# access point (DRT-1231, out_data[107]), whose net then loses its wires as
+# well and is routed again (eco_detailed_route in eco_route.tcl).
 source $flow/eco_route.tcl
 # The start layout's own violations (the report of the route that made it,
 # ECO_VIOLATIONS): their nets lose their wires and keep their guides, since
@@ -758,7 +756,17 @@ source $flow/eco_route.tcl
 if {[info exists ::env(ECO_VIOLATIONS)] && $::env(ECO_VIOLATIONS) ne ""} {
   destroy_violation_nets $block $::env(ECO_VIOLATIONS)
 }
-eco_detailed_route $block 4 -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+# and so do the nets of the cells beside the added ones (eco_route.tcl)
+destroy_neighbour_nets $block $new_insts 0.3
+# ECO_ROUTE_ITERATIONS, when set, bounds the router's passes; empty, the
+# route runs until it leaves no violation, since a violation left in the
+# layout is a fault in the final GDS (a gap under the minimum spacing
+# among them).
+set iteration_args {}
+if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
+  set iteration_args [list -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
+}
+eco_detailed_route $block 4 -output_drc $out/reports/eco_route_drc.rpt {*}$iteration_args -verbose 1
 if {![design_is_routed -verbose]} {
   fail "nets are left unrouted after the ECO"
 }

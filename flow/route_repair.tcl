@@ -361,8 +361,12 @@ if {$route_tries > 0} {
   # a pin that such wires touch can be left without access when the level
   # is routed again around them (eco_route.tcl).
   set violation_nets [destroy_violation_nets $block $out/reports/route_drc.rpt]
+  # and so do the nets of the cells beside the changed ones, whose pins the
+  # router otherwise finds without access (eco_route.tcl)
+  set neighbour_nets [destroy_neighbour_nets $block $changed_insts 0.3]
   set report [open $out/reports/repair_timing.txt a]
   puts $report [format "%-12s wires of %d nets in the route's violations destroyed" violations $violation_nets]
+  puts $report [format "%-12s wires of %d nets of the cells within 0.3 um of a changed one destroyed" neighbours $neighbour_nets]
   close $report
   eco_detailed_route $block $route_tries {*}$route_args
 } else {

@@ -102,7 +102,9 @@ ECO_A_SPEF ?= $(BUILD)/rxc_lane/final.spef
 ECO_A_VIOLATIONS ?= $(BUILD)/rxc_lane/reports/route_repair_drc.rpt
 $(BUILD)/rxc_lane/reports/route_repair_drc.rpt: $(BUILD)/rxc_lane/8_repair.odb
 	@test -f $@ || { echo "eco-a: the repair stage left no $@"; exit 1; }
-ECO_A_ROUTE_ITERATIONS ?= 1
+# Empty: the ECO's detailed route runs until it leaves no violation. A
+# number bounds its passes (flow/eco_rxc_lane.tcl).
+ECO_A_ROUTE_ITERATIONS ?=
 ECO_A_DETAILED_ROUTE ?= 1
 # ECO_A_LATE_ENABLE=1 joins the release-stall term to the count_released
 # increment at the carry chain's exits (flow/eco_rxc_lane.tcl). It is off
