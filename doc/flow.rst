@@ -652,8 +652,8 @@ pass's lane two starts stopped, 5 and 20 minutes into their first pass, so
 the top routes from its guides at once (``REPAIR_ROUTE_TRIES=0``). On the
 ninth pass's repaired lane the router printed three such pins at once but gave
 the script only the message's code, so the stage went straight to the last
-step. The pins that stop the router are those whose standing wires the
-level's own route left in violation: run again on its own routed database,
+step. Among the pins that stop the router are those whose standing wires
+the level's own route left in violation: run again on its own routed database,
 unchanged, the lane's route stopped on six flop pins whose access the old
 wires blocked (above). With ``REPAIR_ROUTE_TRIES`` above 0 the stage
 therefore also destroys the wires of every net that the route's violation
@@ -666,12 +666,15 @@ leave none (on the twentieth pass's lane, the SE pin of an untouched scan
 flop, 8 minutes into the first pass). So the stage also destroys the wires
 of every signal net of a cell within 0.3 um of a changed cell, in its row
 or the rows above and below (``destroy_neighbour_nets``), keeping their
-guides; ``reports/repair_timing.txt`` counts them.
-The lane takes two such tries (``REPAIR_ROUTE_TRIES=2``), so that only
-the changed nets and those of the route's violations are routed again; the
-top still routes in full from the guides (``REPAIR_ROUTE_TRIES=0``), which
-takes as long as its own route. ``ROUTE_END_ITERATION`` bounds this route
-as it bounds the level's own route, on the top only.
+guides; ``reports/repair_timing.txt`` counts them. On the twenty-first
+pass's lane that took the first pass through without a stop, but each of
+two tries then stopped in its third pass on the scan input pins of two
+untouched flops, about 1 h 10 min in (``runs/twenty_first_pass.rst``);
+its passes had taken as long as a full route's, and its first pass had
+left 30,890 violations. Both levels therefore route in full from the guides at
+once (``REPAIR_ROUTE_TRIES=0``), which takes about as long as the level's
+own route. ``ROUTE_END_ITERATION`` bounds this route as it bounds the
+level's own route, on the top only.
 ``reports/repair_timing.txt`` gives the slack before, on the extracted
 route, and after, with the changed nets on the placement estimate; the
 final stage extracts again.

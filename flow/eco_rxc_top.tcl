@@ -313,8 +313,11 @@ puts "ECO nets rerouted [dict size $changed_nets]"
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt
 write_db $out/eco_grt.odb
 
-# The top's route still holds the fourth pass's violations, so the router
-# gets one pass; a full repair is not the ECO's.
+# The top's own detailed route is bounded and leaves violations over its
+# global route's overflow (design review, finding L4), and a route run to
+# no violation here would have to mend all of them, so this route gets one
+# pass by default (ECO_ROUTE_ITERATIONS). The violations it leaves are
+# faults in the ECO top's GDS, listed as misses.
 set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 1}]
 source $flow/eco_route.tcl
 eco_detailed_route $block 4 -output_drc $out/reports/eco_route_drc.rpt -droute_end_iter $iterations -verbose 1

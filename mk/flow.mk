@@ -71,16 +71,18 @@ rxc_lane_ROUTE_ENV := ROUTE_ADJUSTMENT=0.2 ROUTE_LAYER_ADJUSTMENTS="M2 0.45 M3 0
 # the flow's DRC deck does not report; the route run to no violation has
 # none (make spacing-check, runs/twentieth_pass.rst).
 rxc_lane_DRT_ENV :=
-# The repair stage routes the nets that it changed, and the nets of any
-# violation that the level's route left, from new guides, and keeps every
-# other wire (REPAIR_ROUTE_TRIES above 0, flow/eco_route.tcl). A route
-# that stops on a pin without access (DRT-1231) destroys that pin's net
-# and tries again, twice, and then routes the whole level from the guides.
+# The repair stage routes the whole level again from the guides, as the top
+# does (REPAIR_ROUTE_TRIES=0). A route of the changed nets among the
+# standing wires, with the nets of the cells beside the changed ones
+# destroyed as well (REPAIR_ROUTE_TRIES=2), stopped on scan input pins of
+# untouched flops without access (DRT-1231) in the third pass of each of
+# its two tries, about 1 h 10 min into each; the twentieth pass's first
+# try stopped so in its first pass (runs/twenty_first_pass.rst).
 # The lane takes no repair round on the stage's global route: on the
 # sixteenth pass's route the nets that the repair changed read -10.0 ps on
 # their placement estimate and -26.2 ps on that global route, and one round
 # there (124 cells) left -30.4 ps (runs/sixteenth_pass.rst).
-rxc_lane_REPAIR_ENV := REPAIR_ROUTE_TRIES=2
+rxc_lane_REPAIR_ENV := REPAIR_ROUTE_TRIES=0
 
 rxc_top_PERIOD_PS := 943
 rxc_top_SDC ?= constraints/rxc_top.func.sdc
