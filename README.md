@@ -28,12 +28,33 @@ folder in the nineteenth pass and had a whole `signoff run --record`
 closed), and its misses are in `signoff/pending`. A top of the new RTL has
 been built only through its global route, so every sign-off figure of the
 top and of the change orders on this page comes from the RTL before
-`17f707e`, and `make` builds the top again. In the twentieth pass the lane's detailed route ran, for the first
-time, until it left no violation (`runs/twentieth_pass.rst`): the bounded
-route had left M1 to M3 gaps under the kit's 18 nm that sign-off's DRC deck
-does not report, and `make spacing-check` now measures them over the whole
-die. The repaired lane of that flow was not finished in that pass. No configuration passes
-`signoff run`, so none can pass `signoff run --release`, and `make signoff`
+`17f707e`, and `make` builds the top again. The lane's detailed route
+now runs until it leaves no violation (`runs/twentieth_pass.rst`): the
+bounded route had left M1 to M3 gaps under the kit's 18 nm that sign-off's
+DRC deck does not report, and `make spacing-check` measures them over the
+whole die of all four configurations. The lane's repair stage now routes in
+full from the guides, since its route of the changed nets stopped on pins
+without access in both tries of the twenty-first pass
+(`runs/twenty_first_pass.rst`); no repaired lane of this flow is finished.
+
+No level or revision has a finished layout of the mended RTL routed
+without violation. The last finished layout of each, with its whole
+sign-off run:
+
+- base lane: the nineteenth pass's, of the RTL of `c41730c`, so it holds
+  the mends of `17f707e` to `c41730c`; its route was bounded and left 530
+  violations at sign-off, and its spacing was not measured;
+- base top: the thirteenth pass's, built by the flow of `fe291e9` and
+  signed off at `c6b9465`, of RTL before `17f707e`: none of the mends of
+  `17f707e` to `c41730c` is in it;
+- lane with change order A: the twelfth pass's, from commit `58446ff`, on
+  the ninth pass's lane, of RTL before `17f707e`: none of those mends is
+  in it;
+- top with both change orders: the thirteenth pass's change order B, run
+  at commit `0c8d06d` on the tenth pass's base top, of RTL before
+  `17f707e`: none of those mends is in it.
+
+No configuration passes `signoff run`, so none can pass `signoff run --release`, and `make signoff`
 has not run end to end. Every miss is listed with its figure in
 `signoff/pending`. The last whole `signoff run --record` of each
 configuration is recorded in `runs/signoff.csv`:
@@ -188,10 +209,11 @@ runs named in the table, not from one run of one commit.
   untouched flops without access (DRT-1231), each time after most of a
   pass over the whole lane, and was stopped. Its route now first destroys
   the wires of the nets in the start route's violation report
-  (`destroy_violation_nets`, `flow/eco_route.tcl`); on its one run, after
-  the nineteenth pass's record, that parser read bracketed names wrongly
-  and left 161 of the report's 444 nets standing (mended in the twentieth
-  pass), and the route was not finished;
+  (`destroy_violation_nets`, `flow/eco_route.tcl`) and those of the cells
+  beside its added cells (`destroy_neighbour_nets`), and runs until it
+  leaves no violation; it has not run so. The same kind of route stopped
+  twice in the lane's repair stage in the twenty-first pass
+  (`runs/twenty_first_pass.rst`), so it may stop here too;
   change order B's script (`flow/eco_rxc_top.tcl`,
   `eco/change_b_cone.sv`) has not been run on a new netlist.
 - The repair rounds on the global route (`REPAIR_GLOBAL_ROUNDS`) repaired
@@ -211,28 +233,36 @@ runs named in the table, not from one run of one commit.
   mostly in the ingress and the holding buffers, and after the route the
   north band's clock repeaters take 120 ps more than the south's, at the
   same lengths, among the ingress's signal wires (finding L2).
-- Metal spacing at short edges (twentieth pass, `runs/twentieth_pass.rst`):
-  sign-off's `drc` runs the flow's deck on windows of the die, and the deck
-  reports `M1.S.1` to `M3.S.1` only between edges longer than 36 nm, so
-  gaps at line ends pass it; `make
+- Metal spacing at short edges (`runs/twentieth_pass.rst`,
+  `runs/twenty_first_pass.rst`): sign-off's `drc` runs the flow's deck on
+  windows of the die, and the deck reports `M1.S.1` to `M3.S.1` only
+  between edges longer than 36 nm, so gaps at line ends pass it; `make
   spacing-check` measures every gap under 18 nm (40 nm on M8 and M9) over
-  the whole `final.gds` and stands in (a `tool:` row in
-  `signoff/pending`). The lane's detailed route now runs until it leaves
-  no violation: 14 passes in 3 h 7 min on 12 threads. Its own final stage,
-  run without the repair in a folder of its own, passes the spacing check
-  and sign-off's routing (6 of 6 items), LVS (7 of 7) and DRC (3 of 3, on
-  65 windows at `--seed 3`), with setup -75.9
-  ps and 147 slew pins, since the repair is left out. The repair stage's
-  route of the changed nets (`REPAIR_ROUTE_TRIES=2`) stopped once on a pin
-  without access (DRT-1231), went on, ended its first pass at 7,330
-  violations, and was stopped at 40% of its second pass (6,458
-  violations), since it could not end within the pass; the repaired lane
-  of this flow has no final layout yet. The wider spacings
-  that the kit asks between short edges (25 to 31 nm, `M1.S.2` to
-  `M1.S.4-5` and the same on M2 and M3) are not measured. The top's route
-  stays bounded to four passes over a global route that overflows by 922
-  (finding L4), so its final layout keeps M2 and M3 gaps in the north band
-  at the center; the top was not laid out to its final stage in that pass.
+  the whole final layout of each of the four configurations and stands in
+  (a `tool:` row in `signoff/pending`); `make signoff` runs it on all
+  four. No configuration has a finished layout to measure:
+  - base lane: the route run to no violation (14 passes in 3 h 7 min on 12
+    threads) passes the spacing check, and sign-off's routing (6 of 6
+    items), LVS (7 of 7) and DRC (3 of 3, on 65 windows at `--seed 3`), in
+    its own final stage without the repair, with setup -75.9 ps and 147
+    slew pins (twentieth pass). The repair stage's route of the changed
+    nets stopped on pins without access (DRT-1231) in the twentieth pass
+    and twice in the twenty-first, so the repair now routes in full from
+    the guides (`REPAIR_ROUTE_TRIES=0`); that route was not finished
+    within the pass, and the repaired lane has no final layout;
+  - base top: its route stays bounded to four passes over a global route
+    that overflows by about 920 (finding L4), so its final layout keeps
+    the route's violations, M2 and M3 gaps in the north band at the center
+    among them; not met, and their count is not measured, since no top of
+    the mended RTL has a final layout;
+  - lane with change order A: its route now runs to no violation; not yet
+    run on the new lane;
+  - top with both change orders: change order B's route stays bounded to
+    one pass on the base top's violations; not met, for the base top's
+    reason, and not measured.
+
+  The wider spacings that the kit asks between short edges (25 to 31 nm,
+  `M1.S.2` to `M1.S.4-5` and the same on M2 and M3) are not measured.
 - Lane of `c41730c` (nineteenth pass): setup -12.7 ps at SS (125
   endpoints, -0.52 ns), 4 slew pins (322.6 ps against 320), port skew 61.3
   ps against 47.2 ps and clock slew 76.4 ps at TT at 19 pins, drop 0.559%
@@ -301,7 +331,7 @@ at 15 threads a trial took 817 s (`runs/ci.rst`). Other targets:
 | `make scan-sim` | the scan shift simulation of both levels' netlists |
 | `make flat-timing` | timing of the top with the lanes' netlists and parasitics, both modes and corners |
 | `make check-levels` | SLVT share, the lane's utilization, the top's outline and pins, the drop of both levels |
-| `make spacing-check` | every gap under the kit's minimum spacing on M1 to M3 and M8, M9, at edges of any length, over each level's whole `final.gds`, which sign-off's DRC deck does not measure (`doc/flow.rst`, Own checks); `make spacing-check-selftest` runs its bad layouts |
+| `make spacing-check` | every gap under the kit's minimum spacing on M1 to M3 and M8, M9, at edges of any length, over the whole final layout of each of the four configurations (`spacing-check-base`: the two levels; `spacing-check-eco`: the two revisions), which sign-off's DRC deck does not measure (`doc/flow.rst`, Own checks); `make spacing-check-selftest` runs its bad layouts |
 | `make reset-tree-check` | the top's core and host reset trees, each lane's `rst_n`, `rel_hold` and `batch_written` flops and the record registers, from the RTL; `make reset-tree-check-selftest` runs its two bad cases |
 | `make handoff` | each level's GDS, LEF, Liberty a corner, netlist, SPEF, SDC and pin order in `build/handoff/` (`doc/integration.rst`); `make handoff-selftest` runs its bad cases |
 | `make eco-a-provision` | the base lane's setup slack on the release-stall path, against 60 ps |
