@@ -60,9 +60,9 @@ partial wires                                                         on the ``S
                                                                       ``entry[2]`` and ``u_back.``
                                                                       ``u_output_queue.u_value_ring.``
                                                                       ``data[1198]``
-every signal wire   44,418 (26 min)          running at landing
-destroyed, from the
-guides
+every signal wire   44,418 (26 min)          14,334 (36 min)          12,551 (34 min), no stop; the
+destroyed, from the                                                   fourth pass was running at
+guides                                                                landing
 =================== ======================== ======================== ==============================
 
 Violations at the end of each pass, by the router's count, 12 threads. The
@@ -80,9 +80,12 @@ at 24,903, 5,353 and 3,866.
 - Commit 138ccd8 therefore sets the lane's repair to route in full from the
   guides at once (``REPAIR_ROUTE_TRIES=0``), as the top's does. The stage's
   own last step, run here after the second stop, is that same route (every
-  signal wire destroyed, the guides kept). It was in its second pass when
-  this pass landed; the end of the session ends it, so the repaired lane of
-  c41730c still has no final layout, no spacing figure and no sign-off run.
+  signal wire destroyed, the guides kept). It passed its third pass without
+  a stop, but it falls more slowly than the level's own route did (12,551
+  violations after three passes, against 3,866). It was in its fourth pass
+  when this pass landed; the end of the pass ends it, so the repaired
+  lane of c41730c still has no final layout, no spacing figure and no
+  sign-off run.
 
 Change orders
 -------------
@@ -106,12 +109,18 @@ Landing checks
 - CI dry run of 68243de (a fresh clone, ``env -i``, 3 threads, beside the
   route): 12 of 12 steps in 4,761 s, ``spacing-selftest`` and ``sim``
   among them.
+- CI dry run of 138ccd8, the same way: 12 of 12 steps in 5,035 s. The
+  commits after it change only the records, the README and
+  ``signoff/pending``; ``signoff run --only lock,design`` passes at both
+  levels with the final pending file.
 
 Still open
 ----------
 
 - The repaired lane's final layout, its spacing figure, its sign-off run and
-  its views; then the top on those views, change orders A and B on the new
+  its views. Its full route from the guides fell more slowly here than the
+  level's own route, so the next build's repair stage may take longer than
+  the 3 h 7 min of that route. Then the top on those views, change orders A and B on the new
   databases, their sign-off runs, the hand-off views and ``make signoff``.
 - The top's route stays bounded over a global route that overflows by about
   920 (finding L4), so its final layout keeps router violations, and spacing
